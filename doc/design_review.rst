@@ -1,0 +1,201 @@
+Design review
+=============
+
+The architecture was reviewed from the requirements and the architecture
+alone. Each reading worked concrete cases through the plan (rates, buffer
+depths, clock crossings, resources and pins), recomputed its budgets, and kept
+only faults that could be shown with a failing case. Rows 1 to 9 come from the
+first round. Rows 10 to 13 come from a second reading of the fixed plan and are
+settled in the Lapwing subsystem specification.
+
+Severity is high when the fault hangs the core, corrupts results in normal use
+or makes a stated rate unreachable. It is medium when results go wrong only in
+a corner case or a budget is exceeded, and low when a requirement is missed by
+a small margin. Every fix is in the architecture or the specification, and no
+requirement was eased. None of the tests have run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 28 27 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+     - Status
+   * - 1
+     - The left camera is unplugged 10 ms into a pair and its score pipeline
+       gate closes near pixel 500,000. Either replay back-pressure stalls the
+       right camera too, or the half-frame state corrupts the first left frame
+       after the camera returns. About 82% of unplugs hit a busy pipeline.
+     - high
+     - Gates close only on idle units between pairs. A loss changes only later
+       admissions, and an admitted pair finishes from SDRAM. A forced stop
+       clears the unit and drains its requests.
+     - Top-level test stopping the left pixel clock for 50 ms at eight points
+       of the 25 ms cycle. Right records must keep coming every 25 ms, and
+       every record must equal the model's.
+     - planned
+   * - 2
+     - Free-running sensors start frames at an arbitrary left-right offset that
+       drifts. With a 2 ms pairing window, 76% of offsets never form a pair. A
+       window of half a frame pairs exposures up to 8.3 ms apart.
+     - high
+     - Both sensors are triggered on the same core cycle by the 60 Hz frame
+       timer, with one trigger pin each. Pairs form by trigger index, and the
+       window only checks the trigger-to-frame-start skew (113 I/O in all).
+     - Top-level runs with start offsets from 0 to 16 ms and pixel clocks at
+       ±100 ppm. The runs must reach 40 pairs/s with every start difference
+       inside the window.
+     - planned
+   * - 3
+     - Frames of 256 × 128 with a zero start interval make matching the
+       slowest stage. The next pair's descriptors are written while matching
+       of the current pair still reads the previous set for 10.5 ms, and the
+       temporal matches come out wrong.
+     - medium
+     - Each descriptor set has a busy flag, cleared when its last reader has
+       finished. The sampler waits for a free set.
+     - Top-level test at 256 × 128, zero start interval and 512 keypoints,
+       with temporal matches compared with the model and an assertion that no
+       write lands in a busy set.
+     - planned
+   * - 4
+     - The frame size changes while running. The newest complete slot holds
+       1280 × 800 (20 tiles a row) and is replayed as 640 × 480 (10 tiles a
+       row), giving a mix of two frames under a valid header.
+     - medium
+     - The size reaches the memory domain by a handshake between frames and
+       is stored with each slot. Only frames of equal size pair, each slot is
+       replayed at its own size, and the header reports it.
+     - Top-level test changing the register and the sensor size before,
+       during and after the newest complete frame. Every record is compared
+       with the model.
+     - planned
+   * - 5
+     - At K = 560 the overflow banks were to give eight lanes two 36-bit reads
+       each per cycle, but one EBR gives at most 36 bits per cycle, and the
+       broadcast operand for descriptors 512 to 559 had no port. The 967,680-cycle schedule cannot run, and at half rate matching takes
+       25.8 ms per pair.
+     - high
+     - Block 8 uses 12 PDPW16KD banks of four lanes each and a 6-EBR copy
+       that serves only the broadcast, 164 EBRs by the estimates. Twenty-four
+       DP16KD banks are an equal alternative.
+     - Store and array testbench at K = 560 with an assertion on reads per EBR
+       port per cycle. Full-size run at K = 560 with every match compared with
+       the model and 967,680 matching cycles per pair. EBR count from
+       synthesis.
+     - planned
+   * - 6
+     - At full precision the gradients reach ±1,020, the products 20 to 21 bits
+       and the scores about 48 bits. Each camera then needs 26 EBRs of line buffer and 15 multipliers, 166 EBRs
+       and 102 multipliers in all, well above the 146 EBRs and 88 multipliers
+       of the estimate.
+     - high
+     - The gradients are shifted by 2 and the products by 6, and suppression
+       and top-k use a 16-bit key. Every Harris product fits one MULT18X18D
+       (6 per camera) and the line buffers take 14 EBRs. The specification
+       gives a worked example and the weakest ideal corner detected (contrast
+       21 to 22 at the default minimum score, 8 at minimum score 1).
+     - Synthesis of one score pipeline alone, with its EBR and MULT18X18D
+       counts recorded against 16 and 8. Full-size frames compared with the
+       model. Model unit tests on the specification's examples.
+     - planned
+   * - 7
+     - Counted in command-bus cycles, left and right hitting the same bank in
+       step cost 24 cycles per 16-word row visit. That is 72% on average and
+       106% if the 1,024 patches are fetched in 4 ms. Served ahead of replay,
+       patches delay each admission by 2.1 ms (36.9 pairs/s), and one common patch FIFO at 50 MHz alone needs 5.9 ms.
+     - medium
+     - The camera enters the bank number, replay is served ahead of patches,
+       the descriptor phase overlaps the next replay, keypoint lists are
+       double-buffered and each sampler has its own patch FIFO. The
+       specification budgets bus cycles per port (54.2% and 55.1% on average at
+       K = 512 and 560) and limits the patch port so that no 1 ms window
+       exceeds 69.4%.
+     - Full-length Verilator runs at K = 512 and 560 over 40 consecutive pairs
+       with both sensors at 60 frames/s. Every admission interval must be
+       25.0 ms and bus use per port and in total at most 70% in every 1 ms
+       window. The descriptor phase length is reported and the results are
+       bit-exact.
+     - planned
+   * - 8
+     - The top-k insertion array with a 48-bit score needs a compare and a
+       69-bit insert or shift multiplexer per entry, 2,700 to 3,700 LUTs per
+       camera against an estimate of 2,500.
+     - medium
+     - The key width is fixed at 16 bits in the model before the RTL is
+       written (about 1,700 LUTs per camera before control). The estimate is
+       neither padded nor cut.
+     - Synthesis of one top-k alone with its LUT count recorded, and the
+       133 MHz closure run repeated at the real fill.
+     - planned
+   * - 9
+     - A 50 ppm oscillator error reaches 1 µs 17.7 ms after a sync edge, and
+       the sync rate is not stated. A 50 Hz sync gives 1.11 µs.
+     - low
+     - Each record carries the cycles between the last two sync edges, so the
+       host rescales and cancels the oscillator error. The slowest sync rate
+       is assumed to be 10 Hz, with a stale flag beyond it, and the budget is
+       402 ns.
+     - Testbench with the core clock at +50 and −50 ppm against a 10 Hz sync
+       source. Every rescaled frame timestamp must be within 1 µs, and the
+       stale flag must follow its three rules.
+     - planned
+   * - 10
+     - With one set pointer for both cameras, the right camera writes R0 in
+       pair 10, is lost for pair 11 and rejoins at pair 12. Its sampler is
+       sent to R0, which stays busy until the RR that reads it as previous,
+       the RR of pair 12 itself, so the core hangs. Rejoining after an even
+       number of missed pairs hides the fault.
+     - high
+     - Each camera has its own slot pointer, which flips only when that camera
+       delivers a frame. A camera's previous frame is its last processed
+       frame, and the record reports its sequence number.
+     - Top-level tests with the right camera lost for pair 11 and rejoining at
+       pair 12, and lost for pairs 11 and 12 and rejoining at pair 13. Both
+       must report previous right frame 10 and equal the model. The Murphi
+       model of the sets checks one and two missed pairs for deadlock.
+     - planned
+   * - 11
+     - Boundary logic of the register block holds a one-cycle request from the
+       core until the divider's clock enable. In the FPGA the enable equals the
+       phase and every dropped-pair pulse is counted. In the ASIC the enable is
+       tied high and about half of the pulses are lost, so the prototype hides
+       the fault.
+     - high
+     - The clock divider has a separate phase output that pulses identically
+       in both mappings. Boundary logic uses the phase and never the clock
+       enable.
+     - Register-block unit testbench run with the ASIC and the FPGA cell
+       mappings, with one-cycle pulses at every phase offset. Each pulse must
+       be counted exactly once in both.
+     - planned
+   * - 12
+     - The result formatter is not counted as a reader of a descriptor set.
+       The host stalls until the result ring is full while the formatter is
+       reading the descriptors of pair 20, and the samplers of pair 22
+       overwrite L0 and R0 before the readout ends.
+     - medium
+     - A set stays busy until the formatter's descriptor readout for its record
+       is complete, as well as its pairings. A keypoint list is released only
+       after the formatter has read it.
+     - Top-level test with a small result ring and the host stalled until the
+       ring is full, then resumed. Every record must equal the model, and the
+       busy-set write assertion must hold. The Murphi model of the sets checks
+       a formatter stalled by the host.
+     - planned
+   * - 13
+     - Gray-pointer skew was bounded by one destination period. The patch FIFO
+       is written at 133 MHz and read at 50 MHz, and its pointer steps 7, 8, 9
+       (0100, 1100, 1101) 7.5 ns apart. With 11 ns of skew, under the 20 ns
+       read period, a read edge sees 0101, which is pointer 6.
+     - medium
+     - The routed delay of every pointer bit must be less than one period of
+       its launching clock (7.5 ns from ``clk_mem``, 13.4 ns from the pixel
+       clocks, 16.6 ns from ``clk_usb``, 20 ns from ``clk_core``).
+     - Release crossing check that reads the routed delay of every pointer bit
+       from the nextpnr timing report and compares it with the period of its
+       launching clock, on all four seeds.
+     - planned

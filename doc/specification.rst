@@ -1,0 +1,1279 @@
+Lapwing subsystem specification
+===============================
+
+Lapwing takes frame pairs from two global-shutter cameras, finds up to K
+keypoints per camera (K = 512, or 560 as a build option), computes a 64-element
+signed 8-bit descriptor for each and matches three pairings of descriptor sets.
+This document defines every result bit by bit. The bit-exact model implements
+it, and the testbenches check the RTL and the model against it. Where a rule
+is subtle we give a worked example, and the model's unit tests use the same
+numbers.
+
+In the formulas, ``>>>`` is an arithmetic shift right (it rounds toward minus
+infinity), ``>>`` shifts a value that is never negative, and ``floor`` and
+``isqrt`` are exact integer operations. Pixels are the upper 8 bits of the
+10-bit sensor samples.
+
+
+Frame size
+----------
+
+The frame size is held in two registers, width/64 and height/32. A value
+written outside 2 to 20 (width) or 2 to 25 (height) is clamped to the nearest
+limit, so the legal sizes are W = 128, 192, ..., 1280 and H = 64, 96, ..., 800.
+The reset value is 1280 × 800. Pixel p(x, y) has 0 ≤ x < W and 0 ≤ y < H, and
+frames are streamed in raster order.
+
+The size is taken into the memory domain between frames and stored with every
+frame slot. Each slot is replayed at its own size, and the record header
+reports it.
+
+
+Score pipeline
+--------------
+
+Gradients
+~~~~~~~~~
+
+The gradient filter is a 3 × 3 Sobel operator. It is evaluated only for
+1 ≤ x ≤ W−2 and 1 ≤ y ≤ H−2. Both gradients are zero on the border rows and
+columns, so no pixel outside the frame is ever read::
+
+    gx = p(x+1,y-1) + 2 p(x+1,y) + p(x+1,y+1) - p(x-1,y-1) - 2 p(x-1,y) - p(x-1,y+1)
+    gy = p(x-1,y+1) + 2 p(x,y+1) + p(x+1,y+1) - p(x-1,y-1) - 2 p(x,y-1) - p(x+1,y-1)
+    ax = gx >>> 2
+    ay = gy >>> 2
+
+Products, window sums and score
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    pxx = (ax * ax) >> 6
+    pyy = (ay * ay) >> 6
+    pxy = (ax * ay) >>> 6
+
+    Sxx, Syy, Sxy = sums of pxx, pyy, pxy over the 3 x 3 neighbourhood
+                    (a product outside the frame counts as 0)
+
+    det   = Sxx * Syy - Sxy * Sxy
+    trace = Sxx + Syy
+    score = det - ((trace * trace) >> 4)
+
+This is the Harris response with k = 1/16. The scaling is chosen so that the
+window sums stay below 16 bits. The ranges below follow by interval arithmetic
+and set the word widths of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Range
+     - Width
+   * - gx, gy
+     - −1,020 to 1,020
+     - 11-bit signed
+   * - ax, ay
+     - −255 to 255
+     - 9-bit signed
+   * - pxx, pyy
+     - 0 to 1,016
+     - 10-bit unsigned
+   * - pxy
+     - −1,017 to 1,016
+     - 11-bit signed
+   * - Sxx, Syy
+     - 0 to 9,144
+     - 14-bit unsigned
+   * - Sxy
+     - −9,153 to 9,144
+     - 15-bit signed
+   * - trace
+     - 0 to 18,288
+     - 15-bit unsigned
+   * - det
+     - −83,777,409 to 83,612,736
+     - 28-bit signed
+   * - score
+     - −104,680,593 to 83,612,736
+     - 28-bit signed
+   * - key
+     - 0 to 34,815
+     - 16-bit unsigned
+
+The interval bound on the score is loose, because det and the trace term
+cannot reach their extremes together. The largest score that any sums in range
+can give is 62,709,552 (Sxy = 0 and Sxx = Syy = 9,144), so the key never
+exceeds 32,499 in practice. The RTL keeps the interval widths all the same.
+
+Multipliers and line buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every multiplication has operands of at most 18 bits, so each maps to exactly
+one MULT18X18D. Without the shifts, the window sums would be 24 to 25 bits and
+each Harris product would need several multipliers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - Operands
+     - MULT18X18D
+   * - ax·ax, ay·ay, ax·ay
+     - 9 × 9 signed
+     - 3
+   * - Sxx·Syy, Sxy·Sxy
+     - 15 × 15 signed
+     - 2
+   * - trace·trace
+     - 16 × 16 signed (value never negative)
+     - 1
+   * - Total per camera
+     -
+     - 6 (estimate 8)
+
+The pipeline needs two stored lines at three points. The gradients at row y
+need pixel rows y−1 to y+1, the window sums need product rows y−1 to y+1, and
+suppression needs key rows y−1 to y+1. A 1,280-entry line fits the 2048 × 9
+shape of one EBR per 9 bits of width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line buffer
+     - Lines
+     - Bits per entry
+     - EBRs
+   * - Pixels
+     - 2
+     - 8
+     - 2
+   * - Products (10 + 10 + 11)
+     - 2
+     - 31
+     - 8
+   * - Keys
+     - 2
+     - 16
+     - 4
+   * - Total per camera
+     -
+     -
+     - 14 (estimate 16)
+
+Score key
+~~~~~~~~~
+
+Top-k and suppression compare a 16-bit key instead of the 28-bit score. The
+key is a float with a 12-bit mantissa, exact below 4,096 and monotone
+non-decreasing in the score::
+
+    key = 0                                          if score <= 0
+    key = score                                      if 1 <= score < 4096
+    key = ((L - 11) << 11) | ((score >> (L - 12)) & 2047)   otherwise
+
+where L is the bit length of the score (13 to 27). For example, scores 4,096,
+8,191 and 8,192 give keys 4,096, 6,143 and 6,144.
+
+We chose 16 bits because the insertion array of top-k dominates its cost. Each
+of the 32 entries has a magnitude comparator of about one LUT per key bit and
+a load multiplexer of about one LUT per stored bit (key plus 11-bit x and
+10-bit y, the hold case riding on the clock enable). With the 16-bit key that
+is 32 × (16 + 37) ≈ 1,700 LUTs per camera before control. The raw 28-bit score
+would cost 32 × (28 + 49) ≈ 2,460 LUTs, and a full-precision 48-bit score
+about 3,740, both over the 2,500-LUT estimate for the unit. Two scores that
+differ by less than one part in 2,048 may share a key, and the raster-order
+tie rule then decides between them.
+
+Score example
+~~~~~~~~~~~~~
+
+Take a 128 × 64 frame that is 0 everywhere except the bottom-right quadrant
+(x ≥ 64, y ≥ 32), which is 22. The sums at (64, 32) use the products at
+x = 63 to 65 and y = 31 to 33, and those use the pixels at x = 62 to 66 and
+y = 30 to 34.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y
+     - gx (x = 63, 64, 65)
+     - gy
+     - ax
+     - ay
+     - pxx
+     - pyy
+     - pxy
+   * - 31
+     - 22, 22, 0
+     - 22, 66, 88
+     - 5, 5, 0
+     - 5, 16, 22
+     - 0, 0, 0
+     - 0, 4, 7
+     - 0, 1, 0
+   * - 32
+     - 66, 66, 0
+     - 22, 66, 88
+     - 16, 16, 0
+     - 5, 16, 22
+     - 4, 4, 0
+     - 0, 4, 7
+     - 1, 4, 0
+   * - 33
+     - 88, 88, 0
+     - 0, 0, 0
+     - 22, 22, 0
+     - 0, 0, 0
+     - 7, 7, 0
+     - 0, 0, 0
+     - 0, 0, 0
+
+So Sxx = 22, Syy = 22 and Sxy = 6. Then det = 484 − 36 = 448, trace = 44,
+(44 · 44) >> 4 = 121 and the score is 327, which is also the key. The keys of
+the eight neighbours are 12, 84, 19, 84, 233, 19, 233 and 227 in raster order,
+so (64, 32) is a candidate at the default minimum score of 256.
+
+With the quadrant at 200 instead, the same pixel has Sxx = Syy = 2,030,
+Sxy = 624, det = 3,731,524, (4,060 · 4,060) >> 4 = 1,030,225 and a score of
+2,701,299. Its bit length is 22, so the key is
+``(11 << 11) | ((2701299 >> 10) & 2047)`` = 22,528 + 589 = 23,117.
+
+Weakest contrast detected
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The products vanish when ``|a| < 8``, that is when ``|g| < 32``. An ideal straight
+edge of contrast c has ``|gx| <= 4c``, so a corner below c = 8 has no response at
+all. The table gives the smallest contrast at which an ideal corner (one bright
+quadrant of level c on a dark background, corner at (64, 32) of a 128 × 64
+frame) gives a candidate. Every larger contrast up to 255 is detected as
+well, and no other candidate appears in the frame. The top-left case differs
+because the gradients there are negative and ``>>>`` rounds them away from
+zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bright quadrant
+     - min_score 256
+     - min_score 1
+   * - Top left (x < 64, y < 32)
+     - 21 (score 264 at (63, 31))
+     - 8 (score 3 at (62, 30))
+   * - Top right
+     - 22 (score 263 at (64, 31))
+     - 8 (score 2 at (65, 30))
+   * - Bottom left
+     - 22 (score 263 at (63, 32))
+     - 8 (score 2 at (62, 33))
+   * - Bottom right
+     - 22 (score 327 at (64, 32))
+     - 8 (score 3 at (64, 32))
+
+A contrast of 22 is about 9% of full scale. The minimum score trades noise
+rejection against contrast, and setting it to 1 brings the limit down to the
+8 that the scaling allows.
+
+
+Candidates
+----------
+
+A keypoint must be at least the patch radius (16) from every frame edge, so
+the candidate region is 16 ≤ x ≤ W−17 and 16 ≤ y ≤ H−17. Scores and keys are
+needed only there and in its one-pixel ring, so the border rule of the
+gradients never reaches a candidate. The last pixel row that affects a
+candidate is row H−14, and the pipeline needs no flush after it.
+
+A pixel p of the candidate region is a candidate if its score is at least
+max(1, min_score) and, for each of its eight neighbours n, either
+key(n) < key(p), or key(n) = key(p) and n comes after p in raster order.
+Among equal keys the first in raster order wins. For example, if (40, 20) and
+(41, 20) both have key 500 and every other neighbour is lower, (40, 20) is a
+candidate and (41, 20) is not. If (41, 19) also had key 500, it would win over
+both, because it comes first. The minimum score is a 27-bit register with a
+reset value of 256.
+
+Candidates leave the pipeline in raster order as (x, y, key), with 11, 10 and
+16 bits.
+
+
+Tiled top-k
+-----------
+
+The frame is divided into 8 × 4 tiles of tw = W/8 by th = H/4 pixels, and
+pixel (x, y) is in tile (x / tw, y / th), numbered 8·(y / th) + x / tw. Every
+legal size divides exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width register
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+     - 18
+     - 19
+     - 20
+   * - W
+     - 128
+     - 192
+     - 256
+     - 320
+     - 384
+     - 448
+     - 512
+     - 576
+     - 640
+     - 704
+     - 768
+     - 832
+     - 896
+     - 960
+     - 1024
+     - 1088
+     - 1152
+     - 1216
+     - 1280
+   * - tw
+     - 16
+     - 24
+     - 32
+     - 40
+     - 48
+     - 56
+     - 64
+     - 72
+     - 80
+     - 88
+     - 96
+     - 104
+     - 112
+     - 120
+     - 128
+     - 136
+     - 144
+     - 152
+     - 160
+
+.. list-table::
+   :header-rows: 1
+
+   * - Height register
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+     - 18
+     - 19
+     - 20
+     - 21
+     - 22
+     - 23
+     - 24
+     - 25
+   * - H
+     - 64
+     - 96
+     - 128
+     - 160
+     - 192
+     - 224
+     - 256
+     - 288
+     - 320
+     - 352
+     - 384
+     - 416
+     - 448
+     - 480
+     - 512
+     - 544
+     - 576
+     - 608
+     - 640
+     - 672
+     - 704
+     - 736
+     - 768
+     - 800
+   * - th
+     - 16
+     - 24
+     - 32
+     - 40
+     - 48
+     - 56
+     - 64
+     - 72
+     - 80
+     - 88
+     - 96
+     - 104
+     - 112
+     - 120
+     - 128
+     - 136
+     - 144
+     - 152
+     - 160
+     - 168
+     - 176
+     - 184
+     - 192
+     - 200
+
+At width register 2 the outer tile columns (x < 16 and x ≥ 112) hold no
+candidate, and at height register 2 the same is true of the outer tile rows.
+For every other size, all 32 tiles can hold candidates. Note that at the
+smallest width a tile is only 16 pixels wide, so the parked lists of a tile
+row must be swapped within 16 pixel cycles or the pipeline must be stalled
+through its pixel-ready signal.
+
+Each tile keeps a list of its best 32 candidates, ordered by key descending
+and then by raster position ascending. A new candidate is inserted after every
+entry whose key is greater than or equal to its own. When the list already
+holds 32 entries, the entry that would be 33rd is dropped, which may be the
+new candidate itself. Because candidates arrive in raster order, this gives
+the stated order.
+
+After the frame, the global list is the best K of all tile-list entries, in
+the same order (key descending, then y·W + x ascending). Keypoint index j is
+the position in that list, and the list length is n = min(K, number of
+entries). A candidate that fell out of its tile list never reaches the global
+list, even if its key beats entries of other tiles. K is at most 1,023.
+
+For example, in a 256 × 64 frame (tw = 32, th = 16) let tile 9 hold keys 900
+at (40, 17), 700 at (38, 18) and 700 at (50, 19). A candidate of key 700 at
+(35, 21) is inserted as the fourth entry, after both entries of key 700. If
+(20, 21) in tile 8 also has key 700, the global order of the key-700 entries
+is (38, 18), (50, 19), (20, 21), (35, 21).
+
+
+Descriptor
+----------
+
+Definition
+~~~~~~~~~~
+
+The patch of a keypoint (x, y) is rows y−16 to y+15 and columns x−16 to x+15
+of the stored frame, with patch pixel P(i, j) = p(x−16+j, y−16+i) for i and j
+in 0 to 31. Cell c = 8r + q (r, q in 0 to 7) is the 4 × 4 block of rows 4r to
+4r+3 and columns 4q to 4q+3::
+
+    S_c  = sum of P over cell c                   0 .. 4080
+    T    = sum of S_c over all 64 cells           0 .. 261120
+    v_c  = 64 * S_c - T                           19-bit signed
+    u_c  = v_c >>> 4                              -16320 .. 16320
+    N2   = sum of u_c * u_c                       35-bit unsigned
+    n    = isqrt(N2)                              17-bit
+    r    = floor(127 * 2^20 / n)                  27-bit unsigned, when n > 0
+    d_c  = clamp((u_c * r + 2^19) >>> 20, -127, 127)
+
+Element c of the descriptor is d_c. The rounding adds one half and rounds
+toward minus infinity, so −8.5 becomes −8. Because ``|u_c| <= n``, ``|u_c * r|`` never
+exceeds 127 · 2^20 and the clamp never acts, but the RTL keeps it. The square
+root and the reciprocal must be exact floors, however they are computed. The
+product u_c · r is 15 × 27 bits, so it is formed from two partial products
+(r split into its upper 13 and lower 14 bits) to keep each multiplier within
+18 × 18.
+
+A patch is flat when n = 0, which happens exactly when all 64 cell sums are
+equal (a uniform patch is one case). A flat patch gives an all-zero descriptor
+with the zero flag set. The flag is stored with the descriptor, and a
+descriptor with the flag never takes part in matching. A patch that is not
+flat always has some ``|d_c| >= 16``, so "all elements zero" and "zero flag set"
+mean the same thing, and the model checks this.
+
+The samplers read the patch through their patch ports as 32 lines of 32-bit
+words, four pixels a word with pixel 4m in bits 7:0. Line l is image row
+y−16+l and covers words floor((x−16)/4) to floor((x+15)/4), which is 8 words
+when x−16 is a multiple of 4 and 9 otherwise. Lines come in order and words in
+ascending x.
+
+Descriptor example
+~~~~~~~~~~~~~~~~~~
+
+Take a 128 × 64 frame that is 200 in the top-left quadrant (x < 64, y < 32)
+and 0 elsewhere. Its keypoint is (63, 31) with key 23,117, so the patch covers
+x = 47 to 78 and y = 15 to 46. Patch pixels with i ≤ 16 and j ≤ 16 are 200,
+and the cells fall into four classes. T = 57,800.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - S_c
+     - v_c
+     - u_c
+     - d_c
+   * - r ≤ 3 and q ≤ 3
+     - 16
+     - 3,200
+     - 147,000
+     - 9,187
+     - 27
+   * - r = 4 and q ≤ 3, or r ≤ 3 and q = 4
+     - 8
+     - 800
+     - −6,600
+     - −413
+     - −1
+   * - r = 4 and q = 4
+     - 1
+     - 200
+     - −45,000
+     - −2,813
+     - −8
+   * - All others
+     - 39
+     - 0
+     - −57,800
+     - −3,613
+     - −11
+
+Then N2 = 1,868,790,016, n = 43,229 and r = 3,080. For the first class,
+9,187 · 3,080 + 2^19 = 28,820,248, and shifting by 20 gives 27 (27.49 before
+the shift). For the last class, −3,613 · 3,080 + 2^19 = −10,603,752 gives −11.
+The sum of squares of the descriptor is 16,455, close to 127² = 16,129.
+
+
+Matching
+--------
+
+Similarity and distance
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For two descriptors a and b, dot(a, b) is the sum over c of a_c · b_c, a
+21-bit signed value. The squared distance of unit vectors is 2 − 2s, so with a
+norm of 127 we use::
+
+    D(a, b) = max(0, 2 * 127^2 - 2 * dot(a, b)) = max(0, 32258 - 2 * dot(a, b))
+
+D is a 22-bit unsigned value (at most 2,096,770 for any 8-bit inputs). Its
+missing-value code is MAX = 2^22 − 1 = 4,194,303, which is above every real
+distance. D can be zero for two near-identical descriptors, because rounding
+may give a norm slightly above 127.
+
+Pairings
+~~~~~~~~
+
+A pair runs three pairings in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pairing
+     - A side
+     - B side
+   * - LL
+     - current left
+     - previous left
+   * - RR
+     - current right
+     - previous right
+   * - LR
+     - current left
+     - current right
+
+In a pairing only descriptors without the zero flag take part, on both sides.
+For each valid a::
+
+    D1(a) = min over valid b of D(a, b)
+    b1(a) = lowest valid index b with D(a, b) = D1(a)
+    D2(a) = min over valid b != b1(a) of D(a, b)
+
+so D2 = D1 when the minimum is tied. For each valid b, a1(b) is the lowest
+valid index a attaining the minimum of D(a, b) over valid a. Then a and b1(a)
+match when all of these hold:
+
+- b1(a) exists,
+- a1(b1(a)) = a (mutual nearest neighbours),
+- D1 · 256 < R · D2, where R (0 to 255) is the ratio² register in Q8 with a
+  reset value of 164 (ratio 0.8).
+
+Both sides of the ratio test fit 30 bits. Matches of a pairing are listed in
+ascending a as (a, b, D1, D2).
+
+The degenerate cases follow from these rules.
+
+- With no valid b, b1(a) does not exist and nothing matches.
+- With one valid b, D2 = MAX. Because 256 · 2,096,770 < 128 · MAX, the ratio
+  test then passes for every R ≥ 128, and the match depends on mutuality
+  alone.
+- A tie D1 = D2 always fails the ratio test, including D1 = D2 = 0.
+- R = 0 disables matching.
+- With no keypoints on a side, the pairing still runs and is reported with
+  zero matches. A pairing is skipped (and reported as skipped) only when a
+  camera has no frame in the pair or no previous frame.
+
+Matching example
+~~~~~~~~~~~~~~~~
+
+Let s be the descriptor whose elements 0 to 31 are 16 and 32 to 63 are −16,
+and write s{i..j} for s with the signs of elements i to j inverted (two
+ranges may be given). Two such
+descriptors that differ in h signs have dot = 256 · (64 − 2h) and
+D = max(0, 1,024h − 510).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Descriptor
+     - Value
+   * - b0
+     - s
+   * - b1
+     - s{0..23}
+   * - b2
+     - s{24..39}
+   * - a0
+     - s
+   * - a1
+     - s{0..13, 24..33}
+   * - a2
+     - s{24..36, 40..53}
+   * - a3
+     - all zero, zero flag set
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - D(a, b)
+     - b0
+     - b1
+     - b2
+     - b1(a)
+     - D1
+     - D2
+     - Mutual
+     - Ratio test
+   * - a0
+     - 0
+     - 24,066
+     - 15,874
+     - 0
+     - 0
+     - 15,874
+     - yes
+     - passes
+   * - a1
+     - 24,066
+     - 19,970
+     - 19,970
+     - 1
+     - 19,970
+     - 19,970
+     - yes
+     - fails
+   * - a2
+     - 27,138
+     - 51,714
+     - 16,898
+     - 2
+     - 16,898
+     - 27,138
+     - no
+     - passes
+
+D(a0, b0) is clamped from −510 to 0. The column minima give a1(b0) = a0,
+a1(b1) = a1 and a1(b2) = a0 (15,874 against 16,898). a1 has a tie, so b1 is
+its nearest neighbour by the lower index and the ratio test fails
+(5,112,320 is not below 3,275,080). a2 passes the ratio test
+(4,325,888 < 4,450,632) but b2 prefers a0. a3 takes no part. The only match
+is (0, 0, 0, 15,874). If B held only b0, the matches would be
+(0, 0, 0, 4,194,303), because b0 prefers a0.
+
+
+Pairs and stages
+----------------
+
+Pair formation and admission
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame timer in the core (period register, reset value 833,333 cycles,
+60 Hz) drives the trigger outputs of both sensors in the same cycle and
+numbers each trigger. The memory side receives every trigger index through a
+handshake and tags the next frame start of each camera with the latest index
+it has received. A pair is a left and a right frame with the same trigger
+index and the same size. The frame-start timestamps of both frames must
+follow their trigger by at most the pairing window (a register). A pair
+outside the window is still admitted, and its header flags it.
+
+The frame scheduler admits the newest complete pair when three conditions
+hold: the score pipelines of the cameras in the pair are free, top-k can start
+a frame, and the start interval (register, reset value 1,250,000 cycles,
+25.0 ms) has elapsed since the previous admission. A complete pair that is
+overwritten before it is admitted is dropped and counted. Sequence numbers
+count processed pairs from 0 after a core reset, and an aborted pair (below)
+takes none.
+
+The three frame slots per camera, their locks and the events between the
+memory side and the scheduler are specified in Frame-slot handoff. In short,
+a slot is locked at admission and stays locked through replay and the patch
+reads of the descriptor phase. The writer never chooses a locked slot. A pair
+that has been admitted always finishes from SDRAM, whatever happens to its
+cameras afterwards.
+
+Stage handoffs
+~~~~~~~~~~~~~~
+
+The stages of a pair are replay with scoring and tile lists, global top-k,
+the descriptor phase, matching and the result record. Each stage hands its
+output to the next and does not start a new pair until that handoff has been
+taken, so a slow stage holds up admission instead of corrupting a result.
+Top-k has two list buffers and works on the next frame while a finished list
+is held. A list is released when the sampler has read every entry and the
+result formatter has read the keypoints. When no buffer is free at the end of
+a frame, top-k holds its candidate input until one is released.
+
+An admitted pair whose replay or patch data completes with the error flag
+(see Resets) is aborted. Its units are stopped and cleared, its slots and
+descriptor sets are released, the set pointers and the previous frames of
+both cameras stay as they were, and no record or sequence number is produced.
+The aborted-pair counter counts it.
+
+Descriptor sets
+~~~~~~~~~~~~~~~
+
+The descriptor store holds four sets, L0, L1, R0 and R1 (set number
+{camera, slot}, with camera 1 for right). Each camera has its own slot
+pointer. The pointer flips only when that camera delivers a frame into a pair,
+and the sampler of that camera writes the set it points to. The previous frame
+of a camera is its last processed frame, whichever pair it came from, and the
+record reports that frame's sequence number. A camera with no previous frame
+(after a core reset) skips its temporal pairing.
+
+A set is busy from its first descriptor write until all of its readers are
+done:
+
+- the pairings of its own pair,
+- the next temporal pairing of its camera, which reads it as previous,
+- the result formatter's descriptor readout for its pair, when descriptor
+  output is on.
+
+A sampler waits for a free set. No write ever lands in a busy set, and the
+top-level testbench asserts this.
+
+Because the pointers are per camera, a camera that misses pairs resumes
+without waiting on a set that nothing will free. Take the right camera lost
+for pair 11 after it wrote R0 in pair 10. The table shows the two cases of
+rejoining at pair 12 (one pair missed) and at pair 13 (two pairs missed).
+The pair in parentheses is the frame that a set holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Left writes
+     - Right writes
+     - LL (A against B)
+     - RR (A against B)
+     - LR
+   * - 10
+     - L0
+     - R0
+     - L0 against L1 (9)
+     - R0 against R1 (9)
+     - L0, R0
+   * - 11, right lost
+     - L1
+     - nothing
+     - L1 against L0 (10)
+     - skipped
+     - skipped
+   * - 12, right rejoins
+     - L0
+     - R1
+     - L0 against L1 (11)
+     - R1 against R0 (10)
+     - L0, R1
+   * - 12, right still lost
+     - L0
+     - nothing
+     - L0 against L1 (11)
+     - skipped
+     - skipped
+   * - 13, right rejoins
+     - L1
+     - R1
+     - L1 against L0 (12)
+     - R1 against R0 (10)
+     - L1, R1
+
+In both cases the right camera's previous frame is pair 10, and the record
+reports sequence number 10 for it. R0 stays busy until the next RR reads it,
+whenever that comes, while R1 (pair 9) was freed by the RR of pair 10, so the
+right sampler always finds its set free. A single pointer for both cameras,
+flipping every pair, would send the right sampler of pair 12 to R0. R0 is busy
+until the RR that reads it as previous, and that is the RR of pair 12 itself,
+so the sampler would wait forever and the core would hang.
+
+The result formatter as a reader
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The formatter emits records in sequence order and reads the descriptors of a
+record from the store. The set stays busy until that readout has ended, not
+just until the pairings have ended. If the host stops reading until the result
+ring is full, the formatter stalls in the middle of, say, the descriptors of
+pair 20 (L0 and R0). Pair 21 is described into L1 and R1 and matched, and its
+record waits behind pair 20. Pair 22 is replayed, but its samplers wait for L0
+and R0. Top-k now holds the lists of pair 21 (whose keypoints the formatter has
+not read) and pair 22, so it cannot start another frame, and admission stops
+while complete pairs are dropped and counted. The slots of pair 22 stay locked
+until its descriptor phase ends. When the host reads the ring again, the
+readout of pair 20 ends, pair 22 proceeds, and records 20, 21 and 22 each
+equal the model's output for their frames. Without the readout in the busy
+condition, the samplers of pair 22 would overwrite L0 and R0 while record 20
+was still being read from them.
+
+
+Rates and schedule
+------------------
+
+Replay runs at one pixel per clock per camera, so a full frame takes
+1,024,000 cycles (20.48 ms) while the sensors deliver a pair every 16.67 ms.
+The core cannot take every pair. The start interval of 1,250,000 cycles
+(25.0 ms) is 1.5 frame periods. At least one new pair completes in every
+25 ms, so the scheduler admits a pair every 25.0 ms, which is two pairs of
+every three. That gives 40 pairs per second with 4.5 ms (18%) of slack for
+replay stalls, and 20 pairs per second are dropped and counted.
+
+The table gives the schedule from admission at 1280 × 800 with the typical
+host load of the SDRAM budget below. With the host port at its cap, the
+descriptor phase grows to 9.4 ms (K = 512) and 10.7 ms (K = 560).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - K = 512 (ms)
+     - K = 560 (ms)
+   * - Replay, score, suppression, tile lists
+     - 0 to 20.5
+     - 0 to 20.5
+   * - Global top-k (allotted)
+     - 20.5 to 21.0
+     - 20.5 to 21.0
+   * - Descriptor phase (1,024 or 1,120 patches)
+     - 21.0 to 29.6
+     - 21.0 to 30.8
+   * - LL (K · ⌈K/64⌉ · 64 cycles)
+     - 29.6 to 34.9
+     - 30.8 to 37.3
+   * - RR
+     - 34.9 to 40.1
+     - 37.3 to 43.7
+   * - LR
+     - 40.1 to 45.3
+     - 43.7 to 50.2
+   * - Next pair's descriptor phase wants the sets of this pair's previous
+       frames
+     - 46.0
+     - 46.0
+
+Matching takes 786,432 cycles (15.7 ms) at K = 512 and 967,680 cycles
+(19.4 ms) at K = 560, both within the 25 ms of a pair. The tight loop is the
+reuse of a set. The descriptor phase of pair N+1 writes the sets that were
+previous for pair N, so it needs RR of pair N to have ended. The margin is
+5.9 ms at K = 512 and 2.3 ms at K = 560 (5.1 and 1.4 ms with the host port at
+its cap). The busy flags, not this margin, keep the results exact, and a stage
+that overruns only delays admission. The array is free again 5.6 ms before the
+next pair's matching at K = 560.
+
+
+SDRAM
+-----
+
+Address map
+~~~~~~~~~~~
+
+The assumed part is a 256 Mbit SDR SDRAM organized as 8M × 32, with 4 banks of
+4,096 rows of 512 columns, CL3 at 133.33 MHz. A row holds 2 KB. A linear byte
+address A (25 bits) is the concatenation {row[11:0], bank[1:0], column[8:0],
+byte[1:0]}, so consecutive 2 KB blocks fall in consecutive banks.
+
+Frames are stored as tiles of 64 pixels by 32 lines, one tile per row. Pixel
+(x, y) of camera c (0 left, 1 right) in slot s (0 to 2) is at::
+
+    tx = x >> 6          ty = y >> 5
+    bank   = ((tx + c) & 1) + 2 * (ty & 1)
+    row    = 256 * (3c + s) + 16 * (ty >> 1) + (tx >> 1)
+    column = 16 * (y & 31) + ((x & 63) >> 2)
+    byte   = x & 3
+
+A full frame is 20 × 25 tiles (1,000 KB). The row field of a slot never
+exceeds 256·(3c + s) + 201. A patch touches at most four tiles, whose banks
+differ in both bits, so it opens at most one row per bank. A line write
+alternates between two banks, and the left and right streams, which run in
+step, are always in different banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Rows (every bank)
+     - Byte addresses
+     - Size
+   * - Frame slots, slot index 3c + s
+     - 0 to 1,535
+     - 0x000_0000 to 0x0BF_FFFF
+     - 12 MB (6 MB used)
+   * - Result ring (reset values of base and size)
+     - 1,536 to 2,559
+     - 0x0C0_0000 to 0x13F_FFFF
+     - 8 MB
+   * - Host scratch
+     - 2,560 to 4,095
+     - 0x140_0000 to 0x1FF_FFFF
+     - 12 MB
+
+The host may read any address, which lets it fetch stored frames. A host write
+below 0x0C0_0000 is refused with the error flag. The ring base and size
+registers must place the ring at or above 0x0C0_0000.
+
+Bus-cycle budget
+~~~~~~~~~~~~~~~~
+
+The budget is counted in command-bus cycles at 133.33 MHz. Byte rates
+understate the load because row misses, CAS latency and turnarounds take
+cycles that carry no data. The timing figures below are assumed for the part
+and must be checked against its data sheet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Cycles (assumed)
+   * - CL
+     - 3
+   * - tRCD, tRP
+     - 3, 3
+   * - tRAS, tRC
+     - 6, 9
+   * - tWR, tRRD
+     - 2, 2
+   * - tRFC
+     - 10
+   * - Refresh interval (4,096 per 64 ms)
+     - 2,083, issued every 2,048
+
+The controller runs with burst length 1, so every word costs one column
+command, and it closes each row with auto-precharge on the last column
+command of a visit. It looks one visit ahead and issues the next activate
+while the current visit is still transferring. When the next visit is in
+another bank, its tRCD and the precharge of the previous row are hidden and
+the visit costs one activate cycle on top of its words. We count these
+costs:
+
+- A capture visit is one 16-word tile line. The writer sends up to four
+  visits of one camera back to back (64 words), and one read-to-write
+  turnaround of CL + 1 = 4 cycles is charged to each group, so a capture
+  visit costs 16 + 1 + 1 = 18 cycles.
+- A replay visit is one tile line of 16 reads plus an activate, 17 cycles.
+  Reads need no turnaround after writes on the command bus.
+- A patch is 32 lines of at most 9 words in at most four visits. We budget
+  288 reads, 4 activates, one bank conflict (8 cycles) and up to 3 cycles of
+  activate latency on each visit too short to hide it, 312 cycles.
+- A host or result visit is 64 words, an activate and a turnaround, 69 cycles.
+  A record with descriptors is at most about 99 KB at K = 560 (its format is
+  in Lapwing interface). It is written once and read once, so we budget
+  8 MB/s for both directions.
+- A refresh blocks the bus for 16 cycles (precharge all, tRP, refresh, tRFC).
+
+The sensor timing is assumed as 1,480 pixel clocks per line and 836 lines per
+frame at 74.25 MHz (60.01 Hz), which puts 128.4 MB/s of capture into every
+1 ms window of active lines against an average of 122.9 MB/s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Load
+     - Average, K = 512
+     - Average, K = 560
+     - Worst 1 ms window
+   * - Capture, left and right
+     - 1.92 M visits/s (2.01 M in active lines)
+     - 34.56 M (25.9%)
+     - 34.56 M (25.9%)
+     - 27.1%
+   * - Replay, left and right
+     - 1.28 M visits/s (1.56 M while replaying)
+     - 21.76 M (16.3%)
+     - 21.76 M (16.3%)
+     - 19.9%
+   * - Host and result
+     - 8 MB/s
+     - 2.16 M (1.6%)
+     - 2.16 M (1.6%)
+     - 1.6%, cap 3.1%
+   * - Patch
+     - 40,960 or 44,800 patches/s
+     - 12.78 M (9.6%)
+     - 13.98 M (10.5%)
+     - up to the window limit, 18.6%
+   * - Refresh
+     - 65,104/s
+     - 1.04 M (0.8%)
+     - 1.04 M (0.8%)
+     - 0.8%
+   * - Total
+     -
+     - 72.30 M (54.2%)
+     - 73.50 M (55.1%)
+     - at most 69.4%
+
+Without bank overlap, every visit would show tRP + tRCD + tWR as 8 dead cycles
+and the same traffic would average 72.4% (K = 512) and 73.4% (K = 560). The
+overlap removes those cycles, and the camera term in the bank number is what
+lets the two capture streams and the two replay streams overlap each other.
+
+Capture, replay and refresh are served by priority, in that order. The host
+port comes next but takes at most 32 cycles of each 1,024-cycle window. The
+patch port is served last, and a patch visit starts only if the busy cycles of
+the current 1,024-cycle window, including that visit, stay within 696. Inside an active line the priority ports average 573 cycles per window
+(capture 321, replay 204, a refresh 16, host 32), so the limit holds back only
+the patch port. A 1 ms window spans 130 full limiter
+windows and two partial ones, which bounds its total at
+(130 · 696 + 2 · 1,024) / 133,333 = 69.4%. The full-length runs measure
+the real figure in every 1 ms window. The patch port gets 18.6% while
+replay runs and 38.5% between replays, and that sets the descriptor phase of
+the schedule above.
+
+The capture FIFO (512 words) waits at most for one patch visit, a refresh, a
+group of the other camera and a replay visit, 398 cycles (3.0 µs). That is 55
+words at 74.25 MHz on top of the 64-word group threshold.
+
+
+Camera loss and rejoin
+----------------------
+
+Each capture front end toggles a monitor signal every 16 pixel clocks. The
+core counts core cycles since the last toggle edge it has seen through its
+synchronizer, and a camera is lost after 64 cycles (1.28 µs) without one. At
+74.25 MHz an edge arrives every 215 ns. Any pixel clock above 13 MHz keeps the
+edges inside the limit, so only a stopped or very slow clock is taken as a
+loss.
+
+When a camera is lost, its front end is held in reset, its FIFO is flushed and
+the slot it was writing is discarded. The toggle generator is not held,
+because otherwise a returning clock could never be seen. A pair admitted
+before the loss finishes from SDRAM. Later admissions are single-camera
+pairs, in which the lost camera is marked absent and its temporal pairing and
+LR are skipped. The other camera goes on unchanged.
+
+The camera is present again after four toggle edges, each within 64 core
+cycles of the last. The hold then releases, capture waits for the next frame
+start, and the first complete frame of the expected size rejoins the camera.
+If the clock returns just after a frame start, that frame is discarded and
+the next one completes at most 16.67 + 15.95 ms later with the assumed sensor
+timing, so the camera rejoins within two frame periods. We assume that the
+sensor keeps its configuration across the loss or that the host restores it,
+and the two-frame bound runs from the moment the sensor delivers frames of the
+expected size again.
+
+
+Timestamps
+----------
+
+A free-running 32-bit counter on the core clock (20 ns) is latched at every
+edge of the inertial-sync input and at every frame start of each camera. A
+frame timestamp is reported as the index of the latest sync edge and the
+cycles since that edge. Each record also carries the number of cycles between
+the last two sync edges, so the host can rescale the cycles since sync into
+sync periods and cancel the oscillator tolerance (assumed ±50 ppm). Without
+rescaling, 50 ppm over the 20 ms of a 50 Hz sync is 1.0 µs on its own and
+1.11 µs with the synchronizers, so the host must rescale.
+
+We assume the slowest sync rate is 10 Hz (100 ms). Inertial sensors commonly give their sync pulse far more often, and the
+budget below holds up to that interval. The timestamp is marked stale when fewer than two
+sync edges have been seen since the core reset, when the cycles since sync
+exceed twice the cycles between the last two edges, or when that interval
+exceeds 5,050,000 cycles (101 ms).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Error source
+     - Bound
+   * - Synchronizers and edge detection of sync and frame start (2 to 3 core
+       cycles, plus 3 pixel clocks for frame start)
+     - 100 ns
+   * - Counter quantization
+     - 20 ns
+   * - Rescaling, ±2 cycles on the interval applied to up to two intervals
+     - 80 ns
+   * - Oscillator drift between the measured interval and the frame, assumed
+       at most 1 ppm over 202 ms
+     - 202 ns
+   * - Total
+     - 402 ns, against 1 µs
+
+The sensor's delay from trigger or exposure to frame start is fixed for a
+sensor mode, and the host corrects it.
+
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released
+synchronously in its own clock. The shell holds every reset for at least 16
+cycles of its clock. The sources are PLL lock and the board reset, which reset
+every domain, and one soft-reset bit per domain. These rules hold for every
+domain:
+
+- While a domain is in reset, every port into its logic shows not ready and
+  every output from it shows no valid. No port accepts a transfer while the
+  logic behind it is in reset.
+- Every crossing between two domains flushes both of its sides while either
+  side is in reset. Data in the crossing is lost.
+- A request toward a domain in reset, or outstanding when it enters reset,
+  completes with the error flag, so no requester waits for a domain in reset.
+- A transfer offered in the first cycle after a reset ends is either accepted
+  and completed normally or held off by ready. It is never accepted and lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain reset alone
+     - What it clears
+     - What the other domains see
+   * - Core (``clk_core``)
+     - Every core unit, the register block (registers return to their reset
+       values), the timestamp counter and sync latch, the frame timer, and
+       trace capture. Afterwards neither camera has a previous frame,
+       sequence numbers restart at 0 and timestamps are stale until two sync
+       edges.
+     - Memory side: the core's replay and patch requests are flushed and the
+       slots it held are released (Frame-slot handoff). The triggers stop, so
+       no new frame starts. A record that was cut short is never published,
+       because the ring write pointer moves only at the end of a record.
+       Host: register and trace accesses complete with the error flag.
+   * - Memory (``clk_mem``)
+     - SDRAM controller (it re-runs the SDRAM initialization), arbiter,
+       replay and patch engines, capture writers, slot table, result DMA with
+       the ring pointers, and the memory side of the host port. SDRAM
+       contents are not relied on, so every slot and the ring are empty
+       afterwards.
+     - Pixel: the capture FIFOs are flushed and each frame in progress is
+       discarded and counted. Core: replay and patch requests complete with
+       the error flag and the pair in progress is aborted. Result words not
+       yet in SDRAM are lost, and the formatter drops the rest of that record
+       and counts it. Host: SDRAM and ring accesses complete with the error
+       flag.
+   * - Memory read capture (``clk_mem_rd``)
+     - The read-data capture registers.
+     - The controller issues no read while the capture path is in reset.
+       Reads already issued complete with the error flag, with the same
+       consequences as for a memory reset (an aborted pair, an error response
+       to the host). Writes and refresh continue.
+   * - Pixel, left or right (``clk_pix_l``, ``clk_pix_r``)
+     - That camera's front end, including its monitor toggle.
+     - Memory side: the FIFO is flushed and the frame in progress is
+       discarded and counted. Core: the toggles pause for at most 32 pixel
+       clocks, which stays under the loss limit for pixel clocks above
+       27 MHz. At slower clocks the camera may be reported lost and then
+       rejoins as above. The other camera is not affected.
+   * - USB (``clk_usb``)
+     - Link layer, packet parser, response builder, the USB side of the
+       register-bus master and the trace readout path.
+     - Core: a register access already handed over completes and its
+       response is discarded. Memory side: host requests not yet issued are
+       dropped, and a write burst is issued whole or not at all. The result
+       DMA keeps writing the ring. Host: a packet in transit is lost.
+
+The top-level testbench applies each reset alone in mid-traffic and offers a
+transfer in the first cycle after it ends.
+
+
+Clock-domain rules
+------------------
+
+Divided clock and phase
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The register block runs on the core clock divided by two through
+``lw_clock_divider``. Its ``phase`` output is high in the fast cycle that ends
+with a rising edge of the divided clock, and it pulses identically in the ASIC
+and FPGA mappings. Boundary logic between the full-rate core and the register
+block uses ``phase`` and never ``clk_en``. A request from the full-rate side
+is held until a cycle with ``phase`` high, and the full-rate side acts on an
+output of the register block only in such a cycle, so each event is taken
+exactly once.
+
+The clock enable differs between the mappings. In the FPGA it equals
+``phase``, but in the ASIC it is tied high because the flops see the divided
+clock itself. Suppose the dropped-pair pulse of the frame scheduler (one fast
+cycle) were held for the counter only until ``clk_en``. The FPGA would count
+every drop, while the ASIC would lose every pulse that falls in a cycle with
+``phase`` low, about half of them. The prototype would hide the fault.
+
+Gray-coded pointers
+~~~~~~~~~~~~~~~~~~~
+
+Every asynchronous FIFO passes its pointers in Gray code through two-flop
+synchronizers. The routed delay of each pointer bit, from its launching flop
+to the first synchronizer flop, must be less than one period of the launching
+(source) clock. A bound of one destination period is not enough. nextpnr does
+not honour false paths, so the crossing check reads these delays from the
+routed timing report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launching clock
+     - Pointers
+     - Bound
+   * - ``clk_mem`` (133.33 MHz)
+     - capture FIFO read pointers, replay, patch and result-side FIFO
+       pointers written in the memory domain, host port FIFOs
+     - 7.5 ns
+   * - ``clk_pix_l``, ``clk_pix_r`` (up to 74.25 MHz)
+     - capture FIFO write pointers
+     - 13.4 ns
+   * - ``clk_usb`` (60 MHz)
+     - command, response and host-port FIFO pointers written at 60 MHz
+     - 16.6 ns
+   * - ``clk_core`` (50 MHz)
+     - replay and patch request, result and trace FIFO pointers written in
+       the core
+     - 20 ns
+
+For example, the patch FIFO is written at 133 MHz and read at 50 MHz. Its
+write pointer steps 7, 8, 9 at 7.5 ns intervals, which in Gray code is 0100,
+1100, 1101. Bit 3 changes at 0 ns and bit 0 at 7.5 ns. If bit 3 took 12 ns to
+arrive and bit 0 took 1 ns, the skew would be well under the 20 ns read
+period. Yet a read edge at 10 ns would see bit 3 old and bit 0 new, 0101,
+which is 6. The pointer appears to step back from 7 to 6, a value it never
+held, and a reader that checks the fill level before a burst would compute
+6 − 7 and read entries that were never written. With every bit under 7.5 ns,
+at most one bit is in flight at any edge and the reader sees either the old
+or the new value.
