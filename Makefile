@@ -30,4 +30,9 @@ lint-cells:
 	@for cell in $(CELLS_FPGA); do $(VERILATOR_LINT) $$cell || exit 1; done
 	@echo "lint-cells: clean"
 
-ci: lint cmodel-test unit top-short synth pack
+ci: lint pins cmodel-test unit top-short synth pack
+
+.PHONY: pins
+pins:
+	python3 scripts/gen_lpf.py --check
+	python3 scripts/check_pins.py

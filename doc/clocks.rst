@@ -1,0 +1,338 @@
+Clock and reset plan
+====================
+
+Lapwing has seven clocks. One PLL turns the 25 MHz board oscillator into the
+core clock and two memory clocks, and the two sensors and the USB FIFO bridge
+bring their own clocks in on dedicated clock pins. The core's clock gates and
+its divide-by-two register clock are clock enables in the FPGA, so the whole
+core is one timed domain at 50 MHz.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Logic
+   * - ``clk_osc``
+     - pin ``osc_clk`` (C25, ``URC_GPLL0T_IN``)
+     - 25 MHz
+     - PLL reference only
+   * - ``clk_core``
+     - PLL ``CLKOP``
+     - 50 MHz
+     - ``lw_core``, core halves of the crossings, trace capture
+   * - ``clk_mem``
+     - PLL ``CLKOS``
+     - 133.33 MHz
+     - SDRAM controller and arbiter, capture writers, replay and patch
+       engines, result DMA, memory halves of the crossings
+   * - ``clk_mem_rd``
+     - PLL ``CLKOS2``, 240° after ``clk_mem``
+     - 133.33 MHz
+     - SDRAM read-data capture registers only
+   * - ``clk_pix_l``
+     - pin ``cam_l_pclk`` (N6, ``PCLKT7_0``)
+     - up to 74.25 MHz
+     - left capture front end
+   * - ``clk_pix_r``
+     - pin ``cam_r_pclk`` (H2, ``PCLKT6_0``)
+     - up to 74.25 MHz
+     - right capture front end
+   * - ``clk_usb``
+     - pin ``usb_clkout`` (D13, ``PCLKT1_0``)
+     - 60 MHz
+     - host link layer, packet parser, link registers
+
+The register block of the core runs on ``clk_core`` divided by two through
+``lw_clock_divider``. In the FPGA that is a clock enable on ``clk_core`` and
+the register paths are timed as single-cycle 50 MHz paths, which is
+conservative. The clock gates in front of the score pipelines, the samplers
+and the similarity array map to clock enables in the same way.
+
+PLL settings
+~~~~~~~~~~~~
+
+The EHXPLLL at the upper-right corner (``EHXPLL_UR``) is fed from the
+oscillator pin next to it. With feedback from ``CLKOP`` the VCO runs at
+``25 MHz / CLKI_DIV × CLKFB_DIV × CLKOP_DIV``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Result
+   * - ``CLKI_DIV``
+     - 1
+     - phase detector at 25 MHz (allowed 3.125 to 400 MHz)
+   * - ``CLKFB_DIV``, ``FEEDBK_PATH``
+     - 2, ``CLKOP``
+     - VCO = 25 × 2 × 16 = 800 MHz (allowed 400 to 800 MHz)
+   * - ``CLKOP_DIV``, ``CLKOP_CPHASE``, ``CLKOP_FPHASE``
+     - 16, 15, 0
+     - ``clk_core`` 50 MHz
+   * - ``CLKOS_DIV``, ``CLKOS_CPHASE``, ``CLKOS_FPHASE``
+     - 6, 5, 0
+     - ``clk_mem`` 133.333 MHz
+   * - ``CLKOS2_DIV``, ``CLKOS2_CPHASE``, ``CLKOS2_FPHASE``
+     - 6, 9, 0
+     - ``clk_mem_rd`` 133.333 MHz, 240° after ``clk_mem``
+   * - ``CLKOS3_ENABLE``
+     - ``DISABLED``
+     -
+   * - ``PLLRST_ENA``, ``STDBY_ENABLE``, ``DPHASE_SOURCE``
+     - ``DISABLED``
+     - static settings, no PLL reset
+
+A divider's zero phase is ``CPHASE = DIV − 1``. Each further ``CPHASE`` step
+delays that output by one VCO period (1.25 ns, 60° of 133.33 MHz), and each
+``FPHASE`` step by an eighth of it (156 ps, 7.5°). ``CLKOS2`` is four steps
+behind ``CLKOS``, 5.0 ns. Both 50 MHz and 133.33 MHz divide a VCO of 400 or
+800 MHz. We take 800 MHz because its phase step is half as coarse.
+
+Read-capture phase
+~~~~~~~~~~~~~~~~~~
+
+The SDRAM drives read data from its own clock edge, which lags ``clk_mem`` by
+the output path of ``sdram_clk``. We put the capture edge in the middle of the
+window in which the data is valid at the FPGA pad. Every figure below is
+assumed, and the release must check them against the data sheet of the part
+and the board.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Assumed
+   * - ``clk_mem`` edge to the ``sdram_clk`` pad, through the output DDR cell
+     - 3.0 to 4.5 ns
+   * - Board trace, each way
+     - 0.3 to 0.6 ns
+   * - SDRAM access time tAC at CL3, and output hold tOH
+     - 5.4 ns maximum, 2.7 ns minimum
+   * - Pad-to-register data delay minus clock insertion at the input register
+     - −0.5 to +0.5 ns
+
+Counted from the ``clk_mem`` edge that launches SDRAM clock edge k, the data
+of edge k is valid at the pad from 4.5 + 0.6 + 5.4 + 0.6 = 11.1 ns. It stays
+until edge k + 1 plus tOH, at 7.5 + 3.0 + 0.3 + 2.7 + 0.3 = 13.8 ns. After the
+±0.5 ns of the input path the capture edge must fall between 11.6 and 13.3 ns.
+Its centre, 12.45 ns, is 4.95 ns after the next ``clk_mem`` edge (238°). We use
+240°, which puts the edge at 12.5 ns with 0.9 ns of margin before and 0.8 ns
+after.
+
+The captured word is then taken into ``clk_mem`` at the next ``clk_mem``
+edge, 2.5 ns later. That retiming path must have a routed delay, clock to
+output plus routing to the setup point, under 2.2 ns. The remaining 0.3 ns is
+for the skew between the two global clocks of one PLL (assumed). The retiming
+flops must be placed next to the I/O cells of ``sdram_dq``.
+
+Resets
+------
+
+Every domain has its own active-low reset. Each is asserted asynchronously and
+released through a synchronizer in its own clock, which also holds it for 16
+cycles of that clock after the last source has gone away. A domain whose clock
+has stopped therefore stays in reset until the clock returns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Sources
+     - Clock of release
+     - What it clears
+   * - ``rst_core_n``
+     - PLL not locked, ``board_reset_n``, ``CONTROL`` core bit
+     - ``clk_core``
+     - ``lw_core``, trace capture, core halves of the crossings
+   * - ``rst_mem_n``
+     - PLL not locked, ``board_reset_n``, ``CONTROL`` mem bit
+     - ``clk_mem``
+     - SDRAM controller (it re-runs initialization), arbiter, capture
+       writers, slot table, replay and patch engines, result DMA and the ring
+       registers, memory halves of the crossings
+   * - ``rst_mem_rd_n``
+     - PLL not locked, ``board_reset_n``, ``CONTROL`` read-capture bit
+     - ``clk_mem_rd``
+     - SDRAM read-data capture registers
+   * - ``rst_pix_l_n``
+     - PLL not locked, ``board_reset_n``, ``CONTROL`` left pixel bit
+     - ``clk_pix_l``
+     - the left front end, monitor toggle included
+   * - ``hold_pix_l_n``
+     - ``rst_pix_l_n``, ``camera_lost[0]``
+     - ``clk_pix_l``
+     - the left front end except its monitor toggle
+   * - ``rst_pix_r_n``, ``hold_pix_r_n``
+     - as left, with ``camera_lost[1]``
+     - ``clk_pix_r``
+     - the right front end, as left
+   * - ``rst_usb_n``
+     - PLL not locked, ``board_reset_n``, ``CONTROL`` USB bit
+     - ``clk_usb``
+     - link layer, parser, link registers, USB halves of the crossings
+
+The PLL lock input and ``board_reset_n`` are asynchronous and enter each
+reset synchronizer directly. A soft-reset bit of ``CONTROL`` leaves the core
+as a one-cycle ``soft_reset_request`` pulse. The shell stretches it to 16
+``clk_core`` cycles in logic that only the PLL lock and ``board_reset_n``
+clear, so the core reset bit also resets the core cleanly, and then uses it as
+an asynchronous source of the target reset. The monitor toggle of a camera is
+outside the loss hold because the core would otherwise never see a returning
+clock.
+
+While either side of a crossing is in reset, the crossing flushes both sides
+and shows not ready on both. Each half learns that its partner is in reset
+through a two-flop synchronizer of the partner's reset, and the core gets the
+same levels on ``domain_in_reset``. What each domain's reset means to the
+others is specified in the specification's reset section.
+
+Clock crossings
+---------------
+
+nextpnr does not honour false paths. It reports every path between two clocks
+as a cross-domain path without a constraint. Every crossing is therefore listed here
+with a bound on its routed delay, and the crossing check reads those delays
+from the routed timing report. A Gray-coded pointer bit must arrive within one
+period of its launching clock, because only then is at most one bit in flight
+at any destination edge. A single-bit level or toggle must arrive within one
+period of its destination clock, which keeps the synchronizer latency that the
+timestamp budget counts. A bus that crosses with a handshake must settle
+within one destination period, since it is held from before the request
+toggle is launched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Mechanism
+     - Bound
+   * - ``clk_pix_l``, ``clk_pix_r``
+     - ``clk_mem``
+     - capture words
+     - 512-word asynchronous FIFO, write pointer in Gray code
+     - 13.4 ns (write pointer)
+   * - ``clk_mem``
+     - ``clk_pix_l``, ``clk_pix_r``
+     - capture FIFO read pointer
+     - Gray code
+     - 7.5 ns
+   * - ``clk_pix_l``, ``clk_pix_r``
+     - ``clk_mem``
+     - frame start, line and frame end events
+     - toggle synchronizers
+     - 7.5 ns
+   * - ``clk_pix_l``, ``clk_pix_r``
+     - ``clk_core``
+     - ``frame_start``, ``monitor_toggle``
+     - toggle synchronizer, two-flop level synchronizer
+     - 20 ns
+   * - ``clk_core``
+     - ``clk_mem``
+     - ``trigger_index``, frame size
+     - bus with request toggle and acknowledge
+     - 7.5 ns (bus and toggle), 20 ns (acknowledge)
+   * - ``clk_core``
+     - ``clk_mem``
+     - slot requests, replay and patch requests, result words
+     - asynchronous FIFOs
+     - 20 ns (write pointers), 7.5 ns (read pointers)
+   * - ``clk_mem``
+     - ``clk_core``
+     - frame events, slot responses, replay data, patch data
+     - asynchronous FIFOs, one per camera for replay and patch data
+     - 7.5 ns (write pointers), 20 ns (read pointers)
+   * - ``clk_usb``
+     - ``clk_core``
+     - register and trace commands
+     - asynchronous FIFO
+     - 16.6 ns (write pointer), 20 ns (read pointer)
+   * - ``clk_core``
+     - ``clk_usb``
+     - register responses, trace data
+     - asynchronous FIFOs
+     - 20 ns (write pointers), 16.6 ns (read pointers)
+   * - ``clk_usb``
+     - ``clk_mem``
+     - host SDRAM and ring commands and write data
+     - asynchronous FIFOs
+     - 16.6 ns (write pointers), 7.5 ns (read pointers)
+   * - ``clk_mem``
+     - ``clk_usb``
+     - host read data, ring words, responses
+     - asynchronous FIFOs
+     - 7.5 ns (write pointers), 16.6 ns (read pointers)
+   * - ``clk_mem_rd``
+     - ``clk_mem``
+     - read data
+     - same frequency, fixed 240° phase, retimed at the next ``clk_mem`` edge
+     - 2.2 ns
+   * - asynchronous
+     - ``clk_core``
+     - ``imu_sync``
+     - ``lw_sync_cell`` inside the core
+     - none, the pin is asynchronous
+   * - asynchronous
+     - ``clk_usb``
+     - sensor ``scl`` and ``sda`` levels
+     - ``lw_sync_cell``
+     - none
+   * - every domain
+     - every partner domain
+     - reset-active levels, ``domain_in_reset``
+     - ``lw_sync_cell``
+     - one destination period
+   * - ``clk_core``
+     - pixel, memory and USB resets
+     - stretched soft-reset requests, ``camera_lost``
+     - asynchronous assertion, release through the target's synchronizer
+     - none on assertion
+
+Where a FIFO keeps its data in an EBR, the data path between the two ports is
+inside the block RAM and only the pointers cross in the fabric. A FIFO in
+distributed RAM has its write-to-read data paths bounded like its write
+pointer.
+
+Constraints
+-----------
+
+``constraints/lapwing.lpf`` constrains the four clock pins with
+``FREQUENCY PORT`` and the three PLL outputs with ``FREQUENCY NET``. The pixel
+clocks are constrained at their maximum. The memory clocks are written as
+133.334 MHz, just above the real 133.333 MHz, to keep rounding from loosening
+the period. The nets ``clk_core``, ``clk_mem`` and ``clk_mem_rd`` must keep
+these names in ``lapwing_top``, because nextpnr ignores a constraint on a net
+that does not exist, with only a warning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - Period
+   * - ``FREQUENCY PORT "osc_clk" 25 MHz``
+     - 40.0 ns
+   * - ``FREQUENCY PORT "cam_l_pclk" 74.25 MHz``, same for ``cam_r_pclk``
+     - 13.47 ns
+   * - ``FREQUENCY PORT "usb_clkout" 60 MHz``
+     - 16.67 ns
+   * - ``FREQUENCY NET "clk_core" 50 MHz``
+     - 20.0 ns
+   * - ``FREQUENCY NET "clk_mem" 133.334 MHz``, same for ``clk_mem_rd``
+     - 7.5 ns
+
+nextpnr would derive the PLL output constraints from the input constraint and
+the divider settings, but it derives none for a net that already has an
+explicit one. It acts only on ``FREQUENCY``, ``LOCATE``, ``IOBUF`` and
+``SYSCONFIG`` and skips other LPF commands without a message. The LPF holds
+no input or output delay constraint. The external interfaces are budgeted by
+hand instead. ``scripts/check_pins.py`` places a stub with every pin through
+nextpnr and fails on any warning, which catches a constraint on a missing net.
+Its comparison of the pin table with the ports of ``lapwing_top`` catches a
+misspelt port.
