@@ -1,0 +1,320 @@
+SDRAM controller, arbiter, replay and patch engines
+===================================================
+
+The memory side runs on ``clk_mem`` (133.33 MHz) and is wrapped in
+``lws_sdram``. Five ports share the one SDRAM through ``lws_sdram_arbiter``,
+which hands commands to ``lws_sdram_ctrl``. The replay port belongs to
+``lws_replay_engine`` and the patch port to ``lws_patch_engine``, and both
+turn core requests into memory commands and return per-camera streams toward
+the crossings. Capture left, capture right and host/result DMA are brought
+out as ports for the capture writers and the host bridge. Frame addresses
+come from ``lws_tile_map``, which is the specification's tile formula and
+nothing else.
+
+All timing figures of the part are the specification's assumed values (CL3,
+tRCD 3, tRP 3, tRAS 6, tRC 9, tWR 2, tRRD 2, tMRD 2, tRFC 10 cycles) and are
+parameters of the controller and of the SDRAM model.
+
+Memory ports
+------------
+
+Every port follows Lapwing interface, Memory ports. Port numbers are used
+in the arbiter and in ``grant_strobe``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Port
+     - Priority
+     - Limit
+   * - 0, 1
+     - capture left, capture right
+     - first, left before right
+     - none
+   * - 2
+     - replay
+     - after capture
+     - none
+   * - (refresh)
+     - controller
+     - after replay
+     - see Refresh
+   * - 3
+     - host and result DMA
+     - after refresh
+     - 32-cycle credit per 1,024-cycle window
+   * - 4
+     - patch
+     - last, except a continuing visit
+     - 696 busy cycles per 1,024-cycle window
+
+A command is taken in the cycle where ``cmd_valid`` and ``cmd_ready`` are
+high, and ``cmd_ready`` is a combinational function of ``cmd_valid`` and of
+registered state. Write data is pulled with ``write_ready`` in the cycle
+before the WRITE leaves the controller, and ``write_valid`` must already be
+high then. ``write_done`` comes one cycle after the last WRITE leaves the
+controller. Reads return with no back-pressure, in command order per port.
+
+Two things were added to the protocol. The patch port carries
+``patch_visit_words`` (9 bits), the number of words of the visit that the
+command belongs to, which the window limit needs. The replay request carries
+``replay_req_width`` and ``replay_req_height`` (5 bits each, in 64 and 32
+pixel units), the size stored with the slot, which the slot table supplies.
+
+The ports of ``lws_sdram`` are these groups, all on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Signals
+     - Notes
+   * - Reset
+     - ``rst_n``, ``capture_rst_n``
+     - ``rst_mem_n`` and ``rst_mem_rd_n``, the latter synchronized inside
+   * - Capture
+     - ``capture_cmd_*``, ``capture_write_*``, ``capture_read_*``
+     - memory port protocol, index 0 left and 1 right, read data shared
+   * - Host
+     - ``host_cmd_*``, ``host_write_*``, ``host_read_*``
+     - memory port protocol
+   * - Replay
+     - ``replay_req_valid``, ``_ready``, ``_camera``, ``_slot``, ``_width``,
+       ``_height``; ``replay_valid``, ``_ready``, ``_data``, ``_last``,
+       ``_error`` [1:0]
+     - one request port, one stream per camera
+   * - Patch
+     - ``patch_req_valid``, ``_ready``, ``_camera``, ``_slot``, ``_x0``,
+       ``_y0``; ``patch_valid``, ``_ready``, ``_data``, ``_last``,
+       ``_error`` [1:0]
+     - one request port, one stream per camera
+   * - Status
+     - ``sdram_ready``, ``refresh_strobe``, ``grant_strobe`` [4:0],
+       ``window_strobe``, ``window_total`` [10:0]
+     - for counters and the full-length bus-use measurement
+   * - Pads
+     - ``sdram_cke``, ``_cs_n``, ``_ras_n``, ``_cas_n``, ``_we_n``, ``_ba``,
+       ``_a``, ``_dqm``, ``_dq_out``, ``_dq_oe``; ``read_capture_data``
+     - registered outputs, to be registered again in the I/O cells
+
+Controller
+----------
+
+Commands pass three registers before the SDRAM: the arbiter's output
+register and a two-entry queue in the controller (head and next). The head
+is transferred with one column command per word (burst length 1). The next
+command is activated while the head is still transferring when it is in
+another bank, so its tRCD is hidden and a visit costs its words plus one
+activate cycle. The last column of a command carries auto-precharge unless
+the next command in the queue is in the same row, in which case the row
+stays open and the next command needs no activate. A patch visit keeps its
+row open this way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Cycles on the controller outputs
+   * - Activate to first column of that bank
+     - 3 (tRCD)
+   * - Activate to the closing column of that bank
+     - at least 5, so auto-precharge starts after tRAS
+   * - Closing column to the next activate of that bank
+     - at least 5 (tWR + tRP, also used after reads), and 9 after the activate (tRC)
+   * - Activate to activate, any banks
+     - 2 (tRRD)
+   * - READ to WRITE
+     - 5, that is four idle cycles, so the SDRAM has released DQ a cycle
+       before the FPGA drives it
+   * - Refresh to the next activate or refresh
+     - 10 (tRFC)
+
+Counted on the controller outputs, an accepted command reaches the head of
+an empty queue three cycles later and its ACTIVATE goes out in the fourth.
+The top level adds its I/O register, so every command reaches the pads one
+cycle after it leaves the controller.
+
+A visit of n words costs n + 1 command cycles when it goes to another bank
+than the one before. Back to back in the same bank it costs about n + 9,
+since the next row waits for the precharge and tRCD. A write after a read
+adds up to four idle cycles.
+
+Read path
+~~~~~~~~~
+
+The top level captures DQ on ``clk_mem_rd`` in the I/O cells and feeds the
+capture register to ``read_capture_data``. The controller retimes it into
+``clk_mem`` in its first register, which the floorplan must place next to
+the DQ pads. With a READ on the controller outputs in cycle c, the pads show
+it in c + 1, the SDRAM samples it at the edge of c + 2 and drives the word
+three edges later, ``clk_mem_rd`` captures it 5 ns after the following edge
+and the retiming register holds it in cycle c + 7 (``READ_LATENCY``, a
+parameter, so the top level can correct it if its clocking differs). Three
+more registers follow, and the port sees ``read_valid`` in cycle c + 11.
+Every read word travels with a tag (port, last, error), so phantom words,
+described below, keep their order with real ones.
+
+Refresh
+~~~~~~~
+
+The refresh timer counts from the last REFRESH. At 1,856 cycles the refresh
+is due, and the arbiter stops granting the host and patch ports. At 1,920
+cycles it is urgent, and no port is granted until it has gone out. The
+REFRESH itself waits for an empty queue and for every bank to be idle (all
+rows are closed by auto-precharge, so no PRECHARGE ALL is needed). The
+longest wait after the urgent point is about 110 cycles (a 64-word host
+visit, two capture visits and the bank timing), so the interval stays below
+the 2,083 cycles of 4,096 refreshes in 64 ms. We chose this over the
+specification's "issued every 2,048" because a 2,048-cycle period plus that
+wait would break the 2,083-cycle interval that the SDRAM model checks. The
+refresh share grows from 0.78% to about 0.82% of the bus.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After ``rst_n`` the controller holds CKE low for a cycle and then issues
+NOPs for 13,334 cycles (100 µs, assumed), then PRECHARGE ALL, two REFRESH
+commands tRFC apart, and LOAD MODE REGISTER with 0x030 (CL3, burst length 1,
+sequential). Ports are not ready until 2 cycles after the mode register set,
+about 13,380 cycles after reset. A memory reset repeats the whole sequence.
+
+Arbiter
+-------
+
+A 1,024-cycle window counter runs free. Busy cycles are cycles in which the
+controller has a command queued or a refresh in progress, and they are
+counted per window (``window_total`` at ``window_strobe``).
+
+The host port spends a credit of its words plus 5 per command. The credit
+gains 32 at each window end, up to 32, and a command may start while it is
+positive, so the host averages at most 32 cycles a window (3.1%).
+
+A patch command starts a visit unless it continues the row of the patch
+command granted just before it, with nothing in between. A visit starts only
+if the busy cycles of the window so far plus ``patch_visit_words`` + 4 stay
+within 696. A continuing command is granted ahead of every other port, so a
+visit is not split. The patch admission flags are registered from the port
+inputs, so a patch command waits one cycle before it can be granted.
+
+Host writes below word address 0x30_0000 (byte address 0x0C0_0000) are
+refused. Reads taken while the read-capture domain is in reset
+(``capture_in_reset``, a two-flop synchronizer of ``capture_rst_n``) never
+reach the SDRAM. Both run through the controller as phantom commands, which
+move their words one per cycle without SDRAM commands and complete with the
+error flag (``write_error`` with ``write_done``, or ``read_error`` on every
+word with data zero).
+
+Replay engine
+-------------
+
+The engine keeps one context per camera, so the left and right frames of a
+pair are read together. A context issues 16-word commands, one tile line
+each, in raster order (for each line y, tiles 0 to W/64 − 1), and the two
+contexts alternate when both can issue. A command goes out only when the
+camera's 64-word read FIFO has room for its 16 words, counting words in
+flight. Each camera's FIFO drains into its replay crossing with
+``out_valid``/``out_ready``, and ``out_last`` marks word W/4 · H − 1.
+
+A word that comes back with ``read_error`` becomes the camera's error word
+(``out_last`` and ``out_error`` high, data zero). The context then issues
+nothing more, drops the rest of its words and takes a new request once its
+last command has returned. A request is taken when its camera's context is
+free, so a second request for a busy camera holds the request port.
+
+Patch engine
+------------
+
+A patch of 32 lines of 8 or 9 words touches at most two tile columns and two
+tile rows, and each of those tiles is one visit: the patch lines in that tile
+go out as back-to-back commands of 1 to 9 words to one row. Visits run in the
+order top left, top right, bottom left, bottom right. Each camera has a
+1,024-word buffer of two halves, addressed by half, line (5 bits) and word (4
+bits). Returning words are written to their place, and a half drains in line
+order once its patch has fully returned, so the crossing always sees words
+``floor(x0/4)`` to ``floor((x0+31)/4)`` of each line in order, with
+``out_last`` on word 255 or 287.
+
+One patch is fetched at a time. A request is taken only when its camera has
+a free half, so a camera whose two halves both wait to drain holds up the
+request port. Three setup cycles per patch work out the visit sizes. An error
+on any word of a patch replaces the whole patch with one error word.
+
+Resets
+------
+
+Every register with control meaning is cleared by ``rst_n`` (``rst_mem_n``).
+While it is low, and in the cycle after it, every ``cmd_ready``,
+``write_ready``, request ready and output valid is low. Requests that came
+through a crossing are completed on the far side of that crossing, as
+Lapwing interface says, and nothing is owed inside the domain. A read-capture
+reset is seen two to three cycles late through the synchronizer. Every read
+word returned from three cycles before that view rises to three cycles after
+it falls carries the error flag, and reads taken in the first two or three
+cycles after the capture reset ends still complete with the error flag.
+Writes and refresh go on.
+
+SDRAM model
+-----------
+
+``tb/models/sdram_model.sv`` is a behavioral 8M × 32 part at CL3 and burst
+length 1 with the assumed timing above. It samples the pads on each
+``clk_mem`` edge and drives a read word CL edges after the READ. Every
+violation is printed and counted in ``violations``, and a testbench fails on
+a non-zero count. It checks:
+
+- the power-up sequence: 13,334 cycles of NOP, PRECHARGE ALL, two REFRESH
+  commands, then LOAD MODE REGISTER with CL3 and burst length 1, and no
+  ACTIVATE, READ or WRITE before it
+- tRCD, tRP, tRAS, tRC, tRRD, tMRD and tRFC, and tWR with tRP after a
+  write with auto-precharge
+- an ACTIVATE to an open bank, a READ or WRITE to a closed bank, and a
+  REFRESH or mode register set with a bank open or precharging
+- at most 2,083 cycles between refreshes, checked every cycle
+- a WRITE less than CL + 2 cycles after a READ, the data bus driven from both
+  sides, a WRITE without data or with byte masks, and CKE low after power-up
+
+Auto-precharge is taken to start one cycle after a READ and tWR after a
+WRITE, and a start before tRAS is a violation. Many parts delay it until tRAS
+instead, so the model is the stricter of the two readings. A read of a word
+not written since power-up returns 0xDEAD in the upper half and is counted.
+The input ``power_up`` stands for a memory reset of the controller: it
+restarts the sequence check and forgets the contents.
+
+Measured in the unit testbench
+------------------------------
+
+``make unit-sdram`` runs 700,000 cycles (5.25 ms) with capture at the sensor
+rate of an active line (1,280 of 1,480 pixel clocks at 74.25 MHz, both
+cameras), replay drained at 12.5 M words/s per camera, patch requests
+always waiting, random host traffic, three read-capture resets of 200 cycles
+and one memory reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Capture, each camera
+     - 58.8 MB/s
+   * - Replay, both cameras
+     - 96.2 MB/s
+   * - Host
+     - 13.1 MB/s
+   * - Patch (limited only by the window rule)
+     - 145.8 MB/s
+   * - Busy cycles, mean and busiest window
+     - 80.2%, 1,024 of 1,024
+   * - Command-bus slots with a command, busiest window
+     - 991 of 1,024
+   * - Capture FIFO peak, left and right
+     - 108 and 118 of 512 words
+   * - Longest interval between refreshes
+     - 1,981 cycles (limit 2,083)
+
+The window rule bounds the busy cycles only up to the start of each patch
+visit. The priority ports then add their traffic to the rest of the window,
+so with patches always waiting a window reaches the full 1,024 cycles, and
+the 69.4% bound of the bus-cycle budget is not met by this rule. The
+priority ports are not delayed by it, and the capture FIFOs stay far from
+full.
