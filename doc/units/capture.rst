@@ -1,0 +1,255 @@
+Capture front end and speed bridge
+==================================
+
+Each camera has one ``lws_capture``. Its pixel half runs on the sensor's pixel
+clock, packs the registered ``D[9:2]`` four pixels to a word (pixel 4m in bits
+7:0) and writes the words with four flag bits into a 512 × 36 asynchronous
+FIFO. Its memory half, ``lws_capture_writer``, reads the FIFO on ``clk_mem``,
+checks the frame against the size that it latched at the first word and writes
+every 64-pixel tile line as one 16-word command on the camera's arbiter port.
+The trigger index and the frame size come from the core through one
+``lws_handshake_sync``, and the frame starts and the pixel-clock monitor go back
+to it. The unit uses one EBR (the FIFO) and no multiplier.
+
+Ports
+-----
+
+The memory port, the frame-event fields and the core signals are those of
+Lapwing interface. The unit adds these ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``rst_pix_n``, ``hold_pix_n``
+     - in
+     - ``clk_pix``
+     - pixel reset (monitor included) and the loss hold (everything else)
+   * - ``pixel_data[7:0]``, ``frame_valid``, ``line_valid``
+     - in
+     - ``clk_pix``
+     - sensor outputs after the I/O registers of the top level
+   * - ``trigger_index[15:0]``, ``frame_width_units``, ``frame_height_units``
+     - in
+     - ``clk_core``
+     - carried into ``clk_mem`` by handshake, continuously
+   * - ``frame_start``, ``monitor_toggle``
+     - out
+     - ``clk_core``
+     - already synchronized, ready for the core ports of the same names
+   * - ``slot_locked[2:0]``
+     - in
+     - ``clk_mem``
+     - slots that the slot table holds for the core
+   * - ``slot_complete[2:0]``, ``slot_writing[2:0]``, ``newest_valid``, ``newest_slot``
+     - out
+     - ``clk_mem``
+     - the writer's view of its slots
+   * - ``slot_trigger``, ``slot_width``, ``slot_height``
+     - out
+     - ``clk_mem``
+     - trigger index and size stored with each slot (3 × 16, 3 × 5, 3 × 5 bits)
+   * - ``discard_count[31:0]``, ``event_overflow``
+     - out
+     - ``clk_mem``
+     - frames discarded since the memory reset, and a sticky flag set when a
+       frame event found the previous one not yet taken (it is then lost)
+
+The capture port never reads, so the arbiter's read outputs for it stay
+unconnected. ``cmd_length`` is always 16.
+
+FIFO words
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 31:0
+     - four pixels, or zero in an end marker
+   * - 32
+     - first word of a frame (on the end marker of a frame without lines)
+   * - 33
+     - last word of a line
+   * - 34
+     - end marker, written when frame valid falls
+   * - 35
+     - fault: a line that ended inside a word, or on the end marker, a word
+       lost to a full FIFO during the frame
+
+The frame boundaries travel in the word stream, so the writer sees them in
+order with the pixels and no toggle crosses from the pixel domain to
+``clk_mem``. A completed word is written one pixel clock late, once it is known
+whether the line goes on. Frame valid is taken as high at reset, so a frame
+that is running when the pixel side leaves reset is skipped, and so is a frame
+whose frame valid is already high in the first cycle after the reset.
+
+Writer
+------
+
+The writer leaves ``Idle`` at a first word, chooses a slot and latches the
+trigger index and size. It then loops over visits. Before each visit it looks at
+the word at the head of the FIFO. An end marker completes the frame if all H
+lines have gone and no fault is set, and discards it otherwise. A data word
+after the last line means a long frame. Otherwise it waits until the FIFO holds
+16 words, sends the command (address as in the specification's SDRAM address
+map) and passes the 16 words. Each word must carry the flags that its position
+implies (first word at line 0, tile 0, word 0, line end on word 15 of the last
+tile of a line). A wrong word is replaced by zero and the rest of the burst is
+padded with zeros, because a burst never waits for data. The frame is then
+discarded and the writer drops words up to the next end marker or first word.
+
+A frame completes only when every command of the writer has had its
+``write_done``. The slot then becomes the newest complete slot and the
+complete event is sent. A discarded frame sends an event with
+``frame_event_discard`` set and adds one to ``discard_count``. Its slot number is
+3 when no slot had been chosen (no free slot, no size received yet, or a frame
+whose start was lost to a reset of the memory side, seen only by its end
+marker).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - H lines of W pixels, end marker without fault
+     - complete
+   * - fewer lines, lines of another length, a line ending inside a word
+     - discarded at the end marker or in the visit that shows it
+   * - more than H lines
+     - discarded when the first extra word reaches the head
+   * - fewer than 16 words at the head and no new word for 1,024 cycles
+     - discarded (a line that stopped inside a tile line)
+   * - FIFO flushed (pixel reset, loss hold)
+     - discarded at once, a burst in progress is padded
+   * - memory reset
+     - everything in the domain is cleared, and the rest of the frame is
+       dropped as orphan words until its end marker, which is counted
+
+Cycle counts on ``clk_mem``: one cycle to leave ``Idle``, one to check the slot,
+one check cycle per visit, at least one command cycle and 16 data cycles with
+``write_ready`` high. A 1280-pixel line is 20 visits of at least 18 cycles, 360
+cycles against the 1,480 pixel clocks (2,658 memory cycles) of a sensor line,
+so the FIFO stays nearly empty whenever the arbiter serves the port.
+
+Slot choice
+-----------
+
+``lws_slot_choice`` follows the writer's rule of Frame-slot handoff: a free
+slot first, then a complete frame that is no longer the newest, then the
+newest complete frame, never a locked slot, lowest number on a tie. A complete
+slot that is neither newest nor locked counts as free at once, and
+``slot_complete`` shows it as not complete in the same cycle. The choice is made
+in ``Idle`` and checked again one cycle later against ``slot_locked``. If a lock
+arrived in between, the writer chooses again. The chosen slot is shown in
+``slot_writing`` and no longer as complete from that second cycle, so a lock
+handler that reads ``slot_complete`` can never lock a slot being written.
+
+Clock crossings
+---------------
+
+Every crossing goes through ``lw_sync_cell``, whose first flop is named
+``meta``. The table gives the cell-name patterns of the routed timing report
+(the instance prefix of the top level goes in front) and the bound on each
+path's routed delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From → to
+     - Launching flop
+     - First synchronizer flop
+     - Bound
+   * - pixel → mem
+     - ``u_fifo.write_pointer_gray*``
+     - ``u_fifo.u_write_pointer_sync.meta*``
+     - 13.4 ns (launching period)
+   * - mem → pixel
+     - ``u_fifo.read_pointer_gray*``
+     - ``u_fifo.u_read_pointer_sync.meta*``
+     - 7.5 ns (launching period)
+   * - pixel → mem
+     - ``u_fifo.write_flush_request*``, ``u_fifo.write_flush_acknowledge*``
+     - ``u_fifo.u_read_request_sync.meta*``, ``u_fifo.u_read_acknowledge_sync.meta*``
+     - 7.5 ns
+   * - mem → pixel
+     - ``u_fifo.read_flush_request*``, ``u_fifo.read_flush_acknowledge*``
+     - ``u_fifo.u_write_request_sync.meta*``, ``u_fifo.u_write_acknowledge_sync.meta*``
+     - 13.4 ns
+   * - pixel → core
+     - ``u_frame_start_sync.toggle*``, ``monitor_level*``, the ``hold_pix_n`` net
+     - ``u_frame_start_sync.u_toggle_sync.meta*``, ``u_monitor_sync.meta*``,
+       ``u_frame_start_sync.u_source_reset_sync.meta*``
+     - 20 ns
+   * - core → mem
+     - ``u_size_sync.request*``, ``u_size_sync.held_data*``
+     - ``u_size_sync.u_request_sync.meta*``, ``u_size_sync.destination_data*``
+     - 7.5 ns
+   * - mem → core
+     - ``u_size_sync.acknowledge*``
+     - ``u_size_sync.u_acknowledge_sync.meta*``
+     - 20 ns
+
+The FIFO data stays inside the EBR, which is written on ``clk_pix`` and read on
+``clk_mem``, so no data path crosses in the fabric.
+
+FIFO flush
+----------
+
+``lws_async_fifo`` is generic (``WIDTH``, ``DEPTH`` a power of two) and serves
+the other bridges too. Each side starts every reset with its flush request set
+and holds its pointer at zero, with ready or valid low, until it has seen the
+partner acknowledge the request and drop the acknowledgement again. A side that
+sees the partner's request clears its own pointer and acknowledges. The partner
+learns of a reset through a two-flop synchronizer of that request flop, which
+is set asynchronously by the reset and stays set until acknowledged, so a reset
+of any length is seen even by a much slower partner. Note that a side whose
+partner has been reset may still accept words for up to three of its cycles
+before it sees the request, and those words are lost with the flush.
+
+The pointers reach the partner through ``lw_sync_cell`` and at least one more
+register before they can change ``read_valid`` or ``write_ready``, so the jump of
+a partner's pointer to zero always arrives after its flush request. ``write_level`` is exact for the side's own writes
+and conservative for the partner's reads, and ``read_level`` likewise counts
+every word not yet popped, including the three prefetch registers that feed
+``read_data`` from flops. The FIFO holds ``DEPTH`` words in the RAM plus those
+three.
+
+Toggle and handshake synchronizers
+----------------------------------
+
+``lws_toggle_sync`` passes events at least three destination cycles apart. The
+destination ignores the toggle while it sees the source in reset and for four
+cycles after its own reset, so neither reset makes an event. The source reset
+must last at least three destination cycles. The frame start reaches
+``frame_start`` three to four core cycles after the toggle, which is one to two
+pixel clocks after frame valid reaches the I/O register, 67 to 107 ns at
+74.25 MHz and 50 MHz. The spread of 33 ns is what the timestamp budget must
+carry, and the fixed part is corrected with the sensor delay.
+
+``lws_handshake_sync`` resends the source value continuously with a four-phase
+handshake, so ``clk_mem`` follows a change of the trigger index or the size
+registers within about 0.3 µs and catches up by itself after either reset. The
+held word has no reset, because the destination may be sampling it when the
+source is reset.
+
+Verification
+------------
+
+``make unit-capture`` runs two Verilator testbenches. The FIFO testbench
+(depth 16) checks order, loss and the conservative read level at four clock
+pairs, then resets of the write side, the read side and both, of 16, 2 and 1
+cycles, in mid-traffic, with a write offered in the first cycle after each. It
+also checks that the toggle synchronizer delivers every event and that no
+reset makes one. The capture testbench runs both cameras with
+``tb/models/sensor_model.sv`` and compares every word written to the capture
+port with the image fed to the sensor. It covers sizes from 128 × 64 to
+1280 × 800, pixel clocks of 74.25, 27 and 24 MHz with ±100 ppm, the memory
+and core clocks at ±50 ppm, short, long and mis-shaped frames with the
+discard count, random slot locks, a camera loss in mid-frame with rejoin,
+resets of the pixel, memory and core domains alone in mid-frame, and frame
+valid rising in the first cycle after a pixel reset.

@@ -1,0 +1,238 @@
+// Dual-clock FIFO with Gray-coded pointers and a flush handshake per side.
+// Words are stored in a RAM written on write_clk and read on read_clk, and each
+// side sees the other's pointer through lw_sync_cell plus one register stage.
+// A side leaving reset raises its flush request and holds its pointer at zero
+// until the partner has acknowledged, and a side that sees the partner's request
+// clears its own pointer and acknowledges, so both halves flush whatever the
+// order or length of the two resets. The read side keeps three words ready in
+// registers so that read_data comes straight from a flop.
+module lws_async_fifo #(
+  parameter int WIDTH = 36,
+  parameter int DEPTH = 512
+) (
+  input  logic                       write_clk,
+  input  logic                       write_rst_n,
+  input  logic                       write_valid,
+  output logic                       write_ready,
+  input  logic [WIDTH-1:0]           write_data,
+  output logic [$clog2(DEPTH):0]     write_level,
+  output logic                       write_flush,
+
+  input  logic                       read_clk,
+  input  logic                       read_rst_n,
+  output logic                       read_valid,
+  input  logic                       read_ready,
+  output logic [WIDTH-1:0]           read_data,
+  output logic [$clog2(DEPTH):0]     read_level,
+  output logic                       read_flush
+);
+
+  localparam int AddressWidth = $clog2(DEPTH);
+  localparam int PointerWidth = AddressWidth + 1;
+
+  function automatic logic [PointerWidth-1:0] to_gray(input logic [PointerWidth-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [PointerWidth-1:0] from_gray(input logic [PointerWidth-1:0] value);
+    logic [PointerWidth-1:0] result;
+    result[PointerWidth-1] = value[PointerWidth-1];
+    for (int i = PointerWidth - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  // storage
+  logic [WIDTH-1:0] memory [DEPTH];
+  logic             ram_write;
+  logic             ram_read;
+  logic [WIDTH-1:0] ram_data;
+
+  // write side state
+  logic [PointerWidth-1:0] write_pointer;
+  logic [PointerWidth-1:0] write_pointer_next;
+  logic [PointerWidth-1:0] write_pointer_gray;
+  logic [PointerWidth-1:0] write_side_read_gray;
+  logic [PointerWidth-1:0] write_side_read_pointer;
+  logic                    write_flush_request;
+  logic                    write_flush_acknowledge;
+  logic                    write_sees_request;
+  logic                    write_sees_acknowledge;
+
+  // read side state
+  logic [PointerWidth-1:0] read_pointer;
+  logic [PointerWidth-1:0] read_pointer_gray;
+  logic [PointerWidth-1:0] pop_pointer;
+  logic [PointerWidth-1:0] pop_pointer_next;
+  logic [PointerWidth-1:0] read_side_write_gray;
+  logic [PointerWidth-1:0] read_side_write_pointer;
+  logic                    read_flush_request;
+  logic                    read_flush_acknowledge;
+  logic                    read_sees_request;
+  logic                    read_sees_acknowledge;
+
+  // flush handshake, write side
+  lw_sync_cell #(.WIDTH(1)) u_write_request_sync (
+    .clk(write_clk), .rst_n(write_rst_n), .d(read_flush_request), .q(write_sees_request));
+  lw_sync_cell #(.WIDTH(1)) u_write_acknowledge_sync (
+    .clk(write_clk), .rst_n(write_rst_n), .d(read_flush_acknowledge), .q(write_sees_acknowledge));
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_flush_request <= 1'b1;
+      write_flush_acknowledge <= 1'b0;
+    end else begin
+      if (write_sees_acknowledge) write_flush_request <= 1'b0;
+      write_flush_acknowledge <= write_sees_request;
+    end
+  end
+
+  assign write_flush = write_flush_request | write_flush_acknowledge
+                     | write_sees_request | write_sees_acknowledge;
+
+  // write pointer
+  assign write_ready = !write_flush && (write_level < PointerWidth'(DEPTH));
+  assign ram_write = write_valid && write_ready;
+  assign write_pointer_next = write_pointer + PointerWidth'(ram_write);
+
+  lw_sync_cell #(.WIDTH(PointerWidth)) u_read_pointer_sync (
+    .clk(write_clk), .rst_n(write_rst_n), .d(read_pointer_gray), .q(write_side_read_gray));
+
+  // The level uses the pointer after this cycle's write, so ready is exact for
+  // our own writes and only late for the partner's reads.
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_pointer <= '0;
+      write_pointer_gray <= '0;
+      write_side_read_pointer <= '0;
+      write_level <= '0;
+    end else if (write_flush) begin
+      write_pointer <= '0;
+      write_pointer_gray <= '0;
+      write_side_read_pointer <= '0;
+      write_level <= '0;
+    end else begin
+      write_pointer <= write_pointer_next;
+      write_pointer_gray <= to_gray(write_pointer_next);
+      write_side_read_pointer <= from_gray(write_side_read_gray);
+      write_level <= write_pointer_next - write_side_read_pointer;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (ram_write) memory[write_pointer[AddressWidth-1:0]] <= write_data;
+  end
+
+  // flush handshake, read side
+  lw_sync_cell #(.WIDTH(1)) u_read_request_sync (
+    .clk(read_clk), .rst_n(read_rst_n), .d(write_flush_request), .q(read_sees_request));
+  lw_sync_cell #(.WIDTH(1)) u_read_acknowledge_sync (
+    .clk(read_clk), .rst_n(read_rst_n), .d(write_flush_acknowledge), .q(read_sees_acknowledge));
+
+  // The read side keeps its flush level in one flop for the 133 MHz reader. It
+  // follows the partner one cycle later than the write side does, which is
+  // safe because a stray pointer needs two more cycles to reach read_valid.
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_flush_request <= 1'b1;
+      read_flush_acknowledge <= 1'b0;
+      read_flush <= 1'b1;
+    end else begin
+      if (read_sees_acknowledge) read_flush_request <= 1'b0;
+      read_flush_acknowledge <= read_sees_request;
+      read_flush <= (read_flush_request && !read_sees_acknowledge)
+                  || read_sees_request || read_sees_acknowledge;
+    end
+  end
+
+  lw_sync_cell #(.WIDTH(PointerWidth)) u_write_pointer_sync (
+    .clk(read_clk), .rst_n(read_rst_n), .d(write_pointer_gray), .q(read_side_write_gray));
+
+  // prefetch registers
+  logic [WIDTH-1:0] held [3];
+  logic [1:0]       held_count;
+  logic [1:0]       held_after_pop;
+  logic             read_in_flight;
+  logic             pop;
+
+  // The RAM's non-empty flag is prepared for both outcomes of this cycle's
+  // read, by comparing Gray codes against the synchronized write pointer.
+  logic                    ram_holds_words;
+  logic [PointerWidth-1:0] read_pointer_incremented;
+  logic [PointerWidth-1:0] read_gray_incremented;
+
+  assign read_pointer_incremented = read_pointer + 1'b1;
+
+  logic             held_any;
+
+  assign read_valid = held_any && !read_flush;
+  assign read_data = held[0];
+  assign pop = read_valid && read_ready;
+  assign held_after_pop = held_count - 2'(pop);
+
+  // A RAM read is started from registered counts only, which keeps the pop
+  // decision of the reader off the RAM address path.
+  assign ram_read = !read_flush && ram_holds_words
+                  && (3'(held_count) + 3'(read_in_flight) <= 3'd2);
+  // Both values of the pop pointer and the level are formed from registers,
+  // so a pop only selects one of them.
+  logic [PointerWidth-1:0] pop_pointer_incremented;
+  logic [PointerWidth-1:0] level_before_pop;
+
+  assign pop_pointer_incremented = pop_pointer + 1'b1;
+  assign pop_pointer_next = pop ? pop_pointer_incremented : pop_pointer;
+  assign level_before_pop = read_side_write_pointer - pop_pointer;
+
+  always_ff @(posedge read_clk) begin
+    if (ram_read) ram_data <= memory[read_pointer[AddressWidth-1:0]];
+  end
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_pointer <= '0;
+      read_pointer_gray <= '0;
+      read_gray_incremented <= PointerWidth'(1);
+      ram_holds_words <= 1'b0;
+      pop_pointer <= '0;
+      read_side_write_pointer <= '0;
+      read_level <= '0;
+      held_count <= '0;
+      held_any <= 1'b0;
+      read_in_flight <= 1'b0;
+    end else if (read_flush) begin
+      read_pointer <= '0;
+      read_pointer_gray <= '0;
+      read_gray_incremented <= PointerWidth'(1);
+      ram_holds_words <= 1'b0;
+      pop_pointer <= '0;
+      read_side_write_pointer <= '0;
+      read_level <= '0;
+      held_count <= '0;
+      held_any <= 1'b0;
+      read_in_flight <= 1'b0;
+    end else begin
+      if (ram_read) begin
+        read_pointer <= read_pointer_incremented;
+        read_pointer_gray <= read_gray_incremented;
+        read_gray_incremented <= to_gray(read_pointer_incremented + 1'b1);
+        ram_holds_words <= read_gray_incremented != read_side_write_gray;
+      end else begin
+        ram_holds_words <= read_pointer_gray != read_side_write_gray;
+      end
+      pop_pointer <= pop_pointer_next;
+      read_side_write_pointer <= from_gray(read_side_write_gray);
+      read_level <= pop ? level_before_pop - 1'b1 : level_before_pop;
+      held_count <= held_after_pop + 2'(read_in_flight);
+      held_any <= held_after_pop != 2'd0 || read_in_flight;
+      read_in_flight <= ram_read;
+    end
+  end
+
+  // The RAM word lands behind the words that stay after this cycle's pop.
+  always_ff @(posedge read_clk) begin
+    for (int i = 0; i < 3; i++) begin
+      if (read_in_flight && held_after_pop == 2'(i)) held[i] <= ram_data;
+      else if (pop && i < 2) held[i] <= held[i+1];
+    end
+  end
+
+endmodule

@@ -1,0 +1,428 @@
+// Memory-side half of a capture front end. It takes the packed words of one
+// camera from the capture FIFO, checks every line and the line count against
+// the frame size that it latched at the first word, and writes each 16-word
+// tile line as one command on its arbiter port. A frame that ends with the
+// expected size becomes the camera's newest complete slot once its last write
+// is done. Any other frame is discarded and counted, and once a command has
+// gone out its burst is completed with zero words, because a burst never waits.
+module lws_capture_writer #(
+  parameter logic CAMERA = 1'b0,
+  parameter int   STALL_LIMIT = 1024
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // capture FIFO
+  input  logic             fifo_valid,
+  output logic             fifo_ready,
+  input  logic [35:0]      fifo_data,
+  input  logic [9:0]       fifo_level,
+  input  logic             fifo_flush,
+
+  // trigger index and frame size from the core
+  input  logic             size_valid,
+  input  logic [15:0]      trigger_index,
+  input  logic [4:0]       width_units,
+  input  logic [4:0]       height_units,
+
+  // arbiter port
+  output logic             cmd_valid,
+  input  logic             cmd_ready,
+  output logic             cmd_write,
+  output logic [22:0]      cmd_address,
+  output logic [6:0]       cmd_length,
+  output logic             write_valid,
+  input  logic             write_ready,
+  output logic [31:0]      write_data,
+  input  logic             write_done,
+  input  logic             write_error,
+
+  // slot table
+  input  logic [2:0]       slot_locked,
+  output logic [2:0]       slot_complete,
+  output logic [2:0]       slot_writing,
+  output logic             newest_valid,
+  output logic [1:0]       newest_slot,
+  output logic [2:0][15:0] slot_trigger,
+  output logic [2:0][4:0]  slot_width,
+  output logic [2:0][4:0]  slot_height,
+
+  // frame events
+  output logic             frame_event_valid,
+  input  logic             frame_event_ready,
+  output logic             frame_event_camera,
+  output logic [1:0]       frame_event_slot,
+  output logic             frame_event_discard,
+  output logic [15:0]      frame_event_trigger,
+  output logic [4:0]       frame_event_width,
+  output logic [4:0]       frame_event_height,
+
+  // status
+  output logic [31:0]      discard_count,
+  output logic             event_overflow
+);
+
+  // word flags
+  localparam int First = 32;
+  localparam int LineEnd = 33;
+  localparam int FrameEnd = 34;
+  localparam int Fault = 35;
+
+  localparam logic [2:0] Idle = 3'd0;
+  localparam logic [2:0] Check = 3'd1;
+  localparam logic [2:0] Command = 3'd2;
+  localparam logic [2:0] Data = 3'd3;
+  localparam logic [2:0] Finish = 3'd4;
+  localparam logic [2:0] Discard = 3'd5;
+  localparam logic [2:0] Drain = 3'd6;
+  localparam logic [2:0] Start = 3'd7;
+
+  localparam int StallWidth = $clog2(STALL_LIMIT + 1);
+
+  logic [2:0]  state;
+  logic [2:0]  after_discard;
+
+  // frame in progress
+  logic [1:0]  slot;
+  logic        slot_chosen;
+  logic [15:0] frame_trigger;
+  logic [4:0]  frame_width;
+  logic [4:0]  frame_height;
+  logic [9:0]  line;
+  logic        lines_done;
+  logic [4:0]  tile;
+  logic [3:0]  word;
+  logic        last_tile;
+  logic        pad;
+  logic        data_open;
+  logic        frame_error;
+  logic [3:0]  outstanding;
+  logic [StallWidth-1:0] stall;
+  logic [9:0]  level_previous;
+
+  // slot table
+  logic [2:0]  complete;
+  logic        choice_valid;
+  logic [1:0]  choice_slot;
+
+  assign slot_complete[0] = complete[0] && !slot_writing[0]
+                          && (slot_locked[0] || (newest_valid && newest_slot == 2'd0));
+  assign slot_complete[1] = complete[1] && !slot_writing[1]
+                          && (slot_locked[1] || (newest_valid && newest_slot == 2'd1));
+  assign slot_complete[2] = complete[2] && !slot_writing[2]
+                          && (slot_locked[2] || (newest_valid && newest_slot == 2'd2));
+
+  lws_slot_choice u_slot_choice (
+    .slot_locked(slot_locked),
+    .slot_complete(slot_complete),
+    .newest_valid(newest_valid),
+    .newest_slot(newest_slot),
+    .choice_valid(choice_valid),
+    .choice_slot(choice_slot)
+  );
+
+  always_comb begin
+    slot_writing = '0;
+    if (slot_chosen && state != Idle && state != Discard && state != Drain)
+      slot_writing[slot] = 1'b1;
+  end
+
+  // head word
+  logic head_first;
+  logic head_line_end;
+  logic head_frame_end;
+  logic head_fault;
+  logic enough_words;
+
+  assign head_first = fifo_data[First];
+  assign head_line_end = fifo_data[LineEnd];
+  assign head_frame_end = fifo_data[FrameEnd];
+  assign head_fault = fifo_data[Fault];
+  assign enough_words = fifo_level[9:4] != '0;
+
+  // burst words, with the flags that the next word must carry held in flops
+  logic expect_first;
+  logic expect_line_end;
+  logic word_bad;
+  logic pad_now;
+
+  assign word_bad = head_frame_end || head_fault || head_first != expect_first
+                  || head_line_end != expect_line_end;
+  assign pad_now = pad || !fifo_valid || word_bad;
+
+  assign write_valid = state == Data;
+  assign write_data = pad_now ? 32'd0 : fifo_data[31:0];
+
+  // commands
+  logic [3:0] slot_index;
+
+  assign slot_index = CAMERA ? 4'(slot) + 4'd3 : 4'(slot);
+  assign cmd_valid = state == Command;
+  assign cmd_write = 1'b1;
+  assign cmd_length = 7'd16;
+  assign cmd_address = {slot_index, line[9:6], tile[4:1], line[5], tile[0] ^ CAMERA,
+                        line[4:0], 4'd0};
+
+  // FIFO pops. A burst takes every word except the first word of another
+  // frame, and a wrong word that it takes is replaced by zero.
+  logic burst_ready;
+  logic other_ready;
+
+  assign burst_ready = write_ready && data_open && !(head_first && !expect_first);
+
+  always_comb begin
+    other_ready = 1'b0;
+    case (state)
+      Idle: other_ready = !head_first;
+      Start: other_ready = !slot_chosen;
+      Check: other_ready = head_frame_end;
+      Drain: other_ready = !head_first;
+      default: other_ready = 1'b0;
+    endcase
+  end
+
+  assign fifo_ready = burst_ready || other_ready;
+
+  // events
+  logic        event_load;
+  logic        event_discard;
+
+  always_comb begin
+    event_load = 1'b0;
+    event_discard = 1'b0;
+    if (state == Discard) begin
+      event_load = 1'b1;
+      event_discard = 1'b1;
+    end else if (state == Finish && outstanding == '0) begin
+      event_load = 1'b1;
+      event_discard = frame_error;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_event_valid <= 1'b0;
+      frame_event_slot <= '0;
+      frame_event_discard <= 1'b0;
+      frame_event_trigger <= '0;
+      frame_event_width <= '0;
+      frame_event_height <= '0;
+      event_overflow <= 1'b0;
+      discard_count <= '0;
+    end else begin
+      if (frame_event_ready) frame_event_valid <= 1'b0;
+      if (event_load) begin
+        if (frame_event_valid && !frame_event_ready) begin
+          event_overflow <= 1'b1;
+        end else begin
+          frame_event_valid <= 1'b1;
+          frame_event_slot <= slot_chosen ? slot : 2'd3;
+          frame_event_discard <= event_discard;
+          frame_event_trigger <= frame_trigger;
+          frame_event_width <= frame_width;
+          frame_event_height <= frame_height;
+        end
+        if (event_discard) discard_count <= discard_count + 32'd1;
+      end
+    end
+  end
+
+  assign frame_event_camera = CAMERA;
+
+  // frame state machine
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= Idle;
+      after_discard <= Idle;
+      slot <= '0;
+      slot_chosen <= 1'b0;
+      frame_trigger <= '0;
+      frame_width <= '0;
+      frame_height <= '0;
+      line <= '0;
+      lines_done <= 1'b0;
+      tile <= '0;
+      word <= '0;
+      expect_first <= 1'b0;
+      expect_line_end <= 1'b0;
+      last_tile <= 1'b0;
+      pad <= 1'b0;
+      data_open <= 1'b0;
+      frame_error <= 1'b0;
+      stall <= '0;
+      level_previous <= '0;
+    end else begin
+      level_previous <= fifo_level;
+      if (state != Check || fifo_level != level_previous || !fifo_valid) stall <= '0;
+      else if (stall != StallWidth'(STALL_LIMIT)) stall <= stall + 1'b1;
+
+      case (state)
+        Idle: begin
+          if (fifo_valid && head_first) begin
+            frame_trigger <= trigger_index;
+            frame_width <= width_units;
+            frame_height <= height_units;
+            line <= '0;
+            lines_done <= 1'b0;
+            tile <= '0;
+            frame_error <= 1'b0;
+            slot <= choice_slot;
+            slot_chosen <= choice_valid && size_valid;
+            state <= Start;
+          end else if (fifo_valid && head_frame_end) begin
+            // The start of this frame was lost to a reset of this side, so
+            // only its end marker tells that a frame went by.
+            frame_trigger <= trigger_index;
+            frame_width <= width_units;
+            frame_height <= height_units;
+            slot_chosen <= 1'b0;
+            after_discard <= Idle;
+            state <= Discard;
+          end
+        end
+
+        // Without a slot or a size the first word goes now and the rest drains.
+        // A lock that was granted in the cycle of the choice wins, and the
+        // choice is made again.
+        Start: begin
+          if (slot_chosen && slot_locked[slot]) begin
+            slot_chosen <= 1'b0;
+            state <= Idle;
+          end else if (slot_chosen) begin
+            state <= Check;
+          end else begin
+            after_discard <= head_frame_end ? Idle : Drain;
+            state <= Discard;
+          end
+        end
+
+        Check: begin
+          expect_first <= line == '0 && tile == '0;
+          expect_line_end <= 1'b0;
+          last_tile <= tile == frame_width - 5'd1;
+          pad <= 1'b0;
+          if (fifo_flush) begin
+            after_discard <= Idle;
+            state <= Discard;
+          end else if (fifo_valid && head_frame_end) begin
+            if (lines_done && !head_fault && !frame_error) begin
+              state <= Finish;
+            end else begin
+              after_discard <= Idle;
+              state <= Discard;
+            end
+          end else if (fifo_valid && (head_first && !(line == '0 && tile == '0))) begin
+            after_discard <= Drain;
+            state <= Discard;
+          end else if (fifo_valid && lines_done) begin
+            after_discard <= Drain;
+            state <= Discard;
+          end else if (enough_words) begin
+            word <= '0;
+            state <= Command;
+          end else if (stall == StallWidth'(STALL_LIMIT)) begin
+            after_discard <= Drain;
+            state <= Discard;
+          end
+        end
+
+        Command: begin
+          if (cmd_ready) begin
+            data_open <= 1'b1;
+            state <= Data;
+          end
+        end
+
+        Data: begin
+          if (write_ready) begin
+            word <= word + 4'd1;
+            expect_first <= 1'b0;
+            expect_line_end <= last_tile && word == 4'd14;
+            if (pad_now) begin
+              pad <= 1'b1;
+              data_open <= 1'b0;
+            end
+            if (word == 4'd15) begin
+              data_open <= 1'b0;
+              if (last_tile) begin
+                tile <= '0;
+                line <= line + 10'd1;
+                lines_done <= line + 10'd1 == {frame_height, 5'd0};
+              end else begin
+                tile <= tile + 5'd1;
+              end
+              if (pad || pad_now) begin
+                after_discard <= Drain;
+                state <= Discard;
+              end else begin
+                state <= Check;
+              end
+            end
+          end
+        end
+
+        Finish: begin
+          if (outstanding == '0) begin
+            slot_chosen <= 1'b0;
+            state <= Idle;
+          end
+        end
+
+        Discard: begin
+          slot_chosen <= 1'b0;
+          state <= after_discard;
+        end
+
+        Drain: begin
+          if (fifo_flush || (fifo_valid && (head_first || head_frame_end))) state <= Idle;
+        end
+
+        default: state <= Idle;
+      endcase
+
+      if (write_done && write_error) frame_error <= 1'b1;
+    end
+  end
+
+  // write completions
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) outstanding <= '0;
+    else outstanding <= outstanding + 4'(cmd_valid && cmd_ready) - 4'(write_done);
+  end
+
+  // slot table
+  logic commit;
+
+  assign commit = state == Finish && outstanding == '0 && !frame_error;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      complete <= '0;
+      newest_valid <= 1'b0;
+      newest_slot <= '0;
+      slot_trigger <= '0;
+      slot_width <= '0;
+      slot_height <= '0;
+    end else begin
+      // a complete slot that is neither newest nor locked is free again
+      for (int s = 0; s < 3; s++) begin
+        if (!slot_complete[s]) complete[s] <= 1'b0;
+      end
+
+      if (state == Start && slot_chosen && !slot_locked[slot]) begin
+        complete[slot] <= 1'b0;
+        slot_trigger[slot] <= frame_trigger;
+        slot_width[slot] <= frame_width;
+        slot_height[slot] <= frame_height;
+        if (newest_valid && newest_slot == slot) newest_valid <= 1'b0;
+      end
+
+      if (commit) begin
+        complete[slot] <= 1'b1;
+        newest_valid <= 1'b1;
+        newest_slot <= slot;
+      end
+    end
+  end
+
+endmodule
