@@ -19,8 +19,9 @@ module lw_ram_2rw #(
 
   logic [WIDTH-1:0] memory [DEPTH];
 
-  // read data holds on a write cycle; a read of a word that the other port
-  // writes in the same cycle returns the old word
+  // Read data holds on a write cycle. A port must never read or write the
+  // word that the other port writes in the same cycle: the users never do,
+  // and promising old data would cost a second EBR per bank.
   always_ff @(posedge clk) begin
     if (a_en && a_write) memory[a_addr] <= a_write_data;
     if (a_en && !a_write) a_read_data <= memory[a_addr];
@@ -30,5 +31,14 @@ module lw_ram_2rw #(
     if (b_en && b_write) memory[b_addr] <= b_write_data;
     if (b_en && !b_write) b_read_data <= memory[b_addr];
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (a_en && a_write && b_en && a_addr == b_addr)
+      $fatal(1, "lw_ram_2rw %m: port B accesses word %0d that port A writes", a_addr);
+    if (b_en && b_write && a_en && a_addr == b_addr)
+      $fatal(1, "lw_ram_2rw %m: port A accesses word %0d that port B writes", b_addr);
+  end
+`endif
 
 endmodule

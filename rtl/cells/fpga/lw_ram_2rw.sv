@@ -17,10 +17,11 @@ module lw_ram_2rw #(
   output logic [WIDTH-1:0]      b_read_data
 );
 
-  logic [WIDTH-1:0] memory [DEPTH];
+  // The users never touch the word that the other port writes in the same
+  // cycle, so no collision logic is needed (the ASIC model asserts it).
+  (* no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
 
-  // read data holds on a write cycle; a read of a word that the other port
-  // writes in the same cycle returns the old word
+  // read data holds on a write cycle
   always_ff @(posedge clk) begin
     if (a_en && a_write) memory[a_addr] <= a_write_data;
     if (a_en && !a_write) a_read_data <= memory[a_addr];
