@@ -224,9 +224,12 @@ module lw_topk
   logic [AddrWidth-1:0]  ram_read_address;
   logic [143:0]          ram_read_data;
 
+  // no word is read in the cycle it is written, so the FPGA mapping needs no
+  // collision logic
   lw_ram_1r1w #(
     .WIDTH(144),
-    .DEPTH(RamDepth)
+    .DEPTH(RamDepth),
+    .OLD_DATA_ON_COLLISION(1'b0)
   ) lists (
     .clk,
     .write_en  (ram_write),
