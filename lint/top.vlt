@@ -1,0 +1,25 @@
+`verilator_config
+// the placeholder core has the ports of lw_core and uses few of them
+lint_off -rule UNUSEDSIGNAL -file "*/lws_stub_core.sv"
+lint_off -rule UNUSEDPARAM -file "*/lws_stub_core.sv"
+// the placeholder slot table takes the request kind and entry only
+lint_off -rule UNUSEDSIGNAL -file "*/lapwing_top.sv" -match "*'mem_slot_req_*'*"
+// data bits 1:0 of each sensor are below the 8 bits that are kept
+lint_off -rule UNUSEDSIGNAL -file "*/lapwing_top.sv" -match "*'cam_*_data'*"
+// the sensor pins of a reset-synchronizer release are asynchronous by design
+lint_off -rule SYNCASYNCNET -file "*/lapwing_top.sv"
+// status and measurement outputs of the shell units that nothing on the board reads are left open
+lint_off -rule PINCONNECTEMPTY -file "*/lapwing_top.sv"
+lint_off -rule PINCONNECTEMPTY -file "*/lws_memory_crossing.sv"
+lint_off -rule PINCONNECTEMPTY -file "*/lws_error_stream.sv"
+// the PLL's simulation model is timing code with delays computed from the measured oscillator period
+lint_off -rule BLKSEQ -file "*/lws_pll.sv"
+lint_off -rule PROCASSINIT -file "*/lws_pll.sv"
+lint_off -rule ZERODLY -file "*/lws_pll.sv"
+// the divider phase is a port of lw_core for testbench monitors only
+lint_off -rule UNUSEDSIGNAL -file "*/lapwing_top.sv" -match "*'register_phase'*"
+// unregistered pads leave the clock and reset inputs of the wrapper unused
+lint_off -rule UNUSEDSIGNAL -file "*/lws_io_bidir.sv" -match "*'out_clk'*"
+lint_off -rule UNUSEDSIGNAL -file "*/lws_io_bidir.sv" -match "*'out_rst_n'*"
+lint_off -rule UNUSEDSIGNAL -file "*/lws_io_bidir.sv" -match "*'in_clk'*"
+lint_off -rule UNUSEDSIGNAL -file "*/lws_io_bidir.sv" -match "*'in_rst_n'*"

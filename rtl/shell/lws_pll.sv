@@ -1,0 +1,124 @@
+// System PLL: 25 MHz in, clk_core 50 MHz, clk_mem 133.33 MHz and clk_mem_rd
+// 133.33 MHz at 240 degrees. The simulation model derives all three from the
+// measured oscillator period, so a testbench that drifts the oscillator drifts
+// every PLL clock with it.
+module lws_pll (
+  input  logic osc_clk,
+  output logic clk_core,
+  output logic clk_mem,
+  output logic clk_mem_rd,
+  output logic locked
+);
+
+`ifdef SYNTHESIS
+  (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "50", FREQUENCY_PIN_CLKOS = "133.333333",
+     FREQUENCY_PIN_CLKOS2 = "133.333333", ICP_CURRENT = "12", LPF_RESISTOR = "8" *)
+  EHXPLLL #(
+    .CLKI_DIV(1),
+    .CLKFB_DIV(2),
+    .FEEDBK_PATH("CLKOP"),
+    .CLKOP_ENABLE("ENABLED"),
+    .CLKOP_DIV(16),
+    .CLKOP_CPHASE(15),
+    .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"),
+    .CLKOS_DIV(6),
+    .CLKOS_CPHASE(5),
+    .CLKOS_FPHASE(0),
+    .CLKOS2_ENABLE("ENABLED"),
+    .CLKOS2_DIV(6),
+    .CLKOS2_CPHASE(9),
+    .CLKOS2_FPHASE(0),
+    .CLKOS3_ENABLE("DISABLED"),
+    .PLLRST_ENA("DISABLED"),
+    .STDBY_ENABLE("DISABLED"),
+    .DPHASE_SOURCE("DISABLED"),
+    .INTFB_WAKE("DISABLED"),
+    .OUTDIVIDER_MUXA("DIVA"),
+    .OUTDIVIDER_MUXB("DIVB"),
+    .OUTDIVIDER_MUXC("DIVC"),
+    .OUTDIVIDER_MUXD("DIVD")
+  ) pll (
+    .CLKI(osc_clk),
+    .CLKFB(clk_core),
+    .CLKOP(clk_core),
+    .CLKOS(clk_mem),
+    .CLKOS2(clk_mem_rd),
+    .CLKOS3(),
+    .LOCK(locked),
+    .INTLOCK(),
+    .REFCLK(),
+    .CLKINTFB(),
+    .RST(1'b0),
+    .STDBY(1'b0),
+    .PHASESEL0(1'b0),
+    .PHASESEL1(1'b0),
+    .PHASEDIR(1'b0),
+    .PHASESTEP(1'b0),
+    .PHASELOADREG(1'b0),
+    .PLLWAKESYNC(1'b0),
+    .ENCLKOP(1'b0),
+    .ENCLKOS(1'b0),
+    .ENCLKOS2(1'b0),
+    .ENCLKOS3(1'b0)
+  );
+`else
+  // Oscillator period in ps, measured edge to edge. Lock follows 16 periods
+  // within 100 ps of each other, and is lost when the oscillator stops.
+  realtime osc_period = 40000.0;
+  realtime last_edge = 0.0;
+  int      stable_edges = 0;
+  bit      running = 1'b0;
+
+  initial begin
+    locked = 1'b0;
+    clk_core = 1'b0;
+    clk_mem = 1'b0;
+    clk_mem_rd = 1'b0;
+  end
+
+  always @(posedge osc_clk) begin
+    realtime period;
+    period = $realtime - last_edge;
+    last_edge = $realtime;
+    if (period > osc_period - 100.0 && period < osc_period + 100.0) begin
+      if (stable_edges < 16) stable_edges++;
+    end else begin
+      stable_edges = 0;
+    end
+    osc_period = period;
+    running = stable_edges == 16;
+    locked = running;
+  end
+
+  // VCO = 32 × oscillator. clk_core divides it by 16, the memory clocks by 6,
+  // and clk_mem_rd starts four VCO periods after clk_mem.
+  initial forever begin
+    wait (running);
+    clk_core = 1'b1;
+    #(osc_period / 4.0);
+    clk_core = 1'b0;
+    #(osc_period / 4.0);
+  end
+
+  initial forever begin
+    wait (running);
+    clk_mem = 1'b1;
+    #(osc_period * 3.0 / 20.0);
+    clk_mem = 1'b0;
+    #(osc_period * 3.0 / 20.0);
+  end
+
+  initial forever begin
+    wait (running);
+    #(osc_period * 4.0 / 32.0);
+    forever begin
+      clk_mem_rd = 1'b1;
+      #(osc_period * 3.0 / 20.0);
+      clk_mem_rd = 1'b0;
+      #(osc_period * 3.0 / 20.0);
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,213 @@
+#!/usr/bin/env python3
+"""Decode the result records read from the ring and compare each with the bit-exact model, frame for frame.
+
+The testbench sends frame (trigger index mod frames) of the scene at every
+trigger. The records of one core epoch (sequence numbers counting up from 0)
+are the pairs that the core processed, so the model is run on exactly those
+frames, in that order, with the same previous-frame history.
+"""
+
+import argparse
+import os
+import pathlib
+import re
+import subprocess
+import sys
+import tempfile
+
+MAGIC = 0x4C570110
+PAIRINGS = ["LL", "RR", "LR"]
+
+
+class Checks:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def record(self, name, ok, detail=""):
+        if ok:
+            self.passed += 1
+            print(f"pass {name}")
+        else:
+            self.failed += 1
+            print(f"FAIL {name}{': ' + detail if detail else ''}")
+
+
+def signed8(value):
+    return value - 256 if value & 0x80 else value
+
+
+def decode(words, position):
+    """One record from position. Returns (record, next position) or raises ValueError."""
+    start = position
+
+    def take(count=1):
+        nonlocal position
+        if position + count > len(words):
+            raise ValueError(f"record at word {start} runs past the end of the ring data")
+        chunk = words[position:position + count]
+        position += count
+        return chunk
+
+    header = take(16)
+    if header[0] != MAGIC:
+        raise ValueError(f"word {start}: magic {header[0]:08x}")
+    record = {
+        "seq": header[1],
+        "width": header[2] & 0x7FF,
+        "height": (header[2] >> 16) & 0x3FF,
+        "trigger": header[3] & 0xFFFF,
+        "descriptors": (header[3] >> 16) & 1,
+        "present": [header[4] & 1, header[6] & 1],
+        "previous": [header[5], header[7]],
+        "count": [header[13] & 0x3FF, (header[13] >> 16) & 0x3FF],
+    }
+    lines = []
+    for camera, name in enumerate("LR"):
+        for _ in range(record["count"][camera]):
+            first, second = take(2)
+            lines.append(f"kp {name} {(second >> 16) & 0x3FF} {first & 0x7FF} {(first >> 16) & 0x3FF} "
+                         f"{second & 0xFFFF}")
+    if record["descriptors"]:
+        for camera, name in enumerate("LR"):
+            for _ in range(record["count"][camera]):
+                block = take(17)
+                values = [signed8((block[1 + i // 4] >> (8 * (i % 4))) & 0xFF) for i in range(64)]
+                lines.append(f"desc {name} {(block[0] >> 16) & 0x3FF} {' '.join(map(str, values))} "
+                             f"{block[0] & 1}")
+    # the model lists the three pairing lines first and then every match
+    pairing_lines, match_lines = [], []
+    for index, pairing in enumerate(PAIRINGS):
+        head = take()[0]
+        if head >> 16 != 0x5041 or head & 3 != index:
+            raise ValueError(f"pairing {pairing} header {head:08x}")
+        matches = []
+        while True:
+            word = take()[0]
+            if word >> 31:
+                second = take()[0]
+                matches.append(f"match {pairing} {(word >> 21) & 0x3FF} {second >> 22} {word & 0x1FFFFF} "
+                               f"{second & 0x3FFFFF}")
+                continue
+            if word >> 16 != 0x5045 or (word >> 12) & 3 != index or word & 0x3FF != len(matches):
+                raise ValueError(f"pairing {pairing} end word {word:08x} after {len(matches)} matches")
+            break
+        pairing_lines.append(f"pairing {pairing} {'run' if head >> 8 & 1 else 'skipped'} {len(matches)}")
+        match_lines += matches
+    lines += pairing_lines + match_lines
+    take(7)
+    end = take()[0]
+    if sum(words[start:position - 1]) & 0xFFFFFFFF != end:
+        raise ValueError(f"record {record['seq']}: end word {end:08x} is not the sum")
+    record["lines"] = lines
+    return record, position
+
+
+def model_blocks(text):
+    blocks, current = [], None
+    for line in text.splitlines():
+        if line.startswith("pair "):
+            current = {"head": line, "lines": []}
+        elif line.startswith("end "):
+            blocks.append(current)
+            current = None
+        elif current is not None:
+            current["lines"].append(line)
+    return blocks
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("ring")
+    parser.add_argument("model", help="model.txt of the scene, whose folder holds the frames")
+    parser.add_argument("--lwmodel", default="build/cmodel/lwmodel")
+    parser.add_argument("--testbench-log")
+    args = parser.parse_args()
+    checks = Checks()
+
+    # testbench's own checks
+    if args.testbench_log:
+        try:
+            log = pathlib.Path(args.testbench_log).read_text()
+            found = re.findall(r"^(\d+) passed, (\d+) failed$", log, re.M)
+            if not found:
+                checks.record("testbench finished with its result line", False, "no result line")
+            else:
+                checks.passed += int(found[-1][0])
+                checks.failed += int(found[-1][1])
+                print(f"testbench: {found[-1][0]} passed, {found[-1][1]} failed")
+        except OSError as error:
+            checks.record("testbench log readable", False, str(error))
+
+    scene = pathlib.Path(args.model).parent
+    try:
+        words = [int(line, 16) for line in pathlib.Path(args.ring).read_text().split()]
+        truth = dict(line.split(None, 1) for line in (scene / "truth.txt").read_text().splitlines() if line)
+        frames = int(truth["frames"])
+    except (OSError, ValueError, KeyError) as error:
+        checks.record("ring words and scene readable", False, str(error))
+        print(f"{checks.passed} passed, {checks.failed} failed")
+        return 1
+
+    records, position = [], 0
+    while position < len(words):
+        try:
+            record, position = decode(words, position)
+        except ValueError as error:
+            checks.record("every record decodes", False, str(error))
+            break
+        records.append(record)
+    print(f"{len(records)} records in {len(words)} ring words")
+
+    # epochs restart at sequence 0 after a core reset
+    epochs = []
+    for record in records:
+        if record["seq"] == 0 or not epochs:
+            epochs.append([])
+        epochs[-1].append(record)
+
+    for number, epoch in enumerate(epochs):
+        sequences = [record["seq"] for record in epoch]
+        if sequences != list(range(len(epoch))):
+            checks.record(f"epoch {number}: records in sequence without gaps", False, f"{sequences}")
+            continue
+        with tempfile.TemporaryDirectory() as folder:
+            for index, record in enumerate(epoch):
+                frame = record["trigger"] % frames
+                for camera, name in enumerate("LR"):
+                    if record["present"][camera]:
+                        os.symlink((scene / f"{name}{frame:04d}.pgm").resolve(),
+                                   os.path.join(folder, f"{name}{index:04d}.pgm"))
+            command = [args.lwmodel, "--descriptors", "--left", os.path.join(folder, "L%04d.pgm"),
+                       "--right", os.path.join(folder, "R%04d.pgm"), "--first", "0", "--count", str(len(epoch))]
+            result = subprocess.run(command, capture_output=True, text=True)
+        if result.returncode != 0:
+            checks.record(f"epoch {number}: model runs", False, result.stderr.strip()[:200])
+            continue
+        blocks = model_blocks(result.stdout)
+        for record, block in zip(epoch, blocks):
+            fields = block["head"].split()
+            expected_head = (int(fields[3]), int(fields[5]), fields[7] == "1", fields[9] == "1")
+            actual_head = (record["width"], record["height"], bool(record["present"][0]),
+                           bool(record["present"][1]))
+            name = f"epoch {number} record {record['seq']} (trigger {record['trigger']})"
+            checks.record(f"{name}: header", expected_head == actual_head, f"{actual_head} against {expected_head}")
+            expected = block["lines"] if record["descriptors"] else [
+                line for line in block["lines"] if not line.startswith("desc ")]
+            if record["lines"] == expected:
+                checks.record(f"{name}: {len(expected)} keypoint, descriptor and match lines", True)
+            else:
+                difference = next((i for i, (a, b) in enumerate(zip(record["lines"], expected)) if a != b),
+                                  min(len(record["lines"]), len(expected)))
+                got = record["lines"][difference] if difference < len(record["lines"]) else "(none)"
+                want = expected[difference] if difference < len(expected) else "(none)"
+                checks.record(f"{name}: lines equal the model", False,
+                              f"line {difference}: got '{got}', model '{want}'")
+
+    checks.record("at least one record compared", len(records) > 0)
+    print(f"{checks.passed} passed, {checks.failed} failed")
+    return 1 if checks.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
