@@ -16,8 +16,8 @@ help:
 
 include $(sort $(wildcard mk/*.mk))
 
-LINT_UNITS := lint-cells lint-score lint-desc
-UNIT_TESTS := unit-reg-boundary unit-reg-boundary-mutant
+LINT_UNITS := lint-cells lint-score lint-desc lint-topk lint-sdram lint-capture
+UNIT_TESTS := unit-reg-boundary unit-reg-boundary-mutant unit-score unit-desc unit-sdram unit-capture
 
 lint: $(LINT_UNITS)
 	@echo "lint: clean"
