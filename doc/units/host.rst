@@ -1,0 +1,296 @@
+Host bridge and trace capture
+=============================
+
+The host bridge (``lws_host_bridge``) spans three clocks. On ``clk_usb`` the
+link layer (``lws_usb_link``) moves bytes over the 245-style synchronous FIFO
+and the packet unit (``lws_host_packets``) parses commands, answers the link
+window itself and builds every response. On ``clk_core`` the core side
+(``lws_host_core``) masters the core register bus and reaches trace capture.
+On ``clk_mem`` the memory side (``lws_host_memory``) runs SDRAM and ring
+accesses, and the result DMA (``lws_result_dma``) writes result records into
+the ring. Both share the host/result DMA port of the arbiter. Trace capture
+(``lws_trace``) is a separate unit on ``clk_core`` that the top level connects
+to the bridge. Packets, registers, records and the trace record are defined in
+Lapwing interface. This section gives what a verifier needs beyond that.
+
+Ports
+-----
+
+Ports of ``lws_host_bridge`` that are not in Lapwing interface, Core ports and
+Memory ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Function
+   * - ``usb_data_in``, ``usb_data_out``, ``usb_data_oe``
+     - in, out, out
+     - 8, 8, 1
+     - ``usb_d`` split for the I/O cell. ``usb_data_out`` and every strobe come
+       straight from a flop, and every input goes straight into one.
+   * - ``usb_transmit_fault``
+     - out
+     - 1
+     - sticky, a byte was accepted out of order (see the link layer), for
+       testbench monitors
+   * - ``sensor_reset_n``, ``sensor_scl_pull``, ``sensor_sda_pull``
+     - out
+     - 2 each
+     - ``SENSOR_CONTROL`` fields, [0] left and [1] right. A pull bit high drives
+       the open-drain pin low.
+   * - ``sensor_scl``, ``sensor_sda``
+     - in
+     - 2 each
+     - pin levels, synchronized inside
+   * - ``trace_reg_*``, ``trace_read_*``
+     - 
+     -
+     - register and readout port toward ``lws_trace``, below
+   * - ``host_*``
+     - 
+     -
+     - the host/result DMA port of the arbiter (``lws_sdram``)
+   * - ``ring_full``
+     - out
+     - 1
+     - ``RING_STATUS[1]``, on ``clk_mem``
+
+``lws_trace`` has ``clk``, ``rst_n`` (the core reset) and ``trace_tap``, a
+register port (``reg_valid``, ``reg_write``, ``reg_index`` = (offset −
+0x400)/4, ``reg_write_data``, ``reg_read_data`` in the next cycle) and a
+readout port (``read_start``, ``read_stop``, ``read_busy``, ``read_words`` =
+4 + 4N, and the ``read_valid``/``read_ready`` word stream with
+``read_last``).
+
+Link layer
+----------
+
+Every pin goes through one flop, so the bridge sees ``usb_rxf_n`` and
+``usb_txe_n`` one cycle late and its strobes reach the pins one cycle after
+it decides. A byte has arrived when RD# and RXF# were both low at the same
+rising edge, and the link keeps the RD# it drove to tell. The packet unit
+loads the number of bytes it wants (1 while hunting, 4 for a header, then
+length + 1), and RD# is asserted only while that count is not used up and an
+8-byte receive buffer has room. Bytes of the next packet are therefore never
+read before the current response has gone out.
+
+A written byte counts when WR# and TXE# were both low at its edge. A refused
+byte is sent again from an 8-byte replay buffer. Because the answer comes a
+cycle after the next byte is already on the pins, the link relies on one
+property of the FIFO chip: once TXE# rises it stays high for at least two
+cycles, so the byte behind a refused one is refused too. We assume this of
+the part (it empties its buffer in USB packets, many cycles apart), and the
+host model keeps to it. ``usb_transmit_fault`` rises if it is ever broken.
+
+The bus turns around with one idle cycle each way. OE# goes high a cycle
+before the bridge drives D, and D is released a cycle before OE# goes low
+again. After the last byte of each response has been accepted, SIWU# is low
+for one cycle.
+
+After ``rst_usb_n`` is released, the first edge samples RXF#, OE# is low from
+that edge and RD# from the next, so a command that was waiting in the chip is
+read at once.
+
+Packet handling
+---------------
+
+The packet unit hunts for 0xA5 and reads the four header bytes. An unknown
+opcode or a length that does not fit the opcode is answered after the header
+with ``BAD_OPCODE`` or ``BAD_LENGTH``, and the unit hunts again from the next
+byte. Otherwise it reads the payload and the check byte and then decides in
+this order: ``BAD_CHECKSUM``, ``BAD_LENGTH`` (word count out of range, or a
+``MEM_WRITE`` count that differs from (length − 6)/4), ``BAD_ADDRESS``, and
+``RESET`` when the domain behind the command is in reset. A good command is
+done in the link window or handed over through a crossing.
+
+The time-out counts only cycles in which the unit waits for a byte of the
+current packet. When it reaches 65,536, the packet is dropped in the next
+cycle without a response, ``LINK_ERRORS[31:16]`` counts it and the unit hunts
+again. ``LINK_ERRORS[15:0]`` counts every response whose status is not
+``OK``.
+
+``MEM_WRITE`` data is passed to the memory side as it arrives, four bytes to a
+word, after the count and address have been checked. A commit entry follows
+a good check byte and an abort entry a bad one or a time-out, so nothing is
+written unless the whole packet was good.
+
+Crossings inside the bridge
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From → to
+     - FIFO
+     - Entry
+   * - usb → core
+     - 16 × 45 bits
+     - [44:43] kind (0 core register, 1 trace register, 2 trace read), [42]
+       write, [41:32] offset in the window, [31:0] write data
+   * - core → usb, mem → usb
+     - 16 × 34 and 512 × 34 bits
+     - [33] header, [32] error, [31:0] word. A header word holds the byte
+       count in [31:16] and the status in [7:0].
+   * - usb → mem
+     - 16 × 34 bits
+     - [33:32] kind (0 command, 1 word, 2 commit, 3 abort). A command holds the
+       operation in [31:28] (0 read, 1 write, 2 ring read, 3 and 4 ring
+       register read and write), the count in [27:12] and the register in
+       [2:0], and is followed by one word: the word address or the write data.
+
+Every command that crosses gets exactly one header entry back, followed by
+its payload words. The USB side watches both crossings of each partner. A
+flush of either, or the partner's reset seen through ``lw_sync_cell``, after
+the first entry has gone out means the command or its answer is lost. Before
+the header it is answered ``RESET``. A one-word answer (register read,
+one-word ``MEM_READ``) is sent only once its word has arrived, so it too is
+answered ``RESET`` if the partner goes. Once a longer payload has started,
+missing words are sent as zeros and the check byte is inverted. The host must
+treat a response with a bad check byte like ``RESET``. A read error flag on
+any SDRAM word has the same effect.
+
+The far sides watch the same flushes. A flush during a command (USB reset)
+drops its answer. A register access already on the core bus completes first,
+and a ``MEM_WRITE`` stops at the next visit boundary.
+
+Memory side
+-----------
+
+``MEM_READ``, ``MEM_WRITE`` and ``RING_READ`` run in visits of at most 64 words
+that never cross a 2 KB boundary. A read visit is issued only when the
+512-entry answer FIFO has room for all its words, counting words still in
+flight. ``MEM_WRITE`` words are held in a 256-word buffer until the commit, and
+its response follows the ``write_done`` of the last visit. ``RING_READ`` takes
+min(maximum, words in the ring) from the ring pointers, sends that count in
+its header and reads from ``RING_BASE`` + ``RING_READ``, wrapping at the ring
+end. ``RING_READ`` advances only when every word came back without an error.
+
+The memory side and the result DMA share the arbiter port through one command
+register, so the arbiter's combinational ready sees flops only. A command is
+taken from one requester at a time, alternating when both wait, and only one
+write may be outstanding until its ``write_done``. Write data and
+``write_done`` are routed by the registered owner of that write.
+
+Result DMA
+----------
+
+Result words cross in a 512 × 33 FIFO and gather in a 64-word visit buffer.
+A visit ends at 64 words, at a 2 KB boundary (the ring end is one, since base
+and size are 4 KB multiples), at the word before ``RING_READ``, or with the
+record's last word. ``RING_WRITE`` moves to the end of a visit only when that
+visit holds a last word. After each visit the DMA waits four cycles for its
+registered free-space and limit arithmetic.
+
+The ring is full when the DMA has a word waiting and the free space is zero,
+which keeps one word free. ``RING_STATUS[1]`` shows that state and
+``RING_OVERFLOWS`` counts each entry into it. The FIFO then fills and
+``result_ready`` goes low.
+
+A flush of the result crossing (core reset) during a record rolls the working
+offset back to ``RING_WRITE`` after the visit in flight, so the cut record is
+never published. Note that whole records still in the crossing are lost as
+well, and the host sees a gap in the sequence numbers. A memory reset clears
+the ring registers and pointers.
+
+Base and size writes are checked against the newest value of the other
+register, pending or applied, and a refused write answers ``BAD_ADDRESS``.
+Both registers read back that newest value. A pending pair is applied when the
+ring is empty, no record is in progress or waiting in the crossing, and no
+``RING_READ`` is running.
+
+Trace capture
+-------------
+
+The selected group is registered once and compared with the armed value and
+mask in the next stage, so the first sample stored is the tap two cycles after
+the arm write. Writes to ``TRACE_SELECT``, the value, the mask and
+``TRACE_PRE`` only take effect at the next arm. An arm while armed restarts the
+capture. Force and stop are ignored unless the trace is armed. Status bit 0
+(armed) is high while samples are being stored and falls when done rises.
+The forced bit is set when a force made the trigger and the sample did not
+match.
+
+T is the position of the trigger sample in the record. It equals min(P,
+samples stored before the trigger) whenever the capture ends by itself. After
+a stop that follows the trigger, the record still starts at the oldest sample
+held, so T can exceed P. For example, with P = 100, a trigger after 3,000
+samples and a stop 50 samples later, the record holds samples 1,002 to 3,049
+and T = 1,998.
+
+The readout fetches one sample per four words from the 2,048 × 108 buffer
+(twelve EBRs) and runs only while nothing is being stored.
+
+Decisions
+---------
+
+These points are not settled by Lapwing interface and are fixed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Decision
+   * - Offset inside a window with no register
+     - reads zero, a write is ignored, status ``OK``. ``BAD_ADDRESS`` is only
+       for offsets outside the four windows or not a multiple of 4.
+   * - Write to a read-only register of the trace, ring or link window
+     - ignored, status ``OK``
+   * - Payload lost after the header has gone out
+     - zeros and an inverted check byte (above)
+   * - Core reset with records in the result crossing
+     - whole records may be lost, never part of one
+   * - ``TXE#`` behaviour
+     - high for at least two cycles once it rises (assumed)
+
+Verification
+------------
+
+``make unit-host`` runs ``tb/unit/host/tb_host.sv`` under Verilator against
+``tb/models/usb_host_model.sv``, a register-block stand-in, a record source and
+a stand-in for the arbiter port (``tb/unit/host/host_port_stub.sv``), which
+executes commands in order and checks length, the 2 KB rule, command
+stability and write data at each pull. The host model stalls RXF# and TXE# at
+random and checks bus contention and the strobe rules. The test covers every
+command kind, header and checksum errors, the time-out, 30 records through
+the ring, a 64 KB ring filled by 200 records, three trace captures, and each
+reset alone in mid-traffic with commands around its release. It takes about
+13 ms of simulated time and ends with 68 passed, 0 failed.
+
+Out-of-context results
+----------------------
+
+``make ooc-host`` places and routes the bridge alone with ``clk_usb`` at
+80 MHz, ``clk_mem`` at 177 MHz and ``clk_core`` at 67 MHz (seed 1), and trace
+capture alone at 67 MHz. The requirements table estimates 2,500 LUTs and 4
+EBRs for the bridge and 3,000 LUTs and 12 EBRs for trace capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - FF
+     - EBR
+     - Fmax
+   * - ``lws_host_bridge``
+     - 4,652
+     - 2,850
+     - 4
+     - ``clk_usb`` 105.5 MHz, ``clk_core`` 152.4 MHz, ``clk_mem`` 125.1 MHz
+   * - ``lws_trace``
+     - 1,135
+     - 1,031
+     - 12
+     - 206.5 MHz
+
+The LUT4 figure of the bridge counts carry cells and distributed RAM as well.
+About 950 of its LUTs are carry chains and 70 are the RAM of the three
+16-entry crossings. The memory side does not reach 177 MHz. Its worst paths
+are control paths of eight LUT levels with about 6 ns of routing, from the
+result crossing's flush and valid into the visit-buffer push, and from the
+engine state into its command and counter enables. The best run reached
+139.3 MHz. Closing them needs the pop decision of the result DMA and the
+engine's issue decision taken one cycle ahead from registered state.
