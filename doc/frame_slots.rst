@@ -1,0 +1,508 @@
+Frame-slot handoff
+==================
+
+Each camera owns three frame slots in SDRAM. The capture writer of a camera
+(memory domain) fills one slot per frame. The frame scheduler (core domain)
+pairs the newest complete left and right frames, locks their slots, has the
+memory side replay them, and keeps them locked while the samplers fetch
+patches. It then releases them. The slots, the lock bits and the events that
+move between the two domains make up the handoff described here. Its rules were
+model-checked with two Murphi models in ``formal/murphi`` before the RTL was
+written, and the cases those models found are listed at the end as test
+scenarios for the top-level testbench.
+
+Normal operation
+----------------
+
+A frame starts at a sensor trigger. The writer picks a slot, stores the
+frame's trigger index and size with it, and writes the pixels. When the frame
+ends with the expected size, the slot becomes the camera's newest complete
+frame and a frame-complete event (camera, slot, trigger index, size) is sent to
+the core. A short or long frame is discarded and its slot becomes free again.
+
+The scheduler keeps the newest complete frame of each camera. When both have
+the same trigger index and size, the pair is ready. It is admitted when the
+score pipelines and top-k can take a new frame, the start interval has
+elapsed, fewer than two pairs hold slots, and a pair record is free. The
+scheduler then sends a lock request to the memory side. The memory side checks
+that both slots still hold exactly those frames, locks them and answers with a
+grant, or answers with a refusal. After a grant the replay engine reads both
+slots, and the descriptor phase later reads patches from them. When the
+samplers of both cameras have finished, the scheduler sends a release and the
+slots return to the writer.
+
+As an example, take a full-size stream with the default 25 ms start interval.
+Pair N is admitted at 0 ms and replayed until about 20.5 ms. Its descriptor
+phase runs from about 21 ms to 31 ms. Pair N+1 is admitted at 25 ms, so from
+25 ms to 31 ms both pairs hold a slot in each camera. The third slot is the one
+the writer fills. This is why three slots are enough, and why admission waits
+whenever two pairs already hold slots.
+
+Slot states
+-----------
+
+The memory side keeps the state of every slot. The core never writes it
+directly.
+
+========== ======================================================= ==================================
+State      Meaning                                                  Left by
+========== ======================================================= ==================================
+free       holds nothing that can still be admitted                 frame start
+writing    the writer is filling it                                 frame complete, discard, reset
+newest     complete, the camera's newest frame, not locked          lock, overwrite, newer frame
+locked     complete, held by one admitted pair                      release, memory or core reset
+========== ======================================================= ==================================
+
+A locked slot stays the camera's newest frame until a newer one completes. An
+unlocked complete frame that is no longer the newest is freed at once, because
+the scheduler only ever admits the newest frame.
+
+The writer chooses its slot at frame start in this order: a free slot, then
+the newest frame. It never chooses a locked or writing slot. Because at most
+two pairs hold slots, at least one slot is always unlocked when a frame
+starts. When the writer has to take the newest frame, that frame is lost, and
+a lock request for it that is already on its way is refused.
+
+Messages
+--------
+
+The memory and core domains talk through two ordered channels, one in each
+direction. Both are flushed while either domain is in reset, and neither
+accepts a transfer during that time.
+
+================ ============= =================================== ==================================
+Message          Direction     Content                             Expected by the receiver when
+================ ============= =================================== ==================================
+frame complete   memory → core camera, slot, trigger index, size   always
+lock             core → memory pair entry, camera mask, slot per   the entry holds no slots
+                               camera, trigger index, size
+grant            memory → core pair entry                          the entry is locking
+refuse           memory → core pair entry, error flag              the entry is locking
+read             core → memory pair entry (replay or patch reads)  the entry holds its slots
+read end         memory → core pair entry, error flag              the entry is reading
+release          core → memory pair entry                          the entry holds its slots
+================ ============= =================================== ==================================
+
+The replay and patch data of a pair travel on the replay and patch ports. The
+read message closes them. It is sent once the last patch of the pair has
+arrived, and its read end carries the error flag of the pair's reads. Any
+other combination is a protocol error. The models stop on it, and the RTL
+should flag it in a status register rather than act on it.
+
+Camera loss and the per-domain resets are levels, not messages. The core's
+pixel-clock monitor holds a lost camera's front end in reset. The memory side
+sees that reset through the speed bridge.
+
+Scheduler tables
+----------------
+
+======================= ======================================================================
+Table                   Fields
+======================= ======================================================================
+newest, per camera      valid, consumed, slot, trigger index, size
+camera status           lost, front end held in reset
+pair entries (2)        state (idle, locking, holding, reading, done), camera mask, slot per
+                        camera, trigger index, size, failed
+pair records (4)        sequence number, camera mask, previous sequence number per camera,
+                        slot lock per camera, sampled per camera, descriptor set per camera,
+                        previous set per camera
+descriptor sets (4)     own, next, readout (the busy reasons), pair sequence number
+set pointer, per camera the set the camera's next delivered frame is written to
+counters                pairs admitted, pairs dropped, lock refusals, discarded frames
+======================= ======================================================================
+
+The consumed bit is set when a frame is admitted, so a frame is never admitted
+twice. A frame-complete event clears it for the new frame. Suppose the right frame of
+trigger n was consumed by a right-only pair and the left camera then rejoins
+with its frame of trigger n. That left frame waits until a newer frame
+supersedes it, and is then dropped.
+
+A pair is counted as dropped when a newer frame replaces one half of a ready
+pair before admission, and when its lock is refused.
+
+Admission pipeline
+------------------
+
+Admission takes two core cycles. In the select cycle the scheduler reads the
+newest table, the lost flags and the admission conditions and latches the
+camera mask. In the issue cycle it marks the selected frames consumed, fills
+the pair record, sets the slot lock bits and sends the lock request. Replay
+starts, and the pair takes the next sequence number, when the grant arrives.
+The pipeline model treats every lock as granted in the issue cycle.
+
+The frame-complete FIFO is not popped, and a new loss is not written into the
+newest table, in the select cycle or in the issue cycle. The issue stage
+writes the entry that the select stage read, so an event in between would make
+it mark a newer frame consumed while the older one is replayed. This is the
+only stall in the scheduler. There is no bypass.
+
+After replay, each camera's top-k list is held in one of its two list buffers.
+The sampler of a camera takes the oldest list, waits for its descriptor set to
+be free, and writes the descriptors while reading patches from the locked
+slot. When every sampler of the pair has finished, the slot lock bits of the
+pair are cleared and the release is sent. The matcher takes pairs in sequence
+order once both samplers have finished, and runs LL, RR and LR, skipping those
+that cannot run. A pair with no pairing to run goes straight to the formatter.
+The formatter takes pairs in the same order, reads out the pair's descriptors
+and emits its record. A stage that cannot hand over holds its pair, so a slow
+host stalls the formatter, then the matcher, the samplers and admission.
+
+Descriptor sets
+---------------
+
+Each camera has two descriptor sets and a pointer that flips only when that
+camera delivers a frame into a pair. A set is busy while any of three readers
+is still pending.
+
+========== ============================= ==========================================
+Reason     Set when                      Cleared when
+========== ============================= ==========================================
+own        the sampler is granted it      matching of its pair ends
+next       the sampler is granted it      the next temporal pairing of its camera
+                                          (which uses it as previous) ends
+readout    the sampler is granted it      the formatter's readout of its pair ends
+========== ============================= ==========================================
+
+A set freed in one cycle can be granted in the next cycle at the earliest.
+The previous set of a camera is the set its last delivered frame went to, and
+the record reports that frame's sequence number.
+
+Suppose the left camera is in pairs 5, 6 and 8 but was lost for pair 7. Pair 5
+writes left set 0 and pair 6 writes set 1. Pair 7 has no left frame, so the
+pointer stays. Pair 8 writes set 0 and compares against set 1 as previous,
+which the record reports as pair 6. Set 0 can be written for pair 8 only after
+pair 6's LL pairing and pair 5's readout have finished. With a pointer that
+flipped every pair, pair 8 would instead wait for set 1, which only its own LL
+pairing can free, and the pipeline would stop.
+
+Resets and camera loss
+----------------------
+
+================== ============================================== ===============================================
+Event              Own side                                       Other side
+================== ============================================== ===============================================
+camera loss        monitor sets lost, holds the front end in      writer discards the slot in progress; locked
+                   reset, clears the camera's newest entry        slots of admitted pairs are untouched
+pixel reset        front end idle, FIFO flushed                   writer discards the slot in progress
+memory reset       all slots free, no locks, writers idle         outstanding requests complete with the error
+                                                                  flag; no admitted pair sends a further read or
+                                                                  release; the newest table is cleared
+core reset         scheduler tables, pair entries and records     all locks released, replay and patch reads
+                   cleared                                        stopped, the newest frame kept
+================== ============================================== ===============================================
+
+An admitted pair finishes from SDRAM when a camera is lost, because its slots
+stay locked. Later admissions are single-camera pairs. When the clock comes
+back the monitor releases the front end, capture waits for the next frame
+start, and the first complete frame clears the lost flag. A frame-complete
+event that reaches the core while the front end is still held in reset is
+dropped.
+
+A pair whose patch reads had all arrived before a memory reset still produces
+its record. Any other pair in flight is aborted and leaves no record, and the
+scheduler rolls the sequence number and the set pointers back to the oldest
+aborted pair, as the Frame scheduler specification describes under Aborts.
+Neither model carries a pair through to its record after a reset, so these
+rules rest on the testbench.
+
+Decisions
+---------
+
+These rules were settled while writing the models. They are binding for the
+RTL of the capture writer, the memory-side lock logic and the scheduler.
+
+#. The memory side owns the lock bits and decides each lock. The scheduler
+   only requests a lock, and both cameras are locked together or not at all.
+   The writer can overwrite the newest frame at the moment a lock request for
+   it is in flight, and only the memory side sees both.
+#. At most two pairs hold slots. This keeps one slot free for the writer.
+#. An older complete frame is freed when a newer one completes, and the writer
+   overwrites the newest frame only when no slot is free.
+#. Frame-complete events and lock responses share one ordered channel toward
+   the core. The core takes an event every cycle except in the two admission
+   cycles, so a channel of eight entries never fills and the writer never
+   waits at frame end. The models assume that it never fills.
+#. After a memory reset no admitted pair sends a further read or release, not
+   only the pairs with a request outstanding (scenario S1). The core-side
+   bridge tells the scheduler about the reset for this.
+#. A core reset releases every lock on the memory side, since the core has
+   forgotten which pairs it admitted.
+#. Frame events and loss updates wait during the two admission cycles
+   (scenario S6).
+#. The slots of a pair are released when all its samplers have finished.
+#. A pair takes its sequence number when its lock is granted, so a refused
+   pair leaves no gap. Records leave in sequence order. Four pair records are
+   enough, and admission waits when none is free.
+#. A set is busy for its own pairings, the next temporal pairing of its camera
+   and its readout, with no bypass when it is freed.
+
+Model checking
+--------------
+
+The models are run by ``make model`` and their planted faults by
+``make model-mutants``. Both use rumur, whose generated C is compiled with
+``cc -O2 -mcx16`` and run on two threads. A run passes only when rumur reports
+no error, every cover property was hit, and it ends within five minutes.
+Anything else fails, as does a missing ``rumur`` or ``cc``.
+
+``slots_messages.m`` models the domains as independent processes. It has both
+cameras, three slots each, two pair entries and the two channels. Every rule
+is one step of one domain, and the interleaving is free, so the writer, the
+lock requests, the releases and the resets collide in every order.
+``slots_pipeline.m`` models the core one clock at a time, with the newest
+table, the two admission stages, replay, the list buffers, the samplers, the
+descriptor sets, the matcher and the formatter. Each cycle the environment
+chooses one arrival (trigger, left or right frame, left clock stops or
+returns), whether the matcher ends its pairing, and whether the host accepts
+the record.
+
+Both models give a frame its age in trigger periods, saturating at two,
+instead of its trigger index. Equal ages below two are the same trigger index.
+With a small trigger index that wraps, the first version of the messages model
+reported a stop that the wide index of the design cannot have, so ages
+replaced it.
+
+======================== ========================================================================
+Check                    How it is stated
+======================== ========================================================================
+slot ownership           the writer never holds a locked slot; locked slots are complete; at
+                         most two locked slots per camera; patch reads only from locked slots
+set ownership            no descriptor set is granted to a sampler while busy
+data                     an admitted pair's slots stay locked and hold its frames; every read
+                         finds the admitted frame; LL, RR and LR read the sets of the frames
+                         named in the record; the readout reads its own pair's sets; the issue
+                         stage admits exactly the selected frames
+order                    no frame admitted twice; records leave in sequence order
+messages                 every message is expected by its receiver; every outstanding request
+                         or its completion is in a channel; the channels are empty in reset
+deadlock                 rumur's deadlock check, and liveness (from every state a pair can still
+                         finish, locks can drain, a lost camera can rejoin, records keep coming)
+======================== ========================================================================
+
+Runs
+----
+
+=========================== ========================================== ============ ========
+Run                         Settings                                    States       Time
+=========================== ========================================== ============ ========
+messages, normal            discarded frames, no loss or reset          978,735      49 s
+messages, loss              one clock stop, one-entry channels          790,433      29 s
+messages, memory reset      one memory reset                            1,501,585    73 s
+messages, core reset        one core reset                              795,178      38 s
+pipeline, loss              left clock stops and returns, host ready    1,322,107    81 s
+pipeline, host stall        host may stall the formatter any cycle      32,233       3 s
+=========================== ========================================== ============ ========
+
+Times are wall-clock on two threads of a shared machine, so the messages
+model takes about 190 s in all and the pipeline model about 85 s. With any
+one disturbance allowed in a single run, the messages model reached 14.4
+million states in seven minutes even without its liveness checks, so it is
+split as shown. The pipeline model with both loss and host stalls did not
+finish in five minutes either.
+
+What the models leave out:
+
+- Frame size takes a single value in the messages model. Size matching is
+  checked in neither model, and the frame size change of the design review
+  rests on the testbench.
+- Replay and patch reads are one read request in the messages model. Both are
+  reads of locked slots that complete, or fail on a reset, in the same way.
+- Frames start only at a trigger, and a camera busy with a frame misses that
+  trigger. The frame-complete channel is assumed never to overflow.
+- A pixel reset is only modelled as the reset held by the loss monitor. Each
+  disturbance is explored once per run, and separately from the others.
+  Discarded frames are explored only in the normal run.
+- A frame two trigger periods old is never admitted in the models, although
+  the design can admit it.
+- The pipeline model has no resets and no lock refusal, only the left camera
+  can be lost, replay and sampling take one cycle, and the start interval is
+  zero. The drop counters are not modelled.
+
+Rumur's deadlock check never fires on the correct models, because a trigger
+is always possible. Stuck states show up as failed liveness instead.
+
+Planted faults
+--------------
+
+``make model-mutants`` copies a model, changes one line or a few, and expects
+the named check to fail. Every row passed on the last run.
+
+======================================== ============================================
+Fault                                    Caught by
+======================================== ============================================
+writer may take a locked slot            writer never holds a locked slot
+lock granted without checking the frame  admitted pair keeps its frames
+release frees every entry's slots        admitted pair keeps its frames
+newest frame not marked consumed         frame admitted twice
+pairs not failed on a memory reset       admitted pair keeps its frames
+no error completion on a memory reset    outstanding requests are in flight
+core reset does not flush the bridge     bridge empty while the core is in reset
+lost camera never released               liveness, lost cameras rejoin
+core reset never released                rumur deadlock check
+descriptor set free before readout       readout of another pair's descriptors
+temporal reader not counted              previous set is not the recorded previous
+set pointer flips on every pair          liveness, records keep coming
+slots released at replay end             patch reads from an unlocked slot
+frame events not held during admission   admitted frame is not the selected one
+empty pair skipped by the matcher        record out of order
+======================================== ============================================
+
+Test scenarios
+--------------
+
+Each scenario comes from a counterexample of a model, either of a draft of
+the handoff or of a planted fault, or from a cover property. The testbench
+should play the events in the order given and check the stated outcome.
+
+S1, memory reset between replay and patch reads
+   Found on the first version of the messages model, where only requests
+   still outstanding received an error completion.
+
+   #. Stop the left pixel clock until the monitor declares the left camera
+      lost.
+   #. Let the right camera deliver one complete frame.
+   #. The scheduler admits the right-only pair and the lock is granted.
+   #. Let replay of the pair end.
+   #. Assert the memory reset and release it before the descriptor phase of
+      the pair starts.
+
+   Expected: no read or release reaches the memory side for that pair, the
+   pair is aborted without a record, and the next pair is admitted normally.
+   In the draft, the read request reached a memory side that held no lock.
+
+S2, memory reset during replay
+   Found on the same draft through the data invariant.
+
+   #. Admit a pair and let the lock be granted.
+   #. Assert the memory reset while replay is running.
+
+   Expected: replay ends with the error flag, the pair is aborted, and the
+   newest table stays empty until new frames complete.
+
+S3, lock request crossing a frame start
+   From the cover property for a refused lock.
+
+   #. Keep two pairs holding slots (pair N in its descriptor phase, pair N+1
+      replaying) and let both cameras complete frames for trigger n+2.
+   #. Let pair N finish, so the scheduler sends the release of pair N and then
+      the lock for trigger n+2.
+   #. Start the left frame for trigger n+3 before the memory side takes the
+      release.
+
+   Expected: the writer overwrites the newest left frame, the lock is refused,
+   the pair is counted as dropped, and the trigger n+3 pair is admitted.
+
+S4, two pairs hold slots at a frame start
+   From the fault in which the writer may take a locked slot.
+
+   #. Admit pair N and let its lock be granted.
+   #. Complete a frame in each camera, then admit pair N+1.
+   #. Start the next frame in both cameras before pair N is released.
+
+   Expected: each writer takes the only unlocked slot and the frames of both
+   pairs are read back unchanged.
+
+S5, release of the older pair
+   From the fault in which a release frees the slots of every entry.
+
+   #. Let pairs N and N+1 both hold slots.
+   #. Release pair N while frames keep completing in both cameras.
+
+   Expected: the slots of pair N+1 stay locked and its patch reads return its
+   own frames.
+
+S6, frame event during admission
+   From the fault in which frame events are not held during admission.
+
+   #. Let both cameras complete frames for trigger n with the pipeline free.
+   #. Deliver the left frame-complete event for trigger n+1 in the select
+      cycle of pair n.
+
+   Expected: the event is taken after the issue cycle, pair n is replayed with
+   its own frames, and the left frame of trigger n+1 stays unconsumed.
+
+S7, frame admitted twice
+   From the fault in which admission does not mark the frames consumed.
+
+   #. Admit a pair and let it finish and release its slots.
+   #. Deliver no new frame.
+
+   Expected: no second admission of the same frames.
+
+S8, memory reset with requests outstanding
+   From the faults in the memory-reset handling.
+
+   #. Admit a pair and let its lock be granted.
+   #. Let its patches arrive, and assert the memory reset after the read
+      message has entered the bridge but before its read end returns.
+
+   Expected: the read ends with the error flag, no release is sent, and the
+   pair still produces its record.
+
+S9, core reset with a frame event in flight
+   From the fault in which a core reset does not flush the bridge.
+
+   #. Complete a left frame and assert the core reset before the core takes
+      its event.
+
+   Expected: the event is lost with the reset, no pair is admitted until both
+   cameras complete frames after the reset, and no slot stays locked.
+
+S10, lost camera comes back
+   From the fault in which the monitor never releases the front end.
+
+   #. Admit two pairs, then stop the left pixel clock while their reads run.
+   #. Restart the clock one frame later.
+
+   Expected: both pairs finish from SDRAM, the right camera continues alone,
+   and the first left frame after the restart rejoins the left camera.
+
+S11, left camera misses one pair
+   From the cover property for this case.
+
+   #. Run pair N with both cameras.
+   #. Stop the left pixel clock for pair N+1 and restart it.
+   #. Run pair N+2 with both cameras.
+
+   Expected: record N+2 reports pair N as its previous left frame, and its LL
+   matches equal the model's for frames N+2 and N.
+
+S12, left camera misses two pairs
+   As S11 with pairs N+1 and N+2 right-only and N+3 with both cameras.
+   Expected: record N+3 reports pair N as its previous left frame. A set
+   pointer that flips on every pair stops the pipeline here.
+
+S13, right-only pairs with a slow matcher
+   From the fault in which the next temporal pairing is not counted as a
+   reader.
+
+   #. Lose the left camera before the first pair.
+   #. Deliver three right frames while the matcher is slow.
+
+   Expected: the sampler of the third pair waits until the RR pairing of the
+   second pair ends, and every RR match equals the model's.
+
+S14, first pair single-camera
+   From the fault in which the matcher drops a pair with nothing to match.
+
+   #. Lose the left camera before the first pair and deliver two right frames.
+
+   Expected: records 0 and 1 in order, record 0 with every pairing skipped.
+
+S15, host holds the readout
+   From the fault in which a set is freed before its readout.
+
+   #. Use 256 by 128 frames, a zero start interval and descriptor output on.
+   #. Keep the host from reading results while three pairs are admitted.
+
+   Expected: the descriptors of pair N+2 are written only after the readout of
+   pair N ends, and the descriptors read out for pair N equal the model's.
+
+S16, slots held through the descriptor phase
+   From the fault in which the slots are released at replay end.
+
+   #. Admit a pair and let replay end.
+   #. Start a left frame before the samplers finish.
+
+   Expected: the writer does not take the pair's slot, and every patch equals
+   the model's.

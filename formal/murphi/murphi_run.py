@@ -1,0 +1,222 @@
+#!/usr/bin/env python3
+"""Run the frame-slot Murphi models, or their planted-fault copies, with rumur."""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+TIME_LIMIT = 300
+THREADS = 2
+
+# Constant settings per run. Every run must finish inside TIME_LIMIT.
+CONFIGS = {
+    "messages-normal": ("slots_messages.m",
+                        {"DISCARDS": "true", "LOSSES": "0", "MEMORY_RESETS": "0", "CORE_RESETS": "0"}),
+    "messages-loss": ("slots_messages.m",
+                      {"DISCARDS": "false", "LOSSES": "1", "MEMORY_RESETS": "0", "CORE_RESETS": "0",
+                       "DEPTH": "1"}),
+    "messages-memory-reset": ("slots_messages.m",
+                              {"DISCARDS": "false", "LOSSES": "0", "MEMORY_RESETS": "1", "CORE_RESETS": "0"}),
+    "messages-core-reset": ("slots_messages.m",
+                            {"DISCARDS": "false", "LOSSES": "0", "MEMORY_RESETS": "0", "CORE_RESETS": "1"}),
+    "pipeline-loss": ("slots_pipeline.m", {"LOSS": "true", "HOST_STALLS": "false"}),
+    "pipeline-host-stall": ("slots_pipeline.m", {"LOSS": "false", "HOST_STALLS": "true"}),
+}
+
+# Planted faults: (name, config, original text, replacement, expected message).
+# Each must be caught by the named check, not merely make the run fail.
+MUTANTS = [
+    ("writer takes a locked slot", "messages-normal",
+     "  if mem_slots[c][s].locked | mem_slots[c][s].state = WRITING then",
+     "  if mem_slots[c][s].state = WRITING then",
+     'invariant "writer never holds a locked slot" failed'),
+    ("lock granted without checking the frame", "messages-normal",
+     "      elsif mem_slots[c][r.slot[c]].age != r.age\n",
+     "      elsif false\n",
+     "invariant \"admitted pair keeps its frames\" failed"),
+    ("release frees every entry's slots", "messages-normal",
+     "      if mem_slots[c][s].locked & mem_slots[c][s].owner = e then\n"
+     "        unlock_slot(c, s);",
+     "      if mem_slots[c][s].locked then\n"
+     "        unlock_slot(c, s);",
+     "invariant \"admitted pair keeps its frames\" failed"),
+    ("newest frame not marked consumed", "messages-normal",
+     "        newest[c].consumed := true;\n      end;\n    end;\n    entries[e].state := LOCKING;",
+     "      end;\n    end;\n    entries[e].state := LOCKING;",
+     "frame admitted twice"),
+    ("pairs not failed on a memory reset", "messages-memory-reset",
+     "      if entries[e].state != IDLE then\n        entries[e].failed := true;\n      end;",
+     "",
+     "invariant \"admitted pair keeps its frames\" failed"),
+    ("no error completion on a memory reset", "messages-memory-reset",
+     "      case READING:\n        send_response(READ_END, e, true);",
+     "      case READING:",
+     "invariant \"outstanding requests are in flight\" failed"),
+    ("core reset does not flush the bridge", "messages-core-reset",
+     "    mem_held[e] := false;\n  end;\n  flush_bridge();\nend;\n\nrule \"core reset released\"",
+     "    mem_held[e] := false;\n  end;\nend;\n\nrule \"core reset released\"",
+     "invariant \"bridge empty while the core is in reset\" failed"),
+    ("lost camera never released", "messages-loss",
+     "    !core_reset & clock_running[c] & loss_hold[c]",
+     "    false",
+     "liveness property \"lost cameras rejoin\" violated"),
+    ("core reset never released", "messages-core-reset",
+     "rule \"core reset released\"\n  core_reset",
+     "rule \"core reset released\"\n  false",
+     "deadlock"),
+    ("descriptor set free before readout", "pipeline-host-stall",
+     "  return sets[c][k].own | sets[c][k].next | sets[c][k].readout;",
+     "  return sets[c][k].own | sets[c][k].next;",
+     "readout of another pair's descriptors"),
+    ("temporal reader not counted", "pipeline-loss",
+     "      sets[c][pointer[c]].next := true;",
+     "      sets[c][pointer[c]].next := false;",
+     "previous set is not the recorded previous frame"),
+    ("set pointer flips on every pair", "pipeline-loss",
+     "      if select_use[c] then\n        assert newest[c].id",
+     "      if !select_use[c] then\n        pointer[c] := 1 - pointer[c];\n      end;\n"
+     "      if select_use[c] then\n        assert newest[c].id",
+     "liveness property \"records keep coming\" violated"),
+    ("slots released at replay end", "pipeline-host-stall",
+     "    replay_busy := false;\n    undefine replay_seq;",
+     "    replay_busy := false;\n    pairs[replay_seq].locked[0] := false;\n"
+     "    pairs[replay_seq].locked[1] := false;\n    undefine replay_seq;",
+     "patch reads from an unlocked slot"),
+    ("frame events not held during admission", "pipeline-host-stall",
+     "     -> !(select_valid | (pair_ready() & pipeline_free())))",
+     "     -> true)",
+     "admitted frame is not the selected one"),
+    ("empty pair skipped by the matcher", "pipeline-loss",
+     "      if !handoff_valid | format_start then\n        handoff_valid := true;\n"
+     "        handoff_seq := p;\n        match_next := (match_next + 1) % SEQS;",
+     "      if !handoff_valid | format_start then\n"
+     "        match_next := (match_next + 1) % SEQS;",
+     "record out of order"),
+]
+
+
+def configure(text, settings):
+    for name, value in settings.items():
+        text, count = re.subn(r"^  %s: [^;]*;" % name, "  %s: %s;" % (name, value),
+                              text, flags=re.M)
+        if count != 1:
+            raise RuntimeError("constant %s not found exactly once" % name)
+    return text
+
+
+def check(name, text, workdir):
+    """Build and run one verifier. Returns (status, states, seconds, output)."""
+    model = os.path.join(workdir, name + ".m")
+    source = os.path.join(workdir, name + ".c")
+    binary = os.path.join(workdir, name)
+    with open(model, "w") as handle:
+        handle.write(text)
+    subprocess.run(["rumur", "--threads", str(THREADS), "--pack-state", "off",
+                    "--output", source, model], check=True, capture_output=True)
+    subprocess.run(["cc", "-O2", "-mcx16", "-o", binary, source, "-lpthread"],
+                   check=True, capture_output=True)
+    start = time.time()
+    try:
+        run = subprocess.run([binary], capture_output=True, text=True, timeout=TIME_LIMIT)
+    except subprocess.TimeoutExpired:
+        return "time-out", None, time.time() - start, ""
+    seconds = time.time() - start
+    output = run.stdout + run.stderr
+    with open(os.path.join(workdir, name + ".log"), "w") as handle:
+        handle.write(output)
+    found = re.search(r"^\s*(\d+) states, \d+ rules fired", output, re.M)
+    states = int(found.group(1)) if found else None
+    if run.returncode == 0 and "No error found." in output and states is not None:
+        return "pass", states, seconds, output
+    return "fail", states, seconds, output
+
+
+def first_error(output):
+    found = re.search(r"error trace for the error:\s*\n\s*(.+)", output)
+    if found:
+        return found.group(1).strip()
+    found = re.search(r"^\s*(liveness property .* violated)", output, re.M)
+    if found:
+        return found.group(1)
+    found = re.search(r"^\s*(cover .* not hit)", output, re.M)
+    return found.group(1) if found else "no error line"
+
+
+def run_models(workdir, names):
+    passed = failed = 0
+    for name in names:
+        model, settings = CONFIGS[name]
+        try:
+            with open(os.path.join(HERE, model)) as handle:
+                text = configure(handle.read(), settings)
+            status, states, seconds, output = check(name, text, workdir)
+        except (OSError, RuntimeError, subprocess.CalledProcessError) as problem:
+            status, states, seconds, output = "could not run: %s" % problem, None, 0.0, ""
+        if status == "pass":
+            passed += 1
+            print("PASS %-24s %10d states %6.0f s" % (name, states, seconds))
+        else:
+            failed += 1
+            detail = first_error(output) if status == "fail" else status
+            print("FAIL %-24s %s" % (name, detail))
+    return passed, failed
+
+
+def run_mutants(workdir, names):
+    passed = failed = 0
+    for name, config, original, replacement, expected in MUTANTS:
+        if names and name not in names:
+            continue
+        model, settings = CONFIGS[config]
+        tag = "mutant-" + re.sub(r"[^a-z0-9]+", "-", name.lower()).strip("-")
+        try:
+            with open(os.path.join(HERE, model)) as handle:
+                text = configure(handle.read(), settings)
+            if text.count(original) != 1:
+                raise RuntimeError("fault site not found exactly once")
+            status, states, seconds, output = check(tag, text.replace(original, replacement),
+                                                    workdir)
+        except (OSError, RuntimeError, subprocess.CalledProcessError) as problem:
+            failed += 1
+            print("FAIL %-42s could not run: %s" % (name, problem))
+            continue
+        message = first_error(output)
+        if status == "fail" and expected in output:
+            passed += 1
+            print("PASS %-42s caught: %s" % (name, message))
+        else:
+            failed += 1
+            print("FAIL %-42s %s, wanted: %s" % (name, status if status != "fail" else message,
+                                                 expected))
+    return passed, failed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("mode", choices=["models", "mutants"])
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--only", action="append", default=[])
+    arguments = parser.parse_args()
+    os.makedirs(arguments.build, exist_ok=True)
+
+    passed = failed = 0
+    if shutil.which("rumur") is None or shutil.which("cc") is None:
+        print("FAIL rumur or cc not found on PATH")
+        failed = 1
+    elif arguments.mode == "models":
+        passed, failed = run_models(arguments.build, arguments.only or list(CONFIGS))
+    else:
+        passed, failed = run_mutants(arguments.build, arguments.only)
+        if arguments.only and passed + failed == 0:
+            failed = 1
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
