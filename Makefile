@@ -30,7 +30,7 @@ lint-cells:
 	@for cell in $(CELLS_FPGA); do $(VERILATOR_LINT) $$cell || exit 1; done
 	@echo "lint-cells: clean"
 
-ci: lint pins cmodel-test unit top-short synth pack
+ci: lint pins cmodel-test unit top-short synth pack pins-top faults
 
 .PHONY: pins
 pins:

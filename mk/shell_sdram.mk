@@ -21,6 +21,7 @@ lint-sdram:
 # random traffic on all five ports against the SDRAM model, in one process
 unit-sdram:
 	rm -rf $(SDRAM_UNIT_DIR)
+	mkdir -p $(BUILD)/sdram
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_sdram \
 	  -Mdir $(SDRAM_UNIT_DIR) -o tb_sdram $(call SDRAM_CELLS,fpga) $(SDRAM_SOURCES) \
 	  tb/models/sdram_model.sv tb/unit/sdram/tb_sdram.sv > $(SDRAM_UNIT_DIR).build.log 2>&1 \

@@ -376,6 +376,18 @@ module tb_registers;
     repeat (4) @(posedge clk);
     expect_read(10'h080, expected_events[0], "ADMITTED_PAIRS count under traffic");
 
+    // a reset after counting clears every counter
+    check(expected_events[0] != 0, "counters are non-zero before the reset");
+    reset_core();
+    expect_read(10'h080, 32'h0, "ADMITTED_PAIRS after reset");
+    expect_read(10'h084, 32'h0, "DROPPED_PAIRS after reset");
+    expect_read(10'h088, 32'h0, "ABORTED_PAIRS after reset");
+    expect_read(10'h08C, 32'h0, "DISCARDED_LEFT after reset");
+    expect_read(10'h090, 32'h0, "DISCARDED_RIGHT after reset");
+    expect_read(10'h094, 32'h0, "LOSS_EVENTS after reset");
+    expect_read(10'h098, 32'h0, "WINDOW_FLAGS after reset");
+    expect_read(10'h09C, 32'h0, "DROPPED_RECORDS after reset");
+
     $display("response latencies seen (bit per cycle count): %b", latency_seen);
     $display("%0d passed, %0d failed", passed, failed);
     $fflush();
