@@ -1,0 +1,230 @@
+Planted faults
+==============
+
+CI plants bugs in copies of the tree and fails unless our checks catch every
+one of them. Each bug is a row of ``faults/table.csv``: one line of a
+committed file, an operator from a fixed list, the exact text of the line
+before and after, and the make target that must fail because of it.
+``scripts/faults.py`` draws the rows, and ``make faults`` plants each row in
+its own copy of the tree and runs its check there. The real tree is never
+touched.
+
+Drawing rows
+------------
+
+``make faults-draw N=3`` appends three rows. ``SEED=...`` fixes the random
+seed, otherwise one is chosen and written into every new row. A draw only
+adds rows, so the bytes of earlier rows never change. Faults come from the
+committed version (``HEAD``) of the files below, each with the check that
+must catch it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Check
+     - Built before the check by
+   * - ``rtl/core/lw_score_pipeline.sv``
+     - ``unit-score``
+     - both Verilator models of the testbench
+   * - ``rtl/core/lw_descriptor_sampler.sv``
+     - ``unit-desc``
+     - both Verilator models of the testbench
+   * - ``rtl/core/lw_reg_boundary.sv``
+     - ``unit-reg-boundary unit-registers``
+     - Verilator lint of the file
+   * - ``rtl/core/lw_registers.sv``
+     - ``unit-registers``
+     - Verilator lint of the file
+   * - ``rtl/shell/lws_sdram_ctrl.sv``
+     - ``unit-sdram``
+     - Verilator lint of the file
+   * - ``rtl/shell/lws_capture.sv``, ``lws_capture_pixel.sv``, ``lws_capture_writer.sv``
+     - ``unit-capture``
+     - Verilator lint of the file
+   * - ``model/src/*.cpp``
+     - ``cmodel-test``
+     - ``make cmodel``
+   * - ``constraints/pins.csv``
+     - ``pins``
+     - nothing (the LPF is regenerated instead)
+
+If the table holds no live row in ``constraints/pins.csv``, the first new row
+is drawn there. The other rows visit the groups in a shuffled order, and no
+group gets a second row before every group has had one. In a group we pick a file,
+then a line among those where some operator applies, then an operator and a
+place on that line. Every line has the same chance whatever its number of
+operators. Comments, strings, simulation-only code (``ifndef SYNTHESIS``,
+system tasks and assertions), module parameters, declared widths and
+part-select bounds are never drawn, because a change there is either
+invisible to the hardware or a lint error.
+
+A candidate is drawn again when it is already in the table, when its line
+cannot be told from another line, or when the planted copy does not build.
+The log of the draw lists every candidate that was thrown away and why.
+
+.. list-table:: Operators
+   :header-rows: 1
+
+   * - Operator
+     - Fault
+   * - ``cmp-invert``
+     - ``==`` and ``!=``, ``<`` and ``>=``, ``>`` and ``<=`` are exchanged
+   * - ``cmp-strict``
+     - ``<`` and ``<=``, ``>`` and ``>=`` are exchanged
+   * - ``const-off-by-one``
+     - a decimal constant gets one more or one less, within its declared width
+   * - ``sum-drop-term``
+     - the right-hand term of a sum is dropped
+   * - ``cond-stuck-0``
+     - the condition of an ``if`` becomes false
+   * - ``sub-swap``
+     - the operands of a subtraction are swapped
+   * - ``reset-delete``
+     - an assignment in a reset branch is deleted
+   * - ``shift-by-one``
+     - a constant shift amount gets one more or one less
+   * - ``and-or-swap``
+     - ``&&`` and ``||`` are exchanged
+   * - ``freq-change``
+     - a clock frequency is scaled by 0.9 or 1.1
+   * - ``locate-move``
+     - a pin moves to another free site of its bank
+   * - ``iotype-change``
+     - the I/O standard changes between LVCMOS18 and LVCMOS33
+   * - ``line-drop``
+     - a pin row is dropped
+
+The list is fixed. A new operator can only be added at its end, so that
+existing rows keep their meaning.
+
+Planting a row
+--------------
+
+Every row gets a copy of the tracked files in ``build/faults/<id>/`` with an
+empty ``build/`` of its own, so every build in it starts cold. The recorded
+line is then looked up in the copy. An exact copy of it is accepted
+anywhere in the file. A rewritten line must still be at least 80% similar to
+the recorded text and sit among neighbours that are at least 50% similar to
+the recorded ones. On a rewritten line the changed text is planted at its
+occurrence nearest to the old place. For example, the row planted in
+``init_count <= init_count - 1'b1;`` follows the line after it becomes
+``init_count_next = init_count - 1'b1;`` one line higher. A pin row is only
+followed by its port and bit. A file that is gone is searched for in the
+other tracked files of the same type.
+
+A row in ``constraints/pins.csv`` models a wrong edit of the pin table, not a
+stale LPF. We therefore run ``scripts/gen_lpf.py`` in the copy after
+planting. It refuses to write while its own checks fail, and then the stale
+LPF is reported by ``make pins`` as well.
+
+Judging
+-------
+
+For every make target named in the rows, ``make faults`` also runs the
+target in an unplanted copy. A fault counts as caught only where that
+baseline passes. Rows run side by side, ``FAULTS_JOBS`` at a time (4 by
+default). Each prints one line, and the run ends with ``N passed, N failed``
+over rows and baselines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - Meaning
+     - Counts as
+   * - caught
+     - the planted copy builds and its check fails
+     - passed
+   * - missed
+     - the planted copy builds and its check passes
+     - failed
+   * - does not build
+     - the build before the check fails
+     - failed
+   * - anchor lost
+     - the line is not found again, or its fault text is gone from it
+     - failed
+   * - unjudged
+     - the check also fails without the fault
+     - failed
+   * - baseline fails
+     - a check fails on the unplanted tree
+     - failed
+
+Rows marked ``equivalent`` or ``retired`` are listed but not run. The logs of
+each row and baseline are in ``build/faults/<id>.log`` and
+``build/faults/baseline-<target>.log``, and the outcomes in
+``build/faults/results.csv``. ``make faults FAULTS_RECORD=1`` writes caught or
+missed into the status column of the table. Nothing else in the table is
+ever rewritten by the script.
+
+A missed row is a gap in a test, and the test is fixed. If the fault can be
+shown to change no output, its status becomes ``equivalent`` with the
+argument in the note column, it stays in the table, and one more row is
+drawn. A row is retired, with the reason in its note, only when the planted
+copy no longer builds or the logic of its line has been deleted.
+
+Current table
+-------------
+
+The seven rows below were drawn in two draws. F6 was shown equivalent after
+the first run and F7 was drawn in its place. The last run took 184 s with
+two jobs on a shared machine, against a CI budget of 8 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Line
+     - Operator
+     - Check
+     - Status
+   * - F1
+     - ``pins.csv``, ``cam_l_data[8]`` to LVCMOS33
+     - ``iotype-change``
+     - ``pins``
+     - caught (one I/O type per bank)
+   * - F2
+     - ``lws_sdram_ctrl.sv``, ``init_count - 1'b1`` swapped
+     - ``sub-swap``
+     - ``unit-sdram``
+     - unjudged
+   * - F3
+     - ``lw_registers.sv``, event counters' ``if (!rst_n)``
+     - ``cond-stuck-0``
+     - ``unit-registers``
+     - missed
+   * - F4
+     - ``lw_reg_boundary.sv``, ``else if (clk_div_en)``
+     - ``cond-stuck-0``
+     - ``unit-reg-boundary unit-registers``
+     - caught
+   * - F5
+     - ``lw_descriptor_sampler.sv``, ``RunDone = 2'd2`` to ``2'd1``
+     - ``const-off-by-one``
+     - ``unit-desc``
+     - caught
+   * - F6
+     - ``lw_score_pipeline.sv``, reset value of ``threshold``
+     - ``const-off-by-one``
+     - ``unit-score``
+     - equivalent
+   * - F7
+     - ``topk.cpp``, key order of the global list inverted
+     - ``cmp-invert``
+     - ``cmodel-test``
+     - caught
+
+F2 is not judged yet because ``unit-sdram`` fails in a fresh tree. Its
+recipe writes ``build/sdram/unit.build.log`` before anything creates
+``build/sdram``. With that folder made by hand in both copies, the baseline
+passed and the planted copy failed its testbench, but that run does not count.
+
+F3 is a real gap. The register testbench never applies a reset after the
+event counters have counted, and Verilator starts every flop at zero, so
+counters that ignore reset look the same as counters that obey it.
+
+F6 changes a value that is never read. ``threshold`` is loaded in the same
+branch as ``region_last_column``, which resets to zero and keeps every pixel
+out of the candidate region until ``frame_start`` loads both.
