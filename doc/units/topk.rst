@@ -125,10 +125,12 @@ after K outputs or after a round that finds every list empty.
 If the queue is empty at ``frame_done``, a buffer is free and no list reads
 take the port, the list is complete and ``start_ready`` rises 13 + 34·R cycles
 after the ``frame_done`` edge (``list_valid`` rises with it unless an older
-list is held), where R = K if there are at least K entries and R = n + 1
-for n < K entries. For example, a full list takes 17,421 cycles (348 µs) at
-K = 512 and 19,053 cycles (381 µs) at K = 560. An empty frame takes 47 cycles
-and gives a list with ``list_count`` = 0.
+list is held), where R = n + 1 for n < K entries. With at least K entries the
+merge stops after round K, and the unit then waits 3 cycles for the last
+output to reach the list buffer, so the list takes 16 + 34·K cycles. For
+example, a full list takes 17,424 cycles (348 µs) at K = 512 and 19,056
+cycles (381 µs) at K = 560. An empty frame takes 47 cycles and gives a list
+with ``list_count`` = 0.
 
 List buffers
 ------------
