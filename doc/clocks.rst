@@ -98,10 +98,12 @@ Read-capture phase
 ~~~~~~~~~~~~~~~~~~
 
 The SDRAM drives read data from its own clock edge, which lags ``clk_mem`` by
-the output path of ``sdram_clk``. We put the capture edge in the middle of the
-window in which the data is valid at the FPGA pad. Every figure below is
-assumed, and the release must check them against the data sheet of the part
-and the board.
+the output path of ``sdram_clk``. A READ that the SDRAM takes at its clock
+edge n drives DQ from tAC after edge n + CL − 1 and holds it until tOH after
+edge n + CL, which is the data-sheet meaning of CL. We put the capture edge in
+the middle of the window in which the data is valid at the FPGA pad. Every
+figure below is assumed, and the release must check them against the data
+sheet of the part and the board.
 
 .. list-table::
    :header-rows: 1
@@ -117,19 +119,94 @@ and the board.
    * - Pad-to-register data delay minus clock insertion at the input register
      - −0.5 to +0.5 ns
 
-Counted from the ``clk_mem`` edge that launches SDRAM clock edge k, the data
-of edge k is valid at the pad from 4.5 + 0.6 + 5.4 + 0.6 = 11.1 ns. It stays
-until edge k + 1 plus tOH, at 7.5 + 3.0 + 0.3 + 2.7 + 0.3 = 13.8 ns. After the
-±0.5 ns of the input path the capture edge must fall between 11.6 and 13.3 ns.
-Its centre, 12.45 ns, is 4.95 ns after the next ``clk_mem`` edge (238°). We use
-240°, which puts the edge at 12.5 ns with 0.9 ns of margin before and 0.8 ns
-after.
+Let k = n + CL − 1. Counted from the ``clk_mem`` edge that launches SDRAM
+clock edge k, the word is valid at the pad from 4.5 + 0.6 + 5.4 + 0.6 = 11.1
+ns. It stays until edge k + 1 plus tOH, at 7.5 + 3.0 + 0.3 + 2.7 + 0.3 = 13.8
+ns. After the ±0.5 ns of the input path the capture edge must fall between
+11.6 and 13.3 ns. Its centre, 12.45 ns, is 4.95 ns after the next ``clk_mem``
+edge (238°). We use 240°, which puts the edge at 12.5 ns with 0.9 ns of margin
+before and 0.8 ns after.
 
 The captured word is then taken into ``clk_mem`` at the next ``clk_mem``
 edge, 2.5 ns later. That retiming path must have a routed delay, clock to
 output plus routing to the setup point, under 2.2 ns. The remaining 0.3 ns is
 for the skew between the two global clocks of one PLL (assumed). The retiming
 flops must be placed next to the I/O cells of ``sdram_dq``.
+
+As a count of ``clk_mem`` edges: a READ that enters the controller's command
+register at edge c reaches the pad at c + 1, and the SDRAM takes it at the
+edge launched by c + 2 (n, see the output timing below). Its word is captured
+5.0 ns after edge n + CL = c + 5 and retimed at edge c + 6. The retiming
+register therefore holds the word six cycles after the READ left the
+controller.
+
+SDRAM output timing
+~~~~~~~~~~~~~~~~~~~
+
+Command, address and byte masks leave from output registers in the I/O cells
+on ``clk_mem``. The DQ output and enable registers cannot go there, because an
+ECP5 I/O cell has one clock for its input, output and tristate registers and
+the capture register on ``clk_mem_rd`` takes it. They are fabric flops on
+``clk_mem`` placed next to the pads, so write data reaches its output buffer
+through extra routing. ``sdram_clk`` leaves through ``ODDRX1F`` with D0 = 1
+and D1 = 0, so its rising edge leaves at the same ``clk_mem`` edge as the
+command and data launched by that edge. The SDRAM is meant to take them at
+its next edge, one period later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Assumed
+   * - ``clk_mem`` edge to a command, address or byte-mask pad, through the
+       I/O-cell register
+     - 3.0 to 4.5 ns, within 0.5 ns of the ``sdram_clk`` pad for the same
+       edge
+   * - Extra delay of a DQ pad over an I/O-cell register (fabric flop clock
+       to output and routing to the I/O cell)
+     - 0.5 to 2.5 ns
+   * - Board trace mismatch between ``sdram_clk`` and any other SDRAM line
+     - ±0.3 ns
+   * - SDRAM input setup (tIS, tDS) and hold (tIH, tDH)
+     - 1.5 ns, 0.8 ns
+   * - SDRAM output turn-off after its clock edge, tHZ
+     - 5.4 ns maximum
+
+Let s be the arrival of a signal at the SDRAM minus the arrival of the clock
+edge that left with it. It lies between −0.8 and +0.8 ns for command and
+address, and between −0.3 and +3.3 ns for write data. The setup at the next
+edge needs 7.5 − s ≥ 1.5 ns, and the hold at the edge that left with the
+signal needs s ≥ 0.8 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command and address
+     - Write data
+   * - Setup at the next edge
+     - 7.5 − 0.8 − 1.5 = 5.2 ns margin
+     - 7.5 − 3.3 − 1.5 = 2.7 ns margin
+   * - Hold at the edge that left with it
+     - −0.8 − 0.8 = −1.6 ns
+     - −0.3 − 0.8 = −1.1 ns
+
+The hold budget is not met. Even with the clock and a command line perfectly
+matched (s = 0), the command changes just as the clock edge that left with it
+arrives, 0.8 ns too early. The SDRAM may then take a command at that edge, a
+cycle early, and the edge counts of the read-capture phase would no longer
+hold. Closing it needs an SDRAM clock edge that reaches the part well after
+the signals launched with it, which moves the read-capture phase as well. The
+specification lists this among its open points. The release reads the
+routed delay from every DQ output and enable flop to its I/O cell and checks
+it against the 2.5 ns above.
+
+READ to WRITE is five cycles on the controller outputs. The SDRAM lets go of
+DQ at most 5.1 + 5.4 = 10.5 ns after the ``clk_mem`` edge that launches edge
+n + CL, which is 3.0 ns after the next ``clk_mem`` edge. The WRITE data leaves
+its fabric flops at that next edge and reaches the SDRAM 3.8 ns after it at
+the earliest, so the bus is clear by 0.8 ns. The read word was captured
+2.5 ns before that edge.
 
 Resets
 ------
@@ -187,10 +264,15 @@ outside the loss hold because the core would otherwise never see a returning
 clock.
 
 While either side of a crossing is in reset, the crossing flushes both sides
-and shows not ready on both. Each half learns that its partner is in reset
-through a two-flop synchronizer of the partner's reset, and the core gets the
-same levels on ``domain_in_reset``. What each domain's reset means to the
-others is specified in the specification's reset section.
+and shows not ready on both. An asynchronous FIFO does this with a flush
+request flop on each side that its own reset sets and that stays set until
+the partner acknowledges it, so a reset of any length reaches even a much
+slower partner. The specification gives the handshake under FIFO flush, and
+the crossing table below bounds its paths. Other logic that must know a
+partner's reset (the slot table, the host bridge, the result formatter) takes
+the partner's reset level through ``lw_sync_cell``, and the core gets the same
+levels on ``domain_in_reset``. What each domain's reset means to the others is
+specified in the specification's reset section.
 
 Clock crossings
 ---------------
@@ -226,13 +308,18 @@ toggle is launched.
      - 7.5 ns
    * - ``clk_pix_l``, ``clk_pix_r``
      - ``clk_mem``
-     - frame start, line and frame end events
-     - toggle synchronizers
+     - capture FIFO flush request and acknowledge
+     - two-flop synchronizers
      - 7.5 ns
+   * - ``clk_mem``
+     - ``clk_pix_l``, ``clk_pix_r``
+     - capture FIFO flush request and acknowledge
+     - two-flop synchronizers
+     - 13.4 ns
    * - ``clk_pix_l``, ``clk_pix_r``
      - ``clk_core``
-     - ``frame_start``, ``monitor_toggle``
-     - toggle synchronizer, two-flop level synchronizer
+     - ``frame_start``, ``monitor_toggle``, the loss hold ``hold_pix_n``
+     - toggle synchronizer, two-flop level synchronizers
      - 20 ns
    * - ``clk_core``
      - ``clk_mem``
@@ -246,7 +333,8 @@ toggle is launched.
      - 20 ns (write pointers), 7.5 ns (read pointers)
    * - ``clk_mem``
      - ``clk_core``
-     - frame events, slot responses, replay data, patch data
+     - frame events and slot responses (one ordered FIFO), replay data,
+       patch data
      - asynchronous FIFOs, one per camera for replay and patch data
      - 7.5 ns (write pointers), 20 ns (read pointers)
    * - ``clk_usb``
@@ -294,6 +382,13 @@ toggle is launched.
      - stretched soft-reset requests, ``camera_lost``
      - asynchronous assertion, release through the target's synchronizer
      - none on assertion
+
+The frame boundaries of a camera do not cross as events. The pixel side
+writes them as flag bits of the capture FIFO words (first word, line end, end
+marker, fault), so the writer sees them in order with the pixels, and no
+toggle goes from a pixel clock to ``clk_mem``. Every other asynchronous FIFO
+has a flush request and acknowledge pair in each direction like the capture
+FIFO, bounded by one period of the receiving clock.
 
 Where a FIFO keeps its data in an EBR, the data path between the two ports is
 inside the block RAM and only the pointers cross in the fabric. A FIFO in

@@ -116,7 +116,8 @@ input. The sites are in the pin and bank plan and in
      - LVCMOS33
      - 2
      - ``clk_mem``
-     - SDRAM clock, driven by an output DDR cell
+     - SDRAM clock from ``ODDRX1F`` with D0 = 1 and D1 = 0, so it rises
+       at the ``clk_mem`` edge that launches the command
    * - ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``,
        ``sdram_we_n``
      - out
@@ -152,7 +153,8 @@ input. The sites are in the pin and bank plan and in
      - LVCMOS33
      - 3
      - out ``clk_mem``, in ``clk_mem_rd``
-     - SDRAM data
+     - SDRAM data. The capture register is in the I/O cell, the output and
+       enable registers are fabric flops next to the pad.
    * - ``usb_clkout``
      - in
      - 1
@@ -260,7 +262,7 @@ Clock, reset and status
    * - ``pair_admitted``
      - out
      - 1
-     - pulse in the cycle a pair is admitted
+     - pulse in the cycle after the lock grant of a pair is taken
 
 The shell asserts the target domain's reset at once and holds it for at least
 16 cycles of that domain's own clock. The logic that does this for the core is
@@ -356,7 +358,13 @@ Memory side
 ~~~~~~~~~~~
 
 Frame events come from the capture writers, one per complete or discarded
-frame.
+frame. They share one ordered channel with the slot responses below, so an
+event and a response are seen by the core in the order in which the memory
+side sent them. ``frame_event_ready`` is low during the core reset, in the
+first cycle after it, and in the select and issue cycles of an admission. A
+complete-frame event is taken and ignored when its camera's ``camera_lost``
+is high or the memory domain is in reset. Every discard event is counted in
+``DISCARDED_LEFT`` or ``DISCARDED_RIGHT``.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +384,9 @@ frame.
    * - ``frame_event_slot``
      - in
      - 2
-     - slot 0 to 2 of that camera
+     - slot 0 to 2 of that camera, or 3 for a discarded frame that never got
+       a slot (no free slot, no size received yet, or a frame whose start was
+       lost to a memory reset)
    * - ``frame_event_discard``
      - in
      - 1
@@ -391,9 +401,15 @@ frame.
      - 5 each
      - size stored with the slot, in units of 64 and 32 pixels
 
-Slot messages carry the requests and responses of Frame-slot handoff. The
-message kinds, when each may be sent and the response each one expects are
-specified there, and only the signals are defined here.
+Slot messages carry the requests and responses of Frame-slot handoff, which
+specifies when each may be sent. A pair in flight uses one of two entries. The
+scheduler sends a lock in the issue cycle of an admission, and the pair is
+admitted when the grant arrives. When the samplers of every camera of the pair
+have given ``desc_done``, it sends a read (kind 1), which closes the patch
+reads of the pair and is answered at once with a patch end. After a patch end
+without the error flag it sends the release. Releases go ahead of reads and
+reads ahead of locks. Response kind 2 is reserved and never sent, because the
+end of replay travels with the replay data.
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +425,7 @@ specified there, and only the signals are defined here.
    * - ``slot_req_kind``
      - out
      - 2
-     - 0 lock, 1 patch phase, 2 release
+     - 0 lock, 1 read (patch reads done), 2 release
    * - ``slot_req_entry``
      - out
      - 1
@@ -437,7 +453,7 @@ specified there, and only the signals are defined here.
    * - ``slot_rsp_kind``
      - in
      - 2
-     - 0 grant, 1 refuse, 2 replay end, 3 patch end
+     - 0 grant, 1 refuse, 2 reserved, 3 patch end (answer to a read)
    * - ``slot_rsp_entry``
      - in
      - 1
@@ -445,7 +461,8 @@ specified there, and only the signals are defined here.
    * - ``slot_rsp_error``
      - in
      - 1
-     - the request was completed with the error flag (a domain in reset)
+     - the request was completed with the error flag (memory reset). A grant
+       with the error flag counts as a refusal.
 
 Replay and patch ports fetch stored frames. A replay request names one camera
 and slot, and the memory side answers with the whole frame at the size stored
@@ -456,6 +473,13 @@ a slot and the patch origin ``x0 = x − 16``, ``y0 = y − 16``. Its data is li
 ``floor((x0+31)/4)`` of image row ``y0 + l``, which is 8 words when ``x0`` is a
 multiple of 4 and 9 otherwise. A request is legal only for a slot that the
 core holds locked under Frame-slot handoff.
+
+Replay starts on the replay request port, not on the grant itself. In the
+cycle after ``pair_admitted`` the scheduler raises ``replay_req_valid`` for
+the left camera of the pair, then for the right one, one request per camera
+taking part. The memory side keeps one context per camera and reads both
+frames together, and a second request for a camera whose context is busy
+holds the port.
 
 .. list-table::
    :header-rows: 1
@@ -516,9 +540,11 @@ core holds locked under Frame-slot handoff.
      - right patch data
 
 The core merges the requests of its two samplers onto the one patch request
-port and alternates between them when both wait. Each camera has its own
-patch data FIFO in the shell, and a stalled sampler never blocks the other.
-Requests of one camera are answered in request order.
+port, and when both wait the camera that was not served last goes first. Each
+sampler has at most one patch outstanding and takes every word of it before
+it asks for the next, and each camera has its own patch data FIFO in the
+shell, so a stalled sampler never blocks the other. Requests of one camera
+are answered in request order.
 
 Results and trace
 ~~~~~~~~~~~~~~~~~
@@ -629,29 +655,52 @@ specification's SDRAM section.
      - in
      - 1, 32, 1, 1
      - read data in command order, ``last`` on the last word of each command
+   * - ``patch_visit_words``
+     - out
+     - 9
+     - patch port only: words of the visit that the command belongs to, for
+       the window limit
 
 Each port's commands are executed in order, and a read issued after a write
 by the same port returns the written data. Between ports the order is free
-except as the arbiter's priorities make it (capture, replay, refresh, host
-within its cap, patch within the window limit, as in the specification's
-bus-cycle budget). A port issues a write command only when all its words are
+except as the arbiter makes it. It grants at most one command per cycle, by
+fixed priority: capture left, capture right, replay, host, patch. A patch
+command that continues the row of the patch command granted just before it,
+with no other grant in between, goes ahead of all of them, so a patch visit
+keeps its row open. The refresh timer, the host credit and the patch window
+limit of the specification's bus-cycle budget hold ports back on top of this
+order. A patch command that starts a visit is granted from the second cycle
+in which it is offered at the earliest.
+
+``cmd_ready`` is a combinational function of ``cmd_valid`` and registered
+state. It is low during the memory reset, in the cycle after it, and until
+the SDRAM initialization has ended, about 13,380 cycles after the reset. A
+port issues a write command only when all its words are
 ready to go, and a burst never waits for data. A port issues a read command
 only when it has room for all the words, which is why read data has no ready
 signal. A capture writer sends its frame-complete event only after the
 ``write_done`` of the frame's last command, which keeps a replay from reading
 ahead of the data.
 
-When the read-capture domain is in reset, every outstanding read still
-returns ``cmd_length`` words, all with ``read_error`` high and data zero. A
-read command taken during that reset is answered in the same way at once and
-never reaches the SDRAM. Writes and refresh go on. A memory reset resets the
-arbiter together with every port, and no completion is owed inside the domain.
-Requests that came from the core or the host through a crossing are completed
-on the far side of that crossing instead. The core sees a replay or patch
-data word with ``last`` and ``error`` high, or a slot response with
-``slot_rsp_error`` high, and the host sees status ``RESET``. A replay or
-patch request that the core sends while the memory domain is in reset is held
-off by ready until the crossing has flushed, then completed in the same way.
+A host write below word address 0x30_0000 (byte address 0x00C0_0000) is
+refused. It never reaches the SDRAM, its words are pulled one per cycle, and
+its ``write_done`` comes with ``write_error`` high.
+
+When the read-capture domain is in reset, every outstanding read still returns
+``cmd_length`` words, all with ``read_error`` high and data zero. A read
+command taken during that reset is answered in the same way at once and never
+reaches the SDRAM. The memory side sees that reset through a two-flop
+synchronizer, so every read word returned from three cycles before it sees the
+reset begin to three cycles after it sees the reset end carries the error
+flag, and a read taken in the first two or three cycles after the reset ends
+completes with the error flag too. Writes and refresh go on. A memory reset
+resets the arbiter together with every port, and no completion is owed inside
+the domain. Requests that came from the core or the host through a crossing
+are completed on the far side of that crossing instead. The core sees a replay
+or patch data word with ``last`` and ``error`` high, or a slot response with
+``slot_rsp_error`` high, and the host sees status ``RESET``. A replay or patch
+request that the core sends while the memory domain is in reset is held off by
+ready until the crossing has flushed, then completed in the same way.
 
 
 Registers
@@ -659,7 +708,9 @@ Registers
 
 The host addresses registers by a 16-bit byte offset. Four windows are
 decoded by the host bridge. Any other offset, or an offset that is not a
-multiple of 4, is answered with status ``BAD_ADDRESS``.
+multiple of 4, is answered with status ``BAD_ADDRESS``. Inside a window, an
+offset that holds no register reads as zero, and a write to it or to a
+read-only register is ignored. Both are answered ``OK``.
 
 .. list-table::
    :header-rows: 1
@@ -689,9 +740,11 @@ Core window
 ~~~~~~~~~~~
 
 The sample column says when a written value is used. "Admission" is the
-``clk_core`` edge that ends the cycle in which ``pair_admitted`` is high, and
-a pair uses the value the register holds at that edge. A write whose response
-has reached the host before admission always applies to that pair.
+``clk_core`` edge at which ``pair_admitted`` rises, that is the edge that
+takes the lock grant, and a pair uses the value the register holds just
+before that edge. A write whose response has reached the host before
+admission always applies to that pair. Every writable field keeps its field
+bits and drops the rest, except the clamped registers below.
 
 .. list-table::
    :header-rows: 1
@@ -742,14 +795,16 @@ has reached the host before admission always applies to that pair.
      - ``FRAME_WIDTH``
      - RW
      - 20
-     - [4:0] width/64, clamped to 2..20 when written, reads the clamped value
+     - [4:0] width/64. The whole 32-bit written value is clamped to 2..20
+       as an unsigned number (37 and 0xFFFF_FFFF give 20, 0 gives 2), and
+       the register reads the clamped value.
      - by each capture writer at the next frame start after the handshake.
        A pair always uses the size stored with its slots.
    * - 0x018
      - ``FRAME_HEIGHT``
      - RW
      - 25
-     - [4:0] height/32, clamped to 2..25
+     - [4:0] height/32, the written value clamped to 2..25 in the same way
      - as ``FRAME_WIDTH``
    * - 0x01C
      - ``MIN_SCORE``
@@ -776,16 +831,16 @@ has reached the host before admission always applies to that pair.
      - [31:0] cycles between triggers (60 Hz). 0 stops the timer. 1 to 999
        are clamped to 1,000.
      - at each trigger, when the timer reloads. A nonzero write while the
-       timer is stopped starts it, with a trigger in the cycle after the
-       write is taken.
+       timer is stopped starts it, and both triggers rise in the cycle after
+       the register takes the value.
    * - 0x02C
      - ``PAIR_WINDOW``
      - RW
      - 400,000
      - [31:0] cycles from a trigger to the frame start of each camera beyond
-       which the pair is flagged. The reset value (8 ms) covers exposure and
-       the sensor's fixed delay, and a frame of a neighbouring trigger,
-       16.7 ms away, is always flagged.
+       which the pair is flagged (word 3 of the record). The delay is counted
+       from the latest trigger that the core had sent when the frame started.
+       The reset value (8 ms) covers exposure and the sensor's fixed delay.
      - at admission
    * - 0x030
      - ``TRIGGER_INDEX``
@@ -857,7 +912,8 @@ has reached the host before admission always applies to that pair.
      - ``LOSS_EVENTS``
      - RO
      - 0
-     - [15:0] left, [31:16] right camera losses
+     - [15:0] left, [31:16] right camera losses, two 16-bit counters that
+       wrap separately
      -
    * - 0x098
      - ``WINDOW_FLAGS``
@@ -869,7 +925,8 @@ has reached the host before admission always applies to that pair.
      - ``DROPPED_RECORDS``
      - RO
      - 0
-     - records cut short because the memory domain was reset
+     - records cut short because the memory domain was reset while they
+       were being emitted
      -
 
 A write to ``run`` = 0 stops further admissions. A pair already admitted
@@ -968,13 +1025,15 @@ Ring window
 A base and size that put any part of the ring below 0x00C0_0000 or above
 0x01FF_FFFF are refused with ``BAD_ADDRESS`` and change nothing. Each write is
 checked against the newest value of the other register. Moving the ring may
-therefore need the two writes in a particular order. An accepted
-base or size is held pending and applied by the DMA at the first moment when
-no record is in progress and the ring is empty. Both offsets then restart at
-zero. The ring holds ``(RING_WRITE − RING_READ) mod RING_SIZE`` bytes. The DMA
-keeps one word free, and a full ring holds ``RING_SIZE − 4`` bytes.
-``RING_WRITE`` only moves at the end of a record, and the host never sees part
-of a record. The host moves ``RING_READ`` with the ``RING_READ`` command.
+therefore need the two writes in a particular order. Both registers read back
+the newest accepted value. An accepted base or size is held pending and
+applied by the DMA at the first moment when the ring is empty, no record is in
+progress or waiting in the result crossing, and no ``RING_READ`` command is
+running. Both offsets then restart at zero. The ring holds
+``(RING_WRITE − RING_READ) mod RING_SIZE`` bytes. The DMA keeps one word free,
+and a full ring holds ``RING_SIZE − 4`` bytes. ``RING_WRITE`` only moves at the end of a
+record, and the host never sees part of a record. The host moves ``RING_READ``
+with the ``RING_READ`` command.
 
 Link window
 ~~~~~~~~~~~
@@ -1036,9 +1095,11 @@ Header
      - [10:0] width W, [25:16] height H, in pixels
    * - 3
      - [15:0] trigger index, [16] descriptors included, [17] left frame start
-       outside the pairing window, [18] right frame start outside the window
+       outside the pairing window (word 14 above ``PAIR_WINDOW``), [18] the
+       same for the right camera (word 15)
    * - 4
-     - left status: [0] present, [1] has a previous frame, [2] timestamp stale
+     - left status: [0] present, [1] has a previous frame, [2] timestamp
+       stale at the frame start
    * - 5
      - left previous sequence number, 0xFFFF_FFFF when there is none
    * - 6, 7
@@ -1055,14 +1116,16 @@ Header
    * - 13
      - [9:0] left keypoint count nL, [25:16] right keypoint count nR
    * - 14
-     - cycles from the pair's trigger to the left frame start
+     - cycles to the left frame start from the latest trigger that the core
+       had sent at that moment
    * - 15
-     - cycles from the pair's trigger to the right frame start
+     - the same for the right camera
 
 The fields of an absent camera are zero, except its previous sequence number,
-which is 0xFFFF_FFFF. A camera is present when it delivered a frame into the
-pair. "Has a previous frame" and the previous sequence number
-follow the specification's descriptor-set rules.
+which is 0xFFFF_FFFF. A camera's sync index, cycles since sync, sync period,
+trigger delay and stale bit are latched at its frame start. A camera is
+present when it delivered a frame into the pair. "Has a previous frame" and
+the previous sequence number follow the specification's descriptor-set rules.
 
 Keypoints and descriptors
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1098,16 +1161,19 @@ real distance is at most 2,096,770. D2 keeps all 22 bits, since it is MAX
 Counters and end
 ~~~~~~~~~~~~~~~~
 
-Seven counter words follow, copied from the registers when the last pairing
-section has been emitted: ``ADMITTED_PAIRS``, ``DROPPED_PAIRS``,
-``ABORTED_PAIRS``, ``DISCARDED_LEFT``, ``DISCARDED_RIGHT``, ``LOSS_EVENTS``,
-``DROPPED_RECORDS``. The end word is the sum modulo 2^32 of every earlier word
+Seven counter words follow the last pairing section: ``ADMITTED_PAIRS``,
+``DROPPED_PAIRS``, ``ABORTED_PAIRS``, ``DISCARDED_LEFT``, ``DISCARDED_RIGHT``,
+``LOSS_EVENTS``, ``DROPPED_RECORDS``. Each is the register's value in the
+cycle its word is emitted, so a testbench must not expect the seven values of
+one instant. The end word is the sum modulo 2^32 of every earlier word
 of the record, and ``result_last`` is high with it.
 
 If the memory domain enters reset while a record is being emitted, the
 formatter drops the rest of that record and counts it in ``DROPPED_RECORDS``.
 The ring write offset never covered the part already written, and the host
-never sees it.
+never sees it. While the memory domain is in reset no record starts. A core
+reset flushes the result crossing instead, as described under Where requests
+meet.
 
 A record is therefore 16 + 2(nL + nR) + 17(nL + nR) when descriptors are on,
 plus 2 + 2m for each pairing with m matches, plus 8 words. At K = 560 with
@@ -1118,11 +1184,19 @@ Host link
 ---------
 
 The host talks to the board over the 8-bit synchronous FIFO at 60 MHz. Each
-command is one packet, and every complete command gets one response packet. The bridge takes commands
-strictly one at a time: it does not read the next command from the FIFO until
-the response to the current one has been written completely. After the last
-byte of each response it pulls ``usb_siwu_n`` low for one cycle so that short
-responses reach the host without waiting.
+command is one packet, and every complete command gets one response packet.
+The bridge takes commands strictly one at a time: it does not read the next
+command from the FIFO until the response to the current one has been written
+completely. After the last byte of each response it pulls ``usb_siwu_n`` low
+for one cycle so that short responses reach the host without waiting.
+
+Every USB pin passes one flop, so the bridge sees ``usb_rxf_n`` and
+``usb_txe_n`` a cycle late and its strobes reach the pins a cycle after it
+decides. A byte moves at a rising edge where RD# and RXF#, or WR# and TXE#,
+are both low. A written byte that TXE# refused is sent again. The bridge
+relies on one property of the FIFO chip, which we assume: once TXE# rises it
+stays high for at least two ``clk_usb`` cycles, so the byte behind a refused
+one is refused too. The bus turns around with one idle cycle each way.
 
 Packets
 ~~~~~~~
@@ -1168,7 +1242,8 @@ empty.
      - ``RING_READ``
      - maximum word count (2, 1 to 16,383)
      - the next min(maximum, words in the ring) words, possibly none.
-       ``RING_READ`` advances by as many words.
+       ``RING_READ`` advances by as many words, and only when every word
+       came back without a read error.
    * - 0x06
      - ``TRACE_READ``
      - none
@@ -1188,15 +1263,16 @@ empty.
      - unknown opcode
    * - 0x02
      - ``BAD_LENGTH``
-     - length does not match the opcode, or a word count is out of range
+     - length does not match the opcode, a word count is out of range, or
+       the word count of a ``MEM_WRITE`` differs from (length − 6)/4
    * - 0x03
      - ``BAD_CHECKSUM``
      - check byte wrong, nothing was done
    * - 0x04
      - ``BAD_ADDRESS``
-     - register offset unmapped or misaligned, SDRAM address misaligned or
-       beyond 32 MB, any word of a ``MEM_WRITE`` below 0x00C0_0000, or a
-       ring base and size refused
+     - register offset outside the four windows or not a multiple of 4,
+       SDRAM address misaligned or beyond 32 MB, any word of a
+       ``MEM_WRITE`` below 0x00C0_0000, or a ring base or size refused
    * - 0x05
      - ``RESET``
      - the domain behind the command was in reset or entered reset before
@@ -1209,16 +1285,28 @@ The parser starts in a hunt state in which it discards bytes until it sees
 0xA5. It then reads the header and checks the opcode and length. An unknown
 opcode or a wrong length is answered at once and the parser returns to the
 hunt state at the next byte. It never trusts a length it has rejected.
-Otherwise it reads the payload and the check byte and, if the check is right,
-executes the command. If more than 65,536 ``clk_usb`` cycles (1.09 ms) pass
-between two bytes of one packet, the partial packet is dropped without a
-response and counted in ``LINK_ERRORS``. A host that has lost track waits
-2 ms, so that the time-out drops any partial packet, then sends a ``NOP`` with
-a fresh tag and discards responses until that tag comes back.
+Otherwise it reads the payload and the check byte and then decides in this
+order: ``BAD_CHECKSUM``, ``BAD_LENGTH`` (the word count rules),
+``BAD_ADDRESS``, and ``RESET`` when the domain behind the command is in reset.
+Only a command that passes all four is executed. If more than 65,536
+``clk_usb`` cycles (1.09 ms) pass between two bytes of one packet, the partial
+packet is dropped without a response and counted in ``LINK_ERRORS``. A host
+that has lost track waits 2 ms, so that the time-out drops any partial packet,
+then sends a ``NOP`` with a fresh tag and discards responses until that tag
+comes back.
 
 A ``MEM_READ`` or ``MEM_WRITE`` may cross 2 KB boundaries. The bridge splits
 it into visits of at most 64 words, and a ``MEM_WRITE`` is checked whole before
 any word is written.
+
+A response header goes out before the whole payload has arrived from the
+core or memory side. If that side is reset or its crossing is flushed after
+the header has gone out, the missing payload words are sent as zeros and the
+check byte is inverted. A read error flag on any SDRAM word of a
+``MEM_READ`` or ``RING_READ`` has the same effect. The host must treat a
+response with a bad check byte like ``RESET``. A one-word answer (register
+read, one-word ``MEM_READ``) is sent only once its word has arrived, so it is
+answered ``RESET`` instead.
 
 USB reset and the first command after it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1246,12 +1334,14 @@ Trace capture
 
 Trace capture records the selected group of ``trace_tap`` once per
 ``clk_core`` cycle into 2,048 samples of 108 bits. After an arm it stores
-every cycle. Its trigger is the first sample after the arm for which
+every cycle, starting with the tap two cycles after the cycle in which the
+arm write is taken. Its trigger is the first stored sample for which
 ``(sample & mask) == (value & mask)``, or a force. An all-zero mask therefore
 triggers on the first sample. After the trigger it stores 2,048 − P more
 samples, counting the trigger sample, where P is ``TRACE_PRE``, and then stops
 with done set. The core is never stopped or slowed, and a stop command ends
-the capture at once with done set.
+the capture at once with done set. An arm while armed restarts the capture,
+and a force or stop while not armed is ignored.
 
 The ``TRACE_READ`` response is::
 
@@ -1261,8 +1351,14 @@ The ``TRACE_READ`` response is::
     word 3       N, number of samples that follow
     then         N samples, oldest first, four words each
 
-N is min(2,048, samples stored). T is min(P, samples stored before the
-trigger). An early trigger gives a shorter record. A sample holds group
+N is min(2,048, samples stored). T is the position of the trigger sample in
+the record. When the capture ends by itself, T is min(P, samples stored
+before the trigger), and an early trigger gives a shorter record. After a
+stop that follows the trigger, the record still starts at the oldest sample
+held, so T can exceed P. For example, with P = 100, a trigger after 3,000
+samples and a stop 50 samples later, the record holds samples 1,002 to 3,049
+and T = 1,998. Forced is set when a force made the trigger and the sample
+did not match. A sample holds group
 bits 31:0, 63:32, 95:64 and 107:96 in its four words, the last in bits 11:0.
 Samples are consecutive ``clk_core`` cycles. A read after a stop without a
 trigger has triggered = 0 and T = 0. A trace that was never armed reads with
@@ -1279,9 +1375,9 @@ Where requests meet
    * - Meeting
      - Outcome
    * - Host SDRAM access against capture and replay
-     - The arbiter serves capture, replay and refresh first and the host port
-       within its cap, so a host access never stalls capture and delays
-       replay by at most one 64-word visit. A host write to the frame slots
+     - The arbiter serves capture and replay first and the host port within
+       its credit, so a host access never stalls capture and delays replay
+       by at most one 64-word visit. A host write to the frame slots
        is refused and cannot change a frame. A host read of a slot that is
        being written returns, for each word, either the old or the new value.
        The order between host and capture is free.
@@ -1307,8 +1403,8 @@ Where requests meet
        while nothing writes it. The core is not affected in either case.
    * - Two samplers writing one descriptor-store bank in one cycle
      - The store takes one sampler write per cycle in total, whatever the
-       banks, and left and right take turns when both wait. The other sees
-       ``desc_write_ready`` low and waits. The two writes go to different
+       banks. When both wait, the camera not served last goes first (left
+       after a reset). The other sees ``desc_write_ready`` low and waits. The two writes go to different
        sets, and the order has no effect on any result.
    * - Broadcast operand against a sampler write on one bank port
      - The broadcast read wins and a write to the bank it holds waits, for up
@@ -1318,6 +1414,11 @@ Where requests meet
    * - Descriptor readout for a record against sampler writes
      - A readout read goes only in a cycle with no write waiting. Readout and
        writes touch different sets.
+   * - Patch visit against the other SDRAM ports
+     - A patch visit is started only within the window limit, and its later
+       lines of the same row go ahead of every port, so a visit is not split
+       unless a refresh falls due. Capture waits for at most the rest of that
+       visit. Patches and replay read locked slots, which nothing writes.
    * - Result ring full against the formatter
      - The DMA stops taking words, ``result_ready`` goes low and the formatter
        stalls. No word is lost. ``RING_OVERFLOWS`` counts the stall, the
@@ -1331,6 +1432,11 @@ Where requests meet
    * - Write that sets the core reset bit
      - Performed. Its response is ``OK`` or ``RESET``, depending on whether
        the response left the core before the crossing was flushed.
+   * - Core reset against records in the result crossing
+     - The crossing is flushed. A record cut in the middle is never
+       published, and whole records still in the crossing are lost as well,
+       so the host may miss the last records before the reset. Sequence
+       numbers then restart at 0.
    * - Command in the first cycle after a USB reset
      - Read and answered normally, as above.
    * - Replay or patch request while the memory domain is in reset
@@ -1366,8 +1472,15 @@ It writes one block per pair, with lines in exactly this form and order::
     end <seq>
 
 ``desc`` lines appear only with ``--descriptors``. Keypoint lines are sorted by
-camera, then j. Match lines follow their own ``pairing`` line and are sorted
-by a. A missing PGM for one camera means that camera is lost for that pair.
-Each field maps onto the result record: ``left`` and ``right`` are the present
-bits, ``prev_left`` and ``prev_right`` the previous sequence numbers (``-`` for
-none), and the rest are the keypoint, descriptor and pairing sections.
+camera, then j, and descriptor lines the same way. The three ``pairing``
+lines come next, LL, RR and LR, and then every ``match`` line, sorted by
+pairing in the same order and then by a. The matches of a pairing are
+therefore not next to its ``pairing`` line. A missing PGM for one camera
+means that camera is lost for that pair.
+
+Each field maps onto the result record. ``left`` and ``right`` are the
+present bits. ``prev_left`` and ``prev_right`` are the previous sequence
+numbers, printed as ``-`` where the record holds 0xFFFF_FFFF, that is for an
+absent camera and for a camera without a previous frame. The other lines are
+the keypoint, descriptor and pairing sections, whose ``count`` is the match
+count of the section's end word.

@@ -194,7 +194,10 @@ the top, and columns count along the top edge from the left.
 Each SDRAM byte lane keeps its mask with its eight data bits. The gap between
 rows 56 and 71 has no bonded pins on this package, and lane 1 is still compact
 on the board. The command and address pins sit between the oscillator and the
-data, where the SDRAM controller should be placed.
+data, where the SDRAM controller should be placed. The DQ capture registers
+are in the bank 3 I/O cells, but the DQ output and enable flops and the read
+retiming flops are fabric flops, and the floorplan must put them next to
+those pads, as the clock and reset plan explains.
 
 I/O settings
 ------------

@@ -723,17 +723,31 @@ The frame timer in the core (period register, reset value 833,333 cycles,
 numbers each trigger. The memory side receives every trigger index through a
 handshake and tags the next frame start of each camera with the latest index
 it has received. A pair is a left and a right frame with the same trigger
-index and the same size. The frame-start timestamps of both frames must
-follow their trigger by at most the pairing window (a register). A pair
-outside the window is still admitted, and its header flags it.
+index and the same size. Each frame start must follow the latest trigger by
+at most the pairing window (a register). A pair outside the window is still
+admitted, and its header flags it. While one camera is lost, the newest frame
+of the other forms a single-camera pair on its own.
 
-The frame scheduler admits the newest complete pair when three conditions
-hold: the score pipelines of the cameras in the pair are free, top-k can start
-a frame, and the start interval (register, reset value 1,250,000 cycles,
-25.0 ms) has elapsed since the previous admission. A complete pair that is
-overwritten before it is admitted is dropped and counted. Sequence numbers
-count processed pairs from 0 after a core reset, and an aborted pair (below)
-takes none.
+The frame scheduler selects the newest complete pair when all of these hold:
+
+- run is set and the memory domain is not in reset,
+- no other pair is waiting for its lock or being replayed,
+- fewer than two pairs hold slots,
+- fewer than two replayed lists per camera wait for their sampler,
+- a pair record and a slot-message entry are free,
+- the score pipelines of the cameras in the pair are idle and top-k can
+  start a frame,
+- the start interval (register, reset value 1,250,000 cycles, 25.0 ms) has
+  elapsed since the previous admission.
+
+It then requests the lock of the pair's slots, and the pair is admitted when
+the lock is granted. A refused lock counts as a dropped pair. A complete pair
+that is overwritten before it is admitted is dropped and counted, and so is a
+waiting single-camera pair that can no longer be admitted because the lost
+camera rejoined with a frame of another trigger index or size. Every ready
+pair is therefore either admitted or counted. Sequence numbers count admitted
+pairs from 0 after a core reset. A pair takes its number at the grant, and an
+aborted pair (below) gives its number back.
 
 The three frame slots per camera, their locks and the events between the
 memory side and the scheduler are specified in Frame-slot handoff. In short,
@@ -750,15 +764,31 @@ the descriptor phase, matching and the result record. Each stage hands its
 output to the next and does not start a new pair until that handoff has been
 taken, so a slow stage holds up admission instead of corrupting a result.
 Top-k has two list buffers and works on the next frame while a finished list
-is held. A list is released when the sampler has read every entry and the
-result formatter has read the keypoints. When no buffer is free at the end of
-a frame, top-k holds its candidate input until one is released.
+is held. The sampler and the result formatter both read the held list, and it
+is released only when both have finished with it: the sampler after its last
+descriptor (``desc_done``), the formatter after the keypoint section of the
+record. The formatter reads a list only after its sampler has finished, and
+the scheduler hands a record to the formatter only after the samplers of
+every present camera have finished. When no buffer is free at the end of a
+frame, top-k holds its candidate input until one is released.
+
+With descriptor output on, the formatter reads the descriptors of a record
+from the store, camera by camera, and ends the readout of each present
+camera's set with one done signal for that set. A set that was not read out
+(an absent camera, or output off at admission) has no readout reason to
+clear.
 
 An admitted pair whose replay or patch data completes with the error flag
-(see Resets) is aborted. Its units are stopped and cleared, its slots and
-descriptor sets are released, the set pointers and the previous frames of
-both cameras stay as they were, and no record or sequence number is produced.
-The aborted-pair counter counts it.
+(see Resets) is aborted, and so is every younger pair in flight, because
+their previous frames and sequence numbers follow from it. An aborted pair
+still flows through its stages so that every unit ends normally. Its replay
+is filled with zeros after the error word, its patches are answered with
+zeros inside the core, its lists are released without a keypoint read, and
+its descriptors are thrown away with the set. The sequence number, each
+camera's set pointer and each camera's previous frame are rolled back to
+what they were before the oldest aborted pair, its slots are released, and
+no record is produced for it. The aborted-pair counter counts every aborted
+pair.
 
 Descriptor sets
 ~~~~~~~~~~~~~~~
@@ -769,17 +799,20 @@ pointer. The pointer flips only when that camera delivers a frame into a pair,
 and the sampler of that camera writes the set it points to. The previous frame
 of a camera is its last processed frame, whichever pair it came from, and the
 record reports that frame's sequence number. A camera with no previous frame
-(after a core reset) skips its temporal pairing.
+(after a core reset) skips its temporal pairing. For such a camera, and for a
+camera absent from the pair, the record's previous sequence number is
+0xFFFF_FFFF and the model's text output prints ``-``.
 
-A set is busy from its first descriptor write until all of its readers are
-done:
+A set is busy from the moment it is granted to its sampler until all of its
+readers are done:
 
 - the pairings of its own pair,
 - the next temporal pairing of its camera, which reads it as previous,
 - the result formatter's descriptor readout for its pair, when descriptor
-  output is on.
+  output was on at admission.
 
-A sampler waits for a free set. No write ever lands in a busy set, and the
+A sampler waits for a free set, and a set freed in one cycle can be granted
+in the next at the earliest. No write ever lands in a busy set, and the
 top-level testbench asserts this.
 
 Because the pointers are per camera, a camera that misses pairs resumes
@@ -956,8 +989,10 @@ step, are always in different banks.
      - 12 MB
 
 The host may read any address, which lets it fetch stored frames. A host write
-below 0x0C0_0000 is refused with the error flag. The ring base and size
-registers must place the ring at or above 0x0C0_0000.
+below byte address 0x0C0_0000 (word address 0x30_0000) is refused. The host
+bridge answers it with ``BAD_ADDRESS``, and the arbiter also refuses it on its
+own, completing it with the error flag without an SDRAM command. The ring base
+and size registers must place the ring at or above 0x0C0_0000.
 
 Bus-cycle budget
 ~~~~~~~~~~~~~~~~
@@ -983,20 +1018,34 @@ and must be checked against its data sheet.
    * - tRFC
      - 10
    * - Refresh interval (4,096 per 64 ms)
-     - 2,083, issued every 2,048
+     - at most 2,083
 
 The controller runs with burst length 1, so every word costs one column
-command, and it closes each row with auto-precharge on the last column
-command of a visit. It looks one visit ahead and issues the next activate
-while the current visit is still transferring. When the next visit is in
-another bank, its tRCD and the precharge of the previous row are hidden and
-the visit costs one activate cycle on top of its words. We count these
-costs:
+command. The last column command of each command carries auto-precharge,
+unless the next command in the controller's queue continues the same row, in
+which case the row stays open and the next command needs no activate. Only
+the lines of one patch visit continue a row in this way. The controller looks
+one command ahead and issues the next activate while the current one is still
+transferring. When the next command is in another bank, its tRCD and the
+precharge of the previous row are hidden and the visit costs one activate
+cycle on top of its words. A WRITE follows a READ by at least CL + 2 = 5
+command cycles, four of them idle, so the SDRAM has let go of DQ before the
+FPGA drives it (the clock and reset plan checks this at the pins).
+
+Refresh is timed from the last REFRESH. At 1,856 cycles it is due, and the
+host and patch ports are no longer granted. At 1,920 cycles it is urgent, and
+no port is granted until it has gone out. The REFRESH waits for an empty
+command queue and for every bank to be idle, which takes at most about 110
+cycles after the urgent point (a 64-word host visit, two capture visits and
+the bank timing), so refreshes stay less than 2,083 cycles apart. All rows
+are closed by auto-precharge, so no PRECHARGE ALL is needed.
+
+We count these costs:
 
 - A capture visit is one 16-word tile line. The writer sends up to four
-  visits of one camera back to back (64 words), and one read-to-write
-  turnaround of CL + 1 = 4 cycles is charged to each group, so a capture
-  visit costs 16 + 1 + 1 = 18 cycles.
+  visits of one camera back to back (64 words), and the four idle cycles of
+  one read-to-write turnaround are charged to each group, so a capture visit
+  costs 16 + 1 + 1 = 18 cycles.
 - A replay visit is one tile line of 16 reads plus an activate, 17 cycles.
   Reads need no turnaround after writes on the command bus.
 - A patch is 32 lines of at most 9 words in at most four visits. We budget
@@ -1006,7 +1055,8 @@ costs:
   A record with descriptors is at most about 99 KB at K = 560 (its format is
   in Lapwing interface). It is written once and read once, so we budget
   8 MB/s for both directions.
-- A refresh blocks the bus for 16 cycles (precharge all, tRP, refresh, tRFC).
+- A refresh blocks the bus for at most 16 cycles (the last precharge, tRP,
+  refresh, tRFC), at most once every 1,856 cycles.
 
 The sensor timing is assumed as 1,480 pixel clocks per line and 836 lines per
 frame at 74.25 MHz (60.01 Hz), which puts 128.4 MB/s of capture into every
@@ -1041,32 +1091,44 @@ frame at 74.25 MHz (60.01 Hz), which puts 128.4 MB/s of capture into every
      - 13.98 M (10.5%)
      - up to the window limit, 18.6%
    * - Refresh
-     - 65,104/s
-     - 1.04 M (0.8%)
-     - 1.04 M (0.8%)
-     - 0.8%
+     - at most 71,839/s
+     - 1.15 M (0.9%)
+     - 1.15 M (0.9%)
+     - 0.9%
    * - Total
      -
-     - 72.30 M (54.2%)
-     - 73.50 M (55.1%)
-     - at most 69.4%
+     - 72.41 M (54.3%)
+     - 73.61 M (55.2%)
+     - not bounded, see Open points
 
 Without bank overlap, every visit would show tRP + tRCD + tWR as 8 dead cycles
-and the same traffic would average 72.4% (K = 512) and 73.4% (K = 560). The
-overlap removes those cycles, and the camera term in the bank number is what
-lets the two capture streams and the two replay streams overlap each other.
+and the same traffic would average about 72.5% (K = 512) and 73.5% (K = 560).
+The overlap removes those cycles, and the camera term in the bank number is
+what lets the two capture streams and the two replay streams overlap each
+other.
 
-Capture, replay and refresh are served by priority, in that order. The host
-port comes next but takes at most 32 cycles of each 1,024-cycle window. The
-patch port is served last, and a patch visit starts only if the busy cycles of
-the current 1,024-cycle window, including that visit, stay within 696. Inside an active line the priority ports average 573 cycles per window
-(capture 321, replay 204, a refresh 16, host 32), so the limit holds back only
-the patch port. A 1 ms window spans 130 full limiter
-windows and two partial ones, which bounds its total at
-(130 · 696 + 2 · 1,024) / 133,333 = 69.4%. The full-length runs measure
-the real figure in every 1 ms window. The patch port gets 18.6% while
-replay runs and 38.5% between replays, and that sets the descriptor phase of
-the schedule above.
+Capture and replay are served by priority, in that order, and refresh
+overrides the other ports as described above. The host port comes next. It
+spends a credit of its words plus 5 per command, the credit gains 32 at the
+end of every 1,024-cycle window up to 32, and a command may start while the
+credit is positive, so the host averages at most 32 cycles a window (one
+window can see up to 69). The patch port is served last. A busy cycle is one
+in which the controller has a command queued or a refresh in progress, and
+the arbiter counts them in a free-running 1,024-cycle window. A patch command
+that starts a visit is granted only if the busy cycles of the window so far,
+plus the visit's words, plus 4 stay within 696. The later lines of the visit
+continue its row and go ahead of every port, so a visit is not split unless a
+refresh falls due.
+
+Inside an active line the priority ports average 573 cycles per window
+(capture 321, replay 204, a refresh 16, host 32), so the limit holds back
+only the patch port. The patch port gets 18.6% while replay runs and 38.5%
+between replays, and that sets the descriptor phase of the schedule above.
+The rule checks the window only up to the start of each patch visit, and
+capture and replay that arrive later in the same window add to it, so it
+does not bound the busy cycles of a window. The full-length runs measure the
+real figure in every 1 ms window, and Open points gives what the SDRAM unit
+test has seen.
 
 The capture FIFO (512 words) waits at most for one patch visit, a refresh, a
 group of the other camera and a replay visit, 398 cycles (3.0 µs). That is 55
@@ -1105,19 +1167,26 @@ Timestamps
 ----------
 
 A free-running 32-bit counter on the core clock (20 ns) is latched at every
-edge of the inertial-sync input and at every frame start of each camera. A
-frame timestamp is reported as the index of the latest sync edge and the
-cycles since that edge. Each record also carries the number of cycles between
-the last two sync edges, so the host can rescale the cycles since sync into
-sync periods and cancel the oscillator tolerance (assumed ±50 ppm). Without
-rescaling, 50 ppm over the 20 ms of a 50 Hz sync is 1.0 µs on its own and
-1.11 µs with the synchronizers, so the host must rescale.
+rising edge of the inertial-sync input and at every frame start of each
+camera. Each sync edge counts the sync index up by one and, from the second
+edge on, loads the sync period, the cycles between the last two edges. At its
+frame start each camera latches the sync index, the cycles since the latest
+sync edge, the sync period and the stale flag, and the frame carries these
+into its pair. A frame timestamp is reported as the sync index and the cycles
+since that edge, per camera. The record carries one sync period, the one
+latched at the left frame start, or at the right one when the left camera is
+absent. The host rescales the cycles since sync into sync periods with it and
+so cancels the oscillator tolerance (assumed ±50 ppm). Without rescaling,
+50 ppm over the 20 ms of a 50 Hz sync is 1.0 µs on its own and 1.11 µs with
+the synchronizers, so the host must rescale.
 
-We assume the slowest sync rate is 10 Hz (100 ms). Inertial sensors commonly give their sync pulse far more often, and the
-budget below holds up to that interval. The timestamp is marked stale when fewer than two
-sync edges have been seen since the core reset, when the cycles since sync
-exceed twice the cycles between the last two edges, or when that interval
-exceeds 5,050,000 cycles (101 ms).
+We assume the slowest sync rate is 10 Hz (100 ms). Inertial sensors commonly
+give their sync pulse far more often, and the budget below holds up to that
+interval. The timestamp is marked stale when fewer than two sync edges have
+been seen since the core reset, when the cycles since sync exceed twice the
+sync period, or when the sync period exceeds 5,050,000 cycles (101 ms). The
+flag is evaluated one cycle late, and each camera's record bit is the flag
+latched at its frame start.
 
 .. list-table::
    :header-rows: 1
@@ -1154,11 +1223,14 @@ domain:
   every output from it shows no valid. No port accepts a transfer while the
   logic behind it is in reset.
 - Every crossing between two domains flushes both of its sides while either
-  side is in reset. Data in the crossing is lost.
+  side is in reset. Data in the crossing is lost. The side that was not reset
+  learns of it within three of its own cycles (see FIFO flush below).
 - A request toward a domain in reset, or outstanding when it enters reset,
   completes with the error flag, so no requester waits for a domain in reset.
 - A transfer offered in the first cycle after a reset ends is either accepted
   and completed normally or held off by ready. It is never accepted and lost.
+  The one exception is the read-capture reset, below, after which a read can
+  be accepted and completed with the error flag.
 
 .. list-table::
    :header-rows: 1
@@ -1174,8 +1246,10 @@ domain:
        edges.
      - Memory side: the core's replay and patch requests are flushed and the
        slots it held are released (Frame-slot handoff). The triggers stop, so
-       no new frame starts. A record that was cut short is never published,
-       because the ring write pointer moves only at the end of a record.
+       no new frame starts. The result crossing is flushed. A record that was
+       cut short is never published, because the ring write pointer moves
+       only at the end of a record, and whole records still in the crossing
+       are lost too, so the host may miss the last records before the reset.
        Host: register and trace accesses complete with the error flag.
    * - Memory (``clk_mem``)
      - SDRAM controller (it re-runs the SDRAM initialization), arbiter,
@@ -1185,16 +1259,21 @@ domain:
        afterwards.
      - Pixel: the capture FIFOs are flushed and each frame in progress is
        discarded and counted. Core: replay and patch requests complete with
-       the error flag and the pair in progress is aborted. Result words not
-       yet in SDRAM are lost, and the formatter drops the rest of that record
-       and counts it. Host: SDRAM and ring accesses complete with the error
-       flag.
+       the error flag. Every pair that still holds its slots and has patch
+       reads to do is aborted, with every younger pair in flight, and a pair
+       whose patch reads had all arrived still produces its record. Result
+       words not yet in SDRAM are lost, and the formatter drops the rest of
+       that record and counts it in ``DROPPED_RECORDS``. Host: SDRAM and ring
+       accesses complete with the error flag.
    * - Memory read capture (``clk_mem_rd``)
      - The read-data capture registers.
-     - The controller issues no read while the capture path is in reset.
-       Reads already issued complete with the error flag, with the same
-       consequences as for a memory reset (an aborted pair, an error response
-       to the host). Writes and refresh continue.
+     - No read reaches the SDRAM while the capture path is in reset. Reads
+       already issued, reads taken during the reset and reads taken in the
+       first two or three ``clk_mem`` cycles after it (the memory side sees
+       the reset through a synchronizer) complete with the error flag. The
+       consequences are as for a memory reset: an aborted pair, or a
+       ``RESET`` or bad-check response to the host. Writes and refresh
+       continue.
    * - Pixel, left or right (``clk_pix_l``, ``clk_pix_r``)
      - That camera's front end, including its monitor toggle.
      - Memory side: the FIFO is flushed and the frame in progress is
@@ -1244,28 +1323,8 @@ synchronizers. The routed delay of each pointer bit, from its launching flop
 to the first synchronizer flop, must be less than one period of the launching
 (source) clock. A bound of one destination period is not enough. nextpnr does
 not honour false paths, so the crossing check reads these delays from the
-routed timing report.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Launching clock
-     - Pointers
-     - Bound
-   * - ``clk_mem`` (133.33 MHz)
-     - capture FIFO read pointers, replay, patch and result-side FIFO
-       pointers written in the memory domain, host port FIFOs
-     - 7.5 ns
-   * - ``clk_pix_l``, ``clk_pix_r`` (up to 74.25 MHz)
-     - capture FIFO write pointers
-     - 13.4 ns
-   * - ``clk_usb`` (60 MHz)
-     - command, response and host-port FIFO pointers written at 60 MHz
-     - 16.6 ns
-   * - ``clk_core`` (50 MHz)
-     - replay and patch request, result and trace FIFO pointers written in
-       the core
-     - 20 ns
+routed timing report. The clock and reset plan lists every crossing with its
+bound.
 
 For example, the patch FIFO is written at 133 MHz and read at 50 MHz. Its
 write pointer steps 7, 8, 9 at 7.5 ns intervals, which in Gray code is 0100,
@@ -1277,3 +1336,53 @@ held, and a reader that checks the fill level before a burst would compute
 6 − 7 and read entries that were never written. With every bit under 7.5 ns,
 at most one bit is in flight at any edge and the reader sees either the old
 or the new value.
+
+FIFO flush
+~~~~~~~~~~
+
+Every asynchronous FIFO flushes through a request and acknowledge pair in
+each direction. A reset of either side sets that side's request flop
+asynchronously, and the flop stays set until the partner has acknowledged it,
+so a reset of any length is seen even by a much slower partner. Each side
+holds its pointer at zero, with its ready or valid low, until its own request
+has been acknowledged, and a side that sees the partner's request clears its
+pointer and acknowledges. The request reaches the partner through a two-flop
+synchronizer, so the side that was not reset may accept words for up to
+three of its own cycles after the partner's reset began. Those words are lost
+with the flush, as the reset rules allow, and the side then shows not ready
+until the flush has completed.
+
+
+Open points
+-----------
+
+These are places where the design as built does not yet meet a rule or a
+figure of the documents. Each stays listed until it is settled.
+
+- Patch window. The window rule of the bus-cycle budget checks the busy
+  cycles only up to the start of each patch visit, so it does not bound the
+  total of a window at 696 cycles or a 1 ms window at 69.4%. The SDRAM unit
+  testbench (700,000 cycles, capture at the sensor rate of an active line,
+  replay drained at 12.5 M words/s per camera, patch requests always waiting,
+  random host traffic) saw 80.2% busy cycles on average and 1,024 of 1,024
+  in its busiest window. Capture and replay were not delayed by it, and the
+  capture FIFOs peaked at 118 of 512 words. Patch requests are always waiting
+  during a descriptor phase, so the 70% per 1 ms window that the design
+  review asks of the full-length runs is not guaranteed by this rule.
+- SDRAM hold time. The SDRAM clock leaves at the same ``clk_mem`` edge as
+  the command, address and write data, and the output timing in the clock
+  and reset plan gives hold margins at the SDRAM of −1.6 ns for command and
+  address and −1.1 ns for write data with the assumed figures. The
+  testbenches do not show this, because their board model delays the
+  command 0.5 ns behind the clock and the SDRAM model has no setup or hold
+  check.
+- Read latency. By the data-sheet meaning of CL, which the read-capture phase
+  of the clock and reset plan uses, the word of a READ reaches the retiming
+  register six ``clk_mem`` cycles after the READ leaves the controller. The
+  controller takes it seven cycles after (``READ_LATENCY`` = 7), and the
+  SDRAM model of the testbenches drives a read word from edge n + CL for a
+  whole cycle instead of from tAC after edge n + CL − 1, so the two agree
+  with each other and not with the part. The read-to-write contention that
+  the top-level testbench reports at a READ to WRITE gap of CL + 2 follows
+  from the model's late word. With the part's timing, CL + 2 leaves the bus
+  clear at the SDRAM by 0.8 ns.
