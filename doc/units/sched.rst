@@ -1,0 +1,453 @@
+Frame scheduler
+===============
+
+The frame scheduler (``lw_scheduler``) decides which frame pair the core
+works on and steps every admitted pair through its stages. It pairs the
+newest complete frames of the two cameras, locks their slots on the memory
+side, starts replay into the score pipelines, grants descriptor sets to the
+samplers, runs the three pairings on the matcher and hands the record header
+to the result formatter. It also holds the frame timer with the exposure
+triggers, the timestamp counter with the inertial-sync latch, and the two
+pixel-clock monitors. Its sources are ``lw_scheduler.sv``,
+``lw_frame_timer.sv``, ``lw_timestamps.sv`` and ``lw_camera_monitor.sv`` in
+``rtl/core``. The unit runs ungated on ``clk`` and uses no RAM and no
+multiplier.
+
+Ports
+-----
+
+Every port is on ``clk`` and ``rst_n``. The memory-side ports (frame events,
+slot messages, replay requests), the frame timer, sensor and timestamp ports
+and ``camera_lost`` are those of ``lw_core`` in Lapwing interface and are
+wired straight through. ``imu_sync`` comes from the core's ``lw_sync_cell``.
+The table lists the ports toward the other core units and the register block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Meaning
+   * - ``control_run``, ``control_descriptors``
+     - in
+     - 1 each
+     - ``CONTROL`` run and descriptor output
+   * - ``min_score``, ``ratio_q8``
+     - in
+     - 27, 8
+     - ``MIN_SCORE``, ``RATIO_Q8``, sampled at admission
+   * - ``start_interval``, ``frame_period``, ``pair_window``
+     - in
+     - 32 each
+     - ``START_INTERVAL``, ``FRAME_PERIOD`` (already clamped), ``PAIR_WINDOW``
+   * - ``domain_in_reset``
+     - in
+     - 5
+     - only bit 0 (memory reset) is used
+   * - ``pixel_clock_present``, ``camera_joined``, ``pair_in_flight``, ``timestamp_stale``
+     - out
+     - 2, 2, 1, 1
+     - ``STATUS`` fields
+   * - ``sequence_number``, ``timestamp``, ``sync_count``, ``sync_period``, ``sync_age``
+     - out
+     - 32 each
+     - ``SEQUENCE``, ``TIMESTAMP``, ``SYNC_COUNT``, ``SYNC_PERIOD``, ``SYNC_AGE``
+   * - ``pair_admitted``, ``event_dropped``, ``event_aborted``, ``event_window``
+     - out
+     - 1 each
+     - counter pulses, at most one per cycle each
+   * - ``event_discarded``, ``event_loss``
+     - out
+     - 2 each
+     - counter pulses per camera
+   * - ``score_frame_start``
+     - out
+     - 2
+     - pulse per camera, also top-k's ``frame_start``
+   * - ``score_width``, ``score_height``, ``score_min_score``
+     - out
+     - 11, 10, 27
+     - size of the pair in pixels and the minimum score, held from admission
+       to the next admission
+   * - ``score_busy``, ``score_frame_done``, ``topk_start_ready``
+     - in
+     - 2 each
+     - score pipeline and top-k state per camera
+   * - ``replay_error``
+     - in
+     - 2
+     - pulse per camera when a replay error word is taken
+   * - ``set_request``
+     - in
+     - 2
+     - sampler wants a set for its held list, held until ``set_grant``
+   * - ``set_grant``
+     - out
+     - 2
+     - one-cycle pulse, the set is allocated
+   * - ``set_slot``
+     - out
+     - 2
+     - slot of the set that each sampler writes, from the grant until the next grant
+   * - ``desc_done``, ``desc_count_left``, ``desc_count_right``
+     - in
+     - 2, 10, 10
+     - end of a list and its descriptor count
+   * - ``patch_slot_left``, ``patch_slot_right``
+     - out
+     - 2 each
+     - frame slot for the patch requests of each sampler, from its grant
+   * - ``patch_drain``
+     - out
+     - 2
+     - level, the sampler works on an aborted pair and its patches are answered with zeros
+   * - ``patch_error``
+     - in
+     - 2
+     - pulse per camera when a patch error word is taken
+   * - ``list_drop``
+     - out
+     - 2
+     - pulse, the formatter will not read the presented list of that camera
+   * - ``pair_start``, ``set_a``, ``count_a``, ``set_b``, ``count_b``, ``pair_ratio_q8``
+     - out
+     - 1, 2, 10, 2, 10, 8
+     - one pairing for the matcher, ``pair_start`` a one-cycle pulse
+   * - ``pair_busy``, ``pair_done``
+     - in
+     - 1 each
+     - from the matcher
+   * - ``pairing``
+     - out
+     - 2
+     - pairing started last (0 LL, 1 RR, 2 LR), for the trace
+   * - ``header_valid``, ``header_ready``
+     - out, in
+     - 1 each
+     - header handshake
+   * - ``header_*``
+     - out
+     -
+     - the header fields listed in Register block, result formatter and
+       core top, section Scheduler ports
+   * - ``readout_done``
+     - in
+     - 4
+     - one bit per set ``{camera, slot}``, the formatter has read its descriptors
+   * - ``protocol_error``
+     - out
+     - 1
+     - sticky, a slot response arrived that its entry did not expect (added
+       port, meant for a ``STATUS`` bit)
+
+Admission
+---------
+
+The scheduler keeps the newest complete frame of each camera (slot, trigger
+index, size and the frame-start timestamps) with a consumed bit. Both cameras
+pair when their newest frames are unconsumed and have the same trigger index
+and size. When one camera is lost, the newest frame of the other forms a
+single-camera pair on its own. A pair is selected when all of these hold:
+
+- ``control_run`` is high and the memory domain is not in reset,
+- no pair is locking or replaying,
+- fewer than two pairs hold slots,
+- fewer than two replayed lists per camera wait for their sampler,
+- the next pair record is free and a slot-message entry is free,
+- the score pipelines of the cameras in the pair are idle and top-k shows
+  ``start_ready``,
+- ``START_INTERVAL`` cycles have passed since the last admission.
+
+Admission takes a select cycle and an issue cycle, as in Frame-slot handoff.
+The select cycle latches the camera mask. The issue cycle fills the pair
+record from the newest table, marks the frames consumed and places the lock
+request. ``frame_event_ready`` is low in both cycles, and a camera loss seen
+in them is written into the newest table only afterwards, so the issue stage
+always locks the frames that were selected.
+
+The pair is admitted when the grant arrives. In that cycle the scheduler
+takes the next sequence number, samples ``MIN_SCORE``, ``RATIO_Q8``,
+``PAIR_WINDOW`` and descriptor output, chooses each camera's descriptor set
+from its pointer and flips the pointer, and records the camera's previous
+frame. ``pair_admitted`` and ``score_frame_start`` are high in the following
+cycle, and the replay requests (left before right) follow from the cycle
+after that. A refused lock frees the record, takes no sequence number and
+counts as a dropped pair.
+
+A complete pair is also counted as dropped when a new frame event replaces a
+frame of a ready pair. One case goes beyond Frame-slot handoff: when a lost
+camera rejoins with a frame whose trigger index or size differs from the
+waiting single-camera pair, that pair can no longer be admitted and is
+counted at the rejoin. With this rule every ready pair is either admitted or
+counted, and the testbench checks ``admitted + dropped + waiting = complete
+pairs``. The counter pulses are spread out to one per cycle.
+
+Slot messages
+-------------
+
+Each pair in flight uses one of two slot-message entries. The messages of
+Frame-slot handoff map onto the ``slot_req_kind`` and ``slot_rsp_kind``
+codes of Lapwing interface as follows.
+
+=================== =========== ====================================================
+Message             Code        Sent or expected
+=================== =========== ====================================================
+lock                request 0   issue cycle, with the camera mask, slots, trigger index and size
+read                request 1   when every sampler of the pair has given ``desc_done``
+release             request 2   after a read end without the error flag
+grant               response 0  for the locking entry
+refuse              response 1  for the locking entry, error flag or not
+read end            response 3  for an entry whose read is in the bridge
+=================== =========== ====================================================
+
+Replay is requested on the replay port and ends with the score pipelines'
+``frame_done``, so the scheduler sends no read before replay and never
+expects response 2 (replay end). Patch requests carry the slot from
+``patch_slot_left`` and ``patch_slot_right``. The read request therefore
+closes the reads of a pair. All its patches have arrived when it is sent, and
+the memory side answers it at once. The release follows every read end,
+whatever its error flag, unless a memory reset has taken the locks in the
+meantime, because read errors have already arrived as error words. Any
+response that its entry does not expect sets ``protocol_error`` and is
+otherwise ignored. Releases go to the port ahead of reads and reads ahead of
+locks.
+
+Pair records and stages
+-----------------------
+
+Four pair records form a ring in admission order. Each stage takes the oldest
+record that still needs it:
+
+- replay, one pair at a time, from the grant until ``frame_done`` of every
+  camera in the pair,
+- each camera's sampler, in list order, from ``set_request`` to
+  ``desc_done``,
+- the matcher, once every sampler of the pair has finished,
+- the header, once every sampler of the pair has finished.
+
+A record is freed when its header has been taken, its pairings have ended and
+the formatter has finished the record. The formatter shows ``header_ready``
+only when idle, so ``header_ready`` seen again after a header was taken marks
+the end of that record. The header is handed over before matching ends, as
+the formatter consumes the match stream while it writes the record, and in
+sequence order.
+
+The matcher runs LL, RR and LR in that order and skips a pairing whose camera
+is absent or has no previous frame. ``pair_start`` is a one-cycle pulse, the
+next one comes in the cycle after the previous ``pair_done``, and
+``count_a`` and ``count_b`` are the ``desc_count`` values stored with each
+set. A pair without any pairing to run is marked matched at once. The
+header carries the run flags in ``header_pairing_run``.
+
+Descriptor sets
+---------------
+
+A set is busy while any of its three reasons is set.
+
+=========== ============================ =====================================================
+Reason      Set                          Cleared
+=========== ============================ =====================================================
+own         at the sampler's grant       when the last pairing of its pair ends
+next        at the grant                 when the next LL or RR of its camera that reads it ends
+readout     at the grant, with descriptor ``readout_done`` of the set
+            output on at admission
+=========== ============================ =====================================================
+
+A grant is given in the cycle after ``set_request`` is seen with the pair's
+set not busy, so a set freed in one cycle is granted in the next at the
+earliest. ``set_slot`` and the patch slot are valid with ``set_grant`` and
+hold until the next grant. The testbench checks every pairing and every
+readout against the frames named in the record, and flags any grant into a
+set that is being read.
+
+Aborts
+------
+
+A pair is aborted by a replay error word of the pair being replayed, by a
+patch error word of the pair that a sampler works on, and by a memory reset
+while the pair still holds slots and has not finished its patch reads. An
+abort also aborts every younger pair in flight, because their previous
+frames and sequence numbers follow from the aborted one. The scheduler then
+rolls the sequence number back to the oldest aborted pair, and each camera's
+set pointer, previous set and previous frame back to the oldest aborted pair
+that used the camera. No record is produced for an aborted pair.
+
+An aborted pair still flows through the stages, so its units end normally.
+Replay is zero-filled by the core after an error word. Each of its lists is
+granted the camera's rolled-back set, with ``patch_drain`` high so that its
+patches are answered inside the core, and the set is freed again at
+``desc_done``. A list that its sampler has finished is the one that top-k
+presents, so ``list_drop`` is pulsed two cycles after that ``desc_done``
+and releases it. The pair's read and release are sent as usual unless a
+memory reset took its locks.
+
+A memory reset takes every lock. The scheduler clears the newest table,
+withdraws a read or release that the bridge has not taken, and sends no read
+or release for those entries. Withdrawing a request loses nothing, because
+the bridge shows not ready for the whole reset. An entry whose lock or read is already in the
+bridge waits for the error completion from the bridge. Pairs that had
+finished their patch reads are not aborted and produce their records.
+
+Frame timer
+-----------
+
+The timer counts ``FRAME_PERIOD`` cycles between triggers. Both trigger
+outputs rise in the same cycle and stay high for 500 cycles, and
+``trigger_index`` steps in that cycle (0 at the first trigger after reset).
+A stopped timer starts in the first cycle that shows a nonzero period, with
+the trigger in the next cycle, and a running timer that reloads with a zero
+period stops without a trigger. After a core reset the timer starts at once
+with the reset value of the register.
+
+Timestamps
+----------
+
+The 32-bit counter ``timestamp`` counts core cycles from reset. Each rising
+edge of the synchronized sync input increments ``sync_count``, loads
+``sync_period`` with the cycles since the previous edge (from the second
+edge on) and restarts ``sync_age``, which saturates at 0xFFFF_FFFF. The
+timestamp is stale while fewer than two edges have been seen, while
+``sync_age`` is above twice ``sync_period``, or while ``sync_period`` is
+above 5,050,000, evaluated one cycle late.
+
+At each ``frame_start`` a camera records the sync index, the cycles since the
+sync edge, the sync period, the stale flag, the cycles since the latest
+trigger and the trigger index. The last two records of each camera are kept,
+and a frame event takes the one whose trigger index equals the event's, or
+the newest one. The record follows the frame into its pair and the header.
+
+The host rescales a frame time as ``t = t_sync(index) + cycles · T_sync /
+sync_period``, with ``T_sync`` the nominal sync interval, which cancels the
+oscillator tolerance. For example, 3,000,000 cycles after an edge at +50 ppm
+with a measured period of 5,000,250 cycles give 59.997 ms of a 100 ms
+interval, where the raw count would say 60.000 ms.
+
+With the core clock at +50 and −50 ppm and a 10 Hz sync, the testbench
+rescales every non-stale frame timestamp with the reported sync period. The
+worst difference from the true frame-start time was 60 ns at both
+settings, against 4.9 µs without rescaling.
+
+Camera monitor
+--------------
+
+Each camera's monitor takes the camera as present from reset. After 64
+cycles without a toggle edge it declares the camera lost (``event_loss``),
+and ``camera_lost`` holds the front end in reset. Four edges, each within 64
+cycles of the one before, make the clock present again and release the front
+end. The camera rejoins pairing with its first complete frame after that.
+Frame events that arrive while ``camera_lost`` is high are not taken into
+the newest table.
+
+Reset
+-----
+
+``rst_n`` clears every table, record, pointer and counter. The memory side
+frees the core's locks on a core reset. ``frame_event_ready`` and
+``slot_rsp_ready`` are low during reset and in the first cycle after it.
+Afterwards neither camera has a previous frame, the sequence restarts at 0
+and the timestamp is stale until two sync edges.
+
+Cycle counts
+------------
+
+Counted from the cycle in which a pair becomes ready with every admission
+condition met:
+
+============================================= ===========================
+Event                                         Cycle
+============================================= ===========================
+select                                        0
+issue, lock request valid                     1 and 2
+grant taken                                   when the response comes
+``pair_admitted``, ``score_frame_start``      grant + 1
+first replay request valid                    grant + 2
+``set_grant``                                 1 cycle after ``set_request`` with the set free
+``pair_start`` of the first pairing           1 cycle after the last ``desc_done``
+next ``pair_start``                           1 cycle after ``pair_done``
+``header_valid``                              1 cycle after the last ``desc_done``
+read request valid                            2 cycles after the last ``desc_done``
+release request valid                         1 cycle after the read end
+============================================= ===========================
+
+Implementation figures
+----------------------
+
+Out of context (``make ooc-sched``, 67 MHz target, seeds 1 to 3):
+
+========================= ======================== ==========
+Figure                    Result                   Estimate
+========================= ======================== ==========
+LUT4                      4,192                    none given
+FF                        3,585
+EBR                       0
+MULT18X18D                0
+Fmax, seeds 1, 2, 3       79.7, 78.1, 81.0 MHz
+========================= ======================== ==========
+
+The frame-start records, the newest table and the four pair records hold
+about 1,700 of the flops. The worst path on seeds 1 and 2 runs from the
+sampler grant state through the patch-error abort detection, the choice of
+the oldest aborted pair and the rollback multiplexer into ``last_set`` and
+``last_sequence`` (12.5 and 12.8 ns). On seed 3 it runs from a record's
+replay state through the search for the oldest unmatched record into
+``count_b`` (12.4 ns).
+
+Decisions
+---------
+
+Where the documents are silent we chose:
+
+- Read and read end are codes 1 and 3 of the slot messages, sent after the
+  descriptor phase, as described above. Response 2 is not expected.
+- An abort takes every younger pair in flight with it.
+- A memory reset aborts only the pairs that still have patch reads to do.
+- A rejoining camera whose first frame cannot pair with a waiting
+  single-camera pair makes that pair count as dropped.
+- The trigger delay of a header counts from the latest trigger that the core
+  had sent at the frame start.
+- ``protocol_error`` is a new output, meant for a ``STATUS`` bit.
+
+Verification
+------------
+
+``make unit-sched`` builds ``tb/unit/sched`` with Verilator and runs 27
+tests in two processes. The build takes about 45 s and the runs about 70 s,
+most of it the two timestamp tests of 10.7 million cycles each. The memory side, the score pipelines and top-k, the
+samplers, the matcher and the formatter are behavioural models that follow
+each frame by camera and trigger index into its slot, list and set. Every
+pairing, keypoint read and descriptor readout is checked against the frames
+that the record header names, every record against the sequence and
+previous-frame rules, and every lock, read, release and replay request
+against the memory-side slot table.
+
+================================================ =========================================
+Test                                             Scenario of Frame-slot handoff
+================================================ =========================================
+steady pairs
+zero start interval, 256 × 128, slow matcher
+host stall of the descriptor readout             S15
+host stall with lists freed by the samplers
+drop counting (admitted + dropped + waiting)
+register changes between pairs
+left or right camera lost for one or two pairs   S10, S11, S12
+refused lock after the writer reused the slot    S3, S4, S5, S16
+core reset in mid-traffic, event in the first    S9
+cycle after it
+memory reset during replay and during the        S2
+descriptor phase
+read-capture reset during replay and during the
+descriptor phase
+pixel resets and the USB reset
+memory reset between replay and patch reads      S1
+memory reset with a lock or a read in flight     S8
+frame event in the select cycle                  S6
+right-only pairs with a slow matcher             S13, S14
+timestamps at +50 and −50 ppm, 10 Hz sync
+================================================ =========================================
+
+S7 is checked in every test, since the slot table flags a frame that is
+locked twice. The grant check, the readout check and the pointer check were
+each seen to fail on a broken copy of the RTL. The event stall of
+admission is not observable here, because the issue stage reads the newest
+table only once.

@@ -1,0 +1,389 @@
+// Directed tests of the frame scheduler, included by tb_scheduler
+
+  // pairs that are ready but neither admitted nor dropped at the end
+  function automatic int waiting_pairs();
+    return int'(dut.pair_ready);
+  endfunction
+
+  task automatic memory_reset(int cycles);
+    domain_in_reset[0] = 1'b1;
+    fail_reads();
+    reset_memory_side();
+    event_queue.delete();
+    // requests in flight complete with the error flag
+    foreach (response_queue[i]) begin
+      response_queue[i].error = 1'b1;
+      if (response_queue[i].kind == 2'd0) response_queue[i].kind = 2'd1;
+      response_queue[i].due = cycle;
+    end
+    read_done = '0;
+    if (slot_rsp_valid) begin
+      slot_rsp_error = 1'b1;
+      if (slot_rsp_kind == 2'd0) slot_rsp_kind = 2'd1;
+    end
+    run_cycles(cycles);
+    domain_in_reset[0] = 1'b0;
+  endtask
+
+  task automatic quiet_reset(int bit_index, int cycles);
+    domain_in_reset[bit_index] = 1'b1;
+    if (bit_index == 1) fail_reads();
+    if (bit_index == 2 || bit_index == 3) begin
+      pixel_reset[bit_index - 2] = 1'b1;
+      abort_writer(bit_index - 2);
+    end
+    run_cycles(cycles);
+    domain_in_reset[bit_index] = 1'b0;
+    pixel_reset = '0;
+  endtask
+
+  task automatic test_steady();
+    start_test("steady pairs");
+    run_cycles(40 * 20_000);
+    drain(200_000);
+    if (aborted_count != 0) error("aborted pairs without an error");
+    if (loss_count[0] + loss_count[1] != 0) error("camera loss without a stopped clock");
+    finish_test(30);
+  endtask
+
+  // Short frames, no start interval and matching as the bottleneck: the next
+  // descriptor phase wants the sets of the pairing still running.
+  task automatic test_zero_interval();
+    start_test("zero start interval, short frames");
+    frame_period = 4_000;
+    frame_length = 1_000;
+    replay_length = 800;
+    describe_min = 100;
+    describe_span = 300;
+    match_length = 3_000;
+    control_descriptors = 1'b1;
+    run_cycles(400_000);
+    drain(200_000);
+    finish_test(30);
+  endtask
+
+  task automatic test_host_stall();
+    start_test("host stall holds the descriptor readout");
+    control_descriptors = 1'b1;
+    run_cycles(100_000);
+    host_stall = 150_000;
+    run_cycles(300_000);
+    host_stall = 0;
+    run_cycles(100_000);
+    drain(600_000);
+    if (dropped_count == 0) error("no pair was dropped while the host stalled");
+    finish_test(10);
+  endtask
+
+  task automatic test_drops();
+    start_test("drop counting");
+    start_interval = 50_000;
+    run_cycles(600_000);
+    control_run = 1'b0;
+    run_cycles(100_000);
+    drain(200_000);
+    if (admitted_count + dropped_count + waiting_pairs() != pairs_complete)
+      error($sformatf("%0d admitted, %0d dropped, %0d waiting of %0d complete pairs", admitted_count,
+                      dropped_count, waiting_pairs(), pairs_complete));
+    if (dropped_count < 10) error("too few drops for the start interval");
+    finish_test(8);
+  endtask
+
+  task automatic test_registers();
+    start_test("register changes between pairs");
+    pair_window = 215;
+    for (int step = 0; step < 30; step++) begin
+      run_cycles(int'($urandom_range(30_000, 5_000)));
+      @(negedge clk);
+      ratio_q8 = 8'($urandom);
+      min_score = 27'($urandom);
+      control_descriptors = 1'($urandom);
+      if (step == 12) pair_window = 400_000;
+      if (step == 20) begin
+        size_w = '{5'd6, 5'd6};
+        size_h = '{5'd3, 5'd3};
+      end
+    end
+    drain(300_000);
+    if (window_count == 0) error("no pair was flagged outside the window");
+    finish_test(20);
+  endtask
+
+  task automatic test_loss(int camera, int pairs);
+    string side = camera == 0 ? "left" : "right";
+    string plural = pairs == 1 ? "" : "s";
+    start_test($sformatf("%s camera lost for %0d pair%s", side, pairs, plural));
+    // S10: the clock stops while the reads of a pair run
+    run_cycles(8 * 20_000 + (pairs == 1 ? 4_000 : 7_000));
+    camera_on[camera] = 1'b0;
+    run_cycles(pairs * 20_000);
+    @(negedge clk);
+    camera_on[camera] = 1'b1;
+    run_cycles(8 * 20_000);
+    drain(200_000);
+    if (loss_count[camera] != 1 || loss_count[1 - camera] != 0) error("loss count");
+    if (records_single < pairs - 1 || records_single > pairs + 1)
+      error($sformatf("%0d single-camera records", records_single));
+    if (!camera_joined[camera]) error("camera did not rejoin");
+    finish_test(14);
+  endtask
+
+  task automatic test_core_reset();
+    start_test("core reset in mid-traffic");
+    control_descriptors = 1'b1;
+    run_cycles(10 * 20_000 + 5_000);
+    core_reset(16);
+    // a frame event offered in the first cycle after the reset
+    if (newest_slot[0] >= 0)
+      event_queue.push_back('{camera: 1'b0, slot: 2'(newest_slot[0]), discard: 1'b0,
+                              trigger: 16'(slot_frame[0][newest_slot[0]] >> 1), width: size_w[0],
+                              height: size_h[0]});
+    run_cycles(2);
+    if (event_queue.size() != 0) error("frame event after the reset was not taken");
+    run_cycles(10 * 20_000);
+    drain(200_000);
+    finish_test(6);
+  endtask
+
+  // wait until a pair is replaying (0) or a sampler is working (1)
+  task automatic wait_for_phase(int phase);
+    @(posedge clk);
+    if (phase == 0) while (!(replay_started != 2'b00 && replay_requested != 2'b00)) @(posedge clk);
+    else while (!(sampling != 2'b00 && patch_drain == 2'b00)) @(posedge clk);
+    run_cycles(20);
+  endtask
+
+  task automatic test_memory_reset(int phase);
+    string stage = phase == 0 ? "replay" : "descriptor phase";
+    start_test({"memory reset in mid-traffic, ", stage});
+    control_descriptors = 1'b1;
+    run_cycles(8 * 20_000);
+    wait_for_phase(phase);
+    memory_reset(20);
+    run_cycles(10 * 20_000);
+    drain(200_000);
+    if (aborted_count == 0) error("no pair was aborted");
+    finish_test(8);
+  endtask
+
+  task automatic test_read_reset(int phase);
+    string stage = phase == 0 ? "replay" : "descriptor phase";
+    start_test({"read-capture reset in mid-traffic, ", stage});
+    run_cycles(8 * 20_000);
+    wait_for_phase(phase);
+    quiet_reset(1, 20);
+    run_cycles(10 * 20_000);
+    drain(200_000);
+    if (aborted_count == 0) error("no pair was aborted");
+    finish_test(8);
+  endtask
+
+  task automatic test_quiet_reset(int bit_index, string name);
+    start_test($sformatf("%s reset in mid-traffic", name));
+    run_cycles(8 * 20_000 + 3_100);
+    quiet_reset(bit_index, 24);
+    run_cycles(8 * 20_000);
+    drain(200_000);
+    if (loss_count[0] + loss_count[1] != 0) error("a short pixel reset was taken as a loss");
+    if (aborted_count != 0) error("aborted pairs");
+    finish_test(12);
+  endtask
+
+  // Slots stay locked through long descriptor phases, so the writer reuses
+  // the newest complete slot and the lock that follows is refused.
+  task automatic test_refused_lock();
+    start_test("S3, S4 and S16, lock refused after the writer reused the newest slot");
+    describe_min = 30_000;
+    describe_span = 10_000;
+    run_cycles(600_000);
+    drain(400_000);
+    if (dropped_count == 0) error("no drop");
+    finish_test(6);
+  endtask
+
+  task automatic test_timestamps(real ppm);
+    start_test($sformatf("timestamps at %0.0f ppm, 10 Hz sync", ppm));
+    half_period = 10.0 * (1.0 + ppm * 1e-6);
+    frame_period = 833_333;
+    frame_length = 20_000;
+    replay_length = 20_000;
+    sync_interval_ns = 100e6;
+    sync_phase_ns = 3e6;
+    worst_timestamp_error = 0.0;
+    worst_raw_error = 0.0;
+    timestamps_checked = 0;
+    sync_time.delete();
+    sync_edges = 0;
+    sync_start_ns = $realtime;
+    sync_enable = 1'b1;
+    run_cycles(10_700_000);
+    sync_enable = 1'b0;
+    drain(400_000);
+    $display("     %0d timestamps, worst error %0.0f ns rescaled, %0.0f ns raw", timestamps_checked,
+             worst_timestamp_error, worst_raw_error);
+    if (timestamps_checked < 10) error("too few timestamps checked");
+    if (worst_timestamp_error >= 1000.0) error("timestamp error of 1 us or more");
+    finish_test(10);
+  endtask
+
+  // Frame-slot handoff S1: a right-only pair loses its locks between replay
+  // and the descriptor phase.
+  task automatic test_scenario_s1();
+    int admitted_before, records_before;
+    start_test("S1, memory reset between replay and patch reads");
+    merge_length = 3_000;
+    run_cycles(3 * 20_000);
+    camera_on[0] = 1'b0;
+    wait (camera_lost[0]);
+    // wait for the next right-only admission and the end of its replay
+    admitted_before = admitted_count;
+    wait (admitted_count > admitted_before);
+    wait (score_frame_done[1]);
+    run_cycles(10);
+    if (sampling != 2'b00 || set_request != 2'b00) error("descriptor phase already started");
+    records_before = records;
+    memory_reset(20);
+    run_cycles(5);
+    if (dut.newest_valid != 2'b00) error("newest table not cleared by the memory reset");
+    camera_on[0] = 1'b1;
+    run_cycles(8 * 20_000);
+    drain(200_000);
+    if (aborted_count != 1) error($sformatf("%0d aborted pairs", aborted_count));
+    if (drained_grants == 0) error("the aborted pair's sampler was not drained");
+    if (records <= records_before + 3) error("pairs after the reset were not admitted normally");
+    finish_test(6);
+  endtask
+
+  // Frame-slot handoff S2: memory reset during replay.
+  task automatic test_scenario_s2();
+    int admitted_before;
+    start_test("S2, memory reset during replay");
+    run_cycles(3 * 20_000);
+    admitted_before = admitted_count;
+    wait (admitted_count > admitted_before);
+    run_cycles(500);
+    if (!score_busy[0]) error("replay is not running");
+    memory_reset(20);
+    run_cycles(5);
+    if (dut.newest_valid != 2'b00) error("newest table not cleared by the memory reset");
+    if (aborted_count != 1) error("the pair was not failed at once");
+    run_cycles(6 * 20_000);
+    drain(200_000);
+    finish_test(5);
+  endtask
+
+  // memory reset with a lock request or a read in the bridge
+  task automatic test_reset_at_request(int kind);
+    string request = kind == 0 ? "lock" : "read";
+    start_test($sformatf("memory reset with a %s in flight", request));
+    run_cycles(4 * 20_000);
+    @(posedge clk);
+    while (!(slot_req_valid && slot_req_ready && slot_req_kind == 2'(kind))) @(posedge clk);
+    @(negedge clk);
+    memory_reset(20);
+    run_cycles(8 * 20_000);
+    drain(200_000);
+    // S8: a pair whose patches had all arrived still produces its record
+    if (kind == 1 && aborted_count != 0) error("a pair with all its patches was aborted");
+    finish_test(6);
+  endtask
+
+  // With lists freed by the samplers alone, only the readout reason keeps a
+  // stalled record's sets from the samplers.
+  task automatic test_host_stall_free_lists();
+    start_test("host stall, lists freed by the samplers");
+    lists_by_sampler = 1'b1;
+    control_descriptors = 1'b1;
+    run_cycles(100_000);
+    host_stall = 150_000;
+    run_cycles(300_000);
+    host_stall = 0;
+    run_cycles(100_000);
+    drain(600_000);
+    finish_test(10);
+  endtask
+
+  // Frame-slot handoff S6: the left event of the next trigger arrives in the
+  // select cycle of a ready pair.
+  task automatic test_scenario_s6();
+    int trigger_n;
+    start_test("S6, frame event during admission");
+    run_cycles(4 * 20_000);
+    control_run = 1'b0;
+    // wait for a ready pair, then hold the events until the next left frame
+    while (!dut.pair_ready) run_cycles(1);
+    trigger_n = int'(dut.newest_trigger[0]);
+    events_held = 1'b1;
+    while (!(event_queue.size() != 0 && event_queue[0].camera == 1'b0)) run_cycles(1);
+    frame_event_valid = 1'b1;
+    {frame_event_camera, frame_event_slot, frame_event_discard, frame_event_trigger,
+     frame_event_width, frame_event_height} = event_queue[0];
+    control_run = 1'b1;
+    #1;
+    if (!dut.do_select || frame_event_ready) error("the event was not offered in the select cycle");
+    run_cycles(6);
+    if (dut.newest_trigger[0] != 16'(trigger_n + 1) || dut.newest_consumed[0])
+      error("the left frame of the next trigger is not waiting unconsumed");
+    if (int'(dut.rec_trigger[dut.next_index]) != trigger_n) error("the lock is not for the selected pair");
+    events_held = 1'b0;
+    run_cycles(6 * 20_000);
+    drain(200_000);
+    finish_test(6);
+  endtask
+
+  // Frame-slot handoff S13 and S14: right-only pairs from the first pair on,
+  // with a slow matcher.
+  task automatic test_scenario_s13();
+    start_test("S13 and S14, right-only pairs with a slow matcher");
+    camera_on[0] = 1'b0;
+    match_length = 25_000;
+    run_cycles(8 * 20_000);
+    drain(300_000);
+    if (records_single != records) error("a record with the left camera");
+    if (first_runs != 3'b000) error("the first record ran a pairing");
+    finish_test(4);
+  endtask
+
+  // +first=N and +last=M run tests N to M, +only=N runs test N alone
+  task automatic run_tests();
+    int first, last, only;
+    first = 0;
+    last = 26;
+    if ($value$plusargs("first=%d", only)) first = only;
+    if ($value$plusargs("last=%d", only)) last = only;
+    if ($value$plusargs("only=%d", only)) begin
+      first = only;
+      last = only;
+    end
+    for (int n = first; n <= last; n++) begin
+      case (n)
+        0: test_steady();
+        1: test_zero_interval();
+        2: test_host_stall();
+        3: test_drops();
+        4: test_registers();
+        5: test_loss(0, 1);
+        6: test_loss(0, 2);
+        7: test_loss(1, 1);
+        8: test_loss(1, 2);
+        9: test_refused_lock();
+        10: test_core_reset();
+        11: test_memory_reset(0);
+        12: test_memory_reset(1);
+        13: test_read_reset(0);
+        14: test_read_reset(1);
+        15: test_quiet_reset(2, "left pixel");
+        16: test_quiet_reset(3, "right pixel");
+        17: test_quiet_reset(4, "USB");
+        18: test_scenario_s1();
+        19: test_scenario_s2();
+        20: test_reset_at_request(0);
+        21: test_reset_at_request(1);
+        22: test_host_stall_free_lists();
+        23: test_scenario_s6();
+        24: test_scenario_s13();
+        25: test_timestamps(50.0);
+        default: test_timestamps(-50.0);
+      endcase
+    end
+  endtask
