@@ -789,7 +789,8 @@ bits and drops the rest, except the clamped registers below.
      - [0], [1] pixel clock present, left and right. [2], [3] camera joined
        (present and has delivered a frame since its last loss). [4] a pair is
        in flight. [5] run. [8] to [12] ``domain_in_reset``. [16] timestamp
-       stale now.
+       stale now. [17] the scheduler has seen a slot response that Frame-slot
+       handoff does not allow in its state (sticky until a core reset).
      -
    * - 0x014
      - ``FRAME_WIDTH``

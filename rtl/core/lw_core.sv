@@ -156,7 +156,7 @@ module lw_core
   logic [7:0]               ratio_q8;
   logic [31:0]              start_interval, frame_period, pair_window;
   logic [1:0]               pixel_clock_present, camera_joined;
-  logic                     pair_in_flight, timestamp_stale;
+  logic                     pair_in_flight, timestamp_stale, protocol_error;
   logic [31:0]              sequence_number, timestamp, sync_count, sync_period, sync_age;
   logic                     event_dropped, event_aborted, event_window, record_dropped;
   logic [1:0]               event_discarded, event_loss;
@@ -191,6 +191,7 @@ module lw_core
     .pair_in_flight       (pair_in_flight),
     .domain_in_reset      (domain_in_reset),
     .timestamp_stale      (timestamp_stale),
+    .protocol_error       (protocol_error),
     .trigger_index        (trigger_index),
     .sequence_number      (sequence_number),
     .timestamp            (timestamp),
@@ -374,6 +375,7 @@ module lw_core
     .camera_joined              (camera_joined),
     .pair_in_flight             (pair_in_flight),
     .timestamp_stale            (timestamp_stale),
+    .protocol_error             (protocol_error),
     .sequence_number            (sequence_number),
     .timestamp                  (timestamp),
     .sync_count                 (sync_count),

@@ -46,6 +46,7 @@ module lw_registers
   input  logic                     pair_in_flight,
   input  logic [4:0]               domain_in_reset,
   input  logic                     timestamp_stale,
+  input  logic                     protocol_error,
   input  logic [15:0]              trigger_index,
   input  logic [31:0]              sequence_number,
   input  logic [31:0]              timestamp,
@@ -226,7 +227,7 @@ module lw_registers
       AddrVersion: read_value = VersionValue;
       AddrK: read_value = 32'(K);
       AddrControl: read_value = {30'd0, control_descriptors, control_run};
-      AddrStatus: read_value = {15'd0, timestamp_stale, 3'd0, domain_in_reset, 2'd0,
+      AddrStatus: read_value = {14'd0, protocol_error, timestamp_stale, 3'd0, domain_in_reset, 2'd0,
                                 control_run, pair_in_flight, camera_joined, pixel_clock_present};
       AddrFrameWidth: read_value = {27'd0, frame_width_units};
       AddrFrameHeight: read_value = {27'd0, frame_height_units};
