@@ -64,7 +64,7 @@ def main():
 
     cache = {}
     table = rows(modules, args.top, "", CORE_DEPTH, cache,
-                 lambda kind: kind.lstrip("\\").startswith(("lw_core", "lws_stub_core")))
+                 lambda kind: kind.lstrip("\\").startswith("lw_core"))
     glue = collections.Counter(cell["type"] for cell in modules[args.top]["cells"].values()
                                if not is_unit(modules, cell["type"]))
     table.append(("top-level glue and I/O", glue))

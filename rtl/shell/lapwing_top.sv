@@ -209,11 +209,7 @@ module lapwing_top #(
   logic [31:0]  result_data;
   logic [431:0] trace_tap;
 
-`ifdef LAPWING_CORE_STUB
-  lws_stub_core #(.K(K)) core (
-`else
   lw_core #(.K(K)) core (
-`endif
     .clk                 (clk_core),
     .rst_n               (rst_core_n),
     .test_enable         (1'b0),
@@ -304,7 +300,8 @@ module lapwing_top #(
   logic [1:0][6:0]       capture_cmd_length;
   logic [1:0]            capture_write_valid, capture_write_ready, capture_write_done, capture_write_error;
   logic [1:0][31:0]      capture_write_data;
-  logic [1:0][2:0]       slot_locked;
+  logic [1:0][2:0]       slot_locked, slot_complete;
+  logic [1:0][2:0][15:0] slot_trigger;
   logic [1:0][2:0][4:0]  slot_width, slot_height;
   logic [1:0]            mem_event_valid, mem_event_ready, mem_event_discard;
   logic [1:0][1:0]       mem_event_slot;
@@ -339,11 +336,11 @@ module lapwing_top #(
       .write_done         (capture_write_done[c]),
       .write_error        (capture_write_error[c]),
       .slot_locked        (slot_locked[c]),
-      .slot_complete      (),
+      .slot_complete      (slot_complete[c]),
       .slot_writing       (),
       .newest_valid       (),
       .newest_slot        (),
-      .slot_trigger       (),
+      .slot_trigger       (slot_trigger[c]),
       .slot_width         (slot_width[c]),
       .slot_height        (slot_height[c]),
       .frame_event_valid  (mem_event_valid[c]),
@@ -362,8 +359,10 @@ module lapwing_top #(
   // ------------------------------------------------------------------
   // core and memory crossings, slot table
 
-  logic        mem_slot_req_valid, mem_slot_req_ready, mem_slot_req_entry;
-  logic [1:0]  mem_slot_req_kind;
+  logic        mem_slot_req_valid, mem_slot_req_ready, mem_slot_req_entry, mem_core_in_reset;
+  logic [1:0]  mem_slot_req_kind, mem_slot_req_use, mem_slot_req_slot_l, mem_slot_req_slot_r;
+  logic [15:0] mem_slot_req_trigger;
+  logic [4:0]  mem_slot_req_width, mem_slot_req_height;
   logic        mem_slot_rsp_valid, mem_slot_rsp_ready, mem_slot_rsp_entry, mem_slot_rsp_error;
   logic [1:0]  mem_slot_rsp_kind;
 
@@ -428,6 +427,7 @@ module lapwing_top #(
     .patch_error            (patch_error),
     .clk_mem                (clk_mem),
     .rst_mem_n              (rst_mem_n),
+    .mem_core_in_reset      (mem_core_in_reset),
     .mem_frame_event_valid  (mem_event_valid),
     .mem_frame_event_ready  (mem_event_ready),
     .mem_frame_event_slot   (mem_event_slot),
@@ -439,12 +439,12 @@ module lapwing_top #(
     .mem_slot_req_ready     (mem_slot_req_ready),
     .mem_slot_req_kind      (mem_slot_req_kind),
     .mem_slot_req_entry     (mem_slot_req_entry),
-    .mem_slot_req_use       (),
-    .mem_slot_req_slot_l    (),
-    .mem_slot_req_slot_r    (),
-    .mem_slot_req_trigger   (),
-    .mem_slot_req_width     (),
-    .mem_slot_req_height    (),
+    .mem_slot_req_use       (mem_slot_req_use),
+    .mem_slot_req_slot_l    (mem_slot_req_slot_l),
+    .mem_slot_req_slot_r    (mem_slot_req_slot_r),
+    .mem_slot_req_trigger   (mem_slot_req_trigger),
+    .mem_slot_req_width     (mem_slot_req_width),
+    .mem_slot_req_height    (mem_slot_req_height),
     .mem_slot_rsp_valid     (mem_slot_rsp_valid),
     .mem_slot_rsp_ready     (mem_slot_rsp_ready),
     .mem_slot_rsp_kind      (mem_slot_rsp_kind),
@@ -472,19 +472,32 @@ module lapwing_top #(
     .mem_patch_error        (mem_patch_error)
   );
 
-  lws_stub_slot_table slot_table (
+  lws_slot_table slot_table (
     .clk            (clk_mem),
     .rst_n          (rst_mem_n),
-    .slot_req_valid (mem_slot_req_valid),
-    .slot_req_ready (mem_slot_req_ready),
-    .slot_req_kind  (mem_slot_req_kind),
-    .slot_req_entry (mem_slot_req_entry),
-    .slot_rsp_valid (mem_slot_rsp_valid),
-    .slot_rsp_ready (mem_slot_rsp_ready),
-    .slot_rsp_kind  (mem_slot_rsp_kind),
-    .slot_rsp_entry (mem_slot_rsp_entry),
-    .slot_rsp_error (mem_slot_rsp_error),
-    .slot_locked    (slot_locked)
+    .core_in_reset  (mem_core_in_reset),
+    .req_valid      (mem_slot_req_valid),
+    .req_ready      (mem_slot_req_ready),
+    .req_kind       (mem_slot_req_kind),
+    .req_entry      (mem_slot_req_entry),
+    .req_use        (mem_slot_req_use),
+    .req_slot_l     (mem_slot_req_slot_l),
+    .req_slot_r     (mem_slot_req_slot_r),
+    .req_trigger    (mem_slot_req_trigger),
+    .req_width      (mem_slot_req_width),
+    .req_height     (mem_slot_req_height),
+    .rsp_valid      (mem_slot_rsp_valid),
+    .rsp_ready      (mem_slot_rsp_ready),
+    .rsp_kind       (mem_slot_rsp_kind),
+    .rsp_entry      (mem_slot_rsp_entry),
+    .rsp_error      (mem_slot_rsp_error),
+    .slot_locked    (slot_locked),
+    .slot_complete  (slot_complete),
+    .slot_trigger   (slot_trigger),
+    .slot_width     (slot_width),
+    .slot_height    (slot_height),
+    .entry_held     (),
+    .protocol_error ()
   );
 
   // ------------------------------------------------------------------

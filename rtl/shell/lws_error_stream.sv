@@ -1,6 +1,7 @@
 // Read-data stream from the memory domain to the core. It counts the requests
 // that the core has outstanding on this stream, and while the memory domain is
 // in reset it answers each of them with one word that has last and error set.
+// Words still in the FIFO at that time are held back until it has flushed.
 module lws_error_stream #(
   parameter int DEPTH = 512,
   parameter int COUNT_WIDTH = 1
@@ -42,20 +43,27 @@ module lws_error_stream #(
       {last, error, data} = {1'b1, 1'b1, 32'd0};
       fifo_ready = 1'b0;
     end else begin
-      valid = fifo_valid;
+      valid = fifo_valid && !mem_in_reset;
       {last, error, data} = fifo_data;
-      fifo_ready = ready;
+      fifo_ready = ready && !mem_in_reset;
     end
   end
+
+  // The error words stop once nothing is owed, even while the memory domain
+  // is still in reset, because a word owed to no request would be taken as
+  // the first word of the next one.
+  logic [COUNT_WIDTH-1:0] outstanding_next;
+
+  assign outstanding_next = outstanding + COUNT_WIDTH'(request) - COUNT_WIDTH'(valid && ready && last);
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       outstanding <= '0;
       failing <= 1'b0;
     end else begin
-      outstanding <= outstanding + COUNT_WIDTH'(request) - COUNT_WIDTH'(valid && ready && last);
-      if (mem_in_reset && outstanding != '0) failing <= 1'b1;
-      else if (valid && ready && last && outstanding == COUNT_WIDTH'(1)) failing <= 1'b0;
+      outstanding <= outstanding_next;
+      if (outstanding_next == '0) failing <= 1'b0;
+      else if (mem_in_reset) failing <= 1'b1;
     end
   end
 

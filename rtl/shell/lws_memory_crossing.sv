@@ -1,10 +1,10 @@
 // Crossings between the core and the memory domain. Frame events of both
-// capture writers are merged and sent to the core, slot messages, replay and
-// patch requests go to the memory side, and replay and patch data come back
-// through one FIFO per camera. While the memory domain is in reset, every
-// replay, patch or slot request that the core has outstanding is completed on
-// the core side with an error word or an error response, because nothing will
-// ever answer it from the memory side.
+// capture writers and the slot table's responses share one ordered channel to
+// the core, slot messages, replay and patch requests go to the memory side,
+// and replay and patch data come back through one FIFO per camera. While the
+// memory domain is in reset, every replay, patch or slot request that the core
+// has outstanding is completed on the core side with an error word or an error
+// response, because nothing will ever answer it from the memory side.
 module lws_memory_crossing (
   // core domain
   input  logic             clk_core,
@@ -61,6 +61,7 @@ module lws_memory_crossing (
   // memory domain
   input  logic             clk_mem,
   input  logic             rst_mem_n,
+  output logic             mem_core_in_reset,
 
   input  logic [1:0]       mem_frame_event_valid,
   output logic [1:0]       mem_frame_event_ready,
@@ -114,41 +115,54 @@ module lws_memory_crossing (
   localparam int SlotResponseRefuse = 1;
   localparam int SlotResponsePatchEnd = 3;
 
-  // frame events, left and right in turn
-  logic        event_turn;
-  logic [1:0]  event_pick;
-  logic        event_write_valid, event_write_ready;
-  logic [29:0] event_write_data, event_read_data;
-  logic        event_camera;
+  // Frame events and slot responses share one ordered channel (the tag bit
+  // is 1 for a response), responses first, the two writers in turn.
+  localparam int ChannelWidth = 31;
+
+  logic                    event_turn;
+  logic [1:0]              event_pick;
+  logic                    event_camera, channel_write_valid, channel_write_ready;
+  logic [ChannelWidth-1:0] channel_write_data, channel_read_data;
+  logic                    channel_valid, channel_ready;
 
   always_comb begin
     event_pick = '0;
-    if (mem_frame_event_valid[0] && (!mem_frame_event_valid[1] || !event_turn)) event_pick[0] = 1'b1;
-    else if (mem_frame_event_valid[1]) event_pick[1] = 1'b1;
+    if (!mem_slot_rsp_valid) begin
+      if (mem_frame_event_valid[0] && (!mem_frame_event_valid[1] || !event_turn)) event_pick[0] = 1'b1;
+      else if (mem_frame_event_valid[1]) event_pick[1] = 1'b1;
+    end
   end
 
   assign event_camera = event_pick[1];
-  assign event_write_valid = |mem_frame_event_valid;
-  assign event_write_data = {event_camera, mem_frame_event_slot[event_camera],
-                             mem_frame_event_discard[event_camera], mem_frame_event_trigger[event_camera],
-                             mem_frame_event_width[event_camera], mem_frame_event_height[event_camera]};
-  assign mem_frame_event_ready = event_pick & {2{event_write_ready}};
+  assign channel_write_valid = mem_slot_rsp_valid || |mem_frame_event_valid;
+  assign channel_write_data = mem_slot_rsp_valid ?
+      {1'b1, 26'd0, mem_slot_rsp_kind, mem_slot_rsp_entry, mem_slot_rsp_error} :
+      {1'b0, event_camera, mem_frame_event_slot[event_camera], mem_frame_event_discard[event_camera],
+       mem_frame_event_trigger[event_camera], mem_frame_event_width[event_camera],
+       mem_frame_event_height[event_camera]};
+  assign mem_frame_event_ready = event_pick & {2{channel_write_ready}};
+  assign mem_slot_rsp_ready = channel_write_ready;
 
   always_ff @(posedge clk_mem or negedge rst_mem_n) begin
     if (!rst_mem_n) event_turn <= 1'b0;
-    else if (event_write_valid && event_write_ready) event_turn <= !event_camera;
+    else if (event_pick != 2'b00 && channel_write_ready) event_turn <= !event_camera;
   end
 
-  lws_async_fifo #(.WIDTH(30), .DEPTH(16)) u_event_fifo (
+  lws_async_fifo #(.WIDTH(ChannelWidth), .DEPTH(16)) u_event_fifo (
     .write_clk(clk_mem), .write_rst_n(rst_mem_n),
-    .write_valid(event_write_valid), .write_ready(event_write_ready), .write_data(event_write_data),
+    .write_valid(channel_write_valid), .write_ready(channel_write_ready), .write_data(channel_write_data),
     .write_level(), .write_flush(),
     .read_clk(clk_core), .read_rst_n(rst_core_n),
-    .read_valid(frame_event_valid), .read_ready(frame_event_ready), .read_data(event_read_data),
+    .read_valid(channel_valid), .read_ready(channel_ready), .read_data(channel_read_data),
     .read_level(), .read_flush());
 
+  assign frame_event_valid = channel_valid && !channel_read_data[30];
   assign {frame_event_camera, frame_event_slot, frame_event_discard, frame_event_trigger,
-          frame_event_width, frame_event_height} = event_read_data;
+          frame_event_width, frame_event_height} = channel_read_data[29:0];
+
+  // core reset level for the slot table
+  lw_sync_cell #(.WIDTH(1)) u_core_reset_sync (
+    .clk(clk_mem), .rst_n(rst_mem_n), .d(!rst_core_n), .q(mem_core_in_reset));
 
   // slot requests
   logic [34:0] slot_req_data, mem_slot_req_data;
@@ -176,14 +190,9 @@ module lws_memory_crossing (
   logic [1:0] slot_waiting, slot_waiting_patch, slot_failing;
   logic       failing_entry;
 
-  lws_async_fifo #(.WIDTH(4), .DEPTH(16)) u_slot_rsp_fifo (
-    .write_clk(clk_mem), .write_rst_n(rst_mem_n),
-    .write_valid(mem_slot_rsp_valid), .write_ready(mem_slot_rsp_ready),
-    .write_data({mem_slot_rsp_kind, mem_slot_rsp_entry, mem_slot_rsp_error}),
-    .write_level(), .write_flush(),
-    .read_clk(clk_core), .read_rst_n(rst_core_n),
-    .read_valid(fifo_rsp_valid), .read_ready(fifo_rsp_ready), .read_data(fifo_rsp_data),
-    .read_level(), .read_flush());
+  assign fifo_rsp_valid = channel_valid && channel_read_data[30];
+  assign fifo_rsp_data = channel_read_data[3:0];
+  assign channel_ready = channel_read_data[30] ? fifo_rsp_ready : frame_event_ready;
 
   assign failing_entry = !slot_failing[0];
 
@@ -202,22 +211,28 @@ module lws_memory_crossing (
   end
 
   // Lock and patch-phase requests are owed one response each, release none.
+  // An entry answered in this cycle is owed nothing, even in reset.
+  logic [1:0] waiting_next;
+
+  always_comb begin
+    waiting_next = slot_waiting;
+    if (slot_rsp_valid && slot_rsp_ready) waiting_next[slot_rsp_entry] = 1'b0;
+    if (slot_req_valid && slot_req_ready &&
+        (slot_req_kind == 2'(SlotKindLock) || slot_req_kind == 2'(SlotKindPatch)))
+      waiting_next[slot_req_entry] = 1'b1;
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       slot_waiting <= '0;
       slot_waiting_patch <= '0;
       slot_failing <= '0;
     end else begin
-      if (slot_req_valid && slot_req_ready &&
-          (slot_req_kind == 2'(SlotKindLock) || slot_req_kind == 2'(SlotKindPatch))) begin
-        slot_waiting[slot_req_entry] <= 1'b1;
+      slot_waiting <= waiting_next;
+      if (slot_req_valid && slot_req_ready)
         slot_waiting_patch[slot_req_entry] <= slot_req_kind == 2'(SlotKindPatch);
-      end
-      if (slot_rsp_valid && slot_rsp_ready) begin
-        slot_waiting[slot_rsp_entry] <= 1'b0;
-        slot_failing[slot_rsp_entry] <= 1'b0;
-      end
-      if (mem_in_reset) slot_failing <= slot_failing | slot_waiting;
+      if (mem_in_reset) slot_failing <= waiting_next;
+      else slot_failing <= slot_failing & waiting_next;
     end
   end
 

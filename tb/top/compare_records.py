@@ -4,7 +4,10 @@
 The testbench sends frame (trigger index mod frames) of the scene at every
 trigger. The records of one core epoch (sequence numbers counting up from 0)
 are the pairs that the core processed, so the model is run on exactly those
-frames, in that order, with the same previous-frame history.
+frames, in that order, with the same previous-frame history. With --headers,
+the history comes from the headers that the formatter took, and with
+--ring-loss a record missing from the ring (wiped by a memory reset) is
+allowed and only the records read are compared.
 """
 
 import argparse
@@ -33,6 +36,10 @@ class Checks:
             print(f"FAIL {name}{': ' + detail if detail else ''}")
 
 
+class TruncatedRecord(ValueError):
+    pass
+
+
 def signed8(value):
     return value - 256 if value & 0x80 else value
 
@@ -44,7 +51,7 @@ def decode(words, position):
     def take(count=1):
         nonlocal position
         if position + count > len(words):
-            raise ValueError(f"record at word {start} runs past the end of the ring data")
+            raise TruncatedRecord(f"record at word {start} runs past the end of the ring data")
         chunk = words[position:position + count]
         position += count
         return chunk
@@ -122,6 +129,8 @@ def main():
     parser.add_argument("model", help="model.txt of the scene, whose folder holds the frames")
     parser.add_argument("--lwmodel", default="build/cmodel/lwmodel")
     parser.add_argument("--testbench-log")
+    parser.add_argument("--headers", help="seq, trigger and presence of every header the formatter took")
+    parser.add_argument("--ring-loss", action="store_true", help="records may be missing from the ring")
     args = parser.parse_args()
     checks = Checks()
 
@@ -149,10 +158,14 @@ def main():
         print(f"{checks.passed} passed, {checks.failed} failed")
         return 1
 
+    # The testbench stops reading at any point, so the last record may be cut.
     records, position = [], 0
     while position < len(words):
         try:
             record, position = decode(words, position)
+        except TruncatedRecord as error:
+            print(f"note: {error}, not compared")
+            break
         except ValueError as error:
             checks.record("every record decodes", False, str(error))
             break
@@ -160,32 +173,64 @@ def main():
     print(f"{len(records)} records in {len(words)} ring words")
 
     # epochs restart at sequence 0 after a core reset
-    epochs = []
-    for record in records:
-        if record["seq"] == 0 or not epochs:
-            epochs.append([])
-        epochs[-1].append(record)
+    def split(items):
+        epochs = []
+        for item in items:
+            if item["seq"] == 0 or not epochs:
+                epochs.append([])
+            epochs[-1].append(item)
+        return epochs
+
+    epochs = split(records)
+    history = None
+    if args.headers:
+        try:
+            history = split([{"seq": int(fields[0]), "trigger": int(fields[1]),
+                              "present": [int(fields[2]), int(fields[3])]}
+                             for fields in (line.split() for line in pathlib.Path(args.headers).read_text()
+                                            .splitlines() if line)])
+        except (OSError, ValueError, IndexError) as error:
+            checks.record("header log readable", False, str(error))
+            print(f"{checks.passed} passed, {checks.failed} failed")
+            return 1
 
     for number, epoch in enumerate(epochs):
         sequences = [record["seq"] for record in epoch]
-        if sequences != list(range(len(epoch))):
+        if history is not None and number < len(history):
+            frames_run = history[number]
+        else:
+            frames_run = epoch
+        known = [item["seq"] for item in frames_run]
+        if known != list(range(len(frames_run))):
+            checks.record(f"epoch {number}: headers in sequence without gaps", False, f"{known}")
+            continue
+        if args.ring_loss:
+            in_order = sequences == sorted(set(sequences)) and set(sequences) <= set(known)
+        else:
+            in_order = sequences == list(range(len(epoch)))
+        if not in_order:
             checks.record(f"epoch {number}: records in sequence without gaps", False, f"{sequences}")
             continue
+        for record in epoch:
+            heard = frames_run[record["seq"]]
+            if heard["trigger"] != record["trigger"] or heard["present"] != record["present"]:
+                checks.record(f"epoch {number} record {record['seq']}: ring header equals the formatter's", False)
         with tempfile.TemporaryDirectory() as folder:
-            for index, record in enumerate(epoch):
-                frame = record["trigger"] % frames
+            for index, item in enumerate(frames_run):
+                frame = item["trigger"] % frames
                 for camera, name in enumerate("LR"):
-                    if record["present"][camera]:
+                    if item["present"][camera]:
                         os.symlink((scene / f"{name}{frame:04d}.pgm").resolve(),
                                    os.path.join(folder, f"{name}{index:04d}.pgm"))
             command = [args.lwmodel, "--descriptors", "--left", os.path.join(folder, "L%04d.pgm"),
-                       "--right", os.path.join(folder, "R%04d.pgm"), "--first", "0", "--count", str(len(epoch))]
+                       "--right", os.path.join(folder, "R%04d.pgm"), "--first", "0", "--count", str(len(frames_run))]
             result = subprocess.run(command, capture_output=True, text=True)
         if result.returncode != 0:
             checks.record(f"epoch {number}: model runs", False, result.stderr.strip()[:200])
             continue
         blocks = model_blocks(result.stdout)
-        for record, block in zip(epoch, blocks):
+        for record in epoch:
+            block = blocks[record["seq"]]
             fields = block["head"].split()
             expected_head = (int(fields[3]), int(fields[5]), fields[7] == "1", fields[9] == "1")
             actual_head = (record["width"], record["height"], bool(record["present"][0]),

@@ -13,7 +13,10 @@ module tb_top;
   int     width, height, frames;
   int     pairs_wanted;
   longint time_limit_us;
-  bit     stalls, resets, drift, zero_interval;
+  bit     stalls, drift, verbose;
+  int     start_interval, frame_period, line_blank;
+  string  reset_domain, reset_list [$];
+  int     reset_after, resets_done;
 
   int passed = 0;
   int failed = 0;
@@ -71,6 +74,9 @@ module tb_top;
   // before the sensor's trigger delay has run out.
   int triggers_seen = 0;
 
+  // A core reset restarts the trigger index at 0.
+  always @(negedge dut.rst_core_n) triggers_seen = 0;
+
   always @(posedge cam_l_trigger) begin
     string index;
     index = $sformatf("%04d", triggers_seen % frames);
@@ -102,13 +108,13 @@ module tb_top;
       {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm};
   end
   // Nets are two-state in this simulator, so the drive of DQ is taken from the
-  // release flops behind the pads.
-  logic fpga_dq_driven;
-  assign fpga_dq_driven = !dut.sdram_data.pad_release[0];
-
-  always @(sdram_dq, fpga_dq_driven) begin
-    board_dq_in <= #4000 sdram_dq;
-    board_dq_driven <= #4000 fpga_dq_driven;
+  // release flops behind the pads. Those only change at a clk_mem edge, and
+  // they are sampled just after it, because a change of the drive alone (a
+  // write of the word already on the bus) is not always seen as an event.
+  always @(posedge dut.clk_mem) begin
+    #1;
+    board_dq_in <= #3999 dut.sdram_data.pad_out;
+    board_dq_driven <= #3999 !dut.sdram_data.pad_release[0];
   end
 
   always @(model_dq, model_dq_driven) begin
@@ -123,6 +129,16 @@ module tb_top;
     .ba(board_ba), .a(board_a), .dqm(board_dqm),
     .dq_in(board_dq_in), .dq_in_driven(board_dq_driven),
     .dq_out(model_dq), .dq_out_driven(model_dq_driven));
+
+  // Read data must have left the FPGA pads before the FPGA drives a write.
+  int bus_contention = 0;
+
+  always @(posedge dut.clk_mem_rd) begin
+    if (pad_dq_driven && !dut.sdram_data.pad_release[0]) begin
+      bus_contention++;
+      if (bus_contention <= 10) $display("FAIL DQ driven by the SDRAM and the FPGA at %0t ps", $time);
+    end
+  end
 
   // ------------------------------------------------------------------
   // USB FIFO host
@@ -195,6 +211,16 @@ module tb_top;
     ring_words += words;
   endtask
 
+  // Every header the formatter takes, so that the compare can rebuild the
+  // frame history across records that a memory reset wiped from the ring.
+  int header_file;
+
+  always @(posedge dut.clk_core) begin
+    if (dut.rst_core_n && dut.core.header_valid && dut.core.header_ready)
+      $fdisplay(header_file, "%0d %0d %0d %0d", dut.core.header_sequence, dut.core.header_trigger_index,
+                dut.core.header_present[0], dut.core.header_present[1]);
+  end
+
   // ------------------------------------------------------------------
   // inertial sync, 1 kHz
 
@@ -223,12 +249,242 @@ module tb_top;
     ok &= step_ok;
     reg_write(32'h018, height / 32, step_ok);
     ok &= step_ok;
-    reg_write(32'h024, zero_interval ? 0 : 1250000, step_ok);
+    reg_write(32'h024, start_interval, step_ok);
     ok &= step_ok;
-    reg_write(32'h028, width * height / 4 + 200000, step_ok);
-    ok &= step_ok;
+    // A stopped timer starts on the write with a trigger, so the new period
+    // applies at once instead of after the default one.
+    if (frame_period != 0) begin
+      reg_write(32'h028, 0, step_ok);
+      ok &= step_ok;
+      reg_write(32'h028, frame_period, step_ok);
+      ok &= step_ok;
+    end
     reg_write(32'h00C, 32'h3, step_ok);
     ok &= step_ok;
+  endtask
+
+  // ------------------------------------------------------------------
+  // descriptor sets
+
+  // A sampler may only write a set whose older contents have no reader left:
+  // no pairing or readout of it in progress, and the temporal pairing that
+  // reads it as previous already run. The reader state is rebuilt here from
+  // the matcher and formatter handshakes, and the scheduler's own busy flags
+  // are checked at each grant as well.
+  logic [3:0] pairing_reading, readout_reading, temporal_pending;
+  logic [3:0] scheduler_busy_before;
+  logic [1:0] granted_set [2];
+  logic [1:0] active_a, active_b, active_kind;
+  bit         pairing_active = 1'b0;
+  int         busy_violations = 0;
+  int         set_writes_checked = 0;
+  int         set_grants_checked = 0;
+  int         temporal_resets = 0;
+
+  initial begin
+    pairing_reading = '0;
+    readout_reading = '0;
+    temporal_pending = '0;
+    scheduler_busy_before = '0;
+  end
+
+  function automatic void busy_violation(input string message);
+    busy_violations++;
+    if (busy_violations <= 10) $display("FAIL busy set at %0t ps: %s", $time, message);
+  endfunction
+
+  always @(posedge dut.clk_core) begin
+    if (!dut.rst_core_n) begin
+      pairing_reading = '0;
+      readout_reading = '0;
+      temporal_pending = '0;
+      pairing_active = 1'b0;
+    end else begin
+      // writes of the samplers into the store
+      for (int c = 0; c < 2; c++) begin
+        if (dut.core.desc_write_valid[c] && dut.core.sampler_live[c] && dut.core.desc_write_ready[c]) begin
+          logic [1:0] target;
+          target = {1'(c), dut.core.set_slot[c]};
+          set_writes_checked++;
+          if (pairing_reading[target] || readout_reading[target])
+            busy_violation($sformatf("write to set %0d while it is read", target));
+          if (dut.core.set_slot[c] != granted_set[c][0])
+            busy_violation($sformatf("write to set %0d, which was not granted", target));
+        end
+      end
+
+      // grants
+      for (int c = 0; c < 2; c++) begin
+        if (dut.core.set_grant[c]) begin
+          logic [1:0] target;
+          target = {1'(c), dut.core.set_slot[c]};
+          set_grants_checked++;
+          if (scheduler_busy_before[target] || pairing_reading[target] || readout_reading[target] ||
+              temporal_pending[target])
+            busy_violation($sformatf("set %0d granted while busy (scheduler %b, pairing %b, readout %b, temporal %b)",
+                                     target, scheduler_busy_before[target], pairing_reading[target],
+                                     readout_reading[target], temporal_pending[target]));
+          if (verbose) $display("set %0d granted at %0t ps%s", target, $time,
+                                dut.core.patch_drain[c] ? " (aborted pair)" : "");
+          granted_set[c] = target;
+          if (!dut.core.patch_drain[c]) temporal_pending[target] = 1'b1;
+        end
+      end
+
+      // pairings
+      if (dut.core.pair_done && pairing_active) begin
+        pairing_reading[active_a] = 1'b0;
+        pairing_reading[active_b] = 1'b0;
+        if (active_kind != 2'd2) temporal_pending[active_b] = 1'b0;
+        pairing_active = 1'b0;
+      end
+      if (dut.core.pair_start) begin
+        if (verbose) $display("pairing %0d starts at %0t ps, set %0d against set %0d", dut.core.pairing, $time,
+                              dut.core.set_a, dut.core.set_b);
+        active_a = dut.core.set_a;
+        active_b = dut.core.set_b;
+        active_kind = dut.core.pairing;
+        pairing_reading[active_a] = 1'b1;
+        pairing_reading[active_b] = 1'b1;
+        pairing_active = 1'b1;
+      end
+
+      // readout
+      readout_reading = readout_reading & ~dut.core.readout_done;
+      if (dut.core.read_req_valid && dut.core.read_req_ready && dut.core.array_live)
+        readout_reading[dut.core.read_set] = 1'b1;
+
+      // An aborted pair hands its set back for reuse, so the temporal state is
+      // started afresh and only the checks that need no history go on.
+      if (dut.core.event_aborted) begin
+        if (verbose) $display("pair aborted at %0t ps", $time);
+        temporal_pending = '0;
+        temporal_resets++;
+      end
+    end
+    scheduler_busy_before = dut.core.scheduler.set_busy;
+  end
+
+  // ------------------------------------------------------------------
+  // slot ownership on the memory side
+
+  // The invariants of the handoff's message model: the writer never writes a
+  // locked slot, and replay and patch reads only touch locked slots.
+  int slot_violations = 0;
+  int locked_reads = 0;
+
+  function automatic void slot_violation(input string message);
+    slot_violations++;
+    if (slot_violations <= 10) $display("FAIL slot ownership at %0t ps: %s", $time, message);
+  endfunction
+
+  always @(posedge dut.clk_mem) begin
+    if (dut.rst_mem_n) begin
+      for (int c = 0; c < 2; c++)
+        if (dut.capture_cmd_valid[c] && dut.capture_cmd_ready[c] &&
+            dut.slot_locked[c][dut.capture_cmd_address[c][22:19] - 4'(3 * c)])
+          slot_violation($sformatf("camera %0d writes locked slot %0d", c,
+                                   dut.capture_cmd_address[c][22:19] - 4'(3 * c)));
+      if (dut.mem_replay_req_valid && dut.mem_replay_req_ready) begin
+        locked_reads++;
+        if (!dut.slot_locked[dut.mem_replay_req_camera][dut.mem_replay_req_slot])
+          slot_violation($sformatf("replay of unlocked slot %0d of camera %0d", dut.mem_replay_req_slot,
+                                   dut.mem_replay_req_camera));
+      end
+      if (dut.mem_patch_req_valid && dut.mem_patch_req_ready) begin
+        locked_reads++;
+        if (!dut.slot_locked[dut.mem_patch_req_camera][dut.mem_patch_req_slot])
+          slot_violation($sformatf("patch read of unlocked slot %0d of camera %0d", dut.mem_patch_req_slot,
+                                   dut.mem_patch_req_camera));
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // resets of one domain
+
+  int  domain_bit;
+  int  replay_errors = 0;
+  int  aborted_pairs = 0;
+  bit  reset_seen = 1'b0;
+  bit  reset_ended = 1'b0;
+  bit  memory_side_reset = 1'b0;
+  bit  newest_after_reset = 1'b0;
+
+  always @(posedge dut.clk_core) begin
+    for (int c = 0; c < 2; c++)
+      if (dut.replay_valid[c] && dut.replay_ready[c] && dut.replay_error[c]) replay_errors++;
+    if (dut.core.event_aborted) aborted_pairs++;
+  end
+
+  // resets in CONTROL bit order, core first
+  logic [5:0] domain_resets_n;
+
+  assign domain_resets_n = {dut.rst_usb_n, dut.rst_pix_r_n, dut.rst_pix_l_n, dut.rst_mem_rd_n, dut.rst_mem_n,
+                            dut.rst_core_n};
+
+  // The reset is set off right after an admission, so it lands in the replay
+  // of that pair (scenario S2 for the memory domain).
+  task automatic apply_reset();
+    byte payload [$], response [$], status;
+    bit  ok;
+    int  value;
+    value = 32'h3 | (1 << domain_bit);
+    payload = '{8'h0C, 8'h00, byte'(value), byte'(value >> 8), 8'h00, 8'h00};
+    @(posedge dut.core.pair_admitted);
+    $display("reset of %s requested at %0t ps", reset_domain, $time);
+
+    // A NOP goes out in the first clk_usb cycle after a USB reset.
+    fork
+      begin
+        wait (!domain_resets_n[domain_bit - 8]);
+        reset_seen = 1'b1;
+        wait (domain_resets_n[domain_bit - 8]);
+        reset_ended = 1'b1;
+        if (reset_domain == "usb") begin
+          usb.drop_queued();
+          usb.discard_received();
+          usb.send('{8'hA5, 8'h00, tag, 8'd0, 8'd0, -(8'hA5 + tag)});
+        end
+      end
+    join_none
+
+    if (reset_domain == "usb") begin
+      // The response is lost with the link layer, so only the request goes.
+      usb.send('{8'hA5, 8'h02, tag, 8'd6, 8'd0, payload[0], payload[1], payload[2], payload[3], payload[4],
+                 payload[5], -(8'hA5 + 8'h02 + tag + 8'd6 + payload[0] + payload[1] + payload[2] + payload[3])});
+      tag++;
+    end else begin
+      command(8'h02, payload, ok, status, response);
+    end
+
+    fork
+      wait (reset_ended);
+      #2ms;
+    join_any
+    disable fork;
+    $display("reset of %s ended at %0t ps", reset_domain, $time);
+    check(reset_seen && reset_ended, $sformatf("%s reset asserted and released in mid-traffic", reset_domain));
+
+    if (reset_domain == "usb") begin
+      bit complete;
+      usb.receive_packet(400000, complete, response);
+      check(complete && response.size() == 7 && response[0] == 8'h5A && response[1] == 8'h00 &&
+            response[2] == tag && response[3] == 8'h00,
+            "NOP sent in the first cycle after the USB reset is answered");
+      tag++;
+    end
+    if (reset_domain == "mem") begin
+      newest_after_reset = dut.core.scheduler.newest_valid != 2'b00;
+      @(posedge dut.clk_core);
+      check(!newest_after_reset && dut.core.scheduler.newest_valid == 2'b00,
+            "newest table empty after the memory reset");
+    end
+    if (reset_domain == "core") begin
+      #50us;
+      configure(ok);
+      check(ok, "core window programmed again after the core reset");
+    end
   endtask
 
   initial begin
@@ -239,9 +495,21 @@ module tb_top;
     if (!$value$plusargs("pairs=%d", pairs_wanted)) pairs_wanted = 3;
     if (!$value$plusargs("time_limit_us=%d", time_limit_us)) time_limit_us = 60000;
     stalls = $test$plusargs("stalls");
-    resets = $test$plusargs("resets");
     drift = $test$plusargs("drift");
-    zero_interval = $test$plusargs("zero_interval");
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("start_interval=%d", start_interval)) start_interval = 1250000;
+    if (!$value$plusargs("frame_period=%d", frame_period)) frame_period = 0;
+    if (!$value$plusargs("line_blank=%d", line_blank)) line_blank = 200;
+    // +reset=D sets off a reset of domain D after record reset_after, and
+    // +reset_then=E one of E a record later.
+    if ($value$plusargs("reset=%s", reset_domain)) reset_list.push_back(reset_domain);
+    if ($value$plusargs("reset_then=%s", reset_domain)) reset_list.push_back(reset_domain);
+    if (!$value$plusargs("reset_after=%d", reset_after)) reset_after = 1;
+    foreach (reset_list[i])
+      if (reset_list[i] != "core" && reset_list[i] != "mem" && reset_list[i] != "memrd" &&
+          reset_list[i] != "pixl" && reset_list[i] != "pixr" && reset_list[i] != "usb")
+        $fatal(1, "unknown reset domain %s", reset_list[i]);
+    resets_done = 0;
     begin
       int truth, count;
       string key;
@@ -255,11 +523,14 @@ module tb_top;
       $fclose(truth);
     end
     ring_file = $fopen({case_dir, "/ring.txt"}, "w");
+    header_file = $fopen({case_dir, "/headers.txt"}, "w");
 
     left_sensor.width = width;
     left_sensor.height = height;
+    left_sensor.line_blank = line_blank;
     right_sensor.width = width;
     right_sensor.height = height;
+    right_sensor.line_blank = line_blank;
     if (drift) begin
       left_sensor.drift_ppm = 100.0;
       right_sensor.drift_ppm = -100.0;
@@ -290,6 +561,22 @@ module tb_top;
 
     while (records < pairs_wanted && $time < time_limit_us * 1us) begin
       #200us;
+      if (resets_done < reset_list.size() && records >= reset_after + resets_done) begin
+        reset_domain = reset_list[resets_done];
+        case (reset_domain)
+          "core": domain_bit = 8;
+          "mem": domain_bit = 9;
+          "memrd": domain_bit = 10;
+          "pixl": domain_bit = 11;
+          "pixr": domain_bit = 12;
+          default: domain_bit = 13;
+        endcase
+        reset_seen = 1'b0;
+        reset_ended = 1'b0;
+        apply_reset();
+        resets_done++;
+        continue;
+      end
       ring_read(ok, words);
       if (!ok) begin
         byte none [$], response [$], status;
@@ -299,17 +586,37 @@ module tb_top;
       end
     end
 
+    // one more read, so that the tail of the last record counted is in
+    #200us;
+    ring_read(ok, words);
+
     check(records >= pairs_wanted, $sformatf("%0d of %0d records read from the ring", records, pairs_wanted));
     check(trigger_mismatch == 0, "left and right triggers rise together");
     check(sdram.violations == 0, $sformatf("SDRAM model: %0d timing violations", sdram.violations));
+    check(bus_contention == 0, $sformatf("DQ never driven from both sides at the read capture (%0d times)",
+                                         bus_contention));
     check(usb.errors == 0, $sformatf("USB model: %0d protocol errors", usb.errors));
     check(left_sensor.frames_sent > 0 && right_sensor.frames_sent > 0,
           $sformatf("sensors sent %0d and %0d frames", left_sensor.frames_sent, right_sensor.frames_sent));
-    // The busy-set assertion is not connected to the scheduler's set flags
-    // yet, so it counts as a check that could not run.
-    check(1'b0, "no descriptor write lands in a busy set (assertion not connected)");
+    check(busy_violations == 0 && set_writes_checked > 0 && set_grants_checked > 0,
+          $sformatf("no descriptor write lands in a busy set (%0d violations, %0d writes, %0d grants)",
+                    busy_violations, set_writes_checked, set_grants_checked));
+    check(slot_violations == 0 && locked_reads > 0,
+          $sformatf("writers keep off locked slots, reads only from locked slots (%0d violations, %0d reads)",
+                    slot_violations, locked_reads));
+    check(dut.slot_table.protocol_error == 3'b000,
+          $sformatf("slot table saw no protocol error (%b)", dut.slot_table.protocol_error));
+    check(!dut.capture[0].front_end.event_overflow && !dut.capture[1].front_end.event_overflow,
+          "no frame event lost to a full channel");
+    foreach (reset_list[i]) if (reset_list[i] == "mem" || reset_list[i] == "memrd") memory_side_reset = 1'b1;
+    check(resets_done == reset_list.size(), $sformatf("%0d of %0d resets applied", resets_done, reset_list.size()));
+    if (memory_side_reset)
+      check(replay_errors > 0 && aborted_pairs > 0,
+            $sformatf("replay cut by the reset ended with the error flag (%0d error words, %0d aborted pairs)",
+                      replay_errors, aborted_pairs));
 
     $fclose(ring_file);
+    $fclose(header_file);
     $display("ring words %0d, records %0d, triggers %0d", ring_words, records, triggers_seen);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
