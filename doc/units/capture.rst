@@ -215,9 +215,17 @@ The pointers reach the partner through ``lw_sync_cell`` and at least one more
 register before they can change ``read_valid`` or ``write_ready``, so the jump of
 a partner's pointer to zero always arrives after its flush request. ``write_level`` is exact for the side's own writes
 and conservative for the partner's reads, and ``read_level`` likewise counts
-every word not yet popped, including the three prefetch registers that feed
-``read_data`` from flops. The FIFO holds ``DEPTH`` words in the RAM plus those
-three.
+every word not yet popped, including the prefetch registers that feed
+``read_data`` from flops. ``read_valid`` is a flop too. The FIFO holds ``DEPTH``
+words in the RAM plus its prefetch registers.
+
+With ``LANDING`` set, each word read from the RAM first lands in a flop of its
+own and only then enters the prefetch registers, of which there are four
+instead of three, so the FIFO still delivers one word per cycle. The capture
+FIFO sets it, because the EBR clock-to-out (about 3.7 ns) leaves no room for the
+prefetch multiplexer within the 5.65 ns of 177 MHz. It costs one ``clk_mem``
+cycle between a word's pointer reaching the read side and ``read_valid``, and
+the other bridges leave it off and keep their cycle timing.
 
 Toggle and handshake synchronizers
 ----------------------------------
@@ -253,3 +261,61 @@ and core clocks at ±50 ppm, short, long and mis-shaped frames with the
 discard count, random slot locks, a camera loss in mid-frame with rejoin,
 resets of the pixel, memory and core domains alone in mid-frame, and frame
 valid rising in the first cycle after a pixel reset.
+
+Out-of-context timing
+---------------------
+
+``make ooc-capture`` times one ``lws_capture`` with ``clk_mem`` at 177 MHz,
+``clk_pix`` at 99 MHz and ``clk_core`` at 67 MHz, a third above each clock.
+The memory side needed these changes, and only the landing stage of the FIFO
+moves anything by a cycle.
+
+- The FIFO lands each RAM word in a flop first (``LANDING``, above), keeps
+  ``read_valid`` in a flop, and forms the prefetch registers' values and
+  counts for both outcomes of a pop, so the reader's pop only picks one.
+- The writer keeps four state decodes in flops: not Idle or Drain, Check,
+  Start without a slot (all three for its FIFO pop) and Command, which is
+  ``cmd_valid``. They are written from the transitions into and out of those
+  states rather than from the encoded next state, and a simulation check
+  compares them with the state every cycle.
+- The writer registers its first-position, last-line and stall flags a cycle
+  ahead, and feeds the slot choice without the writing term, which is always
+  clear in Idle where the choice is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - LUT4
+     - FF
+     - EBR
+     - ``clk_mem`` (MHz)
+     - ``clk_pix`` (MHz)
+     - ``clk_core`` (MHz)
+   * - 1 (``make ooc-capture``)
+     - 779
+     - 716
+     - 1
+     - 186.3
+     - 148.6
+     - 497.5
+   * - 2
+     - 779
+     - 716
+     - 1
+     - 191.0
+     - 148.5
+     - 473.0
+   * - 3
+     - 779
+     - 716
+     - 1
+     - 189.0
+     - 131.5
+     - 523.3
+
+The worst ``clk_mem`` paths left are the FIFO head flags through the writer's
+pop into the prefetch registers (5.4 ns) and the EBR clock-to-out into the
+landing flop (5.3 ns, 3.9 ns of it inside the EBR). The FIFO testbench
+instantiates the FIFO without ``LANDING``, so the landing stage is covered only
+by the capture testbench.

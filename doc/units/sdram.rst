@@ -130,10 +130,14 @@ row open this way.
    * - Refresh to the next activate or refresh
      - 10 (tRFC)
 
-Counted on the controller outputs, an accepted command reaches the head of
-an empty queue three cycles later and its ACTIVATE goes out in the fourth.
-The top level adds its I/O register, so every command reaches the pads one
-cycle after it leaves the controller.
+Every command the controller decides on passes an issue register and an
+output register. Write data is pulled with ``write_ready`` while the WRITE
+sits in the issue register, so ``write_ready`` comes from a flop and the
+port's FIFO does not hang on the controller's decision. Counted on the
+controller outputs, an accepted command reaches the head of an empty queue
+three cycles later and its ACTIVATE goes out in the fifth. The top level adds
+its I/O register, so every command reaches the pads one cycle after it leaves
+the controller.
 
 A visit of n words costs n + 1 command cycles when it goes to another bank
 than the one before. Back to back in the same bank it costs about n + 9,
@@ -298,19 +302,19 @@ and one memory reset.
    * - Capture, each camera
      - 58.8 MB/s
    * - Replay, both cameras
-     - 96.2 MB/s
+     - 96.1 MB/s
    * - Host
      - 13.1 MB/s
    * - Patch (limited only by the window rule)
-     - 145.8 MB/s
+     - 143.5 MB/s
    * - Busy cycles, mean and busiest window
      - 80.2%, 1,024 of 1,024
    * - Command-bus slots with a command, busiest window
-     - 991 of 1,024
+     - 985 of 1,024
    * - Capture FIFO peak, left and right
      - 108 and 118 of 512 words
    * - Longest interval between refreshes
-     - 1,981 cycles (limit 2,083)
+     - 1,986 cycles (limit 2,083)
 
 The window rule bounds the busy cycles only up to the start of each patch
 visit. The priority ports then add their traffic to the rest of the window,
@@ -318,3 +322,60 @@ so with patches always waiting a window reaches the full 1,024 cycles, and
 the 69.4% bound of the bus-cycle budget is not met by this rule. The
 priority ports are not delayed by it, and the capture FIFOs stay far from
 full.
+
+Out-of-context timing
+---------------------
+
+``make ooc-sdram`` places and routes ``lws_sdram`` alone at 177 MHz, a third
+above ``clk_mem``, because the full device takes that margin back. We met it
+by starting every wide decision from flops. Apart from the issue register
+described under Controller, none of the changes below alters what is seen at
+the ports.
+
+- The controller keeps its timing checks (tRCD, tRAS, bank idle, tRRD, the
+  read-to-write gap and the refresh wait) as flags registered from the
+  counters' next values. The head command has its own copies of its bank's
+  flags, so the column decision needs no bank multiplexer. The power-up
+  sequencer's command flags are registered a cycle ahead as well.
+- The arbiter picks the winner's fields with a balanced tree on the eligible
+  flags, compares the row of an open-row continuation on its output register,
+  and keeps the host credit less one, so that its sign bit alone gives the
+  permission.
+- The replay engine counts FIFO room with two wrapping counters, words issued
+  and words released, whose difference is the reservation.
+- The replay read FIFOs and the patch buffers use ``lw_ram_1r1w`` without the
+  old-data promise, which removes the collision logic behind the EBR output.
+  A word must therefore never be read in the cycle it is written. A read FIFO
+  pushes only into reserved room, and the patch engine never fills the half
+  that it drains. The ASIC RAM model stops a simulation that breaks this,
+  but ``make unit-sdram`` builds with the FPGA cells, which do not check it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``syn/ooc.sh`` seed
+     - LUT4
+     - FF
+     - EBR
+     - Fmax (MHz)
+   * - 1 (``make ooc-sdram``)
+     - 2,139
+     - 1,618
+     - 6
+     - 193.6
+   * - 2
+     - 2,139
+     - 1,618
+     - 6
+     - 192.4
+   * - 3
+     - 2,139
+     - 1,618
+     - 6
+     - 190.9
+
+The worst paths left are the EBR clock-to-out into the landing flops of the
+replay FIFOs and patch buffers (5.2 ns, 3.9 ns of it inside the EBR) and the
+patch drain address counter (5.2 ns). Paths between units, such as a port's
+command into the grant and the grant back into the port, exist only in the
+full design and are timed there.

@@ -8,7 +8,8 @@
 // registers so that read_data comes straight from a flop.
 module lws_async_fifo #(
   parameter int WIDTH = 36,
-  parameter int DEPTH = 512
+  parameter int DEPTH = 512,
+  parameter bit LANDING = 1'b0
 ) (
   input  logic                       write_clk,
   input  logic                       write_rst_n,
@@ -131,6 +132,11 @@ module lws_async_fifo #(
   // The read side keeps its flush level in one flop for the 133 MHz reader. It
   // follows the partner one cycle later than the write side does, which is
   // safe because a stray pointer needs two more cycles to reach read_valid.
+  logic read_flush_next;
+
+  assign read_flush_next = (read_flush_request && !read_sees_acknowledge)
+                         || read_sees_request || read_sees_acknowledge;
+
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_flush_request <= 1'b1;
@@ -139,19 +145,25 @@ module lws_async_fifo #(
     end else begin
       if (read_sees_acknowledge) read_flush_request <= 1'b0;
       read_flush_acknowledge <= read_sees_request;
-      read_flush <= (read_flush_request && !read_sees_acknowledge)
-                  || read_sees_request || read_sees_acknowledge;
+      read_flush <= read_flush_next;
     end
   end
 
   lw_sync_cell #(.WIDTH(PointerWidth)) u_write_pointer_sync (
     .clk(read_clk), .rst_n(read_rst_n), .d(write_pointer_gray), .q(read_side_write_gray));
 
-  // prefetch registers
-  logic [WIDTH-1:0] held [3];
-  logic [1:0]       held_count;
-  logic [1:0]       held_after_pop;
+  // Prefetch registers. With LANDING the RAM word first lands in a flop of
+  // its own, because the EBR clock-to-out leaves no room for the queue mux at
+  // 133 MHz, and a fourth register keeps the rate at one word per cycle.
+  localparam int Held = LANDING ? 4 : 3;
+
+  logic [WIDTH-1:0] held [Held];
+  logic [2:0]       held_count;
+  logic [2:0]       held_count_next;
   logic             read_in_flight;
+  logic             landed;
+  logic             arriving;
+  logic [WIDTH-1:0] arriving_data;
   logic             pop;
 
   // The RAM's non-empty flag is prepared for both outcomes of this cycle's
@@ -162,17 +174,25 @@ module lws_async_fifo #(
 
   assign read_pointer_incremented = read_pointer + 1'b1;
 
-  logic             held_any;
+  // read_valid is a flop of its own, set when a word is held and no flush
+  // follows, because the reader's decisions hang on it.
+  logic             read_valid_flop;
 
-  assign read_valid = held_any && !read_flush;
+  assign read_valid = read_valid_flop;
   assign read_data = held[0];
   assign pop = read_valid && read_ready;
-  assign held_after_pop = held_count - 2'(pop);
+  // counts for both outcomes of the pop, which then picks one
+  logic [2:0] count_if_pop;
+  logic [2:0] count_if_stay;
+
+  assign count_if_pop = held_count - 3'd1 + 3'(arriving);
+  assign count_if_stay = held_count + 3'(arriving);
+  assign held_count_next = pop ? count_if_pop : count_if_stay;
 
   // A RAM read is started from registered counts only, which keeps the pop
   // decision of the reader off the RAM address path.
   assign ram_read = !read_flush && ram_holds_words
-                  && (3'(held_count) + 3'(read_in_flight) <= 3'd2);
+                  && (held_count + 3'(read_in_flight) + 3'(landed) <= 3'(Held - 1));
   // Both values of the pop pointer and the level are formed from registers,
   // so a pop only selects one of them.
   logic [PointerWidth-1:0] pop_pointer_incremented;
@@ -186,6 +206,26 @@ module lws_async_fifo #(
     if (ram_read) ram_data <= memory[read_pointer[AddressWidth-1:0]];
   end
 
+  if (LANDING) begin : g_landing
+    logic [WIDTH-1:0] landing;
+
+    always_ff @(posedge read_clk or negedge read_rst_n) begin
+      if (!read_rst_n) landed <= 1'b0;
+      else landed <= read_in_flight && !read_flush;
+    end
+
+    always_ff @(posedge read_clk) begin
+      landing <= ram_data;
+    end
+
+    assign arriving = landed;
+    assign arriving_data = landing;
+  end else begin : g_direct
+    assign landed = 1'b0;
+    assign arriving = read_in_flight;
+    assign arriving_data = ram_data;
+  end
+
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_pointer <= '0;
@@ -196,7 +236,7 @@ module lws_async_fifo #(
       read_side_write_pointer <= '0;
       read_level <= '0;
       held_count <= '0;
-      held_any <= 1'b0;
+      read_valid_flop <= 1'b0;
       read_in_flight <= 1'b0;
     end else if (read_flush) begin
       read_pointer <= '0;
@@ -207,7 +247,7 @@ module lws_async_fifo #(
       read_side_write_pointer <= '0;
       read_level <= '0;
       held_count <= '0;
-      held_any <= 1'b0;
+      read_valid_flop <= 1'b0;
       read_in_flight <= 1'b0;
     end else begin
       if (ram_read) begin
@@ -221,17 +261,39 @@ module lws_async_fifo #(
       pop_pointer <= pop_pointer_next;
       read_side_write_pointer <= from_gray(read_side_write_gray);
       read_level <= pop ? level_before_pop - 1'b1 : level_before_pop;
-      held_count <= held_after_pop + 2'(read_in_flight);
-      held_any <= held_after_pop != 2'd0 || read_in_flight;
+      held_count <= held_count_next;
+      read_valid_flop <= !read_flush_next && (pop ? count_if_pop != 3'd0 : count_if_stay != 3'd0);
       read_in_flight <= ram_read;
     end
   end
 
-  // The RAM word lands behind the words that stay after this cycle's pop.
+  // The arriving word lands behind the words that stay after this cycle's
+  // pop. Where it lands with and without a pop is registered a cycle ahead,
+  // so the pop only makes the last choice between the two.
+  logic             arriving_next;
+  logic [Held-1:0]  land_keep;
+  logic [Held-1:0]  land_shift;
+
+  assign arriving_next = LANDING ? read_in_flight : ram_read;
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      land_keep <= '0;
+      land_shift <= '0;
+    end else begin
+      for (int i = 0; i < Held; i++) begin
+        land_keep[i] <= arriving_next && !read_flush
+                        && (pop ? count_if_pop == 3'(i) : count_if_stay == 3'(i));
+        land_shift[i] <= arriving_next && !read_flush
+                         && (pop ? count_if_pop == 3'(i + 1) : count_if_stay == 3'(i + 1));
+      end
+    end
+  end
+
   always_ff @(posedge read_clk) begin
-    for (int i = 0; i < 3; i++) begin
-      if (read_in_flight && held_after_pop == 2'(i)) held[i] <= ram_data;
-      else if (pop && i < 2) held[i] <= held[i+1];
+    for (int i = 0; i < Held; i++) begin
+      if (pop) held[i] <= land_shift[i] ? arriving_data : (i < Held - 1 ? held[i+1] : held[i]);
+      else if (land_keep[i]) held[i] <= arriving_data;
     end
   end
 

@@ -113,7 +113,7 @@ module lws_capture #(
   logic [9:0]  fifo_write_level;
   logic        fifo_write_flush;
 
-  lws_async_fifo #(.WIDTH(36), .DEPTH(512)) u_fifo (
+  lws_async_fifo #(.WIDTH(36), .DEPTH(512), .LANDING(1'b1)) u_fifo (
     .write_clk(clk_pix),
     .write_rst_n(hold_pix_n),
     .write_valid(fifo_write_valid),

@@ -90,6 +90,8 @@ module lws_capture_writer #(
   logic [4:0]  frame_height;
   logic [9:0]  line;
   logic        lines_done;
+  logic        line_is_last;
+  logic        at_frame_start;
   logic [4:0]  tile;
   logic [3:0]  word;
   logic        last_tile;
@@ -98,6 +100,7 @@ module lws_capture_writer #(
   logic        frame_error;
   logic [3:0]  outstanding;
   logic [StallWidth-1:0] stall;
+  logic        stalled;
   logic [9:0]  level_previous;
 
   // slot table
@@ -112,9 +115,20 @@ module lws_capture_writer #(
   assign slot_complete[2] = complete[2] && !slot_writing[2]
                           && (slot_locked[2] || (newest_valid && newest_slot == 2'd2));
 
+  // The choice is used only in Idle, where no slot is being written, so it
+  // is fed without the writing term to keep that decode off its path.
+  logic [2:0] complete_when_idle;
+
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      complete_when_idle[s] = complete[s]
+                              && (slot_locked[s] || (newest_valid && newest_slot == 2'(s)));
+    end
+  end
+
   lws_slot_choice u_slot_choice (
     .slot_locked(slot_locked),
-    .slot_complete(slot_complete),
+    .slot_complete(complete_when_idle),
     .newest_valid(newest_valid),
     .newest_slot(newest_slot),
     .choice_valid(choice_valid),
@@ -155,9 +169,10 @@ module lws_capture_writer #(
 
   // commands
   logic [3:0] slot_index;
+  logic       commanding;
 
   assign slot_index = CAMERA ? 4'(slot) + 4'd3 : 4'(slot);
-  assign cmd_valid = state == Command;
+  assign cmd_valid = commanding;
   assign cmd_write = 1'b1;
   assign cmd_length = 7'd16;
   assign cmd_address = {slot_index, line[9:6], tile[4:1], line[5], tile[0] ^ CAMERA,
@@ -167,19 +182,14 @@ module lws_capture_writer #(
   // frame, and a wrong word that it takes is replaced by zero.
   logic burst_ready;
   logic other_ready;
+  logic holding;
+  logic checking;
+  logic starting_without_slot;
 
   assign burst_ready = write_ready && data_open && !(head_first && !expect_first);
 
-  always_comb begin
-    other_ready = 1'b0;
-    case (state)
-      Idle: other_ready = !head_first;
-      Start: other_ready = !slot_chosen;
-      Check: other_ready = head_frame_end;
-      Drain: other_ready = !head_first;
-      default: other_ready = 1'b0;
-    endcase
-  end
+  assign other_ready = (!holding && !head_first) || starting_without_slot
+                     || (checking && head_frame_end);
 
   assign fifo_ready = burst_ready || other_ready;
 
@@ -230,9 +240,31 @@ module lws_capture_writer #(
   assign frame_event_camera = CAMERA;
 
   // frame state machine
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic check_leaves;
+
+  assign check_leaves = fifo_flush || stalled || enough_words
+                        || (fifo_valid && (head_frame_end || lines_done
+                                           || (head_first && !at_frame_start)));
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && (holding != !(state == Idle || state == Drain) || checking != (state == Check)
+                  || starting_without_slot != (state == Start && !slot_chosen)
+                  || commanding != (state == Command))) begin
+      $error("registered state decodes disagree with the state");
+    end
+  end
+`endif
+
+  always_ff @(posedge clk or negedge rst_n) begin : frame_machine
+    logic [2:0] next_state;
+
     if (!rst_n) begin
       state <= Idle;
+      holding <= 1'b0;
+      checking <= 1'b0;
+      starting_without_slot <= 1'b0;
+      commanding <= 1'b0;
       after_discard <= Idle;
       slot <= '0;
       slot_chosen <= 1'b0;
@@ -250,12 +282,25 @@ module lws_capture_writer #(
       data_open <= 1'b0;
       frame_error <= 1'b0;
       stall <= '0;
+      stalled <= 1'b0;
       level_previous <= '0;
+      line_is_last <= 1'b0;
+      at_frame_start <= 1'b0;
     end else begin
       level_previous <= fifo_level;
-      if (state != Check || fifo_level != level_previous || !fifo_valid) stall <= '0;
-      else if (stall != StallWidth'(STALL_LIMIT)) stall <= stall + 1'b1;
+      if (state != Check || fifo_level != level_previous || !fifo_valid) begin
+        stall <= '0;
+        stalled <= 1'b0;
+      end else begin
+        if (stall != StallWidth'(STALL_LIMIT)) stall <= stall + 1'b1;
+        stalled <= stall >= StallWidth'(STALL_LIMIT - 1);
+      end
 
+      // The line compare is kept a cycle ahead. The line count only moves at
+      // the end of a visit, at least 17 cycles before the flag is used.
+      line_is_last <= line + 10'd1 == {frame_height, 5'd0};
+
+      next_state = state;
       case (state)
         Idle: begin
           if (fifo_valid && head_first) begin
@@ -265,10 +310,11 @@ module lws_capture_writer #(
             line <= '0;
             lines_done <= 1'b0;
             tile <= '0;
+            at_frame_start <= 1'b1;
             frame_error <= 1'b0;
             slot <= choice_slot;
             slot_chosen <= choice_valid && size_valid;
-            state <= Start;
+            next_state = Start;
           end else if (fifo_valid && head_frame_end) begin
             // The start of this frame was lost to a reset of this side, so
             // only its end marker tells that a frame went by.
@@ -277,7 +323,7 @@ module lws_capture_writer #(
             frame_height <= height_units;
             slot_chosen <= 1'b0;
             after_discard <= Idle;
-            state <= Discard;
+            next_state = Discard;
           end
         end
 
@@ -287,49 +333,49 @@ module lws_capture_writer #(
         Start: begin
           if (slot_chosen && slot_locked[slot]) begin
             slot_chosen <= 1'b0;
-            state <= Idle;
+            next_state = Idle;
           end else if (slot_chosen) begin
-            state <= Check;
+            next_state = Check;
           end else begin
             after_discard <= head_frame_end ? Idle : Drain;
-            state <= Discard;
+            next_state = Discard;
           end
         end
 
         Check: begin
-          expect_first <= line == '0 && tile == '0;
+          expect_first <= at_frame_start;
           expect_line_end <= 1'b0;
           last_tile <= tile == frame_width - 5'd1;
           pad <= 1'b0;
           if (fifo_flush) begin
             after_discard <= Idle;
-            state <= Discard;
+            next_state = Discard;
           end else if (fifo_valid && head_frame_end) begin
             if (lines_done && !head_fault && !frame_error) begin
-              state <= Finish;
+              next_state = Finish;
             end else begin
               after_discard <= Idle;
-              state <= Discard;
+              next_state = Discard;
             end
-          end else if (fifo_valid && (head_first && !(line == '0 && tile == '0))) begin
+          end else if (fifo_valid && head_first && !at_frame_start) begin
             after_discard <= Drain;
-            state <= Discard;
+            next_state = Discard;
           end else if (fifo_valid && lines_done) begin
             after_discard <= Drain;
-            state <= Discard;
+            next_state = Discard;
           end else if (enough_words) begin
             word <= '0;
-            state <= Command;
-          end else if (stall == StallWidth'(STALL_LIMIT)) begin
+            next_state = Command;
+          end else if (stalled) begin
             after_discard <= Drain;
-            state <= Discard;
+            next_state = Discard;
           end
         end
 
         Command: begin
           if (cmd_ready) begin
             data_open <= 1'b1;
-            state <= Data;
+            next_state = Data;
           end
         end
 
@@ -344,18 +390,19 @@ module lws_capture_writer #(
             end
             if (word == 4'd15) begin
               data_open <= 1'b0;
+              at_frame_start <= last_tile ? &line : &tile && line == '0;
               if (last_tile) begin
                 tile <= '0;
                 line <= line + 10'd1;
-                lines_done <= line + 10'd1 == {frame_height, 5'd0};
+                lines_done <= line_is_last;
               end else begin
                 tile <= tile + 5'd1;
               end
               if (pad || pad_now) begin
                 after_discard <= Drain;
-                state <= Discard;
+                next_state = Discard;
               end else begin
-                state <= Check;
+                next_state = Check;
               end
             end
           end
@@ -364,23 +411,42 @@ module lws_capture_writer #(
         Finish: begin
           if (outstanding == '0) begin
             slot_chosen <= 1'b0;
-            state <= Idle;
+            next_state = Idle;
           end
         end
 
         Discard: begin
           slot_chosen <= 1'b0;
-          state <= after_discard;
+          next_state = after_discard;
         end
 
         Drain: begin
-          if (fifo_flush || (fifo_valid && (head_first || head_frame_end))) state <= Idle;
+          if (fifo_flush || (fifo_valid && (head_first || head_frame_end))) next_state = Idle;
         end
 
-        default: state <= Idle;
+        default: next_state = Idle;
       endcase
 
       if (write_done && write_error) frame_error <= 1'b1;
+
+      // State decodes for the FIFO pop and the command, registered. Each is
+      // written from the transitions into and out of its states, not from
+      // next_state, so it does not wait for the whole next-state decision.
+      // All four are low in Idle, so they agree with the state from power-up.
+      state <= next_state;
+      holding <= !((state == Idle && !(fifo_valid && (head_first || head_frame_end)))
+                   || (state == Start && slot_chosen && slot_locked[slot])
+                   || (state == Finish && outstanding == '0)
+                   || state == Discard || state == Drain);
+      checking <= (state == Start && slot_chosen && !slot_locked[slot])
+                  || (state == Data && write_ready && word == 4'd15 && !pad && !pad_now)
+                  || (state == Check && !check_leaves);
+      starting_without_slot <= state == Idle && fifo_valid && head_first
+                               && !(choice_valid && size_valid);
+      commanding <= (state == Check && enough_words && !fifo_flush
+                     && !(fifo_valid && (head_frame_end || lines_done
+                                         || (head_first && !at_frame_start))))
+                    || (state == Command && !cmd_ready);
     end
   end
 

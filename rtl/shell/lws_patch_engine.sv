@@ -47,9 +47,10 @@ module lws_patch_engine (
   logic [10:0] x0;
   logic [9:0]  y0;
   logic [1:0]  fill_half;
-  logic [1:0][1:0] full;
-  logic [1:0][1:0] half_error;
-  logic [1:0][1:0] half_nine;
+  // per camera and half, indexed {camera, half}
+  logic [3:0]  full;
+  logic [3:0]  half_error;
+  logic [3:0]  half_nine;
   logic        fetch_error;
 
   // patch geometry
@@ -65,7 +66,8 @@ module lws_patch_engine (
     if (state == Setup) begin
       first_word <= x0[10:2];
       nine <= x0[1:0] != 2'b00;
-      if ({1'b0, x0[5:2]} + 5'd8 + 5'(x0[1:0] != 2'b00) > 5'd16) begin
+      // the patch spans two tile columns when x0[5:2] + 8 + nine > 16
+      if (x0[5:2] > 4'd8 || (x0[5:2] == 4'd8 && x0[1:0] != 2'b00)) begin
         words_a <= 4'd0 - x0[5:2];
         words_b <= x0[5:2] + 4'd8 + 4'(x0[1:0] != 2'b00);
         visit_exists[1] <= 1'b1;
@@ -124,8 +126,16 @@ module lws_patch_engine (
 
   assign visit_right = issue_visit[0];
   assign visit_end_line = issue_visit[1] ? 5'd31 : top_end_line;
-  assign issue_next = following(issue_visit, visit_exists);
   assign load = issuing && !cmd_valid;
+
+  // A load sets cmd_valid, so two loads are at least two cycles apart and
+  // the end-of-visit flags can be registered from the issue position.
+  logic issue_at_end;
+
+  always_ff @(posedge clk) begin
+    issue_at_end <= issue_line == visit_end_line;
+    issue_next <= following(issue_visit, visit_exists);
+  end
 
   lws_tile_map map (
     .camera,
@@ -143,7 +153,7 @@ module lws_patch_engine (
       if (cmd_ready) cmd_valid <= 1'b0;
       if (load) cmd_valid <= 1'b1;
       if (state == SizeSum) issuing <= 1'b1;
-      if (load && issue_line == visit_end_line && issue_next == 3'd4) issuing <= 1'b0;
+      if (load && issue_at_end && issue_next == 3'd4) issuing <= 1'b0;
     end
   end
 
@@ -155,7 +165,7 @@ module lws_patch_engine (
       cmd_address <= next_address;
       cmd_length <= 7'(visit_right ? words_b : words_a);
       visit_words <= size[issue_visit];
-      if (issue_line == visit_end_line) begin
+      if (issue_at_end) begin
         issue_visit <= issue_next[1:0];
         issue_line <= issue_next[1] ? 5'(lines_top) : 5'd0;
       end else begin
@@ -211,7 +221,7 @@ module lws_patch_engine (
     else alive <= 1'b1;
   end
 
-  assign req_ready = alive && state == Idle && !full[req_camera][fill_half[req_camera]];
+  assign req_ready = alive && state == Idle && !full[{req_camera, fill_half[req_camera]}];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -250,16 +260,16 @@ module lws_patch_engine (
       full <= '0;
     end else begin
       for (int side = 0; side < 2; side++) begin
-        if (drain_release[side]) full[side][drain_half[side]] <= 1'b0;
+        if (drain_release[side]) full[{1'(side), drain_half[side]}] <= 1'b0;
       end
-      if (patch_complete) full[camera][fill_half[camera]] <= 1'b1;
+      if (patch_complete) full[{camera, fill_half[camera]}] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (patch_complete) begin
-      half_error[camera][fill_half[camera]] <= fetch_error || read_error;
-      half_nine[camera][fill_half[camera]] <= nine;
+      half_error[{camera, fill_half[camera]}] <= fetch_error || read_error;
+      half_nine[{camera, fill_half[camera]}] <= nine;
     end
   end
 
@@ -282,7 +292,9 @@ module lws_patch_engine (
     logic        room;
     logic        word_last;
 
-    lw_ram_1r1w #(.WIDTH(32), .DEPTH(1024)) buffer (
+    // The half being filled is never the half being drained, so the
+    // buffer needs no collision logic.
+    lw_ram_1r1w #(.WIDTH(32), .DEPTH(1024), .OLD_DATA_ON_COLLISION(1'b0)) buffer (
       .clk,
       .write_en(read_valid && state == Fetch && camera == 1'(side)),
       .write_addr({fill_half[side], return_line, return_word}),
@@ -292,13 +304,13 @@ module lws_patch_engine (
       .read_data(ram_data)
     );
 
-    assign draining = full[side][drain_half[side]];
+    assign draining = full[{1'(side), drain_half[side]}];
     assign pop = out_valid[side] && out_ready[side];
     assign room = 3'(queued) - 3'(pop) + 3'(in_flight) + 3'(landed) < 3'd3;
-    assign word_last = half_error[side][drain_half[side]]
+    assign word_last = half_error[{1'(side), drain_half[side]}]
                        || (drain_line == 5'd31
-                           && drain_word == (half_nine[side][drain_half[side]] ? 4'd8 : 4'd7));
-    assign ram_read = draining && room && !half_error[side][drain_half[side]];
+                           && drain_word == (half_nine[{1'(side), drain_half[side]}] ? 4'd8 : 4'd7));
+    assign ram_read = draining && room && !half_error[{1'(side), drain_half[side]}];
     assign drain_release[side] = draining && room && word_last;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -318,7 +330,7 @@ module lws_patch_engine (
             drain_half[side] <= !drain_half[side];
             drain_line <= '0;
             drain_word <= '0;
-          end else if (drain_word == (half_nine[side][drain_half[side]] ? 4'd8 : 4'd7)) begin
+          end else if (drain_word == (half_nine[{1'(side), drain_half[side]}] ? 4'd8 : 4'd7)) begin
             drain_line <= drain_line + 1'b1;
             drain_word <= '0;
           end else begin
@@ -331,7 +343,7 @@ module lws_patch_engine (
     // the block RAM output lands in a flop before any logic
     always_ff @(posedge clk) begin
       in_flight_last <= word_last;
-      in_flight_error <= half_error[side][drain_half[side]];
+      in_flight_error <= half_error[{1'(side), drain_half[side]}];
       landing <= ram_data;
       landed_last <= in_flight_last;
       landed_error <= in_flight_error;

@@ -16,6 +16,7 @@ module lws_read_fifo #(
   logic [ADDR_WIDTH-1:0] write_pointer;
   logic [ADDR_WIDTH-1:0] read_pointer;
   logic [ADDR_WIDTH:0]   stored;
+  logic                  stored_any;
   logic                  read_en;
   logic                  in_flight;
   logic                  landed;
@@ -25,7 +26,9 @@ module lws_read_fifo #(
   logic [WIDTH-1:0]      queue [3];
   logic                  pop;
 
-  lw_ram_1r1w #(.WIDTH(WIDTH), .DEPTH(DEPTH)) storage (
+  // A word is pushed only into room reserved for it, so the word being
+  // written is never the one being read, and the collision logic goes.
+  lw_ram_1r1w #(.WIDTH(WIDTH), .DEPTH(DEPTH), .OLD_DATA_ON_COLLISION(1'b0)) storage (
     .clk,
     .write_en(push),
     .write_addr(write_pointer),
@@ -39,21 +42,32 @@ module lws_read_fifo #(
   assign out_data = queue[0];
   assign pop = out_valid && out_ready;
 
+  // The count's neighbours are formed from the register, so the push and
+  // the fetch only pick one of them.
+  logic [ADDR_WIDTH:0] stored_plus;
+  logic [ADDR_WIDTH:0] stored_minus;
+
+  assign stored_plus = stored + 1'b1;
+  assign stored_minus = stored - 1'b1;
+
   // fetch while the queue has room for the words in flight and one more
-  assign read_en = (stored != '0) && (3'(queued) - 3'(pop) + 3'(in_flight) + 3'(landed) < 3'd3);
+  assign read_en = stored_any && (3'(queued) - 3'(pop) + 3'(in_flight) + 3'(landed) < 3'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       stored <= '0;
+      stored_any <= 1'b0;
       in_flight <= 1'b0;
       landed <= 1'b0;
       queued <= '0;
     end else begin
       if (push) write_pointer <= write_pointer + 1'b1;
       if (read_en) read_pointer <= read_pointer + 1'b1;
-      stored <= stored + (ADDR_WIDTH+1)'(push) - (ADDR_WIDTH+1)'(read_en);
+      if (push && !read_en) stored <= stored_plus;
+      else if (read_en && !push) stored <= stored_minus;
+      stored_any <= push || stored > (ADDR_WIDTH+1)'(1) || (stored == (ADDR_WIDTH+1)'(1) && !read_en);
       in_flight <= read_en;
       landed <= in_flight;
       queued <= queued - 2'(pop) + 2'(landed);

@@ -56,6 +56,7 @@ module lws_replay_engine #(
   logic       pick;
   logic       last_pick;
   logic       load;
+  logic [1:0] take;
   logic       final_command;
   logic [22:0] next_address;
   logic [1:0] popped;
@@ -74,7 +75,7 @@ module lws_replay_engine #(
       can_issue <= '0;
     end else begin
       for (int camera = 0; camera < 2; camera++) begin
-        can_issue[camera] <= issuing[camera] && !aborted[camera] && !(load && pick == 1'(camera))
+        can_issue[camera] <= issuing[camera] && !aborted[camera] && !take[camera]
                              && reserved[camera] <= ReserveWidth'(FIFO_DEPTH - 16);
       end
     end
@@ -87,9 +88,15 @@ module lws_replay_engine #(
     end
   end
 
+  // Each camera's load is decoded on its own, so the reservation counters
+  // see it without going through the pick.
   always_comb begin
     pick = (can_issue == 2'b11) ? !last_pick : can_issue[1];
-    load = (|can_issue) && !cmd_valid && issuing[pick] && !aborted[pick];
+    take[0] = can_issue[0] && (!can_issue[1] || last_pick)
+              && !cmd_valid && issuing[0] && !aborted[0];
+    take[1] = can_issue[1] && (!can_issue[0] || !last_pick)
+              && !cmd_valid && issuing[1] && !aborted[1];
+    load = |take;
     final_command = frame_end[pick];
   end
 
@@ -166,13 +173,37 @@ module lws_replay_engine #(
     if (command_end) returned[head_camera] = 1'b1;
   end
 
-  // context update
+  // FIFO room is counted by two wrapping counters whose difference is the
+  // reservation, so a late pop or load only picks a precomputed increment.
+  logic [1:0][ReserveWidth-1:0] issued_words;
+  logic [1:0][ReserveWidth-1:0] released_words;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued_words <= '0;
+      released_words <= '0;
+    end else begin
+      for (int camera = 0; camera < 2; camera++) begin
+        if (take[camera]) issued_words[camera] <= issued_words[camera] + ReserveWidth'(16);
+        if (popped[camera] || dropped[camera]) begin
+          released_words[camera] <= released_words[camera]
+                                    + ReserveWidth'((popped[camera] && dropped[camera]) ? 2 : 1);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int camera = 0; camera < 2; camera++) begin
+      reserved[camera] = issued_words[camera] - released_words[camera];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= '0;
       issuing <= '0;
       aborted <= '0;
-      reserved <= '0;
       outstanding <= '0;
       last_pick <= 1'b0;
       cmd_valid <= 1'b0;
@@ -184,13 +215,10 @@ module lws_replay_engine #(
       end
 
       for (int camera = 0; camera < 2; camera++) begin
-        reserved[camera] <= reserved[camera]
-                            + ((load && pick == 1'(camera)) ? ReserveWidth'(16) : '0)
-                            - ReserveWidth'(popped[camera]) - ReserveWidth'(dropped[camera]);
         outstanding[camera] <= outstanding[camera]
-                               + 4'(load && pick == 1'(camera)) - 4'(returned[camera]);
+                               + 4'(take[camera]) - 4'(returned[camera]);
 
-        if (load && pick == 1'(camera) && final_command) issuing[camera] <= 1'b0;
+        if (take[camera] && final_command) issuing[camera] <= 1'b0;
         if (read_valid && read_error && head_camera == 1'(camera)) begin
           aborted[camera] <= 1'b1;
           issuing[camera] <= 1'b0;
@@ -198,7 +226,7 @@ module lws_replay_engine #(
 
         // a context is free once its last command has come back
         if (returned[camera] && outstanding[camera] == 4'd1 && !issuing[camera]
-            && !(load && pick == 1'(camera))) begin
+            && !take[camera]) begin
           active[camera] <= 1'b0;
           aborted[camera] <= 1'b0;
         end

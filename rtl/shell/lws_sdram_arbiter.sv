@@ -130,36 +130,33 @@ module lws_sdram_arbiter #(
     end
   end
 
-  // host credit, refilled every window up to one window's worth
-  logic signed [8:0] host_credit;
-  logic signed [8:0] host_credit_refilled;
+  // host credit, refilled every window up to one window's worth. We keep
+  // the credit less one, so its sign bit alone says whether the host may
+  // start, and the four outcomes of a cycle are formed side by side.
+  logic signed [8:0] host_balance;
+  logic signed [8:0] host_cost;
+  logic signed [8:0] host_balance_refilled;
+  logic signed [8:0] host_balance_kept;
+  logic signed [8:0] host_balance_spent;
   logic host_allowed;
 
+  assign host_allowed = !host_balance[8];
+  assign host_cost = $signed({2'b00, cmd_length[Host]}) + HostOverhead;
+
   always_comb begin
-    host_credit_refilled = host_credit;
-    if (window_end) host_credit_refilled = host_allowed ? HostCredit : host_credit + HostCredit;
+    host_balance_refilled = host_allowed ? HostCredit - 9'sd1 : host_balance + HostCredit;
+    host_balance_kept = window_end ? host_balance_refilled : host_balance;
+    host_balance_spent = window_end ? host_balance_refilled - host_cost : host_balance - host_cost;
   end
 
-  // both outcomes are worked out before the grant picks one
-  logic signed [8:0] host_credit_spent;
-
-  assign host_credit_spent = host_credit_refilled - $signed({2'b00, cmd_length[Host]}) - HostOverhead;
-
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      host_credit <= HostCredit;
-      host_allowed <= 1'b1;
-    end else if (cmd_ready[Host]) begin
-      host_credit <= host_credit_spent;
-      host_allowed <= host_credit_spent > 0;
-    end else begin
-      host_credit <= host_credit_refilled;
-      host_allowed <= host_credit_refilled > 0;
-    end
+    if (!rst_n) host_balance <= HostCredit - 9'sd1;
+    else host_balance <= cmd_ready[Host] ? host_balance_spent : host_balance_kept;
   end
 
   // grant
   logic take;
+  logic granted;
 
   always_comb begin
     eligible[Capture0] = cmd_valid[Capture0] && !refresh_urgent;
@@ -183,43 +180,49 @@ module lws_sdram_arbiter #(
 
   assign cmd_ready = grant;
 
-  // Per-port flags are worked out in parallel with the grant and the winner
-  // is picked with an AND-OR select, which keeps the row compare off the
-  // grant path.
+  // the same as any grant, without waiting for the priority chain
+  assign granted = take && (|eligible);
+
+  // Host writes into the frame slots are refused, and reads during a
+  // read-capture reset never reach the SDRAM. Both run as phantom commands
+  // that only move the words and report the error.
   logic [4:0] phantom;
-  logic [4:0] same_row;
 
   always_comb begin
     for (int port = 0; port < 5; port++) begin
-      // Host writes into the frame slots are refused, and reads during a
-      // read-capture reset never reach the SDRAM. Both run as phantom
-      // commands that only move the words and report the error.
       phantom[port] = cmd_write[port] ? (port == Host && cmd_address[port] < HOST_WRITE_BASE)
                                       : capture_in_reset;
-      same_row[port] = cmd_address[port][22:9] == last_row_bank;
     end
   end
 
-  logic [2:0]  chosen_port;
-  logic        chosen_write;
-  logic [22:0] chosen_address;
-  logic [6:0]  chosen_length;
-  logic        chosen_phantom;
-  logic        chosen_same_row;
+  // The winner's fields are picked by a balanced tree on the eligible flags
+  // instead of the one-hot grant, which saves two levels on the way into the
+  // visit register. Fields picked when nothing is granted are never loaded.
+  function automatic logic [34:0] pick(input logic [4:0][34:0] field, input logic [4:0] ready,
+                                       input logic patch_first);
+    logic [34:0] capture_pick;
+    logic [34:0] other_pick;
+    logic [34:0] upper_pick;
+    capture_pick = ready[Capture0] ? field[Capture0] : field[Capture1];
+    other_pick = ready[Replay] ? field[Replay] : field[Host];
+    upper_pick = (ready[Capture0] || ready[Capture1]) ? capture_pick : other_pick;
+    pick = (patch_first || !(|ready[Host:Capture0])) ? field[Patch] : upper_pick;
+  endfunction
+
+  logic [4:0][34:0] field;
+  logic [34:0]      chosen;
+  logic [2:0]       chosen_port;
+  logic             chosen_write;
+  logic [22:0]      chosen_address;
+  logic [6:0]       chosen_length;
+  logic             chosen_phantom;
 
   always_comb begin
-    chosen_port = '0;
-    chosen_write = 1'b0;
-    chosen_address = '0;
-    chosen_length = '0;
     for (int port = 0; port < 5; port++) begin
-      chosen_port = chosen_port | (grant[port] ? 3'(port) : 3'd0);
-      chosen_write = chosen_write | (grant[port] && cmd_write[port]);
-      chosen_address = chosen_address | (grant[port] ? cmd_address[port] : 23'd0);
-      chosen_length = chosen_length | (grant[port] ? cmd_length[port] : 7'd0);
+      field[port] = {phantom[port], 3'(port), cmd_write[port], cmd_address[port], cmd_length[port]};
     end
-    chosen_phantom = |(grant & phantom);
-    chosen_same_row = |(grant & same_row & ~phantom);
+    chosen = pick(field, eligible, eligible[Patch] && patch_continues);
+    {chosen_phantom, chosen_port, chosen_write, chosen_address, chosen_length} = chosen;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -230,25 +233,34 @@ module lws_sdram_arbiter #(
       grant_strobe <= '0;
     end else begin
       grant_strobe <= grant;
-      if (visit_ready) visit_valid <= |grant;
-      if (|grant) begin
+      if (visit_ready) visit_valid <= granted;
+      if (granted) begin
         last_was_patch <= grant[Patch];
         last_real <= !chosen_phantom;
       end
     end
   end
 
+  // The row compare for an open-row continuation is made on the visit
+  // register against the row of the visit before it, off the grant path.
+  logic [13:0] visit_previous_row_bank;
+  logic        visit_follows_real;
+
   always_ff @(posedge clk) begin
-    if (|grant) begin
+    if (granted) begin
       visit_port <= chosen_port;
       visit_write <= chosen_write;
       visit_address <= chosen_address;
       visit_length <= chosen_length;
       visit_phantom <= chosen_phantom;
-      visit_same_row <= last_real && chosen_same_row;
+      visit_previous_row_bank <= last_row_bank;
+      visit_follows_real <= last_real;
       last_row_bank <= chosen_address[22:9];
     end
   end
+
+  assign visit_same_row = visit_follows_real && !visit_phantom
+                          && visit_address[22:9] == visit_previous_row_bank;
 
 `ifndef SYNTHESIS
   // a burst never waits for data

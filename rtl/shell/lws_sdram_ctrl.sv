@@ -95,31 +95,64 @@ module lws_sdram_ctrl #(
   localparam logic [2:0] InitDone = 3'd5;
 
   logic [2:0] init_state;
+  logic [2:0] init_state_next;
   logic [InitWidth-1:0] init_count;
+  logic [InitWidth-1:0] init_count_next;
   logic init_command;
+  logic init_refresh;
   logic run;
 
   // A count of n lets the next command go out n + 1 cycles later.
-  assign init_command = (init_state != InitDone) && (init_count == '0);
+  logic [InitWidth-1:0] init_reload;
+
+  always_comb begin
+    case (init_state)
+      InitWait: init_reload = InitWidth'(T_RP - 1);
+      InitRefresh1, InitRefresh2: init_reload = InitWidth'(T_RFC - 1);
+      InitMode: init_reload = InitWidth'(T_MRD - 1);
+      default: init_reload = '0;
+    endcase
+
+    init_state_next = init_state;
+    init_count_next = init_count;
+    if (init_state != InitDone) begin
+      if (init_count != '0) begin
+        init_count_next = init_count - 1'b1;
+      end else begin
+        init_state_next = init_state + 3'd1;
+        init_count_next = init_reload;
+      end
+    end
+  end
+
+  // The command flags are registered a cycle ahead, so the 14-bit zero
+  // compare stays off the refresh and pad paths. After a zero count the
+  // next count is the state's reload value, a constant.
+  logic init_reloaded_zero;
+
+  assign init_reloaded_zero = init_state != InitDone && init_state + 3'd1 != InitDone
+                              && init_reload == '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       init_state <= InitWait;
       init_count <= InitWidth'(INIT_CYCLES);
+      init_command <= INIT_CYCLES == 0;
+      init_refresh <= 1'b0;
       run <= 1'b0;
-    end else if (init_state != InitDone) begin
-      if (init_count != '0) begin
-        init_count <= init_count - 1'b1;
+    end else begin
+      init_state <= init_state_next;
+      init_count <= init_count_next;
+      if (init_state != InitDone && init_count != '0) begin
+        init_command <= init_count == InitWidth'(1);
+        init_refresh <= init_count == InitWidth'(1)
+                        && (init_state == InitRefresh1 || init_state == InitRefresh2);
       end else begin
-        init_state <= init_state + 3'd1;
-        case (init_state)
-          InitWait: init_count <= InitWidth'(T_RP - 1);
-          InitRefresh1, InitRefresh2: init_count <= InitWidth'(T_RFC - 1);
-          InitMode: init_count <= InitWidth'(T_MRD - 1);
-          default: init_count <= '0;
-        endcase
-        if (init_state == InitSettle) run <= 1'b1;
+        init_command <= init_reloaded_zero;
+        init_refresh <= init_reloaded_zero
+                        && (init_state + 3'd1 == InitRefresh1 || init_state + 3'd1 == InitRefresh2);
       end
+      if (init_command && init_state == InitSettle) run <= 1'b1;
     end
   end
 
@@ -154,21 +187,16 @@ module lws_sdram_ctrl #(
   logic [3:0] refresh_wait;
   logic [RefreshWidth-1:0] since_refresh;
 
+  // Bank and bus timing flags are flops, set from the counters' next values,
+  // so the column and activate decisions start from registers.
   logic [3:0] bank_idle;
-  logic [3:0] bank_rcd_met;
-  logic [3:0] bank_ras_met;
-
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      bank_idle[bank] = !bank_open[bank] && (precharge_count[bank] == '0)
-                        && (since_activate[bank] >= 4'(T_RC));
-      bank_rcd_met[bank] = since_activate[bank] >= 4'(T_RCD);
-      bank_ras_met[bank] = since_activate[bank] >= 4'(T_RAS - 1);
-    end
-  end
-
-  logic timing_open;
-  assign timing_open = run && (refresh_wait == '0);
+  logic       e0_bank_idle;
+  logic       e0_rcd_met;
+  logic       e0_ras_met;
+  logic       rrd_met;
+  logic       rrd_met_early;
+  logic       turnaround_met;
+  logic       timing_open;
 
   // next command choice
   logic continuation;
@@ -176,6 +204,7 @@ module lws_sdram_ctrl #(
   logic issue_activate_e0, issue_activate_e1;
   logic issue_column, issue_phantom, issue_refresh;
   logic e0_finishing;
+  logic e0_shift;
 
   // All banks idle, one cycle late. A cycle with an activate or a closing
   // column clears it, so the flag never runs ahead of the bank timers.
@@ -205,7 +234,7 @@ module lws_sdram_ctrl #(
                              && !issue_activate_e1 && !issue_activate_e0 && !e0_finishing
                              && e0_valid && (e0_active || e0_phantom)
                              && (e1_bank != e0_bank) && bank_idle[e1_bank]
-                             && (activate_gap >= 2'(T_RRD - 1));
+                             && rrd_met_early;
     end
   end
 
@@ -213,17 +242,26 @@ module lws_sdram_ctrl #(
   // open, which keeps the row compare off the column path.
   always_comb begin
     issue_activate_e0 = timing_open && e0_valid && !e0_active && !e0_phantom
-                        && bank_idle[e0_bank] && (activate_gap >= 2'(T_RRD));
+                        && e0_bank_idle && rrd_met;
     issue_column = timing_open && e0_valid && e0_active && !e0_phantom
-                   && !issue_activate_e1 && bank_rcd_met[e0_bank]
-                   && (!e0_write || read_gap >= 3'(TurnaroundGap))
-                   && (!e0_last || bank_ras_met[e0_bank]);
+                   && !issue_activate_e1 && e0_rcd_met
+                   && (!e0_write || turnaround_met)
+                   && (!e0_last || e0_ras_met);
     issue_phantom = run && e0_valid && e0_phantom && !issue_activate_e1;
     issue_refresh = timing_open && refresh_due && !e0_valid && !e1_valid && banks_idle;
     e0_finishing = (issue_column || issue_phantom) && e0_last;
   end
 
   assign visit_ready = run && !e1_valid;
+  assign e0_shift = !e0_valid || e0_finishing;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (e0_shift && (issue_activate_e0 || issue_activate_e1)) begin
+      $error("activate in a cycle where the command queue moves");
+    end
+  end
+`endif
 
   // queue update
   always_ff @(posedge clk or negedge rst_n) begin
@@ -279,6 +317,28 @@ module lws_sdram_ctrl #(
   end
 
   // bank timers
+  logic [3:0] idle_step;
+  logic [3:0] rcd_step;
+  logic [3:0] ras_step;
+  logic [3:0] activate_bank;
+  logic [3:0] since_activate_step [4];
+  logic [1:0] activate_gap_step;
+  logic [2:0] read_gap_step;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      activate_bank[bank] = (issue_activate_e0 && e0_bank == 2'(bank))
+                            || (issue_activate_e1 && e1_bank == 2'(bank));
+      since_activate_step[bank] = since_activate[bank] + 4'(since_activate[bank] != 4'hf);
+      idle_step[bank] = !bank_open[bank] && precharge_count[bank] <= 3'd1
+                        && since_activate_step[bank] >= 4'(T_RC);
+      rcd_step[bank] = since_activate_step[bank] >= 4'(T_RCD);
+      ras_step[bank] = since_activate_step[bank] >= 4'(T_RAS - 1);
+    end
+    activate_gap_step = activate_gap + 2'(activate_gap != 2'(T_RRD));
+    read_gap_step = read_gap + 3'(read_gap != 3'(TurnaroundGap));
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_open <= '0;
@@ -289,33 +349,68 @@ module lws_sdram_ctrl #(
       activate_gap <= 2'(T_RRD);
       read_gap <= 3'(TurnaroundGap);
       refresh_wait <= '0;
+      bank_idle <= '1;
+      e0_bank_idle <= 1'b1;
+      e0_rcd_met <= 1'b1;
+      e0_ras_met <= 1'b1;
+      rrd_met <= 1'b1;
+      rrd_met_early <= 1'b1;
+      turnaround_met <= 1'b1;
+      timing_open <= 1'b0;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
-        if (since_activate[bank] != 4'hf) since_activate[bank] <= since_activate[bank] + 1'b1;
+        since_activate[bank] <= since_activate_step[bank];
         if (precharge_count[bank] != '0) precharge_count[bank] <= precharge_count[bank] - 1'b1;
+
+        // A closing column needs an open bank, and an open bank is never
+        // idle, so the close is left out of the idle flag.
+        bank_idle[bank] <= !activate_bank[bank] && idle_step[bank];
       end
-      if (activate_gap != 2'(T_RRD)) activate_gap <= activate_gap + 1'b1;
-      if (read_gap != 3'(TurnaroundGap)) read_gap <= read_gap + 1'b1;
+
+      // The head's own copies follow the command that is the head next
+      // cycle, and they are exact only where they are used. Nothing is
+      // activated in a cycle where the queue moves, and an early activate
+      // needs another bank, so only the head activates its own bank. The
+      // idle flag is read only before that activate and the column flags
+      // only after it, which keeps the activate decision off these inputs.
+      if (e0_shift) begin
+        e0_bank_idle <= idle_step[e1_bank];
+        e0_rcd_met <= rcd_step[e1_bank];
+        e0_ras_met <= ras_step[e1_bank];
+      end else begin
+        e0_bank_idle <= idle_step[e0_bank];
+        e0_rcd_met <= e0_active ? rcd_step[e0_bank] : 4'd1 >= 4'(T_RCD);
+        e0_ras_met <= e0_active ? ras_step[e0_bank] : 4'd1 >= 4'(T_RAS - 1);
+      end
+      activate_gap <= activate_gap_step;
+      read_gap <= read_gap_step;
+      rrd_met <= activate_gap_step >= 2'(T_RRD);
+      rrd_met_early <= activate_gap_step >= 2'(T_RRD - 1);
+      turnaround_met <= read_gap_step >= 3'(TurnaroundGap);
       if (refresh_wait != '0) refresh_wait <= refresh_wait - 1'b1;
+      timing_open <= (run || (init_command && init_state == InitSettle))
+                     && !issue_refresh && refresh_wait <= 4'd1;
 
       if (issue_activate_e0 || issue_activate_e1) begin
         bank_open[issue_activate_e1 ? e1_bank : e0_bank] <= 1'b1;
         since_activate[issue_activate_e1 ? e1_bank : e0_bank] <= 4'd1;
         activate_gap <= 2'd1;
+        rrd_met <= 2'd1 >= 2'(T_RRD);
+        rrd_met_early <= 2'd1 >= 2'(T_RRD - 1);
       end
       if (issue_column && e0_last && auto_precharge) begin
         bank_open[e0_bank] <= 1'b0;
         precharge_count[e0_bank] <= 3'(PrechargeWait);
       end
-      if (issue_column && !e0_write) read_gap <= 3'd1;
+      if (issue_column && !e0_write) begin
+        read_gap <= 3'd1;
+        turnaround_met <= 3'd1 >= 3'(TurnaroundGap);
+      end
       if (issue_refresh) refresh_wait <= 4'(T_RFC - 1);
     end
   end
 
   // refresh timer, counted from the last refresh command
-  logic init_refresh;
-  assign init_refresh = init_command && (init_state == InitRefresh1 || init_state == InitRefresh2);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       since_refresh <= '0;
@@ -343,75 +438,108 @@ module lws_sdram_ctrl #(
     else busy <= e0_valid || e1_valid || refresh_wait != '0 || issue_refresh;
   end
 
-  // pad registers
-  logic [3:0] command;
+  // Commands pass an issue register and then the output register, so that
+  // write data can be pulled with a registered write_ready in between. The
+  // pull then starts from a flop, which the ports' FIFOs need at 133 MHz.
+  logic [3:0]  command_issued;
+  logic [1:0]  bank_issued;
+  logic [12:0] address_issued;
+  logic        write_issued;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sdram_cke <= 1'b0;
-      command <= CmdNop;
-      sdram_ba <= '0;
-      sdram_a <= '0;
+      command_issued <= CmdNop;
+      bank_issued <= '0;
+      address_issued <= '0;
       sdram_dqm <= 4'hf;
-      sdram_dq_oe <= 1'b0;
+      write_issued <= 1'b0;
     end else begin
       sdram_cke <= 1'b1;
       sdram_dqm <= run ? 4'h0 : 4'hf;
-      sdram_dq_oe <= issue_column && e0_write;
-      command <= CmdNop;
+      write_issued <= issue_column && e0_write;
+      command_issued <= CmdNop;
       if (init_command) begin
         case (init_state)
           InitWait: begin
-            command <= CmdPrecharge;
-            sdram_a <= 13'h0400;
+            command_issued <= CmdPrecharge;
+            address_issued <= 13'h0400;
           end
-          InitRefresh1, InitRefresh2: command <= CmdRefresh;
+          InitRefresh1, InitRefresh2: command_issued <= CmdRefresh;
           InitMode: begin
-            command <= CmdMode;
-            sdram_ba <= 2'b00;
-            sdram_a <= ModeValue;
+            command_issued <= CmdMode;
+            bank_issued <= 2'b00;
+            address_issued <= ModeValue;
           end
-          default: command <= CmdNop;
+          default: command_issued <= CmdNop;
         endcase
       end else if (issue_refresh) begin
-        command <= CmdRefresh;
+        command_issued <= CmdRefresh;
       end else if (issue_activate_e1) begin
-        command <= CmdActivate;
-        sdram_ba <= e1_bank;
-        sdram_a <= {1'b0, e1_row};
+        command_issued <= CmdActivate;
+        bank_issued <= e1_bank;
+        address_issued <= {1'b0, e1_row};
       end else if (issue_activate_e0) begin
-        command <= CmdActivate;
-        sdram_ba <= e0_bank;
-        sdram_a <= {1'b0, e0_row};
+        command_issued <= CmdActivate;
+        bank_issued <= e0_bank;
+        address_issued <= {1'b0, e0_row};
       end else if (issue_column) begin
-        command <= e0_write ? CmdWrite : CmdRead;
-        sdram_ba <= e0_bank;
-        sdram_a <= {2'b00, e0_last && auto_precharge, 1'b0, e0_column};
+        command_issued <= e0_write ? CmdWrite : CmdRead;
+        bank_issued <= e0_bank;
+        address_issued <= {2'b00, e0_last && auto_precharge, 1'b0, e0_column};
       end
+    end
+  end
+
+  // output registers
+  logic [3:0] command;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command <= CmdNop;
+      sdram_ba <= '0;
+      sdram_a <= '0;
+      sdram_dq_oe <= 1'b0;
+    end else begin
+      command <= command_issued;
+      sdram_ba <= bank_issued;
+      sdram_a <= address_issued;
+      sdram_dq_oe <= write_issued;
     end
   end
 
   assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = command;
 
   always_ff @(posedge clk) begin
-    if (issue_column && e0_write) sdram_dq_out <= write_data;
+    if (write_issued) sdram_dq_out <= write_data;
   end
 
-  // write data and completions
-  assign write_pull = (issue_column || issue_phantom) && e0_write;
-  assign write_port = e0_port;
+  // write data and completions, one cycle after the issue
+  logic       pull_last;
+  logic       pull_phantom;
+  logic [2:0] pull_port;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_pull <= 1'b0;
       write_done <= 1'b0;
       write_done_port <= '0;
       write_done_error <= 1'b0;
     end else begin
-      write_done <= write_pull && e0_last;
-      write_done_port <= e0_port;
-      write_done_error <= e0_phantom;
+      write_pull <= (issue_column || issue_phantom) && e0_write;
+      write_done <= write_pull && pull_last;
+      write_done_port <= pull_port;
+      write_done_error <= pull_phantom;
     end
   end
+
+  always_ff @(posedge clk) begin
+    pull_last <= e0_last;
+    pull_phantom <= e0_phantom;
+    pull_port <= e0_port;
+  end
+
+  assign write_port = pull_port;
 
   // Read words travel with a tag, so phantom reads keep their order with real
   // ones. The tag collects the read-capture reset from issue until two cycles
@@ -425,15 +553,29 @@ module lws_sdram_ctrl #(
   logic [2:0] tag_port [Stages];
   logic [31:0] read_pipe [4];
 
+  // the tag of a read in the issue register, before it reaches the pads
+  logic       read_issued;
+  logic       read_issued_last;
+  logic       read_issued_phantom;
+  logic [2:0] read_issued_port;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) tag_valid <= '0;
-    else tag_valid <= {tag_valid[Stages-2:0], (issue_column || issue_phantom) && !e0_write};
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+      tag_valid <= '0;
+    end else begin
+      read_issued <= (issue_column || issue_phantom) && !e0_write;
+      tag_valid <= {tag_valid[Stages-2:0], read_issued};
+    end
   end
 
   always_ff @(posedge clk) begin
-    tag_last[0] <= e0_last;
-    tag_error[0] <= e0_phantom || capture_in_reset;
-    tag_port[0] <= e0_port;
+    read_issued_last <= e0_last;
+    read_issued_phantom <= e0_phantom;
+    read_issued_port <= e0_port;
+    tag_last[0] <= read_issued_last;
+    tag_error[0] <= read_issued_phantom || capture_in_reset;
+    tag_port[0] <= read_issued_port;
     for (int stage = 1; stage < Stages; stage++) begin
       tag_last[stage] <= tag_last[stage-1];
       tag_error[stage] <= tag_error[stage-1] || capture_in_reset;
