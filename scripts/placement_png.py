@@ -15,9 +15,12 @@ UNUSED = (225, 225, 225)
 
 # first name component of a cell, and the colour and legend label it gets
 UNITS = [
-    ("core.score", (214, 39, 40), "score pipelines"),
-    ("core.topk", (255, 127, 14), "top-k"),
-    ("core.sampler", (188, 189, 34), "descriptor samplers"),
+    ("core.camera[0].pipeline", (214, 39, 40), "score pipeline, left"),
+    ("core.camera[1].pipeline", (214, 39, 40), "score pipeline, right"),
+    ("core.camera[0].topk", (255, 127, 14), "top-k, left"),
+    ("core.camera[1].topk", (255, 127, 14), "top-k, right"),
+    ("core.sampler[0].unit", (188, 189, 34), "descriptor sampler, left"),
+    ("core.sampler[1].unit", (188, 189, 34), "descriptor sampler, right"),
     ("core.matcher", (31, 119, 180), "store and similarity array"),
     ("core", (148, 103, 189), "core, other"),
     ("capture", (44, 160, 44), "capture"),
