@@ -1,10 +1,11 @@
 # First place and route of the whole image with the real core
 
-The working tree of commit 69e2fd5 was copied, with uncommitted changes in
-flight to the shell (SDRAM controller and arbiter, replay and patch engines,
-capture writer, host memory side, memory crossings, the top level). No
-slot table existed yet in that copy, so the result is a timing and fill
-figure only. Synthesis was `synth_ecp5 -nowidelut` of `lapwing_top`
+The working tree of commit 7b916ce was copied with files not yet committed:
+early versions of the frame scheduler and the memory-side slot table, and
+changes in flight to the shell (SDRAM controller and arbiter, replay and
+patch engines, capture writer, host memory side, memory crossings, the top
+level). That tree never passed the top-level test, so the result is a timing
+and fill figure only. Synthesis was `synth_ecp5 -nowidelut` of `lapwing_top`
 (314 s); two seeds were placed and routed side by side with
 `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static
 --timing-allow-fail`, so a timing failure did not stop the run.
@@ -61,5 +62,4 @@ and resets.
 
 ## Not checked
 
-Hold was not read, no bitstream was packed from this run, and the run is
-from a tree that never passed the top-level test.
+Hold was not read and no bitstream was packed from this run.
