@@ -27,6 +27,7 @@ lint-host:
 # mid-traffic with an access right after it ends
 unit-host:
 	rm -rf $(HOST_UNIT_DIR)
+	mkdir -p $(dir $(HOST_UNIT_DIR))
 	verilator --binary --timing --timescale 1ps/1ps -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_host \
 	  -Mdir $(HOST_UNIT_DIR) -o tb_host $(call HOST_CELLS,fpga) $(HOST_SOURCES) $(TRACE_SOURCES) \
 	  $(HOST_TB) > $(HOST_UNIT_DIR).build.log 2>&1 \
