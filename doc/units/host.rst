@@ -171,8 +171,25 @@ end. ``RING_READ`` advances only when every word came back without an error.
 The memory side and the result DMA share the arbiter port through one command
 register, so the arbiter's combinational ready sees flops only. A command is
 taken from one requester at a time, alternating when both wait, and only one
-write may be outstanding until its ``write_done``. Write data and
-``write_done`` are routed by the registered owner of that write.
+write may be outstanding until its ``write_done``. The choice between the two
+requesters is registered in the cycle before the take, and the engine's own
+request is registered as well, so a visit reaches the port at least three
+cycles after its conditions hold.
+
+Write data never waits on the arbiter's pull. After a write is taken, its words
+are moved from the owner's buffer (the 256-word write buffer or the DMA's visit
+buffer) into two staging registers at up to one word per cycle, and
+``host_write_data`` is the older staged word. The pull (``write_ready``) only
+turns the output pointer and the staged count. The command is offered
+(``host_cmd_valid``) in the cycle in which the first word is staged, so
+``host_write_valid`` is already high when the command is accepted, and a pull
+in every cycle from the cycle after acceptance is served. ``write_done`` is
+routed by the registered owner of the write.
+
+Command entries from the USB side pass through one register that is loaded
+only while empty, so the engine takes at most one entry every other cycle
+(66 M entries/s at 133.33 MHz, far above the 15 M words/s that the USB link
+can deliver).
 
 Result DMA
 ----------
@@ -181,12 +198,22 @@ Result words cross in a 512 × 33 FIFO and gather in a 64-word visit buffer.
 A visit ends at 64 words, at a 2 KB boundary (the ring end is one, since base
 and size are 4 KB multiples), at the word before ``RING_READ``, or with the
 record's last word. ``RING_WRITE`` moves to the end of a visit only when that
-visit holds a last word. After each visit the DMA waits four cycles for its
-registered free-space and limit arithmetic.
+visit holds a last word. After each visit the DMA spends six cycles settling
+its registered free-space and limit arithmetic, and four after a discard or
+an applied base and size pair.
+
+Words leave the crossing through one register that is loaded only while
+empty, so the visit buffer takes at most one word every other cycle
+(66 M words/s). That is above the core's 50 M words/s, so the crossing never
+backs up because of it. The room and full tests of the visit are registered
+from the buffer count and the visit limit of the cycle before, which is exact
+because no push can follow a push. A visit can therefore close one cycle after
+its last word has been pushed, or end a few words short of the limit when the
+free space grows in the same cycle. Neither changes what is written.
 
 The ring is full when the DMA has a word waiting and the free space is zero,
-which keeps one word free. ``RING_STATUS[1]`` shows that state and
-``RING_OVERFLOWS`` counts each entry into it. The FIFO then fills and
+which keeps one word free. ``RING_STATUS[1]`` shows that state two cycles
+after it arises, and ``RING_OVERFLOWS`` counts each entry into it. The FIFO then fills and
 ``result_ready`` goes low.
 
 A flush of the result crossing (core reset) during a record rolls the working
@@ -265,7 +292,8 @@ Out-of-context results
 ``make ooc-host`` places and routes the bridge alone with ``clk_usb`` at
 80 MHz, ``clk_mem`` at 177 MHz and ``clk_core`` at 67 MHz (seed 1), and trace
 capture alone at 67 MHz. The requirements table estimates 2,500 LUTs and 4
-EBRs for the bridge and 3,000 LUTs and 12 EBRs for trace capture.
+EBRs for the bridge and 3,000 LUTs and 12 EBRs for trace capture. The bridge
+figures below are from seeds 1, 2 and 3 of the same flow.
 
 .. list-table::
    :header-rows: 1
@@ -274,23 +302,59 @@ EBRs for the bridge and 3,000 LUTs and 12 EBRs for trace capture.
      - LUT4
      - FF
      - EBR
-     - Fmax
+     - ``clk_usb`` (MHz)
+     - ``clk_core`` (MHz)
+     - ``clk_mem`` (MHz)
    * - ``lws_host_bridge``
-     - 4,652
-     - 2,850
+     - 4,749
+     - 3,080
      - 4
-     - ``clk_usb`` 105.5 MHz, ``clk_core`` 152.4 MHz, ``clk_mem`` 125.1 MHz
+     - 111.5, 107.5, 109.8
+     - 152.3, 159.2, 156.8
+     - 162.1, 165.7, 160.3
    * - ``lws_trace``
      - 1,135
      - 1,031
      - 12
-     - 206.5 MHz
+     - 
+     - 206.5
+     - 
 
 The LUT4 figure of the bridge counts carry cells and distributed RAM as well.
-About 950 of its LUTs are carry chains and 70 are the RAM of the three
-16-entry crossings. The memory side does not reach 177 MHz. Its worst paths
-are control paths of eight LUT levels with about 6 ns of routing, from the
-result crossing's flush and valid into the visit-buffer push, and from the
-engine state into its command and counter enables. The best run reached
-139.3 MHz. Closing them needs the pop decision of the result DMA and the
-engine's issue decision taken one cycle ahead from registered state.
+About 1,000 of its LUTs are carry chains and 86 are the RAM of the three
+16-entry crossings. The bridge is 2,250 LUTs over the estimate.
+
+The memory side misses 177 MHz on every seed, and on every seed the worst
+path lies inside the write side of the answer crossing (``lws_async_fifo``):
+the synchronized flush acknowledge gates ``write_ready``, the write increments
+the pointer, and the level is that pointer minus the read pointer, two carry
+chains in series (6.0 to 6.2 ns). The bridge's own logic is no longer on the
+worst paths. We also ran the same three seeds with a version of the crossing
+whose write side forms the incremented pointer and both levels from registers,
+so that the write only selects one. The memory side then reached 191.2, 188.5
+and 182.4 MHz (4,837 LUT4), and its worst paths were the EBR read data into
+the landing registers of the write and visit buffers (5.2 to 5.3 ns, of which
+4.26 ns is the EBR clock-to-output) and a 5.5 ns path into the DMA's
+base-and-size apply verdict. That crossing is shared with the capture and
+memory crossings, so the change is not made here.
+
+The bridge reached its present figures by these changes, each taken from
+the routed critical paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (before)
+     - Change
+   * - arbiter pull → visit-buffer pop → output-register enables
+     - two staging registers filled from flops, the pull turns a pointer
+   * - engine state → take → command, address and counter enables
+     - engine request and owner choice registered, one-hot engine state
+   * - result crossing valid and flush → visit-buffer push
+     - one entry register, registered room and gather flags
+   * - ring pointers → 23-bit compares → apply enables
+     - apply verdict registered, the live check is only the crossing's valid
+   * - issue and return counts → adder and compare → ``returns_done``
+     - words in flight kept as one counter
+   * - EBR read data → queue multiplexer in ``lws_sync_fifo``
+     - landing register behind the RAM, four output registers

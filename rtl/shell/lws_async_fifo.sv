@@ -50,7 +50,6 @@ module lws_async_fifo #(
 
   // write side state
   logic [PointerWidth-1:0] write_pointer;
-  logic [PointerWidth-1:0] write_pointer_next;
   logic [PointerWidth-1:0] write_pointer_gray;
   logic [PointerWidth-1:0] write_side_read_gray;
   logic [PointerWidth-1:0] write_side_read_pointer;
@@ -93,7 +92,14 @@ module lws_async_fifo #(
   // write pointer
   assign write_ready = !write_flush && (write_level < PointerWidth'(DEPTH));
   assign ram_write = write_valid && write_ready;
-  assign write_pointer_next = write_pointer + PointerWidth'(ram_write);
+
+  // next pointer, its Gray code and both levels come from registers, so a
+  // write only selects between them
+  logic [PointerWidth-1:0] write_pointer_plus, write_gray_plus, level_base, level_plus;
+  assign write_pointer_plus = write_pointer + 1'b1;
+  assign write_gray_plus = to_gray(write_pointer_plus);
+  assign level_base = write_pointer - write_side_read_pointer;
+  assign level_plus = level_base + 1'b1;
 
   lw_sync_cell #(.WIDTH(PointerWidth)) u_read_pointer_sync (
     .clk(write_clk), .rst_n(write_rst_n), .d(read_pointer_gray), .q(write_side_read_gray));
@@ -112,10 +118,10 @@ module lws_async_fifo #(
       write_side_read_pointer <= '0;
       write_level <= '0;
     end else begin
-      write_pointer <= write_pointer_next;
-      write_pointer_gray <= to_gray(write_pointer_next);
+      write_pointer <= ram_write ? write_pointer_plus : write_pointer;
+      write_pointer_gray <= ram_write ? write_gray_plus : write_pointer_gray;
       write_side_read_pointer <= from_gray(write_side_read_gray);
-      write_level <= write_pointer_next - write_side_read_pointer;
+      write_level <= ram_write ? level_plus : level_base;
     end
   end
 

@@ -63,7 +63,9 @@ module lws_result_dma (
   logic [9:0]  unused_write_level;
   logic [9:0]  unused_read_level;
 
-  lws_async_fifo #(.WIDTH(33), .DEPTH(512)) u_crossing (
+  // The RAM word lands in a flop first, because the EBR clock-to-out leaves
+  // no room for logic behind it at the memory clock.
+  lws_async_fifo #(.WIDTH(33), .DEPTH(512), .LANDING(1'b1)) u_crossing (
     .write_clk(clk_core), .write_rst_n(rst_core_n),
     .write_valid(result_valid), .write_ready(result_ready),
     .write_data({result_last, result_data}),
@@ -198,16 +200,18 @@ module lws_result_dma (
   end
 
   // visit buffer
+  logic        entry_valid;
+  logic [32:0] entry_data;
   logic        buffer_push;
   logic        buffer_clear;
   logic        buffer_valid;
   logic [31:0] buffer_data;
   logic [6:0]  buffer_count;
-  logic        buffer_ready;
+  logic        unused_buffer_ready;
 
   lws_sync_fifo #(.WIDTH(32), .DEPTH(64)) u_buffer (
     .clk, .rst_n, .clear(buffer_clear),
-    .write_valid(buffer_push), .write_ready(buffer_ready), .write_data(fifo_data[31:0]),
+    .write_valid(buffer_push), .write_ready(unused_buffer_ready), .write_data(entry_data[31:0]),
     .read_valid(buffer_valid), .read_ready(dma_write_ready), .read_data(buffer_data),
     .count(buffer_count));
 
@@ -231,18 +235,65 @@ module lws_result_dma (
   logic [23:0] advance_sum;
   logic        advance_step;
 
+  // Words leave the crossing through one register, which is loaded only
+  // while empty. A push therefore comes at most every other cycle, still
+  // faster than the core can send, and gather, registered a cycle ahead,
+  // never has to allow for a push in the cycle before.
+  logic        gather;
+  logic        holding;
+
+  // Room for one more word is registered from the count and limit of the
+  // cycle before. It is stale only in the cycle after a push, when no push
+  // can follow, and the limit never falls while words are collected.
+  logic        room;
+  logic        sum_wraps;
+
+  // A pending base and size pair is applied from a registered verdict. Each
+  // condition can only turn false through a cycle that the verdict already
+  // excludes, except a word arriving in the crossing, which is checked live.
+  logic        apply_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+      gather <= 1'b0;
+      holding <= 1'b0;
+      room <= 1'b0;
+      sum_wraps <= 1'b0;
+      apply_ready <= 1'b0;
+    end else begin
+      if (fifo_flush) entry_valid <= 1'b0;
+      else if (!entry_valid) entry_valid <= fifo_valid;
+      else if (buffer_push) entry_valid <= 1'b0;
+      gather <= (state == StateCollect) && !apply && !discard && !fifo_flush && !last_in_buffer;
+      holding <= (state == StateCollect) && (holding || buffer_push);
+      room <= buffer_count < visit_limit;
+      sum_wraps <= working_sum == ring_size;
+      apply_ready <= (state == StateCollect) && !apply && !buffer_push && pending && !in_record && !discard
+                   && (buffer_count == '0) && ring_empty && !ring_read_busy && !advance_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!entry_valid) entry_data <= fifo_data;
+  end
+
+  assign fifo_ready = !entry_valid;
+  assign buffer_push = gather && room && entry_valid;
+  // The full flag and its count come from flops, a cycle later than the
+  // state they show.
+  logic        free_zero;
+  logic        ring_full_before;
+
+  assign full_now = (state == StateCollect) && entry_valid && free_zero && !holding;
   assign ring_empty = (write_offset == read_offset) && (working == write_offset);
-  assign fifo_ready = buffer_push;
-  assign buffer_push = (state == StateCollect) && fifo_valid && !fifo_flush && !discard
-                    && !last_in_buffer && buffer_ready && (buffer_count != visit_limit);
-  assign full_now = (state == StateCollect) && fifo_valid && (free_words == '0) && (buffer_count == '0);
-  assign apply = (state == StateCollect) && pending && !in_record && !fifo_valid && !discard
-               && (buffer_count == '0) && ring_empty && !ring_read_busy && !advance_step;
+  assign apply = apply_ready && !entry_valid && !fifo_valid;
   assign buffer_clear = (state == StateCollect) && discard;
 
   assign dma_cmd_valid = state == StateIssue;
   assign dma_cmd_length = buffer_count;
-  assign dma_write_valid = buffer_valid && (state == StateIssue || state == StateWrite);
+  // the buffer holds only the words of the visit being issued
+  assign dma_write_valid = buffer_valid;
   assign dma_write_data = buffer_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -264,11 +315,15 @@ module lws_result_dma (
       working <= '0;
       overflows <= '0;
       ring_full <= 1'b0;
+      ring_full_before <= 1'b0;
+      free_zero <= 1'b0;
       advance_sum <= '0;
       advance_step <= 1'b0;
     end else begin
       ring_full <= full_now;
-      if (full_now && !ring_full) overflows <= overflows + 32'd1;
+      ring_full_before <= ring_full;
+      free_zero <= free_words == '0;
+      if (ring_full && !ring_full_before) overflows <= overflows + 32'd1;
       if (fifo_flush && (in_record || state != StateCollect || buffer_count != '0)) discard <= 1'b1;
 
       // host register writes
@@ -311,9 +366,9 @@ module lws_result_dma (
           end else begin
             if (buffer_push) begin
               in_record <= 1'b1;
-              if (fifo_data[32]) last_in_buffer <= 1'b1;
+              if (entry_data[32]) last_in_buffer <= 1'b1;
             end
-            if (last_in_buffer || (buffer_count != '0 && buffer_count == visit_limit))
+            if (last_in_buffer || (holding && !room))
               state <= StateIssue;
           end
         end
@@ -326,16 +381,16 @@ module lws_result_dma (
             commit <= last_in_buffer;
             last_in_buffer <= 1'b0;
             state <= StateSettle;
-            settle <= 3'd5;
+            settle <= 3'd6;
           end
         end
 
         default: begin
           settle <= settle - 3'd1;
           if (settle == 3'd5) begin
-            working <= (working_sum == ring_size) ? '0 : working_sum;
+            working <= sum_wraps ? '0 : working_sum;
             if (commit) begin
-              write_offset <= (working_sum == ring_size) ? '0 : working_sum;
+              write_offset <= sum_wraps ? '0 : working_sum;
               in_record <= 1'b0;
               commit <= 1'b0;
             end else if (discard) begin
@@ -357,6 +412,6 @@ module lws_result_dma (
   end
 
   logic unused;
-  assign unused = ^{unused_core_flush, unused_write_level, unused_read_level};
+  assign unused = ^{unused_core_flush, unused_buffer_ready, unused_write_level, unused_read_level};
 
 endmodule
