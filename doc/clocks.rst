@@ -1,8 +1,8 @@
 Clock and reset plan
 ====================
 
-Lapwing has seven clocks. One PLL turns the 25 MHz board oscillator into the
-core clock and two memory clocks, and the two sensors and the USB FIFO bridge
+Lapwing has eight clocks. One PLL turns the 25 MHz board oscillator into the
+core clock and three memory clocks, and the two sensors and the USB FIFO bridge
 bring their own clocks in on dedicated clock pins. The core's clock gates and
 its divide-by-two register clock are clock enables in the FPGA, so the whole
 core is one timed domain at 50 MHz.
@@ -31,9 +31,13 @@ Clocks
      - SDRAM controller and arbiter, capture writers, replay and patch
        engines, result DMA, memory halves of the crossings
    * - ``clk_mem_rd``
-     - PLL ``CLKOS2``, 240° after ``clk_mem``
+     - PLL ``CLKOS2``, 135° after ``clk_mem``
      - 133.33 MHz
      - SDRAM read-data capture registers only
+   * - ``clk_sdram``
+     - PLL ``CLKOS3``, 255° after ``clk_mem``
+     - 133.33 MHz
+     - the ``ODDRX1F`` that drives ``sdram_clk``, nothing else
    * - ``clk_pix_l``
      - pin ``cam_l_pclk`` (N6, ``PCLKT7_0``)
      - up to 74.25 MHz
@@ -79,104 +83,78 @@ oscillator pin next to it. With feedback from ``CLKOP`` the VCO runs at
      - 6, 5, 0
      - ``clk_mem`` 133.333 MHz
    * - ``CLKOS2_DIV``, ``CLKOS2_CPHASE``, ``CLKOS2_FPHASE``
-     - 6, 9, 0
-     - ``clk_mem_rd`` 133.333 MHz, 240° after ``clk_mem``
-   * - ``CLKOS3_ENABLE``
-     - ``DISABLED``
-     -
+     - 6, 7, 2
+     - ``clk_mem_rd`` 133.333 MHz, 135° (2.8125 ns) after ``clk_mem``
+   * - ``CLKOS3_DIV``, ``CLKOS3_CPHASE``, ``CLKOS3_FPHASE``
+     - 6, 9, 2
+     - ``clk_sdram`` 133.333 MHz, 255° (5.3125 ns) after ``clk_mem``
    * - ``PLLRST_ENA``, ``STDBY_ENABLE``, ``DPHASE_SOURCE``
      - ``DISABLED``
      - static settings, no PLL reset
 
 A divider's zero phase is ``CPHASE = DIV − 1``. Each further ``CPHASE`` step
 delays that output by one VCO period (1.25 ns, 60° of 133.33 MHz), and each
-``FPHASE`` step by an eighth of it (156 ps, 7.5°). ``CLKOS2`` is four steps
-behind ``CLKOS``, 5.0 ns. Both 50 MHz and 133.33 MHz divide a VCO of 400 or
-800 MHz. We take 800 MHz because its phase step is half as coarse.
+``FPHASE`` step by an eighth of it (156 ps, 7.5°). ``CLKOS2`` is two coarse
+and two fine steps behind ``CLKOS`` (2.8125 ns), and ``CLKOS3`` four coarse
+and two fine steps (5.3125 ns). The two phases are derived below. Both 50 MHz
+and 133.33 MHz divide a VCO of 400 or 800 MHz. We take 800 MHz because its
+phase step is half as coarse.
 
-Read-capture phase
-~~~~~~~~~~~~~~~~~~
-
-The SDRAM drives read data from its own clock edge, which lags ``clk_mem`` by
-the output path of ``sdram_clk``. A READ that the SDRAM takes at its clock
-edge n drives DQ from tAC after edge n + CL − 1 and holds it until tOH after
-edge n + CL, which is the data-sheet meaning of CL. We put the capture edge in
-the middle of the window in which the data is valid at the FPGA pad. Every
-figure below is assumed, and the release must check them against the data
-sheet of the part and the board.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Assumed
-   * - ``clk_mem`` edge to the ``sdram_clk`` pad, through the output DDR cell
-     - 3.0 to 4.5 ns
-   * - Board trace, each way
-     - 0.3 to 0.6 ns
-   * - SDRAM access time tAC at CL3, and output hold tOH
-     - 5.4 ns maximum, 2.7 ns minimum
-   * - Pad-to-register data delay minus clock insertion at the input register
-     - −0.5 to +0.5 ns
-
-Let k = n + CL − 1. Counted from the ``clk_mem`` edge that launches SDRAM
-clock edge k, the word is valid at the pad from 4.5 + 0.6 + 5.4 + 0.6 = 11.1
-ns. It stays until edge k + 1 plus tOH, at 7.5 + 3.0 + 0.3 + 2.7 + 0.3 = 13.8
-ns. After the ±0.5 ns of the input path the capture edge must fall between
-11.6 and 13.3 ns. Its centre, 12.45 ns, is 4.95 ns after the next ``clk_mem``
-edge (238°). We use 240°, which puts the edge at 12.5 ns with 0.9 ns of margin
-before and 0.8 ns after.
-
-The captured word is then taken into ``clk_mem`` at the next ``clk_mem``
-edge, 2.5 ns later. That retiming path must have a routed delay, clock to
-output plus routing to the setup point, under 2.2 ns. The remaining 0.3 ns is
-for the skew between the two global clocks of one PLL (assumed). The retiming
-flops must be placed next to the I/O cells of ``sdram_dq``.
-
-As a count of ``clk_mem`` edges: a READ that enters the controller's command
-register at edge c reaches the pad at c + 1, and the SDRAM takes it at the
-edge launched by c + 2 (n, see the output timing below). Its word is captured
-5.0 ns after edge n + CL = c + 5 and retimed at edge c + 6. The retiming
-register therefore holds the word six cycles after the READ left the
-controller.
-
-SDRAM output timing
-~~~~~~~~~~~~~~~~~~~
+SDRAM interface timing
+~~~~~~~~~~~~~~~~~~~~~~
 
 Command, address and byte masks leave from output registers in the I/O cells
 on ``clk_mem``. The DQ output and enable registers cannot go there, because an
 ECP5 I/O cell has one clock for its input, output and tristate registers and
 the capture register on ``clk_mem_rd`` takes it. They are fabric flops on
 ``clk_mem`` placed next to the pads, so write data reaches its output buffer
-through extra routing. ``sdram_clk`` leaves through ``ODDRX1F`` with D0 = 1
-and D1 = 0, so its rising edge leaves at the same ``clk_mem`` edge as the
-command and data launched by that edge. The SDRAM is meant to take them at
-its next edge, one period later.
+through extra routing. ``sdram_clk`` leaves through an ``ODDRX1F`` with
+D0 = 1 and D1 = 0 on its own clock, ``clk_sdram``, so it rises 5.3125 ns after
+the ``clk_mem`` edge that launches a command, and the SDRAM takes the command
+at that edge.
+
+Every figure below is assumed, and the release must check them against the
+data sheet of the part and the board.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Assumed
-   * - ``clk_mem`` edge to a command, address or byte-mask pad, through the
-       I/O-cell register
-     - 3.0 to 4.5 ns, within 0.5 ns of the ``sdram_clk`` pad for the same
-       edge
+   * - Clock edge to a pad through an I/O-cell register or the ``ODDRX1F``
+     - 3.0 to 4.5 ns, and pads of one bank within 0.5 ns of each other for
+       edges at the same time
+   * - Skew between two outputs of the PLL, at their I/O cells
+     - ±0.3 ns
    * - Extra delay of a DQ pad over an I/O-cell register (fabric flop clock
        to output and routing to the I/O cell)
      - 0.5 to 2.5 ns
+   * - Board trace, each way
+     - 0.3 to 0.6 ns
    * - Board trace mismatch between ``sdram_clk`` and any other SDRAM line
      - ±0.3 ns
    * - SDRAM input setup (tIS, tDS) and hold (tIH, tDH)
      - 1.5 ns, 0.8 ns
+   * - SDRAM access time tAC at CL3, and output hold tOH
+     - 5.4 ns maximum, 2.7 ns minimum
+   * - SDRAM output turn-on after its clock edge, tLZ
+     - 1.0 ns minimum
    * - SDRAM output turn-off after its clock edge, tHZ
      - 5.4 ns maximum
+   * - Pad-to-register data delay minus clock insertion at the input register
+     - −0.5 to +0.5 ns
 
-Let s be the arrival of a signal at the SDRAM minus the arrival of the clock
-edge that left with it. It lies between −0.8 and +0.8 ns for command and
-address, and between −0.3 and +3.3 ns for write data. The setup at the next
-edge needs 7.5 − s ≥ 1.5 ns, and the hold at the edge that left with the
-signal needs s ≥ 0.8 ns.
+The SDRAM clock phase
+.....................
+
+Let s be the arrival of a signal at the SDRAM minus the arrival of an SDRAM
+clock edge launched at the same moment through the same kind of cell. It lies
+between −0.8 and +0.8 ns for command and address (0.5 ns between pads and
+0.3 ns of trace mismatch), and between −0.3 and +3.3 ns for write data. The
+edge that takes the signal is launched φ = 5.3125 ns later, give or take the
+0.3 ns between the two PLL outputs. Setup needs φ − 0.3 − s ≥ 1.5 ns, and
+hold at the edge before it, one period earlier, needs s − (φ + 0.3 − 7.5) ≥
+0.8 ns.
 
 .. list-table::
    :header-rows: 1
@@ -184,29 +162,78 @@ signal needs s ≥ 0.8 ns.
    * - Check
      - Command and address
      - Write data
-   * - Setup at the next edge
-     - 7.5 − 0.8 − 1.5 = 5.2 ns margin
-     - 7.5 − 3.3 − 1.5 = 2.7 ns margin
-   * - Hold at the edge that left with it
-     - −0.8 − 0.8 = −1.6 ns
-     - −0.3 − 0.8 = −1.1 ns
+   * - Setup at the edge φ later
+     - 5.31 − 0.3 − 0.8 − 1.5 = 2.71 ns margin
+     - 5.31 − 0.3 − 3.3 − 1.5 = 0.21 ns margin
+   * - Hold at the edge 7.5 − φ earlier
+     - −0.8 + 7.5 − 5.31 − 0.3 − 0.8 = 0.29 ns margin
+     - −0.3 + 7.5 − 5.31 − 0.3 − 0.8 = 0.79 ns margin
 
-The hold budget is not met. Even with the clock and a command line perfectly
-matched (s = 0), the command changes just as the clock edge that left with it
-arrives, 0.8 ns too early. The SDRAM may then take a command at that edge, a
-cycle early, and the edge counts of the read-capture phase would no longer
-hold. Closing it needs an SDRAM clock edge that reaches the part well after
-the signals launched with it, which moves the read-capture phase as well. The
-specification lists this among its open points. The release reads the
-routed delay from every DQ output and enable flop to its I/O cell and checks
-it against the 2.5 ns above.
+Write data setup asks for φ ≥ 5.1 ns and command hold for φ ≤ 5.6 ns. We take
+the fine step nearest the middle of that window. Before this phase the clock
+left at the ``clk_mem`` edge itself (φ = 0), the part took each command at the
+edge that left with it, and hold failed by 1.6 ns for command and address and
+1.1 ns for write data. The window is narrow because write data comes from
+fabric flops. The release reads the routed delay from every DQ output and
+enable flop to its I/O cell and checks it against the 2.5 ns above.
 
-READ to WRITE is five cycles on the controller outputs. The SDRAM lets go of
-DQ at most 5.1 + 5.4 = 10.5 ns after the ``clk_mem`` edge that launches edge
-n + CL, which is 3.0 ns after the next ``clk_mem`` edge. The WRITE data leaves
-its fabric flops at that next edge and reaches the SDRAM 3.8 ns after it at
-the earliest, so the bus is clear by 0.8 ns. The read word was captured
-2.5 ns before that edge.
+Read-capture phase
+..................
+
+A READ that the SDRAM takes at its clock edge n drives DQ from tAC after edge
+n + CL − 1 and holds it until tOH after edge n + CL, which is the data-sheet
+meaning of CL. We put the capture edge in the middle of the window in which
+the word is valid at the FPGA pad. Let k = n + CL − 1. Counted from the
+``clk_sdram`` edge that launches SDRAM edge k, the word is valid at the pad
+from 4.5 + 0.6 + 5.4 + 0.6 = 11.1 ns. It stays until edge k + 1 plus tOH, at
+7.5 + 3.0 + 0.3 + 2.7 + 0.3 = 13.8 ns. After 0.3 ns of PLL skew and the
+±0.5 ns of the input path on each side, the capture edge must fall between
+11.9 and 13.0 ns. ``clk_mem_rd`` at 2.8125 ns puts it at 2 × 7.5 + 2.8125 −
+5.3125 = 12.5 ns, with 0.6 ns of margin before and 0.5 ns after.
+
+The captured word is then taken into ``clk_mem`` at the next ``clk_mem``
+edge, 4.69 ns later. That retiming path must have a routed delay, clock to
+output plus routing to the setup point, under 4.4 ns, which leaves 0.3 ns for
+the skew between the two clocks. The retiming flops are still placed next to
+the I/O cells of ``sdram_dq``.
+
+As a count of ``clk_mem`` edges: a READ that enters the controller's command
+register at edge c reaches the pad at c + 1, and the SDRAM takes it at the
+edge that ``clk_sdram`` launches 5.3 ns later (n). Edge k = n + 2 is launched
+5.3 ns after edge c + 3, so the capture edge comes 2.8 ns after edge c + 5 and
+the retiming register takes the word at edge c + 6. The controller's
+``READ_LATENCY`` is therefore 6.
+
+Read to write
+.............
+
+The controller puts a WRITE at least CL + 2 = 5 cycles after a READ on its
+outputs (cycles c and c + 5). The SDRAM lets go of DQ at most tHZ after edge
+n + CL. That edge leaves ``clk_sdram`` 5.3 ns after ``clk_mem`` edge c + 4 and
+reaches the SDRAM at most 0.3 + 4.5 + 0.6 ns later, so the bus is released by
+16.1 ns after c + 4 at the SDRAM and 16.7 ns at the FPGA pads, that is 1.1
+and 1.7 ns after edge c + 6. The write data leaves its fabric flops at edge
+c + 6 and reaches the pads 3.5 ns and the SDRAM 3.8 ns after it at the
+earliest. The bus is clear by 1.8 ns at the pads and 2.7 ns at the SDRAM. A
+gap of CL + 1 would overlap the two drivers by up to 5.7 ns. In the other
+direction the FPGA releases DQ a whole cycle after a WRITE, long before the
+SDRAM starts to drive tLZ after edge n + CL − 1 of a following READ.
+
+Clock enable and memory resets
+..............................
+
+``sdram_cke`` comes from an I/O-cell register whose input is tied high and
+which only ``rst_sdram_power_n`` clears (PLL lock and ``board_reset_n``). CKE
+is therefore low while the clocks start, as the power-up sequence asks, and
+high from 16 ``clk_mem`` cycles after lock. A memory-domain reset leaves it
+high. The controller then issues NOP for 100 µs and runs PRECHARGE ALL, two
+REFRESH and LOAD MODE REGISTER again, which are ordinary commands that the
+part accepts in its idle state. Taking CKE low at an arbitrary moment would
+instead enter power-down or clock suspend in the middle of an access, which
+the data sheet allows only with no access in progress. Refresh stops for the
+reset and the 100 µs wait, about 13,400 cycles. The memory domain relies on
+no SDRAM contents across its reset, because its slot table and result ring
+start empty.
 
 Resets
 ------
@@ -237,6 +264,10 @@ has stopped therefore stays in reset until the clock returns.
      - PLL not locked, ``board_reset_n``, ``CONTROL`` read-capture bit
      - ``clk_mem_rd``
      - SDRAM read-data capture registers
+   * - ``rst_sdram_power_n``
+     - PLL not locked, ``board_reset_n``
+     - ``clk_mem``
+     - the ``sdram_cke`` output register only
    * - ``rst_pix_l_n``
      - PLL not locked, ``board_reset_n``, ``CONTROL`` left pixel bit
      - ``clk_pix_l``
@@ -360,8 +391,8 @@ toggle is launched.
    * - ``clk_mem_rd``
      - ``clk_mem``
      - read data
-     - same frequency, fixed 240° phase, retimed at the next ``clk_mem`` edge
-     - 2.2 ns
+     - same frequency, fixed 135° phase, retimed at the next ``clk_mem`` edge
+     - 4.4 ns
    * - asynchronous
      - ``clk_core``
      - ``imu_sync``
@@ -404,7 +435,9 @@ clocks are constrained at their maximum. The memory clocks are written as
 133.334 MHz, just above the real 133.333 MHz, to keep rounding from loosening
 the period. The nets ``clk_core``, ``clk_mem`` and ``clk_mem_rd`` must keep
 these names in ``lapwing_top``, because nextpnr ignores a constraint on a net
-that does not exist, with only a warning.
+that does not exist, with only a warning. ``clk_sdram`` clocks only the
+``ODDRX1F`` of ``sdram_clk``, whose inputs are constants, so it has no timed
+path and needs no constraint of its own.
 
 .. list-table::
    :header-rows: 1

@@ -125,8 +125,8 @@ row open this way.
    * - Activate to activate, any banks
      - 2 (tRRD)
    * - READ to WRITE
-     - 5, that is four idle cycles, so the SDRAM has released DQ a cycle
-       before the FPGA drives it
+     - 5 (CL + 2), four idle cycles, which leave DQ clear at the FPGA pads
+       by 1.8 ns (clock and reset plan, Read to write)
    * - Refresh to the next activate or refresh
      - 10 (tRFC)
 
@@ -151,11 +151,11 @@ The top level captures DQ on ``clk_mem_rd`` in the I/O cells and feeds the
 capture register to ``read_capture_data``. The controller retimes it into
 ``clk_mem`` in its first register, which the floorplan must place next to
 the DQ pads. With a READ on the controller outputs in cycle c, the pads show
-it in c + 1, the SDRAM samples it at the edge of c + 2 and drives the word
-three edges later, ``clk_mem_rd`` captures it 5 ns after the following edge
-and the retiming register holds it in cycle c + 7 (``READ_LATENCY``, a
-parameter, so the top level can correct it if its clocking differs). Three
-more registers follow, and the port sees ``read_valid`` in cycle c + 11.
+it in c + 1, and the SDRAM takes it at the ``sdram_clk`` edge 5.3 ns into
+that cycle. ``clk_mem_rd`` captures the word 2.8 ns after edge c + 5, and the
+retiming register holds it in cycle c + 6 (``READ_LATENCY``, a parameter,
+derived in the clock and reset plan under Read-capture phase). Three more
+registers follow, and the port sees ``read_valid`` in cycle c + 10.
 Every read word travels with a tag (port, last, error), so phantom words,
 described below, keep their order with real ones.
 
@@ -177,11 +177,17 @@ refresh share grows from 0.78% to about 0.82% of the bus.
 Initialization
 ~~~~~~~~~~~~~~
 
-After ``rst_n`` the controller holds CKE low for a cycle and then issues
-NOPs for 13,334 cycles (100 µs, assumed), then PRECHARGE ALL, two REFRESH
-commands tRFC apart, and LOAD MODE REGISTER with 0x030 (CL3, burst length 1,
-sequential). Ports are not ready until 2 cycles after the mode register set,
-about 13,380 cycles after reset. A memory reset repeats the whole sequence.
+After ``rst_n`` the controller issues NOPs for 13,334 cycles (100 µs,
+assumed), then PRECHARGE ALL, two REFRESH commands tRFC apart, and LOAD MODE
+REGISTER with 0x030 (CL3, burst length 1, sequential). Ports are not ready
+until 2 cycles after the mode register set, about 13,380 cycles after reset.
+A memory reset repeats the whole sequence. The controller's ``sdram_cke``
+output is low in reset, but the top level leaves it unconnected and drives
+the pin from a register that only the PLL lock and the board reset clear, so
+CKE stays high through a memory reset. The PRECHARGE ALL closes whatever row
+the reset left open, 100 µs later, which is within the assumed tRAS maximum
+of 120 µs. A reset can also cut a command in the I/O registers, and the full
+sequence recovers the part from whatever that command did.
 
 Arbiter
 -------
@@ -262,28 +268,52 @@ SDRAM model
 -----------
 
 ``tb/models/sdram_model.sv`` is a behavioral 8M × 32 part at CL3 and burst
-length 1 with the assumed timing above. It samples the pads on each
-``clk_mem`` edge and drives a read word CL edges after the READ. Every
-violation is printed and counted in ``violations``, and a testbench fails on
-a non-zero count. It checks:
+length 1 with the assumed timing above. Cycle rules count its clock edges.
+The pins follow the part's nanosecond figures of the clock and reset plan: a
+READ taken at edge n drives DQ from tLZ (1.0 ns) after edge n + CL − 1, the
+word is valid from tAC (5.4 ns) after that edge to tOH (2.7 ns) after edge
+n + CL, and DQ is released tHZ (5.4 ns) after edge n + CL unless the next
+word follows. Outside the valid window DQ is X, and under Verilator, which
+has no X, the complement of the word, so a capture at the wrong edge or too
+close to a window edge returns wrong data. ``dq_out_valid`` marks the window
+for the testbenches. Every violation is printed and counted in
+``violations``, and a testbench fails on a non-zero count. It checks:
 
 - the power-up sequence: 13,334 cycles of NOP, PRECHARGE ALL, two REFRESH
   commands, then LOAD MODE REGISTER with CL3 and burst length 1, and no
   ACTIVATE, READ or WRITE before it
-- tRCD, tRP, tRAS, tRC, tRRD, tMRD and tRFC, and tWR with tRP after a
-  write with auto-precharge
+- tRCD, tRP, tRAS, tRC, tRRD, tMRD and tRFC, tWR with tRP after a write with
+  auto-precharge, and a row open longer than the tRAS maximum (16,000 cycles,
+  120 µs)
 - an ACTIVATE to an open bank, a READ or WRITE to a closed bank, and a
   REFRESH or mode register set with a bank open or precharging
-- at most 2,083 cycles between refreshes, checked every cycle
-- a WRITE less than CL + 2 cycles after a READ, the data bus driven from both
-  sides, a WRITE without data or with byte masks, and CKE low after power-up
+- at most 2,083 cycles between refreshes
+- setup (1.5 ns) and hold (0.8 ns) of CKE and the command pins at every
+  edge, of address and byte masks at edges with a command, and of DQ at edges
+  with a WRITE
+- DQ driven by the part and the FPGA at the same time, at any moment, a WRITE
+  less than CL + 2 cycles after a READ, a WRITE without data or with byte
+  masks, a command with CKE low, and CKE low after power-up
+
+A new initialization sequence with CKE high is accepted at any time: a
+PRECHARGE ALL after at least 13,334 cycles without a command restarts the
+sequence check, and the part then needs two REFRESH commands and the mode
+register set again before an ACTIVATE. The refresh interval may run out only
+in such a wait, and only if the refreshes were in time up to its start. A
+late refresh is therefore reported at the next command, or once no command
+has come for 13,334 + 2,083 cycles. The contents are kept. The input
+``power_up`` stands for power cycling: it restarts the sequence check and
+forgets the contents.
 
 Auto-precharge is taken to start one cycle after a READ and tWR after a
 WRITE, and a start before tRAS is a violation. Many parts delay it until tRAS
 instead, so the model is the stricter of the two readings. A read of a word
 not written since power-up returns 0xDEAD in the upper half and is counted.
-The input ``power_up`` stands for a memory reset of the controller: it
-restarts the sequence check and forgets the contents.
+
+The same file holds ``board_delay``, a transport delay for the board traces
+between the FPGA pins and the model. Verilator takes the value of an
+intra-assignment delay when the delay ends, so a plain ``q <= #d x`` is wrong
+for any trace longer than the time between two changes of its input.
 
 Measured in the unit testbench
 ------------------------------
@@ -292,7 +322,9 @@ Measured in the unit testbench
 rate of an active line (1,280 of 1,480 pixel clocks at 74.25 MHz, both
 cameras), replay drained at 12.5 M words/s per camera, patch requests
 always waiting, random host traffic, three read-capture resets of 200 cycles
-and one memory reset.
+and one memory reset. As on the board, CKE stays high and the model keeps its
+power through the memory reset, so the model checks the new initialization
+sequence.
 
 .. list-table::
    :header-rows: 1
@@ -302,19 +334,19 @@ and one memory reset.
    * - Capture, each camera
      - 58.8 MB/s
    * - Replay, both cameras
-     - 96.1 MB/s
+     - 96.2 MB/s
    * - Host
      - 13.1 MB/s
    * - Patch (limited only by the window rule)
-     - 143.5 MB/s
+     - 145.8 MB/s
    * - Busy cycles, mean and busiest window
      - 80.2%, 1,024 of 1,024
    * - Command-bus slots with a command, busiest window
-     - 985 of 1,024
+     - 991 of 1,024
    * - Capture FIFO peak, left and right
      - 108 and 118 of 512 words
    * - Longest interval between refreshes
-     - 1,986 cycles (limit 2,083)
+     - 1,981 cycles (limit 2,083)
 
 The window rule bounds the busy cycles only up to the start of each patch
 visit. The priority ports then add their traffic to the rest of the window,
@@ -359,23 +391,22 @@ the ports.
      - EBR
      - Fmax (MHz)
    * - 1 (``make ooc-sdram``)
-     - 2,139
-     - 1,618
+     - 2,142
+     - 1,612
      - 6
-     - 193.6
+     - 195.0
    * - 2
-     - 2,139
-     - 1,618
+     - 2,142
+     - 1,612
      - 6
-     - 192.4
+     - 194.1
    * - 3
-     - 2,139
-     - 1,618
+     - 2,142
+     - 1,612
      - 6
-     - 190.9
+     - 191.5
 
-The worst paths left are the EBR clock-to-out into the landing flops of the
-replay FIFOs and patch buffers (5.2 ns, 3.9 ns of it inside the EBR) and the
-patch drain address counter (5.2 ns). Paths between units, such as a port's
-command into the grant and the grant back into the port, exist only in the
-full design and are timed there.
+The worst path of every seed is an EBR clock-to-out into a landing flop of a
+replay FIFO or a patch buffer (5.1 to 5.2 ns, 4.3 ns of it inside the EBR).
+Paths between units, such as a port's command into the grant and the grant
+back into the port, exist only in the full design and are timed there.

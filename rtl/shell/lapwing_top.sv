@@ -62,7 +62,8 @@ module lapwing_top #(
   // clocks
 
   // These three net names carry the FREQUENCY constraints of the LPF.
-  logic clk_core, clk_mem, clk_mem_rd, pll_locked;
+  // clk_sdram only clocks the SDRAM clock output cell.
+  logic clk_core, clk_mem, clk_mem_rd, clk_sdram, pll_locked;
   logic clk_pix_l, clk_pix_r, clk_usb;
 
   lws_pll pll (
@@ -70,6 +71,7 @@ module lapwing_top #(
     .clk_core   (clk_core),
     .clk_mem    (clk_mem),
     .clk_mem_rd (clk_mem_rd),
+    .clk_sdram  (clk_sdram),
     .locked     (pll_locked)
   );
 
@@ -511,7 +513,7 @@ module lapwing_top #(
   logic        host_read_valid, host_read_last, host_read_error;
   logic [31:0] host_read_data;
 
-  logic        mem_cke, mem_cs_n, mem_ras_n, mem_cas_n, mem_we_n, mem_dq_oe;
+  logic        mem_cs_n, mem_ras_n, mem_cas_n, mem_we_n, mem_dq_oe;
   logic [1:0]  mem_ba;
   logic [12:0] mem_a;
   logic [3:0]  mem_dqm;
@@ -576,7 +578,7 @@ module lapwing_top #(
     .grant_strobe        (),
     .window_strobe       (),
     .window_total        (),
-    .sdram_cke           (mem_cke),
+    .sdram_cke           (),
     .sdram_cs_n          (mem_cs_n),
     .sdram_ras_n         (mem_ras_n),
     .sdram_cas_n         (mem_cas_n),
@@ -589,15 +591,31 @@ module lapwing_top #(
     .read_capture_data   (read_capture_data)
   );
 
+  // The SDRAM clock rises 255 degrees after the clk_mem edge that launches a
+  // command, so the part takes the command at that edge with hold margin
+  // instead of at the edge that left with it (clock and reset plan, SDRAM
+  // interface timing).
   lws_io_oddr sdram_clock_output (
-    .clk(clk_mem), .rst_n(1'b1), .d0(1'b1), .d1(1'b0), .pad(sdram_clk));
+    .clk(clk_sdram), .rst_n(1'b1), .d0(1'b1), .d1(1'b0), .pad(sdram_clk));
+
+  // CKE goes high once the memory clocks run after power-up, and only the PLL
+  // lock and the board reset take it low again. A memory-domain reset leaves
+  // it high, so the part stays out of power-down while the controller
+  // initializes it again.
+  logic rst_sdram_power_n;
+
+  lws_reset_sync #(.SOURCES(2)) sdram_power_reset (
+    .clk(clk_mem), .source_n({pll_locked, board_reset_n}), .rst_n(rst_sdram_power_n));
+
+  lws_io_out_reg #(.WIDTH(1)) sdram_cke_output (
+    .clk(clk_mem), .rst_n(rst_sdram_power_n), .d(1'b1), .pad(sdram_cke));
 
   // The controller's outputs are registered already, so the I/O cells add
   // the one cycle that its latency counts on and need no reset of their own.
-  lws_io_out_reg #(.WIDTH(24), .RESET_VALUE({1'b0, 4'b1111, 19'd0})) sdram_outputs (
+  lws_io_out_reg #(.WIDTH(23), .RESET_VALUE({4'b1111, 19'd0})) sdram_outputs (
     .clk(clk_mem), .rst_n(1'b1),
-    .d({mem_cke, mem_cs_n, mem_ras_n, mem_cas_n, mem_we_n, mem_ba, mem_a, mem_dqm}),
-    .pad({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm}));
+    .d({mem_cs_n, mem_ras_n, mem_cas_n, mem_we_n, mem_ba, mem_a, mem_dqm}),
+    .pad({sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm}));
 
   lws_io_bidir #(.WIDTH(32), .REGISTERED(1'b1)) sdram_data (
     .out_clk(clk_mem), .out_rst_n(1'b1), .out_data(mem_dq_out), .out_enable(mem_dq_oe),

@@ -1,18 +1,20 @@
-// System PLL: 25 MHz in, clk_core 50 MHz, clk_mem 133.33 MHz and clk_mem_rd
-// 133.33 MHz at 240 degrees. The simulation model derives all three from the
-// measured oscillator period, so a testbench that drifts the oscillator drifts
-// every PLL clock with it.
+// System PLL: 25 MHz in, clk_core 50 MHz, and three 133.33 MHz clocks,
+// clk_mem, clk_mem_rd at 135 degrees and clk_sdram at 255 degrees. The
+// simulation model derives them all from the measured oscillator period, so a
+// testbench that drifts the oscillator drifts every PLL clock with it.
 module lws_pll (
   input  logic osc_clk,
   output logic clk_core,
   output logic clk_mem,
   output logic clk_mem_rd,
+  output logic clk_sdram,
   output logic locked
 );
 
 `ifdef SYNTHESIS
   (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "50", FREQUENCY_PIN_CLKOS = "133.333333",
-     FREQUENCY_PIN_CLKOS2 = "133.333333", ICP_CURRENT = "12", LPF_RESISTOR = "8" *)
+     FREQUENCY_PIN_CLKOS2 = "133.333333", FREQUENCY_PIN_CLKOS3 = "133.333333", ICP_CURRENT = "12",
+     LPF_RESISTOR = "8" *)
   EHXPLLL #(
     .CLKI_DIV(1),
     .CLKFB_DIV(2),
@@ -27,9 +29,12 @@ module lws_pll (
     .CLKOS_FPHASE(0),
     .CLKOS2_ENABLE("ENABLED"),
     .CLKOS2_DIV(6),
-    .CLKOS2_CPHASE(9),
-    .CLKOS2_FPHASE(0),
-    .CLKOS3_ENABLE("DISABLED"),
+    .CLKOS2_CPHASE(7),
+    .CLKOS2_FPHASE(2),
+    .CLKOS3_ENABLE("ENABLED"),
+    .CLKOS3_DIV(6),
+    .CLKOS3_CPHASE(9),
+    .CLKOS3_FPHASE(2),
     .PLLRST_ENA("DISABLED"),
     .STDBY_ENABLE("DISABLED"),
     .DPHASE_SOURCE("DISABLED"),
@@ -44,7 +49,7 @@ module lws_pll (
     .CLKOP(clk_core),
     .CLKOS(clk_mem),
     .CLKOS2(clk_mem_rd),
-    .CLKOS3(),
+    .CLKOS3(clk_sdram),
     .LOCK(locked),
     .INTLOCK(),
     .REFCLK(),
@@ -75,6 +80,7 @@ module lws_pll (
     clk_core = 1'b0;
     clk_mem = 1'b0;
     clk_mem_rd = 1'b0;
+    clk_sdram = 1'b0;
   end
 
   always @(posedge osc_clk) begin
@@ -92,7 +98,8 @@ module lws_pll (
   end
 
   // VCO = 32 × oscillator. clk_core divides it by 16, the memory clocks by 6,
-  // and clk_mem_rd starts four VCO periods after clk_mem.
+  // and clk_mem_rd and clk_sdram start 2.25 and 4.25 VCO periods after
+  // clk_mem.
   initial forever begin
     wait (running);
     clk_core = 1'b1;
@@ -104,19 +111,30 @@ module lws_pll (
   initial forever begin
     wait (running);
     clk_mem = 1'b1;
-    #(osc_period * 3.0 / 20.0);
+    #(osc_period * 3.0 / 32.0);
     clk_mem = 1'b0;
-    #(osc_period * 3.0 / 20.0);
+    #(osc_period * 3.0 / 32.0);
   end
 
   initial forever begin
     wait (running);
-    #(osc_period * 4.0 / 32.0);
+    #(osc_period * 2.25 / 32.0);
     forever begin
       clk_mem_rd = 1'b1;
-      #(osc_period * 3.0 / 20.0);
+      #(osc_period * 3.0 / 32.0);
       clk_mem_rd = 1'b0;
-      #(osc_period * 3.0 / 20.0);
+      #(osc_period * 3.0 / 32.0);
+    end
+  end
+
+  initial forever begin
+    wait (running);
+    #(osc_period * 4.25 / 32.0);
+    forever begin
+      clk_sdram = 1'b1;
+      #(osc_period * 3.0 / 32.0);
+      clk_sdram = 1'b0;
+      #(osc_period * 3.0 / 32.0);
     end
   end
 `endif

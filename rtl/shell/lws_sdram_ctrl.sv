@@ -18,7 +18,7 @@ module lws_sdram_ctrl #(
   parameter int CAS_LATENCY = 3,
   parameter int REFRESH_DUE = 1856,
   parameter int REFRESH_URGENT = 1920,
-  parameter int READ_LATENCY = 7
+  parameter int READ_LATENCY = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -83,6 +83,10 @@ module lws_sdram_ctrl #(
 
   localparam int InitWidth = $clog2(INIT_CYCLES + 1);
   localparam int RefreshWidth = $clog2(REFRESH_URGENT + 1);
+  // READ to WRITE on these outputs. The part releases DQ by tHZ after edge
+  // n + CL, which the clock plan puts 1.7 ns after the clk_mem edge that
+  // launches the WRITE data at the latest, and the data reaches the pads
+  // 3.5 ns after that edge at the earliest. CL + 1 would overlap by 5.7 ns.
   localparam int TurnaroundGap = CAS_LATENCY + 2;
   localparam int PrechargeWait = T_WR + T_RP - 1;
 

@@ -1,13 +1,16 @@
-// Behavioral 8M x 32 SDR SDRAM with timing checks. Every timing figure is
+// Behavioral 8M x 32 SDR SDRAM at CL3 and burst length 1, with timing checks
 `timescale 1ns / 1ps
-// an assumed value for the part (CL3 at 133.33 MHz, counted in clock
-// cycles) and must be checked against its data sheet. Each violation is
-// reported with $error and counted in violations, which the testbench fails on.
+
+// Every timing figure is an assumed value for the part and must be checked
+// against its data sheet. Cycle figures count clock edges at 133.33 MHz, pin
+// figures are in ns at the pins of the part. Each violation is printed and
+// counted in violations, which the testbench fails on.
 module sdram_model #(
   parameter longint CAS_LATENCY = 3,
   parameter longint T_RCD = 3,
   parameter longint T_RP = 3,
   parameter longint T_RAS = 6,
+  parameter longint T_RAS_MAX = 16000,
   parameter longint T_RC = 9,
   parameter longint T_WR = 2,
   parameter longint T_RRD = 2,
@@ -15,6 +18,12 @@ module sdram_model #(
   parameter longint T_RFC = 10,
   parameter longint REFRESH_INTERVAL = 2083,
   parameter longint POWER_UP_CYCLES = 13334,
+  parameter real    T_AC = 5.4,
+  parameter real    T_OH = 2.7,
+  parameter real    T_LZ = 1.0,
+  parameter real    T_HZ = 5.4,
+  parameter real    T_IS = 1.5,
+  parameter real    T_IH = 0.8,
   parameter int WORDS = 1 << 23
 ) (
   input  logic        clk,
@@ -30,7 +39,8 @@ module sdram_model #(
   input  logic [31:0] dq_in,
   input  logic        dq_in_driven,
   output logic [31:0] dq_out,
-  output logic        dq_out_driven
+  output logic        dq_out_driven,
+  output logic        dq_out_valid
 );
 
   // contents, with the generation in which each word was last written
@@ -44,15 +54,17 @@ module sdram_model #(
   int writes = 0;
   int activates = 0;
   int refreshes = 0;
+  int initializations = 0;
   longint longest_refresh_gap = 0;
   int unwritten_reads = 0;
 
-  // power-up sequence: 0 waiting, 1 precharged, 2 and 3 refreshed, 4 ready
+  // initialization: 0 waiting, 1 precharged, 2 and 3 refreshed, 4 ready
   int init_step = 0;
   longint power_up_cycle = 0;
   bit refresh_late_reported = 0;
 
   bit     bank_open [4];
+  bit     ras_max_reported [4];
   int     bank_row [4];
   longint activated_at [4];
   longint precharge_at [4];
@@ -61,13 +73,14 @@ module sdram_model #(
   longint last_refresh = -1000;
   longint last_mode = -1000;
   longint last_read = -1000;
+  longint last_command = -1000;
 
   longint read_due [$];
   logic [31:0] read_word [$];
 
   function automatic void violation(input string what);
     violations++;
-    if (violations <= 20) $display("ERROR sdram_model cycle %0d: %s", cycle, what);
+    if (violations <= 20) $display("ERROR sdram_model cycle %0d at %0t: %s", cycle, $realtime, what);
   endfunction
 
   function automatic void preload(input int address, input logic [31:0] value);
@@ -92,11 +105,119 @@ module sdram_model #(
     precharge_at[bank] = start;
   endfunction
 
+  // Data outside its valid window. Verilator has no X, so there it is the
+  // complement of the word, which no correct sample can return.
+  function automatic logic [31:0] unknown(input logic [31:0] word);
+`ifdef VERILATOR
+    return ~word;
+`else
+    return 32'bx;
+`endif
+  endfunction
+
+  initial begin
+    dq_out = '0;
+    dq_out_driven = 1'b0;
+    dq_out_valid = 1'b0;
+    if (!(T_LZ <= T_OH && T_OH <= T_AC && T_OH <= T_HZ))
+      $fatal(1, "sdram_model: pin timing must order tLZ <= tOH <= tAC, tHZ");
+  end
+
+  // ------------------------------------------------------------------
+  // setup and hold at the pins
+
+  // Control pins are checked at every edge, address and byte masks at edges
+  // with a command, and DQ at edges with a WRITE.
+  realtime edge_time = -1000.0;
+  realtime control_time = -1000.0;
+  realtime address_time = -1000.0;
+  realtime data_time = -1000.0;
+  bit      edge_command = 0;
+  bit      edge_write = 0;
+
+  always @(cke, cs_n, ras_n, cas_n, we_n) begin
+    if (!power_up && $realtime - edge_time < T_IH)
+      violation($sformatf("hold of CKE or a command pin, %.2f ns after the edge", $realtime - edge_time));
+    control_time = $realtime;
+  end
+
+  always @(ba, a, dqm) begin
+    if (!power_up && edge_command && $realtime - edge_time < T_IH)
+      violation($sformatf("hold of the address or byte masks, %.2f ns after the edge", $realtime - edge_time));
+    address_time = $realtime;
+  end
+
+  always @(dq_in, dq_in_driven) begin
+    if (!power_up && edge_write && $realtime - edge_time < T_IH)
+      violation($sformatf("hold of write data, %.2f ns after the edge", $realtime - edge_time));
+    data_time = $realtime;
+  end
+
+  // Both drivers on DQ at once, anywhere in the cycle.
+  wire contention = dq_out_driven && dq_in_driven;
+
+  always @(posedge contention) begin
+    if (!power_up) violation("data bus driven from both sides");
+  end
+
+  // ------------------------------------------------------------------
+  // read data on the pins
+
+  // A READ taken at edge n drives DQ from tLZ after edge n + CL - 1, the word
+  // is valid from tAC after that edge to tOH after edge n + CL, and DQ is
+  // released tHZ after edge n + CL unless the next word follows.
+  event        output_edge;
+  bit          next_starts, next_ends;
+  logic [31:0] next_word;
+  int          output_epoch = 0;
+  bit          output_busy = 0;
+  longint      word_edge = -1000;
+
+  always @(output_edge) begin : read_output
+    bit starts, ends;
+    logic [31:0] word;
+    int epoch;
+    starts = next_starts;
+    ends = next_ends;
+    word = next_word;
+    epoch = output_epoch;
+    output_busy = 1'b1;
+
+    #(T_LZ);
+    if (starts && epoch == output_epoch) begin
+      dq_out_driven = 1'b1;
+      if (!ends) dq_out = unknown(word);
+    end
+
+    #(T_OH - T_LZ);
+    if (ends && epoch == output_epoch) begin
+      dq_out_valid = 1'b0;
+      dq_out = unknown(word);
+    end
+
+    if (starts) begin
+      #(T_AC - T_OH);
+      if (epoch == output_epoch) begin
+        dq_out = word;
+        dq_out_valid = 1'b1;
+      end
+    end else begin
+      #(T_HZ - T_OH);
+      if (epoch == output_epoch) dq_out_driven = 1'b0;
+    end
+    output_busy = 1'b0;
+  end
+
+  // ------------------------------------------------------------------
+  // clock edge
+
   bit powered = 0;
 
   always @(posedge clk) begin
     cycle++;
-    dq_out_driven <= 1'b0;
+    edge_time = $realtime;
+    edge_command = 0;
+    edge_write = 0;
 
     if (power_up) begin
       init_step = 0;
@@ -106,6 +227,11 @@ module sdram_model #(
       refresh_late_reported = 0;
       read_due.delete();
       read_word.delete();
+      output_epoch++;
+      dq_out_driven = 1'b0;
+      dq_out_valid = 1'b0;
+      word_edge = -1000;
+      last_command = cycle;
       for (int bank = 0; bank < 4; bank++) begin
         bank_open[bank] = 0;
         precharge_at[bank] = -1000;
@@ -115,32 +241,66 @@ module sdram_model #(
     end else begin
       powered = 1;
 
-      // read data, CL cycles after the command
-      if (read_due.size() != 0 && read_due[0] == cycle) begin
-        dq_out <= read_word.pop_front();
-        dq_out_driven <= 1'b1;
-        void'(read_due.pop_front());
-        if (dq_in_driven) violation("data bus driven from both sides");
-      end
-
+      if ($realtime - control_time < T_IS)
+        violation($sformatf("setup of CKE or a command pin, %.2f ns before the edge", $realtime - control_time));
       if (!cke && init_step != 0) violation("CKE low; power-down and self refresh are not used");
 
-      // refresh deadline, also with no command on the bus
-      if (init_step == 4 && cycle - last_refresh > REFRESH_INTERVAL && !refresh_late_reported) begin
-        violation($sformatf("no refresh for %0d cycles", cycle - last_refresh));
+      // A gap without refresh is reported at the next command, because a new
+      // initialization sequence may end it, or once it is too long for one.
+      if (init_step == 4 && cycle - last_refresh > REFRESH_INTERVAL && !refresh_late_reported
+          && cycle - last_command > POWER_UP_CYCLES + REFRESH_INTERVAL) begin
+        violation($sformatf("no refresh and no initialization for %0d cycles", cycle - last_refresh));
         refresh_late_reported = 1;
       end
 
-      if (!cs_n) command();
+      for (int bank = 0; bank < 4; bank++) begin
+        if (bank_open[bank] && cycle - activated_at[bank] > T_RAS_MAX && !ras_max_reported[bank]) begin
+          violation($sformatf("bank %0d open longer than tRAS maximum", bank));
+          ras_max_reported[bank] = 1;
+        end
+      end
+
+      if (!cs_n && {ras_n, cas_n, we_n} != 3'b111) begin
+        edge_command = 1;
+        if ($realtime - address_time < T_IS)
+          violation($sformatf("setup of the address or byte masks, %.2f ns before the edge", $realtime - address_time));
+        if (!cke) violation("command with CKE low");
+        command();
+        last_command = cycle;
+      end
+
+      // read data of this edge
+      next_starts = read_due.size() != 0 && read_due[0] == cycle;
+      next_ends = word_edge == cycle - 1;
+      if (next_starts) begin
+        next_word = read_word.pop_front();
+        void'(read_due.pop_front());
+        word_edge = cycle;
+      end
+      if (next_starts || next_ends) begin
+        if (output_busy) $fatal(1, "sdram_model: clock period shorter than the pin timing");
+        -> output_edge;
+      end
     end
   end
 
   task automatic command();
     int bank = int'(ba);
     int address;
-    case ({ras_n, cas_n, we_n})
-      3'b111: ;
+    bit restart;
 
+    // Refresh may only be late when a new initialization sequence ends the
+    // gap: PRECHARGE ALL after the power-up wait without a command, with the
+    // refreshes in time up to the start of that wait.
+    restart = init_step == 4 && {ras_n, cas_n, we_n} == 3'b010 && a[10]
+              && cycle - last_command >= POWER_UP_CYCLES;
+    if (init_step == 4 && !refresh_late_reported
+        && (restart ? last_command - last_refresh > REFRESH_INTERVAL : cycle - last_refresh > REFRESH_INTERVAL)) begin
+      violation($sformatf("no refresh for %0d cycles", (restart ? last_command : cycle) - last_refresh));
+      refresh_late_reported = 1;
+    end
+
+    case ({ras_n, cas_n, we_n})
       // activate
       3'b011: begin
         if (init_step != 4) violation("activate before initialization");
@@ -152,6 +312,7 @@ module sdram_model #(
         if (cycle - last_mode < T_MRD) violation("tMRD before activate");
         if (a[12]) violation("row address above 4,095");
         bank_open[bank] = 1;
+        ras_max_reported[bank] = 0;
         bank_row[bank] = int'(a[11:0]);
         activated_at[bank] = cycle;
         last_activate = cycle;
@@ -168,8 +329,11 @@ module sdram_model #(
           if (a[12:11] != 2'b00 || a[9] != 1'b0) violation("column address above 511");
           address = (bank_row[bank] << 11) | (bank << 9) | int'(a[8:0]);
           if (!we_n) begin
+            edge_write = 1;
             if (cycle - last_read < CAS_LATENCY + 2) violation("read-to-write turnaround under CL + 2 cycles");
             if (!dq_in_driven) violation("write without data driven");
+            if ($realtime - data_time < T_IS)
+              violation($sformatf("setup of write data, %.2f ns before the edge", $realtime - data_time));
             if (dqm != 4'h0) violation("write with byte mask; the controller writes whole words");
             memory[address] = dq_in;
             written[address] = generation;
@@ -177,7 +341,7 @@ module sdram_model #(
             writes++;
           end else begin
             if (written[address] != generation) unwritten_reads++;
-            read_due.push_back(cycle + CAS_LATENCY);
+            read_due.push_back(cycle + CAS_LATENCY - 1);
             read_word.push_back(written[address] == generation ? memory[address]
                                 : {16'hdead, 16'(address)});
             last_read = cycle;
@@ -193,6 +357,10 @@ module sdram_model #(
           if (cycle - power_up_cycle < POWER_UP_CYCLES) violation("precharge before the power-up wait");
           if (!a[10]) violation("first command is not precharge all");
           init_step = 1;
+          initializations++;
+        end else if (restart) begin
+          init_step = 1;
+          initializations++;
         end
         for (int each = 0; each < 4; each++) begin
           if ((a[10] || each == bank) && bank_open[each]) begin
@@ -214,6 +382,7 @@ module sdram_model #(
           init_step++;
         end
         last_refresh = cycle;
+        refresh_late_reported = 0;
       end
 
       // mode register
@@ -228,9 +397,39 @@ module sdram_model #(
 
       default: violation("burst terminate is not used");
     endcase
-    if (init_step != 4 && {ras_n, cas_n, we_n} != 3'b111 && cycle - power_up_cycle < POWER_UP_CYCLES) begin
-      violation("command during the power-up wait");
-    end
+    if (init_step == 0 && cycle - power_up_cycle < POWER_UP_CYCLES) violation("command during the power-up wait");
   endtask
+
+endmodule
+
+// Transport delay of one board trace for the SDRAM lines. An intra-assignment
+// delay (q <= #d x) takes the value at the end of the delay in Verilator, so
+// every change is queued with its own due time instead.
+module board_delay #(
+  parameter int WIDTH = 1
+) (
+  input  int               delay_ps,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  realtime          due [$];
+  logic [WIDTH-1:0] value [$];
+  event             pushed;
+
+  initial q = '0;
+
+  always @(d) begin
+    due.push_back($realtime + delay_ps / 1000.0);
+    value.push_back(d);
+    -> pushed;
+  end
+
+  initial forever begin
+    if (due.size() == 0) @(pushed);
+    #(due[0] - $realtime);
+    q = value.pop_front();
+    void'(due.pop_front());
+  end
 
 endmodule

@@ -88,39 +88,60 @@ module tb_top;
   // ------------------------------------------------------------------
   // SDRAM on the board
 
-  // The SDRAM clock and the command pins reach the part about 4 ns after the
-  // clk_mem edge, the command a little later than the clock, so the part
-  // takes each command at the edge after the one that launched it. Read data
-  // reaches the pads 11.1 ns after the launching clk_mem edge.
-  logic        model_clk;
-  logic        board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n;
+  // Pad and trace delays of the SDRAM budget in the clock and reset plan, at
+  // one corner, counted from the launching clk_sdram or clk_mem edge because
+  // the simulated FPGA has no delay of its own. By default write data is as
+  // late and the command as early as the budget allows against the SDRAM
+  // clock, the two thinnest margins there. +sdram_fast takes the fastest pads
+  // and traces, which puts the read data earliest.
+  int sdram_clock_ps = 4500;
+  int sdram_command_ps = 3800;
+  int dq_pad_ps = 7000;
+  int dq_trace_ps = 600;
+  int dq_return_ps = 500;
+
+  initial begin
+    if ($test$plusargs("sdram_fast")) begin
+      sdram_clock_ps = 3300;
+      sdram_command_ps = 3300;
+      dq_pad_ps = 3500;
+      dq_trace_ps = 300;
+      dq_return_ps = 300;
+    end
+  end
+
+  logic        model_clk, board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n;
   logic [1:0]  board_ba;
   logic [12:0] board_a;
   logic [3:0]  board_dqm;
-  logic [31:0] board_dq_in, model_dq;
-  logic        board_dq_driven, model_dq_driven;
-  logic [31:0] pad_dq;
-  logic        pad_dq_driven = 1'b0;
+  logic [31:0] board_dq_in, model_dq, pad_dq;
+  logic        board_dq_driven, model_dq_driven, model_dq_valid;
+  logic        pad_dq_driven, pad_dq_valid;
+  logic [32:0] fpga_dq;
+  logic        fpga_dq_driven;
 
-  always @(sdram_clk) model_clk <= #3500 sdram_clk;
-  always @(sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm) begin
-    {board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n, board_ba, board_a, board_dqm} <= #4000
-      {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm};
-  end
+  board_delay #(.WIDTH(1)) sdram_clock_trace (.delay_ps(sdram_clock_ps), .d(sdram_clk), .q(model_clk));
+  board_delay #(.WIDTH(24)) sdram_command_trace (
+    .delay_ps(sdram_command_ps),
+    .d({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm}),
+    .q({board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n, board_ba, board_a, board_dqm}));
+
   // Nets are two-state in this simulator, so the drive of DQ is taken from the
   // release flops behind the pads. Those only change at a clk_mem edge, and
   // they are sampled just after it, because a change of the drive alone (a
   // write of the word already on the bus) is not always seen as an event.
   always @(posedge dut.clk_mem) begin
     #1;
-    board_dq_in <= #3999 dut.sdram_data.pad_out;
-    board_dq_driven <= #3999 !dut.sdram_data.pad_release[0];
+    fpga_dq = {!dut.sdram_data.pad_release[0], dut.sdram_data.pad_out};
   end
 
-  always @(model_dq, model_dq_driven) begin
-    pad_dq <= #7600 model_dq;
-    pad_dq_driven <= #7600 model_dq_driven;
-  end
+  board_delay #(.WIDTH(1)) dq_pad_delay (.delay_ps(dq_pad_ps - 1), .d(fpga_dq[32]), .q(fpga_dq_driven));
+  board_delay #(.WIDTH(33)) dq_trace_out (
+    .delay_ps(dq_pad_ps + dq_trace_ps - 1), .d(fpga_dq), .q({board_dq_driven, board_dq_in}));
+  board_delay #(.WIDTH(34)) dq_trace_in (
+    .delay_ps(dq_return_ps), .d({model_dq_valid, model_dq_driven, model_dq}),
+    .q({pad_dq_valid, pad_dq_driven, pad_dq}));
+
   assign sdram_dq = pad_dq_driven ? pad_dq : 32'bz;
 
   sdram_model sdram (
@@ -128,15 +149,45 @@ module tb_top;
     .cke(board_cke), .cs_n(board_cs_n), .ras_n(board_ras_n), .cas_n(board_cas_n), .we_n(board_we_n),
     .ba(board_ba), .a(board_a), .dqm(board_dqm),
     .dq_in(board_dq_in), .dq_in_driven(board_dq_driven),
-    .dq_out(model_dq), .dq_out_driven(model_dq_driven));
+    .dq_out(model_dq), .dq_out_driven(model_dq_driven), .dq_out_valid(model_dq_valid));
 
-  // Read data must have left the FPGA pads before the FPGA drives a write.
+  // The SDRAM must have let go of DQ at the FPGA pads before the FPGA drives
+  // them. The model checks the same at its own pins.
   int bus_contention = 0;
 
-  always @(posedge dut.clk_mem_rd) begin
-    if (pad_dq_driven && !dut.sdram_data.pad_release[0]) begin
+  always @(pad_dq_driven, fpga_dq_driven) begin
+    if (pad_dq_driven && fpga_dq_driven) begin
       bus_contention++;
       if (bus_contention <= 10) $display("FAIL DQ driven by the SDRAM and the FPGA at %0t ps", $time);
+    end
+  end
+
+  // Every word that the controller takes from the capture register must have
+  // been valid at the pads from 0.5 ns before to 0.5 ns after its clk_mem_rd
+  // edge, the input path allowance of the budget. The controller's read tag
+  // says which captures it takes.
+  localparam int ReadLatency = 6;
+  realtime valid_since = 0.0;
+  realtime capture_time = 0.0;
+  bit      capture_good = 1'b0;
+  int      captures_checked = 0;
+  int      captures_bad = 0;
+
+  always @(posedge pad_dq_valid) valid_since = $realtime;
+  always @(negedge pad_dq_valid) if ($realtime - capture_time < 500.0) capture_good = 1'b0;
+
+  always @(posedge dut.clk_mem_rd) begin
+    capture_time = $realtime;
+    capture_good = pad_dq_valid && $realtime - valid_since >= 500.0;
+  end
+
+  always @(posedge dut.clk_mem) begin
+    if (dut.sdram.controller.tag_valid[ReadLatency-1] && !dut.sdram.controller.tag_error[ReadLatency-1]) begin
+      captures_checked++;
+      if (!capture_good) begin
+        captures_bad++;
+        if (captures_bad <= 10) $display("FAIL read word captured outside its valid window at %0t ps", $time);
+      end
     end
   end
 
@@ -593,8 +644,13 @@ module tb_top;
     check(records >= pairs_wanted, $sformatf("%0d of %0d records read from the ring", records, pairs_wanted));
     check(trigger_mismatch == 0, "left and right triggers rise together");
     check(sdram.violations == 0, $sformatf("SDRAM model: %0d timing violations", sdram.violations));
-    check(bus_contention == 0, $sformatf("DQ never driven from both sides at the read capture (%0d times)",
+    check(bus_contention == 0, $sformatf("DQ never driven from both sides at the FPGA pads (%0d times)",
                                          bus_contention));
+    check(captures_bad == 0 && captures_checked > 0,
+          $sformatf("read words captured inside their valid window (%0d of %0d outside)", captures_bad,
+                    captures_checked));
+    check(ReadLatency == dut.sdram.controller.READ_LATENCY,
+          $sformatf("capture check follows the controller's READ_LATENCY (%0d)", ReadLatency));
     check(usb.errors == 0, $sformatf("USB model: %0d protocol errors", usb.errors));
     check(left_sensor.frames_sent > 0 && right_sensor.frames_sent > 0,
           $sformatf("sensors sent %0d and %0d frames", left_sensor.frames_sent, right_sensor.frames_sent));

@@ -66,9 +66,12 @@ module tb_sdram;
   logic [31:0] pad_dq_out, model_dq;
   logic        model_dq_driven;
 
+  // The top level drives CKE from its own register, which only power-up
+  // clears, so the memory reset below is a new initialization of a part that
+  // keeps its power and CKE.
   always_ff @(posedge clk) begin
     {pad_cke, pad_cs_n, pad_ras_n, pad_cas_n, pad_we_n} <=
-      {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
+      {1'b1, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
     pad_ba <= sdram_ba;
     pad_a <= sdram_a;
     pad_dqm <= sdram_dqm;
@@ -76,20 +79,33 @@ module tb_sdram;
     pad_dq_oe <= sdram_dq_oe;
   end
 
-  // Capture register. In this zero-delay bench it is clocked by clk_mem one
-  // edge after the model drives, which takes the same word as the 240 degree
-  // clk_mem_rd edge does on the board.
+  // The pads change at the clk edge in this bench, so the model's clock runs
+  // 6 ns behind it, which meets its setup and hold. The word of a READ is then
+  // valid at the clk edge where the board's clk_mem_rd edge would take it, and
+  // the capture register on clk gives the controller the same latency.
+  logic model_clk = 1'b0;
+
+  always @(posedge clk) begin
+    #6.0;
+    model_clk = 1'b1;
+  end
+
+  always @(negedge clk) begin
+    #6.0;
+    model_clk = 1'b0;
+  end
+
   always_ff @(posedge clk or negedge capture_rst_n) begin
     if (!capture_rst_n) read_capture_data <= '0;
     else read_capture_data <= model_dq_driven ? model_dq : 32'h5a5a_5a5a;
   end
 
   sdram_model model (
-    .clk, .power_up(!rst_n),
+    .clk(model_clk), .power_up(cycle < 10),
     .cke(pad_cke), .cs_n(pad_cs_n), .ras_n(pad_ras_n), .cas_n(pad_cas_n), .we_n(pad_we_n),
     .ba(pad_ba), .a(pad_a), .dqm(pad_dqm),
     .dq_in(pad_dq_out), .dq_in_driven(pad_dq_oe),
-    .dq_out(model_dq), .dq_out_driven(model_dq_driven)
+    .dq_out(model_dq), .dq_out_driven(model_dq_driven), .dq_out_valid()
   );
 
   // reference address map and contents

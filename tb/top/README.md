@@ -52,7 +52,7 @@ ring data is reported and not compared.
 | slot ownership | a capture write command to a locked slot, or a replay or patch request taken by the memory side for an unlocked slot, fails |
 | slot table | its `protocol_error` bits stay clear |
 | frame events | no writer lost a frame event to a full channel |
-| SDRAM pins | the SDRAM model's timing checks, and no read capture edge with DQ driven by both the SDRAM and the FPGA |
+| SDRAM pins | the SDRAM model's timing checks (setup and hold at its pins among them), DQ never driven by the SDRAM and the FPGA at once at the FPGA pads, and every read word that the controller takes valid at the pads from 0.5 ns before to 0.5 ns after its `clk_mem_rd` edge |
 | USB pins | the host model's protocol checks |
 | triggers | left and right rise together |
 | resets | each reset was seen in mid-traffic; after a USB reset a NOP offered in the first `clk_usb` cycle is answered; after a memory reset the scheduler's newest table is empty and the cut replay ended with the error flag |
@@ -66,27 +66,39 @@ temporal pairing was pending and writes into a set that a pairing was
 reading. On a slot table that grants without setting the lock bits and flags
 every good release, the slot-ownership check reported 78 replay and patch
 reads of unlocked slots in the tiny case, the protocol-error check read
-`100`, and two records differed from the model. The contention check fails
-on the SDRAM controller as committed (see below).
+`100`, and two records differed from the model. The SDRAM checks failed on
+copies with one change each: with `sdram_clk` back on `clk_mem` the model
+reported command setup 0.70 ns before the edge, with `clk_mem_rd` at 270°
+every capture was outside its valid window, with a READ to WRITE gap of
+CL + 1 the pads saw 160 contentions, and with CKE cleared by the memory reset
+the model reported CKE low in reset-mem-usb.
+
+## SDRAM board
+
+The board model delays every SDRAM line by its pad and trace time from the
+SDRAM budget of the clock and reset plan, counted from the launching
+`clk_sdram` or `clk_mem` edge. The default corner puts write data as late
+(3.1 ns behind the SDRAM clock) and the command as early (0.7 ns ahead of it)
+as the budget allows, which are its two thinnest margins. `+sdram_fast` runs
+the fastest pads and traces, where read data comes earliest and the part
+drives DQ soonest after a READ. Neither corner adds the PLL skew, so the
+simulated margins are wider than the budget's.
+
+| Line | Default | `+sdram_fast` |
+|---|---|---|
+| `sdram_clk` at the part, from `clk_sdram` | 4.5 ns | 3.3 ns |
+| command, address and byte masks at the part, from `clk_mem` | 3.8 ns | 3.3 ns |
+| DQ drive at the FPGA pads, from `clk_mem` | 7.0 ns | 3.5 ns |
+| DQ trace, FPGA to part | 0.6 ns | 0.3 ns |
+| DQ trace, part to FPGA | 0.5 ns | 0.3 ns |
+
+The delays are queued transport delays (`board_delay`, next to the SDRAM
+model in `tb/models/sdram_model.sv`), because Verilator takes the value of an
+intra-assignment delay (`q <= #d x`) when the delay ends, not when it starts,
+which breaks any delay longer than the time between two changes of its input.
 
 ## Known issues
 
-- READ to WRITE turnaround of the SDRAM controller. The controller issues a
-  WRITE five cycles after a READ (`TurnaroundGap = CAS_LATENCY + 2` in
-  `lws_sdram_ctrl.sv`) and drives DQ from that cycle. By the read-capture
-  figures of the clock and reset plan, the data of the READ is at the FPGA
-  pads from 11.1 to 13.8 ns after the launching edge of its CL-th cycle, which
-  is 3.6 to 6.3 ns after the FPGA has started to drive the write. The
-  capture register then takes the write data, and the testbench reports DQ
-  driven from both sides. In the short cases, where capture writes wait
-  almost all the time, the last word of a patch visit is often followed by a
-  capture write. Descriptors then differ from the model's, and result-ring
-  words read back corrupted, so records fail to decode.
-  The failing case: `make top-short`, case tiny, record 0 (trigger 1), left
-  descriptor 0, patch at x0 = 70, y0 = 2, word 25 of line 29 read as
-  `e7e7e7e6` instead of `85848484`. With `TurnaroundGap = CAS_LATENCY + 3`
-  the same case is bit-exact. The controller is outside this testbench, so
-  nothing here hides the fault.
 - The `protocol_error` and `entry_held` outputs of the slot table reach no
   register yet. Only the testbench reads them.
 - Scenario S1 (memory reset between replay and the patch reads of a
@@ -97,11 +109,5 @@ on the SDRAM controller as committed (see below).
   outside CI. For those, and for the memory reset, the transfers offered in
   the first cycle after the reset are the live traffic, not a transfer that
   the testbench places on that cycle. Only the USB reset has one.
-- A memory reset holds CKE low for the 16 reset cycles and stops refresh
-  until the controller has initialized the SDRAM again. The SDRAM model
-  reports each of those cycles (`CKE low; power-down and self refresh are not
-  used`, 48 in reset-mem-usb), because it has no notion of a
-  re-initialization. Either the controller keeps CKE high through its reset
-  or the model accepts a new initialization sequence.
 - `make lint-top` stops on `lw_core`, which leaves the scheduler's
   `protocol_error` output unconnected.
