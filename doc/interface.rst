@@ -115,9 +115,10 @@ input. The sites are in the pin and bank plan and in
      - 1
      - LVCMOS33
      - 2
-     - ``clk_mem``
-     - SDRAM clock from ``ODDRX1F`` with D0 = 1 and D1 = 0, so it rises
-       at the ``clk_mem`` edge that launches the command
+     - ``clk_sdram``
+     - SDRAM clock from ``ODDRX1F`` with D0 = 1 and D1 = 0, clocked by the
+       PLL's ``clk_sdram`` output (133.33 MHz, 255° after ``clk_mem``), so
+       that it rises between the edges that launch the command
    * - ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``,
        ``sdram_we_n``
      - out

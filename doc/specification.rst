@@ -1369,20 +1369,4 @@ figure of the documents. Each stays listed until it is settled.
   capture FIFOs peaked at 118 of 512 words. Patch requests are always waiting
   during a descriptor phase, so the 70% per 1 ms window that the design
   review asks of the full-length runs is not guaranteed by this rule.
-- SDRAM hold time. The SDRAM clock leaves at the same ``clk_mem`` edge as
-  the command, address and write data, and the output timing in the clock
-  and reset plan gives hold margins at the SDRAM of −1.6 ns for command and
-  address and −1.1 ns for write data with the assumed figures. The
-  testbenches do not show this, because their board model delays the
-  command 0.5 ns behind the clock and the SDRAM model has no setup or hold
-  check.
-- Read latency. By the data-sheet meaning of CL, which the read-capture phase
-  of the clock and reset plan uses, the word of a READ reaches the retiming
-  register six ``clk_mem`` cycles after the READ leaves the controller. The
-  controller takes it seven cycles after (``READ_LATENCY`` = 7), and the
-  SDRAM model of the testbenches drives a read word from edge n + CL for a
-  whole cycle instead of from tAC after edge n + CL − 1, so the two agree
-  with each other and not with the part. The read-to-write contention that
-  the top-level testbench reports at a READ to WRITE gap of CL + 2 follows
-  from the model's late word. With the part's timing, CL + 2 leaves the bus
-  clear at the SDRAM by 0.8 ns.
+

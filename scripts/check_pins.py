@@ -56,13 +56,15 @@ def stub_verilog(ports):
         vector = "" if port["bits"] == [""] else f" [{width - 1}:0]"
         kind = {"in": "input", "out": "output", "inout": "inout"}[port["direction"]]
         declarations.append(f"  {kind} wire{vector} {name}")
-    body = ["  wire clk_core, clk_mem, clk_mem_rd, pll_lock;",
+    body = ["  wire clk_core, clk_mem, clk_mem_rd, clk_sdram, pll_lock;",
             "  (* FREQUENCY_PIN_CLKI=\"25\" *)",
             "  EHXPLLL #(.CLKI_DIV(1), .CLKFB_DIV(2), .FEEDBK_PATH(\"CLKOP\"),",
             "    .CLKOP_ENABLE(\"ENABLED\"), .CLKOP_DIV(16), .CLKOP_CPHASE(15), .CLKOP_FPHASE(0),",
             "    .CLKOS_ENABLE(\"ENABLED\"), .CLKOS_DIV(6), .CLKOS_CPHASE(5), .CLKOS_FPHASE(0),",
-            "    .CLKOS2_ENABLE(\"ENABLED\"), .CLKOS2_DIV(6), .CLKOS2_CPHASE(9), .CLKOS2_FPHASE(0))",
+            "    .CLKOS2_ENABLE(\"ENABLED\"), .CLKOS2_DIV(6), .CLKOS2_CPHASE(7), .CLKOS2_FPHASE(2),",
+            "    .CLKOS3_ENABLE(\"ENABLED\"), .CLKOS3_DIV(6), .CLKOS3_CPHASE(9), .CLKOS3_FPHASE(2))",
             "  pll (.CLKI(osc_clk), .CLKFB(clk_core), .CLKOP(clk_core), .CLKOS(clk_mem), .CLKOS2(clk_mem_rd),",
+            "    .CLKOS3(clk_sdram),",
             "    .LOCK(pll_lock), .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0),",
             "    .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0));",
             ""]
