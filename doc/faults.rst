@@ -36,11 +36,27 @@ must catch it.
    * - ``rtl/core/lw_registers.sv``
      - ``unit-registers``
      - Verilator lint of the file
-   * - ``rtl/shell/lws_sdram_ctrl.sv``
+   * - ``rtl/shell/lws_sdram*.sv``, ``lws_tile_map.sv``, ``lws_read_fifo.sv``, ``lws_replay_engine.sv``,
+       ``lws_patch_engine.sv``
      - ``unit-sdram``
      - Verilator lint of the file
-   * - ``rtl/shell/lws_capture.sv``, ``lws_capture_pixel.sv``, ``lws_capture_writer.sv``
+   * - ``rtl/shell/lws_capture*.sv``, ``lws_async_fifo.sv``, ``lws_toggle_sync.sv``, ``lws_handshake_sync.sv``,
+       ``lws_slot_choice.sv``
      - ``unit-capture``
+     - Verilator lint of the file
+   * - ``rtl/core/lw_topk.sv``, ``lw_topk_array.sv``
+     - ``unit-topk``
+     - both Verilator models of the CI suite (ASIC cells with K = 512, FPGA cells with K = 560)
+   * - ``rtl/core/lw_matcher.sv``, ``lw_descriptor_store.sv``, ``lw_similarity_array.sv``,
+       ``lw_row_reducer.sv``, ``lw_match_filter.sv``, ``lw_bank_select.sv``
+     - ``unit-array``
+     - both Verilator models of the CI suite (ASIC cells with K = 512, FPGA cells with K = 560)
+   * - ``rtl/core/lw_scheduler.sv``, ``lw_frame_timer.sv``, ``lw_timestamps.sv``, ``lw_camera_monitor.sv``
+     - ``unit-sched``
+     - Verilator lint of the file
+   * - ``rtl/shell/lws_host_*.sv``, ``lws_usb_link.sv``, ``lws_result_dma.sv``, ``lws_sync_fifo.sv``,
+       ``lws_trace.sv``
+     - ``unit-host``
      - Verilator lint of the file
    * - ``model/src/*.cpp``
      - ``cmodel-test``
@@ -48,12 +64,21 @@ must catch it.
    * - ``constraints/pins.csv``
      - ``pins``
      - nothing (the LPF is regenerated instead)
+   * - ``constraints/lapwing.lpf``, ``FREQUENCY`` lines only
+     - ``pins``
+     - nothing
 
-If the table holds no live row in ``constraints/pins.csv``, the first new row
-is drawn there. The other rows visit the groups in a shuffled order, and no
-group gets a second row before every group has had one. In a group we pick a file,
-then a line among those where some operator applies, then an operator and a
-place on that line. Every line has the same chance whatever its number of
+A group holds the unit's own sources that its test compiles, without the
+package and the generic cells. A file that two tests compile goes to the one
+that tests it directly (``lws_async_fifo.sv`` has its own testbench in
+``unit-capture``, so it is not in the host group).
+
+The last two groups are constraints. If the table holds no live row in
+either of them, the first new row is drawn there. The other rows go to the
+groups that hold the fewest rows of the table, picked at random among equals,
+so a group new to the table gets a row before any other group gets another
+one. In a group we pick a file, then a line among those where some operator
+applies, then an operator and a place on that line. Every line has the same chance whatever its number of
 operators. Comments, strings, simulation-only code (``ifndef SYNTHESIS``,
 system tasks and assertions), module parameters, declared widths and
 part-select bounds are never drawn, because a change there is either
@@ -118,6 +143,16 @@ stale LPF. We therefore run ``scripts/gen_lpf.py`` in the copy after
 planting. It refuses to write while its own checks fail, and then the stale
 LPF is reported by ``make pins`` as well.
 
+A row in ``constraints/lapwing.lpf`` models the opposite case, a clock
+constraint edited by hand in the file that nextpnr reads. The LPF is not
+regenerated, and ``make pins`` must report it as stale. Such a row is only
+followed by its ``FREQUENCY PORT`` or ``FREQUENCY NET`` name. Note that
+``make pins`` checks that every clock has a constraint but not its value.
+When we planted 81.675 MHz for ``cam_l_pclk`` in the pin table by hand
+(outside the table), the check passed, so a ``freq-change`` row drawn in
+``pins.csv`` will be missed until the pin checks compare each frequency with
+the clock plan.
+
 Judging
 -------
 
@@ -168,9 +203,10 @@ copy no longer builds or the logic of its line has been deleted.
 Current table
 -------------
 
-The seven rows below were drawn in two draws. F6 was shown equivalent after
-the first run and F7 was drawn in its place. The last run took 184 s with
-two jobs on a shared machine, against a CI budget of 8 minutes.
+The eleven rows below were drawn in three draws. F6 was shown equivalent after
+the first run and F7 was drawn in its place. F8 to F11 (seed 3729415597) went
+to groups that had no row yet. The scheduler and LPF groups have none so far,
+so the next draw starts there.
 
 .. list-table::
    :header-rows: 1
@@ -189,12 +225,12 @@ two jobs on a shared machine, against a CI budget of 8 minutes.
      - ``lws_sdram_ctrl.sv``, ``init_count - 1'b1`` swapped
      - ``sub-swap``
      - ``unit-sdram``
-     - unjudged
+     - caught
    * - F3
      - ``lw_registers.sv``, event counters' ``if (!rst_n)``
      - ``cond-stuck-0``
      - ``unit-registers``
-     - missed
+     - caught
    * - F4
      - ``lw_reg_boundary.sv``, ``else if (clk_div_en)``
      - ``cond-stuck-0``
@@ -215,16 +251,42 @@ two jobs on a shared machine, against a CI budget of 8 minutes.
      - ``cmp-invert``
      - ``cmodel-test``
      - caught
-
-F2 is not judged yet because ``unit-sdram`` fails in a fresh tree. Its
-recipe writes ``build/sdram/unit.build.log`` before anything creates
-``build/sdram``. With that folder made by hand in both copies, the baseline
-passed and the planted copy failed its testbench, but that run does not count.
-
-F3 is a real gap. The register testbench never applies a reset after the
-event counters have counted, and Verilator starts every flop at zero, so
-counters that ignore reset look the same as counters that obey it.
+   * - F8
+     - ``lws_toggle_sync.sv``, ``else if (source_event)``
+     - ``cond-stuck-0``
+     - ``unit-capture``
+     - caught
+   * - F9
+     - ``lw_topk_array.sv``, bank heads chosen by ``i % BankLength != 0``
+     - ``cmp-invert``
+     - ``unit-topk``
+     - caught
+   * - F10
+     - ``lw_similarity_array.sv``, ``if (clk_en && chain_load)``
+     - ``cond-stuck-0``
+     - ``unit-array``
+     - caught
+   * - F11
+     - ``lws_host_core.sv``, ``response_ready || abandoned`` to ``&&``
+     - ``and-or-swap``
+     - ``unit-host``
+     - caught
 
 F6 changes a value that is never read. ``threshold`` is loaded in the same
 branch as ``region_last_column``, which resets to zero and keeps every pixel
 out of the candidate region until ``frame_start`` loads both.
+
+F2 and F3 were not caught in the first run. F2 could not be judged because
+``unit-sdram`` failed in a fresh tree, where its recipe wrote a log before
+making the log's folder. F3 was a real gap, since the register testbench never reset the event
+counters after they had counted. Both tests were fixed, and both rows are now
+caught.
+
+The last run of all ten live rows and their ten baselines took 436 s with four
+jobs on a shared machine, against a CI budget of 8 minutes. The slowest jobs
+were the ``unit-capture`` baseline (155 s), F10 (149 s), the ``unit-array``
+baseline (141 s) and F11 (139 s). F11 runs long because the planted host
+testbench stops answering after its trace tests fail and is ended by its
+90 s time-out. A row in the scheduler group will add a ``unit-sched``
+baseline and row of about 116 s each, which is likely to take the run past
+8 minutes unless the slowest checks are made faster.

@@ -51,14 +51,31 @@ GROUPS = [
     {"name": "reg-boundary", "files": ["rtl/core/lw_reg_boundary.sv"],
      "check": "unit-reg-boundary unit-registers", "build": "lint"},
     {"name": "registers", "files": ["rtl/core/lw_registers.sv"], "check": "unit-registers", "build": "lint"},
-    {"name": "sdram", "files": ["rtl/shell/lws_sdram_ctrl.sv"], "check": "unit-sdram", "build": "lint"},
-    {"name": "capture", "files": ["rtl/shell/lws_capture.sv", "rtl/shell/lws_capture_pixel.sv",
-                                  "rtl/shell/lws_capture_writer.sv"], "check": "unit-capture", "build": "lint"},
+    {"name": "sdram", "files": ["rtl/shell/lws_sdram*.sv", "rtl/shell/lws_tile_map.sv", "rtl/shell/lws_read_fifo.sv",
+                                "rtl/shell/lws_replay_engine.sv", "rtl/shell/lws_patch_engine.sv"],
+     "check": "unit-sdram", "build": "lint"},
+    {"name": "capture", "files": ["rtl/shell/lws_capture*.sv", "rtl/shell/lws_async_fifo.sv",
+                                  "rtl/shell/lws_toggle_sync.sv", "rtl/shell/lws_handshake_sync.sv",
+                                  "rtl/shell/lws_slot_choice.sv"], "check": "unit-capture", "build": "lint"},
     {"name": "model", "files": ["model/src/*.cpp"], "check": "cmodel-test", "build": ["make", "cmodel"]},
     {"name": "pins", "files": ["constraints/pins.csv"], "check": "pins", "build": None,
      "regenerate": ["python3", "scripts/gen_lpf.py"]},
+    {"name": "topk", "files": ["rtl/core/lw_topk.sv", "rtl/core/lw_topk_array.sv"], "check": "unit-topk",
+     "build": ["make", "build/tbta/topk/asic-k512/topk_tb", "build/tbta/topk/fpga-k560/topk_tb"]},
+    {"name": "array", "files": ["rtl/core/lw_matcher.sv", "rtl/core/lw_descriptor_store.sv",
+                                "rtl/core/lw_similarity_array.sv", "rtl/core/lw_row_reducer.sv",
+                                "rtl/core/lw_match_filter.sv", "rtl/core/lw_bank_select.sv"], "check": "unit-array",
+     "build": ["make", "build/tbta/array/asic-k512/array_tb", "build/tbta/array/fpga-k560/array_tb"]},
+    {"name": "sched", "files": ["rtl/core/lw_scheduler.sv", "rtl/core/lw_frame_timer.sv", "rtl/core/lw_timestamps.sv",
+                                "rtl/core/lw_camera_monitor.sv"], "check": "unit-sched", "build": "lint"},
+    {"name": "host", "files": ["rtl/shell/lws_host_*.sv", "rtl/shell/lws_usb_link.sv", "rtl/shell/lws_result_dma.sv",
+                               "rtl/shell/lws_sync_fifo.sv", "rtl/shell/lws_trace.sv"], "check": "unit-host",
+     "build": "lint"},
+    # The LPF is generated from the pin table, so a hand edit of a clock
+    # constraint must show up as a stale LPF. Only its FREQUENCY lines are drawn.
+    {"name": "clocks", "files": ["constraints/lapwing.lpf"], "check": "pins", "build": None},
 ]
-FLOW_GROUPS = {"pins"}
+FLOW_GROUPS = {"pins", "clocks"}
 
 
 class UsageError(Exception):
@@ -125,6 +142,8 @@ def language(path):
         return "cpp"
     if path.endswith(".csv"):
         return "csv"
+    if path.endswith(".lpf"):
+        return "lpf"
     return None
 
 
@@ -389,6 +408,30 @@ def pin_sites(lines, device):
     return sites
 
 
+FREQUENCY_LINE = re.compile(r'^(FREQUENCY\s+(?:PORT|NET)\s+"[^"]+"\s+)([0-9.]+)(\s*MHz\s*;)')
+
+
+def lpf_sites(lines):
+    sites = []
+    for number, text in enumerate(lines):
+        match = FREQUENCY_LINE.match(text)
+        if match:
+            value = float(match.group(2))
+            options = [format(round(value * scale, 3), "g") for scale in (0.9, 1.1)]
+            sites.append((number, "freq-change", *match.span(2), options))
+    return sites
+
+
+def line_key(path, text):
+    """What a followed line must keep: a pin row its port and bit, an LPF clock line its port or net."""
+    if path.endswith(".csv"):
+        return text.split(",")[:2]
+    if path.endswith(".lpf"):
+        match = FREQUENCY_LINE.match(text)
+        return match.group(1).split() if match else None
+    return None
+
+
 def load_device():
     sys.path.insert(0, os.path.join(REPO, "scripts"))
     import gen_lpf
@@ -436,16 +479,17 @@ def locate(lines, row):
     An exact copy of the recorded line is accepted anywhere. A rewritten line
     must be close to the recorded text and still sit among similar neighbours,
     so that a deleted line is reported instead of a look-alike being planted.
-    A pin row is only ever followed by its port and bit.
+    A pin row is only ever followed by its port and bit, and an LPF clock
+    line by its port or net.
     """
     before = row["before"]
     context = json.loads(row["context"])
-    key = before.split(",")[:2] if row["file"].endswith(".csv") else None
+    key = line_key(row["file"], before.strip())
     scored = []
     target = before.strip()
     for index, text in enumerate(lines):
         candidate = text.strip()
-        if not candidate or (key and candidate.split(",")[:2] != key):
+        if not candidate or (key and line_key(row["file"], candidate) != key):
             continue
         if candidate == target:
             line_score = 1.0
@@ -638,7 +682,6 @@ def draw(arguments):
     groups = [group for group in GROUPS if any(group_of(name) is group for name in head if name)]
     if not groups:
         fail("no committed file belongs to a check group")
-    order = []
     active = [row for row in table if row["status"] != "retired"]
     need_flow = not any(group_of(row["file"]) and group_of(row["file"])["name"] in FLOW_GROUPS for row in active)
     next_id = 1 + max([int(row["id"][1:]) for row in table] or [0])
@@ -653,10 +696,11 @@ def draw(arguments):
             group = rng.choice(choices)
             need_flow = False
         else:
-            if not order:
-                order = groups[:]
-                rng.shuffle(order)
-            group = order.pop(0)
+            # fewest rows first, so that groups new to the table are drawn before any gets another row
+            counts = {group["name"]: sum(1 for old in active + new_rows if group_of(old["file"]) is group)
+                      for group in groups}
+            fewest = min(counts.values())
+            group = rng.choice([group for group in groups if counts[group["name"]] == fewest])
 
         for _ in range(20):
             names = sorted(name for name in head if name and group_of(name) is group)
@@ -668,6 +712,8 @@ def draw(arguments):
             if lang == "csv":
                 device = device or load_device()
                 sites = pin_sites(lines, device)
+            elif lang == "lpf":
+                sites = lpf_sites(lines)
             else:
                 sites = code_sites(lines, code_masks(lines, lang), lang)
             if not sites:
