@@ -33,6 +33,10 @@ BANK_IO_TYPE = {0: "LVCMOS33", 1: "LVCMOS33", 2: "LVCMOS33", 3: "LVCMOS33",
 # 133.334 MHz is slightly above the real 133.333 MHz so that rounding never loosens the period.
 PLL_NETS = [("clk_core", "50"), ("clk_mem", "133.334"), ("clk_mem_rd", "133.334")]
 
+# External clock inputs at the frequencies of the specification: the
+# oscillator, the sensor pixel clock of the assumed mode, the USB bridge.
+CLOCK_INPUTS = {"osc_clk": 25.0, "cam_l_pclk": 74.25, "cam_r_pclk": 74.25, "usb_clkout": 60.0}
+
 DRIVES = {"4", "8", "12", "16"}
 SLEWRATES = {"SLOW", "FAST"}
 PULLMODES = {"UP", "DOWN", "NONE"}
@@ -120,6 +124,15 @@ def check_table(header, rows):
                     raise ValueError
             except ValueError:
                 problems.append(f"{where}: bad frequency '{row['frequency_mhz']}'")
+        expected = CLOCK_INPUTS.get(row["port"])
+        if expected is not None:
+            try:
+                given = float(row["frequency_mhz"])
+            except ValueError:
+                given = None
+            if given != expected:
+                problems.append(f"{where}: clock {row['port']} at '{row['frequency_mhz']}' MHz, "
+                                f"the specification's figure is {expected} MHz")
     return problems
 
 
