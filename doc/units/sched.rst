@@ -226,6 +226,13 @@ record that still needs it:
 - the matcher, once every sampler of the pair has finished,
 - the header, once every sampler of the pair has finished.
 
+The search for the oldest record is registered. A stage acts on the record
+that the search found in the previous cycle, once that record still needs
+the stage. No older record can start to need a stage, because records are
+admitted only at the young end of the ring, so the held record is still the
+oldest. A stage that has finished one record therefore reaches the next one
+a cycle later than a combinational search would.
+
 A record is freed when its header has been taken, its pairings have ended and
 the formatter has finished the record. The formatter shows ``header_ready``
 only when idle, so ``header_ready`` seen again after a header was taken marks
@@ -272,6 +279,13 @@ frames and sequence numbers follow from the aborted one. The scheduler then
 rolls the sequence number back to the oldest aborted pair, and each camera's
 set pointer, previous set and previous frame back to the oldest aborted pair
 that used the camera. No record is produced for an aborted pair.
+
+The abort acts one cycle after its cause (a ``replay_error`` or
+``patch_error`` pulse, or a cycle of memory reset), because the causes are
+registered to keep the error inputs off the rollback multiplexers and off
+``slot_rsp_ready``. A pair that is admitted in that cycle is younger than the
+pair hit, so it is aborted with it. No lock grant is taken in the cycle in
+which the abort acts, as ``slot_rsp_ready`` is low then.
 
 An aborted pair still flows through the stages, so its units end normally.
 Replay is zero-filled by the core after an error word. Each of its lists is
@@ -368,30 +382,37 @@ next ``pair_start``                           1 cycle after ``pair_done``
 ``header_valid``                              1 cycle after the last ``desc_done``
 read request valid                            2 cycles after the last ``desc_done``
 release request valid                         1 cycle after the read end
+abort and rollback                            1 cycle after ``replay_error`` or ``patch_error``
 ============================================= ===========================
+
+The rows that count from ``desc_done`` or ``pair_done`` hold when the stage
+finished its previous record at least a cycle earlier, which is the usual
+case. Otherwise the held search adds one cycle.
 
 Implementation figures
 ----------------------
 
-Out of context (``make ooc-sched``, 67 MHz target, seeds 1 to 3):
+Out of context (``syn/ooc.sh`` as in ``make ooc-sched``, 67 MHz target, seeds
+1 to 3), with the registered abort causes and stage heads:
 
 ========================= ======================== ==========
 Figure                    Result                   Estimate
 ========================= ======================== ==========
-LUT4                      4,192                    none given
-FF                        3,585
+LUT4                      4,239                    none given
+FF                        3,601
 EBR                       0
 MULT18X18D                0
-Fmax, seeds 1, 2, 3       79.7, 78.1, 81.0 MHz
+Fmax, seeds 1, 2, 3       86.4, 86.4, 88.8 MHz
 ========================= ======================== ==========
 
 The frame-start records, the newest table and the four pair records hold
-about 1,700 of the flops. The worst path on seeds 1 and 2 runs from the
-sampler grant state through the patch-error abort detection, the choice of
-the oldest aborted pair and the rollback multiplexer into ``last_set`` and
-``last_sequence`` (12.5 and 12.8 ns). On seed 3 it runs from a record's
-replay state through the search for the oldest unmatched record into
-``count_b`` (12.4 ns).
+about 1,700 of the flops. Before the abort causes and stage heads were
+registered, the worst paths ran through the patch-error abort detection and
+the rollback multiplexer into ``last_set`` and ``last_sequence``, or through
+the search for the oldest unmatched record into ``count_b`` (79.7, 78.1 and
+81.0 MHz). Now the worst path of seed 2 runs through the admission decision
+(``START_INTERVAL`` compare) into the newest table, and that of seed 3
+through the rollback into ``last_sequence`` (11.6 and 11.3 ns).
 
 Decisions
 ---------

@@ -257,7 +257,7 @@ module lw_core
   logic [7:0]            desc_write_byte [2];
   logic [IndexWidth-1:0] desc_count [2];
   logic [1:0]            patch_slot [2];
-  logic [1:0]            patch_drain, patch_error, replay_error, list_drop;
+  logic [1:0]            patch_drain, patch_error, patch_error_seen, replay_error, list_drop;
 
   logic                  pair_start, pair_busy, pair_done;
   logic [1:0]            set_a, set_b, pairing;
@@ -437,7 +437,7 @@ module lw_core
     .patch_slot_left            (patch_slot[0]),
     .patch_slot_right           (patch_slot[1]),
     .patch_drain                (patch_drain),
-    .patch_error                (patch_error),
+    .patch_error                (patch_error_seen),
     .list_drop                  (list_drop),
     .pair_start                 (pair_start),
     .set_a                      (set_a),
@@ -477,12 +477,12 @@ module lw_core
   // ------------------------------------------------------------------
   // replay unpackers
 
-  logic [1:0]  replay_valid, replay_ready, replay_last, replay_error_word;
+  logic [1:0]  replay_valid, replay_ready, replay_last, replay_error_flag;
   logic [31:0] replay_data [2];
 
   assign replay_valid = {replay_r_valid, replay_l_valid};
   assign replay_last = {replay_r_last, replay_l_last};
-  assign replay_error_word = {replay_r_error, replay_l_error} & replay_last & replay_valid;
+  assign replay_error_flag = {replay_r_error, replay_l_error};
   assign replay_data[0] = replay_l_data;
   assign replay_data[1] = replay_r_data;
   assign replay_l_ready = replay_ready[0];
@@ -490,22 +490,48 @@ module lw_core
 
   logic [31:0] unpack_word [2];
   logic [1:0]  unpack_lane [2];
-  logic [1:0]  unpack_full, unpack_filling, pixel_taken, unpack_load, replay_taken;
+  logic [1:0]  unpack_full, unpack_filling, pixel_taken, unpack_load, unpack_pop, unpack_error;
   logic [17:0] replay_words_left [2];
   logic [17:0] frame_words;
+  logic [32:0] queue_word [2][2];
+  logic [1:0]  queue_count [2];
 
   // words per frame: W/4 · H = width units · height units · 512
   assign frame_words = {18'(score_width[10:6]) * 18'(score_height[9:5])} << 9;
 
+  // Replay words first enter a two-word queue whose ready is a flop, so that
+  // the memory side never waits on the score pipeline's pixel_ready. The
+  // unpacker needs one word every four cycles, so the queue keeps full rate.
   for (genvar c = 0; c < 2; c++) begin : unpack
+    logic queue_push, queue_head_error;
+
+    assign replay_ready[c] = !queue_count[c][1];
+    assign queue_push = replay_valid[c] && replay_ready[c];
+    assign queue_head_error = queue_word[c][0][32];
+
     assign pixel_valid[c] = unpack_full[c];
     assign pixel[c] = unpack_word[c][8 * unpack_lane[c] +: 8];
     assign pixel_taken[c] = pixel_valid[c] && pixel_ready[c] && score_live[c];
     assign unpack_load[c] = !unpack_full[c] || (pixel_taken[c] && unpack_lane[c] == 2'd3);
-    assign replay_ready[c] = unpack_load[c] && !unpack_filling[c] && !score_frame_start[c];
-    assign replay_taken[c] = replay_valid[c] && replay_ready[c];
-    assign replay_error[c] = replay_taken[c] && replay_error_word[c] &&
-                             replay_words_left[c] != '0;
+    assign unpack_pop[c] = unpack_load[c] && !unpack_filling[c] && !score_frame_start[c] &&
+                           queue_count[c] != 2'd0;
+    assign unpack_error[c] = unpack_pop[c] && queue_head_error && replay_words_left[c] != '0;
+
+    // queue
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) queue_count[c] <= '0;
+      else queue_count[c] <= queue_count[c] + 2'(queue_push) - 2'(unpack_pop[c]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (unpack_pop[c]) queue_word[c][0] <= queue_word[c][1];
+      if (queue_push) begin
+        if (queue_count[c] == 2'd0 || (queue_count[c] == 2'd1 && unpack_pop[c]))
+          queue_word[c][0] <= {replay_error_flag[c] && replay_last[c], replay_data[c]};
+        else
+          queue_word[c][1] <= {replay_error_flag[c] && replay_last[c], replay_data[c]};
+      end
+    end
 
     // An error word carries no pixels. We fill the rest of the frame with
     // zero pixels so that the score pipeline and top-k end the frame and the
@@ -516,7 +542,10 @@ module lw_core
         unpack_lane[c] <= '0;
         unpack_filling[c] <= 1'b0;
         replay_words_left[c] <= '0;
+        replay_error[c] <= 1'b0;
       end else begin
+        replay_error[c] <= unpack_error[c];
+
         if (pixel_taken[c]) unpack_lane[c] <= unpack_lane[c] + 1'b1;
 
         if (score_frame_start[c]) begin
@@ -524,13 +553,12 @@ module lw_core
           unpack_filling[c] <= 1'b0;
           unpack_full[c] <= 1'b0;
           unpack_lane[c] <= '0;
-        end else if (replay_error[c]) begin
+        end else if (unpack_error[c]) begin
           unpack_filling[c] <= 1'b1;
         end else if (unpack_load[c] && unpack_filling[c] && replay_words_left[c] != '0) begin
           unpack_full[c] <= 1'b1;
           replay_words_left[c] <= replay_words_left[c] - 1'b1;
-        end else if (unpack_load[c] && replay_taken[c] && !replay_error_word[c] &&
-                     replay_words_left[c] != '0) begin
+        end else if (unpack_pop[c] && !queue_head_error && replay_words_left[c] != '0) begin
           unpack_full[c] <= 1'b1;
           replay_words_left[c] <= replay_words_left[c] - 1'b1;
         end else if (unpack_load[c]) begin
@@ -542,7 +570,7 @@ module lw_core
     end
 
     always_ff @(posedge clk) begin
-      if (unpack_load[c]) unpack_word[c] <= unpack_filling[c] ? '0 : replay_data[c];
+      if (unpack_load[c]) unpack_word[c] <= unpack_filling[c] ? '0 : queue_word[c][0][31:0];
     end
   end
 
@@ -747,7 +775,10 @@ module lw_core
       if (!rst_n) begin
         patch_words_left[c] <= '0;
         patch_filling[c] <= 1'b0;
+        patch_error_seen[c] <= 1'b0;
       end else begin
+        patch_error_seen[c] <= patch_error[c];
+
         if (patch_accept[c]) begin
           patch_words_left[c] <= (sampler_patch_x0[c][1:0] == 2'd0) ? 9'd256 : 9'd288;
           patch_filling[c] <= patch_drain[c];

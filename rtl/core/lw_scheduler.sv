@@ -411,13 +411,17 @@ module lw_scheduler
   // ------------------------------------------------------------------
   // aborts
 
-  logic [Records-1:0] abort_hit, newly_aborted;
+  logic [Records-1:0] abort_hit, abort_seen, abort_live, newly_aborted;
   logic               abort_now;
   logic [1:0]         abort_root;
   logic [1:0]         rollback_found;
   logic [1:0]         rollback_index [2];
   logic [2:0]         abort_count;
 
+  // The causes of an abort are registered, and the abort with its rollback
+  // acts one cycle later. That keeps the error inputs off the rollback
+  // multiplexers and slot_rsp_ready. A pair admitted in between is younger
+  // than the one hit, so it is aborted with it.
   always_comb begin
     for (int i = 0; i < Records; i++) begin
       abort_hit[i] = rec_live[i] && !rec_aborted[i] &&
@@ -425,11 +429,12 @@ module lw_scheduler
                       (granted[0] && grant_index[0] == 2'(i) && patch_error[0]) ||
                       (granted[1] && grant_index[1] == 2'(i) && patch_error[1]) ||
                       (memory_reset && rec_locked[i] && !rec_sampled_all[i]));
+      abort_live[i] = abort_seen[i] && rec_live[i] && !rec_aborted[i];
     end
-    abort_now = |abort_hit;
+    abort_now = |abort_live;
 
     abort_root = order[0];
-    for (int k = Records - 1; k >= 0; k--) if (abort_hit[order[k]]) abort_root = order[k];
+    for (int k = Records - 1; k >= 0; k--) if (abort_live[order[k]]) abort_root = order[k];
 
     abort_count = '0;
     for (int i = 0; i < Records; i++) begin
@@ -455,6 +460,14 @@ module lw_scheduler
   // ------------------------------------------------------------------
   // stage heads, each the oldest record that still needs the stage
 
+  // The ring-order search is registered, and a stage acts on the record found
+  // in the cycle before once that record still needs the stage. No older
+  // record can start to need a stage, because records are admitted at the
+  // young end, so the held record is still the oldest. Moving on to the next
+  // record costs one cycle.
+  logic [1:0] sample_search [2];
+  logic [1:0] drop_search [2];
+  logic [1:0] match_search, header_search;
   logic [1:0] sample_found, grant_now;
   logic [1:0] sample_index [2];
   logic [1:0] drop_found;
@@ -466,37 +479,53 @@ module lw_scheduler
   assign set_busy = set_own | set_next | set_readout;
 
   always_comb begin
-    match_found = 1'b0;
-    match_index = order[0];
-    header_found = 1'b0;
-    header_index = order[0];
+    match_search = order[0];
+    header_search = order[0];
     for (int c = 0; c < 2; c++) begin
-      sample_found[c] = 1'b0;
-      sample_index[c] = order[0];
-      drop_found[c] = 1'b0;
-      drop_index[c] = order[0];
+      sample_search[c] = order[0];
+      drop_search[c] = order[0];
     end
 
     for (int k = Records - 1; k >= 0; k--) begin
-      if (rec_live[order[k]] && !rec_matched[order[k]]) begin
-        match_found = 1'b1;
-        match_index = order[k];
-      end
-      if (rec_live[order[k]] && !rec_handed[order[k]]) begin
-        header_found = 1'b1;
-        header_index = order[k];
-      end
+      if (rec_live[order[k]] && !rec_matched[order[k]]) match_search = order[k];
+      if (rec_live[order[k]] && !rec_handed[order[k]]) header_search = order[k];
       for (int c = 0; c < 2; c++) begin
-        if (rec_live[order[k]] && rec_use[order[k]][c] && !rec_sampled[order[k]][c]) begin
-          sample_found[c] = 1'b1;
-          sample_index[c] = order[k];
-        end
+        if (rec_live[order[k]] && rec_use[order[k]][c] && !rec_sampled[order[k]][c])
+          sample_search[c] = order[k];
         if (rec_live[order[k]] && rec_aborted[order[k]] && rec_sampled[order[k]][c] &&
-            rec_use[order[k]][c] && !rec_dropped[order[k]][c]) begin
-          drop_found[c] = 1'b1;
-          drop_index[c] = order[k];
-        end
+            rec_use[order[k]][c] && !rec_dropped[order[k]][c])
+          drop_search[c] = order[k];
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_index <= '0;
+      header_index <= '0;
+      sample_index[0] <= '0;
+      sample_index[1] <= '0;
+      drop_index[0] <= '0;
+      drop_index[1] <= '0;
+    end else begin
+      match_index <= match_search;
+      header_index <= header_search;
+      for (int c = 0; c < 2; c++) begin
+        sample_index[c] <= sample_search[c];
+        drop_index[c] <= drop_search[c];
+      end
+    end
+  end
+
+  always_comb begin
+    match_found = rec_live[match_index] && !rec_matched[match_index];
+    header_found = rec_live[header_index] && !rec_handed[header_index];
+    for (int c = 0; c < 2; c++) begin
+      sample_found[c] = rec_live[sample_index[c]] && rec_use[sample_index[c]][c] &&
+                        !rec_sampled[sample_index[c]][c];
+      drop_found[c] = rec_live[drop_index[c]] && rec_aborted[drop_index[c]] &&
+                      rec_sampled[drop_index[c]][c] && rec_use[drop_index[c]][c] &&
+                      !rec_dropped[drop_index[c]][c];
     end
 
     for (int c = 0; c < 2; c++) begin
@@ -668,6 +697,7 @@ module lw_scheduler
       since_admission <= '1;
       drops_pending <= '0;
       aborts_pending <= '0;
+      abort_seen <= '0;
       sequence_number <= '0;
 
       slot_req_valid <= 1'b0;
@@ -743,6 +773,7 @@ module lw_scheduler
                        3'(drops_pending != '0);
       event_dropped <= drops_pending != '0;
       aborts_pending <= aborts_pending + 4'(abort_count) - 4'(aborts_pending != '0);
+      abort_seen <= abort_hit;
       event_aborted <= aborts_pending != '0;
 
       // camera loss, held back during admission

@@ -148,13 +148,63 @@ module lws_memory_crossing (
     else if (event_pick != 2'b00 && channel_write_ready) event_turn <= !event_camera;
   end
 
+  logic                    fifo_channel_valid, fifo_channel_ready;
+  logic [ChannelWidth-1:0] fifo_channel_data;
+
   lws_async_fifo #(.WIDTH(ChannelWidth), .DEPTH(16)) u_event_fifo (
     .write_clk(clk_mem), .write_rst_n(rst_mem_n),
     .write_valid(channel_write_valid), .write_ready(channel_write_ready), .write_data(channel_write_data),
     .write_level(), .write_flush(),
     .read_clk(clk_core), .read_rst_n(rst_core_n),
-    .read_valid(channel_valid), .read_ready(channel_ready), .read_data(channel_read_data),
+    .read_valid(fifo_channel_valid), .read_ready(fifo_channel_ready), .read_data(fifo_channel_data),
     .read_level(), .read_flush());
+
+  // The channel ends in a two-word queue whose ready is a flop, because the
+  // core's ready comes from the scheduler's admission and abort logic and
+  // must not reach the FIFO's pointers. The queue drops responses during a
+  // memory reset, as the FIFO flush did, since the error responses below
+  // replace them.
+  logic [ChannelWidth-1:0] held_word [2];
+  logic [1:0]              held_count;
+  logic                    held_push, held_keep_0, held_keep_1;
+  logic [ChannelWidth-1:0] next_word [2];
+  logic [1:0]              next_count;
+
+  assign fifo_channel_ready = !held_count[1];
+  assign held_push = fifo_channel_valid && fifo_channel_ready &&
+                     !(mem_in_reset && fifo_channel_data[30]);
+  assign channel_valid = held_count != 2'd0;
+  assign channel_read_data = held_word[0];
+
+  always_comb begin
+    next_word[0] = held_word[0];
+    next_word[1] = held_word[1];
+    next_count = held_count;
+    if (channel_valid && channel_ready) begin
+      next_word[0] = held_word[1];
+      next_count = next_count - 2'd1;
+    end
+    if (held_push) begin
+      if (next_count == 2'd0) next_word[0] = fifo_channel_data;
+      else next_word[1] = fifo_channel_data;
+      next_count = next_count + 2'd1;
+    end
+
+    held_keep_0 = next_count != 2'd0 && !(mem_in_reset && next_word[0][30]);
+    held_keep_1 = next_count == 2'd2 && !(mem_in_reset && next_word[1][30]);
+    if (!held_keep_0) next_word[0] = next_word[1];
+    next_count = 2'(held_keep_0) + 2'(held_keep_1);
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) held_count <= '0;
+    else held_count <= next_count;
+  end
+
+  always_ff @(posedge clk_core) begin
+    held_word[0] <= next_word[0];
+    held_word[1] <= next_word[1];
+  end
 
   assign frame_event_valid = channel_valid && !channel_read_data[30];
   assign {frame_event_camera, frame_event_slot, frame_event_discard, frame_event_trigger,

@@ -1,0 +1,118 @@
+Core boundaries and timing
+==========================
+
+Each core unit meets 67 MHz out of context, but ``lw_core`` wires them
+together, and a valid or ready that passes through the glue into the next
+unit can add up to a path that no unit sees alone. In the first whole-image
+place and route, the worst ``clk_core`` path started at the scheduler's
+``score_frame_start`` and passed through the replay unpacker, the crossing's
+replay streams, the scheduler's stage heads and admission logic and the
+crossing's slot request FIFO back into the scheduler (17.8 ns in 14 cells, of
+which 14.9 ns was routing). Out of context, the worst path of ``lw_core`` on
+seed 1 ran from the same flop through the unpacker's ready and the replay
+error pulse into the scheduler's abort rollback (18.2 ns). We therefore
+register the signals at the unit boundaries where such chains formed, so that
+no ready depends on another unit's valid across more than one unit, and the
+scheduler takes its decisions from registered state.
+
+Boundary registers
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Where
+     - Register
+     - Added latency
+   * - ``replay_l_ready``, ``replay_r_ready``
+     - ``lw_core``, replay unpacker
+     - two-word queue per camera, ready is "queue not full", a flop
+     - 1 cycle from a replay word to its first pixel
+   * - ``replay_error`` (core to scheduler)
+     - ``lw_core``
+     - the pulse is registered when the unpacker takes the error word from
+       the queue
+     - 2 cycles
+   * - ``patch_error`` (core to scheduler)
+     - ``lw_core``
+     - the pulse is registered
+     - 1 cycle
+   * - abort causes
+     - ``lw_scheduler``
+     - replay error, patch error and memory-reset hits are registered per
+       record, and the abort with its rollback acts a cycle later
+     - 1 cycle
+   * - stage heads
+     - ``lw_scheduler``
+     - the ring-order search for the oldest record of each stage is
+       registered and checked again before use
+     - 1 cycle when a stage moves on to the next record
+   * - frame events and slot responses (memory side to core)
+     - ``lws_memory_crossing``, core end of the channel
+     - two-word queue after the channel FIFO, whose ready is "queue not
+       full", a flop
+     - 1 cycle
+
+The replay queue takes a word per cycle and the unpacker needs one every
+four cycles, so the score pipeline still gets a pixel per cycle. A word that
+arrives while the queue is full waits in the crossing's FIFO, so back-pressure
+from the score pipeline now reaches the memory side a cycle later and never
+combinationally. Words that arrive outside a frame are taken and dropped, as
+they were before the queue, so the queue needs no clear at
+``score_frame_start``.
+
+The channel queue keeps the order of events and responses, because both
+share it. While the memory domain is in reset it drops the responses that it
+holds and any that the FIFO still delivers, because the crossing answers
+every outstanding lock or patch phase with an error response instead. Frame
+events pass as before and the scheduler ignores the complete ones while the
+memory is in reset. Before the queue, the FIFO flush dropped the same
+responses a few cycles later.
+
+Paths that remain
+-----------------
+
+The worst path after these changes lies in two other units: the top-k list
+RAM output (4.1 ns clock-to-out of the EBR without its output register)
+through the lane multiplexer and the band and column-block decode of the
+list entry into the sampler's ``patch_req_x0``/``patch_req_y0`` subtraction
+(15.8, 15.2 and 14.5 ns on seeds 1 to 3). The same list output feeds the
+result formatter's ``key_x``/``key_y`` registers through a camera
+multiplexer only. Top-k documents that its reader should register
+``list_x``, ``list_y`` and ``list_key`` directly. The sampler can do that by
+keeping the raw list entry in ``FetchList`` and subtracting the patch margin
+in the next state, which costs no throughput, because a patch takes at least
+256 cycles. The formatter path needs top-k to register its decoded list
+output, with a read latency of two cycles for both readers.
+
+Figures
+-------
+
+Out of context with the commands of ``make ooc-core`` (67 MHz target,
+``synth_ecp5 -nowidelut``, ``nextpnr-ecp5 --out-of-context --placer static``,
+seeds 1 to 3). The LUT4 count is that of synthesis, and the 3,085 carry
+cells come on top. The estimate is the sum of the requirements' rows for
+score pipelines, top-k, descriptor samplers, descriptor store and similarity
+array. The scheduler, result formatter and register block have no row of
+their own.
+
+=============================== ================ ================ ==========
+Figure                          Before           After            Estimate
+=============================== ================ ================ ==========
+LUT4 (synthesis)                18,425           18,518           35,800
+FF                              18,950           19,106
+EBR                             99               99               120
+MULT18X18D                      81               81               88
+Fmax, seed 1                    55.03 MHz        63.36 MHz
+Fmax, seed 2                    62.71 MHz        65.99 MHz
+Fmax, seed 3                    stopped          68.96 MHz
+=============================== ================ ================ ==========
+
+Before, seed 1 failed on the replay-error chain above (18.2 ns, 15.1 ns of
+it routing) and seed 2 on the list path, and seed 3 was stopped in routing.
+After, the list path is the worst path of every seed (15.8, 15.2 and
+14.5 ns), and only seed 3 meets 67 MHz. With the list outputs of top-k
+registered in a throwaway copy, which breaks the read latency and is
+therefore only a timing experiment, seed 1 reached 73.54 MHz, and its worst
+path was then inside top-k (list RAM to its own output register, 13.6 ns).
