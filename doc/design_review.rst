@@ -12,7 +12,7 @@ Severity is high when the fault hangs the core, corrupts results in normal use
 or makes a stated rate unreachable. It is medium when results go wrong only in
 a corner case or a budget is exceeded, and low when a requirement is missed by
 a small margin. Every fix is in the architecture or the specification, and no
-requirement was eased. None of the tests have run yet.
+requirement was eased. The last column gives the state of the test or run that covers each row.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ requirement was eased. None of the tests have run yet.
      - Top-level test stopping the left pixel clock for 50 ms at eight points
        of the 25 ms cycle. Right records must keep coming every 25 ms, and
        every record must equal the model's.
-     - planned
+     - planned: the top-level test has no camera-stop case yet
    * - 2
      - Free-running sensors start frames at an arbitrary left-right offset that
        drifts. With a 2 ms pairing window, 76% of offsets never form a pair. A
@@ -48,7 +48,7 @@ requirement was eased. None of the tests have run yet.
      - Top-level runs with start offsets from 0 to 16 ms and pixel clocks at
        ±100 ppm. The runs must reach 40 pairs/s with every start difference
        inside the window.
-     - planned
+     - planned: the top-level runs use one start offset and fixed ppm offsets
    * - 3
      - Frames of 256 × 128 with a zero start interval make matching the
        slowest stage. The next pair's descriptors are written while matching
@@ -60,7 +60,8 @@ requirement was eased. None of the tests have run yet.
      - Top-level test at 256 × 128, zero start interval and 512 keypoints,
        with temporal matches compared with the model and an assertion that no
        write lands in a busy set.
-     - planned
+     - landed: the short case of the top-level test (256 × 128, zero start
+       interval) passes with the busy-set assertion
    * - 4
      - The frame size changes while running. The newest complete slot holds
        1280 × 800 (20 tiles a row) and is replayed as 640 × 480 (10 tiles a
@@ -72,7 +73,7 @@ requirement was eased. None of the tests have run yet.
      - Top-level test changing the register and the sensor size before,
        during and after the newest complete frame. Every record is compared
        with the model.
-     - planned
+     - planned: no size-change case in the top-level test yet
    * - 5
      - At K = 560 the overflow banks were to give eight lanes two 36-bit reads
        each per cycle, but one EBR gives at most 36 bits per cycle, and the
@@ -86,7 +87,8 @@ requirement was eased. None of the tests have run yet.
        port per cycle. Full-size run at K = 560 with every match compared with
        the model and 967,680 matching cycles per pair. EBR count from
        synthesis.
-     - planned
+     - in part: the matcher testbench at K = 560 passes with the RAM-port
+       monitor, 88 EBRs out of context; the full-size run at K = 560 is planned
    * - 6
      - At full precision the gradients reach ±1,020, the products 20 to 21 bits
        and the scores about 48 bits. Each camera then needs 26 EBRs of line buffer and 15 multipliers, 166 EBRs
@@ -101,7 +103,8 @@ requirement was eased. None of the tests have run yet.
      - Synthesis of one score pipeline alone, with its EBR and MULT18X18D
        counts recorded against 16 and 8. Full-size frames compared with the
        model. Model unit tests on the specification's examples.
-     - planned
+     - landed: one score pipeline alone takes 11 EBRs and 6 MULT18X18D, and
+       three consecutive 1280 × 800 pairs are bit-exact
    * - 7
      - Counted in command-bus cycles, left and right hitting the same bank in
        step cost 24 cycles per 16-word row visit. That is 72% on average and
@@ -119,7 +122,9 @@ requirement was eased. None of the tests have run yet.
        25.0 ms and bus use per port and in total at most 70% in every 1 ms
        window. The descriptor phase length is reported and the results are
        bit-exact.
-     - planned
+     - planned: the full-length runs are not built; the SDRAM unit testbench
+       shows the patch-window rule does not bound a window (open point of the
+       specification)
    * - 8
      - The top-k insertion array with a 48-bit score needs a compare and a
        69-bit insert or shift multiplexer per entry, 2,700 to 3,700 LUTs per
@@ -130,7 +135,8 @@ requirement was eased. None of the tests have run yet.
        neither padded nor cut.
      - Synthesis of one top-k alone with its LUT count recorded, and the
        133 MHz closure run repeated at the real fill.
-     - planned
+     - landed for the count: one top-k alone takes 3,220 LUT4 against the
+       estimate of 2,500; the 133 MHz closure at the real fill is still missed
    * - 9
      - A 50 ppm oscillator error reaches 1 µs 17.7 ms after a sync edge, and
        the sync rate is not stated. A 50 Hz sync gives 1.11 µs.
@@ -142,7 +148,8 @@ requirement was eased. None of the tests have run yet.
      - Testbench with the core clock at +50 and −50 ppm against a 10 Hz sync
        source. Every rescaled frame timestamp must be within 1 µs, and the
        stale flag must follow its three rules.
-     - planned
+     - in part: the scheduler unit testbench at ±50 ppm and a 10 Hz sync stays
+       within 60 ns; the top-level case is planned
    * - 10
      - With one set pointer for both cameras, the right camera writes R0 in
        pair 10, is lost for pair 11 and rejoins at pair 12. Its sampler is
@@ -157,7 +164,8 @@ requirement was eased. None of the tests have run yet.
        pair 12, and lost for pairs 11 and 12 and rejoining at pair 13. Both
        must report previous right frame 10 and equal the model. The Murphi
        model of the sets checks one and two missed pairs for deadlock.
-     - planned
+     - in part: the Murphi models and the scheduler unit testbench pass one and
+       two missed pairs; the top-level cases are planned
    * - 11
      - Boundary logic of the register block holds a one-cycle request from the
        core until the divider's clock enable. In the FPGA the enable equals the
@@ -171,7 +179,9 @@ requirement was eased. None of the tests have run yet.
      - Register-block unit testbench run with the ASIC and the FPGA cell
        mappings, with one-cycle pulses at every phase offset. Each pulse must
        be counted exactly once in both.
-     - planned
+     - landed: the register-boundary and register-block testbenches pass in
+       both cell mappings, and the clock-enable variant fails in the ASIC
+       mapping
    * - 12
      - The result formatter is not counted as a reader of a descriptor set.
        The host stalls until the result ring is full while the formatter is
@@ -185,7 +195,8 @@ requirement was eased. None of the tests have run yet.
        ring is full, then resumed. Every record must equal the model, and the
        busy-set write assertion must hold. The Murphi model of the sets checks
        a formatter stalled by the host.
-     - planned
+     - in part: the Murphi pipeline model and the scheduler unit testbench pass
+       a stalled readout; the top-level small-ring case is planned
    * - 13
      - Gray-pointer skew was bounded by one destination period. The patch FIFO
        is written at 133 MHz and read at 50 MHz, and its pointer steps 7, 8, 9
@@ -198,4 +209,6 @@ requirement was eased. None of the tests have run yet.
      - Release crossing check that reads the routed delay of every pointer bit
        from the nextpnr timing report and compares it with the period of its
        launching clock, on all four seeds.
-     - planned
+     - in part: the crossing check reads every pointer bit from the routed
+       design and bounds it by its source period; run once on an earlier tree
+       with every crossing within bounds
