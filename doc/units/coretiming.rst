@@ -73,17 +73,14 @@ responses a few cycles later.
 Paths that remain
 -----------------
 
-The worst path after these changes lies in two other units: the top-k list
-RAM output (4.1 ns clock-to-out of the EBR without its output register)
-through the lane multiplexer and the band and column-block decode of the
-list entry into the sampler's ``patch_req_x0``/``patch_req_y0`` subtraction
-(15.8, 15.2 and 14.5 ns on seeds 1 to 3). The same list output feeds the
-result formatter's ``key_x``/``key_y`` registers through a camera
-multiplexer only. Top-k documents that its reader should register
-``list_x``, ``list_y`` and ``list_key`` directly. The sampler can do that by
-keeping the raw list entry in ``FetchList`` and subtracting the patch margin
-in the next state, which costs no throughput, because a patch takes at least
-256 cycles. The formatter path needs top-k to register its decoded list
+The top-k list RAM output (4.1 ns clock-to-out of the EBR without its
+output register) goes through the lane multiplexer and the decode of the
+list entry to both readers of the list. The sampler now keeps the raw entry
+in ``FetchList`` and subtracts the patch margin in the next state, one cycle
+more per keypoint (Descriptor sampler). With that, ``lw_core`` reaches
+69.70, 64.22 and 69.20 MHz on seeds 1 to 3, and the worst path of every
+seed ends in the result formatter's ``key_x``/``key_y`` registers (14.35,
+15.57 and 14.45 ns). Closing seed 2 needs top-k to register its decoded list
 output, with a read latency of two cycles for both readers.
 
 Figures

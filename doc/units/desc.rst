@@ -64,6 +64,11 @@ exactly once. A list with ``list_count = 0`` is granted too and gives
 patch request or write. The scheduler therefore sees one grant and one
 ``desc_done`` per list.
 
+The sampler puts ``list_x`` and ``list_y`` straight into a register, because
+top-k drives them from its list RAM with no output register, and subtracts
+the margin in the next cycle. ``patch_req_valid`` therefore rises three cycles
+after ``list_read_en``.
+
 At most one patch request is outstanding. The next request is made only after
 the last word of the previous patch has been taken and the buffer that it will
 fill is free. Data words are accepted only after their request has been
@@ -142,13 +147,13 @@ Cycle counts
 
 With ``patch_req_ready``, ``patch_data_valid`` and ``desc_write_ready`` high
 whenever they are sampled, keypoint ``j`` occupies the fetch for
-``F_j = 3 + 32·w_j`` cycles (259 or 291). The normalizer takes 184 cycles per
+``F_j = 4 + 32·w_j`` cycles (260 or 292). The normalizer takes 184 cycles per
 keypoint, 157 for a flat patch. That is less than ``F_j``, so the fetch sets the
 rate and the normalizer never holds up the next patch. For a list of ``N ≥ 1``
 keypoints, ``desc_done`` is asserted ``ΣF_j + 187`` cycles after the grant
 cycle, or ``ΣF_j + 160`` when the last patch is flat. Every cycle that the
 memory takes between a request and its first word, and every gap in the data,
-adds one cycle. At K = 512 and full rate a list takes 132,795 to 149,179
+adds one cycle. At K = 512 and full rate a list takes 133,307 to 149,691
 cycles (2.7 to 3.0 ms), well inside the descriptor phase, whose length the
 patch port's SDRAM share sets.
 
@@ -172,13 +177,16 @@ Out-of-context results on the LFE5U-85F (``make ooc-desc``, 67 MHz target):
 ========================= ============= ==========
 Figure                    Result        Estimate
 ========================= ============= ==========
-LUT4                      1,325         3,000
-FF                        598
+LUT4                      1,355         3,000
+FF                        620
 EBR                       1             4
 MULT18X18D                2             4
-Fmax, seeds 1, 2, 3       134.1, 132.8, 135.7 MHz
+Fmax, seeds 1, 2, 3       129.8, 138.0, 127.0 MHz
 ========================= ============= ==========
 
 The worst path on all three seeds is the rounding add and clamp from
-``scaled`` to ``desc_write_byte`` (7.4 to 7.5 ns). The small ``T`` store per
-buffer is placed in distributed RAM (five ``TRELLIS_DPR16X4``).
+``scaled`` to ``desc_write_byte`` (7.3 to 7.9 ns). Inside ``lw_core`` the
+list entry register matters more, because the list RAM output already
+crosses top-k's lane multiplexer and entry decode before it reaches the
+sampler. The small ``T`` store per buffer is placed in distributed RAM (five
+``TRELLIS_DPR16X4``).

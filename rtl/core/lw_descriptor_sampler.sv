@@ -51,10 +51,11 @@ module lw_descriptor_sampler
   localparam logic [1:0] RunBusy = 2'd1;
   localparam logic [1:0] RunDone = 2'd2;
 
-  localparam logic [1:0] FetchIdle = 2'd0;
-  localparam logic [1:0] FetchList = 2'd1;
-  localparam logic [1:0] FetchRequest = 2'd2;
-  localparam logic [1:0] FetchData = 2'd3;
+  localparam logic [2:0] FetchIdle = 3'd0;
+  localparam logic [2:0] FetchList = 3'd1;
+  localparam logic [2:0] FetchOrigin = 3'd2;
+  localparam logic [2:0] FetchRequest = 3'd3;
+  localparam logic [2:0] FetchData = 3'd4;
 
   localparam logic [2:0] MathIdle = 3'd0;
   localparam logic [2:0] MathSum = 3'd1;
@@ -119,8 +120,10 @@ module lw_descriptor_sampler
   );
 
   // fetch sequencer
-  logic [1:0]            fetch_state;
+  logic [2:0]            fetch_state;
   logic [IndexWidth-1:0] fetch_index;
+  logic [XWidth-1:0]     entry_x;
+  logic [YWidth-1:0]     entry_y;
   logic [1:0]            fetch_offset;
   logic [3:0]            fetch_word;
   logic [4:0]            fetch_line;
@@ -154,10 +157,12 @@ module lw_descriptor_sampler
       case (fetch_state)
         FetchIdle:
           if (fetch_start) fetch_state <= FetchList;
-        FetchList: begin
-          patch_req_x0 <= list_x - XWidth'(CandidateMargin);
-          patch_req_y0 <= list_y - YWidth'(CandidateMargin);
-          fetch_offset <= list_x[1:0];
+        FetchList:
+          fetch_state <= FetchOrigin;
+        FetchOrigin: begin
+          patch_req_x0 <= entry_x - XWidth'(CandidateMargin);
+          patch_req_y0 <= entry_y - YWidth'(CandidateMargin);
+          fetch_offset <= entry_x[1:0];
           fetch_state <= FetchRequest;
         end
         FetchRequest:
@@ -181,6 +186,17 @@ module lw_descriptor_sampler
             end
           end
       endcase
+    end
+  end
+
+  // raw list entry
+  // The entry is registered as read and the margin is subtracted a cycle
+  // later, because the list RAM output reaches here through the lane
+  // multiplexer and entry decode of top-k without a register.
+  always_ff @(posedge clk) begin
+    if (clk_en && fetch_state == FetchList) begin
+      entry_x <= list_x;
+      entry_y <= list_y;
     end
   end
 

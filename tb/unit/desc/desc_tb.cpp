@@ -476,7 +476,7 @@ bool Bench::run(const Test& test) {
           word_++;
           if (--words_left_ == 0) {
             data_phase_ = false;
-            fetch_cycles_ += 3 + 32 * words_per_line_;
+            fetch_cycles_ += 4 + 32 * words_per_line_;
           }
         } else if (data_valid) {
           data_held_ = true;
