@@ -10,7 +10,7 @@ HOST_TB := tb/models/usb_host_model.sv tb/unit/host/host_port_stub.sv tb/unit/ho
 HOST_UNIT_DIR := $(BUILD)/host/unit
 HOST_OOC_DIR := $(BUILD)/host/ooc
 
-.PHONY: lint-host unit-host ooc-host
+.PHONY: lint-host unit-host unit-host-seeds host-unit-build ooc-host
 
 lint: lint-host
 unit: unit-host
@@ -22,21 +22,27 @@ lint-host:
 	$(VERILATOR_LINT) --top-module lws_trace $(call HOST_CELLS,fpga) $(TRACE_SOURCES)
 	@echo "lint-host: clean"
 
-# Every command kind, header and checksum errors, the packet time-out, the
-# ring filled by the formatter, trace readout, and each reset alone in
-# mid-traffic with an access right after it ends
-unit-host:
+host-unit-build:
 	rm -rf $(HOST_UNIT_DIR)
 	mkdir -p $(dir $(HOST_UNIT_DIR))
 	verilator --binary --timing --timescale 1ps/1ps -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_host \
 	  -Mdir $(HOST_UNIT_DIR) -o tb_host $(call HOST_CELLS,fpga) $(HOST_SOURCES) $(TRACE_SOURCES) \
 	  $(HOST_TB) > $(HOST_UNIT_DIR).build.log 2>&1 \
 	  || { tail -20 $(HOST_UNIT_DIR).build.log; echo "0 passed, 1 failed"; exit 1; }
-	timeout 90 $(HOST_UNIT_DIR)/tb_host +verilator+quiet > $(HOST_UNIT_DIR).log 2>&1; \
-	  grep -E "^(pass|FAIL)" $(HOST_UNIT_DIR).log; \
-	  summary=$$(grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(HOST_UNIT_DIR).log | tail -1); \
-	  if [ -z "$$summary" ]; then echo "unit-host: no summary, see $(HOST_UNIT_DIR).log"; echo "0 passed, 1 failed"; exit 1; fi; \
-	  echo "$$summary"; case "$$summary" in *" 0 failed") ;; *) exit 1;; esac
+
+# Every command kind, header and checksum errors, the packet time-out, the
+# ring filled by the formatter, trace readout, and each reset alone in
+# mid-traffic with an access right after it ends. Host stalls, port stalls,
+# record lengths and data come from $urandom, so every Verilator seed is a
+# different run. CI runs three seeds and unit-host-seeds runs twenty.
+HOST_SEEDS := 1 2 3
+HOST_SEEDS_LONG := $(shell seq 1 20)
+
+unit-host: host-unit-build
+	bash tb/unit/host/run_seeds.sh $(HOST_UNIT_DIR)/tb_host $(HOST_UNIT_DIR)/logs $(HOST_SEEDS)
+
+unit-host-seeds: host-unit-build
+	bash tb/unit/host/run_seeds.sh $(HOST_UNIT_DIR)/tb_host $(HOST_UNIT_DIR)/logs $(HOST_SEEDS_LONG)
 
 # The USB side is timed at 80 MHz and the memory side at 177 MHz, a third above
 # 60 and 133.33 MHz, and the core side at 67 MHz. The clocks are set by a

@@ -283,8 +283,52 @@ stability and write data at each pull. The host model stalls RXF# and TXE# at
 random and checks bus contention and the strobe rules. The test covers every
 command kind, header and checksum errors, the time-out, 30 records through
 the ring, a 64 KB ring filled by 200 records, three trace captures, and each
-reset alone in mid-traffic with commands around its release. It takes about
-13 ms of simulated time and ends with 68 passed, 0 failed.
+reset alone in mid-traffic with commands around its release.
+
+Stalls, record lengths, data and register offsets are drawn with
+``$urandom``, so each Verilator seed (``+verilator+seed+N``) is a different
+run, and the log starts with the seed. ``make unit-host`` runs seeds 1, 2 and
+3 (about 70 s with the build), and ``make unit-host-seeds`` runs seeds 1 to 20
+outside CI. Each seed ends with 68 passed, 0 failed, and the target prints
+the sum.
+
+The reset checks do not rely on a random reset landing in the right place.
+Each one places its reset against the traffic it cuts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Reset
+     - Pass condition
+   * - core reset in mid-traffic loses no answer
+     - core reset starting 0 to 118 USB cycles after a ``REG_READ`` is sent,
+       in steps of two (60 reads)
+     - every read answered. ``OK`` only with the reset value and a bus access
+       that the register block completed. ``RESET`` whenever the reset
+       began between the bus taking the read and its response pulse, and
+       only if the reset began before the response was complete
+   * - register access during a core reset answered ``RESET``
+     - a read sent while the core is held in reset, a read held on the bus
+       (``reg_req_ready`` kept low), and a read taken but not yet answered
+     - all three answered ``RESET``
+   * - USB reset in mid-response, then recovery
+     - USB reset 1 and 6 cycles after the last byte of a 256-word
+       ``MEM_READ`` was taken, and after 1, 6, 7, 100, 600 and 1,030 of its
+       1,031 response bytes
+     - after each, the host's recovery succeeds, a register read returns its
+       reset value and a 256-word ``MEM_READ`` returns the right words with a
+       good check byte
+   * - core reset publishes only whole records
+     - core reset 8, 16, 24 and 40 memory cycles after a visit of a 300-word
+       record was written, so that the visit buffer holds words of the cut
+       record
+     - the ring holds whole records only, with the two records after the
+       reset present
+
+The random register writes use offsets from 0x80 up, because later checks
+read the reset values of 0x00, 0x10 and 0x40. A ``MEM_READ`` answered ``OK``
+during the memory reset test must also carry the right words.
 
 Out-of-context results
 ----------------------
@@ -306,12 +350,12 @@ figures below are from seeds 1, 2 and 3 of the same flow.
      - ``clk_core`` (MHz)
      - ``clk_mem`` (MHz)
    * - ``lws_host_bridge``
-     - 4,749
-     - 3,080
+     - 4,869
+     - 3,081
      - 4
-     - 111.5, 107.5, 109.8
-     - 152.3, 159.2, 156.8
-     - 162.1, 165.7, 160.3
+     - 113.5, 111.3, 102.8
+     - 221.3, 213.8, 220.8
+     - 189.3, 186.6, 189.5
    * - ``lws_trace``
      - 1,135
      - 1,031
@@ -322,24 +366,20 @@ figures below are from seeds 1, 2 and 3 of the same flow.
 
 The LUT4 figure of the bridge counts carry cells and distributed RAM as well.
 About 1,000 of its LUTs are carry chains and 86 are the RAM of the three
-16-entry crossings. The bridge is 2,250 LUTs over the estimate.
+16-entry crossings. The bridge is 2,369 LUTs over the estimate.
 
-The memory side misses 177 MHz on every seed, and on every seed the worst
-path lies inside the write side of the answer crossing (``lws_async_fifo``):
-the synchronized flush acknowledge gates ``write_ready``, the write increments
-the pointer, and the level is that pointer minus the read pointer, two carry
-chains in series (6.0 to 6.2 ns). The bridge's own logic is no longer on the
-worst paths. We also ran the same three seeds with a version of the crossing
-whose write side forms the incremented pointer and both levels from registers,
-so that the write only selects one. The memory side then reached 191.2, 188.5
-and 182.4 MHz (4,837 LUT4), and its worst paths were the EBR read data into
-the landing registers of the write and visit buffers (5.2 to 5.3 ns, of which
-4.26 ns is the EBR clock-to-output) and a 5.5 ns path into the DMA's
-base-and-size apply verdict. That crossing is shared with the capture and
-memory crossings, so the change is not made here.
+The worst ``clk_mem`` path on seed 1 is the EBR read data of the write buffer
+into its landing register (5.28 ns, of which 4.26 ns is the EBR
+clock-to-output). On seed 2 it runs from the synchronized flush acknowledge of
+the answer crossing into the memory side's answer register (5.36 ns), and on
+seed 3 from the command entry register into the write buffer's read enable
+(5.28 ns). Routing is 3.8 to 4.1 ns of the last two.
 
-The bridge reached its present figures by these changes, each taken from
-the routed critical paths:
+The bridge reached these figures by the changes below, each taken from the
+routed critical paths. The last one matters most at the margin: without it
+the same flow gave 161.3 MHz on seed 1, and a netlist that differed only by
+three unused LUTs gave 191.2 MHz, so one seed says little until that path is
+gone.
 
 .. list-table::
    :header-rows: 1
@@ -358,3 +398,9 @@ the routed critical paths:
      - words in flight kept as one counter
    * - EBR read data → queue multiplexer in ``lws_sync_fifo``
      - landing register behind the RAM, four output registers
+   * - crossing write → pointer increment → level subtract in
+       ``lws_async_fifo``
+     - next pointer, its Gray code and both levels formed from registers
+   * - DMA state and discard → visit-buffer clear → RAM read and count
+       enables
+     - clear registered, applied in the first settle cycle after the discard

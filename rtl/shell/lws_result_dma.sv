@@ -278,6 +278,14 @@ module lws_result_dma (
     if (!entry_valid) entry_data <= fifo_data;
   end
 
+  // The buffer is cleared in the first settle cycle after a discard, from a
+  // flop, so the clear stays off the buffer's read and write enables. Nothing
+  // pushes or pulls the buffer in that cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) buffer_clear <= 1'b0;
+    else buffer_clear <= (state == StateCollect) && discard;
+  end
+
   assign fifo_ready = !entry_valid;
   assign buffer_push = gather && room && entry_valid;
   // The full flag and its count come from flops, a cycle later than the
@@ -288,7 +296,6 @@ module lws_result_dma (
   assign full_now = (state == StateCollect) && entry_valid && free_zero && !holding;
   assign ring_empty = (write_offset == read_offset) && (working == write_offset);
   assign apply = apply_ready && !entry_valid && !fifo_valid;
-  assign buffer_clear = (state == StateCollect) && discard;
 
   assign dma_cmd_valid = state == StateIssue;
   assign dma_cmd_length = buffer_count;

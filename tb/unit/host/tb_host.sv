@@ -116,11 +116,12 @@ module tb_host;
   logic [31:0] registers [256];
   int          register_delay = 0;
   bit          register_busy = 1'b0;
+  bit          register_stall = 1'b0;
   logic [7:0]  register_index;
   bit          stub_write;
   logic [31:0] register_data;
 
-  assign reg_req_ready = rst_core_n && !register_busy;
+  assign reg_req_ready = rst_core_n && !register_busy && !register_stall;
 
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -151,10 +152,34 @@ module tb_host;
     end
   end
 
+  // register bus events of the access in progress, for the core reset checks
+  bit access_taken = 1'b0;
+  bit access_answered = 1'b0;
+  bit access_cut = 1'b0;
+  bit access_reset = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (reg_req_valid && reg_req_ready) access_taken = 1'b1;
+    if (reg_rsp_valid) access_answered = 1'b1;
+  end
+
+  always @(negedge rst_core_n) begin
+    access_reset = 1'b1;
+    if (access_taken && !access_answered) access_cut = 1'b1;
+  end
+
+  task automatic access_start();
+    access_taken = 1'b0;
+    access_answered = 1'b0;
+    access_cut = 1'b0;
+    access_reset = 1'b0;
+  endtask
+
   // result records: magic, sequence, filler, sum
   typedef logic [31:0] words_t [$];
   words_t records_done [$];
   int     records_wanted = 0;
+  int     record_length = 0;
   int     record_sequence = 0;
   logic [31:0] record [$];
   int     record_position = 0;
@@ -163,7 +188,7 @@ module tb_host;
   function automatic void new_record();
     int length;
     logic [31:0] sum;
-    length = $urandom_range(300, 20);
+    length = (record_length != 0) ? record_length : $urandom_range(300, 20);
     record.delete();
     record.push_back(32'h4C57_0110);
     record.push_back(32'(record_sequence));
@@ -308,6 +333,17 @@ module tb_host;
     transact(8'h05, payload);
   endtask
 
+  function automatic bit memory_answer_good(input int address, input int count);
+    if (answer.size() != 4 * count) return 1'b0;
+    for (int i = 0; i < count; i++) begin
+      int word;
+      word = address / 4 + i;
+      if (get32(answer, 4 * i) != (port.memory.exists(word) ? port.memory[word] : 32'hDEAD_0000 ^ 32'(word)))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   task automatic wait_usb(input int cycles);
     repeat (cycles) @(posedge clk_usb);
   endtask
@@ -413,6 +449,9 @@ module tb_host;
   bit          good;
 
   initial begin
+    int seed;
+    if ($value$plusargs("verilator+seed+%d", seed)) $display("seed %0d", seed);
+    else $display("seed default");
     fork
       reset_usb(20);
       reset_core(20);
@@ -426,11 +465,12 @@ module tb_host;
 
     register_read(12'h0C, value);
     check(status == 0 && value == 32'hC0DE_000C, "core register reset value");
+    // Offsets below 0x80 keep their reset values for the checks further down.
     good = 1'b1;
     for (int i = 0; i < 20; i++) begin
       int offset;
       logic [31:0] written;
-      offset = 4 * $urandom_range(255);
+      offset = 4 * $urandom_range(255, 32);
       written = $urandom;
       register_write(offset, written);
       good &= status == 0 && answer.size() == 0;
@@ -686,47 +726,105 @@ module tb_host;
       end
     end
 
-    // USB reset while a response is being sent
+    // USB reset at points across a MEM_READ, from the last command byte taken
+    // to the last response byte but one. Every recovery must find the link in
+    // step and no stale word of the cut read in the answer crossing.
     begin
-      byte bytes [$];
-      byte payload [$];
-      bit  complete;
-      byte response [$];
-      put32(payload, 32'h140_0000);
-      put16(payload, 256);
-      packet(bytes, 8'h03, 8'h55, payload, 1'b0);
-      host.send(bytes);
-      while (host.from_fpga.size() < 100) @(posedge clk_usb);
-      reset_usb(20);
-      resynchronize();
-      register_read(12'h0, value);
-      check(status == 0 && value == 32'hC0DE_0000, "USB reset in mid-response, then recovery");
+      int cut_points [8] = '{-1, -6, 1, 6, 7, 100, 600, 1030};
+      good = 1'b1;
+      foreach (cut_points[i]) begin
+        byte bytes [$];
+        byte payload [$];
+        payload.delete();
+        put32(payload, 32'h140_0000);
+        put16(payload, 256);
+        packet(bytes, 8'h03, byte'(8'h50 + i), payload, 1'b0);
+        host.send(bytes);
+        while (host.to_fpga.size() != 0) @(posedge clk_usb);
+        if (cut_points[i] < 0) wait_usb(-cut_points[i]);
+        else while (host.from_fpga.size() < cut_points[i]) @(posedge clk_usb);
+        reset_usb(20);
+        resynchronize();
+        register_read(12'h0, value);
+        good &= answered && status == 0 && value == 32'hC0DE_0000 && check_good;
+        memory_read(32'h140_1000, 256);
+        good &= answered && status == 0 && check_good && memory_answer_good(32'h140_1000, 256);
+        if (!good) begin
+          $display("USB reset cut point %0d: status %h check %0d", cut_points[i], status, check_good);
+          break;
+        end
+      end
+      check(good, "USB reset in mid-response, then recovery");
     end
 
-    // core reset during register traffic
+    // Core reset during register traffic. The reset start is swept across a
+    // whole register read. An OK answer needs an access that the register
+    // block completed, an access cut on the bus must be answered RESET, and
+    // RESET needs a reset that began before the answer was complete.
     begin
-      int lost;
+      bit overlapped;
+      int wrong;
       int reset_answers;
-      lost = 0;
-      reset_answers = 0;
-      fork
-        begin
-          repeat (3) begin
-            repeat ($urandom_range(3000, 200)) @(posedge clk_core);
-            reset_core(30);
-          end
-        end
-        begin
-          repeat (120) begin
+      int outcomes [3];
+      wrong = 0;
+      outcomes = '{0, 0, 0};
+      for (int delay = 0; delay < 120; delay += 2) begin
+        access_start();
+        fork
+          begin
             register_read(12'h10, value);
-            if (!answered) lost++;
-            else if (status == 8'h05) reset_answers++;
-            else if (status != 0 || value != 32'hC0DE_0010) lost++;
+            overlapped = access_reset;
           end
+          begin
+            wait_usb(delay);
+            reset_core(20);
+          end
+        join
+        outcomes[status != 8'h05 ? 0 : access_cut ? 2 : 1]++;
+        if (!answered
+            || !(status == 8'h05 || (status == 0 && check_good && value == 32'hC0DE_0010 && access_answered))
+            || (access_cut && status != 8'h05) || (status == 8'h05 && !overlapped)) begin
+          wrong++;
+          $display("core reset %0d USB cycles into a read: answered %0d status %h value %h cut %0d",
+                   delay, answered, status, value, access_cut);
+        end
+      end
+      $display("core reset sweep: %0d OK, %0d RESET, %0d RESET after the bus took the read",
+               outcomes[0], outcomes[1], outcomes[2]);
+      check(wrong == 0, "core reset in mid-traffic loses no answer");
+
+      // a read sent during the reset, held on the bus, and taken but not answered
+      reset_answers = 0;
+      rst_core_n = 1'b0;
+      repeat (20) @(posedge clk_core);
+      register_read(12'h10, value);
+      reset_answers += int'(answered && status == 8'h05);
+      @(posedge clk_core);
+      #2000 rst_core_n = 1'b1;
+
+      register_stall = 1'b1;
+      access_start();
+      fork
+        register_read(12'h10, value);
+        begin
+          wait (reg_req_valid);
+          #1000 reset_core(20);
         end
       join
-      check(lost == 0, "core reset in mid-traffic loses no answer");
-      check(reset_answers >= 1, "register access during a core reset answered RESET");
+      register_stall = 1'b0;
+      reset_answers += int'(answered && status == 8'h05 && !access_taken);
+
+      access_start();
+      fork
+        register_read(12'h10, value);
+        begin
+          wait (access_taken);
+          #1000 reset_core(20);
+        end
+      join
+      reset_answers += int'(answered && status == 8'h05 && access_cut);
+      check(reset_answers == 3, "register access during a core reset answered RESET");
+
       good = 1'b1;
       for (int delay = 0; delay < 8; delay++) begin
         register_write(12'h20, 32'h5555_0000);
@@ -753,20 +851,36 @@ module tb_host;
       check(good && status == 0 && value == 32'hC0DE_0020, "register access around the end of a core reset");
     end
 
-    // core reset cuts a record, which never reaches the ring
+    // Core reset in the middle of a 300-word record, at points from 8 to 40
+    // memory cycles after one of its visits was written, so that the visit
+    // buffer holds words of the cut record. Only whole records may reach the
+    // ring.
     begin
-      records_done.delete();
-      ring_stream.delete();
-      drain_ring(16383, good);
-      ring_stream.delete();
-      records_wanted = 10;
-      repeat (1500) @(posedge clk_core);
-      reset_core(20);
-      wait_results_idle();
-      records_wanted = 5;
-      wait_results_idle();
-      drain_ring(16383, good);
-      check(good && ring_holds_records(5, count) && count >= 5, "core reset publishes only whole records");
+      int  delays [4] = '{8, 16, 24, 40};
+      bit  drained;
+      good = 1'b1;
+      record_length = 300;
+      foreach (delays[i]) begin
+        records_done.delete();
+        ring_stream.delete();
+        drain_ring(16383, drained);
+        ring_stream.delete();
+        records_wanted = 4;
+        while (records_done.size() < 1 || record_position < 100) @(posedge clk_core);
+        @(posedge host_write_done);
+        repeat (delays[i]) @(posedge clk_mem);
+        reset_core(20);
+        wait_results_idle();
+        records_wanted = 2;
+        wait_results_idle();
+        drain_ring(16383, drained);
+        if (!(drained && ring_holds_records(2, count) && count >= 2)) begin
+          good = 1'b0;
+          $display("core reset %0d memory cycles after a visit: %0d whole records in the ring", delays[i], count);
+        end
+      end
+      record_length = 0;
+      check(good, "core reset publishes only whole records");
     end
 
     // memory reset during SDRAM reads and ring traffic
@@ -786,6 +900,7 @@ module tb_host;
             memory_read(32'h140_0000, 256);
             if (!answered) outcomes += 1000;
             else if (status == 8'h05 || !check_good) outcomes++;
+            else if (status != 0 || !memory_answer_good(32'h140_0000, 256)) outcomes += 1000;
           end
         end
       join
