@@ -53,12 +53,8 @@ source periods. Per-bit Gray-pointer delays were not read from this run.
 The memory side of the SDRAM path and the capture writer were retimed out of
 context (see the memory-side record), the host bridge's memory side is being
 retimed, and the core's request path and the scheduler's handshakes are
-being registered. The placement picture (`2026-12-21-whole-image-pnr1-seed1.png`,
-seed 1) colours the cells by unit: red score pipelines, orange top-k,
-olive descriptor samplers, blue store and array, purple the rest of the core
-(scheduler, formatter, registers), green capture, brown SDRAM side, pink
-core and memory crossings, cyan host bridge, grey trace, black I/O, clocks
-and resets.
+being registered. The placement picture of this run was replaced by the one
+of the second run.
 
 ## Not checked
 
