@@ -55,8 +55,10 @@ fails when anything could not run.
 ## Status
 
 Figures below name the run or commit they come from; the records are in
-`runs/`. Everything here was run on the machine that builds the project; no
-bitstream has been loaded into a device.
+`runs/`. CI passed every stage on a clean checkout of commit 71a1573 in
+12 min 6 s (`ci: 9 passed, 0 failed`); the commits after it change only
+this file and the run records. Everything here was run on the machine that
+builds the project; no bitstream has been loaded into a device.
 
 ### Met
 
