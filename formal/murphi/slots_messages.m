@@ -120,7 +120,7 @@ var
   loss_hold: array[camera_t] of boolean;
   entries: array[entry_t] of core_entry_t;
 
--- helpers
+-- procedures
 
 function bridge_down(): boolean;
 begin

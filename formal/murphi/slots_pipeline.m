@@ -92,7 +92,7 @@ var
   output_next: seq_t;
   record_out: boolean;
 
--- helpers
+-- procedures
 
 function present(c: camera_t): boolean;
 begin
