@@ -160,7 +160,9 @@ Missed targets and failing checks:
    merged DQ enable flop are 2.56 to 3.59 ns from their pads against the
    2.5 ns of the clock and reset plan; the netlist smoke test returns no
    record (the SDRAM model saw no activate, so captured frames did not
-   reach memory in the netlist simulation; cause not found yet). Coverage
+   reach memory in the netlist simulation). The ECP5 simulation library
+   that the test reads declares DP16KD as a black box, so every block RAM
+   reads zero there; the test needs its own model of the primitive. Coverage
    (90.9%) and the four-state run passed on that tree, but the coverage
    runs themselves failed their checks there and must be repeated.
 4. The bus-cycle rule for patch visits does not bound a 1 ms window at
