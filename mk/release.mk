@@ -136,30 +136,64 @@ release-pack:
 
 RELEASE_NETLIST_DIR := $(RELEASE_DIR)/netlist
 RELEASE_NETLIST_CASE := tiny
+RELEASE_NETLIST_TIME_US ?= 24000
+RELEASE_NETLIST_TIMEOUT ?= 3600
 ECP5_SIM_DIR = $(shell yosys-config --datdir)/ecp5
+NETLIST_CELL_TOPS := netlist_ram36 netlist_ram18 netlist_ram9 netlist_fifo
+NETLIST_CELL_SOURCES := rtl/cells/fpga/lw_ram_1r1w.sv rtl/cells/fpga/lw_ram_2rw.sv rtl/cells/fpga/lw_sync_cell.sv \
+  rtl/shell/lws_async_fifo.sv
+NETLIST_SIM_FLAGS := --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -I$(ECP5_SIM_DIR)
 
 # The netlist is written from the same synthesis that is placed and routed,
-# and simulated with the cell models that yosys ships, read where they are.
-# Its model is about 120 MB of C++, so the construction code is compiled
-# without optimization and the evaluation code at -O1, which keeps the build
-# near ten minutes on three cores.
+# and simulated with the cell models that yosys ships, read where they are,
+# behind the models of tb/netlist/ecp5_models.sv. Three parts each end with a
+# result line: every cell type has a model with a body, the block-RAM modes
+# of the design synthesized alone equal their RTL cycle by cycle, and the
+# whole netlist returns its first record equal to the model's.
 release-netlist: synth
 	@$(MAKE) --no-print-directory $(TOP_TB_DIR)/$(RELEASE_NETLIST_CASE)/model.txt
-	@rm -rf $(RELEASE_NETLIST_DIR); mkdir -p $(RELEASE_NETLIST_DIR)
-	yosys -q -p "read_json $(TOP_DIR)/lapwing_top.json; write_verilog -noattr $(RELEASE_NETLIST_DIR)/lapwing_top.v"
+	@rm -rf $(RELEASE_NETLIST_DIR); mkdir -p $(RELEASE_NETLIST_DIR)/cells
 	@test -f $(ECP5_SIM_DIR)/cells_sim.v || { echo "no ECP5 cell models in $(ECP5_SIM_DIR)"; echo "0 passed, 1 failed"; exit 1; }
-	verilator --binary --timing --timescale 1ps/1ps -j 3 -O1 -Wno-fatal -Wno-lint -Wno-style --top-module tb_netlist \
-	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-	  -I$(ECP5_SIM_DIR) -Mdir $(RELEASE_NETLIST_DIR)/obj -o ../tb_netlist \
+	yosys -q -p "read_json $(TOP_DIR)/lapwing_top.json; write_verilog -noattr $(RELEASE_NETLIST_DIR)/lapwing_top.v"
+	-python3 tb/netlist/check_models.py $(RELEASE_NETLIST_DIR)/lapwing_top.v tb/netlist/ecp5_models.sv \
+	  $(addprefix $(ECP5_SIM_DIR)/,cells_sim.v common_sim.vh ccu2c_sim.vh cells_ff.vh cells_io.vh) \
+	  > $(RELEASE_NETLIST_DIR)/models.log 2>&1
+	@grep -v "^pass" $(RELEASE_NETLIST_DIR)/models.log || true
+
+	@# block-RAM modes alone
+	-for top in $(NETLIST_CELL_TOPS); do \
+	  yosys -q -l $(RELEASE_NETLIST_DIR)/cells/$$top.log -p "read_slang -DSYNTHESIS --top $$top \
+	    $(NETLIST_CELL_SOURCES) tb/netlist/cell_wrappers.sv; synth_ecp5 -nowidelut -top $$top; \
+	    write_verilog -noattr $(RELEASE_NETLIST_DIR)/cells/$$top.v" || exit 1; \
+	done && verilator $(NETLIST_SIM_FLAGS) -j 2 --top-module tb_cells -Mdir $(RELEASE_NETLIST_DIR)/cells/obj -o ../tb_cells \
+	  tb/netlist/ecp5_models.sv $(ECP5_SIM_DIR)/cells_sim.v $(foreach top,$(NETLIST_CELL_TOPS),$(RELEASE_NETLIST_DIR)/cells/$(top).v) \
+	  $(NETLIST_CELL_SOURCES) tb/netlist/tb_cells.sv > $(RELEASE_NETLIST_DIR)/cells/build.log 2>&1 \
+	  && timeout 300 $(RELEASE_NETLIST_DIR)/cells/tb_cells > $(RELEASE_NETLIST_DIR)/cells.log 2>&1
+	@grep -E "^(FAIL|EBR)" $(RELEASE_NETLIST_DIR)/cells.log || true
+
+	@# whole netlist, up to the first record
+	@# Its model is about 150 MB of C++, so the construction code is compiled
+	@# without optimization and the evaluation code at -O1, which keeps the
+	@# build near eleven minutes on three cores. Two threads run it at about
+	@# 17 us of simulated time per second, one at about 14.
+	-verilator $(NETLIST_SIM_FLAGS) -j 3 -O1 --threads 2 --top-module tb_netlist \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Mdir $(RELEASE_NETLIST_DIR)/obj -o ../tb_netlist \
 	  tb/netlist/ecp5_models.sv $(ECP5_SIM_DIR)/cells_sim.v $(RELEASE_NETLIST_DIR)/lapwing_top.v \
 	  tb/models/sensor_model.sv tb/models/sdram_model.sv tb/models/usb_host_model.sv tb/netlist/tb_netlist.sv \
-	  > $(RELEASE_NETLIST_DIR)/build.log 2>&1 \
-	  || { tail -20 $(RELEASE_NETLIST_DIR)/build.log; echo "0 passed, 1 failed"; exit 1; }
+	  > $(RELEASE_NETLIST_DIR)/build.log 2>&1 || tail -20 $(RELEASE_NETLIST_DIR)/build.log
 	cp -r $(TOP_TB_DIR)/$(RELEASE_NETLIST_CASE) $(RELEASE_NETLIST_DIR)/case
 	rm -f $(RELEASE_NETLIST_DIR)/case/ring.txt $(RELEASE_NETLIST_DIR)/case/headers.txt
-	-timeout 7200 $(RELEASE_NETLIST_DIR)/tb_netlist +case=$(RELEASE_NETLIST_DIR)/case +time_limit_us=5000 \
-	  > $(RELEASE_NETLIST_DIR)/run.log 2>&1
+	-timeout $(RELEASE_NETLIST_TIMEOUT) $(RELEASE_NETLIST_DIR)/tb_netlist +case=$(RELEASE_NETLIST_DIR)/case \
+	  +time_limit_us=$(RELEASE_NETLIST_TIME_US) > $(RELEASE_NETLIST_DIR)/run.log 2>&1
 	-python3 tb/top/compare_records.py $(RELEASE_NETLIST_DIR)/case/ring.txt $(RELEASE_NETLIST_DIR)/case/model.txt \
 	  --lwmodel $(CMODEL_DIR)/lwmodel --testbench-log $(RELEASE_NETLIST_DIR)/run.log > $(RELEASE_NETLIST_DIR)/compare.log 2>&1
-	@grep -E "^(FAIL|testbench:)" $(RELEASE_NETLIST_DIR)/compare.log | head -20; tail -1 $(RELEASE_NETLIST_DIR)/compare.log
-	@tail -1 $(RELEASE_NETLIST_DIR)/compare.log | grep -q "^[1-9][0-9]* passed, 0 failed$$"
+	@grep -E "^(FAIL|testbench:|SDRAM model:|EBR)" $(RELEASE_NETLIST_DIR)/run.log $(RELEASE_NETLIST_DIR)/compare.log | head -20
+
+	@# A part without its result line counts as one failure.
+	@passed=0; failed=0; \
+	for log in models cells compare; do \
+	  line=$$(sed -n 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/p' $(RELEASE_NETLIST_DIR)/$$log.log 2>/dev/null | tail -1); \
+	  [ -n "$$line" ] || { echo "release-netlist: no result line from the $$log part"; line="0 1"; }; \
+	  set -- $$line; passed=$$((passed + $$1)); failed=$$((failed + $$2)); \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

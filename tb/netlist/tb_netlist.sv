@@ -19,6 +19,7 @@ module tb_netlist;
       failed++;
       $display("FAIL %s", name);
     end
+    $fflush();
   endtask
 
   // board
@@ -66,43 +67,62 @@ module tb_netlist;
     triggers_seen++;
   end
 
-  // SDRAM with the board delays of the top-level testbench
-  logic        model_clk;
-  logic        board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n;
+  // SDRAM with the board delays of the top-level testbench at its default
+  // corner, counted from the launching clk_sdram or clk_mem edge
+  localparam int SdramClockPs = 4500;
+  localparam int SdramCommandPs = 3800;
+  localparam int DqPadPs = 7000;
+  localparam int DqTracePs = 600;
+  localparam int DqReturnPs = 500;
+
+  logic        model_clk, board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n;
   logic [1:0]  board_ba;
   logic [12:0] board_a;
   logic [3:0]  board_dqm;
-  logic [31:0] board_dq_in, model_dq;
-  logic        board_dq_driven, model_dq_driven;
-  logic [31:0] pad_dq;
-  logic        pad_dq_driven = 1'b0;
+  logic [31:0] board_dq_in, model_dq, pad_dq;
+  logic        board_dq_driven, model_dq_driven, model_dq_valid;
+  logic        pad_dq_driven, pad_dq_valid;
+  logic [32:0] fpga_dq;
+  logic        fpga_dq_driven;
 
-  always @(sdram_clk) model_clk <= #3500 sdram_clk;
-  always @(sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm) begin
-    {board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n, board_ba, board_a, board_dqm} <= #4000
-      {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm};
-  end
+  board_delay #(.WIDTH(1)) sdram_clock_trace (.delay_ps(SdramClockPs), .d(sdram_clk), .q(model_clk));
+  board_delay #(.WIDTH(24)) sdram_command_trace (
+    .delay_ps(SdramCommandPs),
+    .d({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm}),
+    .q({board_cke, board_cs_n, board_ras_n, board_cas_n, board_we_n, board_ba, board_a, board_dqm}));
 
   // The netlist is flat, so the drive of the bidirectional pads is read from
-  // the pad flops, whose names synthesis keeps.
+  // the pad flops, whose names synthesis keeps. They are sampled just after
+  // the clk_mem edge, as in the top-level testbench.
   always @(posedge dut.clk_mem) begin
     #1;
-    board_dq_in <= #3999 dut.\sdram_data.pad_out ;
-    board_dq_driven <= #3999 !dut.\sdram_data.pad_release [0];
+    fpga_dq = {!dut.\sdram_data.pad_release [0], dut.\sdram_data.pad_out };
   end
 
-  always @(model_dq, model_dq_driven) begin
-    pad_dq <= #7600 model_dq;
-    pad_dq_driven <= #7600 model_dq_driven;
-  end
+  board_delay #(.WIDTH(1)) dq_pad_delay (.delay_ps(DqPadPs - 1), .d(fpga_dq[32]), .q(fpga_dq_driven));
+  board_delay #(.WIDTH(33)) dq_trace_out (
+    .delay_ps(DqPadPs + DqTracePs - 1), .d(fpga_dq), .q({board_dq_driven, board_dq_in}));
+  board_delay #(.WIDTH(34)) dq_trace_in (
+    .delay_ps(DqReturnPs), .d({model_dq_valid, model_dq_driven, model_dq}),
+    .q({pad_dq_valid, pad_dq_driven, pad_dq}));
+
   assign sdram_dq = pad_dq_driven ? pad_dq : 32'bz;
+
+  int bus_contention = 0;
+
+  always @(pad_dq_driven, fpga_dq_driven) begin
+    if (pad_dq_driven && fpga_dq_driven) begin
+      bus_contention++;
+      if (bus_contention <= 10) $display("FAIL DQ driven by the SDRAM and the FPGA at %0t ps", $time);
+    end
+  end
 
   sdram_model sdram (
     .clk(model_clk), .power_up(!board_reset_n),
     .cke(board_cke), .cs_n(board_cs_n), .ras_n(board_ras_n), .cas_n(board_cas_n), .we_n(board_we_n),
     .ba(board_ba), .a(board_a), .dqm(board_dqm),
     .dq_in(board_dq_in), .dq_in_driven(board_dq_driven),
-    .dq_out(model_dq), .dq_out_driven(model_dq_driven));
+    .dq_out(model_dq), .dq_out_driven(model_dq_driven), .dq_out_valid(model_dq_valid));
 
   // USB FIFO host
   logic [7:0] usb_host_data;
@@ -174,6 +194,15 @@ module tb_netlist;
     ring_words += words;
   endtask
 
+  // A line every millisecond, so that a run stopped by its time-out still
+  // shows how far it came
+  initial forever begin
+    #1ms;
+    $display("%0d us: SDRAM %0d activates, %0d reads, %0d writes, %0d ring words, %0d records", $time / 1us,
+             sdram.activates, sdram.reads, sdram.writes, ring_words, records);
+    $fflush();
+  end
+
   initial forever begin
     #990us imu_sync = 1'b1;
     #10us imu_sync = 1'b0;
@@ -240,8 +269,11 @@ module tb_netlist;
     check(records >= 1, $sformatf("%0d record read from the ring (%0d words, %0d failed reads)", records,
                                   ring_words, failed_reads));
     check(sdram.violations == 0, $sformatf("SDRAM model: %0d timing violations", sdram.violations));
+    check(bus_contention == 0, $sformatf("DQ never driven from both sides at the FPGA pads (%0d times)",
+                                         bus_contention));
     $display("SDRAM model: %0d activates, %0d reads, %0d writes, %0d refreshes", sdram.activates, sdram.reads,
              sdram.writes, sdram.refreshes);
+    $display("EBR collisions seen by the cell model: %0d", ecp5_model_counts::ebr_collisions);
     check(usb.errors == 0, $sformatf("USB model: %0d protocol errors", usb.errors));
     check(left_sensor.frames_sent > 0 && right_sensor.frames_sent > 0,
           $sformatf("sensors sent %0d and %0d frames", left_sensor.frames_sent, right_sensor.frames_sent));

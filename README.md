@@ -158,11 +158,14 @@ Missed targets and failing checks:
 3. `make release` fails (last run on an earlier tree, `doc/release.rst`):
    `clk_mem` on all four seeds; 17 of 32 SDRAM DQ output flops and the
    merged DQ enable flop are 2.56 to 3.59 ns from their pads against the
-   2.5 ns of the clock and reset plan; the netlist smoke test returns no
-   record (the SDRAM model saw no activate, so captured frames did not
-   reach memory in the netlist simulation). The ECP5 simulation library
-   that the test reads declares DP16KD as a black box, so every block RAM
-   reads zero there; the test needs its own model of the primitive. Coverage
+   2.5 ns of the clock and reset plan; the netlist smoke test returned no
+   record, because the ECP5 simulation library declares DP16KD as a black
+   box, so every block RAM read zero. `tb/netlist/ecp5_models.sv` now models
+   the primitive, and `make release-netlist` then passed (22 passed,
+   0 failed, first record equal to the model) on a working tree between
+   commits ae0a3dc and 71a1573; it has not been run on the landed commit.
+   The DP16KD model's 36-bit bit order follows yosys's mapping, not a
+   device data sheet. Coverage
    (90.9%) and the four-state run passed on that tree, but the coverage
    runs themselves failed their checks there and must be repeated.
 4. The bus-cycle rule for patch visits does not bound a 1 ms window at
