@@ -73,10 +73,12 @@ pins-top: $(TOP_DIR)/lapwing_top.json
 TOP_TB_DIR := $(TOP_DIR)/tb
 TOP_TB_SOURCES := tb/models/sensor_model.sv tb/models/sdram_model.sv tb/models/usb_host_model.sv \
   tb/top/tb_top.sv
-TOP_TB_FLAGS := --binary --timing --timescale 1ps/1ps -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
+TOP_TB_CASE_FILES := $(wildcard tb/top/case_*.svh)
+TOP_TB_FLAGS := --binary --timing --timescale 1ps/1ps -j 2 -O2 -Itb/top -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_top
 
-$(TOP_TB_DIR)/tb_top: $(TOP_CORE_SOURCES) $(CELLS_FPGA) $(TOP_SHELL_SOURCES) $(TOP_TB_SOURCES) mk/top.mk
+$(TOP_TB_DIR)/tb_top: $(TOP_CORE_SOURCES) $(CELLS_FPGA) $(TOP_SHELL_SOURCES) $(TOP_TB_SOURCES) $(TOP_TB_CASE_FILES) \
+  mk/top.mk
 	@mkdir -p $(TOP_TB_DIR)
 	verilator $(TOP_TB_FLAGS) -Mdir $(TOP_TB_DIR)/obj -o ../tb_top \
 	  $(TOP_CORE_SOURCES) $(CELLS_FPGA) $(TOP_SHELL_SOURCES) $(TOP_TB_SOURCES) > $(TOP_TB_DIR)/build.log 2>&1 \

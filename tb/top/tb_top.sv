@@ -291,6 +291,21 @@ module tb_top;
   end
 
   // ------------------------------------------------------------------
+  // cases
+
+  // Each case file adds its own options, stimulus and end-of-run checks. Its
+  // checks run at end_of_run, before the summary, and host_paused holds the
+  // ring reads of the main loop.
+  event end_of_run;
+  bit   host_paused = 1'b0;
+
+  `include "case_loss.svh"
+  `include "case_modes.svh"
+  `include "case_ports.svh"
+  `include "case_resets.svh"
+  `include "case_rate.svh"
+
+  // ------------------------------------------------------------------
   // run
 
   task automatic configure(output bit ok);
@@ -628,6 +643,7 @@ module tb_top;
         resets_done++;
         continue;
       end
+      if (host_paused) continue;
       ring_read(ok, words);
       if (!ok) begin
         byte none [$], response [$], status;
@@ -670,6 +686,9 @@ module tb_top;
       check(replay_errors > 0 && aborted_pairs > 0,
             $sformatf("replay cut by the reset ended with the error flag (%0d error words, %0d aborted pairs)",
                       replay_errors, aborted_pairs));
+
+    -> end_of_run;
+    #1;
 
     $fclose(ring_file);
     $fclose(header_file);

@@ -1,0 +1,1 @@
+// resets cases
