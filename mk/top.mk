@@ -128,6 +128,8 @@ $(foreach domain,core memrd pixl pixr,$(eval $(call top_case,reset-$(domain),\
   $(SHORT_FRAMES) +start_interval=0 +frame_period=12000 +reset=$(domain) +reset_after=1 +pairs=3 +time_limit_us=40000)))
 $(eval $(call top_case,full,--width 1280 --height 800 --frames 4 --seed 5,+pairs=3 +time_limit_us=200000))
 
+# Fragments included after this one (mk/top_*.mk) add their cases to these
+# lists, so the lists are read only inside recipes.
 TOP_SHORT_CASES := short tiny reset-mem-usb
 TOP_RESET_CASES := reset-core reset-memrd reset-pixl reset-pixr
 
@@ -141,20 +143,21 @@ top_summary = passed=0; failed=0; \
 
 # The decoder and comparison are checked first on model output encoded as
 # ring words, clean and with one distance changed.
-top-short: $(TOP_TB_DIR)/tb_top $(foreach case,$(TOP_SHORT_CASES),$(TOP_TB_DIR)/$(case)/model.txt)
+top-short: $(TOP_TB_DIR)/tb_top
 	@rm -f $(foreach case,$(TOP_SHORT_CASES),$(TOP_TB_DIR)/$(case)/compare.log)
+	@$(MAKE) --no-print-directory $(TOP_TB_DIR)/tiny/model.txt
 	@python3 tb/top/test_compare.py $(TOP_TB_DIR)/tiny/model.txt $(CMODEL_DIR)/lwmodel > $(TOP_TB_DIR)/compare_selftest.log
 	@$(MAKE) --no-print-directory -j$(TOP_JOBS) $(foreach case,$(TOP_SHORT_CASES),$(TOP_TB_DIR)/$(case)/compare.log)
 	@$(call top_summary,$(TOP_TB_DIR)/compare_selftest.log $(foreach case,$(TOP_SHORT_CASES),$(TOP_TB_DIR)/$(case)/compare.log)); \
 	echo "top-short: $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
 
-top-resets: $(TOP_TB_DIR)/tb_top $(foreach case,$(TOP_RESET_CASES),$(TOP_TB_DIR)/$(case)/model.txt)
+top-resets: $(TOP_TB_DIR)/tb_top
 	@rm -f $(foreach case,$(TOP_RESET_CASES),$(TOP_TB_DIR)/$(case)/compare.log)
 	@$(MAKE) --no-print-directory -j$(TOP_JOBS) $(foreach case,$(TOP_RESET_CASES),$(TOP_TB_DIR)/$(case)/compare.log)
 	@$(call top_summary,$(foreach case,$(TOP_RESET_CASES),$(TOP_TB_DIR)/$(case)/compare.log)); \
 	echo "top-resets: $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
 
-top-full: $(TOP_TB_DIR)/tb_top $(TOP_TB_DIR)/full/model.txt
+top-full: $(TOP_TB_DIR)/tb_top
 	@rm -f $(TOP_TB_DIR)/full/compare.log
 	@$(MAKE) --no-print-directory TOP_TIMEOUT=3600 $(TOP_TB_DIR)/full/compare.log
 	@$(call top_summary,$(TOP_TB_DIR)/full/compare.log); \
