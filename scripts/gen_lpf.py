@@ -31,7 +31,7 @@ BANK_IO_TYPE = {0: "LVCMOS33", 1: "LVCMOS33", 2: "LVCMOS33", 3: "LVCMOS33",
 
 # PLL outputs by net name. The top level must keep these names.
 # 133.334 MHz is slightly above the real 133.333 MHz so that rounding never loosens the period.
-PLL_NETS = [("clk_core", "50"), ("clk_mem", "133.334"), ("clk_mem_rd", "133.334")]
+PLL_NETS = [("clk_core", "50"), ("clk_mem", "133.334")]
 
 # External clock inputs at the frequencies of the specification: the
 # oscillator, the sensor pixel clock of the assumed mode, the USB bridge.

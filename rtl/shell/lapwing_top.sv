@@ -61,7 +61,7 @@ module lapwing_top #(
   // ------------------------------------------------------------------
   // clocks
 
-  // These three net names carry the FREQUENCY constraints of the LPF.
+  // clk_core and clk_mem carry the FREQUENCY constraints of the LPF.
   // clk_sdram only clocks the SDRAM clock output cell.
   logic clk_core, clk_mem, clk_mem_rd, clk_sdram, pll_locked;
   logic clk_pix_l, clk_pix_r, clk_usb;
@@ -70,10 +70,14 @@ module lapwing_top #(
     .osc_clk    (osc_clk),
     .clk_core   (clk_core),
     .clk_mem    (clk_mem),
-    .clk_mem_rd (clk_mem_rd),
     .clk_sdram  (clk_sdram),
     .locked     (pll_locked)
   );
+
+  // The read-capture domain runs on clk_mem itself. Its capture registers
+  // share each DQ I/O cell, and with it the cell's one clock, with the output
+  // registers that take write data from clk_mem.
+  assign clk_mem_rd = clk_mem;
 
   assign clk_pix_l = cam_l_pclk;
   assign clk_pix_r = cam_r_pclk;
@@ -160,17 +164,13 @@ module lapwing_top #(
 
   // I2C pins are pulled low or released, never driven high
   lws_io_bidir #(.WIDTH(1), .REGISTERED(1'b0)) cam_l_scl_pad (
-    .out_clk(1'b0), .out_rst_n(1'b1), .out_data(1'b0), .out_enable(sensor_scl_pull[0]),
-    .in_clk(1'b0), .in_rst_n(1'b1), .in_data(sensor_scl[0]), .pad(cam_l_scl));
+    .clk(1'b0), .out_data(1'b0), .out_enable(sensor_scl_pull[0]), .in_data(sensor_scl[0]), .pad(cam_l_scl));
   lws_io_bidir #(.WIDTH(1), .REGISTERED(1'b0)) cam_l_sda_pad (
-    .out_clk(1'b0), .out_rst_n(1'b1), .out_data(1'b0), .out_enable(sensor_sda_pull[0]),
-    .in_clk(1'b0), .in_rst_n(1'b1), .in_data(sensor_sda[0]), .pad(cam_l_sda));
+    .clk(1'b0), .out_data(1'b0), .out_enable(sensor_sda_pull[0]), .in_data(sensor_sda[0]), .pad(cam_l_sda));
   lws_io_bidir #(.WIDTH(1), .REGISTERED(1'b0)) cam_r_scl_pad (
-    .out_clk(1'b0), .out_rst_n(1'b1), .out_data(1'b0), .out_enable(sensor_scl_pull[1]),
-    .in_clk(1'b0), .in_rst_n(1'b1), .in_data(sensor_scl[1]), .pad(cam_r_scl));
+    .clk(1'b0), .out_data(1'b0), .out_enable(sensor_scl_pull[1]), .in_data(sensor_scl[1]), .pad(cam_r_scl));
   lws_io_bidir #(.WIDTH(1), .REGISTERED(1'b0)) cam_r_sda_pad (
-    .out_clk(1'b0), .out_rst_n(1'b1), .out_data(1'b0), .out_enable(sensor_sda_pull[1]),
-    .in_clk(1'b0), .in_rst_n(1'b1), .in_data(sensor_sda[1]), .pad(cam_r_sda));
+    .clk(1'b0), .out_data(1'b0), .out_enable(sensor_sda_pull[1]), .in_data(sensor_sda[1]), .pad(cam_r_sda));
 
   // ------------------------------------------------------------------
   // core
@@ -591,10 +591,10 @@ module lapwing_top #(
     .read_capture_data   (read_capture_data)
   );
 
-  // The SDRAM clock rises 255 degrees after the clk_mem edge that launches a
-  // command, so the part takes the command at that edge with hold margin
-  // instead of at the edge that left with it (clock and reset plan, SDRAM
-  // interface timing).
+  // The SDRAM clock rises 157.5 degrees after the clk_mem edge that launches
+  // a command, so the part takes the command at that edge, and read data is
+  // valid at the DQ I/O cells around the clk_mem edge two cycles after the
+  // next SDRAM clock edge (clock and reset plan, SDRAM interface timing).
   lws_io_oddr sdram_clock_output (
     .clk(clk_sdram), .rst_n(1'b1), .d0(1'b1), .d1(1'b0), .pad(sdram_clk));
 
@@ -617,9 +617,12 @@ module lapwing_top #(
     .d({mem_cs_n, mem_ras_n, mem_cas_n, mem_we_n, mem_ba, mem_a, mem_dqm}),
     .pad({sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm}));
 
+  // The capture registers need no reset, because the controller marks every
+  // word taken while the read-capture domain is in reset as an error and
+  // clears it.
   lws_io_bidir #(.WIDTH(32), .REGISTERED(1'b1)) sdram_data (
-    .out_clk(clk_mem), .out_rst_n(1'b1), .out_data(mem_dq_out), .out_enable(mem_dq_oe),
-    .in_clk(clk_mem_rd), .in_rst_n(rst_mem_rd_n), .in_data(read_capture_data), .pad(sdram_dq));
+    .clk(clk_mem_rd), .out_data(mem_dq_out), .out_enable(mem_dq_oe), .in_data(read_capture_data),
+    .pad(sdram_dq));
 
   // ------------------------------------------------------------------
   // host bridge and trace
@@ -633,8 +636,7 @@ module lapwing_top #(
   logic        trace_read_valid, trace_read_ready, trace_read_last;
 
   lws_io_bidir #(.WIDTH(8), .REGISTERED(1'b0)) usb_data_pads (
-    .out_clk(clk_usb), .out_rst_n(rst_usb_n), .out_data(usb_data_out), .out_enable(usb_data_oe),
-    .in_clk(clk_usb), .in_rst_n(rst_usb_n), .in_data(usb_data_in), .pad(usb_d));
+    .clk(clk_usb), .out_data(usb_data_out), .out_enable(usb_data_oe), .in_data(usb_data_in), .pad(usb_d));
 
   lws_host_bridge host (
     .clk_usb              (clk_usb),

@@ -1,19 +1,15 @@
-// Bidirectional pads with optional output, enable and input registers. An
-// ECP5 I/O cell has one clock for all its registers, so only the input
-// register is placed in the cell, where the read-capture phase is budgeted,
-// and the output and enable registers are fabric flops next to the pad. The
-// enable register holds the pad released while its reset is asserted.
+// Bidirectional pads, optionally with output, enable and input registers in
+// the I/O cells. An ECP5 I/O cell has one clock and one set/reset line for its
+// three registers, so all three take clk and none of them has a reset. Each
+// pad has its own enable register, because the packer puts a register into an
+// I/O cell only when it drives that one pad and nothing else.
 module lws_io_bidir #(
   parameter int WIDTH = 1,
   parameter bit REGISTERED = 1'b1
 ) (
-  input  logic             out_clk,
-  input  logic             out_rst_n,
+  input  logic             clk,
   input  logic [WIDTH-1:0] out_data,
   input  logic             out_enable,
-
-  input  logic             in_clk,
-  input  logic             in_rst_n,
   output logic [WIDTH-1:0] in_data,
 
   inout  wire  [WIDTH-1:0] pad
@@ -22,19 +18,19 @@ module lws_io_bidir #(
   logic [WIDTH-1:0] pad_out, pad_release, pad_in;
 
   if (REGISTERED) begin : registers
-    // one enable flop per pad, so that each fans out to a single buffer
-    always_ff @(posedge out_clk or negedge out_rst_n) begin
-      if (!out_rst_n) begin
-        pad_out <= '0;
-        pad_release <= '1;
-      end else begin
-        pad_out <= out_data;
-        pad_release <= {WIDTH{!out_enable}};
-      end
+`ifdef SYNTHESIS
+    for (genvar i = 0; i < WIDTH; i++) begin : bits
+      (* keep *) OFS1P3DX out_register (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(out_data[i]), .Q(pad_out[i]));
+      (* keep *) OFS1P3BX release_register (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(!out_enable), .Q(pad_release[i]));
+      (* keep *) IFS1P3DX in_register (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(pad_in[i]), .Q(in_data[i]));
     end
-
-    lws_io_in_reg #(.WIDTH(WIDTH)) input_register (
-      .clk(in_clk), .rst_n(in_rst_n), .pad(pad_in), .q(in_data));
+`else
+    always_ff @(posedge clk) begin
+      pad_out <= out_data;
+      pad_release <= {WIDTH{!out_enable}};
+      in_data <= pad_in;
+    end
+`endif
   end else begin : direct
     assign pad_out = out_data;
     assign pad_release = {WIDTH{!out_enable}};

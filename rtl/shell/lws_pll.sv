@@ -1,19 +1,18 @@
-// System PLL: 25 MHz in, clk_core 50 MHz, and three 133.33 MHz clocks,
-// clk_mem, clk_mem_rd at 135 degrees and clk_sdram at 255 degrees. The
-// simulation model derives them all from the measured oscillator period, so a
-// testbench that drifts the oscillator drifts every PLL clock with it.
+// System PLL: 25 MHz in, clk_core 50 MHz, clk_mem 133.33 MHz and clk_sdram,
+// the SDRAM clock, 157.5 degrees after clk_mem. The simulation model derives
+// them from the measured oscillator period, so a testbench that drifts the
+// oscillator drifts every PLL clock with it.
 module lws_pll (
   input  logic osc_clk,
   output logic clk_core,
   output logic clk_mem,
-  output logic clk_mem_rd,
   output logic clk_sdram,
   output logic locked
 );
 
 `ifdef SYNTHESIS
   (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "50", FREQUENCY_PIN_CLKOS = "133.333333",
-     FREQUENCY_PIN_CLKOS2 = "133.333333", FREQUENCY_PIN_CLKOS3 = "133.333333", ICP_CURRENT = "12",
+     FREQUENCY_PIN_CLKOS3 = "133.333333", ICP_CURRENT = "12",
      LPF_RESISTOR = "8" *)
   EHXPLLL #(
     .CLKI_DIV(1),
@@ -27,14 +26,11 @@ module lws_pll (
     .CLKOS_DIV(6),
     .CLKOS_CPHASE(5),
     .CLKOS_FPHASE(0),
-    .CLKOS2_ENABLE("ENABLED"),
-    .CLKOS2_DIV(6),
-    .CLKOS2_CPHASE(7),
-    .CLKOS2_FPHASE(2),
+    .CLKOS2_ENABLE("DISABLED"),
     .CLKOS3_ENABLE("ENABLED"),
     .CLKOS3_DIV(6),
-    .CLKOS3_CPHASE(9),
-    .CLKOS3_FPHASE(2),
+    .CLKOS3_CPHASE(7),
+    .CLKOS3_FPHASE(5),
     .PLLRST_ENA("DISABLED"),
     .STDBY_ENABLE("DISABLED"),
     .DPHASE_SOURCE("DISABLED"),
@@ -48,7 +44,7 @@ module lws_pll (
     .CLKFB(clk_core),
     .CLKOP(clk_core),
     .CLKOS(clk_mem),
-    .CLKOS2(clk_mem_rd),
+    .CLKOS2(),
     .CLKOS3(clk_sdram),
     .LOCK(locked),
     .INTLOCK(),
@@ -79,7 +75,6 @@ module lws_pll (
     locked = 1'b0;
     clk_core = 1'b0;
     clk_mem = 1'b0;
-    clk_mem_rd = 1'b0;
     clk_sdram = 1'b0;
   end
 
@@ -98,8 +93,7 @@ module lws_pll (
   end
 
   // VCO = 32 × oscillator. clk_core divides it by 16, the memory clocks by 6,
-  // and clk_mem_rd and clk_sdram start 2.25 and 4.25 VCO periods after
-  // clk_mem.
+  // and clk_sdram starts 2.625 VCO periods after clk_mem.
   initial forever begin
     wait (running);
     clk_core = 1'b1;
@@ -118,18 +112,7 @@ module lws_pll (
 
   initial forever begin
     wait (running);
-    #(osc_period * 2.25 / 32.0);
-    forever begin
-      clk_mem_rd = 1'b1;
-      #(osc_period * 3.0 / 32.0);
-      clk_mem_rd = 1'b0;
-      #(osc_period * 3.0 / 32.0);
-    end
-  end
-
-  initial forever begin
-    wait (running);
-    #(osc_period * 4.25 / 32.0);
+    #(osc_period * 2.625 / 32.0);
     forever begin
       clk_sdram = 1'b1;
       #(osc_period * 3.0 / 32.0);
