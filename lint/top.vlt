@@ -18,8 +18,5 @@ lint_off -rule PROCASSINIT -file "*/lws_pll.sv"
 lint_off -rule ZERODLY -file "*/lws_pll.sv"
 // the divider phase is a port of lw_core for testbench monitors only
 lint_off -rule UNUSEDSIGNAL -file "*/lapwing_top.sv" -match "*'register_phase'*"
-// unregistered pads leave the clock and reset inputs of the wrapper unused
-lint_off -rule UNUSEDSIGNAL -file "*/lws_io_bidir.sv" -match "*'out_clk'*"
-lint_off -rule UNUSEDSIGNAL -file "*/lws_io_bidir.sv" -match "*'out_rst_n'*"
-lint_off -rule UNUSEDSIGNAL -file "*/lws_io_bidir.sv" -match "*'in_clk'*"
-lint_off -rule UNUSEDSIGNAL -file "*/lws_io_bidir.sv" -match "*'in_rst_n'*"
+// unregistered pads leave the clock input of the wrapper unused
+lint_off -rule UNUSEDSIGNAL -file "*/lws_io_bidir.sv" -match "*'clk'*"
