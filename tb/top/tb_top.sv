@@ -94,17 +94,17 @@ module tb_top;
   // late and the command as early as the budget allows against the SDRAM
   // clock, the two thinnest margins there. +sdram_fast takes the fastest pads
   // and traces, which puts the read data earliest.
-  int sdram_clock_ps = 4500;
-  int sdram_command_ps = 3800;
-  int dq_pad_ps = 7000;
+  int sdram_clock_ps = 3300;
+  int sdram_command_ps = 2600;
+  int dq_pad_ps = 3950;
   int dq_trace_ps = 600;
   int dq_return_ps = 500;
 
   initial begin
     if ($test$plusargs("sdram_fast")) begin
-      sdram_clock_ps = 3300;
-      sdram_command_ps = 3300;
-      dq_pad_ps = 3500;
+      sdram_clock_ps = 2700;
+      sdram_command_ps = 2900;
+      dq_pad_ps = 2600;
       dq_trace_ps = 300;
       dq_return_ps = 300;
     end
@@ -165,7 +165,8 @@ module tb_top;
   // Every word that the controller takes from the capture register must have
   // been valid at the pads from 0.5 ns before to 0.5 ns after its clk_mem_rd
   // edge, the input path allowance of the budget. The controller's read tag
-  // says which captures it takes.
+  // says which captures it takes. clk_mem_rd is clk_mem, so the tag is read at
+  // the falling edge, after the capture it belongs to and before the next.
   localparam int ReadLatency = 6;
   realtime valid_since = 0.0;
   realtime capture_time = 0.0;
@@ -181,7 +182,7 @@ module tb_top;
     capture_good = pad_dq_valid && $realtime - valid_since >= 500.0;
   end
 
-  always @(posedge dut.clk_mem) begin
+  always @(negedge dut.clk_mem) begin
     if (dut.sdram.controller.tag_valid[ReadLatency-1] && !dut.sdram.controller.tag_error[ReadLatency-1]) begin
       captures_checked++;
       if (!capture_good) begin
