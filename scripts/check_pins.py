@@ -11,7 +11,7 @@ import sys
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEVICE_ARGS = ["--85k", "--package", "CABGA554", "--speed", "8"]
-PLL_NETS = ["clk_core", "clk_mem", "clk_mem_rd"]
+PLL_NETS = ["clk_core", "clk_mem"]
 PLL_SITE = "EHXPLL_UR"
 TOOL_TIMEOUT = 900
 
@@ -56,14 +56,13 @@ def stub_verilog(ports):
         vector = "" if port["bits"] == [""] else f" [{width - 1}:0]"
         kind = {"in": "input", "out": "output", "inout": "inout"}[port["direction"]]
         declarations.append(f"  {kind} wire{vector} {name}")
-    body = ["  wire clk_core, clk_mem, clk_mem_rd, clk_sdram, pll_lock;",
+    body = ["  wire clk_core, clk_mem, clk_sdram, pll_lock;",
             "  (* FREQUENCY_PIN_CLKI=\"25\" *)",
             "  EHXPLLL #(.CLKI_DIV(1), .CLKFB_DIV(2), .FEEDBK_PATH(\"CLKOP\"),",
             "    .CLKOP_ENABLE(\"ENABLED\"), .CLKOP_DIV(16), .CLKOP_CPHASE(15), .CLKOP_FPHASE(0),",
             "    .CLKOS_ENABLE(\"ENABLED\"), .CLKOS_DIV(6), .CLKOS_CPHASE(5), .CLKOS_FPHASE(0),",
-            "    .CLKOS2_ENABLE(\"ENABLED\"), .CLKOS2_DIV(6), .CLKOS2_CPHASE(7), .CLKOS2_FPHASE(2),",
-            "    .CLKOS3_ENABLE(\"ENABLED\"), .CLKOS3_DIV(6), .CLKOS3_CPHASE(9), .CLKOS3_FPHASE(2))",
-            "  pll (.CLKI(osc_clk), .CLKFB(clk_core), .CLKOP(clk_core), .CLKOS(clk_mem), .CLKOS2(clk_mem_rd),",
+            "    .CLKOS3_ENABLE(\"ENABLED\"), .CLKOS3_DIV(6), .CLKOS3_CPHASE(7), .CLKOS3_FPHASE(5))",
+            "  pll (.CLKI(osc_clk), .CLKFB(clk_core), .CLKOP(clk_core), .CLKOS(clk_mem),",
             "    .CLKOS3(clk_sdram),",
             "    .LOCK(pll_lock), .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0),",
             "    .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0));",
@@ -82,7 +81,7 @@ def stub_verilog(ports):
     body += ["  reg [63:0] core_state = 64'd0;",
              f"  always @(posedge clk_core) core_state <= {{core_state[62:0], sample ^ {toggles} ^ pll_lock}};",
              "  reg [1:0] read_capture = 2'd0;",
-             "  always @(posedge clk_mem_rd) read_capture <= {read_capture[0], core_state[63]};",
+             "  always @(posedge clk_mem) read_capture <= {read_capture[0], core_state[63]};",
              "  reg [63:0] mem_state = 64'd0;",
              "  always @(posedge clk_mem) mem_state <= {mem_state[62:0], read_capture[1]};",
              ""]
