@@ -117,7 +117,7 @@ input. The sites are in the pin and bank plan and in
      - 2
      - ``clk_sdram``
      - SDRAM clock from ``ODDRX1F`` with D0 = 1 and D1 = 0, clocked by the
-       PLL's ``clk_sdram`` output (133.33 MHz, 255° after ``clk_mem``), so
+       PLL's ``clk_sdram`` output (133.33 MHz, 157.5° after ``clk_mem``), so
        that it rises between the edges that launch the command
    * - ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``,
        ``sdram_we_n``
@@ -153,9 +153,9 @@ input. The sites are in the pin and bank plan and in
      - 32
      - LVCMOS33
      - 3
-     - out ``clk_mem``, in ``clk_mem_rd``
-     - SDRAM data. The capture register is in the I/O cell, the output and
-       enable registers are fabric flops next to the pad.
+     - ``clk_mem`` (``clk_mem_rd`` is ``clk_mem``)
+     - SDRAM data. The output, enable and capture registers are in the I/O
+       cell.
    * - ``usb_clkout``
      - in
      - 1

@@ -1266,7 +1266,8 @@ domain:
        that record and counts it in ``DROPPED_RECORDS``. Host: SDRAM and ring
        accesses complete with the error flag.
    * - Memory read capture (``clk_mem_rd``)
-     - The read-data capture registers.
+     - No register. The capture registers in the DQ I/O cells have no reset,
+       and the controller marks what they hold as an error.
      - No read reaches the SDRAM while the capture path is in reset. Reads
        already issued, reads taken during the reset and reads taken in the
        first two or three ``clk_mem`` cycles after it (the memory side sees

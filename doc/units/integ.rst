@@ -2,7 +2,8 @@ Top level and slot table
 ========================
 
 ``lapwing_top`` puts ``lw_core`` between the shell units. The PLL makes
-``clk_core``, ``clk_mem`` and ``clk_mem_rd``, every domain gets its own reset
+``clk_core``, ``clk_mem`` and ``clk_sdram`` (the read-capture domain runs on
+``clk_mem``), every domain gets its own reset
 synchronizer, and the capture front ends, the SDRAM side, the host bridge and
 trace capture are wired as in Lapwing interface. Two shell blocks belong to the
 top level itself: ``lws_memory_crossing``, which carries every message and

@@ -147,12 +147,12 @@ adds up to four idle cycles.
 Read path
 ~~~~~~~~~
 
-The top level captures DQ on ``clk_mem_rd`` in the I/O cells and feeds the
-capture register to ``read_capture_data``. The controller retimes it into
-``clk_mem`` in its first register, which the floorplan must place next to
-the DQ pads. With a READ on the controller outputs in cycle c, the pads show
-it in c + 1, and the SDRAM takes it at the ``sdram_clk`` edge 5.3 ns into
-that cycle. ``clk_mem_rd`` captures the word 2.8 ns after edge c + 5, and the
+The top level captures DQ in the I/O cells on ``clk_mem_rd``, which is
+``clk_mem``, and feeds the capture register to ``read_capture_data``. The
+controller takes it into its first register a cycle later. With a READ on the
+controller outputs in cycle c, the pads show it in c + 1, and the SDRAM takes
+it at the ``sdram_clk`` edge 3.3 ns into that cycle. The capture register
+takes the word at edge c + 5, and the
 retiming register holds it in cycle c + 6 (``READ_LATENCY``, a parameter,
 derived in the clock and reset plan under Read-capture phase). Three more
 registers follow, and the port sees ``read_valid`` in cycle c + 10.
