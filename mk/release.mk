@@ -7,11 +7,11 @@ RELEASE_SEEDS := $(RELEASE_SEED) $(RELEASE_OTHER_SEEDS)
 RELEASE_JOBS ?= 4
 RELEASE_PNR_TIMEOUT ?= 5400
 
-RELEASE_PARTS := top-full pins pins-top release-pnr release-crossings release-coverage \
-  release-netlist release-fourstate release-pack
+RELEASE_PARTS := top-full pins pins-top release-pnr release-crossings release-interfaces release-timing \
+  release-coverage release-netlist release-fourstate release-pack
 
-.PHONY: release release-pnr release-pnr-summary release-crossings release-coverage release-netlist release-fourstate \
-  release-pack release-pnr-seeds
+.PHONY: release release-pnr release-pnr-summary release-crossings release-interfaces release-timing \
+  release-coverage release-netlist release-fourstate release-pack release-pnr-seeds
 
 # Every part runs, whatever the one before it gave, and leaves its log.
 release:
@@ -80,16 +80,49 @@ release-pnr-summary:
 	cat $$summary; test $$passed -eq 2
 
 # ------------------------------------------------------------------
-# clock crossings in the routed design of the committed seed, and the DQ
-# output and enable flops against the 2.5 ns of the SDRAM output budget
+# clock crossings in the routed design of the committed seed, and the pad
+# registers that must sit in the I/O cells
+
+RELEASE_ROUTED := $(RELEASE_PNR_DIR)/seed$(RELEASE_SEED)/routed.json
 
 release-crossings:
-	@test -f $(RELEASE_PNR_DIR)/seed$(RELEASE_SEED)/routed.json || $(MAKE) --no-print-directory release-pnr
-	python3 scripts/check_crossings.py --table crossings/table.csv --lpf constraints/lapwing.lpf \
-	  --io-path "sdram_data.pad_out[[]*|sdram_data.pad_release[[]*" 2.5 \
-	  --routed $(RELEASE_PNR_DIR)/seed$(RELEASE_SEED)/routed.json \
-	  --report $(RELEASE_PNR_DIR)/seed$(RELEASE_SEED)/report.json \
-	  --delays $(RELEASE_DIR)/route_delays.json --paths $(RELEASE_DIR)/crossing_paths.csv
+	@test -f $(RELEASE_ROUTED) || $(MAKE) --no-print-directory release-pnr
+	-python3 scripts/check_crossings.py --table crossings/table.csv --lpf constraints/lapwing.lpf \
+	  --routed $(RELEASE_ROUTED) --report $(RELEASE_PNR_DIR)/seed$(RELEASE_SEED)/report.json \
+	  --delays $(RELEASE_DIR)/route_delays.json --paths $(RELEASE_DIR)/crossing_paths.csv \
+	  > $(RELEASE_DIR)/crossings.log 2>&1
+	-python3 scripts/check_io_registers.py --routed $(RELEASE_ROUTED) --table constraints/io_registers.csv \
+	  --list $(RELEASE_DIR)/io_registers.csv > $(RELEASE_DIR)/io_registers.log 2>&1
+	@cat $(RELEASE_DIR)/crossings.log $(RELEASE_DIR)/io_registers.log | grep -v "passed, [0-9]* failed$$"
+	@# A part without its result line counts as one failure.
+	@passed=0; failed=0; \
+	for log in crossings io_registers; do \
+	  line=$$(sed -n 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/p' $(RELEASE_DIR)/$$log.log | tail -1); \
+	  [ -n "$$line" ] || { echo "release-crossings: no result line from $$log"; line="0 1"; }; \
+	  set -- $$line; passed=$$((passed + $$1)); failed=$$((failed + $$2)); \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# ------------------------------------------------------------------
+# SDRAM, sensor and USB FIFO budgets from the routed pad paths of the
+# committed seed
+
+release-interfaces:
+	@test -f $(RELEASE_ROUTED) || $(MAKE) --no-print-directory release-pnr
+	python3 scripts/pad_timing.py --routed $(RELEASE_ROUTED) --lpf constraints/lapwing.lpf \
+	  --delays $(RELEASE_DIR)/route_delays.json --reuse-delays --assumed constraints/io_budget.csv \
+	  --out $(RELEASE_DIR)/pad_timing.json
+
+# ------------------------------------------------------------------
+# setup and hold of every clock on the four seeds, with the hold margins of
+# the pads, which nextpnr does not time
+
+RELEASE_CLOCKS := clk_core,clk_mem,clk_pix_l,clk_pix_r,clk_usb
+
+release-timing:
+	@test -f $(RELEASE_DIR)/pad_timing.json || $(MAKE) --no-print-directory release-interfaces
+	python3 scripts/timing_summary.py --clocks $(RELEASE_CLOCKS) --pads $(RELEASE_DIR)/pad_timing.json \
+	  $(foreach seed,$(RELEASE_SEEDS),$(RELEASE_PNR_DIR)/seed$(seed))
 
 # ------------------------------------------------------------------
 # line coverage of the top-level testbench, short and full cases

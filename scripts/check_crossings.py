@@ -13,7 +13,7 @@ import sys
 from collections import defaultdict
 
 TABLE_COLUMNS = ["from_clock", "to_clock", "kind", "launch", "capture", "bound_ns", "reason"]
-KINDS = {"sync", "memory", "handshake", "reset", "phase"}
+KINDS = {"sync", "memory", "handshake", "reset"}
 
 # nextpnr names a clock after its global buffer and, for a pin, its input cell
 CLOCK_ALIASES = {"cam_l_pclk": "clk_pix_l", "cam_r_pclk": "clk_pix_r", "usb_clkout": "clk_usb",
@@ -376,33 +376,6 @@ def capture_rule(row, netlist, path):
     return None
 
 
-def check_io_paths(netlist, delays, pattern, bound):
-    """Flops that match the pattern must drive their I/O cells directly and
-    reach them within the bound."""
-    problems = []
-    found = worst = 0
-    patterns = pattern.split("|")
-    for name, cell in netlist.cells.items():
-        if cell["type"] != "TRELLIS_FF" or not matches(patterns, netlist.cell_names(name, ["Q"])):
-            continue
-        found += 1
-        bit = netlist.net_of(name, "Q")
-        pads = [(sink, port) for sink, port in netlist.sinks.get(bit, [])
-                if netlist.cells[sink]["type"] in ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC")]
-        label = display_name(netlist.cell_names(name, ["Q"]))
-        if not pads:
-            problems.append(f"{label} drives no I/O cell directly")
-            continue
-        for sink, port in pads:
-            delay = delays.launch("TRELLIS_FF", "") + delays.route(name, "Q", sink, port)
-            worst = max(worst, delay)
-            if delay > bound:
-                problems.append(f"{label} -> {sink}.{port} {delay:.2f} ns exceeds {bound:.2f} ns")
-    if not found:
-        problems.append("matches no flop")
-    return found, worst, problems
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--routed", required=True, help="JSON written by nextpnr --write")
@@ -414,8 +387,6 @@ def main():
     parser.add_argument("--reuse-delays", action="store_true", help="read --delays as it is")
     parser.add_argument("--table", required=True, help="crossing table (CSV)")
     parser.add_argument("--paths", help="write every crossing path found to this CSV")
-    parser.add_argument("--io-path", nargs=2, action="append", default=[], metavar=("FLOPS", "BOUND_NS"),
-                        help="flops that must reach their I/O cells within the bound")
     args = parser.parse_args()
 
     passed = failed = 0
@@ -485,19 +456,6 @@ def main():
             passed += 1
             worst = max(path["delay"] for path in found)
             print(f"ok   {label}: {len(found)} paths, worst {worst:.2f} ns, bound {row['bound']:.2f} ns")
-
-    for pattern, bound in args.io_path:
-        try:
-            found, worst, problems = check_io_paths(netlist, delays, pattern, float(bound))
-        except Failure as error:
-            found, worst, problems = 0, 0.0, [str(error)]
-        if problems:
-            failed += 1
-            for problem in problems:
-                print(f"FAIL flop to pad {pattern}: {problem}")
-        else:
-            passed += 1
-            print(f"ok   flop to pad {pattern}: {found} flops, worst {worst:.2f} ns, bound {float(bound):.2f} ns")
 
     if args.paths:
         with open(args.paths, "w", newline="") as handle:
