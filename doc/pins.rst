@@ -194,10 +194,13 @@ the top, and columns count along the top edge from the left.
 Each SDRAM byte lane keeps its mask with its eight data bits. The gap between
 rows 56 and 71 has no bonded pins on this package, and lane 1 is still compact
 on the board. The command and address pins sit between the oscillator and the
-data, where the SDRAM controller should be placed. The DQ capture registers
-are in the bank 3 I/O cells, but the DQ output and enable flops and the read
-retiming flops are fabric flops, and the floorplan must put them next to
-those pads, as the clock and reset plan explains.
+data, where the SDRAM controller should be placed. Every SDRAM output
+register, the 32 DQ enable registers and the DQ capture registers sit in the
+I/O cells of their pads on ``clk_mem``, and ``sdram_clk`` leaves through the
+``ODDRX1F`` of its own I/O cell. Only the read retiming register is a fabric
+flop, with a whole ``clk_mem`` period to reach it. The release checks the
+packing of every pad register in the routed design (Release checks, Clock
+crossings and pad registers).
 
 I/O settings
 ------------

@@ -27,10 +27,20 @@ own and ends the same way.
      - the committed seed misses a clock or a hold path, or all three others do
    * - ``release-crossings``
      - every clock crossing is in the crossing table, ends in a synchronizer
-       and meets its bound in the routed design, and every DQ output and
-       enable flop reaches its pad within 2.5 ns
+       and meets its bound in the routed design, and every pad register of
+       ``constraints/io_registers.csv`` sits in its pad's I/O cell
      - a crossing is unlisted, unsynchronized or too slow, a table row
-       matches nothing, or a DQ flop is too far from its pad
+       matches nothing, or a pad register is missing from its I/O cell or on
+       another clock
+   * - ``release-interfaces``
+     - the SDRAM, sensor and USB FIFO budgets of the clock and reset plan,
+       computed from the routed pad paths of the committed seed
+     - any margin is negative, or a pad path or figure is missing
+   * - ``release-timing``
+     - setup Fmax of every clock on the four seeds, the hold violations that
+       nextpnr reports, and the hold margins of the pads
+     - a clock misses setup on a seed, nextpnr reports a hold violation, a
+       pad hold margin is negative, or a log, report or section is missing
    * - ``release-coverage``
      - line coverage of the RTL by the top-level testbench
      - the total is below 90%
@@ -103,9 +113,6 @@ takes the path. The kind sets what the end of the path must be.
      - the asynchronous reset input of a flop of ``lws_reset_sync`` or
        ``lw_sync_cell``, for a reset that is asserted asynchronously and
        released through the target's synchronizer
-   * - ``phase``
-     - a register named by the row, for the retiming of read data from
-       ``clk_mem_rd`` into ``clk_mem``, two outputs of one PLL at a fixed phase
 
 The routed delay of a path is the clock-to-output time of its launching
 register, plus the routing of every net on the path to the pin it enters, plus
@@ -129,10 +136,60 @@ locations, written ``src:file:line`` (for example
 ``src:rtl/shell/lws_reset_sync.sv*``).
 
 The part also fails when a row matches no path, so a renamed signal cannot
-leave a stale row behind. With ``--io-path`` the same script checks that every
-DQ output and enable flop drives its I/O cell directly and within 2.5 ns, the
-figure that the SDRAM output budget assumes. ``--paths`` writes every crossing
-path found with its row and delay to ``build/release/crossing_paths.csv``.
+leave a stale row behind. ``--paths`` writes every crossing path found with its
+row and delay to ``build/release/crossing_paths.csv``.
+
+Pad registers
+~~~~~~~~~~~~~
+
+``scripts/check_io_registers.py`` reads the routed netlist of the committed
+seed and ``constraints/io_registers.csv``, which names for each port (or a
+range of its bits) the registers that must sit in the pad's I/O cell and the
+clock of that cell. nextpnr packs a flop into an I/O cell only when the flop
+is an I/O register primitive (``IFS1P3DX``, ``OFS1P3DX``, ``OFS1P3BX`` and
+their kin, which synthesis marks ``syn_useioff``) and drives that one pad and
+nothing else, or takes its data from that pad alone. The script finds the I/O
+cell at the site of each pad and reads what the packer left there. An output
+register shows as the buffer's output taken from the cell (``DATAMUX_OREG =
+IOLDO``), a tristate register as ``TRIMUX_TSREG = IOLTO``, an input register
+as ``FF.INREGMODE = FF`` with ``INFF`` connected, and the ``ODDRX1F`` as mode
+``IDDRX1_ODDRX1``. It also fails a pad that a fabric flop drives directly.
+``--list`` writes every checked pad with its site, I/O cell, registers and
+clock to ``build/release/io_registers.csv``.
+
+Interface budgets and hold
+--------------------------
+
+``scripts/pad_timing.py`` computes the SDRAM, sensor and USB FIFO margins of
+the clock and reset plan from the routed netlist of the committed seed. Each
+pad path adds the routed delays that nextpnr gives (read with the same
+``--run`` script as the crossing check), the I/O register and buffer delays of
+the Trellis timing database for speed grade 8, and the assumed figures of
+``constraints/io_budget.csv``. The phase of ``clk_sdram`` is read from the
+PLL's parameters in the netlist. Every margin is printed, and the part fails
+on a negative one. The pad delays and margins go to
+``build/release/pad_timing.json``.
+
+``scripts/timing_summary.py`` reads the log and report of each of the four
+seeds. It takes the routed Fmax of every clock from the last block of the log,
+checks it against the report's ``fmax`` section, and counts the hold
+violations that nextpnr lists. What nextpnr does not check for hold is
+covered elsewhere, and the part says so in its output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold of
+     - Checked by
+   * - paths inside one clock
+     - nextpnr, with the global clock networks taken as having no delay, so
+       clock skew is not in it
+   * - paths between two clocks
+     - not needed, because each crossing ends in a synchronizer or a FIFO
+       whose pointers are bounded by the crossing check
+   * - pad paths (SDRAM, sensors, USB FIFO)
+     - ``pad_timing.py``, whose hold margins this part reads again and fails
+       on when negative or missing
 
 Coverage
 --------
@@ -200,9 +257,9 @@ Not checked here
 The rates at full length are the job of ``top-full`` and its records. It
 compares every record with the model but does not measure the admission
 interval or the bus use per port, so the 40 pairs per second are not shown by
-this target yet. The timing budgets of the external interfaces are written in
-the clock and reset plan and in the specification, and no target checks that
-every assumed figure is marked.
+this target yet. The interface budgets rest on the assumed figures of
+``constraints/io_budget.csv``, and on a clock network delay that neither
+nextpnr nor the timing database gives.
 
 Each check seen to fail
 -----------------------
