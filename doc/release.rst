@@ -304,6 +304,21 @@ inputs is kept in the tree.
    * - ``release-netlist``
      - an empty ring file compared with the tiny case
      - "at least one record compared" fails, ``0 passed, 1 failed``
+   * - ``check_io_registers.py``
+     - the routed netlist of seed 1 (commit 3ba50fb) with the output register
+       of ``sdram_dq[5]`` taken out of its I/O cell, and a small design with
+       one output flop in the fabric
+     - "no output register in its I/O cell", ``17 passed, 1 failed``, and
+       the fabric flop named as driving its pad
+   * - ``pad_timing.py``
+     - the budget table with tAC raised from 5.4 to 6.0 ns, and with the tHZ
+       row deleted
+     - read setup at −0.15 ns fails, and "budget table has no figure
+       sdram_thz", ``0 passed, 1 failed``
+   * - ``timing_summary.py``
+     - the seed 1 log with two hold violations added, a log cut before its
+       routed Fmax lines, and a missing pad result
+     - each fails its run or its pad line
 
 Last run
 --------
