@@ -69,9 +69,9 @@ module tb_netlist;
 
   // SDRAM with the board delays of the top-level testbench at its default
   // corner, counted from the launching clk_sdram or clk_mem edge
-  localparam int SdramClockPs = 4500;
-  localparam int SdramCommandPs = 3800;
-  localparam int DqPadPs = 7000;
+  localparam int SdramClockPs = 3300;
+  localparam int SdramCommandPs = 2600;
+  localparam int DqPadPs = 3950;
   localparam int DqTracePs = 600;
   localparam int DqReturnPs = 500;
 
