@@ -116,7 +116,8 @@ only when its output drives that one pad and nothing else, and synthesis
 would merge 32 equal enable flops into one, so they are instances of
 ``OFS1P3BX`` with a ``keep`` attribute behind ``lws_io_bidir``.
 
-A pad path is made of parts that come from three places.
+A pad path adds parts from nextpnr, from the timing database and from the
+assumed figures.
 
 .. list-table::
    :header-rows: 1
@@ -183,8 +184,8 @@ computes every margin below from a routed design.
    * - DQ pad to input register
      - 0.97 ns
      - 1.02 ns
-     - input buffer 0.92 to 0.97 ns, routing 0.05 ns; register setup
-       0.32 ns, hold 0.26 ns
+     - input buffer 0.92 to 0.97 ns and routing 0.05 ns, with register
+       setup 0.32 ns and hold 0.26 ns
 
 These figures are the same on every seed, because the routing inside an I/O
 cell is fixed. What placement changes is the fabric side, which nextpnr times
@@ -220,7 +221,7 @@ s + 0.32 before 15 ns, so φ ≤ 3.73 ns. It stays until φ + 2.66 + 0.3 + 7.5 +
 φ must lie between 2.75 and 3.73 ns, and we take the fine step nearest the
 middle, 3.28125 ns (157.5°).
 
-.. list-table:: SDRAM margins at φ = 3.28 ns
+.. list-table:: SDRAM margins at φ = 3.28 ns, seeds 1 and 2 of commit 3ba50fb
    :header-rows: 1
 
    * - Check
@@ -238,14 +239,14 @@ middle, 3.28125 ns (157.5°).
    * - Read to write, the same at the SDRAM pins
      - 5.61 ns
    * - Write to read, FPGA released before the SDRAM drives
-     - 18.89 ns
+     - 18.88 ns
 
 Before this arrangement ``clk_sdram`` ran at 255°, the DQ output and enable
 flops were fabric flops and the capture registers ran on a separate 135°
 clock. Write data setup then had 0.21 ns of margin against an assumed 2.5 ns
 from flop to I/O cell, and the release run routed 17 DQ output flops and the
-merged enable flop 2.56 to 3.59 ns from their pads, up to 1.09 ns more than
-the margin.
+merged enable flop 2.56 to 3.59 ns from their pads, up to 1.09 ns beyond the
+assumed 2.5 ns, which that margin could not absorb.
 
 As a count of ``clk_mem`` edges: a READ that enters the controller's command
 register at edge c reaches the pad at c + 1, and the SDRAM takes it at the
@@ -302,7 +303,8 @@ its outputs on the falling edge.
        global buffer (routed), clock network (assumed)
    * - D, FV, LV pad to input register
      - 1.20 to 1.29 ns
-     - input buffer (database), routing 0.05 ns; setup 0.32 ns, hold 0.26 ns
+     - input buffer (database) and routing 0.05 ns, with setup 0.32 ns and
+       hold 0.26 ns
 
 The data is launched on the falling edge and taken on the next rising edge,
 so setup has the low time of the clock and hold the high time.
