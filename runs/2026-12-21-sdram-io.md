@@ -74,7 +74,10 @@ routing on seed 1); the SDRAM pads are not on it.
 after the capture-window check moved to the falling edge; 82 passed, 3 failed
 before, see below), `make top-resets` (114 passed, the read-capture reset
 case with 0 of 32,715 words outside the window), `make pins` (7 passed) and
-`make pins-top` (8 passed) pass on this tree.
+`make pins-top` (8 passed) pass on this tree. `make release-netlist`, with
+the netlist harness on the same board delays as the top-level testbench,
+passes (22 passed, 0 failed): the first record of the tiny case, at 17 ms of
+simulated time, equals the model's.
 
 ## What failed or was not checked
 
