@@ -1,13 +1,6 @@
 `verilator_config
-// the placeholder core has the ports of lw_core and uses few of them
-lint_off -rule UNUSEDSIGNAL -file "*/lws_stub_core.sv"
-lint_off -rule UNUSEDPARAM -file "*/lws_stub_core.sv"
-// the placeholder slot table takes the request kind and entry only
-lint_off -rule UNUSEDSIGNAL -file "*/lapwing_top.sv" -match "*'mem_slot_req_*'*"
 // data bits 1:0 of each sensor are below the 8 bits that are kept
-lint_off -rule UNUSEDSIGNAL -file "*/lapwing_top.sv" -match "*'cam_*_data'*"
-// the sensor pins of a reset-synchronizer release are asynchronous by design
-lint_off -rule SYNCASYNCNET -file "*/lapwing_top.sv"
+lint_off -rule UNUSEDSIGNAL -file "*/lapwing_top.sv" -match "*'cam_?_data'[1:0]*"
 // status and measurement outputs of the shell units that nothing on the board reads are left open
 lint_off -rule PINCONNECTEMPTY -file "*/lapwing_top.sv"
 lint_off -rule PINCONNECTEMPTY -file "*/lws_memory_crossing.sv"
