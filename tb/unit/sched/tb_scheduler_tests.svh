@@ -303,31 +303,61 @@
     finish_test(10);
   endtask
 
-  // Frame-slot handoff S6: the left event of the next trigger arrives in the
-  // select cycle of a ready pair.
-  task automatic test_scenario_s6();
-    int trigger_n;
-    start_test("S6, frame event during admission");
-    run_cycles(4 * 20_000);
+  // Frame-slot handoff S6: the left event of the next trigger arrives while a
+  // ready pair is admitted, in its select cycle and then, for a second pair,
+  // in its issue cycle. The event must be held off in both cycles, the lock
+  // must name the selected pair, that pair must be admitted or counted once,
+  // and the new left frame must still pair with its right frame afterwards.
+  task automatic event_during_admission(int issue_cycle);
+    int trigger_n, drops_before;
+    string where;
+    where = issue_cycle ? "issue" : "select";
     control_run = 1'b0;
-    // wait for a ready pair, then hold the events until the next left frame
     while (!dut.pair_ready) run_cycles(1);
     trigger_n = int'(dut.newest_trigger[0]);
     events_held = 1'b1;
     while (!(event_queue.size() != 0 && event_queue[0].camera == 1'b0)) run_cycles(1);
+    drops_before = dropped_count;
+    control_run = 1'b1;
+    #1;
+    if (!dut.do_select) error("the pair was not selected when run was set");
+    if (issue_cycle) begin
+      if (frame_event_ready) error("frame_event_ready high in the select cycle");
+      run_cycles(1);
+    end
     frame_event_valid = 1'b1;
     {frame_event_camera, frame_event_slot, frame_event_discard, frame_event_trigger,
      frame_event_width, frame_event_height} = event_queue[0];
-    control_run = 1'b1;
     #1;
-    if (!dut.do_select || frame_event_ready) error("the event was not offered in the select cycle");
-    run_cycles(6);
-    if (dut.newest_trigger[0] != 16'(trigger_n + 1) || dut.newest_consumed[0])
-      error("the left frame of the next trigger is not waiting unconsumed");
-    if (int'(dut.rec_trigger[dut.next_index]) != trigger_n) error("the lock is not for the selected pair");
+    if (frame_event_ready) error($sformatf("frame_event_ready high in the %s cycle", where));
+    while (!(slot_req_valid && slot_req_kind == 2'd0)) run_cycles(1);
+    if (int'(slot_req_trigger) != trigger_n)
+      error($sformatf("lock for trigger %0d, not for the selected pair of trigger %0d", slot_req_trigger,
+                      trigger_n));
+    run_cycles(60);
+    // The memory side may have freed the selected left slot when the newer
+    // frame completed, and then refuses the lock. Either way the selected pair
+    // is admitted or counted once.
+    if (dropped_count - drops_before != (frames_admitted.exists(2 * trigger_n) ? 0 : 1))
+      error($sformatf("%0d drops counted for the selected pair, which was %0s", dropped_count - drops_before,
+                      frames_admitted.exists(2 * trigger_n) ? string'("admitted") : string'("refused")));
     events_held = 1'b0;
-    run_cycles(6 * 20_000);
+    run_cycles(3 * 20_000);
+    if (!frames_admitted.exists(2 * (trigger_n + 1)))
+      error($sformatf("the left frame of trigger %0d, offered in the %s cycle, was never admitted", trigger_n + 1,
+                      where));
+  endtask
+
+  task automatic test_scenario_s6();
+    start_test("S6, frame event during admission");
+    run_cycles(4 * 20_000);
+    event_during_admission(0);
+    event_during_admission(1);
+    run_cycles(2 * 20_000);
     drain(200_000);
+    if (admitted_count + dropped_count + waiting_pairs() != pairs_complete)
+      error($sformatf("%0d admitted, %0d dropped, %0d waiting of %0d complete pairs", admitted_count,
+                      dropped_count, waiting_pairs(), pairs_complete));
     finish_test(6);
   endtask
 

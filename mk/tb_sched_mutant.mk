@@ -1,0 +1,24 @@
+# Scheduler without the frame-event stall of admission: the unit testbench must fail it
+
+SCHED_MUTANT_DIR := $(BUILD)/unit/sched-mutant
+
+.PHONY: unit-sched-mutant
+
+unit: unit-sched-mutant
+
+# The copy takes frame events in the select and issue cycles. The sed must
+# change the line, so a rewritten stall fails here instead of passing.
+unit-sched-mutant:
+	@rm -rf $(SCHED_MUTANT_DIR); mkdir -p $(SCHED_MUTANT_DIR)
+	@sed 's/assign frame_event_ready = alive && !do_select && !select_valid;/assign frame_event_ready = alive;/' \
+	  rtl/core/lw_scheduler.sv > $(SCHED_MUTANT_DIR)/lw_scheduler.sv
+	@! cmp -s rtl/core/lw_scheduler.sv $(SCHED_MUTANT_DIR)/lw_scheduler.sv \
+	  || { echo "unit-sched-mutant: stall line not found in lw_scheduler.sv"; exit 1; }
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 -CFLAGS -O1 \
+	  --x-assign fast --top-module tb_scheduler -Mdir $(SCHED_MUTANT_DIR)/obj -o ../tb -Itb/unit/sched \
+	  rtl/core/lw_pkg.sv $(filter-out rtl/core/lw_scheduler.sv,$(SCHED_SOURCES)) $(SCHED_MUTANT_DIR)/lw_scheduler.sv \
+	  tb/unit/sched/tb_scheduler.sv > $(SCHED_MUTANT_DIR)/build.log 2>&1 \
+	  || { echo "unit-sched-mutant: build failed, see $(SCHED_MUTANT_DIR)/build.log"; exit 1; }
+	@timeout 60 $(SCHED_MUTANT_DIR)/tb +only=23 > $(SCHED_MUTANT_DIR)/run.log 2>&1; \
+	  if grep -q "^0 passed, 1 failed$$" $(SCHED_MUTANT_DIR)/run.log; then echo "unit-sched-mutant: mutant caught"; \
+	  else echo "unit-sched-mutant: mutant not caught"; exit 1; fi
