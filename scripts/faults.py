@@ -74,8 +74,12 @@ GROUPS = [
     # The LPF is generated from the pin table, so a hand edit of a clock
     # constraint must show up as a stale LPF. Only its FREQUENCY lines are drawn.
     {"name": "clocks", "files": ["constraints/lapwing.lpf"], "check": "pins", "build": None},
+    # PLL dividers and phases, drawn only from the EHXPLLL parameter lines
+    {"name": "pll", "files": ["rtl/shell/lws_pll.sv"], "check": "check-clocks", "build": None, "sites": "pll"},
+    # flow settings of the whole image: the device options of synthesis, pack and place and route
+    {"name": "flow", "files": ["mk/top.mk"], "check": "check-flow", "build": None, "sites": "device"},
 ]
-FLOW_GROUPS = {"pins", "clocks"}
+FLOW_GROUPS = {"pins", "clocks", "pll", "flow"}
 
 
 class UsageError(Exception):
@@ -422,13 +426,46 @@ def lpf_sites(lines):
     return sites
 
 
+PLL_LINE = re.compile(r"^(\s*\.CLK(?:I|FB|OP|OS|OS2|OS3)_(?:DIV|CPHASE|FPHASE)\()(\d+)(\),?\s*)$")
+DEVICE_LINE = re.compile(r"^TOP_DEVICE\s*:=")
+
+
+def pll_sites(lines):
+    sites = []
+    for number, text in enumerate(lines):
+        match = PLL_LINE.match(text)
+        if match:
+            value = int(match.group(2))
+            options = [str(candidate) for candidate in (value + 1, value - 1) if candidate >= 0]
+            sites.append((number, "const-off-by-one", *match.span(2), options))
+    return sites
+
+
+def device_sites(lines):
+    sites = []
+    for number, text in enumerate(lines):
+        if DEVICE_LINE.match(text):
+            for match in re.finditer(r"(?<= )(\d+)(?=\s|$)", text):
+                value = int(match.group(1))
+                options = [str(candidate) for candidate in (value + 1, value - 1) if candidate >= 0]
+                sites.append((number, "const-off-by-one", *match.span(1), options))
+    return sites
+
+
 def line_key(path, text):
-    """What a followed line must keep: a pin row its port and bit, an LPF clock line its port or net."""
+    """What a followed line must keep: a pin row its port and bit, an LPF clock line its port or net, a PLL
+    parameter its name and the device line its variable."""
     if path.endswith(".csv"):
         return text.split(",")[:2]
     if path.endswith(".lpf"):
         match = FREQUENCY_LINE.match(text)
         return match.group(1).split() if match else None
+    group = group_of(path)
+    if group and group.get("sites") == "pll":
+        match = PLL_LINE.match(text)
+        return match.group(1).strip() if match else None
+    if group and group.get("sites") == "device":
+        return "TOP_DEVICE" if DEVICE_LINE.match(text) else None
     return None
 
 
@@ -709,7 +746,11 @@ def draw(arguments):
                                   text=True, check=True).stdout
             lines = text.split("\n")
             lang = language(path)
-            if lang == "csv":
+            if group.get("sites") == "pll":
+                sites = pll_sites(lines)
+            elif group.get("sites") == "device":
+                sites = device_sites(lines)
+            elif lang == "csv":
                 device = device or load_device()
                 sites = pin_sites(lines, device)
             elif lang == "lpf":
