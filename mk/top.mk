@@ -118,20 +118,29 @@ $(eval $(call top_case,short,--width 256 --height 128 --frames 4 --seed 3,\
   $(SHORT_FRAMES) +start_interval=0 +frame_period=40000 +pairs=3 +time_limit_us=80000))
 $(eval $(call top_case,tiny,--width 128 --height 64 --frames 4 --seed 4,\
   $(SHORT_FRAMES) +start_interval=20000 +frame_period=12000 +pairs=3 +time_limit_us=40000))
+comma := ,
+
+# Resets in CI: the memory reset asserted in the middle of a clk_mem cycle,
+# then the USB reset, and in a second run the read-capture, pixel and core
+# resets one after another. top-resets runs each domain alone.
 $(eval $(call top_case,reset-mem-usb,--width 128 --height 64 --frames 4 --seed 6,\
-  $(SHORT_FRAMES) +start_interval=0 +frame_period=12000 +reset=mem +reset_then=usb +reset_after=1 +pairs=4 \
+  $(SHORT_FRAMES) +start_interval=0 +frame_period=12000 +resets=memasync$(comma)usb +reset_after=1 +pairs=4 \
   +time_limit_us=40000))
+$(eval $(call top_case,reset-chain,--width 128 --height 64 --frames 4 --seed 8,\
+  $(SHORT_FRAMES) +start_interval=0 +frame_period=12000 +resets=memrd$(comma)pixl$(comma)pixr$(comma)core +reset_after=1 +pairs=6 \
+  +time_limit_us=40000))
+$(foreach domain,core mem memrd pixl pixr usb,$(eval $(call top_case,reset-$(domain),\
+  --width 128 --height 64 --frames 4 --seed 7,\
+  $(SHORT_FRAMES) +start_interval=0 +frame_period=12000 +resets=$(domain) +reset_after=1 +pairs=3 +time_limit_us=40000)))
 # A memory reset empties the result ring, so records not yet read are lost.
 TOP_COMPARE_reset-mem-usb := --ring-loss
-$(foreach domain,core memrd pixl pixr,$(eval $(call top_case,reset-$(domain),\
-  --width 128 --height 64 --frames 4 --seed 7,\
-  $(SHORT_FRAMES) +start_interval=0 +frame_period=12000 +reset=$(domain) +reset_after=1 +pairs=3 +time_limit_us=40000)))
+TOP_COMPARE_reset-mem := --ring-loss
 $(eval $(call top_case,full,--width 1280 --height 800 --frames 4 --seed 5,+pairs=3 +time_limit_us=200000))
 
 # Fragments included after this one (mk/top_*.mk) add their cases to these
 # lists, so the lists are read only inside recipes.
-TOP_SHORT_CASES := short tiny reset-mem-usb
-TOP_RESET_CASES := reset-core reset-memrd reset-pixl reset-pixr
+TOP_SHORT_CASES := short tiny reset-mem-usb reset-chain
+TOP_RESET_CASES := reset-core reset-mem reset-memrd reset-pixl reset-pixr reset-usb
 
 # Sums the last line of every compare log, and a missing log or line fails.
 top_summary = passed=0; failed=0; \

@@ -28,6 +28,7 @@ module sdram_model #(
 ) (
   input  logic        clk,
   input  logic        power_up,
+  input  logic        controller_reset,
   input  logic        cke,
   input  logic        cs_n,
   input  logic        ras_n,
@@ -55,6 +56,7 @@ module sdram_model #(
   int activates = 0;
   int refreshes = 0;
   int initializations = 0;
+  int reinitializations = 0;
   longint longest_refresh_gap = 0;
   int unwritten_reads = 0;
 
@@ -62,6 +64,12 @@ module sdram_model #(
   int init_step = 0;
   longint power_up_cycle = 0;
   bit refresh_late_reported = 0;
+
+  // A reset of the controller alone, seen at the pins in step with the
+  // commands, must be followed by PRECHARGE ALL, two refreshes and the mode
+  // register before any other command.
+  bit in_controller_reset = 0;
+  bit reinit_required = 0;
 
   bit     bank_open [4];
   bit     ras_max_reported [4];
@@ -260,6 +268,18 @@ module sdram_model #(
         end
       end
 
+      // Refresh is owed only up to the reset, and nothing that was written
+      // before it may be read back.
+      if (controller_reset && !in_controller_reset && init_step != 0) begin
+        if (init_step == 4 && !refresh_late_reported && cycle - last_refresh > REFRESH_INTERVAL) begin
+          violation($sformatf("no refresh for %0d cycles before the controller reset", cycle - last_refresh));
+          refresh_late_reported = 1;
+        end
+        reinit_required = 1;
+        generation++;
+      end
+      in_controller_reset = controller_reset;
+
       if (!cs_n && {ras_n, cas_n, we_n} != 3'b111) begin
         edge_command = 1;
         if ($realtime - address_time < T_IS)
@@ -294,7 +314,11 @@ module sdram_model #(
     // refreshes in time up to the start of that wait.
     restart = init_step == 4 && {ras_n, cas_n, we_n} == 3'b010 && a[10]
               && cycle - last_command >= POWER_UP_CYCLES;
-    if (init_step == 4 && !refresh_late_reported
+    if (in_controller_reset) violation("command while the controller is in reset");
+    else if (reinit_required && init_step != 0 && !({ras_n, cas_n, we_n} == 3'b010 && a[10]))
+      violation($sformatf("command %b before the re-initialization that the controller reset needs",
+                          {ras_n, cas_n, we_n}));
+    if (init_step == 4 && !refresh_late_reported && !reinit_required
         && (restart ? last_command - last_refresh > REFRESH_INTERVAL : cycle - last_refresh > REFRESH_INTERVAL)) begin
       violation($sformatf("no refresh for %0d cycles", (restart ? last_command : cycle) - last_refresh));
       refresh_late_reported = 1;
@@ -358,9 +382,12 @@ module sdram_model #(
           if (!a[10]) violation("first command is not precharge all");
           init_step = 1;
           initializations++;
-        end else if (restart) begin
+          reinit_required = 0;
+        end else if (restart || (reinit_required && a[10])) begin
           init_step = 1;
           initializations++;
+          if (reinit_required) reinitializations++;
+          reinit_required = 0;
         end
         for (int each = 0; each < 4; each++) begin
           if ((a[10] || each == bank) && bank_open[each]) begin

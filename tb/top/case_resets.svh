@@ -1,1 +1,556 @@
 // resets cases
+
+  // ------------------------------------------------------------------
+  // options
+
+  // +resets=D,E,... resets domain D after record reset_after, E a record
+  // later and so on. memasync is the memory domain with its reset asserted
+  // by the testbench in the middle of a clk_mem cycle.
+  string reset_list [$];
+  string reset_domain;
+  int    reset_after;
+  int    resets_done = 0;
+
+  function automatic int domain_index(input string domain);
+    case (domain)
+      "core": return 0;
+      "mem", "memasync": return 1;
+      "memrd": return 2;
+      "pixl": return 3;
+      "pixr": return 4;
+      "usb": return 5;
+      default: return -1;
+    endcase
+  endfunction
+
+  initial begin
+    string list, item;
+    if ($value$plusargs("resets=%s", list)) begin
+      item = "";
+      for (int i = 0; i < list.len(); i++) begin
+        if (list.substr(i, i) == ",") begin
+          reset_list.push_back(item);
+          item = "";
+        end else begin
+          item = {item, list.substr(i, i)};
+        end
+      end
+      if (item != "") reset_list.push_back(item);
+    end
+    if (!$value$plusargs("reset_after=%d", reset_after)) reset_after = 1;
+    foreach (reset_list[i])
+      if (domain_index(reset_list[i]) < 0) $fatal(1, "unknown reset domain %s", reset_list[i]);
+  end
+
+  function automatic bit reset_due();
+    return resets_done < reset_list.size() && records >= reset_after + resets_done;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // domain resets and clocks
+
+  // in CONTROL bit order, core first
+  logic [5:0] domain_resets_n;
+
+  assign domain_resets_n = {dut.rst_usb_n, dut.rst_pix_r_n, dut.rst_pix_l_n, dut.rst_mem_rd_n, dut.rst_mem_n,
+                            dut.rst_core_n};
+
+  // ------------------------------------------------------------------
+  // ports between domains
+
+  // No port may accept a transfer while its own domain is in reset. The
+  // partner side of a crossing learns of a reset within three of its own
+  // cycles (FIFO flush), so a transfer more than three cycles into the
+  // partner's reset is a violation too, unless it is the error completion
+  // that the reset rules ask for. Ports without a ready must show no valid
+  // while their source is in reset. The checks start with the board reset
+  // released, because two-state flops hold 0 until their first clock edge.
+  int port_violations = 0;
+  int port_transfers = 0;
+
+  function automatic void port_violation(input string port, input string domain);
+    port_violations++;
+    if (port_violations <= 10) $display("FAIL %s transfer at %0t ps while the %s domain is in reset", port, $time,
+                                        domain);
+  endfunction
+
+`define RESET_PORT_ERROR(NAME, CLOCK, FIRE, OWNER_N, PARTNER_N, ERROR_COMPLETION) \
+  int NAME``_partner_cycles = 0; \
+  always @(posedge CLOCK) begin \
+    if (PARTNER_N) NAME``_partner_cycles = 0; \
+    else NAME``_partner_cycles++; \
+    if ((FIRE) && board_reset_n) begin \
+      port_transfers++; \
+      if (!(OWNER_N)) port_violation(`"NAME`", "own"); \
+      else if (NAME``_partner_cycles > 3 && !(ERROR_COMPLETION)) port_violation(`"NAME`", "partner"); \
+    end \
+  end
+`define RESET_PORT(NAME, CLOCK, FIRE, OWNER_N, PARTNER_N) `RESET_PORT_ERROR(NAME, CLOCK, FIRE, OWNER_N, PARTNER_N, 1'b0)
+
+  // core side of the memory crossing
+  `RESET_PORT(frame_event, dut.clk_core, dut.frame_event_valid && dut.frame_event_ready, dut.rst_core_n,
+              dut.rst_mem_n)
+  `RESET_PORT(slot_req, dut.clk_core, dut.slot_req_valid && dut.slot_req_ready, dut.rst_core_n, dut.rst_mem_n)
+  `RESET_PORT_ERROR(slot_rsp, dut.clk_core, dut.slot_rsp_valid && dut.slot_rsp_ready, dut.rst_core_n, dut.rst_mem_n,
+                    dut.slot_rsp_error)
+  `RESET_PORT(replay_req, dut.clk_core, dut.replay_req_valid && dut.replay_req_ready, dut.rst_core_n, dut.rst_mem_n)
+  `RESET_PORT_ERROR(replay, dut.clk_core, |(dut.replay_valid & dut.replay_ready), dut.rst_core_n, dut.rst_mem_n,
+                    !(|(dut.replay_valid & dut.replay_ready & ~(dut.replay_error & dut.replay_last))))
+  `RESET_PORT(patch_req, dut.clk_core, dut.patch_req_valid && dut.patch_req_ready, dut.rst_core_n, dut.rst_mem_n)
+  `RESET_PORT_ERROR(patch, dut.clk_core, |(dut.patch_valid & dut.patch_ready), dut.rst_core_n, dut.rst_mem_n,
+                    !(|(dut.patch_valid & dut.patch_ready & ~(dut.patch_error & dut.patch_last))))
+
+  // memory side of the memory crossing
+  `RESET_PORT(mem_frame_event, dut.clk_mem, |(dut.mem_event_valid & dut.mem_event_ready), dut.rst_mem_n,
+              dut.rst_core_n)
+  `RESET_PORT(mem_slot_req, dut.clk_mem, dut.mem_slot_req_valid && dut.mem_slot_req_ready, dut.rst_mem_n,
+              dut.rst_core_n)
+  `RESET_PORT(mem_slot_rsp, dut.clk_mem, dut.mem_slot_rsp_valid && dut.mem_slot_rsp_ready, dut.rst_mem_n,
+              dut.rst_core_n)
+  `RESET_PORT(mem_replay_req, dut.clk_mem, dut.mem_replay_req_valid && dut.mem_replay_req_ready, dut.rst_mem_n,
+              dut.rst_core_n)
+  `RESET_PORT(mem_replay, dut.clk_mem, |(dut.mem_replay_valid & dut.mem_replay_ready), dut.rst_mem_n,
+              dut.rst_core_n)
+  `RESET_PORT(mem_patch_req, dut.clk_mem, dut.mem_patch_req_valid && dut.mem_patch_req_ready, dut.rst_mem_n,
+              dut.rst_core_n)
+  `RESET_PORT(mem_patch, dut.clk_mem, |(dut.mem_patch_valid & dut.mem_patch_ready), dut.rst_mem_n,
+              dut.rst_core_n)
+
+  // capture writers, whose partners are the pixel domains
+  `RESET_PORT(capture_cmd_l, dut.clk_mem, dut.capture_cmd_valid[0] && dut.capture_cmd_ready[0], dut.rst_mem_n,
+              dut.rst_pix_l_n)
+  `RESET_PORT(capture_cmd_r, dut.clk_mem, dut.capture_cmd_valid[1] && dut.capture_cmd_ready[1], dut.rst_mem_n,
+              dut.rst_pix_r_n)
+  `RESET_PORT(capture_write_l, dut.clk_mem, dut.capture_write_valid[0] && dut.capture_write_ready[0], dut.rst_mem_n,
+              dut.rst_pix_l_n)
+  `RESET_PORT(capture_write_r, dut.clk_mem, dut.capture_write_valid[1] && dut.capture_write_ready[1], dut.rst_mem_n,
+              dut.rst_pix_r_n)
+
+  // host bridge, core side. A register access that the bridge had already
+  // taken completes after a USB reset, so the register bus has no partner.
+  `RESET_PORT(reg_req, dut.clk_core, dut.reg_req_valid && dut.reg_req_ready, dut.rst_core_n, 1'b1)
+  `RESET_PORT(reg_rsp, dut.clk_core, dut.reg_rsp_valid, dut.rst_core_n, 1'b1)
+  `RESET_PORT(trace_read, dut.clk_core, dut.trace_read_valid && dut.trace_read_ready, dut.rst_core_n, dut.rst_usb_n)
+  `RESET_PORT(result, dut.clk_core, dut.result_valid && dut.result_ready, dut.rst_core_n, dut.rst_mem_n)
+
+  // host bridge, memory side. Its commands come from the USB side and from
+  // the result DMA, which goes on through a USB reset.
+  `RESET_PORT(host_cmd, dut.clk_mem, dut.host_cmd_valid && dut.host_cmd_ready, dut.rst_mem_n, 1'b1)
+  `RESET_PORT(host_write, dut.clk_mem, dut.host_write_valid && dut.host_write_ready, dut.rst_mem_n, 1'b1)
+  `RESET_PORT(host_read, dut.clk_mem, dut.host_read_valid, dut.rst_mem_n, 1'b1)
+
+  // USB FIFO pins: no read or write strobe from a link layer in reset
+  `RESET_PORT(usb_pins, dut.clk_usb, !usb_rd_n || !usb_wr_n, dut.rst_usb_n, 1'b1)
+
+`undef RESET_PORT
+`undef RESET_PORT_ERROR
+
+  // A read taken while the memory side sees the read-capture reset must
+  // never reach the SDRAM, so the arbiter must grant it as a phantom visit.
+  // Reads of a visit granted before the reset may still go out, and their
+  // words come back with the error flag. Those are counted for the record.
+  int reads_taken_in_capture_reset = 0;
+  int real_reads_in_capture_reset = 0;
+  int pin_reads_in_capture_reset = 0;
+
+  always @(posedge dut.clk_mem) begin
+    if (dut.sdram.arbiter.granted && !dut.sdram.arbiter.chosen_write && dut.sdram.capture_in_reset) begin
+      reads_taken_in_capture_reset++;
+      if (!dut.sdram.arbiter.chosen_phantom) begin
+        real_reads_in_capture_reset++;
+        if (real_reads_in_capture_reset <= 10)
+          $display("FAIL read granted at %0t ps in the read-capture reset goes to the SDRAM", $time);
+      end
+    end
+    if (!dut.rst_mem_rd_n && !dut.sdram_cs_n && {dut.sdram_ras_n, dut.sdram_cas_n, dut.sdram_we_n} == 3'b101)
+      pin_reads_in_capture_reset++;
+  end
+
+  // ------------------------------------------------------------------
+  // outcomes of a reset
+
+  int replay_errors = 0;
+  int aborted_pairs = 0;
+  int memory_resets = 0;
+  int memasync_resets = 0;
+  bit reset_seen, reset_ended;
+
+  always @(posedge dut.clk_core) begin
+    for (int c = 0; c < 2; c++)
+      if (dut.replay_valid[c] && dut.replay_ready[c] && dut.replay_error[c]) replay_errors++;
+    if (dut.core.event_aborted) aborted_pairs++;
+  end
+
+  int discard_counts [2];
+
+  assign discard_counts[0] = dut.capture[0].front_end.discard_count;
+  assign discard_counts[1] = dut.capture[1].front_end.discard_count;
+
+  // No pixel clock stops in these cases, so a loss report would mean that a
+  // pixel reset paused the monitor toggle for longer than the specification
+  // allows.
+  logic [1:0] lost_seen = 2'b00;
+
+  always @(posedge dut.clk_core)
+    if (board_reset_n && dut.rst_core_n) lost_seen = lost_seen | dut.camera_lost;
+
+  // ------------------------------------------------------------------
+  // setting a reset off
+
+  // A CONTROL write with the domain's soft-reset bit, run and descriptor
+  // output kept on. The response to a write that resets the USB domain is
+  // lost with the link layer, so only the request goes out.
+  task automatic control_reset(input int index);
+    byte payload [$], response [$], status;
+    bit  ok;
+    int  value;
+    value = 32'h3 | (1 << (8 + index));
+    payload = '{8'h0C, 8'h00, byte'(value), byte'(value >> 8), 8'h00, 8'h00};
+    if (index == 5) begin
+      usb.send('{8'hA5, 8'h02, tag, 8'd6, 8'd0, payload[0], payload[1], payload[2], payload[3], payload[4],
+                 payload[5], -(8'hA5 + 8'h02 + tag + 8'd6 + payload[0] + payload[1] + payload[2] + payload[3])});
+      tag++;
+    end else begin
+      command(8'h02, payload, ok, status, response);
+    end
+  endtask
+
+  task automatic watch_reset(input int index);
+    wait (!domain_resets_n[index]);
+    reset_seen = 1'b1;
+    wait (domain_resets_n[index]);
+    reset_ended = 1'b1;
+  endtask
+
+  task automatic wait_reset_end(input string domain);
+    fork
+      begin
+        fork
+          wait (reset_ended);
+          #2ms;
+        join_any
+        disable fork;
+      end
+    join
+    $display("reset of %s ended at %0t ps", domain, $time);
+    check(reset_seen && reset_ended, $sformatf("%s reset asserted and released in mid-traffic", domain));
+  endtask
+
+  // The memory reset is asserted 2.9 ns into a clk_mem cycle in which the
+  // controller's output register holds an activate, read or write, so the
+  // reset clears that command before the I/O registers take it. The source
+  // of the memory reset synchronizer is driven for 16 clk_core cycles, as a
+  // soft reset would be, but at a moment that no clock of the design sets.
+  logic [3:0] cut_command;
+  int         cut_commands = 0;
+
+  task automatic cut_memory_reset();
+    do begin
+      @(posedge dut.clk_mem);
+      #100;
+    end while (!(dut.sdram.controller.command inside {4'b0011, 4'b0101, 4'b0100}));
+    cut_command = dut.sdram.controller.command;
+    #2800;
+    force dut.mem_reset.source_all_n = 1'b0;
+    $display("memory reset asserted at %0t ps with command %b in the controller's output register", $time,
+             cut_command);
+    @(posedge dut.clk_mem);
+    #100;
+    if (dut.sdram_cs_n || {dut.sdram_ras_n, dut.sdram_cas_n, dut.sdram_we_n} == 3'b111) cut_commands++;
+    #320ns;
+    release dut.mem_reset.source_all_n;
+  endtask
+
+  // ------------------------------------------------------------------
+  // transfers in the first cycle after a reset
+
+  // A register read of ID is placed on the core's register port in the first
+  // clk_core cycle after the core reset. The bridge's own side is idle after
+  // the reset and ignores a response that it did not ask for.
+  task automatic first_register_read(output bit ok, output string detail);
+    int wait_cycles;
+    force dut.reg_req_valid = 1'b1;
+    wait_cycles = 0;
+    do begin
+      @(posedge dut.clk_core);
+      wait_cycles++;
+    end while (!dut.reg_req_ready && wait_cycles < 100);
+    #1;
+    release dut.reg_req_valid;
+    ok = 1'b0;
+    detail = $sformatf("not accepted in %0d cycles", wait_cycles);
+    if (wait_cycles < 100) begin
+      for (int i = 0; i < 100; i++) begin
+        @(posedge dut.clk_core);
+        if (dut.reg_rsp_valid) begin
+          ok = dut.reg_rsp_read_data == 32'h4C57_4B50;
+          detail = $sformatf("accepted after %0d cycles, read %08x", wait_cycles, dut.reg_rsp_read_data);
+          break;
+        end
+      end
+    end
+  endtask
+
+  // A one-word host read is placed on the SDRAM side's host port in the first
+  // clk_mem cycle after the reset. The testbench takes the port over for it:
+  // the bridge sees the port busy and none of the returned word.
+  localparam logic [22:0] ProbeAddress = 23'h7F_FF00;
+
+  task automatic first_host_read(input bit error_allowed, output bit ok, output string detail);
+    int wait_cycles;
+    bit accepted, returned, last, error;
+    force dut.host_cmd_valid = 1'b1;
+    force dut.host_cmd_write = 1'b0;
+    force dut.host_cmd_address = ProbeAddress;
+    force dut.host_cmd_length = 7'd1;
+    force dut.host_cmd_ready = 1'b0;
+    force dut.host_read_valid = 1'b0;
+    accepted = 1'b0;
+    wait_cycles = 0;
+    while (!accepted && wait_cycles < 20000) begin
+      @(posedge dut.clk_mem);
+      wait_cycles++;
+      accepted = dut.sdram.cmd_ready[3];
+    end
+    #1;
+    release dut.host_cmd_valid;
+    release dut.host_cmd_write;
+    release dut.host_cmd_address;
+    release dut.host_cmd_length;
+    returned = 1'b0;
+    if (accepted) begin
+      for (int i = 0; i < 100 && !returned; i++) begin
+        @(posedge dut.clk_mem);
+        if (dut.sdram.read_valid[3]) begin
+          returned = 1'b1;
+          last = dut.sdram.read_last[3];
+          error = dut.sdram.read_error[3];
+        end
+      end
+    end
+    #1;
+    release dut.host_cmd_ready;
+    release dut.host_read_valid;
+    ok = accepted && returned && last && (error_allowed || !error);
+    detail = !accepted ? "never accepted" : !returned ? $sformatf("accepted after %0d cycles, no word", wait_cycles)
+             : $sformatf("accepted after %0d cycles, one word, last %0d, error %0d", wait_cycles, last, error);
+  endtask
+
+  // A pixel reset is released so that FV first reaches the front end in the
+  // first clk_pix cycle after the reset ends. The sensor raises FV 40 pixel
+  // clocks after it takes the trigger, and the synchronizer ends the reset 19
+  // clocks after its source, so the source is held from one to 21.5 clocks
+  // after the trigger. That reset is about as long as a soft reset, well under
+  // the loss limit.
+  logic [1:0] pixel_reset_before = 2'b11;
+  logic [1:0] frame_valid_before = 2'b00;
+  logic [1:0] first_cycle_frame_valid [2] = '{2'b11, 2'b11};
+
+  // FV as the front end sees it in the cycle before the reset ends and in the
+  // first cycle after it, 01 when the frame starts exactly there
+  function automatic void pixel_first_cycle(input int c);
+    if (domain_resets_n[3 + c] && !pixel_reset_before[c])
+      first_cycle_frame_valid[c] = {frame_valid_before[c], dut.frame_valid[c]};
+    pixel_reset_before[c] = domain_resets_n[3 + c];
+    frame_valid_before[c] = dut.frame_valid[c];
+  endfunction
+
+  always @(posedge dut.clk_pix_l) pixel_first_cycle(0);
+  always @(posedge dut.clk_pix_r) pixel_first_cycle(1);
+
+  task automatic timed_pixel_reset(input int c);
+    if (c == 0) @(posedge left_sensor.busy);
+    else @(posedge right_sensor.busy);
+    if (c == 0) @(posedge dut.clk_pix_l);
+    else @(posedge dut.clk_pix_r);
+    #1000;
+    if (c == 0) force dut.pix_l_reset.source_all_n = 1'b0;
+    else force dut.pix_r_reset.source_all_n = 1'b0;
+    repeat (20) begin
+      if (c == 0) @(posedge dut.clk_pix_l);
+      else @(posedge dut.clk_pix_r);
+    end
+    #3000;
+    if (c == 0) release dut.pix_l_reset.source_all_n;
+    else release dut.pix_r_reset.source_all_n;
+  endtask
+
+  // ------------------------------------------------------------------
+  // one reset
+
+  // A reset is set off right after an admission, so it lands in the replay of
+  // that pair (scenario S2 for the memory domain).
+  task automatic apply_reset(input string domain);
+    int    index, discards_before [2];
+    bit    ok;
+    string detail;
+    index = domain_index(domain);
+    reset_seen = 1'b0;
+    reset_ended = 1'b0;
+    @(posedge dut.core.pair_admitted);
+    $display("reset of %s requested at %0t ps", domain, $time);
+
+    case (domain)
+      "core": begin
+        fork
+          begin
+            watch_reset(index);
+            first_register_read(ok, detail);
+            check(ok, $sformatf("register read placed in the first cycle after the core reset (%s)", detail));
+          end
+        join_none
+        control_reset(index);
+        wait_reset_end(domain);
+        wait fork;
+        #50us;
+        configure(ok);
+        check(ok, "core window programmed again after the core reset");
+      end
+
+      "mem", "memasync", "memrd": begin
+        memory_resets += domain != "memrd";
+        memasync_resets += domain == "memasync";
+        fork
+          begin
+            watch_reset(index);
+            first_host_read(domain == "memrd", ok, detail);
+            check(ok, $sformatf("host read placed in the first clk_mem cycle after the %s reset (%s)", domain,
+                                detail));
+          end
+        join_none
+        if (domain == "memasync") cut_memory_reset();
+        else control_reset(index);
+        wait_reset_end(domain);
+        if (domain != "memrd") begin
+          bit newest_after_reset;
+          newest_after_reset = dut.core.scheduler.newest_valid != 2'b00;
+          @(posedge dut.clk_core);
+          check(!newest_after_reset && dut.core.scheduler.newest_valid == 2'b00,
+                "newest table empty after the memory reset");
+        end
+        if (domain == "memasync")
+          check(cut_commands == memasync_resets,
+                $sformatf("command %b cut before the I/O registers took it", cut_command));
+        wait fork;
+      end
+
+      "pixl", "pixr": begin
+        int c;
+        c = index - 3;
+
+        // Soft reset in the middle of a frame: that frame is discarded and
+        // counted, and the other camera goes on.
+        discards_before = discard_counts;
+        if (c == 0) wait (left_sensor.fv);
+        else wait (right_sensor.fv);
+        #20us;
+        fork
+          watch_reset(index);
+        join_none
+        control_reset(index);
+        wait_reset_end(domain);
+        check(c == 0 ? left_sensor.fv : right_sensor.fv, $sformatf("%s reset ended inside a frame", domain));
+        if (c == 0) wait (!left_sensor.fv);
+        else wait (!right_sensor.fv);
+        #20us;
+        check(discard_counts[c] == discards_before[c] + 1 &&
+              discard_counts[1 - c] == discards_before[1 - c],
+              $sformatf("frame cut by the %s reset discarded and counted (%0d and %0d discards)", domain,
+                        discard_counts[c] - discards_before[c],
+                        discard_counts[1 - c] - discards_before[1 - c]));
+
+        // Reset ended just before a frame start: that frame is captured.
+        reset_seen = 1'b0;
+        reset_ended = 1'b0;
+        fork
+          watch_reset(index);
+        join_none
+        first_cycle_frame_valid[c] = 2'b11;
+        timed_pixel_reset(c);
+        wait_reset_end(domain);
+        if (c == 0) @(posedge dut.clk_pix_l);
+        else @(posedge dut.clk_pix_r);
+        #1;
+        check(first_cycle_frame_valid[c] == 2'b01,
+              $sformatf("FV placed in the first cycle after the %s reset (%b in the last cycle of the reset and the first after it)",
+                        domain, first_cycle_frame_valid[c]));
+        begin
+          bit event_seen, discarded;
+          event_seen = 1'b0;
+          fork
+            begin
+              do @(posedge dut.clk_mem);
+              while (!(dut.mem_event_valid[c] && dut.mem_event_ready[c]));
+              event_seen = 1'b1;
+              discarded = dut.mem_event_discard[c];
+            end
+            #400us;
+          join_any
+          disable fork;
+          check(event_seen && !discarded, $sformatf("frame that starts in the first cycle after the %s reset is %0s",
+                                                    domain, !event_seen ? string'("never reported") :
+                                                    discarded ? string'("discarded") : string'("captured")));
+        end
+      end
+
+      default: begin
+        fork
+          begin
+            watch_reset(index);
+            usb.drop_queued();
+            usb.discard_received();
+            usb.send('{8'hA5, 8'h00, tag, 8'd0, 8'd0, -(8'hA5 + tag)});
+          end
+        join_none
+        control_reset(index);
+        wait_reset_end(domain);
+        wait fork;
+      end
+    endcase
+
+    // A NOP goes out in the first clk_usb cycle after a USB reset.
+    if (domain == "usb") begin
+      bit complete;
+      byte response [$];
+      usb.receive_packet(400000, complete, response);
+      check(complete && response.size() == 7 && response[0] == 8'h5A && response[1] == 8'h00 &&
+            response[2] == tag && response[3] == 8'h00,
+            "NOP sent in the first cycle after the USB reset is answered");
+      tag++;
+    end
+  endtask
+
+  task automatic apply_next_reset();
+    reset_domain = reset_list[resets_done];
+    apply_reset(reset_domain);
+    resets_done++;
+  endtask
+
+  // ------------------------------------------------------------------
+  // end of run
+
+  always @(end_of_run) begin
+    bit memory_side;
+    memory_side = 1'b0;
+    foreach (reset_list[i]) if (domain_index(reset_list[i]) inside {1, 2}) memory_side = 1'b1;
+    check(resets_done == reset_list.size(), $sformatf("%0d of %0d resets applied", resets_done, reset_list.size()));
+    if (memory_side)
+      check(replay_errors > 0 && aborted_pairs > 0,
+            $sformatf("replay cut by the reset ended with the error flag (%0d error words, %0d aborted pairs)",
+                      replay_errors, aborted_pairs));
+    if (reset_list.size() != 0) begin
+      check(port_violations == 0 && port_transfers > 0,
+            $sformatf("no port between domains takes a transfer in reset (%0d violations, %0d transfers)",
+                      port_violations, port_transfers));
+      check(real_reads_in_capture_reset == 0,
+            $sformatf("reads taken in the read-capture reset never reach the SDRAM (%0d of %0d do)",
+                      real_reads_in_capture_reset, reads_taken_in_capture_reset));
+      if (pin_reads_in_capture_reset != 0)
+        $display("%0d reads of visits granted before the read-capture reset reached the SDRAM during it",
+                 pin_reads_in_capture_reset);
+      check(lost_seen == 2'b00, $sformatf("no camera reported lost (%b)", lost_seen));
+      check(sdram.reinitializations == memory_resets,
+            $sformatf("SDRAM initialized again after each memory reset (%0d of %0d)", sdram.reinitializations,
+                      memory_resets));
+    end
+  end

@@ -15,8 +15,6 @@ module tb_top;
   longint time_limit_us;
   bit     stalls, drift, verbose;
   int     start_interval, frame_period, line_blank;
-  string  reset_domain, reset_list [$];
-  int     reset_after, resets_done;
 
   int passed = 0;
   int failed = 0;
@@ -144,8 +142,19 @@ module tb_top;
 
   assign sdram_dq = pad_dq_driven ? pad_dq : 32'bz;
 
+  // The model learns of a memory reset in step with the commands at its pins,
+  // from the first clk_mem edge at which the I/O registers take no command
+  // from the controller.
+  logic memory_reset_at_pads = 1'b0;
+  logic memory_reset_at_part;
+
+  always @(posedge dut.clk_mem) memory_reset_at_pads <= !dut.rst_mem_n;
+
+  board_delay #(.WIDTH(1)) sdram_reset_trace (
+    .delay_ps(sdram_command_ps), .d(memory_reset_at_pads), .q(memory_reset_at_part));
+
   sdram_model sdram (
-    .clk(model_clk), .power_up(!board_reset_n),
+    .clk(model_clk), .power_up(!board_reset_n), .controller_reset(memory_reset_at_part),
     .cke(board_cke), .cs_n(board_cs_n), .ras_n(board_ras_n), .cas_n(board_cas_n), .we_n(board_we_n),
     .ba(board_ba), .a(board_a), .dqm(board_dqm),
     .dq_in(board_dq_in), .dq_in_driven(board_dq_driven),
@@ -466,93 +475,6 @@ module tb_top;
     end
   end
 
-  // ------------------------------------------------------------------
-  // resets of one domain
-
-  int  domain_bit;
-  int  replay_errors = 0;
-  int  aborted_pairs = 0;
-  bit  reset_seen = 1'b0;
-  bit  reset_ended = 1'b0;
-  bit  memory_side_reset = 1'b0;
-  bit  newest_after_reset = 1'b0;
-
-  always @(posedge dut.clk_core) begin
-    for (int c = 0; c < 2; c++)
-      if (dut.replay_valid[c] && dut.replay_ready[c] && dut.replay_error[c]) replay_errors++;
-    if (dut.core.event_aborted) aborted_pairs++;
-  end
-
-  // resets in CONTROL bit order, core first
-  logic [5:0] domain_resets_n;
-
-  assign domain_resets_n = {dut.rst_usb_n, dut.rst_pix_r_n, dut.rst_pix_l_n, dut.rst_mem_rd_n, dut.rst_mem_n,
-                            dut.rst_core_n};
-
-  // The reset is set off right after an admission, so it lands in the replay
-  // of that pair (scenario S2 for the memory domain).
-  task automatic apply_reset();
-    byte payload [$], response [$], status;
-    bit  ok;
-    int  value;
-    value = 32'h3 | (1 << domain_bit);
-    payload = '{8'h0C, 8'h00, byte'(value), byte'(value >> 8), 8'h00, 8'h00};
-    @(posedge dut.core.pair_admitted);
-    $display("reset of %s requested at %0t ps", reset_domain, $time);
-
-    // A NOP goes out in the first clk_usb cycle after a USB reset.
-    fork
-      begin
-        wait (!domain_resets_n[domain_bit - 8]);
-        reset_seen = 1'b1;
-        wait (domain_resets_n[domain_bit - 8]);
-        reset_ended = 1'b1;
-        if (reset_domain == "usb") begin
-          usb.drop_queued();
-          usb.discard_received();
-          usb.send('{8'hA5, 8'h00, tag, 8'd0, 8'd0, -(8'hA5 + tag)});
-        end
-      end
-    join_none
-
-    if (reset_domain == "usb") begin
-      // The response is lost with the link layer, so only the request goes.
-      usb.send('{8'hA5, 8'h02, tag, 8'd6, 8'd0, payload[0], payload[1], payload[2], payload[3], payload[4],
-                 payload[5], -(8'hA5 + 8'h02 + tag + 8'd6 + payload[0] + payload[1] + payload[2] + payload[3])});
-      tag++;
-    end else begin
-      command(8'h02, payload, ok, status, response);
-    end
-
-    fork
-      wait (reset_ended);
-      #2ms;
-    join_any
-    disable fork;
-    $display("reset of %s ended at %0t ps", reset_domain, $time);
-    check(reset_seen && reset_ended, $sformatf("%s reset asserted and released in mid-traffic", reset_domain));
-
-    if (reset_domain == "usb") begin
-      bit complete;
-      usb.receive_packet(400000, complete, response);
-      check(complete && response.size() == 7 && response[0] == 8'h5A && response[1] == 8'h00 &&
-            response[2] == tag && response[3] == 8'h00,
-            "NOP sent in the first cycle after the USB reset is answered");
-      tag++;
-    end
-    if (reset_domain == "mem") begin
-      newest_after_reset = dut.core.scheduler.newest_valid != 2'b00;
-      @(posedge dut.clk_core);
-      check(!newest_after_reset && dut.core.scheduler.newest_valid == 2'b00,
-            "newest table empty after the memory reset");
-    end
-    if (reset_domain == "core") begin
-      #50us;
-      configure(ok);
-      check(ok, "core window programmed again after the core reset");
-    end
-  endtask
-
   initial begin
     bit ok;
     int value, words;
@@ -566,16 +488,6 @@ module tb_top;
     if (!$value$plusargs("start_interval=%d", start_interval)) start_interval = 1250000;
     if (!$value$plusargs("frame_period=%d", frame_period)) frame_period = 0;
     if (!$value$plusargs("line_blank=%d", line_blank)) line_blank = 200;
-    // +reset=D sets off a reset of domain D after record reset_after, and
-    // +reset_then=E one of E a record later.
-    if ($value$plusargs("reset=%s", reset_domain)) reset_list.push_back(reset_domain);
-    if ($value$plusargs("reset_then=%s", reset_domain)) reset_list.push_back(reset_domain);
-    if (!$value$plusargs("reset_after=%d", reset_after)) reset_after = 1;
-    foreach (reset_list[i])
-      if (reset_list[i] != "core" && reset_list[i] != "mem" && reset_list[i] != "memrd" &&
-          reset_list[i] != "pixl" && reset_list[i] != "pixr" && reset_list[i] != "usb")
-        $fatal(1, "unknown reset domain %s", reset_list[i]);
-    resets_done = 0;
     begin
       int truth, count;
       string key;
@@ -627,20 +539,8 @@ module tb_top;
 
     while (records < pairs_wanted && $time < time_limit_us * 1us) begin
       #200us;
-      if (resets_done < reset_list.size() && records >= reset_after + resets_done) begin
-        reset_domain = reset_list[resets_done];
-        case (reset_domain)
-          "core": domain_bit = 8;
-          "mem": domain_bit = 9;
-          "memrd": domain_bit = 10;
-          "pixl": domain_bit = 11;
-          "pixr": domain_bit = 12;
-          default: domain_bit = 13;
-        endcase
-        reset_seen = 1'b0;
-        reset_ended = 1'b0;
-        apply_reset();
-        resets_done++;
+      if (reset_due()) begin
+        apply_next_reset();
         continue;
       end
       if (host_paused) continue;
@@ -680,12 +580,6 @@ module tb_top;
           $sformatf("slot table saw no protocol error (%b)", dut.slot_table.protocol_error));
     check(!dut.capture[0].front_end.event_overflow && !dut.capture[1].front_end.event_overflow,
           "no frame event lost to a full channel");
-    foreach (reset_list[i]) if (reset_list[i] == "mem" || reset_list[i] == "memrd") memory_side_reset = 1'b1;
-    check(resets_done == reset_list.size(), $sformatf("%0d of %0d resets applied", resets_done, reset_list.size()));
-    if (memory_side_reset)
-      check(replay_errors > 0 && aborted_pairs > 0,
-            $sformatf("replay cut by the reset ended with the error flag (%0d error words, %0d aborted pairs)",
-                      replay_errors, aborted_pairs));
 
     -> end_of_run;
     #1;

@@ -13,22 +13,47 @@ frames of `lwscene` into the hex files that the sensors load, and
 ## Cases
 
 `make top-short` (CI) builds the testbench, generates the scenes and runs the
-cases two at a time. `make top-resets` and `make top-full` run outside CI.
+cases three at a time. `make top-resets` and `make top-full` run outside CI.
 
 | Case | Target | Frames | Settings | Reset |
 |---|---|---|---|---|
 | short | top-short | 256×128, 4 | zero start interval, 40,000-cycle trigger period | none |
 | tiny | top-short | 128×64, 4 | start interval 20,000, trigger period 12,000 | none |
-| reset-mem-usb | top-short | 128×64, 4 | zero start interval, trigger period 12,000 | memory at the first admission after record 1 (scenario S2), then USB at the first admission after record 2 |
-| reset-core, reset-memrd, reset-pixl, reset-pixr | top-resets | 128×64, 4 | as reset-mem-usb | that domain, at the first admission after record 1 |
+| reset-mem-usb | top-short | 128×64, 4 | zero start interval, trigger period 12,000 | memory, asserted asynchronously so that it cuts a command (`memasync`), at the first admission after record 1 (scenario S2), then USB after record 2 |
+| reset-chain | top-short | 128×64, 4 | as reset-mem-usb | read capture, left pixel, right pixel and core, one after each of records 1 to 4 |
+| reset-core, reset-mem, reset-memrd, reset-pixl, reset-pixr, reset-usb | top-resets | 128×64, 4 | as reset-mem-usb | that domain alone, at the first admission after record 1 |
 | full | top-full | 1280×800, 4 | register defaults (60 Hz trigger, 25 ms start interval) | none |
 
 Every short case runs with drifting clocks (left pixel clock +100 ppm, right
 pixel clock at 71.4 MHz −100 ppm, oscillator +50 ppm), random USB stalls on
 30% of cycles in each direction and 16 pixel clocks of line blanking, and it
-stops after three records (four with two resets). A reset is set off by a
-`CONTROL` write sent right after an admission, so it lands in that pair's
-replay. A memory reset empties the result ring, so records written but not
+stops after three records (four with two resets, six in reset-chain).
+`+resets=D,E,...` sets off a reset of D at the first admission after record 1
+(`+reset_after`), E after the next record, and so on, so that each lands in
+that pair's replay. Every domain is reset alone. CI runs all six domains in
+two cases, and `make top-resets` repeats each in its own run on another
+scene, so that a failure points at one domain.
+
+Most resets are set off by a `CONTROL` write. `memasync` instead drives the
+source of the memory reset synchronizer low 2.9 ns into a `clk_mem` cycle in
+which the controller's output register holds an activate, read or write, so
+the reset clears that command before the I/O registers take it. The source is
+held for 16 `clk_core` cycles, as long as a soft reset.
+
+In the first cycle after each reset ends the testbench places a transfer of
+its own and checks its outcome against the reset rules of the specification.
+
+| Domain | Transfer | Expected |
+|---|---|---|
+| core | register read of `ID`, driven onto the core's register port (the bridge's own side is idle after the reset) | accepted, or held off by ready, and answered `LWKP` |
+| memory | one-word host read, driven onto the SDRAM side's host port (the bridge sees the port busy and none of the word) | held off by ready until the SDRAM initialization ends, then one word with `last` and no error |
+| read capture | the same host read | accepted, one word with `last`, the error flag allowed |
+| left or right pixel | FV rising at the front end: the reset source is driven from 1 to 21.5 pixel clocks after the sensor takes its trigger, so the reset ends in the cycle before FV arrives | the frame is captured, its frame-complete event has no discard |
+| USB | `NOP` at the pins | answered |
+
+A pixel case also resets its domain through `CONTROL` 20 µs into a frame
+first. That frame must be discarded and counted once, the other camera's
+count must not move, and neither reset may make the camera count as lost. A memory reset empties the result ring, so records written but not
 yet read are lost. The testbench logs every header that the formatter takes
 (`headers.txt`), and for that case the compare rebuilds the frame history
 from the log and compares the records that were read.
@@ -55,7 +80,10 @@ ring data is reported and not compared.
 | SDRAM pins | the SDRAM model's timing checks (setup and hold at its pins among them), DQ never driven by the SDRAM and the FPGA at once at the FPGA pads, and every read word that the controller takes valid at the pads from 0.5 ns before to 0.5 ns after its `clk_mem_rd` edge |
 | USB pins | the host model's protocol checks |
 | triggers | left and right rise together |
-| resets | each reset was seen in mid-traffic; after a USB reset a NOP offered in the first `clk_usb` cycle is answered; after a memory reset the scheduler's newest table is empty and the cut replay ended with the error flag |
+| resets | each reset was seen in mid-traffic, and the transfer placed in the first cycle after it had the outcome in the table above; after a memory reset the scheduler's newest table is empty and the cut replay ended with the error flag |
+| ports between domains | on every handshake of the crossings at the top level (frame events, slot messages, replay and patch requests and data on both sides, capture writers, register bus, result and trace ports, host port of the SDRAM side) and at the USB strobes: no transfer while the port's own domain is in reset, and none more than three of its own cycles into the partner domain's reset unless it is the error completion that the reset rules ask for. A register access already taken by the bridge completes after a USB reset, and the result DMA keeps writing through one, so those ports are checked against their own domain only |
+| SDRAM re-initialization | the model learns of a memory reset in step with the commands at its pins (a flag registered like the I/O registers and delayed like the command lines). From then on any command while the controller is in reset, or before PRECHARGE ALL, is a violation, the usual initialization checks follow (two refreshes tRFC apart, mode register, tMRD), contents written before the reset read back as unwritten, and the number of re-initializations must equal the number of memory resets |
+| read-capture reset | every read that the arbiter grants while the memory side sees the reset is a phantom visit, which never reaches the SDRAM. Reads of a visit granted before are counted and printed |
 
 With `+verbose` the testbench also prints each set grant, pairing and abort.
 
@@ -105,9 +133,12 @@ which breaks any delay longer than the time between two changes of its input.
   single-camera pair) is not run. It needs a camera loss followed by a memory
   reset at a chosen point of the pair, and the testbench has no loss
   scenario yet.
-- The core, read-capture and pixel resets run only under `make top-resets`,
-  outside CI. For those, and for the memory reset, the transfers offered in
-  the first cycle after the reset are the live traffic, not a transfer that
-  the testbench places on that cycle. Only the USB reset has one.
+- The first-cycle transfers of the core, memory and read-capture resets are
+  driven onto internal ports with `force`, because no pin reaches those ports
+  in a known cycle. The bridge's own requests on those ports are idle or held
+  off for that time, which the testbench arranges rather than checks.
+- A command cut in the I/O registers themselves, half old and half reset
+  value, is not simulated. The testbench cuts a whole command in the
+  controller's output register.
 - `make lint-top` stops on `lw_core`, which leaves the scheduler's
   `protocol_error` output unconnected.
