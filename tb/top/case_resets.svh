@@ -293,7 +293,9 @@
 
   // A one-word host read is placed on the SDRAM side's host port in the first
   // clk_mem cycle after the reset. The testbench takes the port over for it:
-  // the bridge sees the port busy and none of the returned word.
+  // the bridge sees the port busy and none of the returned word, and the
+  // arbiter sees no request of the bridge until the port is handed back, so
+  // neither side takes a grant that the other did not see.
   localparam logic [22:0] ProbeAddress = 23'h7F_FF00;
 
   task automatic first_host_read(input bit error_allowed, output bit ok, output string detail);
@@ -313,10 +315,7 @@
       accepted = dut.sdram.cmd_ready[3];
     end
     #1;
-    release dut.host_cmd_valid;
-    release dut.host_cmd_write;
-    release dut.host_cmd_address;
-    release dut.host_cmd_length;
+    force dut.host_cmd_valid = 1'b0;
     returned = 1'b0;
     if (accepted) begin
       for (int i = 0; i < 100 && !returned; i++) begin
@@ -329,6 +328,10 @@
       end
     end
     #1;
+    release dut.host_cmd_valid;
+    release dut.host_cmd_write;
+    release dut.host_cmd_address;
+    release dut.host_cmd_length;
     release dut.host_cmd_ready;
     release dut.host_read_valid;
     ok = accepted && returned && last && (error_allowed || !error);
@@ -358,9 +361,12 @@
   always @(posedge dut.clk_pix_l) pixel_first_cycle(0);
   always @(posedge dut.clk_pix_r) pixel_first_cycle(1);
 
+  int timed_frame_trigger;
+
   task automatic timed_pixel_reset(input int c);
     if (c == 0) @(posedge left_sensor.busy);
     else @(posedge right_sensor.busy);
+    timed_frame_trigger = triggers_seen - 1;
     if (c == 0) @(posedge dut.clk_pix_l);
     else @(posedge dut.clk_pix_r);
     #1000;
@@ -474,22 +480,31 @@
         check(first_cycle_frame_valid[c] == 2'b01,
               $sformatf("FV placed in the first cycle after the %s reset (%b in the last cycle of the reset and the first after it)",
                         domain, first_cycle_frame_valid[c]));
+        // The next frame event of this camera must be that frame, complete.
         begin
-          bit event_seen, discarded;
+          bit   event_seen, discarded;
+          int   event_trigger;
           event_seen = 1'b0;
           fork
             begin
-              do @(posedge dut.clk_mem);
-              while (!(dut.mem_event_valid[c] && dut.mem_event_ready[c]));
-              event_seen = 1'b1;
-              discarded = dut.mem_event_discard[c];
+              fork
+                begin
+                  do @(posedge dut.clk_mem);
+                  while (!(dut.mem_event_valid[c] && dut.mem_event_ready[c]));
+                  event_seen = 1'b1;
+                  discarded = dut.mem_event_discard[c];
+                  event_trigger = dut.mem_event_trigger[c];
+                end
+                #400us;
+              join_any
+              disable fork;
             end
-            #400us;
-          join_any
-          disable fork;
-          check(event_seen && !discarded, $sformatf("frame that starts in the first cycle after the %s reset is %0s",
-                                                    domain, !event_seen ? string'("never reported") :
-                                                    discarded ? string'("discarded") : string'("captured")));
+          join
+          check(event_seen && !discarded && event_trigger == 16'(timed_frame_trigger),
+                $sformatf("frame of trigger %0d, which starts in the first cycle after the %s reset, is captured (%0s)",
+                          timed_frame_trigger, domain,
+                          !event_seen ? string'("no frame event") : $sformatf("next frame event: trigger %0d%0s", event_trigger,
+                                                                     discarded ? string'(", discarded") : string'(""))));
         end
       end
 
