@@ -67,14 +67,20 @@ must catch it.
    * - ``constraints/lapwing.lpf``, ``FREQUENCY`` lines only
      - ``pins``
      - nothing
+   * - ``rtl/shell/lws_pll.sv``, the ``_DIV``, ``_CPHASE`` and ``_FPHASE`` parameters of ``EHXPLLL`` only
+     - ``check-clocks``
+     - nothing
+   * - ``mk/top.mk``, the ``TOP_DEVICE`` line only
+     - ``check-flow``
+     - nothing
 
 A group holds the unit's own sources that its test compiles, without the
 package and the generic cells. A file that two tests compile goes to the one
 that tests it directly (``lws_async_fifo.sv`` has its own testbench in
 ``unit-capture``, so it is not in the host group).
 
-The last two groups are constraints. If the table holds no live row in
-either of them, the first new row is drawn there. The other rows go to the
+The last four groups are constraints and flow settings. If the table holds
+no live row in any of them, the first new row is drawn there. The other rows go to the
 groups that hold the fewest rows of the table, picked at random among equals,
 so a group new to the table gets a row before any other group gets another
 one. In a group we pick a file, then a line among those where some operator
@@ -82,7 +88,9 @@ applies, then an operator and a place on that line. Every line has the same chan
 operators. Comments, strings, simulation-only code (``ifndef SYNTHESIS``,
 system tasks and assertions), module parameters, declared widths and
 part-select bounds are never drawn, because a change there is either
-invisible to the hardware or a lint error.
+invisible to the hardware or a lint error. The PLL group is the exception:
+its lines are the divider and phase values given to ``EHXPLLL``, because
+those values are the clock settings.
 
 A candidate is drawn again when it is already in the table, when its line
 cannot be told from another line, or when the planted copy does not build.
@@ -146,12 +154,23 @@ LPF is reported by ``make pins`` as well.
 A row in ``constraints/lapwing.lpf`` models the opposite case, a clock
 constraint edited by hand in the file that nextpnr reads. The LPF is not
 regenerated, and ``make pins`` must report it as stale. Such a row is only
-followed by its ``FREQUENCY PORT`` or ``FREQUENCY NET`` name. Note that
-``make pins`` checks that every clock has a constraint but not its value.
-When we planted 81.675 MHz for ``cam_l_pclk`` in the pin table by hand
-(outside the table), the check passed, so a ``freq-change`` row drawn in
-``pins.csv`` will be missed until the pin checks compare each frequency with
-the clock plan.
+followed by its ``FREQUENCY PORT`` or ``FREQUENCY NET`` name.
+
+``make pins`` also runs two checks of the clock and device settings.
+``check-clocks`` (``scripts/check_clocks.py``) reads the PLL settings table
+and the constraint list of the clock and reset plan. It compares every
+listed ``EHXPLLL`` parameter with ``lws_pll.sv``, derives the phase detector
+and VCO frequencies, each output's frequency and its phase from the dividers
+(``CPHASE = DIV − 1`` is zero, a ``CPHASE`` step is one VCO period and an
+``FPHASE`` step an eighth of one) and compares them with the plan and with
+the ``FREQUENCY_PIN`` attributes, and compares every ``FREQUENCY`` line of the
+LPF with the plan. A PLL net constraint may sit at most 0.01% above its
+clock and never below it. ``check-flow`` (``scripts/check_flow.py``) decodes
+the part number of the README (LFE5U-85F-8BG554 gives ``--85k --package
+CABGA554 --speed 8``) and compares it with ``TOP_DEVICE`` as make expands it
+and with every device option written in ``mk/``, ``syn/`` and ``scripts/``.
+A PLL row is followed only by its parameter name, and a flow row only by the
+``TOP_DEVICE`` line.
 
 Judging
 -------
@@ -203,10 +222,10 @@ copy no longer builds or the logic of its line has been deleted.
 Current table
 -------------
 
-The eleven rows below were drawn in three draws. F6 was shown equivalent after
-the first run and F7 was drawn in its place. F8 to F11 (seed 3729415597) went
-to groups that had no row yet. The scheduler and LPF groups have none so far,
-so the next draw starts there.
+The fifteen rows below were drawn in four draws. F6 was shown equivalent after
+the first run and F7 was drawn in its place. F8 to F11 (seed 3729415597) and
+F12 to F15 (seed 3735893993) went to groups that had no row yet, so every
+group now holds one.
 
 .. list-table::
    :header-rows: 1
@@ -271,6 +290,26 @@ so the next draw starts there.
      - ``and-or-swap``
      - ``unit-host``
      - caught
+   * - F12
+     - ``mk/top.mk``, ``TOP_DEVICE`` with ``--speed 7``
+     - ``const-off-by-one``
+     - ``check-flow``
+     - caught
+   * - F13
+     - ``lw_camera_monitor.sv``, ``if (toggle_edge)`` of the silence counter
+     - ``cond-stuck-0``
+     - ``unit-sched``
+     - caught
+   * - F14
+     - ``lws_pll.sv``, ``CLKOS_CPHASE(5)`` to ``6``
+     - ``const-off-by-one``
+     - ``check-clocks``
+     - caught
+   * - F15
+     - ``lapwing.lpf``, ``clk_mem_rd`` at 120.001 MHz
+     - ``freq-change``
+     - ``pins``
+     - caught
 
 F6 changes a value that is never read. ``threshold`` is loaded in the same
 branch as ``region_last_column``, which resets to zero and keeps every pixel
@@ -282,11 +321,19 @@ making the log's folder. F3 was a real gap, since the register testbench never r
 counters after they had counted. Both tests were fixed, and both rows are now
 caught.
 
-The last run of all ten live rows and their ten baselines took 436 s with four
-jobs on a shared machine, against a CI budget of 8 minutes. The slowest jobs
-were the ``unit-capture`` baseline (155 s), F10 (149 s), the ``unit-array``
-baseline (141 s) and F11 (139 s). F11 runs long because the planted host
-testbench stops answering after its trace tests fail and is ended by its
-90 s time-out. A row in the scheduler group will add a ``unit-sched``
-baseline and row of about 116 s each, which is likely to take the run past
-8 minutes unless the slowest checks are made faster.
+The last run of all fourteen live rows and their thirteen baselines (commit
+b0c30fe) took 1,346 s with four jobs, on a machine that other runs kept at a
+load of 17 to 35 on its 15 cores. The check of every row failed, but the
+``unit-capture`` and ``unit-sched`` baselines ran past their own 90 s time-
+outs in that load, so F8 and F13 could not be judged there (``23 passed, 4
+failed``). A second run of F8 and F13 with their two baselines, with two jobs
+at a lower load, caught both (285 s, ``4 passed, 0 failed``), and the statuses
+in the table come from the two runs. The run before, of ten rows on a quieter
+machine, took 436 s. The four new rows in constraints and flow settings take a
+few seconds each, while F13 adds a ``unit-sched`` baseline and row of about
+116 s each on a quiet machine, so the whole run is expected near its budget of
+8 minutes. That has not been measured on a quiet machine. The slowest jobs
+were F11 and the ``unit-host`` baseline (396 and 286 s) and the ``unit-
+capture`` baseline and F8 (360 and 353 s). F11 runs long because the planted
+host testbench stops answering after its trace tests fail and is ended by its
+90 s time-out.
