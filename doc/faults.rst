@@ -333,7 +333,7 @@ machine, took 436 s. The four new rows in constraints and flow settings take a
 few seconds each, while F13 adds a ``unit-sched`` baseline and row of about
 116 s each on a quiet machine, so the whole run is expected near its budget of
 8 minutes. That has not been measured on a quiet machine. The slowest jobs
-were F11 and the ``unit-host`` baseline (396 and 286 s) and the ``unit-
-capture`` baseline and F8 (360 and 353 s). F11 runs long because the planted
-host testbench stops answering after its trace tests fail and is ended by its
-90 s time-out.
+were F11 and the ``unit-host`` baseline (396 and 286 s) and the
+``unit-capture`` baseline and F8 (360 and 353 s). F11 runs long because the
+planted host testbench stops answering after its trace tests fail and is ended
+by its 90 s time-out.
