@@ -101,6 +101,16 @@ every capture was outside its valid window, with a READ to WRITE gap of
 CL + 1 the pads saw 160 contentions, and with CKE cleared by the memory reset
 the model reported CKE low in reset-mem-usb.
 
+The reset checks were seen to fail the same way. With `run <= 1'b0` deleted
+from the SDRAM controller's reset branch, the model reported refreshes issued
+before the re-initialization after the memory reset, and the first-cycle host
+read was taken at once and ended with the error flag. With the read side of
+`lws_async_fifo` blind to the write side's flush request, the port check
+reported 34 capture-writer transfers during the left pixel reset and the
+discard check counted three discards instead of one. With the arbiter no longer
+making reads phantom in the read-capture reset, the read check reported the
+one read taken in that reset going to the SDRAM.
+
 ## SDRAM board
 
 The board model delays every SDRAM line by its pad and trace time from the
@@ -137,6 +147,15 @@ which breaks any delay longer than the time between two changes of its input.
   driven onto internal ports with `force`, because no pin reaches those ports
   in a known cycle. The bridge's own requests on those ports are idle or held
   off for that time, which the testbench arranges rather than checks.
+- A frame whose FV reaches the front end in the first cycle after a pixel
+  reset is not captured, because `frame_valid_previous` in
+  `lws_capture_pixel.sv` resets to 1, and the check fails in reset-chain,
+  reset-pixl and reset-pixr. No ready holds the sensor off, so the reset rules
+  of the specification ask for that frame to be captured.
+- During the read-capture reset, reads of a visit granted before the memory
+  side saw the reset still reach the SDRAM (31 in reset-chain), with their
+  words flagged. The interface allows that, but the reset table of the
+  specification says that no read reaches the SDRAM in that reset.
 - A command cut in the I/O registers themselves, half old and half reset
   value, is not simulated. The testbench cuts a whole command in the
   controller's output register.
