@@ -70,16 +70,18 @@ pass FV placed in the first cycle after the pixl reset (01 in the last cycle of 
 FAIL frame of trigger 6, which starts in the first cycle after the pixl reset, is captured (next frame event: trigger 7)
 ```
 
-The cause is in `lws_capture_pixel.sv`: `frame_valid_previous` resets to 1, so
-FV that is already high in the first cycle is taken as a frame in progress and
-no frame start is seen. The specification says that a transfer in the first
-cycle after a reset is accepted and completed, or held off by ready, and the
-sensor pins have no ready. Resetting the flop to 0 would capture the frame,
-and a frame that was really in progress would then end short and be discarded
-and counted, as the specification already allows. The RTL belongs to capture,
-so this stays a failing check. In reset-chain the same check failed for both
-cameras (left frame of trigger 12 and right frame of trigger 16 missed, the
-next events were for triggers 13 and 17).
+The front end does not see that FV as a frame start: `frame_valid_previous` in
+`lws_capture_pixel.sv` resets to 1, so FV that is already high in the first
+cycle is taken as a frame in progress. The specification says that a transfer
+in the first cycle after a reset is accepted and completed, or held off by
+ready, and the sensor pins have no ready. A copy with that flop reset to 0
+(not committed, reset-pixl) is not enough: the frame of trigger 6 then reached
+the memory side but was discarded, and the frame cut by the soft reset was
+counted twice (2 discards), because its remainder after the reset now counts
+as a short frame of its own. The RTL belongs to capture, so this stays a
+failing check. In reset-chain the same check failed for both cameras (left
+frame of trigger 12 and right frame of trigger 16 missed, the next events were
+for triggers 13 and 17).
 
 A soft pixel reset 20 µs into a frame discarded that frame and counted it
 once, the other camera's count did not move, and no camera was reported lost

@@ -151,7 +151,9 @@ which breaks any delay longer than the time between two changes of its input.
   reset is not captured, because `frame_valid_previous` in
   `lws_capture_pixel.sv` resets to 1, and the check fails in reset-chain,
   reset-pixl and reset-pixr. No ready holds the sensor off, so the reset rules
-  of the specification ask for that frame to be captured.
+  of the specification ask for that frame to be captured. With the flop reset
+  to 0 the frame reaches the memory side but is discarded, and a frame cut by
+  a reset is counted twice, so the fix needs more than that reset value.
 - During the read-capture reset, reads of a visit granted before the memory
   side saw the reset still reach the SDRAM (31 in reset-chain), with their
   words flagged. The interface allows that, but the reset table of the
