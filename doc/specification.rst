@@ -1268,8 +1268,10 @@ domain:
    * - Memory read capture (``clk_mem_rd``)
      - No register. The capture registers in the DQ I/O cells have no reset,
        and the controller marks what they hold as an error.
-     - No read reaches the SDRAM while the capture path is in reset. Reads
-       already issued, reads taken during the reset and reads taken in the
+     - No visit that the memory side grants while it sees the capture path
+       in reset issues a read. Reads of a visit granted before the memory
+       side saw the reset can still reach the SDRAM. Reads already issued,
+       reads taken during the reset and reads taken in the
        first two or three ``clk_mem`` cycles after it (the memory side sees
        the reset through a synchronizer) complete with the error flag. The
        consequences are as for a memory reset: an aborted pair, or a

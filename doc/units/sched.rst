@@ -469,6 +469,6 @@ timestamps at +50 and −50 ppm, 10 Hz sync
 
 S7 is checked in every test, since the slot table flags a frame that is
 locked twice. The grant check, the readout check and the pointer check were
-each seen to fail on a broken copy of the RTL. The event stall of
-admission is not observable here, because the issue stage reads the newest
-table only once.
+each seen to fail on a broken copy of the RTL. The frame event offered in
+the select and the issue cycle (S6) catches a scheduler without the event
+stall of admission, which ``make unit-sched-mutant`` builds and runs.
