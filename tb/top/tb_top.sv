@@ -273,11 +273,22 @@ module tb_top;
   end
 
   // ------------------------------------------------------------------
-  // inertial sync, 1 kHz
+  // inertial sync, 1 kHz unless a case sets the period, the first edge or
+  // sync_running
 
-  initial forever begin
-    #990us imu_sync = 1'b1;
-    #10us imu_sync = 1'b0;
+  longint sync_period_us = 1000;
+  bit     sync_running = 1'b1;
+
+  initial begin
+    longint first_us;
+    void'($value$plusargs("sync_period_us=%d", sync_period_us));
+    if (!$value$plusargs("sync_first_us=%d", first_us)) first_us = sync_period_us - 10;
+    #(first_us * 1us);
+    forever begin
+      imu_sync = sync_running;
+      #10us imu_sync = 1'b0;
+      #((sync_period_us - 10) * 1us);
+    end
   end
 
   // ------------------------------------------------------------------
