@@ -68,6 +68,7 @@ def decode(words, position):
         "present": [header[4] & 1, header[6] & 1],
         "previous": [header[5], header[7]],
         "count": [header[13] & 0x3FF, (header[13] >> 16) & 0x3FF],
+        "header": header,
     }
     lines = []
     for camera, name in enumerate("LR"):
@@ -123,6 +124,87 @@ def model_blocks(text):
     return blocks
 
 
+def check_timestamps(records, path, stale_rules, checks):
+    """Rescale every frame timestamp as the host does and compare it with the pin times of the testbench.
+
+    A timestamp is the sync index and the cycles since that edge. The host
+    knows the true time of every sync edge, and the record's sync period is
+    the cycles of the interval that ended at the latest edge before the left
+    frame start, so the cycles since sync scale by that interval's length.
+    """
+    edges, starts = {}, {}
+    try:
+        for line in pathlib.Path(path).read_text().splitlines():
+            fields = line.split()
+            if fields and fields[0] == "sync":
+                edges[int(fields[1])] = float(fields[2])
+            elif fields and fields[0] == "start":
+                starts.setdefault((int(fields[1]), int(fields[2])), []).append(float(fields[3]))
+    except (OSError, ValueError, IndexError) as error:
+        checks.record("timestamp log readable", False, str(error))
+        return
+    times = sorted(edges.values())
+    fresh, stale, near, errors, wrong_stale, missing = 0, 0, 0, [], [], 0
+    rules_seen = set()
+    for record in records:
+        header = record["header"]
+        for camera in range(2):
+            if not record["present"][camera]:
+                continue
+            index, cycles = header[8 + 2 * camera], header[9 + 2 * camera]
+            period, flag = header[12], (header[4 + 2 * camera] >> 2) & 1
+            # the latest FV rise of this trigger index before the record
+            candidates = starts.get((camera, record["trigger"]), [])
+            if not candidates:
+                missing += 1
+                continue
+            start = candidates[-1]
+            name = f"record {record['seq']} camera {'LR'[camera]}"
+
+            # stale rules from the pin times, with a margin around each threshold
+            before = [t for t in times if t <= start]
+            seen = len(before)
+            rules, undecided = set(), False
+            if seen < 2:
+                rules.add(1)
+                undecided |= any(abs(t - start) < 1e6 for t in times[:2])
+            else:
+                age, interval = start - before[-1], before[-1] - before[-2]
+                if age > 2 * interval:
+                    rules.add(2)
+                undecided |= abs(age - 2 * interval) < 1e6 or abs(age) < 1e6
+                if interval > 101.0e9:
+                    rules.add(3)
+                undecided |= abs(interval - 101.0e9) < 0.1e9
+            if undecided:
+                near += 1
+            elif flag != (1 if rules else 0):
+                wrong_stale.append(f"{name}: flag {flag}, rules {sorted(rules) or 'none'}")
+            if rules and not undecided:
+                rules_seen |= rules
+            if flag:
+                stale += 1
+                continue
+
+            # rescaled time against the FV rise at the pins
+            fresh += 1
+            if index not in edges or index - 1 not in edges or period == 0:
+                errors.append((float("inf"), f"{name}: sync index {index} or period {period} unusable"))
+                continue
+            interval = edges[index] - edges[index - 1]
+            estimate = edges[index] + cycles * interval / period
+            errors.append((abs(estimate - start), f"{name}: {(estimate - start) / 1e3:+.1f} ns"))
+
+    worst = max(errors, default=(0.0, "none"))
+    checks.record(f"timestamps: {fresh} fresh frame starts within 1 us after rescaling (worst {worst[1]})",
+                  fresh > 0 and worst[0] < 1.0e6 and missing == 0,
+                  f"{missing} frame starts not in the log" if missing else "")
+    checks.record(f"stale flag follows its rules ({stale} stale, {fresh} fresh, {near} near a threshold)",
+                  not wrong_stale, "; ".join(wrong_stale[:5]))
+    for rule in stale_rules:
+        checks.record(f"stale rule {rule} seen in a record", rule in rules_seen)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("ring")
@@ -131,6 +213,8 @@ def main():
     parser.add_argument("--testbench-log")
     parser.add_argument("--headers", help="seq, trigger and presence of every header the formatter took")
     parser.add_argument("--ring-loss", action="store_true", help="records may be missing from the ring")
+    parser.add_argument("--timestamps", help="sync edges and frame starts at the pins, from the testbench")
+    parser.add_argument("--stale-rules", default="", help="stale rules (1, 2, 3) that some record must show")
     args = parser.parse_args()
     checks = Checks()
 
@@ -248,6 +332,10 @@ def main():
                 want = expected[difference] if difference < len(expected) else "(none)"
                 checks.record(f"{name}: lines equal the model", False,
                               f"line {difference}: got '{got}', model '{want}'")
+
+    if args.timestamps:
+        check_timestamps(records, args.timestamps, [int(rule) for rule in args.stale_rules.split(",") if rule],
+                         checks)
 
     checks.record("at least one record compared", len(records) > 0)
     print(f"{checks.passed} passed, {checks.failed} failed")
