@@ -634,7 +634,7 @@
                                                      slots[0], slots[1]));
       end
       scratch.delete();
-      for (int i = 0; i < 16; i++) scratch.push_back(32'hDEAD_0000 + i);
+      for (int i = 0; i < 16; i++) scratch.push_back($urandom);
       begin
         int words [$], changed;
         ports_mem_read(ports_pixel_address(0, 0, 0, 0), 16, readback, "MEM_READ of slot 0 before a host write");
@@ -706,10 +706,11 @@
   // end of run
 
   always @(end_of_run) begin
+    real measured, ppm;
+    measured = (ports_clock_to - ports_clock_from) / (ports_core_edges - 1);
+    ppm = (20000.0 / measured - 1.0) * 1.0e6;
+    $display("core clock offset %0.2f ppm over %0d cycles", ppm, ports_core_edges);
     if (ports_osc_set) begin
-      real measured, ppm;
-      measured = (ports_clock_to - ports_clock_from) / (ports_core_edges - 1);
-      ppm = (20000.0 / measured - 1.0) * 1.0e6;
       if (ports_timestamps) $fdisplay(ports_timestamp_file, "core_ppm %0.2f", ppm);
       check(ports_core_edges > 1000 && ppm > ports_osc_ppm - 1.0 && ppm < ports_osc_ppm + 1.0,
             $sformatf("core clock runs at %0.2f ppm (set %0d) over %0d cycles", ppm, ports_osc_ppm,
