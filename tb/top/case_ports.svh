@@ -48,7 +48,7 @@
   // The oscillator period is dithered here between two values whose core
   // half periods straddle the target, and the core's mean period is measured
   // below and checked.
-  real    ports_core_half, ports_dither;
+  real    ports_dither;
   longint ports_core_edges;
   realtime ports_clock_from, ports_clock_to;
 
@@ -351,7 +351,9 @@
     int  first, trigger, start, count, position, words, bad, shift_found;
     int  header [4];
 
+    ports_reading = 1'b1;
     ports_expect(8'h06, none, 8'h00, 4 * (4 + 4 * 2048), {name, ": TRACE_READ"}, response);
+    ports_reading = 1'b0;
     words = (response.size() - 7) / 4;
     if (words < 4 || ports_arm_entry < 0) begin
       check(1'b0, $sformatf("%s: trace record and arm cycle available", name));
@@ -415,6 +417,31 @@
       if (shift_found != 99) $display("%s: the record equals the buses shifted by %0d cycles", name, shift_found);
     end
   endtask
+
+  // Admissions must keep their pace while a trace is read out. A gap between
+  // two admissions during which a readout ran may be at most 1 us longer than
+  // the longest gap without one.
+  bit      ports_reading = 1'b0;
+  bit      ports_read_in_gap = 1'b0;
+  realtime ports_last_admission = 0.0;
+  realtime ports_gap_reading = 0.0, ports_gap_other = 0.0;
+  int      ports_gaps_reading = 0;
+
+  always @(posedge dut.clk_core) begin
+    if (ports_reading) ports_read_in_gap = 1'b1;
+    if (dut.pair_admitted && records > 0) begin
+      if (ports_last_admission > 0.0) begin
+        if (ports_read_in_gap) begin
+          ports_gaps_reading++;
+          if ($realtime - ports_last_admission > ports_gap_reading) ports_gap_reading = $realtime - ports_last_admission;
+        end else if ($realtime - ports_last_admission > ports_gap_other) begin
+          ports_gap_other = $realtime - ports_last_admission;
+        end
+      end
+      ports_last_admission = $realtime;
+      ports_read_in_gap = ports_reading;
+    end
+  end
 
   // ------------------------------------------------------------------
   // SDRAM words of the scene
@@ -720,5 +747,10 @@
       check(ports_sync_edges >= 2, $sformatf("%0d sync edges seen by the running core", ports_sync_edges));
       $fclose(ports_timestamp_file);
     end
-    if (ports_host) check(ports_host_done, "host command script finished");
+    if (ports_host) begin
+      check(ports_host_done, "host command script finished");
+      check(ports_gaps_reading > 0 && ports_gap_reading <= ports_gap_other + 1.0e6,
+            $sformatf("admissions keep their pace during trace readout (%0d gaps, longest %0.1f us, %0.1f us otherwise)",
+                      ports_gaps_reading, ports_gap_reading / 1.0e6, ports_gap_other / 1.0e6));
+    end
   end

@@ -22,6 +22,11 @@ cases two at a time. `make top-resets` and `make top-full` run outside CI.
 | reset-mem-usb | top-short | 128×64, 4 | zero start interval, trigger period 12,000 | memory at the first admission after record 1 (scenario S2), then USB at the first admission after record 2 |
 | reset-core, reset-memrd, reset-pixl, reset-pixr | top-resets | 128×64, 4 | as reset-mem-usb | that domain, at the first admission after record 1 |
 | full | top-full | 1280×800, 4 | register defaults (60 Hz trigger, 25 ms start interval) | none |
+| ports-time-fast | top-short | 128×64, 4 | zero start interval, trigger period 12,000, core clock +50 ppm, 1 kHz sync from 17.4 ms, run to 21 ms | none |
+| ports-time-slow | top-short | 128×64, 4 | as ports-time-fast, core clock −50 ppm, 1 kHz sync stopped at 18.2 ms | none |
+| ports-host | top-short | 128×64, 4 | start interval 20,000, trigger period 12,000, host command script with three trace captures | none |
+| ports-time10-fast | top-ports | 128×64, 4 | zero start interval, trigger period 100,000, core clock +50 ppm, 10 Hz sync from 5 ms with one 102 ms interval after the fourth edge, run to 430 ms | none |
+| ports-time10-slow | top-ports | 128×64, 4 | as ports-time10-fast, core clock −50 ppm, 10 Hz sync stopped after its third edge, run to 425 ms | none |
 
 Every short case runs with drifting clocks (left pixel clock +100 ppm, right
 pixel clock at 71.4 MHz −100 ppm, oscillator +50 ppm), random USB stalls on
@@ -36,6 +41,34 @@ from the log and compares the records that were read.
 The frame timer takes a new period only at its next trigger, so every short
 run spends its first 16.7 ms at the reset period before the short one
 applies (about 50 s of each run).
+
+The ports cases run to a time (`+run_until_us`) or to the end of their host
+script instead of to a record count, and then read one more record. The
+sync source is a case option: `+sync_period_us`, `+sync_first_us`,
+`+sync_stop_us`, and `+sync_long_after` with `+sync_long_us` for one longer
+interval. `+osc_ppm` sets the core clock's offset. The PLL model rounds every
+derived half period to 1 ps, so a steady oscillator cannot put the core at
+±50 ppm (a half period of 9,999.5 ps). The case dithers the oscillator period
+between two values whose core half periods straddle the target, and checks
+the mean core period it measures. The same rounding means that `+drift` moves
+the core clock by about −100 ppm and the memory clocks not at all, not by the
++50 ppm set on the oscillator.
+
+The timestamp cases log the time of every sync edge at the pin and of every
+FV rise of each sensor (`timestamps.txt`). `compare_records.py --timestamps`
+rescales the sync index and cycles of each present camera as the host does,
+with the true length of the interval whose cycles the record carries, and
+compares the result with the FV rise of the record's trigger index. The
+1 kHz cases keep CI short. Only the 10 Hz cases of `make top-ports` test the
+drift over the slowest sync interval of the specification, and they take
+about an hour each.
+
+The host case holds the main loop's ring reads while its own commands run and
+reads the ring itself in between, so the records stay compared. Frame slot
+contents are checked against the frame that the slot's last frame event
+names (or a frame being captured into it), and the trace records against
+the trace groups that the testbench builds from the same core signals in
+every cycle from the arm.
 
 ## Checks
 
@@ -56,6 +89,13 @@ ring data is reported and not compared.
 | USB pins | the host model's protocol checks |
 | triggers | left and right rise together |
 | resets | each reset was seen in mid-traffic; after a USB reset a NOP offered in the first `clk_usb` cycle is answered; after a memory reset the scheduler's newest table is empty and the cut replay ended with the error flag |
+| frame timestamps | every timestamp that is not stale, rescaled, within 1 µs of the FV rise at the sensor pins |
+| stale flag | each camera's stale bit equals the three rules of the specification evaluated on the pin times, except within 1 µs of a threshold, and each rule the case names is seen in some record |
+| core clock offset | mean core period within 1 ppm of the `+osc_ppm` offset |
+| host responses | every command of the script gets the status and payload length that Lapwing interface gives, with a good check byte; `LINK_ERRORS` counts the error responses and the time-out |
+| host memory access | scratch words read back as written across a 2 KB boundary, ring words read by `MEM_READ` equal those that `RING_READ` gave, a refused write leaves its slot alone, a write with a wrong check byte writes nothing, slot words belong to the slot's frame |
+| sensor control | `SENSOR_CONTROL` pulls `cam_l_scl` low at the pin and `SENSOR_INPUT` shows it |
+| trace records | header, T equal to the pre-trigger depth, N = 2,048, and every sample equal to the testbench's bus values, counted from the cycle after the arm write |
 
 With `+verbose` the testbench also prints each set grant, pairing and abort.
 
