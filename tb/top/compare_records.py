@@ -144,7 +144,7 @@ def check_timestamps(records, path, stale_rules, checks):
         checks.record("timestamp log readable", False, str(error))
         return
     times = sorted(edges.values())
-    fresh, stale, near, errors, wrong_stale, missing = 0, 0, 0, [], [], 0
+    fresh, stale, near, errors, wrong_stale, missing, unscaled = 0, 0, 0, [], [], 0, 0.0
     rules_seen = set()
     for record in records:
         header = record["header"]
@@ -194,8 +194,10 @@ def check_timestamps(records, path, stale_rules, checks):
             interval = edges[index] - edges[index - 1]
             estimate = edges[index] + cycles * interval / period
             errors.append((abs(estimate - start), f"{name}: {(estimate - start) / 1e3:+.1f} ns"))
+            unscaled = max(unscaled, abs(edges[index] + cycles * 20000.0 - start))
 
     worst = max(errors, default=(0.0, "none"))
+    print(f"note: with 20 ns cycles and no rescaling the worst error would be {unscaled / 1e3:.1f} ns")
     checks.record(f"timestamps: {fresh} fresh frame starts within 1 us after rescaling (worst {worst[1]})",
                   fresh > 0 and worst[0] < 1.0e6 and missing == 0,
                   f"{missing} frame starts not in the log" if missing else "")
