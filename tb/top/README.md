@@ -13,7 +13,7 @@ frames of `lwscene` into the hex files that the sensors load, and
 ## Cases
 
 `make top-short` (CI) builds the testbench, generates the scenes and runs the
-cases two at a time. `make top-resets` and `make top-full` run outside CI.
+cases two at a time. `make top-resets`, `make top-full` and `make top-ports` run outside CI.
 
 | Case | Target | Frames | Settings | Reset |
 |---|---|---|---|---|
@@ -112,6 +112,21 @@ reported command setup 0.70 ns before the edge, with `clk_mem_rd` at 270°
 every capture was outside its valid window, with a READ to WRITE gap of
 CL + 1 the pads saw 160 contentions, and with CKE cleared by the memory reset
 the model reported CKE low in reset-mem-usb.
+
+The checks of the ports cases failed on scratch copies with planted faults.
+In lw_timestamps a stale flag at one sync period instead of two, and frame
+starts latched 64 cycles late, failed the stale rules and the 1 µs check
+(worst +1,321.5 ns) in ports-time-slow, and with the oscillator dithering
+off the clock check read −99.99 ppm against −50. In the host bridge and trace
+capture, `BAD_OPCODE` and `BAD_LENGTH` swapped, `MEM_READ` one word late,
+`SENSOR_CONTROL` bit 4 dropped, one post-trigger sample too many for group
+3, one bit of group 0 inverted and replay held while trace words move failed
+20 checks of ports-host: the two header errors, every read-back, the SCL pin,
+the trace headers, T = P, the samples of all three captures and the
+admission pace. A copy whose bridge and arbiter both let host writes into the
+slots, and whose packet unit commits a `MEM_WRITE` with a wrong check byte,
+failed the two checks that nothing was written. `--stale-rules 2` on the log
+of ports-time-fast, which never stops its sync, failed as well.
 
 ## SDRAM board
 
