@@ -96,6 +96,7 @@ ring data is reported and not compared.
 | host memory access | scratch words read back as written across a 2 KB boundary, ring words read by `MEM_READ` equal those that `RING_READ` gave, a refused write leaves its slot alone, a write with a wrong check byte writes nothing, slot words belong to the slot's frame |
 | sensor control | `SENSOR_CONTROL` pulls `cam_l_scl` low at the pin and `SENSOR_INPUT` shows it |
 | trace records | header, T equal to the pre-trigger depth, N = 2,048, and every sample equal to the testbench's bus values, counted from the cycle after the arm write |
+| trace readout | admissions keep their pace while a trace is read: a gap between admissions with a readout in it is at most 1 µs longer than the longest without one |
 
 With `+verbose` the testbench also prints each set grant, pairing and abort.
 
