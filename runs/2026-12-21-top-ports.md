@@ -35,7 +35,9 @@ period is dithered to put the core's mean period at 19,999.0 ps (+50 ppm) or
 | Case | Core clock | Sync edges | Records | Fresh / stale frame starts | Worst error | Unrescaled | Checks | Wall time |
 |---|---|---|---|---|---|---|---|---|
 | ports-time10-slow, sync stopped after 205 ms | −50.00 ppm | 5, 105, 205 ms | 205 | 300 / 110 (rules 1, 2) | +50.9 ns | 9,950.9 ns | 434 passed, 0 failed | 56 min |
-FAST_ROW
+| ports-time10-fast, one 102 ms interval after the fourth edge | +50.00 ppm | 5, 105, 205, 305, 407 ms | 208 | 302 / 114 (rules 1, 3) | +51.0 ns | 5,128.2 ns | 440 passed, 0 failed | 50 min |
+
+Summed as `make top-ports` sums its cases, that is 874 passed, 0 failed.
 
 ```
 note: with 20 ns cycles and no rescaling the worst error would be 9950.9 ns
