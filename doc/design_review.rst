@@ -148,8 +148,12 @@ requirement was eased. The last column gives the state of the test or run that c
      - Testbench with the core clock at +50 and −50 ppm against a 10 Hz sync
        source. Every rescaled frame timestamp must be within 1 µs, and the
        stale flag must follow its three rules.
-     - in part: the scheduler unit testbench at ±50 ppm and a 10 Hz sync stays
-       within 60 ns; the top-level case is planned
+     - landed: at the top level, with the core clock at +50 and −50 ppm and a
+       10 Hz sync, all 604 rescaled timestamps that are not stale are within
+       51 ns of the frame start at the pins (up to 9.95 µs without
+       rescaling), and the flag follows its three rules (``make top-ports``,
+       outside CI, run record "Timestamps, trace capture and host commands at
+       the top level"). CI runs the same at 1 kHz.
    * - 10
      - With one set pointer for both cameras, the right camera writes R0 in
        pair 10, is lost for pair 11 and rejoins at pair 12. Its sampler is
