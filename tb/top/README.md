@@ -13,7 +13,7 @@ frames of `lwscene` into the hex files that the sensors load, and
 ## Cases
 
 `make top-short` (CI) builds the testbench, generates the scenes and runs the
-cases three at a time. `make top-resets` and `make top-full` run outside CI.
+cases several at a time. `make top-resets`, `make top-full` and `make top-ports` run outside CI.
 
 | Case | Target | Frames | Settings | Reset |
 |---|---|---|---|---|
@@ -23,6 +23,11 @@ cases three at a time. `make top-resets` and `make top-full` run outside CI.
 | reset-chain | top-short | 128×64, 4 | as reset-mem-usb | read capture, left pixel, right pixel and core, one after each of records 1 to 4 |
 | reset-core, reset-mem, reset-memrd, reset-pixl, reset-pixr, reset-usb | top-resets | 128×64, 4 | as reset-mem-usb | that domain alone, at the first admission after record 1 |
 | full | top-full | 1280×800, 4 | register defaults (60 Hz trigger, 25 ms start interval) | none |
+| ports-time-fast | top-short | 128×64, 4 | zero start interval, trigger period 12,000, core clock +50 ppm, 1 kHz sync from 17.4 ms, run to 21 ms | none |
+| ports-time-slow | top-short | 128×64, 4 | as ports-time-fast, core clock −50 ppm, 1 kHz sync stopped at 18.2 ms | none |
+| ports-host | top-short | 128×64, 4 | start interval 20,000, trigger period 12,000, host command script with three trace captures | none |
+| ports-time10-fast | top-ports | 128×64, 4 | zero start interval, trigger period 100,000, core clock +50 ppm, 10 Hz sync from 5 ms with one 102 ms interval after the fourth edge, run to 430 ms | none |
+| ports-time10-slow | top-ports | 128×64, 4 | as ports-time10-fast, core clock −50 ppm, 10 Hz sync stopped after its third edge, run to 425 ms | none |
 
 Every short case runs with drifting clocks (left pixel clock +100 ppm, right
 pixel clock at 71.4 MHz −100 ppm, oscillator +50 ppm), random USB stalls on
@@ -62,6 +67,34 @@ The frame timer takes a new period only at its next trigger, so every short
 run spends its first 16.7 ms at the reset period before the short one
 applies (about 50 s of each run).
 
+The ports cases run to a time (`+run_until_us`) or to the end of their host
+script instead of to a record count, and then read one more record. The
+sync source is a case option: `+sync_period_us`, `+sync_first_us`,
+`+sync_stop_us`, and `+sync_long_after` with `+sync_long_us` for one longer
+interval. `+osc_ppm` sets the core clock's offset. The PLL model rounds every
+derived half period to 1 ps, so a steady oscillator cannot put the core at
+±50 ppm (a half period of 9,999.5 ps). The case dithers the oscillator period
+between two values whose core half periods straddle the target, and checks
+the mean core period it measures. The same rounding means that `+drift` moves
+the core clock by about −100 ppm and the memory clocks not at all, not by the
++50 ppm set on the oscillator.
+
+The timestamp cases log the time of every sync edge at the pin and of every
+FV rise of each sensor (`timestamps.txt`). `compare_records.py --timestamps`
+rescales the sync index and cycles of each present camera as the host does,
+with the true length of the interval whose cycles the record carries, and
+compares the result with the FV rise of the record's trigger index. The
+1 kHz cases keep CI short. Only the 10 Hz cases of `make top-ports` test the
+drift over the slowest sync interval of the specification, and they take
+about an hour each.
+
+The host case holds the main loop's ring reads while its own commands run and
+reads the ring itself in between, so the records stay compared. Frame slot
+contents are checked against the frame that the slot's last frame event
+names (or a frame being captured into it), and the trace records against
+the trace groups that the testbench builds from the same core signals in
+every cycle from the arm.
+
 ## Checks
 
 Each run ends with `N passed, N failed`, and the compare script adds its own
@@ -84,6 +117,14 @@ ring data is reported and not compared.
 | ports between domains | on every handshake of the crossings at the top level (frame events, slot messages, replay and patch requests and data on both sides, capture writers, register bus, result and trace ports, host port of the SDRAM side) and at the USB strobes: no transfer while the port's own domain is in reset, and none more than three of its own cycles into the partner domain's reset unless it is the error completion that the reset rules ask for. A register access already taken by the bridge completes after a USB reset, and the result DMA keeps writing through one, so those ports are checked against their own domain only |
 | SDRAM re-initialization | the model learns of a memory reset in step with the commands at its pins (a flag registered like the I/O registers and delayed like the command lines). From then on any command while the controller is in reset, or before PRECHARGE ALL, is a violation, the usual initialization checks follow (two refreshes tRFC apart, mode register, tMRD), contents written before the reset read back as unwritten, and the number of re-initializations must equal the number of memory resets |
 | read-capture reset | every read that the arbiter grants while the memory side sees the reset is a phantom visit, which never reaches the SDRAM. Reads of a visit granted before are counted and printed |
+| frame timestamps | every timestamp that is not stale, rescaled, within 1 µs of the FV rise at the sensor pins |
+| stale flag | each camera's stale bit equals the three rules of the specification evaluated on the pin times, except within 1 µs of a threshold, and each rule the case names is seen in some record |
+| core clock offset | mean core period within 1 ppm of the `+osc_ppm` offset |
+| host responses | every command of the script gets the status and payload length that Lapwing interface gives, with a good check byte; `LINK_ERRORS` counts the error responses and the time-out |
+| host memory access | scratch words read back as written across a 2 KB boundary, ring words read by `MEM_READ` equal those that `RING_READ` gave, a refused write leaves its slot alone, a write with a wrong check byte writes nothing, slot words belong to the slot's frame |
+| sensor control | `SENSOR_CONTROL` pulls `cam_l_scl` low at the pin and `SENSOR_INPUT` shows it |
+| trace records | header, T equal to the pre-trigger depth, N = 2,048, and every sample equal to the testbench's bus values, counted from the cycle after the arm write |
+| trace readout | admissions keep their pace while a trace is read: a gap between admissions with a readout in it is at most 1 µs longer than the longest without one |
 
 With `+verbose` the testbench also prints each set grant, pairing and abort.
 
@@ -110,6 +151,21 @@ reported 34 capture-writer transfers during the left pixel reset and the
 discard check counted three discards instead of one. With the arbiter no longer
 making reads phantom in the read-capture reset, the read check reported the
 one read taken in that reset going to the SDRAM.
+
+The checks of the ports cases failed on scratch copies with planted faults.
+In lw_timestamps a stale flag at one sync period instead of two, and frame
+starts latched 64 cycles late, failed the stale rules and the 1 µs check
+(worst +1,321.5 ns) in ports-time-slow, and with the oscillator dithering
+off the clock check read −99.99 ppm against −50. In the host bridge and trace
+capture, `BAD_OPCODE` and `BAD_LENGTH` swapped, `MEM_READ` one word late,
+`SENSOR_CONTROL` bit 4 dropped, one post-trigger sample too many for group
+3, one bit of group 0 inverted and replay held while trace words move failed
+20 checks of ports-host: the two header errors, every read-back, the SCL pin,
+the trace headers, T = P, the samples of all three captures and the
+admission pace. A copy whose bridge and arbiter both let host writes into the
+slots, and whose packet unit commits a `MEM_WRITE` with a wrong check byte,
+failed the two checks that nothing was written. `--stale-rules 2` on the log
+of ports-time-fast, which never stops its sync, failed as well.
 
 ## SDRAM board
 
