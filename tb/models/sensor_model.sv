@@ -51,6 +51,23 @@ module sensor_model (
     repeat (count) @(negedge pclk);
   endtask
 
+  // standby and size change
+  // A sensor in standby ignores triggers, as one that has not come up yet. A
+  // size set in next_width and next_height applies from the next frame start,
+  // so the frame in progress keeps its own size.
+  bit standby = 1'b0;
+  int next_width = 0;
+  int next_height = 0;
+
+  task automatic take_next_size();
+    if (next_width != 0) begin
+      width = next_width;
+      height = next_height;
+      next_width = 0;
+      next_height = 0;
+    end
+  endtask
+
   logic trigger_seen;
 
   initial begin
@@ -60,9 +77,10 @@ module sensor_model (
     trigger_seen = 1'b0;
     forever begin
       @(posedge pclk);
-      if (trigger && !trigger_seen) begin
+      if (trigger && !trigger_seen && !standby) begin
         busy = 1'b1;
         wait_clocks(trigger_delay);
+        take_next_size();
         fv = 1'b1;
         wait_clocks(frame_front);
         for (int y = 0; y < height; y++) begin
