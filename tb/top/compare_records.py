@@ -68,6 +68,7 @@ def decode(words, position):
         "present": [header[4] & 1, header[6] & 1],
         "previous": [header[5], header[7]],
         "count": [header[13] & 0x3FF, (header[13] >> 16) & 0x3FF],
+        "header": header,
     }
     lines = []
     for camera, name in enumerate("LR"):
@@ -123,6 +124,71 @@ def model_blocks(text):
     return blocks
 
 
+def read_sensor_log(path):
+    """Frame starts at the sensor pins by (camera, trigger), and the sync edges."""
+    frames, syncs = {}, []
+    for line in pathlib.Path(path).read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0] == "frame":
+            frames[(fields[1], int(fields[2]) & 0xFFFF)] = (int(fields[3]), int(fields[4]), int(fields[5]))
+        elif fields and fields[0] == "sync":
+            syncs.append(int(fields[1]))
+    return frames, syncs
+
+
+def check_sensor_log(records, path, pair_window, checks):
+    """Sizes and start times of every record against what the sensors sent."""
+    try:
+        frames, syncs = read_sensor_log(path)
+    except (OSError, ValueError, IndexError) as error:
+        checks.record("sensor log readable", False, str(error))
+        return
+
+    # Each record has the size that both of its frames were sent with, and a
+    # trigger whose two frames differ in size never pairs.
+    for record in records:
+        sent = {frames.get((name, record["trigger"]), (0, 0, 0))[1:]
+                for camera, name in enumerate("LR") if record["present"][camera]}
+        checks.record(f"record {record['seq']} (trigger {record['trigger']}): header size equals the frames sent",
+                      sent == {(record["width"], record["height"])},
+                      f"{record['width']}x{record['height']} against {sorted(sent)}")
+    paired = {record["trigger"] for record in records}
+    split = [trigger for (name, trigger), value in frames.items()
+             if name == "L" and ("R", trigger) in frames and frames[("R", trigger)][1:] != value[1:]]
+    for trigger in split:
+        checks.record(f"trigger {trigger}: frames of two sizes do not pair", trigger not in paired)
+    print(f"{len(split)} triggers with frames of two sizes")
+
+    if pair_window is None:
+        return
+
+    # Start difference from the record's timestamps, rescaled with its sync
+    # period, against the window and against the frame starts at the pins.
+    spacing = (syncs[-1] - syncs[0]) / (len(syncs) - 1) if len(syncs) > 1 else 0
+    compared = 0
+    for record in records:
+        if record["present"] != [1, 1]:
+            continue
+        header = record["header"]
+        name = f"record {record['seq']} (trigger {record['trigger']})"
+        period = header[12]
+        cycles = (header[10] - header[8]) * period + header[11] - header[9]
+        flags = (header[3] >> 17) & 3
+        inside = abs(cycles) <= pair_window and header[14] <= pair_window and header[15] <= pair_window
+        left, right = frames.get(("L", record["trigger"])), frames.get(("R", record["trigger"]))
+        if left is None or right is None or period == 0 or spacing == 0:
+            checks.record(f"{name}: frame starts and sync period known", False)
+            continue
+        pins = right[0] - left[0]
+        error = cycles * spacing / period - pins
+        checks.record(f"{name}: start difference {cycles} cycles inside the window of {pair_window}, "
+                      f"{error / 1000:.0f} ns from the pins",
+                      inside and flags == 0 and abs(error) <= 240000,
+                      f"delays {header[14]} and {header[15]}, flags {flags}, pins {pins / 1000:.0f} ns")
+        compared += 1
+    checks.record("start differences compared", compared > 0, "no record with both cameras")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("ring")
@@ -131,6 +197,10 @@ def main():
     parser.add_argument("--testbench-log")
     parser.add_argument("--headers", help="seq, trigger and presence of every header the formatter took")
     parser.add_argument("--ring-loss", action="store_true", help="records may be missing from the ring")
+    parser.add_argument("--size-scene", action="append", default=[],
+                        help="scene folder of another frame size, for the records of that size")
+    parser.add_argument("--sensor-log", help="frame starts and sizes at the sensor pins, and the sync edges")
+    parser.add_argument("--pair-window", type=int, help="PAIR_WINDOW of the run, to bound the start difference")
     args = parser.parse_args()
     checks = Checks()
 
@@ -194,8 +264,18 @@ def main():
             print(f"{checks.passed} passed, {checks.failed} failed")
             return 1
 
+    # frames of each size
+    scenes = {}
+    for folder in [scene] + [pathlib.Path(name) for name in args.size_scene]:
+        try:
+            fields = dict(line.split(None, 1) for line in (folder / "truth.txt").read_text().splitlines() if line)
+            scenes[(int(fields["width"]), int(fields["height"]))] = folder
+        except (OSError, ValueError, KeyError) as error:
+            checks.record(f"scene {folder} readable", False, str(error))
+
     for number, epoch in enumerate(epochs):
         sequences = [record["seq"] for record in epoch]
+        sizes = {record["seq"]: (record["width"], record["height"]) for record in epoch}
         if history is not None and number < len(history):
             frames_run = history[number]
         else:
@@ -218,9 +298,10 @@ def main():
         with tempfile.TemporaryDirectory() as folder:
             for index, item in enumerate(frames_run):
                 frame = item["trigger"] % frames
+                source = scenes.get(sizes.get(item["seq"]), scene)
                 for camera, name in enumerate("LR"):
                     if item["present"][camera]:
-                        os.symlink((scene / f"{name}{frame:04d}.pgm").resolve(),
+                        os.symlink((source / f"{name}{frame:04d}.pgm").resolve(),
                                    os.path.join(folder, f"{name}{index:04d}.pgm"))
             command = [args.lwmodel, "--descriptors", "--left", os.path.join(folder, "L%04d.pgm"),
                        "--right", os.path.join(folder, "R%04d.pgm"), "--first", "0", "--count", str(len(frames_run))]
@@ -248,6 +329,9 @@ def main():
                 want = expected[difference] if difference < len(expected) else "(none)"
                 checks.record(f"{name}: lines equal the model", False,
                               f"line {difference}: got '{got}', model '{want}'")
+
+    if args.sensor_log:
+        check_sensor_log(records, args.sensor_log, args.pair_window, checks)
 
     checks.record("at least one record compared", len(records) > 0)
     print(f"{checks.passed} passed, {checks.failed} failed")
