@@ -22,6 +22,10 @@ cases two at a time. `make top-resets` and `make top-full` run outside CI.
 | reset-mem-usb | top-short | 128×64, 4 | zero start interval, trigger period 12,000 | memory at the first admission after record 1 (scenario S2), then USB at the first admission after record 2 |
 | reset-core, reset-memrd, reset-pixl, reset-pixr | top-resets | 128×64, 4 | as reset-mem-usb | that domain, at the first admission after record 1 |
 | full | top-full | 1280×800, 4 | register defaults (60 Hz trigger, 25 ms start interval) | none |
+| modes-offset | top-short | 128×64, 4 | trigger period 12,000, start interval 18,000, `PAIR_WINDOW` 5,760, right sensor up 0, 77, 153 and 230 µs after a trigger, trigger delays stepped up to 100 µs | none |
+| modes-size | top-short | 128×64, 192×64 and 128×96, 4 each | trigger period 16,000, start interval 24,000, four size changes | none |
+| modes-ring | top-short | 256×128, 4 | zero start interval, trigger period 26,000, 64 KB ring, host stalled until the ring is full and 1.5 ms longer | none |
+| modes-full-0, -5300, -10700, -16000 | top-modes | 1280×800, 4 | register defaults, 16 pixel clocks of line blanking, right sensor up 0, 5.3, 10.7 or 16 ms after trigger 1, trigger delays stepped up to 2 ms | none |
 
 Every short case runs with drifting clocks (left pixel clock +100 ppm, right
 pixel clock at 71.4 MHz −100 ppm, oscillator +50 ppm), random USB stalls on
@@ -36,6 +40,45 @@ from the log and compares the records that were read.
 The frame timer takes a new period only at its next trigger, so every short
 run spends its first 16.7 ms at the reset period before the short one
 applies (about 50 s of each run).
+
+### Start offsets, size changes and the small ring
+
+The sensors are triggered, so a start offset between them cannot shift
+their exposures apart. We read a start offset as a sensor that comes up at a
+different moment relative to the frame timer. In the offset cases the left
+sensor answers every trigger. The right one stays in standby (it ignores
+triggers, with its pixel clock running) until an offset after trigger 1 and
+then answers every trigger. In modes-offset it goes back to standby after
+four admissions and comes up again at the next offset, so one run covers
+four offsets. On top of that, each sensor steps its trigger-to-frame-start
+delay through eight values from 40 pixel clocks up to a largest delay, one
+step per frame, in a different order on each side. The specification
+bounds each camera's delay by the pairing window, so the start difference of
+a pair is bounded by `PAIR_WINDOW` too. The modelled sensor reads out one
+frame at a time, so its delay plus its readout must fit in a trigger period,
+which leaves 100 µs at short size and 2 ms at full size (with 16 pixel
+clocks of line blanking), below the 8 ms of the default window. The short
+case scales the full-size figures by its trigger period (12,000 of 833,333
+cycles): the window becomes 5,760 cycles, the offsets 0 to 230 µs and the
+start interval 18,000 cycles, so the expected rate stays two admissions
+every three triggers.
+
+In modes-size every step writes `FRAME_WIDTH` and `FRAME_HEIGHT` and gives
+both sensors the new size, which each sensor takes at its next frame start,
+as the capture writers do. The four steps land at four moments relative to a
+frame F: before its trigger (F has the new size), while both sensors send F
+(F keeps the old size), between the left and the right start of F (F is old
+on the left and new on the right, so it must not pair), and after F is
+complete in both cameras but before its admission (F is replayed at the old
+size while the registers hold the new one). Each step waits for two
+admissions at the size before it. The frames of the other sizes come from
+the same scene seed, one folder per size, and the compare runs the model on
+each record's frames at that record's size.
+
+In modes-ring the host sets `RING_SIZE` to 64 KB, the smallest the register
+takes, and reads nothing until `RING_STATUS` shows the ring full. It holds
+off 1.5 ms longer, then empties the ring as fast as the link allows and hands
+the reads back to the main loop.
 
 ## Checks
 
