@@ -18,7 +18,7 @@ TOP_COMPARE_modes-offset := --sensor-log $(TOP_TB_DIR)/modes-offset/sensors.txt 
 # same scene seed, one folder per size.
 MODES_SIZES := 192x64 128x96
 $(eval $(call top_case,modes-size,--width 128 --height 64 --frames 4 --seed 12,\
-  $(SHORT_FRAMES) +modes=size +frame_period=16000 +start_interval=24000 \
+  $(SHORT_FRAMES) +modes=size +frame_period=16000 +start_interval=20800 \
   +size_steps=before:192x64$(MODES_COMMA)during:128x96$(MODES_COMMA)split:128x64$(MODES_COMMA)after:192x64 +settle=2 +pairs=100 +time_limit_us=40000))
 TOP_COMPARE_modes-size := --sensor-log $(TOP_TB_DIR)/modes-size/sensors.txt \
   $(foreach size,$(MODES_SIZES),--size-scene $(TOP_TB_DIR)/modes-size/$(size))
@@ -45,7 +45,7 @@ TOP_SHORT_CASES += modes-offset modes-size modes-ring
 MODES_FULL_OFFSETS := 0 5300 10700 16000
 $(foreach offset,$(MODES_FULL_OFFSETS),$(eval $(call top_case,modes-full-$(offset),\
   --width 1280 --height 800 --frames 4 --seed 5,\
-  +modes=offset +stalls +drift +line_blank=16 +delay_max_us=2000 +come_up_us=$(offset) +admissions_per_phase=5 \
+  +modes=offset +stalls +drift +line_blank=16 +delay_max_us=2000 +come_up_us=$(offset) +admissions_per_phase=4 \
   +pairs=100 +time_limit_us=260000)))
 $(foreach offset,$(MODES_FULL_OFFSETS),$(eval \
   TOP_COMPARE_modes-full-$(offset) := --sensor-log $(TOP_TB_DIR)/modes-full-$(offset)/sensors.txt --pair-window 400000))

@@ -180,7 +180,7 @@
   //   during  while both sensors send F, so F keeps the old size
   //   split   after the left sensor has started F and before the right one
   //           does, so F is old on the left and new on the right and must
-  //           not pair
+  //           not pair, though it would be admitted at once if it did
   //   after   when F is complete in both cameras and waits for admission, so
   //           F is replayed at the old size
   // A sensor takes a new size at its next frame start, as the writers do.
@@ -296,11 +296,27 @@
             good = modes_landed_fv == 2'b11;
           end
           "split": begin
-            // The right sensor starts F about 150 us after its trigger, which
-            // leaves room for both register writes after the left one starts.
-            wait (!right_sensor.busy);
-            right_sensor.trigger_delay = int'(150.0e6 / right_sensor.period_ps);
-            @(posedge cam_l_fv);
+            // F must be a pair that would be admitted at once if it paired:
+            // its left frame completes before the start interval runs out
+            // and its right frame after. The right sensor's delay for F is
+            // set at the trigger to make it so, and leaves at least 60 us for
+            // the register writes after the left frame starts.
+            real remaining_us, left_done_us, right_frame_us, delay_us;
+            forever begin
+              @(posedge cam_l_trigger);
+              remaining_us = real'(start_interval - int'(dut.core.scheduler.since_admission)) * 0.020001;
+              left_done_us = real'(40 + left_sensor.height * (left_sensor.width + left_sensor.line_blank) +
+                                   left_sensor.frame_front + left_sensor.frame_back) * left_sensor.period_ps * 1.0e-6;
+              right_frame_us = real'(frame_height * (frame_width + right_sensor.line_blank) + right_sensor.frame_front +
+                                     right_sensor.frame_back) * right_sensor.period_ps * 1.0e-6;
+              delay_us = remaining_us + 10.0 - right_frame_us;
+              if (delay_us < 60.0) delay_us = 60.0;
+              if (remaining_us > left_done_us + 10.0 &&
+                  delay_us + right_frame_us < real'(frame_period) * 0.020001 - 20.0)
+                break;
+            end
+            right_sensor.trigger_delay = int'(delay_us * 1.0e6 / right_sensor.period_ps);
+            wait (cam_l_fv);
             modes_change(frame_width, frame_height, ok);
             good = modes_landed_fv == 2'b01 && modes_landed_busy[1];
             @(posedge cam_r_fv);

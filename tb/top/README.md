@@ -25,7 +25,7 @@ cases two at a time. `make top-resets` and `make top-full` run outside CI.
 | modes-offset | top-short | 128×64, 4 | trigger period 12,000, start interval 18,000, `PAIR_WINDOW` 5,760, right sensor up 0, 77, 153 and 230 µs after a trigger, trigger delays stepped up to 100 µs | none |
 | modes-size | top-short | 128×64, 192×64 and 128×96, 4 each | trigger period 16,000, start interval 24,000, four size changes | none |
 | modes-ring | top-short | 256×128, 4 | zero start interval, trigger period 26,000, 64 KB ring, host stalled until the ring is full and 1.5 ms longer | none |
-| modes-full-0, -5300, -10700, -16000 | top-modes | 1280×800, 4 | register defaults, 16 pixel clocks of line blanking, right sensor up 0, 5.3, 10.7 or 16 ms after trigger 1, trigger delays stepped up to 2 ms | none |
+| modes-full-0, -5300, -10700, -16000 | top-modes | 1280×800, 4 | register defaults, 16 pixel clocks of line blanking, right sensor up 0, 5.3, 10.7 or 16 ms after trigger 1, trigger delays stepped up to 2 ms, four admissions | none |
 
 Every short case runs with drifting clocks (left pixel clock +100 ppm, right
 pixel clock at 71.4 MHz −100 ppm, oscillator +50 ppm), random USB stalls on
