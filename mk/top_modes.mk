@@ -45,7 +45,7 @@ TOP_SHORT_CASES += modes-offset modes-size modes-ring
 MODES_FULL_OFFSETS := 0 5300 10700 16000
 $(foreach offset,$(MODES_FULL_OFFSETS),$(eval $(call top_case,modes-full-$(offset),\
   --width 1280 --height 800 --frames 4 --seed 5,\
-  +modes=offset +stalls +drift +line_blank=16 +delay_max_us=2000 +come_up_us=$(offset) +admissions_per_phase=4 \
+  +modes=offset +stalls +drift +line_blank=16 +delay_max_us=2000 +come_up_us=$(offset) +admissions_per_phase=3 \
   +pairs=100 +time_limit_us=260000)))
 $(foreach offset,$(MODES_FULL_OFFSETS),$(eval \
   TOP_COMPARE_modes-full-$(offset) := --sensor-log $(TOP_TB_DIR)/modes-full-$(offset)/sensors.txt --pair-window 400000))

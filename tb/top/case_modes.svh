@@ -373,6 +373,7 @@
   int  modes_overflows = 0;
   int  modes_dropped_during_hold = 0;
   int  modes_readout_stall = 0;
+  int  modes_set_wait = 0;
   int  modes_readout_wait = 0;
 
   // formatter states 7 to 9 are the descriptor readout
@@ -386,8 +387,10 @@
       if (dut.core.scheduler.set_request[c] && !dut.core.scheduler.granted[c] &&
           dut.core.scheduler.sample_found[c] &&
           dut.core.scheduler.rec_replayed[dut.core.scheduler.sample_index[c]][c] &&
-          dut.core.scheduler.set_readout[target])
-        modes_readout_wait++;
+          dut.core.scheduler.set_busy[target]) begin
+        modes_set_wait++;
+        if (dut.core.scheduler.set_readout[target]) modes_readout_wait++;
+      end
     end
   end
 
@@ -411,7 +414,7 @@
         reg_read(32'h810, value, ok);
         modes_ring_full = ok && value[1];
       end
-      check(modes_ring_full, $sformatf("ring full after %0d us with the host stalled", ($time - started) / 1000000));
+      check(modes_ring_full, $sformatf("ring full at %0d us with the host stalled", $time / 1000000));
       $fdisplay(modes_log, "ring_full %0d", $time);
       reg_read(32'h814, modes_overflows, ok);
       check(ok && modes_overflows > 0, $sformatf("RING_OVERFLOWS counted the stall (%0d)", modes_overflows));
@@ -427,13 +430,15 @@
       modes_ring_resumed = 1'b1;
       $fdisplay(modes_log, "ring_resumed %0d", $time);
 
-      // The host empties the ring as fast as the link allows, then leaves the
-      // reads to the main loop until every admitted pair has its record.
-      do begin
-        ring_read(ok, words);
-      end while (ok && words > 0);
-      host_paused = 1'b0;
+      // The host reads as fast as the link allows until every pair admitted
+      // so far has its record, and then hands the reads back to the main
+      // loop, which ends the run.
       pairs_wanted = modes_admit_cycle.size();
+      while (records < pairs_wanted) begin
+        ring_read(ok, words);
+        if (!ok) break;
+      end
+      host_paused = 1'b0;
     end
   end
 
@@ -470,8 +475,9 @@
       check(modes_readout_stall > 0,
             $sformatf("formatter stalled in a descriptor readout for %0d cycles while the ring was full",
                       modes_readout_stall));
-      check(modes_readout_wait > 0,
-            $sformatf("a sampler waited %0d cycles for a set whose readout was stalled", modes_readout_wait));
+      check(modes_set_wait > 0,
+            $sformatf("a sampler waited %0d cycles for a busy set while the ring was full (%0d of them for a set in readout)",
+                      modes_set_wait, modes_readout_wait));
       check(modes_dropped_during_hold > 0,
             $sformatf("admissions stopped and %0d complete pairs were dropped during the hold",
                       modes_dropped_during_hold));

@@ -25,7 +25,7 @@ cases two at a time. `make top-resets` and `make top-full` run outside CI.
 | modes-offset | top-short | 128×64, 4 | trigger period 12,000, start interval 18,000, `PAIR_WINDOW` 5,760, right sensor up 0, 77, 153 and 230 µs after a trigger, trigger delays stepped up to 100 µs | none |
 | modes-size | top-short | 128×64, 192×64 and 128×96, 4 each | trigger period 16,000, start interval 24,000, four size changes | none |
 | modes-ring | top-short | 256×128, 4 | zero start interval, trigger period 26,000, 64 KB ring, host stalled until the ring is full and 1.5 ms longer | none |
-| modes-full-0, -5300, -10700, -16000 | top-modes | 1280×800, 4 | register defaults, 16 pixel clocks of line blanking, right sensor up 0, 5.3, 10.7 or 16 ms after trigger 1, trigger delays stepped up to 2 ms, four admissions | none |
+| modes-full-0, -5300, -10700, -16000 | top-modes | 1280×800, 4 | register defaults, 16 pixel clocks of line blanking, right sensor up 0, 5.3, 10.7 or 16 ms after trigger 1, trigger delays stepped up to 2 ms, three admissions | none |
 
 Every short case runs with drifting clocks (left pixel clock +100 ppm, right
 pixel clock at 71.4 MHz −100 ppm, oscillator +50 ppm), random USB stalls on
@@ -77,8 +77,8 @@ each record's frames at that record's size.
 
 In modes-ring the host sets `RING_SIZE` to 64 KB, the smallest the register
 takes, and reads nothing until `RING_STATUS` shows the ring full. It holds
-off 1.5 ms longer, then empties the ring as fast as the link allows and hands
-the reads back to the main loop.
+off 1.5 ms longer, then reads as fast as the link allows until every pair
+admitted so far has its record, which ends the run.
 
 ## Checks
 
@@ -99,6 +99,10 @@ ring data is reported and not compared.
 | USB pins | the host model's protocol checks |
 | triggers | left and right rise together |
 | resets | each reset was seen in mid-traffic; after a USB reset a NOP offered in the first `clk_usb` cycle is answered; after a memory reset the scheduler's newest table is empty and the cut replay ended with the error flag |
+| admission interval | offset cases: every interval between two admissions of one steady phase, counted in `clk_core` cycles between toggles of the `led[3]` pin, lies from `START_INTERVAL` to 100 cycles above it (the lock round trip takes 13) |
+| start difference | offset cases, every record with both cameras: both trigger delays (words 14 and 15) and the start difference from the timestamps, (right sync index − left sync index) × sync period + right cycles − left cycles, are at most `PAIR_WINDOW`, both window flags are clear, and the difference rescaled with the sync period is within 240 ns of the frame-valid edges at the sensor pins (two synchronizer allowances of 100 ns and two counter steps) |
+| frame sizes | size and offset cases: each record's size equals the size both of its frames were sent with, and no record has a trigger whose left and right frames differ in size; each size step landed at its intended moment |
+| small ring | `RING_STATUS` shows the ring full while the host is stalled, `RING_OVERFLOWS` counts it, the formatter stalls in a descriptor readout, a sampler waits for a busy set, `DROPPED_PAIRS` grows during the hold, and every record read afterwards equals the model |
 
 With `+verbose` the testbench also prints each set grant, pairing and abort.
 
