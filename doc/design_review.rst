@@ -48,7 +48,11 @@ requirement was eased. The last column gives the state of the test or run that c
      - Top-level runs with start offsets from 0 to 16 ms and pixel clocks at
        ±100 ppm. The runs must reach 40 pairs/s with every start difference
        inside the window.
-     - planned: the top-level runs use one start offset and fixed ppm offsets
+     - failed: the top-level offset cases keep every start difference inside
+       the window and within 20 ns of the sensor pins, but an admission comes
+       late by up to the trigger-delay difference of the two sensors, so the
+       rate falls below 40 pairs/s (known issue, run record of the top-level
+       offset runs)
    * - 3
      - Frames of 256 × 128 with a zero start interval make matching the
        slowest stage. The next pair's descriptors are written while matching
@@ -73,7 +77,10 @@ requirement was eased. The last column gives the state of the test or run that c
      - Top-level test changing the register and the sensor size before,
        during and after the newest complete frame. Every record is compared
        with the model.
-     - planned: no size-change case in the top-level test yet
+     - landed: the size-change case of the short top-level test changes the
+       size before, during and after a frame and between the two cameras'
+       starts of one frame; frames of two sizes never pair and every record
+       equals the model at its own size
    * - 5
      - At K = 560 the overflow banks were to give eight lanes two 36-bit reads
        each per cycle, but one EBR gives at most 36 bits per cycle, and the
@@ -195,8 +202,11 @@ requirement was eased. The last column gives the state of the test or run that c
        ring is full, then resumed. Every record must equal the model, and the
        busy-set write assertion must hold. The Murphi model of the sets checks
        a formatter stalled by the host.
-     - in part: the Murphi pipeline model and the scheduler unit testbench pass
-       a stalled readout; the top-level small-ring case is planned
+     - landed: the small-ring case of the short top-level test fills a 64 KB
+       ring with the host stalled, and every record read afterwards equals
+       the model with the busy-set assertion holding. The stalled formatter
+       holds the next sampler through the temporal reason, so this case does
+       not show that the readout reason is needed
    * - 13
      - Gray-pointer skew was bounded by one destination period. The patch FIFO
        is written at 133 MHz and read at 50 MHz, and its pointer steps 7, 8, 9

@@ -5,7 +5,6 @@
   string  modes_case = "";
   int     modes_log;
   longint modes_cycles = 0;
-  bit     modes_host_ready = 1'b0;
 
   always @(posedge dut.clk_core) modes_cycles++;
 
@@ -28,7 +27,6 @@
     host_paused = 1'b1;
     wait (dut.core.control_run);
     #100us;
-    modes_host_ready = 1'b1;
   endtask
 
   // ------------------------------------------------------------------
@@ -36,18 +34,12 @@
 
   // Every frame start at the sensor pins with the trigger it answers and its
   // size, and every sync edge that the core counts.
-  int modes_frames_sent [2] = '{0, 0};
-
-  always @(posedge cam_l_fv) if (modes_case != "") begin
+  always @(posedge cam_l_fv) if (modes_case != "")
     $fdisplay(modes_log, "frame L %0d %0d %0d %0d", triggers_seen - 1, $time, left_sensor.width, left_sensor.height);
-    modes_frames_sent[0]++;
-  end
 
-  always @(posedge cam_r_fv) if (modes_case != "") begin
+  always @(posedge cam_r_fv) if (modes_case != "")
     $fdisplay(modes_log, "frame R %0d %0d %0d %0d", triggers_seen - 1, $time, right_sensor.width,
               right_sensor.height);
-    modes_frames_sent[1]++;
-  end
 
   always @(posedge imu_sync) if (modes_case != "" && dut.rst_core_n) $fdisplay(modes_log, "sync %0d", $time);
 
@@ -95,7 +87,6 @@
 
   int modes_left_frames = 0;
   int modes_right_frames = 0;
-  int modes_right_delay_hold = 0;
 
   always @(negedge cam_l_fv) if (modes_case == "offset") begin
     modes_left_frames++;
@@ -430,9 +421,12 @@
       modes_ring_resumed = 1'b1;
       $fdisplay(modes_log, "ring_resumed %0d", $time);
 
-      // The host reads as fast as the link allows until every pair admitted
-      // so far has its record, and then hands the reads back to the main
-      // loop, which ends the run.
+      // Admissions stop here, so the result DMA no longer shares the host
+      // port's credit with the reads. The host reads as fast as the link
+      // allows until every admitted pair has its record, and then hands the
+      // reads back to the main loop, which ends the run.
+      reg_write(32'h00C, 32'h2, ok);
+      check(ok, "run cleared after the hold");
       pairs_wanted = modes_admit_cycle.size();
       while (records < pairs_wanted) begin
         ring_read(ok, words);

@@ -77,8 +77,9 @@ each record's frames at that record's size.
 
 In modes-ring the host sets `RING_SIZE` to 64 KB, the smallest the register
 takes, and reads nothing until `RING_STATUS` shows the ring full. It holds
-off 1.5 ms longer, then reads as fast as the link allows until every pair
-admitted so far has its record, which ends the run.
+off 1.5 ms longer, clears run so that the result DMA stops competing with
+the reads for the host port's credit, and reads as fast as the link allows
+until every admitted pair has its record, which ends the run.
 
 ## Checks
 
@@ -120,6 +121,17 @@ every capture was outside its valid window, with a READ to WRITE gap of
 CL + 1 the pads saw 160 contentions, and with CKE cleared by the memory reset
 the model reported CKE low in reset-mem-usb.
 
+The checks of the modes cases were seen to fail as follows. The
+admission-interval check fails on the design as it stands (Known issues
+below). With the compare's window set to 2,000 cycles, the start-difference
+check failed on 13 of the 19 records of modes-offset, and with every right
+frame start in a scratch copy of the sensor log moved 300 ns later, on 17 of
+them. With one right frame of modes-offset logged 192 pixels wide, the size
+check failed on that record and reported a trigger with frames of two sizes
+that had paired. On a copy of the design whose scheduler and slot table both
+ignore the frame size, modes-size admitted the split frame, no record came
+after it, and the run ended with 3 of 4 size steps made.
+
 ## SDRAM board
 
 The board model delays every SDRAM line by its pad and trace time from the
@@ -158,3 +170,21 @@ which breaks any delay longer than the time between two changes of its input.
   the testbench places on that cycle. Only the USB reset has one.
 - `make lint-top` stops on `lw_core`, which leaves the scheduler's
   `protocol_error` output unconnected.
+- The offset cases fail their admission-interval check. The scheduler keeps
+  only the newest complete frame of each camera, so when the two trigger
+  delays differ, the earlier camera's next frame replaces its half of the
+  ready pair before the later camera's frame of that trigger arrives. No
+  pair is ready for the delay difference of every trigger period, and an
+  admission that falls due then waits for it.
+- The modelled sensor reads out one frame at a time, so its trigger delay
+  plus its readout must fit in a trigger period. The delays reach 100 µs at
+  short size and 2 ms at full size, below the 8 ms of the default
+  `PAIR_WINDOW`.
+- In modes-ring the samplers waiting during the stall are held by the
+  temporal reason of the set, not by its readout (0 cycles with the readout
+  reason set), because the formatter takes the match stream of a pair after
+  its descriptors. The case would therefore not notice a scheduler that
+  leaves the readout out of the busy flag.
+- The size and ring steps are placed by reading scheduler state (the newest
+  table and the cycles since admission), so they follow the scheduler's
+  internal names.
