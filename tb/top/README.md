@@ -130,7 +130,15 @@ them. With one right frame of modes-offset logged 192 pixels wide, the size
 check failed on that record and reported a trigger with frames of two sizes
 that had paired. On a copy of the design whose scheduler and slot table both
 ignore the frame size, modes-size admitted the split frame, no record came
-after it, and the run ended with 3 of 4 size steps made.
+after it, and the run ended with 3 of 4 size steps made. With the ring left
+at 8 MB, modes-ring failed five checks (no record read, host never resumed,
+no formatter stall, no sampler wait, no pair dropped in a hold). With the
+right sensor's long delay for the split frame taken out, the split step
+failed its landing check. The
+host-command checks of modes-ring (the `RING_SIZE` write and the run bit),
+its ring-full and `RING_OVERFLOWS` checks and the `PAIR_WINDOW` write check
+of modes-offset have not been seen to fail. A ring that never fills ends
+the run before the poll gives up.
 
 ## SDRAM board
 
