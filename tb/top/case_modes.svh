@@ -421,10 +421,9 @@
       modes_ring_resumed = 1'b1;
       $fdisplay(modes_log, "ring_resumed %0d", $time);
 
-      // Admissions stop here, so the result DMA no longer shares the host
-      // port's credit with the reads. The host reads as fast as the link
-      // allows until every admitted pair has its record, and then hands the
-      // reads back to the main loop, which ends the run.
+      // Admissions stop here, so no new records follow. The host reads as
+      // fast as the link allows until every admitted pair has its record,
+      // and then hands the reads back to the main loop, which ends the run.
       reg_write(32'h00C, 32'h2, ok);
       check(ok, "run cleared after the hold");
       pairs_wanted = modes_admit_cycle.size();

@@ -76,17 +76,16 @@ the interval is the start interval plus the 13-cycle lock round trip
 
 ## Short cases
 
-The short cases ran on the tree of commit 3869925 (modes-size on commit
-8cf149c, whose size case is the same), two at a time.
+The short cases ran on the tree of commit 3869925, two at a time.
 
 | Case | Simulated, wall, speed | Result | What the run showed |
 |---|---|---|---|
 | modes-offset | 23 ms, 214 s, 110 µs/s | 85 passed, 1 failed | 16 records bit-exact; start differences −2,842 to 4,262 cycles against a window of 5,760, at most 16 ns from the pins; 13 admission intervals of 18,013 to 19,382 cycles against 18,000 |
-| modes-size | 26 ms, 195 s, 135 µs/s | 63 passed, 0 failed | 13 records bit-exact at 128×64, 192×64 and 128×96; each step landed at its moment; the frames of trigger 11 (128×96 left, 128×64 right) did not pair |
+| modes-size | 26 ms, 209 s, 128 µs/s | 63 passed, 0 failed | 13 records bit-exact at 128×64, 192×64 and 128×96; each step landed at its moment; the frames of trigger 11 (128×96 left, 128×64 right) did not pair |
 | modes-ring | 39 ms, 340 s, 115 µs/s | 47 passed, 0 failed | ring full at 26.3 ms; formatter stalled 74,240 cycles in the descriptor readout of record 7; samplers waited 150,896 cycles for busy sets, none of them for a set in readout; one pair dropped in the hold; 10 records bit-exact and no write into a busy set |
 
 The cases should take about 3 minutes together with three jobs. On this
-machine they took 214, 195 and 340 s each, so the ring case alone is over.
+machine they took 214, 209 and 340 s each, so the ring case alone is over.
 At the 170 µs/s that the tiny case reached earlier the same day, the ring
 case would take about 230 s. Every short case spends its first 16.7 ms at the
 reset trigger period (known issue of the README), and the ring case then

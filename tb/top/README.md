@@ -23,7 +23,7 @@ cases two at a time. `make top-resets` and `make top-full` run outside CI.
 | reset-core, reset-memrd, reset-pixl, reset-pixr | top-resets | 128×64, 4 | as reset-mem-usb | that domain, at the first admission after record 1 |
 | full | top-full | 1280×800, 4 | register defaults (60 Hz trigger, 25 ms start interval) | none |
 | modes-offset | top-short | 128×64, 4 | trigger period 12,000, start interval 18,000, `PAIR_WINDOW` 5,760, right sensor up 0, 77, 153 and 230 µs after a trigger, trigger delays stepped up to 100 µs | none |
-| modes-size | top-short | 128×64, 192×64 and 128×96, 4 each | trigger period 16,000, start interval 24,000, four size changes | none |
+| modes-size | top-short | 128×64, 192×64 and 128×96, 4 each | trigger period 16,000, start interval 20,800, four size changes | none |
 | modes-ring | top-short | 256×128, 4 | zero start interval, trigger period 26,000, 64 KB ring, host stalled until the ring is full and 1.5 ms longer | none |
 | modes-full-0, -5300, -10700, -16000 | top-modes | 1280×800, 4 | register defaults, 16 pixel clocks of line blanking, right sensor up 0, 5.3, 10.7 or 16 ms after trigger 1, trigger delays stepped up to 2 ms, three admissions | none |
 
@@ -70,16 +70,20 @@ frame F: before its trigger (F has the new size), while both sensors send F
 (F keeps the old size), between the left and the right start of F (F is old
 on the left and new on the right, so it must not pair), and after F is
 complete in both cameras but before its admission (F is replayed at the old
-size while the registers hold the new one). Each step waits for two
-admissions at the size before it. The frames of the other sizes come from
+size while the registers hold the new one). The split frame is chosen so
+that it would be admitted at once if it paired. At its trigger the right
+sensor's delay is set so that the left frame completes before the start
+interval runs out and the right one just after. The start interval of 1.3
+trigger periods lets that phase come round within a few triggers. Each step
+waits for two admissions at the size before it. The frames of the other sizes come from
 the same scene seed, one folder per size, and the compare runs the model on
 each record's frames at that record's size.
 
 In modes-ring the host sets `RING_SIZE` to 64 KB, the smallest the register
 takes, and reads nothing until `RING_STATUS` shows the ring full. It holds
-off 1.5 ms longer, clears run so that the result DMA stops competing with
-the reads for the host port's credit, and reads as fast as the link allows
-until every admitted pair has its record, which ends the run.
+off 1.5 ms longer, clears run so that no new records follow, and reads as
+fast as the link allows until every admitted pair has its record, which
+ends the run.
 
 ## Checks
 
