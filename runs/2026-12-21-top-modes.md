@@ -100,8 +100,11 @@ read the ring back and finish the stalled pairs.
 - Each full-size run covers one offset and three admissions. The full-length
   runs of 40 consecutive pairs (design review row 7) are not part of this.
 - The small-ring case never holds a sampler through the readout reason of a
-  set, so it does not show that reason to be needed (see the testbench
-  notes).
+  set. The stalled formatter holds the match stream of the next pair, so its
+  temporal pairing cannot end and the set stays busy through the temporal
+  reason. A copy of the scheduler without the readout reason passed the
+  case (47 passed, 0 failed, 10 records bit-exact), so the case does not
+  show that reason to be needed.
 - A record larger than the ring cannot be written. With descriptors on, a
   pair with 861 keypoints or more in its two cameras gives a record above
   16,383 words, the most a 64 KB ring holds, and full-size pairs have about

@@ -195,8 +195,10 @@ which breaks any delay longer than the time between two changes of its input.
 - In modes-ring the samplers waiting during the stall are held by the
   temporal reason of the set, not by its readout (0 cycles with the readout
   reason set), because the formatter takes the match stream of a pair after
-  its descriptors. The case would therefore not notice a scheduler that
-  leaves the readout out of the busy flag.
+  its descriptors. A copy of the scheduler without the readout reason
+  (`set_busy = set_own | set_next`) passed modes-ring, 47 passed and
+  0 failed with 10 records bit-exact, so the case does not show that reason
+  to be needed.
 - The size and ring steps are placed by reading scheduler state (the newest
   table and the cycles since admission), so they follow the scheduler's
   internal names.
