@@ -100,9 +100,10 @@ read the ring back and finish the stalled pairs.
 - Each full-size run covers one offset and three admissions. The full-length
   runs of 40 consecutive pairs (design review row 7) are not part of this.
 - The small-ring case never holds a sampler through the readout reason of a
-  set. The stalled formatter holds the match stream of the next pair, so its
-  temporal pairing cannot end and the set stays busy through the temporal
-  reason. A copy of the scheduler without the readout reason passed the
+  set. The formatter takes a pair's match stream after its descriptors, so
+  while it is stalled in record 7 the pairings of pair 7 cannot end, and the
+  sets of pair 6, which the samplers of pair 8 want next, stay busy through
+  the temporal reason. A copy of the scheduler without the readout reason passed the
   case (47 passed, 0 failed, 10 records bit-exact), so the case does not
   show that reason to be needed.
 - A record larger than the ring cannot be written. With descriptors on, a
