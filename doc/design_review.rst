@@ -51,8 +51,7 @@ requirement was eased. The last column gives the state of the test or run that c
      - failed: the top-level offset cases keep every start difference inside
        the window and within 20 ns of the sensor pins, but an admission comes
        late by up to the trigger-delay difference of the two sensors, so the
-       rate falls below 40 pairs/s (known issue, run record of the top-level
-       offset runs)
+       rate falls to 39.8 pairs/s in the full-size runs (known issue)
    * - 3
      - Frames of 256 × 128 with a zero start interval make matching the
        slowest stage. The next pair's descriptors are written while matching
