@@ -28,6 +28,10 @@ cases several at a time. `make top-resets`, `make top-full` and `make top-ports`
 | ports-host | top-short | 128×64, 4 | start interval 20,000, trigger period 12,000, host command script with three trace captures | none |
 | ports-time10-fast | top-ports | 128×64, 4 | zero start interval, trigger period 100,000, core clock +50 ppm, 10 Hz sync from 5 ms with one 102 ms interval after the fourth edge, run to 430 ms | none |
 | ports-time10-slow | top-ports | 128×64, 4 | as ports-time10-fast, core clock −50 ppm, 10 Hz sync stopped after its third edge, run to 425 ms | none |
+| modes-offset | top-short | 128×64, 4 | trigger period 12,000, start interval 18,000, `PAIR_WINDOW` 5,760, right sensor up 0, 77, 153 and 230 µs after a trigger, trigger delays stepped up to 100 µs | none |
+| modes-size | top-short | 128×64, 192×64 and 128×96, 4 each | trigger period 16,000, start interval 20,800, four size changes | none |
+| modes-ring | top-short | 256×128, 4 | zero start interval, trigger period 26,000, 64 KB ring, host stalled until the ring is full and 1.5 ms longer | none |
+| modes-full-0, -5300, -10700, -16000 | top-modes | 1280×800, 4 | register defaults, 16 pixel clocks of line blanking, right sensor up 0, 5.3, 10.7 or 16 ms after trigger 1, trigger delays stepped up to 2 ms, three admissions | none |
 
 Every short case runs with drifting clocks (left pixel clock +100 ppm, right
 pixel clock at 71.4 MHz −100 ppm, oscillator +50 ppm), random USB stalls on
@@ -95,6 +99,50 @@ names (or a frame being captured into it), and the trace records against
 the trace groups that the testbench builds from the same core signals in
 every cycle from the arm.
 
+### Start offsets, size changes and the small ring
+
+The sensors are triggered, so a start offset between them cannot shift
+their exposures apart. We read a start offset as a sensor that comes up at a
+different moment relative to the frame timer. In the offset cases the left
+sensor answers every trigger. The right one stays in standby (it ignores
+triggers, with its pixel clock running) until an offset after trigger 1 and
+then answers every trigger. In modes-offset it goes back to standby after
+four admissions and comes up again at the next offset, so one run covers
+four offsets. On top of that, each sensor steps its trigger-to-frame-start
+delay through eight values from 40 pixel clocks up to a largest delay, one
+step per frame, in a different order on each side. The specification
+bounds each camera's delay by the pairing window, so the start difference of
+a pair is bounded by `PAIR_WINDOW` too. The modelled sensor reads out one
+frame at a time, so its delay plus its readout must fit in a trigger period,
+which leaves 100 µs at short size and 2 ms at full size (with 16 pixel
+clocks of line blanking), below the 8 ms of the default window. The short
+case scales the full-size figures by its trigger period (12,000 of 833,333
+cycles): the window becomes 5,760 cycles, the offsets 0 to 230 µs and the
+start interval 18,000 cycles, so the expected rate stays two admissions
+every three triggers.
+
+In modes-size every step writes `FRAME_WIDTH` and `FRAME_HEIGHT` and gives
+both sensors the new size, which each sensor takes at its next frame start,
+as the capture writers do. The four steps land at four moments relative to a
+frame F: before its trigger (F has the new size), while both sensors send F
+(F keeps the old size), between the left and the right start of F (F is old
+on the left and new on the right, so it must not pair), and after F is
+complete in both cameras but before its admission (F is replayed at the old
+size while the registers hold the new one). The split frame is chosen so
+that it would be admitted at once if it paired. At its trigger the right
+sensor's delay is set so that the left frame completes before the start
+interval runs out and the right one just after. The start interval of 1.3
+trigger periods lets that phase come round within a few triggers. Each step
+waits for two admissions at the size before it. The frames of the other sizes come from
+the same scene seed, one folder per size, and the compare runs the model on
+each record's frames at that record's size.
+
+In modes-ring the host sets `RING_SIZE` to 64 KB, the smallest the register
+takes, and reads nothing until `RING_STATUS` shows the ring full. It holds
+off 1.5 ms longer, clears run so that no new records follow, and reads as
+fast as the link allows until every admitted pair has its record, which
+ends the run.
+
 ## Checks
 
 Each run ends with `N passed, N failed`, and the compare script adds its own
@@ -125,6 +173,10 @@ ring data is reported and not compared.
 | sensor control | `SENSOR_CONTROL` pulls `cam_l_scl` low at the pin and `SENSOR_INPUT` shows it |
 | trace records | header, T equal to the pre-trigger depth, N = 2,048, and every sample equal to the testbench's bus values, counted from the cycle after the arm write |
 | trace readout | admissions keep their pace while a trace is read: a gap between admissions with a readout in it is at most 1 µs longer than the longest without one |
+| admission interval | offset cases: every interval between two admissions of one steady phase, counted in `clk_core` cycles between toggles of the `led[3]` pin, lies from `START_INTERVAL` to 100 cycles above it (the lock round trip takes 13) |
+| start difference | offset cases, every record with both cameras: both trigger delays (words 14 and 15) and the start difference from the timestamps, (right sync index − left sync index) × sync period + right cycles − left cycles, are at most `PAIR_WINDOW`, both window flags are clear, and the difference rescaled with the sync period is within 240 ns of the frame-valid edges at the sensor pins (two synchronizer allowances of 100 ns and two counter steps) |
+| frame sizes | size and offset cases: each record's size equals the size both of its frames were sent with, and no record has a trigger whose left and right frames differ in size; each size step landed at its intended moment |
+| small ring | `RING_STATUS` shows the ring full while the host is stalled, `RING_OVERFLOWS` counts it, the formatter stalls in a descriptor readout, a sampler waits for a busy set, `DROPPED_PAIRS` grows during the hold, and every record read afterwards equals the model |
 
 With `+verbose` the testbench also prints each set grant, pairing and abort.
 
@@ -166,6 +218,25 @@ admission pace. A copy whose bridge and arbiter both let host writes into the
 slots, and whose packet unit commits a `MEM_WRITE` with a wrong check byte,
 failed the two checks that nothing was written. `--stale-rules 2` on the log
 of ports-time-fast, which never stops its sync, failed as well.
+
+The checks of the modes cases were seen to fail as follows. The
+admission-interval check fails on the design as it stands (Known issues
+below). With the compare's window set to 2,000 cycles, the start-difference
+check failed on 13 of the 19 records of modes-offset, and with every right
+frame start in a scratch copy of the sensor log moved 300 ns later, on 17 of
+them. With one right frame of modes-offset logged 192 pixels wide, the size
+check failed on that record and reported a trigger with frames of two sizes
+that had paired. On a copy of the design whose scheduler and slot table both
+ignore the frame size, modes-size admitted the split frame, no record came
+after it, and the run ended with 3 of 4 size steps made. With the ring left
+at 8 MB, modes-ring failed five checks (no record read, host never resumed,
+no formatter stall, no sampler wait, no pair dropped in a hold). With the
+right sensor's long delay for the split frame taken out, the split step
+failed its landing check. The
+host-command checks of modes-ring (the `RING_SIZE` write and the run bit),
+its ring-full and `RING_OVERFLOWS` checks and the `PAIR_WINDOW` write check
+of modes-offset have not been seen to fail. A ring that never fills ends
+the run before the poll gives up.
 
 ## SDRAM board
 
@@ -219,3 +290,23 @@ which breaks any delay longer than the time between two changes of its input.
   controller's output register.
 - `make lint-top` stops on `lw_core`, which leaves the scheduler's
   `protocol_error` output unconnected.
+- The offset cases fail their admission-interval check. The scheduler keeps
+  only the newest complete frame of each camera, so when the two trigger
+  delays differ, the earlier camera's next frame replaces its half of the
+  ready pair before the later camera's frame of that trigger arrives. No
+  pair is ready for the delay difference of every trigger period, and an
+  admission that falls due then waits for it.
+- The modelled sensor reads out one frame at a time, so its trigger delay
+  plus its readout must fit in a trigger period. The delays reach 100 µs at
+  short size and 2 ms at full size, below the 8 ms of the default
+  `PAIR_WINDOW`.
+- In modes-ring the samplers waiting during the stall are held by the
+  temporal reason of the set, not by its readout (0 cycles with the readout
+  reason set), because the formatter takes the match stream of a pair after
+  its descriptors. A copy of the scheduler without the readout reason
+  (`set_busy = set_own | set_next`) passed modes-ring, 47 passed and
+  0 failed with 10 records bit-exact, so the case does not show that reason
+  to be needed.
+- The size and ring steps are placed by reading scheduler state (the newest
+  table and the cycles since admission), so they follow the scheduler's
+  internal names.
