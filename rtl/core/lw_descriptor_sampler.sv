@@ -122,8 +122,6 @@ module lw_descriptor_sampler
   // fetch sequencer
   logic [2:0]            fetch_state;
   logic [IndexWidth-1:0] fetch_index;
-  logic [XWidth-1:0]     entry_x;
-  logic [YWidth-1:0]     entry_y;
   logic [1:0]            fetch_offset;
   logic [3:0]            fetch_word;
   logic [4:0]            fetch_line;
@@ -157,12 +155,13 @@ module lw_descriptor_sampler
       case (fetch_state)
         FetchIdle:
           if (fetch_start) fetch_state <= FetchList;
+        // the list entry arrives two cycles after the read
         FetchList:
           fetch_state <= FetchOrigin;
         FetchOrigin: begin
-          patch_req_x0 <= entry_x - XWidth'(CandidateMargin);
-          patch_req_y0 <= entry_y - YWidth'(CandidateMargin);
-          fetch_offset <= entry_x[1:0];
+          patch_req_x0 <= list_x - XWidth'(CandidateMargin);
+          patch_req_y0 <= list_y - YWidth'(CandidateMargin);
+          fetch_offset <= list_x[1:0];
           fetch_state <= FetchRequest;
         end
         FetchRequest:
@@ -186,17 +185,6 @@ module lw_descriptor_sampler
             end
           end
       endcase
-    end
-  end
-
-  // raw list entry
-  // The entry is registered as read and the margin is subtracted a cycle
-  // later, because the list RAM output reaches here through the lane
-  // multiplexer and entry decode of top-k without a register.
-  always_ff @(posedge clk) begin
-    if (clk_en && fetch_state == FetchList) begin
-      entry_x <= list_x;
-      entry_y <= list_y;
     end
   end
 

@@ -99,8 +99,8 @@ module lw_result_formatter
   output logic                     result_last
 );
 
-  typedef enum logic [3:0] {
-    Idle, WaitLists, Header, KeyRead, KeyData, KeyWord0, KeyWord1,
+  typedef enum logic [4:0] {
+    Idle, WaitLists, Header, KeyRead, KeyWait, KeyData, KeyWord0, KeyWord1,
     DescRequest, DescBeats, DescWord, PairHeader, PairMatch, MatchWord0, MatchWord1,
     PairEnd, Counters
   } state_t;
@@ -318,9 +318,10 @@ module lw_result_formatter
                 state <= PairHeader;
               end
             end
-          end else if (list_read_grant) state <= KeyData;
+          end else if (list_read_grant) state <= KeyWait;
         end
 
+        KeyWait: state <= KeyData;
         KeyData: state <= KeyWord0;
         KeyWord0: if (emit_now) state <= KeyWord1;
         KeyWord1: if (emit_now) begin
@@ -433,7 +434,7 @@ module lw_result_formatter
     end
   end
 
-  // list data is valid only in the cycle after the read
+  // list data is valid only in the second cycle after the read
   always_ff @(posedge clk) begin
     if (state == KeyData) begin
       key_x <= camera ? list_x_right : list_x_left;

@@ -674,11 +674,21 @@ module lw_topk
 
   // ------------------------------------------------------------------
   // list read data
+  //
+  // The decoded entry is registered, so a list read returns two cycles after
+  // list_read_en and the RAM output, lane multiplexer and decode stay inside
+  // top-k. The register loads only for a list read and holds otherwise.
 
+  logic        list_data;
   logic [6:0]  list_code;
   logic [4:0]  list_band;
   logic [2:0]  list_column_block;
-  assign list_key = list_entry[35:20];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) list_data <= 1'b0;
+    else if (clk_en) list_data <= list_read;
+  end
+
   assign list_code = list_entry[19:13];
   always_comb begin
     list_band = '0;
@@ -692,8 +702,14 @@ module lw_topk
       end
     end
   end
-  assign list_x = {list_column_block, list_entry[7:0]};
-  assign list_y = {list_band, list_entry[12:8]};
+
+  always_ff @(posedge clk) begin
+    if (clk_en && list_data) begin
+      list_x <= {list_column_block, list_entry[7:0]};
+      list_y <= {list_band, list_entry[12:8]};
+      list_key <= list_entry[35:20];
+    end
+  end
 
 endmodule
 
