@@ -180,6 +180,8 @@ class Bench {
   int list_gap_ = 0;
   uint32_t list_x_ = 0, list_y_ = 0;
   bool list_data_valid_ = false;
+  uint32_t flight_x_ = 0, flight_y_ = 0;  // read taken at the last enabled edge
+  bool flight_valid_ = false;
 
   // sampler as the bench expects it
   State state_ = State::Idle;
@@ -457,15 +459,20 @@ bool Bench::run(const Test& test) {
     if (enable) {
       uint64_t now = enabled_cycles_++;
 
-      // list read data, the cycle after the read
-      list_data_valid_ = read;
+      // list read data, two enabled cycles after the read
+      list_data_valid_ = flight_valid_;
+      if (flight_valid_) {
+        list_x_ = flight_x_;
+        list_y_ = flight_y_;
+      }
+      flight_valid_ = read;
       if (read) {
         if (list && read_index < list->points.size()) {
-          list_x_ = static_cast<uint32_t>(list->points[read_index].x);
-          list_y_ = static_cast<uint32_t>(list->points[read_index].y);
+          flight_x_ = static_cast<uint32_t>(list->points[read_index].x);
+          flight_y_ = static_cast<uint32_t>(list->points[read_index].y);
         } else {
-          list_x_ = static_cast<uint32_t>(random_.uniform(0, 2047));
-          list_y_ = static_cast<uint32_t>(random_.uniform(0, 1023));
+          flight_x_ = static_cast<uint32_t>(random_.uniform(0, 2047));
+          flight_y_ = static_cast<uint32_t>(random_.uniform(0, 1023));
         }
       }
 

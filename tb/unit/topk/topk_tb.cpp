@@ -277,7 +277,16 @@ class Bench {
   int hold_until_done_ = 0;
   bool after_done_drawn_ = false;
   uint64_t presented_cycle_ = 0;
-  int pending_read_ = -1;       // index read at the last edge
+  // A list read returns two enabled edges later: in flight after the edge
+  // that took it, checked after the next enabled edge.
+  struct ListRead {
+    bool valid = false;
+    int index = 0;
+    int plan = 0;
+    bool in_list = false;
+    Candidate expected{};
+  };
+  ListRead read_in_flight_, read_to_check_;
   int frames_done_ = 0;         // frame_done taken, plan frames
 };
 
@@ -323,7 +332,8 @@ void Bench::reset_source_and_reader(const Test& test) {
   if (source_ != Source::Finished) source_ = plan_ < test.frames.size() ? Source::Start : Source::Finished;
   offering_ = false;
   reader_ = Reader::Idle;
-  pending_read_ = -1;
+  read_in_flight_ = ListRead{};
+  read_to_check_ = ListRead{};
 }
 
 bool Bench::run(const Test& test) {
@@ -490,21 +500,19 @@ bool Bench::run(const Test& test) {
     dut_->list_release = release;
     dut_->eval();
 
-    // A read taken at the last edge is checked with the inputs of this cycle
-    // applied, so a late multiplexer shows. A reset asserted now may clear it.
-    if (pending_read_ >= 0 && !in_reset) {
-      const Record& record = records_.front();
-      if (pending_read_ < static_cast<int>(record.expected.size())) {
-        const Candidate& expected = record.expected[pending_read_];
-        if (dut_->list_x != static_cast<uint32_t>(expected.x) || dut_->list_y != static_cast<uint32_t>(expected.y) ||
-            dut_->list_key != expected.key)
-          error("frame " + std::to_string(record.plan) + " (" + test.frames[record.plan].label + ") entry " +
-                std::to_string(pending_read_) + ": expected " + text(expected) + ", got (" +
-                std::to_string(dut_->list_x) + ", " + std::to_string(dut_->list_y) + ", key " +
-                std::to_string(dut_->list_key) + ")" + origin(test, dut_->list_x, dut_->list_y, dut_->list_key));
-      }
+    // A read whose entry was loaded at the last edge is checked with the
+    // inputs of this cycle applied, so a late multiplexer shows. A reset
+    // asserted now may clear it.
+    if (read_to_check_.valid && read_to_check_.in_list && !in_reset) {
+      const Candidate& expected = read_to_check_.expected;
+      if (dut_->list_x != static_cast<uint32_t>(expected.x) || dut_->list_y != static_cast<uint32_t>(expected.y) ||
+          dut_->list_key != expected.key)
+        error("frame " + std::to_string(read_to_check_.plan) + " (" + test.frames[read_to_check_.plan].label +
+              ") entry " + std::to_string(read_to_check_.index) + ": expected " + text(expected) + ", got (" +
+              std::to_string(dut_->list_x) + ", " + std::to_string(dut_->list_y) + ", key " +
+              std::to_string(dut_->list_key) + ")" + origin(test, dut_->list_x, dut_->list_y, dut_->list_key));
     }
-    pending_read_ = -1;
+    read_to_check_.valid = false;
 
     // rules of this cycle
     if (in_reset || first_after_reset || last_in_reset) {
@@ -596,9 +604,19 @@ bool Bench::run(const Test& test) {
       source_ = plan_ < test.frames.size() ? Source::Gap : Source::Finished;
       gap_ = random_.uniform(0, stress.start_gap_max);
     }
+    if (enabled) {
+      read_to_check_ = read_in_flight_;
+      read_in_flight_ = ListRead{};
+    }
+    if (in_reset) read_in_flight_ = ListRead{};
     if (read_taken) {
       activity.reads++;
-      pending_read_ = read_index;
+      const Record& record = records_.front();
+      read_in_flight_.valid = true;
+      read_in_flight_.index = read_index;
+      read_in_flight_.plan = record.plan;
+      read_in_flight_.in_list = read_index < static_cast<int>(record.expected.size());
+      if (read_in_flight_.in_list) read_in_flight_.expected = record.expected[read_index];
       if (!reread) read_next_++;
       for (Record& record : records_)
         if (record.state == Record::Done) record.timed = false;

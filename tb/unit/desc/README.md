@@ -26,9 +26,10 @@ The harness also follows the Descriptor sampler unit section cycle by cycle:
 A request or write that is not accepted must hold its data. While `rst_n` is
 low the eight outputs that the unit section lists must be low. After a reset
 the list is requested again and described from keypoint 0. Some tests scramble
-`list_count` after the grant and `list_x/y` outside the cycle after a read, to
-show that the sampler takes them only when the unit section says. Flops and RAM
-words without a reset start random.
+`list_count` after the grant and `list_x/y` outside the second enabled cycle
+after a read (top-k returns an entry two cycles after the read), to show that
+the sampler takes them only when the unit section says. Flops and RAM words
+without a reset start random.
 
 ## Running
 

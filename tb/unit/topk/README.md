@@ -18,7 +18,7 @@ the Tiled streaming top-k unit section:
 | `start_ready` | low in reset and in the first cycle after it, and from a taken `frame_start` until the list of that frame has been written (its rise marks the write) |
 | `cand_ready` | low in reset, in the first cycle after it and outside a frame, and low while a finished frame waits for a list buffer |
 | `list_valid`, `list_count` | high exactly while the oldest unreleased frame has been written, with `list_count` equal to the model's list length. After a release the next written list is presented in the following cycle |
-| `list_x`, `list_y`, `list_key` | the model's entry in the cycle after a taken `list_read_en` with an index below `list_count` |
+| `list_x`, `list_y`, `list_key` | the model's entry for a taken `list_read_en` with an index below `list_count`, in the cycle after the next enabled edge (two-cycle read latency) |
 
 The harness also checks that `cand_ready` and `start_ready` follow no input in
 the same cycle, that no output changes across an edge with `clk_en` low, that
