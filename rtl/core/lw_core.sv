@@ -68,6 +68,8 @@ module lw_core
   input  logic [1:0]   slot_rsp_kind,
   input  logic         slot_rsp_entry,
   input  logic         slot_rsp_error,
+  input  logic [2:0]   slot_protocol_error,
+  input  logic [1:0]   slot_entry_held,
 
   // replay
   output logic         replay_req_valid,
@@ -163,6 +165,18 @@ module lw_core
   logic [31:0]              admitted_pairs, dropped_pairs, aborted_pairs, discarded_left,
                             discarded_right, loss_events, dropped_records;
 
+  // Slot-table status comes straight from the memory domain. Every bit is a
+  // level that changes at most once per slot message, so each is synchronized
+  // on its own and the five need not be seen together.
+  logic [4:0] slot_status;
+
+  lw_sync_cell #(.WIDTH(5)) slot_status_cell (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({slot_entry_held, slot_protocol_error}),
+    .q     (slot_status)
+  );
+
   lw_registers #(.K(K)) registers (
     .clk                  (clk),
     .rst_n                (rst_n),
@@ -192,6 +206,8 @@ module lw_core
     .domain_in_reset      (domain_in_reset),
     .timestamp_stale      (timestamp_stale),
     .protocol_error       (protocol_error),
+    .slot_protocol_error  (slot_status[2:0]),
+    .slot_entry_held      (slot_status[4:3]),
     .trigger_index        (trigger_index),
     .sequence_number      (sequence_number),
     .timestamp            (timestamp),

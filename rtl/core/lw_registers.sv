@@ -47,6 +47,8 @@ module lw_registers
   input  logic [4:0]               domain_in_reset,
   input  logic                     timestamp_stale,
   input  logic                     protocol_error,
+  input  logic [2:0]               slot_protocol_error,
+  input  logic [1:0]               slot_entry_held,
   input  logic [15:0]              trigger_index,
   input  logic [31:0]              sequence_number,
   input  logic [31:0]              timestamp,
@@ -227,8 +229,9 @@ module lw_registers
       AddrVersion: read_value = VersionValue;
       AddrK: read_value = 32'(K);
       AddrControl: read_value = {30'd0, control_descriptors, control_run};
-      AddrStatus: read_value = {14'd0, protocol_error, timestamp_stale, 3'd0, domain_in_reset, 2'd0,
-                                control_run, pair_in_flight, camera_joined, pixel_clock_present};
+      AddrStatus: read_value = {9'd0, slot_entry_held, slot_protocol_error, protocol_error, timestamp_stale,
+                                3'd0, domain_in_reset, 2'd0, control_run, pair_in_flight, camera_joined,
+                                pixel_clock_present};
       AddrFrameWidth: read_value = {27'd0, frame_width_units};
       AddrFrameHeight: read_value = {27'd0, frame_height_units};
       AddrMinScore: read_value = 32'(min_score);

@@ -33,7 +33,9 @@ module tb_registers;
 
   // status and events driven by the testbench
   logic [1:0]  pixel_clock_present = '0, camera_joined = '0;
-  logic        pair_in_flight = 1'b0, timestamp_stale = 1'b0;
+  logic        pair_in_flight = 1'b0, timestamp_stale = 1'b0, protocol_error = 1'b0;
+  logic [2:0]  slot_protocol_error = '0;
+  logic [1:0]  slot_entry_held = '0;
   logic [4:0]  domain_in_reset = '0;
   logic [15:0] trigger_index = 16'hFFFF;
   logic [31:0] sequence_number = '0, timestamp = '0, sync_count = '0, sync_period = '0;
@@ -59,6 +61,7 @@ module tb_registers;
     .control_run, .control_descriptors, .frame_width_units, .frame_height_units,
     .min_score, .ratio_q8, .start_interval, .frame_period, .pair_window, .soft_reset_request,
     .pixel_clock_present, .camera_joined, .pair_in_flight, .domain_in_reset, .timestamp_stale,
+    .protocol_error, .slot_protocol_error, .slot_entry_held,
     .trigger_index, .sequence_number, .timestamp, .sync_count, .sync_period, .sync_age,
     .event_admitted, .event_dropped, .event_aborted, .event_discarded, .event_loss,
     .event_window, .event_record_dropped,
@@ -316,7 +319,14 @@ module tb_registers;
     sync_count = 32'hDEAD_0003;
     sync_period = 32'hDEAD_0004;
     sync_age = 32'hDEAD_0005;
-    expect_read(10'h010, 32'h0001_1519, "STATUS fields");
+    slot_protocol_error = 3'b101;
+    slot_entry_held = 2'b10;
+    expect_read(10'h010, 32'h0055_1519, "STATUS fields");
+    #1;
+    protocol_error = 1'b1;
+    slot_protocol_error = 3'b010;
+    slot_entry_held = 2'b01;
+    expect_read(10'h010, 32'h002B_1519, "STATUS protocol error and slot-table bits");
     expect_read(10'h030, 32'h1234, "TRIGGER_INDEX input");
     expect_read(10'h034, 32'hDEAD_0001, "SEQUENCE input");
     expect_read(10'h038, 32'hDEAD_0002, "TIMESTAMP input");
