@@ -194,6 +194,8 @@ module lapwing_top #(
   logic [4:0]  slot_req_width, slot_req_height;
   logic        slot_rsp_valid, slot_rsp_ready, slot_rsp_entry, slot_rsp_error;
   logic [1:0]  slot_rsp_kind;
+  logic [2:0]  slot_protocol_error;
+  logic [1:0]  slot_entry_held;
 
   logic             replay_req_valid, replay_req_ready, replay_req_camera;
   logic [1:0]       replay_req_slot;
@@ -257,6 +259,8 @@ module lapwing_top #(
     .slot_rsp_kind       (slot_rsp_kind),
     .slot_rsp_entry      (slot_rsp_entry),
     .slot_rsp_error      (slot_rsp_error),
+    .slot_protocol_error (slot_protocol_error),
+    .slot_entry_held     (slot_entry_held),
     .replay_req_valid    (replay_req_valid),
     .replay_req_ready    (replay_req_ready),
     .replay_req_camera   (replay_req_camera),
@@ -498,8 +502,8 @@ module lapwing_top #(
     .slot_trigger   (slot_trigger),
     .slot_width     (slot_width),
     .slot_height    (slot_height),
-    .entry_held     (),
-    .protocol_error ()
+    .entry_held     (slot_entry_held),
+    .protocol_error (slot_protocol_error)
   );
 
   // ------------------------------------------------------------------
