@@ -792,6 +792,15 @@ bits and drops the rest, except the clamped registers below.
        in flight. [5] run. [8] to [12] ``domain_in_reset``. [16] timestamp
        stale now. [17] the scheduler has seen a slot response that Frame-slot
        handoff does not allow in its state (sticky until a core reset).
+       [18] to [20] the slot table has seen a protocol error: [18] a lock for
+       a pair entry that already holds slots or for a frame already
+       admitted, [19] a read for an entry that holds nothing, [20] a release
+       for an entry that holds nothing or a request of unknown kind. They
+       are sticky until a memory reset and are not cleared by a core reset
+       or a write. [21], [22] pair entry 0, 1 holds locked slots, cleared by
+       its release, a core reset or a memory reset. Bits 18 to 22 come from
+       ``clk_mem`` through a two-flop synchronizer each and show a change
+       within three ``clk_core`` cycles.
      -
    * - 0x014
      - ``FRAME_WIDTH``

@@ -28,7 +28,7 @@ Port                        Dir   Bits  Meaning
 ``list_count``              in    10    number of keypoints, sampled at the set grant
 ``list_read_en``            out   1     read keypoint ``list_read_index``
 ``list_read_index``         out   10    keypoint index ``j``
-``list_x``, ``list_y``      in    11,10 keypoint, valid the cycle after ``list_read_en``
+``list_x``, ``list_y``      in    11,10 keypoint, valid two cycles after ``list_read_en``
 ``list_key``                in    16    not used
 ``list_release``            out   1     one-cycle pulse, the list is no longer needed
 ``set_request``             out   1     *added*, a set is wanted for the held list
@@ -64,10 +64,10 @@ exactly once. A list with ``list_count = 0`` is granted too and gives
 patch request or write. The scheduler therefore sees one grant and one
 ``desc_done`` per list.
 
-The sampler puts ``list_x`` and ``list_y`` straight into a register, because
-top-k drives them from its list RAM with no output register, and subtracts
-the margin in the next cycle. ``patch_req_valid`` therefore rises three cycles
-after ``list_read_en``.
+Top-k drives ``list_x`` and ``list_y`` from its own output register, two
+cycles after ``list_read_en``. The sampler waits one cycle in ``FetchList``
+and subtracts the margin as the entry arrives, in ``FetchOrigin``.
+``patch_req_valid`` therefore rises three cycles after ``list_read_en``.
 
 At most one patch request is outstanding. The next request is made only after
 the last word of the previous patch has been taken and the buffer that it will
@@ -185,8 +185,7 @@ Fmax, seeds 1, 2, 3       129.8, 138.0, 127.0 MHz
 ========================= ============= ==========
 
 The worst path on all three seeds is the rounding add and clamp from
-``scaled`` to ``desc_write_byte`` (7.3 to 7.9 ns). Inside ``lw_core`` the
-list entry register matters more, because the list RAM output already
-crosses top-k's lane multiplexer and entry decode before it reaches the
-sampler. The small ``T`` store per buffer is placed in distributed RAM (five
-``TRELLIS_DPR16X4``).
+``scaled`` to ``desc_write_byte`` (7.3 to 7.9 ns). The small ``T`` store per
+buffer is placed in distributed RAM (five ``TRELLIS_DPR16X4``). These figures
+are from the sampler with its own list entry register, which it no longer
+needs now that top-k registers its list output.

@@ -35,6 +35,13 @@ We made these choices where the register map leaves room:
   their field bits and drop the rest.
 - ``STATUS``, ``TRIGGER_INDEX``, ``SEQUENCE`` and the timestamp registers are
   inputs from the scheduler, read at the divided edge that samples the read.
+- The slot table's ``protocol_error`` and ``entry_held`` outputs come from the
+  memory domain. ``lw_core`` passes the five bits through one
+  ``lw_sync_cell`` on ``clk_core`` (``slot_status_cell``) and the block shows
+  them as ``STATUS`` bits 18 to 22. Each bit is a level that changes at most
+  once per slot message, so the bits are synchronized one by one and a read
+  may show one of them a cycle earlier than another. A change on the memory
+  side reaches ``STATUS`` within three ``clk_core`` cycles.
 - The two halves of ``LOSS_EVENTS`` are separate 16-bit counters that wrap on
   their own.
 
@@ -181,7 +188,13 @@ Keypoint list sharing
 The sampler and the formatter read the held list through the one read port of
 top-k. The sampler reads without a ready, so it owns the port in every cycle
 in which it reads, and the formatter's read is granted only in other cycles.
-Data comes in the cycle after a read for both.
+Data comes from top-k's output register in the second cycle after a read for
+both. The formatter waits one cycle in ``KeyWait`` and registers the entry in
+``KeyData``, so each keypoint costs it one cycle more than with an
+unregistered list. The sampler subtracts the patch margin from the entry as it
+arrives. A formatter read granted in the cycle after a sampler read returns
+its entry one cycle after the sampler's, so the two never meet in the output
+register.
 
 Each reader sees the list only until it has finished with it: the sampler
 until its ``list_release``, the formatter until its ``list_done`` or until the

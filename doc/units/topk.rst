@@ -44,10 +44,11 @@ The ports are those of the core unit interface. No port was added.
    * - ``list_read_en``, ``list_read_index``
      - Ignored while ``list_valid`` is low.
    * - ``list_x``, ``list_y``, ``list_key``
-     - Valid only in the cycle after ``list_read_en``. They come from the RAM
-       output through a lane multiplexer and a small decode table, so the
-       reader should register them. An index at or above ``list_count``
-       returns an undefined entry.
+     - Valid in the second cycle after ``list_read_en`` (counted in
+       ``clk_en`` cycles) and held until the entry of the next read replaces
+       them. They are flops, loaded from the RAM output through a lane
+       multiplexer and a small decode table. An index at or above
+       ``list_count`` returns an undefined entry.
    * - ``list_release``
      - Frees the presented list. The next finished list, if any, is presented
        in the following cycle.
@@ -107,7 +108,11 @@ and 55,296 cycles (1.1 ms) in a 1280×800 frame with candidates in every tile of
 all 768 candidate lines.
 
 A list read takes the RAM read port in its cycle. A tile change or a merge step
-that needs the port in that cycle waits one cycle.
+that needs the port in that cycle waits one cycle. In the next cycle the RAM
+word goes through the lane multiplexer and the entry decode into the output
+register, and the entry leaves top-k from that register. The decode would
+otherwise add about 6 ns of logic and routing to each reader's first register
+inside ``lw_core`` (Core boundaries and timing).
 
 Frame end and merge
 -------------------
