@@ -80,9 +80,9 @@ refusal, because the scheduler waits for one.
      - release for an entry that holds nothing, or request kind 3
      - ignored
 
-The bits are not yet readable from a register (see the known issues in the
-top-level testbench notes), and the top-level testbench checks that they stay
-clear.
+The bits and ``entry_held`` are readable as ``STATUS`` bits 18 to 22 (Lapwing
+interface, section Registers), and the top-level testbench checks that the
+error bits stay clear.
 
 Resets
 ~~~~~~
