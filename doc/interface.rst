@@ -841,9 +841,14 @@ bits and drops the rest, except the clamped registers below.
      - 833,333
      - [31:0] cycles between triggers (60 Hz). 0 stops the timer. 1 to 999
        are clamped to 1,000.
-     - at each trigger, when the timer reloads. A nonzero write while the
-       timer is stopped starts it, and both triggers rise in the cycle after
-       the register takes the value.
+     - at each trigger, when the timer reloads. A write of 0 stops the timer
+       in the cycle after the register takes it, with no further trigger. A
+       nonzero write while the timer is stopped starts it, and both triggers
+       rise in the cycle after the register takes the value. If the triggers
+       are still high from the last trigger then, they first fall and stay
+       low for one cycle, so every trigger index has a pulse of its own. A
+       host that writes 0 and then the new period gets the new period from
+       the second write on.
    * - 0x02C
      - ``PAIR_WINDOW``
      - RW
@@ -1403,8 +1408,8 @@ Where requests meet
        the size registers apply from the next frame start of each camera,
        ``MIN_SCORE``, ``RATIO_Q8``, ``PAIR_WINDOW`` and descriptor output at
        the next admission, ``START_INTERVAL`` and run at once, and
-       ``FRAME_PERIOD`` at the next trigger. No write changes a pair that has
-       been admitted.
+       ``FRAME_PERIOD`` at the next trigger, or at once when it stops or
+       starts the timer. No write changes a pair that has been admitted.
    * - Two register commands
      - Impossible, since the bridge handles one command at a time. Commands
        take effect in the order sent.

@@ -16,10 +16,11 @@ module lw_frame_timer (
   logic [31:0] remaining;
   logic [8:0]  high_left;
 
-  // A stopped timer fires in the first cycle that shows a nonzero period, and
-  // a running one stops when it reloads with a zero period.
+  // A zero period stops the timer at once. A stopped timer fires in the first
+  // cycle that shows a nonzero period with the triggers low, so that a stop
+  // and restart inside the high time never gives two indices one pulse.
   assign fire = running ? (remaining == 32'd1 && frame_period != 32'd0)
-                        : (frame_period != 32'd0);
+                        : (frame_period != 32'd0 && trigger == 2'b00);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -36,7 +37,7 @@ module lw_frame_timer (
         running <= 1'b1;
         remaining <= frame_period;
         trigger_index <= trigger_index + 16'd1;
-      end else if (running && remaining == 32'd1) begin
+      end else if (running && (remaining == 32'd1 || frame_period == 32'd0)) begin
         running <= 1'b0;
       end else if (running) begin
         remaining <= remaining - 32'd1;
