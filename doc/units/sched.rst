@@ -309,9 +309,9 @@ Frame timer
 The timer counts ``FRAME_PERIOD`` cycles between triggers. Both trigger
 outputs rise in the same cycle and stay high for 500 cycles, and
 ``trigger_index`` steps in that cycle (0 at the first trigger after reset).
-A stopped timer starts in the first cycle that shows a nonzero period, with
-the trigger in the next cycle, and a running timer that reloads with a zero
-period stops without a trigger. After a core reset the timer starts at once
+A zero period stops the timer in the first cycle that shows it, without a
+trigger. A stopped timer starts in the first cycle that shows a nonzero
+period with both triggers low, with the trigger in the next cycle. After a core reset the timer starts at once
 with the reset value of the register.
 
 Timestamps
