@@ -227,5 +227,8 @@ compare to the entry below, is 4.6 ns.
 The worst path of the unit runs from the list RAM output through the lane
 multiplexer and the 37-bit merge compare to the best-entry register (12.0 ns
 at seed 1). Every other path, the insertion path included, is shorter.
+These figures predate the list output register (37 flops more per unit,
+from the list RAM through the lane multiplexer and the entry decode), and the
+unit has not been placed and routed alone since.
 
 The unit never reads a RAM word in the cycle in which it writes it.

@@ -690,18 +690,14 @@ module lw_topk
   end
 
   assign list_code = list_entry[19:13];
-  always_comb begin
-    list_band = '0;
-    list_column_block = '0;
-    for (int band = 0; band < 25; band++) begin
-      for (int block = 0; block < 5; block++) begin
-        if (list_code == 7'(band * 5 + block)) begin
-          list_band = 5'(band);
-          list_column_block = 3'(block);
-        end
-      end
-    end
+
+  // The code is split through a constant table, which synthesis maps to a
+  // shallow ROM. A loop of compares gave a nine-LUT chain in lw_core.
+  logic [7:0] code_split [128];
+  for (genvar code = 0; code < 128; code++) begin : g_code
+    assign code_split[code] = code < 125 ? {5'(code / 5), 3'(code % 5)} : 8'd0;
   end
+  assign {list_band, list_column_block} = code_split[list_code];
 
   always_ff @(posedge clk) begin
     if (clk_en && list_data) begin
