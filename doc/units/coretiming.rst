@@ -53,6 +53,11 @@ Boundary registers
      - two-word queue after the channel FIFO, whose ready is "queue not
        full", a flop
      - 1 cycle
+   * - ``list_x``, ``list_y``, ``list_key`` (top-k to the sampler and the
+       formatter)
+     - ``lw_topk``
+     - the decoded list entry is registered
+     - 1 cycle, a list read returns two cycles after ``list_read_en``
 
 The replay queue takes a word per cycle and the unpacker needs one every
 four cycles, so the score pipeline still gets a pixel per cycle. A word that
@@ -70,18 +75,38 @@ events pass as before and the scheduler ignores the complete ones while the
 memory is in reset. Before the queue, the FIFO flush dropped the same
 responses a few cycles later.
 
+List read path
+--------------
+
+The top-k list RAM output (4.1 ns clock-to-out of the EBR without its
+output register) went through the lane multiplexer and the decode of the
+list entry into both readers of the list. With the sampler keeping the raw
+entry in ``FetchList``, ``lw_core`` reached 69.70, 64.22 and 69.20 MHz on
+seeds 1 to 3, and the worst path of every seed ended in the result
+formatter's ``key_x``/``key_y`` registers (14.35, 15.57 and 14.45 ns).
+
+Top-k now registers the decoded entry, and a list read returns two cycles
+after ``list_read_en`` for both readers. The sampler subtracts the patch
+margin from top-k's register as the entry arrives, so its own entry register
+has gone and a keypoint fetch takes as many cycles as before. The formatter
+waits one cycle in ``KeyWait``, one cycle more per keypoint of a record. The
+path then ended inside top-k, in its new output register, and its decode of
+the packed position (a loop of 125 compares) came out of synthesis as a
+chain of nine LUTs. The decode is now a constant table indexed by the code.
+
 Paths that remain
 -----------------
 
-The top-k list RAM output (4.1 ns clock-to-out of the EBR without its
-output register) goes through the lane multiplexer and the decode of the
-list entry to both readers of the list. The sampler now keeps the raw entry
-in ``FetchList`` and subtracts the patch margin in the next state, one cycle
-more per keypoint (Descriptor sampler). With that, ``lw_core`` reaches
-69.70, 64.22 and 69.20 MHz on seeds 1 to 3, and the worst path of every
-seed ends in the result formatter's ``key_x``/``key_y`` registers (14.35,
-15.57 and 14.45 ns). Closing seed 2 needs top-k to register its decoded list
-output, with a read latency of two cycles for both readers.
+The worst path of seeds 2 and 3 now starts in the result formatter and
+runs through the matcher's clock-gate enable: the formatter's
+``readout_active`` (from its record walk state and keypoint index) joins
+``array_enable``, which gates the descriptor store's ``read_req_ready`` and
+ends at the store's readout beat register (13.16 and 14.13 ns in 11 cells,
+10.8 and 11.8 ns of it routing). In the FPGA mapping the gate enable is a
+clock enable that reaches every flop of the gated unit, so its net is long.
+Registering it would open the gate a cycle after the request that needs it,
+so every handshake with the matcher would have to be checked again, and we
+have not done that.
 
 Figures
 -------
@@ -94,22 +119,30 @@ score pipelines, top-k, descriptor samplers, descriptor store and similarity
 array. The scheduler, result formatter and register block have no row of
 their own.
 
-=============================== ================ ================ ==========
-Figure                          Before           After            Estimate
-=============================== ================ ================ ==========
-LUT4 (synthesis)                18,425           18,518           35,800
-FF                              18,950           19,106
-EBR                             99               99               120
-MULT18X18D                      81               81               88
-Fmax, seed 1                    55.03 MHz        63.36 MHz
-Fmax, seed 2                    62.71 MHz        65.99 MHz
-Fmax, seed 3                    stopped          68.96 MHz
-=============================== ================ ================ ==========
+=================== =========== =========== =========== ============ ==========
+Figure              Before      Boundaries  Sampler     List output  Estimate
+=================== =========== =========== =========== ============ ==========
+LUT4 (synthesis)    18,425      18,518      18,543      18,356       35,800
+FF                  18,950      19,106      19,150      19,195
+EBR                 99          99          99          99           120
+MULT18X18D          81          81          81          81           88
+Fmax, seed 1        55.03 MHz   63.36 MHz   69.70 MHz   unrouted
+Fmax, seed 2        62.71 MHz   65.99 MHz   64.22 MHz   76.01 MHz
+Fmax, seed 3        stopped     68.96 MHz   69.20 MHz   70.76 MHz
+=================== =========== =========== =========== ============ ==========
+
+"Boundaries" is the tree with the boundary registers above, "Sampler" the
+one with the sampler's own list entry register, and "List output" commit
+b1f02bb, with top-k's registered list output and the decode table (run
+record Core closure). Seed 1 of that tree was still routing with 416
+overused wires when the run record was written. The tree before the decode
+table reached 70.75 MHz on seed 1 and 75.82 MHz on seed 2, with the list
+path inside top-k as the worst path (14.13 ns).
 
 Before, seed 1 failed on the replay-error chain above (18.2 ns, 15.1 ns of
 it routing) and seed 2 on the list path, and seed 3 was stopped in routing.
-After, the list path is the worst path of every seed (15.8, 15.2 and
-14.5 ns), and only seed 3 meets 67 MHz. With the list outputs of top-k
+With the boundary registers, the list path is the worst path of every seed
+(15.8, 15.2 and 14.5 ns), and only seed 3 meets 67 MHz. With the list outputs of top-k
 registered in a throwaway copy, which breaks the read latency and is
 therefore only a timing experiment, seed 1 reached 73.54 MHz, and its worst
 path was then inside top-k (list RAM to its own output register, 13.6 ns).
