@@ -134,8 +134,8 @@ Fmax, seed 3        stopped     68.96 MHz   69.20 MHz   70.76 MHz
 "Boundaries" is the tree with the boundary registers above, "Sampler" the
 one with the sampler's own list entry register, and "List output" commit
 b1f02bb, with top-k's registered list output and the decode table (run
-record Core closure). Seed 1 of that tree was still routing with 416
-overused wires when the run record was written. The tree before the decode
+record Core closure). Seed 1 of that tree was stopped in routing after
+75 minutes with 161 wires overused. The tree before the decode
 table reached 70.75 MHz on seed 1 and 75.82 MHz on seed 2, with the list
 path inside top-k as the worst path (14.13 ns).
 

@@ -53,7 +53,7 @@ fewer LUT4.
 | before | README figures | 18,543 / 19,150 | 69.70 MHz | 64.22 MHz, missed | 69.20 MHz |
 | 1 | 5414fac, registered list output | 18,549 / 19,185 | stopped in routing | 73.81 MHz | stopped in routing |
 | 2 | 4f6c863, also slot status bits and frame timer | 18,515 / 19,195 | 70.75 MHz | 75.82 MHz | stopped in routing |
-| 3 | b1f02bb, decode table | 18,356 / 19,195 | still routing | 76.01 MHz | 70.76 MHz |
+| 3 | b1f02bb, decode table | 18,356 / 19,195 | stopped in routing | 76.01 MHz | 70.76 MHz |
 
 EBR 99 and MULT18X18D 81 in every run, 3,085 CCU2C.
 
@@ -116,9 +116,9 @@ machine at a load average of 27. Run alone with a longer time-out it passed
 The machine's load average was 22 to 29 during these runs, and routing was
 slow. To free cores for the next tree, seeds 1 and 3 of run 1 were stopped
 after 65 and 49 minutes with 482 and 1,012 wires still overused, and seed 3
-of run 2 after 37 minutes with 1,841. Seed 1 of run 3 was still routing when
-this record was written (416 wires overused after 201,000 router iterations,
-56 minutes), so 67 MHz on all three seeds of one tree is not shown. Seeds 1
+of run 2 after 37 minutes with 1,841. Seed 1 of run 3 was stopped after 75
+minutes, with 161 wires overused after 206,000 router iterations (108 at
+its lowest), so 67 MHz on all three seeds of one tree is not shown. Seeds 1
 and 2 of run 2 and seeds 2 and 3 of run 3 met it.
 
 No unit test covers the new frame-timer rules (the stop at once, and the
