@@ -792,6 +792,15 @@ bits and drops the rest, except the clamped registers below.
        in flight. [5] run. [8] to [12] ``domain_in_reset``. [16] timestamp
        stale now. [17] the scheduler has seen a slot response that Frame-slot
        handoff does not allow in its state (sticky until a core reset).
+       [18] to [20] the slot table has seen a protocol error: [18] a lock for
+       a pair entry that already holds slots or for a frame already
+       admitted, [19] a read for an entry that holds nothing, [20] a release
+       for an entry that holds nothing or a request of unknown kind. They
+       are sticky until a memory reset and are not cleared by a core reset
+       or a write. [21], [22] pair entry 0, 1 holds locked slots, cleared by
+       its release, a core reset or a memory reset. Bits 18 to 22 come from
+       ``clk_mem`` through a two-flop synchronizer each and show a change
+       within three ``clk_core`` cycles.
      -
    * - 0x014
      - ``FRAME_WIDTH``
@@ -832,9 +841,14 @@ bits and drops the rest, except the clamped registers below.
      - 833,333
      - [31:0] cycles between triggers (60 Hz). 0 stops the timer. 1 to 999
        are clamped to 1,000.
-     - at each trigger, when the timer reloads. A nonzero write while the
-       timer is stopped starts it, and both triggers rise in the cycle after
-       the register takes the value.
+     - at each trigger, when the timer reloads. A write of 0 stops the timer
+       in the cycle after the register takes it, with no further trigger. A
+       nonzero write while the timer is stopped starts it, and both triggers
+       rise in the cycle after the register takes the value. If the triggers
+       are still high from the last trigger then, they first fall and stay
+       low for one cycle, so every trigger index has a pulse of its own. A
+       host that writes 0 and then the new period gets the new period from
+       the second write on.
    * - 0x02C
      - ``PAIR_WINDOW``
      - RW
@@ -1394,8 +1408,8 @@ Where requests meet
        the size registers apply from the next frame start of each camera,
        ``MIN_SCORE``, ``RATIO_Q8``, ``PAIR_WINDOW`` and descriptor output at
        the next admission, ``START_INTERVAL`` and run at once, and
-       ``FRAME_PERIOD`` at the next trigger. No write changes a pair that has
-       been admitted.
+       ``FRAME_PERIOD`` at the next trigger, or at once when it stops or
+       starts the timer. No write changes a pair that has been admitted.
    * - Two register commands
      - Impossible, since the bridge handles one command at a time. Commands
        take effect in the order sent.
