@@ -427,7 +427,7 @@ Where the documents are silent we chose:
   single-camera pair makes that pair count as dropped.
 - The trigger delay of a header counts from the latest trigger that the core
   had sent at the frame start.
-- ``protocol_error`` is a new output, meant for a ``STATUS`` bit.
+- ``protocol_error`` is a new output, read as ``STATUS`` bit 17.
 
 Verification
 ------------

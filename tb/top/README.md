@@ -34,7 +34,9 @@ cases several at a time. `make top-resets`, `make top-full` and `make top-ports`
 | modes-full-0, -5300, -10700, -16000 | top-modes | 1280×800, 4 | register defaults, 16 pixel clocks of line blanking, right sensor up 0, 5.3, 10.7 or 16 ms after trigger 1, trigger delays stepped up to 2 ms, three admissions | none |
 
 Every short case runs with drifting clocks (left pixel clock +100 ppm, right
-pixel clock at 71.4 MHz −100 ppm, oscillator +50 ppm), random USB stalls on
+pixel clock at 71.4 MHz −100 ppm, oscillator +50 ppm, which the PLL model's
+1 ps rounding turns into about −100 ppm on the core clock and none on the
+memory clocks), random USB stalls on
 30% of cycles in each direction and 16 pixel clocks of line blanking, and it
 stops after three records (four with two resets, six in reset-chain).
 `+resets=D,E,...` sets off a reset of D at the first admission after record 1
@@ -67,9 +69,9 @@ yet read are lost. The testbench logs every header that the formatter takes
 (`headers.txt`), and for that case the compare rebuilds the frame history
 from the log and compares the records that were read.
 
-The frame timer takes a new period only at its next trigger, so every short
-run spends its first 16.7 ms at the reset period before the short one
-applies (about 50 s of each run).
+The configuration writes a zero period first, which stops the frame timer at
+once, and then the short period, which restarts it, so no case waits for a
+trigger at the reset period.
 
 The ports cases run to a time (`+run_until_us`) or to the end of their host
 script instead of to a record count, and then read one more record. The
@@ -264,8 +266,6 @@ which breaks any delay longer than the time between two changes of its input.
 
 ## Known issues
 
-- The `protocol_error` and `entry_held` outputs of the slot table reach no
-  register yet. Only the testbench reads them.
 - Scenario S1 (memory reset between replay and the patch reads of a
   single-camera pair) is not run. It needs a camera loss followed by a memory
   reset at a chosen point of the pair, and the testbench has no loss
