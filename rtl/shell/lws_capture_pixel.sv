@@ -33,8 +33,9 @@ module lws_capture_pixel (
   logic line_end;
   logic frame_end;
 
-  // Frame valid is taken as high before reset so that a frame already
-  // running at release is skipped.
+  // The previous frame valid has no reset and follows the I/O register
+  // through every reset and hold. A frame already running at release is then
+  // skipped, and one whose frame valid rises in the first cycle is captured.
   assign frame_start = frame_valid && !frame_valid_previous;
   assign frame_end = !frame_valid && frame_valid_previous && in_frame;
   assign pixel_valid = frame_valid && line_valid && (in_frame || frame_start);
@@ -89,7 +90,6 @@ module lws_capture_pixel (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_valid_previous <= 1'b1;
       in_frame <= 1'b0;
       pixel_valid_previous <= 1'b0;
       lane <= '0;
@@ -99,7 +99,6 @@ module lws_capture_pixel (
       first_pending <= 1'b0;
       frame_fault <= 1'b0;
     end else begin
-      frame_valid_previous <= frame_valid;
       pixel_valid_previous <= pixel_valid;
 
       // end marker
@@ -130,6 +129,10 @@ module lws_capture_pixel (
         lane <= '0;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    frame_valid_previous <= frame_valid;
   end
 
   always_ff @(posedge clk) begin
