@@ -128,10 +128,19 @@ module lapwing_top #(
     .clk(clk_usb), .source_n({pll_locked, board_reset_n, !soft_reset_active[5]}), .rst_n(rst_usb_n));
 
   // loss holds, everything of a front end except its monitor toggle
-  lws_reset_sync #(.SOURCES(2)) pix_l_hold (
-    .clk(clk_pix_l), .source_n({rst_pix_l_n, !camera_lost[0]}), .rst_n(hold_pix_l_n));
-  lws_reset_sync #(.SOURCES(2)) pix_r_hold (
-    .clk(clk_pix_r), .source_n({rst_pix_r_n, !camera_lost[1]}), .rst_n(hold_pix_r_n));
+  // The pixel reset joins the hold after the loss synchronizer, not as one of
+  // its sources, so the front end leaves a pixel reset in the same cycle as
+  // the domain. Another synchronizer and stretch would keep it in reset for
+  // 19 more cycles and lose a frame that starts in the first cycle.
+  logic [1:0] loss_hold_n;
+
+  lws_reset_sync #(.SOURCES(1)) pix_l_hold (
+    .clk(clk_pix_l), .source_n(!camera_lost[0]), .rst_n(loss_hold_n[0]));
+  lws_reset_sync #(.SOURCES(1)) pix_r_hold (
+    .clk(clk_pix_r), .source_n(!camera_lost[1]), .rst_n(loss_hold_n[1]));
+
+  assign hold_pix_l_n = rst_pix_l_n && loss_hold_n[0];
+  assign hold_pix_r_n = rst_pix_r_n && loss_hold_n[1];
 
   logic [4:0] domain_in_reset;
 
