@@ -269,25 +269,30 @@ module tb_capture;
     // frame valid rising in the first pixel clock after a pixel reset
     height_units <= 5'd2;
     #2us;
-    prepare(0, 256, 64, ExpectNone, seed);
+    // No ready holds the sensor off, so the reset rules ask for this frame.
+    prepare(0, 256, 64, ExpectComplete, seed);
     prepare(1, 256, 64, ExpectComplete, seed);
     left.pixel_reset_request = 1'b1;
     fork
       fire();
-      begin
+      begin : first_cycle
+        logic [1:0] alignment;
         // The sensor sees the trigger at edge t0 and its registered frame
-        // valid rises at edge t0 + 41. Dropping the request after edge
-        // t0 + 24 ends the 16-clock stretch at that same edge, so frame valid
-        // is high in the first cycle after the reset.
+        // valid rises at edge t0 + 40. Dropping the request after edge
+        // t0 + 23 ends the 16-clock stretch at that same edge, so frame valid
+        // is low in the last cycle of the reset and high in the first after it.
         @(posedge left.pclk iff trigger);
-        repeat (24) @(posedge left.pclk);
+        repeat (23) @(posedge left.pclk);
         #1ns;
         left.pixel_reset_request = 1'b0;
-        @(posedge left.hold_pix_n);
-        @(posedge left.pclk);
-        #1ns;
-        if (!left.fv_q) begin
-          $display("FAIL frame valid not high in the first cycle after the reset");
+        alignment = 2'b11;
+        while (!left.hold_pix_n) begin
+          @(negedge left.pclk);
+          alignment = {alignment[0], left.fv_q};
+        end
+        if (alignment != 2'b01 || !left.rst_pix_n) begin
+          $display("FAIL frame valid %b in the last cycle of the reset and the first after it, expected 01",
+                   alignment);
           phase_failures++;
         end
       end
