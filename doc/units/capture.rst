@@ -84,9 +84,31 @@ FIFO words
 The frame boundaries travel in the word stream, so the writer sees them in
 order with the pixels and no toggle crosses from the pixel domain to
 ``clk_mem``. A completed word is written one pixel clock late, once it is known
-whether the line goes on. Frame valid is taken as high at reset, so a frame
-that is running when the pixel side leaves reset is skipped, and so is a frame
-whose frame valid is already high in the first cycle after the reset.
+whether the line goes on.
+
+A frame starts where frame valid is high and was low one cycle earlier. That
+earlier value is held in a flop without reset, which follows the I/O register
+(itself without reset) through the pixel reset and the loss hold. When the
+front end leaves reset, a frame whose frame valid was already high in the last
+cycle of the reset is skipped without an event. If the reset cut that frame,
+the FIFO flush has already made the writer discard it and count it once. A
+frame whose frame valid rises in the first cycle after the reset is captured
+and paired like any other, because nothing can hold the sensor off. For this
+the top level releases ``hold_pix_n`` in the same cycle as ``rst_pix_n`` after
+a pixel reset, and only a camera loss goes through the hold's own
+synchronizer. After a loss the frame that is running when the hold releases is
+skipped in the same way, and capture begins with the next frame start.
+
+The FIFO takes words again only when its flush handshake has ended. The write
+side clears its request three pixel clocks after the release, the read side
+drops its acknowledgement three to four memory cycles later, and the write side
+sees that after two to three more pixel clocks, about eight pixel clocks in all
+at 74.25 MHz and fewer at slower pixel clocks. The first word of a line is
+offered four pixel clocks after the line starts, so a frame that begins in the
+first cycle after a reset is captured only if its first line starts at least
+four pixel clocks later. Otherwise its first word is lost and the frame is
+discarded. Sensors leave some blanking between the rise of frame valid and the
+first line (20 pixel clocks in the sensor model).
 
 Writer
 ------
@@ -260,7 +282,8 @@ port with the image fed to the sensor. It covers sizes from 128 × 64 to
 and core clocks at ±50 ppm, short, long and mis-shaped frames with the
 discard count, random slot locks, a camera loss in mid-frame with rejoin,
 resets of the pixel, memory and core domains alone in mid-frame, and frame
-valid rising in the first cycle after a pixel reset.
+valid rising in the first cycle after a pixel reset, whose frame must
+complete.
 
 Out-of-context timing
 ---------------------
