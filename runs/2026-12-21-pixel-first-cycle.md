@@ -13,8 +13,8 @@ Per-domain resets at the top level). We found two causes, and both had to go.
   sensor model starts the first line 20 cycles after FV, while the FIFO's
   write side was still in its flush handshake. We read this as the reason why
   the copy with the flop reset to 0 saw the frame reach the memory side and be
-  discarded (its first word lost to the full flag), but that copy was not run
-  again.
+  discarded (its first word offered while the FIFO was not ready), but that
+  copy was not run again.
 
 The flop now has no reset and follows the FV I/O register, which has none
 either, through every reset and hold. A frame already running at release is
