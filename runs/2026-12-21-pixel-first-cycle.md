@@ -74,4 +74,7 @@ whose FV rises during the reset is skipped without an event and not counted.
 The top level has no camera-loss case, so loss and rejoin with the new hold
 are covered only by the capture testbench, whose harness releases the hold
 and the pixel reset together. The top level with only the hold change and
-the old flop was not run. Synthesis and place and route were not run.
+the old flop was not run. `make synth` completes on commit 37e92d9's RTL
+(27,072 LUT4, 4,177 CCU2C, 28,153 TRELLIS_FF), and place and route was not
+run, so the hold net, now a LUT of two reset flops, has no routed timing
+here.
