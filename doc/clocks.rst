@@ -444,9 +444,11 @@ has stopped therefore stays in reset until the clock returns.
      - ``clk_pix_l``
      - the left front end, monitor toggle included
    * - ``hold_pix_l_n``
-     - ``rst_pix_l_n``, ``camera_lost[0]``
+     - ``rst_pix_l_n`` directly, and ``camera_lost[0]`` through its own
+       synchronizer
      - ``clk_pix_l``
-     - the left front end except its monitor toggle
+     - the left front end except its monitor toggle, released in the same
+       cycle as ``rst_pix_l_n`` after a pixel reset
    * - ``rst_pix_r_n``, ``hold_pix_r_n``
      - as left, with ``camera_lost[1]``
      - ``clk_pix_r``

@@ -38,6 +38,9 @@ with 205 s of simulation CPU).
 | reset-memrd | top-resets | not run | 33 passed, 0 failed |
 | reset-pixl | top-resets | not run | 39 passed, 1 failed (the pixel first-cycle frame) |
 | reset-pixr | top-resets | not run | 39 passed, 1 failed (the pixel first-cycle frame) |
+
+The pixel first-cycle miss was fixed afterwards (`runs/2026-12-21-pixel-first-cycle.md`):
+reset-chain then passed 58 of 58, reset-pixl and reset-pixr 40 of 40 each.
 | reset-usb | top-resets | not built | 34 passed, 0 failed |
 
 ## What the runs showed

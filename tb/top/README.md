@@ -274,17 +274,14 @@ which breaks any delay longer than the time between two changes of its input.
   driven onto internal ports with `force`, because no pin reaches those ports
   in a known cycle. The bridge's own requests on those ports are idle or held
   off for that time, which the testbench arranges rather than checks.
-- A frame whose FV reaches the front end in the first cycle after a pixel
-  reset is not captured, because `frame_valid_previous` in
-  `lws_capture_pixel.sv` resets to 1, and the check fails in reset-chain,
-  reset-pixl and reset-pixr. No ready holds the sensor off, so the reset rules
-  of the specification ask for that frame to be captured. With the flop reset
-  to 0 the frame reaches the memory side but is discarded, and a frame cut by
-  a reset is counted twice, so the fix needs more than that reset value.
+- After a pixel reset the pixel-to-memory FIFO takes words again only about
+  8 pixel clocks after the release. A frame whose FV rises in the first cycle
+  and whose first line starts within about 4 pixel clocks would lose its
+  first word and be discarded. The sensor model starts the first line 20
+  clocks after FV, so no case reaches it.
 - During the read-capture reset, reads of a visit granted before the memory
   side saw the reset still reach the SDRAM (31 in reset-chain), with their
-  words flagged. The interface allows that, but the reset table of the
-  specification says that no read reaches the SDRAM in that reset.
+  words flagged, as the reset table of the specification allows.
 - A command cut in the I/O registers themselves, half old and half reset
   value, is not simulated. The testbench cuts a whole command in the
   controller's output register.
