@@ -302,7 +302,9 @@ module lapwing_top #(
   logic [1:0][6:0]       capture_cmd_length;
   logic [1:0]            capture_write_valid, capture_write_ready, capture_write_done, capture_write_error;
   logic [1:0][31:0]      capture_write_data;
-  logic [1:0][2:0]       slot_locked, slot_complete;
+  logic [1:0][2:0]       slot_locked, slot_filled, slot_writing;
+  logic [1:0]            newest_valid;
+  logic [1:0][1:0]       newest_slot;
   logic [1:0][2:0][15:0] slot_trigger;
   logic [1:0][2:0][4:0]  slot_width, slot_height;
   logic [1:0]            mem_event_valid, mem_event_ready, mem_event_discard;
@@ -338,10 +340,11 @@ module lapwing_top #(
       .write_done         (capture_write_done[c]),
       .write_error        (capture_write_error[c]),
       .slot_locked        (slot_locked[c]),
-      .slot_complete      (slot_complete[c]),
-      .slot_writing       (),
-      .newest_valid       (),
-      .newest_slot        (),
+      .slot_complete      (),
+      .slot_filled        (slot_filled[c]),
+      .slot_writing       (slot_writing[c]),
+      .newest_valid       (newest_valid[c]),
+      .newest_slot        (newest_slot[c]),
       .slot_trigger       (slot_trigger[c]),
       .slot_width         (slot_width[c]),
       .slot_height        (slot_height[c]),
@@ -494,7 +497,10 @@ module lapwing_top #(
     .rsp_entry      (mem_slot_rsp_entry),
     .rsp_error      (mem_slot_rsp_error),
     .slot_locked    (slot_locked),
-    .slot_complete  (slot_complete),
+    .slot_filled    (slot_filled),
+    .slot_writing   (slot_writing),
+    .newest_valid   (newest_valid),
+    .newest_slot    (newest_slot),
     .slot_trigger   (slot_trigger),
     .slot_width     (slot_width),
     .slot_height    (slot_height),

@@ -40,6 +40,7 @@ module lws_capture #(
 
   input  logic [2:0]       slot_locked,
   output logic [2:0]       slot_complete,
+  output logic [2:0]       slot_filled,
   output logic [2:0]       slot_writing,
   output logic             newest_valid,
   output logic [1:0]       newest_slot,
@@ -173,6 +174,7 @@ module lws_capture #(
     .write_error(write_error),
     .slot_locked(slot_locked),
     .slot_complete(slot_complete),
+    .slot_filled(slot_filled),
     .slot_writing(slot_writing),
     .newest_valid(newest_valid),
     .newest_slot(newest_slot),

@@ -40,6 +40,7 @@ module lws_capture_writer #(
   // slot table
   input  logic [2:0]       slot_locked,
   output logic [2:0]       slot_complete,
+  output logic [2:0]       slot_filled,
   output logic [2:0]       slot_writing,
   output logic             newest_valid,
   output logic [1:0]       newest_slot,
@@ -135,11 +136,7 @@ module lws_capture_writer #(
     .choice_slot(choice_slot)
   );
 
-  always_comb begin
-    slot_writing = '0;
-    if (slot_chosen && state != Idle && state != Discard && state != Drain)
-      slot_writing[slot] = 1'b1;
-  end
+  assign slot_filled = complete;
 
   // head word
   logic head_first;
@@ -253,11 +250,17 @@ module lws_capture_writer #(
                   || commanding != (state == Command))) begin
       $error("registered state decodes disagree with the state");
     end
+    if (rst_n && slot_writing != ((slot_chosen && state != Idle && state != Discard && state != Drain)
+                                  ? 3'(1 << slot) : 3'b000)) begin
+      $error("registered writing slot disagrees with the state");
+    end
   end
 `endif
 
   always_ff @(posedge clk or negedge rst_n) begin : frame_machine
     logic [2:0] next_state;
+    logic       next_chosen;
+    logic [1:0] next_slot;
 
     if (!rst_n) begin
       state <= Idle;
@@ -268,6 +271,7 @@ module lws_capture_writer #(
       after_discard <= Idle;
       slot <= '0;
       slot_chosen <= 1'b0;
+      slot_writing <= '0;
       frame_trigger <= '0;
       frame_width <= '0;
       frame_height <= '0;
@@ -301,6 +305,8 @@ module lws_capture_writer #(
       line_is_last <= line + 10'd1 == {frame_height, 5'd0};
 
       next_state = state;
+      next_chosen = slot_chosen;
+      next_slot = slot;
       case (state)
         Idle: begin
           if (fifo_valid && head_first) begin
@@ -312,8 +318,8 @@ module lws_capture_writer #(
             tile <= '0;
             at_frame_start <= 1'b1;
             frame_error <= 1'b0;
-            slot <= choice_slot;
-            slot_chosen <= choice_valid && size_valid;
+            next_slot = choice_slot;
+            next_chosen = choice_valid && size_valid;
             next_state = Start;
           end else if (fifo_valid && head_frame_end) begin
             // The start of this frame was lost to a reset of this side, so
@@ -321,7 +327,7 @@ module lws_capture_writer #(
             frame_trigger <= trigger_index;
             frame_width <= width_units;
             frame_height <= height_units;
-            slot_chosen <= 1'b0;
+            next_chosen = 1'b0;
             after_discard <= Idle;
             next_state = Discard;
           end
@@ -332,7 +338,7 @@ module lws_capture_writer #(
         // choice is made again.
         Start: begin
           if (slot_chosen && slot_locked[slot]) begin
-            slot_chosen <= 1'b0;
+            next_chosen = 1'b0;
             next_state = Idle;
           end else if (slot_chosen) begin
             next_state = Check;
@@ -410,13 +416,13 @@ module lws_capture_writer #(
 
         Finish: begin
           if (outstanding == '0) begin
-            slot_chosen <= 1'b0;
+            next_chosen = 1'b0;
             next_state = Idle;
           end
         end
 
         Discard: begin
-          slot_chosen <= 1'b0;
+          next_chosen = 1'b0;
           next_state = after_discard;
         end
 
@@ -434,6 +440,15 @@ module lws_capture_writer #(
       // next_state, so it does not wait for the whole next-state decision.
       // All four are low in Idle, so they agree with the state from power-up.
       state <= next_state;
+      slot_chosen <= next_chosen;
+      slot <= next_slot;
+
+      // The slot being filled goes to the slot table from a flop, so the
+      // table's lock decision starts at a register.
+      slot_writing <= '0;
+      if (next_chosen && next_state != Idle && next_state != Discard && next_state != Drain)
+        slot_writing[next_slot] <= 1'b1;
+
       holding <= !((state == Idle && !(fifo_valid && (head_first || head_frame_end)))
                    || (state == Start && slot_chosen && slot_locked[slot])
                    || (state == Finish && outstanding == '0)

@@ -118,6 +118,7 @@ module lws_memory_crossing (
   // Frame events and slot responses share one ordered channel (the tag bit
   // is 1 for a response), responses first, the two writers in turn.
   localparam int ChannelWidth = 31;
+  localparam int EventWidth = 29;
 
   logic                    event_turn;
   logic [1:0]              event_pick;
@@ -125,22 +126,40 @@ module lws_memory_crossing (
   logic [ChannelWidth-1:0] channel_write_data, channel_read_data;
   logic                    channel_valid, channel_ready;
 
+  // Each writer's event first lands in a register of its own, whose ready
+  // is a flop. The writers sit apart, and the channel's full flag and the
+  // turn between them must not reach back into either writer.
+  logic [1:0]                 event_held;
+  logic [1:0][EventWidth-1:0] event_word;
+
+  assign mem_frame_event_ready = ~event_held;
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n) begin
+    if (!rst_mem_n) event_held <= '0;
+    else for (int c = 0; c < 2; c++)
+      event_held[c] <= event_held[c] ? !(event_pick[c] && channel_write_ready) : mem_frame_event_valid[c];
+  end
+
+  always_ff @(posedge clk_mem) begin
+    for (int c = 0; c < 2; c++)
+      if (!event_held[c])
+        event_word[c] <= {mem_frame_event_slot[c], mem_frame_event_discard[c], mem_frame_event_trigger[c],
+                          mem_frame_event_width[c], mem_frame_event_height[c]};
+  end
+
   always_comb begin
     event_pick = '0;
     if (!mem_slot_rsp_valid) begin
-      if (mem_frame_event_valid[0] && (!mem_frame_event_valid[1] || !event_turn)) event_pick[0] = 1'b1;
-      else if (mem_frame_event_valid[1]) event_pick[1] = 1'b1;
+      if (event_held[0] && (!event_held[1] || !event_turn)) event_pick[0] = 1'b1;
+      else if (event_held[1]) event_pick[1] = 1'b1;
     end
   end
 
   assign event_camera = event_pick[1];
-  assign channel_write_valid = mem_slot_rsp_valid || |mem_frame_event_valid;
+  assign channel_write_valid = mem_slot_rsp_valid || |event_held;
   assign channel_write_data = mem_slot_rsp_valid ?
       {1'b1, 26'd0, mem_slot_rsp_kind, mem_slot_rsp_entry, mem_slot_rsp_error} :
-      {1'b0, event_camera, mem_frame_event_slot[event_camera], mem_frame_event_discard[event_camera],
-       mem_frame_event_trigger[event_camera], mem_frame_event_width[event_camera],
-       mem_frame_event_height[event_camera]};
-  assign mem_frame_event_ready = event_pick & {2{channel_write_ready}};
+      {1'b0, event_camera, event_word[event_camera]};
   assign mem_slot_rsp_ready = channel_write_ready;
 
   always_ff @(posedge clk_mem or negedge rst_mem_n) begin

@@ -29,7 +29,10 @@ module lws_slot_table (
 
   // capture writers
   output logic [1:0][2:0]      slot_locked,
-  input  logic [1:0][2:0]      slot_complete,
+  input  logic [1:0][2:0]      slot_filled,
+  input  logic [1:0][2:0]      slot_writing,
+  input  logic [1:0]           newest_valid,
+  input  logic [1:0][1:0]      newest_slot,
   input  logic [1:0][2:0][15:0] slot_trigger,
   input  logic [1:0][2:0][4:0] slot_width,
   input  logic [1:0][2:0][4:0] slot_height,
@@ -51,26 +54,65 @@ module lws_slot_table (
   logic [1:0][2:0] admitted;
   logic            take;
 
-  assign req_ready = !rsp_valid && !core_in_reset;
-  assign take = req_valid && req_ready;
+  // A slot is complete for the table when its writer holds a frame in it,
+  // is not filling it, and it is locked or the camera's newest. Every term
+  // is a flop of the writer or of this table.
+  logic [1:0][2:0] slot_complete;
 
-  // lock check
+  always_comb begin
+    for (int c = 0; c < 2; c++)
+      for (int s = 0; s < 3; s++)
+        slot_complete[c][s] = slot_filled[c][s] && !slot_writing[c][s]
+                              && (slot_locked[c][s] || (newest_valid[c] && newest_slot[c] == 2'(s)));
+  end
+
+  // The trigger index and size of the request are compared with the slots a
+  // cycle before the request can be taken, so only registered results reach
+  // the lock decision. A slot's tags change only in the cycle in which its
+  // writer starts on it, and from then until the frame is complete the slot
+  // counts as writing, so a compare that is one cycle old is never used on a
+  // slot that could be granted.
   logic [1:0][1:0] wanted_slot;
-  logic [1:0]      camera_fits, camera_repeat;
-  logic            lock_fits, lock_repeat;
+  logic [1:0][2:0] wanted;
+  logic [1:0]      tags_match;
+  logic            req_seen;
 
   assign wanted_slot[0] = req_slot_l;
   assign wanted_slot[1] = req_slot_r;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_seen <= 1'b0;
+      wanted <= '0;
+      tags_match <= '0;
+    end else begin
+      req_seen <= req_valid && !take;
+      for (int c = 0; c < 2; c++) begin
+        tags_match[c] <= 1'b0;
+        for (int s = 0; s < 3; s++) begin
+          wanted[c][s] <= wanted_slot[c] == 2'(s);
+          if (wanted_slot[c] == 2'(s))
+            tags_match[c] <= slot_trigger[c][s] == req_trigger && slot_width[c][s] == req_width
+                             && slot_height[c][s] == req_height;
+        end
+      end
+    end
+  end
+
+  assign req_ready = req_seen && !rsp_valid && !core_in_reset;
+  assign take = req_valid && req_ready;
+
+  // lock check
+  logic [1:0] camera_fits, camera_repeat;
+  logic       lock_fits, lock_repeat;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       camera_fits[c] = 1'b0;
       camera_repeat[c] = 1'b0;
       for (int s = 0; s < 3; s++) begin
-        if (wanted_slot[c] == 2'(s)) begin
-          camera_fits[c] = slot_complete[c][s] && !slot_locked[c][s] &&
-                           slot_trigger[c][s] == req_trigger &&
-                           slot_width[c][s] == req_width && slot_height[c][s] == req_height;
+        if (wanted[c][s]) begin
+          camera_fits[c] = slot_complete[c][s] && !slot_locked[c][s] && tags_match[c];
           camera_repeat[c] = slot_complete[c][s] && admitted[c][s];
         end
       end
@@ -112,10 +154,12 @@ module lws_slot_table (
               rsp_kind <= ResponseGrant;
               entry_held[req_entry] <= 1'b1;
               for (int c = 0; c < 2; c++) begin
-                if (req_use[c]) begin
-                  slot_locked[c][wanted_slot[c]] <= 1'b1;
-                  owner[c][wanted_slot[c]] <= req_entry;
-                  admitted[c][wanted_slot[c]] <= 1'b1;
+                for (int s = 0; s < 3; s++) begin
+                  if (req_use[c] && wanted[c][s]) begin
+                    slot_locked[c][s] <= 1'b1;
+                    owner[c][s] <= req_entry;
+                    admitted[c][s] <= 1'b1;
+                  end
                 end
               end
             end else begin
