@@ -38,7 +38,7 @@ RELEASE_PNR_DIR := $(RELEASE_DIR)/pnr
 $(RELEASE_PNR_DIR)/seed%/status:
 	@rm -rf $(@D); mkdir -p $(@D)
 	timeout $(RELEASE_PNR_TIMEOUT) nextpnr-ecp5 $(TOP_DEVICE) --lpf constraints/lapwing.lpf --json $(TOP_DIR)/lapwing_top.json \
-	  --placer static --seed $* --report $(@D)/report.json \
+	  --placer static --pre-place $(TOP_FLOORPLAN) --seed $* --report $(@D)/report.json \
 	  --write $(@D)/routed.json --textcfg $(@D)/lapwing.config --log $(@D)/nextpnr.log \
 	  > /dev/null 2>&1; echo $$? > $@
 

@@ -8,6 +8,7 @@ TOP_SOURCES := $(TOP_CORE_SOURCES) $(CELLS_FPGA) $(TOP_SHELL_SOURCES)
 TOP_SEED ?= 1
 TOP_PNR_FLAGS ?=
 TOP_DEVICE := --85k --package CABGA554 --speed 8
+TOP_FLOORPLAN := constraints/floorplan.py
 
 .PHONY: lint-top synth pack pnr utilization placement top-short top-resets top-full pins-top
 
@@ -42,10 +43,10 @@ pack: $(TOP_DIR)/lapwing_top.json
 
 # Full placement and routing on one seed. The release runs it without
 # TOP_PNR_FLAGS, so a timing failure fails the target.
-pnr: $(TOP_DIR)/lapwing_top.json
+pnr: $(TOP_DIR)/lapwing_top.json $(TOP_FLOORPLAN)
 	@mkdir -p $(TOP_DIR)/seed$(TOP_SEED)
 	nextpnr-ecp5 $(TOP_DEVICE) --lpf constraints/lapwing.lpf --json $< --placer static \
-	  --seed $(TOP_SEED) $(TOP_PNR_FLAGS) --report $(TOP_DIR)/seed$(TOP_SEED)/report.json \
+	  --pre-place $(TOP_FLOORPLAN) --seed $(TOP_SEED) $(TOP_PNR_FLAGS) --report $(TOP_DIR)/seed$(TOP_SEED)/report.json \
 	  --write $(TOP_DIR)/seed$(TOP_SEED)/routed.json --textcfg $(TOP_DIR)/seed$(TOP_SEED)/lapwing.config \
 	  --log $(TOP_DIR)/seed$(TOP_SEED)/nextpnr.log > /dev/null 2>&1 \
 	  || { grep -E "ERROR|FAIL" $(TOP_DIR)/seed$(TOP_SEED)/nextpnr.log | head -20; echo "pnr: failed"; exit 1; }
