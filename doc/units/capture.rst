@@ -48,6 +48,11 @@ Lapwing interface. The unit adds these ports.
      - out
      - ``clk_mem``
      - the writer's view of its slots
+   * - ``slot_filled[2:0]``
+     - out
+     - ``clk_mem``
+     - slots that hold a frame, before the writing, lock and newest terms of
+       ``slot_complete``; a flop
    * - ``slot_trigger``, ``slot_width``, ``slot_height``
      - out
      - ``clk_mem``
@@ -148,6 +153,14 @@ in ``Idle`` and checked again one cycle later against ``slot_locked``. If a lock
 arrived in between, the writer chooses again. The chosen slot is shown in
 ``slot_writing`` and no longer as complete from that second cycle, so a lock
 handler that reads ``slot_complete`` can never lock a slot being written.
+
+``slot_writing`` is a flop, loaded from the writer's next state and next
+slot choice, and a simulation check compares it with the state every cycle.
+The slot table in the whole image forms ``slot_complete`` itself from
+``slot_filled``, ``slot_writing``, ``newest_valid``, ``newest_slot`` and its
+own lock bits, all flops, so its lock decision never starts inside the
+writer's state logic. The value is the same in every cycle as the writer's
+own ``slot_complete``, which the capture testbench reads.
 
 Clock crossings
 ---------------
