@@ -41,7 +41,14 @@ the table holds no copy of them and can never disagree with the writer.
 
 A request is taken only while no response waits in the table's output
 register, so the table handles one request at a time and needs no stall or
-bypass beyond that. A lock decided in cycle n shows in ``slot_locked`` from
+bypass beyond that. The table compares the trigger index and size of the
+request at the head of the request FIFO with the named slots in the cycle
+before it may take the request, and registers the result. The compare can be
+one cycle old only for a slot whose writer started on it in that cycle, and
+such a slot reads as writing, so it is refused either way. The table forms
+each slot's complete view from the writer's flops (``slot_filled``,
+``slot_writing``, ``newest_valid``, ``newest_slot``) and its own lock bits,
+exactly as the writer forms ``slot_complete``. A lock decided in cycle n shows in ``slot_locked`` from
 cycle n + 1. The writer makes its choice in one cycle and checks it against
 ``slot_locked`` in the next, and from that second cycle the chosen slot no
 longer reads as complete. Whichever of the two is first, a slot is never both
@@ -107,7 +114,9 @@ Frame events of both writers and the table's responses share one ordered
 channel to the core, as Frame-slot handoff requires. The channel is one
 16-word asynchronous FIFO of 31-bit words. Bit 30 is 1 for a response (kind,
 entry, error in bits 3:0) and 0 for a frame event (the 30 event bits). A
-waiting response goes first, and the two writers take turns. On the core
+waiting response goes first, and the two writers take turns. Each writer's
+event first lands in a register of its own whose ready is a flop, so neither
+the FIFO's full flag nor the turn reaches back into a writer. On the core
 side the head of the FIFO goes to ``frame_event_*`` or to ``slot_rsp_*`` by
 its tag, so a response never passes an event or the other way round. Sixteen
 words cover the two events per camera and one response per pair entry that
@@ -145,10 +154,15 @@ The slot table's ports toward the crossing are the ``slot_req_*`` and
      - out
      - 2 × 3
      - lock bits, camera-major, to the capture writers
-   * - ``slot_complete``, ``slot_trigger``, ``slot_width``, ``slot_height``
+   * - ``slot_filled``, ``slot_writing``, ``slot_trigger``, ``slot_width``,
+       ``slot_height``
      - in
      - 2 × 3 each
      - the writers' view of their slots
+   * - ``newest_valid``, ``newest_slot``
+     - in
+     - 2, 2 × 2
+     - each writer's newest complete slot
    * - ``entry_held``
      - out
      - 2
