@@ -89,8 +89,14 @@ module lws_async_fifo #(
   assign write_flush = write_flush_request | write_flush_acknowledge
                      | write_sees_request | write_sees_acknowledge;
 
-  // write pointer
-  assign write_ready = !write_flush && (write_level < PointerWidth'(DEPTH));
+  // write pointer. write_ready is a flop, loaded with the level after this
+  // cycle's write, so the writer's decisions start at a register. It sees a
+  // flush that the partner starts one cycle later than the pointers do, and
+  // a word taken in that cycle is lost with the flush like those taken before
+  // the request arrived.
+  logic write_ready_flop;
+
+  assign write_ready = write_ready_flop;
   assign ram_write = write_valid && write_ready;
 
   // next pointer, its Gray code and both levels come from registers, so a
@@ -112,16 +118,19 @@ module lws_async_fifo #(
       write_pointer_gray <= '0;
       write_side_read_pointer <= '0;
       write_level <= '0;
+      write_ready_flop <= 1'b0;
     end else if (write_flush) begin
       write_pointer <= '0;
       write_pointer_gray <= '0;
       write_side_read_pointer <= '0;
       write_level <= '0;
+      write_ready_flop <= 1'b0;
     end else begin
       write_pointer <= ram_write ? write_pointer_plus : write_pointer;
       write_pointer_gray <= ram_write ? write_gray_plus : write_pointer_gray;
       write_side_read_pointer <= from_gray(write_side_read_gray);
       write_level <= ram_write ? level_plus : level_base;
+      write_ready_flop <= ram_write ? level_plus < PointerWidth'(DEPTH) : level_base < PointerWidth'(DEPTH);
     end
   end
 

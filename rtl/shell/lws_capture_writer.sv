@@ -238,10 +238,14 @@ module lws_capture_writer #(
 
   // frame state machine
   logic check_leaves;
+  logic head_ends_check;
+  logic check_discards;
 
-  assign check_leaves = fifo_flush || stalled || enough_words
-                        || (fifo_valid && (head_frame_end || lines_done
-                                           || (head_first && !at_frame_start)));
+  assign head_ends_check = fifo_valid && (head_frame_end || lines_done || (head_first && !at_frame_start));
+  assign check_leaves = fifo_flush || stalled || enough_words || head_ends_check;
+  assign check_discards = fifo_flush
+                          || (head_ends_check && !(head_frame_end && lines_done && !head_fault && !frame_error))
+                          || (!head_ends_check && !enough_words && stalled);
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
@@ -378,12 +382,8 @@ module lws_capture_writer #(
           end
         end
 
-        Command: begin
-          if (cmd_ready) begin
-            data_open <= 1'b1;
-            next_state = Data;
-          end
-        end
+        // The grant is applied after the case, below.
+        Command: ;
 
         Data: begin
           if (write_ready) begin
@@ -439,15 +439,27 @@ module lws_capture_writer #(
       // written from the transitions into and out of its states, not from
       // next_state, so it does not wait for the whole next-state decision.
       // All four are low in Idle, so they agree with the state from power-up.
-      state <= next_state;
+      // The arbiter's grant only picks between the next state of the case
+      // and Data, one LUT ahead of the flops.
+      state <= (commanding && cmd_ready) ? Data : next_state;
+      if (commanding && cmd_ready) data_open <= 1'b1;
       slot_chosen <= next_chosen;
       slot <= next_slot;
 
-      // The slot being filled goes to the slot table from a flop, so the
-      // table's lock decision starts at a register.
-      slot_writing <= '0;
-      if (next_chosen && next_state != Idle && next_state != Discard && next_state != Drain)
-        slot_writing[next_slot] <= 1'b1;
+      // The slot being filled goes to the slot table from a flop. Like the
+      // decodes below, it follows the transitions into and out of the
+      // writing states, so neither the grant nor the whole next-state
+      // decision reaches it.
+      case (state)
+        Idle: slot_writing <= (fifo_valid && head_first && choice_valid && size_valid)
+                              ? 3'(1 << choice_slot) : 3'b000;
+        Start: slot_writing <= slot_writing & ~slot_locked;
+        Check: if (check_discards) slot_writing <= '0;
+        Data: if (write_ready && word == 4'd15 && (pad || pad_now)) slot_writing <= '0;
+        Finish: if (outstanding == '0) slot_writing <= '0;
+        Discard, Drain: slot_writing <= '0;
+        default: ;
+      endcase
 
       holding <= !((state == Idle && !(fifo_valid && (head_first || head_frame_end)))
                    || (state == Start && slot_chosen && slot_locked[slot])
@@ -465,10 +477,16 @@ module lws_capture_writer #(
     end
   end
 
-  // write completions
+  // write completions, both outcomes of the grant formed ahead
+  logic [3:0] outstanding_granted;
+  logic [3:0] outstanding_kept;
+
+  assign outstanding_granted = write_done ? outstanding : outstanding + 4'd1;
+  assign outstanding_kept = write_done ? outstanding - 4'd1 : outstanding;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) outstanding <= '0;
-    else outstanding <= outstanding + 4'(cmd_valid && cmd_ready) - 4'(write_done);
+    else outstanding <= (cmd_valid && cmd_ready) ? outstanding_granted : outstanding_kept;
   end
 
   // slot table
