@@ -13,6 +13,7 @@ Design
 - `Frame-slot handoff <frame_slots.rst>`_
 - `Pin and bank plan <pins.rst>`_
 - `Clock and reset plan <clocks.rst>`_
+- `Floorplan <floorplan.rst>`_
 - `Design review <design_review.rst>`_
 
 Units

@@ -224,6 +224,12 @@ of any length is seen even by a much slower partner. Note that a side whose
 partner has been reset may still accept words for up to three of its cycles
 before it sees the request, and those words are lost with the flush.
 
+``write_ready`` is a flop, loaded with the level that follows the cycle's
+write, so a writer's decisions start at a register. It follows a flush that
+the partner starts one cycle after the write pointer does, and a word taken
+in that cycle is lost with the flush like the words taken before the request
+arrived. In the side's own reset it is low at once.
+
 The pointers reach the partner through ``lw_sync_cell`` and at least one more
 register before they can change ``read_valid`` or ``write_ready``, so the jump of
 a partner's pointer to zero always arrives after its flush request. ``write_level`` is exact for the side's own writes
