@@ -73,4 +73,9 @@ missing = [prefix for prefix in WHOLE if prefix not in matched]
 if missing:
     raise RuntimeError(f"floorplan: no cell under {', '.join(missing)}")
 
-print(f"floorplan: {len(chosen)} cells constrained to region '{REGION}'")
+kinds = {}
+for name, cell in ctx.cells:
+    if name in chosen:
+        kinds[cell.type] = kinds.get(cell.type, 0) + 1
+summary = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+print(f"floorplan: {len(chosen)} cells constrained to region '{REGION}' ({summary})")
