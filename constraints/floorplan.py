@@ -9,8 +9,8 @@
 #
 #   x = 84 to 125 (42 columns), y = 11 to 89 (79 rows), 3,318 tiles
 #
-# The memory side needs about 900 tiles at half fill, and the host bridge,
-# which shares the upper part of the region, about 1,000.
+# What is constrained here takes about 5,200 LUTs and 5,200 flip-flops, a
+# fifth of the region's 26,544 of each.
 
 import re
 

@@ -47,10 +47,11 @@ y = 83 (data), and the oscillator input is at y = 11.
        the die width, column 126 left to the I/O cells
 
 A tile holds eight LUTs and eight flip-flops, so the region has room for
-26,544 of each. The script constrains 10,351 cells to it (commit e5244d5),
-LUTs, flip-flops and RAMs of the memory side and of the host bridge's memory
-side together, which leaves most of the region to the placer. It puts core
-logic into the rest.
+26,544 of each. At commit 20a4780 the script constrains 5,211 LUT cells,
+5,174 flip-flops and 16 block RAMs to it, the memory side and the host
+bridge's memory side together, so a fifth of the region is taken by what
+belongs there. The placer puts core logic into the rest, about 6,900 cells in
+the first floorplanned run (commit d8df2fa, seed 1).
 
 Contents
 --------
