@@ -121,6 +121,8 @@ module lws_replay_engine #(
   // issued commands, in order: camera and frame end
   logic [TagDepth-1:0] tag_camera;
   logic [TagDepth-1:0] tag_final;
+  logic [$clog2(TagDepth):0] tag_count;
+  logic [$clog2(TagDepth)-1:0] tag_slot;
   logic head_camera;
   logic head_final;
   logic command_end;
@@ -128,31 +130,25 @@ module lws_replay_engine #(
   assign head_camera = tag_camera[0];
   assign head_final = tag_final[0];
   assign command_end = read_valid && read_last;
-
-  // The tag count is kept one-hot (tag_at[n] set for n tags held), so a load
-  // only enables one of two precomputed positions.
-  logic [TagDepth:0]   tag_at;
-  logic [TagDepth-1:0] tag_here;
+  assign tag_slot = $clog2(TagDepth)'(tag_count - ($clog2(TagDepth)+1)'(command_end));
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) tag_at <= (TagDepth + 1)'(1);
-    else if (load && !command_end) tag_at <= tag_at << 1;
-    else if (command_end && !load) tag_at <= tag_at >> 1;
-  end
-
-  always_comb begin
-    for (int i = 0; i < TagDepth; i++) tag_here[i] = command_end ? tag_at[i + 1] : tag_at[i];
+    if (!rst_n) begin
+      tag_count <= '0;
+    end else begin
+      tag_count <= tag_count + ($clog2(TagDepth)+1)'(load)
+                   - ($clog2(TagDepth)+1)'(command_end);
+    end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < TagDepth; i++) begin
-      if (load && tag_here[i]) begin
-        tag_camera[i] <= pick;
-        tag_final[i] <= final_command;
-      end else if (command_end) begin
-        tag_camera[i] <= i < TagDepth - 1 ? tag_camera[i + 1] : 1'b0;
-        tag_final[i] <= i < TagDepth - 1 ? tag_final[i + 1] : 1'b0;
-      end
+    if (command_end) begin
+      tag_camera <= tag_camera >> 1;
+      tag_final <= tag_final >> 1;
+    end
+    if (load) begin
+      tag_camera[tag_slot] <= pick;
+      tag_final[tag_slot] <= final_command;
     end
   end
 

@@ -71,16 +71,11 @@ module lws_slot_table (
   // the lock decision. A slot's tags change only in the cycle in which its
   // writer starts on it, and from then until the frame is complete the slot
   // counts as writing, so a compare that is one cycle old is never used on a
-  // slot that could be granted. The claimed slots and the entry's held flag
-  // are registered with it. The held flags change only when a request is
-  // taken, after which the next one is unseen for a cycle, and during a core
-  // reset, which lasts several memory cycles and holds every request off.
+  // slot that could be granted.
   logic [1:0][1:0] wanted_slot;
   logic [1:0][2:0] wanted;
-  logic [1:0][2:0] claimed;
   logic [1:0]      tags_match;
   logic            req_seen;
-  logic            entry_holds;
 
   assign wanted_slot[0] = req_slot_l;
   assign wanted_slot[1] = req_slot_r;
@@ -89,17 +84,13 @@ module lws_slot_table (
     if (!rst_n) begin
       req_seen <= 1'b0;
       wanted <= '0;
-      claimed <= '0;
       tags_match <= '0;
-      entry_holds <= 1'b0;
     end else begin
       req_seen <= req_valid && !take;
-      entry_holds <= entry_held[req_entry];
       for (int c = 0; c < 2; c++) begin
         tags_match[c] <= 1'b0;
         for (int s = 0; s < 3; s++) begin
           wanted[c][s] <= wanted_slot[c] == 2'(s);
-          claimed[c][s] <= req_use[c] && wanted_slot[c] == 2'(s);
           if (wanted_slot[c] == 2'(s))
             tags_match[c] <= slot_trigger[c][s] == req_trigger && slot_width[c][s] == req_width
                              && slot_height[c][s] == req_height;
@@ -156,7 +147,7 @@ module lws_slot_table (
             rsp_valid <= 1'b1;
             rsp_entry <= req_entry;
             rsp_error <= 1'b0;
-            if (entry_holds || lock_repeat) begin
+            if (entry_held[req_entry] || lock_repeat) begin
               protocol_error[0] <= 1'b1;
               rsp_kind <= ResponseRefuse;
             end else if (lock_fits) begin
@@ -164,7 +155,7 @@ module lws_slot_table (
               entry_held[req_entry] <= 1'b1;
               for (int c = 0; c < 2; c++) begin
                 for (int s = 0; s < 3; s++) begin
-                  if (claimed[c][s]) begin
+                  if (req_use[c] && wanted[c][s]) begin
                     slot_locked[c][s] <= 1'b1;
                     owner[c][s] <= req_entry;
                     admitted[c][s] <= 1'b1;
