@@ -374,9 +374,7 @@ the ports.
   and keeps the host credit less one, so that its sign bit alone gives the
   permission.
 - The replay engine counts FIFO room with two wrapping counters, words issued
-  and words released, whose difference is the reservation. Its queue of
-  issued commands keeps the count one-hot, so a new command only enables one
-  of two precomputed positions.
+  and words released, whose difference is the reservation.
 - The replay read FIFOs and the patch buffers use ``lw_ram_1r1w`` without the
   old-data promise, which removes the collision logic behind the EBR output.
   A word must therefore never be read in the cycle it is written. A read FIFO
