@@ -335,6 +335,13 @@ moves anything by a cycle.
 
 The worst ``clk_mem`` paths left are the FIFO head flags through the writer's
 pop into the prefetch registers (5.4 ns) and the EBR clock-to-out into the
-landing flop (5.3 ns, 3.9 ns of it inside the EBR). The FIFO testbench
+landing flop (5.3 ns, 3.9 ns of it inside the EBR).
+
+The registered writing slot, the grant that only picks the writer's next
+state and the registered ``write_ready`` of the FIFO came with the closure of
+``clk_mem`` in the whole image. After them (commit e5244d5), seed 1 of
+``make ooc-capture`` places 811 logic cells and 719 flip-flops and reaches
+185.0 MHz on ``clk_mem`` and 205.0 MHz on ``clk_pix``. Seeds 2 and 3 were
+not rerun. The FIFO testbench
 instantiates the FIFO without ``LANDING``, so the landing stage is covered only
 by the capture testbench.
