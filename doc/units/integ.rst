@@ -102,10 +102,10 @@ request, because the core has forgotten its pairs and the channels are being
 flushed. The admitted marks are kept, so a frame admitted before the core
 reset is refused if it were ever requested again.
 
-Out of context (``make ooc-integ``, seed 1) the table takes 214 LUT4 and 28
-flip-flops and reaches 184.5 MHz against 177 MHz, a third above
-``clk_mem``. The worst path (5.4 ns) runs from a lock bit through the lock
-check to the clock enable of another lock bit.
+Out of context (``make ooc-integ``, seed 1, commit e5244d5) the table takes
+252 LUT4 and 37 flip-flops and reaches 192.8 MHz against 177 MHz, a third
+above ``clk_mem``. The worst path (5.19 ns) runs from a table flop through
+the lock check to the clock enable of a lock bit.
 
 Crossing
 --------
