@@ -47,8 +47,8 @@ y = 83 (data), and the oscillator input is at y = 11.
        the die width, column 126 left to the I/O cells
 
 A tile holds eight LUTs and eight flip-flops, so the region has room for
-26,544 of each. At commit 20a4780 the script constrains 5,211 LUT cells,
-5,174 flip-flops and 16 block RAMs to it, the memory side and the host
+26,544 of each. At commit 8b5c445 the script constrains 5,174 LUT cells,
+5,161 flip-flops and 16 block RAMs to it, the memory side and the host
 bridge's memory side together, so a fifth of the region is taken by what
 belongs there. The placer puts core logic into the rest, about 6,900 cells in
 the first floorplanned run (commit d8df2fa, seed 1).
@@ -111,3 +111,13 @@ pixel domain.
 
 The crossing check reads their routed delays from the routed design (Clock
 and reset plan, Clock crossings).
+
+Result
+------
+
+With the floorplan and the registered handshakes of the memory side,
+``clk_mem`` meets 133.33 MHz in the whole image on the committed seed
+without ``--timing-allow-fail``, at 145.79 MHz, and on seeds 2 and 3 at
+149.12 and 148.13 MHz (Closing clk_mem in the whole image, runs 2 and 4,
+commits e5244d5 and 8b5c445). The tree before these changes (commit
+953a9b7), without the floorplan, reached 92.06 MHz on seed 1.
