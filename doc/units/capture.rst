@@ -48,6 +48,11 @@ Lapwing interface. The unit adds these ports.
      - out
      - ``clk_mem``
      - the writer's view of its slots
+   * - ``slot_filled[2:0]``
+     - out
+     - ``clk_mem``
+     - slots that hold a frame, before the writing, lock and newest terms of
+       ``slot_complete``; a flop
    * - ``slot_trigger``, ``slot_width``, ``slot_height``
      - out
      - ``clk_mem``
@@ -171,6 +176,14 @@ arrived in between, the writer chooses again. The chosen slot is shown in
 ``slot_writing`` and no longer as complete from that second cycle, so a lock
 handler that reads ``slot_complete`` can never lock a slot being written.
 
+``slot_writing`` is a flop, loaded from the writer's next state and next
+slot choice, and a simulation check compares it with the state every cycle.
+The slot table in the whole image forms ``slot_complete`` itself from
+``slot_filled``, ``slot_writing``, ``newest_valid``, ``newest_slot`` and its
+own lock bits, all flops, so its lock decision never starts inside the
+writer's state logic. The value is the same in every cycle as the writer's
+own ``slot_complete``, which the capture testbench reads.
+
 Clock crossings
 ---------------
 
@@ -232,6 +245,12 @@ is set asynchronously by the reset and stays set until acknowledged, so a reset
 of any length is seen even by a much slower partner. Note that a side whose
 partner has been reset may still accept words for up to three of its cycles
 before it sees the request, and those words are lost with the flush.
+
+``write_ready`` is a flop, loaded with the level that follows the cycle's
+write, so a writer's decisions start at a register. It follows a flush that
+the partner starts one cycle after the write pointer does, and a word taken
+in that cycle is lost with the flush like the words taken before the request
+arrived. In the side's own reset it is low at once.
 
 The pointers reach the partner through ``lw_sync_cell`` and at least one more
 register before they can change ``read_valid`` or ``write_ready``, so the jump of
@@ -339,6 +358,13 @@ moves anything by a cycle.
 
 The worst ``clk_mem`` paths left are the FIFO head flags through the writer's
 pop into the prefetch registers (5.4 ns) and the EBR clock-to-out into the
-landing flop (5.3 ns, 3.9 ns of it inside the EBR). The FIFO testbench
+landing flop (5.3 ns, 3.9 ns of it inside the EBR).
+
+The registered writing slot, the grant that only picks the writer's next
+state and the registered ``write_ready`` of the FIFO came with the closure of
+``clk_mem`` in the whole image. After them (commit e5244d5), seed 1 of
+``make ooc-capture`` places 811 logic cells and 719 flip-flops and reaches
+185.0 MHz on ``clk_mem`` and 205.0 MHz on ``clk_pix``. Seeds 2 and 3 were
+not rerun. The FIFO testbench
 instantiates the FIFO without ``LANDING``, so the landing stage is covered only
 by the capture testbench.

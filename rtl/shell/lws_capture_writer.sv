@@ -40,6 +40,7 @@ module lws_capture_writer #(
   // slot table
   input  logic [2:0]       slot_locked,
   output logic [2:0]       slot_complete,
+  output logic [2:0]       slot_filled,
   output logic [2:0]       slot_writing,
   output logic             newest_valid,
   output logic [1:0]       newest_slot,
@@ -135,11 +136,7 @@ module lws_capture_writer #(
     .choice_slot(choice_slot)
   );
 
-  always_comb begin
-    slot_writing = '0;
-    if (slot_chosen && state != Idle && state != Discard && state != Drain)
-      slot_writing[slot] = 1'b1;
-  end
+  assign slot_filled = complete;
 
   // head word
   logic head_first;
@@ -241,10 +238,14 @@ module lws_capture_writer #(
 
   // frame state machine
   logic check_leaves;
+  logic head_ends_check;
+  logic check_discards;
 
-  assign check_leaves = fifo_flush || stalled || enough_words
-                        || (fifo_valid && (head_frame_end || lines_done
-                                           || (head_first && !at_frame_start)));
+  assign head_ends_check = fifo_valid && (head_frame_end || lines_done || (head_first && !at_frame_start));
+  assign check_leaves = fifo_flush || stalled || enough_words || head_ends_check;
+  assign check_discards = fifo_flush
+                          || (head_ends_check && !(head_frame_end && lines_done && !head_fault && !frame_error))
+                          || (!head_ends_check && !enough_words && stalled);
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
@@ -253,11 +254,17 @@ module lws_capture_writer #(
                   || commanding != (state == Command))) begin
       $error("registered state decodes disagree with the state");
     end
+    if (rst_n && slot_writing != ((slot_chosen && state != Idle && state != Discard && state != Drain)
+                                  ? 3'(1 << slot) : 3'b000)) begin
+      $error("registered writing slot disagrees with the state");
+    end
   end
 `endif
 
   always_ff @(posedge clk or negedge rst_n) begin : frame_machine
     logic [2:0] next_state;
+    logic       next_chosen;
+    logic [1:0] next_slot;
 
     if (!rst_n) begin
       state <= Idle;
@@ -268,6 +275,7 @@ module lws_capture_writer #(
       after_discard <= Idle;
       slot <= '0;
       slot_chosen <= 1'b0;
+      slot_writing <= '0;
       frame_trigger <= '0;
       frame_width <= '0;
       frame_height <= '0;
@@ -301,6 +309,8 @@ module lws_capture_writer #(
       line_is_last <= line + 10'd1 == {frame_height, 5'd0};
 
       next_state = state;
+      next_chosen = slot_chosen;
+      next_slot = slot;
       case (state)
         Idle: begin
           if (fifo_valid && head_first) begin
@@ -312,8 +322,8 @@ module lws_capture_writer #(
             tile <= '0;
             at_frame_start <= 1'b1;
             frame_error <= 1'b0;
-            slot <= choice_slot;
-            slot_chosen <= choice_valid && size_valid;
+            next_slot = choice_slot;
+            next_chosen = choice_valid && size_valid;
             next_state = Start;
           end else if (fifo_valid && head_frame_end) begin
             // The start of this frame was lost to a reset of this side, so
@@ -321,7 +331,7 @@ module lws_capture_writer #(
             frame_trigger <= trigger_index;
             frame_width <= width_units;
             frame_height <= height_units;
-            slot_chosen <= 1'b0;
+            next_chosen = 1'b0;
             after_discard <= Idle;
             next_state = Discard;
           end
@@ -332,7 +342,7 @@ module lws_capture_writer #(
         // choice is made again.
         Start: begin
           if (slot_chosen && slot_locked[slot]) begin
-            slot_chosen <= 1'b0;
+            next_chosen = 1'b0;
             next_state = Idle;
           end else if (slot_chosen) begin
             next_state = Check;
@@ -372,12 +382,8 @@ module lws_capture_writer #(
           end
         end
 
-        Command: begin
-          if (cmd_ready) begin
-            data_open <= 1'b1;
-            next_state = Data;
-          end
-        end
+        // The grant is applied after the case, below.
+        Command: ;
 
         Data: begin
           if (write_ready) begin
@@ -410,13 +416,13 @@ module lws_capture_writer #(
 
         Finish: begin
           if (outstanding == '0) begin
-            slot_chosen <= 1'b0;
+            next_chosen = 1'b0;
             next_state = Idle;
           end
         end
 
         Discard: begin
-          slot_chosen <= 1'b0;
+          next_chosen = 1'b0;
           next_state = after_discard;
         end
 
@@ -433,7 +439,28 @@ module lws_capture_writer #(
       // written from the transitions into and out of its states, not from
       // next_state, so it does not wait for the whole next-state decision.
       // All four are low in Idle, so they agree with the state from power-up.
-      state <= next_state;
+      // The arbiter's grant only picks between the next state of the case
+      // and Data, one LUT ahead of the flops.
+      state <= (commanding && cmd_ready) ? Data : next_state;
+      if (commanding && cmd_ready) data_open <= 1'b1;
+      slot_chosen <= next_chosen;
+      slot <= next_slot;
+
+      // The slot being filled goes to the slot table from a flop. Like the
+      // decodes below, it follows the transitions into and out of the
+      // writing states, so neither the grant nor the whole next-state
+      // decision reaches it.
+      case (state)
+        Idle: slot_writing <= (fifo_valid && head_first && choice_valid && size_valid)
+                              ? 3'(1 << choice_slot) : 3'b000;
+        Start: slot_writing <= slot_writing & ~slot_locked;
+        Check: if (check_discards) slot_writing <= '0;
+        Data: if (write_ready && word == 4'd15 && (pad || pad_now)) slot_writing <= '0;
+        Finish: if (outstanding == '0) slot_writing <= '0;
+        Discard, Drain: slot_writing <= '0;
+        default: ;
+      endcase
+
       holding <= !((state == Idle && !(fifo_valid && (head_first || head_frame_end)))
                    || (state == Start && slot_chosen && slot_locked[slot])
                    || (state == Finish && outstanding == '0)
@@ -450,10 +477,16 @@ module lws_capture_writer #(
     end
   end
 
-  // write completions
+  // write completions, both outcomes of the grant formed ahead
+  logic [3:0] outstanding_granted;
+  logic [3:0] outstanding_kept;
+
+  assign outstanding_granted = write_done ? outstanding : outstanding + 4'd1;
+  assign outstanding_kept = write_done ? outstanding - 4'd1 : outstanding;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) outstanding <= '0;
-    else outstanding <= outstanding + 4'(cmd_valid && cmd_ready) - 4'(write_done);
+    else outstanding <= (cmd_valid && cmd_ready) ? outstanding_granted : outstanding_kept;
   end
 
   // slot table
