@@ -45,10 +45,50 @@ module sensor_model (
     end
   end
 
+  // ------------------------------------------------------------------
+  // clock stop
+
+  // stop_clock holds the pixel clock low for a time. With resume set, the
+  // sensor carries on where it stopped, as a sensor whose own clock stalled
+  // would. Otherwise the frame in progress is abandoned as after an unplugged
+  // cable: its outputs fall at the stop, it is not counted as sent, and the
+  // sensor waits for its next trigger after the return. ready_again is the
+  // return, or for a resumed stop the end of the frame it left running.
+  bit      frame_cut = 1'b0;
+  bit      tail_running = 1'b0;
+  int      stops = 0;
+  int      frames_cut = 0;
+  realtime stop_began = 0.0;
+  realtime stop_ended = 0.0;
+  realtime ready_again = 0.0;
+
+  task automatic stop_clock(input realtime duration, input bit resume);
+    stops++;
+    stop_began = $realtime;
+    if (busy && !resume) begin
+      frame_cut = 1'b1;
+      frames_cut++;
+    end
+    clock_stopped = 1'b1;
+    #(duration);
+    clock_stopped = 1'b0;
+    stop_ended = $realtime;
+    ready_again = $realtime;
+    tail_running = busy;
+  endtask
+
+  // The frame loop counts a cut frame just before it drops busy.
+  always @(negedge busy) begin
+    if (frame_cut) frames_sent--;
+    frame_cut = 1'b0;
+    if (tail_running) ready_again = $realtime;
+    tail_running = 1'b0;
+  end
+
   // Outputs change on the falling edge, half a period before the receiver
-  // samples them.
+  // samples them. A cut frame runs out in zero time.
   task automatic wait_clocks(input int count);
-    repeat (count) @(negedge pclk);
+    repeat (count) if (!frame_cut) @(negedge pclk);
   endtask
 
   logic trigger_seen;
