@@ -20,6 +20,7 @@ import tempfile
 
 MAGIC = 0x4C570110
 PAIRINGS = ["LL", "RR", "LR"]
+NO_PREVIOUS = 0xFFFFFFFF
 
 
 class Checks:
@@ -237,6 +238,10 @@ def main():
                            bool(record["present"][1]))
             name = f"epoch {number} record {record['seq']} (trigger {record['trigger']})"
             checks.record(f"{name}: header", expected_head == actual_head, f"{actual_head} against {expected_head}")
+            # previous frame of each camera, '-' in the model for none
+            expected_previous = [NO_PREVIOUS if field == "-" else int(field) for field in (fields[11], fields[13])]
+            checks.record(f"{name}: previous frames", record["previous"] == expected_previous,
+                          f"{record['previous']} against {expected_previous}")
             expected = block["lines"] if record["descriptors"] else [
                 line for line in block["lines"] if not line.startswith("desc ")]
             if record["lines"] == expected:
