@@ -10,9 +10,9 @@ loss_list = $(subst $(eval) ,$(comma),$(foreach point,$(2),$(1):$(point)))
 $(eval $(call top_case,loss-a,--width 128 --height 64 --frames 4 --seed 8,\
   $(LOSS_SHORT) +loss=$(call loss_list,L,midline replay descriptors matching between)))
 $(eval $(call top_case,loss-b,--width 128 --height 64 --frames 4 --seed 9,\
-  $(LOSS_SHORT) +loss=$(call loss_list,L,admission framestart lastline)$(comma)$(call loss_list,R,midline descriptors)))
+  $(LOSS_SHORT) +loss=$(call loss_list,L,admission framestart lastline midline:resume)$(comma)R:midline))
 $(eval $(call top_case,loss-c,--width 128 --height 64 --frames 4 --seed 10,\
-  $(LOSS_SHORT) +loss=R:pair1$(comma)R:pair2$(comma)L:s1))
+  $(LOSS_SHORT) +loss=$(call loss_list,R,descriptors pair1 pair2)$(comma)L:s1))
 # The memory reset of S1 empties the result ring.
 TOP_COMPARE_loss-c := --ring-loss
 

@@ -3,14 +3,23 @@
   // +loss=C:POINT,... stops the pixel clock of camera C (L or R) at each point
   // in turn, for +loss_stop_us each. Points are the phases of the pair cycle
   // below, pair1 and pair2 (exactly one or two triggers missed) and s1
-  // (frame-slot handoff scenario S1). +loss_resume keeps the frame that a stop
-  // cut short running after the return instead of abandoning it.
+  // (frame-slot handoff scenario S1). A step written C:POINT:resume, or every
+  // step with +loss_resume, keeps the frame that the stop cut short running
+  // after the return instead of abandoning it.
   string   loss_steps [$];
   bit      loss_active = 1'b0;
   bit      loss_resume = 1'b0;
   longint  loss_stop_us = 0;
   string   loss_point_names [11] = '{"midline", "lastline", "framestart", "replay", "descriptors", "matching",
                                      "between", "admission", "pair1", "pair2", "s1"};
+
+  function automatic bit loss_step_resumes(input string step);
+    return step.len() > 9 && step.substr(step.len() - 7, step.len() - 1) == ":resume";
+  endfunction
+
+  function automatic string loss_point(input string step);
+    return step.substr(2, step.len() - (loss_step_resumes(step) ? 8 : 1));
+  endfunction
 
   initial begin
     string list;
@@ -32,7 +41,7 @@
         known = 1'b0;
         if (loss_steps[i].len() >= 3 && (loss_steps[i][0] == "L" || loss_steps[i][0] == "R") &&
             loss_steps[i][1] == ":") begin
-          point = loss_steps[i].substr(2, loss_steps[i].len() - 1);
+          point = loss_point(loss_steps[i]);
           foreach (loss_point_names[n]) if (point == loss_point_names[n]) known = 1'b1;
         end
         if (!known) $fatal(1, "unknown loss step %s", loss_steps[i]);
@@ -56,6 +65,12 @@
   realtime loss_header_time [$];
   int      loss_aborts = 0;
   int      loss_declared [2] = '{0, 0};
+  int      loss_resets = 0;
+
+  // A camera must rejoin without a reset of any domain.
+  always @(negedge dut.rst_core_n or negedge dut.rst_mem_n or negedge dut.rst_mem_rd_n or negedge dut.rst_pix_l_n or
+           negedge dut.rst_pix_r_n or negedge dut.rst_usb_n)
+    if (loss_active && loss_admissions > 0) loss_resets++;
 
   always @(posedge cam_l_trigger) begin
     #1;
@@ -212,7 +227,8 @@
     return ($realtime - loss_admission_time[$]) / loss_cycle_time;
   endfunction
 
-  task automatic loss_stop(input string name, input int camera, input realtime duration, input bit in_phase);
+  task automatic loss_stop(input string name, input int camera, input realtime duration, input bit in_phase,
+                           input bit resume);
     loss_stop_t stop;
     stop.name = name;
     stop.camera = camera;
@@ -224,11 +240,11 @@
     $display("loss: %s stop of the %s clock at %0t ps, %.3f of the cycle after the last admission (%s)",
              name, camera == 0 ? "left" : "right", $time, stop.cycle_offset, stop.state);
     if (camera == 0) begin
-      left_sensor.stop_clock(duration, loss_resume);
+      left_sensor.stop_clock(duration, resume);
       stop.began = left_sensor.stop_began;
       stop.ended = left_sensor.stop_ended;
     end else begin
-      right_sensor.stop_clock(duration, loss_resume);
+      right_sensor.stop_clock(duration, resume);
       stop.began = right_sensor.stop_began;
       stop.ended = right_sensor.stop_ended;
     end
@@ -295,7 +311,7 @@
     int value;
     s1_run = 1'b1;
     fork
-      loss_stop("s1", 0, duration, 1'b1);
+      loss_stop("s1", 0, duration, 1'b1, loss_resume);
     join_none
     wait (dut.core.camera_lost[0]);
     host_paused = 1'b1;
@@ -352,7 +368,7 @@
       string point;
       bit    in_phase;
       camera = loss_steps[i][0] == "L" ? 0 : 1;
-      point = loss_steps[i].substr(2, loss_steps[i].len() - 1);
+      point = loss_point(loss_steps[i]);
       case (point)
         // Stop after a frame end that comes well inside the cycle of the last
         // admission, for as long as it takes one or two triggers to go by.
@@ -373,14 +389,15 @@
             latest = int'(dut.core.trigger_index);
             period = loss_trigger_time[latest] - loss_trigger_time[latest - 1];
             return_at = loss_trigger_time[latest] + (real'(missed) + 0.25) * period;
-            loss_stop(point, camera, return_at - $realtime, 1'b1);
+            loss_stop(point, camera, return_at - $realtime, 1'b1, loss_resume);
           end
         end
         // The left camera stays lost through admission, replay and the reset.
         "s1": loss_s1(2 * duration);
         default: begin
           loss_wait_point(point, camera, in_phase);
-          loss_stop(point, camera, duration, in_phase);
+          loss_stop(loss_step_resumes(loss_steps[i]) ? {point, " (resumed)"} : point, camera, duration, in_phase,
+                    loss_resume || loss_step_resumes(loss_steps[i]));
         end
       endcase
       // The next stop waits for the camera to be back in a pair.
@@ -416,6 +433,8 @@
       int stops_expected;
       stops_expected = loss_steps.size();
       check(loss_done, $sformatf("loss: every step ran (%0d of %0d stops)", loss_stops.size(), stops_expected));
+      check(loss_resets == (s1_run ? 1 : 0),
+            $sformatf("loss: no domain reset after the first admission other than that of S1 (%0d)", loss_resets));
       foreach (loss_stops[i]) begin
         loss_stop_t stop;
         string label;

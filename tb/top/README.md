@@ -22,6 +22,9 @@ cases two at a time. `make top-resets` and `make top-full` run outside CI.
 | reset-mem-usb | top-short | 128×64, 4 | zero start interval, trigger period 12,000 | memory at the first admission after record 1 (scenario S2), then USB at the first admission after record 2 |
 | reset-core, reset-memrd, reset-pixl, reset-pixr | top-resets | 128×64, 4 | as reset-mem-usb | that domain, at the first admission after record 1 |
 | full | top-full | 1280×800, 4 | register defaults (60 Hz trigger, 25 ms start interval) | none |
+| loss-a, loss-b | top-short | 128×64, 4 | start interval 12,000, trigger period 8,000, 480 µs stops | none |
+| loss-c | top-short | 128×64, 4 | as loss-a | memory, in scenario S1 |
+| loss-full-a, loss-full-b | top-loss | 1280×800, 4 | register defaults, 50 ms stops | none |
 
 Every short case runs with drifting clocks (left pixel clock +100 ppm, right
 pixel clock at 71.4 MHz −100 ppm, oscillator +50 ppm), random USB stalls on
@@ -36,6 +39,47 @@ from the log and compares the records that were read.
 The frame timer takes a new period only at its next trigger, so every short
 run spends its first 16.7 ms at the reset period before the short one
 applies (about 50 s of each run).
+
+## Camera loss
+
+The loss cases stop a sensor's pixel clock with `stop_clock` of the sensor
+model. By default the frame in progress is abandoned, as when a cable is
+pulled: FV, LV and the data stay where they were until the clock returns,
+then drop, and the sensor waits for its next trigger. A step written
+`C:POINT:resume` (or every step, with `+loss_resume`) keeps the sensor running
+from where it stopped instead, so FV and LV are still high mid-line when the
+clock returns. Each step of `+loss=C:POINT,...` waits for its point, stops
+camera C for `+loss_stop_us` and then waits until the camera is back in an
+admitted pair before the next step starts.
+
+| Point | Where the stop begins |
+|---|---|
+| midline | half way along the middle line of a frame, FV and LV high |
+| lastline | half way along the last line of a frame |
+| framestart | at the rise of FV, before the first line |
+| replay | half a frame of core cycles after the admission of a pair with both cameras |
+| descriptors | 100 cycles after the camera's sampler is granted its set |
+| matching | 100 cycles after a pairing starts |
+| between | half way from the end of a replay to the next admission |
+| admission | in the select cycle of an admission |
+| pair1, pair2 | after the end of a frame that comes less than half a cycle after an admission, until a quarter period after the first or second trigger that the sensor misses |
+| s1 | scenario S1 of the frame-slot handoff, below |
+
+The short cases scale the pair cycle to 12,000 cycles (240 µs) with a
+trigger period of 8,000 cycles, the ratio of the register defaults. A 128×64
+replay then takes about two thirds of the cycle and matching ends within the
+next one, as at full size, and a stop of 480 µs lasts two cycles, as 50 ms
+does at full size. loss-a stops the left camera at midline, replay,
+descriptors, matching and between, loss-b at admission, framestart, lastline
+and a resumed midline and then the right camera at midline, and loss-c stops
+the right camera at descriptors, runs pair1 and pair2 on it and then s1. `make top-loss` runs
+the eight points of the left camera at full size, four to a run. Each stop
+prints its offset from the last admission as a fraction of the start
+interval.
+
+In s1 the left clock stops for two stop lengths. The host loop is held from
+the loss on, and once the replay of the first right-only pair has ended the
+testbench sends the `CONTROL` write with the memory reset bit.
 
 ## Checks
 
@@ -55,6 +99,12 @@ ring data is reported and not compared.
 | SDRAM pins | the SDRAM model's timing checks (setup and hold at its pins among them), DQ never driven by the SDRAM and the FPGA at once at the FPGA pads, and every read word that the controller takes valid at the pads from 0.5 ns before to 0.5 ns after its `clk_mem_rd` edge |
 | USB pins | the host model's protocol checks |
 | triggers | left and right rise together |
+| loss, each stop | the stop began in the state that its point names, and the camera was declared lost exactly once (`event_loss` of the scheduler) |
+| loss, the other camera | every admission interval is at most the start interval plus 200 cycles (the lock request and grant add 14), and a pair lacks a camera only between that camera's stop and its first pair after the return |
+| loss, rejoin | the first record after the stop with both cameras comes from the first or second trigger after the sensor could take one again (the return, or the end of a resumed frame) |
+| loss, previous frame | that record names the last record with the camera as its previous frame, and pair1 and pair2 leave exactly one and two records without the camera |
+| S1 | the memory reset began after the replay and before any patch read or set grant of the right-only pair; no read or release of its pair entry reached the slot table before that entry was locked again; the pair was aborted without a record, and the next record took its sequence number |
+| previous frames | the compare checks each record's previous sequence numbers against the model's |
 | resets | each reset was seen in mid-traffic; after a USB reset a NOP offered in the first `clk_usb` cycle is answered; after a memory reset the scheduler's newest table is empty and the cut replay ended with the error flag |
 
 With `+verbose` the testbench also prints each set grant, pairing and abort.
