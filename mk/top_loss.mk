@@ -13,8 +13,9 @@ $(eval $(call top_case,loss-b,--width 128 --height 64 --frames 4 --seed 9,\
   $(LOSS_SHORT) +loss=$(call loss_list,L,admission framestart lastline midline:resume)$(comma)R:midline))
 $(eval $(call top_case,loss-c,--width 128 --height 64 --frames 4 --seed 10,\
   $(LOSS_SHORT) +loss=$(call loss_list,R,descriptors pair1 pair2)$(comma)L:s1))
-# The memory reset of S1 empties the result ring.
-TOP_COMPARE_loss-c := --ring-loss
+# The memory reset of S1 empties the result ring and may cut the record that
+# the host was reading.
+TOP_COMPARE_loss-c := --ring-loss --ring-cuts 1
 
 TOP_SHORT_CASES += loss-a loss-b loss-c
 

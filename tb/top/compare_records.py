@@ -132,6 +132,8 @@ def main():
     parser.add_argument("--testbench-log")
     parser.add_argument("--headers", help="seq, trigger and presence of every header the formatter took")
     parser.add_argument("--ring-loss", action="store_true", help="records may be missing from the ring")
+    parser.add_argument("--ring-cuts", type=int, default=0,
+                        help="records that a memory reset may have cut in the middle of a host read")
     args = parser.parse_args()
     checks = Checks()
 
@@ -160,7 +162,7 @@ def main():
         return 1
 
     # The testbench stops reading at any point, so the last record may be cut.
-    records, position = [], 0
+    records, position, cuts = [], 0, 0
     while position < len(words):
         try:
             record, position = decode(words, position)
@@ -168,6 +170,13 @@ def main():
             print(f"note: {error}, not compared")
             break
         except ValueError as error:
+            # A memory reset can cut a record that the host had begun to read.
+            following = next((i for i in range(position + 1, len(words)) if words[i] == MAGIC), None)
+            if cuts < args.ring_cuts and following is not None:
+                cuts += 1
+                print(f"note: record at word {position} cut by a memory reset ({error}), not compared")
+                position = following
+                continue
             checks.record("every record decodes", False, str(error))
             break
         records.append(record)
