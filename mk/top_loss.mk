@@ -20,14 +20,16 @@ TOP_COMPARE_loss-c := --ring-loss --ring-cuts 1
 TOP_SHORT_CASES += loss-a loss-b loss-c
 
 # Full size with register defaults, outside CI: the eight points of the left
-# camera with 50 ms stops, four to a run
+# camera with 50 ms stops, in three runs
 LOSS_FULL := +loss_stop_us=50000 +pairs=1000 +time_limit_us=900000
 $(eval $(call top_case,loss-full-a,--width 1280 --height 800 --frames 4 --seed 11,\
   $(LOSS_FULL) +loss=$(call loss_list,L,midline replay descriptors matching)))
 $(eval $(call top_case,loss-full-b,--width 1280 --height 800 --frames 4 --seed 12,\
-  $(LOSS_FULL) +loss=$(call loss_list,L,between admission framestart lastline)))
+  $(LOSS_FULL) +loss=$(call loss_list,L,between admission)))
+$(eval $(call top_case,loss-full-c,--width 1280 --height 800 --frames 4 --seed 13,\
+  $(LOSS_FULL) +loss=$(call loss_list,L,framestart lastline)))
 
-TOP_LOSS_CASES := loss-full-a loss-full-b
+TOP_LOSS_CASES := loss-full-a loss-full-b loss-full-c
 
 .PHONY: top-loss
 top-loss: $(TOP_TB_DIR)/tb_top

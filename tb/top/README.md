@@ -24,7 +24,7 @@ cases two at a time. `make top-resets` and `make top-full` run outside CI.
 | full | top-full | 1280×800, 4 | register defaults (60 Hz trigger, 25 ms start interval) | none |
 | loss-a, loss-b | top-short | 128×64, 4 | start interval 12,000, trigger period 8,000, 480 µs stops | none |
 | loss-c | top-short | 128×64, 4 | as loss-a | memory, in scenario S1 |
-| loss-full-a, loss-full-b | top-loss | 1280×800, 4 | register defaults, 50 ms stops | none |
+| loss-full-a, loss-full-b, loss-full-c | top-loss | 1280×800, 4 | register defaults, 50 ms stops | none |
 
 Every short case runs with drifting clocks (left pixel clock +100 ppm, right
 pixel clock at 71.4 MHz −100 ppm, oscillator +50 ppm), random USB stalls on
@@ -73,7 +73,9 @@ does at full size. loss-a stops the left camera at midline, replay,
 descriptors, matching and between, loss-b at admission, framestart, lastline
 and a resumed midline and then the right camera at midline, and loss-c stops
 the right camera at descriptors, runs pair1 and pair2 on it and then s1. `make top-loss` runs
-the eight points of the left camera at full size, four to a run. Each stop
+the eight points of the left camera at full size in three runs (midline,
+replay, descriptors and matching, then between and admission, then
+framestart and lastline). Each stop
 prints its offset from the last admission as a fraction of the start
 interval.
 
@@ -123,6 +125,28 @@ every capture was outside its valid window, with a READ to WRITE gap of
 CL + 1 the pads saw 160 contentions, and with CKE cleared by the memory reset
 the model reported CKE low in reset-mem-usb.
 
+The loss checks were each seen to fail on a scratch copy, run with shortened
+step lists on the loss scenes. A scheduler whose frame events never clear the
+lost flag (L:midline) failed "every step ran", the missing-camera check (24
+pairs without the left camera) and the rejoin check. A scheduler that takes
+every camera's previous frame from the last pair (R:pair1) failed the
+previous-frame check of the testbench (record 3 named record 2 instead of 1)
+and the compare's previous-frame check. A scheduler that keeps its slot locks
+through a memory reset (L:s1) sent two messages of the aborted entry to the
+slot table after the reset, and the slot table flagged them. A scheduler that
+does not abort a pair on a memory reset (L:s1) failed "aborted without a
+record", and the slot-ownership check saw its patch reads of an unlocked
+slot. A scheduler that keeps an aborted pair's sequence number failed the
+S1 sequence check. A testbench copy that expected the interval 1,000 cycles
+shorter, waited eight frames into the replay and made the pair1 stop miss two
+triggers failed the interval, phase and missed-pair checks. On the committed
+design, a stop of 1 µs (under the 64-cycle limit) failed "declared lost
+once", and a right pixel reset after record 1 failed the no-reset check. The
+1 µs stop also cut the left frame, so that trigger formed no pair and one
+admission interval was 16,002 cycles, which the interval check reported. The
+compare without `--ring-cuts` failed on the loss-c ring, and with
+`--ring-cuts 1` on a copy of it with a second record cut by hand.
+
 ## SDRAM board
 
 The board model delays every SDRAM line by its pad and trace time from the
@@ -151,10 +175,9 @@ which breaks any delay longer than the time between two changes of its input.
 
 - The `protocol_error` and `entry_held` outputs of the slot table reach no
   register yet. Only the testbench reads them.
-- Scenario S1 (memory reset between replay and the patch reads of a
-  single-camera pair) is not run. It needs a camera loss followed by a memory
-  reset at a chosen point of the pair, and the testbench has no loss
-  scenario yet.
+- The loss cases at full size cover only the left camera's eight points
+  (`make top-loss`). The right camera, one and two missed pairs and scenario
+  S1 run only in the short cases.
 - The core, read-capture and pixel resets run only under `make top-resets`,
   outside CI. For those, and for the memory reset, the transfers offered in
   the first cycle after the reset are the live traffic, not a transfer that
