@@ -1,9 +1,12 @@
 # Camera loss and rejoin at the top level
 
 # Short cases for CI: 128x64 frames, with the trigger period and start
-# interval scaled so that a pair cycle (12,000 cycles, 240 us) still holds
+# interval scaled so that a pair cycle (15,000 cycles, 300 us) still holds
 # replay, the descriptor phase and matching, and each stop lasts two cycles.
-LOSS_SHORT := $(SHORT_FRAMES) +start_interval=12000 +frame_period=8000 +loss_stop_us=480 +pairs=1000 +time_limit_us=40000
+# At 12,000 cycles the three pairings of a pair took most of the cycle, and
+# admission slipped by a trigger now and then without any loss.
+LOSS_SHORT := $(SHORT_FRAMES) +start_interval=15000 +frame_period=10000 +loss_stop_us=600 +pairs=1000 \
+  +time_limit_us=40000
 comma := ,
 loss_list = $(subst $(eval) ,$(comma),$(foreach point,$(2),$(1):$(point)))
 

@@ -22,7 +22,7 @@ cases two at a time. `make top-resets` and `make top-full` run outside CI.
 | reset-mem-usb | top-short | 128×64, 4 | zero start interval, trigger period 12,000 | memory at the first admission after record 1 (scenario S2), then USB at the first admission after record 2 |
 | reset-core, reset-memrd, reset-pixl, reset-pixr | top-resets | 128×64, 4 | as reset-mem-usb | that domain, at the first admission after record 1 |
 | full | top-full | 1280×800, 4 | register defaults (60 Hz trigger, 25 ms start interval) | none |
-| loss-a, loss-b | top-short | 128×64, 4 | start interval 12,000, trigger period 8,000, 480 µs stops | none |
+| loss-a, loss-b | top-short | 128×64, 4 | start interval 15,000, trigger period 10,000, 600 µs stops | none |
 | loss-c | top-short | 128×64, 4 | as loss-a | memory, in scenario S1 |
 | loss-full-a, loss-full-b, loss-full-c | top-loss | 1280×800, 4 | register defaults, 50 ms stops | none |
 
@@ -44,13 +44,13 @@ applies (about 50 s of each run).
 
 The loss cases stop a sensor's pixel clock with `stop_clock` of the sensor
 model. By default the frame in progress is abandoned, as when a cable is
-pulled: FV, LV and the data stay where they were until the clock returns,
-then drop, and the sensor waits for its next trigger. A step written
-`C:POINT:resume` (or every step, with `+loss_resume`) keeps the sensor running
-from where it stopped instead, so FV and LV are still high mid-line when the
-clock returns. Each step of `+loss=C:POINT,...` waits for its point, stops
-camera C for `+loss_stop_us` and then waits until the camera is back in an
-admitted pair before the next step starts.
+pulled. The front end last samples FV and LV where they were, the outputs
+then drop, and after the return the sensor waits for its next trigger. A step
+written `C:POINT:resume` (or every step, with `+loss_resume`) keeps the
+sensor running from where it stopped instead, so FV and LV are still high
+mid-line when the clock returns. Each step of `+loss=C:POINT,...` waits for
+its point, stops camera C for `+loss_stop_us` and then waits until the camera
+is back in an admitted pair before the next step starts.
 
 | Point | Where the stop begins |
 |---|---|
@@ -65,19 +65,22 @@ admitted pair before the next step starts.
 | pair1, pair2 | after the end of a frame that comes less than half a cycle after an admission, until a quarter period after the first or second trigger that the sensor misses |
 | s1 | scenario S1 of the frame-slot handoff, below |
 
-The short cases scale the pair cycle to 12,000 cycles (240 µs) with a
-trigger period of 8,000 cycles, the ratio of the register defaults. A 128×64
-replay then takes about two thirds of the cycle and matching ends within the
-next one, as at full size, and a stop of 480 µs lasts two cycles, as 50 ms
-does at full size. loss-a stops the left camera at midline, replay,
-descriptors, matching and between, loss-b at admission, framestart, lastline
-and a resumed midline and then the right camera at midline, and loss-c stops
-the right camera at descriptors, runs pair1 and pair2 on it and then s1. `make top-loss` runs
-the eight points of the left camera at full size in three runs (midline,
-replay, descriptors and matching, then between and admission, then
-framestart and lastline). Each stop
-prints its offset from the last admission as a fraction of the start
-interval.
+The short cases scale the pair cycle to 15,000 cycles (300 µs) with a
+trigger period of 10,000 cycles, the ratio of the register defaults. A 128×64
+replay then takes a little under half the cycle and the three pairings of a
+pair about two thirds of it, as at full size (the pairings start about 3,300
+cycles apart), and a stop of 600 µs lasts two cycles, as 50 ms does at full
+size.
+With a 12,000-cycle cycle matching took most of the cycle, and admission
+slipped to the next trigger now and then even without a loss. loss-a stops
+the left camera at midline, replay, descriptors, matching and between, loss-b
+at admission, framestart, lastline and a resumed midline and then the right
+camera at midline, and loss-c stops the right camera at descriptors, runs
+pair1 and pair2 on it and then s1.
+`make top-loss` runs the eight points of the left camera at full size in
+three runs (midline, replay, descriptors and matching, then between and
+admission, then framestart and lastline). Each stop prints its offset from
+the last admission as a fraction of the start interval.
 
 In s1 the left clock stops for two stop lengths. The host loop is held from
 the loss on, and once the replay of the first right-only pair has ended the
@@ -126,7 +129,7 @@ CL + 1 the pads saw 160 contentions, and with CKE cleared by the memory reset
 the model reported CKE low in reset-mem-usb.
 
 The loss checks were each seen to fail on a scratch copy, run with shortened
-step lists on the loss scenes. A scheduler whose frame events never clear the
+step lists on the loss scenes and the earlier 12,000-cycle short cycle. A scheduler whose frame events never clear the
 lost flag (L:midline) failed "every step ran", the missing-camera check (24
 pairs without the left camera) and the rejoin check. A scheduler that takes
 every camera's previous frame from the last pair (R:pair1) failed the
@@ -138,8 +141,9 @@ does not abort a pair on a memory reset (L:s1) failed "aborted without a
 record", and the slot-ownership check saw its patch reads of an unlocked
 slot. A scheduler that keeps an aborted pair's sequence number failed the
 S1 sequence check. A testbench copy that expected the interval 1,000 cycles
-shorter, waited eight frames into the replay and made the pair1 stop miss two
-triggers failed the interval, phase and missed-pair checks. On the committed
+shorter, waited four frame times instead of half of one into the replay and
+made the pair1 stop miss two triggers failed the interval, replay phase and
+missed-pair checks. On the committed
 design, a stop of 1 µs (under the 64-cycle limit) failed "declared lost
 once", and a right pixel reset after record 1 failed the no-reset check. The
 1 µs stop also cut the left frame, so that trigger formed no pair and one
