@@ -36,7 +36,13 @@ requirement was eased. The last column gives the state of the test or run that c
      - Top-level test stopping the left pixel clock for 50 ms at eight points
        of the 25 ms cycle. Right records must keep coming every 25 ms, and
        every record must equal the model's.
-     - planned: the top-level test has no camera-stop case yet
+     - landed: the short cases of CI (128 × 64, pair cycle scaled to
+       300 µs, stops of two cycles, commit 0df818c) stop the left camera at
+       the eight points and the right camera at three, and every record and
+       check passes. At full size with 50 ms stops (``make top-loss``), all
+       eight points pass, the first four on commit 6027319 and the other four
+       on commit b5bc3bf. The right camera is stopped only in the short
+       cases. Frame-slot handoff scenario S1 passes in the short case loss-c.
    * - 2
      - Free-running sensors start frames at an arbitrary left-right offset that
        drifts. With a 2 ms pairing window, 76% of offsets never form a pair. A
@@ -164,8 +170,11 @@ requirement was eased. The last column gives the state of the test or run that c
        pair 12, and lost for pairs 11 and 12 and rejoining at pair 13. Both
        must report previous right frame 10 and equal the model. The Murphi
        model of the sets checks one and two missed pairs for deadlock.
-     - in part: the Murphi models and the scheduler unit testbench pass one and
-       two missed pairs; the top-level cases are planned
+     - landed: besides the Murphi models and the scheduler unit testbench,
+       the short top-level case loss-c (commit 0df818c) loses the right camera
+       for exactly one and exactly two pairs. The record after each names the
+       last pair with the right camera as its previous frame, and every
+       record equals the model's. Not run at full size.
    * - 11
      - Boundary logic of the register block holds a one-cycle request from the
        core until the divider's clock enable. In the FPGA the enable equals the

@@ -105,7 +105,7 @@ ring data is reported and not compared.
 | USB pins | the host model's protocol checks |
 | triggers | left and right rise together |
 | loss, each stop | the stop began in the state that its point names, and the camera was declared lost exactly once (`event_loss` of the scheduler) |
-| loss, the other camera | every admission interval is at most the start interval plus 200 cycles (the lock request and grant add 14), and a pair lacks a camera only between that camera's stop and its first pair after the return |
+| loss, the other camera | every admission interval is at most the start interval plus 200 cycles (the lock request and grant add 13 to 15), and a pair lacks a camera only between that camera's stop and its first pair after the return |
 | loss, rejoin | the first record after the stop with both cameras comes from the first or second trigger after the sensor could take one again (the return, or the end of a resumed frame) |
 | loss, previous frame | that record names the last record with the camera as its previous frame, and pair1 and pair2 leave exactly one and two records without the camera |
 | S1 | the memory reset began after the replay and before any patch read or set grant of the right-only pair; no read or release of its pair entry reached the slot table before that entry was locked again; the pair was aborted without a record, and the next record took its sequence number |
