@@ -38,7 +38,7 @@ requirement was eased. The last column gives the state of the test or run that c
        every record must equal the model's.
      - landed: the short cases of CI (128 × 64, pair cycle scaled to
        300 µs, stops of two cycles, commit 0df818c) stop the left camera at
-       the eight points and the right camera at three, and every record and
+       the eight points and the right camera at two, and every record and
        check passes. At full size with 50 ms stops (``make top-loss``), all
        eight points pass, the first four on commit 6027319 and the other four
        on commit b5bc3bf. The right camera is stopped only in the short
