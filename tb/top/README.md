@@ -362,8 +362,6 @@ which breaks any delay longer than the time between two changes of its input.
 - The loss cases at full size cover only the left camera's eight points
   (`make top-loss`). The right camera, one and two missed pairs and scenario
   S1 run only in the short cases.
-- `make lint-top` stops on `lw_core`, which leaves the scheduler's
-  `protocol_error` output unconnected.
 - The offset cases fail their admission-interval check. The scheduler keeps
   only the newest complete frame of each camera, so when the two trigger
   delays differ, the earlier camera's next frame replaces its half of the
