@@ -2,8 +2,8 @@
 // domain gets its own reset, and the shell units sit around lw_core: two
 // capture front ends, the SDRAM side with its replay and patch engines, the
 // crossings between core and memory, the host bridge and trace capture. Every
-// sensor and SDRAM pin is registered in its I/O cell. The USB pins are
-// registered by the first and last flops of the link layer.
+// sensor, SDRAM and USB FIFO pin is registered in its I/O cell, the USB ones
+// by the link layer itself.
 `default_nettype none
 
 module lapwing_top #(
@@ -627,7 +627,7 @@ module lapwing_top #(
   // ------------------------------------------------------------------
   // host bridge and trace
 
-  logic [7:0]  usb_data_in, usb_data_out;
+  logic [7:0]  usb_data_in, usb_data_out, usb_data_release;
   logic        usb_data_oe;
   logic        trace_reg_valid, trace_reg_write, trace_read_start, trace_read_stop, trace_read_busy;
   logic [3:0]  trace_reg_index;
@@ -635,8 +635,8 @@ module lapwing_top #(
   logic [13:0] trace_read_words;
   logic        trace_read_valid, trace_read_ready, trace_read_last;
 
-  lws_io_bidir #(.WIDTH(8), .REGISTERED(1'b0)) usb_data_pads (
-    .clk(clk_usb), .out_data(usb_data_out), .out_enable(usb_data_oe), .in_data(usb_data_in), .pad(usb_d));
+  lws_io_buffers #(.WIDTH(8)) usb_data_pads (
+    .out_data(usb_data_out), .out_release(usb_data_release), .in_data(usb_data_in), .pad(usb_d));
 
   lws_host_bridge host (
     .clk_usb              (clk_usb),
@@ -646,6 +646,7 @@ module lapwing_top #(
     .usb_txe_n            (usb_txe_n),
     .usb_data_out         (usb_data_out),
     .usb_data_oe          (usb_data_oe),
+    .usb_data_release     (usb_data_release),
     .usb_rd_n             (usb_rd_n),
     .usb_wr_n             (usb_wr_n),
     .usb_oe_n             (usb_oe_n),

@@ -10,11 +10,13 @@ module lws_io_out_reg #(
 );
 
 `ifdef SYNTHESIS
+  // The keep attribute stops synthesis from merging a register with an equal
+  // one, such as a fabric copy that the logic reads back.
   for (genvar i = 0; i < WIDTH; i++) begin : bits
     if (RESET_VALUE[i]) begin : preset
-      OFS1P3BX register (.SCLK(clk), .SP(1'b1), .PD(!rst_n), .D(d[i]), .Q(pad[i]));
+      (* keep *) OFS1P3BX register (.SCLK(clk), .SP(1'b1), .PD(!rst_n), .D(d[i]), .Q(pad[i]));
     end else begin : clear
-      OFS1P3DX register (.SCLK(clk), .SP(1'b1), .CD(!rst_n), .D(d[i]), .Q(pad[i]));
+      (* keep *) OFS1P3DX register (.SCLK(clk), .SP(1'b1), .CD(!rst_n), .D(d[i]), .Q(pad[i]));
     end
   end
 `else

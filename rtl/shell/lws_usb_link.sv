@@ -1,10 +1,15 @@
 // Link layer of the 245-style synchronous USB FIFO on clk_usb.
-// Pins are sampled by a first flop and driven from a last flop, so the top
-// level can put both in I/O cells. Reads are counted against the number of
-// bytes the parser has asked for, and a byte has arrived when RD# and RXF#
-// were both low at an edge. A written byte counts when WR# and TXE# were both
-// low at its edge, and a refused byte is sent again from a small replay buffer.
-module lws_usb_link (
+// Every pin is sampled and driven by a register in its I/O cell, and the
+// inputs pass the cell's fixed delay first. Reads are counted against the
+// number of bytes the parser has asked for, and a byte has arrived when RD#
+// and RXF# were both low at an edge. A written byte counts when WR# and TXE#
+// were both low at its edge, and a refused byte is sent again from a small
+// replay buffer.
+module lws_usb_link #(
+  // The longest input delay, because input hold is the tight side of the
+  // budget and setup keeps more than 4 ns with it.
+  parameter int INPUT_DELAY_TAPS = 127
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -14,6 +19,7 @@ module lws_usb_link (
   input  logic        usb_txe_n,
   output logic [7:0]  usb_data_out,
   output logic        usb_data_oe,
+  output logic [7:0]  usb_data_release,
   output logic        usb_rd_n,
   output logic        usb_wr_n,
   output logic        usb_oe_n,
@@ -42,20 +48,18 @@ module lws_usb_link (
   logic       txe_sampled_n;
   logic       rd_previous_n;
   logic       wr_previous_n;
+  logic       rd_n, wr_n, oe_n;
+
+  lws_io_in_reg #(.WIDTH(10), .RESET_VALUE(10'h300), .DELAY_TAPS(INPUT_DELAY_TAPS)) input_registers (
+    .clk, .rst_n, .pad({usb_txe_n, usb_rxf_n, usb_data_in}), .q({txe_sampled_n, rxf_sampled_n, data_sampled}));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      data_sampled <= '0;
-      rxf_sampled_n <= 1'b1;
-      txe_sampled_n <= 1'b1;
       rd_previous_n <= 1'b1;
       wr_previous_n <= 1'b1;
     end else begin
-      data_sampled <= usb_data_in;
-      rxf_sampled_n <= usb_rxf_n;
-      txe_sampled_n <= usb_txe_n;
-      rd_previous_n <= usb_rd_n;
-      wr_previous_n <= usb_wr_n;
+      rd_previous_n <= rd_n;
+      wr_previous_n <= wr_n;
     end
   end
 
@@ -85,12 +89,12 @@ module lws_usb_link (
   assign receive_valid = receive_count_held != 4'd0;
   assign receive_data = receive_buffer[receive_read_pointer[2:0]];
   assign receive_pop = receive_valid && receive_ready;
-  assign read_in_flight = !usb_rd_n;
+  assign read_in_flight = !rd_n;
   assign to_read_now = receive_load ? receive_count : to_read - 17'(arrived);
 
   // One RD# cycle is always in flight, so the space check keeps one slot for it
   // and one for the byte that arrives in this cycle.
-  assign read_next = (mode == ModeReceive) && !transmit_pending && !usb_oe_n && !rxf_sampled_n
+  assign read_next = (mode == ModeReceive) && !transmit_pending && !oe_n && !rxf_sampled_n
                    && (to_read_now > 17'(read_in_flight))
                    && (receive_count_held + 4'(arrived) + 4'(read_in_flight) <= 4'd6);
 
@@ -163,13 +167,13 @@ module lws_usb_link (
   logic transmit_drained;
 
   assign transmit_pending = transmit_write_pointer != transmit_confirm_pointer;
-  assign transmit_drained = !transmit_pending && usb_wr_n && wr_previous_n;
+  assign transmit_drained = !transmit_pending && wr_n && wr_previous_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) mode <= ModeReceive;
     else begin
       case (mode)
-        ModeReceive:    if (transmit_pending && usb_rd_n && rd_previous_n) mode <= ModeToTransmit;
+        ModeReceive:    if (transmit_pending && rd_n && rd_previous_n) mode <= ModeToTransmit;
         ModeToTransmit: mode <= ModeTransmit;
         ModeTransmit:   if (transmit_drained) mode <= ModeToReceive;
         default:        mode <= ModeReceive;
@@ -178,26 +182,45 @@ module lws_usb_link (
   end
 
   // output registers
-  logic send_immediate;
+  logic       send_immediate;
+  logic       rd_next_n, wr_next_n, oe_next_n, siwu_next_n, data_oe_next;
+  logic [7:0] data_out_next, data_out_held;
 
   assign send_immediate = accepted && transmit_buffer[transmit_confirm_pointer[2:0]][8];
+  assign rd_next_n = !read_next;
+  assign wr_next_n = !write_next;
+  assign oe_next_n = !(mode == ModeReceive && !transmit_pending);
+  assign siwu_next_n = !send_immediate;
+  assign data_oe_next = mode == ModeTransmit || (mode == ModeToTransmit);
+  assign data_out_next = write_next ? issue_byte : data_out_held;
 
+  // The pins leave from I/O-cell registers, and the link reads back fabric
+  // copies that take the same inputs, because an I/O-cell register may drive
+  // its pad and nothing else.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      usb_rd_n <= 1'b1;
-      usb_wr_n <= 1'b1;
-      usb_oe_n <= 1'b1;
-      usb_siwu_n <= 1'b1;
+      rd_n <= 1'b1;
+      wr_n <= 1'b1;
+      oe_n <= 1'b1;
       usb_data_oe <= 1'b0;
-      usb_data_out <= '0;
+      data_out_held <= '0;
     end else begin
-      usb_rd_n <= !read_next;
-      usb_wr_n <= !write_next;
-      usb_oe_n <= !(mode == ModeReceive && !transmit_pending);
-      usb_siwu_n <= !send_immediate;
-      usb_data_oe <= mode == ModeTransmit || (mode == ModeToTransmit);
-      if (write_next) usb_data_out <= issue_byte;
+      rd_n <= rd_next_n;
+      wr_n <= wr_next_n;
+      oe_n <= oe_next_n;
+      usb_data_oe <= data_oe_next;
+      data_out_held <= data_out_next;
     end
   end
+
+  lws_io_out_reg #(.WIDTH(4), .RESET_VALUE(4'hF)) strobe_registers (
+    .clk, .rst_n, .d({siwu_next_n, oe_next_n, wr_next_n, rd_next_n}),
+    .pad({usb_siwu_n, usb_oe_n, usb_wr_n, usb_rd_n}));
+
+  lws_io_out_reg #(.WIDTH(8), .RESET_VALUE(8'h00)) data_registers (
+    .clk, .rst_n, .d(data_out_next), .pad(usb_data_out));
+
+  lws_io_out_reg #(.WIDTH(8), .RESET_VALUE(8'hFF)) release_registers (
+    .clk, .rst_n, .d({8{!data_oe_next}}), .pad(usb_data_release));
 
 endmodule
