@@ -20,3 +20,5 @@ lint_off -rule ZERODLY -file "*/lws_pll.sv"
 lint_off -rule UNUSEDSIGNAL -file "*/lapwing_top.sv" -match "*'register_phase'*"
 // unregistered pads leave the clock input of the wrapper unused
 lint_off -rule UNUSEDSIGNAL -file "*/lws_io_bidir.sv" -match "*'clk'*"
+// the fabric copy of the USB data enable is read by the testbenches only
+lint_off -rule UNUSEDSIGNAL -file "*/lapwing_top.sv" -match "*'usb_data_oe'*"

@@ -1,7 +1,8 @@
 # Host bridge and trace capture: lint, unit test and out-of-context timing
 
 HOST_TOP := lws_host_bridge
-HOST_SOURCES := rtl/shell/lws_async_fifo.sv rtl/shell/lws_sync_fifo.sv \
+HOST_SOURCES := rtl/shell/lws_async_fifo.sv rtl/shell/lws_sync_fifo.sv rtl/shell/lws_io_in_reg.sv \
+  rtl/shell/lws_io_out_reg.sv \
   rtl/shell/lws_usb_link.sv rtl/shell/lws_host_packets.sv rtl/shell/lws_host_core.sv \
   rtl/shell/lws_host_memory.sv rtl/shell/lws_result_dma.sv rtl/shell/lws_host_bridge.sv
 TRACE_SOURCES := rtl/shell/lws_trace.sv

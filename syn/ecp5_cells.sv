@@ -54,6 +54,13 @@ module OFS1P3DX (input CD, D, SP, SCLK, output Q);
 endmodule
 
 (* blackbox *)
+module DELAYG #(
+  parameter string DEL_MODE = "USER_DEFINED",
+  parameter int    DEL_VALUE = 0
+) (input A, output Z);
+endmodule
+
+(* blackbox *)
 module ODDRX1F (input SCLK, RST, D0, D1, output Q);
 endmodule
 

@@ -9,6 +9,7 @@ module lws_host_bridge (
   input  logic         usb_txe_n,
   output logic [7:0]   usb_data_out,
   output logic         usb_data_oe,
+  output logic [7:0]   usb_data_release,
   output logic         usb_rd_n,
   output logic         usb_wr_n,
   output logic         usb_oe_n,
@@ -94,7 +95,7 @@ module lws_host_bridge (
   lws_usb_link u_link (
     .clk(clk_usb), .rst_n(rst_usb_n),
     .usb_data_in, .usb_rxf_n, .usb_txe_n, .usb_data_out, .usb_data_oe,
-    .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
+    .usb_data_release, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
     .receive_load, .receive_count, .receive_valid, .receive_ready, .receive_data,
     .transmit_valid, .transmit_ready, .transmit_data, .transmit_last, .transmit_idle,
     .transmit_fault(usb_transmit_fault));
