@@ -8,7 +8,7 @@ import re
 import sys
 
 TABLE_COLUMNS = ["port", "bits", "registers", "clock"]
-REGISTERS = {"input", "output", "tristate", "ddr"}
+REGISTERS = {"input", "output", "tristate", "ddr", "delay"}
 
 # nextpnr names a clock net after its global buffer and, for a pin, its input cell
 CLOCK_ALIASES = {"cam_l_pclk": "clk_pix_l", "cam_r_pclk": "clk_pix_r", "usb_clkout": "clk_usb",
@@ -99,6 +99,16 @@ class Design:
         return self.net_names.get(bit, (0, f"net {bit}"))[1]
 
 
+def delay_taps(logic):
+    """Taps of the input delay line of an I/O cell (DELAY.DEL_VALUE), zero when it is not set."""
+    value = str(logic["parameters"].get("DELAY.DEL_VALUE", "0")).strip()
+    if value and set(value) <= {"0", "1"} and len(value) > 1:
+        return int(value, 2)
+    if not value.isdigit():
+        raise Failure(f"I/O cell delay setting {value!r} is not a number")
+    return int(value)
+
+
 def pad_registers(design, pio_name):
     """The registers found in the I/O cell of one pad, the clock of that cell,
     and the fabric flops that drive the pad directly."""
@@ -122,6 +132,9 @@ def pad_registers(design, pio_name):
             found.add("input")
         if parameters.get("DATAMUX_ODDR") == "IOLDO" and mode == "IDDRX1_ODDRX1" and "TXDATA0" in connected:
             found.add("ddr")
+        # the delay counts only in front of the input register
+        if "input" in found and delay_taps(logic) > 0:
+            found.add("delay")
         if "CLK" in connected:
             clock = clock_name(design.net_name(design.net(logic_name, "CLK")))
     fabric = []

@@ -136,52 +136,19 @@ class Budget:
         delay = self.database.path(self.io_type(pio), "PAD", "PADDI") + self.route(pio, "O", logic, "PADDI")
         return delay, self.database.setup_hold("IOLOGIC:MODE=IREG", "DI")
 
-    # register clock to pad through fabric flops, LUTs and routing
-    def fabric_output(self, pio, port, buffer_pin, depth=0):
-        bit = self.design.net(pio, port)
-        driver, driver_port = self.design.driver[bit]
-        return self._backward(driver, driver_port, depth) + self.route(driver, driver_port, pio, port) + \
-            self.database.path(self.io_type(pio), buffer_pin, "PAD")
+    # the registers that a budget relies on must sit in the pad's I/O cell
+    def require(self, pio, port, index, wanted):
+        found = check_io_registers.pad_registers(self.design, pio)[0]
+        if not wanted <= found:
+            pad = port if index is None else f"{port}[{index}]"
+            raise Failure(f"{pad}: no {' or '.join(sorted(wanted - found))} register in its I/O cell")
 
-    def _backward(self, cell, port, depth):
-        kind = self.design.cells[cell]["type"]
-        if kind == "TRELLIS_FF":
-            return self.database.path("SLOGICB", "CLK", "Q0")
-        if kind == "TRELLIS_COMB" and depth < 4:
-            spans = []
-            for pin in ("A", "B", "C", "D"):
-                bit = self.design.net(cell, pin)
-                if bit is None or bit not in self.design.driver:
-                    continue
-                driver, driver_port = self.design.driver[bit]
-                spans.append(self._backward(driver, driver_port, depth + 1) +
-                             self.route(driver, driver_port, cell, pin) +
-                             self.database.path("SLOGICB", "A0", "F0"))
-            return hull(spans)
-        raise Failure(f"pad path through {kind} {cell}.{port} is not handled")
-
-    # pad to the data input of fabric flops, with their setup and hold
-    def fabric_input(self, pio):
-        bit = self.design.net(pio, "O")
-        spans = self._forward(pio, "O", bit, 0)
-        setup, hold = self.database.setup_hold("SLOGICB", "DI0")
-        return self.database.path(self.io_type(pio), "PAD", "PADDI") + hull(spans), (setup, hold)
-
-    def _forward(self, cell, port, bit, depth):
-        spans = []
-        for sink, sink_port in self.design.sinks.get(bit, []):
-            kind = self.design.cells[sink]["type"]
-            routed = self.route(cell, port, sink, sink_port)
-            if kind == "TRELLIS_FF" and sink_port in ("DI", "M"):
-                spans.append(Span(routed))
-            elif kind == "TRELLIS_COMB" and depth < 4:
-                out = self.design.net(sink, "F")
-                if out is not None:
-                    for span in self._forward(sink, "F", out, depth + 1):
-                        spans.append(span + routed + self.database.path("SLOGICB", "A0", "F0"))
-            elif kind not in ("TRELLIS_FF",):
-                raise Failure(f"pad path into {kind} {sink}.{sink_port} is not handled")
-        return spans
+    # taps of the input delay in the pad's I/O cell, zero without one
+    def delay_taps(self, pio):
+        logic = self.logic_of(pio)
+        if logic is None:
+            raise Failure(f"pad {pio} has no I/O cell")
+        return check_io_registers.delay_taps(self.design.cells[logic])
 
     # clock arrival at the registers of a clock that enters on a pin
     def pin_clock(self, port):
@@ -325,29 +292,45 @@ def usb(budget):
     chip_output = budget.figure("usb_output")
     chip_setup = budget.figure("usb_setup").high
     chip_hold = budget.figure("usb_hold").high
+    tap = budget.figure("input_delay_tap")
 
     pin_clock = budget.pin_clock("usb_clkout")
     clock = pin_clock + trace
-    budget.record(interface, "CLKOUT pin to fabric registers", pin_clock,
+    budget.record(interface, "CLKOUT pin to I/O registers", pin_clock,
                   "buffer from the database, routing to the global buffer, assumed insertion")
-    inputs = [budget.fabric_input(design.pad(port, index)) for port in USB_INPUTS for index in design.bits(port)]
+
+    # D, RXF# and TXE# pass the input delay of their I/O cell into its input register
+    inputs, delays = [], []
+    for port in USB_INPUTS:
+        for index in design.bits(port):
+            pio = design.pad(port, index)
+            budget.require(pio, port, index, {"input"})
+            inputs.append(budget.io_input(pio))
+            taps = budget.delay_taps(pio)
+            delays.append(Span(taps * tap.low, taps * tap.high))
     data_in = hull(delay for delay, _ in inputs)
+    delay = hull(delays)
     setup, hold = inputs[0][1]
-    budget.record(interface, "D, RXF#, TXE#: pad to fabric register", data_in, "database, routing")
-    budget.margin(interface, "input setup at the fabric registers",
-                  period + clock.low - (chip_output.high + trace.high + data_in.high) - setup)
-    budget.margin(interface, "input hold at the fabric registers",
-                  chip_output.low + trace.low + data_in.low - clock.high - hold)
+    budget.record(interface, "D, RXF#, TXE#: pad to input register, without the delay line", data_in,
+                  "input buffer from the database, routing")
+    budget.record(interface, "input delay line", delay, "taps from the routed design, assumed delay a tap")
+    budget.margin(interface, "input setup at the I/O registers",
+                  period + clock.low - (chip_output.high + trace.high + data_in.high + delay.high) - setup)
+    budget.margin(interface, "input hold at the I/O registers",
+                  chip_output.low + trace.low + data_in.low + delay.low - clock.high - hold)
 
     outputs = []
     for port in USB_OUTPUTS:
         for index in design.bits(port):
             pio = design.pad(port, index)
-            outputs.append(budget.fabric_output(pio, "I", "PADDO"))
+            wanted = {"output", "tristate"} if port == "usb_d" else {"output"}
+            budget.require(pio, port, index, wanted)
+            outputs.append(budget.io_output(pio, "OREG", "IOLDO", "PADDO"))
             if port == "usb_d":
-                outputs.append(budget.fabric_output(pio, "T", "PADDT"))
+                outputs.append(budget.io_output(pio, "TSREG", "IOLTO", "PADDT"))
     data_out = hull(outputs)
-    budget.record(interface, "D, RD#, WR#, OE#, SIWU#: register clock to pad", data_out, "database, routing")
+    budget.record(interface, "D, RD#, WR#, OE#, SIWU#: clk_usb edge to pad, and to D driven", data_out,
+                  "output and tristate registers and buffer from the database, routing")
     at_chip = clock + data_out + trace
     budget.margin(interface, "output setup at the FIFO chip", period - chip_setup - at_chip.high)
     budget.margin(interface, "output hold at the FIFO chip", at_chip.low - chip_hold)
