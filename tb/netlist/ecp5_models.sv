@@ -140,6 +140,20 @@ module EHXPLLL #(
 
 endmodule
 
+// Input delay line without its delay. The harness drives the USB inputs 1 ns
+// after CLKOUT, which the input registers take correctly with no delay.
+module DELAYG #(
+  parameter string DEL_MODE = "USER_DEFINED",
+  parameter int    DEL_VALUE = 0
+) (
+  input  A,
+  output Z
+);
+
+  assign Z = A;
+
+endmodule
+
 // Output DDR register: D0 shown while SCLK is high, D1 while it is low
 module ODDRX1F #(
   parameter string GSR = "ENABLED"

@@ -24,6 +24,7 @@ one name:
 |---|---|
 | `DP16KD` | the library declares it as a black box, so every EBR would read zero |
 | `EHXPLLL` | not in the library. The outputs follow the measured CLKI period, with phases from CPHASE and FPHASE |
+| `DELAYG` | the library declares it as a black box. The model has no delay |
 | `ODDRX1F` | not in the library |
 | `MULT18X18D` | not in the library. Only the unregistered mode is modelled, the one synthesis uses |
 | `TRELLIS_IO` | the library tests `T` against Z, which Verilator rejects as a tristate port |
