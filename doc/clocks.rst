@@ -322,10 +322,15 @@ so setup has the low time of the clock and hold the high time.
 USB FIFO interface timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The FIFO chip drives ``usb_clkout``, and every USB pin passes one fabric
-flop of the link layer on ``clk_usb``. None of them is in an I/O cell, so
-their routing varies with placement. The chip is an assumed FT245-style
-synchronous FIFO.
+The FIFO chip drives ``usb_clkout``, which reaches ``clk_usb`` through its
+PCLK pin and a global network. Every other USB pin is registered in its own
+I/O cell on ``clk_usb``. D, RXF# and TXE# pass the cell's input delay line
+into an input register, and D, RD#, WR#, OE# and SIWU# leave from an output
+register, with a tristate register on each D pad. The link layer reads RD#,
+WR# and OE# back, so it keeps fabric copies that take the same inputs as the
+I/O-cell registers, and the pins behave exactly as they did with fabric flops.
+Each I/O-cell register is a primitive with ``keep``, one per pad, like the
+SDRAM DQ registers. The chip is an assumed FT245-style synchronous FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -345,49 +350,107 @@ synchronous FIFO.
    * - Board trace, any USB line
      - 0.2 to 0.5 ns
      - assumed
-   * - CLKOUT pin to the link registers
+   * - CLKOUT pin to the I/O registers
      - 1.67 to 2.72 ns
      - LVCMOS33 input buffer 0.92 to 0.97 ns (database), routing to the global
        buffer (routed), clock network (assumed)
-   * - D, RXF#, TXE# pad to link register
-     - 2.05 to 3.00 ns (seed 1), 2.07 to 3.05 ns (seed 2)
-     - input buffer (database), routing
-   * - Link register clock to D, RD#, WR#, OE#, SIWU# pads, and to D driven
-     - 2.92 to 5.16 ns (seed 1), 3.20 to 4.97 ns (seed 2)
-     - flop and LUT delays and output buffers (database), routing
+   * - D, RXF#, TXE# pad to input register, without the delay line
+     - 0.97 to 1.02 ns
+     - input buffer (database) and routing, with register setup 0.32 ns and
+       hold 0.26 ns
+   * - One tap of the input delay line
+     - 15 to 40 ps
+     - assumed
+   * - ``clk_usb`` edge to the D, RD#, WR#, OE# and SIWU# pads, and to D
+       driven
+     - 2.93 to 3.36 ns
+     - output or tristate register, routing and LVCMOS33 buffer (database,
+       routed)
 
-.. list-table:: USB FIFO margins, seeds 1 and 2
+Input hold
+..........
+
+Times count from a rising CLKOUT edge at the chip. The byte that the chip
+launches at that edge leaves 1.0 ns after it at the earliest and reaches the
+input register at 1.0 + 0.2 + 0.97 + d, where d is the delay line. The same
+edge reaches the register at up to 2.72 + 0.5 = 3.22 ns, and the register
+needs its input held 0.26 ns after that. Hold therefore needs d ≥ 3.22 +
+0.26 − 2.17 = 1.31 ns. The byte must also be in place 0.32 ns before the next
+edge, which reaches the register 16.67 + 1.87 ns after this one at the
+earliest, and it arrives by 7.15 + 0.5 + 1.02 + d, so setup needs
+d ≤ 9.55 ns.
+
+Before this arrangement the inputs went to fabric flops 2.05 to 3.05 ns from
+their pads, and hold was short by 0.20 ns on seed 1. We compared three fixes
+on these numbers.
+
+- Input registers in the I/O cells alone. The pad path drops to 0.97 to
+  1.02 ns and placement no longer moves it, but hold falls to −1.31 ns,
+  because the fabric routing had been the only delay on the data side.
+- A PLL on CLKOUT with its feedback through the global network. It cancels
+  at most the network delay of 0.5 to 1.5 ns, and CLKOUT would have to move
+  to a PLL input pin, since D13 is a PCLK pin only (the spare PLL of the top
+  edge is at the upper-left corner, fed from ``ULC_GPLL1T_IN`` in bank 0).
+  The Trellis database has no figure for the PLL's phase error, nextpnr does
+  not model the compensation, and the PLL would drop ``clk_usb`` and hold its
+  domain in reset whenever the chip stops CLKOUT.
+- The input delay line of the I/O cell (``DELAYG``) in front of an input
+  register. nextpnr packs a ``DELAYG`` whose input comes from a pad and whose
+  output feeds that pad's input register into the pad's I/O cell, and with
+  ``DEL_MODE = "USER_DEFINED"`` it writes ``DEL_VALUE`` into the cell's
+  7-bit delay setting (0 to 127 taps). Every input path is then fixed in the
+  silicon.
+
+We take the third. The Trellis database has no figure for the delay line
+either. The vendor's simulation model of ``DELAYG`` steps 25 ps a tap, and we
+assume 15 to 40 ps because no characterized figure is at hand, so the
+device's data sheet must confirm it. Setup has far more room than hold, and
+the link uses all 127 taps (``INPUT_DELAY_TAPS`` of ``lws_usb_link``). The
+line then adds 1.91 to 5.08 ns, which leaves 0.60 ns of hold and 4.47 ns
+of setup. Hold stays met down to 10.3 ps a tap and setup up to 75 ps a tap.
+The delay of the line at zero taps is unknown and left out, which can only
+add to hold, and setup can take up to 4.47 ns of it.
+
+Output setup
+............
+
+With the output and tristate registers in the I/O cells, a pin changes
+2.93 to 3.36 ns after its ``clk_usb`` edge on both seeds, because the routing
+inside an I/O cell is fixed, against 2.92 to 5.16 ns from the fabric flops
+before (seed 1). The chip takes the value at the next CLKOUT
+edge, so setup needs 16.67 − 7.5 − (3.22 + 3.36 + 0.5) ≥ 0, which leaves
+2.09 ns. The register inputs come from the link logic through the fabric
+and are timed by nextpnr as ordinary ``clk_usb`` paths.
+
+.. list-table:: USB FIFO margins
    :header-rows: 1
 
    * - Check
-     - Seed 1
-     - Seed 2
-   * - Input setup at the link registers
-     - 7.89 ns
-     - 7.84 ns
-   * - Input hold at the link registers
-     - −0.20 ns
-     - −0.18 ns
+     - Fabric flops, seeds 1 / 2 of commit 3ba50fb
+     - I/O cells, seed 1 of commit 17b3b32
+     - I/O cells, seed 2 of commit 17b3b32
+   * - Input setup at the input registers
+     - 7.89 / 7.84 ns
+     - 4.47 ns
+     - 4.47 ns
+   * - Input hold at the input registers
+     - −0.20 / −0.18 ns
+     - 0.60 ns
+     - 0.60 ns
    * - Output setup at the FIFO chip
-     - 0.29 ns
-     - 0.47 ns
+     - 0.29 / 0.47 ns
+     - 2.09 ns
+     - 2.09 ns
    * - Output hold at the FIFO chip
-     - 4.99 ns
-     - 5.27 ns
+     - 4.99 / 5.27 ns
+     - 5.00 ns
+     - 5.00 ns
 
-Input hold is not met. CLKOUT reaches the link registers through the input
-buffer and the global network up to 3.2 ns after it leaves the chip, and the
-chip may change its outputs 1.0 ns after that edge, so the new byte can reach
-a register before the clock edge that should still see the old one. The usual
-cures are a fixed input delay on D, RXF# and TXE# (a ``DELAYG`` in the I/O
-cell, whose delay then needs a figure of its own because the timing database
-has none), or a PLL on CLKOUT whose feedback runs through the global network
-and so cancels its delay. The second also helps output setup, which is thin
-because the link's output flops are fabric flops up to 2.2 ns of routing from
-their pads. Those flops cannot move into the I/O cells as they are, because
-the link layer also reads them back. Both figures rest on the assumed clock
-network delay and chip timing, so the chip's data sheet must be checked
-first.
+Every margin rests on the assumed clock network delay, chip timing and tap
+delay, so the chip's data sheet and the device's must be checked first. The
+RTL simulation models the I/O-cell registers as plain flops and the delay
+line not at all, so the top-level testbench checks the protocol, not this
+budget.
 
 Clock enable and memory resets
 ..............................

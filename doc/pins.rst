@@ -198,9 +198,11 @@ data, where the SDRAM controller should be placed. Every SDRAM output
 register, the 32 DQ enable registers and the DQ capture registers sit in the
 I/O cells of their pads on ``clk_mem``, and ``sdram_clk`` leaves through the
 ``ODDRX1F`` of its own I/O cell. Only the read retiming register is a fabric
-flop, with a whole ``clk_mem`` period to reach it. The release checks the
-packing of every pad register in the routed design (Release checks, Clock
-crossings and pad registers).
+flop, with a whole ``clk_mem`` period to reach it. Every USB FIFO pin
+except CLKOUT has its registers in its I/O cell on ``clk_usb`` as well, and
+D, RXF# and TXE# pass the cell's input delay line first. The release checks the packing of every pad register and of
+the USB input delays in the routed design (Release checks, Clock crossings
+and pad registers).
 
 I/O settings
 ------------
