@@ -72,7 +72,9 @@ command FIFOs. The USB pads are not on them.
 
 `make lint`, `make unit-host` (204 passed, seeds 1 to 3), `make top-short`
 (85 passed, 0 USB protocol errors in every case), `make pack`,
-`make pins` (7 passed) and `make pins-top` (8 passed) pass on this tree. The
+`make pins` (7 passed), `make pins-top` (8 passed) and `make faults` (20
+passed: 10 baselines, 10 planted faults caught, F6 equivalent as listed) pass
+on this tree. The
 cell-model check of the netlist smoke test passes on this synthesis (10
 passed, `DELAYG` modelled without delay).
 
@@ -98,5 +100,5 @@ passed, `DELAYG` modelled without delay).
   network, so these margins come from `pad_timing.py`, not from the router.
 - The RTL simulation has no delay line. `make release-netlist` (the whole
   netlist up to the first record), `make top-resets`, `make top-full`,
-  `make faults`, seeds 3 and 4 and the rest of `make release` were not run.
+  seeds 3 and 4 and the rest of `make release` were not run.
 - `clk_mem` still misses 133.33 MHz on both seeds.
