@@ -74,9 +74,8 @@ command FIFOs. The USB pads are not on them.
 (85 passed, 0 USB protocol errors in every case), `make pack`,
 `make pins` (7 passed), `make pins-top` (8 passed) and `make faults` (20
 passed: 10 baselines, 10 planted faults caught, F6 equivalent as listed) pass
-on this tree. The
-cell-model check of the netlist smoke test passes on this synthesis (10
-passed, `DELAYG` modelled without delay).
+on this tree. The cell-model check of the netlist smoke test passes on this
+synthesis (10 passed, `DELAYG` modelled without delay).
 
 ## Bad inputs
 
