@@ -1,0 +1,26 @@
+# Full-length rate run of the top-level testbench, outside CI
+
+# 1280x800 from both sensors at the register defaults (60 Hz trigger, 25 ms
+# start interval), triggers stopped after 62 of them. The scene has eight
+# frames, sent in turn, and the compare runs the model on the same history.
+RATE_TRIGGERS ?= 62
+RATE_TIMEOUT ?= 14400
+
+$(eval $(call top_case,rate,--width 1280 --height 800 --frames 8 --seed 11,\
+  +rate +rate_triggers=$(RATE_TRIGGERS) +pairs=1000 +time_limit_us=1500000))
+
+.PHONY: top-rate
+
+# The run takes its own copy of the testbench, so that a rebuild for another
+# target during the two hours does not touch the binary it runs.
+top-rate: $(TOP_TB_DIR)/tb_top $(TOP_TB_DIR)/rate/model.txt
+	@rm -f $(TOP_TB_DIR)/rate/compare.log $(TOP_TB_DIR)/rate/rate_summary.txt
+	cp $(TOP_TB_DIR)/tb_top $(TOP_TB_DIR)/rate/tb_top_rate
+	-timeout $(RATE_TIMEOUT) $(TOP_TB_DIR)/rate/tb_top_rate +case=$(TOP_TB_DIR)/rate $(TOP_RUN_rate) \
+	  > $(TOP_TB_DIR)/rate/run.log 2>&1
+	-python3 tb/top/compare_records.py $(TOP_TB_DIR)/rate/ring.txt $(TOP_TB_DIR)/rate/model.txt \
+	  --lwmodel $(CMODEL_DIR)/lwmodel --testbench-log $(TOP_TB_DIR)/rate/run.log \
+	  --headers $(TOP_TB_DIR)/rate/headers.txt > $(TOP_TB_DIR)/rate/compare.log 2>&1
+	@cat $(TOP_TB_DIR)/rate/rate_summary.txt 2>/dev/null || echo "top-rate: no summary table, the run did not finish"
+	@$(call top_summary,$(TOP_TB_DIR)/rate/compare.log); \
+	echo "top-rate: $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
