@@ -182,6 +182,14 @@ module tb_sdram;
   int command_slots = 0;
   int busiest_command_window = 0;
 
+  // busy cycles of the last 130 windows (133,120 cycles, 0.998 ms)
+  localparam int WindowsPerMs = 130;
+  localparam real BusLimit = 0.70;
+  int ms_ring [WindowsPerMs];
+  int ms_sum = 0;
+  int ms_windows = 0;
+  int busiest_ms = 0;
+
   // capture writers
   real    pixel_phase [2];
   int     line_pixel [2];
@@ -360,6 +368,10 @@ module tb_sdram;
       windows++;
       busy_total += window_total;
       if (window_total > longest_window) longest_window = window_total;
+      ms_sum += int'(window_total) - ms_ring[ms_windows % WindowsPerMs];
+      ms_ring[ms_windows % WindowsPerMs] = int'(window_total);
+      ms_windows++;
+      if (ms_windows >= WindowsPerMs && ms_sum > busiest_ms) busiest_ms = ms_sum;
     end
     if (refresh_strobe) refresh_commands++;
   endtask
@@ -368,16 +380,17 @@ module tb_sdram;
     for (int camera = 0; camera < 2; camera++) begin
       int frame, x, y, depth;
 
-      // sensor: 1,480 pixel clocks a line, 1,280 active, 64 active lines and 4 blank
+      // sensor: 1,480 pixel clocks a line, 1,280 active, every line active as
+      // in the busiest 1 ms of a frame
       if (sdram_ready) begin
         pixel_phase[camera] += 74.25 / 133.333;
         if (pixel_phase[camera] >= 1.0) begin
           pixel_phase[camera] -= 1.0;
-          if (frame_line[camera] < 64 && line_pixel[camera] < 1280 && line_pixel[camera] % 4 == 3) produced[camera]++;
+          if (line_pixel[camera] < 1280 && line_pixel[camera] % 4 == 3) produced[camera]++;
           line_pixel[camera]++;
           if (line_pixel[camera] == 1480) begin
             line_pixel[camera] = 0;
-            frame_line[camera] = (frame_line[camera] + 1) % 68;
+            frame_line[camera] = (frame_line[camera] + 1) % 64;
           end
         end
       end
@@ -649,6 +662,8 @@ module tb_sdram;
 
     $display("cycles %0d, windows %0d, busiest window %0d of 1024 cycles, mean %.1f%%",
              Cycles, windows, longest_window, 100.0 * busy_total / (windows * 1024.0));
+    $display("busiest 1 ms window (130 windows) %0d of %0d cycles, %.1f%%, limit %.0f%%", busiest_ms,
+             WindowsPerMs * 1024, 100.0 * busiest_ms / (WindowsPerMs * 1024.0), 100.0 * BusLimit);
     $display("busiest window by commands on the bus %0d of 1024 cycles, host read errors %0d",
              busiest_command_window, host_errors);
     $display("read words with the error flag %0d", error_words);
@@ -674,13 +689,18 @@ module tb_sdram;
     if (first_access_done != 2) fail("first access after reset", $sformatf("%0d of 2 completed", first_access_done));
     if (probe_done != 3) fail("first access after reset", $sformatf("%0d of 3 reads after a read-capture reset completed", probe_done));
     if (replay_error_ends + patch_error_ends + host_errors == 0) fail("errors only in reset", "no error word seen");
+    if (ms_windows < WindowsPerMs) fail("bus use", "run shorter than 1 ms");
+    if (busiest_ms > BusLimit * WindowsPerMs * 1024)
+      fail("bus use", $sformatf("busiest 1 ms window %0d cycles", busiest_ms));
+    if (100.0 * busy_total / (windows * 1024.0) > 100.0 * BusLimit)
+      fail("bus use", $sformatf("mean %.1f%%", 100.0 * busy_total / (windows * 1024.0)));
     if (model.violations != 0) fail("sdram model", $sformatf("%0d violations", model.violations));
     if (model.refreshes < 200) fail("refresh in time", $sformatf("only %0d refreshes", model.refreshes));
     if (model.longest_refresh_gap > 2083) fail("refresh in time", "gap above 2,083 cycles");
 
     check_names = '{"capture data", "capture FIFO", "capture protocol", "replay data", "patch data",
                     "host data", "host protocol", "host refusal", "errors only in reset",
-                    "not ready in reset", "first access after reset", "sdram model", "refresh in time"};
+                    "not ready in reset", "first access after reset", "sdram model", "refresh in time", "bus use"};
     foreach (check_names[index]) begin
       if (checks_failed.exists(check_names[index])) begin
         failed++;
