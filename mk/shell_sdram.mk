@@ -2,7 +2,7 @@
 
 SDRAM_TOP := lws_sdram
 SDRAM_SOURCES := rtl/shell/lws_tile_map.sv rtl/shell/lws_read_fifo.sv \
-  rtl/shell/lws_sdram_ctrl.sv rtl/shell/lws_sdram_arbiter.sv \
+  rtl/shell/lws_sdram_ctrl.sv rtl/shell/lws_patch_budget.sv rtl/shell/lws_sdram_arbiter.sv \
   rtl/shell/lws_replay_engine.sv rtl/shell/lws_patch_engine.sv rtl/shell/lws_sdram.sv
 SDRAM_CELLS = $(addprefix rtl/cells/$(1)/,lw_ram_1r1w.sv lw_sync_cell.sv)
 SDRAM_UNIT_DIR := $(BUILD)/sdram/unit

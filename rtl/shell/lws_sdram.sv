@@ -94,6 +94,8 @@ module lws_sdram #(
   logic [4:0]       read_valid, read_last, read_error;
   logic [31:0]      read_data;
   logic [8:0]       patch_visit_words;
+  logic signed [12:0] patch_room;
+  logic             patch_visit_start;
 
   logic replay_cmd_valid, patch_cmd_valid;
   logic [22:0] replay_cmd_address, patch_cmd_address;
@@ -137,7 +139,7 @@ module lws_sdram #(
   lws_sdram_arbiter arbiter (
     .clk, .rst_n,
     .cmd_valid, .cmd_ready, .cmd_write, .cmd_address, .cmd_length,
-    .patch_visit_words,
+    .patch_visit_words, .patch_room, .patch_visit_start,
     .write_valid, .write_ready, .write_data, .write_done, .write_error,
     .read_valid, .read_data, .read_last, .read_error,
     .visit_valid, .visit_ready, .visit_port, .visit_write, .visit_address,
@@ -149,6 +151,12 @@ module lws_sdram #(
     .ctrl_ready(sdram_ready), .ctrl_busy, .refresh_due, .refresh_urgent,
     .capture_in_reset,
     .grant_strobe, .window_strobe, .window_total
+  );
+
+  lws_patch_budget patch_budget (
+    .clk, .rst_n, .busy(ctrl_busy), .command_taken(cmd_ready[4]), .command_words(patch_cmd_length),
+    .visit_start(patch_visit_start),
+    .room(patch_room)
   );
 
   lws_sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES)) controller (

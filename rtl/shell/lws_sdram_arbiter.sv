@@ -1,13 +1,12 @@
 // Five-port SDRAM arbiter: capture left and right, replay, host/result DMA and
 // patch. Commands are granted by fixed priority into the controller's queue,
 // with refresh after capture and replay, the host port held to a cycle credit
-// per 1,024-cycle window and the patch port to the window's busy-cycle limit.
+// per 1,024-cycle window and the patch port to the cycle credit of
+// lws_patch_budget.
 // A patch command that continues the row of the patch command just granted
 // is taken ahead of the others, so a patch visit keeps its row open.
 module lws_sdram_arbiter #(
   parameter int WINDOW = 1024,
-  parameter int WINDOW_LIMIT = 696,
-  parameter int PATCH_OVERHEAD = 4,
   parameter logic [22:0] HOST_WRITE_BASE = 23'h30_0000
 ) (
   input  logic             clk,
@@ -20,6 +19,8 @@ module lws_sdram_arbiter #(
   input  logic [4:0][22:0] cmd_address,
   input  logic [4:0][6:0]  cmd_length,
   input  logic [8:0]       patch_visit_words,
+  input  logic signed [12:0] patch_room,
+  output logic             patch_visit_start,
   input  logic [4:0]       write_valid,
   output logic [4:0]       write_ready,
   input  logic [4:0][31:0] write_data,
@@ -106,7 +107,6 @@ module lws_sdram_arbiter #(
   // row compare and the budget compare out of the grant path.
   logic [4:0]  eligible;
   logic [4:0]  grant;
-  logic [12:0] patch_room;
   logic        patch_seen;
   logic        patch_continues;
   logic        patch_fits;
@@ -116,13 +116,10 @@ module lws_sdram_arbiter #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      patch_room <= 13'(WINDOW_LIMIT - PATCH_OVERHEAD);
       patch_seen <= 1'b0;
       patch_continues <= 1'b0;
       patch_fits <= 1'b0;
     end else begin
-      patch_room <= window_end ? 13'(WINDOW_LIMIT - PATCH_OVERHEAD)
-                  : 13'(WINDOW_LIMIT - PATCH_OVERHEAD) - 13'(window_busy) - 13'(ctrl_busy);
       patch_seen <= cmd_valid[Patch] && !cmd_ready[Patch];
       patch_continues <= last_was_patch && last_real && !(|grant[Host:Capture0])
                          && cmd_address[Patch][22:9] == last_row_bank;
@@ -179,6 +176,7 @@ module lws_sdram_arbiter #(
   end
 
   assign cmd_ready = grant;
+  assign patch_visit_start = grant[Patch] && !patch_continues;
 
   // the same as any grant, without waiting for the priority chain
   assign granted = take && (|eligible);
