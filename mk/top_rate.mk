@@ -9,6 +9,14 @@ RATE_TIMEOUT ?= 14400
 $(eval $(call top_case,rate,--width 1280 --height 800 --frames 8 --seed 11,\
   +rate +rate_triggers=$(RATE_TRIGGERS) +pairs=1000 +time_limit_us=1500000))
 
+# Short version in CI: 128x64 frames, 12,000-cycle trigger period and a
+# 20,000-cycle start interval (1.67 trigger periods), 20 triggers.
+$(eval $(call top_case,rate-short,--width 128 --height 64 --frames 4 --seed 12,\
+  +drift +line_blank=16 +frame_period=12000 +start_interval=20000 +rate +rate_triggers=20 +rate_min_triggers=20 \
+  +rate_pause_us=1000 +rate_tail_us=2000 +pairs=1000 +time_limit_us=60000))
+
+TOP_SHORT_CASES += rate-short
+
 .PHONY: top-rate
 
 # The run takes its own copy of the testbench, so that a rebuild for another

@@ -7,12 +7,17 @@
   int     rate_triggers;
   int     rate_interval;
   int     rate_tail_us;
+  int     rate_pause_us;
+  int     rate_min_triggers;
+  bit     rate_full_size;
 
   initial begin
     rate_on = $test$plusargs("rate");
     if (!$value$plusargs("rate_triggers=%d", rate_triggers)) rate_triggers = 62;
     if (!$value$plusargs("start_interval=%d", rate_interval)) rate_interval = 1250000;
     if (!$value$plusargs("rate_tail_us=%d", rate_tail_us)) rate_tail_us = 50000 + rate_interval / 50;
+    if (!$value$plusargs("rate_pause_us=%d", rate_pause_us)) rate_pause_us = 10000;
+    if (!$value$plusargs("rate_min_triggers=%d", rate_min_triggers)) rate_min_triggers = 60;
   end
 
   // admissions and pair cycles
@@ -103,6 +108,13 @@
         admit_time[admissions] = $realtime;
         admit_array[admissions] = array_busy;
         for (int port = 0; port < 5; port++) admit_words[admissions][port] = port_words[port];
+        if (admissions > 0)
+          $display("rate: admission %0d at %.3f ms, interval %0d cycles, pair cycle %.1f%% busy, worst 1 ms %.1f%%, %0d descriptor phases, last %.2f ms",
+                   admissions, $realtime / 1.0e9, admit_core[admissions] - admit_core[admissions - 1],
+                   100.0 * real'(busy_cycles - admit_busy[admissions - 1]) / real'(mem_cycles - admit_mem[admissions - 1]),
+                   100.0 * real'(window_ms_worst) / real'(WindowsPerMs * 1024), phases,
+                   phases > 0 ? real'(phase_cycles[phases - 1]) * 2.0e-5 : 0.0);
+        $fflush;
         admissions++;
       end
 
@@ -147,15 +159,17 @@
   // end of the run: stop the triggers, let the last pairs finish, read the
   // counters over the register bus
   int     triggers_at_stop = 0;
+  realtime stop_time = 0.0;
   int     register_admitted, register_dropped, register_aborted;
   int     register_discarded_left, register_discarded_right;
   bit     registers_read = 1'b0;
 
   // A ring read of the main loop can be in progress when the pause starts,
   // so we wait out its longest command (6.7 ms of receive time-out) first.
+  // Short frames give short reads, and their cases wait less.
   task automatic rate_pause();
     host_paused = 1'b1;
-    #10ms;
+    #(rate_pause_us * 1us);
   endtask
 
   initial begin
@@ -166,6 +180,7 @@
       rate_pause();
       reg_write(32'h028, 0, ok);
       triggers_at_stop = triggers_seen;
+      stop_time = $realtime;
       $display("rate: triggers stopped after %0d at %0t ps", triggers_at_stop, $time);
       host_paused = 1'b0;
 
@@ -204,7 +219,7 @@
 
   always @(end_of_run) begin
     if (rate_on) begin
-      int      first, last, intervals_bad, interval_min, interval_max, not_admitted;
+      int      first, last, running, intervals_bad, interval_min, interval_max, not_admitted;
       realtime span;
       real     capture_rate, replay_rate, host_rate, patch_rate, pair_use_worst, pair_use_sum;
       real     ms_use, phase_worst, phase_sum, array_fraction, array_worst;
@@ -215,6 +230,7 @@
       bit      ok;
 
       trigger_period = frame_period != 0 ? frame_period : 833333;
+      rate_full_size = width == 1280 && height == 800;
       summary_file = $fopen({case_dir, "/rate_summary.txt"}, "w");
       $fdisplay(summary_file, "| %-44s | %-22s | %-26s | %-4s |", "Figure", "Measured", "Target", "");
       $fdisplay(summary_file, "|%s|%s|%s|%s|", {46{"-"}}, {24{"-"}}, {28{"-"}}, {6{"-"}});
@@ -262,23 +278,28 @@
             $sformatf("rate: no aborted pair, discarded frames %0d and %0d, none after the first admission",
                       register_discarded_left, register_discarded_right));
       check(records == admissions, $sformatf("rate: %0d records read for %0d admissions", records, admissions));
-      rate_line("triggers", $sformatf("%0d", triggers_at_stop), "at least 60", triggers_at_stop >= 60 ? "pass" : "FAIL");
+      rate_line("triggers", $sformatf("%0d", triggers_at_stop), $sformatf("at least %0d", rate_min_triggers),
+                triggers_at_stop >= rate_min_triggers ? "pass" : "FAIL");
       rate_line("DROPPED_PAIRS", $sformatf("%0d", register_dropped),
                 $sformatf("%0d (less %0d admitted, %0d discarded)", not_admitted, register_admitted,
                           register_discarded_left),
                 register_dropped == not_admitted ? "pass" : "FAIL");
-      check(triggers_at_stop >= 60, $sformatf("rate: %0d triggers, at least 60", triggers_at_stop));
+      check(triggers_at_stop >= rate_min_triggers, $sformatf("rate: %0d triggers, at least %0d", triggers_at_stop,
+                                                             rate_min_triggers));
 
-      // port rates between the first and the last admission
-      if (admissions >= 2) begin
-        span = admit_time[last] - admit_time[first];
-        capture_rate = rate_mbps(admit_words[last][0] + admit_words[last][1] - admit_words[first][0]
+      // Port rates between the first admission and the last one before the
+      // triggers stopped, so that capture ran through the whole span.
+      running = first;
+      for (int i = 0; i < admissions; i++) if (admit_time[i] <= stop_time) running = i;
+      if (running > first) begin
+        span = admit_time[running] - admit_time[first];
+        capture_rate = rate_mbps(admit_words[running][0] + admit_words[running][1] - admit_words[first][0]
                                  - admit_words[first][1], span);
-        replay_rate = rate_mbps(admit_words[last][2] - admit_words[first][2], span);
-        host_rate = rate_mbps(admit_words[last][3] - admit_words[first][3], span);
-        patch_rate = rate_mbps(admit_words[last][4] - admit_words[first][4], span);
+        replay_rate = rate_mbps(admit_words[running][2] - admit_words[first][2], span);
+        host_rate = rate_mbps(admit_words[running][3] - admit_words[first][3], span);
+        patch_rate = rate_mbps(admit_words[running][4] - admit_words[first][4], span);
         capture_expected = 2.0 * real'(width) * real'(height) * 50.0e6 / real'(trigger_period) / 1.0e6;
-        replay_expected = 2.0 * real'(width) * real'(height) * real'(admissions - 1) / (span * 1.0e-12) / 1.0e6;
+        replay_expected = 2.0 * real'(width) * real'(height) * real'(running - first) / (span * 1.0e-12) / 1.0e6;
         frame_edge = 2.0 * real'(width) * real'(height) / (span * 1.0e-12) / 1.0e6;
         capture_ok = capture_rate > capture_expected - frame_edge && capture_rate < capture_expected + frame_edge;
         replay_ok = replay_rate > replay_expected - frame_edge && replay_rate < replay_expected + frame_edge;
@@ -293,7 +314,7 @@
                                     capture_expected, frame_edge));
         check(replay_ok, $sformatf("rate: replay %.2f MB/s, %.2f within one frame pair (%.2f)", replay_rate,
                                    replay_expected, frame_edge));
-        check(patch_rate <= 60.0, $sformatf("rate: patch %.2f MB/s, at most about 60", patch_rate));
+        if (rate_full_size) check(patch_rate <= 60.0, $sformatf("rate: patch %.2f MB/s, at most about 60", patch_rate));
         check(host_rate <= 16.7, $sformatf("rate: host %.2f MB/s, at most 16.7", host_rate));
 
         // bus use per pair cycle
@@ -315,7 +336,7 @@
       ms_use = real'(window_ms_worst) / real'(WindowsPerMs * 1024);
       rate_line("bus use, worst 1 ms window", $sformatf("%.1f%% at %.3f ms", 100.0 * ms_use,
                 window_ms_worst_time / 1.0e9), "70%", window_count >= WindowsPerMs && windows_over == 0 ? "pass" : "FAIL");
-      rate_line("bus use, worst 1,024-cycle window", $sformatf("%0d cycles", window_worst), "696 (rule)", "");
+      rate_line("bus use, worst 1,024-cycle window", $sformatf("%0d cycles", window_worst), "", "");
       check(window_count >= WindowsPerMs && windows_over == 0,
             $sformatf("rate: worst 1 ms window %.1f%% busy, %0d of %0d windows above 70%%", 100.0 * ms_use,
                       windows_over, window_count - WindowsPerMs + 1));
@@ -339,7 +360,7 @@
                   phase_worst <= 9400.0 ? "pass" : "FAIL");
         rate_line("patches per descriptor phase", $sformatf("%0d to %0d", patch_min, patch_max), "1,024", "");
       end
-      check(phases >= admissions - 1 && phases > 0 && phase_worst <= 9400.0,
+      check(phases >= admissions - 1 && phases > 0 && (phase_worst <= 9400.0 || !rate_full_size),
             $sformatf("rate: %0d descriptor phases, longest %.2f ms, at most 9.4", phases, phase_worst / 1000.0));
 
       // similarity array
