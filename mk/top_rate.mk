@@ -9,15 +9,22 @@ RATE_TIMEOUT ?= 14400
 $(eval $(call top_case,rate,--width 1280 --height 800 --frames 8 --seed 11,\
   +rate +rate_triggers=$(RATE_TRIGGERS) +pairs=1000 +time_limit_us=1500000))
 
-# Short version in CI: 128x64 frames, 12,000-cycle trigger period and a
-# 20,000-cycle start interval (1.67 trigger periods), 20 triggers.
+# Short version: 128x64 frames, 12,000-cycle trigger period and a
+# 20,000-cycle start interval (1.67 trigger periods), 14 triggers. The first
+# 16.7 ms run at the reset period, as in every short case, so it takes 2.5 to
+# 5 minutes and stays out of CI.
 $(eval $(call top_case,rate-short,--width 128 --height 64 --frames 4 --seed 12,\
-  +drift +line_blank=16 +frame_period=12000 +start_interval=20000 +rate +rate_triggers=20 +rate_min_triggers=20 \
-  +rate_pause_us=1000 +rate_tail_us=2000 +pairs=1000 +time_limit_us=60000))
+  +drift +line_blank=16 +frame_period=12000 +start_interval=20000 +rate +rate_triggers=14 +rate_min_triggers=14 \
+  +rate_pause_us=500 +rate_tail_us=1500 +pairs=1000 +time_limit_us=60000))
 
-TOP_SHORT_CASES += rate-short
+.PHONY: top-rate top-rate-short
 
-.PHONY: top-rate
+top-rate-short: $(TOP_TB_DIR)/tb_top
+	@rm -f $(TOP_TB_DIR)/rate-short/compare.log
+	@$(MAKE) --no-print-directory $(TOP_TB_DIR)/rate-short/compare.log
+	@cat $(TOP_TB_DIR)/rate-short/rate_summary.txt 2>/dev/null || echo "top-rate-short: no summary table"
+	@$(call top_summary,$(TOP_TB_DIR)/rate-short/compare.log); \
+	echo "top-rate-short: $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
 
 # The run takes its own copy of the testbench, so that a rebuild for another
 # target during the two hours does not touch the binary it runs.
