@@ -1089,7 +1089,7 @@ frame at 74.25 MHz (60.01 Hz), which puts 128.4 MB/s of capture into every
      - 40,960 or 44,800 patches/s
      - 12.78 M (9.6%)
      - 13.98 M (10.5%)
-     - up to the window limit, 18.6%
+     - what the credit leaves, 19.3% while replaying
    * - Refresh
      - at most 71,839/s
      - 1.15 M (0.9%)
@@ -1099,7 +1099,7 @@ frame at 74.25 MHz (60.01 Hz), which puts 128.4 MB/s of capture into every
      -
      - 72.41 M (54.3%)
      - 73.61 M (55.2%)
-     - not bounded, see Open points
+     - at most 69.4%
 
 Without bank overlap, every visit would show tRP + tRCD + tWR as 8 dead cycles
 and the same traffic would average about 72.5% (K = 512) and 73.5% (K = 560).
@@ -1112,23 +1112,68 @@ overrides the other ports as described above. The host port comes next. It
 spends a credit of its words plus 5 per command, the credit gains 32 at the
 end of every 1,024-cycle window up to 32, and a command may start while the
 credit is positive, so the host averages at most 32 cycles a window (one
-window can see up to 69). The patch port is served last. A busy cycle is one
-in which the controller has a command queued or a refresh in progress, and
-the arbiter counts them in a free-running 1,024-cycle window. A patch command
-that starts a visit is granted only if the busy cycles of the window so far,
-plus the visit's words, plus 4 stay within 696. The later lines of the visit
-continue its row and go ahead of every port, so a visit is not split unless a
-refresh falls due.
+window can see up to 69).
 
-Inside an active line the priority ports average 573 cycles per window
-(capture 321, replay 204, a refresh 16, host 32), so the limit holds back
-only the patch port. The patch port gets 18.6% while replay runs and 38.5%
-between replays, and that sets the descriptor phase of the schedule above.
-The rule checks the window only up to the start of each patch visit, and
-capture and replay that arrive later in the same window add to it, so it
-does not bound the busy cycles of a window. The full-length runs measure the
-real figure in every 1 ms window, and Open points gives what the SDRAM unit
-test has seen.
+The patch port is served last and has a credit of its own, counted in bus
+cycles. A busy cycle is one in which the controller has a command queued or
+a refresh in progress. The patch credit gains 11/16 of a cycle in every
+cycle, and it stops growing at 320 cycles, counting the reserved cycles below
+as credit. A patch command that starts a visit is granted only if the credit
+covers the visit's words plus 4 (the activate and up to three cycles of
+activate latency). Each patch command then spends its words from the credit,
+the first of a visit also the 4, and reserves as many cycles from its grant
+on. Every busy cycle outside a reservation is taken from the credit as well,
+whichever port causes it. The later lines of a visit continue its row and go
+ahead of every port. When a priority command comes between two lines, the
+rest of the visit starts again under the same rule.
+
+This bounds the busy cycles of every interval. Take D, the credit plus the
+reserved cycles. D gains at most 11/16 of a cycle in a cycle and loses one in
+every busy cycle, so an interval of T cycles holds at most 11/16 · T plus the
+fall of D across it. D never exceeds 320 cycles. It goes below zero only
+through busy cycles outside a reservation, and no visit starts while the
+credit is short of the visit's cost, so the lowest it can reach is the
+priority work that can be waiting when the last visit starts, and the part of
+that visit that its charge leaves out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Work that can be waiting
+     - Cycles
+   * - Capture, per camera a group and 55 words (below), 8 visits of 18 cycles
+     - 288
+   * - Replay, per camera four 16-word commands within its 64-word FIFO
+     - 136
+   * - Host, one visit
+     - 69
+   * - Refresh
+     - 16
+   * - Patch, a bank conflict that its charge leaves out
+     - 8
+   * - Total, rounded up
+     - 520
+
+Inside an active line the priority ports average 573 cycles per 1,024
+(capture 321, replay 204, a refresh 16, host 32), which is 56% against the
+credit's 68.75%, so this backlog cannot build up further. A 1 ms window of
+133,333 cycles holds at most 91,667 + 320 + 520 + 1 = 92,508 busy cycles,
+69.4% against the 70% of the requirements, and a 25 ms pair cycle at most
+68.8%. The rule does not bound a 1,024-cycle window, which one patch visit
+and the priority work queued behind it can fill. It never delays a priority
+port.
+
+The patch port gets what the credit leaves after the priority ports of the
+worst 1 ms window in the table: 39.2% between replays and 19.3% while
+replaying (37.7% and 17.8% with the host at its cap). The descriptor phase
+starts 21.0 ms after admission, 4.0 ms before the next replay. 1,024 patches
+of 312 cycles (2.40 ms of bus time) then take 8.3 ms and 1,120 patches 9.5 ms,
+or 9.0 and 10.3 ms with the host at its cap. All four stay within the
+descriptor phase of the schedule above (8.6, 9.8, 9.4 and 10.7 ms). The costs
+of the table leave out bank conflicts between the ports, so the real busy
+cycles of capture and replay are higher and the patch share lower. The SDRAM
+unit test measures them under the worst priority load, and the full-length
+runs measure the descriptor phase and the busy cycles of every 1 ms window.
 
 The capture FIFO (512 words) waits at most for one patch visit, a refresh, a
 group of the other camera and a replay visit, 398 cycles (3.0 µs). That is 55
@@ -1351,22 +1396,3 @@ synchronizer, so the side that was not reset may accept words for up to
 three of its own cycles after the partner's reset began. Those words are lost
 with the flush, as the reset rules allow, and the side then shows not ready
 until the flush has completed.
-
-
-Open points
------------
-
-These are places where the design as built does not yet meet a rule or a
-figure of the documents. Each stays listed until it is settled.
-
-- Patch window. The window rule of the bus-cycle budget checks the busy
-  cycles only up to the start of each patch visit, so it does not bound the
-  total of a window at 696 cycles or a 1 ms window at 69.4%. The SDRAM unit
-  testbench (700,000 cycles, capture at the sensor rate of an active line,
-  replay drained at 12.5 M words/s per camera, patch requests always waiting,
-  random host traffic) saw 80.2% busy cycles on average and 1,024 of 1,024
-  in its busiest window. Capture and replay were not delayed by it, and the
-  capture FIFOs peaked at 118 of 512 words. Patch requests are always waiting
-  during a descriptor phase, so the 70% per 1 ms window that the design
-  review asks of the full-length runs is not guaranteed by this rule.
-

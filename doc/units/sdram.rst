@@ -47,7 +47,7 @@ in the arbiter and in ``grant_strobe``.
    * - 4
      - patch
      - last, except a continuing visit
-     - 696 busy cycles per 1,024-cycle window
+     - cycle credit of ``lws_patch_budget``
 
 A command is taken in the cycle where ``cmd_valid`` and ``cmd_ready`` are
 high, and ``cmd_ready`` is a combinational function of ``cmd_valid`` and of
@@ -58,7 +58,7 @@ controller. Reads return with no back-pressure, in command order per port.
 
 Two things were added to the protocol. The patch port carries
 ``patch_visit_words`` (9 bits), the number of words of the visit that the
-command belongs to, which the window limit needs. The replay request carries
+command belongs to, which the patch credit needs. The replay request carries
 ``replay_req_width`` and ``replay_req_height`` (5 bits each, in 64 and 32
 pixel units), the size stored with the slot, which the slot table supplies.
 
@@ -201,11 +201,38 @@ gains 32 at each window end, up to 32, and a command may start while it is
 positive, so the host averages at most 32 cycles a window (3.1%).
 
 A patch command starts a visit unless it continues the row of the patch
-command granted just before it, with nothing in between. A visit starts only
-if the busy cycles of the window so far plus ``patch_visit_words`` + 4 stay
-within 696. A continuing command is granted ahead of every other port, so a
-visit is not split. The patch admission flags are registered from the port
-inputs, so a patch command waits one cycle before it can be granted.
+command granted just before it, with nothing in between. A continuing command
+is granted ahead of every other port. A visit starts only if ``patch_room``
+from ``lws_patch_budget`` is at least ``patch_visit_words``, and the arbiter
+reports the grant of such a command on ``patch_visit_start``. The patch
+admission flags are registered from the port inputs, so a patch command
+waits one cycle before it can be granted.
+
+``lws_patch_budget`` keeps the credit of the bus-cycle budget in sixteenths
+of a cycle. Every cycle adds 11 while the credit plus the reserved cycles is
+below 320 cycles, and every busy cycle outside a reservation takes 16. A
+granted patch command takes 16 for each of its words, plus 4 cycles' worth
+when it starts a visit, and adds as many cycles to the reservation, which
+counts down by one a cycle. ``patch_room`` is the credit in whole cycles
+less 4, registered from the next-state value so that a visit granted in one
+cycle is seen by the next request. Both outcomes of a cycle are formed from
+registers, and the grant only selects one of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``RATE``
+     - 11
+     - credit per cycle in sixteenths (68.75%)
+   * - ``DEPTH``
+     - 320
+     - cycles of credit and reservation at most
+   * - ``OVERHEAD``
+     - 4
+     - cycles charged per visit on top of its words
 
 Host writes below word address 0x30_0000 (byte address 0x0C0_0000) are
 refused. Reads taken while the read-capture domain is in reset
@@ -318,42 +345,64 @@ for any trace longer than the time between two changes of its input.
 Measured in the unit testbench
 ------------------------------
 
-``make unit-sdram`` runs 700,000 cycles (5.25 ms) with capture at the sensor
-rate of an active line (1,280 of 1,480 pixel clocks at 74.25 MHz, both
-cameras), replay drained at 12.5 M words/s per camera, patch requests
-always waiting, random host traffic, three read-capture resets of 200 cycles
-and one memory reset. As on the board, CKE stays high and the model keeps its
-power through the memory reset, so the model checks the new initialization
-sequence.
+``make unit-sdram`` runs 700,000 cycles (5.25 ms) under the worst priority
+load of the bus-cycle budget: capture at the sensor rate of an active line on
+every line (1,280 of 1,480 pixel clocks at 74.25 MHz, both cameras), replay
+drained at 12.5 M words/s per camera, host commands offered on one cycle in
+eight so that the host credit limits them, and patch requests always
+waiting. It adds three read-capture resets of 200 cycles and one memory
+reset. As on the board, CKE stays high and the model keeps its power through
+the memory reset, so the model checks the new initialization sequence. The
+test sums the busy cycles of the last 130 windows (133,120 cycles, 0.998 ms)
+at every window end and fails if the busiest sum or the mean exceeds 70%.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Patch credit
+     - 1,024-cycle window rule before it
    * - Capture, each camera
-     - 58.8 MB/s
+     - 61.7 MB/s
+     - 61.7 MB/s
    * - Replay, both cameras
-     - 96.2 MB/s
+     - 96.5 MB/s
+     - 96.1 MB/s
    * - Host
-     - 13.1 MB/s
-   * - Patch (limited only by the window rule)
-     - 145.8 MB/s
-   * - Busy cycles, mean and busiest window
-     - 80.2%, 1,024 of 1,024
+     - 13.2 MB/s
+     - 13.3 MB/s
+   * - Patch
+     - 65.5 MB/s, 305 patches
+     - 140.4 MB/s
+   * - Busy cycles, mean
+     - 65.8%
+     - 80.6%
+   * - Busy cycles, busiest 1 ms
+     - 68.5%
+     - 84.4%
+   * - Busy cycles, busiest 1,024-cycle window
+     - 936
+     - 1,024
    * - Command-bus slots with a command, busiest window
-     - 991 of 1,024
+     - 870 of 1,024
+     - 987 of 1,024
    * - Capture FIFO peak, left and right
-     - 108 and 118 of 512 words
+     - 96 and 106 of 512 words
+     - 107 and 117 of 512 words
    * - Longest interval between refreshes
      - 1,981 cycles (limit 2,083)
+     - 1,985 cycles
 
-The window rule bounds the busy cycles only up to the start of each patch
-visit. The priority ports then add their traffic to the rest of the window,
-so with patches always waiting a window reaches the full 1,024 cycles, and
-the 69.4% bound of the bus-cycle budget is not met by this rule. The
-priority ports are not delayed by it, and the capture FIFOs stay far from
-full.
+The second column is the same testbench run on the memory side as it was
+before the credit, whose rule checked the busy cycles of a window only up to
+the start of each patch visit. It fails the bus-use check. The mean includes
+the two initializations, during which the bus is idle. A copy of the credit
+that leaves out the busy cycles of the priority ports fails the check too.
+
+Under this load the patch port fetches about 60 patches per millisecond, so
+1,024 patches would take 17 ms if the whole descriptor phase ran during a
+replay. The schedule has none for its first 4.0 ms, and the full-length run
+measures the real phase.
 
 Out-of-context timing
 ---------------------
