@@ -9,58 +9,71 @@ module lws_patch_budget #(
   parameter int DEPTH = 320,
   parameter int OVERHEAD = 4
 ) (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              busy,
-  input  logic              command_taken,
-  input  logic [6:0]        command_words,
-  input  logic              visit_start,
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               busy,
+  input  logic               command_taken,
+  input  logic [6:0]         command_words,
+  input  logic               visit_start,
   output logic signed [12:0] room
 );
 
-  // credit in sixteenths of a cycle
+  // Balance in sixteenths of a cycle, kept OVERHEAD cycles below the credit
+  // so that its upper bits are the room for a visit's words.
   localparam int Width = 18;
-  localparam logic signed [Width-1:0] Ceiling = Width'(16 * DEPTH);
+  localparam logic signed [Width-1:0] CeilingBalance = Width'(16 * (DEPTH - OVERHEAD));
 
-  logic signed [Width-1:0] credit, credit_kept, credit_spent;
-  logic [9:0]              reserved, reserved_kept, reserved_spent;
-  logic signed [Width-1:0] command_cost;
-  logic [9:0]              command_cycles;
-  logic signed [12:0]      room_kept, room_spent;
+  logic signed [Width-1:0] balance;
+  logic signed [Width-1:0] change;
+  logic [9:0]              reserved;
+  logic                    reserved_any;
+  logic                    taken_q, taken_qq;
+  logic [9:0]              cycles_q;
+  logic signed [Width-1:0] ceiling_sum;
   logic                    below_ceiling;
 
-  assign command_cycles = 10'(command_words) + (visit_start ? 10'(OVERHEAD) : 10'd0);
-  assign command_cost = $signed(Width'({command_cycles, 4'b0000}));
+  assign reserved_any = reserved != '0;
 
-  // The ceiling counts the reservation as credit, so a visit that finishes
-  // early cannot leave more than DEPTH cycles to spend.
-  assign below_ceiling = credit + $signed(Width'({reserved, 4'b0000})) < Ceiling;
-
-  // Both outcomes are formed from registers and the grant only selects one,
-  // so the budget adds a multiplexer to the grant path and nothing more.
-  always_comb begin
-    credit_kept = credit;
-    if (below_ceiling) credit_kept = credit_kept + Width'(RATE);
-    if (busy && reserved == '0) credit_kept = credit_kept - Width'(16);
-    credit_spent = credit_kept - command_cost;
-
-    reserved_kept = reserved - 10'(reserved != '0);
-    reserved_spent = reserved_kept + command_cycles;
-
-    room_kept = 13'(credit_kept >>> 4) - 13'(OVERHEAD);
-    room_spent = 13'(credit_spent >>> 4) - 13'(OVERHEAD);
-  end
-
+  // grant
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credit <= '0;
-      reserved <= '0;
-      room <= -13'sd1;
+      taken_q <= 1'b0;
+      taken_qq <= 1'b0;
+      cycles_q <= '0;
     end else begin
-      credit <= command_taken ? credit_spent : credit_kept;
-      reserved <= command_taken ? reserved_spent : reserved_kept;
-      room <= command_taken ? room_spent : room_kept;
+      taken_q <= command_taken;
+      taken_qq <= taken_q;
+      cycles_q <= command_taken ? 10'(command_words) + (visit_start ? 10'(OVERHEAD) : 10'd0) : 10'd0;
     end
   end
+
+  // credit and reservation
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      change <= '0;
+      balance <= -Width'(16 * OVERHEAD);
+      reserved <= '0;
+      ceiling_sum <= '0;
+      below_ceiling <= 1'b0;
+    end else begin
+      change <= (below_ceiling ? Width'(RATE) : '0) - (busy && !reserved_any ? Width'(16) : '0)
+                - $signed(Width'({cycles_q, 4'b0000}));
+      balance <= balance + change;
+      reserved <= reserved + cycles_q - 10'(reserved_any);
+      ceiling_sum <= balance + $signed(Width'({reserved, 4'b0000}));
+      below_ceiling <= ceiling_sum < CeilingBalance;
+    end
+  end
+
+  // A charge reaches the balance three cycles after its grant. Until then no
+  // visit may start, whatever the port does, so that it sees the charge.
+  assign room = (taken_q || taken_qq) ? -13'sd1 : 13'(balance >>> 4);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (visit_start && (taken_q || taken_qq))
+      $error("patch visit granted while the charge of the command before it is on its way");
+  end
+`endif
 
 endmodule
