@@ -209,14 +209,23 @@ admission flags are registered from the port inputs, so a patch command
 waits one cycle before it can be granted.
 
 ``lws_patch_budget`` keeps the credit of the bus-cycle budget in sixteenths
-of a cycle. Every cycle adds 11 while the credit plus the reserved cycles is
-below 320 cycles, and every busy cycle outside a reservation takes 16. A
-granted patch command takes 16 for each of its words, plus 4 cycles' worth
-when it starts a visit, and adds as many cycles to the reservation, which
-counts down by one a cycle. ``patch_room`` is the credit in whole cycles
-less 4, registered from the next-state value so that a visit granted in one
-cycle is seen by the next request. Both outcomes of a cycle are formed from
-registers, and the grant only selects one of them.
+of a cycle, as a balance held 4 cycles below the credit so that its upper
+bits are ``patch_room`` directly. Every cycle adds 11 while the balance plus
+the reserved cycles is below the ceiling, and every busy cycle outside a
+reservation takes 16. A granted patch command takes 16 for each of its words,
+and 4 cycles' worth more when it starts a visit, and adds as many cycles to
+the reservation, which counts down by one a cycle. Every sum is registered,
+so a charge reaches the balance three cycles after its grant, and the ceiling
+compare runs two cycles behind the balance. To keep a visit from starting
+before the charge of the command in front of it has landed, ``patch_room``
+reads −1 for the two cycles after every patch grant. A simulation assertion
+in the module checks that no visit is granted then. The lags cost a few
+cycles in the bound of the bus-cycle budget and nothing in throughput.
+
+With the credit, ``make ooc-sdram`` gives 2,210 LUT4, 1,657 FF and
+193.9 MHz on seed 1 (commit b29ea22). The worst path is still the EBR one
+described below. A first version that chained the ceiling compare, the
+credit update and the room into one cycle reached only 81.8 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -366,40 +375,41 @@ at every window end and fails if the busiest sum or the mean exceeds 70%.
      - 61.7 MB/s
      - 61.7 MB/s
    * - Replay, both cameras
-     - 96.5 MB/s
+     - 96.0 MB/s
      - 96.1 MB/s
    * - Host
      - 13.2 MB/s
      - 13.3 MB/s
    * - Patch
-     - 65.5 MB/s, 305 patches
+     - 67.2 MB/s, 314 patches
      - 140.4 MB/s
    * - Busy cycles, mean
-     - 65.8%
+     - 65.9%
      - 80.6%
    * - Busy cycles, busiest 1 ms
-     - 68.5%
+     - 68.7%
      - 84.4%
    * - Busy cycles, busiest 1,024-cycle window
-     - 936
+     - 947
      - 1,024
    * - Command-bus slots with a command, busiest window
-     - 870 of 1,024
+     - 885 of 1,024
      - 987 of 1,024
    * - Capture FIFO peak, left and right
-     - 96 and 106 of 512 words
+     - 84 and 94 of 512 words
      - 107 and 117 of 512 words
    * - Longest interval between refreshes
      - 1,981 cycles (limit 2,083)
      - 1,985 cycles
 
-The second column is the same testbench run on the memory side as it was
-before the credit, whose rule checked the busy cycles of a window only up to
-the start of each patch visit. It fails the bus-use check. The mean includes
-the two initializations, during which the bus is idle. A copy of the credit
-that leaves out the busy cycles of the priority ports fails the check too.
+The first column is commit b29ea22. The second is the same testbench run on
+the memory side as it was before the credit, whose rule checked the busy
+cycles of a window only up to the start of each patch visit. It fails the
+bus-use check. The mean includes the two initializations, during which the
+bus is idle. A copy of the credit that leaves out the busy cycles of the
+priority ports fails the check as well (99.1% in the busiest 1 ms).
 
-Under this load the patch port fetches about 60 patches per millisecond, so
+Under this load the patch port fetches about 62 patches per millisecond, so
 1,024 patches would take 17 ms if the whole descriptor phase ran during a
 replay. The schedule has none for its first 4.0 ms, and the full-length run
 measures the real phase.
