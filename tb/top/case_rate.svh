@@ -357,7 +357,7 @@
       if (phases > 0) begin
         rate_line("descriptor phase, mean and longest, ms", $sformatf("%.2f, %.2f", phase_sum / 1000.0 /
                   real'(phases), phase_worst / 1000.0), "8.6 (9.4 host at cap)",
-                  phase_worst <= 9400.0 ? "pass" : "FAIL");
+                  phases >= admissions - 1 && (phase_worst <= 9400.0 || !rate_full_size) ? "pass" : "FAIL");
         rate_line("patches per descriptor phase", $sformatf("%0d to %0d", patch_min, patch_max), "1,024", "");
       end
       check(phases >= admissions - 1 && phases > 0 && (phase_worst <= 9400.0 || !rate_full_size),
