@@ -219,8 +219,12 @@ so a charge reaches the balance three cycles after its grant, and the ceiling
 compare runs two cycles behind the balance. To keep a visit from starting
 before the charge of the command in front of it has landed, ``patch_room``
 reads −1 for the two cycles after every patch grant. A simulation assertion
-in the module checks that no visit is granted then. The lags cost a few
-cycles in the bound of the bus-cycle budget and nothing in throughput.
+in the module checks that no visit is granted then. The patch engine as built
+never offers a command in the cycle after a grant, so the hold-off matters
+only if that changes. With an engine that does and the hold-off removed, the
+assertion stopped the unit test, and with the hold-off kept the same engine
+passed. The lags cost a few cycles in the bound of the bus-cycle budget and
+nothing in throughput.
 
 With the credit, ``make ooc-sdram`` gives 2,210 LUT4, 1,657 FF and
 193.9 MHz on seed 1 (commit b29ea22). The worst path is still the EBR one
