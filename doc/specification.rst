@@ -1159,10 +1159,10 @@ Inside an active line the priority ports average 573 cycles per 1,024
 credit's 68.75%, so this backlog cannot build up further. The registers
 between a grant and its charge add at most 4 cycles. A 1 ms window of
 133,333 cycles therefore holds at most 91,667 + 320 + 520 + 4 = 92,511 busy
-cycles, 69.4% against the 70% of the requirements, and a 25 ms pair cycle at most
-68.8%. The rule does not bound a 1,024-cycle window, which one patch visit
-and the priority work queued behind it can fill. It never delays a priority
-port.
+cycles, 69.4% against the 70% of the requirements, and a 25 ms pair cycle at
+most 68.8%. The rule does not bound a 1,024-cycle window, which one patch
+visit and the priority work queued behind it can fill. It never delays a
+priority port.
 
 The patch port gets what the credit leaves after the priority ports of the
 worst 1 ms window in the table: 39.2% between replays and 19.3% while
