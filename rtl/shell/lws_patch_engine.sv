@@ -21,6 +21,7 @@ module lws_patch_engine (
   output logic [22:0] cmd_address,
   output logic [6:0]  cmd_length,
   output logic [8:0]  visit_words,
+  output logic        visit_first,
   input  logic        read_valid,
   input  logic [31:0] read_data,
   input  logic        read_last,
@@ -121,6 +122,7 @@ module lws_patch_engine (
   logic       visit_right;
   logic [4:0] visit_end_line;
   logic [2:0] issue_next;
+  logic       issue_first;
   logic       load;
   logic [22:0] next_address;
 
@@ -161,10 +163,13 @@ module lws_patch_engine (
     if (state == Setup) begin
       issue_visit <= 2'd0;
       issue_line <= 5'd0;
+      issue_first <= 1'b1;
     end else if (load) begin
       cmd_address <= next_address;
       cmd_length <= 7'(visit_right ? words_b : words_a);
       visit_words <= size[issue_visit];
+      visit_first <= issue_first;
+      issue_first <= issue_at_end;
       if (issue_at_end) begin
         issue_visit <= issue_next[1:0];
         issue_line <= issue_next[1] ? 5'(lines_top) : 5'd0;

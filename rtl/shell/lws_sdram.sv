@@ -94,6 +94,7 @@ module lws_sdram #(
   logic [4:0]       read_valid, read_last, read_error;
   logic [31:0]      read_data;
   logic [8:0]       patch_visit_words;
+  logic             patch_visit_first;
   logic signed [12:0] patch_room;
   logic             patch_visit_start;
 
@@ -139,7 +140,7 @@ module lws_sdram #(
   lws_sdram_arbiter arbiter (
     .clk, .rst_n,
     .cmd_valid, .cmd_ready, .cmd_write, .cmd_address, .cmd_length,
-    .patch_visit_words, .patch_room, .patch_visit_start,
+    .patch_visit_words, .patch_visit_first, .patch_room, .patch_visit_start,
     .write_valid, .write_ready, .write_data, .write_done, .write_error,
     .read_valid, .read_data, .read_last, .read_error,
     .visit_valid, .visit_ready, .visit_port, .visit_write, .visit_address,
@@ -197,7 +198,7 @@ module lws_sdram #(
     .req_x0(patch_req_x0), .req_y0(patch_req_y0),
     .cmd_valid(patch_cmd_valid), .cmd_ready(cmd_ready[4]),
     .cmd_address(patch_cmd_address), .cmd_length(patch_cmd_length),
-    .visit_words(patch_visit_words),
+    .visit_words(patch_visit_words), .visit_first(patch_visit_first),
     .read_valid(read_valid[4]), .read_data, .read_last(read_last[4]),
     .read_error(read_error[4]),
     .out_valid(patch_valid), .out_ready(patch_ready), .out_data(patch_data),

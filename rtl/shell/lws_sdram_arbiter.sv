@@ -3,8 +3,8 @@
 // with refresh after capture and replay, the host port held to a cycle credit
 // per 1,024-cycle window and the patch port to the cycle credit of
 // lws_patch_budget.
-// A patch command that continues the row of the patch command just granted
-// is taken ahead of the others, so a patch visit keeps its row open.
+// A later line of the patch visit just granted is taken ahead of the others,
+// so a patch visit keeps its row open.
 module lws_sdram_arbiter #(
   parameter int WINDOW = 1024,
   parameter logic [22:0] HOST_WRITE_BASE = 23'h30_0000
@@ -19,6 +19,7 @@ module lws_sdram_arbiter #(
   input  logic [4:0][22:0] cmd_address,
   input  logic [4:0][6:0]  cmd_length,
   input  logic [8:0]       patch_visit_words,
+  input  logic             patch_visit_first,
   input  logic signed [12:0] patch_room,
   output logic             patch_visit_start,
   input  logic [4:0]       write_valid,
@@ -122,7 +123,7 @@ module lws_sdram_arbiter #(
     end else begin
       patch_seen <= cmd_valid[Patch] && !cmd_ready[Patch];
       patch_continues <= last_was_patch && last_real && !(|grant[Host:Capture0])
-                         && cmd_address[Patch][22:9] == last_row_bank;
+                         && !patch_visit_first && cmd_address[Patch][22:9] == last_row_bank;
       patch_fits <= !patch_room[12] && {4'b0, patch_visit_words} <= patch_room;
     end
   end
