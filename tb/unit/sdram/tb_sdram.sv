@@ -10,6 +10,20 @@ module tb_sdram;
   localparam int ErrorGrace = 48;
   localparam int ScratchBase = 23'h50_0000;
 
+  // bus-cycle budget: cycles per visit, and the longest capture wait
+  localparam int CaptureVisitCycles = 21;
+  localparam int ReplayVisitCycles = 20;
+  localparam int HostVisitOverhead = 5;
+  localparam int PatchVisitOverhead = 4;
+  localparam int PatchConflictCycles = 8;
+  localparam int PatchShortLineCycles = 3;
+  localparam int CaptureWaitLimit = 398;
+
+  // a chain of single-visit patches in one tile of the left camera
+  localparam int ChainStart = 300000;
+  localparam int ChainEnd = 400000;
+  localparam int ChainLength = 16;
+
   logic clk = 1'b0;
   always #3.75 clk = ~clk;
 
@@ -190,6 +204,24 @@ module tb_sdram;
   int ms_windows = 0;
   int busiest_ms = 0;
 
+  // busy cycles by the port at the head of the controller's queue
+  logic   head_valid = 1'b0;
+  logic   head_phantom = 1'b0;
+  int     head_port = 0;
+  longint port_busy [5];
+  longint refresh_busy = 0;
+  longint phantom_busy = 0;
+  longint port_visits [5];
+  longint port_visit_words [5];
+  longint patch_visit_starts = 0;
+  longint patch_short_lines = 0;
+  longint patch_continuations = 0;
+  longint patches_fetched = 0;
+
+  // the patch grant before, for the visit-start check
+  bit     last_grant_patch = 0;
+  int     last_patch_address = 0;
+
   // capture writers
   real    pixel_phase [2];
   int     line_pixel [2];
@@ -198,8 +230,12 @@ module tb_sdram;
   longint committed [2];
   longint pulled [2];
   longint frame_base [2];
-  int     group_left [2];
   longint done_end [2][$];
+  longint offered_at [2];
+  longint offered_queue [2][$];
+  int     capture_wait_longest [2];
+  int     capture_wait_over = 0;
+  int     chain_wait_longest = 0;
 
   function automatic void word_place(longint index, output int frame, output int x, output int y);
     frame = int'(index / FrameWords);
@@ -233,6 +269,7 @@ module tb_sdram;
   int     patch_y0 [2][$];
   int     patch_index [2];
   longint patch_start [2][$];
+  int     chain_index = 0;
 
   // host
   int          host_expect_kind [$];
@@ -317,8 +354,10 @@ module tb_sdram;
       committed[camera] = next_frame;
       pulled[camera] = next_frame;
       frame_base[camera] = next_frame;
-      group_left[camera] = 0;
-      line_pixel[camera] = 0;
+      offered_queue[camera].delete();
+      // The right sensor runs half a tile line behind, so the writers' visits
+      // do not pair up.
+      line_pixel[camera] = 32 * camera;
       frame_line[camera] = 0;
       pixel_phase[camera] = 0.0;
       done_end[camera].delete();
@@ -374,6 +413,40 @@ module tb_sdram;
       if (ms_windows >= WindowsPerMs && ms_sum > busiest_ms) busiest_ms = ms_sum;
     end
     if (refresh_strobe) refresh_commands++;
+
+    // The controller's busy flag lags its queue by a cycle, so the cycle is
+    // charged to the head of the cycle before.
+    if (dut.ctrl_busy) begin
+      if (!head_valid) refresh_busy++;
+      else if (head_phantom) phantom_busy++;
+      else port_busy[head_port]++;
+    end
+    head_valid = dut.controller.e0_valid || dut.controller.e1_valid;
+    head_phantom = dut.controller.e0_valid ? dut.controller.e0_phantom : dut.controller.e1_phantom;
+    head_port = int'(dut.controller.e0_valid ? dut.controller.e0_port : dut.controller.e1_port);
+    if (dut.visit_valid && dut.visit_ready && !dut.visit_phantom) begin
+      port_visits[dut.visit_port]++;
+      port_visit_words[dut.visit_port] += int'(dut.visit_length);
+      if (dut.visit_port == 3'd4 && dut.visit_length <= 7'd2) patch_short_lines++;
+    end
+
+    // Every patch grant that is not a later line of the visit granted just
+    // before must start a visit, so that the credit check sees it.
+    if (dut.cmd_ready != '0) begin
+      if (dut.cmd_ready[4]) begin
+        int address = int'(dut.patch_cmd_address);
+        bit later_line = last_grant_patch && address[22:9] == last_patch_address[22:9]
+                         && address[8:4] == last_patch_address[8:4] + 1
+                         && address[3:0] == last_patch_address[3:0];
+        if (dut.patch_visit_start) patch_visit_starts++;
+        else if (later_line) patch_continuations++;
+        else fail("patch visit start", $sformatf("patch command at %h continues %h without a credit check",
+                                                address, last_patch_address));
+        last_patch_address = address;
+      end
+      last_grant_patch = dut.cmd_ready[4];
+    end
+    if (patch_req_valid && patch_req_ready) patches_fetched++;
   endtask
 
   task automatic capture_side();
@@ -401,11 +474,12 @@ module tb_sdram;
       // handshakes of the cycle that just ended
       if (capture_cmd_valid[camera] && capture_cmd_ready[camera]) begin
         committed[camera] += 16;
-        group_left[camera]--;
         done_end[camera].push_back(committed[camera]);
+        offered_queue[camera].push_back(offered_at[camera]);
       end
       if (capture_write_ready[camera]) begin
         if (!capture_write_valid[camera]) fail("capture protocol", "pull without data");
+        if (pulled[camera] % 16 == 0 && offered_queue[camera].size() != 0) capture_waited(camera);
         pulled[camera]++;
       end
       if (capture_write_done[camera]) begin
@@ -418,10 +492,10 @@ module tb_sdram;
       end
       if (capture_read_valid[camera]) fail("capture protocol", "read data on a write-only port");
 
-      // a group of four tile lines once 64 words wait
-      if (group_left[camera] == 0 && produced[camera] - committed[camera] >= 64) group_left[camera] = 4;
+      // one tile line once 16 words wait, as the capture writer does
+      if (!(capture_cmd_valid[camera] && !capture_cmd_ready[camera])) offered_at[camera] = cycle;
       word_place(committed[camera], frame, x, y);
-      capture_cmd_valid[camera] <= group_left[camera] != 0;
+      capture_cmd_valid[camera] <= produced[camera] - committed[camera] >= 16;
       capture_cmd_write[camera] <= 1'b1;
       capture_cmd_address[camera] <= 23'(tile_address(camera, frame % 2, x, y));
       capture_cmd_length[camera] <= 7'd16;
@@ -429,6 +503,17 @@ module tb_sdram;
       capture_write_valid[camera] <= pulled[camera] < committed[camera];
       capture_write_data[camera] <= captured_word(camera, frame, x, y);
       port_words[camera] += capture_write_ready[camera] ? 1 : 0;
+    end
+  endtask
+
+  // from the command offered to its first word pulled
+  task automatic capture_waited(int camera);
+    int waited = int'(cycle - offered_queue[camera].pop_front());
+    if (waited > capture_wait_longest[camera]) capture_wait_longest[camera] = waited;
+    if (cycle >= ChainStart && cycle < ChainEnd + 10000 && waited > chain_wait_longest) chain_wait_longest = waited;
+    if (waited > CaptureWaitLimit) begin
+      capture_wait_over++;
+      fail("capture wait", $sformatf("camera %0d waited %0d cycles", camera, waited));
     end
   endtask
 
@@ -542,15 +627,28 @@ module tb_sdram;
       patch_x0[patch_req_camera].push_back(int'(patch_req_x0));
       patch_y0[patch_req_camera].push_back(int'(patch_req_y0));
     end
-    if (!(patch_req_valid && !patch_req_ready)) begin
-      int camera = $urandom % 2;
-      patch_req_valid <= patch_x0[camera].size() < 2 && !(patch_req_valid && patch_req_camera == 1'(camera));
-      patch_req_camera <= 1'(camera);
-      patch_req_slot <= 2'd2;
-      patch_req_x0 <= 11'($urandom % (1280 - 31));
-      patch_req_y0 <= 10'($urandom % (800 - 31));
+    if (cycle >= ChainStart && cycle < ChainEnd) begin
+      // keypoints (81, 48), (83, 48), ... (111, 48) of a left-only pair
+      if (patch_req_valid && patch_req_ready) chain_index++;
+      if (!(patch_req_valid && !patch_req_ready)) begin
+        patch_req_valid <= patch_x0[0].size() < 2 && !(patch_req_valid && patch_req_camera == 1'b0);
+        patch_req_camera <= 1'b0;
+        patch_req_slot <= 2'd2;
+        patch_req_x0 <= 11'(65 + 2 * (chain_index % ChainLength));
+        patch_req_y0 <= 10'd32;
+      end
+      patch_ready <= 2'b11;
+    end else begin
+      if (!(patch_req_valid && !patch_req_ready)) begin
+        int camera = $urandom % 2;
+        patch_req_valid <= patch_x0[camera].size() < 2 && !(patch_req_valid && patch_req_camera == 1'(camera));
+        patch_req_camera <= 1'(camera);
+        patch_req_slot <= 2'd2;
+        patch_req_x0 <= 11'($urandom % (1280 - 31));
+        patch_req_y0 <= 10'($urandom % (800 - 31));
+      end
+      for (int camera = 0; camera < 2; camera++) patch_ready[camera] <= ($urandom % 100) < 40;
     end
-    for (int camera = 0; camera < 2; camera++) patch_ready[camera] <= ($urandom % 100) < 40;
   endtask
 
   task automatic host_side();
@@ -659,6 +757,8 @@ module tb_sdram;
   task automatic finish();
     int passed = 0, failed = 0;
     real seconds = real'(Cycles) / 133.333e6;
+    longint budget [5];
+    string port_names [5] = '{"capture left", "capture right", "replay", "host", "patch"};
 
     $display("cycles %0d, windows %0d, busiest window %0d of 1024 cycles, mean %.1f%%",
              Cycles, windows, longest_window, 100.0 * busy_total / (windows * 1024.0));
@@ -680,10 +780,35 @@ module tb_sdram;
     $display("refreshes %0d, longest refresh gap %0d cycles, model: %0d activates, %0d reads, %0d writes",
              model.refreshes, model.longest_refresh_gap, model.activates, model.reads, model.writes);
 
+    // busy cycles per visit against the budget
+    budget[0] = CaptureVisitCycles * port_visits[0];
+    budget[1] = CaptureVisitCycles * port_visits[1];
+    budget[2] = ReplayVisitCycles * port_visits[2];
+    budget[3] = port_visit_words[3] + HostVisitOverhead * port_visits[3];
+    budget[4] = port_visit_words[4] + PatchVisitOverhead * patch_visit_starts + PatchConflictCycles * patches_fetched
+                + PatchShortLineCycles * patch_short_lines;
+    for (int port = 0; port < 5; port++) begin
+      $display("busy cycles, %s: %0d in %0d commands, %.2f per command, budget %.2f",
+               port_names[port], port_busy[port], port_visits[port],
+               real'(port_busy[port]) / port_visits[port], real'(budget[port]) / port_visits[port]);
+      if (port_visits[port] == 0) fail("busy per visit", $sformatf("no %s visit", port_names[port]));
+      else if (port_busy[port] > budget[port])
+        fail("busy per visit", $sformatf("%s %0d cycles, budget %0d", port_names[port], port_busy[port], budget[port]));
+    end
+    $display("busy cycles, refresh %0d, phantom commands %0d", refresh_busy, phantom_busy);
+    $display("patch visits %0d, later lines granted as continuations %0d, lines of one or two words %0d",
+             patch_visit_starts, patch_continuations, patch_short_lines);
+    $display("patches %0d, %.1f busy cycles per patch, budget %.1f", patches_fetched,
+             real'(port_busy[4]) / patches_fetched, real'(budget[4]) / patches_fetched);
+    $display("longest capture wait %0d %0d cycles, %0d in the patch chain, limit %0d, %0d over",
+             capture_wait_longest[0], capture_wait_longest[1], chain_wait_longest, CaptureWaitLimit,
+             capture_wait_over);
+
     // progress on every port and through every reset
     if (frames_checked < 6) fail("capture data", $sformatf("only %0d frames", frames_checked));
     if (replay_frames < 4) fail("replay data", $sformatf("only %0d replays", replay_frames));
     if (patches_checked < 100) fail("patch data", $sformatf("only %0d patches", patches_checked));
+    if (chain_index < 2 * ChainLength) fail("capture wait", $sformatf("only %0d chained patches", chain_index));
     if (host_reads_checked < 100) fail("host data", $sformatf("only %0d host reads", host_reads_checked));
     if (host_refused < 5) fail("host refusal", $sformatf("only %0d refused writes", host_refused));
     if (first_access_done != 2) fail("first access after reset", $sformatf("%0d of 2 completed", first_access_done));
@@ -700,7 +825,8 @@ module tb_sdram;
 
     check_names = '{"capture data", "capture FIFO", "capture protocol", "replay data", "patch data",
                     "host data", "host protocol", "host refusal", "errors only in reset",
-                    "not ready in reset", "first access after reset", "sdram model", "refresh in time", "bus use"};
+                    "not ready in reset", "first access after reset", "sdram model", "refresh in time", "bus use",
+                    "busy per visit", "capture wait", "patch visit start"};
     foreach (check_names[index]) begin
       if (checks_failed.exists(check_names[index])) begin
         failed++;
