@@ -661,14 +661,18 @@ specification's SDRAM section.
      - 9
      - patch port only: words of the visit that the command belongs to, for
        the window limit
+   * - ``patch_visit_first``
+     - out
+     - 1
+     - patch port only: high on the first command of each visit
 
 Each port's commands are executed in order, and a read issued after a write
 by the same port returns the written data. Between ports the order is free
 except as the arbiter makes it. It grants at most one command per cycle, by
-fixed priority: capture left, capture right, replay, host, patch. A patch
-command that continues the row of the patch command granted just before it,
-with no other grant in between, goes ahead of all of them, so a patch visit
-keeps its row open. The refresh timer, the host credit and the patch window
+fixed priority: capture left, capture right, replay, host, patch. A later
+line of the patch visit granted just before it, with no other grant in
+between, goes ahead of all of them, so a patch visit keeps its row open. The
+first command of a visit never does, even in the row of the visit before it. The refresh timer, the host credit and the patch window
 limit of the specification's bus-cycle budget hold ports back on top of this
 order. A patch command that starts a visit is granted from the second cycle
 in which it is offered at the earliest.
