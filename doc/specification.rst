@@ -901,7 +901,7 @@ replay stalls, and 20 pairs per second are dropped and counted.
 
 The table gives the schedule from admission at 1280 × 800 with the typical
 host load of the SDRAM budget below. With the host port at its cap, the
-descriptor phase grows to 9.4 ms (K = 512) and 10.7 ms (K = 560).
+descriptor phase grows to 16.9 ms (K = 512) and 19.4 ms (K = 560).
 
 .. list-table::
    :header-rows: 1
@@ -916,17 +916,17 @@ descriptor phase grows to 9.4 ms (K = 512) and 10.7 ms (K = 560).
      - 20.5 to 21.0
      - 20.5 to 21.0
    * - Descriptor phase (1,024 or 1,120 patches)
-     - 21.0 to 29.6
-     - 21.0 to 30.8
+     - 21.0 to 35.6
+     - 21.0 to 37.8
    * - LL (K · ⌈K/64⌉ · 64 cycles)
-     - 29.6 to 34.9
-     - 30.8 to 37.3
+     - 35.6 to 40.9
+     - 37.8 to 44.2
    * - RR
-     - 34.9 to 40.1
-     - 37.3 to 43.7
+     - 40.9 to 46.1
+     - 44.2 to 50.7
    * - LR
-     - 40.1 to 45.3
-     - 43.7 to 50.2
+     - 46.1 to 51.3
+     - 50.7 to 57.1
    * - Next pair's descriptor phase wants the sets of this pair's previous
        frames
      - 46.0
@@ -935,11 +935,27 @@ descriptor phase grows to 9.4 ms (K = 512) and 10.7 ms (K = 560).
 Matching takes 786,432 cycles (15.7 ms) at K = 512 and 967,680 cycles
 (19.4 ms) at K = 560, both within the 25 ms of a pair. The tight loop is the
 reuse of a set. The descriptor phase of pair N+1 writes the sets that were
-previous for pair N, so it needs RR of pair N to have ended. The margin is
-5.9 ms at K = 512 and 2.3 ms at K = 560 (5.1 and 1.4 ms with the host port at
-its cap). The busy flags, not this margin, keep the results exact, and a stage
-that overruns only delays admission. The array is free again 5.6 ms before the
-next pair's matching at K = 560.
+previous for pair N, so it needs RR of pair N to have ended. With the costs of
+the bus-cycle budget, RR ends 0.1 ms after that point at K = 512 and 4.7 ms
+after it at K = 560 (2.4 and 7.3 ms with the host port at its cap). The
+schedule therefore does not fit at K = 560, and at K = 512 it fits only below
+the typical host load.
+
+The busy flags, not this margin, keep the results exact. A late RR delays the
+next descriptor phase, which then runs during a replay at the lower patch
+share, and admission waits while two pairs hold slots. We worked the schedule
+pair by pair under these rules. At K = 512 with typical host load admissions
+still settle every 25.0 ms, with each descriptor phase ending 49.5 ms after
+its admission. With the host at its cap they settle every 25.33 ms
+(39.5 pairs/s). At K = 560 they settle every 26.17 ms (38.2 pairs/s), and
+every 26.77 ms (37.4 pairs/s) with the host at its cap, below the 40 pairs/s
+of the requirements.
+
+These figures take every capture and replay visit as a lone one. When the two
+cameras' visits run back to back they average about 19 and 18.5 cycles, and
+then K = 512 keeps 3.8 ms of margin while K = 560 holds 40 pairs/s with
+typical host load and 39.6 pairs/s with the host at its cap. The full-length
+runs at K = 560 decide between the two.
 
 
 SDRAM
@@ -1042,15 +1058,24 @@ are closed by auto-precharge, so no PRECHARGE ALL is needed.
 
 We count these costs:
 
-- A capture visit is one 16-word tile line. The writer sends up to four
-  visits of one camera back to back (64 words), and the four idle cycles of
-  one read-to-write turnaround are charged to each group, so a capture visit
-  costs 16 + 1 + 1 = 18 cycles.
-- A replay visit is one tile line of 16 reads plus an activate, 17 cycles.
-  Reads need no turnaround after writes on the command bus.
+- A capture visit is one 16-word tile line, and the writer sends each one on
+  its own as soon as 16 words wait. Behind a replay read it costs its words,
+  an activate and the four idle cycles of the read-to-write turnaround,
+  21 cycles. From an empty queue it costs 20, the activate latency taking the
+  place of the turnaround, and only right behind the other camera's visit 17.
+  We budget 21 cycles.
+- A replay visit is one tile line of 16 reads. Behind another visit it costs
+  17 cycles, and from an empty queue 20, because its activate latency is then
+  not hidden. Reads need no turnaround after writes on the command bus. We
+  budget 20 cycles.
 - A patch is 32 lines of at most 9 words in at most four visits. We budget
   288 reads, 4 activates, one bank conflict (8 cycles) and up to 3 cycles of
-  activate latency on each visit too short to hide it, 312 cycles.
+  activate latency on each visit too short to hide it, 312 cycles. A line of
+  one or two words costs up to 3 cycles more, because the engine offers a
+  line only every third cycle and the row does not always stay open until the
+  next one comes. One patch in eight has a column of one-word lines and one in
+  eight a column of two-word lines, so a patch costs 336 cycles on average
+  and 408 at most.
 - A host or result visit is 64 words, an activate and a turnaround, 69 cycles.
   A record with descriptors is at most about 99 KB at K = 560 (its format is
   in Lapwing interface). It is written once and read once, so we budget
@@ -1072,14 +1097,14 @@ frame at 74.25 MHz (60.01 Hz), which puts 128.4 MB/s of capture into every
      - Worst 1 ms window
    * - Capture, left and right
      - 1.92 M visits/s (2.01 M in active lines)
-     - 34.56 M (25.9%)
-     - 34.56 M (25.9%)
-     - 27.1%
+     - 40.32 M (30.2%)
+     - 40.32 M (30.2%)
+     - 31.6%
    * - Replay, left and right
      - 1.28 M visits/s (1.56 M while replaying)
-     - 21.76 M (16.3%)
-     - 21.76 M (16.3%)
-     - 19.9%
+     - 25.60 M (19.2%)
+     - 25.60 M (19.2%)
+     - 23.4%
    * - Host and result
      - 8 MB/s
      - 2.16 M (1.6%)
@@ -1087,9 +1112,9 @@ frame at 74.25 MHz (60.01 Hz), which puts 128.4 MB/s of capture into every
      - 1.6%, cap 3.1%
    * - Patch
      - 40,960 or 44,800 patches/s
-     - 12.78 M (9.6%)
-     - 13.98 M (10.5%)
-     - what the credit leaves, 19.3% while replaying
+     - 13.76 M (10.3%)
+     - 15.05 M (11.3%)
+     - what the credit leaves, 11.2% while replaying
    * - Refresh
      - at most 71,839/s
      - 1.15 M (0.9%)
@@ -1097,15 +1122,14 @@ frame at 74.25 MHz (60.01 Hz), which puts 128.4 MB/s of capture into every
      - 0.9%
    * - Total
      -
-     - 72.41 M (54.3%)
-     - 73.61 M (55.2%)
+     - 82.99 M (62.2%)
+     - 84.28 M (63.2%)
      - at most 69.4%
 
-Without bank overlap, every visit would show tRP + tRCD + tWR as 8 dead cycles
-and the same traffic would average about 72.5% (K = 512) and 73.5% (K = 560).
-The overlap removes those cycles, and the camera term in the bank number is
-what lets the two capture streams and the two replay streams overlap each
-other.
+Without bank overlap, every visit would show tRP + tRCD + tWR as 8 dead cycles,
+which would add about 18 points to both averages. The overlap removes those
+cycles, and the camera term in the bank number is what lets the two capture
+streams and the two replay streams overlap each other.
 
 Capture and replay are served by priority, in that order, and refresh
 overrides the other ports as described above. The host port comes next. It
@@ -1124,8 +1148,10 @@ activate latency). Each patch command then spends its words from the credit,
 the first of a visit also the 4, and reserves as many cycles from its grant
 on. Every busy cycle outside a reservation is taken from the credit as well,
 whichever port causes it. The later lines of a visit continue its row and go
-ahead of every port. When a priority command comes between two lines, the
-rest of the visit starts again under the same rule.
+ahead of every port. The patch engine marks the first command of every visit,
+so the first line of a new visit never counts as a continuation, even when it
+opens the row that the visit before it used. When a priority command comes
+between two lines, the rest of the visit starts again under the same rule.
 
 This bounds the busy cycles of every interval. Take D, the credit plus the
 reserved cycles. D gains at most 11/16 of a cycle in a cycle and loses one in
@@ -1141,44 +1167,48 @@ that visit that its charge leaves out.
 
    * - Work that can be waiting
      - Cycles
-   * - Capture, per camera a group and 55 words (below), 8 visits of 18 cycles
-     - 288
-   * - Replay, per camera four 16-word commands within its 64-word FIFO
-     - 136
+   * - Capture, per camera the visit offered and 55 words (below), 10 visits
+       of 21 cycles
+     - 210
+   * - Replay, per camera four 16-word commands within its 64-word FIFO,
+       8 visits of 20 cycles
+     - 160
    * - Host, one visit
      - 69
    * - Refresh
      - 16
-   * - Patch, a bank conflict that its charge leaves out
-     - 8
+   * - Patch, a bank conflict and 32 short lines that its charge leaves out
+     - 104
    * - Total, rounded up
-     - 520
+     - 560
 
-Inside an active line the priority ports average 573 cycles per 1,024
-(capture 321, replay 204, a refresh 16, host 32), which is 56% against the
+Inside an active line the priority ports average 662 cycles per 1,024
+(capture 374, replay 240, a refresh 16, host 32), which is 65% against the
 credit's 68.75%, so this backlog cannot build up further. The registers
 between a grant and its charge add at most 4 cycles. A 1 ms window of
-133,333 cycles therefore holds at most 91,667 + 320 + 520 + 4 = 92,511 busy
+133,333 cycles therefore holds at most 91,667 + 320 + 560 + 4 = 92,551 busy
 cycles, 69.4% against the 70% of the requirements, and a 25 ms pair cycle at
 most 68.8%. The rule does not bound a 1,024-cycle window, which one patch
 visit and the priority work queued behind it can fill. It never delays a
 priority port.
 
 The patch port gets what the credit leaves after the priority ports of the
-worst 1 ms window in the table: 39.2% between replays and 19.3% while
-replaying (37.7% and 17.8% with the host at its cap). The descriptor phase
+worst 1 ms window in the table: 34.7% between replays and 11.2% while
+replaying (33.2% and 9.7% with the host at its cap). The descriptor phase
 starts 21.0 ms after admission, 4.0 ms before the next replay. 1,024 patches
-of 312 cycles (2.40 ms of bus time) then take 8.3 ms and 1,120 patches 9.5 ms,
-or 9.0 and 10.3 ms with the host at its cap. All four stay within the
-descriptor phase of the schedule above (8.6, 9.8, 9.4 and 10.7 ms). The costs
-of the table leave out bank conflicts between the ports, so the real busy
-cycles of capture and replay are higher and the patch share lower. The SDRAM
-unit test measures them under the worst priority load, and the full-length
-runs measure the descriptor phase and the busy cycles of every 1 ms window.
+of 336 cycles (2.58 ms of bus time) then take 14.6 ms and 1,120 patches
+16.8 ms, or 16.9 and 19.4 ms with the host at its cap. These are the
+descriptor phases of the schedule above. The SDRAM unit test measures the
+busy cycles per command of every port under the worst priority load and fails
+when a port costs more than this budget. The full-length runs measure the
+descriptor phase and the busy cycles of every 1 ms window.
 
-The capture FIFO (512 words) waits at most for one patch visit, a refresh, a
-group of the other camera and a replay visit, 398 cycles (3.0 µs). That is 55
-words at 74.25 MHz on top of the 64-word group threshold.
+A capture command waits at most for one patch visit (292 cycles), a refresh,
+a visit of the other camera and a replay visit, 349 cycles. A patch visit
+never starts while a capture command waits, and only later lines of a visit
+that has already started go ahead of it. The capture FIFO (512 words) is held
+to a limit of 398 cycles (3.0 µs), which is 55 words at 74.25 MHz on top of
+the writer's 16-word threshold.
 
 
 Camera loss and rejoin
