@@ -56,9 +56,10 @@ before the WRITE leaves the controller, and ``write_valid`` must already be
 high then. ``write_done`` comes one cycle after the last WRITE leaves the
 controller. Reads return with no back-pressure, in command order per port.
 
-Two things were added to the protocol. The patch port carries
+Three things were added to the protocol. The patch port carries
 ``patch_visit_words`` (9 bits), the number of words of the visit that the
-command belongs to, which the patch credit needs. The replay request carries
+command belongs to, which the patch credit needs, and ``patch_visit_first``,
+which is high on the first command of each visit. The replay request carries
 ``replay_req_width`` and ``replay_req_height`` (5 bits each, in 64 and 32
 pixel units), the size stored with the slot, which the slot table supplies.
 
@@ -126,7 +127,7 @@ row open this way.
      - 2 (tRRD)
    * - READ to WRITE
      - 5 (CL + 2), four idle cycles, which leave DQ clear at the FPGA pads
-       by 1.8 ns (clock and reset plan, Read to write)
+       by 4.71 ns (clock and reset plan, SDRAM interface timing)
    * - Refresh to the next activate or refresh
      - 10 (tRFC)
 
@@ -139,10 +140,13 @@ three cycles later and its ACTIVATE goes out in the fifth. The top level adds
 its I/O register, so every command reaches the pads one cycle after it leaves
 the controller.
 
-A visit of n words costs n + 1 command cycles when it goes to another bank
-than the one before. Back to back in the same bank it costs about n + 9,
+A visit of n words costs n + 1 busy cycles when it goes to another bank than
+the visit before it. Back to back in the same bank it costs about n + 9,
 since the next row waits for the precharge and tRCD. A write after a read
-adds up to four idle cycles.
+adds up to four idle cycles. A visit that reaches an empty queue costs
+n + 4, because nothing hides its activate and tRCD. That is why the
+bus-cycle budget charges a capture visit 21 cycles and a replay visit 20,
+since both ports send one tile line at a time.
 
 Read path
 ~~~~~~~~~
@@ -200,9 +204,14 @@ The host port spends a credit of its words plus 5 per command. The credit
 gains 32 at each window end, up to 32, and a command may start while it is
 positive, so the host averages at most 32 cycles a window (3.1%).
 
-A patch command starts a visit unless it continues the row of the patch
-command granted just before it, with nothing in between. A continuing command
-is granted ahead of every other port. A visit starts only if ``patch_room``
+The patch engine marks the first command of each visit with
+``patch_visit_first``. Any other patch command continues the visit when it is
+in the row of the patch command granted just before it, with nothing in
+between, and a continuing command is granted ahead of every other port. Every
+other patch command starts a visit. Before the mark, the first line of a new
+patch counted as a continuation whenever it opened the row that the last
+visit of the patch before it used, so it went ahead of capture without a
+credit check. A visit starts only if ``patch_room``
 from ``lws_patch_budget`` is at least ``patch_visit_words``, and the arbiter
 reports the grant of such a command on ``patch_visit_start``. The patch
 admission flags are registered from the port inputs, so a patch command
@@ -226,8 +235,9 @@ assertion stopped the unit test, and with the hold-off kept the same engine
 passed. The lags cost a few cycles in the bound of the bus-cycle budget and
 nothing in throughput.
 
-With the credit, ``make ooc-sdram`` gives 2,210 LUT4, 1,657 FF and
-193.9 MHz on seed 1 (commit b29ea22). The worst path is still the EBR one
+With the credit, ``make ooc-sdram`` gave 2,210 LUT4, 1,657 FF and
+193.9 MHz on seed 1 (commit b29ea22), and with the visit mark 2,208 LUT4,
+1,659 FF and 195.0 MHz (commit 12a5409). The worst path is still the EBR one
 described below. A first version that chained the ceiling compare, the
 credit update and the room into one cycle reached only 81.8 MHz.
 
@@ -289,6 +299,16 @@ One patch is fetched at a time. A request is taken only when its camera has
 a free half, so a camera whose two halves both wait to drain holds up the
 request port. Three setup cycles per patch work out the visit sizes. An error
 on any word of a patch replaces the whole patch with one error word.
+
+The engine offers a patch line at most every third cycle (a grant clears
+``cmd_valid``, the next line is loaded a cycle later, and the arbiter takes
+it a cycle after that). A line of one or two words is transferred faster
+than that, so the row does not always stay open until the next line comes.
+In runs of the unit test that fetch patches at a single x0 modulo 64 (the
+patch-credit run record of 2026-12-21), such lines cost about 2.3 (one word)
+and 1.7 (two words) cycles more than their words, and the bus-cycle budget
+allows 3. A patch at an x0 of 36 modulo 64 (columns of 7 and 1 words) took
+390 busy cycles where one inside a single tile column took 285.
 
 Resets
 ------
@@ -359,62 +379,129 @@ Measured in the unit testbench
 ------------------------------
 
 ``make unit-sdram`` runs 700,000 cycles (5.25 ms) under the worst priority
-load of the bus-cycle budget: capture at the sensor rate of an active line on
-every line (1,280 of 1,480 pixel clocks at 74.25 MHz, both cameras), replay
-drained at 12.5 M words/s per camera, host commands offered on one cycle in
-eight so that the host credit limits them, and patch requests always
-waiting. It adds three read-capture resets of 200 cycles and one memory
-reset. As on the board, CKE stays high and the model keeps its power through
-the memory reset, so the model checks the new initialization sequence. The
-test sums the busy cycles of the last 130 windows (133,120 cycles, 0.998 ms)
-at every window end and fails if the busiest sum or the mean exceeds 70%.
+load of the bus-cycle budget. Capture runs at the sensor rate of an active
+line on every line (1,280 of 1,480 pixel clocks at 74.25 MHz, both cameras),
+and each writer sends one 16-word command as soon as 16 words wait, as the
+capture writer does. The right sensor runs half a tile line behind the left,
+so the two writers' visits do not pair up. Replay is drained at
+12.5 M words/s per camera, host commands are offered on one cycle in eight so
+that the host credit limits them, and patch requests are always waiting. From
+cycle 300,000 to 400,000 the patch requests are single-visit patches of the
+left camera in one tile and row, x0 = 65, 67, ... 95 at y0 = 32 over and over
+(the keypoints (81, 48) to (111, 48)), drained at full rate. The test adds
+three read-capture resets of 200 cycles and one memory reset. As on the
+board, CKE stays high and the model keeps its power through the memory reset,
+so the model checks the new initialization sequence.
+
+On top of the data, protocol, reset and refresh checks, the test fails when:
+
+- the busy cycles of the last 130 windows (133,120 cycles, 0.998 ms), summed
+  at every window end, or their mean exceed 70%
+- a port's busy cycles exceed the bus-cycle budget for its commands. A busy
+  cycle is charged to the command at the head of the controller's queue in
+  the cycle before. The budget is 21 cycles per capture visit, 20 per replay
+  visit, words plus 5 per host command, and for the patch port its words
+  plus 4 per visit start, 8 per patch and 3 per line of one or two words.
+- a capture command waits more than 398 cycles from being offered to its
+  first word being pulled
+- a patch command is granted without ``patch_visit_start`` although it is not
+  the next line, in the same row and columns, of the patch command granted
+  just before it, with no other grant in between
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Patch credit
-     - 1,024-cycle window rule before it
+     - Commit 30a99ff
+     - Commit b29ea22
    * - Capture, each camera
-     - 61.7 MB/s
+     - 61.8 MB/s
      - 61.7 MB/s
    * - Replay, both cameras
+     - 96.5 MB/s
      - 96.0 MB/s
-     - 96.1 MB/s
    * - Host
      - 13.2 MB/s
-     - 13.3 MB/s
+     - 13.2 MB/s
    * - Patch
+     - 62.4 MB/s, 297 patches
      - 67.2 MB/s, 314 patches
-     - 140.4 MB/s
    * - Busy cycles, mean
      - 65.9%
-     - 80.6%
+     - 65.9%
    * - Busy cycles, busiest 1 ms
      - 68.7%
-     - 84.4%
+     - 68.7%
    * - Busy cycles, busiest 1,024-cycle window
+     - 973
      - 947
-     - 1,024
    * - Command-bus slots with a command, busiest window
+     - 889 of 1,024
      - 885 of 1,024
-     - 987 of 1,024
    * - Capture FIFO peak, left and right
+     - 49 and 56 of 512 words
      - 84 and 94 of 512 words
-     - 107 and 117 of 512 words
+   * - Longest capture wait, left and right
+     - 242 and 292 cycles (292 in the patch chain)
+     - not measured
    * - Longest interval between refreshes
-     - 1,981 cycles (limit 2,083)
-     - 1,985 cycles
+     - 1,985 cycles (limit 2,083)
+     - 1,981 cycles
 
-The first column is commit b29ea22. The second is the same testbench run on
-the memory side as it was before the credit, whose rule checked the busy
-cycles of a window only up to the start of each patch visit. It fails the
-bus-use check. The mean includes the two initializations, during which the
-bus is idle. A copy of the credit that leaves out the busy cycles of the
-priority ports fails the check as well (99.1% in the busiest 1 ms).
+Commit b29ea22 ran the test as it was then, with writers that sent four
+visits back to back once 64 words waited. The mean includes the two
+initializations, during which the bus is idle. The memory side as it was
+before the credit, whose rule checked the busy cycles of a window only up to
+the start of each patch visit, fails the bus-use check (84.4% in the busiest
+1 ms), and so does a copy of the credit that leaves out the busy cycles of the
+priority ports (99.1%).
 
-Under this load the patch port fetches about 62 patches per millisecond, so
-1,024 patches would take 17 ms if the whole descriptor phase ran during a
+.. list-table::
+   :header-rows: 1
+
+   * - Port (commit 30a99ff)
+     - Commands
+     - Busy cycles per command
+     - Budget per command
+   * - Capture left
+     - 5,067
+     - 20.49
+     - 21.00
+   * - Capture right
+     - 5,066
+     - 16.64
+     - 21.00
+   * - Replay
+     - 7,928
+     - 19.07
+     - 20.00
+   * - Host
+     - 679
+     - 29.30
+     - 30.51
+   * - Patch, per patch
+     - 297
+     - 332.7
+     - 343.4
+
+The left writer's visits pay the read-to-write turnaround, and the right
+writer's often follow them without one. The patch port started 2,563 visits,
+granted 10,665 later lines as continuations and sent 2,113 lines of one or
+two words. With the budget's earlier figures (18 per capture visit, 17 per
+replay visit and no allowance for short lines) the check fails for capture
+left, replay and patch. With the continuation rule as it was before the visit
+mark, the visit-start check fails six times in the patch chain (the first at
+cycle 316,330, a command at 0x100603 taken as continuing 0x1007f3), while
+the longest capture wait stays at 292 cycles. The old rule therefore let
+visits bypass the credit, but it did not lengthen a capture wait in this
+test, because the engine starts the next patch only after the last word of
+the one before has returned. A waiting capture command is granted in that
+gap, so a first line can only go ahead as a continuation when nothing else
+waits. A copy of the arbiter that grants patch visit starts ahead of capture
+fails the capture-wait check three times (485 cycles at most).
+
+Under this load the patch port fetches about 59 patches per millisecond, so
+1,120 patches would take 19 ms if the whole descriptor phase ran during a
 replay. The schedule has none for its first 4.0 ms, and the full-length run
 measures the real phase.
 
