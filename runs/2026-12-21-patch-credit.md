@@ -122,7 +122,8 @@ modes-ring:   FAIL formatter stalled in a descriptor readout for 0 cycles while 
 
 The modes-offset failure belongs to pair formation and is not caused by this
 change. The modes-ring case fails the same way on the merge commit c6eb89e,
-before any change of this branch, so it came in with the merged branches.
+before any change of this branch, and on main at 866c45d, so it is not caused
+by this change either.
 
 ## Not checked
 
