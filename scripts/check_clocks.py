@@ -117,8 +117,15 @@ def main():
     checks.record(f"phase detector {detector:g} MHz inside 3.125 to 400 MHz", 3.125 <= detector <= 400.0)
     checks.record(f"VCO {vco:g} MHz inside 400 to 800 MHz", 400.0 <= vco <= 800.0)
 
+    # A disabled output has no divider and drives nothing.
     outputs = {}
     for port in ("OP", "OS", "OS2", "OS3"):
+        if port != "OP" and parameters.get(f"CLK{port}_ENABLE") == "DISABLED":
+            checks.record(f"CLK{port} disabled and without a divider", f"CLK{port}_DIV" not in parameters)
+            continue
+        if f"CLK{port}_DIV" not in divide:
+            checks.record(f"CLK{port} has a divider", False)
+            continue
         div = divide[f"CLK{port}_DIV"]
         steps = divide[f"CLK{port}_CPHASE"] - (div - 1) + divide[f"CLK{port}_FPHASE"] / 8.0
         outputs[port] = (vco / div, steps * 1000.0 / vco)
@@ -134,6 +141,9 @@ def main():
         port = {"clk_core": "OP", "clk_mem": "OS", "clk_mem_rd": "OS2", "clk_sdram": "OS3"}.get(clock.group(1))
         if port is None:
             checks.record(f"{clock.group(1)} is a PLL output", False)
+            continue
+        if port not in outputs:
+            checks.record(f"{clock.group(1)} comes from an enabled PLL output", False)
             continue
         frequency, delay = outputs[port]
         checks.record(f"{clock.group(1)} at {clock.group(2)} MHz", abs(frequency - float(clock.group(2))) < 0.001,
