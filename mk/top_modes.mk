@@ -8,10 +8,14 @@ MODES_COMMA := ,
 # period of 12,000 cycles: a 60 Hz period is 833,333 cycles, so 8 ms of
 # PAIR_WINDOW becomes 5,760 cycles, offsets of 0 to 16 ms become 0 to 230 us
 # and the 25 ms start interval becomes 18,000 cycles.
+# The 1 kHz sync starts 10 us after time zero, so the timestamps are stale
+# only until 1.01 ms (the first two records) and the others are compared.
 $(eval $(call top_case,modes-offset,--width 128 --height 64 --frames 4 --seed 11,\
   $(SHORT_FRAMES) +modes=offset +frame_period=12000 +start_interval=18000 +pair_window=5760 +delay_max_us=100 \
-  +come_up_us=0$(MODES_COMMA)77$(MODES_COMMA)153$(MODES_COMMA)230 +admissions_per_phase=4 +pairs=100 +time_limit_us=40000))
-TOP_COMPARE_modes-offset := --sensor-log $(TOP_TB_DIR)/modes-offset/sensors.txt --pair-window 5760
+  +come_up_us=0$(MODES_COMMA)77$(MODES_COMMA)153$(MODES_COMMA)230 +admissions_per_phase=4 +sync_first_us=10 \
+  +pairs=100 +time_limit_us=40000))
+TOP_COMPARE_modes-offset := --sensor-log $(TOP_TB_DIR)/modes-offset/sensors.txt --pair-window 5760 \
+  --start-differences 12
 
 # Frame-size changes before, during and after a frame, and between the two
 # cameras' starts of one frame. The frames of the other sizes come from the

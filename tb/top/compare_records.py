@@ -220,7 +220,19 @@ def read_sensor_log(path):
     return frames, syncs
 
 
-def check_sensor_log(records, path, pair_window, checks):
+def stale_at(syncs, start):
+    """Whether the stale rules hold at a frame start, from the sync edges at the pins, or None near a threshold."""
+    before = [edge for edge in syncs if edge <= start]
+    if len(before) < 2:
+        near = any(abs(edge - start) < 1e6 for edge in syncs[:2])
+        return None if near else True
+    age, interval = start - before[-1], before[-1] - before[-2]
+    if abs(age - 2 * interval) < 1e6 or age < 1e6 or abs(interval - 101.0e9) < 0.1e9:
+        return None
+    return age > 2 * interval or interval > 101.0e9
+
+
+def check_sensor_log(records, path, pair_window, least, checks):
     """Sizes and start times of every record against what the sensors sent."""
     try:
         frames, syncs = read_sensor_log(path)
@@ -247,9 +259,11 @@ def check_sensor_log(records, path, pair_window, checks):
         return
 
     # Start difference from the record's timestamps, rescaled with its sync
-    # period, against the window and against the frame starts at the pins.
+    # period, against the window and against the frame starts at the pins. A
+    # stale timestamp cannot be rescaled, so such a record is held to its
+    # trigger delays and window flags, and its stale bits to the sync edges.
     spacing = (syncs[-1] - syncs[0]) / (len(syncs) - 1) if len(syncs) > 1 else 0
-    compared = 0
+    compared, stale = 0, 0
     for record in records:
         if record["present"] != [1, 1]:
             continue
@@ -258,19 +272,31 @@ def check_sensor_log(records, path, pair_window, checks):
         period = header[12]
         cycles = (header[10] - header[8]) * period + header[11] - header[9]
         flags = (header[3] >> 17) & 3
-        inside = abs(cycles) <= pair_window and header[14] <= pair_window and header[15] <= pair_window
+        delays_inside = header[14] <= pair_window and header[15] <= pair_window
         left, right = frames.get(("L", record["trigger"])), frames.get(("R", record["trigger"]))
+        stale_bits = [(header[4 + 2 * camera] >> 2) & 1 for camera in range(2)]
+        if any(stale_bits) and left is not None and right is not None:
+            rules = [stale_at(syncs, left[0]), stale_at(syncs, right[0])]
+            agree = all(rule is None or rule == bool(bit) for rule, bit in zip(rules, stale_bits))
+            checks.record(f"{name}: stale timestamp, trigger delays {header[14]} and {header[15]} inside the window "
+                          f"of {pair_window}", agree and delays_inside and flags == 0,
+                          f"stale bits {stale_bits}, rules at the pins {rules}, flags {flags}")
+            stale += 1
+            continue
         if left is None or right is None or period == 0 or spacing == 0:
             checks.record(f"{name}: frame starts and sync period known", False)
             continue
         pins = right[0] - left[0]
         error = cycles * spacing / period - pins
+        fresh = not any(stale_at(syncs, start) for start in (left[0], right[0]))
         checks.record(f"{name}: start difference {cycles} cycles inside the window of {pair_window}, "
                       f"{error / 1000:.0f} ns from the pins",
-                      inside and flags == 0 and abs(error) <= 240000,
-                      f"delays {header[14]} and {header[15]}, flags {flags}, pins {pins / 1000:.0f} ns")
+                      abs(cycles) <= pair_window and delays_inside and flags == 0 and abs(error) <= 240000 and fresh,
+                      f"delays {header[14]} and {header[15]}, flags {flags}, pins {pins / 1000:.0f} ns"
+                      + ("" if fresh else ", stale by the sync edges at the pins"))
         compared += 1
-    checks.record("start differences compared", compared > 0, "no record with both cameras")
+    checks.record(f"start differences compared in {compared} records, at least {least}, with {stale} stale",
+                  compared > 0 and compared >= least)
 
 
 def main():
@@ -287,6 +313,8 @@ def main():
                         help="scene folder of another frame size, for the records of that size")
     parser.add_argument("--sensor-log", help="frame starts and sizes at the sensor pins, and the sync edges")
     parser.add_argument("--pair-window", type=int, help="PAIR_WINDOW of the run, to bound the start difference")
+    parser.add_argument("--start-differences", type=int, default=1,
+                        help="records whose start difference must be compared from fresh timestamps")
     parser.add_argument("--ring-cuts", type=int, default=0,
                         help="records that a memory reset may have cut in the middle of a host read")
     args = parser.parse_args()
@@ -433,7 +461,7 @@ def main():
         check_timestamps(records, args.timestamps, [int(rule) for rule in args.stale_rules.split(",") if rule],
                          checks)
     if args.sensor_log:
-        check_sensor_log(records, args.sensor_log, args.pair_window, checks)
+        check_sensor_log(records, args.sensor_log, args.pair_window, args.start_differences, checks)
 
     checks.record("at least one record compared", len(records) > 0)
     print(f"{checks.passed} passed, {checks.failed} failed")
