@@ -367,10 +367,12 @@
   int  modes_set_wait = 0;
   int  modes_readout_wait = 0;
 
-  // formatter states 7 to 9 are the descriptor readout
+  // The readout states are named rather than numbered, because the state
+  // encoding moves whenever the formatter gains a state.
   always @(posedge dut.clk_core) if (modes_ring_full && !modes_ring_resumed) begin
-    if (dut.core.formatter.state >= 7 && dut.core.formatter.state <= 9 && dut.core.result_valid &&
-        !dut.core.result_ready)
+    if (dut.core.formatter.state inside {dut.core.formatter.DescRequest, dut.core.formatter.DescBeats,
+                                         dut.core.formatter.DescWord} &&
+        dut.core.result_valid && !dut.core.result_ready)
       modes_readout_stall++;
     for (int c = 0; c < 2; c++) begin
       logic [1:0] target;
@@ -412,8 +414,8 @@
       reg_read(32'h084, dropped_before, ok);
 
       #(modes_ring_hold_us * 1us);
-      $display("modes: after the hold the formatter is in state %0d of record %0d, sets busy own %b next %b readout %b, set requests %b, granted %b",
-               dut.core.formatter.state, dut.core.formatter.sequence_number, dut.core.scheduler.set_own,
+      $display("modes: after the hold the formatter is in state %s of record %0d, sets busy own %b next %b readout %b, set requests %b, granted %b",
+               dut.core.formatter.state.name(), dut.core.formatter.sequence_number, dut.core.scheduler.set_own,
                dut.core.scheduler.set_next, dut.core.scheduler.set_readout, dut.core.scheduler.set_request,
                dut.core.scheduler.granted);
       reg_read(32'h084, value, ok);
