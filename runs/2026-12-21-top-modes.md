@@ -110,3 +110,60 @@ read the ring back and finish the stalled pairs.
   pair with 861 keypoints or more in its two cameras gives a record above
   16,383 words, the most a 64 KB ring holds, and full-size pairs have about
   1,024. This was not simulated.
+
+## Short cases after the frame-timer restart
+
+The frame timer now stops at a zero period and restarts at the period write,
+so the short cases run at their own trigger period from the start and give
+their records about 15 ms of simulated time earlier. On the tree of commit
+9c677b0 that broke two checks of the modes cases, in both cases through the
+testbench rather than the design.
+
+In modes-offset the records of triggers 2, 3, 5 and 6 came before the
+second edge of the 1 kHz sync (1,990 µs), so their sync period was 0 and
+their timestamps were stale by the first rule of the specification. The
+compare asked every record for a known sync period and failed those four.
+A stale timestamp cannot be rescaled, so the compare now holds such a record
+to its trigger delays and window flags, and checks each stale bit against
+the sync edges at the pins. A record without a stale bit keeps the full
+check and must also be fresh by the pins. The case's sync now starts at
+10 µs, which leaves only triggers 2 and 3 stale, and the compare wants at
+least 12 start differences from fresh timestamps.
+
+In modes-ring the ring now fills at 10.1 ms instead of 26.3 ms, but the host
+stall still lands in the descriptor readout of record 7, as a run with
+`+verbose` showed:
+
+```
+pass ring full at 10120 us with the host stalled
+modes: after the hold the formatter is in state 10 of record 7, sets busy own 1010 next 1111 readout 1000, set requests 11, granted 00
+FAIL formatter stalled in a descriptor readout for 0 cycles while the ring was full
+```
+
+The phase had not moved. The registered top-k list output (commit 5414fac),
+merged together with the timer restart, added `KeyWait` to the formatter and
+moved `DescRequest`, `DescBeats` and `DescWord` from states 7 to 9 up to 8
+to 10. The testbench counted states 7 to 9, so it missed the stall in
+`DescWord` and would have counted one in `KeyWord1`. It now names the three
+states. The design was not changed.
+
+The three short cases then ran on the tree of commit 446fc1c with
+`make -j2 build/top/tb/modes-offset/compare.log build/top/tb/modes-ring/compare.log build/top/tb/modes-size/compare.log`,
+which took 5 min 4 s on the shared machine.
+
+| Case | Before (9c677b0) | After (446fc1c) | Simulated, wall |
+|---|---|---|---|
+| modes-offset | 102 passed, 5 failed; 13 start differences compared, the 4 stale records failed | 106 passed, 1 failed; 17 records bit-exact; 15 start differences of −4,263 to 4,261 cycles, −14 to 10 ns from the pins; 2 stale records within the window | 7 ms, 101 s |
+| modes-ring | testbench 25 passed, 1 failed; 0 stalled cycles counted | 57 passed, 0 failed; 10 records bit-exact; 75,536 cycles stalled in the descriptor readout of record 7; samplers waited 151,072 cycles, none for a set in readout; 2 pairs dropped in the hold | 22 ms, 303 s |
+| modes-size | not run | 76 passed, 0 failed; 13 records bit-exact; four steps landed at their moments; trigger 11 did not pair | 9 ms, 126 s |
+
+The one failure left in modes-offset is its admission-interval check
+(13 intervals of 18,013 to 20,067 cycles against 18,000), the scheduler
+fault described above, which this change leaves as it was. The ring case
+still takes longer than the 3 minutes that the short cases aim for, even
+though it now simulates 22 ms instead of 39 ms. The full-size offset cases
+(`make top-modes`) were not run again. Their first records come from
+trigger 1 or later, at least 16.7 ms in, so their timestamps should be
+fresh, and the compare's new lower bound stays at one start difference
+there. The earlier remark that every short case spends its first
+16.7 ms at the reset trigger period no longer holds.

@@ -28,7 +28,7 @@ cases several at a time. `make top-resets`, `make top-full` and `make top-ports`
 | ports-host | top-short | 128×64, 4 | start interval 20,000, trigger period 12,000, host command script with three trace captures | none |
 | ports-time10-fast | top-ports | 128×64, 4 | zero start interval, trigger period 100,000, core clock +50 ppm, 10 Hz sync from 5 ms with one 102 ms interval after the fourth edge, run to 430 ms | none |
 | ports-time10-slow | top-ports | 128×64, 4 | as ports-time10-fast, core clock −50 ppm, 10 Hz sync stopped after its third edge, run to 425 ms | none |
-| modes-offset | top-short | 128×64, 4 | trigger period 12,000, start interval 18,000, `PAIR_WINDOW` 5,760, right sensor up 0, 77, 153 and 230 µs after a trigger, trigger delays stepped up to 100 µs | none |
+| modes-offset | top-short | 128×64, 4 | trigger period 12,000, start interval 18,000, `PAIR_WINDOW` 5,760, right sensor up 0, 77, 153 and 230 µs after a trigger, trigger delays stepped up to 100 µs, 1 kHz sync from 10 µs | none |
 | modes-size | top-short | 128×64, 192×64 and 128×96, 4 each | trigger period 16,000, start interval 20,800, four size changes | none |
 | modes-ring | top-short | 256×128, 4 | zero start interval, trigger period 26,000, 64 KB ring, host stalled until the ring is full and 1.5 ms longer | none |
 | modes-full-0, -5300, -10700, -16000 | top-modes | 1280×800, 4 | register defaults, 16 pixel clocks of line blanking, right sensor up 0, 5.3, 10.7 or 16 ms after trigger 1, trigger delays stepped up to 2 ms, three admissions | none |
@@ -126,6 +126,16 @@ cycles): the window becomes 5,760 cycles, the offsets 0 to 230 µs and the
 start interval 18,000 cycles, so the expected rate stays two admissions
 every three triggers.
 
+Because the frame timer restarts at the period write, the first records of
+modes-offset come about 0.5 ms after the reset, before the sync source has
+given two edges. Their timestamps are stale by the first rule of the
+specification and cannot be rescaled, so the compare holds such a record to
+its trigger delays and window flags and checks each stale bit against the
+sync edges at the pins. The case starts its 1 kHz sync 10 µs after time
+zero, so only the records before 1.01 ms are stale (the first two), and
+the compare wants at least 12 start differences from fresh timestamps
+(`--start-differences`).
+
 In modes-size every step writes `FRAME_WIDTH` and `FRAME_HEIGHT` and gives
 both sensors the new size, which each sensor takes at its next frame start,
 as the capture writers do. The four steps land at four moments relative to a
@@ -146,7 +156,10 @@ In modes-ring the host sets `RING_SIZE` to 64 KB, the smallest the register
 takes, and reads nothing until `RING_STATUS` shows the ring full. It holds
 off 1.5 ms longer, clears run so that no new records follow, and reads as
 fast as the link allows until every admitted pair has its record, which
-ends the run.
+ends the run. The formatter stall is counted in the three descriptor readout
+states, which the testbench names (`DescRequest`, `DescBeats`, `DescWord`)
+rather than numbers, because the encoding moves when the formatter gains a
+state.
 
 ## Camera loss
 
@@ -225,7 +238,7 @@ ring data is reported and not compared.
 | trace records | header, T equal to the pre-trigger depth, N = 2,048, and every sample equal to the testbench's bus values, counted from the cycle after the arm write |
 | trace readout | admissions keep their pace while a trace is read: a gap between admissions with a readout in it is at most 1 µs longer than the longest without one |
 | admission interval | offset cases: every interval between two admissions of one steady phase, counted in `clk_core` cycles between toggles of the `led[3]` pin, lies from `START_INTERVAL` to 100 cycles above it (the lock round trip takes 13) |
-| start difference | offset cases, every record with both cameras: both trigger delays (words 14 and 15) and the start difference from the timestamps, (right sync index − left sync index) × sync period + right cycles − left cycles, are at most `PAIR_WINDOW`, both window flags are clear, and the difference rescaled with the sync period is within 240 ns of the frame-valid edges at the sensor pins (two synchronizer allowances of 100 ns and two counter steps) |
+| start difference | offset cases, every record with both cameras: both trigger delays (words 14 and 15) and the start difference from the timestamps, (right sync index − left sync index) × sync period + right cycles − left cycles, are at most `PAIR_WINDOW`, both window flags are clear, and the difference rescaled with the sync period is within 240 ns of the frame-valid edges at the sensor pins (two synchronizer allowances of 100 ns and two counter steps). A record with a stale bit is held to its delays and flags only, and each of its stale bits must equal the stale rules on the sync edges at the pins (except within 1 µs of a threshold). A record without one must be fresh by those rules, and at least `--start-differences` records must be compared |
 | frame sizes | size and offset cases: each record's size equals the size both of its frames were sent with, and no record has a trigger whose left and right frames differ in size; each size step landed at its intended moment |
 | small ring | `RING_STATUS` shows the ring full while the host is stalled, `RING_OVERFLOWS` counts it, the formatter stalls in a descriptor readout, a sampler waits for a busy set, `DROPPED_PAIRS` grows during the hold, and every record read afterwards equals the model |
 | loss, each stop | the stop began in the state that its point names, and the camera was declared lost exactly once (`event_loss` of the scheduler) |
@@ -289,7 +302,14 @@ after it, and the run ended with 3 of 4 size steps made. With the ring left
 at 8 MB, modes-ring failed five checks (no record read, host never resumed,
 no formatter stall, no sampler wait, no pair dropped in a hold). With the
 right sensor's long delay for the split frame taken out, the split step
-failed its landing check. The
+failed its landing check. The stale handling of the start-difference check
+failed on scratch copies of a modes-offset sensor log whose first sync edge
+came at 990 µs, which leaves four records stale. Two sync edges added at 300
+and 450 µs failed the stale-bit check of all four, the edge at 990 µs taken
+out failed three fresh records as stale by the pins, a window of 4,000
+cycles failed the delays of all four, and `--start-differences 14` failed
+against 13 records compared. With `DescWord` left out of the counted states,
+modes-ring counted 0 stalled cycles and failed. The
 host-command checks of modes-ring (the `RING_SIZE` write and the run bit),
 its ring-full and `RING_OVERFLOWS` checks and the `PAIR_WINDOW` write check
 of modes-offset have not been seen to fail. A ring that never fills ends
