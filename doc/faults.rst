@@ -222,10 +222,12 @@ copy no longer builds or the logic of its line has been deleted.
 Current table
 -------------
 
-The fifteen rows below were drawn in four draws. F6 was shown equivalent after
+The sixteen rows below were drawn in five draws. F6 was shown equivalent after
 the first run and F7 was drawn in its place. F8 to F11 (seed 3729415597) and
 F12 to F15 (seed 3735893993) went to groups that had no row yet, so every
-group now holds one.
+group now holds one. F15 was retired when the ``clk_mem_rd`` line left the
+constraint file, because read capture moved onto ``clk_mem`` in the I/O
+cells, and F16 (seed 2990001906) was drawn into the same group.
 
 .. list-table::
    :header-rows: 1
@@ -307,6 +309,11 @@ group now holds one.
      - caught
    * - F15
      - ``lapwing.lpf``, ``clk_mem_rd`` at 120.001 MHz
+     - ``freq-change``
+     - ``pins``
+     - retired
+   * - F16
+     - ``lapwing.lpf``, ``cam_l_pclk`` at 66.825 MHz
      - ``freq-change``
      - ``pins``
      - caught
