@@ -113,7 +113,7 @@ endef
 
 SHORT_FRAMES := +stalls +drift +line_blank=16
 TOP_TIMEOUT ?= 600
-TOP_JOBS ?= 3
+TOP_JOBS ?= 6
 
 $(eval $(call top_case,short,--width 256 --height 128 --frames 4 --seed 3,\
   $(SHORT_FRAMES) +start_interval=0 +frame_period=40000 +pairs=3 +time_limit_us=80000))
