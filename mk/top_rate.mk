@@ -11,7 +11,7 @@ $(eval $(call top_case,rate,--width 1280 --height 800 --frames 8 --seed 11,\
 
 # Short version: 128x64 frames, 12,000-cycle trigger period and a
 # 20,000-cycle start interval (1.67 trigger periods), 14 triggers. The first
-# 16.7 ms run at the reset period, as in every short case, so it takes 2.5 to
+# 16.7 ms run at the reset period, as in every short case, so it takes 2.3 to
 # 5 minutes and stays out of CI.
 $(eval $(call top_case,rate-short,--width 128 --height 64 --frames 4 --seed 12,\
   +drift +line_blank=16 +frame_period=12000 +start_interval=20000 +rate +rate_triggers=14 +rate_min_triggers=14 \
