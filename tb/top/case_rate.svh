@@ -1,6 +1,6 @@
 // rate cases
 
-  // +rate measures admissions, port rates, bus use, the descriptor phase and
+  // +rate measures rate_admissions, port rates, bus use, the descriptor phase and
   // the similarity array over a long run, stops the triggers after
   // +rate_triggers of them and checks the drop count at the end.
   bit     rate_on;
@@ -20,149 +20,149 @@
     if (!$value$plusargs("rate_min_triggers=%d", rate_min_triggers)) rate_min_triggers = 60;
   end
 
-  // admissions and pair cycles
+  // rate_admissions and pair cycles
   localparam int RateMaxPairs = 128;
   // The lock round trip through the slot handshake follows the elapsed start
   // interval, 13 cycles in the short runs. We allow up to 1 us for it.
   localparam int RateIntervalSlack = 50;
 
-  longint core_cycles = 0;
-  longint mem_cycles = 0;
-  int     admissions = 0;
-  longint admit_core [RateMaxPairs];
-  longint admit_mem [RateMaxPairs];
-  longint admit_busy [RateMaxPairs];
-  realtime admit_time [RateMaxPairs];
-  longint admit_words [RateMaxPairs][5];
-  longint admit_array [RateMaxPairs];
+  longint rate_core_cycles = 0;
+  longint rate_mem_cycles = 0;
+  int     rate_admissions = 0;
+  longint rate_admit_core [RateMaxPairs];
+  longint rate_admit_mem [RateMaxPairs];
+  longint rate_admit_busy [RateMaxPairs];
+  realtime rate_admit_time [RateMaxPairs];
+  longint rate_admit_words [RateMaxPairs][5];
+  longint rate_admit_array [RateMaxPairs];
 
   // port words and busy cycles on clk_mem
-  longint port_words [5] = '{default: 0};
-  longint busy_cycles = 0;
-  longint patches_taken = 0;
+  longint rate_port_words [5] = '{default: 0};
+  longint rate_busy_cycles = 0;
+  longint rate_patches_taken = 0;
 
   always @(posedge dut.clk_mem) begin
     if (rate_on) begin
-      mem_cycles++;
+      rate_mem_cycles++;
       for (int port = 0; port < 5; port++)
-        if (dut.sdram.cmd_valid[port] && dut.sdram.cmd_ready[port]) port_words[port] += dut.sdram.cmd_length[port];
-      if (dut.sdram.ctrl_busy) busy_cycles++;
-      if (dut.mem_patch_req_valid && dut.mem_patch_req_ready) patches_taken++;
+        if (dut.sdram.cmd_valid[port] && dut.sdram.cmd_ready[port]) rate_port_words[port] += dut.sdram.cmd_length[port];
+      if (dut.sdram.ctrl_busy) rate_busy_cycles++;
+      if (dut.mem_patch_req_valid && dut.mem_patch_req_ready) rate_patches_taken++;
     end
   end
 
   // Busy cycles per arbiter window, summed over the last 130 windows
   // (133,120 cycles, 0.998 ms) for the 1 ms figure.
-  localparam int WindowsPerMs = 130;
+  localparam int RateWindowsPerMs = 130;
 
-  int     window_ring [WindowsPerMs] = '{default: 0};
-  int     window_count = 0;
-  int     window_sum = 0;
-  int     window_worst = 0;
-  int     window_ms_worst = 0;
-  realtime window_ms_worst_time = 0.0;
-  int     windows_over = 0;
+  int     rate_window_ring [RateWindowsPerMs] = '{default: 0};
+  int     rate_window_count = 0;
+  int     rate_window_sum = 0;
+  int     rate_window_worst = 0;
+  int     rate_window_ms_worst = 0;
+  realtime rate_window_ms_worst_time = 0.0;
+  int     rate_windows_over = 0;
 
   always @(posedge dut.clk_mem) begin
-    if (rate_on && dut.sdram.window_strobe && admissions > 0) begin
-      window_sum += int'(dut.sdram.window_total) - window_ring[window_count % WindowsPerMs];
-      window_ring[window_count % WindowsPerMs] = int'(dut.sdram.window_total);
-      window_count++;
-      if (int'(dut.sdram.window_total) > window_worst) window_worst = int'(dut.sdram.window_total);
-      if (window_count >= WindowsPerMs) begin
-        if (window_sum > window_ms_worst) begin
-          window_ms_worst = window_sum;
-          window_ms_worst_time = $realtime;
+    if (rate_on && dut.sdram.window_strobe && rate_admissions > 0) begin
+      rate_window_sum += int'(dut.sdram.window_total) - rate_window_ring[rate_window_count % RateWindowsPerMs];
+      rate_window_ring[rate_window_count % RateWindowsPerMs] = int'(dut.sdram.window_total);
+      rate_window_count++;
+      if (int'(dut.sdram.window_total) > rate_window_worst) rate_window_worst = int'(dut.sdram.window_total);
+      if (rate_window_count >= RateWindowsPerMs) begin
+        if (rate_window_sum > rate_window_ms_worst) begin
+          rate_window_ms_worst = rate_window_sum;
+          rate_window_ms_worst_time = $realtime;
         end
-        if (window_sum * 10 > WindowsPerMs * 1024 * 7) windows_over++;
+        if (rate_window_sum * 10 > RateWindowsPerMs * 1024 * 7) rate_windows_over++;
       end
     end
   end
 
   // descriptor phase: first sampler patch request to the last descriptor
-  int     phases = 0;
-  bit     phase_open = 1'b0;
-  longint phase_start = 0;
-  logic [1:0] phase_done;
-  logic [1:0] desc_done_before = '0;
-  longint phase_cycles [RateMaxPairs];
-  longint phase_patches [RateMaxPairs];
-  longint patches_before = 0;
+  int     rate_phases = 0;
+  bit     rate_phase_open = 1'b0;
+  longint rate_phase_start = 0;
+  logic [1:0] rate_phase_done;
+  logic [1:0] rate_desc_done_before = '0;
+  longint rate_phase_cycles [RateMaxPairs];
+  longint rate_phase_patches [RateMaxPairs];
+  longint rate_patches_before = 0;
 
   // similarity array
-  longint array_busy = 0;
-  longint array_busy_pair = 0;
-  logic [1:0] pairing_kind = '0;
-  longint array_pair_cycles [RateMaxPairs];
-  int     array_pairs = 0;
+  longint rate_array_busy = 0;
+  longint rate_array_busy_pair = 0;
+  logic [1:0] rate_pairing_kind = '0;
+  longint rate_array_pair_cycles [RateMaxPairs];
+  int     rate_array_pairs = 0;
 
   always @(posedge dut.clk_core) begin
     logic [1:0] done_now;
     if (rate_on) begin
-      core_cycles++;
+      rate_core_cycles++;
 
-      if (dut.core.pair_admitted && admissions < RateMaxPairs) begin
-        admit_core[admissions] = core_cycles;
-        admit_mem[admissions] = mem_cycles;
-        admit_busy[admissions] = busy_cycles;
-        admit_time[admissions] = $realtime;
-        admit_array[admissions] = array_busy;
-        for (int port = 0; port < 5; port++) admit_words[admissions][port] = port_words[port];
-        if (admissions > 0)
-          $display("rate: admission %0d at %.3f ms, interval %0d cycles, pair cycle %.1f%% busy, worst 1 ms %.1f%%, %0d descriptor phases, last %.2f ms",
-                   admissions, $realtime / 1.0e9, admit_core[admissions] - admit_core[admissions - 1],
-                   100.0 * real'(busy_cycles - admit_busy[admissions - 1]) / real'(mem_cycles - admit_mem[admissions - 1]),
-                   100.0 * real'(window_ms_worst) / real'(WindowsPerMs * 1024), phases,
-                   phases > 0 ? real'(phase_cycles[phases - 1]) * 2.0e-5 : 0.0);
+      if (dut.core.pair_admitted && rate_admissions < RateMaxPairs) begin
+        rate_admit_core[rate_admissions] = rate_core_cycles;
+        rate_admit_mem[rate_admissions] = rate_mem_cycles;
+        rate_admit_busy[rate_admissions] = rate_busy_cycles;
+        rate_admit_time[rate_admissions] = $realtime;
+        rate_admit_array[rate_admissions] = rate_array_busy;
+        for (int port = 0; port < 5; port++) rate_admit_words[rate_admissions][port] = rate_port_words[port];
+        if (rate_admissions > 0)
+          $display("rate: admission %0d at %.3f ms, interval %0d cycles, pair cycle %.1f%% busy, worst 1 ms %.1f%%, %0d descriptor rate_phases, last %.2f ms",
+                   rate_admissions, $realtime / 1.0e9, rate_admit_core[rate_admissions] - rate_admit_core[rate_admissions - 1],
+                   100.0 * real'(rate_busy_cycles - rate_admit_busy[rate_admissions - 1]) / real'(rate_mem_cycles - rate_admit_mem[rate_admissions - 1]),
+                   100.0 * real'(rate_window_ms_worst) / real'(RateWindowsPerMs * 1024), rate_phases,
+                   rate_phases > 0 ? real'(rate_phase_cycles[rate_phases - 1]) * 2.0e-5 : 0.0);
         $fflush;
-        admissions++;
+        rate_admissions++;
       end
 
       done_now = dut.core.desc_done & dut.core.sampler_live;
-      if (!phase_open && |dut.core.patch_offer) begin
-        phase_open = 1'b1;
-        phase_start = core_cycles;
-        phase_done = '0;
+      if (!rate_phase_open && |dut.core.patch_offer) begin
+        rate_phase_open = 1'b1;
+        rate_phase_start = rate_core_cycles;
+        rate_phase_done = '0;
       end
-      if (phase_open) begin
-        phase_done |= done_now & ~desc_done_before;
-        if (phase_done == 2'b11 && phases < RateMaxPairs) begin
-          phase_cycles[phases] = core_cycles - phase_start;
-          phase_patches[phases] = patches_taken - patches_before;
-          patches_before = patches_taken;
-          phases++;
-          phase_open = 1'b0;
+      if (rate_phase_open) begin
+        rate_phase_done |= done_now & ~rate_desc_done_before;
+        if (rate_phase_done == 2'b11 && rate_phases < RateMaxPairs) begin
+          rate_phase_cycles[rate_phases] = rate_core_cycles - rate_phase_start;
+          rate_phase_patches[rate_phases] = rate_patches_taken - rate_patches_before;
+          rate_patches_before = rate_patches_taken;
+          rate_phases++;
+          rate_phase_open = 1'b0;
         end
       end
-      desc_done_before = done_now;
+      rate_desc_done_before = done_now;
 
       if (dut.core.pair_busy) begin
-        array_busy++;
-        array_busy_pair++;
+        rate_array_busy++;
+        rate_array_busy_pair++;
       end
-      if (dut.core.pair_start) pairing_kind = dut.core.pairing;
+      if (dut.core.pair_start) rate_pairing_kind = dut.core.pairing;
       if (dut.core.pair_done && dut.core.array_live) begin
-        if (pairing_kind == 2'd2 && array_pairs < RateMaxPairs) begin
-          array_pair_cycles[array_pairs] = array_busy_pair;
-          array_pairs++;
-          array_busy_pair = 0;
+        if (rate_pairing_kind == 2'd2 && rate_array_pairs < RateMaxPairs) begin
+          rate_array_pair_cycles[rate_array_pairs] = rate_array_busy_pair;
+          rate_array_pairs++;
+          rate_array_busy_pair = 0;
         end
       end
     end
   end
 
-  int discards_after_admission = 0;
+  int rate_discards_after_admission = 0;
 
   always @(posedge dut.clk_core)
-    if (rate_on && admissions > 0 && |dut.core.scheduler.event_discarded) discards_after_admission++;
+    if (rate_on && rate_admissions > 0 && |dut.core.scheduler.event_discarded) rate_discards_after_admission++;
 
   // end of the run: stop the triggers, let the last pairs finish, read the
   // counters over the register bus
-  int     triggers_at_stop = 0;
-  realtime stop_time = 0.0;
-  int     register_admitted, register_dropped, register_aborted;
-  int     register_discarded_left, register_discarded_right;
-  bit     registers_read = 1'b0;
+  int     rate_triggers_at_stop = 0;
+  realtime rate_stop_time = 0.0;
+  int     rate_register_admitted, rate_register_dropped, rate_register_aborted;
+  int     rate_register_discarded_left, rate_register_discarded_right;
+  bit     rate_registers_read = 1'b0;
 
   // A ring read of the main loop can be in progress when the pause starts,
   // so we wait out its longest command (6.7 ms of receive time-out) first.
@@ -179,28 +179,28 @@
       wait (triggers_seen >= rate_triggers);
       rate_pause();
       reg_write(32'h028, 0, ok);
-      triggers_at_stop = triggers_seen;
-      stop_time = $realtime;
-      $display("rate: triggers stopped after %0d at %0t ps", triggers_at_stop, $time);
+      rate_triggers_at_stop = triggers_seen;
+      rate_stop_time = $realtime;
+      $display("rate: triggers stopped after %0d at %0t ps", rate_triggers_at_stop, $time);
       host_paused = 1'b0;
 
       // The last frames end 16 ms after their trigger, and a complete pair
       // waits at most one start interval before it is admitted.
       #(rate_tail_us * 1us);
-      wait (records >= admissions);
+      wait (records >= rate_admissions);
       rate_pause();
       all_ok = ok;
-      reg_read(32'h080, register_admitted, ok);
+      reg_read(32'h080, rate_register_admitted, ok);
       all_ok &= ok;
-      reg_read(32'h084, register_dropped, ok);
+      reg_read(32'h084, rate_register_dropped, ok);
       all_ok &= ok;
-      reg_read(32'h088, register_aborted, ok);
+      reg_read(32'h088, rate_register_aborted, ok);
       all_ok &= ok;
-      reg_read(32'h08C, register_discarded_left, ok);
+      reg_read(32'h08C, rate_register_discarded_left, ok);
       all_ok &= ok;
-      reg_read(32'h090, register_discarded_right, ok);
+      reg_read(32'h090, rate_register_discarded_right, ok);
       all_ok &= ok;
-      registers_read = all_ok;
+      rate_registers_read = all_ok;
       pairs_wanted = records;
       host_paused = 1'b0;
     end
@@ -211,10 +211,10 @@
     return real'(words) * 4.0 / (span * 1.0e-12) / 1.0e6;
   endfunction
 
-  int summary_file;
+  int rate_summary_file;
 
   task automatic rate_line(input string name, input string value, input string target, input string verdict);
-    $fdisplay(summary_file, "| %-44s | %-22s | %-26s | %-4s |", name, value, target, verdict);
+    $fdisplay(rate_summary_file, "| %-44s | %-22s | %-26s | %-4s |", name, value, target, verdict);
   endtask
 
   always @(end_of_run) begin
@@ -231,19 +231,19 @@
 
       trigger_period = frame_period != 0 ? frame_period : 833333;
       rate_full_size = width == 1280 && height == 800;
-      summary_file = $fopen({case_dir, "/rate_summary.txt"}, "w");
-      $fdisplay(summary_file, "| %-44s | %-22s | %-26s | %-4s |", "Figure", "Measured", "Target", "");
-      $fdisplay(summary_file, "|%s|%s|%s|%s|", {46{"-"}}, {24{"-"}}, {28{"-"}}, {6{"-"}});
+      rate_summary_file = $fopen({case_dir, "/rate_summary.txt"}, "w");
+      $fdisplay(rate_summary_file, "| %-44s | %-22s | %-26s | %-4s |", "Figure", "Measured", "Target", "");
+      $fdisplay(rate_summary_file, "|%s|%s|%s|%s|", {46{"-"}}, {24{"-"}}, {28{"-"}}, {6{"-"}});
 
       // admission intervals
       first = 0;
-      last = admissions - 1;
+      last = rate_admissions - 1;
       intervals_bad = 0;
       interval_min = '1 >> 1;
       interval_max = 0;
-      for (int i = 1; i < admissions; i++) begin
+      for (int i = 1; i < rate_admissions; i++) begin
         int interval;
-        interval = int'(admit_core[i] - admit_core[i - 1]);
+        interval = int'(rate_admit_core[i] - rate_admit_core[i - 1]);
         if (interval < interval_min) interval_min = interval;
         if (interval > interval_max) interval_max = interval;
         if (interval < rate_interval || interval > rate_interval + RateIntervalSlack) begin
@@ -252,52 +252,52 @@
             $display("FAIL rate: admission %0d came %0d cycles after admission %0d", i, interval, i - 1);
         end
       end
-      check(admissions >= 2 && intervals_bad == 0,
-            $sformatf("rate: %0d admissions, every interval %0d to %0d cycles (%0d to %0d seen, %0d outside)",
-                      admissions, rate_interval, rate_interval + RateIntervalSlack, interval_min, interval_max,
+      check(rate_admissions >= 2 && intervals_bad == 0,
+            $sformatf("rate: %0d rate_admissions, every interval %0d to %0d cycles (%0d to %0d seen, %0d outside)",
+                      rate_admissions, rate_interval, rate_interval + RateIntervalSlack, interval_min, interval_max,
                       intervals_bad));
-      rate_line("admissions", $sformatf("%0d", admissions), "", "");
+      rate_line("rate_admissions", $sformatf("%0d", rate_admissions), "", "");
       rate_line("admission interval, cycles", $sformatf("%0d to %0d", interval_min, interval_max),
                 $sformatf("%0d to %0d", rate_interval, rate_interval + RateIntervalSlack),
                 intervals_bad == 0 ? "pass" : "FAIL");
-      rate_line("pairs per second", admissions >= 2 ?
-                $sformatf("%.3f", real'(admissions - 1) / ((admit_time[last] - admit_time[first]) * 1.0e-12)) : "-",
+      rate_line("pairs per second", rate_admissions >= 2 ?
+                $sformatf("%.3f", real'(rate_admissions - 1) / ((rate_admit_time[last] - rate_admit_time[first]) * 1.0e-12)) : "-",
                 $sformatf("%.3f", 50.0e6 / real'(rate_interval)), intervals_bad == 0 ? "pass" : "FAIL");
 
       // Drops against triggers. A discarded frame leaves its trigger without
       // a complete pair, so it is neither admitted nor dropped.
-      not_admitted = triggers_at_stop - register_admitted - register_discarded_left;
-      check(registers_read && register_admitted == admissions,
-            $sformatf("rate: ADMITTED_PAIRS reads %0d, %0d admissions seen", register_admitted, admissions));
-      check(registers_read && triggers_seen == triggers_at_stop && register_dropped == not_admitted,
+      not_admitted = rate_triggers_at_stop - rate_register_admitted - rate_register_discarded_left;
+      check(rate_registers_read && rate_register_admitted == rate_admissions,
+            $sformatf("rate: ADMITTED_PAIRS reads %0d, %0d rate_admissions seen", rate_register_admitted, rate_admissions));
+      check(rate_registers_read && triggers_seen == rate_triggers_at_stop && rate_register_dropped == not_admitted,
             $sformatf("rate: DROPPED_PAIRS reads %0d, %0d triggers less %0d admitted less %0d discarded give %0d",
-                      register_dropped, triggers_at_stop, register_admitted, register_discarded_left,
+                      rate_register_dropped, rate_triggers_at_stop, rate_register_admitted, rate_register_discarded_left,
                       not_admitted));
-      check(registers_read && register_aborted == 0 && register_discarded_left == register_discarded_right &&
-            discards_after_admission == 0,
+      check(rate_registers_read && rate_register_aborted == 0 && rate_register_discarded_left == rate_register_discarded_right &&
+            rate_discards_after_admission == 0,
             $sformatf("rate: no aborted pair, discarded frames %0d and %0d, none after the first admission",
-                      register_discarded_left, register_discarded_right));
-      check(records == admissions, $sformatf("rate: %0d records read for %0d admissions", records, admissions));
-      rate_line("triggers", $sformatf("%0d", triggers_at_stop), $sformatf("at least %0d", rate_min_triggers),
-                triggers_at_stop >= rate_min_triggers ? "pass" : "FAIL");
-      rate_line("DROPPED_PAIRS", $sformatf("%0d", register_dropped),
-                $sformatf("%0d (less %0d admitted, %0d discarded)", not_admitted, register_admitted,
-                          register_discarded_left),
-                register_dropped == not_admitted ? "pass" : "FAIL");
-      check(triggers_at_stop >= rate_min_triggers, $sformatf("rate: %0d triggers, at least %0d", triggers_at_stop,
+                      rate_register_discarded_left, rate_register_discarded_right));
+      check(records == rate_admissions, $sformatf("rate: %0d records read for %0d rate_admissions", records, rate_admissions));
+      rate_line("triggers", $sformatf("%0d", rate_triggers_at_stop), $sformatf("at least %0d", rate_min_triggers),
+                rate_triggers_at_stop >= rate_min_triggers ? "pass" : "FAIL");
+      rate_line("DROPPED_PAIRS", $sformatf("%0d", rate_register_dropped),
+                $sformatf("%0d (less %0d admitted, %0d discarded)", not_admitted, rate_register_admitted,
+                          rate_register_discarded_left),
+                rate_register_dropped == not_admitted ? "pass" : "FAIL");
+      check(rate_triggers_at_stop >= rate_min_triggers, $sformatf("rate: %0d triggers, at least %0d", rate_triggers_at_stop,
                                                              rate_min_triggers));
 
       // Port rates between the first admission and the last one before the
       // triggers stopped, so that capture ran through the whole span.
       running = first;
-      for (int i = 0; i < admissions; i++) if (admit_time[i] <= stop_time) running = i;
+      for (int i = 0; i < rate_admissions; i++) if (rate_admit_time[i] <= rate_stop_time) running = i;
       if (running > first) begin
-        span = admit_time[running] - admit_time[first];
-        capture_rate = rate_mbps(admit_words[running][0] + admit_words[running][1] - admit_words[first][0]
-                                 - admit_words[first][1], span);
-        replay_rate = rate_mbps(admit_words[running][2] - admit_words[first][2], span);
-        host_rate = rate_mbps(admit_words[running][3] - admit_words[first][3], span);
-        patch_rate = rate_mbps(admit_words[running][4] - admit_words[first][4], span);
+        span = rate_admit_time[running] - rate_admit_time[first];
+        capture_rate = rate_mbps(rate_admit_words[running][0] + rate_admit_words[running][1] - rate_admit_words[first][0]
+                                 - rate_admit_words[first][1], span);
+        replay_rate = rate_mbps(rate_admit_words[running][2] - rate_admit_words[first][2], span);
+        host_rate = rate_mbps(rate_admit_words[running][3] - rate_admit_words[first][3], span);
+        patch_rate = rate_mbps(rate_admit_words[running][4] - rate_admit_words[first][4], span);
         capture_expected = 2.0 * real'(width) * real'(height) * 50.0e6 / real'(trigger_period) / 1.0e6;
         replay_expected = 2.0 * real'(width) * real'(height) * real'(running - first) / (span * 1.0e-12) / 1.0e6;
         frame_edge = 2.0 * real'(width) * real'(height) / (span * 1.0e-12) / 1.0e6;
@@ -320,64 +320,64 @@
         // bus use per pair cycle
         pair_use_worst = 0.0;
         pair_use_sum = 0.0;
-        for (int i = 1; i < admissions; i++) begin
+        for (int i = 1; i < rate_admissions; i++) begin
           real share;
-          share = real'(admit_busy[i] - admit_busy[i - 1]) / real'(admit_mem[i] - admit_mem[i - 1]);
+          share = real'(rate_admit_busy[i] - rate_admit_busy[i - 1]) / real'(rate_admit_mem[i] - rate_admit_mem[i - 1]);
           pair_use_sum += share;
           if (share > pair_use_worst) pair_use_worst = share;
         end
         rate_line("bus use per pair cycle, mean and worst", $sformatf("%.1f%%, %.1f%%", 100.0 * pair_use_sum /
-                  real'(admissions - 1), 100.0 * pair_use_worst), "70%", pair_use_worst <= 0.70 ? "pass" : "FAIL");
+                  real'(rate_admissions - 1), 100.0 * pair_use_worst), "70%", pair_use_worst <= 0.70 ? "pass" : "FAIL");
         check(pair_use_worst <= 0.70, $sformatf("rate: bus use per pair cycle at most %.1f%%, limit 70%%",
                                                 100.0 * pair_use_worst));
       end
 
       // bus use per 1 ms window
-      ms_use = real'(window_ms_worst) / real'(WindowsPerMs * 1024);
+      ms_use = real'(rate_window_ms_worst) / real'(RateWindowsPerMs * 1024);
       rate_line("bus use, worst 1 ms window", $sformatf("%.1f%% at %.3f ms", 100.0 * ms_use,
-                window_ms_worst_time / 1.0e9), "70%", window_count >= WindowsPerMs && windows_over == 0 ? "pass" : "FAIL");
-      rate_line("bus use, worst 1,024-cycle window", $sformatf("%0d cycles", window_worst), "", "");
-      check(window_count >= WindowsPerMs && windows_over == 0,
+                rate_window_ms_worst_time / 1.0e9), "70%", rate_window_count >= RateWindowsPerMs && rate_windows_over == 0 ? "pass" : "FAIL");
+      rate_line("bus use, worst 1,024-cycle window", $sformatf("%0d cycles", rate_window_worst), "", "");
+      check(rate_window_count >= RateWindowsPerMs && rate_windows_over == 0,
             $sformatf("rate: worst 1 ms window %.1f%% busy, %0d of %0d windows above 70%%", 100.0 * ms_use,
-                      windows_over, window_count - WindowsPerMs + 1));
+                      rate_windows_over, rate_window_count - RateWindowsPerMs + 1));
 
       // descriptor phase
       phase_worst = 0.0;
       phase_sum = 0.0;
       patch_min = 64'h7FFF_FFFF_FFFF_FFFF;
       patch_max = 0;
-      for (int i = 0; i < phases; i++) begin
+      for (int i = 0; i < rate_phases; i++) begin
         real length;
-        length = real'(phase_cycles[i]) * 0.02;
+        length = real'(rate_phase_cycles[i]) * 0.02;
         phase_sum += length;
         if (length > phase_worst) phase_worst = length;
-        if (phase_patches[i] < patch_min) patch_min = phase_patches[i];
-        if (phase_patches[i] > patch_max) patch_max = phase_patches[i];
+        if (rate_phase_patches[i] < patch_min) patch_min = rate_phase_patches[i];
+        if (rate_phase_patches[i] > patch_max) patch_max = rate_phase_patches[i];
       end
-      if (phases > 0) begin
+      if (rate_phases > 0) begin
         rate_line("descriptor phase, mean and longest, ms", $sformatf("%.2f, %.2f", phase_sum / 1000.0 /
-                  real'(phases), phase_worst / 1000.0), "8.6 (9.4 host at cap)",
-                  phases >= admissions - 1 && (phase_worst <= 9400.0 || !rate_full_size) ? "pass" : "FAIL");
+                  real'(rate_phases), phase_worst / 1000.0), "8.6 (9.4 host at cap)",
+                  rate_phases >= rate_admissions - 1 && (phase_worst <= 9400.0 || !rate_full_size) ? "pass" : "FAIL");
         rate_line("patches per descriptor phase", $sformatf("%0d to %0d", patch_min, patch_max), "1,024", "");
       end
-      check(phases >= admissions - 1 && phases > 0 && (phase_worst <= 9400.0 || !rate_full_size),
-            $sformatf("rate: %0d descriptor phases, longest %.2f ms, at most 9.4", phases, phase_worst / 1000.0));
+      check(rate_phases >= rate_admissions - 1 && rate_phases > 0 && (phase_worst <= 9400.0 || !rate_full_size),
+            $sformatf("rate: %0d descriptor rate_phases, longest %.2f ms, at most 9.4", rate_phases, phase_worst / 1000.0));
 
       // similarity array
       array_worst = 0.0;
-      for (int i = 0; i < array_pairs; i++)
-        if (real'(array_pair_cycles[i]) > array_worst) array_worst = real'(array_pair_cycles[i]);
-      array_fraction = admissions >= 2 ? real'(admit_array[last] - admit_array[first]) /
-                                         real'(admit_core[last] - admit_core[first]) : 0.0;
+      for (int i = 0; i < rate_array_pairs; i++)
+        if (real'(rate_array_pair_cycles[i]) > array_worst) array_worst = real'(rate_array_pair_cycles[i]);
+      array_fraction = rate_admissions >= 2 ? real'(rate_admit_array[last] - rate_admit_array[first]) /
+                                         real'(rate_admit_core[last] - rate_admit_core[first]) : 0.0;
       rate_line("similarity array busy, first to last admission", $sformatf("%.1f%%", 100.0 * array_fraction), "63%", "");
       rate_line("similarity array cycles per pair, longest", $sformatf("%.0f (%.1f%%)", array_worst,
                 100.0 * array_worst / real'(rate_interval)), "63% of 1,250,000",
                 array_worst <= real'(rate_interval) ? "pass" : "FAIL");
-      check(array_pairs > 0 && array_worst <= real'(rate_interval),
+      check(rate_array_pairs > 0 && array_worst <= real'(rate_interval),
             $sformatf("rate: similarity array busy at most %.0f cycles a pair, within the start interval",
                       array_worst));
 
-      $fclose(summary_file);
+      $fclose(rate_summary_file);
       $display("rate: summary in %s/rate_summary.txt", case_dir);
     end
   end
