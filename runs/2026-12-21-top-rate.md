@@ -71,50 +71,60 @@ derives the bound under SDRAM, Bus-cycle budget. The SDRAM unit test under
 the worst priority load gave 68.7% in its busiest 1 ms against 84.4% with the
 old rule, and `lws_sdram` meets 177 MHz out of context (193.9 MHz).
 
-## Short run with the credit
+## Runs with the credit
 
-The same case on the tree of b29ea22 (case file of 27377ae) was run for
-136 ms only, ended by its time limit, as a check of the credit at full size
-before a second full-length run. It admitted 5 pairs and finished 3
-descriptor phases. Because it stopped early, its trigger stop, register
-reads and record count did not happen and those checks fail there.
+Two runs of the same case on trees with the credit were cut short. The first
+(tree of b29ea22, case file of 27377ae) ran 136 ms to check the credit at
+full size. The second (commit e4e35d6, whose RTL is that of b29ea22) started
+at 17:29 UTC after the run above, and we stopped it at 18:16 UTC after 16
+admissions and 15 descriptor phases (432.6 ms), because the full 2.6 hours
+did not fit before 19:30 UTC. Neither reached the trigger stop, the register
+reads or the summary table, so only their progress lines count.
 
 ```
-rate: admission 2 at 82.617 ms, interval 1250013 cycles, pair cycle 57.3% busy, worst 1 ms 68.7%, 1 descriptor phases, last 8.77 ms
-rate: admission 3 at 107.618 ms, interval 1250013 cycles, pair cycle 54.9% busy, worst 1 ms 68.7%, 2 descriptor phases, last 7.41 ms
-rate: admission 4 at 132.618 ms, interval 1250013 cycles, pair cycle 56.7% busy, worst 1 ms 68.7%, 3 descriptor phases, last 9.38 ms
-pass rate: worst 1 ms window 68.7% busy, 0 of 13306 windows above 70%
+rate: admission 8 at 232.619 ms, interval 1250013 cycles, pair cycle 57.3% busy, worst 1 ms 68.7%, 7 descriptor phases, last 9.56 ms
+rate: admission 14 at 382.620 ms, interval 1250013 cycles, pair cycle 56.4% busy, worst 1 ms 68.7%, 13 descriptor phases, last 9.33 ms
+rate: admission 16 at 432.621 ms, interval 1250013 cycles, pair cycle 57.6% busy, worst 1 ms 68.7%, 15 descriptor phases, last 9.76 ms
 ```
 
-| Figure | Before the credit (41 pairs) | With the credit (5 pairs) |
+| Figure | Before the credit (41 pairs) | With the credit (16 pairs, cut short) |
 |---|---|---|
 | worst 1 ms window | 86.8% | 68.7% |
-| bus use per pair cycle | 53.0 to 58.0% | 52.2 to 57.3% |
+| bus use per pair cycle | 53.0 to 58.0% | 52.2 to 57.6% |
 | admission interval | 1,250,013 cycles | 1,250,013 cycles |
-| descriptor phase | 5.8 to 6.3 ms | 7.4 to 9.4 ms |
-| similarity array cycles per pair, longest | 893,760 | 800,617 |
+| descriptor phase, mean and range | 5.98 ms, 5.8 to 6.3 ms | 8.81 ms, 7.4 to 9.8 ms |
+| descriptor phases above 9.4 ms | 0 of 41 | 3 of 15 (9.50, 9.56, 9.76 ms) |
 
-The descriptor phase grows because the patch port now gets only what the
-credit leaves. By the schedule, the record of the pair before is written to
-the ring during the descriptor phase, so the host port runs near its cap
-then. The longest phase, 9.38 ms, sits at the 9.4 ms that the schedule of
-the specification allows with the host at its cap. The specification's
-estimate for that case is 9.0 ms, because its cycle costs leave out bank
-conflicts between the ports.
+With the credit every 1 ms window stays at or below 68.7%, and the pairs
+are still admitted every 25.0 ms. The descriptor phase grows because the
+patch port now gets only what the credit leaves. By the schedule, the record
+of the pair before is written to the ring during the descriptor phase, so
+the host port runs near its cap then. Three of the 15 phases exceed the
+9.4 ms that the schedule of the specification allows with the host at its
+cap, and the mean (8.81 ms) exceeds the 8.6 ms it gives for the typical
+host load. The specification's estimates (8.3 ms, 9.0 ms with the host at
+its cap) leave out bank conflicts between the ports, which the SDRAM unit
+test shows to cost the patch port about a third of its share while replay
+runs. At K = 512 the longer phase has not slowed admission, because the
+reuse of a set still had about 4.5 ms of margin, but the phase limit of the
+schedule is not met.
 
 ## Not run or not met
 
-- No full-length run was made on the final tree. Only one long simulation
-  runs at a time, and the run above ended at 17:27 UTC, too late for a
-  second run of about 2.6 hours. The short run covers 3 descriptor phases,
-  so the phase limit of 9.4 ms is not shown over 40 pairs and may be
-  exceeded.
+- No complete full-length run was made with the credit. Only one long
+  simulation runs at a time, and the run above ended at 17:27 UTC, too late
+  for a second run of about 2.6 hours before 19:30 UTC. The second run was
+  stopped after 16 admissions, so drops, port rates, bit-exact records and
+  the 1 ms bound over 40 pairs are not shown for the final tree.
+- The descriptor phase with the credit exceeds the schedule's 9.4 ms in 3 of
+  15 pairs (longest 9.76 ms). A full run would fail that check.
 - The first start of this run (14:31 UTC, commit a7094a0) was stopped after
   13 minutes, because its capture figure counted the time after the trigger
   stop and it printed no progress. The case file was fixed in 27377ae.
 - K = 560 was not run. The specification's estimate of its descriptor phase
-  is 9.5 ms (10.3 ms with the host at its cap), and the short run suggests
-  the real one is longer.
+  is 9.5 ms (10.3 ms with the host at its cap), the runs above suggest the
+  real one is about a tenth longer, and the schedule gives the reuse of a
+  set only 2.3 ms of margin there (1.4 ms with the host at its cap).
 - One scene and seed, no drifting clocks or host stalls, and one board
   corner.
 - `make top-rate-short` (128×64, 14 triggers) passes on commit 3480f0c
