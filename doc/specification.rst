@@ -1175,6 +1175,10 @@ of the table leave out bank conflicts between the ports, so the real busy
 cycles of capture and replay are higher and the patch share lower. The SDRAM
 unit test measures them under the worst priority load, and the full-length
 runs measure the descriptor phase and the busy cycles of every 1 ms window.
+The full-length rate run of commit e4e35d6, cut short after 16 pairs at
+K = 512, kept every 1 ms window at or below 68.7% but measured descriptor
+phases of 7.4 to 9.8 ms, so the 9.4 ms of the schedule is not met in every
+pair.
 
 The capture FIFO (512 words) waits at most for one patch visit, a refresh, a
 group of the other camera and a replay visit, 398 cycles (3.0 µs). That is 55
