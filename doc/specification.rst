@@ -1202,6 +1202,11 @@ descriptor phases of the schedule above. The SDRAM unit test measures the
 busy cycles per command of every port under the worst priority load and fails
 when a port costs more than this budget. The full-length runs measure the
 descriptor phase and the busy cycles of every 1 ms window.
+The full-length rate run of commit e4e35d6 (patch credit without the
+corrected capture and replay charges), cut short after 16 pairs at K = 512,
+kept every 1 ms window at or below 68.7% and measured descriptor phases of
+7.4 to 9.8 ms, below the worst case above because capture and replay did not
+run at their worst rates throughout.
 
 A capture command waits at most for one patch visit (292 cycles), a refresh,
 a visit of the other camera and a replay visit, 349 cycles. A patch visit
