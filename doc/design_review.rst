@@ -6,7 +6,13 @@ alone. Each reading worked concrete cases through the plan (rates, buffer
 depths, clock crossings, resources and pins), recomputed its budgets, and kept
 only faults that could be shown with a failing case. Rows 1 to 9 come from the
 first round. Rows 10 to 13 come from a second reading of the fixed plan and are
-settled in the Lapwing subsystem specification.
+settled in the Lapwing subsystem specification. Rows 14 and 15 come from a
+reading of three later changes: read capture and every SDRAM pad register on
+``clk_mem`` in the I/O cells with the SDRAM clock at 157.5°, the cycle credit
+of the patch port, and the memory-side floorplan with its registered
+handshakes. The clocking change and the floorplan held in every case worked
+(pad margins, read latency, bus turnaround, Gray-pointer and flush bounds,
+capture FIFO depth), and the two faults below are in the credit.
 
 Severity is high when the fault hangs the core, corrupts results in normal use
 or makes a stated rate unreachable. It is medium when results go wrong only in
@@ -134,9 +140,13 @@ requirement was eased. The last column gives the state of the test or run that c
        25.0 ms and bus use per port and in total at most 70% in every 1 ms
        window. The descriptor phase length is reported and the results are
        bit-exact.
-     - planned: the full-length runs are not built; the SDRAM unit testbench
-       shows the patch-window rule does not bound a window (open point of the
-       specification)
+     - in part at K = 512: ``make top-rate`` (run record "Full-length rate
+       run") admitted 41 pairs at 1,250,013-cycle intervals, bit-exact, at
+       56.3% bus use per pair cycle, but 86.8% in the worst 1 ms window under
+       the old patch rule. The patch credit that replaced it keeps every
+       1 ms window at or below 68.7% in a run cut short after 16 pairs, whose
+       descriptor phases reach 9.8 ms. No complete 40-pair run with the
+       credit, and none at K = 560
    * - 8
      - The top-k insertion array with a 48-bit score needs a compare and a
        69-bit insert or shift multiplexer per entry, 2,700 to 3,700 LUTs per
@@ -147,8 +157,9 @@ requirement was eased. The last column gives the state of the test or run that c
        neither padded nor cut.
      - Synthesis of one top-k alone with its LUT count recorded, and the
        133 MHz closure run repeated at the real fill.
-     - landed for the count: one top-k alone takes 3,220 LUT4 against the
-       estimate of 2,500; the 133 MHz closure at the real fill is still missed
+     - landed: one top-k alone takes 3,220 LUT4 against the estimate of
+       2,500, and the whole image meets 133.33 MHz at 45.7% of the LUT sites
+       (run record "Memory-clock closure")
    * - 9
      - A 50 ppm oscillator error reaches 1 µs 17.7 ms after a sync edge, and
        the sync rate is not stated. A 50 Hz sync gives 1.11 µs.
@@ -231,6 +242,39 @@ requirement was eased. The last column gives the state of the test or run that c
      - Release crossing check that reads the routed delay of every pointer bit
        from the nextpnr timing report and compares it with the period of its
        launching clock, on all four seeds.
-     - in part: the crossing check reads every pointer bit from the routed
-       design and bounds it by its source period; run once on an earlier tree
-       with every crossing within bounds
+     - landed: the crossing check reads every pointer bit from the routed
+       design and bounds it by its source period; every crossing path was
+       within bounds on the routed runs of the memory-clock closure and of
+       the SDRAM pad registers (655 and 622 paths)
+   * - 14
+     - The credit charged a capture visit 18 cycles, as if four visits went
+       back to back, but the writer sends each 16-word visit alone, which the
+       controller serves in 20 or 21 cycles. The patch share is overstated by
+       4.5 points of the bus, and at K = 560 the descriptor phase then takes
+       12.3 to 13.7 ms against 9.8 to 10.7 ms in the schedule.
+     - medium
+     - The credit charges every port what the controller spends on a lone
+       visit (capture 21, replay 20 cycles, short patch lines 3 cycles), and
+       the specification derives the 69.4% bound and the schedule again with
+       these costs. The schedule no longer fits at K = 560.
+     - SDRAM unit testbench: busy cycles per command of each port against
+       the budget under the worst priority load. Full-length run at K = 560
+       with the host at its cap.
+     - in part: the unit testbench measures every port at or below its
+       budget (capture 20.49 of 21, replay 19.07 of 20, patch 332.7 of 343.4
+       cycles) and fails on the old figures; no run at K = 560
+   * - 15
+     - The arbiter took a patch command for a continuation of the open visit
+       by its row alone, so the first visit of the next patch to the same row
+       skipped the credit and went ahead of capture. Two patches in one tile
+       and row hold capture off about 610 cycles against the 398 of the
+       specification, and 16 in a row would overflow the capture FIFO.
+     - medium
+     - The patch engine marks the first command of every visit, and only the
+       later lines of that visit pass as continuations, so every new visit is
+       checked against the credit.
+     - SDRAM unit testbench with a chain of single-tile patches: every patch
+       visit start seen by the credit, and every capture wait at most 398
+       cycles.
+     - landed: both checks pass (longest capture wait 292 cycles); the
+       visit-start check fails six times on the unfixed arbiter
