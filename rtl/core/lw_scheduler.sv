@@ -1,7 +1,8 @@
 // Frame scheduler
 //
-// The scheduler pairs the newest complete frames of both cameras, locks their
-// slots on the memory side and runs each admitted pair through replay, the
+// The scheduler keeps the last two complete frames of each camera, pairs the
+// newest ones that agree in trigger index and size, locks their slots on the
+// memory side and runs each admitted pair through replay, the
 // descriptor phase, the three pairings and the record header. Up to four
 // pairs are in flight in a ring of records, and every stage takes its pairs
 // in ring order. Descriptor sets are chosen at admission from a per-camera
@@ -243,6 +244,22 @@ module lw_scheduler
   logic [31:0] newest_sync_period [2];
   logic [31:0] newest_delay [2];
 
+  // and the complete frame before the newest
+  logic [1:0]  older_valid, older_consumed, older_stale;
+  logic [1:0]  older_slot [2];
+  logic [15:0] older_trigger [2];
+  logic [4:0]  older_width [2];
+  logic [4:0]  older_height [2];
+  logic [31:0] older_sync_index [2];
+  logic [31:0] older_sync_cycles [2];
+  logic [31:0] older_sync_period [2];
+  logic [31:0] older_delay [2];
+
+  // the pair that was ready in the cycle before
+  logic        held_ready;
+  logic [15:0] held_trigger;
+  logic [4:0]  held_width, held_height;
+
   // pair records
   logic [Records-1:0] rec_valid, rec_locking, rec_admitted, rec_locked, rec_aborted;
   logic [Records-1:0] rec_matched, rec_handed, rec_formatted, rec_entry, rec_descriptors, rec_reading;
@@ -280,7 +297,7 @@ module lw_scheduler
   logic [1:0]  entry_busy, entry_reading, read_pending, release_pending;
   logic [1:0]  entry_record [2];
   logic        lock_waiting, select_valid;
-  logic [1:0]  select_use, loss_pending;
+  logic [1:0]  select_use, select_older, loss_pending;
   logic        replaying;
   logic [1:0]  replay_index, replay_todo, replay_waiting;
   logic [1:0]  granted;
@@ -314,19 +331,64 @@ module lw_scheduler
   // ------------------------------------------------------------------
   // pair readiness
 
-  logic [1:0] present, fresh;
-  logic       frames_agree, pair_ready;
+  logic [1:0] present, fresh, older_fresh;
+  logic       match_newest, match_left_newest, match_right_newest, match_older;
+  logic       pair_ready;
+  logic [1:0] pick_older;
+  logic       pick_camera;
+  logic [15:0] pick_trigger;
+  logic [4:0]  pick_width, pick_height;
 
   assign present = ~lost;
   assign fresh = newest_valid & ~newest_consumed;
-  assign frames_agree = newest_trigger[0] == newest_trigger[1] &&
-                        newest_width[0] == newest_width[1] &&
-                        newest_height[0] == newest_height[1];
+  assign older_fresh = older_valid & ~older_consumed;
 
-  // A lost camera leaves a single-camera pair of the other one.
+  // Every camera holds two complete frames, so four pairings are compared.
+  // Trigger indices only rise within a camera, so at most one of the two
+  // mixed pairings can agree, and the newest agreeing pair wins.
+  assign match_newest = fresh == 2'b11 && newest_trigger[0] == newest_trigger[1] &&
+                        newest_width[0] == newest_width[1] && newest_height[0] == newest_height[1];
+  assign match_left_newest = fresh[0] && older_fresh[1] && newest_trigger[0] == older_trigger[1] &&
+                             newest_width[0] == older_width[1] && newest_height[0] == older_height[1];
+  assign match_right_newest = older_fresh[0] && fresh[1] && older_trigger[0] == newest_trigger[1] &&
+                              older_width[0] == newest_width[1] && older_height[0] == newest_height[1];
+  assign match_older = older_fresh == 2'b11 && older_trigger[0] == older_trigger[1] &&
+                       older_width[0] == older_width[1] && older_height[0] == older_height[1];
+
+  // A lost camera leaves a single-camera pair of the other one's newest frame.
   always_comb begin
-    if (present == 2'b11) pair_ready = fresh == 2'b11 && frames_agree;
-    else pair_ready = present != 2'b00 && (fresh & present) == present;
+    pick_older = 2'b00;
+    if (present == 2'b11) begin
+      pair_ready = match_newest || match_left_newest || match_right_newest || match_older;
+      if (!match_newest) begin
+        if (match_left_newest) pick_older = 2'b10;
+        else if (match_right_newest) pick_older = 2'b01;
+        else pick_older = 2'b11;
+      end
+    end else begin
+      pair_ready = present != 2'b00 && (fresh & present) == present;
+    end
+  end
+
+  assign pick_camera = !present[0];
+  assign pick_trigger = pick_older[pick_camera] ? older_trigger[pick_camera] : newest_trigger[pick_camera];
+  assign pick_width = pick_older[pick_camera] ? older_width[pick_camera] : newest_width[pick_camera];
+  assign pick_height = pick_older[pick_camera] ? older_height[pick_camera] : newest_height[pick_camera];
+
+  // A ready pair that is no longer the chosen one, without having been
+  // admitted, is dropped. Its frames are marked consumed in the same cycle so
+  // that it is counted once and never admitted later.
+  logic       pair_dropping;
+  logic [1:0] drop_newest, drop_older;
+
+  assign pair_dropping = held_ready && !(pair_ready && pick_trigger == held_trigger &&
+                                         pick_width == held_width && pick_height == held_height);
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      drop_newest[c] = pair_dropping && newest_valid[c] && newest_trigger[c] == held_trigger;
+      drop_older[c] = pair_dropping && older_valid[c] && older_trigger[c] == held_trigger;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -367,25 +429,15 @@ module lw_scheduler
   // ------------------------------------------------------------------
   // frame events
 
-  logic event_take, event_complete, event_dropping;
-  logic other_camera;
+  logic event_take, event_complete;
 
   assign frame_event_ready = alive && !do_select && !select_valid;
   assign event_take = frame_event_valid && frame_event_ready;
-  assign other_camera = !frame_event_camera;
 
   // A frame that completed before the front end was held is not taken, so a
   // camera rejoins only with a frame captured after its loss.
   assign event_complete = event_take && !frame_event_discard && clock_present[frame_event_camera] &&
                           !memory_reset;
-
-  // A ready pair loses its frame of this camera, unless the camera was absent
-  // and its new frame completes the waiting single-camera pair.
-  assign event_dropping = event_complete && pair_ready &&
-                          (present[frame_event_camera] ||
-                           frame_event_trigger != newest_trigger[other_camera] ||
-                           frame_event_width != newest_width[other_camera] ||
-                           frame_event_height != newest_height[other_camera]);
 
   // ------------------------------------------------------------------
   // slot responses
@@ -614,6 +666,13 @@ module lw_scheduler
       newest_valid <= '0;
       newest_consumed <= '0;
       newest_stale <= '0;
+      older_valid <= '0;
+      older_consumed <= '0;
+      older_stale <= '0;
+      held_ready <= 1'b0;
+      held_trigger <= '0;
+      held_width <= '0;
+      held_height <= '0;
       for (int c = 0; c < 2; c++) begin
         newest_slot[c] <= '0;
         newest_trigger[c] <= '0;
@@ -623,6 +682,14 @@ module lw_scheduler
         newest_sync_cycles[c] <= '0;
         newest_sync_period[c] <= '0;
         newest_delay[c] <= '0;
+        older_slot[c] <= '0;
+        older_trigger[c] <= '0;
+        older_width[c] <= '0;
+        older_height[c] <= '0;
+        older_sync_index[c] <= '0;
+        older_sync_cycles[c] <= '0;
+        older_sync_period[c] <= '0;
+        older_delay[c] <= '0;
         last_sequence[c] <= '0;
         grant_index[c] <= '0;
       end
@@ -769,7 +836,7 @@ module lw_scheduler
       if (since_admission != '1) since_admission <= since_admission + 32'd1;
 
       // counter pulses, one per cycle each
-      drops_pending <= drops_pending + 3'(event_dropping) + 3'(refuse_take) -
+      drops_pending <= drops_pending + 3'(pair_dropping) + 3'(refuse_take) -
                        3'(drops_pending != '0);
       event_dropped <= drops_pending != '0;
       aborts_pending <= aborts_pending + 4'(abort_count) - 4'(aborts_pending != '0);
@@ -784,6 +851,7 @@ module lw_scheduler
             lost[c] <= 1'b1;
             joined[c] <= 1'b0;
             newest_valid[c] <= 1'b0;
+            older_valid[c] <= 1'b0;
           end
         end
         loss_pending <= loss_pulse;
@@ -794,7 +862,29 @@ module lw_scheduler
 
       // frame events
       if (event_take && frame_event_discard) event_discarded[frame_event_camera] <= 1'b1;
+      // The pair chosen in this cycle is compared in the next one. Admission
+      // clears the comparison, because the issue stage consumes the pair.
+      held_ready <= pair_ready && !do_select && !select_valid && !memory_reset;
+      held_trigger <= pick_trigger;
+      held_width <= pick_width;
+      held_height <= pick_height;
+      newest_consumed <= newest_consumed | drop_newest;
+      older_consumed <= older_consumed | drop_older;
+
+      // the newest frame moves down, and the one before it is forgotten
       if (event_complete) begin
+        older_valid[frame_event_camera] <= newest_valid[frame_event_camera];
+        older_consumed[frame_event_camera] <= newest_consumed[frame_event_camera] |
+                                              drop_newest[frame_event_camera];
+        older_stale[frame_event_camera] <= newest_stale[frame_event_camera];
+        older_slot[frame_event_camera] <= newest_slot[frame_event_camera];
+        older_trigger[frame_event_camera] <= newest_trigger[frame_event_camera];
+        older_width[frame_event_camera] <= newest_width[frame_event_camera];
+        older_height[frame_event_camera] <= newest_height[frame_event_camera];
+        older_sync_index[frame_event_camera] <= newest_sync_index[frame_event_camera];
+        older_sync_cycles[frame_event_camera] <= newest_sync_cycles[frame_event_camera];
+        older_sync_period[frame_event_camera] <= newest_sync_period[frame_event_camera];
+        older_delay[frame_event_camera] <= newest_delay[frame_event_camera];
         newest_valid[frame_event_camera] <= 1'b1;
         newest_consumed[frame_event_camera] <= 1'b0;
         newest_slot[frame_event_camera] <= frame_event_slot;
@@ -812,7 +902,10 @@ module lw_scheduler
 
       // select, then issue: the record is filled and the lock goes out
       select_valid <= do_select;
-      if (do_select) select_use <= present;
+      if (do_select) begin
+        select_use <= present;
+        select_older <= pick_older;
+      end
 
       if (select_valid) begin
         rec_valid[next_index] <= 1'b1;
@@ -829,18 +922,35 @@ module lw_scheduler
         rec_replayed[next_index] <= '0;
         rec_sampled[next_index] <= '0;
         rec_dropped[next_index] <= '0;
-        rec_trigger[next_index] <= newest_trigger[select_camera];
-        rec_width[next_index] <= newest_width[select_camera];
-        rec_height[next_index] <= newest_height[select_camera];
-        rec_stale[next_index] <= newest_stale & select_use;
-        for (int c = 0; c < 2; c++) begin
-          rec_slot[next_index][c] <= newest_slot[c];
-          rec_sync_index[next_index][c] <= newest_sync_index[c];
-          rec_sync_cycles[next_index][c] <= newest_sync_cycles[c];
-          rec_sync_period[next_index][c] <= newest_sync_period[c];
-          rec_delay[next_index][c] <= newest_delay[c];
+        if (select_older[select_camera]) begin
+          rec_trigger[next_index] <= older_trigger[select_camera];
+          rec_width[next_index] <= older_width[select_camera];
+          rec_height[next_index] <= older_height[select_camera];
+        end else begin
+          rec_trigger[next_index] <= newest_trigger[select_camera];
+          rec_width[next_index] <= newest_width[select_camera];
+          rec_height[next_index] <= newest_height[select_camera];
         end
-        newest_consumed <= newest_consumed | select_use;
+        rec_stale[next_index] <= ((newest_stale & ~select_older) | (older_stale & select_older)) & select_use;
+        for (int c = 0; c < 2; c++) begin
+          if (select_older[c]) begin
+            rec_slot[next_index][c] <= older_slot[c];
+            rec_sync_index[next_index][c] <= older_sync_index[c];
+            rec_sync_cycles[next_index][c] <= older_sync_cycles[c];
+            rec_sync_period[next_index][c] <= older_sync_period[c];
+            rec_delay[next_index][c] <= older_delay[c];
+          end else begin
+            rec_slot[next_index][c] <= newest_slot[c];
+            rec_sync_index[next_index][c] <= newest_sync_index[c];
+            rec_sync_cycles[next_index][c] <= newest_sync_cycles[c];
+            rec_sync_period[next_index][c] <= newest_sync_period[c];
+            rec_delay[next_index][c] <= newest_delay[c];
+          end
+        end
+
+        // Frames older than the admitted ones can no longer be admitted.
+        newest_consumed <= newest_consumed | (select_use & ~select_older);
+        older_consumed <= older_consumed | select_use;
         entry_busy[select_entry] <= 1'b1;
         entry_record[select_entry] <= next_index;
         lock_waiting <= 1'b1;
@@ -1099,6 +1209,7 @@ module lw_scheduler
       // its error completion, and a locking entry for its refusal.
       if (memory_reset) begin
         newest_valid <= '0;
+        older_valid <= '0;
         release_pending <= '0;
         read_pending <= '0;
         if (slot_req_valid && slot_req_kind != KindLock) slot_req_valid <= 1'b0;
