@@ -152,6 +152,7 @@ module tb_scheduler;
   int  slot_owner [2][3];     // entry holding the lock, -1 none
   logic [4:0] slot_w [2][3], slot_h [2][3];
   int  newest_slot [2];       // -1 none
+  int  previous_slot [2];     // complete frame before the newest, -1 none
   int  writer_slot [2];       // -1 idle, 3 writing without a slot
   longint writer_end [2];
   longint start_at [2];
@@ -172,14 +173,20 @@ module tb_scheduler;
   int           frames_admitted [int];
   logic         events_held = 1'b0;
 
+  // a free slot, then the frame before the newest, then the newest
   function automatic int choose_slot(int c);
-    for (int rank = 0; rank < 2; rank++)
+    for (int rank = 0; rank < 3; rank++)
       for (int s = 0; s < 3; s++) begin
         if (slot_owner[c][s] >= 0 || slot_state[c][s] == 1) continue;
         if (rank == 0 && slot_state[c][s] == 0) return s;
-        if (rank == 1 && slot_state[c][s] == 2) return s;
+        if (rank == 1 && slot_state[c][s] == 2 && newest_slot[c] != s) return s;
+        if (rank == 2 && slot_state[c][s] == 2) return s;
       end
     return 3;
+  endfunction
+
+  function automatic logic slot_kept(int c, int s);
+    return newest_slot[c] == s || previous_slot[c] == s;
   endfunction
 
   task automatic free_slot(int c, int s);
@@ -205,6 +212,7 @@ module tb_scheduler;
         slot_owner[c][s] = -1;
       end
       newest_slot[c] = -1;
+      previous_slot[c] = -1;
       writer_slot[c] = -1;
       start_at[c] = -1;
     end
@@ -234,6 +242,7 @@ module tb_scheduler;
           writer_end[c] = cycle + longint'(frame_length);
           if (writer_slot[c] < 3) begin
             if (newest_slot[c] == writer_slot[c]) newest_slot[c] = -1;
+            if (previous_slot[c] == writer_slot[c]) previous_slot[c] = -1;
             slot_state[c][writer_slot[c]] = 1;
           end
         end
@@ -248,7 +257,8 @@ module tb_scheduler;
             slot_w[c][s] = writer_w[c];
             slot_h[c][s] = writer_h[c];
             frame_size[writer_frame[c]] = {writer_w[c], writer_h[c]};
-            if (newest_slot[c] >= 0 && slot_owner[c][newest_slot[c]] < 0) free_slot(c, newest_slot[c]);
+            if (previous_slot[c] >= 0 && slot_owner[c][previous_slot[c]] < 0) free_slot(c, previous_slot[c]);
+            previous_slot[c] = newest_slot[c];
             newest_slot[c] = s;
             event_queue.push_back('{camera: 1'(c), slot: 2'(s), discard: 1'b0,
                                     trigger: 16'(writer_frame[c] >> 1), width: writer_w[c],
@@ -334,7 +344,7 @@ module tb_scheduler;
             if (slot_owner[c][s] == e) begin
               held++;
               slot_owner[c][s] = -1;
-              if (newest_slot[c] != s) free_slot(c, s);
+              if (!slot_kept(c, s)) free_slot(c, s);
             end
         if (held == 0) error($sformatf("release for entry %0d without locked slots", e));
       end else begin
@@ -816,7 +826,7 @@ module tb_scheduler;
       for (int s = 0; s < 3; s++)
         if (slot_owner[c][s] >= 0) begin
           slot_owner[c][s] = -1;
-          if (newest_slot[c] != s) free_slot(c, s);
+          if (!slot_kept(c, s)) free_slot(c, s);
         end
     repeat (cycles) @(posedge clk);
     clear_environment();

@@ -374,11 +374,65 @@
     finish_test(4);
   endtask
 
+  // admissions and locks seen by the interleaved-frames test
+  longint admission_cycles [$];
+  int     older_locks;
+
+  always @(posedge clk) begin
+    if (rst_n && pair_admitted) admission_cycles.push_back(cycle);
+    if (rst_n && slot_req_valid && slot_req_ready && slot_req_kind == 2'd0 && slot_req_use[0] &&
+        newest_slot[0] >= 0 && int'(slot_req_trigger) < (slot_frame[0][newest_slot[0]] >> 1))
+      older_locks++;
+  end
+
+  // The left camera completes its frame of trigger n+1 before the right
+  // camera completes its frame of trigger n. The pair of trigger n must stay
+  // admissible until the pair of trigger n+1 is complete, so every admission
+  // comes one start interval and a lock round trip after the one before.
+  // With a delay difference above the blanking time, a pair that holds the
+  // third left slot makes the writer reuse the older left frame, and the pair
+  // it belonged to must then be counted once.
+  task automatic interleaved_phase(int right_delay, logic check_intervals);
+    longint longest;
+    admission_cycles.delete();
+    older_locks = 0;
+    exposure = '{100, right_delay};
+    run_cycles(40 * 6_000);
+    longest = 0;
+    for (int i = 4; i < admission_cycles.size(); i++)
+      if (admission_cycles[i] - admission_cycles[i - 1] > longest)
+        longest = admission_cycles[i] - admission_cycles[i - 1];
+    $display("     right delay %0d: %0d admissions, %0d with the older left frame, longest interval %0d",
+             right_delay, admission_cycles.size(), older_locks, longest);
+    if (admission_cycles.size() < 20) error($sformatf("%0d admissions", admission_cycles.size()));
+    if (check_intervals) begin
+      if (longest > longint'(start_interval) + 100)
+        error($sformatf("admission interval of %0d cycles against a start interval of %0d", longest,
+                        start_interval));
+      if (older_locks == 0) error("no pair was admitted with the older left frame");
+    end
+  endtask
+
+  task automatic test_interleaved();
+    start_test("interleaved frames from different trigger delays");
+    frame_period = 6_000;
+    start_interval = 9_000;
+    interleaved_phase(2_500, 1'b1);
+    interleaved_phase(3_500, 1'b0);
+    control_run = 1'b0;
+    run_cycles(20_000);
+    drain(200_000);
+    if (admitted_count + dropped_count + waiting_pairs() != pairs_complete)
+      error($sformatf("%0d admitted, %0d dropped, %0d waiting of %0d complete pairs", admitted_count,
+                      dropped_count, waiting_pairs(), pairs_complete));
+    finish_test(40);
+  endtask
+
   // +first=N and +last=M run tests N to M, +only=N runs test N alone
   task automatic run_tests();
     int first, last, only;
     first = 0;
-    last = 26;
+    last = 27;
     if ($value$plusargs("first=%d", only)) first = only;
     if ($value$plusargs("last=%d", only)) last = only;
     if ($value$plusargs("only=%d", only)) begin
@@ -413,7 +467,8 @@
         23: test_scenario_s6();
         24: test_scenario_s13();
         25: test_timestamps(50.0);
-        default: test_timestamps(-50.0);
+        26: test_timestamps(-50.0);
+        default: test_interleaved();
       endcase
     end
   endtask
