@@ -105,15 +105,21 @@ module lws_capture_writer #(
 
   // slot table
   logic [2:0]  complete;
+  logic        previous_valid;
+  logic [1:0]  previous_slot;
+  logic [2:0]  kept;
   logic        choice_valid;
   logic [1:0]  choice_slot;
 
-  assign slot_complete[0] = complete[0] && !slot_writing[0]
-                          && (slot_locked[0] || (newest_valid && newest_slot == 2'd0));
-  assign slot_complete[1] = complete[1] && !slot_writing[1]
-                          && (slot_locked[1] || (newest_valid && newest_slot == 2'd1));
-  assign slot_complete[2] = complete[2] && !slot_writing[2]
-                          && (slot_locked[2] || (newest_valid && newest_slot == 2'd2));
+  // The frame before the newest stays complete, so that a pair whose other
+  // half completes late can still be locked.
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      kept[s] = slot_locked[s] || (newest_valid && newest_slot == 2'(s))
+                || (previous_valid && previous_slot == 2'(s));
+      slot_complete[s] = complete[s] && !slot_writing[s] && kept[s];
+    end
+  end
 
   // The choice is used only in Idle, where no slot is being written, so it
   // is fed without the writing term to keep that decode off its path.
@@ -121,8 +127,7 @@ module lws_capture_writer #(
 
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      complete_when_idle[s] = complete[s]
-                              && (slot_locked[s] || (newest_valid && newest_slot == 2'(s)));
+      complete_when_idle[s] = complete[s] && kept[s];
     end
   end
 
@@ -466,11 +471,13 @@ module lws_capture_writer #(
       complete <= '0;
       newest_valid <= 1'b0;
       newest_slot <= '0;
+      previous_valid <= 1'b0;
+      previous_slot <= '0;
       slot_trigger <= '0;
       slot_width <= '0;
       slot_height <= '0;
     end else begin
-      // a complete slot that is neither newest nor locked is free again
+      // a complete slot that is neither kept nor locked is free again
       for (int s = 0; s < 3; s++) begin
         if (!slot_complete[s]) complete[s] <= 1'b0;
       end
@@ -481,12 +488,15 @@ module lws_capture_writer #(
         slot_width[slot] <= frame_width;
         slot_height[slot] <= frame_height;
         if (newest_valid && newest_slot == slot) newest_valid <= 1'b0;
+        if (previous_valid && previous_slot == slot) previous_valid <= 1'b0;
       end
 
       if (commit) begin
         complete[slot] <= 1'b1;
         newest_valid <= 1'b1;
         newest_slot <= slot;
+        previous_valid <= newest_valid;
+        previous_slot <= newest_slot;
       end
     end
   end
