@@ -12,9 +12,9 @@ type
   seq_t: 0..SEQS-1;
   age_t: 0..OLD;
   pairing_t: enum { LL, RR, LR };
-  arrival_t: enum { NOTHING, TRIGGER, FRAME_LEFT, FRAME_RIGHT, LEFT_STOPS, LEFT_RETURNS };
+  arrival_t: enum { NOTHING, TRIGGER, FRAME_LEFT, FRAME_RIGHT, RIGHT_LATE, LEFT_STOPS, LEFT_RETURNS };
 
-  newest_t: record
+  frame_t: record
     valid: boolean;
     consumed: boolean;
     age: age_t;
@@ -56,13 +56,16 @@ type
 var
   -- camera side as the core sees it
   delivered: array[camera_t] of boolean;
+  right_late: boolean;
   stopped: boolean;
   lost: boolean;
 
-  -- scheduler tables
-  newest: array[camera_t] of newest_t;
+  -- scheduler tables, the newest two complete frames of each camera
+  newest: array[camera_t] of frame_t;
+  older: array[camera_t] of frame_t;
   select_valid: boolean;
   select_use: array[camera_t] of boolean;
+  select_older: array[camera_t] of boolean;
   select_id: array[camera_t] of boolean;
   next_seq: seq_t;
   last_valid: array[camera_t] of boolean;
@@ -92,6 +95,10 @@ var
   output_next: seq_t;
   record_out: boolean;
 
+  -- age of the last admitted frame of each camera, for the order check
+  admitted_valid: array[camera_t] of boolean;
+  admitted_age: array[camera_t] of age_t;
+
 -- procedures
 
 function present(c: camera_t): boolean;
@@ -104,12 +111,83 @@ begin
   return newest[c].valid & !newest[c].consumed & newest[c].age < OLD;
 end;
 
+function entry_fresh(c: camera_t; o: boolean): boolean;
+begin
+  if o then
+    return older[c].valid & !older[c].consumed & older[c].age < OLD;
+  end;
+  return fresh(c);
+end;
+
+function entry_age(c: camera_t; o: boolean): age_t;
+begin
+  if o then
+    return older[c].age;
+  end;
+  return newest[c].age;
+end;
+
+function entry_id(c: camera_t; o: boolean): boolean;
+begin
+  if o then
+    return older[c].id;
+  end;
+  return newest[c].id;
+end;
+
+-- Equal ages below OLD are the same trigger index.
+function agree(o0: boolean; o1: boolean): boolean;
+begin
+  return entry_fresh(0, o0) & entry_fresh(1, o1) & entry_age(0, o0) = entry_age(1, o1);
+end;
+
 function pair_ready(): boolean;
 begin
   if present(0) & present(1) then
-    return fresh(0) & fresh(1) & newest[0].age = newest[1].age;
+    return agree(false, false) | agree(false, true) | agree(true, false) | agree(true, true);
   end;
   return fresh(1);
+end;
+
+-- whether the chosen pair takes camera c's older frame, newest pair first
+function pick_older(c: camera_t): boolean;
+begin
+  if !(present(0) & present(1)) | agree(false, false) then
+    return false;
+  elsif agree(false, true) then
+    return c = 1;
+  elsif agree(true, false) then
+    return c = 0;
+  end;
+  return true;
+end;
+
+procedure deliver(c: camera_t; a: age_t);
+begin
+  if newest[c].valid then
+    older[c] := newest[c];
+  else
+    older[c].valid := false;
+    older[c].consumed := false;
+    undefine older[c].age;
+    undefine older[c].id;
+  end;
+  newest[c].id := !(newest[c].valid & newest[c].id);
+  newest[c].valid := true;
+  newest[c].consumed := false;
+  newest[c].age := a;
+end;
+
+procedure forget(c: camera_t);
+begin
+  newest[c].valid := false;
+  newest[c].consumed := false;
+  undefine newest[c].age;
+  undefine newest[c].id;
+  older[c].valid := false;
+  older[c].consumed := false;
+  undefine older[c].age;
+  undefine older[c].id;
 end;
 
 function set_busy(c: camera_t; k: set_t): boolean;
@@ -225,11 +303,12 @@ rule "clock"
   &
   (arrival = FRAME_LEFT -> (!delivered[0] & !stopped))
   & (arrival = FRAME_RIGHT -> !delivered[1])
+  & (arrival = RIGHT_LATE -> right_late)
   & (arrival = LEFT_STOPS -> (LOSS & !stopped))
   & (arrival = LEFT_RETURNS -> stopped)
   -- Frame events and the loss flag wait while an admission is selected or
   -- issued, because the issue stage writes the entry that select read.
-  & ((arrival = FRAME_LEFT | arrival = FRAME_RIGHT | arrival = LEFT_STOPS)
+  & ((arrival = FRAME_LEFT | arrival = FRAME_RIGHT | arrival = RIGHT_LATE | arrival = LEFT_STOPS)
      -> !(select_valid | (pair_ready() & pipeline_free())))
 ==>
 var do_select: boolean;
@@ -393,9 +472,19 @@ begin
       pairs[issue_seq].locked[c] := select_use[c];
       pairs[issue_seq].has_previous[c] := false;
       if select_use[c] then
-        assert newest[c].id = select_id[c] & !newest[c].consumed
+        assert entry_id(c, select_older[c]) = select_id[c] & entry_fresh(c, select_older[c])
                "admitted frame is not the selected one";
-        newest[c].consumed := true;
+        assert !admitted_valid[c] | entry_age(c, select_older[c]) < admitted_age[c]
+               "pair older than an admitted one";
+        admitted_valid[c] := true;
+        admitted_age[c] := entry_age(c, select_older[c]);
+        -- frames older than the admitted ones can no longer be admitted
+        if select_older[c] then
+          older[c].consumed := true;
+        else
+          newest[c].consumed := true;
+          older[c].consumed := true;
+        end;
         if last_valid[c] then
           pairs[issue_seq].has_previous[c] := true;
           pairs[issue_seq].previous[c] := last_seq[c];
@@ -409,6 +498,7 @@ begin
     next_seq := (next_seq + 1) % SEQS;
     select_valid := false;
     undefine select_use;
+    undefine select_older;
     undefine select_id;
   end;
 
@@ -418,39 +508,43 @@ begin
     for c: camera_t do
       select_use[c] := present(c);
       if present(c) then
-        select_id[c] := newest[c].id;
+        select_older[c] := pick_older(c);
+        select_id[c] := entry_id(c, pick_older(c));
       end;
     end;
   end;
   -- frame events, trigger and camera loss
   switch arrival
   case TRIGGER:
+    -- A right frame not yet complete may still complete one period late.
+    right_late := !delivered[1];
     for c: camera_t do
       delivered[c] := false;
       if newest[c].valid & newest[c].age < OLD then
         newest[c].age := newest[c].age + 1;
       end;
-    end;
-  case FRAME_LEFT, FRAME_RIGHT:
-    for c: camera_t do
-      if (c = 0 & arrival = FRAME_LEFT) | (c = 1 & arrival = FRAME_RIGHT) then
-        delivered[c] := true;
-        newest[c].id := !(newest[c].valid & newest[c].id);
-        newest[c].valid := true;
-        newest[c].consumed := false;
-        newest[c].age := 0;
-        if c = 0 then
-          lost := false;
-        end;
+      if older[c].valid & older[c].age < OLD then
+        older[c].age := older[c].age + 1;
+      end;
+      if admitted_valid[c] & admitted_age[c] < OLD then
+        admitted_age[c] := admitted_age[c] + 1;
       end;
     end;
+  case FRAME_LEFT:
+    delivered[0] := true;
+    deliver(0, 0);
+    lost := false;
+  case FRAME_RIGHT:
+    delivered[1] := true;
+    right_late := false;
+    deliver(1, 0);
+  case RIGHT_LATE:
+    right_late := false;
+    deliver(1, 1);
   case LEFT_STOPS:
     stopped := true;
     lost := true;
-    newest[0].valid := false;
-    newest[0].consumed := false;
-    undefine newest[0].age;
-    undefine newest[0].id;
+    forget(0);
   case LEFT_RETURNS:
     stopped := false;
   else
@@ -462,12 +556,12 @@ startstate
 begin
   stopped := false;
   lost := false;
+  right_late := false;
   for c: camera_t do
     delivered[c] := false;
-    newest[c].valid := false;
-    newest[c].consumed := false;
-    undefine newest[c].age;
-    undefine newest[c].id;
+    forget(c);
+    admitted_valid[c] := false;
+    undefine admitted_age[c];
     last_valid[c] := false;
     undefine last_seq[c];
     lists[c].count := 0;
@@ -485,6 +579,7 @@ begin
   end;
   select_valid := false;
   undefine select_use;
+  undefine select_older;
   undefine select_id;
   next_seq := 0;
   for p: seq_t do
@@ -516,6 +611,12 @@ liveness "records keep coming"
   record_out;
 
 -- reachability of the review cases
+
+cover "pair admitted with the left frame before the newest"
+  select_valid & select_use[0] & select_older[0];
+
+cover "pair admitted after a right frame that completed one period late"
+  select_valid & select_use[1] & !select_older[1] & newest[1].age = 1;
 
 cover "left rejoins after missing one pair"
   !LOSS | (match_busy & match_pairing = LL

@@ -332,7 +332,7 @@ module lw_scheduler
   // pair readiness
 
   logic [1:0] present, fresh, older_fresh;
-  logic       match_newest, match_left_newest, match_right_newest, match_older;
+  logic       frames_agree, match_newest, match_left_newest, match_right_newest, match_older;
   logic       pair_ready;
   logic [1:0] pick_older;
   logic       pick_camera;
@@ -346,8 +346,9 @@ module lw_scheduler
   // Every camera holds two complete frames, so four pairings are compared.
   // Trigger indices only rise within a camera, so at most one of the two
   // mixed pairings can agree, and the newest agreeing pair wins.
-  assign match_newest = fresh == 2'b11 && newest_trigger[0] == newest_trigger[1] &&
+  assign frames_agree = newest_trigger[0] == newest_trigger[1] &&
                         newest_width[0] == newest_width[1] && newest_height[0] == newest_height[1];
+  assign match_newest = fresh == 2'b11 && frames_agree;
   assign match_left_newest = fresh[0] && older_fresh[1] && newest_trigger[0] == older_trigger[1] &&
                              newest_width[0] == older_width[1] && newest_height[0] == older_height[1];
   assign match_right_newest = older_fresh[0] && fresh[1] && older_trigger[0] == newest_trigger[1] &&
