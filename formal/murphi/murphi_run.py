@@ -24,8 +24,8 @@ CONFIGS = {
                               {"DISCARDS": "false", "LOSSES": "0", "MEMORY_RESETS": "1", "CORE_RESETS": "0"}),
     "messages-core-reset": ("slots_messages.m",
                             {"DISCARDS": "false", "LOSSES": "0", "MEMORY_RESETS": "0", "CORE_RESETS": "1"}),
-    "pipeline-loss": ("slots_pipeline.m", {"LOSS": "true", "HOST_STALLS": "false"}),
-    "pipeline-host-stall": ("slots_pipeline.m", {"LOSS": "false", "HOST_STALLS": "true"}),
+    "pipeline-loss": ("slots_pipeline.m", {"LOSS": "true", "HOST_STALLS": "false", "LATE": "false"}),
+    "pipeline-host-stall": ("slots_pipeline.m", {"LOSS": "false", "HOST_STALLS": "true", "LATE": "true"}),
 }
 
 # Planted faults: (name, config, original text, replacement, expected message).
@@ -78,9 +78,9 @@ MUTANTS = [
      "      sets[c][pointer[c]].next := false;",
      "previous set is not the recorded previous frame"),
     ("set pointer flips on every pair", "pipeline-loss",
-     "      if select_use[c] then\n        assert newest[c].id",
+     "      if select_use[c] then\n        assert entry_id",
      "      if !select_use[c] then\n        pointer[c] := 1 - pointer[c];\n      end;\n"
-     "      if select_use[c] then\n        assert newest[c].id",
+     "      if select_use[c] then\n        assert entry_id",
      "liveness property \"records keep coming\" violated"),
     ("slots released at replay end", "pipeline-host-stall",
      "    replay_busy := false;\n    undefine replay_seq;",
@@ -97,6 +97,14 @@ MUTANTS = [
      "      if !handoff_valid | format_start then\n"
      "        match_next := (match_next + 1) % SEQS;",
      "record out of order"),
+    ("older frames kept at a newer admission", "pipeline-host-stall",
+     "          newest[c].consumed := true;\n          older[c].consumed := true;",
+     "          newest[c].consumed := true;",
+     'invariant "no frame older than an admitted one can be admitted" failed'),
+    ("only the newest frames pair", "pipeline-host-stall",
+     "    return agree(false, false) | agree(false, true) | agree(true, false) | agree(true, true);",
+     "    return agree(false, false);",
+     'cover "pair admitted with the left frame before the newest"'),
 ]
 
 

@@ -5,6 +5,7 @@ const
   SEQS: 4;
   LOSS: true;
   HOST_STALLS: false;
+  LATE: true;
 
 type
   camera_t: 0..1;
@@ -95,10 +96,6 @@ var
   output_next: seq_t;
   record_out: boolean;
 
-  -- age of the last admitted frame of each camera, for the order check
-  admitted_valid: array[camera_t] of boolean;
-  admitted_age: array[camera_t] of age_t;
-
 -- procedures
 
 function present(c: camera_t): boolean;
@@ -117,6 +114,14 @@ begin
     return older[c].valid & !older[c].consumed & older[c].age < OLD;
   end;
   return fresh(c);
+end;
+
+function entry_consumed(c: camera_t; o: boolean): boolean;
+begin
+  if o then
+    return !older[c].valid | older[c].consumed;
+  end;
+  return !newest[c].valid | newest[c].consumed;
 end;
 
 function entry_age(c: camera_t; o: boolean): age_t;
@@ -178,12 +183,17 @@ begin
   newest[c].age := a;
 end;
 
-procedure forget(c: camera_t);
+procedure forget_newest(c: camera_t);
 begin
   newest[c].valid := false;
   newest[c].consumed := false;
   undefine newest[c].age;
   undefine newest[c].id;
+end;
+
+procedure forget(c: camera_t);
+begin
+  forget_newest(c);
   older[c].valid := false;
   older[c].consumed := false;
   undefine older[c].age;
@@ -472,12 +482,8 @@ begin
       pairs[issue_seq].locked[c] := select_use[c];
       pairs[issue_seq].has_previous[c] := false;
       if select_use[c] then
-        assert entry_id(c, select_older[c]) = select_id[c] & entry_fresh(c, select_older[c])
+        assert entry_id(c, select_older[c]) = select_id[c] & !entry_consumed(c, select_older[c])
                "admitted frame is not the selected one";
-        assert !admitted_valid[c] | entry_age(c, select_older[c]) < admitted_age[c]
-               "pair older than an admitted one";
-        admitted_valid[c] := true;
-        admitted_age[c] := entry_age(c, select_older[c]);
         -- frames older than the admitted ones can no longer be admitted
         if select_older[c] then
           older[c].consumed := true;
@@ -517,7 +523,7 @@ begin
   switch arrival
   case TRIGGER:
     -- A right frame not yet complete may still complete one period late.
-    right_late := !delivered[1];
+    right_late := LATE & !delivered[1];
     for c: camera_t do
       delivered[c] := false;
       if newest[c].valid & newest[c].age < OLD then
@@ -525,9 +531,6 @@ begin
       end;
       if older[c].valid & older[c].age < OLD then
         older[c].age := older[c].age + 1;
-      end;
-      if admitted_valid[c] & admitted_age[c] < OLD then
-        admitted_age[c] := admitted_age[c] + 1;
       end;
     end;
   case FRAME_LEFT:
@@ -549,6 +552,23 @@ begin
     stopped := false;
   else
   end;
+
+  -- A frame that can no longer be admitted is cleared, to keep the state
+  -- count down. One that the select stage has chosen is kept, and a newest
+  -- frame stays until it is two triggers old, because the order invariant
+  -- reads its consumed bit.
+  for c: camera_t do
+    if newest[c].valid & newest[c].age = OLD
+       & !(select_valid & select_use[c] & !select_older[c]) then
+      forget_newest(c);
+    end;
+    if older[c].valid & (older[c].consumed | (older[c].age = OLD & !(select_valid & select_older[c]))) then
+      older[c].valid := false;
+      older[c].consumed := false;
+      undefine older[c].age;
+      undefine older[c].id;
+    end;
+  end;
 end;
 end;
 
@@ -560,8 +580,6 @@ begin
   for c: camera_t do
     delivered[c] := false;
     forget(c);
-    admitted_valid[c] := false;
-    undefine admitted_age[c];
     last_valid[c] := false;
     undefine last_seq[c];
     lists[c].count := 0;
@@ -605,6 +623,14 @@ end;
 invariant "at most two pairs hold slots per camera"
   forall c: camera_t do lock_holders(c) <= 2 end;
 
+-- order
+
+-- Only issue marks a frame consumed, so a consumed newest frame was admitted.
+invariant "no frame older than an admitted one can be admitted"
+  forall c: camera_t do
+    (newest[c].valid & newest[c].consumed) -> (!older[c].valid | older[c].consumed)
+  end;
+
 -- progress
 
 liveness "records keep coming"
@@ -613,10 +639,10 @@ liveness "records keep coming"
 -- reachability of the review cases
 
 cover "pair admitted with the left frame before the newest"
-  select_valid & select_use[0] & select_older[0];
+  !LATE | (select_valid & select_use[0] & select_older[0]);
 
 cover "pair admitted after a right frame that completed one period late"
-  select_valid & select_use[1] & !select_older[1] & newest[1].age = 1;
+  !LATE | (select_valid & select_use[1] & !select_older[1] & newest[1].age = 1);
 
 cover "left rejoins after missing one pair"
   !LOSS | (match_busy & match_pairing = LL
