@@ -3,7 +3,7 @@ Frame-slot handoff
 
 Each camera owns three frame slots in SDRAM. The capture writer of a camera
 (memory domain) fills one slot per frame. The frame scheduler (core domain)
-pairs the newest complete left and right frames, locks their slots, has the
+pairs the newest left and right frames that agree, locks their slots, has the
 memory side replay them, and keeps them locked while the samplers fetch
 patches. It then releases them. The slots, the lock bits and the events that
 move between the two domains make up the handoff described here. Its rules were
@@ -20,8 +20,10 @@ ends with the expected size, the slot becomes the camera's newest complete
 frame and a frame-complete event (camera, slot, trigger index, size) is sent to
 the core. A short or long frame is discarded and its slot becomes free again.
 
-The scheduler keeps the newest complete frame of each camera. When both have
-the same trigger index and size, the pair is ready. It is admitted when the
+The scheduler keeps the last two complete frames of each camera, the newest
+and the one before it (the older frame). A pair is ready when one unconsumed
+frame of each camera has the same trigger index and size as the other, and
+the scheduler takes the newest such pair. It is admitted when the
 score pipelines and top-k can take a new frame, the start interval has
 elapsed, fewer than two pairs hold slots, and a pair record is free. The
 scheduler then sends a lock request to the memory side. The memory side checks
@@ -38,6 +40,15 @@ phase runs from about 21 ms to 31 ms. Pair N+1 is admitted at 25 ms, so from
 the writer fills. This is why three slots are enough, and why admission waits
 whenever two pairs already hold slots.
 
+The older frame matters when the two sensors' trigger-to-frame-start delays
+differ. Say the left sensor starts 40 pixel clocks after each trigger and the
+right one 2 ms after it. The left frame of trigger n+1 then completes before
+the right frame of trigger n+1, and for those 2 ms the only complete pair is
+that of trigger n, whose left frame is now the older one. Keeping it lets an
+admission that falls due in that gap take pair n on time. A table of the
+newest frames alone would have no agreeing pair for 2 ms of every trigger
+period.
+
 Slot states
 -----------
 
@@ -50,18 +61,68 @@ State      Meaning                                                  Left by
 free       holds nothing that can still be admitted                 frame start
 writing    the writer is filling it                                 frame complete, discard, reset
 newest     complete, the camera's newest frame, not locked          lock, overwrite, newer frame
+older      complete, the frame before the newest, not locked        lock, overwrite, newer frame
 locked     complete, held by one admitted pair                      release, memory or core reset
 ========== ======================================================= ==================================
 
-A locked slot stays the camera's newest frame until a newer one completes. An
-unlocked complete frame that is no longer the newest is freed at once, because
-the scheduler only ever admits the newest frame.
+A locked slot stays the camera's newest or older frame until newer ones
+complete. When a frame completes, the newest frame becomes the older one, and
+an unlocked frame that was the older one is freed, because the scheduler
+admits only the last two frames of a camera.
 
 The writer chooses its slot at frame start in this order: a free slot, then
-the newest frame. It never chooses a locked or writing slot. Because at most
-two pairs hold slots, at least one slot is always unlocked when a frame
-starts. When the writer has to take the newest frame, that frame is lost, and
-a lock request for it that is already on its way is refused.
+the older frame, then the newest frame. It never chooses a locked or writing
+slot. Because at most two pairs hold slots, at least one slot is always
+unlocked when a frame starts. When the writer has to take the older or the
+newest frame, that frame is lost, and a lock request for it that is already
+on its way is refused.
+
+How long the older frame lasts
+------------------------------
+
+We take the camera that starts earlier (delay d\ :sub:`E` after the trigger)
+and the one that starts later (d\ :sub:`L`), with D = d\ :sub:`L` −
+d\ :sub:`E` below the trigger period T, and a readout time R from frame start
+to frame complete. Counting from trigger n, the earlier camera completes
+frame n+1 at T + d\ :sub:`E` + R, and from then on its frame n is the older
+frame. Pair n+1 is ready at T + d\ :sub:`L` + R. The earlier camera starts
+frame n+2 at 2T + d\ :sub:`E`, and its writer then needs a slot while it
+holds frames n+1 and n and a third slot.
+
+====================================== =============================================================
+Third slot of the earlier camera       What happens to pair n
+====================================== =============================================================
+free                                   The writer takes it. Frame n lasts until frame n+2
+                                       completes, after pair n+1 is ready, so pair n stays
+                                       admissible until a newer pair exists.
+locked by an older pair, D ≤ T − R     The writer takes frame n, but pair n+1 is already ready
+                                       when frame n+2 starts, so again no admission waits.
+locked by an older pair, D > T − R     The writer takes frame n at 2T + d\ :sub:`E`, and for
+                                       D − (T − R) no pair can be admitted. A lock of pair n
+                                       that reaches the memory side after the overwrite is
+                                       refused and counted. Otherwise pair n is counted when
+                                       pair n+1 becomes ready.
+two pairs hold slots                   No admission can start, and the writer takes the only
+                                       unlocked slot.
+====================================== =============================================================
+
+The third slot cannot hold pair n itself, because then pair n was admitted
+and nothing waits. In steady full-size operation a pair holds its slots for
+about 31 ms of every 25 ms, so the third slot is usually locked by the pair
+admitted before. With the sensor model of the top-level testbench (16 pixel
+clocks of line blanking at 74.25 MHz), R is 13.96 ms and T − R is 2.7 ms, so
+the delays of up to 2 ms that the full-size cases use stay inside the second
+row. With the assumed sensor timing of 15.95 ms per frame, T − R is only
+0.72 ms, and larger delay differences fall into the third row. Three slots
+per camera are then not enough to keep pair n, and an admission that falls
+due in that gap waits for pair n+1, up to D − (T − R). A fourth slot per
+camera, or a writer that knows which frames are still wanted, would close
+the gap. Neither is part of this design.
+
+Every ready pair is still admitted or counted once. A refused lock is counted
+when the refusal arrives. A pair that stops being the newest ready pair
+without being admitted is counted at that moment and its frames are marked
+consumed, so a refusal and a later drop can never count the same pair twice.
 
 Messages
 --------
@@ -99,7 +160,8 @@ Scheduler tables
 ======================= ======================================================================
 Table                   Fields
 ======================= ======================================================================
-newest, per camera      valid, consumed, slot, trigger index, size
+newest and older,       valid, consumed, slot, trigger index, size, frame-start timestamps
+per camera
 camera status           lost, front end held in reset
 pair entries (2)        state (idle, locking, holding, reading, done), camera mask, slot per
                         camera, trigger index, size, failed
@@ -112,28 +174,35 @@ counters                pairs admitted, pairs dropped, lock refusals, discarded 
 ======================= ======================================================================
 
 The consumed bit is set when a frame is admitted, so a frame is never admitted
-twice. A frame-complete event clears it for the new frame. Suppose the right frame of
+twice. Admission also marks the older frame of every camera in the pair
+consumed, so a pair older than an admitted one is never admitted after it. A
+frame-complete event moves the newest entry with its consumed bit into the
+older one and writes the new frame unconsumed. Suppose the right frame of
 trigger n was consumed by a right-only pair and the left camera then rejoins
-with its frame of trigger n. That left frame waits until a newer frame
-supersedes it, and is then dropped.
+with its frame of trigger n. That left frame cannot pair and waits until newer
+frames push it out of the table.
 
-A pair is counted as dropped when a newer frame replaces one half of a ready
-pair before admission, and when its lock is refused.
+A pair is counted as dropped when its lock is refused, and when it stops
+being the newest ready pair without being admitted. The second case covers a
+newer pair becoming ready, a frame of the pair leaving the two-entry table,
+and a waiting single-camera pair that a rejoining camera cannot complete.
 
 Admission pipeline
 ------------------
 
 Admission takes two core cycles. In the select cycle the scheduler reads the
-newest table, the lost flags and the admission conditions and latches the
-camera mask. In the issue cycle it marks the selected frames consumed, fills
+frame table, the lost flags and the admission conditions and latches the
+camera mask and, per camera, whether the pair takes the newest or the older
+frame. In the issue cycle it marks the selected frames consumed, fills
 the pair record, sets the slot lock bits and sends the lock request. Replay
 starts, and the pair takes the next sequence number, when the grant arrives.
 The pipeline model treats every lock as granted in the issue cycle.
 
 The frame-complete FIFO is not popped, and a new loss is not written into the
 newest table, in the select cycle or in the issue cycle. The issue stage
-writes the entry that the select stage read, so an event in between would make
-it mark a newer frame consumed while the older one is replayed. This is the
+writes the entry that the select stage read, so an event in between, which
+moves the newest entry into the older one, would make it mark a newer frame
+consumed while the older one is replayed. This is the
 only stall in the scheduler. There is no bypass.
 
 After replay, each camera's top-k list is held in one of its two list buffers.
@@ -182,13 +251,13 @@ Resets and camera loss
 Event              Own side                                       Other side
 ================== ============================================== ===============================================
 camera loss        monitor sets lost, holds the front end in      writer discards the slot in progress; locked
-                   reset, clears the camera's newest entry        slots of admitted pairs are untouched
+                   reset, clears both entries of the camera       slots of admitted pairs are untouched
 pixel reset        front end idle, FIFO flushed                   writer discards the slot in progress
 memory reset       all slots free, no locks, writers idle         outstanding requests complete with the error
                                                                   flag; no admitted pair sends a further read or
-                                                                  release; the newest table is cleared
+                                                                  release; the frame table is cleared
 core reset         scheduler tables, pair entries and records     all locks released, replay and patch reads
-                   cleared                                        stopped, the newest frame kept
+                   cleared                                        stopped, the newest and older frames kept
 ================== ============================================== ===============================================
 
 An admitted pair finishes from SDRAM when a camera is lost, because its slots
@@ -216,8 +285,10 @@ RTL of the capture writer, the memory-side lock logic and the scheduler.
    The writer can overwrite the newest frame at the moment a lock request for
    it is in flight, and only the memory side sees both.
 #. At most two pairs hold slots. This keeps one slot free for the writer.
-#. An older complete frame is freed when a newer one completes, and the writer
-   overwrites the newest frame only when no slot is free.
+#. The frame before the newest stays complete until the next frame of its
+   camera completes, and an unlocked frame older than that is freed. The
+   writer takes a free slot first, then the older frame, and the newest frame
+   only when neither is unlocked.
 #. Frame-complete events and lock responses share one ordered channel toward
    the core. The core takes an event every cycle except in the two admission
    cycles, so a channel of eight entries never fills and the writer never
@@ -235,6 +306,10 @@ RTL of the capture writer, the memory-side lock logic and the scheduler.
    enough, and admission waits when none is free.
 #. A set is busy for its own pairings, the next temporal pairing of its camera
    and its readout, with no bypass when it is freed.
+#. The scheduler takes the newest agreeing pair from the last two frames of
+   each camera. Admission consumes every older frame of the cameras it uses,
+   and a ready pair that stops being the chosen one is counted and consumed
+   at once (scenarios S17 and S18).
 
 Model checking
 --------------
@@ -249,12 +324,15 @@ Anything else fails, as does a missing ``rumur`` or ``cc``.
 cameras, three slots each, two pair entries and the two channels. Every rule
 is one step of one domain, and the interleaving is free, so the writer, the
 lock requests, the releases and the resets collide in every order.
-``slots_pipeline.m`` models the core one clock at a time, with the newest
-table, the two admission stages, replay, the list buffers, the samplers, the
-descriptor sets, the matcher and the formatter. Each cycle the environment
-chooses one arrival (trigger, left or right frame, left clock stops or
-returns), whether the matcher ends its pairing, and whether the host accepts
-the record.
+``slots_pipeline.m`` models the core one clock at a time, with the newest and
+older frames of each camera, the two admission stages, replay, the list
+buffers, the samplers, the descriptor sets, the matcher and the formatter.
+Each cycle the environment chooses one arrival (trigger, left or right frame,
+a right frame one trigger period late, left clock stops or returns), whether
+the matcher ends its pairing, and whether the host accepts the record. A late
+right frame is the frame of the previous trigger, and it can only arrive
+before the right frame of the current trigger, so frames complete in order
+within a camera while the left camera can run a frame ahead.
 
 Both models give a frame its age in trigger periods, saturating at two,
 instead of its trigger index. Equal ages below two are the same trigger index.
@@ -272,7 +350,8 @@ data                     an admitted pair's slots stay locked and hold its frame
                          finds the admitted frame; LL, RR and LR read the sets of the frames
                          named in the record; the readout reads its own pair's sets; the issue
                          stage admits exactly the selected frames
-order                    no frame admitted twice; records leave in sequence order
+order                    no frame admitted twice; no frame older than an admitted one of its
+                         camera can still be admitted; records leave in sequence order
 messages                 every message is expected by its receiver; every outstanding request
                          or its completion is in a channel; the channels are empty in reset
 deadlock                 rumur's deadlock check, and liveness (from every state a pair can still
@@ -317,6 +396,16 @@ What the models leave out:
 - The pipeline model has no resets and no lock refusal, only the left camera
   can be lost, replay and sampling take one cycle, and the start interval is
   zero. The drop counters are not modelled.
+- Late right frames are explored only in the host-stall run. The loss run
+  has the two-frame table, and its left frame of the next trigger can still
+  complete before the right frame of the same trigger, but no right frame is
+  a period late. With both, the loss run went past five minutes. Frames that
+  can no longer be admitted are cleared from the table in both runs to keep
+  the state count down.
+- The messages model still keeps one complete frame per camera. The lock of
+  an older frame, and the writer reusing it while such a lock is on its way,
+  rest on the capture unit testbench, the scheduler testbench (S17, S18) and
+  the top-level start-offset case.
 
 Rumur's deadlock check never fires on the correct models, because a trigger
 is always possible. Stuck states show up as failed liveness instead.
@@ -345,6 +434,9 @@ set pointer flips on every pair          liveness, records keep coming
 slots released at replay end             patch reads from an unlocked slot
 frame events not held during admission   admitted frame is not the selected one
 empty pair skipped by the matcher        record out of order
+older frames kept at a newer admission   no frame older than an admitted one can be
+                                         admitted
+only the newest frames pair              cover, pair admitted with the older left frame
 ======================================== ============================================
 
 Test scenarios
@@ -506,3 +598,28 @@ S16, slots held through the descriptor phase
 
    Expected: the writer does not take the pair's slot, and every patch equals
    the model's.
+
+S17, earlier camera completes the next frame first
+   From the cover property for a pair admitted with the older left frame, and
+   the fault in which only the newest frames pair.
+
+   #. Set the left trigger delay short and the right one longer, with the
+      difference below the trigger period minus the readout time.
+   #. Let the left frame of trigger n+1 complete before the right frame of
+      trigger n+1, while pair n is complete and not yet admitted.
+   #. Let the start interval run out in that gap.
+
+   Expected: pair n is admitted at once with the older left frame, every
+   admission interval is the start interval plus the lock round trip, and
+   every complete pair is admitted or counted as dropped exactly once.
+
+S18, older frame reused while a pair holds the third slot
+   From the third case in How long the older frame lasts.
+
+   #. As S17, with a delay difference above the trigger period minus the
+      readout time, and a pair holding slots when the left frame of trigger
+      n+2 starts.
+
+   Expected: the writer takes the older left frame, a lock of pair n is
+   refused or pair n is dropped when pair n+1 is ready, and it is counted
+   once in either case. The following pairs are admitted normally.

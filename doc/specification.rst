@@ -728,6 +728,16 @@ at most the pairing window (a register). A pair outside the window is still
 admitted, and its header flags it. While one camera is lost, the newest frame
 of the other forms a single-camera pair on its own.
 
+The scheduler keeps the last two complete frames of each camera. A complete
+pair is one unconsumed frame of each camera with the same trigger index and
+size, so a pair stays admissible after the earlier camera's next frame
+completes, until a newer complete pair exists. For example, with the left
+sensor starting 40 pixel clocks after each trigger and the right one 2 ms
+after it, the left frame of trigger n+1 completes about 2 ms before the right
+frame of trigger n+1, and an admission that falls due in those 2 ms takes the
+pair of trigger n. Admitting a pair consumes its frames and every older frame
+of its cameras, so pairs are admitted in trigger order.
+
 The frame scheduler selects the newest complete pair when all of these hold:
 
 - run is set and the memory domain is not in reset,
@@ -742,10 +752,19 @@ The frame scheduler selects the newest complete pair when all of these hold:
 
 It then requests the lock of the pair's slots, and the pair is admitted when
 the lock is granted. A refused lock counts as a dropped pair. A complete pair
-that is overwritten before it is admitted is dropped and counted, and so is a
-waiting single-camera pair that can no longer be admitted because the lost
-camera rejoined with a frame of another trigger index or size. Every ready
-pair is therefore either admitted or counted. Sequence numbers count admitted
+that stops being the newest complete pair without being admitted is dropped
+and counted at that moment, and its frames are consumed. This happens when a
+newer pair becomes complete, when one of its frames leaves the two-frame
+table, and when a lost camera rejoins with a frame that cannot complete the
+waiting single-camera pair. Every ready pair is therefore either admitted or
+counted, exactly once. A reset clears the frame table without counting.
+
+The older frame of a camera lasts until the writer reuses its slot. When the
+trigger delays of the two sensors differ by more than the trigger period minus
+the frame readout time, and an admitted pair holds the third slot of the
+earlier camera, the writer reuses the older frame before the later camera's
+next frame completes. No pair can then be admitted for the rest of the delay
+difference. Frame-slot handoff derives this case. Sequence numbers count admitted
 pairs from 0 after a core reset. A pair takes its number at the grant, and an
 aborted pair (below) gives its number back.
 

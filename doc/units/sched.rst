@@ -3,7 +3,7 @@ Frame scheduler
 
 The frame scheduler (``lw_scheduler``) decides which frame pair the core
 works on and steps every admitted pair through its stages. It pairs the
-newest complete frames of the two cameras, locks their slots on the memory
+newest agreeing frames of the two cameras, locks their slots on the memory
 side, starts replay into the score pipelines, grants descriptor sets to the
 samplers, runs the three pairings on the matcher and hands the record header
 to the result formatter. It also holds the frame timer with the exposure
@@ -144,11 +144,15 @@ The table lists the ports toward the other core units and the register block.
 Admission
 ---------
 
-The scheduler keeps the newest complete frame of each camera (slot, trigger
-index, size and the frame-start timestamps) with a consumed bit. Both cameras
-pair when their newest frames are unconsumed and have the same trigger index
-and size. When one camera is lost, the newest frame of the other forms a
-single-camera pair on its own. A pair is selected when all of these hold:
+The scheduler keeps the last two complete frames of each camera, the newest
+and the older one (slot, trigger index, size and the frame-start timestamps),
+each with a consumed bit. A frame event moves the newest entry into the older
+one. Four pairings are compared: newest with newest, either newest with the
+other camera's older frame, and older with older. Trigger indices rise within
+a camera, so at most one of the two mixed pairings can agree, and the
+scheduler takes the first that agrees in that order. When one camera is lost,
+the newest frame of the other forms a single-camera pair on its own. A pair
+is selected when all of these hold:
 
 - ``control_run`` is high and the memory domain is not in reset,
 - no pair is locking or replaying,
@@ -160,10 +164,12 @@ single-camera pair on its own. A pair is selected when all of these hold:
 - ``START_INTERVAL`` cycles have passed since the last admission.
 
 Admission takes a select cycle and an issue cycle, as in Frame-slot handoff.
-The select cycle latches the camera mask. The issue cycle fills the pair
-record from the newest table, marks the frames consumed and places the lock
-request. ``frame_event_ready`` is low in both cycles, and a camera loss seen
-in them is written into the newest table only afterwards, so the issue stage
+The select cycle latches the camera mask and, per camera, whether the older
+entry is taken (``select_older``). The issue cycle fills the pair record from
+the chosen entries, marks them and every older entry of the cameras in the
+pair consumed, and places the lock request. ``frame_event_ready`` is low in
+both cycles, and a camera loss seen in them is written into the frame table
+only afterwards, so the issue stage
 always locks the frames that were selected.
 
 The pair is admitted when the grant arrives. In that cycle the scheduler
@@ -175,13 +181,18 @@ cycle, and the replay requests (left before right) follow from the cycle
 after that. A refused lock frees the record, takes no sequence number and
 counts as a dropped pair.
 
-A complete pair is also counted as dropped when a new frame event replaces a
-frame of a ready pair. One case goes beyond Frame-slot handoff: when a lost
-camera rejoins with a frame whose trigger index or size differs from the
-waiting single-camera pair, that pair can no longer be admitted and is
-counted at the rejoin. With this rule every ready pair is either admitted or
-counted, and the testbench checks ``admitted + dropped + waiting = complete
-pairs``. The counter pulses are spread out to one per cycle.
+The trigger index and size of the chosen pair are registered every cycle
+(``held_ready``, ``held_trigger``). When the pair chosen in the cycle before is
+no longer the one chosen now, and neither the select nor the issue cycle nor
+a memory reset explains it, the pair is dropped (``pair_dropping``). The
+entries with its trigger index are marked consumed in the same cycle, so it
+is counted once and never admitted afterwards. This covers a newer pair
+becoming ready, a frame of the pair leaving the table, a camera loss that
+leaves a single-camera pair of another trigger, and a lost camera that
+rejoins with a frame that cannot complete the waiting single-camera pair.
+With this rule every ready pair is either admitted or counted, and the
+testbench checks ``admitted + dropped + waiting = complete pairs``. The
+counter pulses are spread out to one per cycle.
 
 Slot messages
 -------------
@@ -296,7 +307,7 @@ presents, so ``list_drop`` is pulsed two cycles after that ``desc_done``
 and releases it. The pair's read and release are sent as usual unless a
 memory reset took its locks.
 
-A memory reset takes every lock. The scheduler clears the newest table,
+A memory reset takes every lock. The scheduler clears the frame table,
 withdraws a read or release that the bridge has not taken, and sends no read
 or release for those entries. Withdrawing a request loses nothing, because
 the bridge shows not ready for the whole reset. An entry whose lock or read is already in the
@@ -351,7 +362,7 @@ and ``camera_lost`` holds the front end in reset. Four edges, each within 64
 cycles of the one before, make the clock present again and release the front
 end. The camera rejoins pairing with its first complete frame after that.
 Frame events that arrive while ``camera_lost`` is high are not taken into
-the newest table.
+the frame table, and a loss clears both entries of the camera.
 
 Reset
 -----
@@ -405,6 +416,13 @@ MULT18X18D                0
 Fmax, seeds 1, 2, 3       86.4, 86.4, 88.8 MHz
 ========================= ======================== ==========
 
+With the two-frame table of each camera (commit 35f9fc1), seed 1 alone gave
+4,887 LUT4, 3,948 FF and 90.5 MHz. Seeds 2 and 3 were not rerun. The older
+entries, the registered pair and the four pairing compares add about 650
+LUT4 and 350 FF, and the worst path of seed 1 still runs from the slot
+response through the abort detection into ``head_free``, not through the
+pair choice.
+
 The frame-start records, the newest table and the four pair records hold
 about 1,700 of the flops. Before the abort causes and stage heads were
 registered, the worst paths ran through the patch-error abort detection and
@@ -425,6 +443,7 @@ Where the documents are silent we chose:
 - A memory reset aborts only the pairs that still have patch reads to do.
 - A rejoining camera whose first frame cannot pair with a waiting
   single-camera pair makes that pair count as dropped.
+- Single-camera pairs take only the newest frame of the present camera.
 - The trigger delay of a header counts from the latest trigger that the core
   had sent at the frame start.
 - ``protocol_error`` is a new output, meant for a ``STATUS`` bit.
@@ -432,9 +451,11 @@ Where the documents are silent we chose:
 Verification
 ------------
 
-``make unit-sched`` builds ``tb/unit/sched`` with Verilator and runs 27
+``make unit-sched`` builds ``tb/unit/sched`` with Verilator and runs 28
 tests in two processes. The build takes about 45 s and the runs about 70 s,
-most of it the two timestamp tests of 10.7 million cycles each. The memory side, the score pipelines and top-k, the
+most of it the two timestamp tests of 10.7 million cycles each. The memory
+side keeps the newest and the older complete frame of each camera, as
+Frame-slot handoff requires. The memory side, the score pipelines and top-k, the
 samplers, the matcher and the formatter are behavioural models that follow
 each frame by camera and trigger index into its slot, list and set. Every
 pairing, keypoint read and descriptor readout is checked against the frames
@@ -465,10 +486,15 @@ memory reset with a lock or a read in flight     S8
 frame event in the select cycle                  S6
 right-only pairs with a slow matcher             S13, S14
 timestamps at +50 and −50 ppm, 10 Hz sync
+interleaved frames from different trigger         S17, S18
+delays
 ================================================ =========================================
 
 S7 is checked in every test, since the slot table flags a frame that is
 locked twice. The grant check, the readout check and the pointer check were
 each seen to fail on a broken copy of the RTL. The frame event offered in
 the select and the issue cycle (S6) catches a scheduler without the event
-stall of admission, which ``make unit-sched-mutant`` builds and runs.
+stall of admission, which ``make unit-sched-mutant`` builds and runs. The
+interleaved-frames test fails on the scheduler that kept only the newest
+frame (longest admission interval 11,408 cycles against 9,000, and no pair
+admitted with the older left frame).
