@@ -141,10 +141,13 @@ Slot choice
 
 ``lws_slot_choice`` follows the writer's rule of Frame-slot handoff: a free
 slot first, then a complete frame that is no longer the newest, then the
-newest complete frame, never a locked slot, lowest number on a tie. A complete
-slot that is neither newest nor locked counts as free at once, and
-``slot_complete`` shows it as not complete in the same cycle. The choice is made
-in ``Idle`` and checked again one cycle later against ``slot_locked``. If a lock
+newest complete frame, never a locked slot, lowest number on a tie. The
+writer keeps the frame before the newest as complete (``previous_slot``), so
+that the scheduler can still lock it. A complete slot that is neither the
+newest, the one before it, nor locked counts as free at once, and
+``slot_complete`` shows it as not complete in the same cycle. At most one
+unlocked complete slot is then not the newest, so complete slots never tie.
+The choice is made in ``Idle`` and checked again one cycle later against ``slot_locked``. If a lock
 arrived in between, the writer chooses again. The chosen slot is shown in
 ``slot_writing`` and no longer as complete from that second cycle, so a lock
 handler that reads ``slot_complete`` can never lock a slot being written.
