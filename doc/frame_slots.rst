@@ -364,16 +364,19 @@ Runs
 =========================== ========================================== ============ ========
 Run                         Settings                                    States       Time
 =========================== ========================================== ============ ========
-messages, normal            discarded frames, no loss or reset          978,735      49 s
-messages, loss              one clock stop, one-entry channels          790,433      29 s
-messages, memory reset      one memory reset                            1,501,585    73 s
-messages, core reset        one core reset                              795,178      38 s
-pipeline, loss              left clock stops and returns, host ready    1,322,107    81 s
-pipeline, host stall        host may stall the formatter any cycle      32,233       3 s
+messages, normal            discarded frames, no loss or reset          978,735      51 s
+messages, loss              one clock stop, one-entry channels          790,433      31 s
+messages, memory reset      one memory reset                            1,501,585    78 s
+messages, core reset        one core reset                              795,178      40 s
+pipeline, loss              left clock stops and returns, host ready,   1,721,121    127 s
+                            no late right frames
+pipeline, host stall        host may stall the formatter any cycle,     41,074       5 s
+                            right frames may be a period late
 =========================== ========================================== ============ ========
 
-Times are wall-clock on two threads of a shared machine, so the messages
-model takes about 190 s in all and the pipeline model about 85 s. With any
+Times are wall-clock on two threads of a shared machine (commit 1de4ca1), so
+the messages model takes about 200 s in all and the pipeline model about
+130 s. With any
 one disturbance allowed in a single run, the messages model reached 14.4
 million states in seven minutes even without its liveness checks, so it is
 split as shown. The pipeline model with both loss and host stalls did not
