@@ -108,8 +108,8 @@ two pairs hold slots                   No admission can start, and the writer ta
 
 The third slot cannot hold pair n itself, because then pair n was admitted
 and nothing waits. In steady full-size operation a pair holds its slots for
-about 31 ms of every 25 ms, so the third slot is usually locked by the pair
-admitted before. With the sensor model of the top-level testbench (16 pixel
+about 31 ms after its admission and the next pair is admitted 25 ms after it,
+so the third slot is usually locked by the pair admitted before. With the sensor model of the top-level testbench (16 pixel
 clocks of line blanking at 74.25 MHz), R is 13.96 ms and T − R is 2.7 ms, so
 the delays of up to 2 ms that the full-size cases use stay inside the second
 row. With the assumed sensor timing of 15.95 ms per frame, T − R is only
