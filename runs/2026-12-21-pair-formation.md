@@ -41,7 +41,8 @@ machine.
 |---|---|---|
 | modes-offset, short, admission intervals | 13 of 18,013 to 19,382 cycles, FAIL | 14 of 18,013 to 18,013 cycles, pass |
 | modes-offset, short, whole case | 85 passed, 1 failed | 94 passed, 0 failed, 18 records bit-exact |
-| full size, 4 offsets (`make top-modes`) | 1,250,013 to 1,264,269 cycles, 39.77 to 39.89 pairs/s | not run |
+| full size, right sensor up 0 ms after trigger 1 | 4 of 1,250,013 to 1,264,269 cycles, 39.77 pairs/s, 32 passed, 1 failed | 4 of 1,250,013 cycles, 40.00 pairs/s, 33 passed, 0 failed |
+| full size, right sensor up 5.3 ms after trigger 1 | 4 of 1,250,013 to 1,264,268 cycles, 39.89 pairs/s, 32 passed, 1 failed | 4 of 1,250,013 cycles, 40.00 pairs/s, 33 passed, 0 failed |
 | unit-sched, interleaved frames (delay difference 2,400 cycles) | longest interval 11,408 against 9,000, FAIL | longest 9,045, pass |
 
 ```
@@ -61,6 +62,9 @@ Other runs:
 
 - `make unit-sched`: 28 passed, 0 failed. `make unit-sched-mutant`: mutant
   caught. `make unit-capture`: 50 passed, 0 failed. `make lint`: clean.
+- The two full-size cases ran as
+  `make -j2 TOP_TIMEOUT=3600 build/top/tb/modes-full-0/compare.log build/top/tb/modes-full-5300/compare.log`,
+  1,613 s and 1,738 s wall, each with 3 records bit-exact.
 - `make ooc-sched`, seed 1: 4,887 LUT4, 3,948 FF, 90.5 MHz against 67 MHz
   (before: 4,239 LUT4, 3,601 FF, 86.4 MHz). The first run, on 3d1356a, gave
   84.7 MHz with the same logic.
@@ -95,8 +99,10 @@ frames and frames that can no longer be admitted are cleared.
 
 ## Not run or not checked
 
-- The full-size start-offset cases (`make top-modes`, about an hour with two
-  jobs) were not run, so the 40 pairs/s at full size is not shown here.
+- The full-size offsets of 10.7 and 16 ms were not run. In the earlier
+  record they started at the same trigger as the 5.3 ms run and gave the
+  same intervals to the cycle. Each full-size run covers three admissions,
+  not the 40 consecutive pairs of the full-length runs.
 - The messages model still keeps one complete frame per camera. The lock of
   an older frame rests on the testbenches.
 - A delay difference above the trigger period minus the readout time still
