@@ -60,10 +60,15 @@ requirement was eased. The last column gives the state of the test or run that c
      - Top-level runs with start offsets from 0 to 16 ms and pixel clocks at
        ±100 ppm. The runs must reach 40 pairs/s with every start difference
        inside the window.
-     - failed: the top-level offset cases keep every start difference inside
-       the window and within 20 ns of the sensor pins, but an admission comes
-       late by up to the trigger-delay difference of the two sensors, so the
-       rate falls to 39.8 pairs/s in the full-size runs (known issue)
+     - in part: the offset cases keep every start difference inside the
+       window and within 20 ns of the sensor pins. Pair formation over the
+       two newest frames of each camera (run record "Pair formation") admits
+       at 1,250,013-cycle intervals (40.00 pairs/s) at full size with the
+       right sensor up 0 and 5.3 ms late, and at the start interval in the
+       short case. With three slots per camera a pair can still be lost when
+       the two trigger delays differ by more than the trigger period less the
+       readout time (0.72 ms with the assumed sensor mode, 2.7 ms with the
+       modelled sensor), which Frame-slot handoff works through (known issue)
    * - 3
      - Frames of 256 × 128 with a zero start interval make matching the
        slowest stage. The next pair's descriptors are written while matching
