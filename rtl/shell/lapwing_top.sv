@@ -316,8 +316,8 @@ module lapwing_top #(
   logic [1:0]            capture_write_valid, capture_write_ready, capture_write_done, capture_write_error;
   logic [1:0][31:0]      capture_write_data;
   logic [1:0][2:0]       slot_locked, slot_filled, slot_writing;
-  logic [1:0]            newest_valid;
-  logic [1:0][1:0]       newest_slot;
+  logic [1:0]            newest_valid, previous_valid;
+  logic [1:0][1:0]       newest_slot, previous_slot;
   logic [1:0][2:0][15:0] slot_trigger;
   logic [1:0][2:0][4:0]  slot_width, slot_height;
   logic [1:0]            mem_event_valid, mem_event_ready, mem_event_discard;
@@ -358,6 +358,8 @@ module lapwing_top #(
       .slot_writing       (slot_writing[c]),
       .newest_valid       (newest_valid[c]),
       .newest_slot        (newest_slot[c]),
+      .previous_valid     (previous_valid[c]),
+      .previous_slot      (previous_slot[c]),
       .slot_trigger       (slot_trigger[c]),
       .slot_width         (slot_width[c]),
       .slot_height        (slot_height[c]),
@@ -514,6 +516,8 @@ module lapwing_top #(
     .slot_writing   (slot_writing),
     .newest_valid   (newest_valid),
     .newest_slot    (newest_slot),
+    .previous_valid (previous_valid),
+    .previous_slot  (previous_slot),
     .slot_trigger   (slot_trigger),
     .slot_width     (slot_width),
     .slot_height    (slot_height),

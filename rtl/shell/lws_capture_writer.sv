@@ -44,6 +44,8 @@ module lws_capture_writer #(
   output logic [2:0]       slot_writing,
   output logic             newest_valid,
   output logic [1:0]       newest_slot,
+  output logic             previous_valid,
+  output logic [1:0]       previous_slot,
   output logic [2:0][15:0] slot_trigger,
   output logic [2:0][4:0]  slot_width,
   output logic [2:0][4:0]  slot_height,
@@ -106,8 +108,6 @@ module lws_capture_writer #(
 
   // slot table
   logic [2:0]  complete;
-  logic        previous_valid;
-  logic [1:0]  previous_slot;
   logic [2:0]  kept;
   logic        choice_valid;
   logic [1:0]  choice_slot;

@@ -33,6 +33,8 @@ module lws_slot_table (
   input  logic [1:0][2:0]      slot_writing,
   input  logic [1:0]           newest_valid,
   input  logic [1:0][1:0]      newest_slot,
+  input  logic [1:0]           previous_valid,
+  input  logic [1:0][1:0]      previous_slot,
   input  logic [1:0][2:0][15:0] slot_trigger,
   input  logic [1:0][2:0][4:0] slot_width,
   input  logic [1:0][2:0][4:0] slot_height,
@@ -55,15 +57,16 @@ module lws_slot_table (
   logic            take;
 
   // A slot is complete for the table when its writer holds a frame in it,
-  // is not filling it, and it is locked or the camera's newest. Every term
-  // is a flop of the writer or of this table.
+  // is not filling it, and it is locked, the camera's newest or the frame
+  // before it. Every term is a flop of the writer or of this table.
   logic [1:0][2:0] slot_complete;
 
   always_comb begin
     for (int c = 0; c < 2; c++)
       for (int s = 0; s < 3; s++)
         slot_complete[c][s] = slot_filled[c][s] && !slot_writing[c][s]
-                              && (slot_locked[c][s] || (newest_valid[c] && newest_slot[c] == 2'(s)));
+                              && (slot_locked[c][s] || (newest_valid[c] && newest_slot[c] == 2'(s))
+                                  || (previous_valid[c] && previous_slot[c] == 2'(s)));
   end
 
   // The trigger index and size of the request are compared with the slots a
