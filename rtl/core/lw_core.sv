@@ -298,6 +298,7 @@ module lw_core
   logic       array_enable, array_live, array_clock, array_clock_en;
   logic [1:0] sampler_linger [2];
   logic [4:0] array_linger;
+  logic       array_linger_open;
   logic       array_activity;
 
   // Keep a gated unit open while any pulse or held output of its own is high,
@@ -311,9 +312,12 @@ module lw_core
   end
   assign sampler_live = sampler_enable | {2{test_enable}};
 
+  // Every term of the matcher's gate enable is a flop, because the enable
+  // reaches every flop of the matcher. A sampler holds desc_write_valid only
+  // while busy, so its write needs no term from the sampler's own gate.
   assign array_activity = pair_start || pair_busy || pair_done || match_valid ||
-                          readout_active || (|(desc_write_valid & sampler_live));
-  assign array_enable = array_activity || array_linger != 5'd0;
+                          readout_active || (|desc_write_valid);
+  assign array_enable = array_activity || array_linger_open;
   assign array_live = array_enable || test_enable;
 
   // The sampler and matcher finish internal writes a few cycles after their
@@ -323,6 +327,7 @@ module lw_core
       sampler_linger[0] <= '0;
       sampler_linger[1] <= '0;
       array_linger <= '0;
+      array_linger_open <= 1'b0;
     end else begin
       for (int c = 0; c < 2; c++) begin
         if (set_request[c] || sampler_busy[c]) sampler_linger[c] <= 2'd3;
@@ -330,8 +335,19 @@ module lw_core
       end
       if (array_activity) array_linger <= 5'd31;
       else if (array_linger != 5'd0) array_linger <= array_linger - 1'b1;
+      array_linger_open <= array_activity || array_linger > 5'd1;
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (array_linger_open != (array_linger != 5'd0))
+      $error("lw_core: matcher linger flag differs from its count");
+    for (int c = 0; c < 2; c++)
+      if (desc_write_valid[c] && !sampler_busy[c])
+        $error("lw_core: sampler %0d holds a descriptor write while idle", c);
+  end
+`endif
 
   for (genvar c = 0; c < 2; c++) begin : gates
     lw_clock_gate score_gate (

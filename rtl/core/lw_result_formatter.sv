@@ -164,6 +164,9 @@ module lw_result_formatter
   logic camera_done;
   assign camera_done = (index == key_count[camera]);
 
+  // readout request, registered
+  logic request_open;
+
   // header word mux
   logic [31:0] header_word;
   always_comb begin
@@ -256,11 +259,10 @@ module lw_result_formatter
   assign list_read_request = (state == KeyRead) && !camera_done;
   assign list_read_camera = camera;
   assign list_read_index = index;
-  assign read_req_valid = (state == DescRequest) && !camera_done;
+  assign read_req_valid = request_open;
   assign read_set = self_set;
   assign read_index = index;
   assign read_data_ready = (state == DescBeats);
-  assign readout_active = read_req_valid || (state == DescBeats);
   assign match_ready = (state == PairMatch) && (done_count == 4'd0);
 
   // pairing completions that arrive before their section is reached
@@ -400,6 +402,51 @@ module lw_result_formatter
       endcase
     end
   end
+
+  // The readout request and readout_active are flops set from the walk's next
+  // state, because readout_active opens the matcher's clock gate and must not
+  // start with the keypoint count compare. Both equal the decode of the state
+  // in every cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_open <= 1'b0;
+      readout_active <= 1'b0;
+    end else begin
+      request_open <= 1'b0;
+      readout_active <= 1'b0;
+      case (state)
+        KeyRead: if (camera_done && camera && descriptors) begin
+          request_open <= (key_count[0] != '0);
+          readout_active <= (key_count[0] != '0);
+        end
+
+        DescRequest: if (!camera_done) begin
+          request_open <= !read_req_ready;
+          readout_active <= 1'b1;
+        end else if (!camera) begin
+          request_open <= (key_count[1] != '0);
+          readout_active <= (key_count[1] != '0);
+        end
+
+        DescBeats: readout_active <= !(read_data_valid && read_data_last);
+
+        DescWord: if (emit_now && beat != 3'd0 && word == 4'd15) begin
+          request_open <= (IndexWidth'(index + 1'b1) != key_count[camera]);
+          readout_active <= (IndexWidth'(index + 1'b1) != key_count[camera]);
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (request_open != (state == DescRequest && !camera_done) ||
+        readout_active != (request_open || state == DescBeats))
+      $error("lw_result_formatter: registered readout request differs from the walk state");
+  end
+`endif
 
   // header capture; fields of an absent camera read as zero
   always_ff @(posedge clk) begin
