@@ -48,6 +48,11 @@ Lapwing interface. The unit adds these ports.
      - out
      - ``clk_mem``
      - the writer's view of its slots
+   * - ``slot_filled[2:0]``
+     - out
+     - ``clk_mem``
+     - slots that hold a frame, before the writing, lock and newest terms of
+       ``slot_complete``; a flop
    * - ``slot_trigger``, ``slot_width``, ``slot_height``
      - out
      - ``clk_mem``
@@ -84,9 +89,31 @@ FIFO words
 The frame boundaries travel in the word stream, so the writer sees them in
 order with the pixels and no toggle crosses from the pixel domain to
 ``clk_mem``. A completed word is written one pixel clock late, once it is known
-whether the line goes on. Frame valid is taken as high at reset, so a frame
-that is running when the pixel side leaves reset is skipped, and so is a frame
-whose frame valid is already high in the first cycle after the reset.
+whether the line goes on.
+
+A frame starts where frame valid is high and was low one cycle earlier. That
+earlier value is held in a flop without reset, which follows the I/O register
+(itself without reset) through the pixel reset and the loss hold. When the
+front end leaves reset, a frame whose frame valid was already high in the last
+cycle of the reset is skipped without an event. If the reset cut that frame,
+the FIFO flush has already made the writer discard it and count it once. A
+frame whose frame valid rises in the first cycle after the reset is captured
+and paired like any other, because nothing can hold the sensor off. For this
+the top level releases ``hold_pix_n`` in the same cycle as ``rst_pix_n`` after
+a pixel reset, and only a camera loss goes through the hold's own
+synchronizer. After a loss the frame that is running when the hold releases is
+skipped in the same way, and capture begins with the next frame start.
+
+The FIFO takes words again only when its flush handshake has ended. The write
+side clears its request three pixel clocks after the release, the read side
+drops its acknowledgement three to four memory cycles later, and the write side
+sees that after two to three more pixel clocks, about eight pixel clocks in all
+at 74.25 MHz and fewer at slower pixel clocks. The first word of a line is
+offered four pixel clocks after the line starts, so a frame that begins in the
+first cycle after a reset is captured only if its first line starts at least
+four pixel clocks later. Otherwise its first word is lost and the frame is
+discarded. Sensors leave some blanking between the rise of frame valid and the
+first line (20 pixel clocks in the sensor model).
 
 Writer
 ------
@@ -148,6 +175,14 @@ in ``Idle`` and checked again one cycle later against ``slot_locked``. If a lock
 arrived in between, the writer chooses again. The chosen slot is shown in
 ``slot_writing`` and no longer as complete from that second cycle, so a lock
 handler that reads ``slot_complete`` can never lock a slot being written.
+
+``slot_writing`` is a flop, loaded from the writer's next state and next
+slot choice, and a simulation check compares it with the state every cycle.
+The slot table in the whole image forms ``slot_complete`` itself from
+``slot_filled``, ``slot_writing``, ``newest_valid``, ``newest_slot`` and its
+own lock bits, all flops, so its lock decision never starts inside the
+writer's state logic. The value is the same in every cycle as the writer's
+own ``slot_complete``, which the capture testbench reads.
 
 Clock crossings
 ---------------
@@ -211,6 +246,12 @@ of any length is seen even by a much slower partner. Note that a side whose
 partner has been reset may still accept words for up to three of its cycles
 before it sees the request, and those words are lost with the flush.
 
+``write_ready`` is a flop, loaded with the level that follows the cycle's
+write, so a writer's decisions start at a register. It follows a flush that
+the partner starts one cycle after the write pointer does, and a word taken
+in that cycle is lost with the flush like the words taken before the request
+arrived. In the side's own reset it is low at once.
+
 The pointers reach the partner through ``lw_sync_cell`` and at least one more
 register before they can change ``read_valid`` or ``write_ready``, so the jump of
 a partner's pointer to zero always arrives after its flush request. ``write_level`` is exact for the side's own writes
@@ -260,7 +301,8 @@ port with the image fed to the sensor. It covers sizes from 128 × 64 to
 and core clocks at ±50 ppm, short, long and mis-shaped frames with the
 discard count, random slot locks, a camera loss in mid-frame with rejoin,
 resets of the pixel, memory and core domains alone in mid-frame, and frame
-valid rising in the first cycle after a pixel reset.
+valid rising in the first cycle after a pixel reset, whose frame must
+complete.
 
 Out-of-context timing
 ---------------------
@@ -316,6 +358,13 @@ moves anything by a cycle.
 
 The worst ``clk_mem`` paths left are the FIFO head flags through the writer's
 pop into the prefetch registers (5.4 ns) and the EBR clock-to-out into the
-landing flop (5.3 ns, 3.9 ns of it inside the EBR). The FIFO testbench
+landing flop (5.3 ns, 3.9 ns of it inside the EBR).
+
+The registered writing slot, the grant that only picks the writer's next
+state and the registered ``write_ready`` of the FIFO came with the closure of
+``clk_mem`` in the whole image. After them (commit e5244d5), seed 1 of
+``make ooc-capture`` places 811 logic cells and 719 flip-flops and reaches
+185.0 MHz on ``clk_mem`` and 205.0 MHz on ``clk_pix``. Seeds 2 and 3 were
+not rerun. The FIFO testbench
 instantiates the FIFO without ``LANDING``, so the landing stage is covered only
 by the capture testbench.

@@ -128,10 +128,19 @@ module lapwing_top #(
     .clk(clk_usb), .source_n({pll_locked, board_reset_n, !soft_reset_active[5]}), .rst_n(rst_usb_n));
 
   // loss holds, everything of a front end except its monitor toggle
-  lws_reset_sync #(.SOURCES(2)) pix_l_hold (
-    .clk(clk_pix_l), .source_n({rst_pix_l_n, !camera_lost[0]}), .rst_n(hold_pix_l_n));
-  lws_reset_sync #(.SOURCES(2)) pix_r_hold (
-    .clk(clk_pix_r), .source_n({rst_pix_r_n, !camera_lost[1]}), .rst_n(hold_pix_r_n));
+  // The pixel reset joins the hold after the loss synchronizer, not as one of
+  // its sources, so the front end leaves a pixel reset in the same cycle as
+  // the domain. Another synchronizer and stretch would keep it in reset for
+  // 19 more cycles and lose a frame that starts in the first cycle.
+  logic [1:0] loss_hold_n;
+
+  lws_reset_sync #(.SOURCES(1)) pix_l_hold (
+    .clk(clk_pix_l), .source_n(!camera_lost[0]), .rst_n(loss_hold_n[0]));
+  lws_reset_sync #(.SOURCES(1)) pix_r_hold (
+    .clk(clk_pix_r), .source_n(!camera_lost[1]), .rst_n(loss_hold_n[1]));
+
+  assign hold_pix_l_n = rst_pix_l_n && loss_hold_n[0];
+  assign hold_pix_r_n = rst_pix_r_n && loss_hold_n[1];
 
   logic [4:0] domain_in_reset;
 
@@ -306,7 +315,9 @@ module lapwing_top #(
   logic [1:0][6:0]       capture_cmd_length;
   logic [1:0]            capture_write_valid, capture_write_ready, capture_write_done, capture_write_error;
   logic [1:0][31:0]      capture_write_data;
-  logic [1:0][2:0]       slot_locked, slot_complete;
+  logic [1:0][2:0]       slot_locked, slot_filled, slot_writing;
+  logic [1:0]            newest_valid;
+  logic [1:0][1:0]       newest_slot;
   logic [1:0][2:0][15:0] slot_trigger;
   logic [1:0][2:0][4:0]  slot_width, slot_height;
   logic [1:0]            mem_event_valid, mem_event_ready, mem_event_discard;
@@ -342,10 +353,11 @@ module lapwing_top #(
       .write_done         (capture_write_done[c]),
       .write_error        (capture_write_error[c]),
       .slot_locked        (slot_locked[c]),
-      .slot_complete      (slot_complete[c]),
-      .slot_writing       (),
-      .newest_valid       (),
-      .newest_slot        (),
+      .slot_complete      (),
+      .slot_filled        (slot_filled[c]),
+      .slot_writing       (slot_writing[c]),
+      .newest_valid       (newest_valid[c]),
+      .newest_slot        (newest_slot[c]),
       .slot_trigger       (slot_trigger[c]),
       .slot_width         (slot_width[c]),
       .slot_height        (slot_height[c]),
@@ -498,7 +510,10 @@ module lapwing_top #(
     .rsp_entry      (mem_slot_rsp_entry),
     .rsp_error      (mem_slot_rsp_error),
     .slot_locked    (slot_locked),
-    .slot_complete  (slot_complete),
+    .slot_filled    (slot_filled),
+    .slot_writing   (slot_writing),
+    .newest_valid   (newest_valid),
+    .newest_slot    (newest_slot),
     .slot_trigger   (slot_trigger),
     .slot_width     (slot_width),
     .slot_height    (slot_height),

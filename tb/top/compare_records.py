@@ -20,6 +20,7 @@ import tempfile
 
 MAGIC = 0x4C570110
 PAIRINGS = ["LL", "RR", "LR"]
+NO_PREVIOUS = 0xFFFFFFFF
 
 
 class Checks:
@@ -286,6 +287,8 @@ def main():
                         help="scene folder of another frame size, for the records of that size")
     parser.add_argument("--sensor-log", help="frame starts and sizes at the sensor pins, and the sync edges")
     parser.add_argument("--pair-window", type=int, help="PAIR_WINDOW of the run, to bound the start difference")
+    parser.add_argument("--ring-cuts", type=int, default=0,
+                        help="records that a memory reset may have cut in the middle of a host read")
     args = parser.parse_args()
     checks = Checks()
 
@@ -314,7 +317,7 @@ def main():
         return 1
 
     # The testbench stops reading at any point, so the last record may be cut.
-    records, position = [], 0
+    records, position, cuts = [], 0, 0
     while position < len(words):
         try:
             record, position = decode(words, position)
@@ -322,6 +325,13 @@ def main():
             print(f"note: {error}, not compared")
             break
         except ValueError as error:
+            # A memory reset can cut a record that the host had begun to read.
+            following = next((i for i in range(position + 1, len(words)) if words[i] == MAGIC), None)
+            if cuts < args.ring_cuts and following is not None:
+                cuts += 1
+                print(f"note: record at word {position} cut by a memory reset ({error}), not compared")
+                position = following
+                continue
             checks.record("every record decodes", False, str(error))
             break
         records.append(record)
@@ -403,6 +413,10 @@ def main():
                            bool(record["present"][1]))
             name = f"epoch {number} record {record['seq']} (trigger {record['trigger']})"
             checks.record(f"{name}: header", expected_head == actual_head, f"{actual_head} against {expected_head}")
+            # previous frame of each camera, '-' in the model for none
+            expected_previous = [NO_PREVIOUS if field == "-" else int(field) for field in (fields[11], fields[13])]
+            checks.record(f"{name}: previous frames", record["previous"] == expected_previous,
+                          f"{record['previous']} against {expected_previous}")
             expected = block["lines"] if record["descriptors"] else [
                 line for line in block["lines"] if not line.startswith("desc ")]
             if record["lines"] == expected:

@@ -32,9 +32,14 @@ cases several at a time. `make top-resets`, `make top-full` and `make top-ports`
 | modes-size | top-short | 128×64, 192×64 and 128×96, 4 each | trigger period 16,000, start interval 20,800, four size changes | none |
 | modes-ring | top-short | 256×128, 4 | zero start interval, trigger period 26,000, 64 KB ring, host stalled until the ring is full and 1.5 ms longer | none |
 | modes-full-0, -5300, -10700, -16000 | top-modes | 1280×800, 4 | register defaults, 16 pixel clocks of line blanking, right sensor up 0, 5.3, 10.7 or 16 ms after trigger 1, trigger delays stepped up to 2 ms, three admissions | none |
+| loss-a, loss-b | top-short | 128×64, 4 | start interval 15,000, trigger period 10,000, 600 µs stops | none |
+| loss-c | top-short | 128×64, 4 | as loss-a | memory, in scenario S1 |
+| loss-full-a, loss-full-b, loss-full-c | top-loss | 1280×800, 4 | register defaults, 50 ms stops | none |
 
 Every short case runs with drifting clocks (left pixel clock +100 ppm, right
-pixel clock at 71.4 MHz −100 ppm, oscillator +50 ppm), random USB stalls on
+pixel clock at 71.4 MHz −100 ppm, oscillator +50 ppm, which the PLL model's
+1 ps rounding turns into about −100 ppm on the core clock and none on the
+memory clocks), random USB stalls on
 30% of cycles in each direction and 16 pixel clocks of line blanking, and it
 stops after three records (four with two resets, six in reset-chain).
 `+resets=D,E,...` sets off a reset of D at the first admission after record 1
@@ -67,9 +72,9 @@ yet read are lost. The testbench logs every header that the formatter takes
 (`headers.txt`), and for that case the compare rebuilds the frame history
 from the log and compares the records that were read.
 
-The frame timer takes a new period only at its next trigger, so every short
-run spends its first 16.7 ms at the reset period before the short one
-applies (about 50 s of each run).
+The configuration writes a zero period first, which stops the frame timer at
+once, and then the short period, which restarts it, so no case waits for a
+trigger at the reset period.
 
 The ports cases run to a time (`+run_until_us`) or to the end of their host
 script instead of to a record count, and then read one more record. The
@@ -143,6 +148,52 @@ off 1.5 ms longer, clears run so that no new records follow, and reads as
 fast as the link allows until every admitted pair has its record, which
 ends the run.
 
+## Camera loss
+
+The loss cases stop a sensor's pixel clock with `stop_clock` of the sensor
+model. By default the frame in progress is abandoned, as when a cable is
+pulled. The front end last samples FV and LV where they were, the outputs
+then drop, and after the return the sensor waits for its next trigger. A step
+written `C:POINT:resume` (or every step, with `+loss_resume`) keeps the
+sensor running from where it stopped instead, so FV and LV are still high
+mid-line when the clock returns. Each step of `+loss=C:POINT,...` waits for
+its point, stops camera C for `+loss_stop_us` and then waits until the camera
+is back in an admitted pair before the next step starts.
+
+| Point | Where the stop begins |
+|---|---|
+| midline | half way along the middle line of a frame, FV and LV high |
+| lastline | half way along the last line of a frame |
+| framestart | at the rise of FV, before the first line |
+| replay | half a frame of core cycles after the admission of a pair with both cameras |
+| descriptors | 100 cycles after the camera's sampler is granted its set |
+| matching | 100 cycles after a pairing starts |
+| between | half way from the end of a replay to the next admission |
+| admission | in the select cycle of an admission |
+| pair1, pair2 | after the end of a frame that comes less than half a cycle after an admission, until a quarter period after the first or second trigger that the sensor misses |
+| s1 | scenario S1 of the frame-slot handoff, below |
+
+The short cases scale the pair cycle to 15,000 cycles (300 µs) with a
+trigger period of 10,000 cycles, the ratio of the register defaults. A 128×64
+replay then takes a little under half the cycle and the three pairings of a
+pair about two thirds of it, as at full size (the pairings start about 3,300
+cycles apart), and a stop of 600 µs lasts two cycles, as 50 ms does at full
+size.
+With a 12,000-cycle cycle matching took most of the cycle, and admission
+slipped to the next trigger now and then even without a loss. loss-a stops
+the left camera at midline, replay, descriptors, matching and between, loss-b
+at admission, framestart, lastline and a resumed midline and then the right
+camera at midline, and loss-c stops the right camera at descriptors, runs
+pair1 and pair2 on it and then s1.
+`make top-loss` runs the eight points of the left camera at full size in
+three runs (midline, replay, descriptors and matching, then between and
+admission, then framestart and lastline). Each stop prints its offset from
+the last admission as a fraction of the start interval.
+
+In s1 the left clock stops for two stop lengths. The host loop is held from
+the loss on, and once the replay of the first right-only pair has ended the
+testbench sends the `CONTROL` write with the memory reset bit.
+
 ## Checks
 
 Each run ends with `N passed, N failed`, and the compare script adds its own
@@ -177,6 +228,12 @@ ring data is reported and not compared.
 | start difference | offset cases, every record with both cameras: both trigger delays (words 14 and 15) and the start difference from the timestamps, (right sync index − left sync index) × sync period + right cycles − left cycles, are at most `PAIR_WINDOW`, both window flags are clear, and the difference rescaled with the sync period is within 240 ns of the frame-valid edges at the sensor pins (two synchronizer allowances of 100 ns and two counter steps) |
 | frame sizes | size and offset cases: each record's size equals the size both of its frames were sent with, and no record has a trigger whose left and right frames differ in size; each size step landed at its intended moment |
 | small ring | `RING_STATUS` shows the ring full while the host is stalled, `RING_OVERFLOWS` counts it, the formatter stalls in a descriptor readout, a sampler waits for a busy set, `DROPPED_PAIRS` grows during the hold, and every record read afterwards equals the model |
+| loss, each stop | the stop began in the state that its point names, and the camera was declared lost exactly once (`event_loss` of the scheduler) |
+| loss, the other camera | every admission interval is at most the start interval plus 200 cycles (the lock request and grant add 13 to 15), and a pair lacks a camera only between that camera's stop and its first pair after the return |
+| loss, rejoin | the first record after the stop with both cameras comes from the first or second trigger after the sensor could take one again (the return, or the end of a resumed frame) |
+| loss, previous frame | that record names the last record with the camera as its previous frame, and pair1 and pair2 leave exactly one and two records without the camera |
+| S1 | the memory reset began after the replay and before any patch read or set grant of the right-only pair; no read or release of its pair entry reached the slot table before that entry was locked again; the pair was aborted without a record, and the next record took its sequence number |
+| previous frames | the compare checks each record's previous sequence numbers against the model's |
 
 With `+verbose` the testbench also prints each set grant, pairing and abort.
 
@@ -238,6 +295,29 @@ its ring-full and `RING_OVERFLOWS` checks and the `PAIR_WINDOW` write check
 of modes-offset have not been seen to fail. A ring that never fills ends
 the run before the poll gives up.
 
+The loss checks were each seen to fail on a scratch copy, run with shortened
+step lists on the loss scenes and the earlier 12,000-cycle short cycle. A scheduler whose frame events never clear the
+lost flag (L:midline) failed "every step ran", the missing-camera check (24
+pairs without the left camera) and the rejoin check. A scheduler that takes
+every camera's previous frame from the last pair (R:pair1) failed the
+previous-frame check of the testbench (record 3 named record 2 instead of 1)
+and the compare's previous-frame check. A scheduler that keeps its slot locks
+through a memory reset (L:s1) sent two messages of the aborted entry to the
+slot table after the reset, and the slot table flagged them. A scheduler that
+does not abort a pair on a memory reset (L:s1) failed "aborted without a
+record", and the slot-ownership check saw its patch reads of an unlocked
+slot. A scheduler that keeps an aborted pair's sequence number failed the
+S1 sequence check. A testbench copy that expected the interval 1,000 cycles
+shorter, waited four frame times instead of half of one into the replay and
+made the pair1 stop miss two triggers failed the interval, replay phase and
+missed-pair checks. On the committed
+design, a stop of 1 µs (under the 64-cycle limit) failed "declared lost
+once", and a right pixel reset after record 1 failed the no-reset check. The
+1 µs stop also cut the left frame, so that trigger formed no pair and one
+admission interval was 16,002 cycles, which the interval check reported. The
+compare without `--ring-cuts` failed on the loss-c ring, and with
+`--ring-cuts 1` on a copy of it with a second record cut by hand.
+
 ## SDRAM board
 
 The board model delays every SDRAM line by its pad and trace time from the
@@ -264,32 +344,24 @@ which breaks any delay longer than the time between two changes of its input.
 
 ## Known issues
 
-- The `protocol_error` and `entry_held` outputs of the slot table reach no
-  register yet. Only the testbench reads them.
-- Scenario S1 (memory reset between replay and the patch reads of a
-  single-camera pair) is not run. It needs a camera loss followed by a memory
-  reset at a chosen point of the pair, and the testbench has no loss
-  scenario yet.
 - The first-cycle transfers of the core, memory and read-capture resets are
   driven onto internal ports with `force`, because no pin reaches those ports
   in a known cycle. The bridge's own requests on those ports are idle or held
   off for that time, which the testbench arranges rather than checks.
-- A frame whose FV reaches the front end in the first cycle after a pixel
-  reset is not captured, because `frame_valid_previous` in
-  `lws_capture_pixel.sv` resets to 1, and the check fails in reset-chain,
-  reset-pixl and reset-pixr. No ready holds the sensor off, so the reset rules
-  of the specification ask for that frame to be captured. With the flop reset
-  to 0 the frame reaches the memory side but is discarded, and a frame cut by
-  a reset is counted twice, so the fix needs more than that reset value.
+- After a pixel reset the pixel-to-memory FIFO takes words again only about
+  8 pixel clocks after the release. A frame whose FV rises in the first cycle
+  and whose first line starts within about 4 pixel clocks would lose its
+  first word and be discarded. The sensor model starts the first line 20
+  clocks after FV, so no case reaches it.
 - During the read-capture reset, reads of a visit granted before the memory
   side saw the reset still reach the SDRAM (31 in reset-chain), with their
-  words flagged. The interface allows that, but the reset table of the
-  specification says that no read reaches the SDRAM in that reset.
+  words flagged, as the reset table of the specification allows.
 - A command cut in the I/O registers themselves, half old and half reset
   value, is not simulated. The testbench cuts a whole command in the
   controller's output register.
-- `make lint-top` stops on `lw_core`, which leaves the scheduler's
-  `protocol_error` output unconnected.
+- The loss cases at full size cover only the left camera's eight points
+  (`make top-loss`). The right camera, one and two missed pairs and scenario
+  S1 run only in the short cases.
 - The offset cases fail their admission-interval check. The scheduler keeps
   only the newest complete frame of each camera, so when the two trigger
   delays differ, the earlier camera's next frame replaces its half of the
