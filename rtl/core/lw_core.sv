@@ -298,8 +298,10 @@ module lw_core
   logic       array_enable, array_live, array_clock, array_clock_en;
   logic [1:0] sampler_linger [2];
   logic [4:0] array_linger;
-  logic       array_linger_open;
+  logic       array_open;
   logic       array_activity;
+  logic [1:0] desc_write_pending;
+  logic       readout_next;
 
   // Keep a gated unit open while any pulse or held output of its own is high,
   // so that the edge which clears it is never swallowed.
@@ -312,12 +314,9 @@ module lw_core
   end
   assign sampler_live = sampler_enable | {2{test_enable}};
 
-  // Every term of the matcher's gate enable is a flop, because the enable
-  // reaches every flop of the matcher. A sampler holds desc_write_valid only
-  // while busy, so its write needs no term from the sampler's own gate.
   assign array_activity = pair_start || pair_busy || pair_done || match_valid ||
-                          readout_active || (|desc_write_valid);
-  assign array_enable = array_activity || array_linger_open;
+                          readout_active || (|(desc_write_valid & sampler_live));
+  assign array_enable = pair_start || array_open;
   assign array_live = array_enable || test_enable;
 
   // The sampler and matcher finish internal writes a few cycles after their
@@ -327,7 +326,7 @@ module lw_core
       sampler_linger[0] <= '0;
       sampler_linger[1] <= '0;
       array_linger <= '0;
-      array_linger_open <= 1'b0;
+      array_open <= 1'b0;
     end else begin
       for (int c = 0; c < 2; c++) begin
         if (set_request[c] || sampler_busy[c]) sampler_linger[c] <= 2'd3;
@@ -335,17 +334,21 @@ module lw_core
       end
       if (array_activity) array_linger <= 5'd31;
       else if (array_linger != 5'd0) array_linger <= array_linger - 1'b1;
-      array_linger_open <= array_activity || array_linger > 5'd1;
+
+      // array_open holds the next cycle's gate enable, so that the clock
+      // enable of every matcher flop starts at a flop and one LUT. Activity
+      // now keeps the gate open in the next cycle. A term that rises from
+      // idle is taken from the formatter's or a sampler's next state, and the
+      // matcher's own outputs rise only inside a pair that pair_start opened.
+      array_open <= array_activity || array_linger > 5'd1 || readout_next ||
+                    (|(desc_write_pending & sampler_live));
     end
   end
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (array_linger_open != (array_linger != 5'd0))
-      $error("lw_core: matcher linger flag differs from its count");
-    for (int c = 0; c < 2; c++)
-      if (desc_write_valid[c] && !sampler_busy[c])
-        $error("lw_core: sampler %0d holds a descriptor write while idle", c);
+    if (array_enable != (array_activity || array_linger != 5'd0))
+      $error("lw_core: registered matcher gate enable differs from its activity terms");
   end
 `endif
 
@@ -728,6 +731,7 @@ module lw_core
       .desc_write_byte    (desc_write_byte[c]),
       .desc_write_zero    (desc_write_zero[c]),
       .desc_write_ready   (desc_write_ready[c]),
+      .desc_write_pending (desc_write_pending[c]),
       .desc_done          (desc_done[c]),
       .desc_count         (desc_count[c])
     );
@@ -928,6 +932,7 @@ module lw_core
     .read_data_ready            (read_data_ready),
     .readout_done               (readout_done),
     .readout_active             (readout_active),
+    .readout_next               (readout_next),
     .match_valid                (match_valid && array_live),
     .match_a                    (match_a),
     .match_b                    (match_b),

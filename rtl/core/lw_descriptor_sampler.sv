@@ -43,6 +43,7 @@ module lw_descriptor_sampler
   output logic [7:0]            desc_write_byte,
   output logic                  desc_write_zero,
   input  logic                  desc_write_ready,
+  output logic                  desc_write_pending,
   output logic                  desc_done,
   output logic [IndexWidth-1:0] desc_count
 );
@@ -493,6 +494,8 @@ module lw_descriptor_sampler
     end
   end
 
+  // the next step moves a byte into the write register
+  assign desc_write_pending = scaled_valid;
   assign desc_write_index = math_index;
   assign desc_write_zero = zero_flag;
 

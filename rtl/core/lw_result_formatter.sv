@@ -69,6 +69,7 @@ module lw_result_formatter
   output logic                     read_data_ready,
   output logic [3:0]               readout_done,
   output logic                     readout_active,
+  output logic                     readout_next,
 
   // match streams
   input  logic                     match_valid,
@@ -406,37 +407,45 @@ module lw_result_formatter
   // The readout request and readout_active are flops set from the walk's next
   // state, because readout_active opens the matcher's clock gate and must not
   // start with the keypoint count compare. Both equal the decode of the state
-  // in every cycle.
+  // in every cycle. The core also takes readout_next, to open the gate from a
+  // register of its own.
+  logic request_next;
+
+  always_comb begin
+    request_next = 1'b0;
+    readout_next = 1'b0;
+    case (state)
+      KeyRead: if (camera_done && camera && descriptors) begin
+        request_next = (key_count[0] != '0);
+        readout_next = (key_count[0] != '0);
+      end
+
+      DescRequest: if (!camera_done) begin
+        request_next = !read_req_ready;
+        readout_next = 1'b1;
+      end else if (!camera) begin
+        request_next = (key_count[1] != '0);
+        readout_next = (key_count[1] != '0);
+      end
+
+      DescBeats: readout_next = !(read_data_valid && read_data_last);
+
+      DescWord: if (emit_now && beat != 3'd0 && word == 4'd15) begin
+        request_next = (IndexWidth'(index + 1'b1) != key_count[camera]);
+        readout_next = (IndexWidth'(index + 1'b1) != key_count[camera]);
+      end
+
+      default: ;
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_open <= 1'b0;
       readout_active <= 1'b0;
     end else begin
-      request_open <= 1'b0;
-      readout_active <= 1'b0;
-      case (state)
-        KeyRead: if (camera_done && camera && descriptors) begin
-          request_open <= (key_count[0] != '0);
-          readout_active <= (key_count[0] != '0);
-        end
-
-        DescRequest: if (!camera_done) begin
-          request_open <= !read_req_ready;
-          readout_active <= 1'b1;
-        end else if (!camera) begin
-          request_open <= (key_count[1] != '0);
-          readout_active <= (key_count[1] != '0);
-        end
-
-        DescBeats: readout_active <= !(read_data_valid && read_data_last);
-
-        DescWord: if (emit_now && beat != 3'd0 && word == 4'd15) begin
-          request_open <= (IndexWidth'(index + 1'b1) != key_count[camera]);
-          readout_active <= (IndexWidth'(index + 1'b1) != key_count[camera]);
-        end
-
-        default: ;
-      endcase
+      request_open <= request_next;
+      readout_active <= readout_next;
     end
   end
 
