@@ -47,6 +47,7 @@ Port                        Dir   Bits  Meaning
 ``desc_write_byte``         out   8     ``d_c``, two's complement
 ``desc_write_zero``         out   1     zero flag of descriptor ``j``
 ``desc_write_ready``        in    1
+``desc_write_pending``      out   1     *added*, a byte enters the write register at the next step
 ``desc_done``               out   1     one-cycle pulse with ``list_release``
 ``desc_count``              out   10    ``list_count`` latched at the grant, held until the next grant
 =========================== ===== ===== ==============================================================
