@@ -58,6 +58,16 @@ Boundary registers
      - ``lw_topk``
      - the decoded list entry is registered
      - 1 cycle, a list read returns two cycles after ``list_read_en``
+   * - ``read_req_valid``, ``readout_active`` (formatter to the matcher and
+       its gate)
+     - ``lw_result_formatter``
+     - both are loaded from the record walk's next state
+     - none
+   * - matcher clock-gate enable
+     - ``lw_core``
+     - ``array_open`` is loaded with the next cycle's enable, and only
+       ``pair_start`` joins it after the register
+     - none
 
 The replay queue takes a word per cycle and the unpacker needs one every
 four cycles, so the score pipeline still gets a pixel per cycle. A word that
@@ -94,48 +104,102 @@ path then ended inside top-k, in its new output register, and its decode of
 the packed position (a loop of 125 compares) came out of synthesis as a
 chain of nine LUTs. The decode is now a constant table indexed by the code.
 
+Matcher clock gate
+------------------
+
+In the FPGA mapping the matcher's gate enable is the clock enable of every
+matcher flop and RAM port, a net of several thousand loads. On commit
+b1f02bb it took 2.5 and 3.1 ns to route on seeds 2 and 3, and it came at the
+end of a chain. The formatter's ``readout_active`` was decoded from its walk
+state and the keypoint count compare, and a sampler's write term passed
+through that sampler's own gate enable. The worst path of seeds 2 and 3 ran from the
+formatter's ``index`` and ``key_count`` through ``readout_active``,
+``array_enable`` and the store's ``read_req_ready`` to the store's readout
+beat register (13.16 and 14.13 ns in 11 cells, 10.8 and 11.8 ns of it
+routing). On an earlier tree the worst path of seed 2 was a similar chain from
+the scheduler through both gate enables to the row reducer's RAM read
+enable (13.55 ns).
+
+The enable is now registered in ``lw_core``. ``array_open`` is loaded with
+the enable of the next cycle, and only ``pair_start``, a scheduler flop,
+joins it after the register, so every matcher clock enable is one LUT from
+flops. The enable keeps the value it had in every cycle. Activity in one
+cycle sets the linger count and so holds the gate open in the next, which
+leaves the terms that can rise while the matcher is idle. The formatter
+starts a readout from its next-state logic (``readout_next``), and a
+sampler's write starts when a byte waits in the stage before its write
+register (``desc_write_pending``) and the sampler steps. The matcher's own
+outputs (``pair_busy``, ``pair_done``, ``match_valid``) change only inside a
+pair, which ``pair_start`` has opened. Because the enable is unchanged, no
+handshake with the matcher moves and both cell mappings behave as before.
+In simulation ``lw_core`` compares the registered enable with the expression
+it replaces in every cycle, and the formatter compares its registered request
+with the decode of its walk state.
+
+The formatter's ``read_req_valid`` is the registered request as well, so
+the keypoint count compare no longer reaches the store.
+
 Paths that remain
 -----------------
 
-The worst path of seeds 2 and 3 now starts in the result formatter and
-runs through the matcher's clock-gate enable: the formatter's
-``readout_active`` (from its record walk state and keypoint index) joins
-``array_enable``, which gates the descriptor store's ``read_req_ready`` and
-ends at the store's readout beat register (13.16 and 14.13 ns in 11 cells,
-10.8 and 11.8 ns of it routing). In the FPGA mapping the gate enable is a
-clock enable that reaches every flop of the gated unit, so its net is long.
-Registering it would open the gate a cycle after the request that needs it,
-so every handshake with the matcher would have to be checked again, and we
-have not done that.
+With the registered gate enable the matcher's chain has left every worst
+path. Routed with router2 (see Routing below), the worst path of every seed
+is the scheduler's frame-event take. The score pipelines' ``busy`` and
+top-k's ``start_ready`` form ``units_ready``, which enters ``do_select``,
+``frame_event_ready``, ``event_take`` and ``event_complete``, and ends in
+the clock enable of ``newest_sync_period`` on seeds 1 and 3 and in a
+``present`` flop on seed 2 (15.08, 14.58 and 14.18 ns on seeds 1 to 3, about
+12 ns of it routing). Seed 1 misses 67 MHz on it by 0.16 ns. The cut
+belongs in the scheduler: its frame-event ready can be formed from registered
+state instead of ``do_select``, or ``units_ready`` can be registered. Either
+moves a handshake by a cycle. Routed with router1, seed 3 of the same
+placement ends inside the row reducer (11.97 ns, row RAM to ``best_index``).
+
+Routing
+-------
+
+On some seeds the static placer fills a whole EBR row (52 sites) with
+descriptor store banks. The routing along that row is then overused by the
+banks' shared buses, the readout bank select and the matcher's clock enable,
+and router1 rips up the same few hundred arcs there without converging. It
+did so on seed 1 both before and after the gate change. router2 raises the
+cost of an overused wire from one iteration to the next and routed every
+seed in under five minutes, so ``make ooc-core`` uses it. Its routes are
+longer, and seed 3 fell from 83.52 MHz with router1 to 70.50 MHz on the
+same placement. The whole-image flow still uses router1. The congestion
+itself is unchanged.
 
 Figures
 -------
 
 Out of context with the commands of ``make ooc-core`` (67 MHz target,
 ``synth_ecp5 -nowidelut``, ``nextpnr-ecp5 --out-of-context --placer static``,
-seeds 1 to 3). The LUT4 count is that of synthesis, and the 3,085 carry
+seeds 1 to 3, and ``--router router2`` from the gate register on). The LUT4 count is that of synthesis, and the 3,085 carry
 cells come on top. The estimate is the sum of the requirements' rows for
 score pipelines, top-k, descriptor samplers, descriptor store and similarity
 array. The scheduler, result formatter and register block have no row of
 their own.
 
-=================== =========== =========== =========== ============ ==========
-Figure              Before      Boundaries  Sampler     List output  Estimate
-=================== =========== =========== =========== ============ ==========
-LUT4 (synthesis)    18,425      18,518      18,543      18,356       35,800
-FF                  18,950      19,106      19,150      19,195
-EBR                 99          99          99          99           120
-MULT18X18D          81          81          81          81           88
-Fmax, seed 1        55.03 MHz   63.36 MHz   69.70 MHz   unrouted
-Fmax, seed 2        62.71 MHz   65.99 MHz   64.22 MHz   76.01 MHz
-Fmax, seed 3        stopped     68.96 MHz   69.20 MHz   70.76 MHz
-=================== =========== =========== =========== ============ ==========
+=================== =========== =========== =========== ============ ============= ==========
+Figure              Before      Boundaries  Sampler     List output  Gate register Estimate
+=================== =========== =========== =========== ============ ============= ==========
+LUT4 (synthesis)    18,425      18,518      18,543      18,356       18,360        35,800
+FF                  18,950      19,106      19,150      19,195       19,198
+EBR                 99          99          99          99           99            120
+MULT18X18D          81          81          81          81           81            88
+Fmax, seed 1        55.03 MHz   63.36 MHz   69.70 MHz   unrouted     66.30 MHz
+Fmax, seed 2        62.71 MHz   65.99 MHz   64.22 MHz   76.01 MHz    68.60 MHz
+Fmax, seed 3        stopped     68.96 MHz   69.20 MHz   70.76 MHz    70.50 MHz
+=================== =========== =========== =========== ============ ============= ==========
 
 "Boundaries" is the tree with the boundary registers above, "Sampler" the
 one with the sampler's own list entry register, and "List output" commit
 b1f02bb, with top-k's registered list output and the decode table (run
 record Core closure). Seed 1 of that tree was stopped in routing after
-75 minutes with 161 wires overused. The tree before the decode
+75 minutes with 161 arcs left to route. "Gate register" is commit cb0cd1e
+with the registered matcher gate enable, routed with router2 (commit
+75514c1, run record Core closure: registered matcher gate enable, seed 1
+routing), and the earlier columns used router1. The tree before the decode
 table reached 70.75 MHz on seed 1 and 75.82 MHz on seed 2, with the list
 path inside top-k as the worst path (14.13 ns).
 

@@ -152,6 +152,9 @@ two gates, counts a transfer only in such a cycle. For example the unpacker
 counts a pixel only when ``pixel_valid``, ``pixel_ready`` and the score gate
 enable are high together. The linger of the sampler and matcher gates covers
 writes that are still inside their pipelines after the last visible activity.
+The matcher's enable is held in a register loaded a cycle ahead, with
+``pair_start`` alone joined after it, so that its clock enable starts at a
+flop (Core boundaries and timing, section Matcher clock gate).
 
 Replay unpackers
 ~~~~~~~~~~~~~~~~

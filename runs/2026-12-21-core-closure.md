@@ -128,3 +128,165 @@ after the change. `make synth` of the whole image ran on the RTL of commit
 ef6b8f1 (before the decode table), and its netlist has the net names that
 the new crossing row matches. `make pack`, `make pins-top`, a whole-image
 place and route and the routed crossing check were not run.
+
+# Core closure: registered matcher gate enable, seed 1 routing
+
+`make ooc-core` on commit b1f02bb met 67 MHz on seeds 2 and 3 (76.01 and
+70.76 MHz) but seed 1 never finished routing. This section covers the
+handshake chains through the matcher's clock-gate enable and the routing of
+seed 1.
+
+## Cause: chains through the gate enable
+
+The worst path of seeds 2 and 3 of b1f02bb ran from the formatter's keypoint
+index or count through the count compare, `readout_active`, the matcher's
+gate enable and its clock-enable net (2.5 and 3.1 ns alone) into the store's
+readout beat register. The sampler write term of the enable passed through
+the sampler's own gate enable, so a chain from the scheduler through both
+gates also reached the matcher. Each such chain ended in the clock enable of
+several thousand flops.
+
+## Cause: seed 1 routing
+
+Seed 1 of b1f02bb was routed with router1, the default. Its log shows the
+rip-up router slowing down on a few hundred arcs rather than a machine that
+was short of time:
+
+| Router iteration | Arcs left | Seconds per 1,000 iterations |
+|---|---|---|
+| 50,000 | 85,655 | 2.5 |
+| 150,000 | 20,058 | 2.6 |
+| 190,000 | 1,758 | 21 |
+| 200,000 | 513 | 187 |
+| 205,000 | 212 | 293 |
+| 206,000 | 161 | 59 |
+
+The counts that the section above gives as overused wires are this column,
+router1's arcs still to route.
+
+We placed seed 1 again from the same netlist (the same placement checksum,
+0xf8f18f32) and routed that placement with router1 on a machine at a load
+of about 12 instead of 22 to 29. It followed the same course (1,338 arcs left
+at 190,000 iterations, 37 s per 1,000 and rising) and was stopped. Routed
+with router2 and its congestion maps, the same placement showed where the
+overuse was. Rows 44 to 48, 5% of the device, held 22% of the overuse in
+the first iteration (35,643 overused wires in all) and half of what was left
+from the tenth iteration on. Row 46 is an EBR row with 52 sites, and seed 1
+had filled it with 52 of the 99 EBRs, the descriptor store's banks. In the
+third iteration the nets with the most overused wires were the matcher's
+clock enable (`array_clock_en`, 230), the select bits of the store's readout
+bank select (`service_bank_data`, up to 192) and the array's tag registers.
+router2
+shared the row out in 52 iterations (496 s), but its route of
+`array_clock_en` took 7.42 ns and the old chain through both gates failed:
+
+```
+Info: Max frequency for clock 'clk': 51.55 MHz (FAIL at 67.00 MHz)
+Info:    routing  1.90  8.26 Net array_enable (80,49) -> (45,47)
+Info:    routing  7.42  15.86 Net array_clock_en (45,47) -> (98,61)
+```
+
+## Fix
+
+The matcher's gate enable is now a register, loaded with the next cycle's
+enable (commit cb0cd1e). Only `pair_start`, a scheduler flop, joins it after
+the register, so every matcher clock enable is one LUT from flops. Activity
+in a cycle already holds the gate open in the next through the linger count.
+The terms that can rise while the matcher is idle come from next-state
+logic: the formatter's `readout_next` and each sampler's
+`desc_write_pending` (a byte in the stage before its write register while
+the sampler steps). The formatter's `read_req_valid` and `readout_active`
+are flops loaded from the walk's next state. The enable has the same value
+in every cycle as before, so no handshake moved and both cell mappings behave
+as before. Simulation checks in `lw_core` and the formatter compare the
+registered signals with the expressions they replace in every cycle. An
+earlier step (commit 7b18817) only shortened the enable to an OR of flops.
+
+With the new netlist, router1 stalled on seed 1 again (709 arcs left at
+176,000 iterations, 85 s per 1,000), so the chains were not the reason.
+`make ooc-core` now routes with router2 (commit 75514c1), and the make
+fragment says why. Each seed is also stopped after `CORE_OOC_TIMEOUT`
+(5,400 s), so a router that does not converge fails the target instead of
+holding it (commit fa1724d). The congestion itself is unchanged.
+
+## Runs
+
+One synthesis of the RTL of commit cb0cd1e (18,360 LUT4, 19,198 FF, 99
+EBR, 81 MULT18X18D, 3,085 CCU2C), placed with `--placer static` on seeds 1
+to 3 side by side. The placements are the same for both routers.
+
+| Router | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| router1 (commit fa1724d) | stopped, 709 arcs left at 176,000 iterations | stopped, 1,200 arcs left at 184,000 iterations | 83.52 MHz |
+| router2, `make ooc-core` (commit 75514c1) | 66.30 MHz, missed | 68.60 MHz | 70.50 MHz |
+
+Both router1 seeds were stopped by hand, seed 1 after its batch time had
+grown from 2 s to 85 s per 1,000 iterations and seed 2 to free cores for the
+router2 runs, while its batches had grown to 36 s. router2 took 279, 262
+and 245 s.
+
+The matcher's gate chain has gone from every worst path. Seed 3 with router1
+ends inside the row reducer. With router2, every seed ends in the
+scheduler's frame-event take: the score pipelines' `busy` and top-k's
+`start_ready` form `units_ready`, which enters `do_select`, then
+`frame_event_ready`, `event_take` and `event_complete`, and ends in the
+clock enable of `newest_sync_period` (seeds 1 and 3) or in a `present` flop
+(seed 2). Almost all of it is routing.
+
+```
+seed1: clk 66.30 MHz against 67.00 MHz, MISSED
+  clk worst path 15.08 ns (2.38 logic, 12.71 routing, 11 cells): camera[1].topk > scheduler > lw_core > scheduler
+    from camera[1].topk.cand_valid_LUT4_Z_C_TRELLIS_FF_Q
+    to   scheduler.newest_sync_period_TRELLIS_FF_Q_63
+seed2: clk 68.60 MHz against 67.00 MHz, met
+  clk worst path 14.58 ns (2.56 logic, 12.02 routing, 12 cells): camera[1].topk > scheduler > lw_core > scheduler
+    from camera[1].topk.cand_valid_LUT4_Z_C_TRELLIS_FF_Q_CE_TRELLIS_FF_CE
+    to   scheduler.present_LUT4_Z_D_TRELLIS_FF_Q_DI_TRELLIS_FF_DI
+seed3: clk 70.50 MHz against 67.00 MHz, met
+  clk worst path 14.18 ns (3.09 logic, 11.09 routing, 25 cells): scheduler > lw_core > scheduler > lw_core > scheduler
+    from scheduler.response_unexpected_TRELLIS_FF_CE_Q_LUT4_A_Z_LUT4_D_Z_LUT4_Z_D_TRELLIS_FF_Q
+    to   scheduler.newest_sync_period_TRELLIS_FF_Q_37
+router1, seed3: clk 83.52 MHz against 67.00 MHz, met
+  clk worst path 11.97 ns (5.89 logic, 6.08 routing, 21 cells): matcher > lw_core > matcher
+    from matcher.array.reducer.row_ram.g_old_data.memory.0.0
+    to   matcher.array.reducer.best_index_TRELLIS_FF_Q_9
+```
+
+So 67 MHz on all three seeds of one tree is still not shown. The chain that
+sets seed 1 lies inside the scheduler. Its frame-event ready can be taken
+from registered state instead of `do_select`, or `units_ready` registered,
+and either moves a handshake by a cycle. router2 also costs margin: seed 3
+fell from 83.52 to 70.50 MHz on the same placement.
+
+## Checks
+
+`make lint` clean after each RTL change. `make unit-desc` 48 passed after
+the sampler port was added (the sampler's behaviour is unchanged). `make
+top-short` on the tree of commit cb0cd1e with main merged: 1,528 passed and
+6 failed. The six are the start-offset case (5) and the small-ring case (1),
+which fail the same checks on main. On commit 7b18817 before the merge, 942
+passed and 8 failed, the two more being the pixel first-cycle captures of the
+reset-chain case, which main has since fixed. No simulation check of either
+new comparison fired in any case.
+
+Both checks were seen to fail in a scratch copy with the tiny case. Without
+the linger term in `array_open` the `lw_core` check stopped the run
+("registered matcher gate enable differs from its activity terms"), and with
+the formatter's next request computed from `index` instead of `index + 1`
+the formatter's check stopped it. Both runs ended 0 passed, 2 failed.
+Removing `readout_next` from `array_open` went unseen in the tiny case (30
+passed) because every readout there starts while the gate is already open.
+
+## Not checked
+
+A counter in a scratch copy showed that in the tiny, short and
+memory-and-USB reset cases the formatter's `readout_next` is never the only
+reason for the gate to open (0 cycles), while the samplers' write term is
+(68, 515 and 554 cycles). The readout term is therefore exact by
+construction (`readout_active` is its register, which the formatter's check
+compares with the walk state) and not by a run. `make unit-array` and `make
+unit-sched` were not run, because the matcher and the scheduler did not
+change, and neither was `make ci`. No unit testbench covers the formatter. The whole-image place and route was not run with either
+router, and the whole-image flow still uses router1. The congestion in the
+EBR row remains. The router2 seeds report Fmax only at the end, so a seed
+that is stopped by `CORE_OOC_TIMEOUT` has no figure.
