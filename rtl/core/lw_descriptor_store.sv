@@ -235,37 +235,54 @@ module lw_descriptor_store
   end
 
   // bank numbers travel with the reads to the select stages
-  logic [5:0] broadcast_bank_hit, broadcast_bank_data;
-  logic [5:0] service_bank_hit, service_bank_data;
+  logic [5:0] broadcast_bank_hit, service_bank_hit;
+  logic [2:0] broadcast_bank_high, service_bank_high;
 
   always_ff @(posedge clk) begin
     if (clk_en) begin
       broadcast_bank_hit <= broadcast_bank;
-      broadcast_bank_data <= broadcast_bank_hit;
+      broadcast_bank_high <= broadcast_bank_hit[5:3];
       service_bank_hit <= service_bank;
-      service_bank_data <= service_bank_hit;
+      service_bank_high <= service_bank_hit[5:3];
     end
   end
 
-  logic [8:0] bank_broadcast_data;
+  // Registered 64-to-1 selects of the port A data in two 8-to-1 stages. Each
+  // group of eight banks has its own copy of the low bank bits, because one
+  // copy reaches every bank of the store and overloads the routing of the
+  // RAM row. The keep attribute stops synthesis from merging the copies.
+  logic [8:0] bank_broadcast_data, bank_readout_byte;
+  logic [8:0] broadcast_group_data [Groups];
+  logic [8:0] readout_group_data [Groups];
 
-  lw_bank_select #(.WIDTH(9)) broadcast_select (
-    .clk     (clk),
-    .clk_en  (clk_en),
-    .select  (broadcast_bank_data),
-    .data    (port_a_data),
-    .selected(bank_broadcast_data)
-  );
+  for (genvar g = 0; g < Groups; g++) begin : gen_select
+    logic [2:0] broadcast_low, readout_low;
 
-  logic [8:0] bank_readout_byte;
+    (* keep *) always_ff @(posedge clk) begin
+      if (clk_en) begin
+        broadcast_low <= broadcast_bank_hit[2:0];
+        readout_low <= service_bank_hit[2:0];
+      end
+    end
 
-  lw_bank_select #(.WIDTH(9)) readout_select (
-    .clk     (clk),
-    .clk_en  (clk_en),
-    .select  (service_bank_data),
-    .data    (port_a_data),
-    .selected(bank_readout_byte)
-  );
+    always_ff @(posedge clk) begin
+      if (clk_en) begin
+        broadcast_group_data[g] <= port_a_data[(8 * g + int'(broadcast_low)) * 9 +: 9];
+        readout_group_data[g] <= port_a_data[(8 * g + int'(readout_low)) * 9 +: 9];
+      end
+    end
+  end
+
+  logic [2:0] broadcast_group, readout_group;
+
+  always_ff @(posedge clk) begin
+    if (clk_en) begin
+      broadcast_group <= broadcast_bank_high;
+      readout_group <= service_bank_high;
+      bank_broadcast_data <= broadcast_group_data[broadcast_group];
+      bank_readout_byte <= readout_group_data[readout_group];
+    end
+  end
 
   // Block 8 at K = 560 (descriptors 512 and up). Overflow RAM q holds
   // descriptors 512 + 4q .. 512 + 4q + 3 side by side in one 36-bit word per
