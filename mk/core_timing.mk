@@ -16,22 +16,16 @@ $(CORE_OOC_DIR)/lw_core.json: $(CORE_OOC_SOURCES) mk/core_timing.mk
 
 # nextpnr runs with --timing-allow-fail so that every seed writes its report.
 # The summary then fails unless every seed meets the target, and a seed
-# without a report fails too.
-#
-# The placer fills a whole EBR row with descriptor store banks on some seeds,
-# and the row's routing is then overused by the banks' shared buses and the
-# matcher's clock enable. router1 rips up and reroutes the same few hundred
-# arcs there without converging, so we use router2, which raises the cost of
-# overused wires from one iteration to the next until they are shared out.
-# A seed is still stopped after CORE_OOC_TIMEOUT seconds and then fails for
-# want of a report.
+# without a report fails too. When routing is congested, router1 can keep
+# ripping up the same few hundred arcs without end, so each seed is stopped
+# after CORE_OOC_TIMEOUT seconds and then fails for want of a report.
 CORE_OOC_TIMEOUT ?= 5400
 
 ooc-core: $(CORE_OOC_DIR)/lw_core.json
 	@for seed in $(CORE_OOC_SEEDS); do \
 	  mkdir -p $(CORE_OOC_DIR)/seed$$seed; rm -f $(CORE_OOC_DIR)/seed$$seed/report.json; \
 	  timeout $(CORE_OOC_TIMEOUT) nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json $< \
-	    --freq $(CORE_OOC_MHZ) --seed $$seed --placer static --router router2 --timing-allow-fail \
+	    --freq $(CORE_OOC_MHZ) --seed $$seed --placer static --timing-allow-fail \
 	    --report $(CORE_OOC_DIR)/seed$$seed/report.json --log $(CORE_OOC_DIR)/seed$$seed/nextpnr.log \
 	    > /dev/null 2>&1 & \
 	done; wait
