@@ -110,7 +110,7 @@ Cycle Stage
 0     sequencer issues ``(block, a, k)``, broadcast request to the store
 1, 2  store request register and per-bank decode (copies per group of 8 banks)
 3     port A data; the lane read of element ``k`` is issued
-4     8-to-1 select within each group of banks
+4     8-to-1 select within each group of banks, each group with its own copy of the low bank bits
 5     broadcast byte from the 8-to-1 select across groups, lane bytes from port B
 6     operand registers: one copy of the A byte per group of 8 lanes, one B byte per lane
 7     product register (8 × 8 signed, one MULT18X18D per lane)

@@ -143,54 +143,60 @@ Paths that remain
 -----------------
 
 With the registered gate enable the matcher's chain has left every worst
-path. Routed with router2 (see Routing below), the worst path of every seed
-is the scheduler's frame-event take. The score pipelines' ``busy`` and
-top-k's ``start_ready`` form ``units_ready``, which enters ``do_select``,
-``frame_event_ready``, ``event_take`` and ``event_complete``, and ends in
-the clock enable of ``newest_sync_period`` on seeds 1 and 3 and in a
-``present`` flop on seed 2 (15.08, 14.58 and 14.18 ns on seeds 1 to 3, about
-12 ns of it routing). Seed 1 misses 67 MHz on it by 0.16 ns. The cut
-belongs in the scheduler: its frame-event ready can be formed from registered
-state instead of ``do_select``, or ``units_ready`` can be registered. Either
-moves a handshake by a cycle. Routed with router1, seed 3 of the same
-placement ends inside the row reducer (11.97 ns, row RAM to ``best_index``).
+path. On commit 2aa5638 the worst paths of seeds 1 and 2 lie inside top-k,
+from its list RAM to its scan and best-key registers (13.32 and 13.26 ns,
+6.24 ns of it logic). Seed 3 ends in the list RAM's read address, from the
+formatter's ``key_count`` through its list request and top-k's read port
+multiplexer (13.84 ns, 10.93 ns of it routing).
+
+Routed with router2 instead, every seed of commit cb0cd1e ended in the
+scheduler's frame-event take: the score pipelines' ``busy`` and top-k's
+``start_ready`` form ``units_ready``, which enters ``do_select``,
+``frame_event_ready``, ``event_take`` and ``event_complete`` (15.08, 14.58
+and 14.18 ns, about 12 ns of it routing). With router1 on commit 2aa5638 it
+is not the worst path of any seed. If it has to be cut, the cut belongs in
+the scheduler, where the frame-event ready can be formed from
+registered state instead of ``do_select`` or ``units_ready`` can be
+registered. Either moves a handshake by a cycle.
 
 Routing
 -------
 
 On some seeds the static placer fills a whole EBR row (52 sites) with
-descriptor store banks. The routing along that row is then overused by the
-banks' shared buses, the readout bank select and the matcher's clock enable,
-and router1 rips up the same few hundred arcs there without converging. It
-did so on seed 1 both before and after the gate change. router2 raises the
-cost of an overused wire from one iteration to the next and routed every
-seed in under five minutes, so ``make ooc-core`` uses it. Its routes are
-longer, and seed 3 fell from 83.52 MHz with router1 to 70.50 MHz on the
-same placement. The whole-image flow still uses router1. The congestion
-itself is unchanged.
+descriptor store banks. The routing along that row was then overused by the
+matcher's clock enable, the low bank bits of the store's two bank selects
+and the array's tag registers, and router1 ripped up the same few hundred
+arcs there without converging. It did so on seed 1 both before and after the
+gate change. The bank selects now take the low bank bits from a copy per
+group of eight banks, next to the banks it serves, in the same cycle as
+before. With that, router1 routes all three seeds, although seeds 2 and 3
+still slow down over their last thousand arcs (26 and 19 s per 1,000
+iterations at the end). router2 routes the congested seed 1 of commit
+cb0cd1e, but its routes are longer, and on seed 3 of the same placement it
+reached 70.50 MHz against 83.52 MHz with router1.
 
 Figures
 -------
 
 Out of context with the commands of ``make ooc-core`` (67 MHz target,
 ``synth_ecp5 -nowidelut``, ``nextpnr-ecp5 --out-of-context --placer static``,
-seeds 1 to 3, and ``--router router2`` from the gate register on). The LUT4 count is that of synthesis, and the 3,085 carry
-cells come on top. The estimate is the sum of the requirements' rows for
-score pipelines, top-k, descriptor samplers, descriptor store and similarity
-array. The scheduler, result formatter and register block have no row of
+seeds 1 to 3, with ``--router router2`` for the gate register column). The
+LUT4 count is that of synthesis, and the 3,085 carry cells come on top. The
+estimate is the sum of the requirements' rows for score pipelines, top-k,
+descriptor samplers, descriptor store and similarity array. The scheduler, result formatter and register block have no row of
 their own.
 
-=================== =========== =========== =========== ============ ============= ==========
-Figure              Before      Boundaries  Sampler     List output  Gate register Estimate
-=================== =========== =========== =========== ============ ============= ==========
-LUT4 (synthesis)    18,425      18,518      18,543      18,356       18,360        35,800
-FF                  18,950      19,106      19,150      19,195       19,198
-EBR                 99          99          99          99           99            120
-MULT18X18D          81          81          81          81           81            88
-Fmax, seed 1        55.03 MHz   63.36 MHz   69.70 MHz   unrouted     66.30 MHz
-Fmax, seed 2        62.71 MHz   65.99 MHz   64.22 MHz   76.01 MHz    68.60 MHz
-Fmax, seed 3        stopped     68.96 MHz   69.20 MHz   70.76 MHz    70.50 MHz
-=================== =========== =========== =========== ============ ============= ==========
+=================== =========== =========== =========== ============ ============= ========== ==========
+Figure              Before      Boundaries  Sampler     List output  Gate register Selects    Estimate
+=================== =========== =========== =========== ============ ============= ========== ==========
+LUT4 (synthesis)    18,425      18,518      18,543      18,356       18,360        18,394     35,800
+FF                  18,950      19,106      19,150      19,195       19,198        19,240
+EBR                 99          99          99          99           99            99         120
+MULT18X18D          81          81          81          81           81            81         88
+Fmax, seed 1        55.03 MHz   63.36 MHz   69.70 MHz   unrouted     66.30 MHz     75.09 MHz
+Fmax, seed 2        62.71 MHz   65.99 MHz   64.22 MHz   76.01 MHz    68.60 MHz     75.42 MHz
+Fmax, seed 3        stopped     68.96 MHz   69.20 MHz   70.76 MHz    70.50 MHz     72.26 MHz
+=================== =========== =========== =========== ============ ============= ========== ==========
 
 "Boundaries" is the tree with the boundary registers above, "Sampler" the
 one with the sampler's own list entry register, and "List output" commit
@@ -198,8 +204,9 @@ b1f02bb, with top-k's registered list output and the decode table (run
 record Core closure). Seed 1 of that tree was stopped in routing after
 75 minutes with 161 arcs left to route. "Gate register" is commit cb0cd1e
 with the registered matcher gate enable, routed with router2 (commit
-75514c1, run record Core closure: registered matcher gate enable, seed 1
-routing), and the earlier columns used router1. The tree before the decode
+75514c1), and "Selects" commit 2aa5638 with the bank select copies, routed
+with router1 like the earlier columns (run record Core closure: registered
+matcher gate enable, seed 1 routing). The tree before the decode
 table reached 70.75 MHz on seed 1 and 75.82 MHz on seed 2, with the list
 path inside top-k as the worst path (14.13 ns).
 

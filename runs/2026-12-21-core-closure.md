@@ -203,60 +203,76 @@ registered signals with the expressions they replace in every cycle. An
 earlier step (commit 7b18817) only shortened the enable to an OR of flops.
 
 With the new netlist, router1 stalled on seed 1 again (709 arcs left at
-176,000 iterations, 85 s per 1,000), so the chains were not the reason.
-`make ooc-core` now routes with router2 (commit 75514c1), and the make
-fragment says why. Each seed is also stopped after `CORE_OOC_TIMEOUT`
+176,000 iterations, 85 s per 1,000), so the gate chains were not the reason.
+Each seed of `make ooc-core` is now stopped after `CORE_OOC_TIMEOUT`
 (5,400 s), so a router that does not converge fails the target instead of
-holding it (commit fa1724d). The congestion itself is unchanged.
+holding it (commit fa1724d).
+
+We first switched the target to router2 (commit 75514c1). It routed every
+seed but with longer routes, and seed 1 missed (see Runs). We then cut the
+demand in the EBR row instead (commit 2aa5638). The store's broadcast and
+readout bank selects took their low bank bits from one register each, whose
+bits reached the first-stage multiplexers of all 64 banks. Each group of
+eight banks now has its own copy of those bits, loaded in the same cycle
+from the same source, so the selects return the same byte in the same cycle.
+With that, router1 converges on seeds 1 to 3, and the target routes with
+router1 again (commit 4c9963c).
 
 ## Runs
 
-One synthesis of the RTL of commit cb0cd1e (18,360 LUT4, 19,198 FF, 99
-EBR, 81 MULT18X18D, 3,085 CCU2C), placed with `--placer static` on seeds 1
-to 3 side by side. The placements are the same for both routers.
+Each row is one synthesis with three seeds placed with `--placer static`
+side by side. cb0cd1e has 18,360 LUT4 and 19,198 FF, 2aa5638 18,394 and
+19,240, both with 99 EBR, 81 MULT18X18D and 3,085 CCU2C. On cb0cd1e both
+routers start from the same placements.
 
-| Router | Seed 1 | Seed 2 | Seed 3 |
+| Tree, router | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|
-| router1 (commit fa1724d) | stopped, 709 arcs left at 176,000 iterations | stopped, 1,200 arcs left at 184,000 iterations | 83.52 MHz |
-| router2, `make ooc-core` (commit 75514c1) | 66.30 MHz, missed | 68.60 MHz | 70.50 MHz |
+| cb0cd1e, router1 | stopped, 709 arcs left at 176,000 iterations | stopped, 1,200 arcs left at 184,000 iterations | 83.52 MHz |
+| cb0cd1e, router2 | 66.30 MHz, missed | 68.60 MHz | 70.50 MHz |
+| 2aa5638, router1, `make ooc-core` | 75.09 MHz | 75.42 MHz | 72.26 MHz |
 
-Both router1 seeds were stopped by hand, seed 1 after its batch time had
-grown from 2 s to 85 s per 1,000 iterations and seed 2 to free cores for the
-router2 runs, while its batches had grown to 36 s. router2 took 279, 262
-and 245 s.
+The two router1 seeds of cb0cd1e were stopped by hand, seed 1 after its
+batch time had grown from 2 s to 85 s per 1,000 iterations and seed 2, at
+36 s per 1,000, to free cores for the router2 runs. router2 took 279, 262
+and 245 s. On 2aa5638 router1 took 456, 684 and 369 s, and seeds 2 and 3
+still slowed down over their last thousand arcs (26 and 19 s per 1,000 at
+the end).
 
-The matcher's gate chain has gone from every worst path. Seed 3 with router1
-ends inside the row reducer. With router2, every seed ends in the
-scheduler's frame-event take: the score pipelines' `busy` and top-k's
-`start_ready` form `units_ready`, which enters `do_select`, then
-`frame_event_ready`, `event_take` and `event_complete`, and ends in the
-clock enable of `newest_sync_period` (seeds 1 and 3) or in a `present` flop
-(seed 2). Almost all of it is routing.
+The matcher's gate chain has gone from every worst path. On 2aa5638 seeds 1
+and 2 end inside top-k, and seed 3 in top-k's list RAM address from the
+formatter's list request:
+
+```
+seed1: clk 75.09 MHz against 67.00 MHz, met
+  clk worst path 13.32 ns (6.24 logic, 7.07 routing, 11 cells): camera[0].topk
+    from camera[0].topk.lists.g_no_collision.memory.0.3
+    to   camera[0].topk.scan_read_TRELLIS_FF_DI_Q_LUT4_D_Z_LUT4_Z_1_C_TRELLIS_FF_Q
+seed2: clk 75.42 MHz against 67.00 MHz, met
+  clk worst path 13.26 ns (6.24 logic, 7.02 routing, 11 cells): camera[0].topk
+    from camera[0].topk.lists.g_no_collision.memory.0.2
+    to   camera[0].topk.best_key_TRELLIS_FF_Q_6
+seed3: clk 72.26 MHz against 67.00 MHz, met
+  clk worst path 13.84 ns (2.91 logic, 10.93 routing, 13 cells): formatter > camera[1].topk > camera[0].topk
+    from formatter.key_count[1]_TRELLIS_FF_Q_2
+    to   camera[0].topk.lists.g_no_collision.memory.0.3
+```
+
+With router2 on cb0cd1e every seed ended in the scheduler's frame-event
+take. The score pipelines' `busy` and top-k's `start_ready` form
+`units_ready`, which enters `do_select`, then `frame_event_ready`,
+`event_take` and `event_complete`, and ends in the clock enable of
+`newest_sync_period` (seeds 1 and 3) or in a `present` flop (seed 2).
+Almost all of it is routing:
 
 ```
 seed1: clk 66.30 MHz against 67.00 MHz, MISSED
   clk worst path 15.08 ns (2.38 logic, 12.71 routing, 11 cells): camera[1].topk > scheduler > lw_core > scheduler
     from camera[1].topk.cand_valid_LUT4_Z_C_TRELLIS_FF_Q
     to   scheduler.newest_sync_period_TRELLIS_FF_Q_63
-seed2: clk 68.60 MHz against 67.00 MHz, met
-  clk worst path 14.58 ns (2.56 logic, 12.02 routing, 12 cells): camera[1].topk > scheduler > lw_core > scheduler
-    from camera[1].topk.cand_valid_LUT4_Z_C_TRELLIS_FF_Q_CE_TRELLIS_FF_CE
-    to   scheduler.present_LUT4_Z_D_TRELLIS_FF_Q_DI_TRELLIS_FF_DI
-seed3: clk 70.50 MHz against 67.00 MHz, met
-  clk worst path 14.18 ns (3.09 logic, 11.09 routing, 25 cells): scheduler > lw_core > scheduler > lw_core > scheduler
-    from scheduler.response_unexpected_TRELLIS_FF_CE_Q_LUT4_A_Z_LUT4_D_Z_LUT4_Z_D_TRELLIS_FF_Q
-    to   scheduler.newest_sync_period_TRELLIS_FF_Q_37
-router1, seed3: clk 83.52 MHz against 67.00 MHz, met
-  clk worst path 11.97 ns (5.89 logic, 6.08 routing, 21 cells): matcher > lw_core > matcher
-    from matcher.array.reducer.row_ram.g_old_data.memory.0.0
-    to   matcher.array.reducer.best_index_TRELLIS_FF_Q_9
 ```
 
-So 67 MHz on all three seeds of one tree is still not shown. The chain that
-sets seed 1 lies inside the scheduler. Its frame-event ready can be taken
-from registered state instead of `do_select`, or `units_ready` registered,
-and either moves a handshake by a cycle. router2 also costs margin: seed 3
-fell from 83.52 to 70.50 MHz on the same placement.
+router1 on cb0cd1e seed 3 ended inside the row reducer (11.97 ns, row RAM to
+`best_index`, 83.52 MHz).
 
 ## Checks
 
@@ -266,8 +282,10 @@ top-short` on the tree of commit cb0cd1e with main merged: 1,528 passed and
 6 failed. The six are the start-offset case (5) and the small-ring case (1),
 which fail the same checks on main. On commit 7b18817 before the merge, 942
 passed and 8 failed, the two more being the pixel first-cycle captures of the
-reset-chain case, which main has since fixed. No simulation check of either
-new comparison fired in any case.
+reset-chain case, which main has since fixed. On commit 2aa5638, `make
+unit-array` passed 30 of 30 and `make top-short` gave the same 1,528 passed
+and 6 failed. No simulation check of either new comparison fired in any
+case.
 
 Both checks were seen to fail in a scratch copy with the tiny case. Without
 the linger term in `array_open` the `lw_core` check stopped the run
@@ -284,9 +302,10 @@ memory-and-USB reset cases the formatter's `readout_next` is never the only
 reason for the gate to open (0 cycles), while the samplers' write term is
 (68, 515 and 554 cycles). The readout term is therefore exact by
 construction (`readout_active` is its register, which the formatter's check
-compares with the walk state) and not by a run. `make unit-array` and `make
-unit-sched` were not run, because the matcher and the scheduler did not
-change, and neither was `make ci`. No unit testbench covers the formatter. The whole-image place and route was not run with either
-router, and the whole-image flow still uses router1. The congestion in the
-EBR row remains. The router2 seeds report Fmax only at the end, so a seed
-that is stopped by `CORE_OOC_TIMEOUT` has no figure.
+compares with the walk state) and not by a run. `make unit-sched` and `make
+ci` were not run, and no unit testbench covers the formatter. The
+whole-image place and route was not run. The select copies were not tried
+on the placement of seed 1 of cb0cd1e, so they are shown to help only in
+that router1 converges on the three new placements. The EBR row is still
+busy, as the slowdown at the end of seeds 2 and 3 shows. `lw_bank_select`
+is no longer instantiated.
