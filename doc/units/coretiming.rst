@@ -155,21 +155,21 @@ scheduler's frame-event take: the score pipelines' ``busy`` and top-k's
 ``frame_event_ready``, ``event_take`` and ``event_complete`` (15.08, 14.58
 and 14.18 ns, about 12 ns of it routing). With router1 on commit 2aa5638 it
 is not the worst path of any seed. If it has to be cut, the cut belongs in
-the scheduler, where the frame-event ready can be formed from
-registered state instead of ``do_select`` or ``units_ready`` can be
-registered. Either moves a handshake by a cycle.
+the scheduler, where the frame-event ready can be formed from registered
+state instead of ``do_select`` or ``units_ready`` can be registered. Either
+moves a handshake by a cycle.
 
 Routing
 -------
 
 On some seeds the static placer fills a whole EBR row (52 sites) with
 descriptor store banks. The routing along that row was then overused by the
-matcher's clock enable, the low bank bits of the store's two bank selects
-and the array's tag registers, and router1 ripped up the same few hundred
-arcs there without converging. It did so on seed 1 both before and after the
-gate change. The bank selects now take the low bank bits from a copy per
-group of eight banks, next to the banks it serves, in the same cycle as
-before. With that, router1 routes all three seeds, although seeds 2 and 3
+matcher's clock enable, the low bank bits of the store's readout bank
+select and the array's tag registers, and router1 ripped up the same few
+hundred arcs there without converging. It did so on seed 1 both before and
+after the gate change. Both bank selects of the store now take the low bank
+bits from a copy per group of eight banks, loaded in the same cycle as
+before, so each copy drives the multiplexers of eight banks instead of 64. With that, router1 routes all three seeds, although seeds 2 and 3
 still slow down over their last thousand arcs (26 and 19 s per 1,000
 iterations at the end). router2 routes the congested seed 1 of commit
 cb0cd1e, but its routes are longer, and on seed 3 of the same placement it
