@@ -234,7 +234,9 @@ routers start from the same placements.
 The two router1 seeds of cb0cd1e were stopped by hand, seed 1 after its
 batch time had grown from 2 s to 85 s per 1,000 iterations and seed 2, at
 36 s per 1,000, to free cores for the router2 runs. router2 took 279, 262
-and 245 s. On 2aa5638 router1 took 456, 684 and 369 s, and seeds 2 and 3
+and 245 s. In `make ooc-core` on 2aa5638 (tree d462239) router1 took 461,
+687 and 376 s, and an earlier run of the same commands on the same netlist
+gave the same figures. Seeds 2 and 3
 still slowed down over their last thousand arcs (26 and 19 s per 1,000 at
 the end).
 
@@ -284,7 +286,9 @@ which fail the same checks on main. On commit 7b18817 before the merge, 942
 passed and 8 failed, the two more being the pixel first-cycle captures of the
 reset-chain case, which main has since fixed. On commit 2aa5638, `make
 unit-array` passed 30 of 30 and `make top-short` gave the same 1,528 passed
-and 6 failed. No simulation check of either new comparison fired in any
+and 6 failed. `make ooc-core CORE_OOC_TIMEOUT=30 CORE_OOC_SEEDS=1` into a
+scratch folder stopped nextpnr, reported "no usable report" and failed (0
+passed, 1 failed), so a seed that runs out of time fails the target. No simulation check of either new comparison fired in any
 case.
 
 Both checks were seen to fail in a scratch copy with the tiny case. Without
