@@ -298,7 +298,10 @@ module lw_core
   logic       array_enable, array_live, array_clock, array_clock_en;
   logic [1:0] sampler_linger [2];
   logic [4:0] array_linger;
+  logic       array_open;
   logic       array_activity;
+  logic [1:0] desc_write_pending;
+  logic       readout_next;
 
   // Keep a gated unit open while any pulse or held output of its own is high,
   // so that the edge which clears it is never swallowed.
@@ -313,7 +316,7 @@ module lw_core
 
   assign array_activity = pair_start || pair_busy || pair_done || match_valid ||
                           readout_active || (|(desc_write_valid & sampler_live));
-  assign array_enable = array_activity || array_linger != 5'd0;
+  assign array_enable = pair_start || array_open;
   assign array_live = array_enable || test_enable;
 
   // The sampler and matcher finish internal writes a few cycles after their
@@ -323,6 +326,7 @@ module lw_core
       sampler_linger[0] <= '0;
       sampler_linger[1] <= '0;
       array_linger <= '0;
+      array_open <= 1'b0;
     end else begin
       for (int c = 0; c < 2; c++) begin
         if (set_request[c] || sampler_busy[c]) sampler_linger[c] <= 2'd3;
@@ -330,8 +334,23 @@ module lw_core
       end
       if (array_activity) array_linger <= 5'd31;
       else if (array_linger != 5'd0) array_linger <= array_linger - 1'b1;
+
+      // array_open holds the next cycle's gate enable, so that the clock
+      // enable of every matcher flop starts at a flop and one LUT. Activity
+      // now keeps the gate open in the next cycle. A term that rises from
+      // idle is taken from the formatter's or a sampler's next state, and the
+      // matcher's own outputs rise only inside a pair that pair_start opened.
+      array_open <= array_activity || array_linger > 5'd1 || readout_next ||
+                    (|(desc_write_pending & sampler_live));
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (array_enable != (array_activity || array_linger != 5'd0))
+      $error("lw_core: registered matcher gate enable differs from its activity terms");
+  end
+`endif
 
   for (genvar c = 0; c < 2; c++) begin : gates
     lw_clock_gate score_gate (
@@ -712,6 +731,7 @@ module lw_core
       .desc_write_byte    (desc_write_byte[c]),
       .desc_write_zero    (desc_write_zero[c]),
       .desc_write_ready   (desc_write_ready[c]),
+      .desc_write_pending (desc_write_pending[c]),
       .desc_done          (desc_done[c]),
       .desc_count         (desc_count[c])
     );
@@ -912,6 +932,7 @@ module lw_core
     .read_data_ready            (read_data_ready),
     .readout_done               (readout_done),
     .readout_active             (readout_active),
+    .readout_next               (readout_next),
     .match_valid                (match_valid && array_live),
     .match_a                    (match_a),
     .match_b                    (match_b),
