@@ -50,6 +50,7 @@ module lws_slot_table (
   localparam logic [1:0] ResponseRefuse = 2'd1;
   localparam logic [1:0] ResponsePatchEnd = 2'd3;
 
+  logic [1:0][2:0] locked;
   logic [1:0][2:0] owner;
   logic [1:0][2:0] admitted;
   logic            take;
@@ -102,9 +103,8 @@ module lws_slot_table (
   assign req_ready = req_seen && !rsp_valid && !core_in_reset;
   assign take = req_valid && req_ready;
 
-  // lock check
+  // per-camera match terms
   logic [1:0] camera_fits, camera_repeat;
-  logic       lock_fits, lock_repeat;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
@@ -112,18 +112,82 @@ module lws_slot_table (
       camera_repeat[c] = 1'b0;
       for (int s = 0; s < 3; s++) begin
         if (wanted[c][s]) begin
-          camera_fits[c] = slot_complete[c][s] && !slot_locked[c][s] && tags_match[c];
+          camera_fits[c] = slot_complete[c][s] && !locked[c][s] && tags_match[c];
           camera_repeat[c] = slot_complete[c][s] && admitted[c][s];
         end
       end
     end
   end
 
-  assign lock_fits = req_use != 2'b00 && (camera_fits | ~req_use) == 2'b11;
-  assign lock_repeat = (camera_repeat & req_use) != 2'b00;
+  // The taken request and its match terms are registered, and the decision
+  // is made from them in the next cycle. The writers see the wanted slots as
+  // locked from that cycle on, so a frame that matched cannot be overwritten
+  // or freed before its lock lands. A slot being written is left out, since
+  // its writer must not see it locked mid-frame and the lock is refused.
+  logic            deciding;
+  logic [1:0]      decide_kind;
+  logic            decide_entry;
+  logic [1:0]      decide_use;
+  logic [1:0][2:0] decide_wanted;
+  logic            decide_held;
+  logic [1:0]      decide_fits, decide_repeat;
+  logic [1:0][2:0] pending;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++)
+      for (int s = 0; s < 3; s++)
+        pending[c][s] = take && req_kind == KindLock && req_use[c] && wanted[c][s]
+                        && !slot_writing[c][s];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      deciding <= 1'b0;
+      decide_kind <= '0;
+      decide_entry <= 1'b0;
+      decide_use <= '0;
+      decide_wanted <= '0;
+      decide_held <= 1'b0;
+      decide_fits <= '0;
+      decide_repeat <= '0;
+    end else begin
+      deciding <= take;
+      if (take) begin
+        decide_kind <= req_kind;
+        decide_entry <= req_entry;
+        decide_use <= req_use;
+        decide_wanted <= wanted;
+        decide_held <= entry_held[req_entry];
+        decide_fits <= camera_fits | ~req_use;
+        decide_repeat <= camera_repeat & req_use;
+      end
+    end
+  end
+
+  // grant or refuse
+  logic            decide_lock, decide_patch, decide_release;
+  logic            lock_refused, lock_granted;
+  logic [1:0][2:0] lock_set, lock_clear, locked_next;
+
+  assign decide_lock = deciding && decide_kind == KindLock;
+  assign decide_patch = deciding && decide_kind == KindPatch;
+  assign decide_release = deciding && decide_kind == KindRelease;
+  assign lock_refused = decide_held || decide_repeat != 2'b00;
+  assign lock_granted = decide_lock && !lock_refused && decide_use != 2'b00 && decide_fits == 2'b11;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      for (int s = 0; s < 3; s++) begin
+        lock_set[c][s] = lock_granted && decide_use[c] && decide_wanted[c][s];
+        lock_clear[c][s] = decide_release && owner[c][s] == decide_entry;
+        locked_next[c][s] = !core_in_reset && (lock_set[c][s] || (locked[c][s] && !lock_clear[c][s]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locked <= '0;
       slot_locked <= '0;
       owner <= '0;
       admitted <= '0;
@@ -134,6 +198,9 @@ module lws_slot_table (
       rsp_error <= 1'b0;
       protocol_error <= '0;
     end else begin
+      locked <= locked_next;
+      slot_locked <= locked_next | (core_in_reset ? '0 : pending);
+
       if (rsp_valid && rsp_ready) rsp_valid <= 1'b0;
 
       // A slot that the writer has freed or taken carries no admitted frame.
@@ -141,56 +208,41 @@ module lws_slot_table (
         for (int s = 0; s < 3; s++)
           if (!slot_complete[c][s]) admitted[c][s] <= 1'b0;
 
-      if (take) begin
-        case (req_kind)
-          KindLock: begin
-            rsp_valid <= 1'b1;
-            rsp_entry <= req_entry;
-            rsp_error <= 1'b0;
-            if (entry_held[req_entry] || lock_repeat) begin
-              protocol_error[0] <= 1'b1;
-              rsp_kind <= ResponseRefuse;
-            end else if (lock_fits) begin
-              rsp_kind <= ResponseGrant;
-              entry_held[req_entry] <= 1'b1;
-              for (int c = 0; c < 2; c++) begin
-                for (int s = 0; s < 3; s++) begin
-                  if (req_use[c] && wanted[c][s]) begin
-                    slot_locked[c][s] <= 1'b1;
-                    owner[c][s] <= req_entry;
-                    admitted[c][s] <= 1'b1;
-                  end
-                end
-              end
-            end else begin
-              rsp_kind <= ResponseRefuse;
+      if (decide_lock) begin
+        rsp_valid <= 1'b1;
+        rsp_entry <= decide_entry;
+        rsp_error <= 1'b0;
+        rsp_kind <= lock_granted ? ResponseGrant : ResponseRefuse;
+        if (lock_refused) protocol_error[0] <= 1'b1;
+        if (lock_granted) entry_held[decide_entry] <= 1'b1;
+        for (int c = 0; c < 2; c++) begin
+          for (int s = 0; s < 3; s++) begin
+            if (lock_set[c][s]) begin
+              owner[c][s] <= decide_entry;
+              admitted[c][s] <= 1'b1;
             end
           end
-
-          KindPatch: begin
-            rsp_valid <= 1'b1;
-            rsp_kind <= ResponsePatchEnd;
-            rsp_entry <= req_entry;
-            rsp_error <= !entry_held[req_entry];
-            if (!entry_held[req_entry]) protocol_error[1] <= 1'b1;
-          end
-
-          KindRelease: begin
-            if (!entry_held[req_entry]) protocol_error[2] <= 1'b1;
-            entry_held[req_entry] <= 1'b0;
-            for (int c = 0; c < 2; c++)
-              for (int s = 0; s < 3; s++)
-                if (slot_locked[c][s] && owner[c][s] == req_entry) slot_locked[c][s] <= 1'b0;
-          end
-
-          default: protocol_error[2] <= 1'b1;
-        endcase
+        end
       end
+
+      if (decide_patch) begin
+        rsp_valid <= 1'b1;
+        rsp_kind <= ResponsePatchEnd;
+        rsp_entry <= decide_entry;
+        rsp_error <= !decide_held;
+        if (!decide_held) protocol_error[1] <= 1'b1;
+      end
+
+      if (decide_release) begin
+        if (!decide_held) protocol_error[2] <= 1'b1;
+        entry_held[decide_entry] <= 1'b0;
+      end
+
+      if (deciding && decide_kind == 2'd3) protocol_error[2] <= 1'b1;
 
       // The core has forgotten its pairs, so every lock goes, and a response
       // still waiting here would reach a core that expects none.
       if (core_in_reset) begin
-        slot_locked <= '0;
         entry_held <= '0;
         rsp_valid <= 1'b0;
       end
