@@ -63,6 +63,17 @@ two pairs hold slots, at least one slot is always unlocked when a frame
 starts. When the writer has to take the newest frame, that frame is lost, and
 a lock request for it that is already on its way is refused.
 
+The memory side decides a lock in two clock cycles. It compares the named
+slots in the cycle in which it takes the request, and that is the moment at
+which each slot must be complete, unlocked and tagged with the requested
+trigger index and size. It grants or refuses in the next cycle, and the lock
+bits are set one cycle later. From the cycle after the compare the writer
+already sees the named slots as locked, so it can neither start on them nor
+free them while the decision is pending. A writer that chose a named slot in
+the compare cycle itself sees it locked one cycle later and chooses again. A
+slot that the writer was filling at the compare is not shown as locked, and
+its lock is refused.
+
 Messages
 --------
 

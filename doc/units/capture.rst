@@ -43,7 +43,7 @@ Lapwing interface. The unit adds these ports.
    * - ``slot_locked[2:0]``
      - in
      - ``clk_mem``
-     - slots that the slot table holds for the core
+     - slots that the slot table holds for the core or is locking, a flop
    * - ``slot_complete[2:0]``, ``slot_writing[2:0]``, ``newest_valid``, ``newest_slot``
      - out
      - ``clk_mem``
@@ -183,6 +183,20 @@ The slot table in the whole image forms ``slot_complete`` itself from
 own lock bits, all flops, so its lock decision never starts inside the
 writer's state logic. The value is the same in every cycle as the writer's
 own ``slot_complete``, which the capture testbench reads.
+
+The table decides a lock over two cycles. In the cycle in which it takes the
+request, it compares each named slot (complete, unlocked, not yet admitted,
+tags already compared a cycle before) and registers one fit and one repeat
+bit per camera with the request. In the next cycle it grants or refuses from
+those bits alone, and the lock bits change one cycle after that. Between the
+compare and the new lock bits the writer could still start on the slot or see
+a newer frame complete and free the old one. To avoid this, ``slot_locked``
+already shows the named slots as locked from the cycle after the compare,
+unless the writer was filling them then, and falls back to the real lock bits
+once the decision lands. A refused lock therefore shows its slots locked for
+exactly one cycle. The writer needs no change for this, because it treats a
+slot that ``slot_locked`` shows the same way whether it is locked or being
+locked.
 
 Clock crossings
 ---------------

@@ -205,3 +205,60 @@ image meets `clk_mem` with the host bridge in it.
 run 2, whose routed design run 4 repeats; its SDRAM output budget fails as
 stated above. `make top-resets`, `make top-full`, the netlist smoke test,
 coverage and the four-state run were not run on these trees.
+
+## Slot-table lock decision in two stages
+
+The release run on commit 2ee1fc4 missed `clk_mem` on seed 2 at 129.92 MHz.
+Its worst path (about 7.7 ns, 0.40 ns clock-to-out) ran from a slot-table
+flop through about 9 LUT levels of the lock decision into another
+slot-table flop: the complete view of the named slot, the fit and repeat
+checks, the reduction over both cameras, the held flag and the request kind,
+and the enables of the lock, owner and admitted bits. Runs 1 and 2 above
+had shown the same decision at 6.8 to 6.9 ns on other seeds. Run 3 had
+registered the claimed slots and the held flag, which left the whole
+compare and reduction in one cycle, so it took no level off.
+
+The decision is now split at the per-camera terms. In the cycle in which the
+table takes a request it compares each named slot and registers, per camera,
+one fit bit (complete, unlocked, tags match, or camera not used) and one
+repeat bit, with the request's kind, entry, cameras, slots and held flag. In
+the next cycle the grant or refusal is formed from those registers alone, so
+the response and the lock bits come one cycle later than before. Between
+the compare and the new lock bits a writer could free the named frame (a
+newer frame completes) or start on it. To close that window, `slot_locked`
+towards the writers is now a flop of its own that shows the named slots as
+locked from the cycle after the compare until the decision lands, except a
+slot the writer was filling at the compare, whose lock is refused anyway.
+The writers keep such a slot complete and will not choose it, with no change
+on their side. A writer that chose the slot in the compare cycle itself
+sees it locked one cycle later and chooses again, as it already did for a
+lock granted in the cycle of its choice. Such a slot can only be the newest
+frame with both other slots locked, which means both pair entries hold slots
+and the lock is refused as a protocol error.
+
+Out of context (`syn/ooc.sh` as `make ooc-integ` runs it, seeds 1 and 2,
+177 MHz target), commit c17f442 before the change and commit d8eca75 after it:
+
+| Seed | Fmax before (MHz) | Worst path before | Fmax after (MHz) | Worst path after |
+|---|---|---|---|---|
+| 1 | 192.75 | 5.19 ns, 6 LUTs | 258.40 | 3.87 ns, 5 LUTs |
+| 2 | 183.96 | 5.44 ns, 6 LUTs | 249.81 | 4.00 ns, 5 LUTs |
+
+The table grew from 37 to 60 flip-flops and has 246 LUT4 after placement
+(252 before). The worst path after the change runs from the registered
+entry through the release's owner compare into the writers' lock flops.
+
+On commit d8eca75 `make lint` is clean, `make unit-capture` passes 50
+checks with none failed (its testbench drives `slot_locked` itself and has
+no slot table), and `make top-short` ends with 1,523 passed and 1 failed.
+The failure is the admission-interval check of modes-offset (13 intervals
+of 18,014 to 20,062 cycles against 18,000 + 100). The same check failed on
+the patch-credit tree without this change (18,013 to 20,067 cycles). Every case passed its slot-ownership check (writers off
+locked slots, reads only from locked slots, no violation) and its
+protocol-error check.
+
+The whole image was not placed and routed on this RTL, so whether
+`clk_mem` now meets on seed 2 of the release run is open. In the whole
+image, the take itself still depends on the request FIFO head
+(`req_valid`), and from it the pending lock reaches the writers' lock flops
+through about four LUTs. `make top-resets` and `make top-full` were not run.
