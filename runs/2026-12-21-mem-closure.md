@@ -262,3 +262,11 @@ The whole image was not placed and routed on this RTL, so whether
 image, the take itself still depends on the request FIFO head
 (`req_valid`), and from it the pending lock reaches the writers' lock flops
 through about four LUTs. `make top-resets` and `make top-full` were not run.
+
+The existing cases do not reach the window that the early lock view closes.
+A scratch copy of d8eca75 in which `slot_locked` followed the real lock bits
+only (no early view) passed the four base cases of `make top-short` (short,
+tiny, reset-mem-usb, reset-chain: 170 passed, 0 failed, no slot-ownership
+violation). A case in which a newer frame completes in the cycle of a lock
+compare, or a writer chooses a named slot in that cycle, is needed to show
+that the view is required and works.
