@@ -29,6 +29,7 @@
   longint rate_core_cycles = 0;
   longint rate_mem_cycles = 0;
   int     rate_admissions = 0;
+  int     rate_triggers_at_admission = 0;
   longint rate_admit_core [RateMaxPairs];
   longint rate_admit_mem [RateMaxPairs];
   longint rate_admit_busy [RateMaxPairs];
@@ -102,6 +103,7 @@
       rate_core_cycles++;
 
       if (dut.core.pair_admitted && rate_admissions < RateMaxPairs) begin
+        if (rate_admissions == 0) rate_triggers_at_admission = triggers_seen;
         rate_admit_core[rate_admissions] = rate_core_cycles;
         rate_admit_mem[rate_admissions] = rate_mem_cycles;
         rate_admit_busy[rate_admissions] = rate_busy_cycles;
@@ -152,6 +154,18 @@
   end
 
   int rate_discards_after_admission = 0;
+
+  // Triggers that each sensor took. A sensor reads out one frame at a time,
+  // so a trigger that comes during a readout gives that camera no frame, and
+  // its index can never make a complete pair.
+  localparam int RateMaxTriggers = 1024;
+
+  bit rate_answered [2][RateMaxTriggers];
+
+  always @(posedge left_sensor.busy)
+    if (rate_on && triggers_seen > 0 && triggers_seen <= RateMaxTriggers) rate_answered[0][triggers_seen - 1] = 1'b1;
+  always @(posedge right_sensor.busy)
+    if (rate_on && triggers_seen > 0 && triggers_seen <= RateMaxTriggers) rate_answered[1][triggers_seen - 1] = 1'b1;
 
   always @(posedge dut.clk_core)
     if (rate_on && rate_admissions > 0 && |dut.core.scheduler.event_discarded) rate_discards_after_admission++;
@@ -219,7 +233,8 @@
 
   always @(end_of_run) begin
     if (rate_on) begin
-      int      first, last, running, intervals_bad, interval_min, interval_max, not_admitted;
+      int      first, last, running, intervals_bad, interval_min, interval_max, not_admitted, unanswered;
+      int      unanswered_late;
       realtime span;
       real     capture_rate, replay_rate, host_rate, patch_rate, pair_use_worst, pair_use_sum;
       real     ms_use, phase_worst, phase_sum, array_fraction, array_worst;
@@ -264,15 +279,27 @@
                 $sformatf("%.3f", real'(rate_admissions - 1) / ((rate_admit_time[last] - rate_admit_time[first]) * 1.0e-12)) : "-",
                 $sformatf("%.3f", 50.0e6 / real'(rate_interval)), intervals_bad == 0 ? "pass" : "FAIL");
 
-      // Drops against triggers. A discarded frame leaves its trigger without
-      // a complete pair, so it is neither admitted nor dropped.
-      not_admitted = rate_triggers_at_stop - rate_register_admitted - rate_register_discarded_left;
+      // Drops against triggers. A discarded frame, or a trigger that one
+      // sensor did not take, leaves that index without a complete pair, so it
+      // is neither admitted nor dropped.
+      unanswered = 0;
+      unanswered_late = 0;
+      for (int i = 0; i < rate_triggers_at_stop && i < RateMaxTriggers; i++) begin
+        if (!(rate_answered[0][i] && rate_answered[1][i])) begin
+          unanswered++;
+          if (i >= rate_triggers_at_admission) unanswered_late++;
+        end
+      end
+      not_admitted = rate_triggers_at_stop - rate_register_admitted - rate_register_discarded_left - unanswered;
       check(rate_registers_read && rate_register_admitted == rate_admissions,
             $sformatf("rate: ADMITTED_PAIRS reads %0d, %0d rate_admissions seen", rate_register_admitted, rate_admissions));
       check(rate_registers_read && triggers_seen == rate_triggers_at_stop && rate_register_dropped == not_admitted,
-            $sformatf("rate: DROPPED_PAIRS reads %0d, %0d triggers less %0d admitted less %0d discarded give %0d",
+            $sformatf("rate: DROPPED_PAIRS reads %0d, %0d triggers less %0d admitted, %0d discarded and %0d not taken by both sensors give %0d",
                       rate_register_dropped, rate_triggers_at_stop, rate_register_admitted, rate_register_discarded_left,
-                      not_admitted));
+                      unanswered, not_admitted));
+      check(rate_triggers_at_stop <= RateMaxTriggers && unanswered_late == 0,
+            $sformatf("rate: both sensors took every trigger from the first admission on (%0d of %0d triggers untaken, %0d before it)",
+                      unanswered_late, rate_triggers_at_stop - rate_triggers_at_admission, unanswered - unanswered_late));
       check(rate_registers_read && rate_register_aborted == 0 && rate_register_discarded_left == rate_register_discarded_right &&
             rate_discards_after_admission == 0,
             $sformatf("rate: no aborted pair, discarded frames %0d and %0d, none after the first admission",
@@ -281,8 +308,8 @@
       rate_line("triggers", $sformatf("%0d", rate_triggers_at_stop), $sformatf("at least %0d", rate_min_triggers),
                 rate_triggers_at_stop >= rate_min_triggers ? "pass" : "FAIL");
       rate_line("DROPPED_PAIRS", $sformatf("%0d", rate_register_dropped),
-                $sformatf("%0d (less %0d admitted, %0d discarded)", not_admitted, rate_register_admitted,
-                          rate_register_discarded_left),
+                $sformatf("%0d (%0d pairs less %0d admitted)", not_admitted, not_admitted + rate_register_admitted,
+                          rate_register_admitted),
                 rate_register_dropped == not_admitted ? "pass" : "FAIL");
       check(rate_triggers_at_stop >= rate_min_triggers, $sformatf("rate: %0d triggers, at least %0d", rate_triggers_at_stop,
                                                              rate_min_triggers));
