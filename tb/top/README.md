@@ -35,6 +35,8 @@ cases several at a time. `make top-resets`, `make top-full` and `make top-ports`
 | loss-a, loss-b | top-short | 128×64, 4 | start interval 15,000, trigger period 10,000, 600 µs stops | none |
 | loss-c | top-short | 128×64, 4 | as loss-a | memory, in scenario S1 |
 | loss-full-a, loss-full-b, loss-full-c | top-loss | 1280×800, 4 | register defaults, 50 ms stops | none |
+| rate-short | top-short, top-rate-short | 128×64, 4 | start interval 20,000, trigger period 12,000, no USB stalls, triggers stopped 500 µs after the 14th (16 counted), runs to the last record | none |
+| rate | top-rate | 1280×800, 8 | register defaults, no drift or stalls, triggers stopped after 62, runs to the last record | none |
 
 Every short case runs with drifting clocks (left pixel clock +100 ppm, right
 pixel clock at 71.4 MHz −100 ppm, oscillator +50 ppm, which the PLL model's
@@ -247,6 +249,12 @@ ring data is reported and not compared.
 | loss, previous frame | that record names the last record with the camera as its previous frame, and pair1 and pair2 leave exactly one and two records without the camera |
 | S1 | the memory reset began after the replay and before any patch read or set grant of the right-only pair; no read or release of its pair entry reached the slot table before that entry was locked again; the pair was aborted without a record, and the next record took its sequence number |
 | previous frames | the compare checks each record's previous sequence numbers against the model's |
+| admission rate | rate cases: every interval between two admissions, counted in `clk_core` cycles at the scheduler's admission pulse, lies from `START_INTERVAL` to 50 cycles above it |
+| pair counts | rate cases: `ADMITTED_PAIRS` equals the admissions seen, and `DROPPED_PAIRS` equals the triggers up to the stop less the admitted pairs, the discarded frames of one camera and the triggers that either sensor did not take. Both sensors take every trigger from the first admission on, no pair is aborted, both cameras discard equally many frames and none after the first admission, and at least `+rate_min_triggers` triggers were counted |
+| port rates | rate cases, from the first admission to the last one before the stop: capture and replay within one frame pair of the rates that the trigger period and the admissions give, host and result at most 16.7 MB/s, and patch at most 60 MB/s at full size |
+| bus use | rate cases: busy `clk_mem` cycles at most 70% in every pair cycle and in every run of 130 arbiter windows (0.998 ms) |
+| descriptor phase | rate cases: one phase per admission after the first, and at full size none longer than 9.4 ms |
+| similarity array | rate cases: the busy cycles of every pairing fit in the start interval |
 
 With `+verbose` the testbench also prints each set grant, pairing and abort.
 
