@@ -131,3 +131,101 @@ schedule is not met.
   (51 passed, 0 failed) in 2 min 21 s on a quiet machine and about 5 minutes
   beside other runs, so it is not in CI, which allows about 2 minutes for
   it.
+
+## Short run after the frame-timer restart
+
+After the frame timer learned to stop at once on a zero period (ef6b8f1),
+the configuration restarts it at the period write, and `make top-rate-short`
+on main (c17f442) gave 57 passed, 1 failed:
+
+```
+FAIL rate: DROPPED_PAIRS reads 5, 16 triggers less 9 admitted less 1 discarded give 6
+pass sensors sent 16 and 15 frames
+```
+
+The design is right and the case was wrong. We traced the triggers, the
+sensor readouts and the frame events of the scheduler in a scratch copy of
+the testbench. The host writes `FRAME_PERIOD` 0 and then 12,000, and the
+restart fires trigger 1 at 132.213 µs. The right sensor (71.4 MHz less
+100 ppm, 9,296 pixel clocks a frame, so 130.1 µs) is still reading out
+frame 0 until 132.519 µs, and the sensor model reads out one frame at a
+time, so it ignores the trigger. The left sensor had finished at 127.6 µs
+and takes it. Trigger 1 therefore has a left frame only, never forms a
+complete pair, and is rightly neither admitted nor counted, because
+`DROPPED_PAIRS` counts complete pairs overwritten before admission. The
+complete pairs are those of triggers 2 to 15. Triggers 2, 3, 5, 7, 8, 10,
+12, 13 and 15 were admitted, and 4, 6, 9, 11 and 14 were each counted once
+when the next left frame overwrote them, which gives the 5 read. Before
+ef6b8f1 the zero write did not stop the timer, trigger 1 came 16.7 ms after
+trigger 0, and both sensors took it.
+
+The case now records the triggers that each sensor takes (the rise of its
+readout) and subtracts the triggers that either sensor missed. A miss from
+the first admission on fails a check of its own, so the correction cannot
+hide a sensor that falls behind in steady running. The triggers still stop
+500 µs after the 14th, at the write of 0, with no trigger after it,
+as the interface gives for `FRAME_PERIOD`, so 16 are counted.
+
+### The discarded first frame
+
+`DISCARDED_LEFT` and `DISCARDED_RIGHT` read 1 in every rate run, from trigger
+0. The frame timer leaves reset stopped with the reset period of 833,333, so
+`fire` in `lw_frame_timer` is true in the first cycle after the core reset,
+and trigger 0 rises at 2.400 µs, 40 ns after the reset ends. The sensors
+start frame 0 about 0.5 µs later. The memory side spends its first 100 µs
+in the SDRAM power-up wait (13,334 `clk_mem` cycles, Clock and reset plan,
+Clock enable and memory resets), and the capture FIFO of 512 words of four
+pixels holds only about 32 µs of a frame at either size. By the RTL the
+pixel side then drops words and marks the frame faulty
+(`lws_capture_pixel`, `data_dropped` and `frame_fault`), and the writer
+discards the frame once the SDRAM runs. The frame events of trigger 0 carry
+the discard flag at 114.08 and 114.20 µs in an 18 ms full-size run and at
+102.95 and 103.07 µs in the short run. The short frame is also tagged with
+the reset size of 20 by 25 units, because the host writes the frame size
+about 100 µs later, so it would be discarded for its size as well.
+
+This follows the specification. The timer runs from reset at its reset
+period, and a frame that cannot be stored whole is discarded and counted.
+The discarded frame forms no pair, so it is neither admitted nor dropped.
+The only cost is one trigger after a power-up. The specification does not
+say in so many words that the first frame after a power-up is lost, and we
+did not probe the FIFO's full flag itself, only the events.
+
+### Result
+
+| | main, c17f442 | this branch, 35c9317 |
+|---|---|---|
+| `make top-rate-short` | 57 passed, 1 failed | 59 passed, 0 failed |
+| `DROPPED_PAIRS` read and expected | 5 and 6 | 5 and 5 |
+| triggers, untaken by a sensor | 16, not counted | 16, 1 (trigger 1, right) |
+| run time with the testbench built | 59 s of Verilator, 2 min 40 s with the build | 1 min 14 s (73 s of Verilator) |
+
+```
+pass rate: DROPPED_PAIRS reads 5, 16 triggers less 9 admitted, 1 discarded and 1 not taken by both sensors give 5
+pass rate: both sensors took every trigger from the first admission on (0 of 13 triggers untaken, 1 before it)
+top-rate-short: 59 passed, 0 failed
+```
+
+The short case takes 6 ms of simulated time and about 1.2 minutes at a load
+of 10, so it now runs in `make top-short`. On commit 4fb632b,
+`make top-short TOP_JOBS=2` gave 1,592 passed and 1 failed in 18 min 13 s,
+with rate-short at 59 passed. The one failure is the admission-interval
+check of modes-offset, which fails the same way on main (see the run
+record of the patch-port credit).
+
+Both checks were seen to fail in scratch copies. A scheduler that leaves
+the drop of trigger 15 uncounted gives
+
+```
+FAIL rate: DROPPED_PAIRS reads 4, 16 triggers less 9 admitted, 1 discarded and 1 not taken by both sensors give 5
+```
+
+and a 6,000-cycle trigger period, shorter than the right sensor's readout,
+gives
+
+```
+FAIL rate: both sensors took every trigger from the first admission on (17 of 18 triggers untaken, 0 before it)
+```
+
+The full-length run was not repeated, so its 62 triggers have not been
+checked against the new expectation.
