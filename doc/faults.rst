@@ -48,7 +48,7 @@ must catch it.
      - ``unit-topk``
      - both Verilator models of the CI suite (ASIC cells with K = 512, FPGA cells with K = 560)
    * - ``rtl/core/lw_matcher.sv``, ``lw_descriptor_store.sv``, ``lw_similarity_array.sv``,
-       ``lw_row_reducer.sv``, ``lw_match_filter.sv``, ``lw_bank_select.sv``
+       ``lw_row_reducer.sv``, ``lw_match_filter.sv``
      - ``unit-array``
      - both Verilator models of the CI suite (ASIC cells with K = 512, FPGA cells with K = 560)
    * - ``rtl/core/lw_scheduler.sv``, ``lw_frame_timer.sv``, ``lw_timestamps.sv``, ``lw_camera_monitor.sv``

@@ -1,7 +1,7 @@
 # Register block, result formatter and core top: lint, register test, timing, core synthesis
 
 RESULTS_CORE_UNITS := lw_score_pipeline lw_topk_array lw_topk lw_descriptor_sampler \
-  lw_bank_select lw_descriptor_store lw_row_reducer lw_match_filter lw_similarity_array lw_matcher
+  lw_descriptor_store lw_row_reducer lw_match_filter lw_similarity_array lw_matcher
 SCHEDULER_SOURCE ?= rtl/core/lw_frame_timer.sv rtl/core/lw_timestamps.sv rtl/core/lw_camera_monitor.sv rtl/core/lw_scheduler.sv
 CORE_SOURCES := $(addprefix rtl/core/,$(addsuffix .sv,$(RESULTS_CORE_UNITS))) $(SCHEDULER_SOURCE) \
   rtl/core/lw_reg_boundary.sv rtl/core/lw_registers.sv rtl/core/lw_result_formatter.sv rtl/core/lw_core.sv

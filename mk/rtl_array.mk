@@ -1,6 +1,6 @@
 # Descriptor store and similarity array: lint and out-of-context timing
 
-ARRAY_SOURCES := rtl/core/lw_bank_select.sv rtl/core/lw_descriptor_store.sv \
+ARRAY_SOURCES := rtl/core/lw_descriptor_store.sv \
   rtl/core/lw_row_reducer.sv rtl/core/lw_match_filter.sv \
   rtl/core/lw_similarity_array.sv rtl/core/lw_matcher.sv
 ARRAY_RAMS = $(addprefix rtl/cells/$(1)/,lw_ram_1r1w.sv lw_ram_2rw.sv)

@@ -1,7 +1,7 @@
 # Matcher unit testbench, ASIC and FPGA cell models, K = 512 and K = 560
 
 TB_ARRAY_DIR := $(BUILD)/tbta/array
-TB_ARRAY_SOURCES := rtl/core/lw_bank_select.sv rtl/core/lw_descriptor_store.sv rtl/core/lw_row_reducer.sv \
+TB_ARRAY_SOURCES := rtl/core/lw_descriptor_store.sv rtl/core/lw_row_reducer.sv \
   rtl/core/lw_match_filter.sv rtl/core/lw_similarity_array.sv rtl/core/lw_matcher.sv
 TB_ARRAY_HARNESS := tb/unit/array/array_tb.cpp
 TB_ARRAY_MONITOR := tb/unit/array/ram_monitor.sv

@@ -64,7 +64,7 @@ GROUPS = [
      "build": ["make", "build/tbta/topk/asic-k512/topk_tb", "build/tbta/topk/fpga-k560/topk_tb"]},
     {"name": "array", "files": ["rtl/core/lw_matcher.sv", "rtl/core/lw_descriptor_store.sv",
                                 "rtl/core/lw_similarity_array.sv", "rtl/core/lw_row_reducer.sv",
-                                "rtl/core/lw_match_filter.sv", "rtl/core/lw_bank_select.sv"], "check": "unit-array",
+                                "rtl/core/lw_match_filter.sv"], "check": "unit-array",
      "build": ["make", "build/tbta/array/asic-k512/array_tb", "build/tbta/array/fpga-k560/array_tb"]},
     {"name": "sched", "files": ["rtl/core/lw_scheduler.sv", "rtl/core/lw_frame_timer.sv", "rtl/core/lw_timestamps.sv",
                                 "rtl/core/lw_camera_monitor.sv"], "check": "unit-sched", "build": "lint"},
