@@ -257,8 +257,12 @@ the patch-credit tree without this change (18,013 to 20,067 cycles). Every case 
 locked slots, reads only from locked slots, no violation) and its
 protocol-error check.
 
-The whole image was not placed and routed on this RTL, so whether
-`clk_mem` now meets on seed 2 of the release run is open. In the whole
+The whole image on d8eca75 (`make pnr` with `--timing-allow-fail`, seeds 1
+and 2) was stopped after placement, before routing, so no routed figure
+exists and whether `clk_mem` now meets on seed 2 is open. The placer's
+estimates were 124.36 MHz (seed 1) and 122.28 MHz (seed 2) for `clk_mem`.
+These are pre-route figures and were not compared with the placer estimates
+of the earlier runs, and no critical path of them was read. In the whole
 image, the take itself still depends on the request FIFO head
 (`req_valid`), and from it the pending lock reaches the writers' lock flops
 through about four LUTs. `make top-resets` and `make top-full` were not run.
