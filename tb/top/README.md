@@ -13,7 +13,8 @@ frames of `lwscene` into the hex files that the sensors load, and
 ## Cases
 
 `make top-short` (CI) builds the testbench, generates the scenes and runs the
-cases several at a time. `make top-resets`, `make top-full` and `make top-ports` run outside CI.
+cases six at a time. `make top-resets`, `make top-full`, `make top-loss`, `make top-modes`,
+`make top-ports` and `make top-rate` run outside CI.
 
 | Case | Target | Frames | Settings | Reset |
 |---|---|---|---|---|
