@@ -18,6 +18,13 @@ own and ends the same way.
      - 1280 × 800 pairs through the top-level testbench, every record equal to
        the model's
      - any record differs or is missing
+   * - ``top-rate``
+     - 62 triggers at 1280 × 800 and 60 frames/s: every admission interval,
+       the dropped-pair count, port rates, bus use per pair cycle and per
+       1 ms window, the descriptor phase and the array's busy fraction, with
+       every record equal to the model's (about 2.6 hours)
+     - a figure is outside its bound, a record differs, or the run does not
+       finish
    * - ``pins``, ``pins-top``
      - every port of ``lapwing_top`` has its site and I/O standard, and the
        constraints apply to nets that exist

@@ -7,7 +7,7 @@ RELEASE_SEEDS := $(RELEASE_SEED) $(RELEASE_OTHER_SEEDS)
 RELEASE_JOBS ?= 4
 RELEASE_PNR_TIMEOUT ?= 5400
 
-RELEASE_PARTS := top-full pins pins-top release-pnr release-crossings release-interfaces release-timing \
+RELEASE_PARTS := top-full top-rate pins pins-top release-pnr release-crossings release-interfaces release-timing \
   release-coverage release-netlist release-fourstate release-pack
 
 .PHONY: release release-pnr release-pnr-summary release-crossings release-interfaces release-timing \
