@@ -55,6 +55,36 @@ def write_png(path, width, height, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
+# 5 x 7 capitals for the legend labels
+FONT = {
+    "A": "01110 10001 10001 11111 10001 10001 10001", "B": "11110 10001 10001 11110 10001 10001 11110",
+    "C": "01110 10001 10000 10000 10000 10001 01110", "D": "11110 10001 10001 10001 10001 10001 11110",
+    "E": "11111 10000 10000 11110 10000 10000 11111", "F": "11111 10000 10000 11110 10000 10000 10000",
+    "G": "01110 10001 10000 10111 10001 10001 01111", "H": "10001 10001 10001 11111 10001 10001 10001",
+    "I": "01110 00100 00100 00100 00100 00100 01110", "J": "00111 00010 00010 00010 00010 10010 01100",
+    "K": "10001 10010 10100 11000 10100 10010 10001", "L": "10000 10000 10000 10000 10000 10000 11111",
+    "M": "10001 11011 10101 10101 10001 10001 10001", "N": "10001 10001 11001 10101 10011 10001 10001",
+    "O": "01110 10001 10001 10001 10001 10001 01110", "P": "11110 10001 10001 11110 10000 10000 10000",
+    "Q": "01110 10001 10001 10001 10101 10010 01101", "R": "11110 10001 10001 11110 10100 10010 10001",
+    "S": "01111 10000 10000 01110 00001 00001 11110", "T": "11111 00100 00100 00100 00100 00100 00100",
+    "U": "10001 10001 10001 10001 10001 10001 01110", "V": "10001 10001 10001 10001 10001 01010 00100",
+    "W": "10001 10001 10001 10101 10101 10101 01010", "X": "10001 10001 01010 00100 01010 10001 10001",
+    "Y": "10001 10001 01010 00100 00100 00100 00100", "Z": "11111 00001 00010 00100 01000 10000 11111",
+    ",": "00000 00000 00000 00000 00110 00100 01000", "-": "00000 00000 00000 11111 00000 00000 00000",
+    "/": "00001 00010 00010 00100 01000 01000 10000", " ": "00000 00000 00000 00000 00000 00000 00000",
+}
+TEXT = (0, 0, 0)
+
+
+def draw_text(pixels, left, top, text):
+    for index, character in enumerate(text.upper()):
+        rows = FONT.get(character, FONT[" "]).split()
+        for dy, row in enumerate(rows):
+            for dx, bit in enumerate(row):
+                if bit == "1":
+                    pixels[top + dy][left + 6 * index + dx] = TEXT
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("routed")
@@ -92,11 +122,12 @@ def main():
             for dy in range(SCALE - 1):
                 for dx in range(SCALE - 1):
                     pixels[y * SCALE + dy][x * SCALE + dx] = colour
-    for index, (_, colour, _) in enumerate(UNITS):
+    for index, (_, colour, label) in enumerate(UNITS):
         top = GRID[1] * SCALE + 12 * index + 2
         for dy in range(8):
             for dx in range(8):
                 pixels[top + dy][4 + dx] = colour
+        draw_text(pixels, 18, top, label)
     write_png(args.png, width, height, pixels)
 
     print(f"placement_png: {placed} placed cells in {len(tiles)} tiles, {args.png}")

@@ -67,11 +67,8 @@ scheduler's grant. On seed 2:
 - `clk_mem_rd`, 5.89 ns: the read-capture reset net to the LSR of the DQ
   capture registers in the I/O cells.
 
-The picture `2026-12-21-whole-image-pnr2-seed2.png` colours the placed
-cells by unit: red score pipelines, orange top-k, olive descriptor
-samplers, blue store and array, purple the rest of the core, green capture,
-brown SDRAM side, pink crossings, cyan host bridge, grey trace, black I/O,
-clocks and resets.
+The placement picture of this run was replaced by that of the release run
+(`2026-12-21-release-pnr-seed1.png`), so that one picture is kept.
 
 ## What follows
 
