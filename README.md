@@ -122,8 +122,8 @@ project; no bitstream has been loaded into a device.
   window at 69.4% by construction. The SDRAM unit test under the worst
   priority load sees 68.7% in its busiest window and every port within its
   per-command budget (`runs/2026-12-21-patch-credit.md`).
-- Every SDRAM and USB pad register is in its I/O cell (79 and 30 registers,
-  checked in the routed design), and the SDRAM, sensor and USB budgets take
+- Every SDRAM and USB pad register is in its I/O cell, checked in the
+  routed design, and the SDRAM, sensor and USB budgets take
   their pad paths from the routed design: SDRAM write setup 0.53 ns and
   hold 2.72 ns, read capture 0.45 and 2.15 ns, sensor 2.05 and 4.21 ns,
   USB input 4.47 and 0.60 ns, output 2.09 and 5.00 ns, with the assumed

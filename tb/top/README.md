@@ -391,12 +391,11 @@ which breaks any delay longer than the time between two changes of its input.
 - The loss cases at full size cover only the left camera's eight points
   (`make top-loss`). The right camera, one and two missed pairs and scenario
   S1 run only in the short cases.
-- The offset cases fail their admission-interval check. The scheduler keeps
-  only the newest complete frame of each camera, so when the two trigger
-  delays differ, the earlier camera's next frame replaces its half of the
-  ready pair before the later camera's frame of that trigger arrives. No
-  pair is ready for the delay difference of every trigger period, and an
-  admission that falls due then waits for it.
+- The offset cases passed their admission-interval check only after pair
+  formation over the two newest frames of each camera. Three slots per
+  camera still lose a pair when the trigger delays differ by more than the
+  trigger period less the readout time, which no case reaches (2.7 ms with
+  the modelled sensor, whose delays stop at 2 ms).
 - The modelled sensor reads out one frame at a time, so its trigger delay
   plus its readout must fit in a trigger period. The delays reach 100 µs at
   short size and 2 ms at full size, below the 8 ms of the default
