@@ -81,7 +81,7 @@ project; no bitstream has been loaded into a device.
   six runs (largest 1,721,121 states in 127 s), and 17 broken copies are
   each caught (`runs/2026-12-21-pair-formation.md`).
 - Every core and shell unit has a unit testbench written from the
-  specification by another engineer than the unit's author: score pipeline
+  specification, apart from the unit's RTL: score pipeline
   46, descriptor sampler 48, top-k 68 in each cell mapping, matcher 30,
   scheduler 28 (and a copy without the frame-event stall is caught),
   register block 273, register boundary 2, SDRAM side 17, capture 50, host
