@@ -61,10 +61,9 @@ Everything outside CI is run by hand and recorded in `runs/`.
 ## Status
 
 Figures below name the run or commit they come from; the records are in
-`runs/`. CI passed every stage on a clean checkout of commit d70f785 in 14 min 19 s
-(`ci: 9 passed, 0 failed`); the commits after it remove the unused
-`lw_bank_select` module (lint and the matcher unit test rerun: clean, 30
-passed) and change documents, run records and release checks. Everything here was run on the machine that builds the
+`runs/`. CI passed every stage on a clean checkout of commit c2c6f58 in 14 min 34 s
+(`ci: 9 passed, 0 failed`, `top-short: 1593 passed, 0 failed`); the commits
+after it change only documents. Everything here was run on the machine that builds the
 project; no bitstream has been loaded into a device.
 
 ### Met
@@ -96,7 +95,7 @@ project; no bitstream has been loaded into a device.
   offsets, frame-size changes before, during and after a frame, a 64 KB ring
   with the host stalled until it is full, timestamps at +50 and −50 ppm,
   three trace captures read out while the core runs, every host command
-  with malformed packets, and a short rate case. In the CI run of commit d70f785, `make top-short` passed 1,593 checks with
+  with malformed packets, and a short rate case. In the CI run of commit c2c6f58, `make top-short` passed 1,593 checks with
   none failed.
 - Outside CI, on the commits named in each record:
   - every domain reset alone passes (`make top-resets`, 214 passed, 0
@@ -189,9 +188,11 @@ into the I/O cells. The path to closure is in `runs/2026-12-21-mem-closure.md`,
 
 The full-length rate run with the patch credit has not run to its end on
 the final tree, the pair schedule does not fit at K = 560 with the corrected
-patch budget, and `make release` has not been run as a whole: coverage, the
-netlist smoke test and the four-state run were last run on earlier trees.
-Each is in the known issues below.
+patch budget, and `make release` has not been run as a whole. Of its parts,
+place and route with its checks, pack, the netlist smoke test (24 passed,
+0 failed, first record equal to the model's) and the four-state run
+(18 passed, 0 failed) were run on the RTL of the final tree (commit e6f8b08);
+coverage was not. Each open item is in the known issues below.
 
 ## Known issues
 
@@ -227,11 +228,10 @@ Missed targets and failing checks:
 5. The host bridge alone misses its out-of-context margin on `clk_mem`
    (164.96, 173.46 and 169.41 MHz against 177 MHz) since its async FIFOs
    register `write_ready`; the whole image meets at the bridge.
-6. `make release` has not been run as a whole on the final tree: the
-   coverage, netlist smoke test and four-state parts were last run on
-   earlier trees (coverage 90.9% with failing cases there, netlist smoke 22
-   passed on commit 3ba50fb's tree), and `make top-full` last on commit
-   ae0a3dc.
+6. `make release` has not been run as a whole on the final tree. Line
+   coverage was last measured on an earlier tree (90.9%, with cases that
+   failed there), `make top-full` last ran on commit ae0a3dc, and the
+   complete `make top-rate` on commit 953a9b7.
 
 Not yet built or not yet run:
 
