@@ -56,5 +56,9 @@ worst path.
 
 nextpnr times hold only inside one clock and without clock skew, and prints
 a hold line only when it finds a violation, so "0" above means none was
-printed. Coverage, the netlist smoke test and the four-state run were not
-part of this run.
+printed.
+
+Afterwards, on commit e6f8b08 (the same RTL), `make release-netlist` passed
+24 checks with none failed (cell models, block-RAM modes, and the whole
+synthesized netlist returning its first record equal to the model's), and
+`make release-fourstate` passed 18 with none failed. Coverage was not run.
