@@ -3,10 +3,17 @@ Release checks
 
 CI keeps to what fits in twenty minutes. The full-size work that a release
 needs runs outside it, from a clean checkout, under ``make release``. The
-target runs every part below in turn, even after one of them has failed,
-keeps each part's output in ``build/release/<part>.log`` and ends with one line
-``N passed, N failed`` over the parts. Each part is also a make target of its
-own and ends the same way.
+target first builds what the parts share (the top-level testbench, the model
+scenes and the synthesized netlist), then runs the parts in five chains side
+by side: the rate run, the full-size run, place and route followed by the
+checks of the routed design and the pack, coverage, and the pin, netlist and
+four-state checks. Every part runs, even after one of them has failed, keeps
+its output in ``build/release/<part>.log`` and its exit status in
+``build/release/status/<part>``, and the target ends with one line
+``N passed, N failed`` over the parts. ``build/release/times.txt`` gives each
+part's wall time. Each part is also a make target of its own and ends the
+same way. The rate run is the longest chain, so a release takes about three
+hours.
 
 .. list-table::
    :header-rows: 1

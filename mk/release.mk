@@ -13,18 +13,41 @@ RELEASE_PARTS := top-full top-rate pins pins-top release-pnr release-crossings r
 .PHONY: release release-pnr release-pnr-summary release-crossings release-interfaces release-timing \
   release-coverage release-netlist release-fourstate release-pack release-pnr-seeds
 
-# Every part runs, whatever the one before it gave, and leaves its log.
+# Every part runs, whatever the one before it gave, and leaves its log and
+# its status. The parts share the testbench, the model scenes and the
+# synthesized netlist, which are built first, once. Then the chains below run
+# side by side, each part of a chain after the one before it, because the
+# routed seeds feed crossings, interfaces, timing and pack. The rate run is the
+# longest chain, so the release takes about as long as it does.
+RELEASE_CHAINS := top-rate top-full release-pnr,release-crossings,release-interfaces,release-timing,release-pack \
+  release-coverage pins,pins-top,release-netlist,release-fourstate
+RELEASE_PREREQUISITES = $(TOP_TB_DIR)/tb_top synth \
+  $(foreach case,rate full $(RELEASE_COVERAGE_CASES) $(RELEASE_NETLIST_CASE),$(TOP_TB_DIR)/$(case)/model.txt)
+
 release:
-	@mkdir -p $(RELEASE_DIR)
+	@rm -rf $(RELEASE_DIR)/status $(RELEASE_DIR)/times.txt; mkdir -p $(RELEASE_DIR)/status
+	@$(MAKE) --no-print-directory -j$(RELEASE_JOBS) $(RELEASE_PREREQUISITES) > $(RELEASE_DIR)/prerequisites.log 2>&1 \
+	  || { echo "FAIL prerequisites (log $(RELEASE_DIR)/prerequisites.log)"; tail -5 $(RELEASE_DIR)/prerequisites.log; }
+	@-$(MAKE) --no-print-directory -j$(words $(RELEASE_CHAINS)) $(foreach chain,$(RELEASE_CHAINS),release-chain-$(chain))
 	@passed=0; failed=0; \
 	for part in $(RELEASE_PARTS); do \
-	  if $(MAKE) --no-print-directory $$part > $(RELEASE_DIR)/$$part.log 2>&1; then \
+	  status=$$(cat $(RELEASE_DIR)/status/$$part 2>/dev/null || echo none); \
+	  if [ "$$status" = 0 ]; then \
 	    passed=$$((passed + 1)); echo "ok   $$part"; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$part (log $(RELEASE_DIR)/$$part.log)"; tail -5 $(RELEASE_DIR)/$$part.log; \
+	    failed=$$((failed + 1)); echo "FAIL $$part (status $$status, log $(RELEASE_DIR)/$$part.log)"; \
+	    tail -5 $(RELEASE_DIR)/$$part.log 2>/dev/null; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+release-chain-%:
+	@for part in $(subst $(comma), ,$*); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$part > $(RELEASE_DIR)/$$part.log 2>&1; \
+	  echo $$? > $(RELEASE_DIR)/status/$$part; \
+	  echo "$$part: status $$(cat $(RELEASE_DIR)/status/$$part), $$(( $$(date +%s) - start )) s" >> $(RELEASE_DIR)/times.txt; \
+	done
 
 # ------------------------------------------------------------------
 # place and route on four seeds

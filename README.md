@@ -53,7 +53,7 @@ fails when anything could not run.
 | `make top-modes` | start offsets of 0 to 16 ms with ±100 ppm pixel clocks, 1280×800 | about 1 h |
 | `make top-ports` | timestamps against a 10 Hz sync at +50 and −50 ppm | about 1 h |
 | `make top-rate` | 62 triggers at 1280×800 and 60 frames/s: admissions, drops, port rates, bus use, descriptor phase, array use | about 2.6 h |
-| `make release` | the full-size and rate runs, four seeds of place and route, crossing delays, I/O registers, interface budgets, setup and hold, coverage, netlist smoke test, four-state run, pack | about four hours |
+| `make release` | the full-size and rate runs, four seeds of place and route, crossing delays, I/O registers, interface budgets, setup and hold, coverage, netlist smoke test, four-state run, pack | about three hours, the parts side by side |
 | `make ooc-<unit>` | out-of-context timing of one unit | |
 
 Everything outside CI is run by hand and recorded in `runs/`.
