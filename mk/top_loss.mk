@@ -32,12 +32,23 @@ $(eval $(call top_case,loss-full-b,--width 1280 --height 800 --frames 4 --seed 1
 $(eval $(call top_case,loss-full-c,--width 1280 --height 800 --frames 4 --seed 13,\
   $(LOSS_FULL) +loss=$(call loss_list,L,framestart lastline)))
 
-TOP_LOSS_CASES := loss-full-a loss-full-b loss-full-c
+# The right camera at two points, lost for exactly one and two pairs, and
+# scenario S1
+$(eval $(call top_case,loss-full-d,--width 1280 --height 800 --frames 4 --seed 14,\
+  $(LOSS_FULL) +loss=$(call loss_list,R,midline descriptors)))
+$(eval $(call top_case,loss-full-e,--width 1280 --height 800 --frames 4 --seed 15,\
+  $(LOSS_FULL) +loss=$(call loss_list,R,pair1 pair2)))
+$(eval $(call top_case,loss-full-f,--width 1280 --height 800 --frames 4 --seed 16,\
+  $(LOSS_FULL) +loss=L:s1))
+TOP_COMPARE_loss-full-f := --ring-loss --ring-cuts 1
+
+TOP_LOSS_CASES := loss-full-a loss-full-b loss-full-c loss-full-d loss-full-e loss-full-f
+TOP_LOSS_JOBS ?= 3
 
 .PHONY: top-loss
 top-loss: $(TOP_TB_DIR)/tb_top
 	@rm -f $(foreach case,$(TOP_LOSS_CASES),$(TOP_TB_DIR)/$(case)/compare.log)
-	@$(MAKE) --no-print-directory -j2 TOP_TIMEOUT=10800 \
+	@$(MAKE) --no-print-directory -j$(TOP_LOSS_JOBS) TOP_TIMEOUT=10800 \
 	  $(foreach case,$(TOP_LOSS_CASES),$(TOP_TB_DIR)/$(case)/compare.log)
 	@$(call top_summary,$(foreach case,$(TOP_LOSS_CASES),$(TOP_TB_DIR)/$(case)/compare.log)); \
 	echo "top-loss: $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
