@@ -1020,7 +1020,7 @@ Ring window
      - ``RING_SIZE``
      - RW
      - 0x0080_0000
-     - bytes, a multiple of 4 KB, at least 64 KB
+     - bytes, a multiple of 4 KB, at least 128 KB
    * - 0x808
      - ``RING_WRITE``
      - RO
@@ -1052,7 +1052,9 @@ progress or waiting in the result crossing, and no ``RING_READ`` command is
 running. Both offsets then restart at zero. The ring holds
 ``(RING_WRITE − RING_READ) mod RING_SIZE`` bytes. The DMA keeps one word free,
 and a full ring holds ``RING_SIZE − 4`` bytes. ``RING_WRITE`` only moves at the end of a
-record, and the host never sees part of a record. The host moves ``RING_READ``
+record, and the host never sees part of a record. A record must therefore fit in the
+ring. The longest, with descriptors at K = 560, is about 99 KB, so a size
+below 128 KB is refused. The host moves ``RING_READ``
 with the ``RING_READ`` command.
 
 Link window

@@ -36,10 +36,10 @@ $(TOP_TB_DIR)/modes-size/sizes.done: $(TOP_TB_DIR)/modes-size/model.txt
 
 $(TOP_TB_DIR)/modes-size/compare.log: $(TOP_TB_DIR)/modes-size/sizes.done
 
-# The smallest ring the registers take (64 KB) holds about seven records of
+# The smallest ring the registers take (128 KB) holds about 13 records of
 # this scene with descriptors.
 $(eval $(call top_case,modes-ring,--width 256 --height 128 --frames 4 --seed 3,\
-  $(SHORT_FRAMES) +modes=ring +frame_period=26000 +start_interval=0 +ring_size=65536 +ring_hold_us=1500 \
+  $(SHORT_FRAMES) +modes=ring +frame_period=26000 +start_interval=0 +ring_size=131072 +ring_hold_us=1500 \
   +pairs=100 +time_limit_us=45000))
 
 TOP_SHORT_CASES += modes-offset modes-size modes-ring

@@ -282,7 +282,7 @@ executes commands in order and checks length, the 2 KB rule, command
 stability and write data at each pull. The host model stalls RXF# and TXE# at
 random and checks bus contention and the strobe rules. The test covers every
 command kind, header and checksum errors, the time-out, 30 records through
-the ring, a 64 KB ring filled by 200 records, three trace captures, and each
+the ring, a 128 KB ring filled by 400 records, three trace captures, and each
 reset alone in mid-traffic with commands around its release.
 
 Stalls, record lengths, data and register offsets are drawn with

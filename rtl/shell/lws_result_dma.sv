@@ -52,7 +52,7 @@ module lws_result_dma (
   localparam logic [12:0] BaseReset = 13'h0C00;
   localparam logic [12:0] SizeReset = 13'h0800;
   localparam logic [12:0] RingFloor = 13'h0C00;
-  localparam logic [12:0] SizeFloor = 13'h0010;
+  localparam logic [12:0] SizeFloor = 13'h0020;
 
   // crossing from the core
   logic        fifo_valid;

@@ -573,8 +573,8 @@ module tb_host;
     check(status == 8'h04, "ring base below the ring area refused");
     register_write(16'h0804, 32'h0200_0000);
     check(status == 8'h04, "ring beyond 32 MB refused");
-    register_write(16'h0804, 32'h0000_8000);
-    check(status == 8'h04, "ring below 64 KB refused");
+    register_write(16'h0804, 32'h0001_F000);
+    check(status == 8'h04, "ring below 128 KB refused");
     ring_read(0);
     check(status == 8'h02, "RING_READ of zero words refused");
 
@@ -585,8 +585,8 @@ module tb_host;
     check(good && ring_matches(count) && count == 30, "30 records through the ring");
 
     // a small ring filled by the formatter, then read
-    register_write(16'h0804, 32'h0001_0000);
-    check(status == 0, "ring size of 64 KB accepted");
+    register_write(16'h0804, 32'h0002_0000);
+    check(status == 0, "ring size of 128 KB accepted");
     register_write(16'h0800, 32'h01F0_0000);
     check(status == 0, "ring base moved to the top of memory");
     wait_usb(50);
@@ -599,9 +599,12 @@ module tb_host;
       records_done.delete();
       ring_stream.delete();
       ready_low_cycles = 0;
-      records_wanted = 200;
-      repeat (30000) @(posedge clk_core);
-      register_read(16'h0810, value);
+      records_wanted = 400;
+      for (int poll = 0; poll < 40; poll++) begin
+        repeat (5000) @(posedge clk_core);
+        register_read(16'h0810, value);
+        if (status == 0 && value[1]) break;
+      end
       check(status == 0 && value[1] == 1'b1, "ring full shows in RING_STATUS");
       register_read(16'h0814, overflows);
       check(overflows >= 1, "RING_OVERFLOWS counts the stall");
@@ -612,7 +615,7 @@ module tb_host;
       end
       wait_results_idle();
       drain_ring(16383, good);
-      check(good && ring_matches(count) && count == 200, "no record word lost while the ring was full");
+      check(good && ring_matches(count) && count == 400, "no record word lost while the ring was full");
     end
 
     // trace
