@@ -42,6 +42,10 @@ $(eval $(call top_case,modes-ring,--width 256 --height 128 --frames 4 --seed 3,\
   $(SHORT_FRAMES) +modes=ring +frame_period=26000 +start_interval=0 +ring_size=131072 +ring_hold_us=1500 \
   +pairs=100 +time_limit_us=45000))
 
+# The ring fills at about 23 ms of simulated time, which took 12.5 minutes at
+# a machine load of 21.
+$(TOP_TB_DIR)/modes-ring/compare.log: TOP_TIMEOUT := 1200
+
 TOP_SHORT_CASES += modes-offset modes-size modes-ring
 
 # Full size, outside CI: the right sensor comes up 0, 5.3, 10.7 and 16 ms after
