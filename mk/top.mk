@@ -103,7 +103,7 @@ $(TOP_TB_DIR)/$(1)/model.txt: $(CMODEL_DIR)/lwscene $(CMODEL_DIR)/lwmodel tb/top
 # The run always leaves compare.log, whose last line is the case's result.
 $(TOP_TB_DIR)/$(1)/compare.log: $(TOP_TB_DIR)/tb_top $(TOP_TB_DIR)/$(1)/model.txt
 	rm -f $$@ $(TOP_TB_DIR)/$(1)/ring.txt
-	-timeout $(TOP_TIMEOUT) $(TOP_TB_DIR)/tb_top +case=$(TOP_TB_DIR)/$(1) $$(TOP_RUN_$(1)) \
+	-timeout $$(TOP_TIMEOUT) $(TOP_TB_DIR)/tb_top +case=$(TOP_TB_DIR)/$(1) $$(TOP_RUN_$(1)) \
 	  > $(TOP_TB_DIR)/$(1)/run.log 2>&1
 	-python3 tb/top/compare_records.py $(TOP_TB_DIR)/$(1)/ring.txt $(TOP_TB_DIR)/$(1)/model.txt \
 	  --lwmodel $(CMODEL_DIR)/lwmodel --testbench-log $(TOP_TB_DIR)/$(1)/run.log \
