@@ -1358,7 +1358,10 @@ domain:
        contents are not relied on, so every slot and the ring are empty
        afterwards.
      - Pixel: the capture FIFOs are flushed and each frame in progress is
-       discarded and counted. Core: replay and patch requests complete with
+       discarded and counted. The SDRAM initialization lasts about 100 µs,
+       longer than a capture FIFO holds (about 32 µs of a full-size frame),
+       so a frame that starts during it is discarded and counted too. The
+       first frame of each camera after power-up is lost in this way. Core: replay and patch requests complete with
        the error flag. Every pair that still holds its slots and has patch
        reads to do is aborted, with every younger pair in flight, and a pair
        whose patch reads had all arrived still produces its record. Result
