@@ -15,7 +15,7 @@ unit-slot-table:
 	  $(SLOT_TABLE_TB) > $(SLOT_TABLE_DIR)/table/build.log 2>&1 \
 	  || { echo "unit-slot-table: build failed, see $(SLOT_TABLE_DIR)/table/build.log"; exit 1; }
 	@timeout 120 $(SLOT_TABLE_DIR)/table/tb > $(SLOT_TABLE_DIR)/table/run.log 2>&1; status=$$?; \
-	  grep -E "^(FAIL|check |race coverage|  )" $(SLOT_TABLE_DIR)/table/run.log; \
+	  grep -E "^(FAIL|check |race coverage|requests decided|random traffic|  )" $(SLOT_TABLE_DIR)/table/run.log; \
 	  result=$$(grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(SLOT_TABLE_DIR)/table/run.log | tail -n 1); \
 	  echo "$${result:-unit-slot-table: no result line, exit status $$status}"; \
 	  [ $$status -eq 0 ] && echo "$$result" | grep -qE "^[1-9][0-9]* passed, 0 failed$$"

@@ -362,6 +362,9 @@ module tb_slot_table;
           for (int c = 0; c < 2; c++)
             if (decide_use[c] && !admitted.exists(decide_frame[c])) admitted[decide_frame[c]] = 2;
       end else begin
+        decided[decide_kind]++;
+        if (decide_kind == KindLock && decide_grant) grants++;
+        if (decide_kind == KindLock && decide_flag) protocol_refusals++;
         case (decide_kind)
           KindLock: begin
             ref_rsp_valid = 1'b1;
@@ -616,6 +619,9 @@ module tb_slot_table;
   logic [4:0]  size_width = 5'd2, size_height = 5'd2;
   int          frame_length_max = 40;
   longint      core_reset_until = -1;
+  longint      random_end = 0;
+  int          memory_resets = 0, core_resets = 0;
+  int          decided [4], grants = 0, protocol_refusals = 0;
 
   function automatic logic [15:0] flip_tag(inout logic [4:0] width, inout logic [4:0] height,
                                            input logic [15:0] trigger);
@@ -634,7 +640,7 @@ module tb_slot_table;
     return random_below(3);
   endfunction
 
-  task automatic random_lock(input int entry);
+  task automatic random_lock(input int entry, input int delay = 4);
     request_t request;
     int       slot_l, slot_r, source;
     logic     found = 1'b0;
@@ -643,7 +649,7 @@ module tb_slot_table;
     request.kind = KindLock;
     request.entry = 1'(entry);
     request.use_mask = roll < 80 ? 2'b11 : roll < 90 ? 2'b01 : 2'b10;
-    request.issue_at = cycle + 4;
+    request.issue_at = cycle + longint'(delay);
 
     // the right frame of the left frame's trigger, if there is one
     slot_l = pick_slot(0);
@@ -716,12 +722,15 @@ module tb_slot_table;
       end
 
     // core resets
+    // a lock in the first cycle after a core reset
     if (core_reset_until >= 0 && cycle >= core_reset_until) begin
       core_reset_drive = 1'b0;
       core_reset_until = -1;
+      random_lock(0, 1);
     end else if (core_reset_until < 0 && random_below(4000) == 0) begin
       core_reset_drive = 1'b1;
       core_reset_until = cycle + 2 + random_below(6);
+      core_resets++;
       request_queue.delete();
       for (int e = 0; e < 2; e++) begin
         scheduler_held[e] = 1'b0;
@@ -1096,6 +1105,28 @@ module tb_slot_table;
     end
   endtask
 
+  task automatic test_first_cycle();
+    response_t seen;
+    begin_test("requests in the first cycle after a core and a memory reset");
+    frames(2'b11, 16'd1);
+    core_reset_drive = 1'b1;
+    wait_cycles(4);
+    core_reset_drive = 1'b0;
+    send(KindLock, 1'b0, 2'b11, 0, 0, 16'd1, 5'd4, 5'd3, 0);
+    await_response(seen);
+    expect_true(seen.kind == Grant, "lock in the first cycle after the core reset not granted");
+    read_and_release(1'b0);
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(3);
+    rst_n = 1'b1;
+    send(KindRead, 1'b1, 2'b11, 0, 0, 16'd0, 5'd4, 5'd3, 0);
+    await_response(seen);
+    expect_true(seen.kind == PatchEnd && seen.error, "read in the first cycle after the memory reset lost");
+    end_test();
+  endtask
+
   // ------------------------------------------------------------------
   // race sweeps: one writer event at every offset around the compare
 
@@ -1199,7 +1230,19 @@ module tb_slot_table;
     random_errors = with_errors;
     ready_percent = 70;
     next_trigger_at = cycle;
-    wait_cycles(cycles);
+    random_end = cycle + longint'(cycles);
+
+    // memory resets in mid-traffic, each with a read offered in the first
+    // cycle after it
+    while (cycle < random_end) begin
+      wait_cycles(2000 + random_below(6000));
+      if (cycle >= random_end) break;
+      rst_n = 1'b0;
+      wait_cycles(2 + random_below(3));
+      rst_n = 1'b1;
+      send(KindRead, 1'b0);
+      memory_resets++;
+    end
     random_on = 1'b0;
     core_reset_drive = 1'b0;
     request_queue.delete();
@@ -1235,7 +1278,7 @@ module tb_slot_table;
   // ------------------------------------------------------------------
 
   initial begin
-    int seeds = 3, random_cycles = 40_000;
+    int seeds = 4, random_cycles = 100_000;
     void'($value$plusargs("seeds=%d", seeds));
     void'($value$plusargs("cycles=%d", random_cycles));
     trace_enabled = $test$plusargs("trace");
@@ -1246,6 +1289,7 @@ module tb_slot_table;
     test_protocol_errors();
     test_two_pairs();
     test_core_reset();
+    test_first_cycle();
     for (int kind = 0; kind < 4; kind++) test_races(kind);
     for (int seed = 1; seed <= seeds; seed++) test_random(seed, random_cycles, 60, 1'b0);
     test_random(seeds + 1, random_cycles, 60, 1'b1);
@@ -1265,6 +1309,9 @@ module tb_slot_table;
 
     test_coverage();
 
+    $display("requests decided: %0d locks (%0d granted, %0d refused as protocol errors), %0d reads, %0d releases, %0d of kind 3",
+             decided[0], grants, protocol_refusals, decided[1], decided[2], decided[3]);
+    $display("random traffic: %0d core resets and %0d memory resets in mid-traffic", core_resets, memory_resets);
     foreach (check_errors[name]) $display("check %s: %0d errors", name, check_errors[name]);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
