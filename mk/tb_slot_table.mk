@@ -36,6 +36,8 @@ checks_trigger-compare := response
 mutant_writing-shown := s/ && !slot_writing\[c\]\[s\];/;/
 checks_writing-shown := lock view
 
+.PHONY: $(foreach name,$(SLOT_TABLE_MUTANTS),slot-table-mutant-$(name))
+
 unit-slot-table-mutant: $(foreach name,$(SLOT_TABLE_MUTANTS),slot-table-mutant-$(name))
 	@echo "unit-slot-table-mutant: $(words $(SLOT_TABLE_MUTANTS)) copies caught"
 
