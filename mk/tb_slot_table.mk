@@ -36,12 +36,13 @@ checks_trigger-compare := response
 mutant_writing-shown := s/ && !slot_writing\[c\]\[s\];/;/
 checks_writing-shown := lock view
 
-.PHONY: $(foreach name,$(SLOT_TABLE_MUTANTS),slot-table-mutant-$(name))
+SLOT_TABLE_MUTANT_TARGETS := $(foreach name,$(SLOT_TABLE_MUTANTS),slot-table-mutant-$(name))
+.PHONY: $(SLOT_TABLE_MUTANT_TARGETS)
 
-unit-slot-table-mutant: $(foreach name,$(SLOT_TABLE_MUTANTS),slot-table-mutant-$(name))
+unit-slot-table-mutant: $(SLOT_TABLE_MUTANT_TARGETS)
 	@echo "unit-slot-table-mutant: $(words $(SLOT_TABLE_MUTANTS)) copies caught"
 
-slot-table-mutant-%:
+$(SLOT_TABLE_MUTANT_TARGETS): slot-table-mutant-%:
 	@dir=$(SLOT_TABLE_DIR)/mutant-$*; rm -rf $$dir; mkdir -p $$dir; \
 	sed "$(mutant_$*)" rtl/shell/lws_slot_table.sv > $$dir/lws_slot_table.sv; \
 	! cmp -s rtl/shell/lws_slot_table.sv $$dir/lws_slot_table.sv \

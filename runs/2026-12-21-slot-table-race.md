@@ -29,7 +29,7 @@ commit 3b2326f.
 | Run | Result |
 |---|---|
 | `make unit-slot-table` | 23 passed, 0 failed; 41 s with the build at a load average of 18, 0.65 s of simulation |
-| `make unit-slot-table-mutant` | 3 copies caught, 1 min 46 s |
+| `make unit-slot-table-mutant` | 3 copies caught, 1 min 49 s, one copy at a time |
 | `tb +writer_drops_on_backoff` | the extra sweep fails, see below |
 
 ```
@@ -126,6 +126,14 @@ that leaves `complete` alone for a slot it backs off from would close it.
 | `req_ready` while a response waits (scratch) | `handshake: request ready while a response waits`, 18 passed, 5 failed |
 | a release unlocks every slot (scratch) | `entry held`, `lock view`, `locked slot written`, `locked slot complete`, `protocol error`, `response`, 15 passed, 8 failed |
 | `+seeds=0 +cycles=0` on the good table | `coverage: 28 offsets not reached by both directed and random cases`, 18 passed, 1 failed |
+| `make unit-slot-table` in a scratch tree with the 8-bit trigger compare | `16 passed, 7 failed`, make stops with an error |
+| `make slot-table-mutant-trigger-compare` with a sed that matches nothing | `line not found in lws_slot_table.sv`, make stops with an error |
+| the same with a sed that only adds a space (an equivalent copy) | `not caught (23 passed, 0 failed, exit status 0)`, make stops with an error |
+
+The mutant target first named its copies as phony targets of a pattern rule.
+Make skips the rule search for phony targets, so it printed `3 copies caught`
+in 0.06 s without building any copy. The copies are now a static pattern
+rule, and the run above takes 1 min 49 s.
 
 ## Not checked
 
