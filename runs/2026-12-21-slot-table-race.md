@@ -141,9 +141,16 @@ The writers and the scheduler are models. The real writer meets the table
 only in the top-level cases, which still do not reach the window, and the
 capture unit testbench drives `slot_locked` itself. The scheduler model has
 one request in flight at a time (a read and its release may queue). It never
-sends a lock with `use` of 0, which the handoff does not define (the table
-refuses it without a protocol error). It never asks for a frame whose lock
-was decided inside a core reset, which the table marks admitted without
-locking it, nor for an admitted slot with other tags, which the table flags
-in `protocol_error[0]` although the frame asked for was never admitted. The
-testbench is two-state, and only Verilator ran it.
+sends a lock with `use` of 0, which the handoff does not define. By reading
+the RTL, not by simulation: the table refuses such a lock without a protocol
+error, it marks the frames of a lock decided inside a core reset as admitted
+without locking them, and it flags a lock of an admitted slot with other tags
+in `protocol_error[0]`, although the frame asked for was never admitted. The
+scheduler model asks for neither of the last two, since the scheduler cannot.
+
+The table takes a request one cycle after it first sees it valid, with the
+tags compared in that first cycle, so it relies on the head of the request
+FIFO changing only at a take or after a cycle with `req_valid` low. The
+crossing's FIFO keeps to that, also through its flush, and the testbench
+never offers anything else. The testbench is two-state, and only Verilator
+ran it. `make unit` was not run as a whole.
