@@ -31,6 +31,7 @@ commit 3b2326f.
 | `make unit-slot-table` | 23 passed, 0 failed; 41 s with the build at a load average of 18, 0.65 s of simulation |
 | `make unit-slot-table-mutant` | 3 copies caught, 1 min 49 s, one copy at a time |
 | `tb +writer_drops_on_backoff` | the extra sweep fails, see below |
+| `make unit` on commit e3c1e0c | `unit: all passed`, 11 min 9 s on the shared machine, the slot table part as above |
 
 ```
 race coverage, writer events per offset from the compare (directed + random):
@@ -153,4 +154,4 @@ tags compared in that first cycle, so it relies on the head of the request
 FIFO changing only at a take or after a cycle with `req_valid` low. The
 crossing's FIFO keeps to that, also through its flush, and the testbench
 never offers anything else. The testbench is two-state, and only Verilator
-ran it. `make unit` was not run as a whole.
+ran it.
