@@ -510,9 +510,11 @@ module lws_capture_writer #(
       slot_width <= '0;
       slot_height <= '0;
     end else begin
-      // a complete slot that is neither kept nor locked is free again
+      // A complete slot that is neither kept nor locked is free again. The
+      // writing term is left out, because a slot chosen in the cycle of a
+      // lock and then backed off from must stay complete for the slot table.
       for (int s = 0; s < 3; s++) begin
-        if (!slot_complete[s]) complete[s] <= 1'b0;
+        if (!kept[s]) complete[s] <= 1'b0;
       end
 
       if (state == Start && slot_chosen && !slot_locked[slot]) begin
