@@ -315,6 +315,7 @@ def main():
     parser.add_argument("--pair-window", type=int, help="PAIR_WINDOW of the run, to bound the start difference")
     parser.add_argument("--start-differences", type=int, default=1,
                         help="records whose start difference must be compared from fresh timestamps")
+    parser.add_argument("--ratio-q8", type=int, help="RATIO_Q8 of the run, when not the reset value")
     parser.add_argument("--ring-cuts", type=int, default=0,
                         help="records that a memory reset may have cut in the middle of a host read")
     args = parser.parse_args()
@@ -428,6 +429,8 @@ def main():
                                    os.path.join(folder, f"{name}{index:04d}.pgm"))
             command = [args.lwmodel, "--descriptors", "--left", os.path.join(folder, "L%04d.pgm"),
                        "--right", os.path.join(folder, "R%04d.pgm"), "--first", "0", "--count", str(len(frames_run))]
+            if args.ratio_q8 is not None:
+                command += ["--ratio-q8", str(args.ratio_q8)]
             result = subprocess.run(command, capture_output=True, text=True)
         if result.returncode != 0:
             checks.record(f"epoch {number}: model runs", False, result.stderr.strip()[:200])
