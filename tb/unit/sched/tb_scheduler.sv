@@ -480,6 +480,19 @@ module tb_scheduler;
     end
   end
 
+  // Cycles in which a sampler that the scheduler would otherwise serve waits
+  // for a set whose only busy reason is the formatter's readout.
+  longint readout_alone_wait = 0;
+
+  always @(posedge clk)
+    if (rst_n)
+      for (int c = 0; c < 2; c++) begin
+        automatic logic [1:0] s = {1'(c), dut.rec_set[dut.sample_index[c]][c]};
+        if (set_request[c] && !dut.granted[c] && !dut.grant_now[c] && dut.sample_found[c] &&
+            dut.rec_replayed[dut.sample_index[c]][c] && dut.set_readout[s] && !dut.set_own[s] && !dut.set_next[s])
+          readout_alone_wait++;
+      end
+
   // errors of reads in flight
   task automatic fail_reads();
     for (int c = 0; c < 2; c++) begin
@@ -839,6 +852,7 @@ module tb_scheduler;
   task automatic start_test(string name);
     test_name = name;
     errors = 0;
+    readout_alone_wait = 0;
     half_period = 10.0;
     control_run = 1'b1;
     control_descriptors = 1'b0;

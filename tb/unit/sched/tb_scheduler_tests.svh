@@ -71,6 +71,7 @@
     host_stall = 0;
     run_cycles(100_000);
     drain(600_000);
+    $display("     samplers waited %0d cycles for sets held by the readout reason alone", readout_alone_wait);
     if (dropped_count == 0) error("no pair was dropped while the host stalled");
     finish_test(10);
   endtask
@@ -300,6 +301,8 @@
     host_stall = 0;
     run_cycles(100_000);
     drain(600_000);
+    $display("     samplers waited %0d cycles for sets held by the readout reason alone", readout_alone_wait);
+    if (readout_alone_wait == 0) error("no sampler waited for a set held by the readout reason alone");
     finish_test(10);
   endtask
 
