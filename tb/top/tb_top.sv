@@ -325,6 +325,7 @@ module tb_top;
   `include "case_ports.svh"
   `include "case_resets.svh"
   `include "case_rate.svh"
+  `include "case_readout.svh"
 
   // ------------------------------------------------------------------
   // run
