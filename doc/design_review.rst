@@ -230,11 +230,17 @@ requirement was eased. The last column gives the state of the test or run that c
        ring is full, then resumed. Every record must equal the model, and the
        busy-set write assertion must hold. The Murphi model of the sets checks
        a formatter stalled by the host.
-     - landed: the small-ring case of the short top-level test fills a 64 KB
-       ring with the host stalled, and every record read afterwards equals
-       the model with the busy-set assertion holding. The stalled formatter
-       holds the next sampler through the temporal reason, so this case does
-       not show that the readout reason is needed
+     - landed: the small-ring case of the short top-level test fills a
+       128 KB ring with the host stalled, and every record read afterwards
+       equals the model with the busy-set assertion holding. The list rule of
+       the same fix keeps the samplers of pair 22 off L0 and R0 by itself,
+       because top-k presents list 22 only after the formatter has read the
+       keypoints of record 21, after record 20 has ended. With ``RATIO_Q8``
+       at 0 the case readout (``make top-readout``) holds both sets of a
+       stalled record by the readout reason alone for tens of thousands of
+       cycles with no sampler asking. The scheduler unit test with lists
+       released by the samplers needs the reason, and its mutant fails
+       there
    * - 13
      - Gray-pointer skew was bounded by one destination period. The patch FIFO
        is written at 133 MHz and read at 50 MHz, and its pointer steps 7, 8, 9

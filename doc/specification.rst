@@ -896,15 +896,20 @@ record from the store. The set stays busy until that readout has ended, not
 just until the pairings have ended. If the host stops reading until the result
 ring is full, the formatter stalls in the middle of, say, the descriptors of
 pair 20 (L0 and R0). Pair 21 is described into L1 and R1 and matched, and its
-record waits behind pair 20. Pair 22 is replayed, but its samplers wait for L0
-and R0. Top-k now holds the lists of pair 21 (whose keypoints the formatter has
-not read) and pair 22, so it cannot start another frame, and admission stops
-while complete pairs are dropped and counted. The slots of pair 22 stay locked
-until its descriptor phase ends. When the host reads the ring again, the
-readout of pair 20 ends, pair 22 proceeds, and records 20, 21 and 22 each
-equal the model's output for their frames. Without the readout in the busy
-condition, the samplers of pair 22 would overwrite L0 and R0 while record 20
-was still being read from them.
+record waits behind pair 20. Pair 22 is replayed, but top-k holds its lists
+behind those of pair 21 (whose keypoints the formatter has not read), so its
+samplers wait for their lists. Top-k cannot start another frame, and
+admission stops while complete pairs are dropped and counted. The slots of
+pair 22 stay locked until its descriptor phase ends. When the host reads the
+ring again, the readout of pair 20 ends, pair 22 proceeds, and records 20, 21
+and 22 each equal the model's output for their frames.
+
+The list rule alone therefore keeps the samplers of pair 22 off L0 and R0
+until record 20 has ended, because top-k presents a camera's next list only
+after the formatter has read the keypoints of the list before it. The readout
+term of the busy condition is a second guard. It holds the sets should a list
+ever be released before the formatter has read it, and the scheduler unit
+testbench releases lists in that way to show it.
 
 
 Rates and schedule

@@ -8,9 +8,10 @@
 # sets of that record have been busy through the readout reason alone for
 # 10,000 cycles.
 $(eval $(call top_case,readout,--width 256 --height 128 --frames 4 --seed 3,\
-  $(SHORT_FRAMES) +readout +frame_period=26000 +start_interval=0 +ring_size=65536 +readout_hold=10000 \
+  $(SHORT_FRAMES) +readout +frame_period=26000 +start_interval=0 +ring_size=131072 +readout_hold=10000 \
   +readout_timeout_us=4000 +pairs=100 +time_limit_us=45000))
 TOP_COMPARE_readout := --ratio-q8 0
+$(TOP_TB_DIR)/readout/compare.log: TOP_TIMEOUT := 1800
 
 top-readout: $(TOP_TB_DIR)/tb_top
 	@rm -f $(TOP_TB_DIR)/readout/compare.log

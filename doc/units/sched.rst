@@ -498,3 +498,10 @@ stall of admission, which ``make unit-sched-mutant`` builds and runs. The
 interleaved-frames test fails on the scheduler that kept only the newest
 frame (longest admission interval 11,408 cycles against 9,000, and no pair
 admitted with the older left frame).
+
+In the test with lists freed by the samplers, a sampler asks for a set that
+only the formatter's readout still holds, and the testbench counts the cycles
+of such waits (519,229 in one run of commit 321c1a3). The test fails when the
+count is zero. ``make unit-sched-readout-mutant`` builds a scheduler without
+the readout reason (``set_busy = set_own | set_next``), which that test
+catches as a set granted while it is being read.

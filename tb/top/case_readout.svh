@@ -8,7 +8,7 @@
   bit     readout_case = 1'b0;
   int     readout_log;
   longint readout_cycles = 0;
-  int     readout_ring_size = 65536;
+  int     readout_ring_size = 131072;
   int     readout_ratio = 0;
   int     readout_hold = 10000;
   int     readout_timeout_us = 4000;

@@ -31,11 +31,14 @@ cases six at a time. `make top-resets`, `make top-full`, `make top-loss`, `make 
 | ports-time10-slow | top-ports | 128×64, 4 | as ports-time10-fast, core clock −50 ppm, 10 Hz sync stopped after its third edge, run to 425 ms | none |
 | modes-offset | top-short | 128×64, 4 | trigger period 12,000, start interval 18,000, `PAIR_WINDOW` 5,760, right sensor up 0, 77, 153 and 230 µs after a trigger, trigger delays stepped up to 100 µs, 1 kHz sync from 10 µs | none |
 | modes-size | top-short | 128×64, 192×64 and 128×96, 4 each | trigger period 16,000, start interval 20,800, four size changes | none |
-| modes-ring | top-short | 256×128, 4 | zero start interval, trigger period 26,000, 64 KB ring, host stalled until the ring is full and 1.5 ms longer | none |
+| modes-ring | top-short | 256×128, 4 | zero start interval, trigger period 26,000, 128 KB ring, host stalled until the ring is full and 1.5 ms longer | none |
 | modes-full-0, -5300, -10700, -16000 | top-modes | 1280×800, 4 | register defaults, 16 pixel clocks of line blanking, right sensor up 0, 5.3, 10.7 or 16 ms after trigger 1, trigger delays stepped up to 2 ms, three admissions | none |
 | loss-a, loss-b | top-short | 128×64, 4 | start interval 15,000, trigger period 10,000, 600 µs stops | none |
 | loss-c | top-short | 128×64, 4 | as loss-a | memory, in scenario S1 |
 | loss-full-a, loss-full-b, loss-full-c | top-loss | 1280×800, 4 | register defaults, 50 ms stops | none |
+| loss-full-d, loss-full-e | top-loss | 1280×800, 4 | register defaults, right camera stopped 50 ms mid-line and in the descriptor phase (d), and for exactly one and two pairs (e) | none |
+| loss-full-f | top-loss | 1280×800, 4 | register defaults, scenario S1 | memory, in scenario S1 |
+| readout | top-readout | 256×128, 4 | zero start interval, trigger period 26,000, `RATIO_Q8` 0, 128 KB ring, host stalled until full, stepped into a left descriptor readout with 64-word reads, held until both sets are held by the readout reason alone for 10,000 cycles | none |
 | rate-short | top-short, top-rate-short | 128×64, 4 | start interval 20,000, trigger period 12,000, no USB stalls, triggers stopped 500 µs after the 14th (16 counted), runs to the last record | none |
 | rate | top-rate | 1280×800, 8 | register defaults, no drift or stalls, triggers stopped after 62, runs to the last record | none |
 
@@ -155,7 +158,7 @@ waits for two admissions at the size before it. The frames of the other sizes co
 the same scene seed, one folder per size, and the compare runs the model on
 each record's frames at that record's size.
 
-In modes-ring the host sets `RING_SIZE` to 64 KB, the smallest the register
+In modes-ring the host sets `RING_SIZE` to 128 KB, the smallest the register
 takes, and reads nothing until `RING_STATUS` shows the ring full. It holds
 off 1.5 ms longer, clears run so that no new records follow, and reads as
 fast as the link allows until every admitted pair has its record, which
