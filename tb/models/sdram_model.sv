@@ -427,6 +427,58 @@ module sdram_model #(
     if (init_step == 0 && cycle - power_up_cycle < POWER_UP_CYCLES) violation("command during the power-up wait");
   endtask
 
+  // ------------------------------------------------------------------
+  // legality of a command at the next edge
+
+  // What the bank state table and the bank timing say of a command if the
+  // part took it at the next edge, or an empty string. Nothing is changed, so
+  // a testbench can ask about commands that never reach the pins. Burst
+  // terminate, byte masks and write data are left out, because the part
+  // accepts them in any bank state.
+  function automatic string command_problem(input logic [3:0] pins, input logic [1:0] ba_pins,
+                                            input logic [12:0] a_pins);
+    longint next;
+    int     bank;
+    next = cycle + 1;
+    bank = int'(ba_pins);
+    if (pins[3] || pins[2:0] == 3'b111 || pins[2:0] == 3'b110) return "";
+    if (init_step != 4) return "command before initialization";
+    case (pins[2:0])
+      3'b011: begin
+        if (bank_open[bank]) return $sformatf("activate to open bank %0d", bank);
+        if (next < precharge_at[bank] + T_RP) return $sformatf("tRP on bank %0d", bank);
+        if (next - activated_at[bank] < T_RC) return $sformatf("tRC on bank %0d", bank);
+        if (next - last_activate < T_RRD) return "tRRD";
+        if (next - last_refresh < T_RFC) return "tRFC before activate";
+      end
+      3'b101, 3'b100: begin
+        if (!bank_open[bank])
+          return $sformatf("%s to closed bank %0d", pins[0] ? string'("read") : string'("write"), bank);
+        if (next - activated_at[bank] < T_RCD) return $sformatf("tRCD on bank %0d", bank);
+        if (!pins[0] && next - last_read < CAS_LATENCY + 2) return "read-to-write turnaround";
+      end
+      3'b010: begin
+        for (int each = 0; each < 4; each++)
+          if ((a_pins[10] || each == bank) && bank_open[each]) begin
+            if (next - activated_at[each] < T_RAS) return $sformatf("tRAS on bank %0d", each);
+            if (next - written_at[each] < T_WR) return $sformatf("tWR on bank %0d", each);
+          end
+      end
+      3'b001: begin
+        for (int each = 0; each < 4; each++)
+          if (bank_open[each] || next < precharge_at[each] + T_RP)
+            return $sformatf("refresh with bank %0d open or precharging", each);
+        if (next - last_refresh < T_RFC) return "tRFC between refreshes";
+      end
+      default: begin
+        for (int each = 0; each < 4; each++)
+          if (bank_open[each] || next < precharge_at[each] + T_RP)
+            return $sformatf("mode register set with bank %0d open or precharging", each);
+      end
+    endcase
+    return "";
+  endfunction
+
 endmodule
 
 // Transport delay of one board trace for the SDRAM lines. An intra-assignment

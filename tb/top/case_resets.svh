@@ -5,7 +5,11 @@
 
   // +resets=D,E,... resets domain D after record reset_after, E a record
   // later and so on. memasync is the memory domain with its reset asserted
-  // by the testbench in the middle of a clk_mem cycle.
+  // by the testbench in the middle of a clk_mem cycle. memcut-write,
+  // memcut-read, memcut-activate and memcut-refresh assert it across the
+  // clk_mem edge at which the I/O registers take that command. memrd-host is
+  // the read-capture domain with its reset timed to end just as a held host
+  // read of the bridge goes out.
   string reset_list [$];
   string reset_domain;
   int    reset_after;
@@ -14,8 +18,8 @@
   function automatic int domain_index(input string domain);
     case (domain)
       "core": return 0;
-      "mem", "memasync": return 1;
-      "memrd": return 2;
+      "mem", "memasync", "memcut-write", "memcut-read", "memcut-activate", "memcut-refresh": return 1;
+      "memrd", "memrd-host": return 2;
       "pixl": return 3;
       "pixr": return 4;
       "usb": return 5;
@@ -261,14 +265,141 @@
     release dut.mem_reset.source_all_n;
   endtask
 
+  // The memory reset is asserted across the clk_mem edge at which the I/O
+  // registers take a command from the controller's output register. The
+  // asynchronous clear reaches the output register's flops at different
+  // times, and the I/O registers have no reset, so each pad may take the old
+  // command bit or the reset value (NOP, bank and address 0, byte masks set).
+  // Every such mix of the command, bank and A10 pins is put to the SDRAM
+  // model's state table as it stands at that edge. One mix then goes out on
+  // the pins: the first illegal one, or else the old command with bank and
+  // address at their reset values. The testbench drives that mix into the I/O
+  // registers for the edge and asserts the reset 100 ps after it, so the
+  // model sees the reset from the next edge on.
+  localparam logic [22:0] PadsReset = {4'b0111, 2'b00, 13'd0, 4'hf};
+
+  function automatic logic [3:0] cut_target(input string domain);
+    case (domain)
+      "memcut-write": return 4'b0100;
+      "memcut-read": return 4'b0101;
+      "memcut-activate": return 4'b0011;
+      default: return 4'b0001;
+    endcase
+  endfunction
+
+  function automatic string pins_text(input logic [22:0] pins);
+    return $sformatf("command %b bank %0d address %04x masks %h", pins[22:19], pins[18:17], pins[16:4],
+                     pins[3:0]);
+  endfunction
+
+  task automatic cut_io_memory_reset(input string domain);
+    logic [22:0] held, mix, chosen, relevant, taken;
+    logic [3:0]  target;
+    realtime     edge_before, period;
+    string       problem, first_problem;
+    int          mixes, illegal, cycles;
+
+    // An edge at which the I/O registers will take the target command next,
+    // to a bank other than 0 and, for a column command, with auto-precharge,
+    // so that the bank and A10 pins can be cut too. Past 100,000 cycles any
+    // bank will do.
+    target = cut_target(domain);
+    cycles = 0;
+    forever begin
+      @(posedge dut.clk_mem);
+      edge_before = $realtime;
+      @(posedge dut.clk_mem);
+      period = $realtime - edge_before;
+      #100;
+      cycles++;
+      held = dut.sdram_outputs.d;
+      if (held[22:19] == target && (cycles > 100000 || (held[18:17] != 2'b00 && (held[20] || held[14])))) break;
+      if (cycles >= 200000) break;
+    end
+    if (held[22:19] != target) begin
+      check(1'b0, $sformatf("%s: command %b seen in the controller's output register", domain, target));
+      return;
+    end
+
+    // every mix, with the model's state after the command of this edge
+    #(period - 700.0);
+    relevant = (held ^ PadsReset) & {1'b0, 3'b111, 2'b11, 2'b00, 1'b1, 10'd0, 4'h0};
+    mixes = 0;
+    illegal = 0;
+    chosen = {held[22:19], PadsReset[18:4], held[3:0]};
+    first_problem = "";
+    taken = relevant;
+    forever begin
+      mix = (held & ~taken) | (PadsReset & taken);
+      mixes++;
+      problem = sdram.command_problem(mix[22:19], mix[18:17], mix[16:4]);
+      if (problem != "") begin
+        illegal++;
+        $display("cut of %b: pins reset %b would give %s: %s", target, taken[22:14], pins_text(mix), problem);
+        if (first_problem == "") begin
+          first_problem = problem;
+          chosen = {mix[22:4], held[3:0]};
+        end
+      end
+      if (taken == '0) break;
+      taken = (taken - 23'd1) & relevant;
+    end
+
+    force dut.sdram_outputs.d = chosen;
+    @(posedge dut.clk_mem);
+    #100;
+    force dut.mem_reset.source_all_n = 1'b0;
+    release dut.sdram_outputs.d;
+    $display("memory reset at %0t ps across the edge that takes %s from the controller", $time, pins_text(held));
+    $display("I/O registers took %s%s", pins_text(chosen),
+             first_problem == "" ? string'("") : {", which is illegal: ", first_problem});
+    check({dut.sdram_cs_n, dut.sdram_ras_n, dut.sdram_cas_n, dut.sdram_we_n, dut.sdram_ba, dut.sdram_a,
+           dut.sdram_dqm} == chosen, "the cut command is on the SDRAM pins for one cycle");
+    #320ns;
+    release dut.mem_reset.source_all_n;
+    check(illegal == 0, $sformatf("no cut of command %b in the I/O registers is illegal (%0d of %0d mixes are)",
+                                  target, illegal, mixes));
+  endtask
+
   // ------------------------------------------------------------------
   // transfers in the first cycle after a reset
 
+  // The bridge cannot reach the core or memory port in the first cycle after
+  // those resets, because its own side of the port is reset as well and its
+  // command crossing flushes first, so the testbench places those transfers
+  // itself. The bridge must then be idle over the whole forced transfer: no
+  // request of its own that the force hides, and no response or read word
+  // that it still waits for.
+  bit probe_core = 1'b0;
+  bit probe_memory = 1'b0;
+  int probe_core_cycles = 0;
+  int probe_core_busy = 0;
+  int probe_memory_cycles = 0;
+  int probe_memory_busy = 0;
+
+  always @(posedge dut.clk_core) begin
+    if (probe_core) begin
+      probe_core_cycles++;
+      if (dut.host.u_core_side.state != 3'd0) probe_core_busy++;
+    end
+  end
+
+  always @(posedge dut.clk_mem) begin
+    if (probe_memory) begin
+      probe_memory_cycles++;
+      if (dut.host.u_memory_side.present_valid || dut.host.u_memory_side.present_waits ||
+          dut.host.u_memory_side.outstanding != 16'd0)
+        probe_memory_busy++;
+    end
+  end
+
   // A register read of ID is placed on the core's register port in the first
-  // clk_core cycle after the core reset. The bridge's own side is idle after
-  // the reset and ignores a response that it did not ask for.
+  // clk_core cycle after the core reset.
   task automatic first_register_read(output bit ok, output string detail);
     int wait_cycles;
+    probe_core_cycles = 0;
+    probe_core_busy = 0;
+    probe_core = 1'b1;
     force dut.reg_req_valid = 1'b1;
     wait_cycles = 0;
     do begin
@@ -289,18 +420,26 @@
         end
       end
     end
+    @(posedge dut.clk_core);
+    probe_core = 1'b0;
+    check(probe_core_busy == 0 && probe_core_cycles > 1,
+          $sformatf("bridge idle on the core port over the forced register read (busy in %0d of %0d cycles)",
+                    probe_core_busy, probe_core_cycles));
   endtask
 
   // A one-word host read is placed on the SDRAM side's host port in the first
-  // clk_mem cycle after the reset. The testbench takes the port over for it:
-  // the bridge sees the port busy and none of the returned word, and the
+  // clk_mem cycle after a memory reset. The testbench takes the port over for
+  // it: the bridge sees the port busy and none of the returned word, and the
   // arbiter sees no request of the bridge until the port is handed back, so
   // neither side takes a grant that the other did not see.
   localparam logic [22:0] ProbeAddress = 23'h7F_FF00;
 
-  task automatic first_host_read(input bit error_allowed, output bit ok, output string detail);
+  task automatic first_host_read(output bit ok, output string detail);
     int wait_cycles;
     bit accepted, returned, last, error;
+    probe_memory_cycles = 0;
+    probe_memory_busy = 0;
+    probe_memory = 1'b1;
     force dut.host_cmd_valid = 1'b1;
     force dut.host_cmd_write = 1'b0;
     force dut.host_cmd_address = ProbeAddress;
@@ -327,6 +466,8 @@
         end
       end
     end
+    @(posedge dut.clk_mem);
+    probe_memory = 1'b0;
     #1;
     release dut.host_cmd_valid;
     release dut.host_cmd_write;
@@ -334,9 +475,99 @@
     release dut.host_cmd_length;
     release dut.host_cmd_ready;
     release dut.host_read_valid;
-    ok = accepted && returned && last && (error_allowed || !error);
+    ok = accepted && returned && last && !error;
     detail = !accepted ? "never accepted" : !returned ? $sformatf("accepted after %0d cycles, no word", wait_cycles)
              : $sformatf("accepted after %0d cycles, one word, last %0d, error %0d", wait_cycles, last, error);
+    check(probe_memory_busy == 0 && probe_memory_cycles > 1,
+          $sformatf("bridge idle on the host port over the forced host read (busy in %0d of %0d cycles)",
+                    probe_memory_busy, probe_memory_cycles));
+  endtask
+
+  // The bridge's own host read goes out in the first clk_mem cycle after a
+  // read-capture reset. A 128-word MEM_READ is split into two visits, and the
+  // first one leaves the host credit at least 38 cycles short, so the second
+  // waits at the port for two window refills. The testbench computes the
+  // first cycle in which the credit allows it and releases the reset source
+  // so that the reset ends exactly then: the synchronizer and the 16-cycle
+  // hold take 19 clk_mem edges from the release. The visit is taken as a
+  // phantom, because the memory side sees the end of the reset two cycles
+  // late, so the host gets all 128 words with the check byte inverted.
+  localparam int ReleaseEdges = 19;
+  localparam int TimedResetCycles = 40;
+
+  task automatic bridge_timed_capture_reset(output bit ok, output string detail);
+    byte         packet [$], response [$];
+    byte         sum;
+    bit          complete, waiting, in_reset_before, taken, tail_zero, check_good;
+    int          cycles, window, balance, refills, ahead;
+    logic [22:0] second;
+
+    second = ProbeAddress + 23'd64;
+    packet = '{8'hA5, 8'h03, tag, 8'd6, 8'd0, byte'({ProbeAddress, 2'b00}), byte'({ProbeAddress, 2'b00} >> 8),
+               byte'({ProbeAddress, 2'b00} >> 16), byte'({ProbeAddress, 2'b00} >> 24), 8'd128, 8'd0};
+    sum = 0;
+    foreach (packet[i]) sum += packet[i];
+    packet.push_back(-sum);
+    usb.send(packet);
+
+    // the second visit held at the port by the host credit
+    cycles = 0;
+    do begin
+      @(posedge dut.clk_mem);
+      #100;
+      cycles++;
+      waiting = dut.host.u_memory_side.present_valid && !dut.host.u_memory_side.present_write &&
+                dut.host.u_memory_side.present_address == second && dut.sdram.arbiter.host_balance[8];
+    end while (!waiting && cycles < 100000);
+    ok = 1'b0;
+    if (!waiting) begin
+      detail = "second visit never held by the credit";
+      return;
+    end
+
+    // first cycle with a credit, counted in edges from this cycle
+    window = int'(dut.sdram.arbiter.window_cycle);
+    balance = int'(dut.sdram.arbiter.host_balance);
+    refills = (-balance + 31) / 32;
+    ahead = 1024 - window + (refills - 1) * 1024;
+    if (ahead < ReleaseEdges + TimedResetCycles + 2) begin
+      detail = $sformatf("credit back %0d cycles ahead, too soon for the reset", ahead);
+      return;
+    end
+    $display("host visit at %06x held with balance %0d in window cycle %0d, credit in %0d cycles", second,
+             balance, window, ahead);
+
+    repeat (ahead - ReleaseEdges - TimedResetCycles) @(posedge dut.clk_mem);
+    #100;
+    force dut.mem_rd_reset.source_all_n = 1'b0;
+    repeat (TimedResetCycles) @(posedge dut.clk_mem);
+    #100;
+    release dut.mem_rd_reset.source_all_n;
+    repeat (ReleaseEdges - 1) @(posedge dut.clk_mem);
+    #100;
+    in_reset_before = !dut.rst_mem_rd_n;
+    @(posedge dut.clk_mem);
+    #100;
+    taken = in_reset_before && dut.rst_mem_rd_n && dut.host_cmd_valid && dut.host_cmd_ready &&
+            !dut.host_cmd_write && dut.host_cmd_address == second && dut.host.u_memory_side.present_valid;
+    detail = $sformatf("reset %0s in the cycle before, port valid %0d ready %0d address %06x, refresh due %0d, %s %b",
+                       in_reset_before ? "on" : "off", dut.host_cmd_valid, dut.host_cmd_ready, dut.host_cmd_address,
+                       dut.sdram.arbiter.refresh_due, "capture and replay", dut.sdram.arbiter.eligible[2:0]);
+
+    // the answer: 128 words, the second visit's zero, and the check inverted
+    usb.receive_packet(400000, complete, response);
+    tail_zero = 1'b1;
+    sum = 0;
+    foreach (response[i]) sum += response[i];
+    check_good = sum == 0;
+    if (response.size() == 7 + 512)
+      for (int i = 6 + 256; i < 6 + 512; i++) tail_zero &= response[i] == 8'h00;
+    tag++;
+    ok = taken && complete && response.size() == 7 + 512 && response[0] == 8'h5A && response[1] == 8'h03 &&
+         response[3] == 8'h00 && tail_zero && !check_good;
+    detail = {detail, $sformatf("; answer of %0d bytes, status %0d, second visit zero %0d, check byte %0s",
+                                response.size(), response.size() > 3 ? response[3] : 8'hFF, tail_zero,
+                                check_good ? "good" : "inverted")};
   endtask
 
   // A pixel reset is released so that FV first reaches the front end in the
@@ -413,21 +644,39 @@
         check(ok, "core window programmed again after the core reset");
       end
 
-      "mem", "memasync", "memrd": begin
-        memory_resets += domain != "memrd";
+      "memrd-host": begin
+        fork
+          watch_reset(index);
+        join_none
+        bridge_timed_capture_reset(ok, detail);
+        wait_reset_end(domain);
+        check(ok, $sformatf("bridge's own host read taken in the first clk_mem cycle after the read-capture reset (%s)",
+                            detail));
+      end
+
+      // The bridge's memory side is not reset with the read capture and may
+      // hold a request of its own at the port, such as a result write waiting
+      // for the host credit, which a forced read would hide. So no read is
+      // forced after memrd, and memrd-host has the bridge's own read in the
+      // first cycle instead.
+      "mem", "memasync", "memrd", "memcut-write", "memcut-read", "memcut-activate", "memcut-refresh": begin
+        memory_resets += index == 1;
         memasync_resets += domain == "memasync";
         fork
           begin
             watch_reset(index);
-            first_host_read(domain == "memrd", ok, detail);
-            check(ok, $sformatf("host read placed in the first clk_mem cycle after the %s reset (%s)", domain,
-                                detail));
+            if (index == 1) begin
+              first_host_read(ok, detail);
+              check(ok, $sformatf("host read placed in the first clk_mem cycle after the %s reset (%s)", domain,
+                                  detail));
+            end
           end
         join_none
         if (domain == "memasync") cut_memory_reset();
+        else if (domain.substr(0, 5) == "memcut") cut_io_memory_reset(domain);
         else control_reset(index);
         wait_reset_end(domain);
-        if (domain != "memrd") begin
+        if (index == 1) begin
           bit newest_after_reset;
           newest_after_reset = dut.core.scheduler.newest_valid != 2'b00;
           @(posedge dut.clk_core);
