@@ -300,9 +300,9 @@
     int          mixes, illegal, cycles;
 
     // An edge at which the I/O registers will take the target command next,
-    // to a bank other than 0 and, for a column command, with auto-precharge,
-    // so that the bank and A10 pins can be cut too. Past 100,000 cycles any
-    // bank will do.
+    // with the bank pins other than 0 and, unless it is an ACTIVATE, A10 set,
+    // so that those pins can be cut too. A REFRESH leaves the pins of the
+    // command before it. Past 100,000 cycles any bank will do.
     target = cut_target(domain);
     cycles = 0;
     forever begin
@@ -313,7 +313,8 @@
       #100;
       cycles++;
       held = dut.sdram_outputs.d;
-      if (held[22:19] == target && (cycles > 100000 || (held[18:17] != 2'b00 && (held[20] || held[14])))) break;
+      if (held[22:19] == target && (cycles > 100000 || (held[18:17] != 2'b00 && (target == 4'b0011 || held[14]))))
+        break;
       if (cycles >= 200000) break;
     end
     if (held[22:19] != target) begin
