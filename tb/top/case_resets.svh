@@ -292,11 +292,79 @@
                      pins[3:0]);
   endfunction
 
+  // Every mix of the command, bank and A10 pins between the held command and
+  // the reset values, put to the model, with the first illegal one
+  function automatic void cut_mixes(input logic [22:0] held, input bit show, output int mixes,
+                                    output int illegal, output logic [22:0] first_mix, output string first_problem);
+    logic [22:0] relevant, taken, mix;
+    string       problem;
+    relevant = (held ^ PadsReset) & {1'b0, 3'b111, 2'b11, 2'b00, 1'b1, 10'd0, 4'h0};
+    mixes = 0;
+    illegal = 0;
+    first_mix = held;
+    first_problem = "";
+    taken = relevant;
+    forever begin
+      mix = (held & ~taken) | (PadsReset & taken);
+      mixes++;
+      problem = sdram.command_problem(mix[22:19], mix[18:17], mix[16:4]);
+      if (problem != "") begin
+        illegal++;
+        if (show)
+          $display("cut of %b: pins reset %b would give %s: %s", held[22:19], taken[22:14], pins_text(mix), problem);
+        if (first_problem == "") begin
+          first_problem = problem;
+          first_mix = {mix[22:4], held[3:0]};
+        end
+      end
+      if (taken == '0) break;
+      taken = (taken - 23'd1) & relevant;
+    end
+  endfunction
+
+  // In a run with a cut, every edge that takes one of the four commands is
+  // surveyed the same way, outside the resets, to show how often a cut
+  // there would be illegal. 6.8 ns after the edge before, the model has
+  // taken that edge's command and the next edge is 0.7 ns away.
+  bit cut_survey = 1'b0;
+  int survey_edges [4] = '{0, 0, 0, 0};
+  int survey_illegal [4] = '{0, 0, 0, 0};
+
+  initial begin
+    #1;
+    foreach (reset_list[i]) if (reset_list[i].substr(0, 5) == "memcut") cut_survey = 1'b1;
+  end
+
+  always @(posedge dut.clk_mem) begin
+    logic [22:0] held, first_mix;
+    string       first_problem;
+    int          kind, mixes, illegal;
+    if (cut_survey && board_reset_n && dut.rst_mem_n) begin
+      #100;
+      held = dut.sdram_outputs.d;
+      case (held[22:19])
+        4'b0100: kind = 0;
+        4'b0101: kind = 1;
+        4'b0011: kind = 2;
+        4'b0001: kind = 3;
+        default: kind = -1;
+      endcase
+      if (kind >= 0) begin
+        #6700;
+        if (dut.rst_mem_n && sdram.init_step == 4 && !sdram.reinit_required && !sdram.in_controller_reset) begin
+          cut_mixes(held, 1'b0, mixes, illegal, first_mix, first_problem);
+          survey_edges[kind]++;
+          if (illegal != 0) survey_illegal[kind]++;
+        end
+      end
+    end
+  end
+
   task automatic cut_io_memory_reset(input string domain);
-    logic [22:0] held, mix, chosen, relevant, taken;
+    logic [22:0] held, chosen;
     logic [3:0]  target;
     realtime     edge_before, period;
-    string       problem, first_problem;
+    string       first_problem;
     int          mixes, illegal, cycles;
 
     // An edge at which the I/O registers will take the target command next,
@@ -324,27 +392,8 @@
 
     // every mix, with the model's state after the command of this edge
     #(period - 700.0);
-    relevant = (held ^ PadsReset) & {1'b0, 3'b111, 2'b11, 2'b00, 1'b1, 10'd0, 4'h0};
-    mixes = 0;
-    illegal = 0;
-    chosen = {held[22:19], PadsReset[18:4], held[3:0]};
-    first_problem = "";
-    taken = relevant;
-    forever begin
-      mix = (held & ~taken) | (PadsReset & taken);
-      mixes++;
-      problem = sdram.command_problem(mix[22:19], mix[18:17], mix[16:4]);
-      if (problem != "") begin
-        illegal++;
-        $display("cut of %b: pins reset %b would give %s: %s", target, taken[22:14], pins_text(mix), problem);
-        if (first_problem == "") begin
-          first_problem = problem;
-          chosen = {mix[22:4], held[3:0]};
-        end
-      end
-      if (taken == '0) break;
-      taken = (taken - 23'd1) & relevant;
-    end
+    cut_mixes(held, 1'b1, mixes, illegal, chosen, first_problem);
+    if (illegal == 0) chosen = {held[22:19], PadsReset[18:4], held[3:0]};
 
     force dut.sdram_outputs.d = chosen;
     @(posedge dut.clk_mem);
@@ -803,6 +852,10 @@
       check(replay_errors > 0 && aborted_pairs > 0,
             $sformatf("replay cut by the reset ended with the error flag (%0d error words, %0d aborted pairs)",
                       replay_errors, aborted_pairs));
+    if (cut_survey)
+      $display("edges whose cut would be illegal: WRITE %0d of %0d, READ %0d of %0d, ACTIVATE %0d of %0d, REFRESH %0d of %0d",
+               survey_illegal[0], survey_edges[0], survey_illegal[1], survey_edges[1], survey_illegal[2],
+               survey_edges[2], survey_illegal[3], survey_edges[3]);
     if (reset_list.size() != 0) begin
       check(port_violations == 0 && port_transfers > 0,
             $sformatf("no port between domains takes a transfer in reset (%0d violations, %0d transfers)",
