@@ -4,8 +4,9 @@ The reset cases placed a transfer on the core and memory ports in the first
 cycle after each reset, but they forced it onto the port and only assumed
 that the host bridge had nothing of its own there. They also cut an SDRAM
 command only before the I/O registers took it. Testbench of commits 09a1caf
-and 6130fdd, which differ only in how the cut edge is chosen (written as its
-rule, same edges). RTL unchanged since eccb097.
+to 7ad325d. The later two only write the choice of the cut edge as its rule
+(same edges) and add a survey line to the cut runs. RTL unchanged since
+eccb097.
 
 ## What changed
 
@@ -79,6 +80,19 @@ FAIL no cut of command 0100 in the I/O registers is illegal (4 of 16 mixes are)
 | ACTIVATE, bank 1 | 8 | 2 | ACTIVATE to bank 0, which was open (tRC too) |
 | REFRESH, bank 2 held on the pins | 16 | 4 | READ to bank 0 or 2, all banks closed |
 
+The cut edges are not rare exceptions. In the cut runs every edge that took
+one of the four commands outside the resets was put to the same survey:
+
+| Run | WRITE | READ | ACTIVATE | REFRESH |
+|---|---|---|---|---|
+| reset-cut-a | 36,455 of 51,952 | 39,656 of 61,441 | 752 of 6,454 | 211 of 211 |
+| reset-cut-b | 52,788 of 74,676 | 77,250 of 118,484 | 1,639 of 10,078 | 288 of 288 |
+
+So about two thirds of the column commands and every refresh would give an
+illegal command if a memory reset cut them, mostly a column command to a
+closed bank 0. A cut REFRESH can always become a READ, and all banks are
+closed at a refresh.
+
 In every case the controller then issued PRECHARGE ALL, two refreshes and the
 mode register before any other command (2 of 2 re-initializations in each
 run), and the host read after 13,361 to 13,364 cycles returned its word
@@ -93,13 +107,14 @@ cut off the pins. The RTL was not changed here.
 ## Results
 
 `make top-resets TOP_JOBS=2` gave the same counts and the same cut edges on
-09a1caf (3 min 24 s) and on 6130fdd (4 min 48 s). The cut cases are left out
-of CI while the finding is open. `make top-short TOP_JOBS=3` on 09a1caf passed
-1,650 checks with none failed in 14 min 19 s, on a machine shared with two
-full-size simulations. reset-memrd-host, the new CI case, took 57 s
+09a1caf (3 min 24 s), 6130fdd (4 min 48 s) and 7ad325d (2 min 52 s). The cut
+cases are left out of CI while the finding is open. `make top-short
+TOP_JOBS=3` on 09a1caf passed 1,650 checks with none failed in 14 min 19 s, on
+a machine shared with two full-size simulations. It was not run again on
+7ad325d, whose changes act only in runs with a cut. reset-memrd-host, the new CI case, took 57 s
 (reset-mem-usb 97 s and reset-chain 99 s in the same run).
 
-| Case | Target | Before (eccb097) | After (09a1caf, 6130fdd) |
+| Case | Target | Before (eccb097) | After (09a1caf to 7ad325d) |
 |---|---|---|---|
 | reset-core | top-resets | 37 passed, 0 failed | 38 passed, 0 failed |
 | reset-mem | top-resets | 38 passed, 0 failed | 39 passed, 0 failed |
