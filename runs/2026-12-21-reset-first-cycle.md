@@ -26,8 +26,8 @@ FAIL bridge idle on the host port over the forced host read (busy in 519 of 519 
 
 A result write of the DMA (ring address 0x300394) was waiting for the host
 credit over the whole forced read, which the force hid from the arbiter. That
-run used the testbench of 09a1caf before the forced read after `memrd` was
-removed. The plain `memrd` case now forces nothing, and a new reset,
+run used an uncommitted testbench, 09a1caf with the forced read after `memrd`
+still in. The plain `memrd` case now forces nothing, and a new reset,
 `memrd-host`, has the bridge place the read itself. A 128-word `MEM_READ`
 splits into two visits, and the first one leaves the host credit at least 38
 cycles short, so the second waits at the port for two window refills. The
@@ -53,9 +53,9 @@ each of them can take the old bit or the reset value (NOP, bank and address
 0, masks set), depending on where the clear arrives against the edge. The
 testbench waits for such a command with the bank pins other than 0 and,
 unless it is an ACTIVATE, A10 set, so that those pins differ too. A REFRESH
-leaves the bank and address pins of the command before it.
-It puts every mix of the command, bank and A10 pins to the SDRAM model's bank
-state table as it stands at that edge (a new `command_problem` function of the
+leaves the bank and address pins of the command before it. The testbench puts
+every mix of the command, bank and A10 pins to the SDRAM model's bank state
+table as it stands at that edge (a new `command_problem` function of the
 model). Then it drives one mix into the I/O registers for that edge, the first
 illegal one or else the old command with bank and address at their reset
 values, and asserts the reset 100 ps after the edge. The model takes the mix
@@ -89,14 +89,13 @@ one of the four commands outside the resets was put to the same survey:
 | reset-cut-b | 52,788 of 74,676 | 77,250 of 118,484 | 1,639 of 10,078 | 288 of 288 |
 
 So about two thirds of the column commands and every refresh would give an
-illegal command if a memory reset cut them, mostly a column command to a
-closed bank 0. A cut REFRESH can always become a READ, and all banks are
-closed at a refresh.
+illegal command if a memory reset cut them. A cut REFRESH can always become a
+READ, and all banks are closed at a refresh.
 
 In every case the controller then issued PRECHARGE ALL, two refreshes and the
 mode register before any other command (2 of 2 re-initializations in each
-run), and the host read after 13,361 to 13,364 cycles returned its word
-without the error flag. The contents are not relied on after a memory reset,
+run), and the forced host read was taken after 13,361 to 13,364 cycles and
+returned its word without the error flag. The contents are not relied on after a memory reset,
 and the re-initialization closes every bank, so the cut is probably harmless
 to a real part. But a column command to an idle bank and an activate to an
 open one are outside the bank state table, and the specification says
@@ -111,8 +110,8 @@ cut off the pins. The RTL was not changed here.
 cases are left out of CI while the finding is open. `make top-short
 TOP_JOBS=3` on 09a1caf passed 1,650 checks with none failed in 14 min 19 s, on
 a machine shared with two full-size simulations. It was not run again on
-7ad325d, whose changes act only in runs with a cut. reset-memrd-host, the new CI case, took 57 s
-(reset-mem-usb 97 s and reset-chain 99 s in the same run).
+7ad325d, whose changes act only in runs with a cut. reset-memrd-host, the new
+CI case, took 57 s (reset-mem-usb 97 s and reset-chain 99 s in the same run).
 
 | Case | Target | Before (eccb097) | After (09a1caf to 7ad325d) |
 |---|---|---|---|
@@ -146,10 +145,10 @@ Each new check was run once on a scratch copy of 09a1caf with one fault.
   because a zero-delay simulation has no skew on the reset net. Metastable
   pads are not modelled, and the DQ output enable and the byte masks are not
   cut (an undriven write or a masked write changes only contents).
-- Each run cuts one edge per command, so the illegal count depends on the
-  bank state at that edge. The routed delays of the reset net against the
-  `clk_mem` edge, which decide whether a soft reset can cut a command on the
-  board, were not examined.
+- Only one edge per command goes through the model's pins. The survey puts
+  the mixes of every other command edge to the state table alone. The routed
+  delays of the reset net against the `clk_mem` edge, which decide whether a
+  soft reset can cut a command on the board, were not examined.
 - `memrd-host` depends on the host credit (32 cycles per 1,024-cycle window,
   5 cycles of overhead) and on the 19-edge release. It fails rather than
   passes if either changes. Its reset comes from a forced source, not a
