@@ -123,7 +123,8 @@ comma := ,
 
 # Resets in CI: the memory reset asserted in the middle of a clk_mem cycle,
 # then the USB reset, and in a second run the read-capture, pixel and core
-# resets one after another. top-resets runs each domain alone.
+# resets one after another (the read-capture one without a first-cycle
+# transfer, which reset-memrd-host has). top-resets runs each domain alone.
 $(eval $(call top_case,reset-mem-usb,--width 128 --height 64 --frames 4 --seed 6,\
   $(SHORT_FRAMES) +start_interval=0 +frame_period=12000 +resets=memasync$(comma)usb +reset_after=1 +pairs=4 \
   +time_limit_us=40000))

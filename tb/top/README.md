@@ -23,6 +23,8 @@ cases six at a time. `make top-resets`, `make top-full`, `make top-loss`, `make 
 | reset-mem-usb | top-short | 128×64, 4 | zero start interval, trigger period 12,000 | memory, asserted asynchronously so that it cuts a command (`memasync`), at the first admission after record 1 (scenario S2), then USB after record 2 |
 | reset-chain | top-short | 128×64, 4 | as reset-mem-usb | read capture, left pixel, right pixel and core, one after each of records 1 to 4 |
 | reset-core, reset-mem, reset-memrd, reset-pixl, reset-pixr, reset-usb | top-resets | 128×64, 4 | as reset-mem-usb | that domain alone, at the first admission after record 1 |
+| reset-memrd-host | top-short, top-resets | 128×64, 4 | as reset-mem-usb | read capture, then read capture ended in the cycle in which the bridge's own waiting host read is taken (`memrd-host`) |
+| reset-cut-a, reset-cut-b | top-resets | 128×64, 4 | as reset-mem-usb | memory, asserted across the edge at which the I/O registers take a write and a read (a), an activate and a refresh (b) (`memcut-*`), listed misses |
 | full | top-full | 1280×800, 4 | register defaults (60 Hz trigger, 25 ms start interval) | none |
 | ports-time-fast | top-short | 128×64, 4 | zero start interval, trigger period 12,000, core clock +50 ppm, 1 kHz sync from 17.4 ms, run to 21 ms | none |
 | ports-time-slow | top-short | 128×64, 4 | as ports-time-fast, core clock −50 ppm, 1 kHz sync stopped at 18.2 ms | none |
@@ -60,14 +62,26 @@ which the controller's output register holds an activate, read or write, so
 the reset clears that command before the I/O registers take it. The source is
 held for 16 `clk_core` cycles, as long as a soft reset.
 
-In the first cycle after each reset ends the testbench places a transfer of
-its own and checks its outcome against the reset rules of the specification.
+In the first cycle after each reset ends the testbench places a transfer and
+checks its outcome against the reset rules of the specification. After a core
+or memory reset the bridge cannot reach the port in that cycle, because its
+own side is reset too, so the transfer is driven onto the port, and the
+testbench checks that the bridge stays idle over every cycle of it.
+
+The `memcut-*` resets assert the memory reset across the `clk_mem` edge at
+which the I/O registers take a command. The controller's output register is
+cleared asynchronously and the command I/O registers have no reset, so each
+pin can take the old bit or the reset value. The testbench drives the first
+mix that the SDRAM model's bank state table rejects, and the case fails when
+one exists. Both cut cases fail in this way (a write, an activate and a
+refresh gave an illegal command), and the re-initialization follows every
+time.
 
 | Domain | Transfer | Expected |
 |---|---|---|
 | core | register read of `ID`, driven onto the core's register port (the bridge's own side is idle after the reset) | accepted, or held off by ready, and answered `LWKP` |
 | memory | one-word host read, driven onto the SDRAM side's host port (the bridge sees the port busy and none of the word) | held off by ready until the SDRAM initialization ends, then one word with `last` and no error |
-| read capture | the same host read | accepted, one word with `last`, the error flag allowed |
+| read capture | none in `memrd`; in `memrd-host` the bridge's own 128-word `MEM_READ`, whose second visit waits for the host credit and is taken in the first cycle after the reset | the second visit answered with zero words and the check byte inverted |
 | left or right pixel | FV rising at the front end: the reset source is driven from 1 to 21.5 pixel clocks after the sensor takes its trigger, so the reset ends in the cycle before FV arrives | the frame is captured, its frame-complete event has no discard |
 | USB | `NOP` at the pins | answered |
 
