@@ -77,12 +77,15 @@ for 10,000 cycles, clears run and reads every record. The count takes the
 scheduler's flags and the testbench's own reader state at the falling edge,
 and needs both to agree. The compare runs the model with `--ratio-q8 0`.
 It was run on the tree of commit 3aa85e2 with the drifting clocks, random
-USB stalls on 30% of cycles and line blanking of the short cases. A second run with a 68 KB ring made the
+USB stalls on 30% of cycles and line blanking of the short cases. The
+register now refuses a ring below 128 KB, and the case was run again at
+that size (third row). A second run with a 68 KB ring made the
 stall land elsewhere, so that the stepping was used.
 
 | Run | Stall placed at | L0 alone (cycles) | R0 alone (cycles) | Sampler asking meanwhile | Records | Result | Simulated, wall |
 |---|---|---|---|---|---|---|---|
 | `make top-readout` (64 KB) | record 8, left descriptor 37 of 48, no partial read | 28,138 | 49,719 | 0 cycles | 12 of 12 bit-exact | 62 passed, 0 failed | 25 ms, 391 s |
+| `make top-readout` (128 KB, commit 482f57c floor) | record 17, left descriptor 18 of 48, 22 partial reads | 31,629 | 54,718 | 0 cycles | 21 of 21 bit-exact | 89 passed, 0 failed (testbench 25/0) | 43 ms, 12 min 23 s at a load of about 20 |
 | 68 KB ring, by hand | record 10, left descriptor 16 of 48, 40 reads of 64 words | 32,522 | 55,674 | 0 cycles | 14 of 14 bit-exact | 68 passed, 0 failed | 28 ms, 447 s |
 
 From the 64 KB run:
