@@ -54,3 +54,79 @@ ooc-capture:
 	grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D" $$out/nextpnr.log | head -4; \
 	grep "Max frequency" $$out/nextpnr.log | tail -3; \
 	! grep "Max frequency" $$out/nextpnr.log | tail -3 | grep -q FAIL
+
+# Capture writer against slot locks that land from three cycles before to
+# three cycles after its slot choice, on both cameras
+
+BACKOFF_DIR := $(BUILD)/capture/backoff
+BACKOFF_TB := tb/unit/capture/backoff_bench.sv tb/unit/capture/tb_capture_backoff.sv
+BACKOFF_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 -CFLAGS -O1 \
+  --top-module tb_capture_backoff
+
+.PHONY: unit-capture-backoff unit-capture-backoff-mutant
+
+unit: unit-capture-backoff
+
+unit-capture-backoff:
+	@rm -rf $(BACKOFF_DIR)/writer; mkdir -p $(BACKOFF_DIR)/writer
+	@verilator $(BACKOFF_FLAGS) -Mdir $(BACKOFF_DIR)/writer/obj -o ../tb rtl/shell/lws_slot_choice.sv \
+	  rtl/shell/lws_capture_writer.sv $(BACKOFF_TB) > $(BACKOFF_DIR)/writer/build.log 2>&1 \
+	  || { echo "unit-capture-backoff: build failed, see $(BACKOFF_DIR)/writer/build.log"; exit 1; }
+	@timeout 60 $(BACKOFF_DIR)/writer/tb > $(BACKOFF_DIR)/writer/run.log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|check |back-off window|  )" $(BACKOFF_DIR)/writer/run.log; \
+	  result=$$(grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(BACKOFF_DIR)/writer/run.log | tail -n 1); \
+	  echo "$${result:-unit-capture-backoff: no result line, exit status $$status}"; \
+	  [ $$status -eq 0 ] && echo "$$result" | grep -qE "^[1-9][0-9]* passed, 0 failed$$"
+
+# Each copy changes one file by sed, which must match, and the testbench must
+# fail with the named checks among its failures.
+#   backoff: a slot that the writer backs off from loses its complete flag,
+#     as the writer did before it kept the frame of such a slot.
+#   ignores-lock: the writer does not look at the lock again in Start.
+#   tags-overwritten: Start stores the new tags in a slot it backs off from.
+#   choice-order: the newest frame ranks with the free slots.
+#   older-lost: a completed frame does not make the newest one the older.
+BACKOFF_MUTANTS := backoff ignores-lock tags-overwritten choice-order older-lost
+file_backoff := rtl/shell/lws_capture_writer.sv
+mutant_backoff := s/if (!kept\[s\]) complete\[s\] <= 1'b0;/if (!slot_complete[s]) complete[s] <= 1'b0;/
+checks_backoff := locked slot complete
+file_ignores-lock := rtl/shell/lws_capture_writer.sv
+mutant_ignores-lock := s/slot_chosen && slot_locked\[slot\]/slot_chosen \&\& 1'b0/g; \
+  s/slot_chosen && !slot_locked\[slot\]/slot_chosen/g; \
+  s/slot_writing <= slot_writing & ~slot_locked;/slot_writing <= slot_writing;/
+checks_ignores-lock := locked slot written|locked slot writing|locked slot tags
+file_tags-overwritten := rtl/shell/lws_capture_writer.sv
+mutant_tags-overwritten := s/if (state == Start && slot_chosen && !slot_locked\[slot\]) begin/if (state == Start \&\& slot_chosen) begin/
+checks_tags-overwritten := locked slot tags|locked slot complete
+file_choice-order := rtl/shell/lws_slot_choice.sv
+mutant_choice-order := s/rank\[s\] = 2'd2;/rank[s] = 2'd0;/
+checks_choice-order := frame slot
+file_older-lost := rtl/shell/lws_capture_writer.sv
+mutant_older-lost := s/previous_valid <= newest_valid;/previous_valid <= 1'b0;/
+checks_older-lost := newest and older
+
+BACKOFF_MUTANT_TARGETS := $(foreach name,$(BACKOFF_MUTANTS),capture-backoff-mutant-$(name))
+.PHONY: $(BACKOFF_MUTANT_TARGETS)
+
+unit-capture-backoff-mutant: $(BACKOFF_MUTANT_TARGETS)
+	@echo "unit-capture-backoff-mutant: $(words $(BACKOFF_MUTANTS)) copies caught"
+
+$(BACKOFF_MUTANT_TARGETS): capture-backoff-mutant-%:
+	@dir=$(BACKOFF_DIR)/mutant-$*; rm -rf $$dir; mkdir -p $$dir; \
+	original=$(file_$*); copy=$$dir/$$(basename $$original); \
+	sed "$(mutant_$*)" $$original > $$copy; \
+	! cmp -s $$original $$copy || { echo "unit-capture-backoff-mutant $*: line not found in $$original"; exit 1; }; \
+	sources="rtl/shell/lws_slot_choice.sv rtl/shell/lws_capture_writer.sv"; \
+	verilator $(BACKOFF_FLAGS) -Mdir $$dir/obj -o ../tb $${sources/$$original/$$copy} $(BACKOFF_TB) \
+	  > $$dir/build.log 2>&1 || { echo "unit-capture-backoff-mutant $*: build failed, see $$dir/build.log"; exit 1; }; \
+	timeout 60 $$dir/tb > $$dir/run.log 2>&1; status=$$?; \
+	result=$$(grep -E "^[0-9]+ passed, [0-9]+ failed$$" $$dir/run.log | tail -n 1); \
+	echo "$$result" | grep -qE "^[0-9]+ passed, [1-9][0-9]* failed$$" && [ $$status -eq 0 ] \
+	  || { echo "unit-capture-backoff-mutant $*: not caught ($$result, exit status $$status)"; exit 1; }; \
+	missing=0; checks='$(checks_$*)'; IFS='|'; for check in $$checks; do \
+	  line=$$(grep -E "^check $$check: [0-9]+ errors \(camera [01]\)$$" $$dir/run.log | head -n 1) \
+	    || { echo "unit-capture-backoff-mutant $*: check '$$check' did not fail"; missing=1; continue; }; \
+	  echo "unit-capture-backoff-mutant $*: $$line"; \
+	  grep -m 1 -F ", $$check: " $$dir/run.log; \
+	done; \
+	[ $$missing -eq 0 ] && echo "unit-capture-backoff-mutant $*: caught, $$result"
