@@ -16,6 +16,8 @@ module backoff_bench #(
   // lock targets
   localparam int TargetChoice = 0;
   localparam int TargetOther = 1;
+  localparam int TargetRefused = 2;
+  localparam int Targets = 3;
 
   localparam int Offsets = 7;
   localparam int Guard = 100000;
@@ -216,8 +218,9 @@ module backoff_bench #(
   end
 
   // Slot table side of one lock. The compare takes the writer's outputs of
-  // the compare cycle, and a granted slot shows in slot_locked from the next
-  // cycle, which is the early lock view of the table.
+  // the compare cycle, and the named slot shows in slot_locked from the next
+  // cycle, which is the early lock view of the table. A refused lock shows
+  // it for that one cycle only, and not at all when it was being written.
   int          lock_compare = -1;
   int          lock_slot = 0;
   logic [15:0] lock_trigger;
@@ -229,12 +232,19 @@ module backoff_bench #(
   logic [4:0]  held_width [3];
   logic [4:0]  held_height [3];
   int          lock_age [3];
+  int          view_slot = -1;
   int          backoffs = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       slot_locked <= '0;
+      view_slot = -1;
     end else begin
+      if (view_slot >= 0) begin
+        slot_locked[view_slot] <= 1'b0;
+        view_slot = -1;
+      end
+
       if (cycle == lock_compare) begin
         bit complete;
         complete = slot_filled[lock_slot] && !slot_writing[lock_slot]
@@ -251,6 +261,14 @@ module backoff_bench #(
           lock_result = 1;
         end else begin
           lock_result = 0;
+          if (!slot_writing[lock_slot] && !slot_locked[lock_slot]) begin
+            slot_locked[lock_slot] <= 1'b1;
+            held_trigger[lock_slot] <= slot_trigger[lock_slot];
+            held_width[lock_slot] <= slot_width[lock_slot];
+            held_height[lock_slot] <= slot_height[lock_slot];
+            lock_age[lock_slot] <= 0;
+            view_slot = lock_slot;
+          end
         end
       end
 
@@ -446,10 +464,11 @@ module backoff_bench #(
     check_frame(name, trigger, width, height, allowed);
   endtask
 
-  // One lock through the table side, decided in compare cycle.
-  task automatic request_lock(input int slot, input int compare);
+  // One lock through the table side, decided in cycle compare. A stale
+  // request names a frame that the slot no longer holds.
+  task automatic request_lock(input int slot, input int compare, input bit stale);
     lock_slot = slot;
-    lock_trigger = 16'(ref_frame[slot]);
+    lock_trigger = 16'(ref_frame[slot]) ^ (stale ? 16'h8000 : 16'h0000);
     lock_width = 5'(ref_width[slot]);
     lock_height = 5'(ref_height[slot]);
     lock_result = -1;
@@ -457,9 +476,10 @@ module backoff_bench #(
   endtask
 
   // coverage per lock target and offset of the choice from the compare
-  int reached [2][Offsets];
-  int granted [2][Offsets];
-  int backed_off [2][Offsets];
+  int reached [Targets][Offsets];
+  int granted [Targets][Offsets];
+  int backed_off [Targets][Offsets];
+  string target_name [Targets] = '{"first choice", "other slot", "first choice, refused"};
 
   // Setup variants 0 to 5 leave one slot locked by an earlier pair, the
   // older frame in a second and the newest frame in the third, in all six
@@ -478,15 +498,14 @@ module backoff_bench #(
     bit  allowed [3];
     int  count;
 
-    case_name = $sformatf("setup %0d, lock of the %s, offset %0d", variant,
-                          target == TargetChoice ? "first choice" : "other slot", offset);
+    case_name = $sformatf("setup %0d, lock of the %s, offset %0d", variant, target_name[target], offset);
     case_errors = 0;
     trigger = trigger_base;
     reset_writer();
 
     // setup
     for (int i = 0; i < variant % 3 + 2; i++) run_frame("setup", trigger++, 2, 2);
-    request_lock(ref_older, cycle + 2);
+    request_lock(ref_older, cycle + 2, 1'b0);
     repeat (4) @(negedge clk);
     if (lock_result != 1) fail("setup", $sformatf("lock of the older slot %0d refused", ref_older));
     else ref_locked[ref_older] = 1'b1;
@@ -507,21 +526,27 @@ module backoff_bench #(
     // Race frame. The first word reaches the idle writer in cycle start, so
     // the writer chooses in that cycle, and the compare is placed offset
     // cycles before it.
-    target_slot = target == TargetChoice ? older_slot : newest_slot_before;
+    target_slot = target == TargetOther ? newest_slot_before : older_slot;
     discards_before = int'(discard_count);
     backoffs_before = backoffs;
     start = cycle + 8;
-    request_lock(target_slot, start - offset);
+    request_lock(target_slot, start - offset, target == TargetRefused);
     writing_seen = -1;
     watch_from = start - 4;
     queue_frame(trigger, 3, 2, start);
 
     // A choice before the compare leaves the first choice writing, so its
     // lock is refused. From the compare on it is granted, and the frame goes
-    // to the newest slot.
-    expect_granted = target == TargetOther || offset >= 0;
+    // to the newest slot. The one-cycle view of a stale lock sends the
+    // writer to the newest slot only when it falls on the choice itself
+    // (offset 1). At offset 0 the writer backs off and takes the older
+    // slot again.
+    expect_granted = target == TargetOther || (target == TargetChoice && offset >= 0);
     for (int s = 0; s < 3; s++) allowed[s] = 1'b0;
-    allowed[(target == TargetChoice && offset >= 0) ? newest_slot_before : older_slot] = 1'b1;
+    if ((target == TargetChoice && offset >= 0) || (target == TargetRefused && offset == 1))
+      allowed[newest_slot_before] = 1'b1;
+    else
+      allowed[older_slot] = 1'b1;
 
     while (lock_result < 0 && cycle < start + 8) @(negedge clk);
     if (lock_result != int'(expect_granted))
@@ -538,7 +563,7 @@ module backoff_bench #(
     else reached[target][offset + 3]++;
     if (lock_result == 1) granted[target][offset + 3]++;
     backed_off[target][offset + 3] += backoffs - backoffs_before;
-    if ((backoffs != backoffs_before) != (target == TargetChoice && offset == 0))
+    if ((backoffs != backoffs_before) != (target != TargetOther && offset == 0))
       fail("window", $sformatf("%0d back-offs seen", backoffs - backoffs_before));
     trigger++;
 
@@ -562,7 +587,7 @@ module backoff_bench #(
     int trigger_base;
     trigger_base = 100 + 1000 * int'(CAMERA);
     for (int variant = 0; variant < 6; variant++)
-      for (int target = 0; target < 2; target++)
+      for (int target = 0; target < Targets; target++)
         for (int offset = -3; offset <= 3; offset++) begin
           run_case(variant, target, offset, trigger_base);
           trigger_base += 8;

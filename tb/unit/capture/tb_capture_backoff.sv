@@ -20,21 +20,21 @@ module tb_capture_backoff;
     int    missing;
     missing = 0;
     $display("back-off window, cases per offset of the writer's choice from the compare (camera 0 + camera 1):");
-    $display("  lock of             -3     -2     -1      0     +1     +2     +3");
-    for (int target = 0; target < 2; target++) begin
-      line = target == 0 ? "  first choice   " : "  other slot     ";
+    $display("  lock of                       -3     -2     -1      0     +1     +2     +3");
+    for (int target = 0; target < 3; target++) begin
+      line = $sformatf("  %-25s", left.target_name[target]);
       for (int offset = 0; offset < 7; offset++) begin
         line = {line, $sformatf(" %6s", $sformatf("%0d+%0d", left.reached[target][offset],
                                                   right.reached[target][offset]))};
         if (left.reached[target][offset] == 0 || right.reached[target][offset] == 0) missing++;
       end
       $display("%s", line);
-      line = "    granted      ";
+      line = "    granted                ";
       for (int offset = 0; offset < 7; offset++)
         line = {line, $sformatf(" %6s", $sformatf("%0d+%0d", left.granted[target][offset],
                                                   right.granted[target][offset]))};
       $display("%s", line);
-      line = "    back-offs    ";
+      line = "    back-offs              ";
       for (int offset = 0; offset < 7; offset++)
         line = {line, $sformatf(" %6s", $sformatf("%0d+%0d", left.backed_off[target][offset],
                                                   right.backed_off[target][offset]))};
@@ -43,7 +43,8 @@ module tb_capture_backoff;
     if (missing > 0) begin
       $display("FAIL coverage: %0d offsets not reached on both cameras", missing);
       failed++;
-    end else if (left.backed_off[0][3] != left.reached[0][3] || right.backed_off[0][3] != right.reached[0][3]) begin
+    end else if (left.backed_off[0][3] != left.reached[0][3] || right.backed_off[0][3] != right.reached[0][3]
+                 || left.backed_off[2][3] != left.reached[2][3] || right.backed_off[2][3] != right.reached[2][3]) begin
       $display("FAIL coverage: back-offs at offset 0 do not match the cases");
       failed++;
     end else begin
