@@ -124,7 +124,7 @@ $(BACKOFF_MUTANT_TARGETS): capture-backoff-mutant-%:
 	echo "$$result" | grep -qE "^[0-9]+ passed, [1-9][0-9]* failed$$" && [ $$status -eq 0 ] \
 	  || { echo "unit-capture-backoff-mutant $*: not caught ($$result, exit status $$status)"; exit 1; }; \
 	missing=0; checks='$(checks_$*)'; IFS='|'; for check in $$checks; do \
-	  line=$$(grep -E "^check $$check: [0-9]+ errors \(camera [01]\)$$" $$dir/run.log | head -n 1) \
+	  line=$$(grep -m 1 -E "^check $$check: [0-9]+ errors \(camera [01]\)$$" $$dir/run.log) \
 	    || { echo "unit-capture-backoff-mutant $*: check '$$check' did not fail"; missing=1; continue; }; \
 	  echo "unit-capture-backoff-mutant $*: $$line"; \
 	  grep -m 1 -F ", $$check: " $$dir/run.log; \

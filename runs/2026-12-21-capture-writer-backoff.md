@@ -80,9 +80,15 @@ stayed intact and only the table's view of it was lost.
 | data words with one bit of the tag flipped (scratch) | `frame data: setup frame 100: 0 of 2048 words in slot 0` |
 | event names the other camera (scratch) | `frame event: event names the other camera` |
 | arbiter never takes a command (scratch) | `time-out: no frame event in 100000 cycles`, `FAIL time-out` |
+| `make unit-capture-backoff` in a scratch tree with the writer of a757204^ | `241 passed, 12 failed`, make stops with an error |
+| `make capture-backoff-mutant-backoff` with a sed that matches nothing | `line not found in rtl/shell/lws_capture_writer.sv`, make stops with an error |
+| the same with a sed that only adds a space (an equivalent copy) | `not caught (253 passed, 0 failed, exit status 0)`, make stops with an error |
+| `make capture-backoff-mutant-choice-order` asking also for `locked slot written` | `check 'locked slot written' did not fail`, make stops with an error |
 
 The scratch rows ran on the testbench of commit df59f64, before the stale
-lock was added, so their counts are for 168 cases.
+lock was added, so their counts are for 168 cases. The mutant target first
+took each check's line through `head`, which hid a check that did not fail,
+and the last row passed. It now uses `grep -m 1`, and the row fails as shown.
 
 ## Not checked
 
