@@ -2,6 +2,7 @@
 """Run the frame-slot Murphi models, or their planted-fault copies, with rumur."""
 
 import argparse
+import concurrent.futures
 import os
 import re
 import shutil
@@ -11,20 +12,28 @@ import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 TIME_LIMIT = 300
-THREADS = 2
+THREADS = 1
 
-# Constant settings per run. Every run must finish inside TIME_LIMIT.
+# Constant settings per run. Every run must finish inside TIME_LIMIT on one
+# thread. Only the runs with OLD = 3 can admit a frame two trigger periods
+# old, which a writer collision needs.
 CONFIGS = {
     "messages-normal": ("slots_messages.m",
-                        {"DISCARDS": "true", "LOSSES": "0", "MEMORY_RESETS": "0", "CORE_RESETS": "0"}),
+                        {"OLD": "3", "DISCARDS": "false", "LOSSES": "0", "MEMORY_RESETS": "0",
+                         "CORE_RESETS": "0"}),
+    "messages-discard": ("slots_messages.m",
+                         {"OLD": "3", "DISCARDS": "true", "LOSSES": "0", "MEMORY_RESETS": "0",
+                          "CORE_RESETS": "0", "DEPTH": "1"}),
     "messages-loss": ("slots_messages.m",
-                      {"DISCARDS": "false", "LOSSES": "1", "MEMORY_RESETS": "0", "CORE_RESETS": "0",
-                       "DEPTH": "1"}),
+                      {"OLD": "2", "DISCARDS": "false", "LOSSES": "1", "MEMORY_RESETS": "0",
+                       "CORE_RESETS": "0", "DEPTH": "1"}),
     "messages-memory-reset": ("slots_messages.m",
-                              {"DISCARDS": "false", "LOSSES": "0", "MEMORY_RESETS": "1", "CORE_RESETS": "0"}),
+                              {"OLD": "2", "DISCARDS": "false", "LOSSES": "0", "MEMORY_RESETS": "1",
+                               "CORE_RESETS": "0"}),
     "messages-core-reset": ("slots_messages.m",
-                            {"DISCARDS": "false", "LOSSES": "0", "MEMORY_RESETS": "0", "CORE_RESETS": "1"}),
-    "pipeline-loss": ("slots_pipeline.m", {"LOSS": "true", "HOST_STALLS": "false", "LATE": "false"}),
+                            {"OLD": "2", "DISCARDS": "false", "LOSSES": "0", "MEMORY_RESETS": "0",
+                             "CORE_RESETS": "1"}),
+    "pipeline-loss": ("slots_pipeline.m", {"LOSS": "true", "HOST_STALLS": "false", "LATE": "true"}),
     "pipeline-host-stall": ("slots_pipeline.m", {"LOSS": "false", "HOST_STALLS": "true", "LATE": "true"}),
 }
 
@@ -46,9 +55,56 @@ MUTANTS = [
      "        unlock_slot(c, s);",
      "invariant \"admitted pair keeps its frames\" failed"),
     ("newest frame not marked consumed", "messages-normal",
-     "        newest[c].consumed := true;\n      end;\n    end;\n    entries[e].state := LOCKING;",
-     "      end;\n    end;\n    entries[e].state := LOCKING;",
+     "        if !o[c] then\n          newest[c].consumed := true;\n        end;\n",
+     "",
      "frame admitted twice"),
+    ("writer takes a locked older frame", "messages-normal",
+     "  if mem_slots[c][s].locked | mem_slots[c][s].state = WRITING then\n    return 3;",
+     "  if (mem_slots[c][s].locked & !is_older(c, s)) | mem_slots[c][s].state = WRITING then\n"
+     "    return 3;",
+     'invariant "writer never holds a locked slot" failed'),
+    ("writer takes the older frame before a free slot", "messages-normal",
+     "  if mem_slots[c][s].state = FREE then\n    return 0;\n  end;\n"
+     "  if is_newest(c, s) then\n    return 2;\n  end;\n  return 1;",
+     "  if mem_slots[c][s].state = FREE then\n    return 1;\n  end;\n"
+     "  if is_newest(c, s) then\n    return 2;\n  end;\n  return 0;",
+     "complete frame overwritten while a slot is free"),
+    ("writer takes the newest frame before the older one", "messages-normal",
+     "  if is_newest(c, s) then\n    return 2;\n  end;\n  return 1;",
+     "  if is_newest(c, s) then\n    return 1;\n  end;\n  return 2;",
+     "newest frame overwritten while the older one is unlocked"),
+    ("older frame not kept at a frame end", "messages-normal",
+     "    mem_older[c] := mem_newest[c];\n",
+     "    if mem_newest[c].valid & !mem_slots[c][mem_newest[c].slot].locked then\n"
+     "      clear_slot(mem_slots[c][mem_newest[c].slot]);\n    end;\n"
+     "    clear_mem_frame(mem_older[c]);\n",
+     'cover "lock of an older frame granted"'),
+    ("locked older frame freed at a frame end", "messages-normal",
+     "      if !mem_slots[c][mem_older[c].slot].locked then\n"
+     "        clear_slot(mem_slots[c][mem_older[c].slot]);\n      end;\n",
+     "      clear_slot(mem_slots[c][mem_older[c].slot]);\n",
+     'invariant "admitted pair keeps its frames" failed'),
+    ("release frees the older frame", "messages-normal",
+     "  if !is_newest(c, s) & !is_older(c, s) then",
+     "  if !is_newest(c, s) then",
+     'invariant "newest and older frames are complete, in order" failed'),
+    ("admission leaves older frames unconsumed", "messages-normal",
+     "        older[c].consumed := older[c].valid;\n",
+     "        if o[c] then\n          older[c].consumed := true;\n        end;\n",
+     'invariant "no frame older than an admitted one can be admitted" failed'),
+    ("scheduler drops the newest frame at a frame event", "messages-normal",
+     "      older[m.camera] := newest[m.camera];\n",
+     "      clear_table(older[m.camera]);\n",
+     'cover "pair admitted with an older frame"'),
+    ("older frame loses its consumed bit", "messages-loss",
+     "      older[m.camera] := newest[m.camera];\n",
+     "      older[m.camera] := newest[m.camera];\n      older[m.camera].consumed := false;\n",
+     "frame admitted twice"),
+    ("older pair chosen before the newest", "messages-normal",
+     "        if agree(c, false, d, false) then\n          o := false;\n",
+     "        if agree(c, true, d, true) then\n          o := true;\n"
+     "        elsif agree(c, false, d, false) then\n          o := false;\n",
+     "an older pair admitted while a newer one is ready"),
     ("pairs not failed on a memory reset", "messages-memory-reset",
      "      if entries[e].state != IDLE then\n        entries[e].failed := true;\n      end;",
      "",
@@ -155,52 +211,49 @@ def first_error(output):
     return found.group(1) if found else "no error line"
 
 
-def run_models(workdir, names):
-    passed = failed = 0
-    for name in names:
-        model, settings = CONFIGS[name]
-        try:
-            with open(os.path.join(HERE, model)) as handle:
-                text = configure(handle.read(), settings)
-            status, states, seconds, output = check(name, text, workdir)
-        except (OSError, RuntimeError, subprocess.CalledProcessError) as problem:
-            status, states, seconds, output = "could not run: %s" % problem, None, 0.0, ""
-        if status == "pass":
-            passed += 1
-            print("PASS %-24s %10d states %6.0f s" % (name, states, seconds))
-        else:
-            failed += 1
-            detail = first_error(output) if status == "fail" else status
-            print("FAIL %-24s %s" % (name, detail))
-    return passed, failed
+def run_model(workdir, name):
+    model, settings = CONFIGS[name]
+    try:
+        with open(os.path.join(HERE, model)) as handle:
+            text = configure(handle.read(), settings)
+        status, states, seconds, output = check(name, text, workdir)
+    except (OSError, RuntimeError, subprocess.CalledProcessError) as problem:
+        return "FAIL %-24s could not run: %s" % (name, problem), False
+    if status == "pass":
+        return "PASS %-24s %10d states %6.0f s" % (name, states, seconds), True
+    detail = first_error(output) if status == "fail" else status
+    return "FAIL %-24s %s" % (name, detail), False
 
 
-def run_mutants(workdir, names):
+def run_mutant(workdir, mutant):
+    name, config, original, replacement, expected = mutant
+    model, settings = CONFIGS[config]
+    tag = "mutant-" + re.sub(r"[^a-z0-9]+", "-", name.lower()).strip("-")
+    try:
+        with open(os.path.join(HERE, model)) as handle:
+            text = configure(handle.read(), settings)
+        if text.count(original) != 1:
+            raise RuntimeError("fault site not found exactly once")
+        status, states, seconds, output = check(tag, text.replace(original, replacement), workdir)
+    except (OSError, RuntimeError, subprocess.CalledProcessError) as problem:
+        return "FAIL %-50s could not run: %s" % (name, problem), False
+    message = first_error(output)
+    if status == "fail" and expected in output:
+        return "PASS %-50s caught: %s" % (name, message), True
+    return "FAIL %-50s %s, wanted: %s" % (name, status if status != "fail" else message,
+                                          expected), False
+
+
+def run_all(function, workdir, items, jobs):
+    """Run items on up to jobs threads of their own and print in list order."""
     passed = failed = 0
-    for name, config, original, replacement, expected in MUTANTS:
-        if names and name not in names:
-            continue
-        model, settings = CONFIGS[config]
-        tag = "mutant-" + re.sub(r"[^a-z0-9]+", "-", name.lower()).strip("-")
-        try:
-            with open(os.path.join(HERE, model)) as handle:
-                text = configure(handle.read(), settings)
-            if text.count(original) != 1:
-                raise RuntimeError("fault site not found exactly once")
-            status, states, seconds, output = check(tag, text.replace(original, replacement),
-                                                    workdir)
-        except (OSError, RuntimeError, subprocess.CalledProcessError) as problem:
-            failed += 1
-            print("FAIL %-42s could not run: %s" % (name, problem))
-            continue
-        message = first_error(output)
-        if status == "fail" and expected in output:
-            passed += 1
-            print("PASS %-42s caught: %s" % (name, message))
-        else:
-            failed += 1
-            print("FAIL %-42s %s, wanted: %s" % (name, status if status != "fail" else message,
-                                                 expected))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        for line, ok in pool.map(lambda item: function(workdir, item), items):
+            print(line, flush=True)
+            if ok:
+                passed += 1
+            else:
+                failed += 1
     return passed, failed
 
 
@@ -209,6 +262,7 @@ def main():
     parser.add_argument("mode", choices=["models", "mutants"])
     parser.add_argument("--build", required=True)
     parser.add_argument("--only", action="append", default=[])
+    parser.add_argument("--jobs", type=int, default=1)
     arguments = parser.parse_args()
     os.makedirs(arguments.build, exist_ok=True)
 
@@ -217,11 +271,18 @@ def main():
         print("FAIL rumur or cc not found on PATH")
         failed = 1
     elif arguments.mode == "models":
-        passed, failed = run_models(arguments.build, arguments.only or list(CONFIGS))
-    else:
-        passed, failed = run_mutants(arguments.build, arguments.only)
-        if arguments.only and passed + failed == 0:
+        unknown = [name for name in arguments.only if name not in CONFIGS]
+        if unknown:
+            print("FAIL unknown run %s" % ", ".join(unknown))
             failed = 1
+        else:
+            passed, failed = run_all(run_model, arguments.build, arguments.only or list(CONFIGS),
+                                     arguments.jobs)
+    else:
+        chosen = [mutant for mutant in MUTANTS if not arguments.only or mutant[0] in arguments.only]
+        passed, failed = run_all(run_mutant, arguments.build, chosen, arguments.jobs)
+        if arguments.only and len(chosen) != len(arguments.only):
+            failed += 1
     print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0
 

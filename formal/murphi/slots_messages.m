@@ -4,7 +4,7 @@ const
   SLOTS: 3;
   ENTRIES: 2;
   DEPTH: 2;
-  OLD: 2;
+  OLD: 3;
   SIZES: 1;
   DISCARDS: true;
   LOSSES: 0;
@@ -41,7 +41,7 @@ type
     slot: slot_t;
   end;
 
-  mem_newest_t: record
+  mem_frame_t: record
     valid: boolean;
     slot: slot_t;
   end;
@@ -77,7 +77,7 @@ type
     item: array[0..DEPTH-1] of event_t;
   end;
 
-  newest_t: record
+  table_t: record
     valid: boolean;
     consumed: boolean;
     frame: frame_t;
@@ -107,7 +107,8 @@ var
   -- memory side
   mem_slots: array[camera_t] of array[slot_t] of mem_slot_t;
   writer: array[camera_t] of writer_t;
-  mem_newest: array[camera_t] of mem_newest_t;
+  mem_newest: array[camera_t] of mem_frame_t;
+  mem_older: array[camera_t] of mem_frame_t;
   mem_held: array[entry_t] of boolean;
 
   -- crossings
@@ -115,7 +116,8 @@ var
   to_core: event_queue_t;
 
   -- core side
-  newest: array[camera_t] of newest_t;
+  newest: array[camera_t] of table_t;
+  older: array[camera_t] of table_t;
   lost: array[camera_t] of boolean;
   loss_hold: array[camera_t] of boolean;
   entries: array[entry_t] of core_entry_t;
@@ -137,11 +139,17 @@ begin
   s.admitted := false;
 end;
 
-procedure clear_newest(var n: newest_t);
+procedure clear_table(var n: table_t);
 begin
   n.valid := false;
   n.consumed := false;
   undefine n.frame;
+end;
+
+procedure clear_mem_frame(var f: mem_frame_t);
+begin
+  f.valid := false;
+  undefine f.slot;
 end;
 
 procedure clear_entry(var e: core_entry_t);
@@ -255,25 +263,33 @@ begin
   return mem_newest[c].valid & mem_newest[c].slot = s;
 end;
 
--- Only the newest complete frame of a camera can still be admitted, so an
--- older one is freed as soon as it is neither newest nor locked.
+function is_older(c: camera_t; s: slot_t): boolean;
+begin
+  return mem_older[c].valid & mem_older[c].slot = s;
+end;
+
+-- Only the last two complete frames of a camera can still be admitted, so
+-- any other one is freed as soon as it is unlocked.
 procedure unlock_slot(c: camera_t; s: slot_t);
 begin
   mem_slots[c][s].locked := false;
   undefine mem_slots[c][s].owner;
-  if !is_newest(c, s) then
+  if !is_newest(c, s) & !is_older(c, s) then
     clear_slot(mem_slots[c][s]);
   end;
 end;
 
--- writer slot choice, free first, newest complete frame last
-function slot_rank(c: camera_t; s: slot_t): 0..2;
+-- writer slot choice: free, then the older frame, then the newest
+function slot_rank(c: camera_t; s: slot_t): 0..3;
 begin
   if mem_slots[c][s].locked | mem_slots[c][s].state = WRITING then
-    return 2;
+    return 3;
   end;
   if mem_slots[c][s].state = FREE then
     return 0;
+  end;
+  if is_newest(c, s) then
+    return 2;
   end;
   return 1;
 end;
@@ -284,7 +300,7 @@ var chosen: slot_t;
 var found: boolean;
 begin
   found := false;
-  for rank: 0..1 do
+  for rank: 0..2 do
     for s: slot_t do
       if !found & slot_rank(c, s) = rank then
         chosen := s;
@@ -295,9 +311,25 @@ begin
   if !found then
     error "writer finds no unlocked slot";
   end;
+
+  -- a complete frame is lost only when nothing older or free is unlocked
+  if mem_slots[c][chosen].state = COMPLETE then
+    assert forall s: slot_t do mem_slots[c][s].state != FREE end
+           "complete frame overwritten while a slot is free";
+  end;
   if is_newest(c, chosen) then
-    mem_newest[c].valid := false;
-    undefine mem_newest[c].slot;
+    assert !mem_older[c].valid | mem_slots[c][mem_older[c].slot].locked
+           "newest frame overwritten while the older one is unlocked";
+    clear_mem_frame(mem_newest[c]);
+  end;
+  if is_older(c, chosen) then
+    cover "writer takes an older frame while its lock is on the way"
+      OLD < 3 | exists i: 0..DEPTH-1 do
+        i < to_mem.count & to_mem.item[i].kind = LOCK & to_mem.item[i].use[c]
+        & to_mem.item[i].slot[c] = chosen & to_mem.item[i].age < OLD
+        & to_mem.item[i].age = mem_slots[c][chosen].age
+      end;
+    clear_mem_frame(mem_older[c]);
   end;
   mem_slots[c][chosen].state := WRITING;
   mem_slots[c][chosen].age := 0;
@@ -312,24 +344,99 @@ begin
   return !lost[c];
 end;
 
-function fresh(c: camera_t): boolean;
+-- table entry of camera c, the older frame when o is set
+function entry_fresh(c: camera_t; o: boolean): boolean;
 begin
-  return newest[c].valid & !newest[c].consumed;
+  if o then
+    return older[c].valid & !older[c].consumed & older[c].frame.age < OLD;
+  end;
+  return newest[c].valid & !newest[c].consumed & newest[c].frame.age < OLD;
 end;
 
--- Both cameras pair only on equal trigger index and size. A lost camera
--- leaves a single-camera pair of the other.
+function entry_age(c: camera_t; o: boolean): age_t;
+begin
+  if o then
+    return older[c].frame.age;
+  end;
+  return newest[c].frame.age;
+end;
+
+function entry_size(c: camera_t; o: boolean): size_t;
+begin
+  if o then
+    return older[c].frame.size;
+  end;
+  return newest[c].frame.size;
+end;
+
+-- Both cameras pair only on equal trigger index and size.
+function agree(c: camera_t; oc: boolean; d: camera_t; od: boolean): boolean;
+begin
+  return entry_fresh(c, oc) & entry_fresh(d, od)
+         & entry_age(c, oc) = entry_age(d, od)
+         & entry_size(c, oc) = entry_size(d, od);
+end;
+
+function both_present(): boolean;
+begin
+  return forall c: camera_t do present(c) end;
+end;
+
+function agree_any(c: camera_t; d: camera_t): boolean;
+begin
+  return agree(c, false, d, false) | agree(c, true, d, false)
+         | agree(c, false, d, true) | agree(c, true, d, true);
+end;
+
+-- A lost camera leaves a single-camera pair of the other one's newest frame.
 function pair_ready(): boolean;
 begin
-  return (exists c: camera_t do present(c) end)
-         & (forall c: camera_t do
-              present(c) -> (fresh(c) & newest[c].frame.age < OLD)
-            end)
-         & (forall c: camera_t do forall d: camera_t do
-              (present(c) & present(d)) ->
-                (newest[c].frame.age = newest[d].frame.age
-                 & newest[c].frame.size = newest[d].frame.size)
-            end end);
+  if both_present() then
+    return exists c: camera_t do exists d: camera_t do
+      c != d & agree_any(c, d)
+    end end;
+  end;
+  return exists c: camera_t do present(c) & entry_fresh(c, false) end;
+end;
+
+-- Whether camera c gives the chosen pair its older frame. The newest frames
+-- win, then a newest with an older one (at most one such pairing agrees,
+-- because trigger indices rise within a camera), then the two older frames.
+function pick_older(c: camera_t): boolean;
+var o: boolean;
+begin
+  o := false;
+  if both_present() then
+    for d: camera_t do
+      if d != c then
+        if agree(c, false, d, false) then
+          o := false;
+        elsif agree(c, true, d, false) then
+          o := true;
+        elsif agree(c, false, d, true) then
+          o := false;
+        else
+          o := true;
+        end;
+      end;
+    end;
+  end;
+  return o;
+end;
+
+-- Frames that can no longer be admitted are cleared to keep the state count
+-- down. A consumed newest frame is kept until it is OLD triggers old,
+-- because the order invariant reads its consumed bit.
+procedure tidy_tables();
+begin
+  for c: camera_t do
+    if newest[c].valid & newest[c].frame.age = OLD then
+      clear_table(newest[c]);
+    end;
+    if older[c].valid & (older[c].consumed | older[c].frame.age = OLD) then
+      clear_table(older[c]);
+    end;
+  end;
 end;
 
 -- environment
@@ -344,12 +451,20 @@ begin
     for s: slot_t do
       if mem_slots[c][s].state != FREE then
         age_frame(mem_slots[c][s].age);
+        -- no lock can name a frame this old, so its flag no longer matters
+        if mem_slots[c][s].age = OLD & !mem_slots[c][s].locked then
+          mem_slots[c][s].admitted := false;
+        end;
       end;
     end;
     if newest[c].valid then
       age_frame(newest[c].frame.age);
     end;
+    if older[c].valid then
+      age_frame(older[c].frame.age);
+    end;
   end;
+  tidy_tables();
   for e: entry_t do
     if entries[e].state != IDLE then
       age_frame(entries[e].age);
@@ -407,8 +522,8 @@ begin
     for s: slot_t do
       clear_slot(mem_slots[c][s]);
     end;
-    mem_newest[c].valid := false;
-    undefine mem_newest[c].slot;
+    clear_mem_frame(mem_newest[c]);
+    clear_mem_frame(mem_older[c]);
   end;
   for e: entry_t do
     mem_held[e] := false;
@@ -430,7 +545,8 @@ begin
       end;
     end;
     for c: camera_t do
-      clear_newest(newest[c]);
+      clear_table(newest[c]);
+      clear_table(older[c]);
     end;
   end;
 end;
@@ -449,7 +565,8 @@ begin
   core_reset := true;
   core_resets_left := core_resets_left - 1;
   for c: camera_t do
-    clear_newest(newest[c]);
+    clear_table(newest[c]);
+    clear_table(older[c]);
     lost[c] := false;
     loss_hold[c] := false;
     for s: slot_t do
@@ -485,11 +602,12 @@ ruleset c: camera_t do
   begin
     s := writer[c].slot;
     mem_slots[c][s].state := COMPLETE;
-    if mem_newest[c].valid then
-      if !mem_slots[c][mem_newest[c].slot].locked then
-        clear_slot(mem_slots[c][mem_newest[c].slot]);
+    if mem_older[c].valid then
+      if !mem_slots[c][mem_older[c].slot].locked then
+        clear_slot(mem_slots[c][mem_older[c].slot]);
       end;
     end;
+    mem_older[c] := mem_newest[c];
     mem_newest[c].valid := true;
     mem_newest[c].slot := s;
     writer[c].active := false;
@@ -545,6 +663,8 @@ begin
   end;
 
   if ok then
+    cover "lock of an older frame granted"
+      exists c: camera_t do r.use[c] & is_older(c, r.slot[c]) end;
     for c: camera_t do
       if r.use[c] then
         if mem_slots[c][r.slot[c]].admitted then
@@ -619,7 +739,8 @@ ruleset c: camera_t do
     lost[c] := true;
     loss_hold[c] := true;
     abort_writer(c);
-    clear_newest(newest[c]);
+    clear_table(newest[c]);
+    clear_table(older[c]);
   end;
 
   rule "monitor releases front end"
@@ -640,19 +761,44 @@ ruleset e: entry_t do
     & to_mem.count < DEPTH
   ==>
   var r: request_t;
+  var o: array[camera_t] of boolean;
   begin
     undefine r;
     r.kind := LOCK;
     r.entry := e;
     for c: camera_t do
+      o[c] := pick_older(c);
       r.use[c] := present(c);
       if present(c) then
-        r.slot[c] := newest[c].frame.slot;
-        r.age := newest[c].frame.age;
-        r.size := newest[c].frame.size;
-        newest[c].consumed := true;
+        if o[c] then
+          r.slot[c] := older[c].frame.slot;
+        else
+          r.slot[c] := newest[c].frame.slot;
+        end;
+        r.age := entry_age(c, o[c]);
+        r.size := entry_size(c, o[c]);
       end;
     end;
+    assert forall c: camera_t do forall d: camera_t do
+             forall oc: boolean do forall od: boolean do
+               (c != d & both_present() & agree(c, oc, d, od))
+               -> entry_age(c, oc) >= r.age
+             end end
+           end end
+           "an older pair admitted while a newer one is ready";
+    cover "pair admitted with an older frame"
+      exists c: camera_t do r.use[c] & o[c] end;
+
+    -- frames older than the admitted ones can no longer be admitted
+    for c: camera_t do
+      if r.use[c] then
+        if !o[c] then
+          newest[c].consumed := true;
+        end;
+        older[c].consumed := older[c].valid;
+      end;
+    end;
+    tidy_tables();
     entries[e].state := LOCKING;
     entries[e].use := r.use;
     entries[e].slot := r.slot;
@@ -702,9 +848,11 @@ begin
     -- An event that arrives while the front end is held in reset is dropped,
     -- and the camera rejoins with its next complete frame.
     if !loss_hold[m.camera] then
+      older[m.camera] := newest[m.camera];
       newest[m.camera].valid := true;
       newest[m.camera].consumed := false;
       newest[m.camera].frame := m.frame;
+      tidy_tables();
       lost[m.camera] := false;
     end;
   case GRANT:
@@ -737,9 +885,10 @@ begin
     end;
     writer[c].active := false;
     undefine writer[c].slot;
-    mem_newest[c].valid := false;
-    undefine mem_newest[c].slot;
-    clear_newest(newest[c]);
+    clear_mem_frame(mem_newest[c]);
+    clear_mem_frame(mem_older[c]);
+    clear_table(newest[c]);
+    clear_table(older[c]);
     lost[c] := false;
     loss_hold[c] := false;
   end;
@@ -768,11 +917,21 @@ invariant "locked slots hold complete frames"
     mem_slots[c][s].locked -> mem_slots[c][s].state = COMPLETE
   end end;
 
-invariant "only the newest complete frame is unlocked"
+invariant "only the last two complete frames are unlocked"
   forall c: camera_t do forall s: slot_t do
     (mem_slots[c][s].state = COMPLETE & !mem_slots[c][s].locked)
-    -> is_newest(c, s)
+    -> (is_newest(c, s) | is_older(c, s))
   end end;
+
+invariant "newest and older frames are complete, in order"
+  forall c: camera_t do
+    (mem_newest[c].valid -> mem_slots[c][mem_newest[c].slot].state = COMPLETE)
+    & (mem_older[c].valid -> mem_slots[c][mem_older[c].slot].state = COMPLETE)
+    & ((mem_newest[c].valid & mem_older[c].valid)
+       -> (mem_newest[c].slot != mem_older[c].slot
+           & (mem_slots[c][mem_older[c].slot].age > mem_slots[c][mem_newest[c].slot].age
+              | mem_slots[c][mem_older[c].slot].age = OLD)))
+  end;
 
 invariant "at most two locked slots per camera"
   forall c: camera_t do
@@ -794,6 +953,13 @@ invariant "admitted pair keeps its frames"
          & mem_slots[c][entries[e].slot[c]].age = entries[e].age
          & mem_slots[c][entries[e].slot[c]].size = entries[e].size)
     end
+  end;
+
+-- order
+
+invariant "no frame older than an admitted one can be admitted"
+  forall c: camera_t do
+    (newest[c].valid & newest[c].consumed) -> !older[c].valid
   end;
 
 -- resets
@@ -837,7 +1003,7 @@ liveness "locks drain"
   forall c: camera_t do locked_count(c) = 0 end;
 
 liveness "lost cameras rejoin"
-  forall c: camera_t do !lost[c] end;
+  LOSSES = 0 | forall c: camera_t do !lost[c] end;
 
 -- reachability
 
@@ -859,3 +1025,4 @@ cover "single-camera pair in flight"
   LOSSES = 0 | exists e: entry_t do
     entries[e].state = READING & exists c: camera_t do !entries[e].use[c] end
   end;
+
