@@ -321,20 +321,35 @@ RTL of the capture writer, the memory-side lock logic and the scheduler.
    each camera. Admission consumes every older frame of the cameras it uses,
    and a ready pair that stops being the chosen one is counted and consumed
    at once (scenarios S17 and S18).
+#. A lock that names the older frame is decided exactly as one that names
+   the newest. The memory side does not learn which of the two the scheduler
+   chose, and it does not need to.
+#. When the writer has to take the newest frame, the camera has no newest
+   frame until the next one completes, and that completion leaves it with no
+   older frame either. A locked slot that stops being the older frame this
+   way is freed at its release.
+#. The scheduler moves its newest entry into the older one at every frame
+   event, even when the memory side has overwritten that frame in the
+   meantime. A lock that names it is refused on its trigger index, as for any
+   overwritten frame (scenario S19).
 
 Model checking
 --------------
 
 The models are run by ``make model`` and their planted faults by
 ``make model-mutants``. Both use rumur, whose generated C is compiled with
-``cc -O2 -mcx16`` and run on two threads. A run passes only when rumur reports
-no error, every cover property was hit, and it ends within five minutes.
-Anything else fails, as does a missing ``rumur`` or ``cc``.
+``cc -O2 -mcx16`` and run on one thread. ``MURPHI_JOBS=3`` runs three of them
+side by side. A run passes only when rumur reports no error, every cover
+property was hit, and it ends within five minutes. Anything else fails, as
+does a missing ``rumur`` or ``cc``.
 
 ``slots_messages.m`` models the domains as independent processes. It has both
-cameras, three slots each, two pair entries and the two channels. Every rule
-is one step of one domain, and the interleaving is free, so the writer, the
-lock requests, the releases and the resets collide in every order.
+cameras, three slots each, two pair entries and the two channels. The memory
+side keeps each camera's newest and older frame, the scheduler keeps its own
+table of both with their consumed bits, and a lock names the newest or the
+older frame of each camera. Every rule is one step of one domain, and the
+interleaving is free, so the writer, the lock requests, the releases and the
+resets collide in every order.
 ``slots_pipeline.m`` models the core one clock at a time, with the newest and
 older frames of each camera, the two admission stages, replay, the list
 buffers, the samplers, the descriptor sets, the matcher and the formatter.
@@ -345,11 +360,21 @@ right frame is the frame of the previous trigger, and it can only arrive
 before the right frame of the current trigger, so frames complete in order
 within a camera while the left camera can run a frame ahead.
 
-Both models give a frame its age in trigger periods, saturating at two,
-instead of its trigger index. Equal ages below two are the same trigger index.
-With a small trigger index that wraps, the first version of the messages model
-reported a stop that the wide index of the design cannot have, so ages
-replaced it.
+Both models give a frame its age in trigger periods instead of its trigger
+index. The age saturates at a constant OLD, equal ages below OLD are the same
+trigger index, and only frames younger than OLD can be admitted. With a small
+trigger index that wraps, the first version of the messages model reported a
+stop that the wide index of the design cannot have, so ages replaced it.
+
+OLD is two in the pipeline model and three in the normal and discard runs of
+the messages model. Three is the smallest value at which a lock of the older
+frame can meet the writer reusing it. The writer reuses a slot only at a frame
+start, and a frame start follows a trigger. At that trigger the older frame of
+the earlier camera (frame n in the third row of How long the older frame
+lasts) turns two periods old. With OLD at two, its lock is then refused for
+its age before the slot check matters, and the run with OLD at two reaches
+every cover except the collision. The runs with a loss or a reset keep OLD at
+two to stay inside five minutes.
 
 ======================== ========================================================================
 Check                    How it is stated
@@ -361,8 +386,13 @@ data                     an admitted pair's slots stay locked and hold its frame
                          finds the admitted frame; LL, RR and LR read the sets of the frames
                          named in the record; the readout reads its own pair's sets; the issue
                          stage admits exactly the selected frames
+frame table              the newest and older frames on the memory side are complete, distinct
+                         and in trigger order; only they are complete and unlocked; the writer
+                         overwrites a complete frame only when no slot is free, and the newest
+                         only when the older one is locked or gone
 order                    no frame admitted twice; no frame older than an admitted one of its
-                         camera can still be admitted; records leave in sequence order
+                         camera can still be admitted; the admitted pair is the newest ready
+                         pair; records leave in sequence order
 messages                 every message is expected by its receiver; every outstanding request
                          or its completion is in a channel; the channels are empty in reset
 deadlock                 rumur's deadlock check, and liveness (from every state a pair can still
@@ -375,21 +405,27 @@ Runs
 =========================== ========================================== ============ ========
 Run                         Settings                                    States       Time
 =========================== ========================================== ============ ========
-messages, normal            discarded frames, no loss or reset          978,735      51 s
-messages, loss              one clock stop, one-entry channels          790,433      31 s
-messages, memory reset      one memory reset                            1,501,585    78 s
-messages, core reset        one core reset                              795,178      40 s
-pipeline, loss              left clock stops and returns, host ready,   1,721,121    127 s
-                            no late right frames
-pipeline, host stall        host may stall the formatter any cycle,     41,074       5 s
+messages, normal            OLD 3, no discard, loss or reset            2,171,535    170 s
+messages, discard           OLD 3, discarded frames, one-entry          1,070,171    87 s
+                            channels
+messages, loss              OLD 2, one clock stop, one-entry channels   2,883,783    212 s
+messages, memory reset      OLD 2, one memory reset                     2,470,334    246 s
+messages, core reset        OLD 2, one core reset                       1,243,809    123 s
+pipeline, loss              left clock stops and returns, host ready,   1,849,563    249 s
+                            right frames may be a period late
+pipeline, host stall        host may stall the formatter any cycle,     41,074       9 s
                             right frames may be a period late
 =========================== ========================================== ============ ========
 
-Times are wall-clock on two threads of a shared machine (commit 1de4ca1), so
-the messages model takes about 200 s in all and the pipeline model about
-130 s. With any
-one disturbance allowed in a single run, the messages model reached 14.4
-million states in seven minutes even without its liveness checks, so it is
+The figures are from commit 72c2ce8, with the seven runs three at a time on
+a shared machine whose load average was 19 to 25 on 15 cores. Each run had
+one thread. The slowest runs leave about 50 s of the five minutes, so a more
+heavily loaded machine can push them into a time-out, which counts as a
+failure. The first messages run with OLD at three and discarded frames
+reached 4,407,472 states in 424 s, so discarded frames moved into a run of
+their own with one-entry channels. With any one disturbance allowed in a
+single run, the messages model reached 14.4 million states in seven minutes
+even with one frame per camera and without its liveness checks, so it stays
 split as shown. The pipeline model with both loss and host stalls did not
 finish in five minutes either.
 
@@ -404,22 +440,32 @@ What the models leave out:
   trigger. The frame-complete channel is assumed never to overflow.
 - A pixel reset is only modelled as the reset held by the loss monitor. Each
   disturbance is explored once per run, and separately from the others.
-  Discarded frames are explored only in the normal run.
-- A frame two trigger periods old is never admitted in the models, although
-  the design can admit it.
+  Discarded frames are explored only in the discard run, which has one-entry
+  channels, so a release and a lock are never queued together there.
+- The pipeline model and the messages runs with a loss or a reset never admit
+  a frame two trigger periods old, and the normal and discard runs never admit
+  one three periods old, although the design can admit both. A lock of the
+  older frame meets the writer reusing it only in the normal and discard runs.
+- The messages model has no clock, so it shows that the lock of pair n in the
+  third row of How long the older frame lasts is refused, but not how long
+  admission waits. That rests on the scheduler testbench (S17, S18) and the
+  top-level start-offset case.
 - The pipeline model has no resets and no lock refusal, only the left camera
   can be lost, replay and sampling take one cycle, and the start interval is
-  zero. The drop counters are not modelled.
-- Late right frames are explored only in the host-stall run. The loss run
-  has the two-frame table, and its left frame of the next trigger can still
-  complete before the right frame of the same trigger, but no right frame is
-  a period late. With both, the loss run went past five minutes. Frames that
-  can no longer be admitted are cleared from the table in both runs to keep
-  the state count down.
-- The messages model still keeps one complete frame per camera. The lock of
-  an older frame, and the writer reusing it while such a lock is on its way,
-  rest on the capture unit testbench, the scheduler testbench (S17, S18) and
-  the top-level start-offset case.
+  zero.
+- Neither model counts dropped pairs, and the messages model does not mark
+  the frames of a dropped pair consumed. We argue that this changes no
+  admission, but no run checks it. A dropped pair was overtaken by a newer
+  complete pair, lost a frame from the table, or was a single-camera pair whose
+  other camera rejoined with a newer frame. The second case needs no mark. In
+  the first, the newer pair stays until its admission consumes the older
+  frames, until newer frames push the dropped pair out, or until a loss leaves
+  only single-camera pairs, which take the newest frame. In the third, every
+  frame that the rejoined camera can still deliver is newer still. A dropped
+  pair therefore never again becomes the newest complete pair, and its
+  consumed bits never decide an admission.
+- Frames that can no longer be admitted are cleared from the scheduler's
+  table in both models to keep the state count down.
 
 Rumur's deadlock check never fires on the correct models, because a trigger
 is always possible. Stuck states show up as failed liveness instead.
@@ -428,7 +474,7 @@ Planted faults
 --------------
 
 ``make model-mutants`` copies a model, changes one line or a few, and expects
-the named check to fail. Every row passed on the last run.
+the named check to fail. Every row passed on commit 72c2ce8.
 
 ======================================== ============================================
 Fault                                    Caught by
@@ -437,6 +483,21 @@ writer may take a locked slot            writer never holds a locked slot
 lock granted without checking the frame  admitted pair keeps its frames
 release frees every entry's slots        admitted pair keeps its frames
 newest frame not marked consumed         frame admitted twice
+writer takes a locked older frame        writer never holds a locked slot
+writer takes the older frame before a    assertion, complete frame overwritten while
+free slot                                a slot is free
+writer takes the newest frame before     assertion, newest frame overwritten while the
+the older one                            older one is unlocked
+older frame not kept at a frame end      cover, lock of an older frame granted
+locked older frame freed at a frame end  admitted pair keeps its frames
+release frees the older frame            newest and older frames are complete, in order
+admission leaves older frames            no frame older than an admitted one can be
+unconsumed                               admitted
+scheduler drops the newest frame at a    cover, pair admitted with an older frame
+frame event
+older frame loses its consumed bit       frame admitted twice (loss run)
+older pair chosen before the newest      assertion, an older pair admitted while a
+                                         newer one is ready
 pairs not failed on a memory reset       admitted pair keeps its frames
 no error completion on a memory reset    outstanding requests are in flight
 core reset does not flush the bridge     bridge empty while the core is in reset
@@ -637,3 +698,23 @@ S18, older frame reused while a pair holds the third slot
    Expected: the writer takes the older left frame, a lock of pair n is
    refused or pair n is dropped when pair n+1 is ready, and it is counted
    once in either case. The following pairs are admitted normally.
+
+S19, lock of an older frame crossing a frame start
+   From the cover for a writer that takes an older frame while its lock is on
+   the way, in the normal run of the messages model. Here the right camera
+   is the earlier one.
+
+   #. Set the right trigger delay short and the left one long, with the
+      difference above the trigger period minus the readout time.
+   #. Let pair n−1 be granted and keep it holding its slots until after the
+      right frame of trigger n+2 starts.
+   #. Let the right frame of trigger n+1 complete, and have the scheduler
+      send the lock of pair n (both frames still the newest in its table)
+      before it takes that frame event.
+   #. Start the right frame of trigger n+2 before the memory side takes the
+      lock.
+
+   Expected: the right writer takes the slot of the right frame of trigger n,
+   which is then the older frame, and not the slot of pair n−1. The lock of
+   pair n is refused and counted once as dropped, pair n−1 reads back its own
+   frames, and the following pairs are admitted normally.
