@@ -312,7 +312,8 @@ begin
     error "writer finds no unlocked slot";
   end;
 
-  -- a complete frame is lost only when nothing older or free is unlocked
+  -- a complete frame is lost only when no slot is free, and the newest one
+  -- only when the older one is locked or gone
   if mem_slots[c][chosen].state = COMPLETE then
     assert forall s: slot_t do mem_slots[c][s].state != FREE end
            "complete frame overwritten while a slot is free";
@@ -323,6 +324,8 @@ begin
     clear_mem_frame(mem_newest[c]);
   end;
   if is_older(c, chosen) then
+    -- Only runs with OLD at three can reach this, because with two the
+    -- older frame is too old for a lock by the time the writer starts.
     cover "writer takes an older frame while its lock is on the way"
       OLD < 3 | exists i: 0..DEPTH-1 do
         i < to_mem.count & to_mem.item[i].kind = LOCK & to_mem.item[i].use[c]
