@@ -96,6 +96,10 @@ PASS scheduler drops the newest frame at a frame event  caught: cover "pair admi
 PASS older frame loses its consumed bit                 caught: frame admitted twice
 ```
 
+Both were repeated on commit 21c1e25, which changes only comments in the
+messages model: the same state counts, run times of 10 s to 239 s at a load
+average of 22 to 29, and 27 of 27 faults caught.
+
 The runner's own failure paths were tried once each: an unknown run name, a
 fault caught by the wrong check, a copy without a fault, and a 3 s time
 limit all ended in FAIL.
