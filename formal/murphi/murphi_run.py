@@ -100,6 +100,10 @@ MUTANTS = [
      "      older[m.camera] := newest[m.camera];\n",
      "      older[m.camera] := newest[m.camera];\n      older[m.camera].consumed := false;\n",
      "frame admitted twice"),
+    ("dropped pair left unconsumed", "messages-loss",
+     "        newest[c].consumed := true;\n        newest[c].dropped := true;\n",
+     "        newest[c].dropped := true;\n",
+     "frame of a dropped pair admitted"),
     ("older pair chosen before the newest", "messages-normal",
      "        if agree(c, false, d, false) then\n          o := false;\n",
      "        if agree(c, true, d, true) then\n          o := true;\n"

@@ -80,6 +80,7 @@ type
   table_t: record
     valid: boolean;
     consumed: boolean;
+    dropped: boolean;
     frame: frame_t;
   end;
 
@@ -143,6 +144,7 @@ procedure clear_table(var n: table_t);
 begin
   n.valid := false;
   n.consumed := false;
+  n.dropped := false;
   undefine n.frame;
 end;
 
@@ -427,6 +429,38 @@ begin
   return o;
 end;
 
+function chosen_age(): age_t;
+var a: age_t;
+begin
+  a := 0;
+  for c: camera_t do
+    if present(c) then
+      a := entry_age(c, pick_older(c));
+    end;
+  end;
+  return a;
+end;
+
+-- A ready pair that is no longer the chosen one after a change of the table
+-- is dropped, counted and consumed at once. The dropped flag only records
+-- the count, for the check that no frame is counted twice.
+procedure note_drop(was_ready: boolean; was_age: age_t);
+begin
+  if was_ready & !(pair_ready() & chosen_age() = was_age) then
+    cover "pair dropped" true;
+    for c: camera_t do
+      if newest[c].valid & newest[c].frame.age = was_age then
+        newest[c].consumed := true;
+        newest[c].dropped := true;
+      end;
+      if older[c].valid & older[c].frame.age = was_age then
+        older[c].consumed := true;
+        older[c].dropped := true;
+      end;
+    end;
+  end;
+end;
+
 -- Frames that can no longer be admitted are cleared to keep the state count
 -- down. A consumed newest frame is kept until it is OLD triggers old,
 -- because the order invariant reads its consumed bit.
@@ -449,7 +483,15 @@ end;
 rule "trigger"
   !core_reset
 ==>
+var was_ready: boolean;
+var was_age: age_t;
 begin
+  was_ready := pair_ready();
+  was_age := 0;
+  if was_ready then
+    was_age := chosen_age();
+    age_frame(was_age);
+  end;
   for c: camera_t do
     for s: slot_t do
       if mem_slots[c][s].state != FREE then
@@ -467,6 +509,7 @@ begin
       age_frame(older[c].frame.age);
     end;
   end;
+  note_drop(was_ready, was_age);
   tidy_tables();
   for e: entry_t do
     if entries[e].state != IDLE then
@@ -738,12 +781,21 @@ ruleset c: camera_t do
   rule "monitor declares camera lost"
     !core_reset & !clock_running[c] & !lost[c]
   ==>
+  var was_ready: boolean;
+  var was_age: age_t;
   begin
+    was_ready := pair_ready();
+    was_age := 0;
+    if was_ready then
+      was_age := chosen_age();
+    end;
     lost[c] := true;
     loss_hold[c] := true;
     abort_writer(c);
     clear_table(newest[c]);
     clear_table(older[c]);
+    note_drop(was_ready, was_age);
+    tidy_tables();
   end;
 
   rule "monitor releases front end"
@@ -791,6 +843,10 @@ ruleset e: entry_t do
            "an older pair admitted while a newer one is ready";
     cover "pair admitted with an older frame"
       exists c: camera_t do r.use[c] & o[c] end;
+    assert forall c: camera_t do
+             r.use[c] -> ((o[c] -> !older[c].dropped) & (!o[c] -> !newest[c].dropped))
+           end
+           "frame of a dropped pair admitted";
 
     -- frames older than the admitted ones can no longer be admitted
     for c: camera_t do
@@ -843,7 +899,14 @@ rule "core takes event"
   !core_reset & to_core.count > 0
 ==>
 var m: event_t;
+var was_ready: boolean;
+var was_age: age_t;
 begin
+  was_ready := pair_ready();
+  was_age := 0;
+  if was_ready then
+    was_age := chosen_age();
+  end;
   m := to_core.item[0];
   pop_event();
   switch m.kind
@@ -854,9 +917,11 @@ begin
       older[m.camera] := newest[m.camera];
       newest[m.camera].valid := true;
       newest[m.camera].consumed := false;
+      newest[m.camera].dropped := false;
       newest[m.camera].frame := m.frame;
-      tidy_tables();
       lost[m.camera] := false;
+      note_drop(was_ready, was_age);
+      tidy_tables();
     end;
   case GRANT:
     if entries[m.entry].state != LOCKING then
@@ -960,9 +1025,10 @@ invariant "admitted pair keeps its frames"
 
 -- order
 
+-- A consumed newest frame that was not dropped was admitted.
 invariant "no frame older than an admitted one can be admitted"
   forall c: camera_t do
-    (newest[c].valid & newest[c].consumed) -> !older[c].valid
+    (newest[c].valid & newest[c].consumed & !newest[c].dropped) -> !older[c].valid
   end;
 
 -- resets
