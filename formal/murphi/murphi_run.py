@@ -101,8 +101,12 @@ MUTANTS = [
      "      older[m.camera] := newest[m.camera];\n      older[m.camera].consumed := false;\n",
      "frame admitted twice"),
     ("dropped pair left unconsumed", "messages-loss",
-     "        newest[c].consumed := true;\n        newest[c].dropped := true;\n",
-     "        newest[c].dropped := true;\n",
+     "        newest[c].consumed := true;\n        newest[c].dropped := true;\n      end;\n"
+     "      if older[c].valid & older[c].frame.age = was_age then\n"
+     "        older[c].consumed := true;\n        older[c].dropped := true;\n",
+     "        newest[c].dropped := true;\n      end;\n"
+     "      if older[c].valid & older[c].frame.age = was_age then\n"
+     "        older[c].dropped := true;\n",
      "frame of a dropped pair admitted"),
     ("older pair chosen before the newest", "messages-normal",
      "        if agree(c, false, d, false) then\n          o := false;\n",
