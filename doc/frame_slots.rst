@@ -332,6 +332,10 @@ RTL of the capture writer, the memory-side lock logic and the scheduler.
    event, even when the memory side has overwritten that frame in the
    meantime. A lock that names it is refused on its trigger index, as for any
    overwritten frame (scenario S19).
+#. The scheduler compares the trigger index and size of the chosen pair
+   before and after every change of its table. A pair that keeps them stays
+   the chosen pair, even when a loss turns it into a single-camera pair or a
+   newer frame turns its newest frame into the older one.
 
 Model checking
 --------------
@@ -392,7 +396,8 @@ frame table              the newest and older frames on the memory side are comp
                          only when the older one is locked or gone
 order                    no frame admitted twice; no frame older than an admitted one of its
                          camera can still be admitted; the admitted pair is the newest ready
-                         pair; records leave in sequence order
+                         pair; no frame of a dropped pair is admitted; records leave in
+                         sequence order
 messages                 every message is expected by its receiver; every outstanding request
                          or its completion is in a channel; the channels are empty in reset
 deadlock                 rumur's deadlock check, and liveness (from every state a pair can still
@@ -405,29 +410,32 @@ Runs
 =========================== ========================================== ============ ========
 Run                         Settings                                    States       Time
 =========================== ========================================== ============ ========
-messages, normal            OLD 3, no discard, loss or reset            2,171,535    170 s
-messages, discard           OLD 3, discarded frames, one-entry          1,070,171    87 s
+messages, normal            OLD 3, no discard, loss or reset            2,189,557    219 s
+messages, discard           OLD 3, discarded frames, one-entry          1,073,044    110 s
                             channels
-messages, loss              OLD 2, one clock stop, one-entry channels   2,883,783    212 s
-messages, memory reset      OLD 2, one memory reset                     2,470,334    246 s
-messages, core reset        OLD 2, one core reset                       1,243,809    123 s
-pipeline, loss              left clock stops and returns, host ready,   1,849,563    249 s
+messages, loss              OLD 2, one clock stop, one-entry channels   2,917,934    249 s
+messages, memory reset      OLD 2, one memory reset                     2,469,768    246 s
+messages, core reset        OLD 2, one core reset                       1,243,237    128 s
+pipeline, loss              left clock stops and returns, host ready,   1,849,563    211 s
                             right frames may be a period late
-pipeline, host stall        host may stall the formatter any cycle,     41,074       9 s
+pipeline, host stall        host may stall the formatter any cycle,     41,074       8 s
                             right frames may be a period late
 =========================== ========================================== ============ ========
 
-The figures are from commit 72c2ce8, with the seven runs three at a time on
-a shared machine whose load average was 19 to 25 on 15 cores. Each run had
-one thread. The slowest runs leave about 50 s of the five minutes, so a more
-heavily loaded machine can push them into a time-out, which counts as a
-failure. The first messages run with OLD at three and discarded frames
-reached 4,407,472 states in 424 s, so discarded frames moved into a run of
-their own with one-entry channels. With any one disturbance allowed in a
-single run, the messages model reached 14.4 million states in seven minutes
-even with one frame per camera and without its liveness checks, so it stays
-split as shown. The pipeline model with both loss and host stalls did not
-finish in five minutes either.
+The figures are from commit 4e202fc, with the seven runs three at a time on a
+shared machine (load average 8 to 14 on 15 cores). Each run had one thread.
+Over four such repeats on the way to that commit, the loss run took 212 s to
+249 s and the memory-reset run 239 s to 257 s, so the slowest runs leave less
+than a minute of the five, and a busier machine can push them into a time-out,
+which counts as a failure. A memory-reset run with one-entry channels is not
+possible, because the two error completions of a reset need two entries. The
+first messages run with OLD at three and discarded frames reached 4,407,472
+states in 424 s, so discarded frames moved into a run of their own with
+one-entry channels. With any one disturbance allowed in a single run, the
+messages model reached 14.4 million states in seven minutes even with one
+frame per camera and without its liveness checks, so it stays split as shown.
+The pipeline model with both loss and host stalls did not finish in five
+minutes either.
 
 What the models leave out:
 
@@ -453,17 +461,13 @@ What the models leave out:
 - The pipeline model has no resets and no lock refusal, only the left camera
   can be lost, replay and sampling take one cycle, and the start interval is
   zero.
-- Neither model counts dropped pairs, and the messages model does not mark
-  the frames of a dropped pair consumed. We argue that this changes no
-  admission, but no run checks it. A dropped pair was overtaken by a newer
-  complete pair, lost a frame from the table, or was a single-camera pair whose
-  other camera rejoined with a newer frame. The second case needs no mark. In
-  the first, the newer pair stays until its admission consumes the older
-  frames, until newer frames push the dropped pair out, or until a loss leaves
-  only single-camera pairs, which take the newest frame. In the third, every
-  frame that the rejoined camera can still deliver is newer still. A dropped
-  pair therefore never again becomes the newest complete pair, and its
-  consumed bits never decide an admission.
+- Neither model has the drop counter. The messages model drops a pair, and
+  consumes and flags its frames, whenever the chosen pair changes its
+  trigger index without an admission, so it checks that no flagged frame is
+  admitted but not that every ready pair is counted. The pipeline model does
+  not consume the frames of a dropped pair, and no run checks whether that
+  changes an admission there. Without those marks, the messages model could
+  admit a pair that the specification drops (scenario S20).
 - Frames that can no longer be admitted are cleared from the scheduler's
   table in both models to keep the state count down.
 
@@ -474,7 +478,7 @@ Planted faults
 --------------
 
 ``make model-mutants`` copies a model, changes one line or a few, and expects
-the named check to fail. Every row passed on commit 72c2ce8.
+the named check to fail. Every row passed on commit 8c02664.
 
 ======================================== ============================================
 Fault                                    Caught by
@@ -498,6 +502,8 @@ frame event
 older frame loses its consumed bit       frame admitted twice (loss run)
 older pair chosen before the newest      assertion, an older pair admitted while a
                                          newer one is ready
+dropped pair left unconsumed             assertion, frame of a dropped pair admitted
+                                         (loss run)
 pairs not failed on a memory reset       admitted pair keeps its frames
 no error completion on a memory reset    outstanding requests are in flight
 core reset does not flush the bridge     bridge empty while the core is in reset
@@ -718,3 +724,22 @@ S19, lock of an older frame crossing a frame start
    which is then the older frame, and not the slot of pair n−1. The lock of
    pair n is refused and counted once as dropped, pair n−1 reads back its own
    frames, and the following pairs are admitted normally.
+
+S20, camera rejoins one frame behind
+   From a scratch copy of the messages model that compared the pair chosen
+   with and without the consumed marks of dropped pairs. Without them, pair n
+   below could be admitted, so the model now consumes the frames of a
+   dropped pair as the specification asks.
+
+   #. Stop the right pixel clock until the right camera is lost, then restart
+      it, and hold admission (for example with the start interval).
+   #. Let the left camera complete the frames of triggers n and n+1, and the
+      right camera its first frame after the restart, of trigger n, after the
+      left frame of n+1.
+
+   Expected: the left-only pair n is counted as dropped when the left frame
+   of n+1 completes, and the left-only pair n+1 when the right frame of n
+   rejoins the right camera. Pair n is then complete in both cameras but is
+   not admitted, because its left frame is consumed, and neither is pair n+1
+   when the right frame of n+1 completes. The first pair admitted is that of
+   n+2 or later, and each of the pairs n and n+1 is counted exactly once.
