@@ -55,11 +55,12 @@ that can no longer pair saved less than 2 % of the states and was left out.
 
 ## Dropped pairs
 
-The first version kept the old shortcut of not consuming the frames of a
-dropped pair, on the argument that no admission depends on it. A scratch copy
-tested the argument. It marked the frames of every dropped pair, as the
-specification asks, and checked in every state that the pair chosen with and
-without those marks was the same. The loss run broke the check in 5 s:
+The two-frame model of commit 72c2ce8 kept the old shortcut of not consuming
+the frames of a dropped pair, on the argument that no admission depends on it.
+A scratch copy tested the argument. It marked the frames of every dropped
+pair, as the specification asks, and checked in every state that the pair
+chosen with and without those marks was the same. The loss run broke the check
+in 5 s:
 
 ```
 Rule "clock stops", c: camera_t_1 fired.            right camera lost, then back
@@ -83,8 +84,9 @@ admission (after a frame event, a trigger or a loss), consumes its frames and
 flags them, and asserts at admission that no flagged frame is taken. This
 cost about 1 % more states. The planted fault that flags without consuming is
 caught in the loss run. The specification itself is not at fault here, but it
-does drop both pair n and pair n+1 in this order of events, although pair n
-becomes complete. Scenario S20 in Frame-slot handoff turns the trace into a
+does drop both pair n and pair n+1 in this order of events, although both
+become complete in the design, pair n at the rejoin and pair n+1 one frame
+later. Scenario S20 in Frame-slot handoff turns the trace into a
 test. The pipeline model still does not consume dropped frames.
 
 ## Results
