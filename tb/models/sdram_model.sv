@@ -436,7 +436,7 @@ module sdram_model #(
   // terminate, byte masks and write data are left out, because the part
   // accepts them in any bank state.
   function automatic string command_problem(input logic [3:0] pins, input logic [1:0] ba_pins,
-                                            input logic [12:0] a_pins);
+                                            input logic a10_pin);
     longint next;
     int     bank;
     next = cycle + 1;
@@ -459,7 +459,7 @@ module sdram_model #(
       end
       3'b010: begin
         for (int each = 0; each < 4; each++)
-          if ((a_pins[10] || each == bank) && bank_open[each]) begin
+          if ((a10_pin || each == bank) && bank_open[each]) begin
             if (next - activated_at[each] < T_RAS) return $sformatf("tRAS on bank %0d", each);
             if (next - written_at[each] < T_WR) return $sformatf("tWR on bank %0d", each);
           end

@@ -307,7 +307,7 @@
     forever begin
       mix = (held & ~taken) | (PadsReset & taken);
       mixes++;
-      problem = sdram.command_problem(mix[22:19], mix[18:17], mix[16:4]);
+      problem = sdram.command_problem(mix[22:19], mix[18:17], mix[14]);
       if (problem != "") begin
         illegal++;
         if (show)
