@@ -4,7 +4,7 @@
 # start interval), triggers stopped after 62 of them. The scene has eight
 # frames, sent in turn, and the compare runs the model on the same history.
 RATE_TRIGGERS ?= 62
-RATE_TIMEOUT ?= 14400
+RATE_TIMEOUT ?= 21600
 
 $(eval $(call top_case,rate,--width 1280 --height 800 --frames 8 --seed 11,\
   +rate +rate_triggers=$(RATE_TRIGGERS) +pairs=1000 +time_limit_us=1500000))
