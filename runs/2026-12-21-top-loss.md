@@ -99,9 +99,10 @@ size.
 
 ## Not run or not met
 
-- The right camera, one and two missed pairs and scenario S1 ran only in the
-  short cases, not at full size. Each full-size run of two to four stops
-  took 44 to 87 minutes on the shared machine.
+- The right camera, one and two missed pairs and scenario S1 first ran only
+  in the short cases. They now run at full size too (next section). Each
+  full-size run of two to four stops took 44 to 87 minutes on the shared
+  machine.
 - The short cases take about 4 minutes (237 s for the slowest) with three
   jobs at a load of 20, against about 3 minutes allowed. They ran two at a
   time, not three, to keep within two simulations, and about 130 s of each
@@ -115,3 +116,32 @@ size.
   clock. Only one short stop uses it.
 - The runs have one scene each and, at full size, no drifting clocks or
   host stalls.
+
+## Right camera and S1 at full size
+
+Three more full-size runs in `make top-loss` (mk/top_loss.mk), on commit
+9e2a8ed, three side by side at a machine load of about 10 to 20. The RTL
+differs from the final tree only in the capture writer's back-off fix
+(a757204), which acts in a window that these runs do not reach.
+
+| Run | Stops | Where they landed (fraction of the cycle after the last admission) | Records | Testbench, compare | Simulated, wall |
+|---|---|---|---|---|---|
+| loss-full-d | right, 50 ms mid-line and in the descriptor phase | midline 0.347 (FV and LV high, replaying), descriptors 0.820 (sampler busy) | 10, bit-exact | 29 passed, 60 passed, none failed | 312 ms, 66 min |
+| loss-full-e | right, exactly one and two missed pairs | 0.333 each | 10, bit-exact | 29 passed, 60 passed, none failed | 312 ms, 66 min |
+| loss-full-f | scenario S1 (left lost, memory reset between the replay and the patch reads of the right-only pair) | 0.000 | 4 read after the reset, bit-exact | 29 passed, 42 passed, none failed | 228 ms, 47 min |
+
+In every run the other camera kept every admission interval at or below the
+start interval plus 200 cycles (longest 1,250,014 cycles), no pair lacked a
+camera except while it was stopped or not yet back, and the lost camera was
+declared lost once per stop. The previous-frame numbers follow the
+specification's rule for a camera that skipped pairs:
+
+```
+pass loss: midline stop, first record with both cameras from trigger 7, first trigger after the return 6
+pass loss: midline stop, record 4 names record 0 as the previous right frame (header says 0)
+pass loss: pair1 stop, record 3 names record 1 as the previous right frame (header says 1)
+pass loss: pair2 stop, record 8 names record 5 as the previous right frame (header says 5)
+pass loss: s1 stop, record 3 names record 0 as the previous  left frame (header says 0)
+```
+
+The runs of loss-full-a to -c were not repeated on this tree.
