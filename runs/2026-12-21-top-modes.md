@@ -167,3 +167,22 @@ trigger 1 or later, at least 16.7 ms in, so their timestamps should be
 fresh, and the compare's new lower bound stays at one start difference
 there. The earlier remark that every short case spends its first
 16.7 ms at the reset trigger period no longer holds.
+
+## Offsets at full size on the final RTL
+
+`make top-modes` on commit 568067c (RTL of a757204), two runs side by side
+at a machine load of about 5 to 15, 82 minutes for the four. All four now
+pass, 144 checks with none failed. Every admission interval is 1,250,014
+cycles, one cycle longer than before because the slot table decides a lock
+in two stages.
+
+| Right sensor up after trigger 1 | First trigger paired | Admission intervals (cycles) | Start differences (cycles) | Largest error against the pins | Records | Testbench, compare |
+|---|---|---|---|---|---|---|
+| 0 ms | 1 | 1,250,014 (4) | −42,847 to 42,832 | 12 ns | 3 of 3 bit-exact | 19 and 36 passed, none failed |
+| 5.3 ms | 2 | 1,250,014 (4) | −85,695 to 85,667 | 14 ns | 3 of 3 bit-exact | 19 and 36 passed, none failed |
+| 10.7 ms | 2 | as 5.3 ms | as 5.3 ms | 14 ns | 3 of 3 bit-exact | 19 and 36 passed, none failed |
+| 16 ms | 2 | as 5.3 ms | as 5.3 ms | 14 ns | 3 of 3 bit-exact | 19 and 36 passed, none failed |
+
+The 10.7 and 16 ms runs give the same figures as 5.3 ms because the right
+sensor answers its first trigger after coming up, which is trigger 2 in all
+three.
