@@ -4,7 +4,9 @@
 // compare_records.py decodes and checks against the bit-exact model.
 `timescale 1ps / 1ps
 
-module tb_top;
+module tb_top #(
+  parameter int K = 512
+);
 
   // ------------------------------------------------------------------
   // options
@@ -58,7 +60,7 @@ module tb_top;
   pullup (cam_r_scl);
   pullup (cam_r_sda);
 
-  lapwing_top #(.SDRAM_INIT_CYCLES(13334)) dut (.*);
+  lapwing_top #(.K(K), .SDRAM_INIT_CYCLES(13334)) dut (.*);
 
   // ------------------------------------------------------------------
   // sensors
@@ -451,6 +453,75 @@ module tb_top;
     end
     scheduler_busy_before = dut.core.scheduler.set_busy;
   end
+
+  // ------------------------------------------------------------------
+  // matching cycles
+
+  // The array issues one element of one left descriptor against a block of
+  // 64 right descriptors per enabled cycle, so a pairing takes exactly
+  // 64 * count_a * ceil(count_b / 64) issue cycles. A pair's figure runs from
+  // the start of its first pairing to the end of LR, and with all three
+  // pairings at K keypoints it is 3 * K * ceil(K / 64) * 64.
+  localparam longint MatchingCyclesFull = 3 * longint'(K) * ((K + 63) / 64) * 64;
+
+  bit     matching_on;
+  longint matching_issue = 0;
+  longint matching_expected = 0;
+  longint matching_span = 0;
+  int     matching_pairings = 0;
+  logic [1:0] matching_kind = '0;
+  bit     matching_all_k = 1'b1;
+  bit     matching_open = 1'b0;
+  int     matching_pairs = 0;
+  int     matching_full_pairs = 0;
+  int     matching_wrong = 0;
+
+  initial matching_on = $test$plusargs("matching_cycles");
+
+  always @(posedge dut.clk_core) begin
+    if (!dut.rst_core_n) begin
+      matching_open = 1'b0;
+    end else begin
+      if (dut.core.pair_start) begin
+        if (!matching_open) begin
+          matching_open = 1'b1;
+          matching_issue = 0;
+          matching_expected = 0;
+          matching_span = 0;
+          matching_pairings = 0;
+          matching_all_k = 1'b1;
+        end
+        matching_pairings++;
+        matching_kind = dut.core.pairing;
+        matching_expected += 64 * longint'(dut.core.count_a) * ((longint'(dut.core.count_b) + 63) / 64);
+        matching_all_k &= dut.core.count_a == K && dut.core.count_b == K;
+      end
+      if (matching_open) begin
+        matching_span++;
+        if (dut.core.array_clock_en && dut.core.matcher.array.issuing) matching_issue++;
+      end
+      if (matching_open && dut.core.pair_done && dut.core.array_clock_en && matching_kind == 2'd2) begin
+        matching_open = 1'b0;
+        if (matching_on) begin
+          $display("matching: pair %0d, %0d pairings, %0d issue cycles (%0d expected), %0d cycles from first start to LR done",
+                   matching_pairs, matching_pairings, matching_issue, matching_expected, matching_span);
+          if (matching_issue != matching_expected ||
+              (matching_pairings == 3 && matching_all_k && matching_issue != MatchingCyclesFull)) begin
+            matching_wrong++;
+            $display("FAIL matching: pair %0d took %0d issue cycles", matching_pairs, matching_issue);
+          end
+          if (matching_pairings == 3 && matching_all_k) matching_full_pairs++;
+        end
+        matching_pairs++;
+      end
+    end
+  end
+
+  always @(end_of_run)
+    if (matching_on)
+      check(matching_wrong == 0 && matching_pairs > 0 && (matching_full_pairs > 0 || width * height < 1280 * 800),
+            $sformatf("matching: %0d pairs, %0d with three pairings of %0d keypoints at %0d issue cycles, %0d wrong",
+                      matching_pairs, matching_full_pairs, K, MatchingCyclesFull, matching_wrong));
 
   // ------------------------------------------------------------------
   // slot ownership on the memory side
