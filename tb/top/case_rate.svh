@@ -20,6 +20,13 @@
     if (!$value$plusargs("rate_min_triggers=%d", rate_min_triggers)) rate_min_triggers = 60;
   end
 
+  // Figures that follow K: patches per descriptor phase, the descriptor
+  // phase limit (9.4 ms at K = 512, scaled with the patch count) and the
+  // multiply-accumulate share of the start interval.
+  localparam int     RatePatches = 2 * K;
+  localparam real    RatePhaseLimitUs = 9400.0 * real'(RatePatches) / 1024.0;
+  localparam longint RateMatchingCycles = 3 * longint'(K) * ((K + 63) / 64) * 64;
+
   // rate_admissions and pair cycles
   localparam int RateMaxPairs = 128;
   // The lock round trip through the slot handshake follows the elapsed start
@@ -383,12 +390,15 @@
       end
       if (rate_phases > 0) begin
         rate_line("descriptor phase, mean and longest, ms", $sformatf("%.2f, %.2f", phase_sum / 1000.0 /
-                  real'(rate_phases), phase_worst / 1000.0), "8.6 (9.4 host at cap)",
-                  rate_phases >= rate_admissions - 1 && (phase_worst <= 9400.0 || !rate_full_size) ? "pass" : "FAIL");
-        rate_line("patches per descriptor phase", $sformatf("%0d to %0d", patch_min, patch_max), "1,024", "");
+                  real'(rate_phases), phase_worst / 1000.0),
+                  K == 512 ? "8.6 (9.4 host at cap)" : $sformatf("%.1f host at cap", RatePhaseLimitUs / 1000.0),
+                  rate_phases >= rate_admissions - 1 && (phase_worst <= RatePhaseLimitUs || !rate_full_size) ? "pass" : "FAIL");
+        rate_line("patches per descriptor phase", $sformatf("%0d to %0d", patch_min, patch_max),
+                  $sformatf("%0d,%03d", RatePatches / 1000, RatePatches % 1000), "");
       end
-      check(rate_phases >= rate_admissions - 1 && rate_phases > 0 && (phase_worst <= 9400.0 || !rate_full_size),
-            $sformatf("rate: %0d descriptor rate_phases, longest %.2f ms, at most 9.4", rate_phases, phase_worst / 1000.0));
+      check(rate_phases >= rate_admissions - 1 && rate_phases > 0 && (phase_worst <= RatePhaseLimitUs || !rate_full_size),
+            $sformatf("rate: %0d descriptor rate_phases, longest %.2f ms, at most %.1f", rate_phases, phase_worst / 1000.0,
+                      RatePhaseLimitUs / 1000.0));
 
       // similarity array
       array_worst = 0.0;
@@ -396,9 +406,11 @@
         if (real'(rate_array_pair_cycles[i]) > array_worst) array_worst = real'(rate_array_pair_cycles[i]);
       array_fraction = rate_admissions >= 2 ? real'(rate_admit_array[last] - rate_admit_array[first]) /
                                          real'(rate_admit_core[last] - rate_admit_core[first]) : 0.0;
-      rate_line("similarity array busy, first to last admission", $sformatf("%.1f%%", 100.0 * array_fraction), "63%", "");
+      rate_line("similarity array busy, first to last admission", $sformatf("%.1f%%", 100.0 * array_fraction),
+                $sformatf("%.0f%%", 100.0 * real'(RateMatchingCycles) / 1.25e6), "");
       rate_line("similarity array cycles per pair, longest", $sformatf("%.0f (%.1f%%)", array_worst,
-                100.0 * array_worst / real'(rate_interval)), "63% of 1,250,000",
+                100.0 * array_worst / real'(rate_interval)),
+                $sformatf("%.0f%% of 1,250,000", 100.0 * real'(RateMatchingCycles) / 1.25e6),
                 array_worst <= real'(rate_interval) ? "pass" : "FAIL");
       check(rate_array_pairs > 0 && array_worst <= real'(rate_interval),
             $sformatf("rate: similarity array busy at most %.0f cycles a pair, within the start interval",
