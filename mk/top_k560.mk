@@ -44,7 +44,7 @@ $(eval $(call top_case_k560,rate,--width 1280 --height 800 --frames 8 --seed 11,
 
 TOP_K560_SHORT_CASES := short tiny rate-short
 
-.PHONY: top-short-k560 top-full-k560 top-rate-short-k560 top-rate-k560 synth-k560 pnr-k560
+.PHONY: top-short-k560 top-full-k560 top-rate-short-k560 top-rate-k560 synth-k560 pnr-k560 utilization-k560
 
 top-short-k560: $(TOP_K560_DIR)/tb_top
 	@rm -f $(foreach case,$(TOP_K560_SHORT_CASES),$(TOP_K560_DIR)/$(case)/compare.log)
@@ -103,3 +103,11 @@ pnr-k560: $(TOP_K560_SYNTH_DIR)/lapwing_top.json $(TOP_FLOORPLAN)
 	  --log $(TOP_K560_SYNTH_DIR)/seed$(TOP_SEED)/nextpnr.log > /dev/null 2>&1 \
 	  || { grep -E "ERROR|FAIL" $(TOP_K560_SYNTH_DIR)/seed$(TOP_SEED)/nextpnr.log | head -20; echo "pnr-k560: failed"; exit 1; }
 	@grep "Max frequency" $(TOP_K560_SYNTH_DIR)/seed$(TOP_SEED)/nextpnr.log | tail -7
+
+# Per-unit counts at K = 560, as utilization
+utilization-k560: $(TOP_SOURCES) syn/ecp5_cells.sv
+	@mkdir -p $(TOP_K560_SYNTH_DIR)
+	yosys -q -l $(TOP_K560_SYNTH_DIR)/utilization.log -p "read_slang -DSYNTHESIS --keep-hierarchy --top lapwing_top -GK=560 \
+	  syn/ecp5_cells.sv $(TOP_SOURCES); \
+	  synth_ecp5 -nowidelut -noflatten -top lapwing_top -json $(TOP_K560_SYNTH_DIR)/hierarchy.json"
+	python3 scripts/utilization.py $(TOP_K560_SYNTH_DIR)/hierarchy.json | tee $(TOP_K560_SYNTH_DIR)/utilization.txt
