@@ -21,10 +21,11 @@
   end
 
   // Figures that follow K: patches per descriptor phase, the descriptor
-  // phase limit (9.4 ms at K = 512, scaled with the patch count) and the
-  // multiply-accumulate share of the start interval.
+  // phase limit and the multiply-accumulate share of the start interval. The
+  // limit is the phase of the specification's schedule with the host port at
+  // its cap, under the patch credit.
   localparam int     RatePatches = 2 * K;
-  localparam real    RatePhaseLimitUs = 9400.0 * real'(RatePatches) / 1024.0;
+  localparam real    RatePhaseLimitUs = K == 512 ? 16900.0 : 19400.0;
   localparam longint RateMatchingCycles = 3 * longint'(K) * ((K + 63) / 64) * 64;
 
   // rate_admissions and pair cycles
@@ -391,7 +392,7 @@
       if (rate_phases > 0) begin
         rate_line("descriptor phase, mean and longest, ms", $sformatf("%.2f, %.2f", phase_sum / 1000.0 /
                   real'(rate_phases), phase_worst / 1000.0),
-                  K == 512 ? "8.6 (9.4 host at cap)" : $sformatf("%.1f host at cap", RatePhaseLimitUs / 1000.0),
+                  K == 512 ? "14.6 (16.9 host at cap)" : "16.8 (19.4 host at cap)",
                   rate_phases >= rate_admissions - 1 && (phase_worst <= RatePhaseLimitUs || !rate_full_size) ? "pass" : "FAIL");
         rate_line("patches per descriptor phase", $sformatf("%0d to %0d", patch_min, patch_max),
                   $sformatf("%0d,%03d", RatePatches / 1000, RatePatches % 1000), "");

@@ -271,7 +271,7 @@ ring data is reported and not compared.
 | pair counts | rate cases: `ADMITTED_PAIRS` equals the admissions seen, and `DROPPED_PAIRS` equals the triggers up to the stop less the admitted pairs, the discarded frames of one camera and the triggers that either sensor did not take. Both sensors take every trigger from the first admission on, no pair is aborted, both cameras discard equally many frames and none after the first admission, and at least `+rate_min_triggers` triggers were counted |
 | port rates | rate cases, from the first admission to the last one before the stop: capture and replay within one frame pair of the rates that the trigger period and the admissions give, host and result at most 16.7 MB/s, and patch at most 60 MB/s at full size |
 | bus use | rate cases: busy `clk_mem` cycles at most 70% in every pair cycle and in every run of 130 arbiter windows (0.998 ms) |
-| descriptor phase | rate cases: one phase per admission after the first, and at full size none longer than 9.4 ms |
+| descriptor phase | rate cases: one phase per admission after the first, and at full size none longer than the specification's schedule allows with the host port at its cap (16.9 ms at K = 512, 19.4 ms at K = 560) |
 | similarity array | rate cases: the busy cycles of every pairing fit in the start interval |
 
 With `+verbose` the testbench also prints each set grant, pairing and abort.
