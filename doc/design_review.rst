@@ -110,8 +110,12 @@ requirement was eased. The last column gives the state of the test or run that c
        port per cycle. Full-size run at K = 560 with every match compared with
        the model and 967,680 matching cycles per pair. EBR count from
        synthesis.
-     - in part: the matcher testbench at K = 560 passes with the RAM-port
-       monitor, 88 EBRs out of context; the full-size run at K = 560 is planned
+     - landed: the matcher testbench at K = 560 passes with the RAM-port
+       monitor, and ``make top-full-k560`` returns three 1280 × 800 pairs
+       equal to the K = 560 model with 967,680 issue cycles of the array in
+       each full pair. The whole image synthesizes to 150 EBRs at K = 560
+       (127 at K = 512), and one place and route meets every clock (run
+       record "K = 560 at the top level")
    * - 6
      - At full precision the gradients reach ±1,020, the products 20 to 21 bits
        and the scores about 48 bits. Each camera then needs 26 EBRs of line buffer and 15 multipliers, 166 EBRs
