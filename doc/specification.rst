@@ -979,7 +979,9 @@ These figures take every capture and replay visit as a lone one. When the two
 cameras' visits run back to back they average about 19 and 18.5 cycles, and
 then K = 512 keeps 3.8 ms of margin while K = 560 holds 40 pairs/s with
 typical host load and 39.6 pairs/s with the host at its cap. The full-length
-runs at K = 560 decide between the two.
+run at K = 560 admitted every pair 25.0 ms after the one before, with
+descriptor phases of at most 10.7 ms, so in practice the schedule follows
+the second case.
 
 
 SDRAM
