@@ -149,17 +149,14 @@ requirement was eased. The last column gives the state of the test or run that c
        25.0 ms and bus use per port and in total at most 70% in every 1 ms
        window. The descriptor phase length is reported and the results are
        bit-exact.
-     - in part at K = 512: ``make top-rate`` (run record "Full-length rate
-       run") admitted 41 pairs at 1,250,013-cycle intervals, bit-exact, at
-       56.3% bus use per pair cycle, but 86.8% in the worst 1 ms window under
-       the old patch rule. The patch credit that replaced it keeps every
-       1 ms window at or below 68.7% in a run cut short after 16 pairs, whose
-       descriptor phases reach 9.8 ms. At K = 560 with the credit
-       (``make top-rate-k560``, run record "K = 560 at the top level") 41
-       pairs were admitted at 1,250,014-cycle intervals (40.000 pairs/s),
-       every record bit-exact, the worst 1 ms window 68.7%, descriptor
-       phases 9.83 ms on average and 10.70 ms at most. Bus use per port in
-       each window is not measured apart from the total @RATE512ROW@
+     - landed: the release run at K = 512 (run record "Release run of the
+       final RTL") and ``make top-rate-k560`` (run record "K = 560 at the top
+       level") each admitted 41 pairs at 1,250,014-cycle intervals
+       (40.000 pairs/s) with every record bit-exact. The worst 1 ms window
+       was 68.8% and 68.7%, and the descriptor phases 8.64 and 9.83 ms on
+       average, 9.64 and 10.70 ms at most. Under the old patch rule the
+       worst window had reached 86.8% (run record "Full-length rate run").
+       Bus use per port in each window is not measured apart from the total
    * - 8
      - The top-k insertion array with a 48-bit score needs a compare and a
        69-bit insert or shift multiplexer per entry, 2,700 to 3,700 LUTs per

@@ -63,72 +63,109 @@ Everything outside CI is run by hand and recorded in `runs/`.
 ## Status
 
 Figures below name the run or commit they come from; the records are in
-`runs/`. CI passed every stage on a clean checkout of commit c2c6f58 in 14 min 34 s
-(`ci: 9 passed, 0 failed`, `top-short: 1593 passed, 0 failed`); the commits
-after it change only documents. Everything here was run on the machine that builds the
+`runs/`. CI passed every stage on a clean checkout of commit 2b25bf3 in
+17 min 4 s (`ci: 9 passed, 0 failed`, `top-short: 1671 passed, 0
+failed`); the commits after it change only documents and run records. Everything here was run on the machine that builds the
 project; no bitstream has been loaded into a device.
+
+### Release run
+
+`make release` ran on a clean checkout of commit a757204, whose RTL is that
+of the final tree (`runs/2026-12-21-release.md`). Later commits change
+testbenches, checks, the committed seed and documents only.
+
+| Part | Result |
+|---|---|
+| `top-full` | three 1280×800 pairs bit-exact, 27 passed, 0 failed |
+| `top-rate` | 41 pairs at 1,250,014-cycle intervals, 40.000 pairs/s, every record bit-exact; 155 passed, 1 failed, the descriptor-phase limit of the schedule before the patch credit (known issue 3) |
+| `pins`, `pins-top` | pass |
+| `release-pnr` | seed 1 missed `clk_mem` by 0.30 MHz, seeds 2 to 4 met every clock; with seed 4 committed it passes (below) |
+| `release-crossings` | 53 passed, 0 failed on seed 4 (and on seed 1) |
+| `release-interfaces` | 17 passed, 0 failed on seed 4 |
+| `release-timing` | 33 passed, 1 failed: `clk_mem` of seed 1 |
+| `release-coverage` | 91.4% of 4,633 RTL lines over the short, tiny, memory-reset and full cases |
+| `release-netlist` | 24 passed, 0 failed, the synthesized netlist returns its first record equal to the model's |
+| `release-fourstate` | 18 passed, 0 failed |
+| `release-pack` | 2,222,111 bytes from seed 4 |
+
+The release target judged seed 1, then the committed seed, as failing place
+and route; the crossing, interface and pack parts were then run again on
+seed 4 from the same routed results, after `syn/seed.txt` was changed to 4
+(commit 568067c). The rate run's own four-hour time-out was held by hand
+while the simulation ran on the shared machine; the target's time-out is now
+six hours.
 
 ### Met
 
 - Specification, interface, frame-slot handoff, pin and bank plan, clock and
   reset plan, floorplan and the design-review table are written. The review
-  table has fifteen rows: nine findings of the architecture review, four of
-  a second reading and two from a reading of the later changes (SDRAM
-  clocking, patch credit, memory-side floorplan), each with its fix and the
-  state of its test.
+  table has fifteen rows, each with its fix and the state of its test.
 - The bit-exact model with `lwmodel` and the `lwscene` scene generator
   builds at K = 512 and K = 560, and 12 test programs pass in CI.
-- `make model`: the two Murphi models of the frame-slot handoff pass their
-  six runs (largest 1,721,121 states in 127 s), and 17 broken copies are
-  each caught (`runs/2026-12-21-pair-formation.md`).
+- `make model`: the messages model keeps the newest and the older frame of
+  each camera and a lock may name either. The two Murphi models pass their
+  seven runs, each on one thread within five minutes (largest 2,917,934
+  states in 249 s), and 28 broken copies are each caught
+  (`runs/2026-12-21-murphi-two-frames.md`).
 - Every core and shell unit has a unit testbench written from the
-  specification, apart from the unit's RTL: score pipeline
-  46, descriptor sampler 48, top-k 68 in each cell mapping, matcher 30,
-  scheduler 28 (and a copy without the frame-event stall is caught),
-  register block 273, register boundary 2, SDRAM side 17, capture 50, host
-  bridge 204 checks.
-- Fourteen short top-level cases run in CI on `lapwing_top` with every
+  specification, apart from the unit's RTL: score pipeline 46, descriptor
+  sampler 48, top-k 68 in each cell mapping, matcher 30 (K = 512 and 560),
+  scheduler 28, register block 273, register boundary 2, SDRAM side 17,
+  capture 50, capture writer around a lock 253, slot table 23, host bridge
+  204 checks. Broken copies are caught by the scheduler (without the
+  frame-event stall, without the readout reason of a busy set), slot table
+  (without the early lock view, and two more) and capture writer (the
+  back-off fault and four more) mutant targets.
+- Fifteen short top-level cases run in CI on `lapwing_top` with every
   result record compared with the model, drifting clocks and USB stalls:
-  the main path at 256×128 and 128×64, memory (asynchronous, cutting an
-  SDRAM command) and USB resets, a chain of read-capture, pixel and core
-  resets each with a transfer in the first cycle after it, the left camera
+  the main path at 256×128 and 128×64, memory (asynchronous) and USB
+  resets, a chain of read-capture, pixel and core resets, the bridge's own
+  host read in the first cycle after a read-capture reset, the left camera
   stopped at eight points of the pair cycle and the right at two, the right
   camera lost for exactly one and two pairs, frame-slot scenario S1, start
-  offsets, frame-size changes before, during and after a frame, a 64 KB ring
-  with the host stalled until it is full, timestamps at +50 and −50 ppm,
-  three trace captures read out while the core runs, every host command
-  with malformed packets, and a short rate case. In the CI run of commit c2c6f58, `make top-short` passed 1,593 checks with
-  none failed.
+  offsets, frame-size changes, a 128 KB ring with the host stalled until it
+  is full, timestamps at +50 and −50 ppm, three trace captures read out
+  while the core runs, every host command with malformed packets, and a
+  short rate case.
 - Outside CI, on the commits named in each record:
-  - every domain reset alone passes (`make top-resets`, 214 passed, 0
-    failed, `runs/2026-12-21-pixel-first-cycle.md`);
-  - the left camera stopped for 50 ms at eight points at 1280×800: the right
-    camera kept its 25 ms pace, the left rejoined within two frames, every
-    record bit-exact (`runs/2026-12-21-top-loss.md`);
-  - start offsets at 1280×800: with pair formation over two frames per
-    camera every admission interval is 1,250,013 cycles with the right
-    sensor up 0 and 5.3 ms late (`runs/2026-12-21-pair-formation.md`);
+  - every domain reset alone passes, with the bridge checked idle over each
+    forced first-cycle transfer (`make top-resets` on commit 568ad79: 398
+    passed, 5 failed, the five in the two command-cut cases of known issue
+    3, `runs/2026-12-21-reset-first-cycle.md`);
+  - camera loss at 1280×800: the left camera stopped for 50 ms at eight
+    points, the right at two, the right lost for exactly one and two pairs,
+    and scenario S1. The other camera kept its 25 ms pace, the lost one
+    rejoined within two frames, and every record was bit-exact
+    (`runs/2026-12-21-top-loss.md`);
+  - start offsets of 0, 5.3, 10.7 and 16 ms at 1280×800 with ±100 ppm pixel
+    clocks: every admission interval 1,250,014 cycles, every record
+    bit-exact (`make top-modes` on commit 568067c, 144 passed, 0 failed,
+    `runs/2026-12-21-top-modes.md`);
   - timestamps against a 10 Hz sync: all 602 fresh frame timestamps within
-    51 ns after rescaling (up to 9.95 µs without), and the stale flag
-    follows its rules (`runs/2026-12-21-top-ports.md`);
-  - the full-length rate run before the patch credit: 41 admissions at
-    1,250,013-cycle intervals (40.000 pairs/s), all records bit-exact,
-    `DROPPED_PAIRS` equal to the triggers not admitted, capture 122.83,
-    replay 81.92, patch 45.60 and host 6.91 MB/s, bus use 56.3% per pair
-    cycle, descriptor phase 5.98 ms on average, array busy 64.7%
-    (`runs/2026-12-21-top-rate.md`);
-  - three consecutive 1280×800 pairs bit-exact (`make top-full`, commit
-    ae0a3dc, `runs/2026-12-21-top-full.md`).
+    51 ns after rescaling, and the stale flag follows its rules
+    (`runs/2026-12-21-top-ports.md`);
+  - the formatter's readout alone holds both sets of a stalled record for
+    31,629 and 54,718 cycles, all 21 records bit-exact (`make top-readout`,
+    `runs/2026-12-21-readout-reason.md`);
+  - the full-length rate run of the release (commit a757204): 62 triggers,
+    41 admissions at 1,250,014-cycle intervals (40.000 pairs/s), every
+    record bit-exact, `DROPPED_PAIRS` equal to the 20 triggers not
+    admitted, capture 122.83, replay 81.92, patch 45.49 and host 6.89 MB/s,
+    bus use 56.2% per pair cycle and at most 68.8% in any 1 ms window,
+    descriptor phase 8.64 ms on average and 9.64 ms at most, array busy
+    64.9% (`runs/2026-12-21-release.md`);
+  - K = 560 at the top level: three 1280×800 pairs bit-exact with 967,680
+    issue cycles of the array per pair, 150 EBRs in synthesis (127 at
+    K = 512, 164 estimated), every clock met on one seed, and the 62-trigger rate run admitted 41 pairs at 1,250,014-cycle intervals (40.000 pairs/s) with every record bit-exact, the worst 1 ms window at 68.7% and descriptor phases of at most 10.70 ms
+    (`runs/2026-12-21-k560.md`).
 - The patch port has a cycle credit that bounds bus use in every 1 ms
-  window at 69.4% by construction. The SDRAM unit test under the worst
-  priority load sees 68.7% in its busiest window and every port within its
-  per-command budget (`runs/2026-12-21-patch-credit.md`).
-- Every SDRAM and USB pad register is in its I/O cell, checked in the
-  routed design, and the SDRAM, sensor and USB budgets take
-  their pad paths from the routed design: SDRAM write setup 0.53 ns and
-  hold 2.72 ns, read capture 0.45 and 2.15 ns, sensor 2.05 and 4.21 ns,
-  USB input 4.47 and 0.60 ns, output 2.09 and 5.00 ns, with the assumed
-  figures marked (`runs/2026-12-21-sdram-io.md`, `runs/2026-12-21-usb-io.md`).
+  window at 69.4% by construction (`runs/2026-12-21-patch-credit.md`).
+- Every SDRAM and USB pad register is in its I/O cell, and the SDRAM,
+  sensor and USB budgets take their pad paths from the routed design: SDRAM
+  write setup 0.53 ns and hold 2.72 ns, read capture 0.45 and 2.15 ns,
+  sensor 2.05 and 4.21 ns, USB input 4.47 and 0.60 ns, output 2.09 and
+  5.00 ns, with the assumed figures marked (`runs/2026-12-21-sdram-io.md`,
+  `runs/2026-12-21-usb-io.md`).
 - Planted faults: 16 rows in `faults/table.csv`, 14 live rows caught in CI,
   one equivalent and one retired, each with its reason; rows reach the
   scheduler, the PLL settings, the LPF clocks and the flow's device options.
@@ -160,63 +197,69 @@ or below them is recorded and left as it is.
 
 ### Whole image
 
-Release place and route, commit d70f785, seeds 1 (committed) to 4, without
-`--timing-allow-fail` (`runs/2026-12-21-release-pnr.md`, with the placement
-picture `runs/2026-12-21-release-pnr-seed1.png`). Every clock is met on every
-seed:
+Release place and route of commit a757204, seeds 1 to 4 side by side without
+`--timing-allow-fail` (`runs/2026-12-21-release.md`, placement picture of the
+committed seed `runs/2026-12-21-release-seed4.png`):
 
-| Clock (target) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| Clock (target) | Seed 1 | Seed 2 | Seed 3 | Seed 4 (committed) |
 |---|---|---|---|---|
-| `clk_mem` (133.33 MHz) | 143.78 | 157.70 | 142.35 | 134.99 |
-| `clk_core` (50 MHz) | 75.09 | 76.02 | 75.27 | 69.46 |
-| `clk_usb` (60 MHz) | 106.68 | 102.01 | 102.32 | 102.33 |
-| `clk_pix_l` (74.25 MHz) | 116.14 | 110.61 | 109.30 | 119.82 |
-| `clk_pix_r` (74.25 MHz) | 104.25 | 99.68 | 114.47 | 104.87 |
+| `clk_mem` (133.33 MHz) | 133.05, missed | 142.07 | 148.68 | 154.63 |
+| `clk_core` (50 MHz) | 75.72 | 74.94 | 73.70 | 74.29 |
+| `clk_usb` (60 MHz) | 98.08 | 97.54 | 103.65 | 104.57 |
+| `clk_pix_l` (74.25 MHz) | 103.06 | 108.97 | 97.70 | 111.67 |
+| `clk_pix_r` (74.25 MHz) | 122.32 | 105.62 | 99.19 | 107.02 |
 
-No hold violation was reported on any seed. The image takes 39,090 of 83,640
-logic cells (46.7%), 127 of 208 EBRs, 81 of 156 multipliers and 113 I/O, and
-each seed took 18 to 23 minutes. The memory clock closes at this fill, which
-is the design as it is, below the 55% of the requirements' estimates and
-neither padded nor cut. On the committed seed `release-crossings` passes 53
-checks (every crossing listed, synchronized and within its bound, every pad
-register in its I/O cell), `release-interfaces` 17 (every SDRAM, sensor and
-USB margin positive), `release-timing` 34 (setup and hold of every clock on
-the four seeds and the pad hold margins), and the bitstream packs
-(2,222,111 bytes). `clk_mem_rd` is `clk_mem` itself since read capture moved
+No hold violation was reported on any seed. The image takes 39,063 of 83,640
+logic cells (46.7%), 28,581 flip-flops, 127 of 208 EBRs, 81 of 156
+multipliers and 113 I/O, and each seed took 25 to 31 minutes on the shared
+machine. The worst `clk_mem` path of seed 1 runs from the right capture
+writer's `newest_slot` through its slot choice to the writer's frame-end
+state, eight LUT levels. The memory clock closes at this fill, which is the
+design as it is, below the 55% of the requirements' estimates and neither
+padded nor cut. `clk_mem_rd` is `clk_mem` itself since read capture moved
 into the I/O cells. The path to closure is in `runs/2026-12-21-mem-closure.md`,
-`runs/2026-12-21-whole-image-pnr3.md` and `runs/2026-12-21-core-closure.md`.
+`runs/2026-12-21-whole-image-pnr3.md`, `runs/2026-12-21-core-closure.md` and
+`runs/2026-12-21-release-pnr.md`.
 
 ### Open
 
-The full-length rate run with the patch credit has not run to its end on
-the final tree, the pair schedule does not fit at K = 560 with the corrected
-patch budget, and `make release` has not been run as a whole. Of its parts,
-place and route with its checks, pack, the netlist smoke test (24 passed,
-0 failed, first record equal to the model's) and the four-state run
-(18 passed, 0 failed) were run on the RTL of the final tree (commit e6f8b08);
-coverage was not. Each open item is in the known issues below.
+Place and route misses `clk_mem` on one seed of four, a memory reset can
+cut an SDRAM command on the pins, three frame slots per camera bound the
+trigger-delay difference, and the release has not run as a whole on the
+final commit. Each open item is in the known issues below.
 
 ## Known issues
 
 Missed targets and failing checks:
 
-1. K = 560 does not fit the pair schedule with the corrected patch budget:
-   worked pair by pair, admissions settle at 38.2 pairs/s with typical host
-   load and 37.4 with the host at its cap (K = 512: 40 and 39.5), because
-   the descriptor phase takes 16.8 ms (19.4 ms at the cap) and the
-   right-against-right pairing ends 50.7 ms after admission against the
-   46.0 ms at which the next pair needs the sets (`runs/2026-12-21-patch-credit.md`,
-   worked figures, no run). The patch engine offers a patch line only every
-   third cycle, which costs short lines about 2 cycles each. No full-size
-   run at K = 560 has been made, and the whole image has not been
-   synthesized at K = 560.
-2. The complete 62-trigger rate run is on the design before the patch
-   credit, where the worst 1 ms window reached 86.8% against 70%. With the
-   credit, a run cut short after 16 pairs (commit e4e35d6) kept every window
-   at or below 68.7% and every interval at 1,250,013 cycles, with descriptor
-   phases of 7.4 to 9.8 ms. Port rates, drops and bit-exactness over 40 pairs
-   are not shown on the final tree.
-3. Three frame slots per camera still lose a pair when the two sensors'
+1. Seed 1 misses `clk_mem` by 0.30 MHz on the final netlist (133.05 against
+   133.35 MHz), so `release-timing` fails on it (33 passed, 1 failed). Seeds
+   2 to 4 meet, and seed 4 is committed. The limiting path is the capture
+   writer's slot choice, eight LUT levels from `newest_slot` to the writer's
+   state. The same flop started the worst path of the earlier release
+   (7.41 ns on its seed 4). Registering the slot choice a cycle ahead would
+   give it margin, but the choice must then still see a lock decided in that
+   cycle.
+2. A memory reset asserted across the `clk_mem` edge at which the SDRAM I/O
+   registers take a command can leave a mix of the old command and reset
+   values on the pins, because the controller's output register is cleared
+   asynchronously and the I/O registers have no reset. In reset-cut-a and
+   reset-cut-b (`make top-resets`, outside CI) a cut WRITE, ACTIVATE and
+   REFRESH each gave a command outside the SDRAM's bank state table, and a
+   survey of every command edge found such a mix possible at about two
+   thirds of column commands and every refresh. The re-initialization
+   follows each time. The specification does not say what the part sees
+   then. Asserting the board and soft memory resets synchronously to
+   `clk_mem`, with a synchronous clear of the pad-facing controller
+   registers, would keep the cut off the pins
+   (`runs/2026-12-21-reset-first-cycle.md`).
+3. The release's rate run failed one line: its longest descriptor phase,
+   9.64 ms, against the 9.4 ms of the specification's schedule before the
+   patch credit (and the K = 560 run 10.70 ms against 10.3 ms). The
+   schedule under the credit gives 16.9 ms (19.4 ms at K = 560) with the
+   host at its cap, and the rate check now takes those figures (commit
+   0a29cc6), but neither run was repeated with them.
+4. Three frame slots per camera still lose a pair when the two sensors'
    trigger-to-frame delays differ by more than the trigger period less the
    readout time: 0.72 ms with the assumed sensor mode (15.95 ms readout),
    2.7 ms with the modelled sensor, against the 8 ms pairing window. The
@@ -224,38 +267,49 @@ Missed targets and failing checks:
    that excess. A fourth slot, or a writer that knows which frames are still
    wanted, would close it (Frame-slot handoff, "How long the older frame
    lasts").
-4. Every admission interval is the start interval plus the lock round trip:
-   1,250,013 cycles in the rate run (39.9996 pairs/s at the defaults), and a
-   cycle more since the slot table decides a lock in two stages.
-5. The host bridge alone misses its out-of-context margin on `clk_mem`
+5. Every admission interval is the start interval plus the lock round trip:
+   1,250,014 cycles at the defaults (39.9996 pairs/s), since the slot table
+   decides a lock in two stages.
+6. The host bridge alone misses its out-of-context margin on `clk_mem`
    (164.96, 173.46 and 169.41 MHz against 177 MHz) since its async FIFOs
    register `write_ready`; the whole image meets at the bridge.
-6. `make release` has not been run as a whole on the final tree. Line
-   coverage was last measured on an earlier tree (90.9%, with cases that
-   failed there), `make top-full` last ran on commit ae0a3dc, and the
-   complete `make top-rate` on commit 953a9b7.
 
 Not yet built or not yet run:
 
-7. The loss cases at full size stop only the left camera; the right camera,
-   one and two missed pairs and scenario S1 run only in the short cases.
-   The full-size offset runs after the pair-formation fix cover offsets of
-   0 and 5.3 ms, not 10.7 and 16 ms.
-8. No case shows that the readout reason of a busy descriptor set is needed
-   (design review row 12): in the small-ring case the stalled formatter holds
-   the next sampler through the temporal reason, and a scheduler without the
-   readout reason passes it.
-9. No case reaches the race window that the slot table's early lock view
-    closes (a newer frame completing, or a writer choosing a named slot, in
-    the cycle of a lock compare); the base cases pass without that view.
-10. The Murphi messages model keeps one frame per camera, so locking the
-    older frame is covered only by the testbenches, and the pipeline model's
-    loss run has no late right frames (with them it takes 290 s).
-11. The first-cycle transfers after the core, memory and read-capture
-    resets are forced onto internal ports, and the testbench arranges, but
-    does not check, that the bridge's own requests are idle then. A command
-    cut inside the I/O registers (half old, half reset value) is not
-    simulated.
+7. `make release` ran on commit a757204. The committed seed, the
+   descriptor-phase limit of the rate check (known issue 3) and the
+   testbenches changed after it, so the release as a whole has not run on
+   the final commit. The K = 560 place and route ran on one seed only, with
+   no crossing, interface or pack check.
+8. No top-level case reaches the race window that the slot table's early
+   lock view closes. The slot table unit testbench reaches it at every
+   offset from −3 to +3 cycles around the lock compare, and a copy without
+   the view fails there, only for writer events in the compare cycle
+   (`runs/2026-12-21-slot-table-race.md`). The capture writer around a lock
+   is tested with a model of the table, so the real writer and table have
+   not run together in that window.
+9. The readout reason of a busy descriptor set is a second guard that no
+   top-level case can need: top-k presents a camera's next list only after
+   the formatter has read the keypoints of the list before, so a sampler
+   asks for a set only after the record that wrote it has ended. The
+   top-level readout case holds both sets by that reason alone with no
+   sampler asking and passes on a scheduler without the reason; the
+   scheduler unit test with lists freed by the samplers needs the reason,
+   and its mutant fails there.
+10. The slowest Murphi runs take up to 257 s of their five minutes on a
+    shared machine and can time out when it is busier. The messages model's
+    loss and reset runs admit frames only up to one trigger period old, so
+    the writer reusing an older frame while its lock is queued is explored
+    only in the normal and discard runs. Neither model counts dropped
+    pairs, and the pipeline model does not consume their frames. Scenarios
+    S19 and S20 are not in a testbench. S20 shows that the specification
+    drops two pairs that both become complete when a camera rejoins one
+    frame behind.
+11. The first-cycle transfers after the core and memory resets are forced
+    onto the ports, because the bridge's own side is reset with them and
+    cannot reach the port in that cycle; the testbench checks it idle over
+    each. No K = 560 case is in CI (`make top-short-k560` passes 117
+    checks outside it).
 
 Weaknesses found by probes and reviews of the results:
 
@@ -270,18 +324,22 @@ Weaknesses found by probes and reviews of the results:
     prints a line only when it finds a violation.
 14. The floorplan constrains the memory side; the static placer put the
     pixel halves beside their FIFO RAMs, so the sensor inputs cross the die
-    on the pixel clock (95 MHz or more in every run so far).
+    on the pixel clock (97 MHz or more in every run so far).
 15. After a pixel reset the pixel-to-memory FIFO takes words again about 8
     pixel clocks after the release, so a frame whose first line starts
     within about 4 pixel clocks of its FV rise would be discarded.
 16. The first frame of each camera after power-up is discarded, because the
-    SDRAM power-up wait (100 µs) outlasts the capture FIFO (about 32 µs of a
-    frame); the specification does not state it. In the short cases the
-    frame-timer restart lands inside the right sensor's first readout, so one
-    trigger forms no pair.
-17. `RING_SIZE` accepts 64 KB, which is smaller than a full-size record with
-    descriptors (about 861 keypoints over both cameras or more); the result
-    DMA would then stall for good. Worked from the RTL, not simulated.
+    SDRAM initialization (100 µs) outlasts the capture FIFO (about 32 µs of
+    a frame), as the specification states. In the short cases the
+    frame-timer restart lands inside the right sensor's first readout, so
+    one trigger forms no pair.
+17. In the back-off cycle the capture writer shows the locked slot as being
+    written, so the slot table's view of it as complete is low for that one
+    cycle; the table keeps the frame admitted because its lock decision
+    lands in that same cycle, which was read from the RTL, not simulated
+    with the real table. A refused lock's one-cycle view sends the writer to
+    the newest slot at offset +1, so the newest frame is overwritten while
+    the older slot was free, as the specification allows.
 18. A row-best tie in the matcher, and a threshold of `min_score` instead of
     `max(1, min_score)` in the model, cannot be seen at any output, so no
     test can catch those two faults.
@@ -296,6 +354,8 @@ Weaknesses found by probes and reviews of the results:
 22. The mode and rate cases read internal scheduler and formatter names.
     The modelled sensor reads out one frame at a time, so trigger delays
     reach 100 µs at short size and 2 ms at full size, below the 8 ms window.
+    The offsets of 5.3, 10.7 and 16 ms all land before the second trigger,
+    so those three runs give the same admissions.
 23. The timestamp budget assumes a sync rate of at least 10 Hz.
 24. Estimates of the requirements exceeded, recorded and left as they are:
     top-k 3,220 LUT4 (2,500) and the host bridge 4,869 LUT4 (2,500).

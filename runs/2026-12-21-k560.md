@@ -139,7 +139,7 @@ The one failing line is the descriptor phase against 10.3 ms. That limit was
 the 9.4 ms of the schedule before the patch credit, scaled to 1,120 patches.
 The specification's schedule under the credit gives 16.8 ms at K = 560 with
 typical host load and 19.4 ms with the host at its cap, and the rate check
-now takes those figures (commit after ae337af), against which 10.70 ms
+now takes those figures (commit 0a29cc6), against which 10.70 ms
 passes. The run was not repeated with the new limit.
 
 The machine's load (4 to 28) slowed the simulation, so the run would have
