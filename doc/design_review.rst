@@ -64,9 +64,10 @@ requirement was eased. The last column gives the state of the test or run that c
        window and within 20 ns of the sensor pins. Pair formation over the
        two newest frames of each camera (run record "Pair formation") admits
        at 1,250,014-cycle intervals (40.00 pairs/s) at full size with the
-       right sensor up 0, 5.3, 10.7 and 16 ms late (run record "Top-level runs of start
-       offsets, size changes and a small result ring"), and at the start interval in the short case. With three slots per camera a pair can still be lost when
-       the two trigger delays differ by more than the trigger period less the
+       right sensor up 0, 5.3, 10.7 and 16 ms late (run record "Top-level
+       runs of start offsets, size changes and a small result ring"), and at
+       the start interval in the short case. With three slots per camera a
+       pair can still be lost when the two trigger delays differ by more than the trigger period less the
        readout time (0.72 ms with the assumed sensor mode, 2.7 ms with the
        modelled sensor), which Frame-slot handoff works through (known issue)
    * - 3
