@@ -169,6 +169,12 @@ six hours.
 - Planted faults: 16 rows in `faults/table.csv`, 14 live rows caught in CI,
   one equivalent and one retired, each with its reason; rows reach the
   scheduler, the PLL settings, the LPF clocks and the flow's device options.
+- Two faults found this round are fixed in the RTL: `RING_SIZE` now refuses
+  a ring below 128 KB, so that the longest record (about 99 KB at K = 560)
+  fits and the result DMA cannot stall for good (commit 482f57c, the host
+  unit test fails on the old 64 KB floor), and the capture writer keeps a
+  slot complete when it backs off from it in the cycle of a lock (commit
+  a757204, 12 checks of the writer test fail on the writer before it).
 - The register boundary uses the divider's phase, and the clock-enable
   variant fails in the ASIC mapping, as the design review predicts.
 
