@@ -63,9 +63,9 @@ Everything outside CI is run by hand and recorded in `runs/`.
 ## Status
 
 Figures below name the run or commit they come from; the records are in
-`runs/`. CI passed every stage on a clean checkout of commit 2b25bf3 in
-17 min 4 s (`ci: 9 passed, 0 failed`, `top-short: 1671 passed, 0
-failed`); the commits after it change only documents and run records. Everything here was run on the machine that builds the
+`runs/`. CI passed every stage on a clean checkout of commit 4d862ce in
+14 min 22 s (`ci: 9 passed, 0 failed`, `top-short: 1671 passed, 0
+failed`). Everything here was run on the machine that builds the
 project; no bitstream has been loaded into a device.
 
 ### Release run
