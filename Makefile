@@ -30,7 +30,7 @@ lint-cells:
 	@for cell in $(CELLS_FPGA); do $(VERILATOR_LINT) $$cell || exit 1; done
 	@echo "lint-cells: clean"
 
-CI_STAGES := lint pins cmodel-test unit top-short synth pack pins-top faults
+CI_STAGES := lint pins cmodel-test unit top-short top-short-k560 synth pack pins-top faults
 
 # Every stage fails on its own, so reaching this recipe means all passed.
 ci: $(CI_STAGES)
