@@ -6,11 +6,13 @@ RELEASE_OTHER_SEEDS := $(wordlist 1,3,$(filter-out $(RELEASE_SEED),1 2 3 4))
 RELEASE_SEEDS := $(RELEASE_SEED) $(RELEASE_OTHER_SEEDS)
 RELEASE_JOBS ?= 4
 RELEASE_PNR_TIMEOUT ?= 5400
+RELEASE_SYNTH := synth
+RELEASE_NETLIST = $(TOP_DIR)/lapwing_top.json
 
 RELEASE_PARTS := top-full top-rate pins pins-top release-pnr release-crossings release-interfaces release-timing \
   release-coverage release-netlist release-fourstate release-pack
 
-.PHONY: release release-pnr release-pnr-summary release-crossings release-interfaces release-timing \
+.PHONY: release release-k560 release-pnr release-pnr-summary release-crossings release-interfaces release-timing \
   release-coverage release-netlist release-fourstate release-pack release-pnr-seeds
 
 # Every part runs, whatever the one before it gave, and leaves its log and
@@ -41,6 +43,16 @@ release:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
+# The same release at K = 560 in its own folder: its full-size and rate runs,
+# and the place-and-route chain on its netlist. Coverage, the netlist smoke
+# test and the four-state run are those of K = 512.
+release-k560:
+	@$(MAKE) --no-print-directory release RELEASE_DIR=$(BUILD)/release-k560 RELEASE_SYNTH=synth-k560 \
+	  RELEASE_NETLIST=$(TOP_K560_SYNTH_DIR)/lapwing_top.json \
+	  RELEASE_PARTS="top-full-k560 top-rate-k560 release-pnr release-crossings release-interfaces release-timing release-pack" \
+	  RELEASE_CHAINS="top-rate-k560 top-full-k560 release-pnr,release-crossings,release-interfaces,release-timing,release-pack" \
+	  RELEASE_PREREQUISITES="$(TOP_K560_DIR)/tb_top synth-k560 $(TOP_K560_DIR)/rate/model.txt $(TOP_K560_DIR)/full/model.txt"
+
 release-chain-%:
 	@for part in $(subst $(comma), ,$*); do \
 	  start=$$(date +%s); \
@@ -60,7 +72,7 @@ RELEASE_PNR_DIR := $(RELEASE_DIR)/pnr
 # run because mk/top.mk is read after this file.
 $(RELEASE_PNR_DIR)/seed%/status:
 	@rm -rf $(@D); mkdir -p $(@D)
-	timeout $(RELEASE_PNR_TIMEOUT) nextpnr-ecp5 $(TOP_DEVICE) --lpf constraints/lapwing.lpf --json $(TOP_DIR)/lapwing_top.json \
+	timeout $(RELEASE_PNR_TIMEOUT) nextpnr-ecp5 $(TOP_DEVICE) --lpf constraints/lapwing.lpf --json $(RELEASE_NETLIST) \
 	  --placer static --pre-place $(TOP_FLOORPLAN) --seed $* --report $(@D)/report.json \
 	  --write $(@D)/routed.json --textcfg $(@D)/lapwing.config --log $(@D)/nextpnr.log \
 	  > /dev/null 2>&1; echo $$? > $@
@@ -86,7 +98,7 @@ pnr_seed_summary = awk -v seed=$(1) -v status=$$(cat $(RELEASE_PNR_DIR)/seed$(1)
       (count == 0 ? "no Fmax lines, not met" : (ok ? "met" : "not met")); \
     exit !ok }' $(RELEASE_PNR_DIR)/seed$(1)/nextpnr.log
 
-release-pnr: synth
+release-pnr: $(RELEASE_SYNTH)
 	@test -n "$(RELEASE_SEED)" || { echo "syn/seed.txt holds no seed"; echo "0 passed, 1 failed"; exit 1; }
 	@rm -f $(foreach seed,$(RELEASE_SEEDS),$(RELEASE_PNR_DIR)/seed$(seed)/status)
 	@$(MAKE) --no-print-directory -j$(RELEASE_JOBS) release-pnr-seeds
