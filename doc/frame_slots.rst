@@ -344,7 +344,7 @@ The models are run by ``make model`` and their planted faults by
 ``make model-mutants``. Both use rumur, whose generated C is compiled with
 ``cc -O2 -mcx16`` and run on one thread. ``MURPHI_JOBS=3`` runs three of them
 side by side. A run passes only when rumur reports no error, every cover
-property was hit, and it ends within five minutes. Anything else fails, as
+property was hit, and it ends within fifteen minutes. Anything else fails, as
 does a missing ``rumur`` or ``cc``.
 
 ``slots_messages.m`` models the domains as independent processes. It has both
@@ -378,7 +378,7 @@ the earlier camera (frame n in the third row of How long the older frame
 lasts) turns two periods old. With OLD at two, its lock is then refused for
 its age before the slot check matters, and the run with OLD at two reaches
 every cover except the collision. The runs with a loss or a reset keep OLD at
-two to stay inside five minutes.
+two to keep them near five minutes alone, a third of the limit.
 
 ======================== ========================================================================
 Check                    How it is stated

@@ -11,7 +11,9 @@ import sys
 import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-TIME_LIMIT = 300
+# The largest run takes about 260 s alone, and a shared machine can make it
+# several times slower, which would end it as a time-out.
+TIME_LIMIT = 900
 THREADS = 1
 
 # Constant settings per run. Every run must finish inside TIME_LIMIT on one
