@@ -19,7 +19,8 @@ unit-slot-pair:
 	  grep -E "^(FAIL|check |race coverage|calibration|admitted mark|  )" $(SLOT_PAIR_DIR)/pair/run.log; \
 	  result=$$(grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(SLOT_PAIR_DIR)/pair/run.log | tail -n 1); \
 	  echo "$${result:-unit-slot-pair: no result line, exit status $$status}"; \
-	  [ $$status -eq 0 ] && echo "$$result" | grep -qE "^[1-9][0-9]* passed, 0 failed$$"
+	  ! grep -m 3 "%Error" $(SLOT_PAIR_DIR)/pair/run.log \
+	  && [ $$status -eq 0 ] && echo "$$result" | grep -qE "^[1-9][0-9]* passed, 0 failed$$"
 
 # Each copy changes one file by sed, which must match, and the testbench must
 # fail with the named checks among its failures.

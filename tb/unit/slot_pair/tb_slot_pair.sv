@@ -21,7 +21,8 @@ module tb_slot_pair;
   localparam int EventComplete = 0;
   localparam int EventChoice = 1;
   localparam int EventBackoff = 2;
-  localparam int Events = 3;
+  localparam int EventNext = 3;
+  localparam int Events = 4;
   localparam int TargetNewest = 0;
   localparam int TargetOlder = 1;
   localparam int Targets = 2;
@@ -59,7 +60,7 @@ module tb_slot_pair;
   logic [1:0]            fifo_valid, fifo_ready;
   logic [1:0][35:0]      fifo_data;
   logic [1:0][9:0]       fifo_level;
-  logic [1:0][15:0]      frame_trigger = '0;
+  logic [1:0][15:0]      frame_trigger;
   logic [1:0]            cmd_valid, cmd_write, write_valid, write_done, write_error;
   logic [1:0]            cmd_ready = '0, write_ready = '0;
   logic [1:0][22:0]      cmd_address;
@@ -128,16 +129,20 @@ module tb_slot_pair;
   // capture FIFOs, one word a cycle from the frame source. The end marker
   // of a frame can be held back to place the frame's completion.
 
-  logic [35:0] fifo_memory [2][1024];
-  int          fifo_head [2], fifo_tail [2];
-  logic [35:0] source [2][$];
-  int          source_from [2];
-  int          end_from [2];
+  typedef struct {
+    logic [35:0] word;
+    int          from;
+  } source_word_t;
+
+  logic [35:0]  fifo_memory [2][1024];
+  int           fifo_head [2], fifo_tail [2];
+  source_word_t source [2][$];
 
   for (genvar c = 0; c < 2; c++) begin : fifo
     assign fifo_valid[c] = fifo_tail[c] != fifo_head[c];
     assign fifo_data[c] = fifo_memory[c][fifo_head[c] % 1024];
     assign fifo_level[c] = 10'(fifo_tail[c] - fifo_head[c]);
+    assign frame_trigger[c] = fifo_data[c][31:16];
 
     always @(posedge clk) begin
       if (!rst_n) begin
@@ -145,9 +150,8 @@ module tb_slot_pair;
         fifo_tail[c] <= 0;
       end else begin
         if (fifo_valid[c] && fifo_ready[c]) fifo_head[c] <= fifo_head[c] + 1;
-        if (source[c].size() > 0 && cycle + 1 >= source_from[c] && fifo_tail[c] - fifo_head[c] < 512
-            && (!source[c][0][FrameEnd] || cycle + 1 >= end_from[c])) begin
-          fifo_memory[c][fifo_tail[c] % 1024] <= source[c].pop_front();
+        if (source[c].size() > 0 && cycle + 1 >= source[c][0].from && fifo_tail[c] - fifo_head[c] < 512) begin
+          fifo_memory[c][fifo_tail[c] % 1024] <= source[c].pop_front().word;
           fifo_tail[c] <= fifo_tail[c] + 1;
         end
       end
@@ -532,8 +536,6 @@ module tb_slot_pair;
     locks.delete();
     for (int c = 0; c < 2; c++) begin
       source[c].delete();
-      source_from[c] = 0;
-      end_from[c] = 0;
       event_seen[c].delete();
       event_slot_of[c].delete();
       choice_at[c].delete();
@@ -569,21 +571,19 @@ module tb_slot_pair;
 
   // A frame of whole tile lines with each word tagged by the trigger index
   // in the upper half, then the end marker, which enters the FIFO no
-  // earlier than cycle end_cycle.
+  // earlier than cycle end_cycle. The writer takes the trigger index of a
+  // frame from its first word.
   task automatic queue_frame(input int c, input int trigger, input int start, input int end_cycle);
     logic [35:0] word;
-    frame_trigger[c] = 16'(trigger);
     for (int index = 0; index < FrameWords; index++) begin
       word = {4'b0000, 16'(trigger), 16'(index)};
       word[First] = index == 0;
       word[LineEnd] = index % (16 * Width) == 16 * Width - 1;
-      source[c].push_back(word);
+      source[c].push_back('{word, start});
     end
-    word = '0;
+    word = {4'b0000, 16'(trigger), 16'd0};
     word[FrameEnd] = 1'b1;
-    source[c].push_back(word);
-    source_from[c] = start;
-    end_from[c] = end_cycle;
+    source[c].push_back('{word, end_cycle > start ? end_cycle : start});
   endtask
 
   task automatic wait_frame(input int c, input int trigger);
@@ -661,12 +661,12 @@ module tb_slot_pair;
   int reached [Events][Targets][Offsets][2];
   int granted [Events][Targets][Offsets][2];
   int backoffs [Events][Targets][Offsets][2];
-  string event_name [Events] = '{"frame complete", "slot choice", "back-off"};
+  string event_name [Events] = '{"frame complete", "slot choice", "back-off", "next choice"};
   string target_name [Targets] = '{"newest", "older"};
 
   // Offsets of the event from its planned cycle, taken from the first case
   // of each kind and checked in every case.
-  int lead [Events] = '{-1, -1, -1};
+  int lead [Events] = '{-1, -1, -1, -1};
   int probes = 0;
 
   // Every case locks the pair of one trigger in both cameras, while the
@@ -675,7 +675,7 @@ module tb_slot_pair;
                           input int base, input bit calibrating = 1'b0);
     int      t0, t1, t2, t3;
     int      planned_event, race_trigger, target_trigger;
-    int      event_cycle, measured, lock_index, backoff_count;
+    int      event_cycle, complete_cycle, measured, lock_index, backoff_count;
     int      expected;
     string   race_name;
     request_t race_lock, stale_lock, repeat_lock;
@@ -697,6 +697,14 @@ module tb_slot_pair;
       send_now(lock_request("setup lock", 0, 1, t0));
       run_frames(2'b11, t2);
       race_trigger = t3;
+    end else if (event_kind == EventNext) begin
+      // As for the choice, and the other camera already holds t3. The
+      // writer completes t3 in the older slot and then chooses for t4,
+      // whose first word waits behind the end marker of t3.
+      send_now(lock_request("setup lock", 0, 1, t0));
+      run_frames(2'b11, t2);
+      run_frames(2'(1 << (1 - cam)), t3);
+      race_trigger = t3 + 1;
     end else if (event_kind == EventBackoff) begin
       // the first choice is the free slot that held t0
       run_frames(2'b11, t2);
@@ -711,6 +719,7 @@ module tb_slot_pair;
     end
 
     if (event_kind == EventComplete) target_trigger = target == TargetNewest ? t1 : t0;
+    else if (event_kind == EventNext) target_trigger = target == TargetNewest ? t3 : t2;
     else target_trigger = target == TargetNewest ? t2 : t1;
     race_name = $sformatf("lock of frame %0d", target_trigger);
 
@@ -718,9 +727,17 @@ module tb_slot_pair;
     // goes offset cycles after the event (the back-off sweep places the
     // stale lock on the choice and the race lock around the back-off).
     planned_event = cycle + 800;
-    if (event_kind == EventComplete) begin
-      queue_frame(cam, race_trigger, cycle + 2, planned_event - (lead[event_kind] < 0 ? 0 : lead[event_kind]));
+    if (event_kind == EventComplete || event_kind == EventNext) begin
+      queue_frame(cam, event_kind == EventNext ? t3 : race_trigger, cycle + 2,
+                  planned_event - (lead[event_kind] < 0 ? 0 : lead[event_kind]));
+      if (event_kind == EventNext) queue_frame(cam, race_trigger, cycle + 2, 0);
       race_lock = lock_request(race_name, planned_event + offset, 0, target_trigger);
+
+      // t3 of camera cam is not complete yet and goes to the older slot
+      if (event_kind == EventNext && target == TargetNewest) begin
+        if (cam == 0) race_lock.slot_l = 2'(slot_with(0, t1));
+        else race_lock.slot_r = 2'(slot_with(1, t1));
+      end
       planned.push_back(race_lock);
     end else begin
       queue_frame(cam, race_trigger, planned_event - (lead[event_kind] < 0 ? 0 : lead[event_kind]), 0);
@@ -747,6 +764,9 @@ module tb_slot_pair;
     if (event_kind == EventComplete && complete_at[cam].size() > 0) event_cycle = complete_at[cam][0];
     if (event_kind == EventChoice && choice_at[cam].size() > 0) event_cycle = choice_at[cam][0];
     if (event_kind == EventBackoff && backoff_at[cam].size() > 0) event_cycle = backoff_at[cam][0];
+    complete_cycle = complete_at[cam].size() > 0 ? complete_at[cam][0] : -1;
+    if (event_kind == EventNext && complete_cycle >= 0)
+      foreach (choice_at[cam][i]) if (event_cycle < 0 && choice_at[cam][i] >= complete_cycle) event_cycle = choice_at[cam][i];
     backoff_count = backoff_at[cam].size();
     if (event_cycle < 0) begin
       fail("window", "the writer event was not seen");
@@ -755,6 +775,9 @@ module tb_slot_pair;
       if (event_kind == EventChoice) lead[EventBackoff] = lead[event_kind];
       $display("calibration: %s %0d cycles after the first word or end marker enters the FIFO",
                event_name[event_kind], lead[event_kind]);
+      if (event_kind == EventNext)
+        $display("calibration: %s %0d cycles after the frame complete", event_name[event_kind],
+                 event_cycle - complete_cycle);
     end
     lock_index = find_lock(race_name);
     if (calibrating) begin
@@ -770,11 +793,14 @@ module tb_slot_pair;
       // A stale lock on the free slot only sends the writer round once.
       if (event_kind == EventComplete) expected = (target == TargetNewest || measured < 0) ? Grant : Refuse;
       else if (event_kind == EventChoice) expected = (target == TargetNewest || measured <= 0) ? Grant : Refuse;
+      else if (event_kind == EventNext && target == TargetOlder) expected = measured <= 0 ? Grant : Refuse;
+      else if (event_kind == EventNext) expected = locks[lock_index].taken >= complete_cycle ? Grant : Refuse;
       else expected = Grant;
       if (locks[lock_index].answer_kind != expected)
         fail("lock outcome", $sformatf("%s at offset %0d: %s, expected %s", race_name, measured,
                                        kind_name(locks[lock_index].answer_kind), kind_name(expected)));
-      if (event_kind == EventChoice && target == TargetOlder && measured == 0 && backoff_count != 1)
+      if ((event_kind == EventChoice || event_kind == EventNext) && target == TargetOlder && measured == 0
+          && backoff_count != 1)
         fail("window", $sformatf("%0d back-offs for a lock compared in the cycle of the choice", backoff_count));
       if (event_kind == EventBackoff) begin
         int stale;
@@ -796,7 +822,8 @@ module tb_slot_pair;
       // asking for it again is a protocol error (bit 0) and refused. The
       // repeated lock names camera cam alone, because the other camera's
       // mark would refuse it as well.
-      if (event_kind == EventChoice && target == TargetOlder && locks[lock_index].answer_kind == Grant) begin
+      if ((event_kind == EventChoice || event_kind == EventNext) && target == TargetOlder
+          && locks[lock_index].answer_kind == Grant) begin
         send_now(release_request(1));
         repeat_lock = lock_request("repeated lock", cycle + 2, 1, target_trigger);
         repeat_lock.use_mask = 2'(1 << cam);
@@ -815,6 +842,7 @@ module tb_slot_pair;
     run_frames(2'b11, race_trigger + 1);
     for (int e = 0; e < 2; e++) if (entry_expected[e]) send_now(release_request(e));
     repeat (4) @(negedge clk);
+    rst_n = 1'b0;
 
     case_error_total += case_errors;
     if (case_errors == 0) passed++;
@@ -878,7 +906,8 @@ module tb_slot_pair;
     base = 100;
     run_case(EventComplete, TargetNewest, 0, 0, base, 1'b1);
     run_case(EventChoice, TargetNewest, 0, 0, base + 8, 1'b1);
-    base += 16;
+    run_case(EventNext, TargetNewest, 0, 0, base + 16, 1'b1);
+    base += 24;
     for (int event_kind = 0; event_kind < Events; event_kind++)
       for (int target = 0; target < Targets; target++)
         for (int offset = -Reach; offset <= Reach; offset++)
