@@ -158,7 +158,7 @@ module tb_slot_pair;
     end
   end
 
-  // arbiter ports and SDRAM, with a fixed latency so that every case runs
+  // arbiter ports, with a fixed latency so that every case runs
   // the same schedule
   int owed_address [2][$];
   int word_index [2];
@@ -664,8 +664,8 @@ module tb_slot_pair;
   string event_name [Events] = '{"frame complete", "slot choice", "back-off", "next choice"};
   string target_name [Targets] = '{"newest", "older"};
 
-  // Offsets of the event from its planned cycle, taken from the first case
-  // of each kind and checked in every case.
+  // Cycles from the first word or end marker entering the FIFO to the event,
+  // measured by a calibration case of each kind and checked in every case
   int lead [Events] = '{-1, -1, -1, -1};
   int probes = 0;
 
@@ -685,7 +685,8 @@ module tb_slot_pair;
     t2 = base + 2;
     t3 = base + 3;
     reset_all();
-    case_name = $sformatf("%s, lock of the %s frame, offset %0d, camera %0d", event_name[event_kind],
+    case_name = $sformatf("%s%s, lock of the %s frame, offset %0d, camera %0d",
+                          calibrating ? "calibration, " : "", event_name[event_kind],
                           target_name[target], offset, cam);
     case_errors = 0;
 
@@ -723,9 +724,9 @@ module tb_slot_pair;
     else target_trigger = target == TargetNewest ? t2 : t1;
     race_name = $sformatf("lock of frame %0d", target_trigger);
 
-    // Race. The event is planned at cycle planned_event; the lock compare
-    // goes offset cycles after the event (the back-off sweep places the
-    // stale lock on the choice and the race lock around the back-off).
+    // Race. The event is planned for cycle planned_event, and the lock is
+    // compared offset cycles after it. The back-off sweep compares the stale
+    // lock in the choice cycle and the race lock around the back-off.
     planned_event = cycle + 800;
     if (event_kind == EventComplete || event_kind == EventNext) begin
       queue_frame(cam, event_kind == EventNext ? t3 : race_trigger, cycle + 2,
@@ -780,11 +781,9 @@ module tb_slot_pair;
                  event_cycle - complete_cycle);
     end
     lock_index = find_lock(race_name);
-    if (calibrating) begin
-      // race checks need the lead
-    end else if (lock_index < 0 || locks[lock_index].answered < 0 || event_cycle < 0) begin
+    if (!calibrating && (lock_index < 0 || locks[lock_index].answered < 0 || event_cycle < 0)) begin
       fail("window", "race lock not decided");
-    end else begin
+    end else if (!calibrating) begin
       measured = locks[lock_index].taken - event_cycle;
 
       // Outcome worked from Frame-slot handoff. A completing frame frees the
