@@ -24,11 +24,11 @@ the table must refuse it as a protocol error.
 ## Results
 
 RTL of main as of commit db2e8f7 (writer, choice and table last changed in
-a757204), testbench of commit f0864e4, load average about 20.
+a757204), testbench of commit a5e5ab3, load average about 20.
 
 | Run | Result |
 |---|---|
-| `make unit-slot-pair` | 128 passed, 0 failed, 37 s, of which about 1 s is simulation |
+| `make unit-slot-pair` | 128 passed, 0 failed, 34 s, of which about 1 s is simulation |
 | `make unit-slot-pair-mutant` | 3 copies caught, 1 min 57 s |
 | testbench on wt/writerpath 86e0f90 (registered slot order) | 128 passed, 0 failed |
 | the writer copy that ignores the lock, on 86e0f90 | caught, 107 passed, 21 failed |
