@@ -122,23 +122,44 @@ module lws_capture_writer #(
     end
   end
 
-  // The choice is used only in Idle, where no slot is being written, so it
-  // is fed without the writing term to keep that decode off its path.
-  logic [2:0] complete_when_idle;
+  // The slot choice registers its order from the slot state of the next
+  // cycle, and the choice is used only in Idle. Of the ways into Idle, only
+  // Finish without a write error changes that state, by its commit, so the
+  // committed state is fed for the whole of Finish. A locked slot ranks like
+  // any other here, because the lock bits of the current cycle are applied
+  // after the order. No slot is being written in Idle, so the writing term
+  // is left out.
+  logic       commit_ahead;
+  logic [2:0] choice_complete;
+  logic       choice_newest_valid;
+  logic [1:0] choice_newest_slot;
+  logic [2:0] choice_onehot;
+
+  assign commit_ahead = state == Finish && !frame_error;
+  assign choice_newest_valid = commit_ahead || newest_valid;
+  assign choice_newest_slot = commit_ahead ? slot : newest_slot;
 
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      complete_when_idle[s] = complete[s] && kept[s];
+      if (commit_ahead)
+        choice_complete[s] = slot == 2'(s) || (newest_valid && newest_slot == 2'(s) && complete[s]);
+      else
+        choice_complete[s] = complete[s] && ((newest_valid && newest_slot == 2'(s))
+                                             || (previous_valid && previous_slot == 2'(s)));
     end
   end
 
   lws_slot_choice u_slot_choice (
+    .clk(clk),
+    .rst_n(rst_n),
+    .slot_complete(choice_complete),
+    .newest_valid(choice_newest_valid),
+    .newest_slot(choice_newest_slot),
     .slot_locked(slot_locked),
-    .slot_complete(complete_when_idle),
-    .newest_valid(newest_valid),
-    .newest_slot(newest_slot),
+    .choice_used(state == Idle),
     .choice_valid(choice_valid),
-    .choice_slot(choice_slot)
+    .choice_slot(choice_slot),
+    .choice_onehot(choice_onehot)
   );
 
   assign slot_filled = complete;
@@ -456,8 +477,7 @@ module lws_capture_writer #(
       // writing states, so neither the grant nor the whole next-state
       // decision reaches it.
       case (state)
-        Idle: slot_writing <= (fifo_valid && head_first && choice_valid && size_valid)
-                              ? 3'(1 << choice_slot) : 3'b000;
+        Idle: slot_writing <= (fifo_valid && head_first && size_valid) ? choice_onehot : 3'b000;
         Start: slot_writing <= slot_writing & ~slot_locked;
         Check: if (check_discards) slot_writing <= '0;
         Data: if (write_ready && word == 4'd15 && (pad || pad_now)) slot_writing <= '0;
