@@ -122,30 +122,19 @@ module lws_capture_writer #(
     end
   end
 
-  // The slot choice registers its order from the slot state of the next
-  // cycle, and the choice is used only in Idle. Of the ways into Idle, only
-  // Finish without a write error changes that state, by its commit, so the
-  // committed state is fed for the whole of Finish. A locked slot ranks like
-  // any other here, because the lock bits of the current cycle are applied
-  // after the order. No slot is being written in Idle, so the writing term
-  // is left out.
-  logic       commit_ahead;
+  // The slot choice registers its order from the slot state of each cycle
+  // and applies the lock bits of the next. The writer changes its slot state
+  // only outside Idle, so the order is current in every Idle cycle that
+  // follows another, and a frame may start only in such a cycle. No slot is
+  // being written in Idle, so the writing term is left out.
+  logic       choice_current;
   logic [2:0] choice_complete;
-  logic       choice_newest_valid;
-  logic [1:0] choice_newest_slot;
   logic [2:0] choice_onehot;
-
-  assign commit_ahead = state == Finish && !frame_error;
-  assign choice_newest_valid = commit_ahead || newest_valid;
-  assign choice_newest_slot = commit_ahead ? slot : newest_slot;
 
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      if (commit_ahead)
-        choice_complete[s] = slot == 2'(s) || (newest_valid && newest_slot == 2'(s) && complete[s]);
-      else
-        choice_complete[s] = complete[s] && ((newest_valid && newest_slot == 2'(s))
-                                             || (previous_valid && previous_slot == 2'(s)));
+      choice_complete[s] = complete[s] && ((newest_valid && newest_slot == 2'(s))
+                                           || (previous_valid && previous_slot == 2'(s)));
     end
   end
 
@@ -153,10 +142,10 @@ module lws_capture_writer #(
     .clk(clk),
     .rst_n(rst_n),
     .slot_complete(choice_complete),
-    .newest_valid(choice_newest_valid),
-    .newest_slot(choice_newest_slot),
+    .newest_valid(newest_valid),
+    .newest_slot(newest_slot),
     .slot_locked(slot_locked),
-    .choice_used(state == Idle),
+    .choice_used(state == Idle && choice_current),
     .choice_valid(choice_valid),
     .choice_slot(choice_slot),
     .choice_onehot(choice_onehot)
@@ -208,6 +197,11 @@ module lws_capture_writer #(
   logic holding;
   logic checking;
   logic starting_without_slot;
+  logic frame_starts;
+  logic frame_end_alone;
+
+  assign frame_starts = fifo_valid && head_first && choice_current;
+  assign frame_end_alone = fifo_valid && !head_first && head_frame_end;
 
   assign burst_ready = write_ready && data_open && !(head_first && !expect_first);
 
@@ -320,8 +314,10 @@ module lws_capture_writer #(
       level_previous <= '0;
       line_is_last <= 1'b0;
       at_frame_start <= 1'b0;
+      choice_current <= 1'b1;
     end else begin
       level_previous <= fifo_level;
+      choice_current <= state == Idle;
       if (state != Check || fifo_level != level_previous || !fifo_valid) begin
         stall <= '0;
         stalled <= 1'b0;
@@ -339,7 +335,7 @@ module lws_capture_writer #(
       next_slot = slot;
       case (state)
         Idle: begin
-          if (fifo_valid && head_first) begin
+          if (frame_starts) begin
             frame_trigger <= trigger_index;
             frame_width <= width_units;
             frame_height <= height_units;
@@ -351,7 +347,7 @@ module lws_capture_writer #(
             next_slot = choice_slot;
             next_chosen = choice_valid && size_valid;
             next_state = Start;
-          end else if (fifo_valid && head_frame_end) begin
+          end else if (frame_end_alone) begin
             // The start of this frame was lost to a reset of this side, so
             // only its end marker tells that a frame went by.
             frame_trigger <= trigger_index;
@@ -477,7 +473,7 @@ module lws_capture_writer #(
       // writing states, so neither the grant nor the whole next-state
       // decision reaches it.
       case (state)
-        Idle: slot_writing <= (fifo_valid && head_first && size_valid) ? choice_onehot : 3'b000;
+        Idle: slot_writing <= (frame_starts && size_valid) ? choice_onehot : 3'b000;
         Start: slot_writing <= slot_writing & ~slot_locked;
         Check: if (check_discards) slot_writing <= '0;
         Data: if (write_ready && word == 4'd15 && (pad || pad_now)) slot_writing <= '0;
@@ -486,14 +482,14 @@ module lws_capture_writer #(
         default: ;
       endcase
 
-      holding <= !((state == Idle && !(fifo_valid && (head_first || head_frame_end)))
+      holding <= !((state == Idle && !(frame_starts || frame_end_alone))
                    || (state == Start && slot_chosen && slot_locked[slot])
                    || (state == Finish && outstanding == '0)
                    || state == Discard || state == Drain);
       checking <= (state == Start && slot_chosen && !slot_locked[slot])
                   || (state == Data && write_ready && word == 4'd15 && !pad && !pad_now)
                   || (state == Check && !check_leaves);
-      starting_without_slot <= state == Idle && fifo_valid && head_first
+      starting_without_slot <= state == Idle && frame_starts
                                && !(choice_valid && size_valid);
       commanding <= (state == Check && enough_words && !fifo_flush
                      && !(fifo_valid && (head_frame_end || lines_done

@@ -1,20 +1,19 @@
 // Writer slot choice for one camera: a free slot first, then a complete frame
 // that is no longer the newest, and the newest complete frame only when
 // nothing else is unlocked. A locked slot is never chosen, and ties go to the
-// lowest slot number. The order of the three slots is registered from the
-// slot state that the writer will hold in the next cycle, and only the lock
-// bits of the current cycle pick from it, so a lock shown in the cycle of the
-// choice is always seen.
+// lowest slot number. The order of the three slots is registered, and only
+// the lock bits of the current cycle pick from it, so a lock shown in the
+// cycle of the choice is always seen while the order is a cycle old.
 module lws_slot_choice (
   input  logic       clk,
   input  logic       rst_n,
 
-  // slot state of the next cycle
+  // slot state, ordered a cycle later
   input  logic [2:0] slot_complete,
   input  logic       newest_valid,
   input  logic [1:0] newest_slot,
 
-  // current cycle
+  // choice
   input  logic [2:0] slot_locked,
   input  logic       choice_used,
   output logic       choice_valid,
@@ -58,8 +57,8 @@ module lws_slot_choice (
   end
 
 `ifndef SYNTHESIS
-  // The order is one cycle old, so the writer must not change its slot
-  // state in a cycle before it uses the choice.
+  // The order is a cycle old, so the slot state must not have moved since
+  // whenever the choice is used.
   always_ff @(posedge clk) begin
     if (rst_n && choice_used) begin
       for (int s = 0; s < 3; s++) begin
