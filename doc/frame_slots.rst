@@ -77,6 +77,13 @@ unlocked when a frame starts. When the writer has to take the older or the
 newest frame, that frame is lost, and a lock request for it that is already
 on its way is refused.
 
+The order of the slots is ranked from the writer's slot state of the cycle
+before the choice, and the lock bits that ``slot_locked`` shows in the cycle
+of the choice are applied after it. For that order to be current, the writer
+starts a frame only in its second or a later consecutive cycle in ``Idle``.
+A first word that is already at the head of the capture FIFO when the writer
+returns to ``Idle`` therefore waits one extra ``clk_mem`` cycle.
+
 How long the older frame lasts
 ------------------------------
 
@@ -130,10 +137,11 @@ which each slot must be complete, unlocked and tagged with the requested
 trigger index and size. It grants or refuses in the next cycle, and the lock
 bits are set one cycle later. From the cycle after the compare the writer
 already sees the named slots as locked, so it can neither start on them nor
-free them while the decision is pending. A writer that chose a named slot in
-the compare cycle itself sees it locked one cycle later and chooses again. A
-slot that the writer was filling at the compare is not shown as locked, and
-its lock is refused.
+free them while the decision is pending. The writer applies ``slot_locked``
+in the cycle of its choice, not a cycle later with the order of its slots.
+A writer that chose a named slot in the compare cycle itself sees it locked
+one cycle later and chooses again. A slot that the writer was filling at the
+compare is not shown as locked, and its lock is refused.
 
 Messages
 --------

@@ -157,7 +157,8 @@ marker).
      - everything in the domain is cleared, and the rest of the frame is
        dropped as orphan words until its end marker, which is counted
 
-Cycle counts on ``clk_mem``: one cycle to leave ``Idle``, one to check the slot,
+Cycle counts on ``clk_mem``: one cycle to leave ``Idle`` (two when the writer
+has only just entered it, see below), one to check the slot,
 one check cycle per visit, at least one command cycle and 16 data cycles with
 ``write_ready`` high. A 1280-pixel line is 20 visits of at least 18 cycles, 360
 cycles against the 1,480 pixel clocks (2,658 memory cycles) of a sensor line,
@@ -174,7 +175,31 @@ that the scheduler can still lock it. A complete slot that is neither the
 newest, the one before it, nor locked counts as free at once, and
 ``slot_complete`` shows it as not complete in the same cycle. At most one
 unlocked complete slot is then not the newest, so complete slots never tie.
-The choice is made in ``Idle`` and checked again one cycle later against ``slot_locked``. If a lock
+
+The choice is made in two steps, so that the writer's slot state and the
+choice never sit on one path into the writer's state and slot registers. In
+every cycle ``lws_slot_choice`` ranks the three slots from ``complete``,
+``newest_slot`` and ``previous_slot`` without looking at locks, and registers
+for each slot the set of slots ahead of it. In the cycle of the choice it
+takes the first slot of that order that ``slot_locked`` does not show, which
+is two LUT levels from ``slot_locked``. Ranking a locked slot like any other
+is safe, because a locked slot is never taken and an unlocked one ranks as
+it would have with the lock bits included.
+
+A lock that ``slot_locked`` shows in the cycle of the choice is therefore
+always seen. The slot state of the order is one cycle old, and the writer
+changes its slot state only outside ``Idle`` (at the start of a frame, when a
+frame completes, and through the free rule above, which only touches slots
+that rank as free either way). A frame start is therefore taken only in an
+``Idle`` cycle that follows another ``Idle`` cycle, and a simulation check
+compares the registered order with the order of the current slot state in
+every such cycle. The cost is one cycle when the first word of a frame is
+already waiting as the writer returns to ``Idle`` (after ``Drain``, after a
+back-off, or when a frame completes with the next one queued). For example,
+after a dropped frame the writer meets the next first word in ``Drain``,
+enters ``Idle`` and leaves it one cycle later than before.
+
+The choice is checked again one cycle later against ``slot_locked``. If a lock
 arrived in between, the writer chooses again. The chosen slot is shown in
 ``slot_writing`` and no longer as complete from that second cycle, so a lock
 handler that reads ``slot_complete`` can never lock a slot being written.
@@ -326,8 +351,8 @@ Out-of-context timing
 
 ``make ooc-capture`` times one ``lws_capture`` with ``clk_mem`` at 177 MHz,
 ``clk_pix`` at 99 MHz and ``clk_core`` at 67 MHz, a third above each clock.
-The memory side needed these changes, and only the landing stage of the FIFO
-moves anything by a cycle.
+The memory side needed these changes. Only the landing stage of the FIFO and
+the slot choice move anything by a cycle.
 
 - The FIFO lands each RAM word in a flop first (``LANDING``, above), keeps
   ``read_valid`` in a flop, and forms the prefetch registers' values and
@@ -340,6 +365,10 @@ moves anything by a cycle.
 - The writer registers its first-position, last-line and stall flags a cycle
   ahead, and feeds the slot choice without the writing term, which is always
   clear in Idle where the choice is used.
+- The slot choice registers the order of the slots a cycle ahead and applies
+  only the current lock bits after it (Slot choice, above). This takes
+  ``newest_slot`` off the path into the writer's state and slot registers,
+  which limited ``clk_mem`` on the whole image.
 
 .. list-table::
    :header-rows: 1
@@ -382,6 +411,20 @@ state and the registered ``write_ready`` of the FIFO came with the closure of
 ``clk_mem`` in the whole image. After them (commit e5244d5), seed 1 of
 ``make ooc-capture`` places 811 logic cells and 719 flip-flops and reaches
 185.0 MHz on ``clk_mem`` and 205.0 MHz on ``clk_pix``. Seeds 2 and 3 were
-not rerun. The FIFO testbench
+not rerun.
+
+With the registered slot order (commit d8e56ce), seed 1 places 829 logic
+cells and 732 flip-flops and reaches 182.4 MHz on ``clk_mem``, against
+191.3 MHz for the tree before it (commit 6f3973b, 819 and 722). Seeds 2 to 4,
+placed from the same netlists, give 190.8, 189.6 and 187.1 MHz against 188.8,
+191.5 and 189.2 MHz. Seven of these eight runs end at the EBR clock-to-out
+into the landing flop. The eighth (seed 1 after the change) ends in the FIFO
+pop path, with 4.2 ns of its 5.5 ns in routing. None of the eight worst
+paths passes through the slot choice. The writer alone, placed out of context at
+177 MHz, rises from 213.0 to 229.7 MHz. Its worst path used to run from
+``newest_slot`` through the choice into the writer's registers, and now runs
+from the state register into the registered order.
+
+The FIFO testbench
 instantiates the FIFO without ``LANDING``, so the landing stage is covered only
 by the capture testbench.
