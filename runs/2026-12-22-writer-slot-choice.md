@@ -13,8 +13,9 @@ The choice is now made in two steps (commits cdadcb6 and d8e56ce).
 `lws_slot_choice` ranks the three slots every cycle from `complete`,
 `newest_slot` and `previous_slot` without the lock bits, and registers for
 each slot the set of slots ahead of it. In the cycle of the choice it picks
-the first slot of that order that `slot_locked` does not show. From
-`slot_locked` that is two LUT levels, so a lock that the slot table's early
+the first slot of that order that `slot_locked` does not show. Each
+slot's pick is a function of five signals, two LUT4 levels from
+`slot_locked`, so a lock that the slot table's early
 view shows in the cycle of the choice is still seen. The order is a cycle
 old. The writer changes its slot state only outside `Idle`, so it now starts
 a frame only in an `Idle` cycle that follows another one. A first word that
@@ -24,11 +25,13 @@ leaves one cycle later. Frame-slot handoff and the capture unit document
 say so. A simulation check in `lws_slot_choice` compares the registered order
 with the order of the current slot state whenever the writer could use it.
 
-A first version predicted the slot state after a commit instead of waiting.
-The writer's assertion then stopped two copies of `make
-unit-capture-backoff-mutant` (backoff, older-lost), because those copies
-change the slot state on their way into `Idle`, and the target needs a clean
-result line. The prediction was dropped for the wait.
+A first version (commit cdadcb6) predicted the slot state after a commit
+instead of waiting. Its order check stopped the simulation of the backoff
+copy of `make unit-capture-backoff-mutant`, which changes the slot state on
+its way into `Idle`, and the target needs a clean result line. The
+older-lost copy changes the committed state, so it would have stopped as
+well (not run, the target ends at its first miss). The prediction was
+dropped for the wait.
 
 ## Results
 
