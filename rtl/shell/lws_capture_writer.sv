@@ -122,23 +122,33 @@ module lws_capture_writer #(
     end
   end
 
-  // The choice is used only in Idle, where no slot is being written, so it
-  // is fed without the writing term to keep that decode off its path.
-  logic [2:0] complete_when_idle;
+  // The slot choice registers its order from the slot state of each cycle
+  // and applies the lock bits of the next. The writer changes its slot state
+  // only outside Idle, so the order is current in every Idle cycle that
+  // follows another, and a frame may start only in such a cycle. No slot is
+  // being written in Idle, so the writing term is left out.
+  logic       choice_current;
+  logic [2:0] choice_complete;
+  logic [2:0] choice_onehot;
 
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      complete_when_idle[s] = complete[s] && kept[s];
+      choice_complete[s] = complete[s] && ((newest_valid && newest_slot == 2'(s))
+                                           || (previous_valid && previous_slot == 2'(s)));
     end
   end
 
   lws_slot_choice u_slot_choice (
-    .slot_locked(slot_locked),
-    .slot_complete(complete_when_idle),
+    .clk(clk),
+    .rst_n(rst_n),
+    .slot_complete(choice_complete),
     .newest_valid(newest_valid),
     .newest_slot(newest_slot),
+    .slot_locked(slot_locked),
+    .choice_used(state == Idle && choice_current),
     .choice_valid(choice_valid),
-    .choice_slot(choice_slot)
+    .choice_slot(choice_slot),
+    .choice_onehot(choice_onehot)
   );
 
   assign slot_filled = complete;
@@ -187,6 +197,11 @@ module lws_capture_writer #(
   logic holding;
   logic checking;
   logic starting_without_slot;
+  logic frame_starts;
+  logic frame_end_alone;
+
+  assign frame_starts = fifo_valid && head_first && choice_current;
+  assign frame_end_alone = fifo_valid && !head_first && head_frame_end;
 
   assign burst_ready = write_ready && data_open && !(head_first && !expect_first);
 
@@ -299,8 +314,10 @@ module lws_capture_writer #(
       level_previous <= '0;
       line_is_last <= 1'b0;
       at_frame_start <= 1'b0;
+      choice_current <= 1'b1;
     end else begin
       level_previous <= fifo_level;
+      choice_current <= state == Idle;
       if (state != Check || fifo_level != level_previous || !fifo_valid) begin
         stall <= '0;
         stalled <= 1'b0;
@@ -318,7 +335,7 @@ module lws_capture_writer #(
       next_slot = slot;
       case (state)
         Idle: begin
-          if (fifo_valid && head_first) begin
+          if (frame_starts) begin
             frame_trigger <= trigger_index;
             frame_width <= width_units;
             frame_height <= height_units;
@@ -330,7 +347,7 @@ module lws_capture_writer #(
             next_slot = choice_slot;
             next_chosen = choice_valid && size_valid;
             next_state = Start;
-          end else if (fifo_valid && head_frame_end) begin
+          end else if (frame_end_alone) begin
             // The start of this frame was lost to a reset of this side, so
             // only its end marker tells that a frame went by.
             frame_trigger <= trigger_index;
@@ -456,8 +473,7 @@ module lws_capture_writer #(
       // writing states, so neither the grant nor the whole next-state
       // decision reaches it.
       case (state)
-        Idle: slot_writing <= (fifo_valid && head_first && choice_valid && size_valid)
-                              ? 3'(1 << choice_slot) : 3'b000;
+        Idle: slot_writing <= (frame_starts && size_valid) ? choice_onehot : 3'b000;
         Start: slot_writing <= slot_writing & ~slot_locked;
         Check: if (check_discards) slot_writing <= '0;
         Data: if (write_ready && word == 4'd15 && (pad || pad_now)) slot_writing <= '0;
@@ -466,14 +482,14 @@ module lws_capture_writer #(
         default: ;
       endcase
 
-      holding <= !((state == Idle && !(fifo_valid && (head_first || head_frame_end)))
+      holding <= !((state == Idle && !(frame_starts || frame_end_alone))
                    || (state == Start && slot_chosen && slot_locked[slot])
                    || (state == Finish && outstanding == '0)
                    || state == Discard || state == Drain);
       checking <= (state == Start && slot_chosen && !slot_locked[slot])
                   || (state == Data && write_ready && word == 4'd15 && !pad && !pad_now)
                   || (state == Check && !check_leaves);
-      starting_without_slot <= state == Idle && fifo_valid && head_first
+      starting_without_slot <= state == Idle && frame_starts
                                && !(choice_valid && size_valid);
       commanding <= (state == Check && enough_words && !fifo_flush
                      && !(fifo_valid && (head_frame_end || lines_done
