@@ -48,17 +48,22 @@ unit-host-seeds: host-unit-build
 # The USB side is timed at 80 MHz and the memory side at 177 MHz, a third above
 # 60 and 133.33 MHz, and the core side at 67 MHz. The clocks are set by a
 # script because --freq sets one clock only. Trace capture is timed on its own.
+# HOST_OOC_SEED picks the placer seed, and seeds other than 1 go to a folder
+# of their own so that several can run side by side.
+HOST_OOC_SEED ?= 1
+HOST_OOC_SUFFIX = $(if $(filter 1,$(HOST_OOC_SEED)),,_seed$(HOST_OOC_SEED))
+
 ooc-host:
-	@set -e; out=$(HOST_OOC_DIR); mkdir -p $$out; \
+	@set -e; out=$(HOST_OOC_DIR)$(HOST_OOC_SUFFIX); mkdir -p $$out; \
 	printf 'ctx.addClock("clk_usb", 80)\nctx.addClock("clk_mem", 177)\nctx.addClock("clk_core", 67)\n' > $$out/clocks.py; \
-	yosys -q -l $$out/yosys.log -p "read_slang -DSYNTHESIS --top $(HOST_TOP) rtl/core/lw_pkg.sv \
+	yosys -q -l $$out/yosys.log -p "read_slang -DSYNTHESIS --top $(HOST_TOP) rtl/core/lw_pkg.sv syn/ooc_io_cells.sv \
 	  $(call HOST_CELLS,fpga) $(HOST_SOURCES); \
 	  synth_ecp5 -nowidelut -top $(HOST_TOP) -json $$out/$(HOST_TOP).json; \
 	  tee -q -o $$out/utilization.txt stat"; \
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json $$out/$(HOST_TOP).json \
-	  --pre-pack $$out/clocks.py --seed 1 --placer static --report $$out/report.json \
+	  --pre-pack $$out/clocks.py --seed $(HOST_OOC_SEED) --placer static --report $$out/report.json \
 	  --log $$out/nextpnr.log --timing-allow-fail > /dev/null 2>&1 || { echo "nextpnr failed, see $$out/nextpnr.log"; exit 1; }; \
 	grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D" $$out/nextpnr.log | head -4; \
 	grep "Max frequency" $$out/nextpnr.log | tail -3; \
 	test $$(grep "Max frequency" $$out/nextpnr.log | tail -3 | grep -c PASS) -eq 3
-	syn/ooc.sh $(BUILD)/host/ooc_trace lws_trace 67 1 $(TRACE_SOURCES)
+	syn/ooc.sh $(BUILD)/host/ooc_trace$(HOST_OOC_SUFFIX) lws_trace 67 $(HOST_OOC_SEED) $(TRACE_SOURCES)
