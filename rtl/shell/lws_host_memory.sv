@@ -310,26 +310,6 @@ module lws_host_memory (
     end
   end
 
-  // Settle window. Three cycles after every step of a visit, the ring or a
-  // header, the registered visit terms above are stale. The start is kept
-  // out of the state machine's next-state logic, which made it seven LUTs
-  // deep out of context.
-  logic        settle_start;
-
-  assign settle_start = (state == StateOperand && !abandoned && entry_valid
-                         && entry_data[33:32] == EntryWord && operation == MemoryRingRead)
-                     || (state == StateHeader && !abandoned && push_ready)
-                     || (state == StateRead && (engine_cmd_ready || (return_one && host_read_valid)))
-                     || (state == StateCollect && !abandoned && entry_valid
-                         && entry_data[33:32] == EntryCommit)
-                     || (state == StateWriteWait && engine_write_done);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) settle <= '0;
-    else if (settle_start) settle <= 2'd3;
-    else if (settle != 2'd0) settle <= settle - 2'd1;
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= StateIdle;
@@ -342,6 +322,7 @@ module lws_host_memory (
       status <= StatusOk;
       byte_count <= '0;
       value <= '0;
+      settle <= '0;
       ring_mode <= 1'b0;
       address <= '0;
       ring_offset <= '0;
@@ -351,6 +332,7 @@ module lws_host_memory (
       collecting <= 1'b0;
     end else begin
       ring_advance <= 1'b0;
+      if (settle != 2'd0 && state != StateRead) settle <= settle - 2'd1;
       if (state != StateIdle && (command_flush || response_flush)) abandoned <= 1'b1;
 
       case (state)
@@ -389,6 +371,7 @@ module lws_host_memory (
                 end
                 MemoryRingRead: begin
                   ring_mode <= 1'b1;
+                  settle <= 2'd3;
                   state <= StateRingSettle;
                 end
                 default: state <= StateRegister;
@@ -412,12 +395,17 @@ module lws_host_memory (
 
         StateHeader: begin
           if (abandoned) state <= StateIdle;
-          else if (push_ready) state <= (issue_left == '0) ? StateIdle : StateRead;
+          else if (push_ready) begin
+            settle <= 2'd3;
+            state <= (issue_left == '0) ? StateIdle : StateRead;
+          end
         end
 
         StateRead: begin
+          if (settle != 2'd0) settle <= settle - 2'd1;
           if (engine_cmd_ready) begin
             issue_left <= issue_left - {9'd0, visit_length};
+            settle <= 2'd3;
             ring_offset <= ring_wraps ? '0 : ring_offset_next;
             address <= (ring_mode && ring_wraps) ? ring_base : address_next;
           end
@@ -428,6 +416,7 @@ module lws_host_memory (
           if (abandoned && returns_done && !host_read_valid) state <= StateIdle;
           else if (return_one && host_read_valid) begin
             if (ring_mode && !abandoned && !failed && !host_read_error) ring_advance <= 1'b1;
+            settle <= 2'd3;
             state <= StateIdle;
           end
         end
@@ -438,7 +427,10 @@ module lws_host_memory (
             state <= StateIdle;
           end else if (entry_valid && entry_data[33:32] != EntryWord) begin
             collecting <= 1'b0;
-            state <= (entry_data[33:32] == EntryCommit) ? StateWrite : StateIdle;
+            if (entry_data[33:32] == EntryCommit) begin
+              settle <= 2'd3;
+              state <= StateWrite;
+            end else state <= StateIdle;
           end
         end
 
@@ -452,6 +444,7 @@ module lws_host_memory (
             if (host_write_error) failed <= 1'b1;
             issue_left <= issue_left - {9'd0, visit_length};
             address <= address_next;
+            settle <= 2'd3;
             if (last_visit) begin
               status <= (failed || host_write_error) ? StatusReset : StatusOk;
               byte_count <= '0;
