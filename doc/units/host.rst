@@ -334,10 +334,13 @@ Out-of-context results
 ----------------------
 
 ``make ooc-host`` places and routes the bridge alone with ``clk_usb`` at
-80 MHz, ``clk_mem`` at 177 MHz and ``clk_core`` at 67 MHz (seed 1), and trace
-capture alone at 67 MHz. The requirements table estimates 2,500 LUTs and 4
-EBRs for the bridge and 3,000 LUTs and 12 EBRs for trace capture. The bridge
-figures below are from seeds 1, 2 and 3 of the same flow.
+80 MHz, ``clk_mem`` at 177 MHz and ``clk_core`` at 67 MHz, and trace capture
+alone at 67 MHz. ``HOST_OOC_SEED`` selects the placer seed (1 unless given).
+The bridge has no pads out of context, so its USB input delays become wires
+and its I/O-cell registers fabric flops. The requirements table estimates
+2,500 LUTs and 4 EBRs for the bridge and 3,000 LUTs and 12 EBRs for trace
+capture. The bridge figures below are from seeds 1, 2 and 3 on commit 53ac3f9
+(run record "Host bridge clk_mem margin out of context").
 
 .. list-table::
    :header-rows: 1
@@ -350,12 +353,12 @@ figures below are from seeds 1, 2 and 3 of the same flow.
      - ``clk_core`` (MHz)
      - ``clk_mem`` (MHz)
    * - ``lws_host_bridge``
-     - 4,869
-     - 3,081
+     - 4,816
+     - 3,083
      - 4
-     - 113.5, 111.3, 102.8
-     - 221.3, 213.8, 220.8
-     - 189.3, 186.6, 189.5
+     - 116.8, 113.3, 117.8
+     - 233.5, 220.4, 213.4
+     - 187.6, 189.2, 181.8
    * - ``lws_trace``
      - 1,135
      - 1,031
@@ -366,14 +369,18 @@ figures below are from seeds 1, 2 and 3 of the same flow.
 
 The LUT4 figure of the bridge counts carry cells and distributed RAM as well.
 About 1,000 of its LUTs are carry chains and 86 are the RAM of the three
-16-entry crossings. The bridge is 2,369 LUTs over the estimate.
+16-entry crossings. The bridge is 2,316 LUTs over the estimate.
 
-The worst ``clk_mem`` path on seed 1 is the EBR read data of the write buffer
-into its landing register (5.28 ns, of which 4.26 ns is the EBR
-clock-to-output). On seed 2 it runs from the synchronized flush acknowledge of
-the answer crossing into the memory side's answer register (5.36 ns), and on
-seed 3 from the command entry register into the write buffer's read enable
-(5.28 ns). Routing is 3.8 to 4.1 ns of the last two.
+The worst ``clk_mem`` paths on seeds 1 and 2 are EBR reads into their landing
+registers, the write buffer's and the visit buffer's (5.33 and 5.28 ns, of
+which 4.10 and 4.26 ns is the EBR clock-to-output). These put a ceiling of
+about 189 MHz on the bridge whatever its logic. On seed 3 the path runs from
+``abandoned`` through seven LUTs into the settle window (5.50 ns, 3.85 ns of
+it routing). The result DMA's registered apply verdict, with the two 23-bit
+compares of ``ring_empty`` in its cone, is six to eight LUTs deep depending
+on how synthesis maps it. At eight it missed on all three seeds (164.96 to
+173.46 MHz), so the margin is small and can move with an unrelated edit of
+the bridge.
 
 The bridge reached these figures by the changes below, each taken from the
 routed critical paths. The last one matters most at the margin: without it
