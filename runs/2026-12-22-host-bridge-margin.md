@@ -100,7 +100,8 @@ so about 189 MHz is the ceiling for this structure whatever the logic.
 
 On the final tree `make lint` is clean, `make unit-host` passes 204 checks
 with none failed (seeds 1 to 3), `make unit-host-seeds` 1,360 with none
-failed (seeds 1 to 20), and `make top-short TOP_JOBS=2` ends with `top-short: 1671 passed, 0 failed`.
+failed (seeds 1 to 20), and `make top-short TOP_JOBS=2` ends with
+`top-short: 1671 passed, 0 failed`.
 The pass test of `make ooc-host` (three routed PASS lines) is unchanged. It
 failed, as it must, on 8b5c445 and on seed 1 of 631a12b.
 
