@@ -306,7 +306,7 @@ module lw_scheduler
   logic [1:0]  match_record;
   logic        formatter_busy;
   logic [1:0]  formatter_record, header_record;
-  logic [31:0] since_admission;
+  logic [31:0] since_admission, since_select, select_age;
   logic [2:0]  drops_pending;
   logic [3:0]  aborts_pending;
 
@@ -415,6 +415,7 @@ module lw_scheduler
   assign locking_active = |(rec_valid & rec_locking);
   assign units_ready = ((~score_busy & topk_start_ready) | ~present) == 2'b11;
   assign interval_elapsed = since_admission >= start_interval;
+  assign select_age = since_select == '1 ? since_select : since_select + 32'd1;
   assign entry_free = entry_busy != 2'b11;
   assign select_entry = entry_busy[0];
   assign select_camera = !select_use[0];
@@ -763,6 +764,7 @@ module lw_scheduler
       formatter_record <= '0;
       header_record <= '0;
       since_admission <= '1;
+      since_select <= '1;
       drops_pending <= '0;
       aborts_pending <= '0;
       abort_seen <= '0;
@@ -834,7 +836,13 @@ module lw_scheduler
       list_drop <= '0;
       pair_start <= 1'b0;
 
+      // The start interval runs from the select of the last admitted pair,
+      // so the lock round trip does not add to the admission interval. The
+      // grant loads the cycles since that select, and a refusal leaves the
+      // count of the pair admitted before. The select count restarts in the
+      // issue cycle at 2, which keeps do_select off its 32 flops.
       if (since_admission != '1) since_admission <= since_admission + 32'd1;
+      since_select <= select_valid ? 32'd2 : select_age;
 
       // counter pulses, one per cycle each
       drops_pending <= drops_pending + 3'(pair_dropping) + 3'(refuse_take) -
@@ -994,7 +1002,7 @@ module lw_scheduler
       // lock granted: the pair is admitted
       if (grant_take) begin
         pair_admitted <= 1'b1;
-        since_admission <= '0;
+        since_admission <= select_age;
         rec_locking[next_index] <= 1'b0;
         rec_admitted[next_index] <= 1'b1;
         rec_locked[next_index] <= 1'b1;
