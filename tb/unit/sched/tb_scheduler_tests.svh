@@ -391,7 +391,7 @@
   // The left camera completes its frame of trigger n+1 before the right
   // camera completes its frame of trigger n. The pair of trigger n must stay
   // admissible until the pair of trigger n+1 is complete, so every admission
-  // comes one start interval and a lock round trip after the one before.
+  // comes about one start interval after the one before.
   // With a delay difference above the blanking time, a pair that holds the
   // third left slot makes the writer reuse the older left frame, and the pair
   // it belonged to must then be counted once.
@@ -418,8 +418,12 @@
 
   task automatic test_interleaved();
     start_test("interleaved frames from different trigger delays");
+    // The start interval is 100 cycles above 1.5 frame periods, so that the
+    // admissions drift through the gap in which only the older left frame
+    // pairs. Admissions spaced by exactly the start interval keep their
+    // phase to the frames and can miss the gap on every pair.
     frame_period = 6_000;
-    start_interval = 9_000;
+    start_interval = 9_100;
     interleaved_phase(2_500, 1'b1);
     interleaved_phase(3_500, 1'b0);
     control_run = 1'b0;
