@@ -837,8 +837,10 @@ bits and drops the rest, except the clamped registers below.
      - ``START_INTERVAL``
      - RW
      - 1,250,000
-     - [31:0] minimum cycles from one admission to the next
-     - every cycle, against the cycles since the last admission
+     - [31:0] minimum cycles from the select of one admitted pair to the
+       next select
+     - every cycle, against the cycles since the select of the last
+       admitted pair
    * - 0x028
      - ``FRAME_PERIOD``
      - RW
