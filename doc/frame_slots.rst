@@ -691,8 +691,10 @@ S17, earlier camera completes the next frame first
    #. Let the start interval run out in that gap.
 
    Expected: pair n is admitted at once with the older left frame, every
-   admission interval is the start interval plus the lock round trip, and
-   every complete pair is admitted or counted as dropped exactly once.
+   admission interval lies within the start interval plus or minus the
+   spread of the lock round trip (Lapwing subsystem specification, Rates and
+   schedule), and every complete pair is admitted or counted as dropped
+   exactly once.
 
 S18, older frame reused while a pair holds the third slot
    From the third case in How long the older frame lasts.

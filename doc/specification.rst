@@ -748,10 +748,13 @@ The frame scheduler selects the newest complete pair when all of these hold:
 - the score pipelines of the cameras in the pair are idle and top-k can
   start a frame,
 - the start interval (register, reset value 1,250,000 cycles, 25.0 ms) has
-  elapsed since the previous admission.
+  elapsed since the select of the previous admitted pair.
 
 It then requests the lock of the pair's slots, and the pair is admitted when
-the lock is granted. A refused lock counts as a dropped pair. A complete pair
+the lock is granted. A refused lock counts as a dropped pair. The start
+interval is counted from the cycle in which the scheduler selected the pair
+whose lock was then granted, so the lock round trip does not add to it, and a
+refused lock does not restart it. A complete pair
 that stops being the newest complete pair without being admitted is dropped
 and counted at that moment, and its frames are consumed. This happens when a
 newer pair becomes complete, when one of its frames leaves the two-frame
@@ -922,6 +925,103 @@ The core cannot take every pair. The start interval of 1,250,000 cycles
 25 ms, so the scheduler admits a pair every 25.0 ms, which is two pairs of
 every three. That gives 40 pairs per second with 4.5 ms (18%) of slack for
 replay stalls, and 20 pairs per second are dropped and counted.
+
+Admission interval
+~~~~~~~~~~~~~~~~~~
+
+While the start interval is what holds admission, the selects of admitted
+pairs are exactly one start interval apart. Each pair is admitted one lock
+round trip after its select, so two admissions in a row are spaced by the
+start interval plus the difference of their two round trips. Over n
+admissions the intervals add up to n start intervals plus the difference
+between the round trips of the last and the first pair, so the average is
+exactly the start interval, 40.000 pairs per second at the reset value.
+
+The lock round trip is counted in ``clk_core`` cycles from the select to the
+cycle in which the scheduler takes the grant. With nothing else on the two
+message paths it runs through the steps below. Times count from the core
+edge that writes the lock into the slot request FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Clock
+     - Cycles
+     - Done after the FIFO write
+   * - Select, issue, request port, FIFO write
+     - ``clk_core``
+     - 4
+     - 0
+   * - First memory edge after the write pointer changes
+     - ``clk_mem``
+     - up to 1
+     - up to 7.5 ns
+   * - Second synchronizer flop, non-empty flag, RAM read, output register
+     - ``clk_mem``
+     - 4 more
+     - up to 37.5 ns
+   * - Slot table: request seen with its tags compared, request taken, grant
+       registered
+     - ``clk_mem``
+     - 3
+     - up to 60 ns
+   * - Grant written into the frame-event channel
+     - ``clk_mem``
+     - 1
+     - up to 67.5 ns
+   * - First core edge after the channel's write pointer changes
+     - ``clk_core``
+     - 1
+     - 80 ns
+   * - Second synchronizer flop, non-empty flag, RAM read, output register,
+       channel queue
+     - ``clk_core``
+     - 5
+     - 180 ns, the grant is taken in the cycle that starts here
+
+The grant is written into the channel 60 to 67.5 ns after the FIFO write,
+whatever the phase of the two clocks, so the core takes the channel's
+pointer at the edge 80 ns after the write and the grant 9 cycles after it.
+The round trip is then 13 cycles. This is what simulation shows, since there
+pointers arrive at once and no synchronizer goes metastable.
+
+In the device the crossing can add up to three cycles. The request pointer
+may take up to 20 ns to reach its synchronizer and the channel's pointer up
+to 7.5 ns (the bounds of the crossing table in Clock and reset plan), and
+each synchronizer can resolve one edge late. The grant then reaches the
+channel less than 95 ns after the FIFO write, and the core takes its pointer
+at most 140 ns after the write instead of 80 ns.
+
+Traffic of the other pair in flight and of the cameras adds the rest. The
+lock waits one core cycle behind a read or release of the other slot-message
+entry that goes to the request port in the same cycle, since releases and
+reads go first, and only one such message can be pending. Behind a read, the
+slot table holds the lock until the read end has left its output register,
+which costs up to three memory cycles. On the way back, the grant can follow
+up to three words in the channel (that read end and one frame event per
+camera), and the core takes one word per cycle. The lock then reaches the
+FIFO one cycle late, the core takes the channel's pointer at most 160 ns
+after that write, and the grant comes at most three cycles behind the other
+words, 21 cycles after the select.
+
+=============================== ================
+Message paths                   Round trip
+=============================== ================
+idle, in simulation             13
+idle, in the device             13 to 16
+with traffic, in the device     13 to 21
+=============================== ================
+
+An admission interval therefore lies within the start interval plus or minus
+8 cycles (160 ns) whenever the start interval is what holds admission. It is
+longer only when another admission condition holds the select. An error
+word that aborts a pair lowers ``slot_rsp_ready`` for a cycle and can delay
+a grant beyond these figures. The run record "Admission interval" gives the
+round trips and intervals measured in the top-level cases.
+
+Stage schedule
+~~~~~~~~~~~~~~
 
 The table gives the schedule from admission at 1280 × 800 with the typical
 host load of the SDRAM budget below. With the host port at its cap, the

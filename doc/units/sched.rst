@@ -161,7 +161,8 @@ is selected when all of these hold:
 - the next pair record is free and a slot-message entry is free,
 - the score pipelines of the cameras in the pair are idle and top-k shows
   ``start_ready``,
-- ``START_INTERVAL`` cycles have passed since the last admission.
+- ``START_INTERVAL`` cycles have passed since the select of the last
+  admitted pair.
 
 Admission takes a select cycle and an issue cycle, as in Frame-slot handoff.
 The select cycle latches the camera mask and, per camera, whether the older
@@ -180,6 +181,16 @@ frame. ``pair_admitted`` and ``score_frame_start`` are high in the following
 cycle, and the replay requests (left before right) follow from the cycle
 after that. A refused lock frees the record, takes no sequence number and
 counts as a dropped pair.
+
+Two counters pace admission. ``since_select`` counts the cycles since the
+latest select, restarting in the issue cycle at 2 so that ``do_select`` does
+not drive its flops. ``since_admission`` is compared with ``START_INTERVAL``,
+and the grant loads it with the select count of the pair granted, so it
+counts from that pair's select. A refusal leaves it alone, and the interval
+still runs from the select of the pair admitted before. Both saturate at
+0xFFFF_FFFF and start there after reset, so the first pair is not held. The
+lock round trip therefore does not add to the admission interval, which
+Lapwing subsystem specification (Rates and schedule) bounds.
 
 The trigger index and size of the chosen pair are registered every cycle
 (``held_ready``, ``held_trigger``). When the pair chosen in the cycle before is
@@ -384,7 +395,7 @@ Event                                         Cycle
 ============================================= ===========================
 select                                        0
 issue, lock request valid                     1 and 2
-grant taken                                   when the response comes
+grant taken                                   13 to 21, 13 with both message paths idle
 ``pair_admitted``, ``score_frame_start``      grant + 1
 first replay request valid                    grant + 2
 ``set_grant``                                 1 cycle after ``set_request`` with the set free
@@ -495,9 +506,16 @@ locked twice. The grant check, the readout check and the pointer check were
 each seen to fail on a broken copy of the RTL. The frame event offered in
 the select and the issue cycle (S6) catches a scheduler without the event
 stall of admission, which ``make unit-sched-mutant`` builds and runs. The
-interleaved-frames test fails on the scheduler that kept only the newest
-frame (longest admission interval 11,408 cycles against 9,000, and no pair
-admitted with the older left frame).
+interleaved-frames test, then at a start interval of 9,000 cycles, failed on
+the scheduler that kept only the newest frame (longest admission interval
+11,408 cycles, and no pair admitted with the older left frame).
+
+The interleaved-frames test now runs at a start interval of 9,100 cycles,
+100 above 1.5 frame periods. Admissions spaced by exactly the start interval
+keep their phase to the frames, and in the run at 9,000 none fell into the
+gap in which only the older left frame pairs. At 9,100 they drift through it:
+10 of 26 admissions took the older left frame (commit d27ee49). That copy of
+the test has not been run on the scheduler that kept only the newest frame.
 
 In the test with lists freed by the samplers, a sampler asks for a set that
 only the formatter's readout still holds, and the testbench counts the cycles
