@@ -932,9 +932,9 @@ Admission interval
 While the start interval is what holds admission, the selects of admitted
 pairs are exactly one start interval apart. Each pair is admitted one lock
 round trip after its select, so two admissions in a row are spaced by the
-start interval plus the difference of their two round trips. Over n
-admissions the intervals add up to n start intervals plus the difference
-between the round trips of the last and the first pair, so the average is
+start interval plus the difference of their two round trips. A run of n
+such intervals adds up to n start intervals plus the difference between the
+round trips of its last and its first pair, so the average is
 exactly the start interval, 40.000 pairs per second at the reset value.
 
 The lock round trip is counted in ``clk_core`` cycles from the select to the
@@ -982,7 +982,8 @@ edge that writes the lock into the slot request FIFO.
 
 The grant is written into the channel 60 to 67.5 ns after the FIFO write,
 whatever the phase of the two clocks, so the core takes the channel's
-pointer at the edge 80 ns after the write and the grant 9 cycles after it.
+pointer at the edge 80 ns after the write and the grant 9 cycles after the
+write.
 The round trip is then 13 cycles. This is what simulation shows, since there
 pointers arrive at once and no synchronizer goes metastable.
 
