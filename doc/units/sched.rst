@@ -432,7 +432,8 @@ With the two-frame table of each camera (commit 35f9fc1), seed 1 alone gave
 entries, the registered pair and the four pairing compares add about 650
 LUT4 and 350 FF, and the worst path of seed 1 still runs from the slot
 response through the abort detection into ``head_free``, not through the
-pair choice.
+pair choice. With the select counter (commit 853d9ed) seed 1 gave 4,971
+LUT4, 3,980 FF and 92.6 MHz, 84 LUT4 and 32 FF more.
 
 The frame-start records, the newest table and the four pair records hold
 about 1,700 of the flops. Before the abort causes and stage heads were

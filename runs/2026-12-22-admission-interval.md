@@ -73,8 +73,9 @@ reached any of the traffic cases that lengthen the round trip.
 
 `make top-rate`, `make top-full` and the K = 560 cases were not run, so the
 full-size rate of 40.000 pairs/s is derived and not measured. `make
-ooc-sched` was not rerun, and the second 32-bit counter is not in the
-scheduler's implementation figures. The rate and offset checks of the
+ooc-sched` ran on seed 1 only (4,971 LUT4, 3,980 FF, 92.6 MHz against the
+67 MHz target, 84 LUT4 and 32 FF above the earlier seed 1), and the whole
+image was not placed and routed. The rate and offset checks of the
 top-level testbench still accept only intervals from the start interval
 upwards. They passed because every round trip was equal, and an interval
 below the start interval, which the specification now allows, would fail
