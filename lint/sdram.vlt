@@ -16,3 +16,6 @@ lint_off -rule UNUSEDSIGNAL -file "*/lws_sdram.sv" -match "*'write_error'[4,2]*"
 lint_off -rule BLKSEQ -file "*/sdram_model.sv"
 lint_off -rule PROCASSINIT -file "*/sdram_model.sv"
 lint_off -rule UNUSEDSIGNAL -file "*/sdram_model.sv" -match "*'address'[31:23]*"
+// The controller clears its pad-facing registers synchronously with the same
+// memory reset that clears the rest of the domain asynchronously
+lint_off -rule SYNCASYNCNET -file "*/lws_sdram.sv" -match "*'rst_n'*"
