@@ -116,8 +116,13 @@ module lapwing_top #(
 
   lws_reset_sync #(.SOURCES(3)) core_reset (
     .clk(clk_core), .source_n({pll_locked, board_reset_n, !soft_reset_active[0]}), .rst_n(rst_core_n));
-  lws_reset_sync #(.SOURCES(3)) mem_reset (
+
+  // The board and soft resets assert the memory reset at a clk_mem edge, so
+  // the controller can end the command in flight whole before the SDRAM I/O
+  // registers take it. Only the loss of lock still asserts it at once.
+  lws_reset_sync #(.SOURCES(3), .SYNC_ASSERT(3'b011)) mem_reset (
     .clk(clk_mem), .source_n({pll_locked, board_reset_n, !soft_reset_active[1]}), .rst_n(rst_mem_n));
+
   lws_reset_sync #(.SOURCES(3)) mem_rd_reset (
     .clk(clk_mem_rd), .source_n({pll_locked, board_reset_n, !soft_reset_active[2]}), .rst_n(rst_mem_rd_n));
   lws_reset_sync #(.SOURCES(3)) pix_l_reset (

@@ -456,11 +456,9 @@ module lws_sdram_ctrl #(
       command_issued <= CmdNop;
       bank_issued <= '0;
       address_issued <= '0;
-      sdram_dqm <= 4'hf;
       write_issued <= 1'b0;
     end else begin
       sdram_cke <= 1'b1;
-      sdram_dqm <= run ? 4'h0 : 4'hf;
       write_issued <= issue_column && e0_write;
       command_issued <= CmdNop;
       if (init_command) begin
@@ -495,20 +493,26 @@ module lws_sdram_ctrl #(
     end
   end
 
-  // output registers
+  // output registers and byte masks
+  // Everything that the SDRAM I/O registers sample is cleared synchronously,
+  // so it changes only at clock edges and the pins take either a whole
+  // command or a whole NOP. The memory reset is asserted at a clk_mem edge,
+  // so the command launched at that edge still goes out whole.
   logic [3:0] command;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       command <= CmdNop;
       sdram_ba <= '0;
       sdram_a <= '0;
       sdram_dq_oe <= 1'b0;
+      sdram_dqm <= 4'hf;
     end else begin
       command <= command_issued;
       sdram_ba <= bank_issued;
       sdram_a <= address_issued;
       sdram_dq_oe <= write_issued;
+      sdram_dqm <= run ? 4'h0 : 4'hf;
     end
   end
 
