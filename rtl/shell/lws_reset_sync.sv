@@ -1,5 +1,5 @@
-// Reset of one clock domain. A source marked in SYNC_ASSERT first passes a
-// two-flop synchronizer and asserts the reset at a clock edge, every other
+// Reset of one clock domain. A source marked in SYNC_ASSERT passes a two-flop
+// synchronizer first and asserts the reset at a clock edge, every other
 // source asserts it at once. Release goes through a synchronizer in the
 // domain's own clock and is held 16 cycles after the last source goes away.
 module lws_reset_sync #(
@@ -11,10 +11,25 @@ module lws_reset_sync #(
   output logic               rst_n
 );
 
-  logic       async_all_n, released, sync_clear_n;
+  logic       source_all_n, async_all_n, released, sync_clear_n;
   logic [4:0] hold;
 
-  assign async_all_n = &(source_n | SYNC_ASSERT);
+  assign source_all_n = &source_n;
+
+  // synchronous assertion, cleared by the asynchronous sources
+  if (SYNC_ASSERT != '0) begin : gen_assert_sync
+    assign async_all_n = &(source_n | SYNC_ASSERT);
+
+    lw_sync_cell #(.WIDTH(1)) assert_sync (
+      .clk   (clk),
+      .rst_n (async_all_n),
+      .d     (source_all_n),
+      .q     (sync_clear_n)
+    );
+  end else begin : gen_async_only
+    assign async_all_n = source_all_n;
+    assign sync_clear_n = 1'b1;
+  end
 
   lw_sync_cell #(.WIDTH(1)) release_sync (
     .clk   (clk),
@@ -22,22 +37,6 @@ module lws_reset_sync #(
     .d     (1'b1),
     .q     (released)
   );
-
-  // synchronous-assert sources, cleared by the asynchronous ones
-  if (SYNC_ASSERT != '0) begin : gen_assert_sync
-    logic sync_all_n;
-
-    assign sync_all_n = &(source_n | ~SYNC_ASSERT);
-
-    lw_sync_cell #(.WIDTH(1)) assert_sync (
-      .clk   (clk),
-      .rst_n (async_all_n),
-      .d     (sync_all_n),
-      .q     (sync_clear_n)
-    );
-  end else begin : gen_no_assert_sync
-    assign sync_clear_n = 1'b1;
-  end
 
   always_ff @(posedge clk or negedge async_all_n) begin
     if (!async_all_n) begin
