@@ -146,11 +146,17 @@ module tb_top #(
 
   // The model learns of a memory reset in step with the commands at its pins,
   // from the first clk_mem edge at which the I/O registers take no command
-  // from the controller.
+  // from the controller. The controller clears its output register at the
+  // first edge in reset, so the I/O registers take the reset values one edge
+  // later.
+  logic memory_reset_at_controller = 1'b0;
   logic memory_reset_at_pads = 1'b0;
   logic memory_reset_at_part;
 
-  always @(posedge dut.clk_mem) memory_reset_at_pads <= !dut.rst_mem_n;
+  always @(posedge dut.clk_mem) begin
+    memory_reset_at_controller <= !dut.rst_mem_n;
+    memory_reset_at_pads <= memory_reset_at_controller;
+  end
 
   board_delay #(.WIDTH(1)) sdram_reset_trace (
     .delay_ps(sdram_command_ps), .d(memory_reset_at_pads), .q(memory_reset_at_part));
