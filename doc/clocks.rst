@@ -468,13 +468,37 @@ reset and the 100 µs wait, about 13,400 cycles. The memory domain relies on
 no SDRAM contents across its reset, because its slot table and result ring
 start empty.
 
+The command, bank, address, byte-mask and DQ output-enable registers of the
+SDRAM I/O cells have no reset. What they take must therefore never be a mix of
+a command and reset values, which could be a READ to a closed bank or an
+ACTIVATE to an open one. Two rules keep the mix off the pins. The board and
+soft memory resets assert ``rst_mem_n`` at a ``clk_mem`` edge (see Resets),
+and the controller clears the registers that the I/O cells sample
+synchronously, to NOP, bank and address 0, output enable off and every byte
+masked. Those registers therefore change only at clock edges, and the I/O
+registers take at every edge either a whole command of the controller's
+ordinary stream or the whole NOP. For example, a WRITE in the controller's
+output register at the edge where ``rst_mem_n`` falls goes out whole with its
+data at the next edge, and NOPs follow until the re-initialization. A loss of
+PLL lock still asserts ``rst_mem_n`` at once and can cut a command, because
+the clocks cannot be trusted then. The loss of lock and the board reset also
+take CKE low at once through ``rst_sdram_power_n``, and the part then sees
+the power-up sequence again.
+
 Resets
 ------
 
 Every domain has its own active-low reset. Each is asserted asynchronously and
 released through a synchronizer in its own clock, which also holds it for 16
 cycles of that clock after the last source has gone away. A domain whose clock
-has stopped therefore stays in reset until the clock returns.
+has stopped therefore stays in reset until the clock returns. The memory reset
+is the one exception on assertion: only the loss of PLL lock asserts it
+asynchronously. ``board_reset_n`` and the stretched memory soft-reset bit
+first pass a two-flop synchronizer in ``clk_mem`` (``lw_sync_cell``, cleared
+by the PLL lock) and then assert ``rst_mem_n`` at a ``clk_mem`` edge, two to
+three cycles after the source. Release is the same as in every other domain.
+``lws_reset_sync`` marks such sources with its ``SYNC_ASSERT`` parameter,
+which is zero for every other reset.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +512,8 @@ has stopped therefore stays in reset until the clock returns.
      - ``clk_core``
      - ``lw_core``, trace capture, core halves of the crossings
    * - ``rst_mem_n``
-     - PLL not locked, ``board_reset_n``, ``CONTROL`` mem bit
+     - PLL not locked, ``board_reset_n`` and ``CONTROL`` mem bit (both
+       asserting at a ``clk_mem`` edge)
      - ``clk_mem``
      - SDRAM controller (it re-runs initialization), arbiter, capture
        writers, slot table, replay and patch engines, result DMA and the ring
@@ -522,13 +547,16 @@ has stopped therefore stays in reset until the clock returns.
      - link layer, parser, link registers, USB halves of the crossings
 
 The PLL lock input and ``board_reset_n`` are asynchronous and enter each
-reset synchronizer directly. A soft-reset bit of ``CONTROL`` leaves the core
-as a one-cycle ``soft_reset_request`` pulse. The shell stretches it to 16
-``clk_core`` cycles in logic that only the PLL lock and ``board_reset_n``
-clear, so the core reset bit also resets the core cleanly, and then uses it as
-an asynchronous source of the target reset. The monitor toggle of a camera is
-outside the loss hold because the core would otherwise never see a returning
-clock.
+reset synchronizer directly, apart from ``board_reset_n`` at the memory
+reset. A soft-reset bit of ``CONTROL`` leaves the core as a one-cycle
+``soft_reset_request`` pulse. The shell stretches it to 16 ``clk_core``
+cycles in logic that only the PLL lock and ``board_reset_n`` clear, so the
+core reset bit also resets the core cleanly, and then uses it as an
+asynchronous source of the target reset, or a synchronous one for the memory
+reset. A board reset must be held low for at least two ``clk_mem`` cycles
+(15 ns) to reach the memory domain, because a shorter pulse can pass the
+synchronizer unseen. The monitor toggle of a camera is outside the loss hold
+because the core would otherwise never see a returning clock.
 
 While either side of a crossing is in reset, the crossing flushes both sides
 and shows not ready on both. An asynchronous FIFO does this with a flush
@@ -634,13 +662,23 @@ toggle is launched.
      - sensor ``scl`` and ``sda`` levels
      - ``lw_sync_cell``
      - none
+   * - asynchronous
+     - ``clk_mem``
+     - ``board_reset_n`` into the memory reset
+     - ``lw_sync_cell`` in ``lws_reset_sync``, synchronous assertion
+     - none, the pin is asynchronous
+   * - ``clk_core``
+     - ``clk_mem``
+     - stretched memory soft-reset bit
+     - ``lw_sync_cell`` in ``lws_reset_sync``, synchronous assertion
+     - 7.5 ns
    * - every domain
      - every partner domain
      - reset-active levels, ``domain_in_reset``
      - ``lw_sync_cell``
      - one destination period
    * - ``clk_core``
-     - pixel, memory and USB resets
+     - pixel, read-capture and USB resets
      - stretched soft-reset requests, ``camera_lost``
      - asynchronous assertion, release through the target's synchronizer
      - none on assertion

@@ -1323,8 +1323,12 @@ Resets
 Each clock domain has its own reset, asserted asynchronously and released
 synchronously in its own clock. The shell holds every reset for at least 16
 cycles of its clock. The sources are PLL lock and the board reset, which reset
-every domain, and one soft-reset bit per domain. These rules hold for every
-domain:
+every domain, and one soft-reset bit per domain. The memory reset is asserted
+at a ``clk_mem`` edge by the board reset and its soft-reset bit, two to three
+cycles after the source, and asynchronously only by the loss of PLL lock (see
+SDRAM pins in a memory reset below). A board reset shorter than two
+``clk_mem`` cycles (15 ns) may miss the memory domain. These rules hold for
+every domain:
 
 - While a domain is in reset, every port into its logic shows not ready and
   every output from it shows no valid. No port accepts a transfer while the
@@ -1401,6 +1405,25 @@ domain:
        response is discarded. Memory side: host requests not yet issued are
        dropped, and a write burst is issued whole or not at all. The result
        DMA keeps writing the ring. Host: a packet in transit is lost.
+
+SDRAM pins in a memory reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SDRAM I/O registers take at every ``clk_mem`` edge either a whole command
+of the controller's ordinary stream or the whole NOP, never a mix of a command
+and reset values. The controller's registers that those I/O registers sample
+(command, bank, address, DQ output enable and byte masks) have no
+asynchronous reset. At every ``clk_mem`` edge at which ``rst_mem_n`` is low
+they take NOP, bank and address 0, output enable off and every byte masked.
+The command that the controller launches at the edge where the memory reset
+is asserted is therefore a whole command, and it reaches the pins one edge
+later with its write data, if any. NOPs follow, and then the controller
+initializes the part again (NOP for 100 µs, PRECHARGE ALL, two REFRESH, LOAD
+MODE REGISTER). CKE stays high through a
+soft memory reset. The board reset and the loss of PLL lock also take CKE
+low at once, as at power-up. A loss of lock asserts the memory reset
+asynchronously and can still cut a command, because the clocks cannot be
+trusted then.
 
 The top-level testbench applies each reset alone in mid-traffic and offers a
 transfer in the first cycle after it ends.

@@ -190,8 +190,7 @@ output is low in reset, but the top level leaves it unconnected and drives
 the pin from a register that only the PLL lock and the board reset clear, so
 CKE stays high through a memory reset. The PRECHARGE ALL closes whatever row
 the reset left open, 100 µs later, which is within the assumed tRAS maximum
-of 120 µs. A reset can also cut a command in the I/O registers, and the full
-sequence recovers the part from whatever that command did.
+of 120 µs.
 
 Arbiter
 -------
@@ -313,8 +312,43 @@ allows 3. A patch at an x0 of 36 modulo 64 (columns of 7 and 1 words) took
 Resets
 ------
 
-Every register with control meaning is cleared by ``rst_n`` (``rst_mem_n``).
-While it is low, and in the cycle after it, every ``cmd_ready``,
+Every register with control meaning is cleared by ``rst_n`` (``rst_mem_n``),
+asynchronously apart from the registers that the SDRAM I/O registers sample.
+Those are cleared synchronously, at every edge at which ``rst_n`` is low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Stage
+     - Value in reset
+   * - ``command`` (``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``,
+       ``sdram_we_n``)
+     - output register
+     - NOP
+   * - ``sdram_ba``, ``sdram_a``
+     - output register
+     - 0
+   * - ``sdram_dq_oe``
+     - output register
+     - 0
+   * - ``sdram_dqm``
+     - issue register
+     - 0xF
+
+Their outputs therefore change only at clock edges, and the I/O registers
+take a whole command or the whole NOP at every edge. The top level asserts
+``rst_mem_n`` at a ``clk_mem`` edge for the board and soft resets, so the
+command in the output register at that edge goes out whole one edge later,
+with its data and masks, and the pins show NOP from the second edge in reset.
+The issue register and everything before it are still cleared
+asynchronously, which the synchronous clear hides from the pins. A loss of
+PLL lock asserts ``rst_mem_n`` between edges, and the clock itself is not
+trusted then, so a command can still be cut.
+``sdram_dq_out`` has no reset, since it matters only while ``sdram_dq_oe`` is
+high.
+
+While ``rst_n`` is low, and in the cycle after it, every ``cmd_ready``,
 ``write_ready``, request ready and output valid is low. Requests that came
 through a crossing are completed on the far side of that crossing, as
 Lapwing interface says, and nothing is owed inside the domain. A read-capture
