@@ -592,5 +592,13 @@ the ports.
 
 The worst path of every seed is an EBR clock-to-out into a landing flop of a
 replay FIFO or a patch buffer (5.1 to 5.2 ns, 4.3 ns of it inside the EBR).
+
+The synchronous clear of the pad-facing registers (commit 4eb466a) adds 7
+LUT4 to ``lws_sdram``, which gave 193.8, 190.8 and 190.8 MHz on seeds 1 to 3
+against 195.1, 194.4 and 191.1 MHz on the commit before, with the same EBR
+path limiting every seed. The controller alone (``syn/ooc.sh`` with top
+``lws_sdram_ctrl``) went from 331 to 344 LUT4 and from 216.6, 207.7 and
+210.6 MHz to 248.5, 231.3 and 236.2 MHz (run record of 2026-12-22, memory
+reset at a clock edge).
 Paths between units, such as a port's command into the grant and the grant
 back into the port, exist only in the full design and are timed there.
