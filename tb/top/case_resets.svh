@@ -5,9 +5,9 @@
 
   // +resets=D,E,... resets domain D after record reset_after, E a record
   // later and so on. memasync is the memory domain with its reset asserted
-  // by the testbench in the middle of a clk_mem cycle. memcut-write,
-  // memcut-read, memcut-activate and memcut-refresh assert it across the
-  // clk_mem edge at which the I/O registers take that command. memrd-host is
+  // by the testbench in the middle of a clk_mem cycle. memcut-COMMAND-PHASE
+  // is a board reset asserted at a set phase around the clk_mem edge at which
+  // the I/O registers would take that command. memrd-host is
   // the read-capture domain with its reset timed to end just as a held host
   // read of the bridge goes out.
   string reset_list [$];
@@ -16,9 +16,10 @@
   int    resets_done = 0;
 
   function automatic int domain_index(input string domain);
+    if (domain.len() > 7 && domain.substr(0, 6) == "memcut-") return 1;
     case (domain)
       "core": return 0;
-      "mem", "memasync", "memcut-write", "memcut-read", "memcut-activate", "memcut-refresh": return 1;
+      "mem", "memasync": return 1;
       "memrd", "memrd-host": return 2;
       "pixl": return 3;
       "pixr": return 4;
@@ -265,81 +266,216 @@
     release dut.mem_reset.source_all_n;
   endtask
 
-  // The memory reset is asserted across the clk_mem edge at which the I/O
-  // registers take a command from the controller's output register. The
-  // asynchronous clear reaches the output register's flops at different
-  // times, and the I/O registers have no reset, so each pad may take the old
-  // command bit or the reset value (NOP, bank and address 0, byte masks set).
-  // Every such mix of the command, bank and A10 pins is put to the SDRAM
-  // model's state table as it stands at that edge. One mix then goes out on
-  // the pins: the first illegal one, or else the old command with bank and
-  // address at their reset values. The testbench drives that mix into the I/O
-  // registers for the edge and asserts the reset 100 ps after it, so the
-  // model sees the reset from the next edge on.
-  localparam logic [22:0] PadsReset = {4'b0111, 2'b00, 13'd0, 4'hf};
+  // ------------------------------------------------------------------
+  // SDRAM command pads across a memory reset
 
-  function automatic logic [3:0] cut_target(input string domain);
-    case (domain)
-      "memcut-write": return 4'b0100;
-      "memcut-read": return 4'b0101;
-      "memcut-activate": return 4'b0011;
-      default: return 4'b0001;
-    endcase
-  endfunction
+  // The controller's output register (command, bank, address, masks and the
+  // DQ output enable) feeds the I/O registers, which have no reset. Only a
+  // loss of PLL lock may change it between clk_mem edges. Any other change
+  // off the edge means that on the board each pad could take the old or the
+  // new bit at the next edge, so every such mix is put to the SDRAM model's
+  // state table and the edge fails. At an edge that sees rst_mem_n low the
+  // register must take the whole reset value.
+  localparam logic [22:0] PadsReset = {4'b0111, 2'b00, 13'd0, 4'hf};
 
   function automatic string pins_text(input logic [22:0] pins);
     return $sformatf("command %b bank %0d address %04x masks %h", pins[22:19], pins[18:17], pins[16:4],
                      pins[3:0]);
   endfunction
 
-  // Every mix of the command, bank and A10 pins between the held command and
-  // the reset values, put to the model, with the first illegal one
-  function automatic void cut_mixes(input logic [22:0] held, input bit show, output int mixes,
-                                    output int illegal, output logic [22:0] first_mix, output string first_problem);
+  function automatic bit pads_nop(input logic [22:0] pins);
+    return pins[22] || pins[21:19] == 3'b111;
+  endfunction
+
+  // Every mix of the command, bank and A10 pins of two values, put to the
+  // model as its state stands before the edge, with the first illegal one
+  function automatic void cut_mixes(input logic [22:0] held, input logic [22:0] other, input bit show,
+                                    output int mixes, output int illegal, output string first_problem);
     logic [22:0] relevant, taken, mix;
     string       problem;
-    relevant = (held ^ PadsReset) & {1'b0, 3'b111, 2'b11, 2'b00, 1'b1, 10'd0, 4'h0};
+    relevant = (held ^ other) & {1'b1, 3'b111, 2'b11, 2'b00, 1'b1, 10'd0, 4'h0};
     mixes = 0;
     illegal = 0;
-    first_mix = held;
     first_problem = "";
     taken = relevant;
     forever begin
-      mix = (held & ~taken) | (PadsReset & taken);
+      mix = (held & ~taken) | (other & taken);
       mixes++;
       problem = sdram.command_problem(mix[22:19], mix[18:17], mix[14]);
       if (problem != "") begin
         illegal++;
-        if (show)
-          $display("cut of %b: pins reset %b would give %s: %s", held[22:19], taken[22:14], pins_text(mix), problem);
-        if (first_problem == "") begin
-          first_problem = problem;
-          first_mix = {mix[22:4], held[3:0]};
-        end
+        if (show && illegal <= 4) $display("  mix %s: %s", pins_text(mix), problem);
+        if (first_problem == "") first_problem = problem;
       end
       if (taken == '0) break;
       taken = (taken - 23'd1) & relevant;
     end
   endfunction
 
-  // In a run with a cut, every edge that takes one of the four commands is
-  // surveyed the same way, outside the resets, to show how often a cut
-  // there would be illegal. 6.8 ns after the edge before, the model has
-  // taken that edge's command and the next edge is 0.7 ns away.
-  bit cut_survey = 1'b0;
-  int survey_edges [4] = '{0, 0, 0, 0};
-  int survey_illegal [4] = '{0, 0, 0, 0};
+  // Re-initialization at the pads after each memory or board reset: from
+  // the edge at which the output register takes the reset value, NOP for
+  // 100 us from the last command before it, then PRECHARGE ALL, two REFRESH
+  // and LOAD MODE REGISTER, with no other command in between. A reset
+  // during the sequence starts it again.
+  localparam realtime ReinitWait = 100.0e6;
+
+  int      reinit_state = 0;
+  int      reinits_started = 0;
+  int      reinits_done = 0;
+  int      reinit_errors = 0;
+  realtime last_command_time = 0.0;
+  realtime reinit_wait_seen = 0.0;
+  int      reinit_violations_before = 0;
+
+  function automatic void reinit_fail(input string what);
+    reinit_errors++;
+    if (reinit_errors <= 10) $display("FAIL re-initialization at %0t ps: %s", $time, what);
+    reinit_state = 0;
+  endfunction
+
+  function automatic void reinit_step(input logic [22:0] pins);
+    logic [3:0] command;
+    int         state_before;
+    command = pins[22:19];
+    state_before = reinit_state;
+    if (pads_nop(pins)) return;
+    case (reinit_state)
+      0: ;
+      1: begin
+        reinit_wait_seen = $realtime - last_command_time;
+        if (command != 4'b0010 || !pins[14])
+          reinit_fail($sformatf("%s before PRECHARGE ALL", pins_text(pins)));
+        else if (reinit_wait_seen < ReinitWait)
+          reinit_fail($sformatf("PRECHARGE ALL %.3f us after the last command, under 100 us",
+                                reinit_wait_seen / 1.0e6));
+        else
+          reinit_state = 2;
+      end
+      2, 3: begin
+        if (command != 4'b0001) reinit_fail($sformatf("%s where REFRESH %0d is due", pins_text(pins),
+                                                     reinit_state - 1));
+        else reinit_state++;
+      end
+      default: begin
+        if (command != 4'b0000) begin
+          reinit_fail($sformatf("%s where LOAD MODE REGISTER is due", pins_text(pins)));
+        end else begin
+          reinits_done++;
+          $display("re-initialization ended at %0t ps: NOP for %.3f us, PRECHARGE ALL, two REFRESH, LOAD MODE REGISTER, %0d SDRAM model violations since the reset",
+                   $time, reinit_wait_seen / 1.0e6, sdram.violations - reinit_violations_before);
+          if (sdram.violations != reinit_violations_before) reinit_fail("SDRAM model violations across the reset");
+          reinit_state = 0;
+        end
+      end
+    endcase
+    if (state_before == 0) last_command_time = $realtime;
+  endfunction
+
+  bit          pad_watch = 1'b0;
+  bit          pad_armed = 1'b0;
+  bit          pad_started = 1'b0;
+  logic [23:0] pads_registered;
+  logic        reset_registered_n;
+  realtime     mem_edge_time = 0.0;
+  realtime     mem_period = 7500.0;
+  realtime     pads_change_time = 0.0;
+  int          pad_edges = 0;
+  int          pad_off_edge = 0;
+  int          pad_mixes_illegal = 0;
+  int          pad_not_reset = 0;
+  int          reset_edges = 0;
+  int          reset_off_edge = 0;
 
   initial begin
     #1;
-    foreach (reset_list[i]) if (reset_list[i].substr(0, 5) == "memcut") cut_survey = 1'b1;
+    foreach (reset_list[i]) if (domain_index(reset_list[i]) == 1) pad_watch = 1'b1;
   end
 
+  always @(dut.sdram_outputs.d or dut.sdram.controller.sdram_dq_oe)
+    if ($realtime != mem_edge_time) pads_change_time = $realtime;
+
   always @(posedge dut.clk_mem) begin
-    logic [22:0] held, first_mix;
+    logic [23:0] taken, registered;
+    int          mixes, illegal;
+    string       problem;
+    if (mem_edge_time != 0.0) mem_period = $realtime - mem_edge_time;
+    mem_edge_time = $realtime;
+    if (board_reset_n && dut.rst_mem_n) pad_armed = 1'b1;
+    if (pad_watch && pad_armed && dut.pll_locked) begin
+      #1;
+      taken = {!dut.sdram_data.pad_release[0], dut.sdram_cs_n, dut.sdram_ras_n, dut.sdram_cas_n, dut.sdram_we_n,
+               dut.sdram_ba, dut.sdram_a, dut.sdram_dqm};
+      registered = {dut.sdram.controller.sdram_dq_oe, dut.sdram_outputs.d};
+      if (pad_started) begin
+        pad_edges++;
+        if (taken != pads_registered) begin
+          pad_off_edge++;
+          cut_mixes(pads_registered[22:0], taken[22:0], 1'b0, mixes, illegal, problem);
+          if (illegal != 0) pad_mixes_illegal++;
+          if (pad_off_edge <= 10) begin
+            $display("FAIL controller output changed %.1f ns after a clk_mem edge, so the edge at %0t ps can take a mix of %s and %s (oe %b and %b), %0d of %0d mixes illegal%s",
+                     (pads_change_time - (mem_edge_time - mem_period)) / 1000.0, $time - 1, pins_text(pads_registered[22:0]),
+                     pins_text(taken[22:0]), pads_registered[23], taken[23], illegal, mixes,
+                     problem == "" ? string'("") : {", first: ", problem});
+            void'(cut_mixes_shown(pads_registered[22:0], taken[22:0]));
+          end
+        end
+        if (!reset_registered_n && registered != {1'b0, PadsReset}) begin
+          pad_not_reset++;
+          if (pad_not_reset <= 10)
+            $display("FAIL controller output took %s, oe %b at the edge at %0t ps with rst_mem_n low", pins_text(registered[22:0]),
+                     registered[23], $time - 1);
+        end
+      end
+      if (pad_started) begin
+        reinit_step(taken[22:0]);
+        if (!reset_registered_n && reinit_state != 1) begin
+          reinit_state = 1;
+          reinits_started++;
+          reinit_violations_before = sdram.violations;
+        end
+      end
+      pads_registered = registered;
+      reset_registered_n = dut.rst_mem_n;
+      pad_started = 1'b1;
+    end else begin
+      pad_started = 1'b0;
+    end
+  end
+
+  function automatic bit cut_mixes_shown(input logic [22:0] held, input logic [22:0] other);
+    int    mixes, illegal;
+    string problem;
+    cut_mixes(held, other, 1'b1, mixes, illegal, problem);
+    return illegal != 0;
+  endfunction
+
+  // The reset asserts rst_mem_n at a clk_mem edge, unless the PLL lost lock.
+  always @(negedge dut.rst_mem_n) begin
+    if (pad_watch && dut.pll_locked && pad_started) begin
+      reset_edges++;
+      $display("rst_mem_n asserted at %0t ps, %.3f ns after the clk_mem edge, pads hold %s", $time,
+               ($realtime - mem_edge_time) / 1000.0, pins_text(pads_registered[22:0]));
+      if ($realtime != mem_edge_time) begin
+        reset_off_edge++;
+        $display("FAIL rst_mem_n asserted %.3f ns after a clk_mem edge", ($realtime - mem_edge_time) / 1000.0);
+      end
+    end
+  end
+
+  // In a run with a memory reset, every edge that takes one of the four
+  // commands is put to the model's state table as a cut by a loss of lock
+  // would leave it, to show how often that cut would be illegal. 6.8 ns
+  // after the edge before, the model has taken that edge's command and the
+  // next edge is 0.7 ns away.
+  int survey_edges [4] = '{0, 0, 0, 0};
+  int survey_illegal [4] = '{0, 0, 0, 0};
+
+  always @(posedge dut.clk_mem) begin
+    logic [22:0] held;
     string       first_problem;
     int          kind, mixes, illegal;
-    if (cut_survey && board_reset_n && dut.rst_mem_n) begin
+    if (pad_watch && board_reset_n && dut.rst_mem_n) begin
       #100;
       held = dut.sdram_outputs.d;
       case (held[22:19])
@@ -352,7 +488,7 @@
       if (kind >= 0) begin
         #6700;
         if (dut.rst_mem_n && sdram.init_step == 4 && !sdram.reinit_required && !sdram.in_controller_reset) begin
-          cut_mixes(held, 1'b0, mixes, illegal, first_mix, first_problem);
+          cut_mixes(held, PadsReset, 1'b0, mixes, illegal, first_problem);
           survey_edges[kind]++;
           if (illegal != 0) survey_illegal[kind]++;
         end
@@ -360,55 +496,60 @@
     end
   end
 
-  task automatic cut_io_memory_reset(input string domain);
-    logic [22:0] held, chosen;
-    logic [3:0]  target;
-    realtime     edge_before, period;
-    string       first_problem;
-    int          mixes, illegal, cycles;
+  // A memcut reset is a board reset, asserted at a set phase around the
+  // clk_mem edge at which the I/O registers would take a WRITE, READ,
+  // ACTIVATE or REFRESH: 100 ps before it, 100 ps after it, or in the middle
+  // of the cycle before it. Its name is memcut-COMMAND-PHASE.
+  int board_resets = 0;
 
-    // An edge at which the I/O registers will take the target command next,
-    // with the bank pins other than 0 and, unless it is an ACTIVATE, A10 set,
-    // so that those pins can be cut too. A REFRESH leaves the pins of the
-    // command before it. Past 100,000 cycles any bank will do.
+  function automatic logic [3:0] cut_target(input string domain);
+    case (domain.substr(7, 9))
+      "wri": return 4'b0100;
+      "rea": return 4'b0101;
+      "act": return 4'b0011;
+      default: return 4'b0001;
+    endcase
+  endfunction
+
+  function automatic string cut_phase(input string domain);
+    for (int i = domain.len() - 1; i > 7; i--)
+      if (domain.substr(i, i) == "-") return domain.substr(i + 1, domain.len() - 1);
+    return "";
+  endfunction
+
+  task automatic cut_board_reset(input string domain);
+    logic [22:0] held;
+    logic [3:0]  target;
+    string       phase;
+    realtime     edge_before, delay;
+    int          cycles;
+
     target = cut_target(domain);
+    phase = cut_phase(domain);
     cycles = 0;
-    forever begin
+    do begin
       @(posedge dut.clk_mem);
       edge_before = $realtime;
-      @(posedge dut.clk_mem);
-      period = $realtime - edge_before;
       #100;
-      cycles++;
       held = dut.sdram_outputs.d;
-      if (held[22:19] == target && (cycles > 100000 || (held[18:17] != 2'b00 && (target == 4'b0011 || held[14]))))
-        break;
-      if (cycles >= 200000) break;
-    end
+      cycles++;
+    end while (!(held[22:19] == target && dut.rst_mem_n) && cycles < 200000);
     if (held[22:19] != target) begin
       check(1'b0, $sformatf("%s: command %b seen in the controller's output register", domain, target));
       return;
     end
 
-    // every mix, with the model's state after the command of this edge
-    #(period - 700.0);
-    cut_mixes(held, 1'b1, mixes, illegal, chosen, first_problem);
-    if (illegal == 0) chosen = {held[22:19], PadsReset[18:4], held[3:0]};
-
-    force dut.sdram_outputs.d = chosen;
-    @(posedge dut.clk_mem);
-    #100;
-    force dut.mem_reset.source_all_n = 1'b0;
-    release dut.sdram_outputs.d;
-    $display("memory reset at %0t ps across the edge that takes %s from the controller", $time, pins_text(held));
-    $display("I/O registers took %s%s", pins_text(chosen),
-             first_problem == "" ? string'("") : {", which is illegal: ", first_problem});
-    check({dut.sdram_cs_n, dut.sdram_ras_n, dut.sdram_cas_n, dut.sdram_we_n, dut.sdram_ba, dut.sdram_a,
-           dut.sdram_dqm} == chosen, "the cut command is on the SDRAM pins for one cycle");
-    #320ns;
-    release dut.mem_reset.source_all_n;
-    check(illegal == 0, $sformatf("no cut of command %b in the I/O registers is illegal (%0d of %0d mixes are)",
-                                  target, illegal, mixes));
+    case (phase)
+      "before": delay = mem_period - 100.0;
+      "after": delay = mem_period + 100.0;
+      default: delay = mem_period / 2.0;
+    endcase
+    #(delay - 100.0);
+    board_reset_n = 1'b0;
+    $display("board reset at %0t ps, %.3f ns from the clk_mem edge at %0t ps that takes %s", $time,
+             ($realtime - edge_before - mem_period) / 1000.0, edge_before + mem_period, pins_text(held));
+    #1us;
+    board_reset_n = 1'b1;
   endtask
 
   // ------------------------------------------------------------------
@@ -677,6 +818,28 @@
     @(posedge dut.core.pair_admitted);
     $display("reset of %s requested at %0t ps", domain, $time);
 
+    // A board reset resets every domain, so the host starts the link and the
+    // core window again, as after power-up.
+    if (domain.len() > 7 && domain.substr(0, 6) == "memcut-") begin
+      board_resets++;
+      fork
+        watch_reset(index);
+      join_none
+      cut_board_reset(domain);
+      wait_reset_end(domain);
+      wait (dut.rst_usb_n && dut.rst_core_n && dut.rst_mem_rd_n);
+      usb.drop_queued();
+      usb.discard_received();
+      begin
+        byte none [$], response [$], status;
+        command(8'h00, none, ok, status, response);
+        check(ok && status == 0, $sformatf("NOP answered after the %s board reset", domain));
+      end
+      #120us;
+      configure(ok);
+      check(ok, $sformatf("core window programmed again after the %s board reset", domain));
+      wait fork;
+    end else
     case (domain)
       "core": begin
         fork
@@ -709,7 +872,7 @@
       // for the host credit, which a forced read would hide. So no read is
       // forced after memrd, and memrd-host has the bridge's own read in the
       // first cycle instead.
-      "mem", "memasync", "memrd", "memcut-write", "memcut-read", "memcut-activate", "memcut-refresh": begin
+      "mem", "memasync", "memrd": begin
         memory_resets += index == 1;
         memasync_resets += domain == "memasync";
         fork
@@ -723,7 +886,6 @@
           end
         join_none
         if (domain == "memasync") cut_memory_reset();
-        else if (domain.substr(0, 5) == "memcut") cut_io_memory_reset(domain);
         else control_reset(index);
         wait_reset_end(domain);
         if (index == 1) begin
@@ -852,10 +1014,23 @@
       check(replay_errors > 0 && aborted_pairs > 0,
             $sformatf("replay cut by the reset ended with the error flag (%0d error words, %0d aborted pairs)",
                       replay_errors, aborted_pairs));
-    if (cut_survey)
-      $display("edges whose cut would be illegal: WRITE %0d of %0d, READ %0d of %0d, ACTIVATE %0d of %0d, REFRESH %0d of %0d",
+    if (pad_watch) begin
+      check(pad_off_edge == 0 && pad_edges > 0,
+            $sformatf("SDRAM command pads take a whole value at every clk_mem edge (%0d of %0d edges can take a mix, %0d with an illegal one)",
+                      pad_off_edge, pad_edges, pad_mixes_illegal));
+      check(pad_not_reset == 0,
+            $sformatf("controller output takes NOP, bank and address 0, masks set and output enable off at every edge with rst_mem_n low (%0d edges not)",
+                      pad_not_reset));
+      check(reset_off_edge == 0 && reset_edges > 0,
+            $sformatf("rst_mem_n asserted at a clk_mem edge (%0d of %0d assertions off the edge)", reset_off_edge,
+                      reset_edges));
+      check(reinit_errors == 0 && reinits_started > 0 && reinits_done == reinits_started,
+            $sformatf("re-initialization in order after every memory reset (%0d of %0d, %0d errors)", reinits_done,
+                      reinits_started, reinit_errors));
+      $display("edges whose cut by a loss of lock would be illegal: WRITE %0d of %0d, READ %0d of %0d, ACTIVATE %0d of %0d, REFRESH %0d of %0d",
                survey_illegal[0], survey_edges[0], survey_illegal[1], survey_edges[1], survey_illegal[2],
                survey_edges[2], survey_illegal[3], survey_edges[3]);
+    end
     if (reset_list.size() != 0) begin
       check(port_violations == 0 && port_transfers > 0,
             $sformatf("no port between domains takes a transfer in reset (%0d violations, %0d transfers)",
@@ -867,8 +1042,9 @@
         $display("%0d reads of visits granted before the read-capture reset reached the SDRAM during it",
                  pin_reads_in_capture_reset);
       check(lost_seen == 2'b00, $sformatf("no camera reported lost (%b)", lost_seen));
-      check(sdram.reinitializations == memory_resets,
-            $sformatf("SDRAM initialized again after each memory reset (%0d of %0d)", sdram.reinitializations,
-                      memory_resets));
+      check(sdram.reinitializations == memory_resets && sdram.initializations == 1 + board_resets + memory_resets,
+            $sformatf("SDRAM initialized again after each memory reset (%0d of %0d) and board reset (%0d of %0d)",
+                      sdram.reinitializations, memory_resets, sdram.initializations - 1 - sdram.reinitializations,
+                      board_resets));
     end
   end
