@@ -30,15 +30,21 @@
 
   // rate_admissions and pair cycles
   localparam int RateMaxPairs = 128;
-  // The lock round trip through the slot handshake follows the elapsed start
-  // interval, 13 cycles in the short runs. We allow up to 1 us for it.
-  localparam int RateIntervalSlack = 50;
+  // The start interval runs from the select of the admitted pair, so two
+  // admissions are spaced by the start interval plus the difference of their
+  // lock round trips, which is at most RateIntervalSpread cycles.
+  localparam int RateIntervalSpread = 2;
 
   longint rate_core_cycles = 0;
   longint rate_mem_cycles = 0;
   int     rate_admissions = 0;
   int     rate_triggers_at_admission = 0;
   longint rate_admit_core [RateMaxPairs];
+  longint rate_select_core [RateMaxPairs];
+  longint rate_elapsed_core [RateMaxPairs];
+  longint rate_last_select = -1;
+  longint rate_last_elapsed = -1;
+  bit     rate_elapsed_before = 1'b1;
   longint rate_admit_mem [RateMaxPairs];
   longint rate_admit_busy [RateMaxPairs];
   realtime rate_admit_time [RateMaxPairs];
@@ -110,9 +116,17 @@
     if (rate_on) begin
       rate_core_cycles++;
 
+      // the select of each admitted pair and the cycle in which the start
+      // interval it began ran out
+      if (dut.core.scheduler.do_select) rate_last_select = rate_core_cycles;
+      if (dut.core.scheduler.interval_elapsed && !rate_elapsed_before) rate_last_elapsed = rate_core_cycles;
+      rate_elapsed_before = dut.core.scheduler.interval_elapsed;
+
       if (dut.core.pair_admitted && rate_admissions < RateMaxPairs) begin
         if (rate_admissions == 0) rate_triggers_at_admission = triggers_seen;
         rate_admit_core[rate_admissions] = rate_core_cycles;
+        rate_select_core[rate_admissions] = rate_last_select;
+        if (rate_admissions > 0) rate_elapsed_core[rate_admissions - 1] = rate_last_elapsed;
         rate_admit_mem[rate_admissions] = rate_mem_cycles;
         rate_admit_busy[rate_admissions] = rate_busy_cycles;
         rate_admit_time[rate_admissions] = $realtime;
@@ -269,23 +283,83 @@
         interval = int'(rate_admit_core[i] - rate_admit_core[i - 1]);
         if (interval < interval_min) interval_min = interval;
         if (interval > interval_max) interval_max = interval;
-        if (interval < rate_interval || interval > rate_interval + RateIntervalSlack) begin
+        if (interval < rate_interval - RateIntervalSpread || interval > rate_interval + RateIntervalSpread) begin
           intervals_bad++;
           if (intervals_bad <= 10)
             $display("FAIL rate: admission %0d came %0d cycles after admission %0d", i, interval, i - 1);
         end
       end
       check(rate_admissions >= 2 && intervals_bad == 0,
-            $sformatf("rate: %0d rate_admissions, every interval %0d to %0d cycles (%0d to %0d seen, %0d outside)",
-                      rate_admissions, rate_interval, rate_interval + RateIntervalSlack, interval_min, interval_max,
-                      intervals_bad));
-      rate_line("rate_admissions", $sformatf("%0d", rate_admissions), "", "");
+            $sformatf("rate: %0d admissions, every interval %0d +- %0d cycles (%0d to %0d seen, %0d outside)",
+                      rate_admissions, rate_interval, RateIntervalSpread, interval_min, interval_max, intervals_bad));
+
+      // The mean interval differs from the start interval only by the
+      // difference of the first and last lock round trips.
+      if (rate_admissions >= 2) begin
+        longint  total;
+        real     mean, pairs_per_second, target_per_second;
+        bit      mean_ok;
+        total = rate_admit_core[last] - rate_admit_core[first];
+        mean = real'(total) / real'(last - first);
+        mean_ok = total >= longint'(last - first) * longint'(rate_interval) - RateIntervalSpread &&
+                  total <= longint'(last - first) * longint'(rate_interval) + RateIntervalSpread;
+        pairs_per_second = 50.0e6 / mean;
+        target_per_second = 50.0e6 / real'(rate_interval);
+        check(mean_ok, $sformatf("rate: mean admission interval %.4f cycles, %0d +- %.4f (%.4f pairs/s at 50 MHz against %.4f)",
+                                 mean, rate_interval, real'(RateIntervalSpread) / real'(last - first), pairs_per_second,
+                                 target_per_second));
+        rate_line("mean admission interval, cycles", $sformatf("%.4f", mean),
+                  $sformatf("%0d +- %.4f", rate_interval, real'(RateIntervalSpread) / real'(last - first)),
+                  mean_ok ? "pass" : "FAIL");
+        rate_line("pairs per second at 50 MHz", $sformatf("%.4f", pairs_per_second),
+                  $sformatf("%.4f", target_per_second), mean_ok ? "pass" : "FAIL");
+        rate_line("pairs per second, simulated time", $sformatf("%.4f", real'(last - first) /
+                  ((rate_admit_time[last] - rate_admit_time[first]) * 1.0e-12)), "", "");
+      end
+      rate_line("admissions", $sformatf("%0d", rate_admissions), "", "");
       rate_line("admission interval, cycles", $sformatf("%0d to %0d", interval_min, interval_max),
-                $sformatf("%0d to %0d", rate_interval, rate_interval + RateIntervalSlack),
-                intervals_bad == 0 ? "pass" : "FAIL");
-      rate_line("pairs per second", rate_admissions >= 2 ?
-                $sformatf("%.3f", real'(rate_admissions - 1) / ((rate_admit_time[last] - rate_admit_time[first]) * 1.0e-12)) : "-",
-                $sformatf("%.3f", 50.0e6 / real'(rate_interval)), intervals_bad == 0 ? "pass" : "FAIL");
+                $sformatf("%0d +- %0d", rate_interval, RateIntervalSpread), intervals_bad == 0 ? "pass" : "FAIL");
+
+      // Select to select: never under the start interval, and exactly it
+      // unless another condition held the select. The interval must run out
+      // exactly one start interval after the select of the admitted pair.
+      begin
+        int select_short, select_exact, select_held, elapsed_wrong, select_min, select_max;
+        select_short = 0;
+        select_exact = 0;
+        select_held = 0;
+        elapsed_wrong = 0;
+        select_min = '1 >> 1;
+        select_max = 0;
+        for (int i = 1; i < rate_admissions; i++) begin
+          longint select_interval, elapsed_after;
+          select_interval = rate_select_core[i] - rate_select_core[i - 1];
+          elapsed_after = rate_elapsed_core[i - 1] - rate_select_core[i - 1];
+          if (select_interval < select_min) select_min = int'(select_interval);
+          if (select_interval > select_max) select_max = int'(select_interval);
+          if (select_interval < rate_interval) begin
+            select_short++;
+            if (select_short <= 10)
+              $display("FAIL rate: select of admission %0d came %0d cycles after the one before", i, select_interval);
+          end else if (select_interval == rate_interval) begin
+            select_exact++;
+          end else begin
+            select_held++;
+          end
+          if (rate_interval > 0 && elapsed_after != rate_interval) begin
+            elapsed_wrong++;
+            if (elapsed_wrong <= 10)
+              $display("FAIL rate: start interval ran out %0d cycles after the select of admission %0d", elapsed_after,
+                       i - 1);
+          end
+        end
+        check(rate_admissions >= 2 && select_short == 0 && elapsed_wrong == 0 && rate_select_core[0] >= 0,
+              $sformatf("rate: select to select %0d to %0d cycles, %0d exactly %0d, %0d held by another condition, %0d short; interval ran out other than %0d cycles after the select %0d times",
+                        select_min, select_max, select_exact, rate_interval, select_held, select_short, rate_interval,
+                        elapsed_wrong));
+        rate_line("select to select, cycles", $sformatf("%0d to %0d", select_min, select_max),
+                  $sformatf("at least %0d", rate_interval), select_short == 0 && elapsed_wrong == 0 ? "pass" : "FAIL");
+      end
 
       // Drops against triggers. A discarded frame, or a trigger that one
       // sensor did not take, leaves that index without a complete pair, so it

@@ -296,6 +296,11 @@ module tb_scheduler;
   response_t response_queue [$];
   logic [1:0] read_done = '0;
 
+  // lock answers: a fixed delay instead of 4 to 40 cycles, and locks refused
+  // even though the slots hold the frames
+  int lock_delay = 0;
+  int locks_to_refuse = 0;
+
   always @(posedge clk) begin
     slot_req_ready <= rst_n && !domain_in_reset[0] && $urandom_range(3) != 0;
     if (slot_req_valid && slot_req_ready) begin
@@ -312,6 +317,10 @@ module tb_scheduler;
         for (int c = 0; c < 2; c++)
           for (int s = 0; s < 3; s++)
             if (slot_owner[c][s] == e) error($sformatf("lock for entry %0d, which holds slots", e));
+        if (ok && locks_to_refuse > 0) begin
+          ok = 1'b0;
+          locks_to_refuse--;
+        end
         if (ok) begin
           for (int c = 0; c < 2; c++) begin
             automatic int s = c == 0 ? int'(slot_req_slot_l) : int'(slot_req_slot_r);
@@ -324,7 +333,7 @@ module tb_scheduler;
           slot_owner[1][slot_req_slot_r] = slot_req_use[1] ? e : slot_owner[1][slot_req_slot_r];
         end
         response_queue.push_back('{kind: ok ? 2'd0 : 2'd1, entry: 1'(e), error: 1'b0,
-                                   due: cycle + longint'($urandom_range(40, 4))});
+                                   due: cycle + longint'(lock_delay > 0 ? lock_delay : $urandom_range(40, 4))});
       end else if (slot_req_kind == 2'd1) begin
         automatic int held = 0;
         for (int c = 0; c < 2; c++)
@@ -868,6 +877,8 @@ module tb_scheduler;
     match_length = 300;
     host_stall = 0;
     discard_percent = 0;
+    lock_delay = 0;
+    locks_to_refuse = 0;
     lists_by_sampler = 1'b0;
     events_held = 1'b0;
     exposure = '{200, 230};

@@ -431,11 +431,85 @@
     finish_test(40);
   endtask
 
+  // Selects of admitted pairs, and each refused lock with its select
+  longint admitted_selects [$];
+  longint refused_selects [$];
+  longint refused_answers [$];
+  longint select_cycle = -1;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (dut.do_select) select_cycle = cycle;
+      if (pair_admitted) admitted_selects.push_back(select_cycle);
+      if (slot_rsp_valid && slot_rsp_ready && slot_rsp_kind == 2'd1) begin
+        refused_selects.push_back(select_cycle);
+        refused_answers.push_back(cycle);
+      end
+    end
+  end
+
+  // The start interval runs from the select of the last admitted pair. A
+  // grant held back must not move the next select, and a refused lock must
+  // not start the interval again. Frames come every 6,000 cycles, so a
+  // complete pair waits whenever the 15,000-cycle interval runs out.
+  task automatic select_spacing(string phase, int from);
+    for (int i = from + 1; i < admitted_selects.size(); i++)
+      if (admitted_selects[i] - admitted_selects[i - 1] != longint'(start_interval))
+        error($sformatf("%s: select %0d cycles after the select of the admitted pair before", phase,
+                        admitted_selects[i] - admitted_selects[i - 1]));
+  endtask
+
+  task automatic test_interval_from_select();
+    int from;
+    start_test("start interval counted from the select");
+    frame_period = 6_000;
+    start_interval = 15_000;
+    admitted_selects.delete();
+    refused_selects.delete();
+    refused_answers.delete();
+
+    // grants after 4 cycles, then after 60
+    lock_delay = 4;
+    run_cycles(40_000);
+    from = admitted_selects.size();
+    run_cycles(5 * 15_000);
+    select_spacing("grant after 4 cycles", from);
+    lock_delay = 60;
+    run_cycles(15_000);
+    from = admitted_selects.size();
+    run_cycles(5 * 15_000);
+    select_spacing("grant after 60 cycles", from);
+    if (admitted_selects.size() < 10) error($sformatf("%0d admissions", admitted_selects.size()));
+
+    // one lock refused: the next select follows with the next complete pair,
+    // well inside a start interval of the refused select
+    from = admitted_selects.size();
+    locks_to_refuse = 1;
+    run_cycles(3 * 15_000);
+    if (refused_selects.size() != 1) begin
+      error($sformatf("%0d refused locks", refused_selects.size()));
+    end else begin
+      longint next_select;
+      next_select = -1;
+      for (int i = from; i < admitted_selects.size(); i++)
+        if (admitted_selects[i] > refused_selects[0] && next_select < 0) next_select = admitted_selects[i];
+      $display("     refused select at %0d, answer at %0d, next admitted select at %0d, previous at %0d",
+               refused_selects[0], refused_answers[0], next_select, admitted_selects[from - 1]);
+      if (refused_selects[0] - admitted_selects[from - 1] != longint'(start_interval))
+        error($sformatf("refused select %0d cycles after the admitted one before",
+                        refused_selects[0] - admitted_selects[from - 1]));
+      if (next_select < 0 || next_select - refused_selects[0] >= longint'(start_interval))
+        error($sformatf("next admitted select %0d cycles after the refused one", next_select - refused_selects[0]));
+    end
+    drain(200_000);
+    finish_test(10);
+  endtask
+
   // +first=N and +last=M run tests N to M, +only=N runs test N alone
   task automatic run_tests();
     int first, last, only;
     first = 0;
-    last = 27;
+    last = 28;
     if ($value$plusargs("first=%d", only)) first = only;
     if ($value$plusargs("last=%d", only)) last = only;
     if ($value$plusargs("only=%d", only)) begin
@@ -471,7 +545,8 @@
         24: test_scenario_s13();
         25: test_timestamps(50.0);
         26: test_timestamps(-50.0);
-        default: test_interleaved();
+        27: test_interleaved();
+        default: test_interval_from_select();
       endcase
     end
   endtask
