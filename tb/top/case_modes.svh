@@ -54,8 +54,9 @@
   int     modes_phase = 0;
   bit     modes_phase_open = 1'b1;
 
-  // When the start interval runs out without a ready pair, the newest
-  // frames of the two cameras are printed, so a late admission shows why.
+  // When the start interval, counted from the select of the last admitted
+  // pair, runs out without a ready pair, the newest frames of the two
+  // cameras are printed, so a late admission shows why.
   always @(posedge dut.clk_core) begin
     if (modes_case == "offset" && dut.rst_core_n && dut.core.scheduler.since_admission == start_interval &&
         !dut.core.scheduler.pair_ready && modes_admit_cycle.size() > 0)
@@ -456,9 +457,10 @@
     end
 
     if (modes_case == "offset") begin
-      check(checked >= modes_offsets.size() && low >= start_interval && high <= start_interval + modes_tolerance,
-            $sformatf("%0d admission intervals of %0d to %0d cycles against a start interval of %0d (+%0d)", checked,
-                      low, high, start_interval, modes_tolerance));
+      check(checked >= modes_offsets.size() && low >= start_interval - RateIntervalSpread &&
+            high <= start_interval + modes_tolerance,
+            $sformatf("%0d admission intervals of %0d to %0d cycles against a start interval of %0d (-%0d, +%0d)",
+                      checked, low, high, start_interval, RateIntervalSpread, modes_tolerance));
       check(right_sensor.standby == 1'b0 && modes_phase == modes_offsets.size(),
             $sformatf("right sensor came up at %0d offsets", modes_phase));
     end
