@@ -1,4 +1,4 @@
-# Scheduler without the frame-event stall of admission: the unit testbench must fail it
+# Scheduler mutants that the unit testbench must fail
 
 SCHED_MUTANT_DIR := $(BUILD)/unit/sched-mutant
 
@@ -22,3 +22,26 @@ unit-sched-mutant:
 	@timeout 60 $(SCHED_MUTANT_DIR)/tb +only=23 > $(SCHED_MUTANT_DIR)/run.log 2>&1; \
 	  if grep -q "^0 passed, 1 failed$$" $(SCHED_MUTANT_DIR)/run.log; then echo "unit-sched-mutant: mutant caught"; \
 	  else echo "unit-sched-mutant: mutant not caught"; exit 1; fi
+
+# Scheduler whose start interval runs from the grant instead of the select:
+# test 28 must fail it.
+SCHED_GRANT_MUTANT_DIR := $(BUILD)/unit/sched-mutant-grant
+
+.PHONY: unit-sched-mutant-grant
+
+unit: unit-sched-mutant-grant
+
+unit-sched-mutant-grant:
+	@rm -rf $(SCHED_GRANT_MUTANT_DIR); mkdir -p $(SCHED_GRANT_MUTANT_DIR)
+	@sed "s/since_admission <= select_age;/since_admission <= '0;/" \
+	  rtl/core/lw_scheduler.sv > $(SCHED_GRANT_MUTANT_DIR)/lw_scheduler.sv
+	@! cmp -s rtl/core/lw_scheduler.sv $(SCHED_GRANT_MUTANT_DIR)/lw_scheduler.sv \
+	  || { echo "unit-sched-mutant-grant: grant line not found in lw_scheduler.sv"; exit 1; }
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 -CFLAGS -O1 \
+	  --x-assign fast --top-module tb_scheduler -Mdir $(SCHED_GRANT_MUTANT_DIR)/obj -o ../tb -Itb/unit/sched \
+	  rtl/core/lw_pkg.sv $(filter-out rtl/core/lw_scheduler.sv,$(SCHED_SOURCES)) \
+	  $(SCHED_GRANT_MUTANT_DIR)/lw_scheduler.sv tb/unit/sched/tb_scheduler.sv > $(SCHED_GRANT_MUTANT_DIR)/build.log 2>&1 \
+	  || { echo "unit-sched-mutant-grant: build failed, see $(SCHED_GRANT_MUTANT_DIR)/build.log"; exit 1; }
+	@timeout 60 $(SCHED_GRANT_MUTANT_DIR)/tb +only=28 > $(SCHED_GRANT_MUTANT_DIR)/run.log 2>&1; \
+	  if grep -q "^0 passed, 1 failed$$" $(SCHED_GRANT_MUTANT_DIR)/run.log; then echo "unit-sched-mutant-grant: mutant caught"; \
+	  else echo "unit-sched-mutant-grant: mutant not caught"; exit 1; fi
