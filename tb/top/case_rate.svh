@@ -32,8 +32,9 @@
   localparam int RateMaxPairs = 128;
   // The start interval runs from the select of the admitted pair, so two
   // admissions are spaced by the start interval plus the difference of their
-  // lock round trips, which is at most RateIntervalSpread cycles.
-  localparam int RateIntervalSpread = 2;
+  // lock round trips. A round trip takes 13 to 21 cycles in the device, so
+  // the difference is at most 8.
+  localparam int RateIntervalSpread = 8;
 
   longint rate_core_cycles = 0;
   longint rate_mem_cycles = 0;
