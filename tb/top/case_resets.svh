@@ -4,8 +4,8 @@
   // options
 
   // +resets=D,E,... resets domain D after record reset_after, E a record
-  // later and so on. memasync is the memory domain with its reset asserted
-  // by the testbench in the middle of a clk_mem cycle. memcut-COMMAND-PHASE
+  // later and so on. memasync is the memory domain with its reset source
+  // driven by the testbench in the middle of a clk_mem cycle. memcut-COMMAND-PHASE
   // is a board reset asserted at a set phase around the clk_mem edge at which
   // the I/O registers would take that command. memrd-host is
   // the read-capture domain with its reset timed to end just as a held host
@@ -241,13 +241,13 @@
     check(reset_seen && reset_ended, $sformatf("%s reset asserted and released in mid-traffic", domain));
   endtask
 
-  // The memory reset is asserted 2.9 ns into a clk_mem cycle in which the
-  // controller's output register holds an activate, read or write, so the
-  // reset clears that command before the I/O registers take it. The source
-  // of the memory reset synchronizer is driven for 16 clk_core cycles, as a
-  // soft reset would be, but at a moment that no clock of the design sets.
+  // The source of the memory reset is driven low 2.9 ns into a clk_mem cycle
+  // in which the controller's output register holds an activate, read or
+  // write, for 16 clk_core cycles as a soft reset would be, but at a moment
+  // that no clock of the design sets. The reset is asserted at a later edge,
+  // so that command must reach the pins whole at the next edge.
   logic [3:0] cut_command;
-  int         cut_commands = 0;
+  int         whole_commands = 0;
 
   task automatic cut_memory_reset();
     do begin
@@ -257,11 +257,11 @@
     cut_command = dut.sdram.controller.command;
     #2800;
     force dut.mem_reset.source_all_n = 1'b0;
-    $display("memory reset asserted at %0t ps with command %b in the controller's output register", $time,
+    $display("memory reset source driven at %0t ps with command %b in the controller's output register", $time,
              cut_command);
     @(posedge dut.clk_mem);
     #100;
-    if (dut.sdram_cs_n || {dut.sdram_ras_n, dut.sdram_cas_n, dut.sdram_we_n} == 3'b111) cut_commands++;
+    if ({dut.sdram_cs_n, dut.sdram_ras_n, dut.sdram_cas_n, dut.sdram_we_n} == cut_command) whole_commands++;
     #320ns;
     release dut.mem_reset.source_all_n;
   endtask
@@ -896,8 +896,8 @@
                 "newest table empty after the memory reset");
         end
         if (domain == "memasync")
-          check(cut_commands == memasync_resets,
-                $sformatf("command %b cut before the I/O registers took it", cut_command));
+          check(whole_commands == memasync_resets,
+                $sformatf("command %b on the pins whole at the edge after the reset source", cut_command));
         wait fork;
       end
 
