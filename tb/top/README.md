@@ -20,11 +20,11 @@ cases six at a time. `make top-resets`, `make top-full`, `make top-loss`, `make 
 |---|---|---|---|---|
 | short | top-short | 256×128, 4 | zero start interval, 40,000-cycle trigger period | none |
 | tiny | top-short | 128×64, 4 | start interval 20,000, trigger period 12,000 | none |
-| reset-mem-usb | top-short | 128×64, 4 | zero start interval, trigger period 12,000 | memory, asserted asynchronously so that it cuts a command (`memasync`), at the first admission after record 1 (scenario S2), then USB after record 2 |
+| reset-mem-usb | top-short | 128×64, 4 | zero start interval, trigger period 12,000 | memory, its source driven in the middle of a `clk_mem` cycle in which the controller holds a command, which must still reach the pins whole (`memasync`), at the first admission after record 1 (scenario S2), then USB after record 2 |
 | reset-chain | top-short | 128×64, 4 | as reset-mem-usb | read capture, left pixel, right pixel and core, one after each of records 1 to 4 |
 | reset-core, reset-mem, reset-memrd, reset-pixl, reset-pixr, reset-usb | top-resets | 128×64, 4 | as reset-mem-usb | that domain alone, at the first admission after record 1 |
 | reset-memrd-host | top-short, top-resets | 128×64, 4 | as reset-mem-usb | read capture, then read capture ended in the cycle in which the bridge's own waiting host read is taken (`memrd-host`) |
-| reset-cut-a, reset-cut-b | top-resets | 128×64, 4 | as reset-mem-usb | memory, asserted across the edge at which the I/O registers take a write and a read (a), an activate and a refresh (b) (`memcut-*`), listed misses |
+| reset-cut-a, reset-cut-b | top-resets | 128×64, 4 | as reset-mem-usb | board reset 100 ps before, 100 ps after and half a cycle before the edge at which the I/O registers would take a write and a read (a), an activate and a refresh (b) (`memcut-*`), then memory through `CONTROL` |
 | full | top-full | 1280×800, 4 | register defaults (60 Hz trigger, 25 ms start interval) | none |
 | ports-time-fast | top-short | 128×64, 4 | zero start interval, trigger period 12,000, core clock +50 ppm, 1 kHz sync from 17.4 ms, run to 21 ms | none |
 | ports-time-slow | top-short | 128×64, 4 | as ports-time-fast, core clock −50 ppm, 1 kHz sync stopped at 18.2 ms | none |
@@ -68,14 +68,18 @@ or memory reset the bridge cannot reach the port in that cycle, because its
 own side is reset too, so the transfer is driven onto the port, and the
 testbench checks that the bridge stays idle over every cycle of it.
 
-The `memcut-*` resets assert the memory reset across the `clk_mem` edge at
-which the I/O registers take a command. The controller's output register is
-cleared asynchronously and the command I/O registers have no reset, so each
-pin can take the old bit or the reset value. The testbench drives the first
-mix that the SDRAM model's bank state table rejects, and the case fails when
-one exists. Both cut cases fail in this way (a write, an activate and a
-refresh gave an illegal command), and the re-initialization follows every
-time.
+The `memcut-*` resets drive the board reset pin at a set phase around the
+`clk_mem` edge at which the I/O registers would take a command, and nothing
+is forced on the pads. In every run with a memory reset the testbench checks
+each `clk_mem` edge. The 23 command, bank, address and mask pads and the DQ
+output enable must take exactly what the controller's output register held
+after the edge before, so that register may not change between edges. A
+change there is reported with every mix of the old and new pins that the
+SDRAM model's bank state table rejects. At an edge that sees `rst_mem_n` low
+the register must take NOP, bank and address 0, masks set and output enable
+off, and `rst_mem_n` itself must fall at a `clk_mem` edge. After each reset
+the pads must show only NOP for 100 µs from the last command, then PRECHARGE
+ALL, two REFRESH and LOAD MODE REGISTER, with no SDRAM model violation.
 
 | Domain | Transfer | Expected |
 |---|---|---|
