@@ -385,6 +385,7 @@
   int          pad_not_reset = 0;
   int          reset_edges = 0;
   int          reset_off_edge = 0;
+  int          cke_low_commands = 0;
 
   initial begin
     #1;
@@ -427,6 +428,14 @@
                      registered[23], $time - 1);
         end
       end
+      // CKE is cleared at once by a board reset, which the specification
+      // leaves open, so a command taken with it low is only counted.
+      if (!dut.sdram_cke && !pads_nop(taken[22:0])) begin
+        cke_low_commands++;
+        if (cke_low_commands <= 10)
+          $display("%s taken with CKE low at the edge at %0t ps", pins_text(taken[22:0]), $time - 1);
+      end
+
       if (pad_started) begin
         reinit_step(taken[22:0]);
         if (!reset_registered_n && reinit_state != 1) begin
@@ -1027,6 +1036,7 @@
       check(reinit_errors == 0 && reinits_started > 0 && reinits_done == reinits_started,
             $sformatf("re-initialization in order after every memory reset (%0d of %0d, %0d errors)", reinits_done,
                       reinits_started, reinit_errors));
+      $display("commands taken with CKE low: %0d", cke_low_commands);
       $display("edges whose cut by a loss of lock would be illegal: WRITE %0d of %0d, READ %0d of %0d, ACTIVATE %0d of %0d, REFRESH %0d of %0d",
                survey_illegal[0], survey_edges[0], survey_illegal[1], survey_edges[1], survey_illegal[2],
                survey_edges[2], survey_illegal[3], survey_edges[3]);
