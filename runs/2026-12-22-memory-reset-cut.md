@@ -123,8 +123,8 @@ and refuses one lock.
 The first 6f3973b rate-short run used a bound of 2 cycles, set before the
 specification gave 8. A second run with 8 (testbench b29d480 on the RTL of
 6f3973b) failed the same three lines, since 14 cycles exceed either bound.
-The merged runs were on 2c4fd80, and the mutant and test 28 on e94a2c0 and
-later.
+The merged runs and the mutant were on 2c4fd80. `make unit-sched` on
+bf6bceb passed 29 tests with none failed.
 
 ## Not run or not checked
 
@@ -139,6 +139,5 @@ later.
 - A reset source that lands in the same simulation step as a `clk_mem` edge
   cannot be told from a synchronous one.
 - Loss of PLL lock, which may still cut a command, is not tested.
-- `make top-short TOP_JOBS=3` ran once, on the merged branch only. The full
-  `make unit-sched` was not run after the merge, only its test 28 and the
-  two mutant targets. `make ci` was not run.
+- `make top-short TOP_JOBS=3` ran once, on the merged branch only, and
+  `make ci` was not run.
