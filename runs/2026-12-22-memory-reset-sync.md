@@ -105,6 +105,59 @@ Out of context at 177 MHz (`syn/ooc.sh`, seeds 1 to 3):
 Both keep 437 and 1,659 flip-flops. The worst path of `lws_sdram` is still
 the EBR read of a replay FIFO into its landing flop.
 
+## Whole image
+
+`make synth` and place and route of the committed seed (4) with
+`--timing-allow-fail`, so that the routed design and its report are written
+whatever the timing, on commit 36a08d7 (24 min 10 s):
+
+| Clock (target) | Seed 4 on a757204 | Seed 4 after |
+|---|---|---|
+| `clk_mem` (133.33 MHz) | 154.63 | 126.15, missed |
+| `clk_core` (50 MHz) | 74.29 | 78.59 |
+| `clk_usb` (60 MHz) | 104.57 | 104.22 |
+| `clk_pix_l` (74.25 MHz) | 111.67 | 109.64 |
+| `clk_pix_r` (74.25 MHz) | 107.02 | 117.03 |
+
+The worst `clk_mem` path is the one of known issue 1, from the slot request
+entry through the left capture writer's slot choice to its head-fault state,
+7.93 ns with 5.73 ns of routing in eight LUT levels. It touches none of the
+changed logic. Synthesis of both commits gives 27,551 against 27,561 LUT4,
+4,188 against 4,191 carry cells and 28,755 against 28,753 flip-flops, so the
+miss comes from a different placement of this seed on an almost unchanged
+netlist. Seeds 2 and 3, routed without `--timing-allow-fail`, met every
+clock with no hold violation:
+
+| Clock (target) | Seed 2 | Seed 3 |
+|---|---|---|
+| `clk_mem` (133.33 MHz) | 141.62 | 141.56 |
+| `clk_core` (50 MHz) | 79.07 | 74.26 |
+| `clk_usb` (60 MHz) | 108.87 | 112.31 |
+| `clk_pix_l` (74.25 MHz) | 103.39 | 124.98 |
+| `clk_pix_r` (74.25 MHz) | 113.78 | 114.76 |
+
+With this RTL the committed seed must change to 2 or 3 for `release-pnr` to
+pass. Seed 1 had not finished routing when this record was written.
+
+The crossing check on that routed design (`make release-crossings` with the
+routed seed-4 files) passed 54 checks with none failed. The new row matched
+one path, 1.23 ns against its bound of 7.5 ns:
+
+```
+ok   row 27 clk_core -> clk_mem sync mem_reset.*assert_sync.meta*: 1 paths, worst 1.23 ns, bound 7.50 ns
+```
+
+With that row taken out of a scratch copy of the table, the path fell to the
+reset row, whose capture rule refused it, and the check failed:
+
+```
+FAIL row 27 clk_core -> clk_mem|clk_mem_rd|clk_pix_l|clk_pix_r|clk_usb reset ...: mem_reset.gen_assert_sync.assert_sync.d_LUT4_Z_C[0] -> mem_reset.gen_assert_sync.assert_sync.meta.DI does not end on the asynchronous reset of a reset synchronizer
+27 passed, 1 failed
+```
+
+Every SDRAM pad register is still in its I/O cell (the I/O-register part of
+the same check).
+
 ## Not checked
 
 - No testbench checks the new rule itself, that the pins take a whole
@@ -116,4 +169,9 @@ the EBR read of a replay FIFO into its landing flop.
   reset and the loss of lock still clear the CKE register asynchronously.
   Neither is simulated mid-traffic.
 - A board reset shorter than two `clk_mem` cycles can miss the memory
-  domain while it resets the others.
+  domain while it resets the others. It still clears the CKE register
+  asynchronously, so such a glitch could take the part into power-down for
+  about 18 cycles while the controller goes on issuing commands. The button
+  input makes such a pulse unlikely, and no test applies one.
+- The interface budgets, the coverage, the netlist smoke test and the rest of
+  the release were not run on this change.
