@@ -125,19 +125,19 @@ entry through the left capture writer's slot choice to its head-fault state,
 changed logic. Synthesis of both commits gives 27,551 against 27,561 LUT4,
 4,188 against 4,191 carry cells and 28,755 against 28,753 flip-flops, so the
 miss comes from a different placement of this seed on an almost unchanged
-netlist. Seeds 2 and 3, routed without `--timing-allow-fail`, met every
+netlist. Seeds 1 to 3, routed without `--timing-allow-fail`, met every
 clock with no hold violation:
 
-| Clock (target) | Seed 2 | Seed 3 |
-|---|---|---|
-| `clk_mem` (133.33 MHz) | 141.62 | 141.56 |
-| `clk_core` (50 MHz) | 79.07 | 74.26 |
-| `clk_usb` (60 MHz) | 108.87 | 112.31 |
-| `clk_pix_l` (74.25 MHz) | 103.39 | 124.98 |
-| `clk_pix_r` (74.25 MHz) | 113.78 | 114.76 |
+| Clock (target) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| `clk_mem` (133.33 MHz) | 136.09 | 141.62 | 141.56 |
+| `clk_core` (50 MHz) | 74.46 | 79.07 | 74.26 |
+| `clk_usb` (60 MHz) | 116.89 | 108.87 | 112.31 |
+| `clk_pix_l` (74.25 MHz) | 116.70 | 103.39 | 124.98 |
+| `clk_pix_r` (74.25 MHz) | 103.78 | 113.78 | 114.76 |
 
-With this RTL the committed seed must change to 2 or 3 for `release-pnr` to
-pass. Seed 1 had not finished routing when this record was written.
+Seed 1 had missed `clk_mem` on a757204. With this RTL the committed seed must change to 1, 2 or 3 for
+`release-pnr` to pass.
 
 The crossing check on that routed design (`make release-crossings` with the
 routed seed-4 files) passed 54 checks with none failed. The new row matched
