@@ -136,8 +136,8 @@ clock with no hold violation:
 | `clk_pix_l` (74.25 MHz) | 116.70 | 103.39 | 124.98 |
 | `clk_pix_r` (74.25 MHz) | 103.78 | 113.78 | 114.76 |
 
-Seed 1 had missed `clk_mem` on a757204. With this RTL the committed seed must change to 1, 2 or 3 for
-`release-pnr` to pass.
+Seed 1 had missed `clk_mem` on a757204. With this RTL the committed seed
+must change to 1, 2 or 3 for `release-pnr` to pass.
 
 The crossing check on that routed design (`make release-crossings` with the
 routed seed-4 files) passed 54 checks with none failed. The new row matched
