@@ -190,7 +190,9 @@ input. The sites are in the pin and bank plan and in
      - LVCMOS33
      - 0
      - asynchronous
-     - board reset, resets every domain
+     - board reset, resets every domain; low for at least 30 ns, since the
+       memory domain samples it in ``clk_mem`` through a two-flop
+       synchronizer
    * - ``led``
      - out
      - 4
