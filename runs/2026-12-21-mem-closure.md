@@ -199,6 +199,14 @@ registered `write_ready` is the only change in the host bridge's sources,
 so it is the likely cause, but the path was not traced to it. The whole
 image meets `clk_mem` with the host bridge in it.
 
+Correction, from a later rerun of the same commit: the flops' source lines
+put both ends of these three paths in the result DMA, from the ring offsets
+through the two 23-bit compares of `ring_empty` into the apply verdict
+(`apply_ready`). The register-index and crossing-FIFO names above were read
+from nets that synthesis names after their neighbours, and the registered
+`write_ready` is on none of them (run record "Host bridge clk_mem margin out
+of context").
+
 ## Not run
 
 `make release` was not run. The crossing check was run only on seed 1 of
