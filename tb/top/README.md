@@ -261,7 +261,7 @@ ring data is reported and not compared.
 | sensor control | `SENSOR_CONTROL` pulls `cam_l_scl` low at the pin and `SENSOR_INPUT` shows it |
 | trace records | header, T equal to the pre-trigger depth, N = 2,048, and every sample equal to the testbench's bus values, counted from the cycle after the arm write |
 | trace readout | admissions keep their pace while a trace is read: a gap between admissions with a readout in it is at most 1 µs longer than the longest without one |
-| admission interval | offset cases: every interval between two admissions of one steady phase, counted in `clk_core` cycles between toggles of the `led[3]` pin, lies from `START_INTERVAL` to 100 cycles above it (the lock round trip takes 13) |
+| admission interval | offset cases: every interval between two admissions of one steady phase, counted in `clk_core` cycles between toggles of the `led[3]` pin, lies from 8 cycles below `START_INTERVAL`, the spread of the lock round trip, to 100 cycles above it |
 | start difference | offset cases, every record with both cameras: both trigger delays (words 14 and 15) and the start difference from the timestamps, (right sync index − left sync index) × sync period + right cycles − left cycles, are at most `PAIR_WINDOW`, both window flags are clear, and the difference rescaled with the sync period is within 240 ns of the frame-valid edges at the sensor pins (two synchronizer allowances of 100 ns and two counter steps). A record with a stale bit is held to its delays and flags only, and each of its stale bits must equal the stale rules on the sync edges at the pins (except within 1 µs of a threshold). A record without one must be fresh by those rules, and at least `--start-differences` records must be compared |
 | frame sizes | size and offset cases: each record's size equals the size both of its frames were sent with, and no record has a trigger whose left and right frames differ in size; each size step landed at its intended moment |
 | small ring | `RING_STATUS` shows the ring full while the host is stalled, `RING_OVERFLOWS` counts it, the formatter stalls in a descriptor readout, a sampler waits for a busy set, `DROPPED_PAIRS` grows during the hold, and every record read afterwards equals the model |
