@@ -133,6 +133,7 @@ module lws_sdram #(
   logic [6:0]  visit_length;
   logic        ctrl_write_pull, ctrl_write_done, ctrl_write_done_error;
   logic [2:0]  ctrl_write_port, ctrl_write_done_port, ctrl_read_port;
+  logic [4:0]  ctrl_write_pull_ports;
   logic [31:0] ctrl_write_data, ctrl_read_data;
   logic        ctrl_read_valid, ctrl_read_last, ctrl_read_error;
   logic        ctrl_busy, refresh_due, refresh_urgent, capture_in_reset;
@@ -145,7 +146,7 @@ module lws_sdram #(
     .read_valid, .read_data, .read_last, .read_error,
     .visit_valid, .visit_ready, .visit_port, .visit_write, .visit_address,
     .visit_length, .visit_phantom, .visit_same_row,
-    .ctrl_write_pull, .ctrl_write_port, .ctrl_write_data,
+    .ctrl_write_pull, .ctrl_write_port, .ctrl_write_pull_ports, .ctrl_write_data,
     .ctrl_write_done, .ctrl_write_done_port, .ctrl_write_done_error,
     .ctrl_read_valid, .ctrl_read_port, .ctrl_read_last, .ctrl_read_error,
     .ctrl_read_data,
@@ -165,6 +166,7 @@ module lws_sdram #(
     .visit_valid, .visit_ready, .visit_port, .visit_write, .visit_address,
     .visit_length, .visit_phantom, .visit_same_row,
     .write_pull(ctrl_write_pull), .write_port(ctrl_write_port),
+    .write_pull_ports(ctrl_write_pull_ports),
     .write_data(ctrl_write_data),
     .write_done(ctrl_write_done), .write_done_port(ctrl_write_done_port),
     .write_done_error(ctrl_write_done_error),

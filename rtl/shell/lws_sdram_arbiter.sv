@@ -43,6 +43,7 @@ module lws_sdram_arbiter #(
   output logic             visit_same_row,
   input  logic             ctrl_write_pull,
   input  logic [2:0]       ctrl_write_port,
+  input  logic [4:0]       ctrl_write_pull_ports,
   output logic [31:0]      ctrl_write_data,
   input  logic             ctrl_write_done,
   input  logic [2:0]       ctrl_write_done_port,
@@ -271,11 +272,8 @@ module lws_sdram_arbiter #(
 `endif
 
   // write data toward the controller
-  always_comb begin
-    write_ready = '0;
-    write_ready[ctrl_write_port] = ctrl_write_pull;
-    ctrl_write_data = write_data[ctrl_write_port];
-  end
+  assign write_ready = ctrl_write_pull_ports;
+  assign ctrl_write_data = write_data[ctrl_write_port];
 
   // completions back to the ports
   always_ff @(posedge clk or negedge rst_n) begin

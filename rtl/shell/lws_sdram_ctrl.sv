@@ -37,6 +37,7 @@ module lws_sdram_ctrl #(
   // write data, read data and completions
   output logic        write_pull,
   output logic [2:0]  write_port,
+  output logic [4:0]  write_pull_ports,
   input  logic [31:0] write_data,
   output logic        write_done,
   output logic [2:0]  write_done_port,
@@ -527,14 +528,21 @@ module lws_sdram_ctrl #(
   logic       pull_phantom;
   logic [2:0] pull_port;
 
+  // The pull is also registered once a port, so the arbiter hands each port
+  // its write_ready straight from a flop instead of decoding write_port. The
+  // capture writers' FIFO pops hang on it across the device.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pull <= 1'b0;
+      write_pull_ports <= '0;
       write_done <= 1'b0;
       write_done_port <= '0;
       write_done_error <= 1'b0;
     end else begin
       write_pull <= (issue_column || issue_phantom) && e0_write;
+      for (int port = 0; port < 5; port++) begin
+        write_pull_ports[port] <= (issue_column || issue_phantom) && e0_write && e0_port == 3'(port);
+      end
       write_done <= write_pull && pull_last;
       write_done_port <= pull_port;
       write_done_error <= pull_phantom;
