@@ -131,14 +131,17 @@ row open this way.
    * - Refresh to the next activate or refresh
      - 10 (tRFC)
 
-Every command the controller decides on passes an issue register and an
-output register. Write data is pulled with ``write_ready`` while the WRITE
-sits in the issue register, so ``write_ready`` comes from a flop and the
-port's FIFO does not hang on the controller's decision. Counted on the
-controller outputs, an accepted command reaches the head of an empty queue
-three cycles later and its ACTIVATE goes out in the fifth. The top level adds
-its I/O register, so every command reaches the pads one cycle after it leaves
-the controller.
+Every command the controller decides on passes an issue register and an output
+register. Write data is pulled with ``write_ready`` while the WRITE sits in
+the issue register. The controller registers that pull once for each port next
+to the shared pull flag and port number, and the arbiter passes the per-port
+flops straight on as ``write_ready``. The capture FIFOs pop on
+``write_ready``, so a pop hangs on one flop and neither on the controller's
+decision nor on a decode of the port number, which only steers the write data
+multiplexer. Counted on the controller outputs, an accepted command reaches
+the head of an empty queue three cycles later and its ACTIVATE goes out in the
+fifth. The top level adds its I/O register, so every command reaches the pads
+one cycle after it leaves the controller.
 
 A visit of n words costs n + 1 busy cycles when it goes to another bank than
 the visit before it. Back to back in the same bank it costs about n + 9,
