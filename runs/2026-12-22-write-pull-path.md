@@ -1,7 +1,7 @@
 # SDRAM write pull into the capture FIFO at clk_mem
 
 The release place and route of 6584bb1 missed `clk_mem` on seed 1 with
-122.17 MHz against 133.33 MHz. This record covers the cause, a
+122.17 MHz against 133.35 MHz. This record covers the cause, a
 cycle-equivalent fix on commit a6f1add and the runs made on it.
 
 ## Cause
@@ -116,7 +116,7 @@ follows LUT and carry cells from the flops' outputs to data inputs.
 `make lint` is clean. `make unit-sdram` passes 17 checks with none failed,
 `make unit-capture` 50, `make unit-capture-backoff` 253 and `make
 unit-slot-pair` 128, all with none failed. The three capture tests drive
-`write_ready` from their own arbiter models, so they show the writer
+`write_ready` from their own models of the arbiter port, so they show the writer
 unchanged rather than the new pull.
 `make top-short TOP_JOBS=2` on a6f1add ends with `top-short: 1683 passed, 0
 failed` (15 cases).
