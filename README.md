@@ -44,16 +44,16 @@ fails when anything could not run.
 
 | Command | What it runs | Time |
 |---|---|---|
-| `bash .ci/run` | `make -j4 -O ci` on a clean checkout | about 15 to 20 min |
+| `bash .ci/run` | `make -j4 -O ci` on a clean checkout | about 17 to 23 min |
 | `make ci` | lint, pin and clock checks, model tests, unit tests, 15 short top-level cases and three at K = 560, synthesis, pack, pin check on the netlist, planted faults | |
-| `make model` | the Murphi models of the frame-slot handoff (`MURPHI_JOBS=3` runs three at a time) | about 20 min, 8 min with three jobs |
+| `make model` | the Murphi models of the frame-slot handoff (`MURPHI_JOBS=3` runs three at a time) | about 20 min, 13 min with two jobs |
 | `make top-full` | three consecutive 1280×800 pairs, every record compared | about 30 min |
-| `make top-resets` | each clock domain reset alone in mid-traffic, with a transfer in the first cycle after it, and memory resets that cut a command in the I/O registers | about 10 min |
+| `make top-resets` | each clock domain reset alone in mid-traffic, with a transfer in the first cycle after it, and memory resets asserted from their real sources around the edges that take a command, every edge checked | about 7 min |
 | `make top-loss` | the left camera stopped for 50 ms at eight points of the pair cycle, the right at two, the right lost for exactly one and two pairs, and scenario S1, 1280×800 | about 3 h, three runs at a time |
 | `make top-modes` | start offsets of 0 to 16 ms with ±100 ppm pixel clocks, 1280×800 | about 1.5 h |
 | `make top-ports` | timestamps against a 10 Hz sync at +50 and −50 ppm | about 1 h |
 | `make top-readout` | descriptor sets held by the formatter's readout alone, 256×128 | about 10 min |
-| `make top-rate` | 62 triggers at 1280×800 and 60 frames/s: admissions, drops, port rates, bus use, descriptor phase, array use | 2.6 to 3.5 h |
+| `make top-rate` | 62 triggers at 1280×800 and 60 frames/s: admissions, drops, port rates, bus use, descriptor phase, array use | 2.6 to 4 h |
 | `make top-short-k560`, `top-full-k560`, `top-rate-k560`, `synth-k560`, `pnr-k560` | the same at K = 560, with a second testbench build | as at K = 512 |
 | `make release` | the full-size and rate runs, four seeds of place and route, crossing delays, I/O registers, interface budgets, setup and hold, coverage, netlist smoke test, four-state run, pack | as long as the rate run, the parts side by side |
 | `make release-k560` | the K = 560 full-size and rate runs, four seeds of place and route with crossing delays, I/O registers, interface budgets, setup and hold and pack | as long as its rate run |
