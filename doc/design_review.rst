@@ -62,11 +62,12 @@ requirement was eased. The last column gives the state of the test or run that c
        inside the window.
      - in part: the offset cases keep every start difference inside the
        window and within 20 ns of the sensor pins. Pair formation over the
-       two newest frames of each camera (run record "Pair formation") admits
-       at 1,250,014-cycle intervals (40.00 pairs/s) at full size with the
-       right sensor up 0, 5.3, 10.7 and 16 ms late (run record "Top-level
-       runs of start offsets, size changes and a small result ring"), and at
-       the start interval in the short case. With three slots per camera a
+       two newest frames of each camera (run record "Pair formation") with
+       the start interval counted from the select (run record "Admission
+       interval") admits at 1,250,000-cycle intervals (40.000 pairs/s) at
+       full size with the right sensor up 0, 5.3, 10.7 and 16 ms late (run
+       record "Release run of commit 6584bb1 and place and route of
+       a5662ca"), and at the start interval in the short case. With three slots per camera a
        pair can still be lost when the two trigger delays differ by more than the trigger period less the
        readout time (0.72 ms with the assumed sensor mode, 2.7 ms with the
        modelled sensor), which Frame-slot handoff works through (known issue)
@@ -150,12 +151,12 @@ requirement was eased. The last column gives the state of the test or run that c
        25.0 ms and bus use per port and in total at most 70% in every 1 ms
        window. The descriptor phase length is reported and the results are
        bit-exact.
-     - landed: the release run at K = 512 (run record "Release run of the
-       final RTL") and ``make top-rate-k560`` (run record "K = 560 at the top
-       level") each admitted 41 pairs at 1,250,014-cycle intervals
-       (40.000 pairs/s) with every record bit-exact. The worst 1 ms window
-       was 68.8% and 68.7%, and the descriptor phases 8.64 and 9.83 ms on
-       average, 9.64 and 10.70 ms at most. Under the old patch rule the
+     - landed: the release's rate runs at K = 512 and 560 (run record
+       "Release run of commit 6584bb1 and place and route of a5662ca") each
+       admitted 41 pairs at 1,250,000-cycle intervals (40.0000 pairs/s) with
+       every record bit-exact. The worst 1 ms window was 68.8% in both, and
+       the descriptor phases 8.63 and 9.82 ms on average, 9.71 and 10.69 ms
+       at most. Under the old patch rule the
        worst window had reached 86.8% (run record "Full-length rate run").
        Bus use per port in each window is not measured apart from the total
    * - 8
