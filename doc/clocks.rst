@@ -553,9 +553,9 @@ reset. A soft-reset bit of ``CONTROL`` leaves the core as a one-cycle
 cycles in logic that only the PLL lock and ``board_reset_n`` clear, so the
 core reset bit also resets the core cleanly, and then uses it as an
 asynchronous source of the target reset, or a synchronous one for the memory
-reset. A board reset must be held low for at least two ``clk_mem`` cycles
-(15 ns) to reach the memory domain, because a shorter pulse can pass the
-synchronizer unseen. The monitor toggle of a camera is outside the loss hold
+reset. A board reset must be held low for the minimum of ``board_reset_n``
+in the interface's pin table to reach the memory domain, because a shorter
+pulse can pass the synchronizer unseen. The monitor toggle of a camera is outside the loss hold
 because the core would otherwise never see a returning clock.
 
 While either side of a crossing is in reset, the crossing flushes both sides

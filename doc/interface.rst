@@ -21,7 +21,9 @@ Conventions
 
 A stream transfers a word on a rising edge of its clock where valid and ready
 are both high. Valid never waits for ready, and the payload is stable while
-valid is high and ready is low. A pulse is high for exactly one cycle. Camera
+valid is high and ready is low. The one exception is the slot request port,
+where the core withdraws a read or release not yet taken when the memory
+domain enters reset. A pulse is high for exactly one cycle. Camera
 0 is the left camera and camera 1 the right one. Multi-byte values on the host
 link and in SDRAM are little-endian, and a 32-bit word carries pixel or byte
 ``i`` of a group of four in bits ``8i+7 .. 8i``. Counters are 32 bits wide
@@ -102,7 +104,9 @@ input. The sites are in the pin and bank plan and in
      - LVCMOS18
      - 6
      - asynchronous
-     - inertial-sensor sync pulse, rising edge counts
+     - inertial-sensor sync pulse, rising edge counts; high and low for at
+       least 40 ns each, because the core samples it once per 20 ns cycle
+       and a shorter level can pass unseen
    * - ``osc_clk``
      - in
      - 1
@@ -354,8 +358,9 @@ Frame timer, sensors and timestamps
    * - ``imu_sync``
      - in
      - 1
-     - the ``imu_sync`` pin, asynchronous. ``lw_core`` synchronizes it with
-       ``lw_sync_cell`` and timestamps its rising edges.
+     - the ``imu_sync`` pin, asynchronous, with the minimum levels of the pin
+       table. ``lw_core`` synchronizes it with ``lw_sync_cell`` and
+       timestamps its rising edges.
 
 Memory side
 ~~~~~~~~~~~
@@ -409,8 +414,9 @@ specifies when each may be sent. A pair in flight uses one of two entries. The
 scheduler sends a lock in the issue cycle of an admission, and the pair is
 admitted when the grant arrives. When the samplers of every camera of the pair
 have given ``desc_done``, it sends a read (kind 1), which closes the patch
-reads of the pair and is answered at once with a patch end. After a patch end
-without the error flag it sends the release. Releases go ahead of reads and
+reads of the pair and is answered at once with a patch end. After every patch
+end it sends the release, whatever the error flag, unless a memory reset has
+taken the locks since the grant. Releases go ahead of reads and
 reads ahead of locks. Response kind 2 is reserved and never sent, because the
 end of replay travels with the replay data.
 
@@ -853,8 +859,8 @@ bits and drops the rest, except the clamped registers below.
        in the cycle after the register takes it, with no further trigger. A
        nonzero write while the timer is stopped starts it, and both triggers
        rise in the cycle after the register takes the value. If the triggers
-       are still high from the last trigger then, they first fall and stay
-       low for one cycle, so every trigger index has a pulse of its own. A
+       are still high from the last trigger then, that pulse ends first, and
+       the new one follows after one low cycle. A
        host that writes 0 and then the new period gets the new period from
        the second write on.
    * - 0x02C
@@ -918,7 +924,10 @@ bits and drops the rest, except the clamped registers below.
      - ``ABORTED_PAIRS``
      - RO
      - 0
-     - admitted pairs aborted by an error completion
+     - admitted pairs aborted by an error completion. An aborted pair is
+       counted once, at some cycle between its abort and the end of its flow
+       through the stages, so a record's counter word may not yet include an
+       abort seen just before it.
      -
    * - 0x08C
      - ``DISCARDED_LEFT``
@@ -1149,8 +1158,9 @@ Header
 
 The fields of an absent camera are zero, except its previous sequence number,
 which is 0xFFFF_FFFF. A camera's sync index, cycles since sync, sync period,
-trigger delay and stale bit are latched at its frame start. A camera is
-present when it delivered a frame into the pair. "Has a previous frame" and
+trigger delay and stale bit are latched at its frame start. A frame that
+started before a core reset carries zero in its timestamp and trigger-delay
+words, with its stale bit set. A camera is present when it delivered a frame into the pair. "Has a previous frame" and
 the previous sequence number follow the specification's descriptor-set rules.
 
 Keypoints and descriptors
@@ -1196,6 +1206,8 @@ of the record, and ``result_last`` is high with it.
 
 If the memory domain enters reset while a record is being emitted, the
 formatter drops the rest of that record and counts it in ``DROPPED_RECORDS``.
+A record whose first word is on offer on the result port counts as being
+emitted.
 The ring write offset never covered the part already written, and the host
 never sees it. While the memory domain is in reset no record starts. A core
 reset flushes the result crossing instead, as described under Where requests

@@ -1351,7 +1351,8 @@ core counts core cycles since the last toggle edge it has seen through its
 synchronizer, and a camera is lost after 64 cycles (1.28 µs) without one. At
 74.25 MHz an edge arrives every 215 ns. Any pixel clock above 13 MHz keeps the
 edges inside the limit, so only a stopped or very slow clock is taken as a
-loss.
+loss. After a core reset a camera counts as present, so a camera whose pixel
+clock does not run is reported lost, and counted, 64 cycles later.
 
 When a camera is lost, its front end is held in reset, its FIFO is flushed and
 the slot it was writing is discarded. The toggle generator is not held,
@@ -1380,7 +1381,9 @@ camera. Each sync edge counts the sync index up by one and, from the second
 edge on, loads the sync period, the cycles between the last two edges. At its
 frame start each camera latches the sync index, the cycles since the latest
 sync edge, the sync period and the stale flag, and the frame carries these
-into its pair. A frame timestamp is reported as the sync index and the cycles
+into its pair. The core keeps the latches of each camera's last two frame
+starts, each with the trigger index current at it, and a frame takes those of
+the newest start with its own trigger index. A frame timestamp is reported as the sync index and the cycles
 since that edge, per camera. The record carries one sync period, the one
 latched at the left frame start, or at the right one when the left camera is
 absent. The host rescales the cycles since sync into sync periods with it and
@@ -1427,8 +1430,9 @@ cycles of its clock. The sources are PLL lock and the board reset, which reset
 every domain, and one soft-reset bit per domain. The memory reset is asserted
 at a ``clk_mem`` edge by the board reset and its soft-reset bit, two to three
 cycles after the source, and asynchronously only by the loss of PLL lock (see
-SDRAM pins in a memory reset below). A board reset shorter than two
-``clk_mem`` cycles (15 ns) may miss the memory domain. These rules hold for
+SDRAM pins in a memory reset below). A board reset shorter than the minimum
+of ``board_reset_n`` in the interface's pin table may miss the memory domain.
+These rules hold for
 every domain:
 
 - While a domain is in reset, every port into its logic shows not ready and
