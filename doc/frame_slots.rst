@@ -224,6 +224,12 @@ moves the newest entry into the older one, would make it mark a newer frame
 consumed while the older one is replayed. This is the
 only stall in the scheduler. There is no bypass.
 
+A loss reaches the newest table two cycles after ``camera_lost`` rises,
+because the scheduler registers the monitor's loss pulse first. A select in
+the cycle in which ``camera_lost`` rises, or in the cycle after, therefore
+still names both cameras. The loss then waits out that select and its issue
+cycle and reaches the table three or four cycles after the rise.
+
 After replay, each camera's top-k list is held in one of its two list buffers.
 The sampler of a camera takes the oldest list, waits for its descriptor set to
 be free, and writes the descriptors while reading patches from the locked

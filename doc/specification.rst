@@ -1016,7 +1016,16 @@ with traffic, in the device     13 to 21
 
 An admission interval therefore lies within the start interval plus or minus
 8 cycles (160 ns) whenever the start interval is what holds admission. It is
-longer only when another admission condition holds the select. An error
+longer only when another admission condition holds the select. Before the
+previous pair's record has ended, the record, list and set conditions wait on
+the formatter, so a host that stops reading the ring holds admission for as
+long as it stops. Once that record has ended, only the score pipelines can
+still hold the select, and top-k cannot, because the formatter starts a record
+only after top-k has written the pair's lists and returned to idle. A pipeline
+raises ``frame_done`` when 13 rows of the frame are still to come and stays
+busy until they have streamed in, so the select follows the end of the record
+by at most 13·W cycles (2,496 at W = 192), plus any replay stall in those
+rows. An error
 word that aborts a pair lowers ``slot_rsp_ready`` for a cycle and can delay
 a grant beyond these figures. The run record "Admission interval" gives the
 round trips and intervals measured in the top-level cases.
