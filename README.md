@@ -349,8 +349,6 @@ Weaknesses found by probes and reviews of the results:
     SDRAM model only counts it. A loss of PLL lock still asserts the memory
     reset at once and can cut a command, and neither it nor a soft reset at
     a chosen phase is simulated (`runs/2026-12-22-memory-reset-cut.md`).
-    `board_reset_n` must stay low for at least 30 ns, since the memory
-    domain now samples it.
 12. Interface margins rest on assumed figures: the clock network (0.5 to
     1.5 ns, 0.3 ns skew between PLL outputs), the SDRAM and USB parts, the
     board traces, and the I/O delay line's 15 to 40 ps per tap, for which no
