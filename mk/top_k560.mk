@@ -41,10 +41,13 @@ $(eval $(call top_case_k560,tiny,--width 128 --height 64 --frames 4 --seed 4,$$(
 $(eval $(call top_case_k560,rate-short,--width 128 --height 64 --frames 4 --seed 12,$$(TOP_RUN_rate-short)))
 $(eval $(call top_case_k560,full,--width 1280 --height 800 --frames 4 --seed 5,$$(TOP_RUN_full) +matching_cycles))
 $(eval $(call top_case_k560,rate,--width 1280 --height 800 --frames 8 --seed 11,$$(TOP_RUN_rate)))
+$(eval $(call top_case_k560,rate-host-short,--width 128 --height 64 --frames 4 --seed 12,$$(TOP_RUN_rate-host-short)))
+$(eval $(call top_case_k560,rate-host,--width 1280 --height 800 --frames 8 --seed 11,$$(TOP_RUN_rate-host)))
 
 TOP_K560_SHORT_CASES := short tiny rate-short
 
-.PHONY: top-short-k560 top-full-k560 top-rate-short-k560 top-rate-k560 synth-k560 pnr-k560 utilization-k560
+.PHONY: top-short-k560 top-full-k560 top-rate-short-k560 top-rate-host-short-k560 top-rate-k560 top-rate-host-k560 \
+  synth-k560 pnr-k560 utilization-k560
 
 top-short-k560: $(TOP_K560_DIR)/tb_top
 	@rm -f $(foreach case,$(TOP_K560_SHORT_CASES),$(TOP_K560_DIR)/$(case)/compare.log)
@@ -54,11 +57,10 @@ top-short-k560: $(TOP_K560_DIR)/tb_top
 	echo "top-short-k560: $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
 
 top-rate-short-k560: $(TOP_K560_DIR)/tb_top
-	@rm -f $(TOP_K560_DIR)/rate-short/compare.log
-	@$(MAKE) --no-print-directory $(TOP_K560_DIR)/rate-short/compare.log
-	@cat $(TOP_K560_DIR)/rate-short/rate_summary.txt 2>/dev/null || echo "top-rate-short-k560: no summary table"
-	@$(call top_summary,$(TOP_K560_DIR)/rate-short/compare.log); \
-	echo "top-rate-short-k560: $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
+	+@$(call rate_short_run,$(TOP_K560_DIR),rate-short,$@)
+
+top-rate-host-short-k560: $(TOP_K560_DIR)/tb_top
+	+@$(call rate_short_run,$(TOP_K560_DIR),rate-host-short,$@)
 
 top-full-k560: $(TOP_K560_DIR)/tb_top
 	@rm -f $(TOP_K560_DIR)/full/compare.log
@@ -67,18 +69,11 @@ top-full-k560: $(TOP_K560_DIR)/tb_top
 	@$(call top_summary,$(TOP_K560_DIR)/full/compare.log); \
 	echo "top-full-k560: $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
 
-# Like top-rate, the run takes its own copy of the testbench.
 top-rate-k560: $(TOP_K560_DIR)/tb_top $(TOP_K560_DIR)/rate/model.txt
-	@rm -f $(TOP_K560_DIR)/rate/compare.log $(TOP_K560_DIR)/rate/rate_summary.txt
-	cp $(TOP_K560_DIR)/tb_top $(TOP_K560_DIR)/rate/tb_top_rate
-	-timeout $(RATE_TIMEOUT) $(TOP_K560_DIR)/rate/tb_top_rate +case=$(TOP_K560_DIR)/rate $(TOP_K560_RUN_rate) \
-	  > $(TOP_K560_DIR)/rate/run.log 2>&1
-	-python3 tb/top/compare_records.py $(TOP_K560_DIR)/rate/ring.txt $(TOP_K560_DIR)/rate/model.txt \
-	  --lwmodel $(CMODEL_K560_DIR)/lwmodel --testbench-log $(TOP_K560_DIR)/rate/run.log \
-	  --headers $(TOP_K560_DIR)/rate/headers.txt > $(TOP_K560_DIR)/rate/compare.log 2>&1
-	@cat $(TOP_K560_DIR)/rate/rate_summary.txt 2>/dev/null || echo "top-rate-k560: no summary table, the run did not finish"
-	@$(call top_summary,$(TOP_K560_DIR)/rate/compare.log); \
-	echo "top-rate-k560: $$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
+	$(call rate_full_run,$(TOP_K560_DIR),rate,$(TOP_K560_RUN_rate),$(CMODEL_K560_DIR),$@)
+
+top-rate-host-k560: $(TOP_K560_DIR)/tb_top $(TOP_K560_DIR)/rate-host/model.txt
+	$(call rate_full_run,$(TOP_K560_DIR),rate-host,$(TOP_K560_RUN_rate-host),$(CMODEL_K560_DIR),$@)
 
 # Whole design at K = 560, same flow as synth
 $(TOP_K560_SYNTH_DIR)/lapwing_top.json: $(TOP_SOURCES) syn/ecp5_cells.sv mk/top.mk mk/top_k560.mk

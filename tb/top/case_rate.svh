@@ -2,7 +2,9 @@
 
   // +rate measures rate_admissions, port rates, bus use, the descriptor phase and
   // the similarity array over a long run, stops the triggers after
-  // +rate_triggers of them and checks the drop count at the end.
+  // +rate_triggers of them and checks the drop count at the end. +host_load
+  // adds MEM_READ traffic on the host port, and +host_cap checks that the
+  // port ran at its credit.
   bit     rate_on;
   int     rate_triggers;
   int     rate_interval;
@@ -10,6 +12,8 @@
   int     rate_pause_us;
   int     rate_min_triggers;
   bit     rate_full_size;
+  bit     rate_host_load;
+  bit     rate_host_cap;
 
   initial begin
     rate_on = $test$plusargs("rate");
@@ -18,6 +22,8 @@
     if (!$value$plusargs("rate_tail_us=%d", rate_tail_us)) rate_tail_us = 50000 + rate_interval / 50;
     if (!$value$plusargs("rate_pause_us=%d", rate_pause_us)) rate_pause_us = 10000;
     if (!$value$plusargs("rate_min_triggers=%d", rate_min_triggers)) rate_min_triggers = 60;
+    rate_host_load = $test$plusargs("host_load");
+    rate_host_cap = $test$plusargs("host_cap");
   end
 
   // Figures that follow K: patches per descriptor phase, the descriptor
@@ -51,6 +57,10 @@
   realtime rate_admit_time [RateMaxPairs];
   longint rate_admit_words [RateMaxPairs][5];
   longint rate_admit_array [RateMaxPairs];
+  longint rate_admit_host_words [RateMaxPairs][4];
+  longint rate_admit_host_charged [RateMaxPairs];
+  longint rate_admit_host_windows [RateMaxPairs];
+  longint rate_admit_host_spent [RateMaxPairs];
 
   // port words and busy cycles on clk_mem
   longint rate_port_words [5] = '{default: 0};
@@ -64,6 +74,40 @@
         if (dut.sdram.cmd_valid[port] && dut.sdram.cmd_ready[port]) rate_port_words[port] += dut.sdram.cmd_length[port];
       if (dut.sdram.ctrl_busy) rate_busy_cycles++;
       if (dut.mem_patch_req_valid && dut.mem_patch_req_ready) rate_patches_taken++;
+    end
+  end
+
+  // Host port words by source, cycles charged to its credit, and arbiter
+  // windows whose refill found the credit used up. Reads and writes inside
+  // the load region are the load's, other reads are RING_READ and other
+  // writes the result DMA.
+  localparam int RateLoadAddress = 32'h0140_0000;
+  localparam int RateLoadWords = 1024;
+  localparam int RateLoadCommandWords = 256;
+
+  typedef enum int {HostRingRead, HostLoadRead, HostResultWrite, HostLoadWrite} rate_host_source_e;
+
+  longint rate_host_words [4] = '{default: 0};
+  longint rate_host_charged = 0;
+  longint rate_host_windows = 0;
+  longint rate_host_windows_spent = 0;
+  int     rate_ring_fill_worst = 0;
+
+  always @(posedge dut.clk_mem) begin
+    if (rate_on) begin
+      if (dut.sdram.cmd_valid[3] && dut.sdram.cmd_ready[3]) begin
+        bit in_load;
+        in_load = dut.sdram.cmd_address[3] >= 23'(RateLoadAddress / 4) &&
+                  dut.sdram.cmd_address[3] < 23'(RateLoadAddress / 4 + RateLoadWords);
+        rate_host_words[{dut.sdram.cmd_write[3], in_load}] += dut.sdram.cmd_length[3];
+        rate_host_charged += dut.sdram.cmd_length[3] + int'(dut.sdram.arbiter.HostOverhead);
+      end
+      if (dut.sdram.arbiter.window_end) begin
+        rate_host_windows++;
+        if (!dut.sdram.arbiter.host_allowed) rate_host_windows_spent++;
+      end
+      if (rate_admissions > 0 && int'(dut.host.ring_words) > rate_ring_fill_worst)
+        rate_ring_fill_worst = int'(dut.host.ring_words);
     end
   end
 
@@ -133,6 +177,10 @@
         rate_admit_time[rate_admissions] = $realtime;
         rate_admit_array[rate_admissions] = rate_array_busy;
         for (int port = 0; port < 5; port++) rate_admit_words[rate_admissions][port] = rate_port_words[port];
+        for (int source = 0; source < 4; source++) rate_admit_host_words[rate_admissions][source] = rate_host_words[source];
+        rate_admit_host_charged[rate_admissions] = rate_host_charged;
+        rate_admit_host_windows[rate_admissions] = rate_host_windows;
+        rate_admit_host_spent[rate_admissions] = rate_host_windows_spent;
         if (rate_admissions > 0)
           $display("rate: admission %0d at %.3f ms, interval %0d cycles, pair cycle %.1f%% busy, worst 1 ms %.1f%%, %0d descriptor rate_phases, last %.2f ms",
                    rate_admissions, $realtime / 1.0e9, rate_admit_core[rate_admissions] - rate_admit_core[rate_admissions - 1],
@@ -193,6 +241,77 @@
   always @(posedge dut.clk_core)
     if (rate_on && rate_admissions > 0 && |dut.core.scheduler.event_discarded) rate_discards_after_admission++;
 
+  // host load
+
+  // The load region in the host scratch area is written as soon as the
+  // SDRAM is initialized, then read back in 256-word MEM_READ commands, one
+  // after another, until the counters have been read at the end of the run.
+  // Each word must equal its pattern.
+  bit rate_load_stop = 1'b0;
+  bit rate_load_written = 1'b0;
+  realtime rate_load_written_at = 0.0;
+  int rate_load_commands = 0;
+  int rate_load_failed = 0;
+  int rate_load_words_checked = 0;
+  int rate_load_words_wrong = 0;
+
+  function automatic int rate_load_pattern(input int word_address);
+    return word_address * 32'h9E37_79B9 ^ 32'h0F1E_2D3C;
+  endfunction
+
+  initial begin
+    bit  ok;
+    byte payload [$], response [$], status;
+    int  offset;
+    #1;
+    if (rate_on && rate_host_load) begin
+      usb_shared = 1'b1;
+      wait (board_reset_n && dut.rst_usb_n && dut.rst_core_n && dut.rst_mem_n && dut.sdram.controller.ready);
+
+      rate_load_written = 1'b1;
+      for (offset = 0; offset < RateLoadWords; offset += RateLoadCommandWords) begin
+        int words [$];
+        words.delete();
+        for (int i = 0; i < RateLoadCommandWords; i++)
+          words.push_back(rate_load_pattern(RateLoadAddress / 4 + offset + i));
+        ports_mem_write_payload(RateLoadAddress + 4 * offset, words, payload);
+        command(8'h04, payload, ok, status, response);
+        rate_load_written &= ok && status == 0;
+      end
+      rate_load_written_at = $realtime;
+      $display("rate: host load region of %0d words written at %0t ps", RateLoadWords, $time);
+
+      offset = 0;
+      while (!rate_load_stop) begin
+        int address;
+        address = RateLoadAddress + 4 * offset;
+        payload = '{byte'(address), byte'(address >> 8), byte'(address >> 16), byte'(address >> 24),
+                    byte'(RateLoadCommandWords), byte'(RateLoadCommandWords >> 8)};
+        command(8'h03, payload, ok, status, response);
+        rate_load_commands++;
+        if (ok && status == 0 && response.size() == 7 + 4 * RateLoadCommandWords) begin
+          for (int i = 0; i < RateLoadCommandWords; i++) begin
+            rate_load_words_checked++;
+            if (ports_word(response, i) != rate_load_pattern(RateLoadAddress / 4 + offset + i)) begin
+              rate_load_words_wrong++;
+              if (rate_load_words_wrong <= 10)
+                $display("FAIL rate: host load word %08x read %08x at %0t ps", RateLoadAddress / 4 + offset + i,
+                         ports_word(response, i), $time);
+            end
+          end
+        end else begin
+          rate_load_failed++;
+          if (rate_load_failed <= 10)
+            $display("FAIL rate: host load MEM_READ at %08x %0s at %0t ps", address,
+                     ok ? $sformatf("answered status %0d", status) : "without a good response", $time);
+          usb.discard_received();
+          #2ms;
+        end
+        offset = (offset + RateLoadCommandWords) % RateLoadWords;
+      end
+    end
+  end
+
   // end of the run: stop the triggers, let the last pairs finish, read the
   // counters over the register bus
   int     rate_triggers_at_stop = 0;
@@ -238,6 +357,7 @@
       reg_read(32'h090, rate_register_discarded_right, ok);
       all_ok &= ok;
       rate_registers_read = all_ok;
+      rate_load_stop = 1'b1;
       pairs_wanted = records;
       host_paused = 1'b0;
     end
@@ -252,6 +372,44 @@
 
   task automatic rate_line(input string name, input string value, input string target, input string verdict);
     $fdisplay(rate_summary_file, "| %-44s | %-22s | %-26s | %-4s |", name, value, target, verdict);
+  endtask
+
+  // Host port by source over the span of the port rates, and its credit. The
+  // credit gains 32 cycles a window, so a port at its cap is charged 32
+  // cycles in every window of the span.
+  task automatic rate_host_summary(input int first, input int running, input realtime span);
+    string   names [4];
+    longint  words, charged, windows, spent;
+    real     credit_used;
+    bit      cap_ok;
+    names[HostRingRead] = "host RING_READ";
+    names[HostLoadRead] = "host MEM_READ";
+    names[HostResultWrite] = "result writes";
+    names[HostLoadWrite] = "host MEM_WRITE";
+    for (int source = 0; source < 4; source++) begin
+      words = rate_admit_host_words[running][source] - rate_admit_host_words[first][source];
+      rate_line({names[source], ", words and MB/s"}, $sformatf("%0d, %.2f", words, rate_mbps(words, span)), "", "");
+    end
+    words = rate_admit_words[running][3] - rate_admit_words[first][3];
+    rate_line("host port, words", $sformatf("%0d", words), "", "");
+
+    charged = rate_admit_host_charged[running] - rate_admit_host_charged[first];
+    windows = rate_admit_host_windows[running] - rate_admit_host_windows[first];
+    spent = rate_admit_host_spent[running] - rate_admit_host_spent[first];
+    credit_used = windows > 0 ? real'(charged) / (32.0 * real'(windows)) : 0.0;
+    cap_ok = windows > 0 && credit_used >= 0.95;
+    rate_line("host cycles charged per 1,024-cycle window", windows > 0 ?
+              $sformatf("%.2f (%.2f%%)", real'(charged) / real'(windows), 100.0 * real'(charged) / real'(windows) / 1024.0) :
+              "no window", "cap 32 (3.13%)", "");
+    rate_line("windows ending with the host credit spent", windows > 0 ?
+              $sformatf("%0d of %0d (%.1f%%)", spent, windows, 100.0 * real'(spent) / real'(windows)) : "no window", "", "");
+    rate_line("host credit used", $sformatf("%.1f%%", 100.0 * credit_used), rate_host_cap ? "at least 95%" : "",
+              rate_host_cap ? (cap_ok ? "pass" : "FAIL") : "");
+    if (rate_host_cap)
+      check(cap_ok, $sformatf("rate: host port charged %0d cycles in %0d windows, %.1f%% of its credit, at least 95%%",
+                              charged, windows, 100.0 * credit_used));
+    rate_line("ring fill after the first admission, highest", $sformatf("%0d of %0d words", rate_ring_fill_worst,
+              int'(dut.host.ring_size)), "", "");
   endtask
 
   always @(end_of_run) begin
@@ -426,6 +584,7 @@
                                    replay_expected, frame_edge));
         if (rate_full_size) check(patch_rate <= 60.0, $sformatf("rate: patch %.2f MB/s, at most about 60", patch_rate));
         check(host_rate <= 16.7, $sformatf("rate: host %.2f MB/s, at most 16.7", host_rate));
+        rate_host_summary(first, running, span);
 
         // bus use per pair cycle
         pair_use_worst = 0.0;
@@ -440,6 +599,19 @@
                   real'(rate_admissions - 1), 100.0 * pair_use_worst), "70%", pair_use_worst <= 0.70 ? "pass" : "FAIL");
         check(pair_use_worst <= 0.70, $sformatf("rate: bus use per pair cycle at most %.1f%%, limit 70%%",
                                                 100.0 * pair_use_worst));
+      end else if (rate_host_cap) begin
+        check(1'b0, "rate: host port at its cap, but no span of admissions to measure it over");
+      end
+
+      if (rate_host_load) begin
+        rate_line("host load, MEM_READ commands, words checked", $sformatf("%0d, %0d", rate_load_commands,
+                  rate_load_words_checked), "every word as written",
+                  rate_load_failed == 0 && rate_load_words_wrong == 0 ? "pass" : "FAIL");
+        check(rate_load_written && rate_admissions > 0 && rate_load_written_at < rate_admit_time[0] &&
+              rate_load_commands > 0 && rate_load_failed == 0 && rate_load_words_wrong == 0,
+              $sformatf("rate: host load region written at %.3f ms, before the first admission, %0d MEM_READ commands, %0d failed, %0d of %0d words wrong",
+                        rate_load_written_at / 1.0e9, rate_load_commands, rate_load_failed, rate_load_words_wrong,
+                        rate_load_words_checked));
       end
 
       // bus use per 1 ms window

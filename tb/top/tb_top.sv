@@ -224,11 +224,20 @@ module tb_top #(
 
   byte tag = 8'd1;
 
+  // A case that sets usb_shared has more than one thread sending commands,
+  // so each command waits for its ticket and the link serves them in order.
+  bit usb_shared = 1'b0;
+  int usb_tickets = 0;
+  int usb_serving = 0;
+
   task automatic command(input byte opcode, input byte payload [$], output bit ok, output byte status,
                          output byte response [$]);
     byte packet [$];
     byte sum;
     bit  complete;
+    int  ticket;
+    ticket = usb_tickets++;
+    if (usb_shared) wait (usb_serving == ticket);
     packet = '{8'hA5, opcode, tag, byte'(payload.size()), byte'(payload.size() >> 8)};
     foreach (payload[i]) packet.push_back(payload[i]);
     sum = 0;
@@ -243,6 +252,7 @@ module tb_top #(
     ok = ok && sum == 0;
     status = ok ? response[3] : 8'hFF;
     tag++;
+    usb_serving++;
   endtask
 
   task automatic reg_write(input int offset, input int value, output bit ok);

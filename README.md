@@ -54,7 +54,8 @@ fails when anything could not run.
 | `make top-ports` | timestamps against a 10 Hz sync at +50 and −50 ppm | about 1 h |
 | `make top-readout` | descriptor sets held by the formatter's readout alone, 256×128 | about 10 min |
 | `make top-rate` | 62 triggers at 1280×800 and 60 frames/s: admissions, drops, port rates, bus use, descriptor phase, array use | 2.6 to 4 h |
-| `make top-short-k560`, `top-full-k560`, `top-rate-k560`, `synth-k560`, `pnr-k560` | the same at K = 560, with a second testbench build | as at K = 512 |
+| `make top-rate-host` | the rate run with the host port held at its cap by back-to-back 256-word `MEM_READ` commands beside the ring reads | not yet run, `top-rate` takes 2.6 to 4 h |
+| `make top-short-k560`, `top-full-k560`, `top-rate-k560`, `top-rate-host-k560`, `synth-k560`, `pnr-k560` | the same at K = 560, with a second testbench build | as at K = 512 |
 | `make release` | the full-size and rate runs, four seeds of place and route, crossing delays, I/O registers, interface budgets, setup and hold, coverage, netlist smoke test, four-state run, pack | as long as the rate run, the parts side by side |
 | `make release-k560` | the K = 560 full-size and rate runs, four seeds of place and route with crossing delays, I/O registers, interface budgets, setup and hold and pack | as long as its rate run |
 | `make ooc-<unit>` | out-of-context timing of one unit | |

@@ -14,7 +14,7 @@ frames of `lwscene` into the hex files that the sensors load, and
 
 `make top-short` (CI) builds the testbench, generates the scenes and runs the
 cases six at a time. `make top-resets`, `make top-full`, `make top-loss`, `make top-modes`,
-`make top-ports` and `make top-rate` run outside CI.
+`make top-ports`, `make top-rate` and `make top-rate-host` run outside CI.
 
 | Case | Target | Frames | Settings | Reset |
 |---|---|---|---|---|
@@ -43,6 +43,17 @@ cases six at a time. `make top-resets`, `make top-full`, `make top-loss`, `make 
 | readout | top-readout | 256×128, 4 | zero start interval, trigger period 26,000, `RATIO_Q8` 0, 128 KB ring, host stalled until full, stepped into a left descriptor readout with 64-word reads, held until both sets are held by the readout reason alone for 10,000 cycles | none |
 | rate-short | top-short, top-rate-short | 128×64, 4 | start interval 20,000, trigger period 12,000, no USB stalls, triggers stopped 500 µs after the 14th (16 counted), runs to the last record | none |
 | rate | top-rate | 1280×800, 8 | register defaults, no drift or stalls, triggers stopped after 62, runs to the last record | none |
+| rate-host-short | top-short, top-rate-host-short | 128×64, 4 | as rate-short, with the host load | none |
+| rate-host | top-rate-host | 1280×800, 8 | as rate, with the host load | none |
+
+The host load (`+host_load`) writes a 4 KB pattern into the host scratch
+area at 0x0140_0000 once the SDRAM is initialized, then reads it back with
+256-word `MEM_READ` commands until the run ends, each sent as soon as the one
+before has been answered. The main loop still reads the ring 200 µs after
+each read, and the two take turns on the link. The summary table of every
+rate case gives the host port's words by source (`MEM_READ`, `RING_READ`,
+result writes), the cycles charged to the host credit per 1,024-cycle window
+and the windows that ended with the credit spent.
 
 Every short case runs with drifting clocks (left pixel clock +100 ppm, right
 pixel clock at 71.4 MHz −100 ppm, oscillator +50 ppm, which the PLL model's
@@ -277,6 +288,8 @@ ring data is reported and not compared.
 | bus use | rate cases: busy `clk_mem` cycles at most 70% in every pair cycle and in every run of 130 arbiter windows (0.998 ms) |
 | descriptor phase | rate cases: one phase per admission after the first, and at full size none longer than the specification's schedule allows with the host port at its cap (16.9 ms at K = 512, 19.4 ms at K = 560) |
 | similarity array | rate cases: the busy cycles of every pairing fit in the start interval |
+| host at its cap | rate cases with `+host_cap`: from the first admission to the last one before the stop, the host port was charged at least 95% of its credit (32 cycles in every arbiter window) |
+| host load words | rate cases with the host load: the pattern was written before the first admission, every `MEM_READ` was answered OK with 256 words, and every word equals the pattern |
 
 With `+verbose` the testbench also prints each set grant, pairing and abort.
 
@@ -367,6 +380,11 @@ once", and a right pixel reset after record 1 failed the no-reset check. The
 admission interval was 16,002 cycles, which the interval check reported. The
 compare without `--ring-cuts` failed on the loss-c ring, and with
 `--ring-cuts 1` on a copy of it with a second record cut by hand.
+
+The host-at-cap check failed on rate-short run with `+host_cap` and without
+the load, whose host port was charged 33.9% of its credit. The host load
+word check failed on every one of 16,896 words in a testbench copy that
+compared each word with the pattern of the next address.
 
 ## SDRAM board
 
