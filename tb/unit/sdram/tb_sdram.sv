@@ -29,6 +29,7 @@ module tb_sdram;
 
   logic rst_n = 1'b0;
   logic capture_rst_n = 1'b0;
+  logic core_in_reset = 1'b0;
   longint cycle = 0;
 
   // dut
