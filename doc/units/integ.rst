@@ -101,7 +101,9 @@ reset in ``lws_memory_crossing``. While it is high the table unlocks every
 slot, forgets which entries hold slots, drops a waiting response and takes no
 request, because the core has forgotten its pairs and the channels are being
 flushed. The admitted marks are kept, so a frame admitted before the core
-reset is refused if it were ever requested again.
+reset is refused if it were ever requested again. The same level makes the
+replay and patch engines drop what they still read for the old pairs (SDRAM
+controller, arbiter, replay and patch engines, section Core reset).
 
 Out of context (``make ooc-integ``, seed 1, commit e5244d5) the table takes
 252 LUT4 and 37 flip-flops and reaches 192.8 MHz against 177 MHz, a third

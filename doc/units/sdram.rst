@@ -72,8 +72,9 @@ The ports of ``lws_sdram`` are these groups, all on ``clk``.
      - Signals
      - Notes
    * - Reset
-     - ``rst_n``, ``capture_rst_n``
-     - ``rst_mem_n`` and ``rst_mem_rd_n``, the latter synchronized inside
+     - ``rst_n``, ``capture_rst_n``, ``core_in_reset``
+     - ``rst_mem_n`` and ``rst_mem_rd_n``, the latter synchronized inside,
+       and the core reset synchronized to ``clk_mem`` (``mem_core_in_reset``)
    * - Capture
      - ``capture_cmd_*``, ``capture_write_*``, ``capture_read_*``
      - memory port protocol, index 0 left and 1 right, read data shared
@@ -311,6 +312,31 @@ patch-credit run record of 2026-12-21), such lines cost about 2.3 (one word)
 and 1.7 (two words) cycles more than their words, and the bus-cycle budget
 allows 3. A patch at an x0 of 36 modulo 64 (columns of 7 and 1 words) took
 390 busy cycles where one inside a single tile column took 285.
+
+Core reset
+----------
+
+A core reset leaves the memory side running, but the core has forgotten
+every request it made, so the engines flush what they hold for it. The flush
+starts at ``core_in_reset`` and lasts until the core is out of reset and
+nothing of the old requests is left. Until then neither engine takes a
+request or offers a word.
+
+The replay engine ends both contexts as it does after a read error, but
+without the error word. A command already in its output register still goes
+out. Words that come back are dropped, and words already in the read FIFOs
+are popped and dropped, so the room counters stay exact. The flush ends once
+both contexts are free and issued and released words are equal.
+
+The patch engine withdraws the line on offer, stops issuing, empties both
+buffers and returns to idle. It counts its commands from grant to last word,
+and the flush ends when none is left, because a word of the old patch would
+otherwise be written into the next one. The patch credit needs nothing, since
+it is charged only for commands that the arbiter grants.
+
+The slot table releases the core's slots at once, so a capture writer may
+write a slot that an engine still reads in the flush. Those words are
+dropped.
 
 Resets
 ------

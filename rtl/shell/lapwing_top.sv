@@ -551,6 +551,7 @@ module lapwing_top #(
     .clk                 (clk_mem),
     .rst_n               (rst_mem_n),
     .capture_rst_n       (rst_mem_rd_n),
+    .core_in_reset       (mem_core_in_reset),
     .capture_cmd_valid   (capture_cmd_valid),
     .capture_cmd_ready   (capture_cmd_ready),
     .capture_cmd_write   (capture_cmd_write),

@@ -2,10 +2,12 @@
 // whose patch lines go out as back-to-back commands to one row, so words come
 // back tile by tile. They are written to their line and word place in a
 // per-camera reorder buffer of two halves, and a complete half drains in line
-// order while the next patch is fetched into the other.
+// order while the next patch is fetched into the other. A core reset drops the
+// patch in fetch and both buffers, and the words still owed are discarded.
 module lws_patch_engine (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_in_reset,
 
   // requests
   input  logic        req_valid,
@@ -115,6 +117,25 @@ module lws_patch_engine (
     end
   end
 
+  // Core reset flush. Commands are counted from grant to last word, and the
+  // flush lasts until none is left, so no word of the old patch is written
+  // into a new one.
+  logic [3:0] commands_owed;
+  logic       flushing;
+  logic       settled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commands_owed <= '0;
+      flushing <= 1'b0;
+      settled <= 1'b1;
+    end else begin
+      commands_owed <= commands_owed + 4'(cmd_valid && cmd_ready) - 4'(read_valid && read_last);
+      flushing <= core_in_reset || (flushing && !settled);
+      settled <= commands_owed == 4'd0;
+    end
+  end
+
   // issue side
   logic [1:0] issue_visit;
   logic [4:0] issue_line;
@@ -156,6 +177,12 @@ module lws_patch_engine (
       if (load) cmd_valid <= 1'b1;
       if (state == SizeSum) issuing <= 1'b1;
       if (load && issue_at_end && issue_next == 3'd4) issuing <= 1'b0;
+
+      // the line on offer is withdrawn
+      if (flushing) begin
+        cmd_valid <= 1'b0;
+        issuing <= 1'b0;
+      end
     end
   end
 
@@ -218,12 +245,13 @@ module lws_patch_engine (
   logic patch_complete;
 
   assign patch_complete = state == Fetch && read_valid && words_left == 9'd1;
-  // not ready in reset, nor in the first cycle after it
+
+  // not ready in reset, nor in the first cycle after it or after a flush
   logic alive;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) alive <= 1'b0;
-    else alive <= 1'b1;
+    else alive <= !core_in_reset && !flushing;
   end
 
   assign req_ready = alive && state == Idle && !full[{req_camera, fill_half[req_camera]}];
@@ -244,6 +272,10 @@ module lws_patch_engine (
       if (state == Setup) fetch_error <= 1'b0;
       if (read_valid && read_error) fetch_error <= 1'b1;
       if (patch_complete) fill_half[camera] <= !fill_half[camera];
+      if (flushing) begin
+        state <= Idle;
+        fill_half <= '0;
+      end
     end
   end
 
@@ -268,6 +300,7 @@ module lws_patch_engine (
         if (drain_release[side]) full[{1'(side), drain_half[side]}] <= 1'b0;
       end
       if (patch_complete) full[{camera, fill_half[camera]}] <= 1'b1;
+      if (flushing) full <= '0;
     end
   end
 
@@ -327,9 +360,11 @@ module lws_patch_engine (
         landed <= 1'b0;
         queued <= '0;
       end else begin
+        // A flush empties the queue, and a word still in flight dies, since
+        // the flush outlasts the two cycles of a read.
         in_flight <= draining && room;
-        landed <= in_flight;
-        queued <= queued - 2'(pop) + 2'(landed);
+        landed <= in_flight && !flushing;
+        queued <= flushing ? 2'd0 : queued - 2'(pop) + 2'(landed);
         if (draining && room) begin
           if (word_last) begin
             drain_half[side] <= !drain_half[side];
@@ -341,6 +376,12 @@ module lws_patch_engine (
           end else begin
             drain_word <= drain_word + 1'b1;
           end
+        end
+
+        if (flushing) begin
+          drain_half[side] <= 1'b0;
+          drain_line <= '0;
+          drain_word <= '0;
         end
       end
     end

@@ -3,12 +3,14 @@
 // command in raster order, alternating between the cameras. A command goes
 // out only when its camera's read FIFO has room for all 16 words. A read
 // error ends that camera's frame with one error word, and the rest of its
-// outstanding words are dropped.
+// outstanding words are dropped. A core reset flushes both contexts the same
+// way and also empties the read FIFOs, so nothing of them reaches the core.
 module lws_replay_engine #(
   parameter int FIFO_DEPTH = 64
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_in_reset,
 
   // requests, with the size stored with the slot
   input  logic        req_valid,
@@ -108,16 +110,6 @@ module lws_replay_engine #(
     .word_address(next_address)
   );
 
-  // not ready in reset, nor in the first cycle after it
-  logic alive;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) alive <= 1'b0;
-    else alive <= 1'b1;
-  end
-
-  assign req_ready = alive && !active[req_camera];
-
   // issued commands, in order: camera and frame end
   logic [TagDepth-1:0] tag_camera;
   logic [TagDepth-1:0] tag_final;
@@ -199,6 +191,32 @@ module lws_replay_engine #(
     end
   end
 
+  // Core reset flush. From the core reset until every word owed to the old
+  // contexts has come back and every word in the read FIFOs has been popped,
+  // the engine takes no request and offers no word.
+  logic flushing;
+  logic drained;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flushing <= 1'b0;
+      drained <= 1'b1;
+    end else begin
+      flushing <= core_in_reset || (flushing && !drained);
+      drained <= active == 2'b00 && issued_words == released_words;
+    end
+  end
+
+  // not ready in reset, nor in the first cycle after it or after a flush
+  logic alive;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) alive <= 1'b0;
+    else alive <= !core_in_reset && !flushing;
+  end
+
+  assign req_ready = alive && !active[req_camera];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= '0;
@@ -222,6 +240,18 @@ module lws_replay_engine #(
         if (read_valid && read_error && head_camera == 1'(camera)) begin
           aborted[camera] <= 1'b1;
           issuing[camera] <= 1'b0;
+        end
+
+        // A flush ends a context like a read error, without the error word.
+        // A command already offered still goes out, and its words are
+        // dropped with the rest.
+        if (flushing) begin
+          issuing[camera] <= 1'b0;
+          if (active[camera]) aborted[camera] <= 1'b1;
+          if (outstanding[camera] == 4'd0 && !take[camera]) begin
+            active[camera] <= 1'b0;
+            aborted[camera] <= 1'b0;
+          end
         end
 
         // a context is free once its last command has come back
@@ -263,18 +293,23 @@ module lws_replay_engine #(
   // read FIFOs
   for (genvar camera = 0; camera < 2; camera++) begin : g_fifo
     logic [33:0] head;
+    logic        head_valid;
+    logic        head_ready;
 
+    // a flush pops the FIFO empty
     lws_read_fifo #(.WIDTH(34), .DEPTH(FIFO_DEPTH)) fifo (
       .clk, .rst_n,
       .push(push[camera]),
       .push_data(push_word[camera]),
-      .out_valid(out_valid[camera]),
-      .out_ready(out_ready[camera]),
+      .out_valid(head_valid),
+      .out_ready(head_ready),
       .out_data(head)
     );
 
+    assign head_ready = out_ready[camera] || flushing;
+    assign out_valid[camera] = head_valid && !flushing;
     assign {out_error[camera], out_last[camera], out_data[camera]} = head;
-    assign popped[camera] = out_valid[camera] && out_ready[camera];
+    assign popped[camera] = head_valid && head_ready;
   end
 
 endmodule

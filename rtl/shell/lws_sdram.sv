@@ -5,6 +5,7 @@ module lws_sdram #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             capture_rst_n,
+  input  logic             core_in_reset,
 
   // capture writers, [0] left, [1] right
   input  logic [1:0]       capture_cmd_valid,
@@ -181,7 +182,7 @@ module lws_sdram #(
   );
 
   lws_replay_engine replay (
-    .clk, .rst_n,
+    .clk, .rst_n, .core_in_reset,
     .req_valid(replay_req_valid), .req_ready(replay_req_ready),
     .req_camera(replay_req_camera), .req_slot(replay_req_slot),
     .req_width(replay_req_width), .req_height(replay_req_height),
@@ -194,7 +195,7 @@ module lws_sdram #(
   );
 
   lws_patch_engine patch (
-    .clk, .rst_n,
+    .clk, .rst_n, .core_in_reset,
     .req_valid(patch_req_valid), .req_ready(patch_req_ready),
     .req_camera(patch_req_camera), .req_slot(patch_req_slot),
     .req_x0(patch_req_x0), .req_y0(patch_req_y0),
