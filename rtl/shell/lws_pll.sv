@@ -65,8 +65,13 @@ module lws_pll (
   );
 `else
   // Oscillator period in ps, measured edge to edge. Lock follows 16 periods
-  // within 100 ps of each other, and is lost when the oscillator stops.
+  // within 100 ps of each other, and is lost when the oscillator stops. The
+  // outputs are timed from the last period that was within 100 ps of the one
+  // before, so the first edge after a stop does not stretch them. Every
+  // output then stops at the end of its period and restarts at lock, with
+  // the phases it has after power-up.
   realtime osc_period = 40000.0;
+  realtime stable_period = 40000.0;
   realtime last_edge = 0.0;
   int      stable_edges = 0;
   bit      running = 1'b0;
@@ -84,6 +89,7 @@ module lws_pll (
     last_edge = $realtime;
     if (period > osc_period - 100.0 && period < osc_period + 100.0) begin
       if (stable_edges < 16) stable_edges++;
+      stable_period = period;
     end else begin
       stable_edges = 0;
     end
@@ -93,32 +99,31 @@ module lws_pll (
   end
 
   // VCO = 32 × oscillator. clk_core divides it by 16, the memory clocks by 6,
-  // and clk_sdram starts 2.625 VCO periods after clk_mem.
+  // and clk_sdram rises 2.625 VCO periods after clk_mem.
   initial forever begin
     wait (running);
     clk_core = 1'b1;
-    #(osc_period / 4.0);
+    #(stable_period / 4.0);
     clk_core = 1'b0;
-    #(osc_period / 4.0);
+    #(stable_period / 4.0);
   end
 
   initial forever begin
     wait (running);
     clk_mem = 1'b1;
-    #(osc_period * 3.0 / 32.0);
+    #(stable_period * 3.0 / 32.0);
     clk_mem = 1'b0;
-    #(osc_period * 3.0 / 32.0);
+    #(stable_period * 3.0 / 32.0);
   end
 
+  // Each clk_sdram pulse starts from a clk_mem rise, so it keeps its phase
+  // when clk_mem starts again after a relock.
   initial forever begin
-    wait (running);
-    #(osc_period * 2.625 / 32.0);
-    forever begin
-      clk_sdram = 1'b1;
-      #(osc_period * 3.0 / 32.0);
-      clk_sdram = 1'b0;
-      #(osc_period * 3.0 / 32.0);
-    end
+    @(posedge clk_mem);
+    #(stable_period * 2.625 / 32.0);
+    clk_sdram = 1'b1;
+    #(stable_period * 3.0 / 32.0);
+    clk_sdram = 1'b0;
   end
 `endif
 
