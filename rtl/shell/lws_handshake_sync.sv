@@ -1,8 +1,10 @@
 // Multi-bit value crossing by four-phase request and acknowledge. The source
 // keeps sending its current value, so the destination follows every change
 // within two round trips and catches up by itself after either reset. The held
-// word has no reset and stays stable through a source reset, because the
-// destination may still be sampling it.
+// word has no reset. It is loaded in every cycle with no request out, which
+// includes every cycle of a source reset, so a word that the destination takes
+// just as the source enters reset can mix the old value and the reset value.
+// The next round trip brings the current value.
 module lws_handshake_sync #(
   parameter int WIDTH = 8
 ) (
