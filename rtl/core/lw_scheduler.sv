@@ -329,6 +329,26 @@ module lw_scheduler
   end
 
   // ------------------------------------------------------------------
+  // frame age
+
+  // A frame leaves pairing once the trigger index has moved 2^15 past its
+  // own. The check runs in every cycle, so the frame is consumed long before
+  // the 16-bit index can come round to a later trigger with the same value.
+  localparam logic [15:0] AgeLimit = 16'h8000;
+
+  logic [1:0] newest_aged, older_aged;
+  logic       event_aged;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      newest_aged[c] = 16'(trigger_index - newest_trigger[c]) >= AgeLimit;
+      older_aged[c] = 16'(trigger_index - older_trigger[c]) >= AgeLimit;
+    end
+  end
+
+  assign event_aged = 16'(trigger_index - frame_event_trigger) >= AgeLimit;
+
+  // ------------------------------------------------------------------
   // pair readiness
 
   logic [1:0] present, fresh, older_fresh;
@@ -877,14 +897,15 @@ module lw_scheduler
       held_trigger <= pick_trigger;
       held_width <= pick_width;
       held_height <= pick_height;
-      newest_consumed <= newest_consumed | drop_newest;
-      older_consumed <= older_consumed | drop_older;
+      newest_consumed <= newest_consumed | drop_newest | newest_aged;
+      older_consumed <= older_consumed | drop_older | older_aged;
 
       // the newest frame moves down, and the one before it is forgotten
       if (event_complete) begin
         older_valid[frame_event_camera] <= newest_valid[frame_event_camera];
         older_consumed[frame_event_camera] <= newest_consumed[frame_event_camera] |
-                                              drop_newest[frame_event_camera];
+                                              drop_newest[frame_event_camera] |
+                                              newest_aged[frame_event_camera];
         older_stale[frame_event_camera] <= newest_stale[frame_event_camera];
         older_slot[frame_event_camera] <= newest_slot[frame_event_camera];
         older_trigger[frame_event_camera] <= newest_trigger[frame_event_camera];
@@ -895,7 +916,7 @@ module lw_scheduler
         older_sync_period[frame_event_camera] <= newest_sync_period[frame_event_camera];
         older_delay[frame_event_camera] <= newest_delay[frame_event_camera];
         newest_valid[frame_event_camera] <= 1'b1;
-        newest_consumed[frame_event_camera] <= 1'b0;
+        newest_consumed[frame_event_camera] <= event_aged;
         newest_slot[frame_event_camera] <= frame_event_slot;
         newest_trigger[frame_event_camera] <= frame_event_trigger;
         newest_width[frame_event_camera] <= frame_event_width;
@@ -958,8 +979,8 @@ module lw_scheduler
         end
 
         // Frames older than the admitted ones can no longer be admitted.
-        newest_consumed <= newest_consumed | (select_use & ~select_older);
-        older_consumed <= older_consumed | select_use;
+        newest_consumed <= newest_consumed | newest_aged | (select_use & ~select_older);
+        older_consumed <= older_consumed | older_aged | select_use;
         entry_busy[select_entry] <= 1'b1;
         entry_record[select_entry] <= next_index;
         lock_waiting <= 1'b1;
