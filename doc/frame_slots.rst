@@ -201,10 +201,18 @@ trigger n was consumed by a right-only pair and the left camera then rejoins
 with its frame of trigger n. That left frame cannot pair and waits until newer
 frames push it out of the table.
 
+The scheduler also marks a frame consumed when it ages out, that is once the
+frame timer's index has moved 32,768 triggers past the frame's own, and a
+frame event that is already that old enters the table consumed. The check
+runs in every cycle, so no frame that can still pair is old enough for the
+16-bit index to have come round to it, and equal indices mean equal
+triggers. Lapwing subsystem specification, Frame age, derives the limit.
+
 A pair is counted as dropped when its lock is refused, and when it stops
 being the newest ready pair without being admitted. The second case covers a
-newer pair becoming ready, a frame of the pair leaving the two-entry table,
-and a waiting single-camera pair that a rejoining camera cannot complete.
+newer pair becoming ready, a frame of the pair leaving the two-entry table or
+aging out, and a waiting single-camera pair that a rejoining camera cannot
+complete.
 
 Admission pipeline
 ------------------
@@ -340,6 +348,9 @@ RTL of the capture writer, the memory-side lock logic and the scheduler.
    event, even when the memory side has overwritten that frame in the
    meantime. A lock that names it is refused on its trigger index, as for any
    overwritten frame (scenario S19).
+#. A frame leaves pairing once the trigger index has moved 32,768 triggers
+   past its own, checked in every cycle, and a ready pair whose frames age
+   out is counted as dropped. The models' OLD stands for this limit.
 #. The scheduler compares the trigger index and size of the chosen pair
    before and after every change of its table. A pair that keeps them stays
    the chosen pair, even when a loss turns it into a single-camera pair or a
@@ -374,9 +385,12 @@ within a camera while the left camera can run a frame ahead.
 
 Both models give a frame its age in trigger periods instead of its trigger
 index. The age saturates at a constant OLD, equal ages below OLD are the same
-trigger index, and only frames younger than OLD can be admitted. With a small
-trigger index that wraps, the first version of the messages model reported a
-stop that the wide index of the design cannot have, so ages replaced it.
+trigger index, and only frames younger than OLD can be admitted. In the
+messages model a ready pair that reaches OLD is dropped like any pair that
+stops being the chosen one. This is the rule of the design, where OLD is
+32,768 triggers and the 16-bit index can repeat only for frames that old. The
+models keep OLD small to keep the state count down, and carry the age without
+an index.
 
 OLD is two in the pipeline model and three in the normal and discard runs of
 the messages model. Three is the smallest value at which a lock of the older
@@ -478,6 +492,8 @@ What the models leave out:
   admit a pair that the specification drops (scenario S20).
 - Frames that can no longer be admitted are cleared from the scheduler's
   table in both models to keep the state count down.
+- Neither model has a trigger index, so neither checks the scheduler's age
+  compare against its wrapping 16-bit index.
 
 Rumur's deadlock check never fires on the correct models, because a trigger
 is always possible. Stuck states show up as failed liveness instead.

@@ -912,7 +912,10 @@ bits and drops the rest, except the clamped registers below.
      - ``DROPPED_PAIRS``
      - RO
      - 0
-     - complete pairs overwritten before admission
+     - complete pairs never admitted, each counted once, when its lock is
+       refused or when it stops being the chosen pair (a newer pair, a frame
+       pushed out of the table or aged out, a camera loss or rejoin). Lapwing
+       subsystem specification, Pair formation and admission, gives the rule.
      -
    * - 0x088
      - ``ABORTED_PAIRS``

@@ -723,8 +723,9 @@ The frame timer in the core (period register, reset value 833,333 cycles,
 numbers each trigger. The memory side receives every trigger index through a
 handshake and tags the next frame start of each camera with the latest index
 it has received. A pair is a left and a right frame with the same trigger
-index and the same size. Each frame start must follow the latest trigger by
-at most the pairing window (a register). A pair outside the window is still
+index and the same size, both younger than the age limit (Frame age, below).
+Each frame start must follow the latest trigger by at most the pairing window
+(a register). A pair outside the window is still
 admitted, and its header flags it. While one camera is lost, the newest frame
 of the other forms a single-camera pair on its own.
 
@@ -758,9 +759,10 @@ refused lock does not restart it. A complete pair
 that stops being the newest complete pair without being admitted is dropped
 and counted at that moment, and its frames are consumed. This happens when a
 newer pair becomes complete, when one of its frames leaves the two-frame
-table, and when a lost camera rejoins with a frame that cannot complete the
-waiting single-camera pair. Every ready pair is therefore either admitted or
-counted, exactly once. A reset clears the frame table without counting.
+table, when its frames age out (Frame age, below), and when a lost camera
+rejoins with a frame that cannot complete the waiting single-camera pair.
+Every ready pair is therefore either admitted or counted, exactly once. A
+reset clears the frame table without counting.
 
 The older frame of a camera lasts until the writer reuses its slot. When the
 trigger delays of the two sensors differ by more than the trigger period minus
@@ -777,6 +779,78 @@ a slot is locked at admission and stays locked through replay and the patch
 reads of the descriptor phase. The writer never chooses a locked slot. A pair
 that has been admitted always finishes from SDRAM, whatever happens to its
 cameras afterwards.
+
+Frame age
+~~~~~~~~~
+
+The trigger index is 16 bits wide and wraps after 65,536 triggers, which is
+18.2 minutes at 60 Hz and 1.31 s at the shortest trigger period of 1,000
+cycles. A frame stays in the table until newer frames of its camera push it
+out, and a camera that stops streaming with its pixel clock running stays
+joined, so its last frame can sit in the table for any length of time. Equal
+indices alone therefore do not make a pair. In every cycle the scheduler
+subtracts the trigger index of each table entry, and of a frame event as it
+is taken, from the frame timer's index, modulo 65,536. A frame whose
+difference is 32,768 (2\ :sup:`15`) or more in one cycle is marked consumed
+and is not selected in any later cycle. Because the check never pauses, a
+frame is consumed when the index has moved 32,768 past its own, and the index
+comes round to the frame's own value only 32,768 triggers after that. Two
+unconsumed frames with the same index therefore always belong to the same
+trigger. The memory side compares the index again when it decides a lock,
+but a lock leaves a few cycles after its select, so that compare needs no age
+of its own.
+
+The limit is set by the width of the index, and the table needs far less.
+A frame is tagged with the latest trigger before its start, so it is at most
+about one trigger old when it starts and about R/T triggers old when it
+completes, with readout time R and trigger period T. The later camera's
+frame of the same trigger completes less than one trigger period after the
+earlier one (Frame-slot handoff, How long the older frame lasts). While both
+sensors deliver frames, the pair stays admissible until the pair of the next
+trigger that both sensors take is complete, one frame interval F later, and
+after that a newer pair is admitted in its place. The start interval and a
+stalled pipeline do not add to this, because newer pairs keep replacing the
+waiting one. The oldest frame that running sensors can bring to an admission
+is therefore about (R + F) / T + 2 triggers old.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trigger period T
+     - Readout R
+     - Frame interval F
+     - Oldest admitted frame
+     - Limit over need
+   * - 833,333 cycles (60 Hz)
+     - 16 ms
+     - 16.7 ms
+     - 4 triggers
+     - 8,192
+   * - 1,000 cycles (20 µs)
+     - 16 ms
+     - 16 ms
+     - 1,602 triggers
+     - 20
+
+A frame event must also arrive younger than the limit to be recognised as
+young. It arrives about R/T triggers after its trigger (800 at the shortest
+period), and an event that is already 32,768 triggers old enters the table
+consumed. Half the index range gives the same margin on both sides.
+
+A frame ages out only when its camera stops delivering frames while the frame
+timer runs. A complete pair can then wait for admission while ``run`` is 0,
+while the start interval has not elapsed or while the host holds the
+pipeline. It is aged out 32,768 triggers after its trigger (9.1 minutes at
+60 Hz, 0.66 s at the shortest period). At that moment it stops being the
+chosen pair and is counted once in ``DROPPED_PAIRS``, as any complete pair
+that is passed over. An aged frame that belonged to no complete pair is
+counted nowhere, as any frame that leaves the table unpaired. The aged frame
+stays in the table as a consumed entry until newer frames of its camera push
+it out, and ``STATUS`` does not change, since the camera stays joined while
+its pixel clock is present. A ``START_INTERVAL`` longer than 32,768 trigger
+periods can therefore lose the last pair of stopped sensors, never a pair of
+running ones. While the timer is stopped (``FRAME_PERIOD`` 0) the index does
+not move and no frame ages.
 
 Stage handoffs
 ~~~~~~~~~~~~~~

@@ -205,6 +205,15 @@ With this rule every ready pair is either admitted or counted, and the
 testbench checks ``admitted + dropped + waiting = complete pairs``. The
 counter pulses are spread out to one per cycle.
 
+Every entry of the frame table, and a frame event as it is taken, is
+compared with ``trigger_index`` in every cycle. When the index is 32,768 or
+more ahead of the entry's own, modulo 65,536 (``newest_aged``,
+``older_aged``, ``event_aged``), the entry is marked consumed in the next
+cycle, and a frame event enters the table consumed. The compare is a 16-bit
+subtraction whose top bit is the result. A chosen pair that ages out is
+dropped and counted by the rule above. Lapwing subsystem specification,
+Frame age, gives the limit and its reasons.
+
 Slot messages
 -------------
 
@@ -456,6 +465,9 @@ Where the documents are silent we chose:
 - A rejoining camera whose first frame cannot pair with a waiting
   single-camera pair makes that pair count as dropped.
 - Single-camera pairs take only the newest frame of the present camera.
+- An aged frame stays in the table as a consumed entry rather than being
+  cleared, so the frame event path and the consumed bits are the only
+  logic it touches.
 - The trigger delay of a header counts from the latest trigger that the core
   had sent at the frame start.
 - ``protocol_error`` is a new output, read as ``STATUS`` bit 17.
