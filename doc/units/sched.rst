@@ -444,6 +444,13 @@ response through the abort detection into ``head_free``, not through the
 pair choice. With the select counter (commit 853d9ed) seed 1 gave 4,971
 LUT4, 3,980 FF and 92.6 MHz, 84 LUT4 and 32 FF more.
 
+The frame age compare (commit 9753d30) adds 104 LUT4 and no flop, 5,075 LUT4
+and 3,980 FF in all. Seeds 1 and 2 gave 86.5 and 94.4 MHz, where the RTL
+without it gave 92.6 and 84.6 MHz on the same seeds, so the difference is
+within the spread of placement. On seed 1 the worst path has 2.56 ns of
+logic in both versions and now runs from the frame table through the pair
+choice, ``do_select`` and ``frame_event_ready`` back into the table.
+
 The frame-start records, the newest table and the four pair records hold
 about 1,700 of the flops. Before the abort causes and stage heads were
 registered, the worst paths ran through the patch-error abort detection and
