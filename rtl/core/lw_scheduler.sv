@@ -451,15 +451,24 @@ module lw_scheduler
   // ------------------------------------------------------------------
   // frame events
 
-  logic event_take, event_complete;
+  logic       event_take, event_complete;
+  logic [1:0] started;
 
   assign frame_event_ready = alive && !do_select && !select_valid;
   assign event_take = frame_event_valid && frame_event_ready;
 
+  // A frame that was in progress at a core reset still carries a trigger
+  // index of the old numbering, so a camera's frames are taken only once its
+  // first frame start since the reset has been seen.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) started <= '0;
+    else started <= started | frame_start;
+  end
+
   // A frame that completed before the front end was held is not taken, so a
   // camera rejoins only with a frame captured after its loss.
   assign event_complete = event_take && !frame_event_discard && clock_present[frame_event_camera] &&
-                          !memory_reset;
+                          started[frame_event_camera] && !memory_reset;
 
   // ------------------------------------------------------------------
   // slot responses
