@@ -294,6 +294,13 @@ start, and the first complete frame clears the lost flag. A frame-complete
 event that reaches the core while the front end is still held in reset is
 dropped.
 
+After a core reset the scheduler takes a camera's complete frames only once
+it has seen a frame start of that camera. The frame that was in progress at
+the reset carries a trigger index of the old numbering, and it completes
+before the next one starts, so its event is taken and ignored without being
+counted. Lapwing subsystem specification, Frames across a core reset, gives
+the rule and the window that it leaves.
+
 A pair whose patch reads had all arrived before a memory reset still produces
 its record. Any other pair in flight is aborted and leaves no record, and the
 scheduler rolls the sequence number and the set pointers back to the oldest

@@ -366,7 +366,8 @@ event and a response are seen by the core in the order in which the memory
 side sent them. ``frame_event_ready`` is low during the core reset, in the
 first cycle after it, and in the select and issue cycles of an admission. A
 complete-frame event is taken and ignored when its camera's ``camera_lost``
-is high or the memory domain is in reset. Every discard event is counted in
+is high, when the memory domain is in reset, and after a core reset until the
+camera's first ``frame_start`` pulse. Every discard event is counted in
 ``DISCARDED_LEFT`` or ``DISCARDED_RIGHT``.
 
 .. list-table::

@@ -852,6 +852,47 @@ periods can therefore lose the last pair of stopped sensors, never a pair of
 running ones. While the timer is stopped (``FRAME_PERIOD`` 0) the index does
 not move and no frame ages.
 
+Frames across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset restarts the trigger index at 0, but the memory side goes on
+capturing. A frame that was in progress at the reset, or that starts during
+it, carries an index of the old numbering, and its frame-complete event
+reaches the core after the reset. The age check removes such a frame only
+when its index is ahead of the new one, so a frame tagged 3 whose event
+arrives after the fourth trigger since the reset would pair with the other
+camera's new frame of trigger 3. To avoid this, the scheduler takes the
+complete frames of a camera into its table only after it has seen a frame
+start of that camera since the reset. A sensor delivers one frame at a time,
+so the frame in progress at the reset completes before the next one starts.
+
+A complete-frame event that arrives before that frame start is taken and
+ignored, as for a lost camera, and is counted nowhere. ``DISCARDED_LEFT`` and
+``DISCARDED_RIGHT`` count discard events, which are counted as always, and a
+frame that never enters the table cannot be part of a ready pair, so
+``DROPPED_PAIRS`` does not see it either. The camera joins with its first
+frame that is taken. The frame-start crossing ignores edges in its first four
+cycles after the reset, so a frame that starts that early is ignored too. A
+core reset therefore costs each camera the frame in progress and any frame
+that starts during the reset or just after it, and the first pair comes from
+frames that start after the reset.
+
+The rule leaves one window. The event of the frame in progress must reach the
+core before the camera's next frame start does. A complete frame's last words
+wait at most 398 ``clk_mem`` cycles for their capture command (SDRAM,
+Bus-cycle budget), that command writes at most 71 words, and the event then
+crosses to the core in a few cycles. The event therefore follows the last
+pixel by about 4 µs at most, while a frame start reaches the core about three
+cycles after frame valid rises. A sensor whose vertical blanking is shorter
+than about 4 µs, a quarter of one full-size line at 74.25 MHz, can bring the
+frame in progress into the table with its old index.
+
+The trigger index crossing leaves no second window by our estimate from the
+cycle counts, which has not been simulated. After the reset the memory side
+receives the new index within about 30 ns of the core's first cycle, and the
+first word of a frame whose start the core sees reaches the writer at least
+five pixel clocks (67 ns) after that first cycle.
+
 Stage handoffs
 ~~~~~~~~~~~~~~
 

@@ -214,6 +214,12 @@ subtraction whose top bit is the result. A chosen pair that ages out is
 dropped and counted by the rule above. Lapwing subsystem specification,
 Frame age, gives the limit and its reasons.
 
+A complete-frame event of a camera is taken and ignored until ``started``
+holds that camera's bit. The bit is cleared by the reset and set by the
+camera's ``frame_start`` pulse, one cycle later, so an event in the cycle of
+the first frame start still belongs to the frame before it and is ignored.
+Lapwing subsystem specification, Frames across a core reset, gives the rule.
+
 Slot messages
 -------------
 
@@ -450,6 +456,12 @@ without it gave 92.6 and 84.6 MHz on the same seeds, so the difference is
 within the spread of placement. On seed 1 the worst path has 2.56 ns of
 logic in both versions and now runs from the frame table through the pair
 choice, ``do_select`` and ``frame_event_ready`` back into the table.
+
+The frame-start gate (``started``, commit ab64944) adds 43 LUT4 and 2 FF,
+5,118 LUT4 and 3,982 FF in all, and seed 1 gave 87.9 MHz. Its worst path
+has 3.90 ns of logic and runs from the start interval compare through
+``do_select`` and ``frame_event_ready`` into the table. Seeds 2 and 3 were
+not rerun.
 
 The frame-start records, the newest table and the four pair records hold
 about 1,700 of the flops. Before the abort causes and stage heads were
