@@ -371,7 +371,8 @@ event and a response are seen by the core in the order in which the memory
 side sent them. ``frame_event_ready`` is low during the core reset, in the
 first cycle after it, and in the select and issue cycles of an admission. A
 complete-frame event is taken and ignored when its camera's ``camera_lost``
-is high or the memory domain is in reset. Every discard event is counted in
+is high, when the memory domain is in reset, and after a core reset until the
+camera's first ``frame_start`` pulse. Every discard event is counted in
 ``DISCARDED_LEFT`` or ``DISCARDED_RIGHT``.
 
 .. list-table::
@@ -918,7 +919,10 @@ bits and drops the rest, except the clamped registers below.
      - ``DROPPED_PAIRS``
      - RO
      - 0
-     - complete pairs overwritten before admission
+     - complete pairs never admitted, each counted once, when its lock is
+       refused or when it stops being the chosen pair (a newer pair, a frame
+       pushed out of the table or aged out, a camera loss or rejoin). Lapwing
+       subsystem specification, Pair formation and admission, gives the rule.
      -
    * - 0x088
      - ``ABORTED_PAIRS``

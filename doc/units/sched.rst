@@ -205,6 +205,21 @@ With this rule every ready pair is either admitted or counted, and the
 testbench checks ``admitted + dropped + waiting = complete pairs``. The
 counter pulses are spread out to one per cycle.
 
+Every entry of the frame table, and a frame event as it is taken, is
+compared with ``trigger_index`` in every cycle. When the index is 32,768 or
+more ahead of the entry's own, modulo 65,536 (``newest_aged``,
+``older_aged``, ``event_aged``), the entry is marked consumed in the next
+cycle, and a frame event enters the table consumed. The compare is a 16-bit
+subtraction whose top bit is the result. A chosen pair that ages out is
+dropped and counted by the rule above. Lapwing subsystem specification,
+Frame age, gives the limit and its reasons.
+
+A complete-frame event of a camera is taken and ignored until ``started``
+holds that camera's bit. The bit is cleared by the reset and set by the
+camera's ``frame_start`` pulse, one cycle later, so an event in the cycle of
+the first frame start still belongs to the frame before it and is ignored.
+Lapwing subsystem specification, Frames across a core reset, gives the rule.
+
 Slot messages
 -------------
 
@@ -435,6 +450,19 @@ response through the abort detection into ``head_free``, not through the
 pair choice. With the select counter (commit 853d9ed) seed 1 gave 4,971
 LUT4, 3,980 FF and 92.6 MHz, 84 LUT4 and 32 FF more.
 
+The frame age compare (commit 9753d30) adds 104 LUT4 and no flop, 5,075 LUT4
+and 3,980 FF in all. Seeds 1 and 2 gave 86.5 and 94.4 MHz, where the RTL
+without it gave 92.6 and 84.6 MHz on the same seeds, so the difference is
+within the spread of placement. On seed 1 the worst path has 2.56 ns of
+logic in both versions and now runs from the frame table through the pair
+choice, ``do_select`` and ``frame_event_ready`` back into the table.
+
+The frame-start gate (``started``, commit ab64944) adds 43 LUT4 and 2 FF,
+5,118 LUT4 and 3,982 FF in all, and seed 1 gave 87.9 MHz. Its worst path
+has 3.90 ns of logic and runs from the start interval compare through
+``do_select`` and ``frame_event_ready`` into the table. Seeds 2 and 3 were
+not rerun.
+
 The frame-start records, the newest table and the four pair records hold
 about 1,700 of the flops. Before the abort causes and stage heads were
 registered, the worst paths ran through the patch-error abort detection and
@@ -456,6 +484,9 @@ Where the documents are silent we chose:
 - A rejoining camera whose first frame cannot pair with a waiting
   single-camera pair makes that pair count as dropped.
 - Single-camera pairs take only the newest frame of the present camera.
+- An aged frame stays in the table as a consumed entry rather than being
+  cleared, so the frame event path and the consumed bits are the only
+  logic it touches.
 - The trigger delay of a header counts from the latest trigger that the core
   had sent at the frame start.
 - ``protocol_error`` is a new output, read as ``STATUS`` bit 17.
