@@ -465,7 +465,7 @@ module lw_scheduler
   // ------------------------------------------------------------------
   // aborts
 
-  logic [Records-1:0] abort_hit, abort_seen, abort_live, newly_aborted;
+  logic [Records-1:0] abort_hit, abort_seen, abort_live, rolled_back, newly_aborted;
   logic               abort_now;
   logic [1:0]         abort_root;
   logic [1:0]         rollback_found;
@@ -492,8 +492,8 @@ module lw_scheduler
 
     abort_count = '0;
     for (int i = 0; i < Records; i++) begin
-      newly_aborted[i] = abort_now && rec_live[i] && !rec_aborted[i] &&
-                         position[i] >= position[abort_root];
+      rolled_back[i] = abort_now && rec_live[i] && position[i] >= position[abort_root];
+      newly_aborted[i] = rolled_back[i] && !rec_aborted[i];
       if (newly_aborted[i]) abort_count = abort_count + 3'd1;
     end
 
@@ -1239,21 +1239,24 @@ module lw_scheduler
             last_sequence[c] <= rec_previous[rollback_index[c]][c];
           end
         end
+        // Pairs aborted before and not yet granted move to the rolled-back
+        // set as well. The set that they hold may be the previous one, and
+        // its next reason is cleared only by a pair admitted after them.
         for (int i = 0; i < Records; i++) begin
-          if (newly_aborted[i]) begin
-            rec_aborted[i] <= 1'b1;
-            for (int c = 0; c < 2; c++) begin
-              if (rec_use[i][c]) begin
-                if (rec_sampled[i][c] || (desc_done[c] && granted[c] && grant_index[c] == 2'(i))) begin
-                  set_own[{1'(c), rec_set[i][c]}] <= 1'b0;
-                  set_next[{1'(c), rec_set[i][c]}] <= 1'b0;
-                  set_readout[{1'(c), rec_set[i][c]}] <= 1'b0;
-                end else if (granted[c] && grant_index[c] == 2'(i)) begin
-                  set_next[{1'(c), rec_set[i][c]}] <= 1'b0;
-                  set_readout[{1'(c), rec_set[i][c]}] <= 1'b0;
-                end else begin
-                  rec_set[i][c] <= rec_set[rollback_index[c]][c];
-                end
+          if (newly_aborted[i]) rec_aborted[i] <= 1'b1;
+          for (int c = 0; c < 2; c++) begin
+            if (rolled_back[i] && rec_use[i][c]) begin
+              if (newly_aborted[i] &&
+                  (rec_sampled[i][c] || (desc_done[c] && granted[c] && grant_index[c] == 2'(i)))) begin
+                set_own[{1'(c), rec_set[i][c]}] <= 1'b0;
+                set_next[{1'(c), rec_set[i][c]}] <= 1'b0;
+                set_readout[{1'(c), rec_set[i][c]}] <= 1'b0;
+              end else if (newly_aborted[i] && granted[c] && grant_index[c] == 2'(i)) begin
+                set_next[{1'(c), rec_set[i][c]}] <= 1'b0;
+                set_readout[{1'(c), rec_set[i][c]}] <= 1'b0;
+              end else if (rollback_found[c] && !rec_sampled[i][c] &&
+                           !(granted[c] && grant_index[c] == 2'(i))) begin
+                rec_set[i][c] <= rec_set[rollback_index[c]][c];
               end
             end
           end
