@@ -299,7 +299,8 @@ module lw_scheduler
   logic        lock_waiting, select_valid;
   logic [1:0]  select_use, select_older, loss_pending;
   logic        replaying;
-  logic [1:0]  replay_index, replay_todo, replay_waiting;
+  logic [1:0]  replay_index, replay_todo, replay_waiting, replay_open;
+  logic [1:0]  replay_record [2];
   logic [1:0]  granted;
   logic [1:0]  grant_index [2];
   logic        match_active;
@@ -321,11 +322,15 @@ module lw_scheduler
     for (int i = 0; i < Records; i++) position[i] = 2'(i) - head_index;
   end
 
-  logic [Records-1:0] rec_live, rec_sampled_all;
+  logic [Records-1:0] rec_live, rec_replay_open, rec_sampled_all;
 
+  // A replay error can still come after frame_done, so a pair counts as
+  // sampled only once its replay has ended as well.
   for (genvar i = 0; i < Records; i++) begin : live
     assign rec_live[i] = rec_valid[i] && rec_admitted[i];
-    assign rec_sampled_all[i] = (rec_sampled[i] & rec_use[i]) == rec_use[i];
+    assign rec_replay_open[i] = (replay_open[0] && replay_record[0] == 2'(i)) ||
+                                (replay_open[1] && replay_record[1] == 2'(i));
+    assign rec_sampled_all[i] = (rec_sampled[i] & rec_use[i]) == rec_use[i] && !rec_replay_open[i];
   end
 
   // ------------------------------------------------------------------
@@ -479,7 +484,8 @@ module lw_scheduler
   always_comb begin
     for (int i = 0; i < Records; i++) begin
       abort_hit[i] = rec_live[i] && !rec_aborted[i] &&
-                     ((replaying && replay_index == 2'(i) && replay_error != 2'b00) ||
+                     ((replay_open[0] && replay_record[0] == 2'(i) && replay_error[0]) ||
+                      (replay_open[1] && replay_record[1] == 2'(i) && replay_error[1]) ||
                       (granted[0] && grant_index[0] == 2'(i) && patch_error[0]) ||
                       (granted[1] && grant_index[1] == 2'(i) && patch_error[1]) ||
                       (memory_reset && rec_locked[i] && !rec_sampled_all[i]));
@@ -757,6 +763,9 @@ module lw_scheduler
       replay_index <= '0;
       replay_todo <= '0;
       replay_waiting <= '0;
+      replay_open <= '0;
+      replay_record[0] <= '0;
+      replay_record[1] <= '0;
       granted <= '0;
       match_active <= 1'b0;
       match_record <= '0;
@@ -1058,6 +1067,16 @@ module lw_scheduler
         end
         if ((replay_waiting & ~score_frame_done) == 2'b00 && replay_todo == 2'b00)
           replaying <= 1'b0;
+      end
+
+      // A camera's replay is open from the grant until its score pipeline is
+      // idle after frame_done, which is after the last replay word.
+      for (int c = 0; c < 2; c++) begin
+        if (!replay_waiting[c] && !score_busy[c]) replay_open[c] <= 1'b0;
+        if (grant_take && rec_use[next_index][c]) begin
+          replay_open[c] <= 1'b1;
+          replay_record[c] <= next_index;
+        end
       end
 
       // set grants and descriptor phase
