@@ -273,7 +273,7 @@ module lw_core
   logic [7:0]            desc_write_byte [2];
   logic [IndexWidth-1:0] desc_count [2];
   logic [1:0]            patch_slot [2];
-  logic [1:0]            patch_drain, patch_error, patch_error_seen, replay_error, list_drop;
+  logic [1:0]            patch_drain, patch_error, patch_error_seen, patch_cut, replay_error, list_drop;
 
   logic                  pair_start, pair_busy, pair_done;
   logic [1:0]            set_a, set_b, pairing;
@@ -472,7 +472,7 @@ module lw_core
     .patch_slot_left            (patch_slot[0]),
     .patch_slot_right           (patch_slot[1]),
     .patch_drain                (patch_drain),
-    .patch_error                (patch_error_seen),
+    .patch_error                (patch_error_seen | patch_cut),
     .list_drop                  (list_drop),
     .pair_start                 (pair_start),
     .set_a                      (set_a),
@@ -785,6 +785,7 @@ module lw_core
   logic [1:0]  patch_word_taken;
   logic [31:0] patch_data [2];
   logic [8:0]  patch_words_left [2];
+  logic [IndexWidth-1:0] patches_taken [2];
 
   assign patch_valid = {patch_r_valid, patch_l_valid};
   assign patch_last = {patch_r_last, patch_l_last};
@@ -825,6 +826,16 @@ module lw_core
         end
       end
     end
+
+    // A memory reset aborts the pair only while patches of its list are still
+    // owed, and the scheduler takes that as a patch error of the granted list.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) patches_taken[c] <= '0;
+      else if (set_grant[c]) patches_taken[c] <= '0;
+      else if (patch_word_taken[c] && patch_words_left[c] == 9'd1) patches_taken[c] <= patches_taken[c] + 1'b1;
+    end
+
+    assign patch_cut[c] = domain_in_reset[0] && patches_taken[c] != desc_count[c];
   end
 
   // ------------------------------------------------------------------

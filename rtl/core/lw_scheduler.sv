@@ -470,7 +470,7 @@ module lw_scheduler
   // ------------------------------------------------------------------
   // aborts
 
-  logic [Records-1:0] abort_hit, abort_seen, abort_live, rolled_back, newly_aborted;
+  logic [Records-1:0] abort_hit, abort_seen, abort_live, rolled_back, newly_aborted, patch_reads_open;
   logic               abort_now;
   logic [1:0]         abort_root;
   logic [1:0]         rollback_found;
@@ -481,14 +481,25 @@ module lw_scheduler
   // acts one cycle later. That keeps the error inputs off the rollback
   // multiplexers and slot_rsp_ready. A pair admitted in between is younger
   // than the one hit, so it is aborted with it.
+  //
+  // A memory reset aborts a pair only while it still has patch words to
+  // come. For a list that its sampler works on, the core reports that through
+  // patch_error, so here a camera counts as done once it is sampled or granted
+  // before this cycle.
   always_comb begin
     for (int i = 0; i < Records; i++) begin
+      patch_reads_open[i] = 1'b0;
+      for (int c = 0; c < 2; c++)
+        if (rec_use[i][c] && !rec_sampled[i][c] &&
+            !(granted[c] && !set_grant[c] && grant_index[c] == 2'(i)))
+          patch_reads_open[i] = 1'b1;
+
       abort_hit[i] = rec_live[i] && !rec_aborted[i] &&
                      ((replay_open[0] && replay_record[0] == 2'(i) && replay_error[0]) ||
                       (replay_open[1] && replay_record[1] == 2'(i) && replay_error[1]) ||
                       (granted[0] && grant_index[0] == 2'(i) && patch_error[0]) ||
                       (granted[1] && grant_index[1] == 2'(i) && patch_error[1]) ||
-                      (memory_reset && rec_locked[i] && !rec_sampled_all[i]));
+                      (memory_reset && rec_locked[i] && patch_reads_open[i]));
       abort_live[i] = abort_seen[i] && rec_live[i] && !rec_aborted[i];
     end
     abort_now = |abort_live;
