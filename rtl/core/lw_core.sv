@@ -510,6 +510,16 @@ module lw_core
   );
 
   // ------------------------------------------------------------------
+  // input ports show not ready in reset and in the cycle after it
+
+  logic alive;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) alive <= 1'b0;
+    else alive <= 1'b1;
+  end
+
+  // ------------------------------------------------------------------
   // replay unpackers
 
   logic [1:0]  replay_valid, replay_ready, replay_last, replay_error_flag;
@@ -540,7 +550,7 @@ module lw_core
   for (genvar c = 0; c < 2; c++) begin : unpack
     logic queue_push, queue_head_error;
 
-    assign replay_ready[c] = !queue_count[c][1];
+    assign replay_ready[c] = alive && !queue_count[c][1];
     assign queue_push = replay_valid[c] && replay_ready[c];
     assign queue_head_error = queue_word[c][0][32];
 
@@ -802,7 +812,7 @@ module lw_core
     assign sampler_patch_valid[c] = patch_filling[c] ||
                                     (patch_valid[c] && !patch_error_word[c]);
     assign sampler_patch_data[c] = patch_filling[c] ? '0 : patch_data[c];
-    assign patch_ready[c] = !patch_filling[c] &&
+    assign patch_ready[c] = alive && !patch_filling[c] &&
                             (patch_error_word[c] || (sampler_patch_ready[c] && sampler_live[c]));
     assign patch_word_taken[c] = sampler_patch_valid[c] && sampler_patch_ready[c] &&
                                  sampler_live[c];

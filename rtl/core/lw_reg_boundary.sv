@@ -43,7 +43,9 @@ module lw_reg_boundary #(
   logic                  taken;
 
   // full-rate side
-  assign req_ready = (state == Idle);
+  // Idle is also the reset state, so rst_n itself holds ready low in reset. A
+  // request offered in the first cycle after reset is still taken.
+  assign req_ready = rst_n && state == Idle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
