@@ -105,7 +105,8 @@ The table lists the ports toward the other core units and the register block.
    * - ``patch_error``
      - in
      - 2
-     - pulse per camera when a patch error word is taken
+     - pulse per camera when a patch error word is taken, and high in a memory
+       reset while patch words of the granted list are still owed
    * - ``list_drop``
      - out
      - 2
@@ -245,8 +246,10 @@ record that still needs it:
   camera in the pair,
 - each camera's sampler, in list order, from ``set_request`` to
   ``desc_done``,
-- the matcher, once every sampler of the pair has finished,
-- the header, once every sampler of the pair has finished.
+- the matcher, once every sampler of the pair has finished and its replay
+  has ended,
+- the header, once every sampler of the pair has finished and its replay has
+  ended.
 
 The search for the oldest record is registered. A stage acts on the record
 that the search found in the previous cycle, once that record still needs
@@ -293,9 +296,13 @@ set that is being read.
 Aborts
 ------
 
-A pair is aborted by a replay error word of the pair being replayed, by a
-patch error word of the pair that a sampler works on, and by a memory reset
-while the pair still holds slots and has not finished its patch reads. An
+A pair is aborted by a replay error word of its frames, by a patch error word
+of the pair that a sampler works on, and by a memory reset while the pair
+still holds slots and has not finished its patch reads. A camera's replay
+ends when its score pipeline is idle after ``frame_done``, which is after the
+frame's last word. A replay error word in the rows below the candidate region
+comes after ``frame_done``, so each camera's replay stays open until that
+end, and the pair's matcher, header and read wait for it. An
 abort also aborts every younger pair in flight, because their previous
 frames and sequence numbers follow from the aborted one. The scheduler then
 rolls the sequence number back to the oldest aborted pair, and each camera's
@@ -323,7 +330,10 @@ withdraws a read or release that the bridge has not taken, and sends no read
 or release for those entries. Withdrawing a request loses nothing, because
 the bridge shows not ready for the whole reset. An entry whose lock or read is already in the
 bridge waits for the error completion from the bridge. Pairs that had
-finished their patch reads are not aborted and produce their records.
+finished their patch reads are not aborted and produce their records. A
+camera whose list is not yet granted still has its patch reads to do. For a
+granted list, the core counts the patches that have arrived and holds
+``patch_error`` during the memory reset while some are still owed.
 
 Frame timer
 -----------
@@ -408,8 +418,9 @@ abort and rollback                            1 cycle after ``replay_error`` or 
 ============================================= ===========================
 
 The rows that count from ``desc_done`` or ``pair_done`` hold when the stage
-finished its previous record at least a cycle earlier, which is the usual
-case. Otherwise the held search adds one cycle.
+finished its previous record at least a cycle earlier and the pair's replay
+has ended, which is the usual case. Otherwise the held search adds one cycle,
+or the stage waits for the end of the replay.
 
 Implementation figures
 ----------------------
