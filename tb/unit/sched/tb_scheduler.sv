@@ -101,9 +101,11 @@ module tb_scheduler;
 
   int  frame_length = 3_000;       // cycles from frame start to frame event
   int  exposure [2] = '{200, 230}; // trigger to frame start
-  int  replay_length = 2_500;
+  int  replay_length = 2_500;      // replay request to frame_done
+  int  replay_tail = 0;            // frame_done to the last replay word
   int  merge_length = 60;
   int  describe_min = 200, describe_span = 600;
+  int  patch_tail = 0;             // last patch word to desc_done
   int  match_length = 300;
   int  host_stall = 0;             // cycles the formatter holds each readout
   int  discard_percent = 0;
@@ -111,6 +113,9 @@ module tb_scheduler;
   logic [4:0] size_w [2] = '{5'd4, 5'd4};
   logic [4:0] size_h [2] = '{5'd4, 5'd4};
   logic [1:0] camera_on = 2'b11;
+  // Each camera delivers the frames of triggers stream_first to stream_last
+  // except stream_skip, counted from the core reset without the index wrap.
+  longint     stream_first [2], stream_last [2], stream_skip [2];
   logic [1:0] pixel_reset = 2'b00;
   logic       sync_enable = 1'b0;
   real        sync_interval_ns = 100e6;
@@ -159,6 +164,9 @@ module tb_scheduler;
   int  writer_frame [2];
   logic [4:0] writer_w [2], writer_h [2];
   logic [1:0] trigger_seen = '0;
+  longint trigger_serial = -1;     // triggers since the core reset, unwrapped
+  longint writer_serial [2];
+  longint slot_serial [2][3];
 
   typedef struct packed {
     logic        camera;
@@ -220,16 +228,22 @@ module tb_scheduler;
 
   logic [1:0] camera_lost_seen = '0;
 
+  function automatic logic stream_wanted(int c);
+    return trigger_serial >= stream_first[c] && trigger_serial <= stream_last[c] &&
+           trigger_serial != stream_skip[c];
+  endfunction
+
   always @(posedge clk) begin
     frame_start <= '0;
     if (rst_n) begin
+      if (trigger[0] && !trigger_seen[0]) trigger_serial++;
       for (int c = 0; c < 2; c++) begin
         // a front end held in reset drops its frame in progress
         if (camera_lost[c] && !camera_lost_seen[c]) abort_writer(c);
         camera_lost_seen[c] <= camera_lost[c];
 
         if (trigger[c] && !trigger_seen[c] && camera_on[c] && !camera_lost[c] && writer_slot[c] < 0 &&
-            start_at[c] < 0 && !domain_in_reset[0])
+            start_at[c] < 0 && !domain_in_reset[0] && stream_wanted(c))
           start_at[c] = cycle + longint'(exposure[c]);
 
         if (start_at[c] >= 0 && cycle == start_at[c]) begin
@@ -237,6 +251,8 @@ module tb_scheduler;
           frame_start[c] <= 1'b1;
           writer_slot[c] = choose_slot(c);
           writer_frame[c] = c + 2 * int'(trigger_index);
+          writer_serial[c] = trigger_serial;
+          if (16'(trigger_serial) != trigger_index) error("trigger count out of step with the trigger index");
           writer_w[c] = size_w[c];
           writer_h[c] = size_h[c];
           writer_end[c] = cycle + longint'(frame_length);
@@ -254,6 +270,7 @@ module tb_scheduler;
             automatic int s = writer_slot[c];
             slot_state[c][s] = 2;
             slot_frame[c][s] = writer_frame[c];
+            slot_serial[c][s] = writer_serial[c];
             slot_w[c][s] = writer_w[c];
             slot_h[c][s] = writer_h[c];
             frame_size[writer_frame[c]] = {writer_w[c], writer_h[c]};
@@ -295,6 +312,8 @@ module tb_scheduler;
 
   response_t response_queue [$];
   logic [1:0] read_done = '0;
+  int  reads_taken;
+  int  lock_trigger [2];           // trigger index of each entry's granted lock
 
   // lock answers: a fixed delay instead of 4 to 40 cycles, and locks refused
   // even though the slots hold the frames
@@ -321,7 +340,13 @@ module tb_scheduler;
           ok = 1'b0;
           locks_to_refuse--;
         end
+        // The slots carry the 16-bit index only, so a lock of frames one wrap
+        // apart is granted here as on the memory side.
+        if (ok && slot_req_use == 2'b11 && slot_serial[0][slot_req_slot_l] != slot_serial[1][slot_req_slot_r])
+          error($sformatf("lock pairs the left frame of trigger 0x%0h with the right frame of trigger 0x%0h",
+                          slot_serial[0][slot_req_slot_l], slot_serial[1][slot_req_slot_r]));
         if (ok) begin
+          lock_trigger[e] = int'(slot_req_trigger);
           for (int c = 0; c < 2; c++) begin
             automatic int s = c == 0 ? int'(slot_req_slot_l) : int'(slot_req_slot_r);
             if (slot_req_use[c]) begin
@@ -342,6 +367,7 @@ module tb_scheduler;
         if (held == 0) error($sformatf("read for entry %0d without locked slots", e));
         if (read_done[e]) error($sformatf("second read for entry %0d", e));
         read_done[e] = 1'b1;
+        reads_taken++;
         response_queue.push_back('{kind: 2'd3, entry: 1'(e), error: 1'b0,
                                    due: cycle + longint'($urandom_range(40, 4))});
       end else if (slot_req_kind == 2'd2) begin
@@ -372,11 +398,19 @@ module tb_scheduler;
     end
   end
 
+  // trigger index of every admitted pair, in admission order
+  int admitted_triggers [$];
+
+  always @(posedge clk)
+    if (rst_n && slot_rsp_valid && slot_rsp_ready && slot_rsp_kind == 2'd0 && !slot_rsp_error)
+      admitted_triggers.push_back(lock_trigger[int'(slot_rsp_entry)]);
+
   // ------------------------------------------------------------------
   // replay, score pipelines and top-k lists
 
   int     replay_frame [2];        // frame being replayed, -1 none
-  longint replay_end [2];
+  longint replay_request [2], replay_end [2];
+  longint replay_last [2] = '{-1, -1}; // last word still to come after frame_done, -1 none
   logic [1:0] replay_started = '0, replay_requested = '0, score_stall = '0;
   longint merge_end [2];
   int     list_queue [2][$];
@@ -403,8 +437,14 @@ module tb_scheduler;
         score_frame_done[c] <= 1'b1;
         list_queue[c].push_back(replay_frame[c]);
         merge_end[c] = cycle + longint'(merge_length);
+        if (replay_tail > 0) replay_last[c] = cycle + longint'(replay_tail);
       end
-      if (score_frame_done[c]) score_busy[c] <= 1'b0;
+      // the pipeline stays busy until it has taken the frame's last word
+      if (score_frame_done[c] && replay_tail == 0) score_busy[c] <= 1'b0;
+      if (replay_last[c] >= 0 && cycle >= replay_last[c]) begin
+        score_busy[c] <= 1'b0;
+        replay_last[c] = -1;
+      end
       if (!replay_started[c] && !score_busy[c] && !topk_start_ready[c] && cycle >= merge_end[c] && rst_n)
         topk_start_ready[c] <= 1'b1;
     end
@@ -413,6 +453,7 @@ module tb_scheduler;
       automatic int c = int'(replay_req_camera), s = int'(replay_req_slot);
       if (!replay_started[c] || replay_requested[c]) error("replay request without a frame start");
       replay_requested[c] <= 1'b1;
+      replay_request[c] = cycle;
       replay_end[c] = cycle + longint'(replay_length);
       if (slot_owner[c][s] < 0) begin
         // a pair whose locks a memory reset took gets an error word instead
@@ -462,12 +503,14 @@ module tb_scheduler;
                                                   sample_frame[c]));
         end
       end
-      if (sampling[c] && cycle == sample_end[c]) begin
-        automatic int s = 2 * c + int'(set_slot[c]);
+      if (sampling[c] && cycle == sample_end[c] - longint'(patch_tail)) begin
         automatic int slot = c == 0 ? int'(patch_slot_left) : int'(patch_slot_right);
         if (!patch_drain[c] && (slot_frame[c][slot] != sample_frame[c] || slot_owner[c][slot] < 0))
           error($sformatf("slot %0d of camera %0d lost frame %0d before its patches ended", slot, c,
                           sample_frame[c]));
+      end
+      if (sampling[c] && cycle == sample_end[c]) begin
+        automatic int s = 2 * c + int'(set_slot[c]);
         sampling[c] <= 1'b0;
         desc_done[c] <= 1'b1;
         sampler_finished[c] <= 1'b1;
@@ -505,8 +548,9 @@ module tb_scheduler;
   // errors of reads in flight
   task automatic fail_reads();
     for (int c = 0; c < 2; c++) begin
-      if (replay_started[c] && replay_requested[c]) replay_error[c] <= 1'b1;
-      if (sampling[c] && !patch_drain[c]) patch_error[c] <= 1'b1;
+      if ((replay_started[c] && replay_requested[c]) || replay_last[c] >= 0) replay_error[c] <= 1'b1;
+      if (sampling[c] && !patch_drain[c] && cycle <= sample_end[c] - longint'(patch_tail))
+        patch_error[c] <= 1'b1;
     end
   endtask
 
@@ -566,6 +610,7 @@ module tb_scheduler;
   } record_t;
 
   int      last_sequence, last_record_sequence [2], last_frame [2];
+  int      record_triggers [$];
   logic [1:0] last_known;
   logic    formatting = 1'b0;
   int      formatter_phase, pairings_seen;
@@ -612,6 +657,7 @@ module tb_scheduler;
     current.runs = header_pairing_run;
     current.slot = header_set_slot;
     current.ratio = admitted_ratio.exists(current.number) ? admitted_ratio[current.number] : -1;
+    record_triggers.push_back(int'(header_trigger_index));
     if (records == 0) first_runs = header_pairing_run;
     records++;
     if (header_present != 2'b11) records_single++;
@@ -802,11 +848,16 @@ module tb_scheduler;
     pair_trigger_done.delete();
     frame_size.delete();
     frames_admitted.delete();
+    record_triggers.delete();
+    admitted_triggers.delete();
+    trigger_serial = -1;
+    reads_taken = 0;
     pairs_complete = 0;
     records_single = 0;
     for (int c = 0; c < 2; c++) begin
       list_queue[c].delete();
       replay_frame[c] = -1;
+      replay_last[c] = -1;
       merge_end[c] = 0;
       last_record_sequence[c] = -1;
       last_frame[c] = -1;
@@ -872,8 +923,10 @@ module tb_scheduler;
     min_score = 256;
     frame_length = 3_000;
     replay_length = 2_500;
+    replay_tail = 0;
     describe_min = 200;
     describe_span = 600;
+    patch_tail = 0;
     match_length = 300;
     host_stall = 0;
     discard_percent = 0;
@@ -885,6 +938,9 @@ module tb_scheduler;
     size_w = '{5'd4, 5'd4};
     size_h = '{5'd4, 5'd4};
     camera_on = 2'b11;
+    stream_first = '{0, 0};
+    stream_last = '{longint'(1) << 62, longint'(1) << 62};
+    stream_skip = '{-1, -1};
     sync_enable = 1'b0;
     domain_in_reset = '0;
     @(negedge clk);

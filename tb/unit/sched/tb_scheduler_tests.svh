@@ -509,11 +509,203 @@
     finish_test(10);
   endtask
 
+  // wait for the n-th admission since the last reset
+  task automatic await_admission(int n, int limit);
+    for (int waited = 0; admitted_count < n && waited < limit; waited++) @(negedge clk);
+    if (admitted_count < n) error($sformatf("%0d admissions after %0d cycles, %0d expected", admitted_count,
+                                            limit, n));
+  endtask
+
+  // wait until both cameras replay the frames of a trigger
+  task automatic await_replay(int trigger_n);
+    for (int waited = 0; waited < 200; waited++) begin
+      if (replay_started == 2'b11 && replay_requested == 2'b11 && replay_frame[0] == 2 * trigger_n &&
+          replay_frame[1] == 2 * trigger_n + 1)
+        return;
+      @(negedge clk);
+    end
+    error($sformatf("the pair of trigger %0d is not replayed", trigger_n));
+  endtask
+
+  function automatic logic recorded(int trigger_n);
+    foreach (record_triggers[i]) if (record_triggers[i] == trigger_n) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // 128 x 64 frames, whose replay takes 8,192 cycles, with admissions paced
+  // by the replay
+  task automatic small_frames(int period);
+    frame_period = period;
+    start_interval = period;
+    size_w = '{5'd2, 5'd2};
+    size_h = '{5'd2, 5'd2};
+    replay_length = 8_192;
+    describe_span = 0;
+  endtask
+
+  // Pair 2 replays while pair 1 reads its patches. Pair 2's replay ends with
+  // the error word after 85 words, and a patch error word of pair 1 follows
+  // some cycles later, so the older pair is aborted after the younger one.
+  task automatic younger_then_older_abort(int spacing, logic [1:0] patch_cameras, logic read_capture);
+    int older, younger, records_before;
+    small_frames(7_500);
+    describe_min = 4_000;
+    await_admission(3, 60_000);
+    if (admitted_triggers.size() < 3) return;
+    older = admitted_triggers[1];
+    younger = admitted_triggers[2];
+    await_replay(younger);
+    repeat (4 * 85) @(negedge clk);
+    for (int c = 0; c < 2; c++)
+      if (patch_cameras[c] && !(sampling[c] && sample_frame[c] == c + 2 * older && !patch_drain[c]))
+        error($sformatf("camera %0d does not read the patches of the older pair", c));
+    records_before = records;
+
+    // A read-capture reset is held for 16 cycles. The patch error word can
+    // come after it, behind patch words already in the FIFO.
+    replay_error <= 2'b11;
+    if (read_capture) domain_in_reset[1] = 1'b1;
+    for (int k = 0; k <= spacing || (read_capture && k <= 16); k++) begin
+      if (k == spacing) patch_error <= patch_cameras;
+      if (k == 16) domain_in_reset[1] = 1'b0;
+      @(negedge clk);
+    end
+
+    run_cycles(8 * 7_500);
+    if (records < records_before + 3)
+      error($sformatf("%0d records in the eight frame periods after the aborts", records - records_before));
+    drain(300_000);
+    if (aborted_count != 2) error($sformatf("%0d pairs aborted, 2 expected", aborted_count));
+    if (recorded(older) || recorded(younger)) error("a record of an aborted pair");
+  endtask
+
+  task automatic test_older_abort_after_younger();
+    start_test("older pair aborted 1 and 13 cycles after a younger one");
+    younger_then_older_abort(1, 2'b01, 1'b0);
+    core_reset(4);
+    younger_then_older_abort(13, 2'b01, 1'b0);
+    finish_test(4);
+  endtask
+
+  task automatic test_read_capture_staggered_errors();
+    start_test("read-capture reset, older pair's patch error 24 cycles after the younger pair's replay error");
+    younger_then_older_abort(24, 2'b11, 1'b1);
+    finish_test(4);
+  endtask
+
+  // A read-capture reset ends a replay with the error word after the score
+  // pipelines' frame_done. At 128 x 64, frame_done follows the step that
+  // takes pixel (127, 50), and 1,662 steps of the frame remain after it.
+  task automatic test_late_replay_error();
+    int percents [4] = '{85, 90, 95, 99};
+    int hit [4];
+    start_test("replay error word in the rows after the last candidate row");
+    size_w = '{5'd2, 5'd2};
+    size_h = '{5'd2, 5'd2};
+    replay_length = 6_530;
+    replay_tail = 1_662;
+    foreach (percents[i]) begin
+      int aborted_before;
+      longint due;
+      await_admission(admitted_count + 1, 40_000);
+      if (admitted_triggers.size() == 0) break;
+      hit[i] = admitted_triggers[$];
+      await_replay(hit[i]);
+      due = (replay_request[0] > replay_request[1] ? replay_request[0] : replay_request[1]) +
+            longint'(4 * (2_048 * percents[i] / 100));
+      while (cycle < due) @(negedge clk);
+      if (replay_started != 2'b00 || replay_last[0] < 0 || replay_last[1] < 0)
+        error($sformatf("the error word at %0d%% of the words is not between frame_done and the last word",
+                        percents[i]));
+      aborted_before = aborted_count;
+      replay_error <= 2'b11;
+      run_cycles(200);
+      if (aborted_count != aborted_before + 1)
+        error($sformatf("error word at %0d%% of the words: %0d pairs aborted", percents[i], aborted_count - aborted_before));
+    end
+    drain(200_000);
+    foreach (hit[i]) if (recorded(hit[i])) error($sformatf("a record of the aborted pair of trigger %0d", hit[i]));
+    finish_test(3);
+  endtask
+
+  // Every patch word of pair 0 has arrived, and its samplers take 190 more
+  // cycles to desc_done. Pair 1 has replayed and waits for the samplers. A
+  // memory reset before pair 0's read request must abort pair 1 alone.
+  task automatic reset_after_last_patch(int offset);
+    int first, second;
+    longint last_word;
+    small_frames(7_500);
+    describe_min = 8_800;
+    patch_tail = 190;
+    control_descriptors = 1'b1;
+    await_admission(2, 40_000);
+    if (admitted_triggers.size() < 2) return;
+    first = admitted_triggers[0];
+    second = admitted_triggers[1];
+    for (int waited = 0; waited < 40_000 && !(sampling == 2'b11 && sample_frame[0] == 2 * first &&
+                                              sample_frame[1] == 2 * first + 1); waited++)
+      @(negedge clk);
+    last_word = (sample_end[0] > sample_end[1] ? sample_end[0] : sample_end[1]) - longint'(patch_tail);
+    while (cycle < last_word + longint'(offset)) @(negedge clk);
+    if (reads_taken != 0 || slot_req_valid && slot_req_kind == 2'd1)
+      error("pair 0 has sent its read before the reset");
+    if (admitted_count != 2 || sampling != 2'b11) error("pair 1 is not waiting behind pair 0");
+    memory_reset(20);
+    run_cycles(6 * 7_500);
+    drain(300_000);
+    if (!recorded(first))
+      error($sformatf("reset %0d cycles after the last patch word: no record of pair 0", offset));
+    if (recorded(second)) error("a record of pair 1");
+    if (aborted_count != 1) error($sformatf("reset %0d cycles after the last patch word: %0d pairs aborted",
+                                            offset, aborted_count));
+  endtask
+
+  task automatic test_reset_after_last_patch();
+    int offsets [4] = '{1, 64, 128, 189};
+    start_test("memory reset between a pair's last patch word and its read, 1 to 189 cycles");
+    foreach (offsets[i]) begin
+      if (i > 0) core_reset(4);
+      reset_after_last_patch(offsets[i]);
+    end
+    finish_test(4);
+  endtask
+
+  // The left camera delivers the frame of trigger 0x0030 and no other while
+  // its clock runs. The right camera misses that trigger and streams on until
+  // the index comes round to 0x0030 again, 65,536 triggers later.
+  task automatic test_trigger_wrap();
+    longint wrapped;
+    start_test("frames one wrap of the trigger index apart");
+    frame_period = 1_000;
+    frame_length = 600;
+    replay_length = 600;
+    describe_min = 100;
+    describe_span = 100;
+    match_length = 100;
+    stream_first[0] = 'h30;
+    stream_last[0] = 'h30;
+    stream_skip[1] = 'h30;
+    wrapped = 65_536 + 'h30;
+    while (trigger_serial < wrapped) run_cycles(1_000);
+    run_cycles(3_000);
+    if (camera_joined != 2'b11) error("a camera left pairing while the index wrapped");
+    if (admitted_count != 0)
+      error($sformatf("%0d pairs admitted while the left camera held only the frame of trigger 0x0030",
+                      admitted_count));
+
+    // both cameras stream again
+    stream_first[0] = trigger_serial + 1;
+    stream_last[0] = stream_last[1];
+    run_cycles(30 * 1_000);
+    drain(100_000);
+    finish_test(3);
+  endtask
+
   // +first=N and +last=M run tests N to M, +only=N runs test N alone
   task automatic run_tests();
     int first, last, only;
     first = 0;
-    last = 28;
+    last = 33;
     if ($value$plusargs("first=%d", only)) first = only;
     if ($value$plusargs("last=%d", only)) last = only;
     if ($value$plusargs("only=%d", only)) begin
@@ -550,7 +742,16 @@
         25: test_timestamps(50.0);
         26: test_timestamps(-50.0);
         27: test_interleaved();
-        default: test_interval_from_select();
+        28: test_interval_from_select();
+        29: test_older_abort_after_younger();
+        30: test_read_capture_staggered_errors();
+        31: test_late_replay_error();
+        32: test_reset_after_last_patch();
+        33: test_trigger_wrap();
+        default: begin
+          failed++;
+          $display("FAIL no test %0d", n);
+        end
       endcase
     end
   endtask
