@@ -11,7 +11,7 @@ unit-reg-boundary:
 	  verilator $(REG_BOUNDARY_FLAGS) -Mdir $$dir -o tb \
 	    rtl/cells/$$cells/lw_clock_divider.sv $(REG_BOUNDARY_SOURCES) > $$dir/build.log 2>&1; \
 	  timeout 120 $$dir/tb | tee $$dir/run.log | grep -E "passed|FAIL"; \
-	  grep -q "^1 passed, 0 failed" $$dir/run.log; \
+	  grep -qE "^[1-9][0-9]* passed, 0 failed$$" $$dir/run.log; \
 	done
 
 # The boundary driven by the clock enable instead of the phase must lose
@@ -21,5 +21,5 @@ unit-reg-boundary-mutant:
 	verilator $(REG_BOUNDARY_FLAGS) -DUSE_CLOCK_ENABLE_AS_PHASE -Mdir $$dir -o tb \
 	  rtl/cells/asic/lw_clock_divider.sv $(REG_BOUNDARY_SOURCES) > $$dir/build.log 2>&1; \
 	timeout 120 $$dir/tb > $$dir/run.log; \
-	if grep -q "^0 passed, 1 failed" $$dir/run.log; then echo "mutant caught"; \
+	if grep -q "^FAIL random requests" $$dir/run.log; then echo "mutant caught"; \
 	else echo "mutant not caught"; exit 1; fi

@@ -35,6 +35,27 @@ def read_ports(path, module):
     return ports
 
 
+def drive_task(ports):
+    """Task drive(quiet): every input but FIXED is 0 when quiet, random otherwise."""
+    lines = ["  // quiet inputs through reset, random ones after it",
+             "  task automatic drive(input bit quiet);"]
+    for direction, width, name in ports:
+        if direction != "input" or name in FIXED:
+            continue
+        if name.endswith("_valid"):
+            value = "($urandom % 100) < 30"
+        elif name.endswith("_ready"):
+            value = "($urandom % 100) < 70"
+        elif name == "imu_sync":
+            value = "(cycle / 500) % 2"
+        else:
+            words = (width + 31) // 32
+            value = "{" + ", ".join(["$urandom"] * words) + "}" if words > 1 else "$urandom"
+        lines.append(f"    {name} <= quiet ? '0 : {width}'({value});")
+    lines += ["  endtask", ""]
+    return lines
+
+
 def bench(ports, cycles, reset_cycles):
     lines = ["`timescale 1ns / 1ps", "", "module tb_fourstate;", ""]
     for direction, width, name in ports:
@@ -55,23 +76,7 @@ def bench(ports, cycles, reset_cycles):
         lines.append(f"  int unknown_{name} = 0;")
     lines += ["", "  initial clk = 1'b0;", "  always #10 clk = !clk;", ""]
 
-    # stimulus
-    lines += ["  // quiet inputs through reset, random ones after it",
-              "  task automatic drive(input bit quiet);"]
-    for direction, width, name in ports:
-        if direction != "input" or name in FIXED:
-            continue
-        if name.endswith("_valid"):
-            value = "($urandom % 100) < 30"
-        elif name.endswith("_ready"):
-            value = "($urandom % 100) < 70"
-        elif name == "imu_sync":
-            value = "(cycle / 500) % 2"
-        else:
-            words = (width + 31) // 32
-            value = "{" + ", ".join(["$urandom"] * words) + "}" if words > 1 else "$urandom"
-        lines.append(f"    {name} <= quiet ? '0 : {width}'({value});")
-    lines += ["  endtask", ""]
+    lines += drive_task(ports)
 
     # checks on the falling edge, away from the flops' updates
     lines.append("  always @(negedge clk) if (checking) begin")
