@@ -623,6 +623,9 @@
       if (aborted_count != aborted_before + 1)
         error($sformatf("error word at %0d%% of the words: %0d pairs aborted", percents[i], aborted_count - aborted_before));
     end
+
+    // the pairs after the aborts
+    run_cycles(5 * 20_000);
     drain(200_000);
     foreach (hit[i]) if (recorded(hit[i])) error($sformatf("a record of the aborted pair of trigger %0d", hit[i]));
     finish_test(3);
