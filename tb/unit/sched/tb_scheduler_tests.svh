@@ -652,7 +652,9 @@
     while (cycle < last_word + longint'(offset)) @(negedge clk);
     if (reads_taken != 0 || slot_req_valid && slot_req_kind == 2'd1)
       error("pair 0 has sent its read before the reset");
-    if (admitted_count != 2 || sampling != 2'b11) error("pair 1 is not waiting behind pair 0");
+    if (admitted_count != 2) error($sformatf("%0d pairs admitted at the reset, 2 expected", admitted_count));
+    for (int c = 0; c < 2; c++)
+      if (sampling[c] && sample_frame[c] == c + 2 * second) error("pair 1 reads its patches at the reset");
     memory_reset(20);
     run_cycles(6 * 7_500);
     drain(300_000);
