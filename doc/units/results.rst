@@ -370,6 +370,13 @@ asynchronous reset must see a falling edge of ``rst_n``. A testbench that
 starts with ``rst_n`` already low leaves the registers at zero in the ASIC
 mapping.
 
+``make unit-core-reset`` writes a testbench from the port list of ``lw_core``
+and checks, in both cell mappings, that every output whose name ends in
+``_ready`` is low whenever ``rst_n`` is low. It holds the core in reset for 20
+cycles at power-up with nothing offered, and then four times after 1,000 to
+3,000 cycles of random inputs, with the reset asserted between clock edges.
+Each ready must also be seen high out of reset.
+
 Implementation figures
 ----------------------
 

@@ -463,9 +463,10 @@ Where the documents are silent we chose:
 Verification
 ------------
 
-``make unit-sched`` builds ``tb/unit/sched`` with Verilator and runs 28
-tests in two processes. The build takes about 45 s and the runs about 70 s,
-most of it the two timestamp tests of 10.7 million cycles each. The memory
+``make unit-sched`` builds ``tb/unit/sched`` with Verilator and runs 34
+tests in three processes. The build takes about 45 s and the runs about 80 s,
+most of it the index-wrap test of 65.6 million cycles and the two timestamp
+tests of 10.7 million cycles each. The memory
 side keeps the newest and the older complete frame of each camera, as
 Frame-slot handoff requires. The memory side, the score pipelines and top-k, the
 samplers, the matcher and the formatter are behavioural models that follow
@@ -500,7 +501,36 @@ right-only pairs with a slow matcher             S13, S14
 timestamps at +50 and −50 ppm, 10 Hz sync
 interleaved frames from different trigger         S17, S18
 delays
+older pair aborted after a younger one
+patch error 24 cycles after a replay error
+replay error word after ``frame_done``
+memory reset after a pair's last patch word
+frames one wrap of the trigger index apart
 ================================================ =========================================
+
+The last five tests use 128 × 64 frames, and the environment follows the real
+units more closely there. The score pipelines raise ``frame_done`` after the
+step that takes pixel (W−1, H−14) and stay busy until the frame's last replay
+word, 1,662 cycles later. A sampler gives ``desc_done`` 190 cycles after its
+last patch word, and a memory reset after that word gives it no patch error.
+Each camera can be told which triggers it delivers. The memory side tags a
+frame with the 16-bit trigger index and grants a lock on that index alone, as
+the slot table does, and the testbench flags a lock whose two frames come from
+different triggers.
+
+In the two abort tests pair 2 replays while pair 1 reads its patches. Pair 2's
+replay ends with the error word after 85 words, and pair 1 takes a patch error
+word 1, 13 or 24 cycles later, the last within a read-capture reset. Both
+pairs must be counted and leave no record, and admission and records must go
+on. The late replay error comes at 85, 90, 95 and 99 % of the words, after
+``frame_done``, and each pair must be aborted. In the reset test pair 1 waits
+behind pair 0, whose read would follow 192 cycles after its last patch word.
+A memory reset 1, 64, 128 or 189 cycles after that word must abort pair 1
+alone, and pair 0 must produce its record. In the wrap test the left
+camera delivers only the frame of trigger 0x0030 with its clock running, and
+the right camera misses that trigger and streams on at ``FRAME_PERIOD`` 1,000
+until the index comes round to 0x0030 again. No pair may be admitted before
+the left camera streams again.
 
 S7 is checked in every test, since the slot table flags a frame that is
 locked twice. The grant check, the readout check and the pointer check were
