@@ -299,7 +299,8 @@ module lw_scheduler
   logic        lock_waiting, select_valid;
   logic [1:0]  select_use, select_older, loss_pending;
   logic        replaying;
-  logic [1:0]  replay_index, replay_todo, replay_waiting;
+  logic [1:0]  replay_index, replay_todo, replay_waiting, replay_open;
+  logic [1:0]  replay_record [2];
   logic [1:0]  granted;
   logic [1:0]  grant_index [2];
   logic        match_active;
@@ -321,11 +322,15 @@ module lw_scheduler
     for (int i = 0; i < Records; i++) position[i] = 2'(i) - head_index;
   end
 
-  logic [Records-1:0] rec_live, rec_sampled_all;
+  logic [Records-1:0] rec_live, rec_replay_open, rec_sampled_all;
 
+  // A replay error can still come after frame_done, so a pair counts as
+  // sampled only once its replay has ended as well.
   for (genvar i = 0; i < Records; i++) begin : live
     assign rec_live[i] = rec_valid[i] && rec_admitted[i];
-    assign rec_sampled_all[i] = (rec_sampled[i] & rec_use[i]) == rec_use[i];
+    assign rec_replay_open[i] = (replay_open[0] && replay_record[0] == 2'(i)) ||
+                                (replay_open[1] && replay_record[1] == 2'(i));
+    assign rec_sampled_all[i] = (rec_sampled[i] & rec_use[i]) == rec_use[i] && !rec_replay_open[i];
   end
 
   // ------------------------------------------------------------------
@@ -465,7 +470,7 @@ module lw_scheduler
   // ------------------------------------------------------------------
   // aborts
 
-  logic [Records-1:0] abort_hit, abort_seen, abort_live, newly_aborted;
+  logic [Records-1:0] abort_hit, abort_seen, abort_live, rolled_back, newly_aborted, patch_reads_open;
   logic               abort_now;
   logic [1:0]         abort_root;
   logic [1:0]         rollback_found;
@@ -476,13 +481,25 @@ module lw_scheduler
   // acts one cycle later. That keeps the error inputs off the rollback
   // multiplexers and slot_rsp_ready. A pair admitted in between is younger
   // than the one hit, so it is aborted with it.
+  //
+  // A memory reset aborts a pair only while it still has patch words to
+  // come. For a list that its sampler works on, the core reports that through
+  // patch_error, so here a camera counts as done once it is sampled or granted
+  // before this cycle.
   always_comb begin
     for (int i = 0; i < Records; i++) begin
+      patch_reads_open[i] = 1'b0;
+      for (int c = 0; c < 2; c++)
+        if (rec_use[i][c] && !rec_sampled[i][c] &&
+            !(granted[c] && !set_grant[c] && grant_index[c] == 2'(i)))
+          patch_reads_open[i] = 1'b1;
+
       abort_hit[i] = rec_live[i] && !rec_aborted[i] &&
-                     ((replaying && replay_index == 2'(i) && replay_error != 2'b00) ||
+                     ((replay_open[0] && replay_record[0] == 2'(i) && replay_error[0]) ||
+                      (replay_open[1] && replay_record[1] == 2'(i) && replay_error[1]) ||
                       (granted[0] && grant_index[0] == 2'(i) && patch_error[0]) ||
                       (granted[1] && grant_index[1] == 2'(i) && patch_error[1]) ||
-                      (memory_reset && rec_locked[i] && !rec_sampled_all[i]));
+                      (memory_reset && rec_locked[i] && patch_reads_open[i]));
       abort_live[i] = abort_seen[i] && rec_live[i] && !rec_aborted[i];
     end
     abort_now = |abort_live;
@@ -492,8 +509,8 @@ module lw_scheduler
 
     abort_count = '0;
     for (int i = 0; i < Records; i++) begin
-      newly_aborted[i] = abort_now && rec_live[i] && !rec_aborted[i] &&
-                         position[i] >= position[abort_root];
+      rolled_back[i] = abort_now && rec_live[i] && position[i] >= position[abort_root];
+      newly_aborted[i] = rolled_back[i] && !rec_aborted[i];
       if (newly_aborted[i]) abort_count = abort_count + 3'd1;
     end
 
@@ -757,6 +774,9 @@ module lw_scheduler
       replay_index <= '0;
       replay_todo <= '0;
       replay_waiting <= '0;
+      replay_open <= '0;
+      replay_record[0] <= '0;
+      replay_record[1] <= '0;
       granted <= '0;
       match_active <= 1'b0;
       match_record <= '0;
@@ -1060,6 +1080,16 @@ module lw_scheduler
           replaying <= 1'b0;
       end
 
+      // A camera's replay is open from the grant until its score pipeline is
+      // idle after frame_done, which is after the last replay word.
+      for (int c = 0; c < 2; c++) begin
+        if (!replay_waiting[c] && !score_busy[c]) replay_open[c] <= 1'b0;
+        if (grant_take && rec_use[next_index][c]) begin
+          replay_open[c] <= 1'b1;
+          replay_record[c] <= next_index;
+        end
+      end
+
       // set grants and descriptor phase
       for (int c = 0; c < 2; c++) begin
         if (grant_now[c]) begin
@@ -1239,21 +1269,24 @@ module lw_scheduler
             last_sequence[c] <= rec_previous[rollback_index[c]][c];
           end
         end
+        // Pairs aborted before and not yet granted move to the rolled-back
+        // set as well. The set that they hold may be the previous one, and
+        // its next reason is cleared only by a pair admitted after them.
         for (int i = 0; i < Records; i++) begin
-          if (newly_aborted[i]) begin
-            rec_aborted[i] <= 1'b1;
-            for (int c = 0; c < 2; c++) begin
-              if (rec_use[i][c]) begin
-                if (rec_sampled[i][c] || (desc_done[c] && granted[c] && grant_index[c] == 2'(i))) begin
-                  set_own[{1'(c), rec_set[i][c]}] <= 1'b0;
-                  set_next[{1'(c), rec_set[i][c]}] <= 1'b0;
-                  set_readout[{1'(c), rec_set[i][c]}] <= 1'b0;
-                end else if (granted[c] && grant_index[c] == 2'(i)) begin
-                  set_next[{1'(c), rec_set[i][c]}] <= 1'b0;
-                  set_readout[{1'(c), rec_set[i][c]}] <= 1'b0;
-                end else begin
-                  rec_set[i][c] <= rec_set[rollback_index[c]][c];
-                end
+          if (newly_aborted[i]) rec_aborted[i] <= 1'b1;
+          for (int c = 0; c < 2; c++) begin
+            if (rolled_back[i] && rec_use[i][c]) begin
+              if (newly_aborted[i] &&
+                  (rec_sampled[i][c] || (desc_done[c] && granted[c] && grant_index[c] == 2'(i)))) begin
+                set_own[{1'(c), rec_set[i][c]}] <= 1'b0;
+                set_next[{1'(c), rec_set[i][c]}] <= 1'b0;
+                set_readout[{1'(c), rec_set[i][c]}] <= 1'b0;
+              end else if (newly_aborted[i] && granted[c] && grant_index[c] == 2'(i)) begin
+                set_next[{1'(c), rec_set[i][c]}] <= 1'b0;
+                set_readout[{1'(c), rec_set[i][c]}] <= 1'b0;
+              end else if (rollback_found[c] && !rec_sampled[i][c] &&
+                           !(granted[c] && grant_index[c] == 2'(i))) begin
+                rec_set[i][c] <= rec_set[rollback_index[c]][c];
               end
             end
           end
