@@ -206,6 +206,15 @@ With this rule every ready pair is either admitted or counted, and the
 testbench checks ``admitted + dropped + waiting = complete pairs``. The
 counter pulses are spread out to one per cycle.
 
+Every entry of the frame table, and a frame event as it is taken, is
+compared with ``trigger_index`` in every cycle. When the index is 32,768 or
+more ahead of the entry's own, modulo 65,536 (``newest_aged``,
+``older_aged``, ``event_aged``), the entry is marked consumed in the next
+cycle, and a frame event enters the table consumed. The compare is a 16-bit
+subtraction whose top bit is the result. A chosen pair that ages out is
+dropped and counted by the rule above. Lapwing subsystem specification,
+Frame age, gives the limit and its reasons.
+
 Slot messages
 -------------
 
@@ -446,6 +455,13 @@ response through the abort detection into ``head_free``, not through the
 pair choice. With the select counter (commit 853d9ed) seed 1 gave 4,971
 LUT4, 3,980 FF and 92.6 MHz, 84 LUT4 and 32 FF more.
 
+The frame age compare (commit 9753d30) adds 104 LUT4 and no flop, 5,075 LUT4
+and 3,980 FF in all. Seeds 1 and 2 gave 86.5 and 94.4 MHz, where the RTL
+without it gave 92.6 and 84.6 MHz on the same seeds, so the difference is
+within the spread of placement. On seed 1 the worst path has 2.56 ns of
+logic in both versions and now runs from the frame table through the pair
+choice, ``do_select`` and ``frame_event_ready`` back into the table.
+
 The frame-start records, the newest table and the four pair records hold
 about 1,700 of the flops. Before the abort causes and stage heads were
 registered, the worst paths ran through the patch-error abort detection and
@@ -467,6 +483,9 @@ Where the documents are silent we chose:
 - A rejoining camera whose first frame cannot pair with a waiting
   single-camera pair makes that pair count as dropped.
 - Single-camera pairs take only the newest frame of the present camera.
+- An aged frame stays in the table as a consumed entry rather than being
+  cleared, so the frame event path and the consumed bits are the only
+  logic it touches.
 - The trigger delay of a header counts from the latest trigger that the core
   had sent at the frame start.
 - ``protocol_error`` is a new output, read as ``STATUS`` bit 17.
