@@ -375,7 +375,9 @@ and checks, in both cell mappings, that every output whose name ends in
 ``_ready`` is low whenever ``rst_n`` is low. It holds the core in reset for 20
 cycles at power-up with nothing offered, and then four times after 1,000 to
 3,000 cycles of random inputs, with the reset asserted between clock edges.
-Each ready must also be seen high out of reset.
+Each ready must also be seen high out of reset. On commit 552cc5d
+``reg_req_ready``, ``replay_l_ready`` and ``replay_r_ready`` were high in every
+check.
 
 Implementation figures
 ----------------------

@@ -560,7 +560,8 @@ alone, and pair 0 must produce its record. In the wrap test the left
 camera delivers only the frame of trigger 0x0030 with its clock running, and
 the right camera misses that trigger and streams on at ``FRAME_PERIOD`` 1,000
 until the index comes round to 0x0030 again. No pair may be admitted before
-the left camera streams again.
+the left camera streams again. Each of these five tests failed on the
+scheduler of commit 552cc5d and passes on the mended one.
 
 S7 is checked in every test, since the slot table flags a frame that is
 locked twice. The grant check, the readout check and the pointer check were
