@@ -19,3 +19,22 @@ TOP_COMPARE_reset-cut-b := --ring-loss
 # top-resets only, because each takes longer than a CI case should.
 TOP_SHORT_CASES += reset-memrd-host
 TOP_RESET_CASES += reset-cut-a reset-cut-b reset-memrd-host
+
+# Core resets with a replay or patch read in flight: five points in the
+# replay of an admitted pair, and three at patch requests of the memory side
+# with admissions far enough apart that no replay runs then. Oscillator
+# stops of 2, 7 and 20 us take the PLL out of lock, which resets every
+# domain and empties the ring.
+$(eval $(call top_case,reset-core-replay,--width 128 --height 64 --frames 4 --seed 16,\
+  $(SHORT_FRAMES) +start_interval=0 +frame_period=12000 +reset_after=1 +pairs=7 +time_limit_us=40000 \
+  +resets=core-replay-5$(comma)core-replay-30$(comma)core-replay-60$(comma)core-replay-90$(comma)core-replay-120))
+$(eval $(call top_case,reset-core-patch,--width 128 --height 64 --frames 4 --seed 17,\
+  $(SHORT_FRAMES) +start_interval=20000 +frame_period=12000 +reset_after=1 +pairs=5 +time_limit_us=40000 \
+  +resets=core-patch-5$(comma)core-patch-10$(comma)core-patch-15))
+$(eval $(call top_case,reset-osc,--width 128 --height 64 --frames 4 --seed 18,\
+  $(SHORT_FRAMES) +start_interval=0 +frame_period=12000 +reset_after=1 +pairs=5 +time_limit_us=40000 \
+  +resets=osc-2$(comma)osc-7$(comma)osc-20))
+TOP_COMPARE_reset-osc := --ring-loss
+
+TOP_SHORT_CASES += reset-core-replay reset-core-patch reset-osc
+TOP_RESET_CASES += reset-core-replay reset-core-patch reset-osc

@@ -9,14 +9,24 @@
   // is a board reset asserted at a set phase around the clk_mem edge at which
   // the I/O registers would take that command. memrd-host is
   // the read-capture domain with its reset timed to end just as a held host
-  // read of the bridge goes out.
+  // read of the bridge goes out. core-replay-D is a core reset asserted about
+  // D us after the admission, in that pair's replay, and core-patch-N one set
+  // off as the memory side takes the Nth patch request after the admission.
+  // osc-D holds the oscillator for D us, which takes the PLL out of lock and so
+  // resets every domain.
   string reset_list [$];
   string reset_domain;
   int    reset_after;
   int    resets_done = 0;
 
+  function automatic bit domain_prefix(input string domain, input string prefix);
+    return domain.len() > prefix.len() && domain.substr(0, prefix.len() - 1) == prefix;
+  endfunction
+
   function automatic int domain_index(input string domain);
-    if (domain.len() > 7 && domain.substr(0, 6) == "memcut-") return 1;
+    if (domain_prefix(domain, "memcut-")) return 1;
+    if (domain_prefix(domain, "core-patch-") || domain_prefix(domain, "core-replay-")) return 0;
+    if (domain_prefix(domain, "osc-")) return 6;
     case (domain)
       "core": return 0;
       "mem", "memasync": return 1;
@@ -54,11 +64,11 @@
   // ------------------------------------------------------------------
   // domain resets and clocks
 
-  // in CONTROL bit order, core first
-  logic [5:0] domain_resets_n;
+  // in CONTROL bit order, core first, then PLL lock
+  logic [6:0] domain_resets_n;
 
-  assign domain_resets_n = {dut.rst_usb_n, dut.rst_pix_r_n, dut.rst_pix_l_n, dut.rst_mem_rd_n, dut.rst_mem_n,
-                            dut.rst_core_n};
+  assign domain_resets_n = {dut.pll_locked, dut.rst_usb_n, dut.rst_pix_r_n, dut.rst_pix_l_n, dut.rst_mem_rd_n,
+                            dut.rst_mem_n, dut.rst_core_n};
 
   // ------------------------------------------------------------------
   // ports between domains
@@ -198,6 +208,149 @@
 
   always @(posedge dut.clk_core)
     if (board_reset_n && dut.rst_core_n) lost_seen = lost_seen | dut.camera_lost;
+
+  // ------------------------------------------------------------------
+  // replay and patch streams at the core
+
+  // Every replay or patch word that the core takes must answer a request
+  // that it made since its own reset ended, in request order per camera. A
+  // stream ends with last on its final word (W·H/4 words for a replay, 256 or
+  // 288 for a patch) or earlier with the error word. A core reset flushes the
+  // requests, so nothing of an older stream may follow it.
+  // stream index: 0 and 1 replay, 2 and 3 patch, camera in bit 0
+  int stream_expected [4][$];
+  int stream_taken [4] = '{0, 0, 0, 0};
+  int stream_violations = 0;
+  int stream_words = 0;
+  int streams_ended = 0;
+
+  function automatic void stream_violation(input string message);
+    stream_violations++;
+    if (stream_violations <= 10) $display("FAIL stream at %0t ps: %s", $time, message);
+  endfunction
+
+  function automatic void stream_word(input int stream, input bit last, input bit error);
+    string name;
+    name = $sformatf("%s of camera %0d", stream < 2 ? string'("replay") : string'("patch"), stream % 2);
+    stream_words++;
+    if (stream_expected[stream].size() == 0) begin
+      stream_violation($sformatf("%s: word taken with no request outstanding%0s", name, last ? " (last)" : ""));
+      return;
+    end
+    stream_taken[stream]++;
+    if (last) begin
+      streams_ended++;
+      if (error ? stream_taken[stream] > stream_expected[stream][0] : stream_taken[stream] != stream_expected[stream][0])
+        stream_violation($sformatf("%s ended after %0d of %0d words%0s", name, stream_taken[stream],
+                                   stream_expected[stream][0], error ? " with the error word" : ""));
+      void'(stream_expected[stream].pop_front());
+      stream_taken[stream] = 0;
+    end else if (stream_taken[stream] >= stream_expected[stream][0]) begin
+      stream_violation($sformatf("%s runs past its %0d words", name, stream_expected[stream][0]));
+    end
+  endfunction
+
+  always @(posedge dut.clk_core) begin
+    if (!dut.rst_core_n) begin
+      for (int stream = 0; stream < 4; stream++) begin
+        stream_expected[stream].delete();
+        stream_taken[stream] = 0;
+      end
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (dut.replay_valid[c] && dut.replay_ready[c]) stream_word(c, dut.replay_last[c], dut.replay_error[c]);
+        if (dut.patch_valid[c] && dut.patch_ready[c]) stream_word(2 + c, dut.patch_last[c], dut.patch_error[c]);
+      end
+      if (dut.replay_req_valid && dut.replay_req_ready)
+        stream_expected[dut.replay_req_camera].push_back(width * height / 4);
+      if (dut.patch_req_valid && dut.patch_req_ready)
+        stream_expected[2 + dut.patch_req_camera].push_back(dut.patch_req_x0[1:0] == 2'd0 ? 256 : 288);
+    end
+  end
+
+  // Patch reads open on the memory side, from the request that it takes to
+  // the last word that it hands to the crossing. A core reset ends them.
+  int mem_patch_open [2] = '{0, 0};
+  int mem_patch_words [2] = '{0, 0};
+
+  always @(posedge dut.clk_mem) begin
+    if (!dut.rst_mem_n) begin
+      mem_patch_open = '{0, 0};
+      mem_patch_words = '{0, 0};
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (dut.mem_patch_valid[c] && dut.mem_patch_ready[c] && mem_patch_open[c] > 0) begin
+          mem_patch_words[c]++;
+          if (dut.mem_patch_last[c]) begin
+            mem_patch_open[c]--;
+            mem_patch_words[c] = 0;
+          end
+        end
+      end
+      if (dut.mem_patch_req_valid && dut.mem_patch_req_ready) mem_patch_open[dut.mem_patch_req_camera]++;
+    end
+  end
+
+  // where a core reset lands
+  realtime core_reset_time = 0.0;
+  int      core_reset_replay_words [2];
+  int      core_reset_patch_words [2];
+  bit      core_reset_patch_open [2];
+
+  always @(negedge dut.rst_core_n) begin
+    core_reset_time = $realtime;
+    for (int c = 0; c < 2; c++) begin
+      core_reset_replay_words[c] = stream_expected[c].size() != 0 ? stream_taken[c] : -1;
+      core_reset_patch_open[c] = mem_patch_open[c] > 0;
+      core_reset_patch_words[c] = mem_patch_words[c];
+    end
+    mem_patch_open = '{0, 0};
+    mem_patch_words = '{0, 0};
+  end
+
+  // ------------------------------------------------------------------
+  // SDRAM clock phase
+
+  // While the PLL is locked, clk_sdram must rise 157.5 degrees (3.28 ns)
+  // after every clk_mem rise, before the next one. The tolerance is a third
+  // of the PLL's fine phase step, and covers the 1 ps rounding of the PLL
+  // model and the oscillator offsets of the cases.
+  localparam realtime SdramPhase = 3281.25;
+  localparam realtime SdramPhaseTolerance = 50.0;
+
+  realtime phase_mem_rise = 0.0;
+  bit      phase_pending = 1'b0;
+  int      phase_edges = 0;
+  int      phase_wrong = 0;
+  int      phase_edges_relocked = 0;
+  int      lock_losses = 0;
+
+  function automatic void phase_fail(input string message);
+    phase_wrong++;
+    if (phase_wrong <= 10) $display("FAIL clk_sdram phase at %0t ps: %s", $time, message);
+  endfunction
+
+  always @(negedge dut.pll_locked) begin
+    if (board_reset_n) lock_losses++;
+    phase_edges_relocked = 0;
+  end
+
+  always @(posedge dut.clk_mem) begin
+    if (phase_pending && dut.pll_locked) phase_fail("no clk_sdram rise between two clk_mem rises");
+    phase_pending = dut.pll_locked;
+    phase_mem_rise = $realtime;
+  end
+
+  always @(posedge dut.clk_sdram) begin
+    if (phase_pending && dut.pll_locked) begin
+      phase_edges++;
+      phase_edges_relocked++;
+      if ($realtime - phase_mem_rise < SdramPhase - SdramPhaseTolerance ||
+          $realtime - phase_mem_rise > SdramPhase + SdramPhaseTolerance)
+        phase_fail($sformatf("rise %.3f ns after clk_mem", ($realtime - phase_mem_rise) / 1000.0));
+    end
+    phase_pending = 1'b0;
+  end
 
   // ------------------------------------------------------------------
   // setting a reset off
@@ -813,43 +966,107 @@
   endtask
 
   // ------------------------------------------------------------------
+  // core resets in flight and oscillator stops
+
+  // A CONTROL write asserts the core reset about 1.9 us after it goes out.
+  localparam realtime ControlResetLead = 1.9e6;
+
+  task automatic core_reset_landing(input string domain, input realtime admission_time);
+    realtime after_us;
+    after_us = (core_reset_time - admission_time) / 1.0e6;
+    if (domain_prefix(domain, "core-patch-"))
+      check((core_reset_patch_open[0] || core_reset_patch_open[1]) &&
+            core_reset_replay_words[0] < 0 && core_reset_replay_words[1] < 0,
+            $sformatf("core reset %.1f us after the admission, with a patch read open on the memory side (left %0s, right %0s) and no replay",
+                      after_us, core_reset_patch_open[0] ? $sformatf("at word %0d", core_reset_patch_words[0]) : "none",
+                      core_reset_patch_open[1] ? $sformatf("at word %0d", core_reset_patch_words[1]) : "none"));
+    else
+      check(core_reset_replay_words[0] >= 0 && core_reset_replay_words[1] >= 0,
+            $sformatf("core reset %.1f us after the admission, in the replay of both cameras (word %0d and %0d of %0d)",
+                      after_us, core_reset_replay_words[0], core_reset_replay_words[1], width * height / 4));
+  endtask
+
+  int clock_stops = 0;
+
+  task automatic hold_oscillator(input string domain);
+    int hold_us;
+    hold_us = domain.substr(4, domain.len() - 1).atoi();
+    $display("oscillator held at %0t ps for %0d us", $time, hold_us);
+    osc_held = 1'b1;
+    #(hold_us * 1us);
+    osc_held = 1'b0;
+  endtask
+
+  // 64 words through the SDRAM after the PLL is locked again
+  localparam int ClockScratchAddress = 32'h0180_0000;
+
+  task automatic scratch_readback(input string domain);
+    int written [$], readback [$], wrong;
+    for (int i = 0; i < 64; i++) written.push_back($urandom);
+    ports_mem_write(ClockScratchAddress, written, 8'h00, $sformatf("MEM_WRITE of 64 words after the %s stop", domain));
+    ports_mem_read(ClockScratchAddress, 64, readback, $sformatf("MEM_READ of them after the %s stop", domain));
+    wrong = 0;
+    for (int i = 0; i < 64; i++) if (i >= readback.size() || readback[i] != written[i]) wrong++;
+    check(wrong == 0, $sformatf("64 words read back as written after the %s stop (%0d wrong)", domain, wrong));
+  endtask
+
+  // ------------------------------------------------------------------
   // one reset
 
   // A reset is set off right after an admission, so it lands in the replay of
   // that pair (scenario S2 for the memory domain).
   task automatic apply_reset(input string domain);
-    int    index, discards_before [2];
-    bit    ok;
-    string detail;
+    int      index, discards_before [2];
+    bit      ok;
+    string   detail, branch;
+    realtime admission_time;
     index = domain_index(domain);
+    branch = index == 0 ? "core" : domain;
     reset_seen = 1'b0;
     reset_ended = 1'b0;
     @(posedge dut.core.pair_admitted);
+    admission_time = $realtime;
     $display("reset of %s requested at %0t ps", domain, $time);
 
-    // A board reset resets every domain, so the host starts the link and the
-    // core window again, as after power-up.
-    if (domain.len() > 7 && domain.substr(0, 6) == "memcut-") begin
-      board_resets++;
+    // placed in the replay or the descriptor phase
+    if (domain_prefix(domain, "core-replay-")) begin
+      #((domain.substr(12, domain.len() - 1).atoi() * 1.0e6) - ControlResetLead);
+    end else if (domain_prefix(domain, "core-patch-")) begin
+      repeat (domain.substr(11, domain.len() - 1).atoi()) begin
+        do @(posedge dut.clk_mem);
+        while (!(dut.mem_patch_req_valid && dut.mem_patch_req_ready));
+      end
+    end
+
+    // A board reset or a loss of lock resets every domain, so the host starts
+    // the link and the core window again, as after power-up.
+    if (domain_prefix(domain, "memcut-") || index == 6) begin
       fork
         watch_reset(index);
       join_none
-      cut_board_reset(domain);
+      if (index == 6) begin
+        clock_stops++;
+        hold_oscillator(domain);
+      end else begin
+        board_resets++;
+        cut_board_reset(domain);
+      end
       wait_reset_end(domain);
-      wait (dut.rst_usb_n && dut.rst_core_n && dut.rst_mem_rd_n);
+      wait (dut.rst_usb_n && dut.rst_core_n && dut.rst_mem_rd_n && dut.rst_mem_n);
       usb.drop_queued();
       usb.discard_received();
       begin
         byte none [$], response [$], status;
         command(8'h00, none, ok, status, response);
-        check(ok && status == 0, $sformatf("NOP answered after the %s board reset", domain));
+        check(ok && status == 0, $sformatf("NOP answered after the %s reset", domain));
       end
       #120us;
       configure(ok);
-      check(ok, $sformatf("core window programmed again after the %s board reset", domain));
+      check(ok, $sformatf("core window programmed again after the %s reset", domain));
+      if (index == 6) scratch_readback(domain);
       wait fork;
     end else
-    case (domain)
+    case (branch)
       "core": begin
         fork
           begin
@@ -860,6 +1077,7 @@
         join_none
         control_reset(index);
         wait_reset_end(domain);
+        if (domain != "core") core_reset_landing(domain, admission_time);
         wait fork;
         #50us;
         configure(ok);
@@ -1052,9 +1270,19 @@
         $display("%0d reads of visits granted before the read-capture reset reached the SDRAM during it",
                  pin_reads_in_capture_reset);
       check(lost_seen == 2'b00, $sformatf("no camera reported lost (%b)", lost_seen));
-      check(sdram.reinitializations == memory_resets && sdram.initializations == 1 + board_resets + memory_resets,
-            $sformatf("SDRAM initialized again after each memory reset (%0d of %0d) and board reset (%0d of %0d)",
+      check(sdram.reinitializations == memory_resets &&
+            sdram.initializations == 1 + board_resets + clock_stops + memory_resets,
+            $sformatf("SDRAM initialized again after each memory reset (%0d of %0d) and board reset or loss of lock (%0d of %0d)",
                       sdram.reinitializations, memory_resets, sdram.initializations - 1 - sdram.reinitializations,
-                      board_resets));
+                      board_resets + clock_stops));
+      check(stream_violations == 0 && streams_ended > 0,
+            $sformatf("every replay and patch word that the core takes answers its own request (%0d violations, %0d words, %0d streams)",
+                      stream_violations, stream_words, streams_ended));
     end
+    check(phase_wrong == 0 && phase_edges > 0 && (lock_losses == 0 || phase_edges_relocked > 0),
+          $sformatf("clk_sdram rises 3.28 ns after every clk_mem rise while locked (%0d of %0d edges wrong, %0d relocks, %0d edges after the last)",
+                    phase_wrong, phase_edges, lock_losses, lock_losses == 0 ? 0 : phase_edges_relocked));
+    if (clock_stops != 0)
+      check(lock_losses == clock_stops, $sformatf("PLL out of lock once at each oscillator stop (%0d of %0d)", lock_losses,
+                                                  clock_stops));
   end

@@ -38,8 +38,9 @@ module tb_top #(
   logic board_reset_n = 1'b0;
   logic imu_sync = 1'b0;
   real  osc_half_ps = 20000.0;
+  bit   osc_held = 1'b0;
 
-  always #(osc_half_ps) osc_clk = !osc_clk;
+  always #(osc_half_ps) if (!osc_held) osc_clk = !osc_clk;
 
   wire [3:0]  led;
   wire [9:0]  cam_l_data, cam_r_data;
@@ -161,8 +162,10 @@ module tb_top #(
   board_delay #(.WIDTH(1)) sdram_reset_trace (
     .delay_ps(sdram_command_ps), .d(memory_reset_at_pads), .q(memory_reset_at_part));
 
+  // A loss of PLL lock takes CKE low at once, as at power-up, so the model
+  // starts again from power-up.
   sdram_model sdram (
-    .clk(model_clk), .power_up(!board_reset_n), .controller_reset(memory_reset_at_part),
+    .clk(model_clk), .power_up(!board_reset_n || !dut.pll_locked), .controller_reset(memory_reset_at_part),
     .cke(board_cke), .cs_n(board_cs_n), .ras_n(board_ras_n), .cas_n(board_cas_n), .we_n(board_we_n),
     .ba(board_ba), .a(board_a), .dqm(board_dqm),
     .dq_in(board_dq_in), .dq_in_driven(board_dq_driven),

@@ -25,6 +25,9 @@ cases six at a time. `make top-resets`, `make top-full`, `make top-loss`, `make 
 | reset-core, reset-mem, reset-memrd, reset-pixl, reset-pixr, reset-usb | top-resets | 128×64, 4 | as reset-mem-usb | that domain alone, at the first admission after record 1 |
 | reset-memrd-host | top-short, top-resets | 128×64, 4 | as reset-mem-usb | read capture, then read capture ended in the cycle in which the bridge's own waiting host read is taken (`memrd-host`) |
 | reset-cut-a, reset-cut-b | top-resets | 128×64, 4 | as reset-mem-usb | board reset 100 ps before, 100 ps after and half a cycle before the edge at which the I/O registers would take a write and a read (a), an activate and a refresh (b) (`memcut-*`), then memory through `CONTROL` |
+| reset-core-replay | top-short, top-resets | 128×64, 4 | as reset-mem-usb | core, about 5, 30, 60, 90 and 120 µs after an admission, in that pair's replay (`core-replay-D`) |
+| reset-core-patch | top-short, top-resets | 128×64, 4 | start interval 20,000, trigger period 12,000 | core, as the memory side takes the 5th, 10th and 15th patch request after an admission, after its replay (`core-patch-N`) |
+| reset-osc | top-short, top-resets | 128×64, 4 | as reset-mem-usb | oscillator held for 2, 7 and 20 µs, so the PLL loses lock and every domain is reset (`osc-D`) |
 | full | top-full | 1280×800, 4 | register defaults (60 Hz trigger, 25 ms start interval) | none |
 | ports-time-fast | top-short | 128×64, 4 | zero start interval, trigger period 12,000, core clock +50 ppm, 1 kHz sync from 17.4 ms, run to 21 ms | none |
 | ports-time-slow | top-short | 128×64, 4 | as ports-time-fast, core clock −50 ppm, 1 kHz sync stopped at 18.2 ms | none |
@@ -49,12 +52,30 @@ pixel clock at 71.4 MHz −100 ppm, oscillator +50 ppm, which the PLL model's
 1 ps rounding turns into about −100 ppm on the core clock and none on the
 memory clocks), random USB stalls on
 30% of cycles in each direction and 16 pixel clocks of line blanking, and it
-stops after three records (four with two resets, six in reset-chain).
+stops after three records (four with two resets, five in reset-core-patch
+and reset-osc, six in reset-chain and seven in reset-core-replay).
 `+resets=D,E,...` sets off a reset of D at the first admission after record 1
 (`+reset_after`), E after the next record, and so on, so that each lands in
 that pair's replay. Every domain is reset alone. CI runs all six domains in
 two cases, and `make top-resets` repeats each in its own run on another
 scene, so that a failure points at one domain.
+
+Three kinds of reset are placed more closely. `core-replay-D` sends the
+`CONTROL` write about 1.9 µs (the usual latency of the write) before D µs
+after the admission, so the core reset lands in the middle of the replay of
+both cameras. `core-patch-N` sends it as the memory side takes the Nth patch
+request after the admission, so the reset lands while a patch read is open
+on the memory side, and the case spaces its admissions so that no replay runs
+then. The testbench checks that each reset landed where its name says and
+prints the replay or patch word that each camera had reached. After each
+core reset the host programs the core window again and the records are
+compared as in any other case. `osc-D` holds `osc_clk` for D µs. The PLL
+model loses lock when the oscillator comes back and locks again about
+0.64 µs later, which resets every domain as the board reset does. The host
+then restarts the link and the core window, writes 64 words to the host
+scratch area with `MEM_WRITE` and reads them back with `MEM_READ`. The lock
+loss takes CKE low at once, as at power-up, so the SDRAM model treats it as
+a power-up and wants the full initialization again.
 
 Most resets are set off by a `CONTROL` write. `memasync` instead drives the
 source of the memory reset synchronizer low 2.9 ns into a `clk_mem` cycle in
@@ -248,6 +269,9 @@ ring data is reported and not compared.
 | frame events | no writer lost a frame event to a full channel |
 | SDRAM pins | the SDRAM model's timing checks (setup and hold at its pins among them), DQ never driven by the SDRAM and the FPGA at once at the FPGA pads, and every read word that the controller takes valid at the pads from 0.5 ns before to 0.5 ns after its `clk_mem_rd` edge |
 | USB pins | the host model's protocol checks |
+| SDRAM clock phase | while the PLL is locked, `clk_sdram` rises 3.28 ns (157.5°) ± 50 ps after every `clk_mem` rise and before the next one, in every case. After an oscillator stop at least one edge must be checked after the last relock |
+| replay and patch streams | reset cases: every replay or patch word that the core takes answers a request that it made since its own reset, in request order per camera, and each stream ends with `last` on its final word (W·H/4 for a replay, 256 or 288 for a patch) or earlier with the error word |
+| oscillator stops | the PLL loses lock once at each stop, and the 64 words written after the relock read back as written |
 | triggers | left and right rise together |
 | resets | each reset was seen in mid-traffic, and the transfer placed in the first cycle after it had the outcome in the table above; after a memory reset the scheduler's newest table is empty and the cut replay ended with the error flag |
 | ports between domains | on every handshake of the crossings at the top level (frame events, slot messages, replay and patch requests and data on both sides, capture writers, register bus, result and trace ports, host port of the SDRAM side) and at the USB strobes: no transfer while the port's own domain is in reset, and none more than three of its own cycles into the partner domain's reset unless it is the error completion that the reset rules ask for. A register access already taken by the bridge completes after a USB reset, and the result DMA keeps writing through one, so those ports are checked against their own domain only |
@@ -293,6 +317,14 @@ reported command setup 0.70 ns before the edge, with `clk_mem_rd` at 270°
 every capture was outside its valid window, with a READ to WRITE gap of
 CL + 1 the pads saw 160 contentions, and with CKE cleared by the memory reset
 the model reported CKE low in reset-mem-usb.
+
+The stream check fails in reset-core-replay, reset-core-patch and
+reset-chain on a memory side whose replay and patch engines go on with their
+old requests after a core reset, and the compare then finds wrong keypoints,
+descriptors and matches in reset-core-replay and reset-core-patch. On a PLL
+model whose `clk_sdram` runs free through a relock, reset-osc fails the phase
+check (1.30 ns after `clk_mem` from the first stop on), the SDRAM model's
+timing checks, the capture window and the read-back after the 20 µs stop.
 
 The reset checks were seen to fail the same way. With `run <= 1'b0` deleted
 from the SDRAM controller's reset branch, the model reported refreshes issued
