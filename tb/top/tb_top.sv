@@ -72,7 +72,9 @@ module tb_top #(
     .trigger(cam_r_trigger), .pclk(cam_r_pclk), .data(cam_r_data), .fv(cam_r_fv), .lv(cam_r_lv));
 
   // Each trigger index i sends frame i mod frames of the scene, loaded
-  // before the sensor's trigger delay has run out.
+  // before the sensor's trigger delay has run out. A sensor that is still
+  // sending a frame ignores the trigger and keeps its image, which happens
+  // when a core reset restarts the frame timer in the middle of a frame.
   int triggers_seen = 0;
 
   // A core reset restarts the trigger index at 0.
@@ -81,8 +83,8 @@ module tb_top #(
   always @(posedge cam_l_trigger) begin
     string index;
     index = $sformatf("%04d", triggers_seen % frames);
-    left_sensor.load_image({case_dir, "/L", index, ".hex"});
-    right_sensor.load_image({case_dir, "/R", index, ".hex"});
+    if (!left_sensor.busy) left_sensor.load_image({case_dir, "/L", index, ".hex"});
+    if (!right_sensor.busy) right_sensor.load_image({case_dir, "/R", index, ".hex"});
     triggers_seen++;
   end
 

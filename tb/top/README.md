@@ -69,7 +69,10 @@ on the memory side, and the case spaces its admissions so that no replay runs
 then. The testbench checks that each reset landed where its name says and
 prints the replay or patch word that each camera had reached. After each
 core reset the host programs the core window again and the records are
-compared as in any other case. `osc-D` holds `osc_clk` for D µs. The PLL
+compared as in any other case. A frame that the sensors are still sending
+when the reset lands keeps its image (a busy sensor ignores the triggers of
+the restarted frame timer), and its record carries the trigger index from
+before the reset, ahead of the new indices. `osc-D` holds `osc_clk` for D µs. The PLL
 model loses lock when the oscillator comes back and locks again about
 0.64 µs later, which resets every domain as the board reset does. The host
 then restarts the link and the core window, writes 64 words to the host
