@@ -463,6 +463,16 @@ which breaks any delay longer than the time between two changes of its input.
   (`set_busy = set_own | set_next`) passed modes-ring, 47 passed and
   0 failed with 10 records bit-exact, so the case does not show that reason
   to be needed.
+- reset-osc fails the SDRAM model's timing check. The PLL stops its clocks
+  while out of lock, and the SDRAM command I/O registers keep the command
+  that they held when lock was lost. After the 2 µs stop that is a READ, and
+  the first `sdram_clk` edge after the relock presents it to the part with
+  CKE already low (command with CKE low, column command before
+  initialization, column command to a closed bank, command during the
+  power-up wait). The clock phase, the read-back and every record after the
+  stops are correct.
+- The replay and patch stream check runs only in the reset cases, because
+  it takes the replay length from the case's frame size.
 - The size and ring steps are placed by reading scheduler state (the newest
   table and the cycles since admission), so they follow the scheduler's
   internal names.
