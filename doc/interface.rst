@@ -21,9 +21,9 @@ Conventions
 
 A stream transfers a word on a rising edge of its clock where valid and ready
 are both high. Valid never waits for ready, and the payload is stable while
-valid is high and ready is low. The one exception is the slot request port,
-where the core withdraws a read or release not yet taken when the memory
-domain enters reset. A pulse is high for exactly one cycle. Camera
+valid is high and ready is low. The exceptions are the slot request and
+patch request ports, where the core withdraws a read, release or patch request
+not yet taken when the memory domain enters reset. A pulse is high for exactly one cycle. Camera
 0 is the left camera and camera 1 the right one. Multi-byte values on the host
 link and in SDRAM are little-endian, and a 32-bit word carries pixel or byte
 ``i`` of a group of four in bits ``8i+7 .. 8i``. Counters are 32 bits wide

@@ -753,9 +753,12 @@ module lw_core
   logic [1:0] patch_offer, patch_forward, patch_accept;
   logic       patch_choice, patch_last_served, patch_slot_free;
 
+  // A memory reset takes back the request on offer and takes no new one,
+  // because the slot it names is no longer locked. The patches still owed then
+  // abort the pair.
   assign patch_offer = sampler_patch_req_valid & sampler_live;
   assign patch_forward = patch_offer & ~patch_drain;
-  assign patch_slot_free = !patch_req_valid || patch_req_ready;
+  assign patch_slot_free = !domain_in_reset[0] && (!patch_req_valid || patch_req_ready);
 
   // alternate when both wait
   always_comb begin
@@ -776,6 +779,8 @@ module lw_core
     if (!rst_n) begin
       patch_req_valid <= 1'b0;
       patch_last_served <= 1'b1;
+    end else if (domain_in_reset[0]) begin
+      patch_req_valid <= 1'b0;
     end else if (patch_slot_free) begin
       patch_req_valid <= |(patch_accept & ~patch_drain);
       if (|(patch_accept & ~patch_drain)) patch_last_served <= patch_choice;
