@@ -505,7 +505,7 @@ Where the documents are silent we chose:
 Verification
 ------------
 
-``make unit-sched`` builds ``tb/unit/sched`` with Verilator and runs 34
+``make unit-sched`` builds ``tb/unit/sched`` with Verilator and runs 35
 tests in three processes. The build takes about 45 s and the runs about 80 s,
 most of it the index-wrap test of 65.6 million cycles and the two timestamp
 tests of 10.7 million cycles each. The memory
@@ -531,6 +531,8 @@ left or right camera lost for one or two pairs   S10, S11, S12
 refused lock after the writer reused the slot    S3, S4, S5, S16
 core reset in mid-traffic, event in the first    S9
 cycle after it
+left frame in progress at a core reset, its
+old trigger index 1 to 4 reached again
 memory reset during replay and during the        S2
 descriptor phase
 read-capture reset during replay and during the

@@ -706,11 +706,100 @@
     finish_test(3);
   endtask
 
+  // frame starts since the last core reset
+  int starts_since_reset [2];
+
+  always @(posedge clk)
+    if (!rst_n) starts_since_reset <= '{0, 0};
+    else for (int c = 0; c < 2; c++) starts_since_reset[c] <= starts_since_reset[c] + int'(frame_start[c]);
+
+  // The left frame of trigger `tag` is in progress at a core reset, and the
+  // right camera skips that trigger. The left frame completes after the new
+  // trigger `tag`, before the right frame of that trigger for an odd tag and
+  // after it for an even one. No left frame starts in between, because the
+  // sensor is still busy with the frame in progress.
+  task automatic frame_across_reset(int tag);
+    int frame;
+    longint serial;
+    logic [4:0] width, height;
+    logic taken = 1'b0;
+    frame_period = 1_000;
+    stream_skip[1] = tag;
+    while (!(writer_slot[0] >= 0 && writer_serial[0] == tag)) run_cycles(1);
+    run_cycles(100);
+    if (writer_slot[1] >= 0) error("the right camera has a frame in progress at the reset");
+    if (admitted_count == 0) error("no pair admitted before the reset");
+    frame = writer_frame[0];
+    width = writer_w[0];
+    height = writer_h[0];
+    serial = writer_serial[0] - trigger_serial - 1;
+    core_reset(16);
+
+    // The memory side goes on capturing through a core reset, but the
+    // testbench clears its model, so the frame in progress is put back.
+    stream_skip[1] = -1;
+    writer_slot[0] = choose_slot(0);
+    slot_state[0][writer_slot[0]] = 1;
+    writer_frame[0] = frame;
+    writer_serial[0] = serial;
+    writer_w[0] = width;
+    writer_h[0] = height;
+    writer_end[0] = longint'(1) << 62;
+
+    while (trigger_serial < tag) run_cycles(1);
+    run_cycles(tag % 2 == 1 ? 400 : 900);
+    writer_end[0] = cycle + 1;
+    for (int waited = 0; waited < 100 && !taken; waited++) begin
+      @(posedge clk);
+      if (frame_event_valid && frame_event_ready && !frame_event_camera) taken = 1'b1;
+      @(negedge clk);
+    end
+    if (!taken) error($sformatf("the left frame of the old trigger %0d was not taken", tag));
+    if (starts_since_reset[0] != 0) error("a left frame started before the old frame completed");
+    run_cycles(2_000);
+
+    // counted nowhere and never paired
+    if (discarded_count[0] + discarded_count[1] + dropped_count + aborted_count + loss_count[0] + loss_count[1] != 0)
+      error($sformatf("old frame %0d: %0d, %0d discarded, %0d dropped, %0d aborted, %0d, %0d lost", tag,
+                      discarded_count[0], discarded_count[1], dropped_count, aborted_count, loss_count[0],
+                      loss_count[1]));
+    foreach (admitted_triggers[i])
+      if (admitted_triggers[i] == tag)
+        error($sformatf("the left frame of the old trigger %0d was paired with the new right frame", tag));
+
+    // pairs from the first left frame started after the reset
+    run_cycles(20 * 1_000);
+    drain(100_000);
+    if (admitted_triggers.size() == 0 || admitted_triggers[0] != tag + 1)
+      error($sformatf("first pair after the reset is not that of trigger %0d", tag + 1));
+    if (recorded(tag)) error($sformatf("a record of trigger %0d", tag));
+    if (records < 10) error($sformatf("%0d records after the old frame", records));
+    if (discarded_count[0] + discarded_count[1] + aborted_count + loss_count[0] + loss_count[1] != 0)
+      error("discard, abort or loss events after the old frame");
+    if (admitted_count + dropped_count + waiting_pairs() != pairs_complete - 1)
+      error($sformatf("%0d admitted, %0d dropped, %0d waiting of %0d complete pairs, the old frame's among them",
+                      admitted_count, dropped_count, waiting_pairs(), pairs_complete));
+  endtask
+
+  task automatic test_frame_across_reset();
+    start_test("frame in progress at a core reset, old trigger index 1 to 4");
+    frame_length = 600;
+    replay_length = 600;
+    describe_min = 100;
+    describe_span = 100;
+    match_length = 100;
+    for (int tag = 1; tag <= 4; tag++) begin
+      if (tag > 1) core_reset(4);
+      frame_across_reset(tag);
+    end
+    finish_test(10);
+  endtask
+
   // +first=N and +last=M run tests N to M, +only=N runs test N alone
   task automatic run_tests();
     int first, last, only;
     first = 0;
-    last = 33;
+    last = 34;
     if ($value$plusargs("first=%d", only)) first = only;
     if ($value$plusargs("last=%d", only)) last = only;
     if ($value$plusargs("only=%d", only)) begin
@@ -753,6 +842,7 @@
         31: test_late_replay_error();
         32: test_reset_after_last_patch();
         33: test_trigger_wrap();
+        34: test_frame_across_reset();
         default: begin
           failed++;
           $display("FAIL no test %0d", n);
