@@ -21,5 +21,5 @@ unit-reg-boundary-mutant:
 	verilator $(REG_BOUNDARY_FLAGS) -DUSE_CLOCK_ENABLE_AS_PHASE -Mdir $$dir -o tb \
 	  rtl/cells/asic/lw_clock_divider.sv $(REG_BOUNDARY_SOURCES) > $$dir/build.log 2>&1; \
 	timeout 120 $$dir/tb > $$dir/run.log; \
-	if grep -q "^FAIL random requests" $$dir/run.log; then echo "mutant caught"; \
-	else echo "mutant not caught"; exit 1; fi
+	if grep -q "^FAIL random requests" $$dir/run.log; then echo "unit-reg-boundary-mutant: mutant caught, 1 passed, 0 failed"; \
+	else echo "unit-reg-boundary-mutant: mutant not caught, 0 passed, 1 failed"; exit 1; fi

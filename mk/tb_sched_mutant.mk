@@ -20,8 +20,8 @@ unit-sched-mutant:
 	  tb/unit/sched/tb_scheduler.sv > $(SCHED_MUTANT_DIR)/build.log 2>&1 \
 	  || { echo "unit-sched-mutant: build failed, see $(SCHED_MUTANT_DIR)/build.log"; exit 1; }
 	@timeout 60 $(SCHED_MUTANT_DIR)/tb +only=23 > $(SCHED_MUTANT_DIR)/run.log 2>&1; \
-	  if grep -q "^0 passed, 1 failed$$" $(SCHED_MUTANT_DIR)/run.log; then echo "unit-sched-mutant: mutant caught"; \
-	  else echo "unit-sched-mutant: mutant not caught"; exit 1; fi
+	  if grep -q "^0 passed, 1 failed$$" $(SCHED_MUTANT_DIR)/run.log; then echo "unit-sched-mutant: mutant caught, 1 passed, 0 failed"; \
+	  else echo "unit-sched-mutant: mutant not caught, 0 passed, 1 failed"; exit 1; fi
 
 # Scheduler whose start interval runs from the grant instead of the select:
 # test 28 must fail it.
@@ -43,5 +43,5 @@ unit-sched-mutant-grant:
 	  $(SCHED_GRANT_MUTANT_DIR)/lw_scheduler.sv tb/unit/sched/tb_scheduler.sv > $(SCHED_GRANT_MUTANT_DIR)/build.log 2>&1 \
 	  || { echo "unit-sched-mutant-grant: build failed, see $(SCHED_GRANT_MUTANT_DIR)/build.log"; exit 1; }
 	@timeout 60 $(SCHED_GRANT_MUTANT_DIR)/tb +only=28 > $(SCHED_GRANT_MUTANT_DIR)/run.log 2>&1; \
-	  if grep -q "^0 passed, 1 failed$$" $(SCHED_GRANT_MUTANT_DIR)/run.log; then echo "unit-sched-mutant-grant: mutant caught"; \
-	  else echo "unit-sched-mutant-grant: mutant not caught"; exit 1; fi
+	  if grep -q "^0 passed, 1 failed$$" $(SCHED_GRANT_MUTANT_DIR)/run.log; then echo "unit-sched-mutant-grant: mutant caught, 1 passed, 0 failed"; \
+	  else echo "unit-sched-mutant-grant: mutant not caught, 0 passed, 1 failed"; exit 1; fi

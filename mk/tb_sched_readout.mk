@@ -27,5 +27,5 @@ unit-sched-readout-mutant:
 	  grep -m 3 "error" $(SCHED_READOUT_MUTANT_DIR)/run.log; \
 	  if grep -q "^0 passed, 1 failed$$" $(SCHED_READOUT_MUTANT_DIR)/run.log && \
 	    grep -q "descriptor readout of another frame" $(SCHED_READOUT_MUTANT_DIR)/run.log; \
-	  then echo "unit-sched-readout-mutant: mutant caught"; \
-	  else echo "unit-sched-readout-mutant: mutant not caught"; exit 1; fi
+	  then echo "unit-sched-readout-mutant: mutant caught, 1 passed, 0 failed"; \
+	  else echo "unit-sched-readout-mutant: mutant not caught, 0 passed, 1 failed"; exit 1; fi

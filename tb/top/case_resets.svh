@@ -1015,6 +1015,10 @@
 
   // A reset is set off right after an admission, so it lands in the replay of
   // that pair (scenario S2 for the memory domain).
+  // Verilator 5.046 fails to compile `wait fork` here under --coverage-line,
+  // so the reset watcher raises a flag instead.
+  bit watch_done;
+
   task automatic apply_reset(input string domain);
     int      index, discards_before [2];
     bit      ok;
@@ -1041,8 +1045,12 @@
     // A board reset or a loss of lock resets every domain, so the host starts
     // the link and the core window again, as after power-up.
     if (domain_prefix(domain, "memcut-") || index == 6) begin
+      watch_done = 1'b0;
       fork
-        watch_reset(index);
+        begin
+          watch_reset(index);
+          watch_done = 1'b1;
+        end
       join_none
       if (index == 6) begin
         clock_stops++;
@@ -1064,21 +1072,25 @@
       configure(ok);
       check(ok, $sformatf("core window programmed again after the %s reset", domain));
       if (index == 6) scratch_readback(domain);
-      wait fork;
+      wait (watch_done);
     end else
     case (branch)
       "core": begin
+        watch_done = 1'b0;
         fork
           begin
-            watch_reset(index);
-            first_register_read(ok, detail);
-            check(ok, $sformatf("register read placed in the first cycle after the core reset (%s)", detail));
+            begin
+              watch_reset(index);
+              first_register_read(ok, detail);
+              check(ok, $sformatf("register read placed in the first cycle after the core reset (%s)", detail));
+            end
+            watch_done = 1'b1;
           end
         join_none
         control_reset(index);
         wait_reset_end(domain);
         if (domain != "core") core_reset_landing(domain, admission_time);
-        wait fork;
+        wait (watch_done);
         #50us;
         configure(ok);
         check(ok, "core window programmed again after the core reset");
@@ -1102,14 +1114,18 @@
       "mem", "memasync", "memrd": begin
         memory_resets += index == 1;
         memasync_resets += domain == "memasync";
+        watch_done = 1'b0;
         fork
           begin
-            watch_reset(index);
-            if (index == 1) begin
-              first_host_read(ok, detail);
-              check(ok, $sformatf("host read placed in the first clk_mem cycle after the %s reset (%s)", domain,
-                                  detail));
+            begin
+              watch_reset(index);
+              if (index == 1) begin
+                first_host_read(ok, detail);
+                check(ok, $sformatf("host read placed in the first clk_mem cycle after the %s reset (%s)", domain,
+                                    detail));
+              end
             end
+            watch_done = 1'b1;
           end
         join_none
         if (domain == "memasync") cut_memory_reset();
@@ -1125,7 +1141,7 @@
         if (domain == "memasync")
           check(whole_commands == memasync_resets,
                 $sformatf("command %b on the pins whole at the edge after the reset source", cut_command));
-        wait fork;
+        wait (watch_done);
       end
 
       "pixl", "pixr": begin
@@ -1197,17 +1213,21 @@
       end
 
       default: begin
+        watch_done = 1'b0;
         fork
           begin
-            watch_reset(index);
-            usb.drop_queued();
-            usb.discard_received();
-            usb.send('{8'hA5, 8'h00, tag, 8'd0, 8'd0, -(8'hA5 + tag)});
+            begin
+              watch_reset(index);
+              usb.drop_queued();
+              usb.discard_received();
+              usb.send('{8'hA5, 8'h00, tag, 8'd0, 8'd0, -(8'hA5 + tag)});
+            end
+            watch_done = 1'b1;
           end
         join_none
         control_reset(index);
         wait_reset_end(domain);
-        wait fork;
+        wait (watch_done);
       end
     endcase
 
