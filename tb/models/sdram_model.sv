@@ -221,36 +221,99 @@ module sdram_model #(
 
   bit powered = 0;
 
+  // CKE truth table. CKE registered high at the edge before enables this
+  // edge. A command taken as CKE falls enters clock suspend, power-down or
+  // self refresh, and the edges after it are ignored until CKE is registered
+  // high again. The FPGA takes CKE low only in its power-up state (board
+  // reset or PLL out of lock), so the part is then treated as after power-up
+  // and must see the whole initialization again. Commands at those edges are
+  // counted, and one taken at the falling edge must still be legal. The
+  // model drives no data for a READ taken then.
+  bit cke_previous = 1'b0;
+  bit cke_low_allowed = 1'b1;
+  int suspend_entry_commands = 0;
+  int suspended_commands = 0;
+
+  always @(posedge power_up) cke_low_allowed = 1'b1;
+
+  function automatic void enter_power_up();
+    init_step = 0;
+    power_up_cycle = cycle;
+    if (powered) generation++;
+    refresh_late_reported = 0;
+    reinit_required = 0;
+    read_due.delete();
+    read_word.delete();
+    output_epoch++;
+    dq_out_driven = 1'b0;
+    dq_out_valid = 1'b0;
+    word_edge = -1000;
+    last_command = cycle;
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_open[bank] = 0;
+      precharge_at[bank] = -1000;
+      activated_at[bank] = -1000;
+      written_at[bank] = -1000;
+    end
+  endfunction
+
+  // What the part makes of a command at the edge where CKE falls, asked
+  // before the edge. PRECHARGE, REFRESH and LOAD MODE REGISTER are legal in
+  // the initialization sequence, which command_problem does not know.
+  function automatic string entry_problem();
+    if (init_step inside {[1:3]} && {ras_n, cas_n, we_n} inside {3'b010, 3'b001, 3'b000}) return "";
+    return command_problem({cs_n, ras_n, cas_n, we_n}, ba, a[10]);
+  endfunction
+
+  function automatic void low_cke_command(input bit entry, input string problem);
+    if (entry) suspend_entry_commands++;
+    else suspended_commands++;
+    if (suspend_entry_commands + suspended_commands <= 20)
+      $display("sdram_model cycle %0d at %0t: command %b bank %0d address %04x %s", cycle, $realtime,
+               {cs_n, ras_n, cas_n, we_n}, ba, a,
+               !entry ? string'("ignored, clock suspended")
+               : {ras_n, cas_n, we_n} == 3'b001 ? string'("taken as CKE falls, self refresh entry")
+               : string'("taken as CKE falls, clock suspend or power-down entry"));
+    if (problem != "") violation({"command taken as CKE falls: ", problem});
+  endfunction
+
   always @(posedge clk) begin
+    bit    clock_enabled, command_pins, suspend;
+    string problem;
+
+    // CKE at this edge and the one before
+    clock_enabled = cke_previous;
+    cke_previous = cke;
+    if (power_up) cke_low_allowed = 1'b1;
+    suspend = cke_low_allowed && (!clock_enabled || !cke);
+    if (cke && !power_up) cke_low_allowed = 1'b0;
+    command_pins = !cs_n && {ras_n, cas_n, we_n} != 3'b111;
+    problem = suspend && clock_enabled && command_pins ? entry_problem() : "";
+
     cycle++;
     edge_time = $realtime;
     edge_command = 0;
     edge_write = 0;
 
-    if (power_up) begin
-      init_step = 0;
-      power_up_cycle = cycle;
-      if (powered) generation++;
-      powered = 0;
-      refresh_late_reported = 0;
-      read_due.delete();
-      read_word.delete();
-      output_epoch++;
-      dq_out_driven = 1'b0;
-      dq_out_valid = 1'b0;
-      word_edge = -1000;
-      last_command = cycle;
-      for (int bank = 0; bank < 4; bank++) begin
-        bank_open[bank] = 0;
-        precharge_at[bank] = -1000;
-        activated_at[bank] = -1000;
-        written_at[bank] = -1000;
+    if (!power_up && $realtime - control_time < T_IS)
+      violation($sformatf("setup of CKE or a command pin, %.2f ns before the edge", $realtime - control_time));
+
+    if (suspend) begin
+      if (clock_enabled && command_pins) begin
+        edge_command = 1;
+        if (!power_up && $realtime - address_time < T_IS)
+          violation($sformatf("setup of the address or byte masks, %.2f ns before the edge", $realtime - address_time));
       end
+      if (command_pins && powered) low_cke_command(clock_enabled, problem);
+      if (clock_enabled) enter_power_up();
+      if (power_up) begin
+        power_up_cycle = cycle;
+        last_command = cycle;
+      end
+      in_controller_reset = controller_reset;
     end else begin
       powered = 1;
 
-      if ($realtime - control_time < T_IS)
-        violation($sformatf("setup of CKE or a command pin, %.2f ns before the edge", $realtime - control_time));
       if (!cke && init_step != 0) violation("CKE low; power-down and self refresh are not used");
 
       // A gap without refresh is reported at the next command, because a new

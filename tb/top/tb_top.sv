@@ -164,8 +164,8 @@ module tb_top #(
   board_delay #(.WIDTH(1)) sdram_reset_trace (
     .delay_ps(sdram_command_ps), .d(memory_reset_at_pads), .q(memory_reset_at_part));
 
-  // A loss of PLL lock takes CKE low at once, as at power-up, so the model
-  // starts again from power-up.
+  // A board reset or a loss of PLL lock takes CKE low at once, which the
+  // model allows only while this power-up state lasts.
   sdram_model sdram (
     .clk(model_clk), .power_up(!board_reset_n || !dut.pll_locked), .controller_reset(memory_reset_at_part),
     .cke(board_cke), .cs_n(board_cs_n), .ras_n(board_ras_n), .cas_n(board_cas_n), .we_n(board_we_n),
@@ -665,6 +665,8 @@ module tb_top #(
     check(records >= pairs_wanted, $sformatf("%0d of %0d records read from the ring", records, pairs_wanted));
     check(trigger_mismatch == 0, "left and right triggers rise together");
     check(sdram.violations == 0, $sformatf("SDRAM model: %0d timing violations", sdram.violations));
+    $display("SDRAM model: %0d commands taken as CKE fell, %0d ignored with the clock suspended",
+             sdram.suspend_entry_commands, sdram.suspended_commands);
     check(bus_contention == 0, $sformatf("DQ never driven from both sides at the FPGA pads (%0d times)",
                                          bus_contention));
     check(captures_bad == 0 && captures_checked > 0,

@@ -87,9 +87,21 @@ before the reset, ahead of the new indices. `osc-D` holds `osc_clk` for D µs. T
 model loses lock when the oscillator comes back and locks again about
 0.64 µs later, which resets every domain as the board reset does. The host
 then restarts the link and the core window, writes 64 words to the host
-scratch area with `MEM_WRITE` and reads them back with `MEM_READ`. The lock
-loss takes CKE low at once, as at power-up, so the SDRAM model treats it as
-a power-up and wants the full initialization again.
+scratch area with `MEM_WRITE` and reads them back with `MEM_READ`.
+
+The loss of lock and the board reset both take CKE low at once. The SDRAM
+model follows the part's CKE truth table. CKE registered high at one edge
+enables the next, so a command at the edge where CKE is first seen low is
+taken and enters clock suspend, power-down or self refresh (a REFRESH), and
+later commands are ignored until CKE is seen high again. The model allows
+CKE low only while the FPGA is in this power-up state. It then wants the
+whole initialization again, 100 µs of NOP from the end of the power-up
+state, PRECHARGE ALL, two REFRESH and LOAD MODE REGISTER, and it fails a
+command taken at the falling edge that its bank state table rejects. Each
+such command is printed and counted. For example, the PLL model stops its
+clocks while out of lock, so the READ that the command I/O registers held
+when lock was lost reaches the part at the first edge after the relock, as
+CKE falls. That is legal, because the part had not taken it before the stop.
 
 Most resets are set off by a `CONTROL` write. `memasync` instead drives the
 source of the memory reset synchronizer low 2.9 ns into a `clk_mem` cycle in
@@ -332,7 +344,10 @@ copies with one change each: with `sdram_clk` back on `clk_mem` the model
 reported command setup 0.70 ns before the edge, with `clk_mem_rd` at 270°
 every capture was outside its valid window, with a READ to WRITE gap of
 CL + 1 the pads saw 160 contentions, and with CKE cleared by the memory reset
-the model reported CKE low in reset-mem-usb.
+the model reported CKE low outside the power-up state in reset-mem-usb. With
+CKE left high through a loss of lock, reset-osc counted three
+re-initializations after memory resets and no initialization after the
+losses of lock.
 
 The stream check fails in reset-core-replay, reset-core-patch and
 reset-chain on a memory side whose replay and patch engines go on with their
@@ -481,14 +496,9 @@ which breaks any delay longer than the time between two changes of its input.
   (`set_busy = set_own | set_next`) passed modes-ring, 47 passed and
   0 failed with 10 records bit-exact, so the case does not show that reason
   to be needed.
-- reset-osc fails the SDRAM model's timing check. The PLL stops its clocks
-  while out of lock, and the SDRAM command I/O registers keep the command
-  that they held when lock was lost. After the 2 µs stop that is a READ, and
-  the first `sdram_clk` edge after the relock presents it to the part with
-  CKE already low (command with CKE low, column command before
-  initialization, column command to a closed bank, command during the
-  power-up wait). The clock phase, the read-back and every record after the
-  stops are correct.
+- The SDRAM model drives no data for a READ taken as CKE falls. The part
+  would drive that word after the clock suspend ends, while the FPGA still
+  holds DQ released for the re-initialization, which no check covers.
 - The replay and patch stream check runs only in the reset cases, because
   it takes the replay length from the case's frame size.
 - The size and ring steps are placed by reading scheduler state (the newest
