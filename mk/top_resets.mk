@@ -38,3 +38,14 @@ TOP_COMPARE_reset-osc := --ring-loss
 
 TOP_SHORT_CASES += reset-core-replay reset-core-patch reset-osc
 TOP_RESET_CASES += reset-core-replay reset-core-patch reset-osc
+
+# A memory reset after every patch word of an admitted pair has arrived and
+# before the pair's read request, 10, 90 and 170 core cycles after the last
+# word. The pair keeps its record, and only younger pairs are aborted.
+$(eval $(call top_case,reset-mem-patched,--width 128 --height 64 --frames 4 --seed 19,\
+  $(SHORT_FRAMES) +start_interval=0 +frame_period=12000 +reset_after=1 +pairs=6 +time_limit_us=40000 \
+  +resets=mem-patched-10$(comma)mem-patched-90$(comma)mem-patched-170))
+TOP_COMPARE_reset-mem-patched := --ring-loss
+
+TOP_SHORT_CASES += reset-mem-patched
+TOP_RESET_CASES += reset-mem-patched

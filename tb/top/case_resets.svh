@@ -13,7 +13,8 @@
   // D us after the admission, in that pair's replay, and core-patch-N one set
   // off as the memory side takes the Nth patch request after the admission.
   // osc-D holds the oscillator for D us, which takes the PLL out of lock and so
-  // resets every domain.
+  // resets every domain. mem-patched-N drives the memory reset source N core
+  // cycles after the last patch word of the admitted pair.
   string reset_list [$];
   string reset_domain;
   int    reset_after;
@@ -24,7 +25,7 @@
   endfunction
 
   function automatic int domain_index(input string domain);
-    if (domain_prefix(domain, "memcut-")) return 1;
+    if (domain_prefix(domain, "memcut-") || domain_prefix(domain, "mem-patched-")) return 1;
     if (domain_prefix(domain, "core-patch-") || domain_prefix(domain, "core-replay-")) return 0;
     if (domain_prefix(domain, "osc-")) return 6;
     case (domain)
@@ -1011,6 +1012,137 @@
   endtask
 
   // ------------------------------------------------------------------
+  // memory reset after the last patch word of a pair
+
+  // Patches that have fully arrived at the core since the camera's last set
+  // grant. Once they match the sampler's count, the pair owes no patch word,
+  // and a memory reset before its read request must not abort it.
+  int patches_done [2] = '{0, 0};
+
+  always @(posedge dut.clk_core) begin
+    for (int c = 0; c < 2; c++) begin
+      if (dut.core.set_grant[c]) patches_done[c] = 0;
+      else if (dut.patch_valid[c] && dut.patch_ready[c] && dut.patch_last[c]) patches_done[c]++;
+    end
+  end
+
+  // sequence numbers of the headers that the formatter took and of the
+  // pairs aborted
+  bit headers_taken [int];
+  bit sequences_aborted [int];
+
+  always @(posedge dut.clk_core) begin
+    if (dut.core.header_valid && dut.core.header_ready) headers_taken[int'(dut.core.header_sequence)] = 1'b1;
+    for (int i = 0; i < 4; i++)
+      if (dut.core.scheduler.rec_live[i] && dut.core.scheduler.rec_aborted[i])
+        sequences_aborted[int'(dut.core.scheduler.rec_sequence[i])] = 1'b1;
+  end
+
+  function automatic bit patches_in(input int record);
+    for (int c = 0; c < 2; c++)
+      if (dut.core.scheduler.rec_use[record][c] && !dut.core.scheduler.rec_sampled[record][c] &&
+          !(dut.core.scheduler.granted[c] && dut.core.scheduler.grant_index[c] == 2'(record) &&
+            dut.core.desc_count[c] != 0 && patches_done[c] == int'(dut.core.desc_count[c])))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The source of the memory reset synchronizer is driven low N clk_core
+  // cycles after the pair's last patch word and held for 16 clk_core cycles,
+  // as the soft-reset bit would be, and the core sees the reset a few cycles
+  // later. The read request of the pair follows its last patch word by about
+  // 190 cycles at 128x64.
+  task automatic patched_memory_reset(input string domain);
+    int          delay, record, entry, cycles, gap, aborted_before, dropped_before;
+    int          younger = 0;
+    logic [31:0] pair_sequence;
+    bit          in, read_out, formatted, aborted;
+
+    delay = domain.substr(12, domain.len() - 1).atoi();
+    #1;
+    record = -1;
+    for (int i = 0; i < 4; i++)
+      if (dut.core.scheduler.rec_admitted[i] &&
+          dut.core.scheduler.rec_sequence[i] == dut.core.scheduler.sequence_number - 32'd1)
+        record = i;
+    if (record < 0) begin
+      check(1'b0, $sformatf("%s: admitted pair found in the record table", domain));
+      return;
+    end
+    pair_sequence = dut.core.scheduler.rec_sequence[record];
+    entry = int'(dut.core.scheduler.rec_entry[record]);
+
+    cycles = 0;
+    do begin
+      @(posedge dut.clk_core);
+      #1;
+      cycles++;
+      in = patches_in(record);
+    end while (!in && cycles < 100000);
+    check(in, $sformatf("%s: every patch word of pair %0d (record %0d, entry %0d) in at %0t ps, %.1f us after the admission",
+                        domain, pair_sequence, record, entry, $time, cycles * 0.02));
+    if (!in) return;
+
+    read_out = 1'b0;
+    gap = 0;
+    cycles = 0;
+    while (!dut.core.scheduler.memory_reset || cycles < delay + 16) begin
+      @(posedge dut.clk_core);
+      #100;
+      cycles++;
+      if (cycles == delay) force dut.mem_reset.source_all_n = 1'b0;
+      if (cycles == delay + 16) release dut.mem_reset.source_all_n;
+      if (!dut.rst_mem_n) reset_seen = 1'b1;
+      if (gap == 0) begin
+        if (dut.core.scheduler.slot_req_valid && dut.core.scheduler.slot_req_ready &&
+            dut.core.scheduler.slot_req_kind == 2'd1 && dut.core.scheduler.slot_req_entry == 1'(entry))
+          read_out = 1'b1;
+        if (dut.core.scheduler.memory_reset) begin
+          gap = cycles;
+          for (int i = 0; i < 4; i++)
+            if (dut.core.scheduler.rec_live[i] && dut.core.scheduler.rec_locked[i] &&
+                !dut.core.scheduler.rec_aborted[i] && dut.core.scheduler.rec_sequence[i] > pair_sequence)
+              younger++;
+          aborted_before = aborted_pairs;
+          dropped_before = int'(dut.core.dropped_records);
+        end
+      end
+    end
+    while (!dut.rst_mem_n) @(posedge dut.clk_mem);
+    reset_ended = reset_seen;
+    check(!read_out, $sformatf("%s: memory reset seen by the core %0d cycles after the last patch word of pair %0d, before its read request",
+                               domain, gap, pair_sequence));
+
+    // the pair's record or its abort
+    cycles = 0;
+    while (!headers_taken.exists(pair_sequence) && !sequences_aborted.exists(pair_sequence) && cycles < 20000) begin
+      @(posedge dut.clk_core);
+      cycles++;
+    end
+    #20us;
+    formatted = headers_taken.exists(pair_sequence);
+    aborted = sequences_aborted.exists(pair_sequence);
+    check(formatted && !aborted,
+          $sformatf("%s: pair %0d keeps its record (%0s, %0d records dropped in emission)", domain, pair_sequence,
+                    formatted ? "header taken by the formatter" : aborted ? "aborted" : "no header",
+                    int'(dut.core.dropped_records) - dropped_before));
+    check(aborted_pairs - aborted_before == younger,
+          $sformatf("%s: only the %0d younger pairs in flight aborted (%0d aborts)", domain, younger,
+                    aborted_pairs - aborted_before));
+  endtask
+
+  // The sequence runs in a process of its own, because Verilator 5 fails to
+  // compile it inlined into the main test process with the other resets.
+  string patched_domain;
+  bit    patched_busy = 1'b0;
+
+  initial forever begin
+    wait (patched_busy);
+    patched_memory_reset(patched_domain);
+    patched_busy = 1'b0;
+  end
+
+  // ------------------------------------------------------------------
   // one reset
 
   // A reset is set off right after an admission, so it lands in the replay of
@@ -1037,6 +1169,14 @@
         while (!(dut.mem_patch_req_valid && dut.mem_patch_req_ready));
       end
     end
+
+    if (domain_prefix(domain, "mem-patched-")) begin
+      memory_resets++;
+      patched_domain = domain;
+      patched_busy = 1'b1;
+      wait (!patched_busy);
+      wait_reset_end(domain);
+    end else
 
     // A board reset or a loss of lock resets every domain, so the host starts
     // the link and the core window again, as after power-up.

@@ -28,6 +28,7 @@ cases six at a time. `make top-resets`, `make top-full`, `make top-loss`, `make 
 | reset-core-replay | top-short, top-resets | 128×64, 4 | as reset-mem-usb | core, about 5, 30, 60, 90 and 120 µs after an admission, in that pair's replay (`core-replay-D`) |
 | reset-core-patch | top-short, top-resets | 128×64, 4 | start interval 20,000, trigger period 12,000 | core, as the memory side takes the 5th, 10th and 15th patch request after an admission, after its replay (`core-patch-N`) |
 | reset-osc | top-short, top-resets | 128×64, 4 | as reset-mem-usb | oscillator held for 2, 7 and 20 µs, so the PLL loses lock and every domain is reset (`osc-D`) |
+| reset-mem-patched | top-short, top-resets | 128×64, 4 | as reset-mem-usb | memory, its source driven 10, 90 and 170 `clk_core` cycles after the last patch word of an admitted pair, before the pair's read request (`mem-patched-N`) |
 | full | top-full | 1280×800, 4 | register defaults (60 Hz trigger, 25 ms start interval) | none |
 | ports-time-fast | top-short | 128×64, 4 | zero start interval, trigger period 12,000, core clock +50 ppm, 1 kHz sync from 17.4 ms, run to 21 ms | none |
 | ports-time-slow | top-short | 128×64, 4 | as ports-time-fast, core clock −50 ppm, 1 kHz sync stopped at 18.2 ms | none |
@@ -102,6 +103,17 @@ such command is printed and counted. For example, the PLL model stops its
 clocks while out of lock, so the READ that the command I/O registers held
 when lock was lost reaches the part at the first edge after the relock, as
 CKE falls. That is legal, because the part had not taken it before the stop.
+
+`mem-patched-N` waits until every patch of the pair admitted after the
+record has arrived at the core, that is until the patches taken since each
+camera's set grant match the sampler's descriptor count, and drives the
+memory reset source low N `clk_core` cycles later for 16 cycles. The core sees
+the reset about three cycles after that, and the pair's read request would
+follow its last patch word by about 190 cycles. The pair owes no patch word,
+so it must keep its record (its header is taken by the formatter, and the
+record is dropped in emission only if the reset cuts it), and only the
+younger pairs in flight at the reset may be aborted. The compare checks the
+record itself.
 
 Most resets are set off by a `CONTROL` write. `memasync` instead drives the
 source of the memory reset synchronizer low 2.9 ns into a `clk_mem` cycle in
@@ -356,6 +368,11 @@ descriptors and matches in reset-core-replay and reset-core-patch. On a PLL
 model whose `clk_sdram` runs free through a relock, reset-osc fails the phase
 check (1.30 ns after `clk_mem` from the first stop on), the SDRAM model's
 timing checks, the capture window and the read-back after the 20 µs stop.
+
+reset-mem-patched fails on the scheduler and core before a memory reset
+spared a pair whose patches were all in: each of the three pairs was aborted
+with its younger pair (testbench 37 passed, 6 failed, compare 62 passed,
+6 failed).
 
 The reset checks were seen to fail the same way. With `run <= 1'b0` deleted
 from the SDRAM controller's reset branch, the model reported refreshes issued
