@@ -38,3 +38,12 @@ TOP_COMPARE_reset-osc := --ring-loss
 
 TOP_SHORT_CASES += reset-core-replay reset-core-patch reset-osc
 TOP_RESET_CASES += reset-core-replay reset-core-patch reset-osc
+
+# Memory resets in the descriptor phase of a pair, with the source forced at
+# a chosen clk_core edge: the core sees the reset with a patch request waiting
+# at its port (port-K), while a sampler offers one (offer-K), or with words of
+# a patch owed (words-K-W).
+$(eval $(call top_case,reset-mem-patch,--width 128 --height 64 --frames 4 --seed 40,\
+  $(SHORT_FRAMES) +start_interval=50000 +frame_period=12000 +pairs=99 +time_limit_us=15000 \
+  +memresets=port-1$(comma)offer-3$(comma)words-2-0$(comma)words-5-100$(comma)port-8$(comma)words-10-250))
+TOP_RESET_CASES += reset-mem-patch

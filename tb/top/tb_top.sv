@@ -349,6 +349,7 @@ module tb_top #(
   `include "case_resets.svh"
   `include "case_rate.svh"
   `include "case_readout.svh"
+  `include "case_memreset.svh"
 
   // ------------------------------------------------------------------
   // run

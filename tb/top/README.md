@@ -28,6 +28,7 @@ cases six at a time. `make top-resets`, `make top-full`, `make top-loss`, `make 
 | reset-core-replay | top-short, top-resets | 128×64, 4 | as reset-mem-usb | core, about 5, 30, 60, 90 and 120 µs after an admission, in that pair's replay (`core-replay-D`) |
 | reset-core-patch | top-short, top-resets | 128×64, 4 | start interval 20,000, trigger period 12,000 | core, as the memory side takes the 5th, 10th and 15th patch request after an admission, after its replay (`core-patch-N`) |
 | reset-osc | top-short, top-resets | 128×64, 4 | as reset-mem-usb | oscillator held for 2, 7 and 20 µs, so the PLL loses lock and every domain is reset (`osc-D`) |
+| reset-mem-patch | top-resets | 128×64, 4 | start interval 50,000, trigger period 12,000 | memory, in the descriptor phase of six pairs: with the request for keypoint 1 or 8 waiting at the core's patch request port (`port-K`), while the sampler offers the request for keypoint 3 (`offer-K`), and after 0, 100 and 250 words of the patch of keypoint 2, 5 and 10 (`words-K-W`) |
 | full | top-full | 1280×800, 4 | register defaults (60 Hz trigger, 25 ms start interval) | none |
 | ports-time-fast | top-short | 128×64, 4 | zero start interval, trigger period 12,000, core clock +50 ppm, 1 kHz sync from 17.4 ms, run to 21 ms | none |
 | ports-time-slow | top-short | 128×64, 4 | as ports-time-fast, core clock −50 ppm, 1 kHz sync stopped at 18.2 ms | none |
@@ -90,6 +91,18 @@ then restarts the link and the core window, writes 64 words to the host
 scratch area with `MEM_WRITE` and reads them back with `MEM_READ`. The lock
 loss takes CKE low at once, as at power-up, so the SDRAM model treats it as
 a power-up and wants the full initialization again.
+
+`+memresets=P,...` places a memory reset in the descriptor phase of a pair,
+one pair per point, from the first admission after record 1 on. The source of
+the memory reset synchronizer is forced low 10 ns after a `clk_core` edge E
+and held for 16 `clk_core` cycles. `rst_mem_n` then falls at the third
+`clk_mem` edge, 25 to 32.5 ns after E whatever the phase of the two clocks,
+and the core sees the reset from edge E + 3. E is taken from the sampler's
+list read, which comes three cycles before its request reaches the port
+(`port-K`, one cycle later for `offer-K`), or from the word count of the patch
+it is taking (`words-K-W`). The host loop is held from before the admission,
+and the records of older pairs are read before the reset, so no record is
+wiped from the ring and the compare runs without `--ring-loss`.
 
 Most resets are set off by a `CONTROL` write. `memasync` instead drives the
 source of the memory reset synchronizer low 2.9 ns into a `clk_mem` cycle in
@@ -308,6 +321,7 @@ ring data is reported and not compared.
 | loss, rejoin | the first record after the stop with both cameras comes from the first or second trigger after the sensor could take one again (the return, or the end of a resumed frame) |
 | loss, previous frame | that record names the last record with the camera as its previous frame, and pair1 and pair2 leave exactly one and two records without the camera |
 | S1 | the memory reset began after the replay and before any patch read or set grant of the right-only pair; no read or release of its pair entry reached the slot table before that entry was locked again; the pair was aborted without a record, and the next record took its sequence number |
+| memory reset in the descriptor phase | reset-mem-patch: the core saw each reset where its point says, and every record formatted before it had been read. Every patch request that the memory side takes names a slot that the slot table holds locked at that edge. The pair hit and every younger pair in flight are aborted, the pair leaves no record and the next record takes its sequence number. At the end `ABORTED_PAIRS` equals the aborts expected and `DROPPED_RECORDS` is 0 |
 | previous frames | the compare checks each record's previous sequence numbers against the model's |
 | admission rate | rate cases: every interval between two admissions, counted in `clk_core` cycles at the scheduler's admission pulse, lies from `START_INTERVAL` to 50 cycles above it |
 | pair counts | rate cases: `ADMITTED_PAIRS` equals the admissions seen, and `DROPPED_PAIRS` equals the triggers up to the stop less the admitted pairs, the discarded frames of one camera and the triggers that either sensor did not take. Both sensors take every trigger from the first admission on, no pair is aborted, both cameras discard equally many frames and none after the first admission, and at least `+rate_min_triggers` triggers were counted |
