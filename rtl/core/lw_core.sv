@@ -812,7 +812,13 @@ module lw_core
 
   // A patch is 32 lines of 8 words, or 9 when x0 is not a multiple of 4. The
   // rest of a patch cut by an error word is filled with zero words, and so is
-  // every patch of a draining camera.
+  // every patch of a draining camera and a request that a memory reset takes
+  // back, since no word and no error word will come for it.
+  logic [1:0] patch_withdrawn;
+
+  assign patch_withdrawn = {2{domain_in_reset[0] && patch_req_valid && !patch_req_ready}} &
+                           {patch_req_camera, !patch_req_camera};
+
   for (genvar c = 0; c < 2; c++) begin : patch_data_path
     assign sampler_patch_valid[c] = patch_filling[c] ||
                                     (patch_valid[c] && !patch_error_word[c]);
@@ -836,7 +842,7 @@ module lw_core
           patch_filling[c] <= patch_drain[c];
         end else begin
           if (patch_word_taken[c]) patch_words_left[c] <= patch_words_left[c] - 1'b1;
-          if (patch_error[c] && patch_words_left[c] != '0) patch_filling[c] <= 1'b1;
+          if ((patch_error[c] || patch_withdrawn[c]) && patch_words_left[c] != '0) patch_filling[c] <= 1'b1;
           else if (patch_word_taken[c] && patch_words_left[c] == 9'd1) patch_filling[c] <= 1'b0;
         end
       end
