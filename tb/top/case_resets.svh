@@ -782,6 +782,41 @@
                     probe_core_busy, probe_core_cycles));
   endtask
 
+  // A pair whose patch words are all in outlives a memory reset and writes
+  // its record, and the result DMA would then take a visit of its own while
+  // the forced read waits out the SDRAM initialization. So a memory reset
+  // with a forced read waits until no older pair is left and the result
+  // path, bridge included, has been empty for eight clk_mem cycles, which
+  // covers the crossing from clk_core.
+  function automatic bit older_pair_live();
+    for (int i = 0; i < 4; i++)
+      if (dut.core.scheduler.rec_live[i] && !dut.core.scheduler.rec_aborted[i] &&
+          dut.core.scheduler.rec_sequence[i] != dut.core.scheduler.sequence_number - 32'd1)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit result_path_busy();
+    return dut.result_valid || dut.host.u_result_dma.fifo_valid || dut.host.u_result_dma.entry_valid ||
+           dut.host.u_result_dma.buffer_count != 7'd0 || dut.host.u_result_dma.state != 2'd0 ||
+           dut.host.u_memory_side.present_valid || dut.host.u_memory_side.present_waits ||
+           dut.host.u_memory_side.outstanding != 16'd0;
+  endfunction
+
+  task automatic wait_result_path_idle(input string domain);
+    int quiet, cycles;
+    quiet = 0;
+    cycles = 0;
+    while (quiet < 8 && cycles < 200000) begin
+      @(posedge dut.clk_mem);
+      #100;
+      cycles++;
+      quiet = older_pair_live() || result_path_busy() ? 0 : quiet + 1;
+    end
+    check(quiet == 8, $sformatf("%s: older records out of the result path before the reset (%0d clk_mem cycles)",
+                                domain, cycles));
+  endtask
+
   // A one-word host read is placed on the SDRAM side's host port in the first
   // clk_mem cycle after a memory reset. The testbench takes the port over for
   // it: the bridge sees the port busy and none of the returned word, and the
@@ -1255,6 +1290,7 @@
       "mem", "memasync", "memrd": begin
         memory_resets += index == 1;
         memasync_resets += domain == "memasync";
+        if (index == 1) wait_result_path_idle(domain);
         watch_done = 1'b0;
         fork
           begin

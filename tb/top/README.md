@@ -143,10 +143,17 @@ ALL, two REFRESH and LOAD MODE REGISTER, with no SDRAM model violation.
 | Domain | Transfer | Expected |
 |---|---|---|
 | core | register read of `ID`, driven onto the core's register port (the bridge's own side is idle after the reset) | accepted, or held off by ready, and answered `LWKP` |
-| memory | one-word host read, driven onto the SDRAM side's host port (the bridge sees the port busy and none of the word) | held off by ready until the SDRAM initialization ends, then one word with `last` and no error |
+| memory | one-word host read, driven onto the SDRAM side's host port (the bridge sees the port busy and none of the word), with the reset held back until every older pair's record has left the result path | held off by ready until the SDRAM initialization ends, then one word with `last` and no error |
 | read capture | none in `memrd`; in `memrd-host` the bridge's own 128-word `MEM_READ`, whose second visit waits for the host credit and is taken in the first cycle after the reset | the second visit answered with zero words and the check byte inverted |
 | left or right pixel | FV rising at the front end: the reset source is driven from 1 to 21.5 pixel clocks after the sensor takes its trigger, so the reset ends in the cycle before FV arrives | the frame is captured, its frame-complete event has no discard |
 | USB | `NOP` at the pins | answered |
+
+A pair whose patch words are all in outlives a memory reset and writes its
+record, so the result DMA could take a visit of its own while the forced read
+waits out the SDRAM initialization, and the force would hide it. The memory
+reset of a `mem` or `memasync` run is therefore set off once no pair older
+than the admitted one is left and the result path, bridge included, has been
+empty for eight `clk_mem` cycles.
 
 A pixel case also resets its domain through `CONTROL` 20 µs into a frame
 first. That frame must be discarded and counted once, the other camera's
