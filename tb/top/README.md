@@ -537,21 +537,6 @@ which breaks any delay longer than the time between two changes of its input.
 - The SDRAM model drives no data for a READ taken as CKE falls. The part
   would drive that word after the clock suspend ends, while the FPGA still
   holds DQ released for the re-initialization, which no check covers.
-- reset-osc fails the SDRAM model's timing check. The PLL stops its clocks
-  while out of lock, and the SDRAM command I/O registers keep the command
-  that they held when lock was lost. After the 2 µs stop that is a READ, and
-  the first `sdram_clk` edge after the relock presents it to the part with
-  CKE already low (command with CKE low, column command before
-  initialization, column command to a closed bank, command during the
-  power-up wait). The clock phase, the read-back and every record after the
-  stops are correct.
-- reset-mem-patch fails at its first point, `port-1`. The core takes back
-  the patch request waiting at its port when it sees the memory reset, but
-  its patch data path and the sampler have already counted that patch as
-  requested and wait for its 256 words. A request that never crossed gets
-  neither words nor an error word, and the drain of the aborted pair only
-  answers later requests, so camera 0 stays granted and no record follows.
-  The same case without the `port-K` points passes (59 passed, 0 failed).
 - The replay and patch stream check runs only in the reset cases, because
   it takes the replay length from the case's frame size.
 - The size and ring steps are placed by reading scheduler state (the newest
