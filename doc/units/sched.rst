@@ -348,7 +348,10 @@ bridge waits for the error completion from the bridge. Pairs that had
 finished their patch reads are not aborted and produce their records. A
 camera whose list is not yet granted still has its patch reads to do. For a
 granted list, the core counts the patches that have arrived and holds
-``patch_error`` during the memory reset while some are still owed.
+``patch_error`` during the memory reset while some are still owed. The core
+also takes back a patch request that waits at its port, takes no new one
+during the reset and fills the withdrawn patch with zero words, since the
+slot it names is no longer locked.
 
 Frame timer
 -----------
