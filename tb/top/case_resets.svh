@@ -1290,7 +1290,9 @@
       "mem", "memasync", "memrd": begin
         memory_resets += index == 1;
         memasync_resets += domain == "memasync";
-        if (index == 1) wait_result_path_idle(domain);
+        // memasync keeps its landing at the admission, where the idle check
+        // alone guards the forced read.
+        if (index == 1 && domain == "mem") wait_result_path_idle(domain);
         watch_done = 1'b0;
         fork
           begin
