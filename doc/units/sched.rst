@@ -443,48 +443,27 @@ or the stage waits for the end of the replay.
 Implementation figures
 ----------------------
 
-Out of context (``syn/ooc.sh`` as in ``make ooc-sched``, 67 MHz target, seeds
-1 to 3), with the registered abort causes and stage heads:
+Out of context (``syn/ooc.sh`` as in ``make ooc-sched``, 67 MHz target) at
+commit 7b97df0, seed 1:
 
 ========================= ======================== ==========
 Figure                    Result                   Estimate
 ========================= ======================== ==========
-LUT4                      4,239                    none given
-FF                        3,601
+LUT4                      5,119                    none given
+FF                        3,988
 EBR                       0
 MULT18X18D                0
-Fmax, seeds 1, 2, 3       86.4, 86.4, 88.8 MHz
+Fmax, seed 1              95.31 MHz
 ========================= ======================== ==========
 
-With the two-frame table of each camera (commit 35f9fc1), seed 1 alone gave
-4,887 LUT4, 3,948 FF and 90.5 MHz. Seeds 2 and 3 were not rerun. The older
-entries, the registered pair and the four pairing compares add about 650
-LUT4 and 350 FF, and the worst path of seed 1 still runs from the slot
-response through the abort detection into ``head_free``, not through the
-pair choice. With the select counter (commit 853d9ed) seed 1 gave 4,971
-LUT4, 3,980 FF and 92.6 MHz, 84 LUT4 and 32 FF more.
-
-The frame age compare (commit 9753d30) adds 104 LUT4 and no flop, 5,075 LUT4
-and 3,980 FF in all. Seeds 1 and 2 gave 86.5 and 94.4 MHz, where the RTL
-without it gave 92.6 and 84.6 MHz on the same seeds, so the difference is
-within the spread of placement. On seed 1 the worst path has 2.56 ns of
-logic in both versions and now runs from the frame table through the pair
-choice, ``do_select`` and ``frame_event_ready`` back into the table.
-
-The frame-start gate (``started``, commit ab64944) adds 43 LUT4 and 2 FF,
-5,118 LUT4 and 3,982 FF in all, and seed 1 gave 87.9 MHz. Its worst path
-has 3.90 ns of logic and runs from the start interval compare through
-``do_select`` and ``frame_event_ready`` into the table. Seeds 2 and 3 were
-not rerun.
-
-The frame-start records, the newest table and the four pair records hold
-about 1,700 of the flops. Before the abort causes and stage heads were
-registered, the worst paths ran through the patch-error abort detection and
-the rollback multiplexer into ``last_set`` and ``last_sequence``, or through
-the search for the oldest unmatched record into ``count_b`` (79.7, 78.1 and
-81.0 MHz). Now the worst path of seed 2 runs through the admission decision
-(``START_INTERVAL`` compare) into the newest table, and that of seed 3
-through the rollback into ``last_sequence`` (11.6 and 11.3 ns).
+Seeds 2 and 3 were not run on this commit. The frame-start records, the
+frame tables and the four pair records hold about 1,700 of the flops. The
+worst paths of recent runs go through the admission decision (the
+``START_INTERVAL`` compare, ``do_select`` and ``frame_event_ready``) into the
+newest table, or through the rollback into ``last_sequence``. The abort
+causes and the stage heads are registered because the paths through the
+patch-error abort detection and the search for the oldest unmatched record
+were the slowest before.
 
 Decisions
 ---------
