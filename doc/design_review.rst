@@ -280,7 +280,10 @@ requirement was eased. The last column gives the state of the test or run that c
        with the host at its cap.
      - in part: the unit testbench measures every port at or below its
        budget (capture 20.49 of 21, replay 19.07 of 20, patch 332.7 of 343.4
-       cycles) and fails on the old figures; no run at K = 560
+       cycles) and fails on the old figures; the full-length run at K = 560
+       with the host at its cap gives 36.39 pairs/s, every record bit-exact
+       and every bus-use bound held, so the schedule's miss stands (run
+       record "Rate runs with the host port at its cap")
    * - 15
      - The arbiter took a patch command for a continuation of the open visit
        by its row alone, so the first visit of the next patch to the same row
