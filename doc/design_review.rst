@@ -66,8 +66,8 @@ requirement was eased. The last column gives the state of the test or run that c
        the start interval counted from the select (run record "Admission
        interval") admits at 1,250,000-cycle intervals (40.000 pairs/s) at
        full size with the right sensor up 0, 5.3, 10.7 and 16 ms late (run
-       record "Release run of commit 6584bb1 and place and route of
-       a5662ca"), and at the start interval in the short case. With three slots per camera a
+       record "Rate runs and full-size cases on the release RTL"), and at
+       the start interval in the short case. With three slots per camera a
        pair can still be lost when the two trigger delays differ by more than the trigger period less the
        readout time (0.72 ms with the assumed sensor mode, 2.7 ms with the
        modelled sensor), which Frame-slot handoff works through (known issue)
@@ -152,7 +152,7 @@ requirement was eased. The last column gives the state of the test or run that c
        window. The descriptor phase length is reported and the results are
        bit-exact.
      - landed: the release's rate runs at K = 512 and 560 (run record
-       "Release run of commit 6584bb1 and place and route of a5662ca") each
+       "Rate runs and full-size cases on the release RTL") each
        admitted 41 pairs at 1,250,000-cycle intervals (40.0000 pairs/s) with
        every record bit-exact. The worst 1 ms window was 68.8% in both, and
        the descriptor phases 8.63 and 9.82 ms on average, 9.71 and 10.69 ms

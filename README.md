@@ -65,25 +65,28 @@ Everything outside CI is run by hand and recorded in `runs/`.
 ## Status
 
 Figures below name the run or commit they come from; the records are in
-`runs/`. CI passed every stage on a clean checkout of commit e329474 with an
-empty home directory in 15 min 24 s on a machine shared with the release's rate
+`runs/`. CI passed every stage on a clean checkout of commit e8d3278 with an
+empty home directory in 16 min 1 s on a machine shared with the rate
 simulations (`ci: 10 passed, 0 failed`, `top-short: 2033 passed, 0 failed`,
-`top-short-k560: 122 passed, 0 failed`). Everything here was run on the machine
-that builds the project; no bitstream has been loaded into a device.
+`top-short-k560: 122 passed, 0 failed`, `runs/2026-12-23-release-rate.md`).
+Everything here was run on the machine that builds the project; no bitstream
+has been loaded into a device.
 
 ### Release run
 
 `make release` and `make release-k560` ran on clean checkouts of commit
 9887491, whose RTL is that of the final tree (`runs/2026-12-23-release.md`).
 Every part finished except the two rate runs, which the end of the session
-stopped. The committed seed was then moved from 4, which missed `clk_mem` at
-K = 560, to 3, and the checks of the routed design ran again on seed 3.
-Later commits change the reset cases, the committed seed and documents.
+stopped; both then ran in full on a clean checkout of e8d3278, whose RTL,
+model and testbench are those of 9887491 (`runs/2026-12-23-release-rate.md`).
+The committed seed was moved from 4, which missed `clk_mem` at K = 560, to 3,
+and the checks of the routed design ran again on seed 3. Later commits change
+one reset case, the committed seed and documents.
 
 | Part | Result |
 |---|---|
 | `top-full` | three 1280×800 pairs bit-exact, 28 passed, 0 failed |
-| `top-rate` | not finished: the end of the session stopped it after 32 admissions, the last at 832.6 ms of about 1.09 s simulated, with every interval 1,250,000 cycles and no failed check so far; the records were not compared |
+| `top-rate` | on e8d3278: 159 passed, 0 failed, 41 admissions at 1,250,000-cycle intervals (40.0000 pairs/s), all 41 records bit-exact |
 | `pins`, `pins-top` | pass |
 | `release-pnr` | the committed seed 3 and all three others meet every clock |
 | `release-crossings` | 54 passed, 0 failed |
@@ -94,7 +97,7 @@ Later commits change the reset cases, the committed seed and documents.
 | `release-fourstate` | 18 passed, 0 failed |
 | `release-pack` | 2,222,111 bytes from seed 3 |
 | `top-full-k560` | three 1280×800 pairs bit-exact, 29 passed, 0 failed |
-| `top-rate-k560` | not finished: the end of the session stopped it after 32 admissions, the last at 832.6 ms of about 1.09 s simulated, with every interval 1,250,000 cycles and no failed check so far; the records were not compared |
+| `top-rate-k560` | on e8d3278: 159 passed, 0 failed, 41 admissions at 1,250,000-cycle intervals (40.0000 pairs/s), all 41 records bit-exact |
 | K = 560 place and route | seeds 3 (committed) and 2 meet every clock, seeds 1 and 4 miss `clk_mem`; crossings 54 and interfaces 17 passed, timing 32 passed and 2 failed, pack 2,275,425 bytes from seed 3 |
 
 ### Met
@@ -106,11 +109,11 @@ Later commits change the reset cases, the committed seed and documents.
   builds at K = 512 and K = 560, and 12 test programs pass in CI.
 - `make model`: the two Murphi models pass their seven runs, each on one
   thread (largest 2,917,934 states), and 28 broken copies are each caught
-  (`runs/2026-12-21-murphi-two-frames.md`). On commit b08159e with two runs
-  at a time on the shared machine the seven took 12 min 53 s, the longest
-  run 305 s; the time limit of a run is now 900 s. The models already age a
-  frame out of pairing, which the design now does too, and were not run
-  again.
+  (`runs/2026-12-21-murphi-two-frames.md`). On e8d3278 the seven took
+  6 min 20 s with three jobs, the longest run 207 s, and the 28 broken
+  copies 6 min 16 s with two (`runs/2026-12-23-release-rate.md`); the time
+  limit of a run is 900 s. The models age a frame out of pairing, as the
+  design does.
 - Every core and shell unit has a unit testbench written from the
   specification, apart from the unit's RTL: score pipeline 46, descriptor
   sampler 48, top-k 68 in each cell mapping, matcher 30 (K = 512 and 560),
@@ -169,42 +172,45 @@ Later commits change the reset cases, the committed seed and documents.
   - the capture writers and the slot table run together with locks at −4
     to +4 cycles around each writer event (`make unit-slot-pair`, 128
     passed, `runs/2026-12-22-writer-table-race.md`);
-  - camera loss at 1280×800: the left camera stopped for 50 ms at eight
-    points, the right at two, the right lost for exactly one and two pairs,
-    and scenario S1, every record bit-exact (`runs/2026-12-21-top-loss.md`,
-    on commits before the last two releases);
-  - start offsets of 0, 5.3, 10.7 and 16 ms at 1280×800 with ±100 ppm pixel
-    clocks: every admission interval 1,250,000 cycles and every record
-    bit-exact (`make top-modes` on commit a5662ca, 144 passed, 0 failed,
-    `runs/2026-12-22-release.md`);
-  - timestamps against a 10 Hz sync: all 602 fresh frame timestamps within
-    51 ns after rescaling, and the stale flag follows its rules
-    (`runs/2026-12-21-top-ports.md`);
-  - the formatter's readout alone holds both sets of a stalled record, all
-    records bit-exact (`make top-readout` on commit a5662ca, 89 passed, 0
-    failed; the case is described in `runs/2026-12-21-readout-reason.md`);
-  - the full-length rate runs, 62 triggers at 1280×800 and 60 frames/s,
-    with the host port held at its cap by back-to-back `MEM_READ` commands
-    beside the ring reads, on commit 552f87b, whose RTL is that of 552cc5d
-    (`runs/2026-12-23-host-cap-rate.md`). With the ring read alone the last
-    complete runs are those of 6584bb1, 40.0000 pairs/s at both K with every
-    record bit-exact (`runs/2026-12-22-release.md`); those of this release
-    were stopped unfinished (known issue 6).
+  - on e8d3278, whose RTL is that of the release commit 9887491
+    (`runs/2026-12-23-release-rate.md`), every record compared with the
+    model:
+    - camera loss at 1280×800: the left camera stopped for 50 ms at eight
+      points, the right at two, the right lost for exactly one and two
+      pairs, and scenario S1, every record bit-exact (`make top-loss`, 380
+      passed, 0 failed);
+    - start offsets of 0, 5.3, 10.7 and 16 ms at 1280×800 with ±100 ppm
+      pixel clocks: every admission interval 1,250,000 cycles and every
+      record bit-exact (`make top-modes`, 148 passed, 0 failed);
+    - timestamps against a 10 Hz sync at +50 and −50 ppm: all 602 fresh
+      frame timestamps within 51 ns after rescaling, and the stale flag
+      follows its rules (`make top-ports`, 1340 passed, 0 failed);
+    - the formatter's readout alone holds both sets of a stalled record,
+      for 31,629 and 54,718 cycles, all records bit-exact (`make
+      top-readout`, 90 passed, 0 failed; the case is described in
+      `runs/2026-12-21-readout-reason.md`);
+    - the Murphi models' seven runs pass and their 28 broken copies are
+      caught (`make model`, `make model-mutants`);
+    - the full-length rate runs, 62 triggers at 1280×800 and 60 frames/s,
+      with the ring read alone (`make top-rate`) and with the host port
+      held at its cap by back-to-back `MEM_READ` commands beside the ring
+      reads (`make top-rate-host`). Every check passes but the two that the
+      last column fails (known issue 5); the array's busy share is above the
+      requirements' estimate in every column (known issue 4).
 
-    | Figure | K = 512 | K = 560 | Target |
-    |---|---|---|---|
-    | result | 160 passed, 0 failed | 149 passed, 2 failed | |
-    | admissions, interval | 41, every 1,250,000 cycles | 38, 11 of 37 intervals 1,666,662 to 1,666,667 cycles | 1,250,000 ± 8 |
-    | pairs per second | 40.0000 | 36.3935 | 40 |
-    | records equal to the model | 41 of 41 | 38 of 38 | every one |
-    | `DROPPED_PAIRS` | 20, the triggers not admitted | 23 | triggers not admitted |
-    | capture, replay, patch MB/s | 122.83, 81.92, 45.46 | 122.83, 74.35, 44.58 | 123, 82, about 60 |
-    | host port MB/s, of which `MEM_READ` | 15.44, 8.59 | 15.44, 8.73 | cap 16.7 |
-    | host credit used | 100.0% | 100.0% | at least 95% |
-    | bus use per pair cycle, mean and worst | 57.9%, 58.6% | 56.0%, 60.0% | 70% |
-    | bus use, worst 1 ms window | 68.8% | 68.7% | 70% |
-    | descriptor phase, mean and longest | 9.75, 10.70 ms | 16.20, 18.23 ms | 16.9, 19.4 ms with the host at its cap |
-    | similarity array busy, longest pair | 80.6%, 84.9% | 84.2%, 99.2% | 63% (77% at K = 560) |
+      | Figure | ring, K = 512 | ring, K = 560 | host cap, K = 512 | host cap, K = 560 | Target |
+      |---|---|---|---|---|---|
+      | result | 159 passed, 0 failed | 159 passed, 0 failed | 161 passed, 0 failed | 150 passed, 2 failed | |
+      | admissions, interval | 41, every 1,250,000 cycles | 41, every 1,250,000 cycles | 41, every 1,250,000 cycles | 38, 11 of 37 intervals 1,666,662 to 1,666,667 cycles | 1,250,000 ± 8 |
+      | pairs per second | 40.0000 | 40.0000 | 40.0000 | 36.3935 | 40 |
+      | records equal to the model | 41 of 41 | 41 of 41 | 41 of 41 | 38 of 38 | every one |
+      | `DROPPED_PAIRS` | 20 | 20 | 20 | 23 | triggers not admitted |
+      | capture, replay, patch MB/s | 122.83, 81.92, 45.49 | 122.83, 81.92, 49.68 | 122.83, 81.92, 45.46 | 122.83, 74.35, 44.58 | 123, 82, about 60 |
+      | host port MB/s, of which `MEM_READ` | 6.89, 0 | 7.48, 0 | 15.44, 8.59 | 15.44, 8.73 | cap 16.7 |
+      | bus use per pair cycle, mean and worst | 56.2%, 57.4% | 57.3%, 58.4% | 57.9%, 58.6% | 56.0%, 60.0% | 70% |
+      | bus use, worst 1 ms window | 68.8% | 68.8% | 68.8% | 68.7% | 70% |
+      | descriptor phase, mean and longest | 8.63, 9.71 ms | 9.82, 10.69 ms | 9.75, 10.70 ms | 16.20, 18.23 ms | 14.6 ms, 16.9 ms with the host at its cap (16.8 and 19.4 ms at K = 560) |
+      | similarity array busy, longest pair | 64.9%, 74.4% | 83.1%, 87.8% | 80.6%, 84.9% | 84.2%, 99.2% | 63% (77% at K = 560) |
 - The patch port has a cycle credit that bounds bus use in every 1 ms
   window at 69.4% by construction (`runs/2026-12-21-patch-credit.md`).
 - Every SDRAM and USB pad register is in its I/O cell, and the SDRAM,
@@ -275,14 +281,12 @@ moved into the I/O cells.
 
 ### Open
 
-The release's full-length rate runs on 9887491 were stopped unfinished. At
-K = 560 two of the four seeds miss `clk_mem`, so `release-timing` of
+At K = 560 two of the four seeds miss `clk_mem`, so `release-timing` of
 `make release-k560` fails, 40 pairs/s is missed with the host port at its
-cap (36.39), and the memory clock keeps 7% to 10% of margin
-on the seeds that meet. Three frame slots per camera bound the
-trigger-delay difference, and the full-size loss, offset, timestamp and
-readout cases last ran before this release's RTL changes. Each open item is
-in the known issues below.
+cap (36.39), and the memory clock keeps 7% to 10% of margin on the seeds
+that meet. The similarity array is busy longer than the requirements'
+share. Three frame slots per camera bound the trigger-delay difference.
+Each open item is in the known issues below.
 
 ## Known issues
 
@@ -320,42 +324,30 @@ Limits of the design and margins:
    unrelated edit can bring a miss back. Registering `ring_empty` a cycle
    ahead of `apply_ready` would give it margin.
 4. The similarity array was busy 64.9% of the time in the K = 512 rate run
-   of 6584bb1 against the 63% of the requirements, and 83.1% at K = 560
-   against 77%, with the longest pair at 74.4% and 87.8% of a start
-   interval. With the host at its cap it was busy 80.6% and 84.2%, the
-   longest pair 84.9% and 99.2%. The figures are recorded and left as they
-   are.
+   against the 63% of the requirements, and 83.1% at K = 560 against 77%,
+   with the longest pair at 74.4% and 87.8% of a start interval. With the
+   host at its cap it was busy 80.6% and 84.2%, the longest pair 84.9% and
+   99.2% (rate runs on e8d3278, `runs/2026-12-23-release-rate.md`). The
+   figures are recorded and left as they are.
 5. With the host port held at its cap by back-to-back `MEM_READ` commands
    (15.44 MB/s of the 16.7 MB/s cap, 100% of the host credit), K = 560
    misses 40 pairs/s: 36.3935 pairs/s, with 11 of 37 admission intervals a
    frame period late (1,666,665 cycles), 38 records all bit-exact and every
-   bus-use bound held (`make top-rate-host-k560` on 552f87b, 149 passed, 2
-   failed, `runs/2026-12-23-host-cap-rate.md`). The descriptor phase takes
-   16.2 ms on average against 9.82 ms with the ring alone (rate run of 6584bb1), so the
+   bus-use bound held (`make top-rate-host-k560` on e8d3278, 150 passed, 2
+   failed, `runs/2026-12-23-release-rate.md`; the same figures on 552f87b,
+   `runs/2026-12-23-host-cap-rate.md`). The descriptor phase takes
+   16.2 ms on average against 9.82 ms with the ring alone, so the
    next pair's descriptor phase waits for the RR that frees its sets and
    admission waits while two pairs hold slots (Lapwing subsystem
    specification, Stage schedule, which works 37.4 to 39.6 pairs/s for this
-   load). K = 512 holds 40.0000 pairs/s with the host at its cap (160
+   load). K = 512 holds 40.0000 pairs/s with the host at its cap (161
    passed, 0 failed). At K = 560 the 40.0000 figure holds with the host port
-   carrying the ring reads and result writes alone, as in the rate runs of
-   6584bb1; loads between that and the cap were not run.
+   carrying the ring reads and result writes alone (`make top-rate-k560`,
+   159 passed, 0 failed); loads between that and the cap were not run.
 
 Not yet built or not yet run:
 
-6. The full-length rate runs of the release on 9887491 (`make top-rate`,
-   `make top-rate-k560`) did not finish: the end of the session stopped them
-   after 32 admissions, the last at 832.6 ms of about 1.09 s simulated.
-   Up to there each had every interval 1,250,000 cycles, the worst 1 ms window at
-   68.8% and no failed check, but no record was compared, so neither run is
-   a pass. The last complete ring-only runs are those of 6584bb1. The rate
-   runs with the host port at its cap ran on commit 552f87b, whose
-   RTL is that of 552cc5d, before the mends of this release. Those mends
-   change the reset, abort and index-age paths, which no rate run enters.
-   The full-size loss, offset, timestamp and readout cases (`make top-loss`,
-   `make top-modes`, `make top-ports`, `make top-readout`) last ran before
-   this release's RTL changes; their short variants passed in CI on
-   e329474. The Murphi models were not run again.
-7. No top-level case reaches the race window that the slot table's early
+6. No top-level case reaches the race window that the slot table's early
    lock view closes. The capture writers and the slot table run together in
    `make unit-slot-pair` (in `make unit`), with a lock of the newest or the
    older frame at every offset from −4 to +4 cycles around a frame complete,
@@ -365,7 +357,7 @@ Not yet built or not yet run:
    (`runs/2026-12-22-writer-table-race.md`). Resets, discards,
    single-camera pairs and a varying arbiter latency are not placed in the
    window.
-8. The readout reason of a busy descriptor set is a second guard that no
+7. The readout reason of a busy descriptor set is a second guard that no
    top-level case can need: top-k presents a camera's next list only after
    the formatter has read the keypoints of the list before, so a sampler
    asks for a set only after the record that wrote it has ended. The
@@ -373,7 +365,7 @@ Not yet built or not yet run:
    sampler asking and passes on a scheduler without the reason; the
    scheduler unit test with lists freed by the samplers needs the reason,
    and its mutant fails there.
-9. The messages model's loss and reset runs admit frames only up to one
+8. The messages model's loss and reset runs admit frames only up to one
    trigger period old, so the writer reusing an older frame while its lock
    is queued is explored only in the normal and discard runs. Neither model
    counts dropped pairs, and the pipeline model does not consume their
@@ -381,7 +373,7 @@ Not yet built or not yet run:
    specification drops two pairs that both become complete when a camera
    rejoins one frame behind. The models have no trigger index, so a frame in
    progress across a core reset is outside them.
-10. The first-cycle transfers after the core and memory resets are forced
+9. The first-cycle transfers after the core and memory resets are forced
     onto the ports, because the bridge's own side is reset with them and
     cannot reach the port in that cycle; the testbench checks it idle over
     each. Since a memory reset spares a pair whose patch words are all in,
@@ -392,7 +384,7 @@ Not yet built or not yet run:
     replay is not checked one by one, the forced read is no longer combined
     with a spared pair, and the 200,000-cycle limit of that wait has not
     been seen to fail.
-11. The lock round trip, and so the spread of one admission interval around
+10. The lock round trip, and so the spread of one admission interval around
     the start interval, is derived as 13 to 21 cycles (within ±8 cycles).
     Every round trip simulated took 13 cycles, and no run reached the traffic
     that lengthens it (`runs/2026-12-22-admission-interval.md`). After the
@@ -402,7 +394,7 @@ Not yet built or not yet run:
 
 Weaknesses found by probes and reviews of the results:
 
-12. A board reset and a loss of PLL lock take CKE low at once through
+11. A board reset and a loss of PLL lock take CKE low at once through
     `rst_sdram_power_n`, while the memory reset reaches the command pins two
     or three `clk_mem` edges later. The commands of those edges go out whole
     but with CKE falling. The SDRAM model follows the part's CKE truth
@@ -417,29 +409,29 @@ Weaknesses found by probes and reviews of the results:
     initialization after a loss of lock have not been seen to fail in the
     model, and a soft reset at a chosen phase is not simulated
     (`runs/2026-12-22-memory-reset-cut.md`).
-13. Interface margins rest on assumed figures: the clock network (0.5 to
+12. Interface margins rest on assumed figures: the clock network (0.5 to
     1.5 ns, 0.3 ns skew between PLL outputs), the SDRAM and USB parts, the
     board traces, and the I/O delay line's 15 to 40 ps per tap, for which no
     database here gives a figure. nextpnr times none of the I/O buffers,
     delay lines or clock network, and its packer routes the delay line's
     output through the fabric back into the I/O cell's register. The USB
     bus turnaround has no budget.
-14. nextpnr checks hold only inside one clock and without clock skew, and
+13. nextpnr checks hold only inside one clock and without clock skew, and
     prints a line only when it finds a violation.
-15. The floorplan constrains the memory side; the static placer put the
+14. The floorplan constrains the memory side; the static placer put the
     pixel halves beside their FIFO RAMs, so the sensor inputs cross the die
     on the pixel clock (97 MHz or more in every run so far).
-16. After a pixel reset the pixel-to-memory FIFO takes words again about 8
+15. After a pixel reset the pixel-to-memory FIFO takes words again about 8
     pixel clocks after the release, so a frame whose first line starts
     within about 4 pixel clocks of its FV rise would be discarded. Since the
     writer's slot choice is registered, a first word that waits when the
     writer re-enters `Idle` waits one more `clk_mem` cycle.
-17. The first frame of each camera after power-up is discarded, because the
+16. The first frame of each camera after power-up is discarded, because the
     SDRAM initialization (100 µs) outlasts the capture FIFO (about 32 µs of
     a frame), as the specification states. In the short cases the
     frame-timer restart lands inside the right sensor's first readout, so
     one trigger forms no pair.
-18. In the back-off cycle the capture writer shows the locked slot as being
+17. In the back-off cycle the capture writer shows the locked slot as being
     written, so the slot table's view of it as complete is low for that one
     cycle. The table keeps the frame admitted because its lock decision
     lands in that same cycle; the writer-and-table testbench confirms it at
@@ -448,31 +440,31 @@ Weaknesses found by probes and reviews of the results:
     one-cycle view sends the writer to the newest slot at offset +1, so the
     newest frame is overwritten while the older slot was free, as the
     specification allows.
-19. A row-best tie in the matcher, and a threshold of `min_score` instead of
+18. A row-best tie in the matcher, and a threshold of `min_score` instead of
     `max(1, min_score)` in the model, cannot be seen at any output, so no
     test can catch those two faults.
-20. A core reset loses whole records still inside the result crossing,
+19. A core reset loses whole records still inside the result crossing,
     which the host sees as a gap in sequence numbers (stated in the
     interface).
-21. Verilator is two-state; the four-state run covers `lw_core` only,
+20. Verilator is two-state; the four-state run covers `lw_core` only,
     because Icarus 13 rejects the loop-variable selects of `lws_slot_table`.
-22. The PLL model rounds each half period to 1 ps, so `+drift` moves the
+21. The PLL model rounds each half period to 1 ps, so `+drift` moves the
     core clock by about −100 ppm and the memory clocks not at all; the
     timestamp cases dither the oscillator and check the mean instead.
-23. The mode and rate cases read internal scheduler and formatter names.
+22. The mode and rate cases read internal scheduler and formatter names.
     The modelled sensor reads out one frame at a time, so trigger delays
     reach 100 µs at short size and 2 ms at full size, below the 8 ms window.
     The offsets of 5.3, 10.7 and 16 ms all land before the second trigger,
     so those three runs give the same admissions.
-24. The timestamp budget assumes a sync rate of at least 10 Hz.
-25. Estimates of the requirements exceeded, recorded and left as they are:
+23. The timestamp budget assumes a sync rate of at least 10 Hz.
+24. Estimates of the requirements exceeded, recorded and left as they are:
     top-k 3,220 LUT4 (2,500) and the host bridge 4,869 LUT4 (2,500).
-26. A frame leaves pairing once the trigger index is 2^15 past it. A
+25. A frame leaves pairing once the trigger index is 2^15 past it. A
     `START_INTERVAL` longer than 32,768 trigger periods can therefore lose
     the last pair of stopped sensors, and a select in the very cycle the
     limit is reached still goes ahead with frames exactly 2^15 triggers old
     (Lapwing subsystem specification, Frame age).
-27. After a core reset a camera's frames count only from its first frame
+26. After a core reset a camera's frames count only from its first frame
     start, so each camera loses the frame in progress at the reset and any
     that starts during it or in the first four cycles after it, and a valid
     pair of the last trigger before the reset is lost when both its frames
@@ -483,17 +475,17 @@ Weaknesses found by probes and reviews of the results:
     handshake that carries the index can hand the memory side a word mixed
     of the old and the reset value if it samples in the first cycle of a
     core reset.
-28. During a core reset flush the slot table releases the slots at once, so
+27. During a core reset flush the slot table releases the slots at once, so
     a writer can refill a slot that an engine is still reading. Those words
     are dropped, and one replay command already offered still goes to the
     SDRAM after the reset.
-29. A list granted in the very first cycle of a memory reset counts as
+28. A list granted in the very first cycle of a memory reset counts as
     still owed, so an empty list granted exactly then has its pair aborted.
     Since a replay stays open until the score pipeline is idle, a nearly
     empty list's record can wait for the replay's last 14 rows. For the
     abort order, the other reasons that hold a set were reviewed by reading,
     not proven.
-30. The scheduler bench's timing of `frame_done` before the last replay word
+29. The scheduler bench's timing of `frame_done` before the last replay word
     and of `desc_done` 190 cycles after the last patch word is used only by
     the tests added for these faults; tests 0 to 28 keep the simpler model.
     The `lw_core` reset bench drives random inputs between resets rather
@@ -504,6 +496,6 @@ Weaknesses found by probes and reviews of the results:
     forces the reset source and reaches only the left sampler. A scene with
     no keypoint fails the top-level check that a descriptor write lands only
     in a free set, which needs at least one write.
-31. The host-cap figures come from the arbiter's charge (words plus 5 a
+30. The host-cap figures come from the arbiter's charge (words plus 5 a
     command), read from internal names, not from busy bus cycles, and a
     `MEM_READ` into the ring region would count as a ring read.

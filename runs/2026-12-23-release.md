@@ -17,7 +17,7 @@ that differ only in core logic.
 |---|---|---|
 | `pins`, `pins-top` | pass | |
 | `top-full` | 28 passed, 0 failed, three 1280×800 pairs bit-exact (2,277 s) | 29 passed, 0 failed (2,418 s) |
-| `top-rate` | not finished, 32 admissions logged, the last at 832.6 ms | not finished, the same |
+| `top-rate` | not finished, 32 admissions logged, the last at 832.6 ms; run in full afterwards on e8d3278, same RTL: 159 passed, 0 failed | not finished, the same; in full on e8d3278: 159 passed, 0 failed |
 | `release-pnr` | committed seed and 3 of 3 others met (1,463 s) | committed seed and 1 of 3 others met (1,520 s) |
 | `release-crossings` | 54 passed, 0 failed | 54 passed, 0 failed |
 | `release-interfaces` | 17 passed, 0 failed | 17 passed, 0 failed |
@@ -86,13 +86,17 @@ K = 560: 32 admissions, every interval 1250000 cycles, worst 1 ms 68.8%,
 ```
 
 No record was compared with the model and the end-of-run checks did not
-run, so neither run counts as a pass. They ran at about 80 µs of simulated
+run, so neither run counted as a pass. Both then ran in full on a clean
+checkout of e8d3278, whose RTL, model and testbench are those of 9887491,
+and passed with every record bit-exact
+(`runs/2026-12-23-release-rate.md`). They ran at about 80 µs of simulated
 time per second beside the host-load runs, slower than the 85 µs/s of the
 release of 6584bb1 on a machine with fewer jobs.
 
 ## Not run
 
-The rate runs did not finish (above). The full-size loss, offset, timestamp and readout cases were not run on this
-commit. The coverage part of the first start on 4720d09 failed to build its
+The rate runs did not finish here (above). The full-size loss, offset,
+timestamp and readout cases were not run on this commit; they ran on
+e8d3278, with the same RTL, in `runs/2026-12-23-release-rate.md`. The coverage part of the first start on 4720d09 failed to build its
 testbench (`wait fork` under `--coverage-line`), which 7b97df0 and 344a858
 mend; on 9887491 it built and passed.
