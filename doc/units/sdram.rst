@@ -276,8 +276,12 @@ pair are read together. A context issues 16-word commands, one tile line
 each, in raster order (for each line y, tiles 0 to W/64 − 1), and the two
 contexts alternate when both can issue. A command goes out only when the
 camera's 64-word read FIFO has room for its 16 words, counting words in
-flight. Each camera's FIFO drains into its replay crossing with
-``out_valid``/``out_ready``, and ``out_last`` marks word W/4 · H − 1.
+flight. Each camera's FIFO drains into its replay crossing through an output
+register and one spare register, and ``out_last`` marks word W/4 · H − 1.
+The FIFO pops while the spare is empty, and the crossing's ``out_ready``
+moves only the two registers. The crossing's FIFO is placed far from the
+engine, so this keeps its ready off the read pointer and its valid off the
+FIFO's output queue.
 
 A word that comes back with ``read_error`` becomes the camera's error word
 (``out_last`` and ``out_error`` high, data zero). The context then issues
@@ -324,9 +328,10 @@ request or offers a word.
 
 The replay engine ends both contexts as it does after a read error, but
 without the error word. A command already in its output register still goes
-out. Words that come back are dropped, and words already in the read FIFOs
-are popped and dropped, so the room counters stay exact. The flush ends once
-both contexts are free and issued and released words are equal.
+out. Words that come back are dropped. The read FIFOs, the output registers
+and the room counters are held clear from ``core_in_reset`` to the end of the
+flush, which comes once both contexts are free. The clear acts on registers
+only, so the words toward the crossing pass no gate of the flush.
 
 The patch engine withdraws the line on offer, stops issuing, empties both
 buffers and returns to idle. It counts its commands from grant to last word,

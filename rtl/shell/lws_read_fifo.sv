@@ -1,4 +1,5 @@
-// Read-data FIFO whose owner reserves room before each read command
+// Read-data FIFO whose owner reserves room before each read command. A clear
+// drops every word, including one pushed or fetched in the same cycle.
 module lws_read_fifo #(
   parameter int WIDTH = 34,
   parameter int DEPTH = 64,
@@ -6,6 +7,7 @@ module lws_read_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clear,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic             out_valid,
@@ -55,6 +57,14 @@ module lws_read_fifo #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      stored <= '0;
+      stored_any <= 1'b0;
+      in_flight <= 1'b0;
+      landed <= 1'b0;
+      queued <= '0;
+    end else if (clear) begin
       write_pointer <= '0;
       read_pointer <= '0;
       stored <= '0;

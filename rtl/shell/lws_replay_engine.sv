@@ -4,7 +4,8 @@
 // out only when its camera's read FIFO has room for all 16 words. A read
 // error ends that camera's frame with one error word, and the rest of its
 // outstanding words are dropped. A core reset flushes both contexts the same
-// way and also empties the read FIFOs, so nothing of them reaches the core.
+// way and clears the read FIFOs and output registers, so nothing of them
+// reaches the core.
 module lws_replay_engine #(
   parameter int FIFO_DEPTH = 64
 ) (
@@ -165,6 +166,25 @@ module lws_replay_engine #(
     if (command_end) returned[head_camera] = 1'b1;
   end
 
+  // Core reset flush. From the core reset until every command of the old
+  // contexts has come back, the engine takes no request, and its read FIFOs
+  // and output registers are held clear.
+  logic flushing;
+  logic drained;
+  logic clearing;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flushing <= 1'b0;
+      drained <= 1'b1;
+    end else begin
+      flushing <= core_in_reset || (flushing && !drained);
+      drained <= active == 2'b00;
+    end
+  end
+
+  assign clearing = core_in_reset || flushing;
+
   // FIFO room is counted by two wrapping counters whose difference is the
   // reservation, so a late pop or load only picks a precomputed increment.
   logic [1:0][ReserveWidth-1:0] issued_words;
@@ -172,6 +192,9 @@ module lws_replay_engine #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      issued_words <= '0;
+      released_words <= '0;
+    end else if (clearing) begin
       issued_words <= '0;
       released_words <= '0;
     end else begin
@@ -188,22 +211,6 @@ module lws_replay_engine #(
   always_comb begin
     for (int camera = 0; camera < 2; camera++) begin
       reserved[camera] = issued_words[camera] - released_words[camera];
-    end
-  end
-
-  // Core reset flush. From the core reset until every word owed to the old
-  // contexts has come back and every word in the read FIFOs has been popped,
-  // the engine takes no request and offers no word.
-  logic flushing;
-  logic drained;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      flushing <= 1'b0;
-      drained <= 1'b1;
-    end else begin
-      flushing <= core_in_reset || (flushing && !drained);
-      drained <= active == 2'b00 && issued_words == released_words;
     end
   end
 
@@ -290,15 +297,17 @@ module lws_replay_engine #(
 
   assign cmd_length = 7'd16;
 
-  // read FIFOs
+  // read FIFOs and output registers
   for (genvar camera = 0; camera < 2; camera++) begin : g_fifo
     logic [33:0] head;
     logic        head_valid;
     logic        head_ready;
+    logic [33:0] out_word, spare_word;
+    logic        out_full, spare_full, out_moves;
 
-    // a flush pops the FIFO empty
     lws_read_fifo #(.WIDTH(34), .DEPTH(FIFO_DEPTH)) fifo (
       .clk, .rst_n,
+      .clear(clearing),
       .push(push[camera]),
       .push_data(push_word[camera]),
       .out_valid(head_valid),
@@ -306,10 +315,36 @@ module lws_replay_engine #(
       .out_data(head)
     );
 
-    assign head_ready = out_ready[camera] || flushing;
-    assign out_valid[camera] = head_valid && !flushing;
-    assign {out_error[camera], out_last[camera], out_data[camera]} = head;
+    // The crossing's ready only reaches the output register and its spare,
+    // and the FIFO pops on their state alone. The crossing lies far from the
+    // engine, so no path makes the round trip from the crossing to the read
+    // pointer.
+    assign head_ready = !spare_full;
     assign popped[camera] = head_valid && head_ready;
+    assign out_moves = !out_full || out_ready[camera];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_full <= 1'b0;
+        spare_full <= 1'b0;
+      end else if (clearing) begin
+        out_full <= 1'b0;
+        spare_full <= 1'b0;
+      end else if (out_moves) begin
+        out_full <= spare_full || popped[camera];
+        spare_full <= 1'b0;
+      end else if (popped[camera]) begin
+        spare_full <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (out_moves) out_word <= spare_full ? spare_word : head;
+      if (!spare_full) spare_word <= head;
+    end
+
+    assign out_valid[camera] = out_full;
+    assign {out_error[camera], out_last[camera], out_data[camera]} = out_word;
   end
 
 endmodule
