@@ -290,7 +290,8 @@ memory reset       all slots free, no locks, writers idle         outstanding re
                                                                   flag; no admitted pair sends a further read or
                                                                   release; the frame table is cleared
 core reset         scheduler tables, pair entries and records     all locks released, replay and patch reads
-                   cleared                                        stopped, the newest and older frames kept
+                   cleared                                        stopped, the frame being written discarded,
+                                                                  the newest and older frames kept
 ================== ============================================== ===============================================
 
 An admitted pair finishes from SDRAM when a camera is lost, because its slots
@@ -300,12 +301,12 @@ start, and the first complete frame clears the lost flag. A frame-complete
 event that reaches the core while the front end is still held in reset is
 dropped.
 
-After a core reset the scheduler takes a camera's complete frames only once
-it has seen a frame start of that camera. The frame that was in progress at
-the reset carries a trigger index of the old numbering, and it completes
-before the next one starts, so its event is taken and ignored without being
-counted. Lapwing subsystem specification, Frames across a core reset, gives
-the rule and the window that it leaves.
+A frame that was in progress at a core reset carries a trigger index of the
+old numbering, so its writer discards it, and a writer starts no frame until
+a trigger index sent after the reset has arrived. The scheduler also takes a
+camera's complete frames only once it has seen a frame start of that camera.
+Lapwing subsystem specification, Frames across a core reset, gives both
+rules.
 
 A pair whose patch reads had all arrived before a memory reset still produces
 its record. Any other pair in flight is aborted and leaves no record, and the

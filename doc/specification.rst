@@ -856,42 +856,39 @@ Frames across a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A core reset restarts the trigger index at 0, but the memory side goes on
-capturing. A frame that was in progress at the reset, or that starts during
-it, carries an index of the old numbering, and its frame-complete event
-reaches the core after the reset. The age check removes such a frame only
-when its index is ahead of the new one, so a frame tagged 3 whose event
-arrives after the fourth trigger since the reset would pair with the other
-camera's new frame of trigger 3. To avoid this, the scheduler takes the
-complete frames of a camera into its table only after it has seen a frame
-start of that camera since the reset. A sensor delivers one frame at a time,
-so the frame in progress at the reset completes before the next one starts.
+capturing, so a frame that was in progress at the reset carries an index of
+the old numbering. The age check removes such a frame only when its index is
+ahead of the new one, so a left frame tagged 2 could pair with the right
+camera's new frame of trigger 2. We therefore drop these frames on the memory
+side, which sees the core reset through a synchronizer:
 
-A complete-frame event that arrives before that frame start is taken and
-ignored, as for a lost camera, and is counted nowhere. ``DISCARDED_LEFT`` and
-``DISCARDED_RIGHT`` count discard events, which are counted as always, and a
-frame that never enters the table cannot be part of a ready pair, so
-``DROPPED_PAIRS`` does not see it either. The camera joins with its first
-frame that is taken. The frame-start crossing ignores edges in its first four
-cycles after the reset, so a frame that starts that early is ignored too. A
-core reset therefore costs each camera the frame in progress and any frame
-that starts during the reset or just after it, and the first pair comes from
-frames that start after the reset.
+- A capture writer that is writing a frame when it sees the core reset
+  discards that frame, whatever the state of its writes.
+- The trigger-index handshake can hand over a word mixed of the old and the
+  reset value as the reset starts. A writer therefore starts no frame from
+  the core reset until it has taken an index sent after the reset, one
+  handshake round trip after the core's first cycle. A frame whose first
+  word comes earlier is discarded.
 
-The rule leaves one window. The event of the frame in progress must reach the
-core before the camera's next frame start does. A complete frame's last words
-wait at most 398 ``clk_mem`` cycles for their capture command (SDRAM,
-Bus-cycle budget), that command writes at most 71 words, and the event then
-crosses to the core in a few cycles. The event therefore follows the last
-pixel by about 4 µs at most, while a frame start reaches the core about three
-cycles after frame valid rises. A sensor whose vertical blanking is shorter
-than about 4 µs, a quarter of one full-size line at 74.25 MHz, can bring the
-frame in progress into the table with its old index.
+Both rules hold whatever the sensor's vertical blanking and however late a
+frame's event reaches the core. A discard event sent while the memory side
+sees the core in reset is lost with the flush of the event crossing, and
+one sent later is counted in ``DISCARDED_LEFT`` or ``DISCARDED_RIGHT``.
 
-The trigger index crossing leaves no second window by our estimate from the
-cycle counts, which has not been simulated. After the reset the memory side
-receives the new index within about 30 ns of the core's first cycle, and the
-first word of a frame whose start the core sees reaches the writer at least
-five pixel clocks (67 ns) after that first cycle.
+The scheduler keeps a rule of its own as well. It takes a camera's complete
+frames only once it has seen a frame start of that camera since the reset,
+and the frame-start crossing ignores edges in its first four cycles after the
+reset. A complete-frame event that arrives before that frame start is taken
+and ignored, as for a lost camera, and is counted nowhere. Such a frame never
+enters the table, so ``DROPPED_PAIRS`` does not see it either.
+
+A core reset therefore costs each camera the frame in progress, any frame
+that starts during the reset or in the first few cycles after it, and the
+pair of the last trigger before the reset when both its frames were in
+progress. As at any other time, a frame takes the index current when its
+first word reaches the writer, so a frame that a sensor starts after the
+reset on a trigger from before it is numbered as a frame of the new trigger
+sequence.
 
 Stage handoffs
 ~~~~~~~~~~~~~~
@@ -1585,8 +1582,9 @@ every domain:
        sequence numbers restart at 0 and timestamps are stale until two sync
        edges.
      - Memory side: the core's replay and patch requests are flushed and the
-       slots it held are released (Frame-slot handoff). The triggers stop, so
-       no new frame starts. The result crossing is flushed. A record that was
+       slots it held are released (Frame-slot handoff). Each capture writer
+       discards the frame it is writing (Frames across a core reset). The
+       triggers stop, so no new frame starts. The result crossing is flushed. A record that was
        cut short is never published, because the ring write pointer moves
        only at the end of a record, and whole records still in the crossing
        are lost too, so the host may miss the last records before the reset.

@@ -40,6 +40,10 @@ Lapwing interface. The unit adds these ports.
      - out
      - ``clk_core``
      - already synchronized, ready for the core ports of the same names
+   * - ``core_in_reset``
+     - in
+     - ``clk_mem``
+     - the core reset, synchronized by the memory crossing
    * - ``slot_locked[2:0]``
      - in
      - ``clk_mem``
@@ -134,9 +138,18 @@ A frame completes only when every command of the writer has had its
 ``write_done``. The slot then becomes the newest complete slot and the
 complete event is sent. A discarded frame sends an event with
 ``frame_event_discard`` set and adds one to ``discard_count``. Its slot number is
-3 when no slot had been chosen (no free slot, no size received yet, or a frame
-whose start was lost to a reset of the memory side, seen only by its end
-marker).
+3 when no slot had been chosen (no free slot, no size received yet, no
+trigger index received since a core reset, or a frame whose start was lost
+to a reset of the memory side, seen only by its end marker).
+
+A core reset restarts the trigger index, so a frame that the writer is
+writing when it sees ``core_in_reset`` is discarded at its end, and its
+writes go on as usual until then. The capture front end clears its
+``size_current`` flag during the core reset and sets it again at the first
+index update that arrives after it, because the update taken as the reset
+starts can mix the old and the reset value. Until then the writer takes no
+slot for a new frame (Lapwing subsystem specification, Frames across a core
+reset).
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +166,8 @@ marker).
      - discarded (a line that stopped inside a tile line)
    * - FIFO flushed (pixel reset, loss hold)
      - discarded at once, a burst in progress is padded
+   * - core reset while the frame is written
+     - discarded at the end marker or at its last ``write_done``
    * - memory reset
      - everything in the domain is cleared, and the rest of the frame is
        dropped as orphan words until its end marker, which is counted

@@ -329,6 +329,7 @@ module lapwing_top #(
   logic [1:0][1:0]       mem_event_slot;
   logic [1:0][15:0]      mem_event_trigger;
   logic [1:0][4:0]       mem_event_width, mem_event_height;
+  logic                  mem_core_in_reset;
 
   for (genvar c = 0; c < 2; c++) begin : capture
     lws_capture #(.CAMERA(1'(c))) front_end (
@@ -347,6 +348,7 @@ module lapwing_top #(
       .monitor_toggle     (monitor_toggle[c]),
       .clk_mem            (clk_mem),
       .rst_mem_n          (rst_mem_n),
+      .core_in_reset      (mem_core_in_reset),
       .cmd_valid          (capture_cmd_valid[c]),
       .cmd_ready          (capture_cmd_ready[c]),
       .cmd_write          (capture_cmd_write[c]),
@@ -384,7 +386,7 @@ module lapwing_top #(
   // ------------------------------------------------------------------
   // core and memory crossings, slot table
 
-  logic        mem_slot_req_valid, mem_slot_req_ready, mem_slot_req_entry, mem_core_in_reset;
+  logic        mem_slot_req_valid, mem_slot_req_ready, mem_slot_req_entry;
   logic [1:0]  mem_slot_req_kind, mem_slot_req_use, mem_slot_req_slot_l, mem_slot_req_slot_r;
   logic [15:0] mem_slot_req_trigger;
   logic [4:0]  mem_slot_req_width, mem_slot_req_height;

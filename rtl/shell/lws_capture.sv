@@ -27,6 +27,7 @@ module lws_capture #(
   // memory domain
   input  logic             clk_mem,
   input  logic             rst_mem_n,
+  input  logic             core_in_reset,
   output logic             cmd_valid,
   input  logic             cmd_ready,
   output logic             cmd_write,
@@ -151,6 +152,17 @@ module lws_capture #(
     .destination_update(size_update)
   );
 
+  // A core reset restarts the trigger index, and the word taken as it starts
+  // can mix the old and the reset value. No frame starts on the held index
+  // until one sent after the reset has arrived.
+  logic size_current;
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n) begin
+    if (!rst_mem_n) size_current <= 1'b0;
+    else if (core_in_reset) size_current <= 1'b0;
+    else if (size_update) size_current <= 1'b1;
+  end
+
   // memory half
   lws_capture_writer #(.CAMERA(CAMERA)) u_writer (
     .clk(clk_mem),
@@ -160,7 +172,8 @@ module lws_capture #(
     .fifo_data(fifo_read_data),
     .fifo_level(fifo_read_level),
     .fifo_flush(fifo_read_flush),
-    .size_valid(size_valid),
+    .core_in_reset(core_in_reset),
+    .size_valid(size_current),
     .trigger_index(mem_trigger_index),
     .width_units(mem_width_units),
     .height_units(mem_height_units),

@@ -5,12 +5,15 @@
 // expected size becomes the camera's newest complete slot once its last write
 // is done. Any other frame is discarded and counted, and once a command has
 // gone out its burst is completed with zero words, because a burst never waits.
+// A frame in progress at a core reset is discarded too, because its trigger
+// index is of the numbering from before the reset.
 module lws_capture_writer #(
   parameter logic CAMERA = 1'b0,
   parameter int   STALL_LIMIT = 1024
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             core_in_reset,
 
   // capture FIFO
   input  logic             fifo_valid,
@@ -222,7 +225,7 @@ module lws_capture_writer #(
       event_discard = 1'b1;
     end else if (state == Finish && outstanding == '0) begin
       event_load = 1'b1;
-      event_discard = frame_error;
+      event_discard = frame_error || core_in_reset;
     end
   end
 
@@ -456,6 +459,7 @@ module lws_capture_writer #(
       endcase
 
       if (write_done && write_error) frame_error <= 1'b1;
+      if (core_in_reset && state != Idle) frame_error <= 1'b1;
 
       // State decodes for the FIFO pop and the command, registered. Each is
       // written from the transitions into and out of its states, not from
@@ -513,7 +517,7 @@ module lws_capture_writer #(
   // slot table
   logic commit;
 
-  assign commit = state == Finish && outstanding == '0 && !frame_error;
+  assign commit = state == Finish && outstanding == '0 && !frame_error && !core_in_reset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -90,7 +90,7 @@ module backoff_bench #(
   logic             event_overflow;
 
   lws_capture_writer #(.CAMERA(CAMERA)) u_writer (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .core_in_reset(1'b0),
     .fifo_valid(fifo_valid), .fifo_ready(fifo_ready), .fifo_data(fifo_data),
     .fifo_level(fifo_level), .fifo_flush(1'b0),
     .size_valid(1'b1), .trigger_index(trigger_index),

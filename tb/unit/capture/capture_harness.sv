@@ -115,13 +115,19 @@ module capture_harness #(
   logic [31:0]      discard_count;
   logic             event_overflow;
 
+  // core reset as the memory side sees it
+  logic core_in_reset;
+
+  lw_sync_cell #(.WIDTH(1)) u_core_reset_sync (
+    .clk(clk_mem), .rst_n(rst_mem_n), .d(!rst_core_n), .q(core_in_reset));
+
   lws_capture #(.CAMERA(CAMERA)) u_capture (
     .clk_pix(pclk), .rst_pix_n(rst_pix_n), .hold_pix_n(hold_pix_n),
     .pixel_data(pixel_q), .frame_valid(fv_q), .line_valid(lv_q),
     .clk_core(clk_core), .rst_core_n(rst_core_n), .trigger_index(trigger_index),
     .frame_width_units(width_units), .frame_height_units(height_units),
     .frame_start(frame_start), .monitor_toggle(monitor_toggle),
-    .clk_mem(clk_mem), .rst_mem_n(rst_mem_n),
+    .clk_mem(clk_mem), .rst_mem_n(rst_mem_n), .core_in_reset(core_in_reset),
     .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_write(cmd_write),
     .cmd_address(cmd_address), .cmd_length(cmd_length),
     .write_valid(write_valid), .write_ready(write_ready), .write_data(write_data),

@@ -256,9 +256,10 @@ module tb_capture;
     frame_pair(256, 128, ExpectComplete, ExpectComplete);
     settle_and_score("memory reset alone in mid-frame");
 
-    // core reset alone in mid-frame: capture goes on
-    prepare(0, 256, 128, ExpectComplete, seed);
-    prepare(1, 256, 128, ExpectComplete, seed);
+    // core reset alone in mid-frame: the frames in progress are discarded,
+    // because they carry trigger indices from before the reset
+    prepare(0, 256, 128, ExpectDiscard, seed);
+    prepare(1, 256, 128, ExpectDiscard, seed);
     fire();
     #300us;
     reset_core(16);
