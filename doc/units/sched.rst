@@ -74,6 +74,10 @@ The table lists the ports toward the other core units and the register block.
      - in
      - 2 each
      - score pipeline and top-k state per camera
+   * - ``score_frame_empty``
+     - in
+     - 2
+     - with ``score_frame_done``, the frame gave no candidate, so its list is empty
    * - ``replay_error``
      - in
      - 2
@@ -219,7 +223,9 @@ A complete-frame event of a camera is taken and ignored until ``started``
 holds that camera's bit. The bit is cleared by the reset and set by the
 camera's ``frame_start`` pulse, one cycle later, so an event in the cycle of
 the first frame start still belongs to the frame before it and is ignored.
-Lapwing subsystem specification, Frames across a core reset, gives the rule.
+The frame in progress at the reset never sends a complete event, because its
+capture writer discards it. Lapwing subsystem specification, Frames across a
+core reset, gives both rules.
 
 Slot messages
 -------------
@@ -346,9 +352,16 @@ or release for those entries. Withdrawing a request loses nothing, because
 the bridge shows not ready for the whole reset. An entry whose lock or read is already in the
 bridge waits for the error completion from the bridge. Pairs that had
 finished their patch reads are not aborted and produce their records. A
-camera whose list is not yet granted still has its patch reads to do. For a
-granted list, the core counts the patches that have arrived and holds
-``patch_error`` during the memory reset while some are still owed. The core
+camera whose list is neither sampled nor granted owes patch reads only if the
+list has keypoints, which ``score_frame_empty`` tells at the end of its
+replay (``rec_empty``). For a pair still in replay that is not yet known, so
+the reset marks every pair whose locks it took (``rec_cut``), and such a pair
+is aborted as soon as one of its lists turns out to owe reads. No pair is
+admitted while another is in replay, so this late abort never reaches a pair
+admitted after the reset. A list of a marked pair that owes reads is not
+granted before the abort. For a granted list, the core counts the patches
+that have arrived and holds ``patch_error`` during the memory reset while
+some are still owed. The core
 also takes back a patch request that waits at its port, takes no new one
 during the reset and fills the withdrawn patch with zero words, since the
 slot it names is no longer locked.

@@ -242,7 +242,7 @@ module lw_core
   // ------------------------------------------------------------------
   // unit-side signals, index 0 left and 1 right
 
-  logic [1:0]            score_frame_start, score_busy, score_frame_done;
+  logic [1:0]            score_frame_start, score_busy, score_frame_done, score_frame_empty;
   logic [XWidth-1:0]     score_width;
   logic [YWidth-1:0]     score_height;
   logic [MinScoreWidth-1:0] score_min_score;
@@ -462,6 +462,7 @@ module lw_core
     .score_min_score            (score_min_score),
     .score_busy                 (score_busy),
     .score_frame_done           (score_frame_done),
+    .score_frame_empty          (score_frame_empty),
     .topk_start_ready           (topk_start_ready),
     .set_request                (set_request & sampler_live),
     .set_grant                  (set_grant),
@@ -666,6 +667,18 @@ module lw_core
       .list_key        (list_key[c]),
       .list_release    (topk_list_release[c])
     );
+
+    // A frame with no candidate gives an empty list, so its pair owes no
+    // patch read.
+    logic candidate_seen;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) candidate_seen <= 1'b0;
+      else if (score_frame_start[c]) candidate_seen <= 1'b0;
+      else if (cand_valid[c] && cand_ready[c] && score_live[c]) candidate_seen <= 1'b1;
+    end
+
+    assign score_frame_empty[c] = !candidate_seen;
   end
 
   // ------------------------------------------------------------------

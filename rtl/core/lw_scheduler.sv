@@ -95,6 +95,7 @@ module lw_scheduler
   output logic [MinScoreWidth-1:0] score_min_score,
   input  logic [1:0]               score_busy,
   input  logic [1:0]               score_frame_done,
+  input  logic [1:0]               score_frame_empty,
   input  logic [1:0]               topk_start_ready,
 
   // descriptor samplers
@@ -263,8 +264,10 @@ module lw_scheduler
   // pair records
   logic [Records-1:0] rec_valid, rec_locking, rec_admitted, rec_locked, rec_aborted;
   logic [Records-1:0] rec_matched, rec_handed, rec_formatted, rec_entry, rec_descriptors, rec_reading;
+  logic [Records-1:0] rec_cut;
   logic [1:0]  rec_use [Records];
   logic [1:0]  rec_replayed [Records];
+  logic [1:0]  rec_empty [Records];
   logic [1:0]  rec_sampled [Records];
   logic [1:0]  rec_dropped [Records];
   logic [1:0]  rec_set [Records];
@@ -500,6 +503,7 @@ module lw_scheduler
   // aborts
 
   logic [Records-1:0] abort_hit, abort_seen, abort_live, rolled_back, newly_aborted, patch_reads_open;
+  logic [1:0]         lists_owed [Records];
   logic               abort_now;
   logic [1:0]         abort_root;
   logic [1:0]         rollback_found;
@@ -513,22 +517,25 @@ module lw_scheduler
   //
   // A memory reset aborts a pair only while it still has patch words to
   // come. For a list that its sampler works on, the core reports that through
-  // patch_error, so here a camera counts as done once it is sampled or granted
-  // before this cycle.
+  // patch_error, so here a camera owes patch reads while its list is neither
+  // sampled nor granted before this cycle and has keypoints. The length of a
+  // list is known only at the end of its replay, so a pair whose locks a
+  // memory reset took (rec_cut) is aborted once a list of it turns out to owe
+  // reads. No pair is admitted while one is in replay, so such a late abort
+  // meets no pair admitted after the reset.
   always_comb begin
     for (int i = 0; i < Records; i++) begin
-      patch_reads_open[i] = 1'b0;
       for (int c = 0; c < 2; c++)
-        if (rec_use[i][c] && !rec_sampled[i][c] &&
-            !(granted[c] && !set_grant[c] && grant_index[c] == 2'(i)))
-          patch_reads_open[i] = 1'b1;
+        lists_owed[i][c] = rec_use[i][c] && rec_replayed[i][c] && !rec_empty[i][c] &&
+                           !rec_sampled[i][c] && !(granted[c] && !set_grant[c] && grant_index[c] == 2'(i));
+      patch_reads_open[i] = lists_owed[i] != 2'b00;
 
       abort_hit[i] = rec_live[i] && !rec_aborted[i] &&
                      ((replay_open[0] && replay_record[0] == 2'(i) && replay_error[0]) ||
                       (replay_open[1] && replay_record[1] == 2'(i) && replay_error[1]) ||
                       (granted[0] && grant_index[0] == 2'(i) && patch_error[0]) ||
                       (granted[1] && grant_index[1] == 2'(i) && patch_error[1]) ||
-                      (memory_reset && rec_locked[i] && patch_reads_open[i]));
+                      (((memory_reset && rec_locked[i]) || rec_cut[i]) && patch_reads_open[i]));
       abort_live[i] = abort_seen[i] && rec_live[i] && !rec_aborted[i];
     end
     abort_now = |abort_live;
@@ -631,7 +638,9 @@ module lw_scheduler
     for (int c = 0; c < 2; c++) begin
       grant_now[c] = alive && set_request[c] && !granted[c] && sample_found[c] &&
                      rec_replayed[sample_index[c]][c] && !abort_now &&
-                     !set_busy[{1'(c), rec_set[sample_index[c]][c]}];
+                     !set_busy[{1'(c), rec_set[sample_index[c]][c]}] &&
+                     !(rec_cut[sample_index[c]] && !rec_aborted[sample_index[c]] &&
+                       !rec_empty[sample_index[c]][c]);
     end
   end
 
@@ -753,9 +762,11 @@ module lw_scheduler
       rec_entry <= '0;
       rec_descriptors <= '0;
       rec_reading <= '0;
+      rec_cut <= '0;
       for (int i = 0; i < Records; i++) begin
         rec_use[i] <= '0;
         rec_replayed[i] <= '0;
+        rec_empty[i] <= '0;
         rec_sampled[i] <= '0;
         rec_dropped[i] <= '0;
         rec_set[i] <= '0;
@@ -976,6 +987,7 @@ module lw_scheduler
         rec_handed[next_index] <= 1'b0;
         rec_formatted[next_index] <= 1'b0;
         rec_reading[next_index] <= 1'b0;
+        rec_cut[next_index] <= 1'b0;
         rec_entry[next_index] <= select_entry;
         rec_use[next_index] <= select_use;
         rec_replayed[next_index] <= '0;
@@ -1104,6 +1116,7 @@ module lw_scheduler
           if (score_frame_done[c] && replay_waiting[c]) begin
             replay_waiting[c] <= 1'b0;
             rec_replayed[replay_index][c] <= 1'b1;
+            rec_empty[replay_index][c] <= score_frame_empty[c];
           end
         end
         if ((replay_waiting & ~score_frame_done) == 2'b00 && replay_todo == 2'b00)
@@ -1285,7 +1298,10 @@ module lw_scheduler
         for (int e = 0; e < 2; e++)
           if (!entry_reading[e] && !(rec_valid[entry_record[e]] && rec_locking[entry_record[e]]))
             entry_busy[e] <= 1'b0;
-        for (int i = 0; i < Records; i++) rec_locked[i] <= 1'b0;
+        for (int i = 0; i < Records; i++) begin
+          rec_locked[i] <= 1'b0;
+          if (rec_locked[i]) rec_cut[i] <= 1'b1;
+        end
       end
 
       // aborts roll the rotation back to the oldest aborted pair

@@ -66,6 +66,7 @@ module tb_scheduler;
   logic [1:0]  replay_req_slot, replay_error = '0;
 
   logic [1:0]  score_frame_start, score_busy = '0, score_frame_done = '0, topk_start_ready = '0;
+  logic [1:0]  score_frame_empty = '0;
   logic [10:0] score_width;
   logic [9:0]  score_height;
   logic [26:0] score_min_score;
