@@ -457,7 +457,8 @@ that the host credit limits them, and patch requests are always waiting. From
 cycle 300,000 to 400,000 the patch requests are single-visit patches of the
 left camera in one tile and row, x0 = 65, 67, ... 95 at y0 = 32 over and over
 (the keypoints (81, 48) to (111, 48)), drained at full rate. The test adds
-three read-capture resets of 200 cycles and one memory reset. As on the
+three read-capture resets of 200 cycles, one memory reset and four core
+resets, the last described under Core resets in the unit test. As on the
 board, CKE stays high and the model keeps its power through the memory reset,
 so the model checks the new initialization sequence.
 
@@ -572,6 +573,164 @@ Under this load the patch port fetches about 59 patches per millisecond, so
 1,120 patches would take 19 ms if the whole descriptor phase ran during a
 replay. The schedule has none for its first 4.0 ms, and the full-length run
 measures the real phase.
+
+Core resets in the unit test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test raises ``core_in_reset`` four times while both cameras are being
+replayed. We call the first cycle in which it is high R and the first cycle
+in which it is low again F. Each reset starts at the first cycle from its
+planned one in which both replay contexts are still issuing, both output
+registers and both spares hold a word, each read FIFO holds at least eight
+words, replay and patch commands are still owed words, and the crossing
+stalls both cameras, so that R meets full registers. The 43-cycle resets are
+the 16 ``clk_core`` cycles that the shell holds a reset, counted in
+``clk_mem`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Planned from
+     - Cycles high
+     - Also in R
+     - Replay ready from R, left and right
+   * - 0
+     - 60,000
+     - 43
+     -
+     - high throughout; low in R, then high
+   * - 1
+     - 110,000
+     - 43
+     - a read word pushed into the replay engine, at least two patch words
+       queued toward the crossing
+     - low in R, then high; high throughout
+   * - 2
+     - 200,000
+     - 300
+     -
+     - random, half the cycles
+   * - 3
+     - 480,000
+     - 43
+     - as reset 1
+     - high throughout; high throughout
+
+Patch ready is low in R and R + 1 and high after, and both return to their
+usual random pattern at F. The core forgets every request at R. From R + 2
+the test offers a short replay of slot 2 (2 to 4 tiles wide, 32 lines) and
+holds it until it is taken, then one for the other camera, and the camera
+that goes first alternates between resets. A patch request is offered and
+held the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - core reset flush, words
+     - A replay word may be taken in R, since the crossing loses it in its own
+       flush. From R + 1 a camera's ``replay_valid`` stays low until that
+       camera's first request after R has been taken. The patch engine
+       registers ``core_in_reset`` before it flushes, so a patch word may
+       still be offered in R + 1, and ``patch_valid`` stays low from R + 2.
+   * - core reset flush, requests
+     - From R + 1, ``replay_req_ready`` is low while ``core_in_reset`` is
+       high, while the replay engine holds a command, and while any granted
+       replay command has not returned its last word. ``patch_req_ready``
+       follows the same rule for patch commands.
+   * - core reset flush, progress
+     - Each reset found its starting state within 40,000 cycles of its plan
+       and met it in R, and both request ports are ready again within 2,000
+       cycles of F.
+   * - first request after core reset
+     - Each port's first ready cycle after R finds its request offered. The
+       first replay of each camera and the first patch after the reset
+       return every word in order, with ``last`` on the final word and no
+       error, within 100,000 cycles of being taken.
+
+Later replays and patches are judged by the ordinary data checks. With the
+RTL of commit 6ccc6da the four resets met the state below, and the test
+passed with every check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - R
+     - Replay words held in R, left and right
+     - Replay words taken in R
+     - Replay words returned in the flush
+     - Replay commands owed at F
+     - First replay request taken
+     - Patch commands owed in R
+   * - 0
+     - 60,619
+     - 54, 50
+     - 1
+     - 16
+     - 1
+     - F + 6
+     - 3
+   * - 1
+     - 111,764
+     - 48, 50
+     - 1
+     - 28
+     - 0
+     - F + 2
+     - 2
+   * - 2
+     - 200,142
+     - 46, 58
+     - 2
+     - 16
+     - 0
+     - F + 2
+     - 1
+   * - 3
+     - 482,092
+     - 47, 54
+     - 2
+     - 25
+     - 1
+     - F + 7
+     - 3
+
+Every first patch request was taken in F + 2, and the patch engine offered a
+word in R + 1 in resets 1 and 3. ``make unit-sdram-mutant``, part of
+``make unit``, builds the test against six copies of the memory side with one
+fault each and fails unless the core-reset checks fail on every copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - First failure
+     - Checks failed
+   * - output register and spare not cleared
+     - replay words of both cameras offered in R + 1 of reset 0
+     - core reset flush, first request after core reset, replay data
+   * - read FIFO clear tied low
+     - old words offered 49 cycles into reset 0, after the flush had ended
+     - core reset flush, first request after core reset, replay data
+   * - clear taken from the registered flush only, a cycle late
+     - replay words of both cameras offered in R + 1 of reset 0, eight such
+       words in all
+     - core reset flush
+   * - request port ready from the registered ``core_in_reset`` alone
+     - replay request port ready in R + 44 of reset 0 with a command owed
+     - core reset flush, first request after core reset
+   * - flush that never ends
+     - replay request port not ready 2,000 cycles after reset 0
+     - core reset flush, first request after core reset
+   * - patch output queue not emptied
+     - patch words offered from R + 2 in resets 1 and 3
+     - core reset flush
+
+The test does not cover a replay request taken in R itself, because both
+contexts are busy at every reset, so the port is never ready then.
 
 Out-of-context timing
 ---------------------

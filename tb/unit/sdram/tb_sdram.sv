@@ -24,6 +24,23 @@ module tb_sdram;
   localparam int ChainEnd = 400000;
   localparam int ChainLength = 16;
 
+  // Core resets, each started at the first cycle from its planned one at
+  // which both replay contexts are reading with full output registers. The
+  // shortest is the 16 clk_core cycles that the shell holds a reset, seen in
+  // clk_mem. The crossing's replay ready for each camera around the reset is
+  // random, high throughout (Take), or low in the first cycle and high after
+  // (Stall). Patch ready is low in the first two cycles and high after.
+  localparam int CoreResets = 4;
+  localparam int CoreResetPlan [CoreResets] = '{60000, 110000, 200000, 480000};
+  localparam int CoreResetLength [CoreResets] = '{43, 43, 300, 43};
+  localparam bit CoreResetOnPush [CoreResets] = '{1'b0, 1'b1, 1'b0, 1'b1};
+  localparam bit CoreResetPatchWords [CoreResets] = '{1'b0, 1'b1, 1'b0, 1'b1};
+  localparam int Random = 0, Take = 1, Stall = 2;
+  localparam int CoreResetReady [CoreResets][2] = '{'{Take, Stall}, '{Stall, Take}, '{Random, Random}, '{Take, Take}};
+  localparam int CoreResetWait = 40000;
+  localparam int FlushLimit = 2000;
+  localparam int FirstServeLimit = 100000;
+
   logic clk = 1'b0;
   always #3.75 clk = ~clk;
 
@@ -284,6 +301,58 @@ module tb_sdram;
   logic [31:0] host_refused_word [$];
   bit          probe_pending = 0;
 
+  // Core resets. Cycle R is the first in which the engines see
+  // core_in_reset. The core forgets every request at R, so each camera is
+  // flushed until its first request after R has been taken.
+  int     core_resets_started = 0;
+  int     core_reset_index = -1;
+  bit     core_reset_rising = 0;
+  bit     core_reset_pattern = 0;
+  longint core_reset_seen = 0;
+  longint core_reset_fall = 0;
+  bit     replay_flush_open = 0;
+  bit     patch_flush_open = 0;
+  bit     replay_flushed [2];
+  bit     patch_flushed [2];
+  bit     replay_first [2];
+  longint replay_first_taken [2];
+  bit     patch_first = 0;
+  int     patch_first_camera = 0;
+  longint patch_first_taken = 0;
+  int     request_first = 0;
+  longint replay_owed = 0;
+  longint patch_owed = 0;
+
+  // replay FIFOs and output registers, and patch output queues
+  logic [1:0] replay_out_full, replay_spare_full, replay_head_valid;
+  int         replay_fifo_words [2];
+  int         patch_queued [2];
+
+  for (genvar camera = 0; camera < 2; camera++) begin : g_probe
+    assign replay_out_full[camera] = dut.replay.g_fifo[camera].out_full;
+    assign replay_spare_full[camera] = dut.replay.g_fifo[camera].spare_full;
+    assign replay_head_valid[camera] = dut.replay.g_fifo[camera].head_valid;
+    assign replay_fifo_words[camera] = int'(dut.replay.g_fifo[camera].fifo.stored)
+      + int'(dut.replay.g_fifo[camera].fifo.in_flight) + int'(dut.replay.g_fifo[camera].fifo.landed)
+      + int'(dut.replay.g_fifo[camera].fifo.queued);
+    assign patch_queued[camera] = int'(dut.patch.g_drain[camera].queued);
+  end
+
+  // per core reset, for the summary
+  longint reset_seen_at [CoreResets];
+  int     reset_words_held [CoreResets][2];
+  int     reset_replay_owed [CoreResets];
+  int     reset_patch_owed [CoreResets];
+  int     reset_patch_words [CoreResets];
+  int     reset_owed_at_end [CoreResets];
+  int     reset_first_cycle_words [CoreResets];
+  int     reset_dropped_words [CoreResets];
+  int     reset_patch_late [CoreResets];
+  longint reset_replay_ready [CoreResets];
+  longint reset_patch_ready [CoreResets];
+  int     reset_first_replays [CoreResets];
+  int     reset_first_patches [CoreResets];
+
   initial begin
     for (int camera = 0; camera < 2; camera++) begin
       newest_frame[camera] = -1;
@@ -343,6 +412,7 @@ module tb_sdram;
       replay_side();
       patch_side();
       host_side();
+      core_reset_side();
     end
 
     if (cycle == Cycles) finish();
@@ -369,6 +439,8 @@ module tb_sdram;
       patch_y0[camera].delete();
       patch_index[camera] = 0;
     end
+    replay_owed = 0;
+    patch_owed = 0;
     host_expect_kind.delete();
     host_expect_address.delete();
     host_expect_word.delete();
@@ -521,7 +593,12 @@ module tb_sdram;
   task automatic replay_side();
     bit requested = 0;
     for (int camera = 0; camera < 2; camera++) begin
-      if (replay_valid[camera] && replay_ready[camera]) begin
+      if (replay_flushed[camera]) begin
+        if (replay_valid[camera]) begin
+          fail("core reset flush", $sformatf("camera %0d replay word offered %0d cycles into core reset %0d: %h",
+               camera, cycle - core_reset_seen, core_reset_index, replay_data[camera]));
+        end
+      end else if (replay_valid[camera] && replay_ready[camera]) begin
         int width_words = replay_width[camera] * 16;
         int x = int'(replay_index[camera] % width_words) * 4;
         int y = int'(replay_index[camera] / width_words);
@@ -535,17 +612,26 @@ module tb_sdram;
         end else if (replay_error[camera]) begin
           if (!replay_last[camera]) fail("replay data", "error without last");
           if (!error_expected(replay_start[camera])) fail("errors only in reset", "replay error word");
+          if (replay_first[camera]) fail("first request after core reset", $sformatf("camera %0d replay ended by error", camera));
           replay_active[camera] = 0;
+          replay_first[camera] = 0;
           replay_error_ends++;
         end else begin
+          string check = replay_first[camera] ? "first request after core reset" : "replay data";
           if (replay_data[camera] != expected) begin
-            fail("replay data", $sformatf("camera %0d word %0d: %h, expected %h", camera,
+            fail(check, $sformatf("camera %0d word %0d: %h, expected %h", camera,
                  replay_index[camera], replay_data[camera], expected));
+            replay_first[camera] = 0;
           end
-          if (replay_last[camera] != (replay_index[camera] == total - 1)) fail("replay data", "last misplaced");
+          if (replay_last[camera] != (replay_index[camera] == total - 1)) begin
+            fail(check, $sformatf("camera %0d last flag on word %0d of %0d", camera, replay_index[camera], total));
+            replay_first[camera] = 0;
+          end
           replay_index[camera]++;
           if (replay_last[camera]) begin
+            if (replay_first[camera]) reset_first_replays[core_reset_index]++;
             replay_active[camera] = 0;
+            replay_first[camera] = 0;
             replay_frames++;
           end
         end
@@ -559,13 +645,20 @@ module tb_sdram;
       replay_start[replay_req_camera] = cycle;
     end
     if (!(replay_req_valid && !replay_req_ready)) replay_req_valid <= 1'b0;
-    for (int camera = 0; camera < 2; camera++) begin
+    for (int step = 0; step < 2; step++) begin
+      int camera = (step + request_first) % 2;
       if (!(replay_req_valid && !replay_req_ready) && !replay_active[camera] && !requested
           && !(replay_req_valid && replay_req_camera == 1'(camera))) begin
         requested = 1;
         replay_req_valid <= 1'b1;
         replay_req_camera <= 1'(camera);
-        if (newest_frame[camera] >= 0 && newest_frame[camera] != replayed_frame[camera]) begin
+        if (replay_flushed[camera]) begin
+          // a short frame, so that the first replay after a core reset ends soon
+          replay_source[camera] = -1;
+          replay_req_slot <= 2'd2;
+          replay_width[camera] = 2 + $urandom % 3;
+          replay_height[camera] = 1;
+        end else if (newest_frame[camera] >= 0 && newest_frame[camera] != replayed_frame[camera]) begin
           replay_source[camera] = newest_frame[camera];
           replayed_frame[camera] = newest_frame[camera];
           replay_req_slot <= 2'(newest_frame[camera] % 2);
@@ -583,12 +676,23 @@ module tb_sdram;
     end
 
     // the core takes one word in 10.7 cycles on average, 12.5 M words/s
-    for (int camera = 0; camera < 2; camera++) replay_ready[camera] <= ($urandom % 1000) < 94;
+    for (int camera = 0; camera < 2; camera++) begin
+      if (!core_reset_pattern) replay_ready[camera] <= ($urandom % 1000) < 94;
+      else if (CoreResetReady[core_reset_index][camera] == Random) replay_ready[camera] <= 1'($urandom % 2);
+      else replay_ready[camera] <= 1'b1;
+    end
   endtask
 
   task automatic patch_side();
     for (int camera = 0; camera < 2; camera++) begin
-      if (patch_valid[camera] && patch_ready[camera]) begin
+      if (patch_flushed[camera]) begin
+        if (patch_valid[camera] && cycle > core_reset_seen + 1) begin
+          fail("core reset flush", $sformatf("camera %0d patch word offered %0d cycles into core reset %0d",
+               camera, cycle - core_reset_seen, core_reset_index));
+        end else if (patch_valid[camera]) begin
+          reset_patch_late[core_reset_index]++;
+        end
+      end else if (patch_valid[camera] && patch_ready[camera]) begin
         int x0 = patch_x0[camera][0];
         int y0 = patch_y0[camera][0];
         int words = (x0 % 4 != 0) ? 9 : 8;
@@ -600,18 +704,33 @@ module tb_sdram;
         end else if (patch_error[camera]) begin
           if (!patch_last[camera]) fail("patch data", "error without last");
           if (!error_expected(patch_start[camera][0])) fail("errors only in reset", "patch error word");
+          if (patch_first && patch_first_camera == camera) begin
+            fail("first request after core reset", $sformatf("camera %0d patch ended by error", camera));
+            patch_first = 0;
+          end
           void'(patch_start[camera].pop_front());
           void'(patch_x0[camera].pop_front());
           void'(patch_y0[camera].pop_front());
           patch_index[camera] = 0;
           patch_error_ends++;
         end else begin
+          bit first = patch_first && patch_first_camera == camera;
+          string check = first ? "first request after core reset" : "patch data";
           if (patch_data[camera] != stored_word(camera, x, y0 + line)) begin
-            fail("patch data", $sformatf("camera %0d patch (%0d, %0d) word %0d: %h", camera, x0, y0,
+            fail(check, $sformatf("camera %0d patch (%0d, %0d) word %0d: %h", camera, x0, y0,
                  patch_index[camera], patch_data[camera]));
+            patch_first = 0;
           end
-          if (patch_last[camera] != (patch_index[camera] == 32 * words - 1)) fail("patch data", "last misplaced");
+          if (patch_last[camera] != (patch_index[camera] == 32 * words - 1)) begin
+            fail(check, $sformatf("camera %0d patch (%0d, %0d) last flag on word %0d", camera, x0, y0,
+                 patch_index[camera]));
+            patch_first = 0;
+          end
           patch_index[camera]++;
+          if (patch_last[camera] && first && patch_first) begin
+            reset_first_patches[core_reset_index]++;
+            patch_first = 0;
+          end
           if (patch_last[camera]) begin
             void'(patch_start[camera].pop_front());
             void'(patch_x0[camera].pop_front());
@@ -755,6 +874,160 @@ module tb_sdram;
     host_write_data <= host_write_queue.size() != 0 ? host_write_queue[0] : 32'h0;
   endtask
 
+  // Both contexts reading with words owed, and both output registers and
+  // spares full. The crossing stalls in this cycle, so the spares are still
+  // full in the first cycle of the reset.
+  function automatic bit core_reset_due(int index);
+    bit due = !replay_flush_open && !patch_flush_open && !replay_first[0] && !replay_first[1]
+              && !patch_first && !error_expected()
+              && replay_active[0] && replay_active[1] && dut.replay.issuing == 2'b11
+              && replay_owed != 0 && patch_owed != 0
+              && replay_out_full == 2'b11 && replay_spare_full == 2'b11 && replay_ready == 2'b00
+              && replay_fifo_words[0] >= 8 && replay_fifo_words[1] >= 8;
+    // the controller's word of this cycle reaches the engine in the next
+    if (CoreResetOnPush[index]) due &= dut.ctrl_read_valid && dut.ctrl_read_port == 3'd2;
+    if (CoreResetPatchWords[index]) due &= patch_queued[0] + patch_queued[1] >= 2 && patch_ready == 2'b00;
+    return due;
+  endfunction
+
+  task automatic core_reset_side();
+    int index = core_reset_index;
+
+    // flush rules from the second cycle of the reset on
+    if (index >= 0 && !core_reset_rising && cycle > core_reset_seen) begin
+      if (replay_flush_open && replay_req_ready) begin
+        if (core_in_reset || replay_owed != 0 || dut.replay_cmd_valid) begin
+          fail("core reset flush", $sformatf("replay request port ready %0d cycles into core reset %0d, %0d commands owed",
+               cycle - core_reset_seen, index, replay_owed));
+        end
+        if (!replay_req_valid) fail("first request after core reset", "no replay request offered when the port became ready");
+      end
+      if (patch_flush_open && patch_req_ready) begin
+        if (core_in_reset || patch_owed != 0) begin
+          fail("core reset flush", $sformatf("patch request port ready %0d cycles into core reset %0d, %0d commands owed",
+               cycle - core_reset_seen, index, patch_owed));
+        end
+        if (!patch_req_valid) fail("first request after core reset", "no patch request offered when the port became ready");
+      end
+      if (replay_flush_open) reset_dropped_words[index] += dut.read_valid[2] ? 1 : 0;
+      if (cycle == core_reset_fall) reset_owed_at_end[index] = int'(replay_owed);
+
+      // first requests after the flush
+      if (replay_req_valid && replay_req_ready && replay_flushed[replay_req_camera]) begin
+        replay_flushed[replay_req_camera] = 0;
+        replay_first[replay_req_camera] = 1;
+        replay_first_taken[replay_req_camera] = cycle;
+        if (replay_flush_open) reset_replay_ready[index] = cycle - core_reset_fall;
+        replay_flush_open = 0;
+      end
+      if (patch_req_valid && patch_req_ready && patch_flushed[patch_req_camera]) begin
+        patch_flushed[patch_req_camera] = 0;
+        if (patch_flush_open) begin
+          reset_patch_ready[index] = cycle - core_reset_fall;
+          patch_first = 1;
+          patch_first_camera = int'(patch_req_camera);
+          patch_first_taken = cycle;
+        end
+        patch_flush_open = 0;
+      end
+
+      // nothing hangs
+      if (!core_in_reset && cycle == core_reset_fall + FlushLimit) begin
+        if (replay_flush_open) fail("core reset flush", $sformatf("replay port not ready %0d cycles after core reset %0d", FlushLimit, index));
+        if (patch_flush_open) fail("core reset flush", $sformatf("patch port not ready %0d cycles after core reset %0d", FlushLimit, index));
+      end
+      for (int camera = 0; camera < 2; camera++) begin
+        if (replay_first[camera] && cycle == replay_first_taken[camera] + FirstServeLimit) begin
+          fail("first request after core reset", $sformatf("camera %0d replay open %0d cycles", camera, FirstServeLimit));
+          replay_first[camera] = 0;
+        end
+      end
+      if (patch_first && cycle == patch_first_taken + FirstServeLimit) begin
+        fail("first request after core reset", $sformatf("patch open %0d cycles", FirstServeLimit));
+        patch_first = 0;
+      end
+    end
+
+    // commands owed to the engines, from grant to last word
+    if (dut.replay_cmd_valid && dut.cmd_ready[2]) replay_owed++;
+    if (dut.read_valid[2] && dut.read_last[2]) replay_owed--;
+    if (dut.patch_cmd_valid && dut.cmd_ready[4]) patch_owed++;
+    if (dut.read_valid[4] && dut.read_last[4]) patch_owed--;
+
+    // first cycle: the state that the reset meets, then the core forgets
+    if (core_reset_rising) begin
+      core_reset_rising = 0;
+      core_reset_seen = cycle;
+      reset_seen_at[index] = cycle;
+      core_reset_fall = cycle + CoreResetLength[index];
+      if (dut.replay.issuing != 2'b11) fail("core reset flush", $sformatf("core reset %0d: a context was not reading", index));
+      if (CoreResetOnPush[index] && dut.replay.push == 2'b00) begin
+        fail("core reset flush", $sformatf("core reset %0d: no word pushed in its first cycle", index));
+      end
+      if (CoreResetPatchWords[index] && patch_queued[0] + patch_queued[1] < 2) begin
+        fail("core reset flush", $sformatf("core reset %0d: fewer than two patch words queued in its first cycle", index));
+      end
+      for (int camera = 0; camera < 2; camera++) begin
+        reset_words_held[index][camera] = replay_fifo_words[camera] + int'(replay_out_full[camera])
+                                          + int'(replay_spare_full[camera]);
+        if (!(replay_out_full[camera] && replay_spare_full[camera] && replay_head_valid[camera])) begin
+          fail("core reset flush", $sformatf("core reset %0d: camera %0d output registers or FIFO not holding words", index, camera));
+        end
+        if (replay_ready[camera] != (CoreResetReady[index][camera] == Take)
+            && CoreResetReady[index][camera] != Random) begin
+          fail("core reset flush", $sformatf("core reset %0d: camera %0d ready not as planned", index, camera));
+        end
+        if (replay_valid[camera] && replay_ready[camera]) reset_first_cycle_words[index]++;
+        reset_patch_words[index] += patch_queued[camera];
+        replay_active[camera] = 0;
+        replay_flushed[camera] = 1;
+        replay_first[camera] = 0;
+        patch_flushed[camera] = 1;
+        patch_x0[camera].delete();
+        patch_y0[camera].delete();
+        patch_start[camera].delete();
+        patch_index[camera] = 0;
+      end
+      reset_replay_owed[index] = int'(replay_owed);
+      reset_patch_owed[index] = int'(patch_owed);
+      reset_replay_ready[index] = -1;
+      reset_patch_ready[index] = -1;
+      patch_first = 0;
+      replay_flush_open = 1;
+      patch_flush_open = 1;
+      request_first = index % 2;
+      replay_req_valid <= 1'b0;
+      patch_req_valid <= 1'b0;
+    end else if (core_in_reset && cycle == core_reset_fall - 1) begin
+      core_in_reset <= 1'b0;
+      core_reset_pattern = 0;
+    end
+
+    // start the next reset at the first cycle that meets its plan
+    if (!core_in_reset && !core_reset_rising && core_resets_started < CoreResets
+        && cycle >= CoreResetPlan[core_resets_started]) begin
+      int next = core_resets_started;
+      if (core_reset_due(next)) begin
+        core_in_reset <= 1'b1;
+        core_reset_rising = 1;
+        core_reset_pattern = 1;
+        core_reset_index = next;
+        core_resets_started++;
+        for (int camera = 0; camera < 2; camera++) begin
+          case (CoreResetReady[next][camera])
+            Take: replay_ready[camera] <= 1'b1;
+            Stall: replay_ready[camera] <= 1'b0;
+            default: replay_ready[camera] <= 1'($urandom % 2);
+          endcase
+        end
+      end else if (cycle == CoreResetPlan[next] + CoreResetWait) begin
+        fail("core reset flush", $sformatf("core reset %0d found no cycle with both contexts reading", next));
+        core_resets_started++;
+      end
+    end
+    if (core_reset_pattern) patch_ready <= (core_reset_rising || cycle == core_reset_seen) ? 2'b00 : 2'b11;
+  endtask
+
   task automatic finish();
     int passed = 0, failed = 0;
     real seconds = real'(Cycles) / 133.333e6;
@@ -805,6 +1078,23 @@ module tb_sdram;
              capture_wait_longest[0], capture_wait_longest[1], chain_wait_longest, CaptureWaitLimit,
              capture_wait_over);
 
+    // core resets
+    for (int index = 0; index < core_resets_started; index++) begin
+      if (reset_seen_at[index] == 0) continue;
+      $display("core reset %0d at cycle R = %0d for %0d cycles: replay words held %0d %0d, commands owed replay %0d patch %0d, patch words queued %0d",
+               index, reset_seen_at[index], CoreResetLength[index], reset_words_held[index][0], reset_words_held[index][1],
+               reset_replay_owed[index], reset_patch_owed[index], reset_patch_words[index]);
+      $display("  replay words taken in R %0d, returned in the flush %0d, replay commands owed as the reset ended %0d, patch words on offer in R + 1 %0d",
+               reset_first_cycle_words[index], reset_dropped_words[index], reset_owed_at_end[index], reset_patch_late[index]);
+      $display("  first requests taken in cycle F + %0d (replay) and F + %0d (patch), F the first after the reset, first replays whole %0d of 2, first patch whole %0d of 1",
+               reset_replay_ready[index], reset_patch_ready[index], reset_first_replays[index], reset_first_patches[index]);
+      if (reset_first_replays[index] != 2 || reset_first_patches[index] != 1) begin
+        fail("first request after core reset", $sformatf("core reset %0d: %0d of 2 first replays and %0d of 1 first patch served whole",
+             index, reset_first_replays[index], reset_first_patches[index]));
+      end
+    end
+    if (core_resets_started != CoreResets) fail("core reset flush", $sformatf("only %0d of %0d core resets", core_resets_started, CoreResets));
+
     // progress on every port and through every reset
     if (frames_checked < 6) fail("capture data", $sformatf("only %0d frames", frames_checked));
     if (replay_frames < 4) fail("replay data", $sformatf("only %0d replays", replay_frames));
@@ -827,7 +1117,8 @@ module tb_sdram;
     check_names = '{"capture data", "capture FIFO", "capture protocol", "replay data", "patch data",
                     "host data", "host protocol", "host refusal", "errors only in reset",
                     "not ready in reset", "first access after reset", "sdram model", "refresh in time", "bus use",
-                    "busy per visit", "capture wait", "patch visit start"};
+                    "busy per visit", "capture wait", "patch visit start", "core reset flush",
+                    "first request after core reset"};
     foreach (check_names[index]) begin
       if (checks_failed.exists(check_names[index])) begin
         failed++;
