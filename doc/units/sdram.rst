@@ -324,7 +324,9 @@ A core reset leaves the memory side running, but the core has forgotten
 every request it made, so the engines flush what they hold for it. The flush
 starts at ``core_in_reset`` and lasts until the core is out of reset and
 nothing of the old requests is left. Until then neither engine takes a
-request or offers a word.
+request. The replay engine can still offer a word in the first cycle of
+``core_in_reset``, and the patch engine, which registers it, in the first
+two. Such a word goes into the crossing, whose own flush loses it.
 
 The replay engine ends both contexts as it does after a read error, but
 without the error word. A command already in its output register still goes
