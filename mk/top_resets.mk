@@ -58,3 +58,14 @@ $(eval $(call top_case,reset-mem-patch,--width 128 --height 64 --frames 4 --seed
   $(SHORT_FRAMES) +start_interval=50000 +frame_period=12000 +pairs=99 +time_limit_us=15000 \
   +memresets=port-1$(comma)offer-3$(comma)words-2-0$(comma)words-5-100$(comma)port-8$(comma)words-10-250))
 TOP_RESET_CASES += reset-mem-patch
+
+# Core resets in the middle of a frame of a left sensor that streams with
+# 20, then 4 pixel clocks of vertical blanking. Each core-frame step is a
+# first core reset and then the measured one, both by the reset source, and
+# every record must come from the two frames of one trigger.
+$(eval $(call top_case,reset-core-frame,--width 128 --height 64 --frames 4 --seed 20,\
+  $(SHORT_FRAMES) +start_interval=0 +frame_period=12000 +reset_after=1 +pairs=5 +time_limit_us=40000 \
+  +left_free_run=20 +pair_frames +resets=core-frame-20$(comma)core-frame-4))
+
+TOP_SHORT_CASES += reset-core-frame
+TOP_RESET_CASES += reset-core-frame

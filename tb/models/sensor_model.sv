@@ -25,11 +25,13 @@ module sensor_model (
   // The image is read by pixel (x, y) at width `width`; a testbench fills it
   // directly or from a hex file with one pixel per line.
   logic [7:0] image [1280 * 800 * 2];
+  string      image_path = "";
   int         frames_sent = 0;
   bit         busy = 1'b0;
 
   task automatic load_image(input string path);
     $readmemh(path, image);
+    image_path = path;
   endtask
 
   // clock, drifted and stoppable
@@ -108,6 +110,15 @@ module sensor_model (
     end
   endtask
 
+  // free running
+  // From its first trigger on, a free-running sensor starts each frame
+  // vertical_blank clocks after FV of the one before falls and ignores the
+  // triggers. Such a frame loads stream_image first, when one is set.
+  bit    free_running = 1'b0;
+  int    vertical_blank = 20;
+  string stream_image = "";
+  bit    streaming = 1'b0;
+
   logic trigger_seen;
 
   initial begin
@@ -117,9 +128,12 @@ module sensor_model (
     trigger_seen = 1'b0;
     forever begin
       @(posedge pclk);
-      if (trigger && !trigger_seen && !standby) begin
+      if ((streaming || trigger && !trigger_seen) && !standby) begin
         busy = 1'b1;
-        wait_clocks(trigger_delay);
+        if (streaming) wait_clocks(vertical_blank);
+        else wait_clocks(trigger_delay);
+        streaming = free_running;
+        if (streaming && stream_image != "") load_image(stream_image);
         take_next_size();
         fv = 1'b1;
         wait_clocks(frame_front);

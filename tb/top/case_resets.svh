@@ -14,7 +14,9 @@
   // off as the memory side takes the Nth patch request after the admission.
   // osc-D holds the oscillator for D us, which takes the PLL out of lock and so
   // resets every domain. mem-patched-N drives the memory reset source N core
-  // cycles after the last patch word of the admitted pair.
+  // cycles after the last patch word of the admitted pair. core-frame-B gives
+  // the free-running left sensor B pixel clocks of vertical blanking and
+  // places two core resets, the second in the middle of a left frame.
   string reset_list [$];
   string reset_domain;
   int    reset_after;
@@ -26,7 +28,9 @@
 
   function automatic int domain_index(input string domain);
     if (domain_prefix(domain, "memcut-") || domain_prefix(domain, "mem-patched-")) return 1;
-    if (domain_prefix(domain, "core-patch-") || domain_prefix(domain, "core-replay-")) return 0;
+    if (domain_prefix(domain, "core-patch-") || domain_prefix(domain, "core-replay-") ||
+        domain_prefix(domain, "core-frame-"))
+      return 0;
     if (domain_prefix(domain, "osc-")) return 6;
     case (domain)
       "core": return 0;
@@ -1048,6 +1052,304 @@
   endtask
 
   // ------------------------------------------------------------------
+  // frames of each pair
+
+  // With +pair_frames every frame is followed from the sensor pins to the
+  // record that uses it. A frame belongs to the latest trigger before its FV
+  // rise, or to the next trigger if that comes within 1 us, because the
+  // memory side can receive the next index before it sees the frame start.
+  // The index of the frame-complete event chooses between the two. Each
+  // camera's frame events come in the order of its frames, and each names
+  // the slot that then holds the frame, so the slots of an admitted pair
+  // give its two frames.
+  localparam realtime TriggerDoubt = 1.0e6;
+
+  bit      pair_frames_on;
+  int      trigger_serials = 0;
+  int      numbering = 0;
+  int      numbering_triggers = 0;
+  int      serial_index [$];
+  int      serial_numbering [$];
+  realtime serial_time [$];
+
+  int      sensor_frames [2] = '{0, 0};
+  int      frame_earlier [2][$];
+  int      frame_later [2][$];
+  int      frame_trigger [2][$];
+  int      frame_image [2][$];
+  realtime frame_start_time [2][$];
+
+  int      frame_events [2] = '{0, 0};
+  int      slot_frame [2][4];
+  int      frame_errors = 0;
+
+  // frame of camera c in pair s, at s * 2 + c
+  int      admitted_frame [int];
+  int      pairs_judged = 0;
+  int      pairs_wrong = 0;
+
+  initial begin
+    pair_frames_on = $test$plusargs("pair_frames");
+    foreach (slot_frame[c, s]) slot_frame[c][s] = -1;
+  end
+
+  function automatic void frame_error(input string message);
+    frame_errors++;
+    if (frame_errors <= 10) $display("FAIL frame tracking at %0t ps: %s", $time, message);
+  endfunction
+
+  always @(negedge dut.rst_core_n) begin
+    numbering++;
+    numbering_triggers = 0;
+    admitted_frame.delete();
+  end
+
+  always @(posedge cam_l_trigger) begin
+    serial_index.push_back(numbering_triggers);
+    serial_numbering.push_back(numbering);
+    serial_time.push_back($realtime);
+    numbering_triggers++;
+    for (int c = 0; c < 2; c++)
+      if (sensor_frames[c] > 0 && $realtime - frame_start_time[c][sensor_frames[c] - 1] < TriggerDoubt)
+        frame_later[c][sensor_frames[c] - 1] = trigger_serials;
+    trigger_serials++;
+  end
+
+  // The sensor names the scene frame by its hex file, ending in NNNN.hex.
+  function automatic void frame_begins(input int c, input string path);
+    frame_earlier[c].push_back(trigger_serials - 1);
+    frame_later[c].push_back(-1);
+    frame_trigger[c].push_back(-1);
+    frame_image[c].push_back(path.len() >= 8 ? path.substr(path.len() - 8, path.len() - 5).atoi() : -1);
+    frame_start_time[c].push_back($realtime);
+    sensor_frames[c]++;
+  endfunction
+
+  always @(posedge cam_l_fv) frame_begins(0, left_sensor.image_path);
+
+  always @(posedge cam_r_fv) frame_begins(1, right_sensor.image_path);
+
+  function automatic string trigger_text(input int serial);
+    if (serial < 0) return "no trigger";
+    return $sformatf("trigger %0d of numbering %0d at %.3f us", serial_index[serial], serial_numbering[serial],
+                     serial_time[serial] / 1.0e6);
+  endfunction
+
+  function automatic void frame_event(input int c, input logic [1:0] slot, input bit discard,
+                                      input logic [15:0] index);
+    int k, earlier, later;
+    k = frame_events[c];
+    frame_events[c]++;
+    if (k >= sensor_frames[c]) begin
+      frame_error($sformatf("camera %0d: frame event %0d with only %0d frames sent", c, k, sensor_frames[c]));
+      return;
+    end
+    if (discard) return;
+    earlier = frame_earlier[c][k];
+    later = frame_later[c][k];
+    if (earlier >= 0 && 16'(serial_index[earlier]) == index) frame_trigger[c][k] = earlier;
+    else if (later >= 0 && 16'(serial_index[later]) == index) frame_trigger[c][k] = later;
+    else frame_error($sformatf("camera %0d frame %0d: event index %0d, frame started after %s%0s", c, k, index,
+                               trigger_text(earlier), later >= 0 ? {" and before ", trigger_text(later)} : ""));
+    slot_frame[c][slot] = k;
+  endfunction
+
+  always @(posedge dut.clk_mem)
+    if (pair_frames_on && dut.rst_mem_n)
+      for (int c = 0; c < 2; c++)
+        if (dut.mem_event_valid[c] && dut.mem_event_ready[c])
+          frame_event(c, dut.mem_event_slot[c], dut.mem_event_discard[c], dut.mem_event_trigger[c]);
+
+  // An aborted pair gives its sequence number back, so the next admission
+  // takes the entry over.
+  always @(posedge dut.core.pair_admitted) if (pair_frames_on) begin
+    int record, seq;
+    #1;
+    record = -1;
+    for (int i = 0; i < 4; i++)
+      if (dut.core.scheduler.rec_admitted[i] &&
+          dut.core.scheduler.rec_sequence[i] == dut.core.scheduler.sequence_number - 32'd1)
+        record = i;
+    if (record < 0) begin
+      frame_error("admitted pair not found in the record table");
+    end else begin
+      seq = int'(dut.core.scheduler.rec_sequence[record]);
+      for (int c = 0; c < 2; c++)
+        admitted_frame[seq * 2 + c] = dut.core.scheduler.rec_use[record][c] ?
+                                           slot_frame[c][dut.core.scheduler.rec_slot[record][c]] : -1;
+    end
+  end
+
+  function automatic int pair_frame(input int seq, input int c);
+    return admitted_frame.exists(seq * 2 + c) ? admitted_frame[seq * 2 + c] : -1;
+  endfunction
+
+  function automatic int pair_serial(input int seq, input int c);
+    int k;
+    k = pair_frame(seq, c);
+    return k >= 0 ? frame_trigger[c][k] : -1;
+  endfunction
+
+  // scene frame, trigger and its index for each camera, -1 where none
+  function automatic string pair_frame_fields(input int seq, input logic [1:0] present);
+    string fields;
+    fields = "";
+    for (int c = 0; c < 2; c++) begin
+      int k, serial;
+      k = present[c] ? pair_frame(seq, c) : -1;
+      serial = k >= 0 ? frame_trigger[c][k] : -1;
+      fields = {fields, $sformatf(" %0d %0d %0d", k >= 0 ? frame_image[c][k] : -1, serial,
+                                  serial >= 0 ? serial_index[serial] : -1)};
+    end
+    return fields;
+  endfunction
+
+  // Every record must come from the two frames of one trigger, whose index
+  // it carries.
+  always @(posedge dut.clk_core)
+    if (pair_frames_on && dut.rst_core_n && dut.core.header_valid && dut.core.header_ready) begin
+      int    seq, serial [2];
+      bit    good;
+      string text;
+      seq = int'(dut.core.header_sequence);
+      good = 1'b1;
+      text = $sformatf("record %0d (trigger %0d) of numbering %0d:", seq, dut.core.header_trigger_index,
+                       numbering);
+      for (int c = 0; c < 2; c++) begin
+        int k;
+        serial[c] = -1;
+        if (dut.core.header_present[c]) begin
+          k = pair_frame(seq, c);
+          serial[c] = pair_serial(seq, c);
+          good &= serial[c] >= 0 && 16'(serial_index[serial[c]]) == dut.core.header_trigger_index;
+          text = {text, $sformatf(" %s frame %0d", c == 0 ? "left" : "right", k)};
+          if (k >= 0)
+            text = {text, $sformatf(" (FV at %.3f us, %s)", frame_start_time[c][k] / 1.0e6, trigger_text(serial[c]))};
+        end
+      end
+      if (dut.core.header_present == 2'b11) good &= serial[0] == serial[1];
+      pairs_judged++;
+      if (!good) pairs_wrong++;
+      $display("%0s %s", good ? "pair frames" : "FAIL pair frames", text);
+    end
+
+  always @(end_of_run)
+    if (pair_frames_on) begin
+      check(frame_errors == 0 && frame_events[0] > 0 && frame_events[1] > 0,
+            $sformatf("every frame event carries the index of its frame's trigger (%0d and %0d events, %0d errors)",
+                      frame_events[0], frame_events[1], frame_errors));
+      check(pairs_wrong == 0 && pairs_judged > 0,
+            $sformatf("every record comes from the left and right frame of the trigger whose index it carries (%0d of %0d records not)",
+                      pairs_wrong, pairs_judged));
+    end
+
+  // ------------------------------------------------------------------
+  // core reset in the middle of a streaming frame
+
+  // core-frame-B: the left sensor streams with B pixel clocks of vertical
+  // blanking from its next frame on, and a first core reset restarts the
+  // numbering. Once the right sensor is idle, the window is written about
+  // 35 us after a left frame start, so that trigger 1 comes some 80 us before
+  // the next left frame starts and the right sensor takes it. The measured
+  // core reset lands in that left frame (index 1) while the right sensor
+  // still sends its frame of trigger 1. The host writes the window again as
+  // soon as the right sensor is idle, so trigger 1 of the new numbering comes
+  // before the cut left frame ends (an index ahead of the timer's would age
+  // that frame out), the right sensor takes it, and its frame completes
+  // before the left frame after the cut one. Both resets hold the core reset
+  // source for 16 cycles, as a soft reset would.
+  localparam realtime FrameResetLead = 35.0e6;
+  localparam realtime FrameResetMargin = 20.0e6;
+
+  task automatic forced_core_reset(input string domain);
+    reset_seen = 1'b0;
+    reset_ended = 1'b0;
+    fork
+      watch_reset(0);
+    join_none
+    @(posedge dut.clk_core);
+    #100;
+    force dut.core_reset.source_all_n = 1'b0;
+    repeat (16) @(posedge dut.clk_core);
+    #100;
+    release dut.core_reset.source_all_n;
+    wait_reset_end(domain);
+  endtask
+
+  function automatic realtime frame_length(input int c);
+    if (c == 0)
+      return (left_sensor.frame_front + left_sensor.height * (left_sensor.width + left_sensor.line_blank) +
+              left_sensor.frame_back) * left_sensor.period_ps * (1.0 + left_sensor.drift_ppm * 1.0e-6);
+    return (right_sensor.frame_front + right_sensor.height * (right_sensor.width + right_sensor.line_blank) +
+            right_sensor.frame_back) * right_sensor.period_ps * (1.0 + right_sensor.drift_ppm * 1.0e-6);
+  endfunction
+
+  // first frame of camera c that starts at or after a time
+  task automatic frame_from(input int c, input realtime after, output int k);
+    k = -1;
+    while (k < 0) begin
+      for (int i = sensor_frames[c] - 1; i >= 0 && frame_start_time[c][i] >= after; i--) k = i;
+      if (k < 0) begin
+        if (c == 0) @(posedge cam_l_fv);
+        else @(posedge cam_r_fv);
+        #1;
+      end
+    end
+  endtask
+
+  // trigger 1 of the present numbering
+  function automatic int trigger_one();
+    for (int i = trigger_serials - 1; i >= 0 && serial_numbering[i] == numbering; i--)
+      if (serial_index[i] == 1) return i;
+    return -1;
+  endfunction
+
+  task automatic frame_core_resets(input string domain);
+    int      one, left_frame, right_frame;
+    realtime left_start, left_end, right_end, target;
+    bit      ok, landed;
+
+    left_sensor.vertical_blank = domain.substr(11, domain.len() - 1).atoi();
+    forced_core_reset(domain);
+    #1us;
+    wait (!right_sensor.busy);
+    @(posedge cam_l_fv);
+    #(FrameResetLead);
+    configure(ok);
+    check(ok, $sformatf("%s: core window programmed again after the first core reset", domain));
+    one = trigger_one();
+    if (one < 0) begin
+      check(1'b0, $sformatf("%s: trigger 1 seen after the window was programmed", domain));
+      return;
+    end
+
+    // the measured reset, half way from the left frame start to the right frame end
+    frame_from(0, serial_time[one] + 2.0 * TriggerDoubt, left_frame);
+    frame_from(1, serial_time[one], right_frame);
+    left_start = frame_start_time[0][left_frame];
+    left_end = left_start + frame_length(0);
+    right_end = frame_start_time[1][right_frame] + frame_length(1);
+    target = (left_start + right_end) / 2.0;
+    if (target > $realtime) #(target - $realtime);
+    landed = left_sensor.fv && sensor_frames[0] == left_frame + 1 && frame_earlier[0][left_frame] == one &&
+             right_sensor.fv && sensor_frames[1] == right_frame + 1 && frame_earlier[1][right_frame] == one &&
+             right_end - $realtime > 1.0e6 && left_end - right_end > FrameResetMargin;
+    check(landed, $sformatf("%s: core reset %.1f us into left frame %0d of trigger 1, which ends %.1f us later, and %.1f us before the right sensor ends frame %0d of trigger 1",
+                            domain, ($realtime - left_start) / 1.0e6, left_frame, (left_end - $realtime) / 1.0e6,
+                            (right_end - $realtime) / 1.0e6, right_frame));
+    forced_core_reset(domain);
+
+    wait (!right_sensor.busy);
+    #2us;
+    configure(ok);
+    check(ok, $sformatf("%s: core window programmed again after the measured core reset", domain));
+    one = trigger_one();
+    check(one >= 0 && left_end - serial_time[one] > FrameResetMargin,
+          $sformatf("%s: trigger 1 of the new numbering %.1f us before left frame %0d ends", domain,
+                    one >= 0 ? (left_end - serial_time[one]) / 1.0e6 : 0.0, left_frame));
+  endtask
+
+  // ------------------------------------------------------------------
   // memory reset after the last patch word of a pair
 
   // Patches that have fully arrived at the core since the camera's last set
@@ -1209,6 +1511,10 @@
         while (!(dut.mem_patch_req_valid && dut.mem_patch_req_ready));
       end
     end
+
+    if (domain_prefix(domain, "core-frame-")) begin
+      frame_core_resets(domain);
+    end else
 
     if (domain_prefix(domain, "mem-patched-")) begin
       memory_resets++;

@@ -112,6 +112,15 @@ def decode(words, position):
     return record, position
 
 
+def header_entry(fields):
+    """One line of the header log: seq, trigger and presence, and with +pair_frames the scene frame, trigger
+    serial and trigger index of the frame that each camera sent."""
+    entry = {"seq": int(fields[0]), "trigger": int(fields[1]), "present": [int(fields[2]), int(fields[3])]}
+    if len(fields) >= 10:
+        entry["frames"] = [[int(value) for value in fields[4 + 3 * camera:7 + 3 * camera]] for camera in range(2)]
+    return entry
+
+
 def model_blocks(text):
     blocks, current = [], None
     for line in text.splitlines():
@@ -379,10 +388,8 @@ def main():
     history = None
     if args.headers:
         try:
-            history = split([{"seq": int(fields[0]), "trigger": int(fields[1]),
-                              "present": [int(fields[2]), int(fields[3])]}
-                             for fields in (line.split() for line in pathlib.Path(args.headers).read_text()
-                                            .splitlines() if line)])
+            history = split([header_entry(fields) for fields in (line.split() for line in
+                             pathlib.Path(args.headers).read_text().splitlines() if line)])
         except (OSError, ValueError, IndexError) as error:
             checks.record("header log readable", False, str(error))
             print(f"{checks.passed} passed, {checks.failed} failed")
@@ -419,11 +426,23 @@ def main():
             heard = frames_run[record["seq"]]
             if heard["trigger"] != record["trigger"] or heard["present"] != record["present"]:
                 checks.record(f"epoch {number} record {record['seq']}: ring header equals the formatter's", False)
+            if "frames" in heard:
+                sent = [heard["frames"][camera] for camera in range(2) if record["present"][camera]]
+                triggers = {serial for _, serial, _ in sent}
+                used = " and ".join(f"{'LR'[camera]}{image:04d} of trigger {serial} (index {index})"
+                                    for camera, (image, serial, index) in enumerate(heard["frames"])
+                                    if record["present"][camera])
+                checks.record(f"epoch {number} record {record['seq']} (trigger {record['trigger']}): {used}, "
+                              f"one trigger of that index",
+                              len(triggers) == 1 and min(triggers) >= 0 and
+                              all(index == record["trigger"] for _, _, index in sent))
         with tempfile.TemporaryDirectory() as folder:
             for index, item in enumerate(frames_run):
-                frame = item["trigger"] % frames
                 source = scenes.get(sizes.get(item["seq"]), scene)
                 for camera, name in enumerate("LR"):
+                    frame = item["trigger"] % frames
+                    if "frames" in item and item["frames"][camera][0] >= 0:
+                        frame = item["frames"][camera][0]
                     if item["present"][camera]:
                         os.symlink((source / f"{name}{frame:04d}.pgm").resolve(),
                                    os.path.join(folder, f"{name}{index:04d}.pgm"))

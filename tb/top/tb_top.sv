@@ -74,7 +74,9 @@ module tb_top #(
   // Each trigger index i sends frame i mod frames of the scene, loaded
   // before the sensor's trigger delay has run out. A sensor that is still
   // sending a frame ignores the trigger and keeps its image, which happens
-  // when a core reset restarts the frame timer in the middle of a frame.
+  // when a core reset restarts the frame timer in the middle of a frame. A
+  // free-running left sensor (+left_free_run=B, B pixel clocks of vertical
+  // blanking) sends the frame of the latest trigger before each frame start.
   int triggers_seen = 0;
 
   // A core reset restarts the trigger index at 0.
@@ -83,7 +85,8 @@ module tb_top #(
   always @(posedge cam_l_trigger) begin
     string index;
     index = $sformatf("%04d", triggers_seen % frames);
-    if (!left_sensor.busy) left_sensor.load_image({case_dir, "/L", index, ".hex"});
+    if (left_sensor.free_running) left_sensor.stream_image = {case_dir, "/L", index, ".hex"};
+    else if (!left_sensor.busy) left_sensor.load_image({case_dir, "/L", index, ".hex"});
     if (!right_sensor.busy) right_sensor.load_image({case_dir, "/R", index, ".hex"});
     triggers_seen++;
   end
@@ -297,12 +300,15 @@ module tb_top #(
 
   // Every header the formatter takes, so that the compare can rebuild the
   // frame history across records that a memory reset wiped from the ring.
+  // With +pair_frames each line also gives the scene frame, trigger and
+  // trigger index of the frame that each camera sent for the pair.
   int header_file;
 
   always @(posedge dut.clk_core) begin
     if (dut.rst_core_n && dut.core.header_valid && dut.core.header_ready)
-      $fdisplay(header_file, "%0d %0d %0d %0d", dut.core.header_sequence, dut.core.header_trigger_index,
-                dut.core.header_present[0], dut.core.header_present[1]);
+      $fdisplay(header_file, "%0d %0d %0d %0d%0s", dut.core.header_sequence, dut.core.header_trigger_index,
+                dut.core.header_present[0], dut.core.header_present[1],
+                pair_frames_on ? pair_frame_fields(int'(dut.core.header_sequence), dut.core.header_present) : "");
   end
 
   // ------------------------------------------------------------------
@@ -615,6 +621,13 @@ module tb_top #(
     right_sensor.width = width;
     right_sensor.height = height;
     right_sensor.line_blank = line_blank;
+    begin
+      int blank;
+      if ($value$plusargs("left_free_run=%d", blank)) begin
+        left_sensor.free_running = 1'b1;
+        left_sensor.vertical_blank = blank;
+      end
+    end
     if (drift) begin
       left_sensor.drift_ppm = 100.0;
       right_sensor.drift_ppm = -100.0;

@@ -28,6 +28,7 @@ cases six at a time. `make top-resets`, `make top-full`, `make top-loss`, `make 
 | reset-core-replay | top-short, top-resets | 128×64, 4 | as reset-mem-usb | core, about 5, 30, 60, 90 and 120 µs after an admission, in that pair's replay (`core-replay-D`) |
 | reset-core-patch | top-short, top-resets | 128×64, 4 | start interval 20,000, trigger period 12,000 | core, as the memory side takes the 5th, 10th and 15th patch request after an admission, after its replay (`core-patch-N`) |
 | reset-osc | top-short, top-resets | 128×64, 4 | as reset-mem-usb | oscillator held for 2, 7 and 20 µs, so the PLL loses lock and every domain is reset (`osc-D`) |
+| reset-core-frame | top-short, top-resets | 128×64, 4 | as reset-mem-usb, left sensor free-running with 20 and then 4 pixel clocks of vertical blanking | core, twice in each step: to restart the numbering, then in the middle of the left frame of trigger 1 while the right sensor sends its frame of that trigger (`core-frame-B`) |
 | reset-mem-patched | top-short, top-resets | 128×64, 4 | as reset-mem-usb | memory, its source driven 10, 90 and 170 `clk_core` cycles after the last patch word of an admitted pair, before the pair's read request (`mem-patched-N`) |
 | reset-mem-patch | top-resets | 128×64, 4 | start interval 50,000, trigger period 12,000 | memory, in the descriptor phase of six pairs: with the request for keypoint 1 or 8 waiting at the core's patch request port (`port-K`), while the sampler offers the request for keypoint 3 (`offer-K`), and after 0, 100 and 250 words of the patch of keypoint 2, 5 and 10 (`words-K-W`) |
 | full | top-full | 1280×800, 4 | register defaults (60 Hz trigger, 25 ms start interval) | none |
@@ -65,8 +66,9 @@ pixel clock at 71.4 MHz −100 ppm, oscillator +50 ppm, which the PLL model's
 1 ps rounding turns into about −100 ppm on the core clock and none on the
 memory clocks), random USB stalls on
 30% of cycles in each direction and 16 pixel clocks of line blanking, and it
-stops after three records (four with two resets, five in reset-core-patch
-and reset-osc, six in reset-chain and seven in reset-core-replay).
+stops after three records (four with two resets, five in reset-core-patch,
+reset-osc and reset-core-frame, six in reset-chain and seven in
+reset-core-replay).
 `+resets=D,E,...` sets off a reset of D at the first admission after record 1
 (`+reset_after`), E after the next record, and so on, so that each lands in
 that pair's replay. Every domain is reset alone. CI runs all six domains in
@@ -90,6 +92,32 @@ model loses lock when the oscillator comes back and locks again about
 0.64 µs later, which resets every domain as the board reset does. The host
 then restarts the link and the core window, writes 64 words to the host
 scratch area with `MEM_WRITE` and reads them back with `MEM_READ`.
+
+`core-frame-B` puts a core reset in the middle of a frame of a sensor with
+short vertical blanking. With `+left_free_run=B` the left sensor streams from
+the run's first trigger on. It starts each frame B pixel clocks after FV of
+the one before falls, ignores the triggers and sends the scene frame of the
+latest trigger before each frame start. The right sensor stays triggered.
+Each step first resets the core to restart the numbering. Once the right
+sensor is idle, the host writes the window about 35 µs after a left frame
+start, so trigger 1 comes about 80 µs before the next left frame start and
+the right sensor takes it. The second core reset lands half way from that
+left frame's start to the end of the right sensor's frame of trigger 1. As
+soon as the right sensor is idle, the host writes the window again. Trigger
+1 of the new numbering then comes at least 20 µs before the cut left frame
+ends, so the frame does not age out, and the right sensor takes it. Its
+frame completes before the left frame after the cut one, which leaves the
+cut frame, of index 1 in the old numbering, among the two newest left frames
+with the index of the new right frame. The two must not pair. Both resets
+force the source of the core reset synchronizer low for 16 cycles.
+
+With an idle memory the frame-complete event reaches the core about 0.23 µs
+after FV falls at the pins, and a frame start about 0.09 µs after FV rises,
+so the event of the cut frame comes after the next frame start only with
+less than about 10 pixel clocks of blanking. On the scheduler that takes a
+camera's frames once it has seen a frame start since the reset, 8 and
+4 clocks gave the wrong pair and 12 and 20 did not. reset-core-frame runs a
+step with 20 clocks and then one with 4.
 
 The loss of lock and the board reset both take CKE low at once. The SDRAM
 model follows the part's CKE truth table. CKE registered high at one edge
@@ -321,6 +349,7 @@ ring data is reported and not compared.
 | Check | How |
 |---|---|
 | records equal the model | every record decoded and compared line for line |
+| pair frames | with `+pair_frames`: each frame at the sensor pins belongs to the latest trigger before its FV rise, or to the next trigger if that follows within 1 µs, and the index of its frame-complete event must name one of the two. A camera's frame events come in the order of its frames and name the slot that then holds the frame, and the slots of an admitted pair give its frames. Every header that the formatter takes, and in the compare every record read, must come from the left and right frame of one trigger and carry that trigger's index. The compare runs the model on the scene frames that the sensors sent |
 | no descriptor write lands in a busy set | the reader state of each set is rebuilt from the matcher and formatter handshakes: a write to a set while a pairing or a readout of it is in progress, a write to a set that was not granted, or a grant of a set whose temporal pairing has not run or that the scheduler marks busy, fails |
 | slot ownership | a capture write command to a locked slot, or a replay or patch request taken by the memory side for an unlocked slot, fails |
 | slot table | its `protocol_error` bits stay clear |
@@ -394,6 +423,16 @@ reset-mem-patched fails on the scheduler and core before a memory reset
 spared a pair whose patches were all in: each of the three pairs was aborted
 with its younger pair (testbench 37 passed, 6 failed, compare 62 passed,
 6 failed).
+
+The pair frame check fails in reset-core-frame on the scheduler that takes a
+camera's frames once it has seen a frame start since the reset. In the step
+with 4 clocks of blanking, record 0 of the new numbering came from the cut
+left frame, of trigger 1 before the reset, and the right frame of trigger 1
+after it, on each of four simulator seeds. Both frames send scene frame 1,
+so the record equals the model, and only the pair frame checks failed
+(testbench 36 passed, 1 failed, compare 60 passed, 2 failed). The compare's
+check also failed on a header log of a passing run with one right trigger
+changed.
 
 The reset checks were seen to fail the same way. With `run <= 1'b0` deleted
 from the SDRAM controller's reset branch, the model reported refreshes issued
