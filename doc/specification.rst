@@ -871,9 +871,13 @@ side, which sees the core reset through a synchronizer:
   word comes earlier is discarded.
 
 Both rules hold whatever the sensor's vertical blanking and however late a
-frame's event reaches the core. A discard event sent while the memory side
-sees the core in reset is lost with the flush of the event crossing, and
-one sent later is counted in ``DISCARDED_LEFT`` or ``DISCARDED_RIGHT``.
+frame's event reaches the core. While a writer sees the core in reset it
+offers no frame event, and it turns the event that it holds into a discard,
+as the memory crossing does with the one in its event register, so no
+complete-frame event from before the reset reaches the core. These discard
+events are counted in ``DISCARDED_LEFT`` or ``DISCARDED_RIGHT`` after the
+reset, and only an event already in the crossing's FIFO is lost with its
+flush.
 
 The scheduler keeps a rule of its own as well. It takes a camera's complete
 frames only once it has seen a frame start of that camera since the reset,

@@ -144,7 +144,9 @@ to a reset of the memory side, seen only by its end marker).
 
 A core reset restarts the trigger index, so a frame that the writer is
 writing when it sees ``core_in_reset`` is discarded at its end, and its
-writes go on as usual until then. The capture front end clears its
+writes go on as usual until then. While ``core_in_reset`` is high the writer
+offers no frame event, and the event that it holds then is turned into a
+discard and offered after the reset. The capture front end clears its
 ``size_current`` flag during the core reset and sets it again at the first
 index update that arrives after it, because the update taken as the reset
 starts can mix the old and the reset value. Until then the writer takes no

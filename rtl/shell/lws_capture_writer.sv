@@ -229,9 +229,18 @@ module lws_capture_writer #(
     end
   end
 
+  // An event is not offered while the core is in reset, and one held then
+  // becomes a discard, because the core takes it only after the reset and
+  // its trigger index is of the old numbering.
+  logic event_pending;
+  logic event_taken;
+
+  assign frame_event_valid = event_pending && !core_in_reset;
+  assign event_taken = frame_event_valid && frame_event_ready;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_event_valid <= 1'b0;
+      event_pending <= 1'b0;
       frame_event_slot <= '0;
       frame_event_discard <= 1'b0;
       frame_event_trigger <= '0;
@@ -240,12 +249,13 @@ module lws_capture_writer #(
       event_overflow <= 1'b0;
       discard_count <= '0;
     end else begin
-      if (frame_event_ready) frame_event_valid <= 1'b0;
+      if (event_taken) event_pending <= 1'b0;
+      if (core_in_reset) frame_event_discard <= 1'b1;
       if (event_load) begin
-        if (frame_event_valid && !frame_event_ready) begin
+        if (event_pending && !event_taken) begin
           event_overflow <= 1'b1;
         end else begin
-          frame_event_valid <= 1'b1;
+          event_pending <= 1'b1;
           frame_event_slot <= slot_chosen ? slot : 2'd3;
           frame_event_discard <= event_discard;
           frame_event_trigger <= frame_trigger;

@@ -140,11 +140,15 @@ module lws_memory_crossing (
       event_held[c] <= event_held[c] ? !(event_pick[c] && channel_write_ready) : mem_frame_event_valid[c];
   end
 
+  // An event held at a core reset reaches the core only after it, so it
+  // becomes a discard, as in the writers.
   always_ff @(posedge clk_mem) begin
     for (int c = 0; c < 2; c++)
       if (!event_held[c])
         event_word[c] <= {mem_frame_event_slot[c], mem_frame_event_discard[c], mem_frame_event_trigger[c],
                           mem_frame_event_width[c], mem_frame_event_height[c]};
+      else if (mem_core_in_reset)
+        event_word[c][EventWidth-3] <= 1'b1;
   end
 
   always_comb begin

@@ -548,13 +548,6 @@ which breaks any delay longer than the time between two changes of its input.
   and whose first line starts within about 4 pixel clocks would lose its
   first word and be discarded. The sensor model starts the first line 20
   clocks after FV, so no case reaches it.
-- reset-core-frame fails the port check on the capture writer that discards
-  the frame in progress at a core reset (2 violations, every other check
-  passing, the pair frame checks among them). Each step's first core reset
-  lands at an admission, about 0.25 µs after a left frame start. The left
-  writer then sends a discard event for that frame, and the memory side of
-  the frame-event crossing takes it about 140 ns (18 `clk_mem` cycles) into
-  the core reset, where the check allows three cycles.
 - During the read-capture reset, reads of a visit granted before the memory
   side saw the reset still reach the SDRAM (31 in reset-chain), with their
   words flagged, as the reset table of the specification allows.
