@@ -69,3 +69,18 @@ $(eval $(call top_case,reset-core-frame,--width 128 --height 64 --frames 4 --see
 
 TOP_SHORT_CASES += reset-core-frame
 TOP_RESET_CASES += reset-core-frame
+
+# Memory resets while a pair whose frames gave no candidate has ended its
+# replay and waits behind the samplers of an older pair that has every patch
+# word, 10, 90 and 170 core cycles into that span. Odd triggers send flat
+# frames, and the trigger period and start interval are both the replay time
+# plus 1,500 cycles. Neither pair is aborted. The host is held while the span
+# is sought, so the reset wipes unread records and may cut one.
+$(eval $(call top_case,reset-mem-empty,--width 128 --height 64 --frames 4 --seed 884 \
+  --flat L:1 --flat R:1 --flat L:3 --flat R:3,\
+  $(SHORT_FRAMES) +start_interval=9692 +frame_period=9692 +pairs=99 +time_limit_us=15000 \
+  +memresets=waiting-10$(comma)waiting-90$(comma)waiting-170))
+TOP_COMPARE_reset-mem-empty := --ring-loss --ring-cuts 3
+
+TOP_SHORT_CASES += reset-mem-empty
+TOP_RESET_CASES += reset-mem-empty

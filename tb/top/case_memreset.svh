@@ -13,6 +13,10 @@
   //              that request
   //   words-K-W  the reset follows the sampler's W-th word of that patch, so
   //              the rest of it is owed (W = 0: the request has just gone out)
+  //   waiting-N  the source is forced N cycles into a span in which a pair
+  //              whose frames gave no candidate has ended its replay and
+  //              waits for the samplers, which still work on the oldest pair
+  //              with every patch word of it in. Neither pair is aborted.
   localparam int MemresetMax = 16;
 
   bit    memreset_on;
@@ -39,7 +43,7 @@
     if (!$value$plusargs("memreset_tail=%d", memreset_tail)) memreset_tail = 2;
   end
 
-  // kind 0 port, 1 offer, 2 words, -1 unknown
+  // kind 0 port, 1 offer, 2 words, 3 waiting, -1 unknown
   function automatic void memreset_parse(input string point, output int kind, output int keypoint, output int words);
     int dash;
     kind = -1;
@@ -48,7 +52,12 @@
     if (point.len() > 5 && point.substr(0, 4) == "port-") kind = 0;
     else if (point.len() > 6 && point.substr(0, 5) == "offer-") kind = 1;
     else if (point.len() > 6 && point.substr(0, 5) == "words-") kind = 2;
+    else if (point.len() > 8 && point.substr(0, 7) == "waiting-") kind = 3;
     if (kind < 0) return;
+    if (kind == 3) begin
+      words = point.substr(8, point.len() - 1).atoi();
+      return;
+    end
     dash = kind == 0 ? 4 : 5;
     if (kind == 2) begin
       int second;
@@ -204,6 +213,10 @@
 
     point = memreset_points[index];
     memreset_parse(point, kind, keypoint, words);
+    if (kind == 3) begin
+      memreset_waiting_apply(index, words);
+      return;
+    end
 
     // The host loop is held from before the admission. Then the records of
     // the older pairs are read as they reach the ring, before the descriptor
@@ -310,6 +323,208 @@
   endtask
 
   // ------------------------------------------------------------------
+  // a pair without keypoints waiting behind the samplers
+
+  // Candidates that the score pipelines gave in each record's replay, and
+  // the cycle in which that replay closed. Replays never overlap, so every
+  // candidate belongs to the record admitted last.
+  int     memreset_candidates [4][2];
+  int     memreset_replay_record = 0;
+  longint memreset_cycle = 0;
+  longint memreset_replay_end [4] = '{-1, -1, -1, -1};
+
+  always @(posedge dut.clk_core) begin
+    memreset_cycle++;
+    if (memreset_on && dut.rst_core_n) begin
+      if (dut.core.pair_admitted) begin
+        memreset_replay_record = int'(dut.core.scheduler.replay_index);
+        memreset_candidates[memreset_replay_record] = '{0, 0};
+        memreset_replay_end[memreset_replay_record] = -1;
+      end
+      for (int c = 0; c < 2; c++)
+        if (dut.core.cand_valid[c] && dut.core.cand_ready[c] && dut.core.score_live[c])
+          memreset_candidates[memreset_replay_record][c]++;
+      for (int i = 0; i < 4; i++)
+        if (dut.core.scheduler.rec_live[i] && memreset_replay_end[i] < 0 &&
+            dut.core.scheduler.rec_replayed[i] == dut.core.scheduler.rec_use[i] &&
+            !dut.core.scheduler.rec_replay_open[i])
+          memreset_replay_end[i] = memreset_cycle;
+    end
+  end
+
+  // The oldest pair in flight has every patch word in and a sampler still
+  // working on it, and the only other pair in flight uses both cameras, got
+  // no candidate from either, has ended its replay and has neither list
+  // sampled nor granted.
+  function automatic bit memreset_waiting(output int older, output int empty);
+    int record;
+    older = -1;
+    empty = -1;
+    for (int k = 0; k < 4; k++) begin
+      record = int'(2'(dut.core.scheduler.head_index + 2'(k)));
+      if (!dut.core.scheduler.rec_live[record]) continue;
+      if (dut.core.scheduler.rec_aborted[record]) return 1'b0;
+      if (older < 0) begin
+        bit working;
+        if (!patches_in(record)) return 1'b0;
+        working = 1'b0;
+        for (int c = 0; c < 2; c++)
+          if (dut.core.scheduler.granted[c] && dut.core.scheduler.grant_index[c] == 2'(record) &&
+              !dut.core.scheduler.rec_sampled[record][c])
+            working = 1'b1;
+        if (!working) return 1'b0;
+        older = record;
+      end else if (empty < 0) begin
+        if (dut.core.scheduler.rec_use[record] != 2'b11 || dut.core.scheduler.rec_replayed[record] != 2'b11 ||
+            dut.core.scheduler.rec_replay_open[record] || dut.core.scheduler.rec_sampled[record] != 2'b00 ||
+            memreset_candidates[record][0] != 0 || memreset_candidates[record][1] != 0)
+          return 1'b0;
+        for (int c = 0; c < 2; c++)
+          if (dut.core.scheduler.granted[c] && dut.core.scheduler.grant_index[c] == 2'(record)) return 1'b0;
+        empty = record;
+      end else begin
+        return 1'b0;
+      end
+    end
+    return empty >= 0;
+  endfunction
+
+  // cycles for which the state has held, 0 while it does not
+  int memreset_waiting_cycles = 0;
+
+  always @(posedge dut.clk_core) begin
+    int older, empty;
+    #100;
+    if (memreset_on && dut.rst_core_n && dut.rst_mem_n && memreset_waiting(older, empty))
+      memreset_waiting_cycles++;
+    else
+      memreset_waiting_cycles = 0;
+  end
+
+  function automatic string memreset_sampler_detail(input int c, input int record);
+    if (dut.core.scheduler.rec_sampled[record][c]) return "sampled";
+    return $sformatf("still working with %0d of %0d patches in", patches_done[c], dut.core.desc_count[c]);
+  endfunction
+
+  int memreset_kept_sequence [MemresetMax];
+  int memreset_kept_trigger [MemresetMax];
+  bit memreset_kept_recorded [MemresetMax];
+  bit memreset_hit_recorded [MemresetMax];
+  bit memreset_waiting_point [MemresetMax];
+
+  initial begin
+    foreach (memreset_waiting_point[i]) begin
+      memreset_waiting_point[i] = 1'b0;
+      memreset_kept_recorded[i] = 1'b0;
+      memreset_hit_recorded[i] = 1'b0;
+    end
+  end
+
+  always @(posedge dut.clk_core) begin
+    if (memreset_on && dut.rst_core_n && dut.core.header_valid && dut.core.header_ready) begin
+      for (int r = 0; r < memreset_done; r++) begin
+        if (memreset_waiting_point[r]) begin
+          if (int'(dut.core.header_sequence) == memreset_kept_sequence[r] &&
+              int'(dut.core.header_trigger_index) == memreset_kept_trigger[r])
+            memreset_kept_recorded[r] = 1'b1;
+          if (int'(dut.core.header_sequence) == memreset_hit_sequence[r] &&
+              int'(dut.core.header_trigger_index) == memreset_hit_trigger[r])
+            memreset_hit_recorded[r] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // The host loop is held while the span is sought. Draining the ring over
+  // the stalled link takes longer than the four triggers between two spans,
+  // so the reset wipes the records not yet read and the case is compared
+  // with --ring-loss. The reset waits until no record is in the result path,
+  // so that it cuts none in emission.
+  task automatic memreset_waiting_apply(input int index, input int delay);
+    string   point, detail;
+    int      older, empty, cycles, aborts_before, skipped, unread;
+    bit      found, landed, settled;
+    realtime start_time, force_time;
+
+    point = memreset_points[index];
+    host_paused = 1'b1;
+    wait (usb_tickets == usb_serving);
+    start_time = $realtime;
+    skipped = 0;
+    found = 1'b0;
+    while (!found && $realtime - start_time < 5.0e9) begin
+      @(posedge dut.clk_core);
+      #101;
+      settled = memreset_headers == memreset_results && !result_path_busy();
+      if (memreset_waiting_cycles == delay + 1 && settled) found = 1'b1;
+      else if (memreset_waiting_cycles == delay + 1) skipped++;
+    end
+    if (!found) begin
+      check(1'b0, $sformatf("memreset %s: a pair without candidates waiting behind the samplers of an older pair reached (%0d spans skipped)",
+                            point, skipped));
+      host_paused = 1'b0;
+      return;
+    end
+    void'(memreset_waiting(older, empty));
+    memreset_kept_sequence[index] = int'(dut.core.scheduler.rec_sequence[older]);
+    memreset_kept_trigger[index] = int'(dut.core.scheduler.rec_trigger[older]);
+    memreset_hit_sequence[index] = int'(dut.core.scheduler.rec_sequence[empty]);
+    memreset_hit_trigger[index] = int'(dut.core.scheduler.rec_trigger[empty]);
+
+    #(MemresetForceDelay - 101.0);
+    force dut.mem_reset.source_all_n = 1'b0;
+    force_time = $realtime;
+    aborts_before = memreset_aborts;
+
+    // the state in the cycle in which the core first sees the reset
+    cycles = 0;
+    do begin
+      @(posedge dut.clk_core);
+      #100;
+      cycles++;
+    end while (!dut.core.domain_in_reset[0] && cycles < 20);
+    landed = dut.core.domain_in_reset[0] && memreset_waiting(older, empty) &&
+             int'(dut.core.scheduler.rec_sequence[older]) == memreset_kept_sequence[index] &&
+             int'(dut.core.scheduler.rec_sequence[empty]) == memreset_hit_sequence[index];
+    detail = "state left";
+    if (landed)
+      detail = $sformatf("pair %0d (trigger %0d) without candidates, replay ended %0d cycles before, lists waiting; pair %0d (trigger %0d) left sampler %s, right sampler %s",
+                         memreset_hit_sequence[index], memreset_hit_trigger[index],
+                         memreset_cycle - memreset_replay_end[empty], memreset_kept_sequence[index],
+                         memreset_kept_trigger[index], memreset_sampler_detail(0, older),
+                         memreset_sampler_detail(1, older));
+    check(landed, $sformatf("memreset %s: the core saw the reset %0d cycles after the force edge, %0d cycles into the span (%s)",
+                            point, cycles, delay + cycles, detail));
+    memreset_waiting_point[index] = 1'b1;
+    memreset_armed[index] = 1'b1;
+    memreset_done++;
+    unread = memreset_results - records;
+    $display("memreset %s: source forced at %0t ps, %0d pairs in flight, %0d spans skipped, %0d records not yet read",
+             point, longint'(force_time), memreset_flight_sequence.size(), skipped, unread);
+
+    #(MemresetHold - ($realtime - force_time));
+    release dut.mem_reset.source_all_n;
+    wait (dut.rst_mem_n);
+    memreset_end_time = $realtime;
+    host_paused = 1'b0;
+    #20us;
+    check(memreset_aborts == aborts_before,
+          $sformatf("memreset %s: neither pair %0d nor pair %0d aborted (%0d aborts seen)", point,
+                    memreset_kept_sequence[index], memreset_hit_sequence[index], memreset_aborts - aborts_before));
+
+    // Aborted pairs leave the flight list, so that later points see the
+    // pairs that are really in flight.
+    memreset_flight_sequence.delete();
+    for (int k = 0; k < 4; k++) begin
+      int record;
+      record = int'(2'(dut.core.scheduler.head_index + 2'(k)));
+      if (dut.core.scheduler.rec_live[record] && !dut.core.scheduler.rec_aborted[record] &&
+          !dut.core.scheduler.rec_handed[record])
+        memreset_flight_sequence.push_back(int'(dut.core.scheduler.rec_sequence[record]));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // stimulus
 
   int  memreset_register_aborted, memreset_register_dropped;
@@ -344,6 +559,14 @@
             $sformatf("memreset: every patch request taken by the memory side names a locked slot (%0d of %0d unlocked, %0d taken after a reset)",
                       memreset_unlocked, memreset_patch_reads, memreset_reads_after));
       for (int r = 0; r < memreset_done; r++) begin
+        if (memreset_waiting_point[r]) begin
+          check(memreset_kept_recorded[r] && memreset_hit_recorded[r],
+                $sformatf("memreset %s: pair %0d (trigger %0d) and pair %0d (trigger %0d) kept their records (%0d, %0d)",
+                          memreset_points[r], memreset_kept_sequence[r], memreset_kept_trigger[r],
+                          memreset_hit_sequence[r], memreset_hit_trigger[r], memreset_kept_recorded[r],
+                          memreset_hit_recorded[r]));
+          continue;
+        end
         check(memreset_next_sequence[r] == memreset_hit_sequence[r] &&
               memreset_next_trigger[r] != memreset_hit_trigger[r],
               $sformatf("memreset %s: pair %0d (trigger %0d) left no record, and the next record took its sequence number (sequence %0d, trigger %0d)",

@@ -31,6 +31,7 @@ cases six at a time. `make top-resets`, `make top-full`, `make top-loss`, `make 
 | reset-core-frame | top-short, top-resets | 128×64, 4 | as reset-mem-usb, left sensor free-running with 20 and then 4 pixel clocks of vertical blanking | core, twice in each step: to restart the numbering, then in the middle of the left frame of trigger 1 while the right sensor sends its frame of that trigger (`core-frame-B`) |
 | reset-mem-patched | top-short, top-resets | 128×64, 4 | as reset-mem-usb | memory, its source driven 10, 90 and 170 `clk_core` cycles after the last patch word of an admitted pair, before the pair's read request (`mem-patched-N`) |
 | reset-mem-patch | top-resets | 128×64, 4 | start interval 50,000, trigger period 12,000 | memory, in the descriptor phase of six pairs: with the request for keypoint 1 or 8 waiting at the core's patch request port (`port-K`), while the sampler offers the request for keypoint 3 (`offer-K`), and after 0, 100 and 250 words of the patch of keypoint 2, 5 and 10 (`words-K-W`) |
+| reset-mem-empty | top-short, top-resets | 128×64, 4, frames 1 and 3 flat | start interval and trigger period 9,692 (the 8,192-cycle replay plus 1,500) | memory, 10, 90 and 170 cycles into a span in which a pair without candidates has ended its replay and waits behind the samplers of an older pair that has every patch word (`waiting-N`) |
 | full | top-full | 1280×800, 4 | register defaults (60 Hz trigger, 25 ms start interval) | none |
 | ports-time-fast | top-short | 128×64, 4 | zero start interval, trigger period 12,000, core clock +50 ppm, 1 kHz sync from 17.4 ms, run to 21 ms | none |
 | ports-time-slow | top-short | 128×64, 4 | as ports-time-fast, core clock −50 ppm, 1 kHz sync stopped at 18.2 ms | none |
@@ -155,6 +156,30 @@ list read, which comes three cycles before its request reaches the port
 it is taking (`words-K-W`). The host loop is held from before the admission,
 and the records of older pairs are read before the reset, so no record is
 wiped from the ring and the compare runs without `--ring-loss`.
+
+`waiting-N` is placed by the state of the scheduler instead. In
+reset-mem-empty the odd triggers send flat frames, which give no candidate,
+and the even ones textured frames with 26 to 32 keypoints per camera. The
+testbench counts the candidates of each replay and looks for a span in which
+exactly two pairs are in flight. The older one has every patch word in and a
+sampler still working on its last descriptors. The younger one uses both
+cameras, gave no candidate, has ended its replay and has neither list sampled
+nor granted. The source is forced N cycles into such a span, 10 ns after the
+edge as above, provided no record is in the result path, and the testbench
+checks and prints the state in the cycle in which the core sees the reset:
+
+```
+pass memreset waiting-10: the core saw the reset 3 cycles after the force edge, 13 cycles into the span (pair 2 (trigger 3) without candidates, replay ended 9529 cycles before, lists waiting; pair 1 (trigger 2) left sampler sampled, right sampler still working with 31 of 31 patches in)
+```
+
+A span lasts about 187 cycles, the sampler's work after its last patch word,
+and one comes every four triggers. A span that is past N cycles when the
+result path becomes idle is skipped and counted. The host loop is held from
+the start of the search, because draining the ring over the stalled link
+takes longer than four triggers, so the reset wipes the records not yet read
+and may cut one that the last read took in part. The compare therefore runs
+with `--ring-loss` and `--ring-cuts 3`. Neither pair may be aborted, and both
+must reach the formatter with their own sequence numbers and triggers.
 
 Most resets are set off by a `CONTROL` write. `memasync` instead drives the
 source of the memory reset synchronizer low 2.9 ns into a `clk_mem` cycle in
@@ -382,6 +407,7 @@ ring data is reported and not compared.
 | loss, previous frame | that record names the last record with the camera as its previous frame, and pair1 and pair2 leave exactly one and two records without the camera |
 | S1 | the memory reset began after the replay and before any patch read or set grant of the right-only pair; no read or release of its pair entry reached the slot table before that entry was locked again; the pair was aborted without a record, and the next record took its sequence number |
 | memory reset in the descriptor phase | reset-mem-patch: the core saw each reset where its point says, and every record formatted before it had been read. Every patch request that the memory side takes names a slot that the slot table holds locked at that edge. The pair hit and every younger pair in flight are aborted, the pair leaves no record and the next record takes its sequence number. At the end `ABORTED_PAIRS` equals the aborts expected and `DROPPED_RECORDS` is 0 |
+| memory reset with an empty pair waiting | reset-mem-empty: the core saw each reset inside the span that `waiting-N` names, no pair was aborted in the 20 µs after the reset, the headers of the older pair and of the pair without candidates were both taken afterwards with their own sequence numbers and triggers, and at the end `ABORTED_PAIRS` and `DROPPED_RECORDS` are 0 |
 | previous frames | the compare checks each record's previous sequence numbers against the model's |
 | admission rate | rate cases: every interval between two admissions, counted in `clk_core` cycles at the scheduler's admission pulse, lies from `START_INTERVAL` to 50 cycles above it |
 | pair counts | rate cases: `ADMITTED_PAIRS` equals the admissions seen, and `DROPPED_PAIRS` equals the triggers up to the stop less the admitted pairs, the discarded frames of one camera and the triggers that either sensor did not take. Both sensors take every trigger from the first admission on, no pair is aborted, both cameras discard equally many frames and none after the first admission, and at least `+rate_min_triggers` triggers were counted |
@@ -433,6 +459,11 @@ so the record equals the model, and only the pair frame checks failed
 (testbench 36 passed, 1 failed, compare 60 passed, 2 failed). The compare's
 check also failed on a header log of a passing run with one right trigger
 changed.
+
+reset-mem-empty fails on the scheduler of commit 1972af5, which counted a
+list as owing patch reads whatever its length: each of the three pairs
+without candidates was aborted and left no record, and `ABORTED_PAIRS` read 3
+(testbench 23 passed, 7 failed, with every record read equal to the model).
 
 The reset checks were seen to fail the same way. With `run <= 1'b0` deleted
 from the SDRAM controller's reset branch, the model reported refreshes issued
