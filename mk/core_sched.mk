@@ -24,7 +24,7 @@ unit-sched:
 	@cd $(BUILD)/unit/sched || exit 1; \
 	  { timeout 300 ./tb +first=0 +last=24 > run_a.log 2>&1; echo $$? > status_a; } & \
 	  { timeout 300 ./tb +first=25 +last=28 > run_b.log 2>&1; echo $$? > status_b; } & \
-	  { timeout 300 ./tb +first=29 +last=34 > run_c.log 2>&1; echo $$? > status_c; } & wait; \
+	  { timeout 300 ./tb +first=29 +last=35 > run_c.log 2>&1; echo $$? > status_c; } & wait; \
 	  cat run_a.log run_b.log run_c.log > run.log; grep -E "^(FAIL|ok )" run.log; \
 	  awk '/^[0-9]+ passed, [0-9]+ failed$$/ { p += $$1; f += $$3; n++ } \
 	    END { if (n != 3) f += 1; print p " passed, " f " failed"; exit f != 0 }' run.log && \

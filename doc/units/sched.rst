@@ -500,7 +500,7 @@ Where the documents are silent we chose:
 Verification
 ------------
 
-``make unit-sched`` builds ``tb/unit/sched`` with Verilator and runs 35
+``make unit-sched`` builds ``tb/unit/sched`` with Verilator and runs 36
 tests in three processes. The build takes about 45 s and the runs about 80 s,
 most of it the index-wrap test of 65.6 million cycles and the two timestamp
 tests of 10.7 million cycles each. The memory
@@ -545,6 +545,8 @@ patch error 24 cycles after a replay error
 replay error word after ``frame_done``
 memory reset after a pair's last patch word
 frames one wrap of the trigger index apart
+memory reset with lists without keypoints
+waiting or in replay
 ================================================ =========================================
 
 The last five tests use 128 × 64 frames, and the environment follows the real
@@ -571,6 +573,24 @@ the right camera misses that trigger and streams on at ``FRAME_PERIOD`` 1,000
 until the index comes round to 0x0030 again. No pair may be admitted before
 the left camera streams again. Each of these five tests failed on the
 scheduler of commit 552cc5d and passes on the mended one.
+
+The last test marks the frames of a trigger as giving no candidate, so the
+score pipelines raise ``score_frame_empty`` with ``frame_done`` and the
+sampler finishes the empty list at once, without patch reads. First pair 1
+waits behind pair 0 as in the reset test, and a memory reset 1, 64 and 189
+cycles after pair 0's last patch word must spare an empty pair 1, which then
+produces its record, while a reset 64 cycles after it must still abort a
+pair 1 with keypoints. Then the score pipelines hold ``frame_done`` for 400
+cycles after the last replay word of pair 1, and the memory reset comes 100
+cycles into that span, with no replay word owed and the lengths of the lists
+not yet known. Pair 1 must keep its record if its lists turn out empty and be
+aborted if they do not. The replay model gives no error word to a camera
+whose words are all in. ``make unit-sched-mutant-empty`` builds a scheduler
+that counts every list as owing patch reads whatever its length, and the test
+fails it with the empty pair 1 aborted in all four parts that have one. A
+copy without the reset mark of a pair in replay (``rec_cut``) fails it as
+well, because its pair 1 with keypoints is then neither aborted nor granted
+and the drain ends with that pair in flight.
 
 S7 is checked in every test, since the slot table flags a frame that is
 locked twice. The grant check, the readout check and the pointer check were

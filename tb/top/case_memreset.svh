@@ -411,6 +411,10 @@
   bit memreset_kept_recorded [MemresetMax];
   bit memreset_hit_recorded [MemresetMax];
   bit memreset_waiting_point [MemresetMax];
+  int memreset_hit_header [MemresetMax];
+  bit memreset_waiting_aborted [MemresetMax];
+  int memreset_waiting_headers = 0;
+  int memreset_wiped = 0;
 
   initial begin
     foreach (memreset_waiting_point[i]) begin
@@ -422,14 +426,17 @@
 
   always @(posedge dut.clk_core) begin
     if (memreset_on && dut.rst_core_n && dut.core.header_valid && dut.core.header_ready) begin
+      memreset_waiting_headers++;
       for (int r = 0; r < memreset_done; r++) begin
         if (memreset_waiting_point[r]) begin
           if (int'(dut.core.header_sequence) == memreset_kept_sequence[r] &&
               int'(dut.core.header_trigger_index) == memreset_kept_trigger[r])
             memreset_kept_recorded[r] = 1'b1;
           if (int'(dut.core.header_sequence) == memreset_hit_sequence[r] &&
-              int'(dut.core.header_trigger_index) == memreset_hit_trigger[r])
+              int'(dut.core.header_trigger_index) == memreset_hit_trigger[r]) begin
             memreset_hit_recorded[r] = 1'b1;
+            memreset_hit_header[r] = memreset_waiting_headers;
+          end
         end
       end
     end
@@ -447,6 +454,16 @@
     realtime start_time, force_time;
 
     point = memreset_points[index];
+
+    // The records of the pairs of the point before are read first, so that
+    // this reset does not wipe them and the compare sees them.
+    start_time = $realtime;
+    if (index > 0 && memreset_waiting_point[index - 1] && !memreset_waiting_aborted[index - 1]) begin
+      while (!memreset_hit_recorded[index - 1] && $realtime - start_time < 2.0e9) @(posedge dut.clk_core);
+      while (records + memreset_wiped < memreset_hit_header[index - 1] && $realtime - start_time < 2.0e9)
+        @(posedge dut.clk_core);
+    end
+
     host_paused = 1'b1;
     wait (usb_tickets == usb_serving);
     start_time = $realtime;
@@ -498,7 +515,8 @@
     memreset_waiting_point[index] = 1'b1;
     memreset_armed[index] = 1'b1;
     memreset_done++;
-    unread = memreset_results - records;
+    unread = memreset_results - records - memreset_wiped;
+    memreset_wiped += unread;
     $display("memreset %s: source forced at %0t ps, %0d pairs in flight, %0d spans skipped, %0d records not yet read",
              point, longint'(force_time), memreset_flight_sequence.size(), skipped, unread);
 
@@ -508,6 +526,7 @@
     memreset_end_time = $realtime;
     host_paused = 1'b0;
     #20us;
+    memreset_waiting_aborted[index] = memreset_aborts != aborts_before;
     check(memreset_aborts == aborts_before,
           $sformatf("memreset %s: neither pair %0d nor pair %0d aborted (%0d aborts seen)", point,
                     memreset_kept_sequence[index], memreset_hit_sequence[index], memreset_aborts - aborts_before));

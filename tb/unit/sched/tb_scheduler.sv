@@ -107,6 +107,7 @@ module tb_scheduler;
   int  merge_length = 60;
   int  describe_min = 200, describe_span = 600;
   int  patch_tail = 0;             // last patch word to desc_done
+  int  score_drain = 0;            // last replay word to frame_done
   int  match_length = 300;
   int  host_stall = 0;             // cycles the formatter holds each readout
   int  discard_percent = 0;
@@ -414,12 +415,15 @@ module tb_scheduler;
   longint replay_last [2] = '{-1, -1}; // last word still to come after frame_done, -1 none
   logic [1:0] replay_started = '0, replay_requested = '0, score_stall = '0;
   longint merge_end [2];
+  longint drain_end [2];
+  bit     empty_frame [int];       // frames that give no candidate
   int     list_queue [2][$];
   logic [1:0] sampler_finished = '0, formatter_finished = '0;
 
   always @(posedge clk) begin
     replay_req_ready <= rst_n && !domain_in_reset[0] && $urandom_range(2) != 0;
     score_frame_done <= '0;
+    score_frame_empty <= '0;
     replay_error <= '0;
     for (int c = 0; c < 2; c++) begin
       if (score_frame_start[c]) begin
@@ -431,11 +435,15 @@ module tb_scheduler;
         replay_requested[c] <= 1'b0;
         replay_frame[c] = -1;
       end
-      if (replay_started[c] && replay_requested[c] && cycle == replay_end[c]) score_stall[c] <= 1'b1;
-      if (score_stall[c] && list_queue[c].size() < 2) begin
+      if (replay_started[c] && replay_requested[c] && cycle == replay_end[c]) begin
+        score_stall[c] <= 1'b1;
+        drain_end[c] = cycle + longint'(score_drain);
+      end
+      if (score_stall[c] && list_queue[c].size() < 2 && cycle >= drain_end[c]) begin
         score_stall[c] <= 1'b0;
         replay_started[c] <= 1'b0;
         score_frame_done[c] <= 1'b1;
+        score_frame_empty[c] <= empty_frame.exists(replay_frame[c]);
         list_queue[c].push_back(replay_frame[c]);
         merge_end[c] = cycle + longint'(merge_length);
         if (replay_tail > 0) replay_last[c] = cycle + longint'(replay_tail);
@@ -497,14 +505,17 @@ module tb_scheduler;
         sample_frame[c] = list_queue[c][0];
         set_content[s] = -1;
         sample_end[c] = cycle + longint'(describe_min) + longint'($urandom_range(describe_span));
-        if (sample_frame[c] >= 0) begin
+        // An empty list is done at once and reads no patch, so its slot is not checked.
+        if (empty_frame.exists(sample_frame[c])) sample_end[c] = cycle + 1;
+        if (sample_frame[c] >= 0 && !empty_frame.exists(sample_frame[c])) begin
           automatic int slot = c == 0 ? int'(patch_slot_left) : int'(patch_slot_right);
           if (slot_frame[c][slot] != sample_frame[c] || slot_owner[c][slot] < 0)
             if (!patch_drain[c]) error($sformatf("patch slot %0d does not hold frame %0d locked", slot,
                                                   sample_frame[c]));
         end
       end
-      if (sampling[c] && cycle == sample_end[c] - longint'(patch_tail)) begin
+      if (sampling[c] && cycle == sample_end[c] - longint'(patch_tail) &&
+          !empty_frame.exists(sample_frame[c])) begin
         automatic int slot = c == 0 ? int'(patch_slot_left) : int'(patch_slot_right);
         if (!patch_drain[c] && (slot_frame[c][slot] != sample_frame[c] || slot_owner[c][slot] < 0))
           error($sformatf("slot %0d of camera %0d lost frame %0d before its patches ended", slot, c,
@@ -516,9 +527,9 @@ module tb_scheduler;
         desc_done[c] <= 1'b1;
         sampler_finished[c] <= 1'b1;
         set_content[s] = sample_frame[c];
-        count_of[sample_frame[c]] = count_for(sample_frame[c]);
-        if (c == 0) desc_count_left <= 10'(count_for(sample_frame[c]));
-        else desc_count_right <= 10'(count_for(sample_frame[c]));
+        count_of[sample_frame[c]] = empty_frame.exists(sample_frame[c]) ? 0 : count_for(sample_frame[c]);
+        if (c == 0) desc_count_left <= 10'(count_of[sample_frame[c]]);
+        else desc_count_right <= 10'(count_of[sample_frame[c]]);
       end
     end
 
@@ -546,11 +557,14 @@ module tb_scheduler;
           readout_alone_wait++;
       end
 
-  // errors of reads in flight
+  // errors of reads in flight; a replay whose words are all in, waiting for
+  // frame_done, gets none
   task automatic fail_reads();
     for (int c = 0; c < 2; c++) begin
-      if ((replay_started[c] && replay_requested[c]) || replay_last[c] >= 0) replay_error[c] <= 1'b1;
-      if (sampling[c] && !patch_drain[c] && cycle <= sample_end[c] - longint'(patch_tail))
+      if ((replay_started[c] && replay_requested[c] && !score_stall[c]) || replay_last[c] >= 0)
+        replay_error[c] <= 1'b1;
+      if (sampling[c] && !patch_drain[c] && cycle <= sample_end[c] - longint'(patch_tail) &&
+          !empty_frame.exists(sample_frame[c]))
         patch_error[c] <= 1'b1;
     end
   endtask
@@ -849,6 +863,7 @@ module tb_scheduler;
     pair_trigger_done.delete();
     frame_size.delete();
     frames_admitted.delete();
+    empty_frame.delete();
     record_triggers.delete();
     admitted_triggers.delete();
     trigger_serial = -1;
@@ -928,6 +943,7 @@ module tb_scheduler;
     describe_min = 200;
     describe_span = 600;
     patch_tail = 0;
+    score_drain = 0;
     match_length = 300;
     host_stall = 0;
     discard_percent = 0;

@@ -675,6 +675,102 @@
     finish_test(4);
   endtask
 
+  // both frames of a trigger give no candidate
+  function automatic void mark_empty(int trigger_n);
+    empty_frame[2 * trigger_n] = 1'b1;
+    empty_frame[2 * trigger_n + 1] = 1'b1;
+  endfunction
+
+  // Pair 0 has every patch word in and its samplers take 190 more cycles to
+  // desc_done. Pair 1 has replayed and waits for the samplers, with lists
+  // that are empty or not. A memory reset before pair 0's read request must
+  // spare an empty pair 1 and abort one with keypoints.
+  task automatic empty_list_waiting(int offset, logic empty);
+    int first, second;
+    longint last_word;
+    small_frames(7_500);
+    describe_min = 8_800;
+    patch_tail = 190;
+    control_descriptors = 1'b1;
+    await_admission(2, 40_000);
+    if (admitted_triggers.size() < 2) return;
+    first = admitted_triggers[0];
+    second = admitted_triggers[1];
+    if (empty) mark_empty(second);
+    for (int waited = 0; waited < 40_000 && !(sampling == 2'b11 && sample_frame[0] == 2 * first &&
+                                              sample_frame[1] == 2 * first + 1); waited++)
+      @(negedge clk);
+    last_word = (sample_end[0] > sample_end[1] ? sample_end[0] : sample_end[1]) - longint'(patch_tail);
+    while (cycle < last_word + longint'(offset)) @(negedge clk);
+    if (reads_taken != 0 || slot_req_valid && slot_req_kind == 2'd1)
+      error("pair 0 has sent its read before the reset");
+    if (admitted_count != 2) error($sformatf("%0d pairs admitted at the reset, 2 expected", admitted_count));
+    if (dut.replaying || dut.replay_open != 2'b00 || list_queue[0].size() != 2 || list_queue[1].size() != 2)
+      error("pair 1 has not ended its replay or its lists do not wait");
+    for (int c = 0; c < 2; c++)
+      if (sampling[c] && sample_frame[c] == c + 2 * second) error("pair 1 is sampled at the reset");
+    memory_reset(20);
+    run_cycles(6 * 7_500);
+    drain(300_000);
+    if (!recorded(first)) error($sformatf("%s pair 1, reset %0d cycles after the last patch word: no record of pair 0",
+                                          empty ? "empty" : "listed", offset));
+    if (recorded(second) != empty)
+      error($sformatf("%s pair 1, reset %0d cycles after the last patch word: %0s record of pair 1",
+                      empty ? "empty" : "listed", offset, empty ? "no" : "a"));
+    if (aborted_count != int'(!empty))
+      error($sformatf("%s pair 1, reset %0d cycles after the last patch word: %0d pairs aborted",
+                      empty ? "empty" : "listed", offset, aborted_count));
+  endtask
+
+  // Pair 1 has taken its last replay word, and its score pipelines give
+  // frame_done 400 cycles later. The memory reset comes 100 cycles into that
+  // span, when the lengths of its lists are not known yet. Pair 0 is sampled.
+  // Pair 1 must keep its record if its lists turn out empty and be aborted
+  // otherwise.
+  task automatic empty_list_in_replay(logic empty);
+    int first, second;
+    small_frames(10_000);
+    score_drain = 400;
+    control_descriptors = 1'b1;
+    await_admission(2, 40_000);
+    if (admitted_triggers.size() < 2) return;
+    first = admitted_triggers[0];
+    second = admitted_triggers[1];
+    if (empty) mark_empty(second);
+    for (int waited = 0; waited < 40_000 && !(score_stall == 2'b11 && replay_frame[0] == 2 * second &&
+                                              replay_frame[1] == 2 * second + 1); waited++)
+      @(negedge clk);
+    run_cycles(100);
+    if (score_stall != 2'b11 || score_frame_done != 2'b00 || !dut.replaying)
+      error("pair 1 has its replay words in and no frame_done at the reset");
+    if (sampling != 2'b00 || set_request != 2'b00) error("a sampler works on pair 0 at the reset");
+    if (admitted_count != 2) error($sformatf("%0d pairs admitted at the reset, 2 expected", admitted_count));
+    memory_reset(20);
+    run_cycles(6 * 10_000);
+    drain(300_000);
+    if (!recorded(first)) error($sformatf("%s pair 1 in replay: no record of pair 0", empty ? "empty" : "listed"));
+    if (recorded(second) != empty)
+      error($sformatf("%s pair 1 in replay: %0s record of pair 1", empty ? "empty" : "listed", empty ? "no" : "a"));
+    if (aborted_count != int'(!empty))
+      error($sformatf("%s pair 1 in replay: %0d pairs aborted", empty ? "empty" : "listed", aborted_count));
+  endtask
+
+  task automatic test_reset_with_empty_lists();
+    int offsets [3] = '{1, 64, 189};
+    start_test("memory reset with lists without keypoints waiting or in replay");
+    foreach (offsets[i]) begin
+      if (i > 0) core_reset(4);
+      empty_list_waiting(offsets[i], 1'b1);
+    end
+    core_reset(4);
+    empty_list_waiting(64, 1'b0);
+    core_reset(4);
+    empty_list_in_replay(1'b1);
+    core_reset(4);
+    empty_list_in_replay(1'b0);
+    finish_test(3);
+  endtask
+
   // The left camera delivers the frame of trigger 0x0030 and no other while
   // its clock runs. The right camera misses that trigger and streams on until
   // the index comes round to 0x0030 again, 65,536 triggers later.
@@ -799,7 +895,7 @@
   task automatic run_tests();
     int first, last, only;
     first = 0;
-    last = 34;
+    last = 35;
     if ($value$plusargs("first=%d", only)) first = only;
     if ($value$plusargs("last=%d", only)) last = only;
     if ($value$plusargs("only=%d", only)) begin
@@ -843,6 +939,7 @@
         32: test_reset_after_last_patch();
         33: test_trigger_wrap();
         34: test_frame_across_reset();
+        35: test_reset_with_empty_lists();
         default: begin
           failed++;
           $display("FAIL no test %0d", n);

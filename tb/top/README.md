@@ -178,8 +178,10 @@ result path becomes idle is skipped and counted. The host loop is held from
 the start of the search, because draining the ring over the stalled link
 takes longer than four triggers, so the reset wipes the records not yet read
 and may cut one that the last read took in part. The compare therefore runs
-with `--ring-loss` and `--ring-cuts 3`. Neither pair may be aborted, and both
-must reach the formatter with their own sequence numbers and triggers.
+with `--ring-loss` and `--ring-cuts 3`. Each later point first waits until
+the records of both pairs of the point before have been read, so the compare
+sees every pair that a reset hit. Neither pair may be aborted, and both must
+reach the formatter with their own sequence numbers and triggers.
 
 Most resets are set off by a `CONTROL` write. `memasync` instead drives the
 source of the memory reset synchronizer low 2.9 ns into a `clk_mem` cycle in
@@ -464,6 +466,10 @@ reset-mem-empty fails on the scheduler of commit 1972af5, which counted a
 list as owing patch reads whatever its length: each of the three pairs
 without candidates was aborted and left no record, and `ABORTED_PAIRS` read 3
 (testbench 23 passed, 7 failed, with every record read equal to the model).
+A copy of the testbench that seeks the span while the older pair still owes
+patch words, so that a pair with keypoints is cut in mid-patch, failed the
+abort and record checks of all three points on the mended scheduler (12 of
+26 and 12 of 31 patches in at the first, `ABORTED_PAIRS` 6).
 
 The reset checks were seen to fail the same way. With `run <= 1'b0` deleted
 from the SDRAM controller's reset branch, the model reported refreshes issued
