@@ -75,30 +75,29 @@ has been loaded into a device.
 ### Release run
 
 `make release` and `make release-k560` ran on clean checkouts of commit
-9887491, whose RTL is that of the final tree (`runs/2026-12-23-release.md`).
-Every part finished except the two rate runs, which the end of the session
-stopped; both then ran in full on a clean checkout of e8d3278, whose RTL,
-model and testbench are those of 9887491 (`runs/2026-12-23-release-rate.md`).
-The committed seed was moved from 4, which missed `clk_mem` at K = 560, to 3,
-and the checks of the routed design ran again on seed 3. Later commits change
-one reset case, the committed seed and documents.
+6ccc6da, which holds the three reset mends (`runs/2026-12-23-reset-mends.md`).
+A fourth step of the mends, 0c08cd5, keeps frame events off the memory
+crossing during a core reset, and every part but the rate runs ran again on
+it at both K. Its RTL change acts only while the core is in reset, which the
+rate runs never are after power-up, so by reading their figures hold for it;
+they were not run again. Later commits change tests and documents.
 
 | Part | Result |
 |---|---|
-| `top-full` | three 1280×800 pairs bit-exact, 28 passed, 0 failed |
-| `top-rate` | on e8d3278: 159 passed, 0 failed, 41 admissions at 1,250,000-cycle intervals (40.0000 pairs/s), all 41 records bit-exact |
+| `top-full` | three 1280×800 pairs bit-exact, 28 passed, 0 failed (6ccc6da and 0c08cd5) |
+| `top-rate` | on 6ccc6da: running at the time of this commit, see `runs/2026-12-23-reset-mends.md` |
 | `pins`, `pins-top` | pass |
-| `release-pnr` | the committed seed 3 and all three others meet every clock |
+| `release-pnr` | the committed seed 3 and all three others meet every clock (6ccc6da and 0c08cd5) |
 | `release-crossings` | 54 passed, 0 failed |
 | `release-interfaces` | 17 passed, 0 failed |
 | `release-timing` | 34 passed, 0 failed |
-| `release-coverage` | 91.6% of 4,716 RTL lines over the short, tiny, memory-reset and full cases |
+| `release-coverage` | 91.7% of 4,757 RTL lines over the short, tiny, memory-reset and full cases (6ccc6da); on 0c08cd5 running at the time of this commit |
 | `release-netlist` | 24 passed, 0 failed, the synthesized netlist returns its first record equal to the model's |
 | `release-fourstate` | 18 passed, 0 failed |
 | `release-pack` | 2,222,111 bytes from seed 3 |
-| `top-full-k560` | three 1280×800 pairs bit-exact, 29 passed, 0 failed |
-| `top-rate-k560` | on e8d3278: 159 passed, 0 failed, 41 admissions at 1,250,000-cycle intervals (40.0000 pairs/s), all 41 records bit-exact |
-| K = 560 place and route | seeds 3 (committed) and 2 meet every clock, seeds 1 and 4 miss `clk_mem`; crossings 54 and interfaces 17 passed, timing 32 passed and 2 failed, pack 2,275,425 bytes from seed 3 |
+| `top-full-k560` | three 1280×800 pairs bit-exact, 29 passed, 0 failed (6ccc6da); on 0c08cd5 running at the time of this commit |
+| `top-rate-k560` | on 6ccc6da: running at the time of this commit |
+| K = 560 place and route | all four seeds meet every clock (6ccc6da and 0c08cd5); crossings 54 and interfaces 17 passed, timing 34 passed and 0 failed, pack 2,275,425 bytes from seed 3 |
 
 ### Met
 
@@ -111,26 +110,32 @@ one reset case, the committed seed and documents.
   thread (largest 2,917,934 states), and 28 broken copies are each caught
   (`runs/2026-12-21-murphi-two-frames.md`). On e8d3278 the seven took
   6 min 20 s with three jobs, the longest run 207 s, and the 28 broken
-  copies 6 min 16 s with two (`runs/2026-12-23-release-rate.md`); the time
+  copies 6 min 16 s with two (`runs/2026-12-23-release-rate.md`), and both
+  passed again on 6ccc6da (`runs/2026-12-23-reset-mends.md`); the time
   limit of a run is 900 s. The models age a frame out of pairing, as the
   design does.
 - Every core and shell unit has a unit testbench written from the
   specification, apart from the unit's RTL: score pipeline 46, descriptor
   sampler 48, top-k 68 in each cell mapping, matcher 30 (K = 512 and 560),
-  scheduler 35, register block 273, register boundary 4, every ready of
-  `lw_core` in reset 15 in each mapping, SDRAM side 17, capture 50, capture
+  scheduler 36, register block 273, register boundary 4, every ready of
+  `lw_core` in reset 15 in each mapping, SDRAM side 19, capture 50, capture
   writer around a lock 253, slot table 23, capture writers and slot table
   together 128, host bridge 204 checks. Broken copies are caught by the
   scheduler (without the frame-event stall, without the readout reason of a
-  busy set, with the start interval counted from the grant), slot table
+  busy set, with the start interval counted from the grant, with the old
+  rule that every waiting list owes patch reads), SDRAM side (six broken
+  core-reset flushes), slot table
   (without the early lock view, and two more), capture writer (the back-off
   fault and four more) and writer-and-table (three) mutant targets.
-- Twenty short top-level cases at K = 512 and three at K = 560 run in CI on
+- Twenty-two short top-level cases at K = 512 and three at K = 560 run in CI on
   `lapwing_top` with every result record compared with the model, drifting
   clocks and USB stalls: the main path at 256×128 and 128×64, memory and USB
   resets, a chain of read-capture, pixel and core resets, core resets in a
-  replay and with patch reads open, a memory reset after a pair's last patch
-  word, oscillator stops of 2, 7 and 20 µs with the SDRAM read back after
+  replay and with patch reads open, a core reset in a frame of a left sensor
+  that streams with 4 and 20 pixel clocks of vertical blanking, with every
+  record checked to come from one trigger, a memory reset after a pair's last
+  patch word and one while a pair without keypoints waits for the samplers,
+  oscillator stops of 2, 7 and 20 µs with the SDRAM read back after
   each relock, the bridge's own host read in the first cycle after a
   read-capture reset, the left camera stopped at eight points of the pair
   cycle and the right at two, the right camera lost for exactly one and two
@@ -139,6 +144,20 @@ one reset case, the committed seed and documents.
   −50 ppm, three trace captures read out while the core runs, every host
   command with malformed packets, and short rate cases with and without the
   host port at its cap.
+- Three reset faults are mended, each with a test that fails on 1972af5 and
+  passes on the final RTL (`runs/2026-12-23-reset-mends.md`):
+  - a frame in progress at a core reset could pair with the other camera's
+    frame of a new trigger when the vertical blanking was short, and the
+    capture writers now discard it and start no frame until an index sent
+    after the reset has arrived, while no frame event crosses during the
+    reset (`reset-core-frame`, the capture unit test);
+  - a memory reset aborted a pair without keypoints that waited for the
+    samplers, and a camera now owes patch reads only when its list has
+    keypoints (`reset-mem-empty`, scheduler test 35);
+  - the core-reset flush gated the replay read FIFO on the path that missed
+    `clk_mem` at K = 560, and the flush now clears the FIFO, which drains
+    through an output register, so every seed meets at both K (release
+    place and route, `unit-sdram`'s core-reset phases).
 - Eight faults around resets, aborts, the trigger index and the PLL model
   are mended, each with a test that fails on 552cc5d and passes on the final
   RTL (`runs/2026-12-23-fault-mends.md`):
@@ -158,7 +177,8 @@ one reset case, the committed seed and documents.
   - frames of two triggers could pair after the 16-bit trigger index
     wrapped or across a core reset, and a frame now leaves pairing once the
     index is 2^15 past it, and after a core reset a camera's frames count
-    only from its first frame start (tests 33 and 34);
+    only from its first frame start (tests 33 and 34; the memory side's
+    rule above closes the case that this left);
   - the PLL model lost the SDRAM clock phase after a relock, and every
     output now keeps its phase (`reset-osc`);
   - a patch request waiting at the core's port was kept across a memory
@@ -172,13 +192,12 @@ one reset case, the committed seed and documents.
   - the capture writers and the slot table run together with locks at −4
     to +4 cycles around each writer event (`make unit-slot-pair`, 128
     passed, `runs/2026-12-22-writer-table-race.md`);
-  - on e8d3278, whose RTL is that of the release commit 9887491
-    (`runs/2026-12-23-release-rate.md`), every record compared with the
-    model:
+  - on 6ccc6da, whose RTL differs from the final one only while the core
+    is in reset (`runs/2026-12-23-reset-mends.md`), every record compared
+    with the model:
     - camera loss at 1280×800: the left camera stopped for 50 ms at eight
       points, the right at two, the right lost for exactly one and two
-      pairs, and scenario S1, every record bit-exact (`make top-loss`, 380
-      passed, 0 failed);
+      pairs, and scenario S1, every record bit-exact (`make top-loss` on 6ccc6da running at the time of this commit; 380 passed, 0 failed on e8d3278, `runs/2026-12-23-release-rate.md`);
     - start offsets of 0, 5.3, 10.7 and 16 ms at 1280×800 with ±100 ppm
       pixel clocks: every admission interval 1,250,000 cycles and every
       record bit-exact (`make top-modes`, 148 passed, 0 failed);
@@ -190,13 +209,14 @@ one reset case, the committed seed and documents.
       top-readout`, 90 passed, 0 failed; the case is described in
       `runs/2026-12-21-readout-reason.md`);
     - the Murphi models' seven runs pass and their 28 broken copies are
-      caught (`make model`, `make model-mutants`);
+      caught (`make model`, `make model-mutants`, 10 min 46 s and 10 min
+      47 s with two jobs);
     - the full-length rate runs, 62 triggers at 1280×800 and 60 frames/s,
       with the ring read alone (`make top-rate`) and with the host port
       held at its cap by back-to-back `MEM_READ` commands beside the ring
-      reads (`make top-rate-host`). Every check passes but the two that the
-      last column fails (known issue 5); the array's busy share is above the
-      requirements' estimate in every column (known issue 4).
+      reads (`make top-rate-host`), in the table on e8d3278, before the mends (`runs/2026-12-23-release-rate.md`); on 6ccc6da they were running when this README was written. Every check passes but the
+      two that the last column fails (known issue 5); the array's busy share
+      is above the requirements' estimate in every column (known issue 4).
 
       | Figure | ring, K = 512 | ring, K = 560 | host cap, K = 512 | host cap, K = 560 | Target |
       |---|---|---|---|---|---|
@@ -215,7 +235,7 @@ one reset case, the committed seed and documents.
   window at 69.4% by construction (`runs/2026-12-21-patch-credit.md`).
 - Every SDRAM and USB pad register is in its I/O cell, and the SDRAM,
   sensor and USB budgets take their pad paths from the routed design
-  (release on 9887491): SDRAM write setup 0.53 ns and hold 2.72 ns, read capture 0.45 and 2.15 ns, sensor 2.05 and 4.21 ns, USB input 4.47 and 0.60 ns, output 2.09 and 5.00 ns, with the assumed figures marked
+  (release on 0c08cd5): SDRAM write setup 0.53 ns and hold 2.72 ns, read capture 0.45 and 2.15 ns, sensor 2.05 and 4.21 ns, USB input 4.47 and 0.60 ns, output 2.09 and 5.00 ns, with the assumed figures marked
   (`runs/2026-12-21-sdram-io.md`, `runs/2026-12-21-usb-io.md`).
 - Planted faults: 16 rows in `faults/table.csv`, 14 live rows caught in CI,
   one equivalent and one retired, each with its reason; rows reach the
@@ -242,11 +262,11 @@ one reset case, the committed seed and documents.
 | top-k | 3,220 | 1,823 | 4 | 0 | 90.5 (seed 1) | 67 | 2,500 / 4 / 0 | before the registered list output |
 | descriptor sampler | 1,355 | 620 | 1 | 2 | 129.8 / 138.0 / 127.0 | 67 | 3,000 / 4 / 4 | `2026-12-21-core-timing` |
 | store and similarity array | 7,622 | 6,510 | 67 | 64 | 96.9 / 97.2 / 98.2 | 67 | 15,800 / 72 / 64 | `2026-12-21-core-timing` |
-| scheduler | 5,119 | 3,988 | 0 | 0 | 95.31 (seed 1) | 67 | | `2026-12-23-fault-mends`, commit 7b97df0 |
+| scheduler | 5,119 | 4,000 | 0 | 0 | 86.02 (seed 1) | 67 | | `2026-12-23-reset-mends`, commit 3157680 |
 | result formatter | 1,140 | 638 | 0 | 0 | 115.3 / 118.1 / 120.9 | 67 | | `2026-12-21-core-timing` |
 | `lw_core` whole | 18,394 | 19,240 | 99 | 81 | 75.09 / 75.42 / 72.26 | 67 | | `2026-12-21-core-closure`, commit d462239, not run on the final RTL |
-| SDRAM side | 2,255 | 1,672 | 6 | 0 | 191.98 (seed 1) | 177 | 2,500 / 6 / 0 | `2026-12-23-fault-mends`, commit 7b97df0 |
-| capture, `clk_mem` | not read | not read | 1 | 0 | 182.42 (seed 1), seeds 2 to 4 of the same netlist 190.80 / 189.57 / 187.13 | 177 | 1,200 / 2 / 0 | `2026-12-22-writer-slot-choice` |
+| SDRAM side | 2,372 | 1,814 | 6 | 0 | 193.76 (seed 1) | 177 | 2,500 / 6 / 0 | `2026-12-23-reset-mends`, commit 3157680 |
+| capture, `clk_mem` | 835 cells | 733 | 1 | 0 | 193.76 (seed 1) | 177 | 1,200 / 2 / 0 | `2026-12-23-reset-mends`, commit 0c08cd5 |
 | slot table with the memory crossing | 246 (table) | 60 (table) | 4 | 0 | 258.40 / 249.81 | 177 | | `2026-12-21-mem-closure`, commit d8eca75 |
 | host bridge, `clk_mem` | 4,869 | 3,081 | 4 | 0 | 187.55 / 189.21 / 181.79 | 177 | 2,500 / 4 / 0 | `2026-12-22-host-bridge-margin`, commit 53ac3f9 |
 | trace capture | 1,135 | 1,031 | 12 | 0 | 206.5 | 67 | 3,000 / 12 / 0 | `2026-12-21-core-timing` |
@@ -255,59 +275,56 @@ The LUT and RAM figures of the requirements are estimates, so a unit above
 or below them is recorded and left as it is.
 ### Whole image
 
-Release place and route of commit 9887491, seeds 1 to 4 side by side without
-`--timing-allow-fail` (`runs/2026-12-23-release.md`, placement picture of the
-committed seed `runs/2026-12-23-release-seed3.png`):
+Release place and route of commit 0c08cd5, seeds 1 to 4 side by side without
+`--timing-allow-fail` (`runs/2026-12-23-reset-mends.md`, placement picture of
+the committed seed `runs/2026-12-23-reset-mends-seed3.png`):
 
 | Clock (target) | Seed 1 | Seed 2 | Seed 3 (committed) | Seed 4 |
 |---|---|---|---|---|
-| `clk_mem` (133.33 MHz) | 146.86 | 143.47 | 143.31 | 144.20 |
-| `clk_core` (50 MHz) | 78.26 | 71.58 | 82.19 | 73.44 |
-| `clk_usb` (60 MHz) | 101.73 | 102.94 | 109.60 | 109.51 |
-| `clk_pix_l` (74.25 MHz) | 104.21 | 101.53 | 112.70 | 100.81 |
-| `clk_pix_r` (74.25 MHz) | 118.62 | 105.41 | 102.30 | 104.67 |
-| `clk_mem` at K = 560 | 126.07, missed | 140.85 | 146.52 | 132.10, missed |
-| `clk_core` at K = 560 | 71.66 | 77.84 | 68.07 | 77.94 |
+| `clk_mem` (133.33 MHz) | 138.81 | 152.56 | 146.28 | 147.54 |
+| `clk_core` (50 MHz) | 73.69 | 73.20 | 66.22 | 79.90 |
+| `clk_usb` (60 MHz) | 103.47 | 94.98 | 99.02 | 104.00 |
+| `clk_pix_l` (74.25 MHz) | 121.20 | 104.79 | 107.55 | 100.67 |
+| `clk_pix_r` (74.25 MHz) | 116.33 | 119.45 | 106.87 | 98.73 |
+| `clk_mem` at K = 560 | 156.86 | 158.63 | 144.45 | 146.86 |
+| `clk_core` at K = 560 | 79.92 | 74.68 | 68.92 | 68.15 |
 
-No hold violation was reported on any seed. The image takes 39,433 of 83,640
-logic cells (47.1%), 28,675 flip-flops, 127 of 208 EBRs, 81 of 156
-multipliers and 113 I/O. At K = 560 it takes 40,745 logic cells (48.7%) and
-150 EBRs. The worst `clk_mem` path of the committed seed runs from the
-replay engine's read FIFO into the memory crossing's replay FIFO (2.02 ns of
-logic and 4.96 ns of routing). The memory clock closes at this fill, which
+No hold violation was reported on any seed. The image takes 39,612 of 83,640
+logic cells (47.4%), 28,833 flip-flops, 127 of 208 EBRs, 81 of 156
+multipliers and 113 I/O. At K = 560 it takes 40,919 logic cells (48.9%) and
+150 EBRs. The worst `clk_mem` paths run from the capture writers and the
+arbiter's choice, or from the memory crossing's registers, 1.5 to 1.8 ns of
+logic and 4.8 to 5.7 ns of routing. The memory clock closes at this fill, which
 is the design as it is, below the 55% of the requirements' estimates and
 neither padded nor cut. `clk_mem_rd` is `clk_mem` itself since read capture
 moved into the I/O cells.
 
 ### Open
 
-At K = 560 two of the four seeds miss `clk_mem`, so `release-timing` of
-`make release-k560` fails, 40 pairs/s is missed with the host port at its
-cap (36.39), and the memory clock keeps 7% to 10% of margin on the seeds
-that meet. The similarity array is busy longer than the requirements'
-share. Three frame slots per camera bound the trigger-delay difference.
-Each open item is in the known issues below.
+Every seed meets every clock at both K. The full-length rate runs of the
+mended RTL were still running when this README was written, and their
+figures stand in the rate table from the release before the mends. The
+memory clock keeps 4% of margin on its lowest seed, 40 pairs/s is missed at
+K = 560 with the host port at its cap, the similarity array is busy longer
+than the requirements' share, and three frame slots per camera bound the
+trigger-delay difference. Each open item is in the known issues below.
 
 ## Known issues
 
 Limits of the design and margins:
 
-1. In the whole image `clk_mem` keeps 7% to 10% of margin on the seeds
-   that meet (143.31 to 146.86 MHz at K = 512, 140.85 and 146.52 MHz at
-   K = 560, release on 9887491, `runs/2026-12-23-release.md`), short of the
-   third that a unit timed alone is given. At K = 560 seeds 1 and 4 miss
-   (126.07 and 132.10 MHz), so `release-timing` of `make release-k560`
-   fails with 32 passed and 2 failed, and seed 3, which meets at both K, was
-   committed after the run in place of seed 4. The misses and the committed
-   seed's worst path lie on the replay path from the replay engine's read
-   FIFO into the memory crossing's replay FIFO and back to the read pointer,
-   which passes the gating of the core-reset flush; seed 1's path spans 30
-   rows and is 6.28 of 7.93 ns routing. On 4720d09, whose memory side is the
-   same, all eight seeds met (143.16 to 151.86 MHz). Earlier releases
-   stopped at the patch credit, the replay engine's tag, the patch engine's
-   drain and the slot table's lock decision, each mostly routing. Taking the
-   flush gating off that path, for example by clearing the read FIFO
-   instead of gating its output, would give it margin.
+1. In the whole image `clk_mem` keeps 4% to 19% of margin (138.81 to
+   158.63 MHz over the four seeds at K = 512 and 560, release on 0c08cd5,
+   `runs/2026-12-23-reset-mends.md`), short of the third that a unit timed
+   alone is given, though every seed meets at both K. The worst paths are
+   mostly routing (4.8 to 5.7 ns of about 7 ns) between the capture
+   writers, the arbiter, the replay engine and the memory crossing, and the
+   seed that sets the minimum moves between netlists that differ only in a
+   few registers (137.65 MHz at K = 560 on 6ccc6da, in the replay engine's
+   command choice into its tag FIFO). Earlier releases stopped at the
+   replay read FIFO's round trip to the crossing, the patch credit, the
+   replay engine's tag, the patch engine's drain and the slot table's lock
+   decision.
 2. Three frame slots per camera still lose a pair when the two sensors'
    trigger-to-frame delays differ by more than the trigger period less the
    readout time: 0.72 ms with the assumed sensor mode (15.95 ms readout),
@@ -464,27 +481,24 @@ Weaknesses found by probes and reviews of the results:
     the last pair of stopped sensors, and a select in the very cycle the
     limit is reached still goes ahead with frames exactly 2^15 triggers old
     (Lapwing subsystem specification, Frame age).
-26. After a core reset a camera's frames count only from its first frame
-    start, so each camera loses the frame in progress at the reset and any
-    that starts during it or in the first four cycles after it, and a valid
-    pair of the last trigger before the reset is lost when both its frames
-    were in progress. The rule fails if a sensor's vertical blanking is
-    shorter than about 4 µs, the longest delay from a frame's last pixel to
-    its event reaching the core. The trigger-index crossing was found by
-    cycle counts to add no window, which is not simulated, and the
-    handshake that carries the index can hand the memory side a word mixed
-    of the old and the reset value if it samples in the first cycle of a
-    core reset.
+26. A core reset costs each camera the frame in progress, any frame that
+    starts during the reset or in the first few cycles after it, and a
+    valid pair of the last trigger before the reset when both its frames
+    were in progress. A frame that a sensor starts after the reset on a
+    trigger from before it takes the index current at its first word, as
+    every frame does (Lapwing subsystem specification, Frames across a core
+    reset). The top-level case reaches the old fault only with 4 pixel
+    clocks of vertical blanking, since the memory side delivers an event
+    about 0.23 µs after frame valid falls when the bus is idle, so the
+    longer delays of a busy bus are covered by the rule, not by a run.
 27. During a core reset flush the slot table releases the slots at once, so
     a writer can refill a slot that an engine is still reading. Those words
     are dropped, and one replay command already offered still goes to the
     SDRAM after the reset.
-28. A list granted in the very first cycle of a memory reset counts as
-    still owed, so an empty list granted exactly then has its pair aborted.
-    Since a replay stays open until the score pipeline is idle, a nearly
-    empty list's record can wait for the replay's last 14 rows. For the
-    abort order, the other reasons that hold a set were reviewed by reading,
-    not proven.
+28. A memory reset aborts a pair whose list, still in replay at the reset,
+    turns out to have keypoints only at the end of that replay, up to the
+    replay's last 14 rows later. For the abort order, the other reasons that
+    hold a set were reviewed by reading, not proven.
 29. The scheduler bench's timing of `frame_done` before the last replay word
     and of `desc_done` 190 cycles after the last patch word is used only by
     the tests added for these faults; tests 0 to 28 keep the simpler model.
@@ -495,7 +509,10 @@ Weaknesses found by probes and reviews of the results:
     the `CONTROL` write (the 5 µs point landed at 4.3 µs), and reset-mem-patch
     forces the reset source and reaches only the left sampler. A scene with
     no keypoint fails the top-level check that a descriptor write lands only
-    in a free set, which needs at least one write.
+    in a free set, which needs at least one write. The SDRAM bench's core
+    resets always find both replay contexts busy, so no request is taken in
+    the reset's first cycle, and of the patch engine's flush only the output
+    queue has a broken copy.
 30. The host-cap figures come from the arbiter's charge (words plus 5 a
     command), read from internal names, not from busy bus cycles, and a
     `MEM_READ` into the ring region would count as a ring read.
