@@ -65,10 +65,12 @@ Everything outside CI is run by hand and recorded in `runs/`.
 ## Status
 
 Figures below name the run or commit they come from; the records are in
-`runs/`. CI passed every stage on a clean checkout of commit e8d3278 with an
-empty home directory in 16 min 1 s on a machine shared with the rate
-simulations (`ci: 10 passed, 0 failed`, `top-short: 2033 passed, 0 failed`,
-`top-short-k560: 122 passed, 0 failed`, `runs/2026-12-23-release-rate.md`).
+`runs/`. CI passed every stage on a clean checkout of commit 528bac7 with an
+empty home directory in 22 min 20 s on a machine shared with the rate
+simulations (`ci: 10 passed, 0 failed`, `top-short: 2156 passed, 0 failed`,
+`top-short-k560: 122 passed, 0 failed`, faults 14 rows,
+`runs/2026-12-23-reset-mends.md`). Later commits change only this README and
+run records.
 Everything here was run on the machine that builds the project; no bitstream
 has been loaded into a device.
 
@@ -91,11 +93,11 @@ they were not run again. Later commits change tests and documents.
 | `release-crossings` | 54 passed, 0 failed |
 | `release-interfaces` | 17 passed, 0 failed |
 | `release-timing` | 34 passed, 0 failed |
-| `release-coverage` | 91.7% of 4,757 RTL lines over the short, tiny, memory-reset and full cases (6ccc6da); on 0c08cd5 running at the time of this commit |
+| `release-coverage` | 91.7% of 4,757 RTL lines over the short, tiny, memory-reset and full cases (6ccc6da), 91.6% of 4,760 (0c08cd5) |
 | `release-netlist` | 24 passed, 0 failed, the synthesized netlist returns its first record equal to the model's |
 | `release-fourstate` | 18 passed, 0 failed |
 | `release-pack` | 2,222,111 bytes from seed 3 |
-| `top-full-k560` | three 1280×800 pairs bit-exact, 29 passed, 0 failed (6ccc6da); on 0c08cd5 running at the time of this commit |
+| `top-full-k560` | three 1280×800 pairs bit-exact, 29 passed, 0 failed (6ccc6da and 0c08cd5) |
 | `top-rate-k560` | on 6ccc6da: running at the time of this commit |
 | K = 560 place and route | all four seeds meet every clock (6ccc6da and 0c08cd5); crossings 54 and interfaces 17 passed, timing 34 passed and 0 failed, pack 2,275,425 bytes from seed 3 |
 
@@ -187,8 +189,9 @@ they were not run again. Later commits change tests and documents.
 - Outside CI, on the commits named in each record:
   - every domain reset alone passes, with the bridge checked idle over each
     forced first-cycle transfer, the memory reset cut from its real sources
-    and memory resets placed in the descriptor phase (`make top-resets` on
-    bb7e5ae: 815 passed, 0 failed);
+    and memory resets placed in the descriptor phase, with the two new
+    cases of the reset mends (`make top-resets` on 528bac7: 935 passed,
+    0 failed, 8 min with four jobs);
   - the capture writers and the slot table run together with locks at −4
     to +4 cycles around each writer event (`make unit-slot-pair`, 128
     passed, `runs/2026-12-22-writer-table-race.md`);

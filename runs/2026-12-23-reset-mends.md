@@ -88,9 +88,9 @@ The placement picture of seed 3 at K = 512 on 0c08cd5 is
 
 | Part | Commit | Result |
 |---|---|---|
-| `top-full`, three 1280×800 pairs bit-exact | 6ccc6da | 28 passed, 0 failed (1,850 s); 0c08cd5 in the table's last row below |
-| `top-full-k560` | 6ccc6da | 29 passed, 0 failed (1,971 s) |
-| `release-coverage` | 6ccc6da | 91.7% of 4,757 lines over the short, tiny, memory-reset and full cases (2,159 s) |
+| `top-full`, three 1280×800 pairs bit-exact | 6ccc6da, 0c08cd5 | 28 passed, 0 failed on each (1,850 and 2,763 s) |
+| `top-full-k560` | 6ccc6da, 0c08cd5 | 29 passed, 0 failed on each (1,971 and 2,987 s) |
+| `release-coverage` | 6ccc6da, 0c08cd5 | 91.7% of 4,757 and 91.6% of 4,760 lines over the short, tiny, memory-reset and full cases (2,159 and 3,172 s) |
 | `release-netlist` | 6ccc6da, 0c08cd5 | 24 passed, 0 failed on each |
 | `release-fourstate` | 6ccc6da, 0c08cd5 | 18 passed, 0 failed on each |
 | `release-pack` | both | 2,222,111 and 2,275,425 bytes |
@@ -99,6 +99,9 @@ The placement picture of seed 3 at K = 512 on 0c08cd5 is
 | `make top-readout` | 6ccc6da | 90 passed, 0 failed |
 | `make model`, two jobs | 6ccc6da | 7 passed, 0 failed, 10 min 46 s |
 | `make model-mutants` | 6ccc6da | 28 passed, 0 failed, 10 min 47 s |
+| `make top-resets`, four jobs | 528bac7 | 935 passed, 0 failed, 8 min 1 s |
+| `make top-short`, four jobs | 528bac7 | 2156 passed, 0 failed, 21 min 24 s |
+| `bash .ci/run`, empty home | 528bac7 | `ci: 10 passed, 0 failed`, `top-short: 2156 passed, 0 failed`, `top-short-k560: 122 passed, 0 failed`, faults 14 rows, 22 min 20 s |
 | `make ooc-sdram` | 3157680 | 193.76 MHz at 177 MHz, 2,372 LUT4, 1,814 FF |
 | `make ooc-sched` | 3157680 | 86.02 MHz at 67 MHz, 5,119 LUT4, 4,000 FF |
 | `make ooc-capture` | 0c08cd5 | `clk_mem` 193.76 MHz at 177 MHz |
