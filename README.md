@@ -45,7 +45,7 @@ fails when anything could not run.
 | Command | What it runs | Time |
 |---|---|---|
 | `bash .ci/run` | `make -j4 -O ci` on a clean checkout | about 15 to 23 min |
-| `make ci` | lint, pin and clock checks, model tests, unit tests, 20 short top-level cases and three at K = 560, synthesis, pack, pin check on the netlist, planted faults | |
+| `make ci` | lint, pin and clock checks, model tests, unit tests, 22 short top-level cases and three at K = 560, synthesis, pack, pin check on the netlist, planted faults | |
 | `make model` | the Murphi models of the frame-slot handoff (`MURPHI_JOBS=3` runs three at a time) | about 20 min, 13 min with two jobs |
 | `make top-full` | three consecutive 1280×800 pairs, every record compared | about 30 min |
 | `make top-resets` | each clock domain reset alone in mid-traffic, with a transfer in the first cycle after it, memory resets asserted from their real sources around the edges that take a command, every edge checked, core and memory resets with replay and patch reads in flight, and oscillator stops | about 8 min |
