@@ -200,7 +200,8 @@ they were not run again. Later commits change tests and documents.
     with the model:
     - camera loss at 1280×800: the left camera stopped for 50 ms at eight
       points, the right at two, the right lost for exactly one and two
-      pairs, and scenario S1, every record bit-exact (`make top-loss` on 6ccc6da running at the time of this commit; 380 passed, 0 failed on e8d3278, `runs/2026-12-23-release-rate.md`);
+      pairs, and scenario S1, every record bit-exact (`make top-loss`, 380
+      passed, 0 failed);
     - start offsets of 0, 5.3, 10.7 and 16 ms at 1280×800 with ±100 ppm
       pixel clocks: every admission interval 1,250,000 cycles and every
       record bit-exact (`make top-modes`, 148 passed, 0 failed);

@@ -94,6 +94,7 @@ The placement picture of seed 3 at K = 512 on 0c08cd5 is
 | `release-netlist` | 6ccc6da, 0c08cd5 | 24 passed, 0 failed on each |
 | `release-fourstate` | 6ccc6da, 0c08cd5 | 18 passed, 0 failed on each |
 | `release-pack` | both | 2,222,111 and 2,275,425 bytes |
+| `make top-loss`, three cases at a time | 6ccc6da | 380 passed, 0 failed, about 3 h |
 | `make top-modes` | 6ccc6da | 148 passed, 0 failed |
 | `make top-ports` | 6ccc6da | 1340 passed, 0 failed |
 | `make top-readout` | 6ccc6da | 90 passed, 0 failed |
@@ -115,11 +116,11 @@ readout and loss runs have no core reset after power-up, when no frame has
 started yet, so by reading they run the same on 0c08cd5. They were not run
 again on it.
 
-## Rate runs and full-size loss cases
+## Rate runs
 
-`make top-rate`, `make top-rate-k560`, `make top-rate-host`,
-`make top-rate-host-k560` and `make top-loss` on 6ccc6da were still running
-when this record was first written.
+`make top-rate`, `make top-rate-k560`, `make top-rate-host` and
+`make top-rate-host-k560` on 6ccc6da were still running when this record
+was first written.
 
 Every mend is an RTL change with a new place and route. The project has no
 ECO or metal-change scripts, so none is kept or retired.
