@@ -87,7 +87,7 @@ they were not run again. Later commits change tests and documents.
 | Part | Result |
 |---|---|
 | `top-full` | three 1280×800 pairs bit-exact, 28 passed, 0 failed (6ccc6da and 0c08cd5) |
-| `top-rate` | on 6ccc6da: running at the time of this commit, see `runs/2026-12-23-reset-mends.md` |
+| `top-rate` | on 6ccc6da: not finished, stopped with the session after 40 admissions (1,032.6 ms of about 1.12 s), every interval 1,250,000 cycles, no FAIL line, not counted as a pass; passed in full on e8d3278 before the mends (159 passed, 0 failed) |
 | `pins`, `pins-top` | pass |
 | `release-pnr` | the committed seed 3 and all three others meet every clock (6ccc6da and 0c08cd5) |
 | `release-crossings` | 54 passed, 0 failed |
@@ -98,7 +98,7 @@ they were not run again. Later commits change tests and documents.
 | `release-fourstate` | 18 passed, 0 failed |
 | `release-pack` | 2,222,111 bytes from seed 3 |
 | `top-full-k560` | three 1280×800 pairs bit-exact, 29 passed, 0 failed (6ccc6da and 0c08cd5) |
-| `top-rate-k560` | on 6ccc6da: running at the time of this commit |
+| `top-rate-k560` | on 6ccc6da: not finished, the same (40 admissions, every interval 1,250,000 cycles, no FAIL line); passed in full on e8d3278 (159 passed, 0 failed) |
 | K = 560 place and route | all four seeds meet every clock (6ccc6da and 0c08cd5); crossings 54 and interfaces 17 passed, timing 34 passed and 0 failed, pack 2,275,425 bytes from seed 3 |
 
 ### Met
@@ -218,7 +218,7 @@ they were not run again. Later commits change tests and documents.
     - the full-length rate runs, 62 triggers at 1280×800 and 60 frames/s,
       with the ring read alone (`make top-rate`) and with the host port
       held at its cap by back-to-back `MEM_READ` commands beside the ring
-      reads (`make top-rate-host`), in the table on e8d3278, before the mends (`runs/2026-12-23-release-rate.md`); on 6ccc6da they were running when this README was written. Every check passes but the
+      reads (`make top-rate-host`), in the table on e8d3278, before the mends (`runs/2026-12-23-release-rate.md`); on 6ccc6da all four were stopped unfinished with the session, after 40 admissions (37 with the host at its cap at K = 560) and no FAIL line, so none counts as a pass there (`runs/2026-12-23-reset-mends.md`). Every check passes but the
       two that the last column fails (known issue 5); the array's busy share
       is above the requirements' estimate in every column (known issue 4).
 
@@ -306,8 +306,8 @@ moved into the I/O cells.
 ### Open
 
 Every seed meets every clock at both K. The full-length rate runs of the
-mended RTL were still running when this README was written, and their
-figures stand in the rate table from the release before the mends. The
+mended RTL did not finish within the session (known issue 31), so the rate
+figures are those of the release before the mends. The
 memory clock keeps 4% of margin on its lowest seed, 40 pairs/s is missed at
 K = 560 with the host port at its cap, the similarity array is busy longer
 than the requirements' share, and three frame slots per camera bound the
@@ -520,3 +520,14 @@ Weaknesses found by probes and reviews of the results:
 30. The host-cap figures come from the arbiter's charge (words plus 5 a
     command), read from internal names, not from busy bus cycles, and a
     `MEM_READ` into the ring region would count as a ring read.
+31. The four full-length rate runs of the mended RTL (`make top-rate`,
+    `top-rate-k560`, `top-rate-host`, `top-rate-host-k560` on 6ccc6da) were
+    stopped unfinished when the session ended, after 40 admissions at
+    1,032.6 ms of about 1.12 s simulated (37 admissions at 1,041.0 ms with
+    the host at its cap at K = 560). Up to there every interval was
+    1,250,000 cycles (10 of 37 logged intervals a frame period late with the host at its cap
+    at K = 560, as in known issue 5), the worst 1 ms window at most 68.9%,
+    and no FAIL line was printed. No record was compared with the model and
+    the end-of-run checks did not run, so they count as not run. Their
+    figures in this README come from e8d3278, before the mends
+    (`runs/2026-12-23-reset-mends.md`).

@@ -118,9 +118,29 @@ again on it.
 
 ## Rate runs
 
-`make top-rate`, `make top-rate-k560`, `make top-rate-host` and
-`make top-rate-host-k560` on 6ccc6da were still running when this record
-was first written.
+`make top-rate`, `make top-rate-k560` (both inside the release targets),
+`make top-rate-host` and `make top-rate-host-k560` ran on 6ccc6da from
+16:06 UTC, side by side with everything above, and were stopped unfinished
+when the session ended. Their last log lines:
+
+```
+top-rate:           admission 40 at 1032.617 ms, every interval 1250000 cycles, worst 1 ms 68.7%,
+                    descriptor phases 8.59 ms mean, 9.71 ms longest
+top-rate-k560:      admission 40 at 1032.617 ms, every interval 1250000 cycles, worst 1 ms 68.8%,
+                    descriptor phases 9.71 ms mean, 10.60 ms longest
+top-rate-host:      admission 40 at 1032.617 ms, every interval 1250000 cycles, worst 1 ms 68.9%,
+                    descriptor phases 9.59 ms mean, 10.51 ms longest
+top-rate-host-k560: admission 37 at 1040.950 ms, 27 intervals 1250000, 10 of 1666662 to 1666667,
+                    worst 1 ms 68.7%, descriptor phases 15.97 ms mean, 18.21 ms longest
+no FAIL line in any of the four
+```
+
+No record was compared with the model and the end-of-run checks did not
+run, so none of the four counts as a pass. They ran at about 60 µs of
+simulated time per second at loads of 4 to 20, against 84 µs/s on
+e8d3278. Up to the stop they match the full runs on e8d3278, before the
+mends (`2026-12-23-release-rate.md`), including the host-cap miss at
+K = 560.
 
 Every mend is an RTL change with a new place and route. The project has no
 ECO or metal-change scripts, so none is kept or retired.
