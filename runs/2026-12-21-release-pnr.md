@@ -32,7 +32,7 @@ committed seed 1: met, other seeds 2 3 4: 3 of 3 met
 Fill: 39,090 of 83,640 logic cells (46.7%), 28,581 flip-flops, 127 of 208
 DP16KD, 81 of 156 MULT18X18D, 79 IOLOGIC and 14 SIOLOGIC, 113 I/O. The
 placement picture of seed 1 was replaced by that of the later release
-(now `2026-12-23-release-seed3.png`), so that one picture is kept.
+(now `2026-12-23-reset-mends-seed3.png`), so that one picture is kept.
 
 The worst `clk_mem` path of seeds 1 and 4 starts at the right capture
 writer's `newest_slot` flop and ends in the slot table's lock-view flops

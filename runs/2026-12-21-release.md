@@ -39,7 +39,7 @@ shared with up to ten other simulations, at loads of 4 to 28.
 Fill on seed 4: 39,063 of 83,640 logic cells (46.7%), 28,581 flip-flops,
 127 of 208 DP16KD, 81 of 156 MULT18X18D, 79 IOLOGIC, 14 SIOLOGIC, 113 I/O.
 The placement picture was replaced by that of the next release
-(now `2026-12-23-release-seed3.png`), so that one picture is kept.
+(now `2026-12-23-reset-mends-seed3.png`), so that one picture is kept.
 
 Seed 1 missed by 0.30 MHz. Its worst path is the right capture writer's slot
 choice:

@@ -68,7 +68,7 @@ scheduler's grant. On seed 2:
   capture registers in the I/O cells.
 
 The placement picture of this run was replaced by that of the release run
-(now `2026-12-23-release-seed3.png`), so that one picture is kept.
+(now `2026-12-23-reset-mends-seed3.png`), so that one picture is kept.
 
 ## What follows
 

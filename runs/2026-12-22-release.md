@@ -42,7 +42,7 @@ machine was shared with up to eight other jobs, at loads of 3 to 19.
 
 No seed reported a hold violation. Fill of seed 4 on a5662ca: 39,122 of
 83,640 logic cells (46.8%), 28,638 flip-flops, 127 of 208 DP16KD and 81 of
-156 MULT18X18D. The placement picture was replaced by that of the next release, `2026-12-23-release-seed3.png`, so that one picture is kept.
+156 MULT18X18D. The placement picture was replaced by that of the next release, `2026-12-23-reset-mends-seed3.png`, so that one picture is kept.
 
 Seed 1 of 6584bb1 missed on the write pull, from the controller's registered
 pull port through the port decode, the writer's pop and the capture FIFO's

@@ -100,3 +100,6 @@ timestamp and readout cases were not run on this commit; they ran on
 e8d3278, with the same RTL, in `runs/2026-12-23-release-rate.md`. The coverage part of the first start on 4720d09 failed to build its
 testbench (`wait fork` under `--coverage-line`), which 7b97df0 and 344a858
 mend; on 9887491 it built and passed.
+
+The placement picture of this release was replaced by that of the next,
+`2026-12-23-reset-mends-seed3.png`, so that one picture is kept.
