@@ -75,8 +75,13 @@ TOP_TB_DIR := $(TOP_DIR)/tb
 TOP_TB_SOURCES := tb/models/sensor_model.sv tb/models/sdram_model.sv tb/models/usb_host_model.sv \
   tb/top/tb_top.sv
 TOP_TB_CASE_FILES := $(wildcard tb/top/case_*.svh)
-TOP_TB_FLAGS := --binary --timing --timescale 1ps/1ps -j 2 -O2 -Itb/top -Wno-fatal -Wno-lint -Wno-style \
-  --top-module tb_top
+# The model is compiled at -O3 with link-time optimization instead of
+# Verilator's default -Os: most of the run goes to the timing scheduler's
+# trigger loops, which then inline across files. The rate-short case runs in
+# half the time with the same log and ring contents.
+TOP_TB_CXX_OPT := -MAKEFLAGS OPT_FAST=-O3 -MAKEFLAGS OPT_GLOBAL=-O3 -CFLAGS -flto -LDFLAGS -flto=auto -LDFLAGS -O3
+TOP_TB_FLAGS := --binary --timing --timescale 1ps/1ps -j 2 -O2 $(TOP_TB_CXX_OPT) -Itb/top -Wno-fatal -Wno-lint \
+  -Wno-style --top-module tb_top
 
 $(TOP_TB_DIR)/tb_top: $(TOP_CORE_SOURCES) $(CELLS_FPGA) $(TOP_SHELL_SOURCES) $(TOP_TB_SOURCES) $(TOP_TB_CASE_FILES) \
   mk/top.mk
