@@ -151,12 +151,12 @@ requirement was eased. The last column gives the state of the test or run that c
        25.0 ms and bus use per port and in total at most 70% in every 1 ms
        window. The descriptor phase length is reported and the results are
        bit-exact.
-     - landed: the release's rate runs at K = 512 and 560 (run record
-       "Rate runs and full-size cases on the release RTL") each
-       admitted 41 pairs at 1,250,000-cycle intervals (40.0000 pairs/s) with
-       every record bit-exact. The worst 1 ms window was 68.8% in both, and
-       the descriptor phases 8.63 and 9.82 ms on average, 9.71 and 10.69 ms
-       at most. Under the old patch rule the
+     - landed: the rate runs of the final RTL at K = 512 and 560 (run
+       record "Rate runs of the final RTL") each admitted 41 pairs at
+       1,250,000-cycle intervals (40.0000 pairs/s) with every record
+       bit-exact. The worst 1 ms window was 68.7% and 68.8%, and the
+       descriptor phases 8.64 and 9.78 ms on average, 9.71 and 10.60 ms at
+       most. Under the old patch rule the
        worst window had reached 86.8% (run record "Full-length rate run").
        Bus use per port in each window is not measured apart from the total
    * - 8
@@ -281,9 +281,9 @@ requirement was eased. The last column gives the state of the test or run that c
      - in part: the unit testbench measures every port at or below its
        budget (capture 20.49 of 21, replay 19.07 of 20, patch 332.7 of 343.4
        cycles) and fails on the old figures; the full-length run at K = 560
-       with the host at its cap gives 36.39 pairs/s, every record bit-exact
+       with the host at its cap gives 36.69 pairs/s, every record bit-exact
        and every bus-use bound held, so the schedule's miss stands (run
-       record "Rate runs with the host port at its cap")
+       record "Rate runs of the final RTL")
    * - 15
      - The arbiter took a patch command for a continuation of the open visit
        by its row alone, so the first visit of the next patch to the same row

@@ -53,8 +53,8 @@ fails when anything could not run.
 | `make top-modes` | start offsets of 0 to 16 ms with ±100 ppm pixel clocks, 1280×800 | about 1.5 h |
 | `make top-ports` | timestamps against a 10 Hz sync at +50 and −50 ppm | about 1 h |
 | `make top-readout` | descriptor sets held by the formatter's readout alone, 256×128 | about 10 min |
-| `make top-rate` | 62 triggers at 1280×800 and 60 frames/s: admissions, drops, port rates, bus use, descriptor phase, array use | 2.6 to 4 h |
-| `make top-rate-host` | the rate run with the host port held at its cap by back-to-back 256-word `MEM_READ` commands beside the ring reads | about 4 h |
+| `make top-rate` | 62 triggers at 1280×800 and 60 frames/s: admissions, drops, port rates, bus use, descriptor phase, array use | about 4.1 h |
+| `make top-rate-host` | the rate run with the host port held at its cap by back-to-back 256-word `MEM_READ` commands beside the ring reads | about 4.3 h |
 | `make top-short-k560`, `top-full-k560`, `top-rate-k560`, `top-rate-host-k560`, `synth-k560`, `pnr-k560` | the same at K = 560, with a second testbench build | as at K = 512 |
 | `make release` | the full-size and rate runs, four seeds of place and route, crossing delays, I/O registers, interface budgets, setup and hold, coverage, netlist smoke test, four-state run, pack | as long as the rate run, the parts side by side |
 | `make release-k560` | the K = 560 full-size and rate runs, four seeds of place and route with crossing delays, I/O registers, interface budgets, setup and hold and pack | as long as its rate run |
@@ -65,12 +65,11 @@ Everything outside CI is run by hand and recorded in `runs/`.
 ## Status
 
 Figures below name the run or commit they come from; the records are in
-`runs/`. CI passed every stage on a clean checkout of commit 528bac7 with an
-empty home directory in 22 min 20 s on a machine shared with the rate
+`runs/`. CI passed every stage on a clean checkout of commit f41d064 with an
+empty home directory in 28 min 53 s on a machine shared with the four rate
 simulations (`ci: 10 passed, 0 failed`, `top-short: 2156 passed, 0 failed`,
-`top-short-k560: 122 passed, 0 failed`, faults 14 rows,
-`runs/2026-12-23-reset-mends.md`). Later commits change only this README and
-run records.
+`top-short-k560: 122 passed, 0 failed`, faults 14 rows, `runs/2026-12-24-rate-runs.md`).
+Later commits change only documents and run records.
 Everything here was run on the machine that builds the project; no bitstream
 has been loaded into a device.
 
@@ -81,13 +80,15 @@ has been loaded into a device.
 A fourth step of the mends, 0c08cd5, keeps frame events off the memory
 crossing during a core reset, and every part but the rate runs ran again on
 it at both K. Its RTL change acts only while the core is in reset, which the
-rate runs never are after power-up, so by reading their figures hold for it;
-they were not run again. Later commits change tests and documents.
+rate runs never are after power-up. The four full-length rate runs then ran
+in full on clean checkouts of f41d064, whose RTL is that of 0c08cd5
+(`runs/2026-12-24-rate-runs.md`). Later commits change tests, the top-level
+testbench's compiler options and documents.
 
 | Part | Result |
 |---|---|
 | `top-full` | three 1280×800 pairs bit-exact, 28 passed, 0 failed (6ccc6da and 0c08cd5) |
-| `top-rate` | on 6ccc6da: not finished, stopped with the session after 40 admissions (1,032.6 ms of about 1.12 s), every interval 1,250,000 cycles, no FAIL line, not counted as a pass; passed in full on e8d3278 before the mends (159 passed, 0 failed) |
+| `top-rate` | 159 passed, 0 failed on f41d064, 41 admissions every 1,250,000 cycles (40.0000 pairs/s), 41 records bit-exact |
 | `pins`, `pins-top` | pass |
 | `release-pnr` | the committed seed 3 and all three others meet every clock (6ccc6da and 0c08cd5) |
 | `release-crossings` | 54 passed, 0 failed |
@@ -98,7 +99,7 @@ they were not run again. Later commits change tests and documents.
 | `release-fourstate` | 18 passed, 0 failed |
 | `release-pack` | 2,222,111 bytes from seed 3 |
 | `top-full-k560` | three 1280×800 pairs bit-exact, 29 passed, 0 failed (6ccc6da and 0c08cd5) |
-| `top-rate-k560` | on 6ccc6da: not finished, the same (40 admissions, every interval 1,250,000 cycles, no FAIL line); passed in full on e8d3278 (159 passed, 0 failed) |
+| `top-rate-k560` | 159 passed, 0 failed on f41d064, 41 admissions every 1,250,000 cycles (40.0000 pairs/s), 41 records bit-exact |
 | K = 560 place and route | all four seeds meet every clock (6ccc6da and 0c08cd5); crossings 54 and interfaces 17 passed, timing 34 passed and 0 failed, pack 2,275,425 bytes from seed 3 |
 
 ### Met
@@ -215,26 +216,28 @@ they were not run again. Later commits change tests and documents.
     - the Murphi models' seven runs pass and their 28 broken copies are
       caught (`make model`, `make model-mutants`, 10 min 46 s and 10 min
       47 s with two jobs);
-    - the full-length rate runs, 62 triggers at 1280×800 and 60 frames/s,
-      with the ring read alone (`make top-rate`) and with the host port
-      held at its cap by back-to-back `MEM_READ` commands beside the ring
-      reads (`make top-rate-host`), in the table on e8d3278, before the mends (`runs/2026-12-23-release-rate.md`); on 6ccc6da all four were stopped unfinished with the session, after 40 admissions (37 with the host at its cap at K = 560) and no FAIL line, so none counts as a pass there (`runs/2026-12-23-reset-mends.md`). Every check passes but the
-      two that the last column fails (known issue 5); the array's busy share
-      is above the requirements' estimate in every column (known issue 4).
+  - on f41d064, whose RTL is that of 0c08cd5, the full-length rate runs,
+    62 triggers at 1280×800 and 60 frames/s, with the ring read alone
+    (`make top-rate`) and with the host port held at its cap by
+    back-to-back `MEM_READ` commands beside the ring reads (`make
+    top-rate-host`), every record compared with the model
+    (`runs/2026-12-24-rate-runs.md`). Every check passes but the two that
+    the last column fails (known issue 5); the array's busy share is above
+    the requirements' estimate in every column (known issue 4).
 
-      | Figure | ring, K = 512 | ring, K = 560 | host cap, K = 512 | host cap, K = 560 | Target |
-      |---|---|---|---|---|---|
-      | result | 159 passed, 0 failed | 159 passed, 0 failed | 161 passed, 0 failed | 150 passed, 2 failed | |
-      | admissions, interval | 41, every 1,250,000 cycles | 41, every 1,250,000 cycles | 41, every 1,250,000 cycles | 38, 11 of 37 intervals 1,666,662 to 1,666,667 cycles | 1,250,000 ± 8 |
-      | pairs per second | 40.0000 | 40.0000 | 40.0000 | 36.3935 | 40 |
-      | records equal to the model | 41 of 41 | 41 of 41 | 41 of 41 | 38 of 38 | every one |
-      | `DROPPED_PAIRS` | 20 | 20 | 20 | 23 | triggers not admitted |
-      | capture, replay, patch MB/s | 122.83, 81.92, 45.49 | 122.83, 81.92, 49.68 | 122.83, 81.92, 45.46 | 122.83, 74.35, 44.58 | 123, 82, about 60 |
-      | host port MB/s, of which `MEM_READ` | 6.89, 0 | 7.48, 0 | 15.44, 8.59 | 15.44, 8.73 | cap 16.7 |
-      | bus use per pair cycle, mean and worst | 56.2%, 57.4% | 57.3%, 58.4% | 57.9%, 58.6% | 56.0%, 60.0% | 70% |
-      | bus use, worst 1 ms window | 68.8% | 68.8% | 68.8% | 68.7% | 70% |
-      | descriptor phase, mean and longest | 8.63, 9.71 ms | 9.82, 10.69 ms | 9.75, 10.70 ms | 16.20, 18.23 ms | 14.6 ms, 16.9 ms with the host at its cap (16.8 and 19.4 ms at K = 560) |
-      | similarity array busy, longest pair | 64.9%, 74.4% | 83.1%, 87.8% | 80.6%, 84.9% | 84.2%, 99.2% | 63% (77% at K = 560) |
+    | Figure | ring, K = 512 | ring, K = 560 | host cap, K = 512 | host cap, K = 560 | Target |
+    |---|---|---|---|---|---|
+    | result | 159 passed, 0 failed | 159 passed, 0 failed | 161 passed, 0 failed | 150 passed, 2 failed | |
+    | admissions, interval | 41, every 1,250,000 cycles | 41, every 1,250,000 cycles | 41, every 1,250,000 cycles | 38, 10 of 37 intervals 1,666,662 to 1,666,667 cycles | 1,250,000 ± 8 |
+    | pairs per second | 40.0000 | 40.0000 | 40.0000 | 36.6942 | 40 |
+    | records equal to the model | 41 of 41 | 41 of 41 | 41 of 41 | 38 of 38 | every one |
+    | `DROPPED_PAIRS` | 20 | 20 | 20 | 23 | triggers not admitted |
+    | capture, replay, patch MB/s | 122.83, 81.92, 45.49 | 122.83, 81.92, 49.70 | 122.83, 81.92, 45.44 | 122.88, 74.98, 44.65 | 123, 82, about 60 |
+    | host port MB/s, of which `MEM_READ` | 6.89, 0 | 7.48, 0 | 15.44, 8.59 | 15.44, 8.68 | cap 16.7 |
+    | bus use per pair cycle, mean and worst | 56.2%, 57.4% | 57.3%, 58.0% | 57.8%, 58.6% | 56.3%, 59.6% | 70% |
+    | bus use, worst 1 ms window | 68.7% | 68.8% | 68.9% | 68.7% | 70% |
+    | descriptor phase, mean and longest | 8.64, 9.71 ms | 9.78, 10.60 ms | 9.63, 10.51 ms | 16.18, 18.21 ms | 14.6 ms, 16.9 ms with the host at its cap (16.8 and 19.4 ms at K = 560) |
+    | similarity array busy, longest pair | 64.8%, 74.4% | 83.1%, 87.8% | 80.5%, 84.9% | 84.1%, 99.3% | 63% (77% at K = 560) |
 - The patch port has a cycle credit that bounds bus use in every 1 ms
   window at 69.4% by construction (`runs/2026-12-21-patch-credit.md`).
 - Every SDRAM and USB pad register is in its I/O cell, and the SDRAM,
@@ -305,9 +308,9 @@ moved into the I/O cells.
 
 ### Open
 
-Every seed meets every clock at both K. The full-length rate runs of the
-mended RTL did not finish within the session (known issue 31), so the rate
-figures are those of the release before the mends. The
+Every seed meets every clock at both K, and the full-length rate runs of
+the final RTL hold 40 pairs/s bit-exact but for K = 560 with the host port
+at its cap. The
 memory clock keeps 4% of margin on its lowest seed, 40 pairs/s is missed at
 K = 560 with the host port at its cap, the similarity array is busy longer
 than the requirements' share, and three frame slots per camera bound the
@@ -344,21 +347,21 @@ Limits of the design and margins:
    apply verdict is six to eight LUTs deep depending on the mapping, so an
    unrelated edit can bring a miss back. Registering `ring_empty` a cycle
    ahead of `apply_ready` would give it margin.
-4. The similarity array was busy 64.9% of the time in the K = 512 rate run
+4. The similarity array was busy 64.8% of the time in the K = 512 rate run
    against the 63% of the requirements, and 83.1% at K = 560 against 77%,
    with the longest pair at 74.4% and 87.8% of a start interval. With the
-   host at its cap it was busy 80.6% and 84.2%, the longest pair 84.9% and
-   99.2% (rate runs on e8d3278, `runs/2026-12-23-release-rate.md`). The
+   host at its cap it was busy 80.5% and 84.1%, the longest pair 84.9% and
+   99.3% (rate runs on f41d064, `runs/2026-12-24-rate-runs.md`). The
    figures are recorded and left as they are.
 5. With the host port held at its cap by back-to-back `MEM_READ` commands
    (15.44 MB/s of the 16.7 MB/s cap, 100% of the host credit), K = 560
-   misses 40 pairs/s: 36.3935 pairs/s, with 11 of 37 admission intervals a
-   frame period late (1,666,665 cycles), 38 records all bit-exact and every
-   bus-use bound held (`make top-rate-host-k560` on e8d3278, 150 passed, 2
-   failed, `runs/2026-12-23-release-rate.md`; the same figures on 552f87b,
-   `runs/2026-12-23-host-cap-rate.md`). The descriptor phase takes
-   16.2 ms on average against 9.82 ms with the ring alone, so the
-   next pair's descriptor phase waits for the RR that frees its sets and
+   misses 40 pairs/s: 36.6942 pairs/s, with 10 of 37 admission intervals a
+   frame period late (1,666,662 to 1,666,667 cycles), 38 records all
+   bit-exact and every bus-use bound held (`make top-rate-host-k560` on
+   f41d064, 150 passed, 2 failed, `runs/2026-12-24-rate-runs.md`; 36.3935
+   pairs/s with 11 late on e8d3278, before the reset mends). The descriptor
+   phase takes 16.18 ms on average against 9.78 ms with the ring alone, so
+   the next pair's descriptor phase waits for the RR that frees its sets and
    admission waits while two pairs hold slots (Lapwing subsystem
    specification, Stage schedule, which works 37.4 to 39.6 pairs/s for this
    load). K = 512 holds 40.0000 pairs/s with the host at its cap (161
@@ -520,14 +523,9 @@ Weaknesses found by probes and reviews of the results:
 30. The host-cap figures come from the arbiter's charge (words plus 5 a
     command), read from internal names, not from busy bus cycles, and a
     `MEM_READ` into the ring region would count as a ring read.
-31. The four full-length rate runs of the mended RTL (`make top-rate`,
-    `top-rate-k560`, `top-rate-host`, `top-rate-host-k560` on 6ccc6da) were
-    stopped unfinished when the session ended, after 40 admissions at
-    1,032.6 ms of about 1.12 s simulated (37 admissions at 1,041.0 ms with
-    the host at its cap at K = 560). Up to there every interval was
-    1,250,000 cycles (10 of 37 logged intervals a frame period late with the host at its cap
-    at K = 560, as in known issue 5), the worst 1 ms window at most 68.9%,
-    and no FAIL line was printed. No record was compared with the model and
-    the end-of-run checks did not run, so they count as not run. Their
-    figures in this README come from e8d3278, before the mends
-    (`runs/2026-12-23-reset-mends.md`).
+31. The top-level cases' limits are wall-clock time-outs (600 s, 1,200 s
+    for `modes-ring`), so CI depends on the machine's speed. With the
+    testbench built at Verilator's default `-Os`, `ports-time-slow` took
+    545 s alone on the machine of f41d064 and reached its limit beside the
+    rate runs; built at `-O3` with link-time optimization it took 304 s and
+    `modes-ring` 596 s beside them (`runs/2026-12-24-rate-runs.md`).
